@@ -145,8 +145,9 @@ Cycle    Event
 3        sender's credit count, updated at the end of cycle 2, is used
 =======  ==============================================================
 
-A flit that arrives at a full buffer breaks the protocol. It is dropped and
-the tile's ``sideband_error`` is set.
+A flit that arrives while the buffer holds 5 flits breaks the protocol,
+even if one flit leaves in the same cycle. It is dropped, no credit is
+returned for it, and the tile's ``sideband_error`` is set.
 
 4. Tile
 =======
@@ -209,7 +210,8 @@ route fields of all its D slots. A mask with several bits set multicasts:
 the flit leaves its input once every output in its mask has taken it, and
 the outputs take it independently. A mask of 0 at a buffer head blocks that
 input; a correct configuration never routes traffic into an input whose mask
-is 0.
+is 0. A PE result whose mask is 0 leaves at once and goes nowhere, and a PE
+end token with a route union of 0 still counts in E(4+p).
 
 A flit delivered to a PE operand port carries the index of the crossbar
 input it came from.
@@ -240,11 +242,13 @@ mask has taken it.
 =============================  ==================================================
 Head flit at input i           Rule at output o in the mask
 =============================  ==================================================
-data flit of tag t             may be granted only if no input j in S(o) has
+any flit of tag t              may be taken only if no input j in S(o) has
                                E(j) = t-1
-end token of tag t, not last   taken without sending anything, and recorded
-                               against i until the token leaves input i
-end token of tag t, last       taken, and output o sends one end token of tag t;
+data flit                      granted, and needs a credit or a ready PE
+end token, not last            taken without sending anything, and recorded
+                               against i until the token leaves input i; it
+                               uses the output's grant for that cycle
+end token, last                taken, and output o sends one end token of tag t;
                                it needs a credit or a ready PE like a data flit
 =============================  ==================================================
 
@@ -252,7 +256,15 @@ An end token of tag t from input i is the last one at output o when every
 other input j in S(o) either has E(j) different from t or has already had its
 end token of tag t taken by o. The end tokens of all sources are so merged
 into one, and no flit of epoch t+1 passes output o before the merged end
-token of epoch t.
+token of epoch t. The end-token rule applies to end tokens too, because an
+end token of tag t from a source that skipped ahead must not close epoch t
+while another source is still in epoch t-1.
+
+E(i) is a register that changes at the end of the cycle in which the end
+token leaves. An output that has just sent a merged end token may stay idle
+for one cycle before it grants a flit of the next epoch from another input,
+so full rate is not kept across a merged epoch boundary. A single-source
+route keeps full rate across epochs.
 
 4.5 Configuration flits in the tile
 -----------------------------------
@@ -266,8 +278,10 @@ way. Configuration flits are not routed by the route table and are exempt
 from the epoch rule. At the east output they are arbitrated with data flits
 and need credits. The configuration unit accepts a flit in every cycle.
 
-A configuration flit at any other input is dropped and sets
-``sideband_error``.
+A configuration flit at any other input is dropped, returns its credit and
+sets ``sideband_error``. A data flit that arrives on the west input between
+the flits of a configuration packet is routed by the through mask and does
+not change the packet's way.
 
 4.6 Processing element
 ----------------------
@@ -368,7 +382,8 @@ then acts as follows.
 Step   Action
 =====  =============================================================================
 1      Hold the target: a held PE does not fire or end an epoch while cur = n. For
-       the switch, no data flit of tag n leaves a neighbour input.
+       the switch, no flit of tag n (data or end token) leaves a
+       neighbour input.
 2      Wait for drain. PE target: the PE is inactive, or cur = n and its pipeline
        and result path are empty. Switch target: every neighbour input whose
        through mask is not 0 has E(i) = n. Both: every input i with bit i of the
@@ -390,9 +405,12 @@ other effect, and pulses ``sideband_reload_done``.
 ------------
 
 ``sideband_live_tags[t]`` is 1 when tag t is held anywhere in the tile: in a
-neighbour input buffer or output register (data flits and end tokens), a PE
-queue, a PE pipeline stage or result path, or as cur of an active PE. It is
-registered, one cycle behind the state.
+neighbour input buffer or output register (data flits and end tokens), a
+register between the crossbar and a PE, a PE queue, a PE pipeline stage or
+result path, or as cur of an active PE. It is registered once, one cycle
+behind the state. Every register that holds a token counts, so that a
+token moving between two registers, or between two tiles whose reports have
+the same delay, is never missing from the report.
 
 ``sideband_error`` is set by a flit into a full buffer, a configuration flit
 on an input other than west, or a configuration flit while a packet is held.
@@ -495,8 +513,10 @@ Each lane advances on its own.                             other rows keep runni
 A data packet that follows a configuration packet waits    no new-epoch token can
 until every packet of the set is applied, and the          fill a buffer that an
 controller has released epoch E.                           old one needs
-No flit of epoch E (data, end token or header with tag E)  at most two tags are
-is sent while tag E-2 is live anywhere in the array.       live, so tags never wrap
+No data flit or header of epoch E is sent while tag E-2   at most two tags are
+is live anywhere in the array.                             live, so tags never wrap
+The end token of epoch E, which opens epoch E+1, is sent   as above
+only when tag E-1 is not live anywhere in the array.
 =======================================================  ========================
 
 Because the old epoch's data and end tokens always come before the
@@ -510,7 +530,12 @@ at most.
 ------------------------------
 
 The controller counts the packets of the open reload set that are not yet
-applied. When the configuration packet has ended and every one of its
+applied. It samples each row's tile reports through one row register. The
+ingress and egress lane reports pass through the same number of registers
+as a tile's report (the tile's own register and the row register), and a
+lane counts every flit in its queue or output register, so that a flit is
+never missing from the array's live set while it moves from a lane into a
+tile or out of one. When the configuration packet has ended and every one of its
 packets has been applied, it pulses ``sideband_release`` with
 ``sideband_epoch`` = E to all tiles. It gathers ``sideband_live_tags`` from
 all tiles, the ingress lanes and the egress lanes into the array's live set,

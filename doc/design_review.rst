@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+===========================
+Imperatriz-CGRA plan review
+===========================
+
+1. Findings
+===========
+
+The plan was reviewed twice before design work. Each finding below was
+worked as a concrete failing case against the plan. The table gives the
+severity, the fix now in the specification (``doc/interface.rst`` and
+``doc/plan.rst``), and the test or run that covers it. A cover marked
+"open" is not yet in place.
+
+1.1 First review
+----------------
+
+The findings of the first review are listed below.
+
+===  ================================  ========  ==========================================  =============================
+ID   Failing case                      Severity  Fix or reason for none                      Cover
+===  ================================  ========  ==========================================  =============================
+R1   Through traffic reaches a west    high      One through mask per neighbour input in     bench ``test=reload``
+     buffer with no route and blocks             the route table, written by a switch
+     its lane and the configuration              route packet (interface 4.7, 5.3).
+     behind it.
+R2   New-epoch tokens fill a shared    high      Whole-packet store, one packet per tile,    Murphi ``cgra_protocol``;
+     buffer ahead of the last old                new-epoch data held until the set is        bench ``test=reload``
+     token that a reload needs.                  released, rewritten PE held
+                                                 (interface 4.8, 6.2).
+R3   Two operands from one link        medium    Each delivered token carries its input      bench ``test=operands``
+     are paired by arrival order.                index and each operand names its input
+                                                 (interface 4.6).
+R4   Drain is declared while the       medium    Drain also needs empty queues for the       bench ``test=reload``
+     final old firing is still in                old epoch, an empty pipeline and result
+     the MAC.                                    path (interface 4.8 step 2).
+R5   Merged streams and tied ports     high      Every producer ends each epoch with one     Murphi ``cgra_protocol``;
+     cannot report drain.                        end token, outputs merge them (4.4), and    bench ``test=reload``
+                                                 tied inputs are never routed or expected.
+R6   A reset of one FIFO side leaves   high      Each FIFO side is reset by either           bench ``test=reset_core``,
+     stale beats in the other.                   domain's reset, released together, and      ``test=reset_stream``,
+                                                 each reset lasts at least 20 ns             ``test=reset_both``
+                                                 (interface 2.2).
+R7   A core reset alone breaks         high      Egress holds the presented beat and         bench ``test=reset_core``
+     AXI4-Stream on both ports.                  closes an open packet with a null beat;
+                                                 ingress discards to the next ``tlast``
+                                                 (interface 2.3).
+R8   Epoch tags stall running PEs      high      A PE not under reload follows the epochs    Murphi ``cgra_protocol``;
+     and wrap.                                   of its port, and no flit of epoch E is      bench ``test=backpressure``
+                                                 sent while tag E-2 is live (6.2).
+R9   Flat hold at FF across a mesh     high      Mesh port budgets carry a -min of -50 ps    open: flat hold at FF and
+     boundary covers only about                  against the mean clock arrival, and the     skew script on the routed
+     35 ps of skew.                              tile clock pins are balanced by a           array
+                                                 scripted trunk (plan 6).
+R10  Locked ``cells`` are twice the    none      Not changed. The lock is a ceiling at       placed count in every run
+     planned sizes.                              twice the estimate, and the placed count    record
+                                                 is held to 28,000 and 14,000 through
+                                                 ``INSTR_DEPTH``.
+R11  14 um edge strips exceed the      medium    Both strips are 12 um.                      ``scripts/check_floorplan``
+     12 um channel limit.                                                                    in CI
+R12  The IR split has no margin and    low       Tile pitch a multiple of the M7 strap       open: per-instance IR
+     leaves the M6 between landings              pitch, tile IR fed at the M7 landings,      script on the routed array
+     uncounted.                                  hottest tile as power instance, each
+                                                 level aims about 10% under its share.
+R13  Reload length does not fit the    low       The route mask is a field of the            bench counts reload flits
+     sizing range.                               instruction, and a reload is                (``test=config``)
+                                                 ceil(40 x D / 32) payload flits plus
+                                                 one header (interface 5.2).
+R14  Shift-mode case analysis in the   medium    ``scan_en`` is free in the flow SDC and     open: sign-off timing in
+     flow leaves ICG-gated registers             held only in sign-off's modes.              mode ``shift``
+     untimed.
+===  ================================  ========  ==========================================  =============================
+
+1.2 Second review
+-----------------
+
+The second review found the cases below. Each held for the plan as first
+written.
+
+===  ================================  ========  ==========================================  =============================
+ID   Failing case                      Severity  Fix or reason for none                      Cover
+===  ================================  ========  ==========================================  =============================
+S1   A second packet for one tile,     high      A reload set is its own configuration       bench ``test=reload``;
+     held at the ingress, blocks the             packet in the stream, and the old epoch's   Murphi ``cgra_protocol``
+     old-epoch data that the first               data and end tokens always precede it, so
+     packet needs.                               a held packet never blocks a token that a
+                                                 reload waits for (interface 6.2).
+S2   Two producers share a running     high      Each crossbar output merges the end tokens  bench ``test=merge``;
+     PE's input across an epoch                  of its sources and passes no flit of epoch  Murphi ``cgra_switch_cycle``
+     boundary, and the PE mixes                  t+1 before the merged end token of t
+     epochs.                                     (interface 4.4).
+S3   An end token cannot be told       medium    Every last-marked data flit is an end       bench ``test=operands``
+     from a final result.                        token, never an operand, sent after the
+                                                 final result (interface 3.1).
+S4   Expected end-token counts do      medium    With merging at every output, each link     bench ``test=reload``
+     not fit in one header flit.                 carries exactly one end token per epoch,
+                                                 so the header needs one expect bit per
+                                                 input (interface 5.1).
+S5   A stream reset alone leaves a     high      A stream reset resets the whole array       bench ``test=reset_stream``
+     tile with half a configuration              (interface 2.2).
+     packet.
+S6   Egress packing is undefined for   medium    A beat carries whichever lanes have a word  bench ``test=egress``
+     unequal row traffic.                        of one tag, marked by ``m_axis_tkeep``,
+                                                 in order within a lane only (6.4).
+===  ================================  ========  ==========================================  =============================

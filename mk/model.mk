@@ -1,0 +1,111 @@
+# ============================================================================
+# model.mk : Murphi models of the link and reload protocol
+# ============================================================================
+
+MODEL_SRC   := model
+MODEL_DIR   := build/model
+CLEAN_DIRS  += $(MODEL_DIR)
+
+RUMUR        ?= rumur
+MODEL_CC     ?= cc
+MODEL_CFLAGS := -O2 -mcx16
+
+# The verifier takes its thread count when it is generated. Deadlock is
+# checked by the liveness property of each model, which also covers states
+# that only loop on themselves.
+MODEL_THREADS := 4
+RUMUR_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection off
+
+# A model that runs past five minutes must be cut down, so the run is
+# stopped and fails at that point.
+MODEL_LIMIT_S := 300
+
+# ----------------------------------------------------------------------------
+# Verifiers
+# ----------------------------------------------------------------------------
+$(MODEL_DIR):
+	mkdir -p $@
+
+$(MODEL_DIR)/%.c: $(MODEL_SRC)/%.m | $(MODEL_DIR)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# $(call model_summary,LOG): states and run time as the verifier reports them
+model_summary = grep -h 'states,' $(1) | sed 's/^[[:space:]]*//'
+
+# ----------------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------------
+.PHONY: model model-protocol model-switch model-faults
+
+model: model-protocol model-switch ## Murphi models of the protocol (outside CI)
+
+model-protocol: $(MODEL_DIR)/cgra_protocol.verifier ## message model of link, epoch and reload
+
+model-switch: $(MODEL_DIR)/cgra_switch_cycle.verifier ## cycle model of the switch
+
+model-protocol model-switch:
+	@log=$(MODEL_DIR)/$(basename $(notdir $<)).log; \
+	status=0; \
+	timeout $(MODEL_LIMIT_S) $< > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "$@: FAIL, past $(MODEL_LIMIT_S) s"; \
+	  exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $$log || ! grep -q 'states,' $$log; then \
+	  grep -h -A2 'error trace for\|violated' $$log || tail -n 12 $$log; \
+	  echo "$@: FAIL, see $$log"; \
+	  exit 1; \
+	fi; \
+	echo "$@: PASS, $$($(call model_summary,$$log))"
+
+# ----------------------------------------------------------------------------
+# Broken rules
+# ----------------------------------------------------------------------------
+# Each entry turns one rule switch of a model and names a word of the error
+# that the verifier must then report: model, switch, value, word.
+fault_end_token       := cgra_protocol     END_TOKEN_WAITS  false order
+fault_idle_cur        := cgra_protocol     LIVE_IDLE_CUR    true  tags
+fault_merge           := cgra_protocol     BREAK_MERGE      true  order
+fault_header          := cgra_protocol     BREAK_HEADER     true  held
+fault_live_tag        := cgra_protocol     BREAK_LIVE_TAG   true  tags
+fault_drain_pipe      := cgra_protocol     BREAK_DRAIN_PIPE true  drained
+fault_store           := cgra_protocol     BREAK_STORE      true  quiescent
+fault_tied            := cgra_protocol     BREAK_TIED       true  quiescent
+fault_cycle_end_token := cgra_switch_cycle END_TOKEN_WAITS  false order
+fault_cycle_lane      := cgra_switch_cycle LANE_HOLDS_SENT  false tags
+fault_cycle_credit    := cgra_switch_cycle BREAK_CREDIT     true  credits
+fault_cycle_stale     := cgra_switch_cycle BREAK_STALE      true  order
+
+MODEL_FAULTS := end_token idle_cur merge header live_tag drain_pipe store tied \
+                cycle_end_token cycle_lane cycle_credit cycle_stale
+
+# $(call model_fault_rules,NAME): copy of the model with one switch turned.
+# The copy is made on every run so that a changed entry is never checked
+# with an old verifier.
+define model_fault_rules
+$(MODEL_DIR)/fault_$(1).m: $(MODEL_SRC)/$(word 1,$(fault_$(1))).m FORCE | $(MODEL_DIR)
+	sed 's/^\(  $(word 2,$(fault_$(1))) *: *\)[a-z]*;/\1$(word 3,$(fault_$(1)));/' $$< > $$@
+	grep -q '^  $(word 2,$(fault_$(1))) *: *$(word 3,$(fault_$(1)));' $$@
+
+.PHONY: model-fault-$(1)
+model-fault-$(1): $(MODEL_DIR)/fault_$(1).verifier
+	@log=$(MODEL_DIR)/fault_$(1).log; \
+	status=0; \
+	timeout $(MODEL_LIMIT_S) $$< > $$$$log 2>&1 || status=$$$$?; \
+	if [ $$$$status -eq 1 ] && grep -q 'error trace for\|violated' $$$$log && grep -v 'further liveness' $$$$log | grep -q '$(word 4,$(fault_$(1)))'; then \
+	  echo "model-fault-$(1): caught, $$$$($(call model_summary,$$$$log))"; \
+	else \
+	  echo "model-fault-$(1): FAIL, $(word 2,$(fault_$(1))) = $(word 3,$(fault_$(1))) was not caught (exit $$$$status), see $$$$log"; \
+	  exit 1; \
+	fi
+endef
+
+$(foreach fault,$(MODEL_FAULTS),$(eval $(call model_fault_rules,$(fault))))
+
+model-faults: $(addprefix model-fault-,$(MODEL_FAULTS)) ## each model must fail on every broken rule

@@ -1,0 +1,970 @@
+-- ============================================================================
+-- cgra_protocol.m : message model of the link, epoch and reload protocol
+-- ============================================================================
+
+const
+  -- Size
+  BUFFER_DEPTH : 2;
+  QUEUE_DEPTH  : 2;
+  MAX_WORDS    : 1;
+  EPOCHS       : 5;
+  PE_PAYLOAD   : 2;
+  SCENARIOS    : 4;
+  STEPS        : 8;
+
+  -- Rule switches
+  -- An end token is held while another source of its output is an epoch
+  -- behind, as a data flit is, because otherwise it can overtake that source.
+  -- The cur of a PE counts as live only while its end token is pending,
+  -- because an idle PE that has moved ahead would show a third tag. Each
+  -- switch set the other way checks the rule as first written, and every
+  -- BREAK switch removes one rule to show that the model catches it.
+  END_TOKEN_WAITS  : true;
+  LIVE_IDLE_CUR    : false;
+  BREAK_MERGE      : false;
+  BREAK_HEADER     : false;
+  BREAK_LIVE_TAG   : false;
+  BREAK_DRAIN_PIPE : false;
+  BREAK_STORE      : false;
+  BREAK_TIED       : false;
+
+  -- Crossbar ports of the model
+  IN_WEST   : 0;
+  IN_NORTH  : 1;
+  IN_PE     : 2;
+  OUT_EAST  : 0;
+  OUT_PORT  : 1;
+
+type
+  TileIdx    : 0..1;
+  LinkIdx    : 0..2;
+  InputIdx   : 0..2;
+  OutputIdx  : 0..1;
+  EpochCount : 0..EPOCHS;
+  TagValue   : 0..3;
+  Scenario   : 0..SCENARIOS-1;
+  StepIdx    : 0..STEPS;
+  Target     : enum { TARGET_PE, TARGET_SWITCH };
+  FlitKind   : enum { DATA, END_TOKEN, HEADER, PAYLOAD };
+  ItemKind   : enum { ITEM_DATA, ITEM_CONFIG, ITEM_DONE };
+  CfgWay     : enum { WAY_LOCAL, WAY_EAST };
+  UnitState  : enum { UNIT_IDLE, UNIT_STORING, UNIT_DRAINING };
+  SetState   : enum { SET_NONE, SET_OPEN, SET_ENDED, SET_RELEASED };
+
+  Flit : record
+    kind   : FlitKind;
+    epoch  : EpochCount;
+    column : 0..1;
+    target : Target;
+    last   : boolean;
+  end;
+
+  Fifo : record
+    count : 0..BUFFER_DEPTH;
+    slot  : array [0..BUFFER_DEPTH-1] of Flit;
+  end;
+
+  Link : record
+    valid     : boolean;
+    flit      : Flit;
+    credits   : 0..BUFFER_DEPTH;
+    returning : 0..BUFFER_DEPTH;
+  end;
+
+  Pe : record
+    epoch        : EpochCount;
+    version      : EpochCount;
+    pending      : boolean;
+    count        : 0..QUEUE_DEPTH;
+    queue        : array [0..QUEUE_DEPTH-1] of EpochCount;
+    stage_valid  : boolean;
+    stage        : EpochCount;
+    result_valid : boolean;
+    result       : Flit;
+    held         : boolean;
+    hold         : EpochCount;
+  end;
+
+  Tile : record
+    west          : Fifo;
+    source        : array [InputIdx] of EpochCount;
+    taken         : array [InputIdx] of array [OutputIdx] of boolean;
+    way           : CfgWay;
+    pe            : Pe;
+    unit          : UnitState;
+    unit_target   : Target;
+    unit_epoch    : EpochCount;
+    unit_received : 0..PE_PAYLOAD;
+    switch_held   : boolean;
+    switch_hold   : EpochCount;
+    east_epoch    : EpochCount;
+  end;
+
+  Ingress : record
+    step        : StepIdx;
+    epoch       : EpochCount;
+    words       : 0..MAX_WORDS;
+    packet      : 0..2;
+    flit        : 0..PE_PAYLOAD;
+    outstanding : array [TileIdx] of boolean;
+    set         : SetState;
+    unapplied   : 0..2;
+  end;
+
+  Egress : record
+    fifo     : Fifo;
+    epoch    : EpochCount;
+    received : 0..2 * MAX_WORDS;
+  end;
+
+var
+  scenario : Scenario;
+  ingress  : Ingress;
+  link     : array [LinkIdx] of Link;
+  tile     : array [TileIdx] of Tile;
+  egress   : Egress;
+  sent     : array [EpochCount] of 0..MAX_WORDS;
+
+-- ============================================================================
+-- Stream script
+-- ============================================================================
+
+-- Scenario 0: one PE reload of tile 1 between epochs 0 and 1.
+-- Scenario 1: two packets for tile 1, the second behind the first.
+-- Scenario 2: PE reloads of tile 1 and then tile 0.
+-- Scenario 3: two reload sets, PE of tile 0 and then switch of tile 1.
+
+function Item(s : Scenario; step : StepIdx) : ItemKind;
+begin
+  if s = 3 then
+    switch step
+    case 0, 2, 4, 5, 6: return ITEM_DATA;
+    case 1, 3:          return ITEM_CONFIG;
+    else                return ITEM_DONE;
+    endswitch;
+  else
+    switch step
+    case 0, 2, 3, 4, 5: return ITEM_DATA;
+    case 1:             return ITEM_CONFIG;
+    else                return ITEM_DONE;
+    endswitch;
+  endif;
+end;
+
+function SetSize(s : Scenario) : 0..2;
+begin
+  if s = 1 | s = 2 then
+    return 2;
+  endif;
+  return 1;
+end;
+
+function PacketColumn(s : Scenario; step : StepIdx; packet : 0..2) : TileIdx;
+begin
+  if s = 2 & packet = 1 then
+    return 0;
+  endif;
+  if s = 3 & step = 1 then
+    return 0;
+  endif;
+  return 1;
+end;
+
+function PacketTarget(s : Scenario; step : StepIdx; packet : 0..2) : Target;
+begin
+  if s = 3 & step = 3 then
+    return TARGET_SWITCH;
+  endif;
+  return TARGET_PE;
+end;
+
+function PacketLength(target : Target) : 0..PE_PAYLOAD;
+begin
+  if target = TARGET_PE then
+    return PE_PAYLOAD;
+  endif;
+  return 1;
+end;
+
+-- ============================================================================
+-- Configuration of the tiles
+-- ============================================================================
+
+-- The ingress lane feeds the west input of tile 0, whose east output feeds
+-- tile 1, whose east output feeds the egress. Tile 0 multicasts its west input
+-- to its PE and east, and its PE result also goes east, so the link into
+-- tile 1 carries two merged producers. Every PE runs one PASS slot on its west
+-- input, and every north input is tied.
+
+-- Epochs are held as true counts and the hardware sees them modulo 4, so a
+-- tag that wraps into a live epoch fails the ordering checks.
+function Tag(e : EpochCount) : TagValue;
+begin
+  return e % 4;
+end;
+
+function ThroughMask(t : TileIdx; i : InputIdx; o : OutputIdx) : boolean;
+begin
+  if i = IN_WEST then
+    if t = 0 then
+      return true;
+    endif;
+    return o = OUT_PORT;
+  endif;
+  return false;
+end;
+
+function InMask(t : TileIdx; i : InputIdx; o : OutputIdx) : boolean;
+begin
+  if i = IN_PE then
+    return o = OUT_EAST;
+  endif;
+  return ThroughMask(t, i, o);
+end;
+
+function Expects(t : TileIdx; target : Target; i : InputIdx) : boolean;
+begin
+  if BREAK_TIED & i = IN_NORTH then
+    return true;
+  endif;
+  return target = TARGET_PE & i = IN_WEST;
+end;
+
+-- ============================================================================
+-- Queues and heads
+-- ============================================================================
+
+procedure Push(var f : Fifo; x : Flit);
+begin
+  assert f.count < BUFFER_DEPTH "flit into a full buffer";
+  f.slot[f.count] := x;
+  f.count := f.count + 1;
+end;
+
+procedure Pop(var f : Fifo);
+begin
+  for k : 0..BUFFER_DEPTH-2 do
+    if k + 1 < f.count then
+      f.slot[k] := f.slot[k+1];
+    else
+      undefine f.slot[k];
+    endif;
+  endfor;
+  undefine f.slot[BUFFER_DEPTH-1];
+  f.count := f.count - 1;
+end;
+
+function HasHead(t : TileIdx; i : InputIdx) : boolean;
+begin
+  if i = IN_WEST then
+    return tile[t].west.count > 0;
+  endif;
+  if i = IN_PE then
+    return tile[t].pe.result_valid;
+  endif;
+  return false;
+end;
+
+function Head(t : TileIdx; i : InputIdx) : Flit;
+begin
+  if i = IN_WEST then
+    return tile[t].west.slot[0];
+  endif;
+  return tile[t].pe.result;
+end;
+
+function HeadKind(t : TileIdx; i : InputIdx) : FlitKind;
+var x : Flit;
+begin
+  x := Head(t, i);
+  return x.kind;
+end;
+
+function MakeData(e : EpochCount) : Flit;
+var f : Flit;
+begin
+  f.kind := DATA;
+  f.epoch := e;
+  f.last := false;
+  undefine f.column;
+  undefine f.target;
+  return f;
+end;
+
+function MakeEnd(e : EpochCount) : Flit;
+var f : Flit;
+begin
+  f := MakeData(e);
+  f.kind := END_TOKEN;
+  return f;
+end;
+
+-- ============================================================================
+-- Epoch merge at a crossbar output
+-- ============================================================================
+
+-- Source of output o an epoch behind tag
+function SourceBehind(t : TileIdx; o : OutputIdx; tag : TagValue) : boolean;
+begin
+  return exists j : InputIdx do
+    InMask(t, j, o) & Tag(tile[t].source[j]) = (tag + 3) % 4
+  endexists;
+end;
+
+-- Last end token of its epoch at output o
+function LastEnd(t : TileIdx; i : InputIdx; o : OutputIdx; tag : TagValue) : boolean;
+begin
+  if BREAK_MERGE then
+    return true;
+  endif;
+  return forall j : InputIdx do
+    j = i
+    | !InMask(t, j, o)
+    | Tag(tile[t].source[j]) != tag
+    | (tile[t].taken[j][o] & HasHead(t, j) & HeadKind(t, j) = END_TOKEN)
+  endforall;
+end;
+
+function PortReady(t : TileIdx; x : Flit) : boolean;
+begin
+  if x.kind = DATA then
+    return tile[t].pe.count < QUEUE_DEPTH;
+  endif;
+  return !tile[t].pe.pending;
+end;
+
+function EastFree(t : TileIdx) : boolean;
+begin
+  return !link[t+1].valid & link[t+1].credits > 0;
+end;
+
+-- ============================================================================
+-- Live tags
+-- ============================================================================
+
+function FlitLive(x : Flit; tag : TagValue) : boolean;
+begin
+  return (x.kind = DATA | x.kind = END_TOKEN) & Tag(x.epoch) = tag;
+end;
+
+function FifoLive(f : Fifo; tag : TagValue) : boolean;
+begin
+  return exists k : 0..BUFFER_DEPTH-1 do
+    k < f.count & FlitLive(f.slot[k], tag)
+  endexists;
+end;
+
+function PeLive(p : Pe; tag : TagValue) : boolean;
+begin
+  if exists k : 0..QUEUE_DEPTH-1 do k < p.count & Tag(p.queue[k]) = tag endexists then
+    return true;
+  endif;
+  if p.stage_valid & Tag(p.stage) = tag then
+    return true;
+  endif;
+  if p.result_valid & FlitLive(p.result, tag) then
+    return true;
+  endif;
+  if Tag(p.epoch) = tag & (LIVE_IDLE_CUR | p.pending) then
+    return true;
+  endif;
+  return false;
+end;
+
+function Live(tag : TagValue) : boolean;
+begin
+  if exists l : LinkIdx do link[l].valid & FlitLive(link[l].flit, tag) endexists then
+    return true;
+  endif;
+  if FifoLive(egress.fifo, tag) then
+    return true;
+  endif;
+  return exists t : TileIdx do
+    FifoLive(tile[t].west, tag) | PeLive(tile[t].pe, tag)
+  endexists;
+end;
+
+function LiveCount() : 0..4;
+var n : 0..4;
+begin
+  n := 0;
+  for tag : TagValue do
+    if Live(tag) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function OldFlit(x : Flit; n : EpochCount) : boolean;
+begin
+  return (x.kind = DATA | x.kind = END_TOKEN) & x.epoch < n;
+end;
+
+-- Old flit bound for the PE of tile t
+function OldWorkFor(t : TileIdx; n : EpochCount) : boolean;
+var p : Pe;
+begin
+  for u : TileIdx do
+    if u <= t then
+      p := tile[u].pe;
+      if link[u].valid & OldFlit(link[u].flit, n) then
+        return true;
+      endif;
+      if exists k : 0..BUFFER_DEPTH-1 do k < tile[u].west.count & OldFlit(tile[u].west.slot[k], n) endexists then
+        return true;
+      endif;
+      if exists k : 0..QUEUE_DEPTH-1 do k < p.count & p.queue[k] < n endexists then
+        return true;
+      endif;
+      if p.stage_valid & p.stage < n then
+        return true;
+      endif;
+      if p.result_valid & (u = t | OldFlit(p.result, n)) then
+        return true;
+      endif;
+      if u < t & p.epoch < n then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- ============================================================================
+-- Start
+-- ============================================================================
+
+ruleset s : Scenario do
+  startstate "start"
+  begin
+    scenario := s;
+
+    ingress.step := 0;
+    ingress.epoch := 0;
+    ingress.words := 0;
+    ingress.packet := 0;
+    ingress.flit := 0;
+    for t : TileIdx do
+      ingress.outstanding[t] := false;
+    endfor;
+    ingress.set := SET_NONE;
+    ingress.unapplied := 0;
+
+    for l : LinkIdx do
+      link[l].valid := false;
+      undefine link[l].flit;
+      link[l].credits := BUFFER_DEPTH;
+      link[l].returning := 0;
+    endfor;
+
+    for t : TileIdx do
+      tile[t].west.count := 0;
+      undefine tile[t].west.slot;
+      for i : InputIdx do
+        tile[t].source[i] := 0;
+        for o : OutputIdx do
+          tile[t].taken[i][o] := false;
+        endfor;
+      endfor;
+      undefine tile[t].way;
+      tile[t].pe.epoch := 0;
+      tile[t].pe.version := 0;
+      tile[t].pe.pending := false;
+      tile[t].pe.count := 0;
+      undefine tile[t].pe.queue;
+      tile[t].pe.stage_valid := false;
+      undefine tile[t].pe.stage;
+      tile[t].pe.result_valid := false;
+      undefine tile[t].pe.result;
+      tile[t].pe.held := false;
+      undefine tile[t].pe.hold;
+      tile[t].unit := UNIT_IDLE;
+      undefine tile[t].unit_target;
+      undefine tile[t].unit_epoch;
+      undefine tile[t].unit_received;
+      tile[t].switch_held := false;
+      undefine tile[t].switch_hold;
+      tile[t].east_epoch := 0;
+    endfor;
+
+    egress.fifo.count := 0;
+    undefine egress.fifo.slot;
+    egress.epoch := 0;
+    egress.received := 0;
+    undefine sent;
+  end;
+end;
+
+-- ============================================================================
+-- Ingress and controller
+-- ============================================================================
+
+function IngressMaySend(tag : TagValue) : boolean;
+begin
+  if BREAK_LIVE_TAG then
+    return true;
+  endif;
+  return !Live((tag + 2) % 4);
+end;
+
+function DataMayStart() : boolean;
+begin
+  return ingress.set = SET_NONE | ingress.set = SET_RELEASED;
+end;
+
+rule "ingress data word"
+  Item(scenario, ingress.step) = ITEM_DATA
+  & !link[0].valid & link[0].credits > 0
+  & ingress.words < MAX_WORDS
+  & DataMayStart()
+  & IngressMaySend(Tag(ingress.epoch))
+==>
+begin
+  link[0].valid := true;
+  link[0].flit := MakeData(ingress.epoch);
+  link[0].credits := link[0].credits - 1;
+  ingress.words := ingress.words + 1;
+  sent[ingress.epoch] := ingress.words;
+  ingress.set := SET_NONE;
+end;
+
+rule "ingress end token"
+  Item(scenario, ingress.step) = ITEM_DATA
+  & !link[0].valid & link[0].credits > 0
+  & DataMayStart()
+  & IngressMaySend(Tag(ingress.epoch))
+==>
+begin
+  link[0].valid := true;
+  link[0].flit := MakeEnd(ingress.epoch);
+  link[0].credits := link[0].credits - 1;
+  sent[ingress.epoch] := ingress.words;
+  ingress.words := 0;
+  ingress.epoch := ingress.epoch + 1;
+  ingress.step := ingress.step + 1;
+  ingress.set := SET_NONE;
+end;
+
+rule "ingress configuration flit"
+  Item(scenario, ingress.step) = ITEM_CONFIG
+  & !link[0].valid & link[0].credits > 0
+==>
+var
+  column : TileIdx;
+  target : Target;
+  f      : Flit;
+begin
+  column := PacketColumn(scenario, ingress.step, ingress.packet);
+  target := PacketTarget(scenario, ingress.step, ingress.packet);
+
+  if ingress.flit = 0 then
+    if (ingress.outstanding[column] & !BREAK_HEADER) | !IngressMaySend(Tag(ingress.epoch)) then
+      return;
+    endif;
+    f.kind := HEADER;
+    f.column := column;
+    f.target := target;
+    ingress.outstanding[column] := true;
+    ingress.unapplied := ingress.unapplied + 1;
+    ingress.set := SET_OPEN;
+  else
+    f.kind := PAYLOAD;
+    undefine f.column;
+    undefine f.target;
+  endif;
+  f.epoch := ingress.epoch;
+  f.last := ingress.flit = PacketLength(target);
+
+  link[0].valid := true;
+  link[0].flit := f;
+  link[0].credits := link[0].credits - 1;
+
+  if f.last then
+    ingress.flit := 0;
+    if ingress.packet + 1 = SetSize(scenario) then
+      ingress.packet := 0;
+      ingress.step := ingress.step + 1;
+      ingress.set := SET_ENDED;
+    else
+      ingress.packet := ingress.packet + 1;
+    endif;
+  else
+    ingress.flit := ingress.flit + 1;
+  endif;
+end;
+
+rule "controller release"
+  ingress.set = SET_ENDED & ingress.unapplied = 0
+==>
+begin
+  for t : TileIdx do
+    if tile[t].pe.held & Tag(tile[t].pe.hold) = Tag(ingress.epoch) then
+      tile[t].pe.held := false;
+      undefine tile[t].pe.hold;
+    endif;
+    if tile[t].switch_held & Tag(tile[t].switch_hold) = Tag(ingress.epoch) then
+      tile[t].switch_held := false;
+      undefine tile[t].switch_hold;
+    endif;
+  endfor;
+  ingress.set := SET_RELEASED;
+end;
+
+-- ============================================================================
+-- Links
+-- ============================================================================
+
+ruleset l : LinkIdx do
+  rule "link transfer"
+    link[l].valid
+  ==>
+  begin
+    if l = 2 then
+      Push(egress.fifo, link[l].flit);
+    else
+      Push(tile[l].west, link[l].flit);
+    endif;
+    link[l].valid := false;
+    undefine link[l].flit;
+  end;
+
+  rule "credit return"
+    link[l].returning > 0
+  ==>
+  begin
+    link[l].returning := link[l].returning - 1;
+    link[l].credits := link[l].credits + 1;
+    assert link[l].credits <= BUFFER_DEPTH "credit overflow";
+  end;
+end;
+
+-- ============================================================================
+-- Crossbar
+-- ============================================================================
+
+procedure Leave(t : TileIdx; i : InputIdx);
+var x : Flit;
+begin
+  x := Head(t, i);
+  for o : OutputIdx do
+    tile[t].taken[i][o] := false;
+  endfor;
+  if x.kind = END_TOKEN then
+    tile[t].source[i] := tile[t].source[i] + 1;
+  endif;
+  if i = IN_WEST then
+    Pop(tile[t].west);
+    link[t].returning := link[t].returning + 1;
+  else
+    tile[t].pe.result_valid := false;
+    undefine tile[t].pe.result;
+  endif;
+end;
+
+procedure SendEast(t : TileIdx; x : Flit);
+begin
+  if x.kind = DATA | x.kind = END_TOKEN then
+    assert x.epoch = tile[t].east_epoch "flit leaves an output out of epoch order";
+    if x.kind = END_TOKEN then
+      tile[t].east_epoch := tile[t].east_epoch + 1;
+    endif;
+  endif;
+  link[t+1].valid := true;
+  link[t+1].flit := x;
+  link[t+1].credits := link[t+1].credits - 1;
+end;
+
+procedure DeliverPort(t : TileIdx; x : Flit);
+var expect : EpochCount;
+begin
+  expect := tile[t].pe.epoch;
+  if tile[t].pe.pending then
+    expect := expect + 1;
+  endif;
+  assert x.epoch = expect "operand port out of epoch order";
+  if x.kind = DATA then
+    tile[t].pe.queue[tile[t].pe.count] := x.epoch;
+    tile[t].pe.count := tile[t].pe.count + 1;
+  else
+    tile[t].pe.pending := true;
+  endif;
+end;
+
+ruleset t : TileIdx; i : InputIdx; o : OutputIdx do
+  rule "crossbar grant"
+    HasHead(t, i)
+    & (HeadKind(t, i) = DATA | HeadKind(t, i) = END_TOKEN)
+    & InMask(t, i, o)
+    & !tile[t].taken[i][o]
+  ==>
+  var
+    x    : Flit;
+    last : boolean;
+  begin
+    x := Head(t, i);
+
+    -- Epoch order and switch hold
+    if x.kind = DATA | END_TOKEN_WAITS then
+      if SourceBehind(t, o, Tag(x.epoch)) then
+        return;
+      endif;
+    endif;
+    if x.kind = DATA & i != IN_PE & tile[t].switch_held & Tag(tile[t].switch_hold) = Tag(x.epoch) then
+      return;
+    endif;
+
+    -- Take or merge
+    last := x.kind = DATA | LastEnd(t, i, o, Tag(x.epoch));
+    if last then
+      if o = OUT_EAST then
+        if !EastFree(t) then
+          return;
+        endif;
+        SendEast(t, x);
+      else
+        if !PortReady(t, x) then
+          return;
+        endif;
+        DeliverPort(t, x);
+      endif;
+    endif;
+    tile[t].taken[i][o] := true;
+
+    if forall p : OutputIdx do !InMask(t, i, p) | tile[t].taken[i][p] endforall then
+      Leave(t, i);
+    endif;
+  end;
+end;
+
+-- ============================================================================
+-- Configuration flits and configuration unit
+-- ============================================================================
+
+function PeDrained(t : TileIdx; n : EpochCount) : boolean;
+var p : Pe;
+begin
+  p := tile[t].pe;
+  if BREAK_DRAIN_PIPE then
+    return Tag(p.epoch) = Tag(n);
+  endif;
+  return Tag(p.epoch) = Tag(n) & !p.stage_valid & !p.result_valid;
+end;
+
+ruleset t : TileIdx do
+  rule "configuration flit"
+    tile[t].west.count > 0
+    & (tile[t].west.slot[0].kind = HEADER | tile[t].west.slot[0].kind = PAYLOAD)
+  ==>
+  var
+    x     : Flit;
+    local : boolean;
+  begin
+    x := tile[t].west.slot[0];
+    if x.kind = HEADER then
+      local := x.column = 0;
+    else
+      local := tile[t].way = WAY_LOCAL;
+    endif;
+
+    if local then
+      if BREAK_STORE & x.kind = HEADER & x.target = TARGET_PE & !PeDrained(t, x.epoch) then
+        return;
+      endif;
+      if x.kind = HEADER then
+        assert tile[t].unit = UNIT_IDLE "configuration flit while a packet is held";
+        tile[t].unit := UNIT_STORING;
+        tile[t].unit_target := x.target;
+        tile[t].unit_epoch := x.epoch;
+        tile[t].unit_received := 0;
+        tile[t].way := WAY_LOCAL;
+      else
+        assert tile[t].unit = UNIT_STORING "payload without a header";
+        tile[t].unit_received := tile[t].unit_received + 1;
+      endif;
+      if x.last then
+        undefine tile[t].way;
+        undefine tile[t].unit_received;
+        tile[t].unit := UNIT_DRAINING;
+        if tile[t].unit_target = TARGET_PE then
+          tile[t].pe.held := true;
+          tile[t].pe.hold := tile[t].unit_epoch;
+        else
+          tile[t].switch_held := true;
+          tile[t].switch_hold := tile[t].unit_epoch;
+        endif;
+      endif;
+    else
+      assert t = 0 "configuration flit for a column beyond the row";
+      if !EastFree(t) then
+        return;
+      endif;
+      if x.kind = HEADER then
+        x.column := 0;
+        tile[t].way := WAY_EAST;
+      endif;
+      if x.last then
+        undefine tile[t].way;
+      endif;
+      SendEast(t, x);
+    endif;
+
+    Pop(tile[t].west);
+    link[t].returning := link[t].returning + 1;
+  end;
+
+  rule "reload write"
+    tile[t].unit = UNIT_DRAINING
+  ==>
+  var
+    n : EpochCount;
+  begin
+    n := tile[t].unit_epoch;
+
+    -- Drain
+    if tile[t].unit_target = TARGET_PE then
+      if !PeDrained(t, n) then
+        return;
+      endif;
+    else
+      for i : InputIdx do
+        if i != IN_PE & (exists o : OutputIdx do ThroughMask(t, i, o) endexists) & Tag(tile[t].source[i]) != Tag(n) then
+          return;
+        endif;
+      endfor;
+    endif;
+    for i : InputIdx do
+      if Expects(t, tile[t].unit_target, i) & Tag(tile[t].source[i]) != Tag(n) then
+        return;
+      endif;
+    endfor;
+
+    -- Write
+    if tile[t].unit_target = TARGET_PE then
+      assert tile[t].pe.epoch = n "reload of a PE that is not in its new epoch";
+      assert !OldWorkFor(t, n) "reload before the old epoch has drained";
+      tile[t].pe.version := n;
+      tile[t].source[IN_PE] := n;
+    else
+      for i : InputIdx do
+        if i != IN_PE & !(exists o : OutputIdx do ThroughMask(t, i, o) endexists) then
+          tile[t].source[i] := n;
+        endif;
+      endfor;
+    endif;
+
+    -- Reload done
+    tile[t].unit := UNIT_IDLE;
+    undefine tile[t].unit_target;
+    undefine tile[t].unit_epoch;
+    ingress.outstanding[t] := false;
+    ingress.unapplied := ingress.unapplied - 1;
+  end;
+end;
+
+-- ============================================================================
+-- PE
+-- ============================================================================
+
+function PeHeld(p : Pe) : boolean;
+begin
+  return p.held & Tag(p.hold) = Tag(p.epoch);
+end;
+
+ruleset t : TileIdx do
+  rule "pe fire"
+    tile[t].pe.count > 0
+    & Tag(tile[t].pe.queue[0]) = Tag(tile[t].pe.epoch)
+    & !PeHeld(tile[t].pe)
+    & !tile[t].pe.stage_valid
+  ==>
+  var
+    operand : EpochCount;
+  begin
+    operand := tile[t].pe.queue[0];
+    assert operand = tile[t].pe.epoch "PE fires on an operand of another epoch";
+    assert operand >= tile[t].pe.version "PE fires an old operand on a new program";
+    for k : 0..QUEUE_DEPTH-2 do
+      if k + 1 < tile[t].pe.count then
+        tile[t].pe.queue[k] := tile[t].pe.queue[k+1];
+      else
+        undefine tile[t].pe.queue[k];
+      endif;
+    endfor;
+    undefine tile[t].pe.queue[QUEUE_DEPTH-1];
+    tile[t].pe.count := tile[t].pe.count - 1;
+    tile[t].pe.stage_valid := true;
+    tile[t].pe.stage := operand;
+  end;
+
+  rule "pe result"
+    tile[t].pe.stage_valid & !tile[t].pe.result_valid
+  ==>
+  begin
+    tile[t].pe.result_valid := true;
+    tile[t].pe.result := MakeData(tile[t].pe.stage);
+    tile[t].pe.stage_valid := false;
+    undefine tile[t].pe.stage;
+  end;
+
+  rule "pe end of epoch"
+    tile[t].pe.pending
+    & !(tile[t].pe.count > 0 & Tag(tile[t].pe.queue[0]) = Tag(tile[t].pe.epoch))
+    & !tile[t].pe.stage_valid
+    & !tile[t].pe.result_valid
+    & !PeHeld(tile[t].pe)
+  ==>
+  begin
+    assert tile[t].pe.epoch < EPOCHS "PE ends an epoch that was never sent";
+    tile[t].pe.result_valid := true;
+    tile[t].pe.result := MakeEnd(tile[t].pe.epoch);
+    tile[t].pe.epoch := tile[t].pe.epoch + 1;
+    tile[t].pe.pending := false;
+  end;
+end;
+
+-- ============================================================================
+-- Egress
+-- ============================================================================
+
+rule "egress beat"
+  egress.fifo.count > 0
+==>
+var
+  x : Flit;
+begin
+  x := egress.fifo.slot[0];
+  assert x.kind = DATA | x.kind = END_TOKEN "configuration flit at the egress";
+  assert x.epoch = egress.epoch "egress out of epoch order";
+  assert !isundefined(sent[x.epoch]) "egress ahead of the ingress";
+  if x.kind = DATA then
+    assert egress.received < 2 * sent[x.epoch] "token duplicated";
+    egress.received := egress.received + 1;
+  else
+    assert egress.received = 2 * sent[x.epoch] "token lost";
+    egress.received := 0;
+    egress.epoch := egress.epoch + 1;
+    undefine sent[x.epoch];
+  endif;
+  Pop(egress.fifo);
+  link[2].returning := link[2].returning + 1;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "at most two tags live"
+  LiveCount() <= 2;
+
+invariant "credits match buffer space"
+  forall l : LinkIdx do
+    link[l].credits + link[l].returning + (link[l].valid ? 1 : 0)
+      + (l = 2 ? egress.fifo.count : tile[l].west.count) = BUFFER_DEPTH
+  endforall;
+
+liveness "quiescent"
+  Item(scenario, ingress.step) = ITEM_DONE
+  & egress.epoch = EPOCHS
+  & ingress.set != SET_OPEN & ingress.set != SET_ENDED
+  & forall t : TileIdx do tile[t].unit = UNIT_IDLE & tile[t].west.count = 0 endforall;
