@@ -210,8 +210,8 @@ route fields of all its D slots. A mask with several bits set multicasts:
 the flit leaves its input once every output in its mask has taken it, and
 the outputs take it independently. A mask of 0 at a buffer head blocks that
 input; a correct configuration never routes traffic into an input whose mask
-is 0. A PE result whose mask is 0 leaves at once and goes nowhere, and a PE
-end token with a route union of 0 still counts in E(4+p).
+is 0. A PE result whose route is 0 is not sent, and a PE end token with a
+route union of 0 is not sent either but still counts in E(4+p).
 
 A flit delivered to a PE operand port carries the index of the crossbar
 input it came from.
@@ -333,7 +333,10 @@ op    Name    Result r
 ====  ======  ===============================================
 
 MULS and MACS take both factors from operand A, so that one token feeds a
-multiply. When ``tok_a`` and ``tok_b`` are both 1 and ``src_a`` equals
+multiply; a B token named by such a slot is taken and ignored. NOP and op 15
+name no token operand, but their route fields count in the route union. An
+operation that takes acc as a multiply factor waits up to two cycles for the
+previous result, so one firing per cycle needs the factors from a token. When ``tok_a`` and ``tok_b`` are both 1 and ``src_a`` equals
 ``src_b``, both operands are the same single token; the configuration
 generator rejects such a program, and the hardware outcome is only defined
 so that it is not left open.
@@ -359,7 +362,10 @@ cur with its route union (none if the union is 0), and then sets cur to
 cur+1, pc and acc to 0, and clears the pending state.
 
 A PE whose route union is 0 and whose program names no token operand is
-inactive. An inactive PE neither fires nor counts towards the live tags.
+inactive. An inactive PE neither fires nor counts towards the live tags. The
+cur of an active PE counts as live while a firing is in flight, an end token
+is pending, or a slot of its program has no token operand (it can make
+tokens of tag cur on its own).
 
 4.7 Route table
 ---------------
@@ -381,7 +387,9 @@ then acts as follows.
 =====  =============================================================================
 Step   Action
 =====  =============================================================================
-1      Hold the target: a held PE does not fire or end an epoch while cur = n. For
+1      Hold the target from the final flit of the packet: a held PE does not
+       fire or end an epoch while cur = n, nor at all between its first slot
+       write and the commit. For
        the switch, no flit of tag n (data or end token) leaves a
        neighbour input.
 2      Wait for drain. PE target: the PE is inactive, or cur = n and its pipeline
@@ -399,7 +407,10 @@ The configuration unit stores one packet at a time. A configuration flit
 that arrives while a packet is held (from its header to step 4) is dropped
 and sets ``sideband_error``; the array's ingress never sends one. A header
 with target 5 to 7 is taken with its payload-free length of one flit, has no
-other effect, and pulses ``sideband_reload_done``.
+other effect, and pulses ``sideband_reload_done``. A packet whose length does
+not match its target (``last`` early or late) is dropped without
+``sideband_reload_done``, clears the hold its header set, and sets
+``sideband_error``. ``sideband_release`` releases every hold of its tag.
 
 4.9 Sideband
 ------------
@@ -407,7 +418,8 @@ other effect, and pulses ``sideband_reload_done``.
 ``sideband_live_tags[t]`` is 1 when tag t is held anywhere in the tile: in a
 neighbour input buffer or output register (data flits and end tokens), a
 register between the crossbar and a PE, a PE queue, a PE pipeline stage or
-result path, or as cur of an active PE. It is registered once, one cycle
+result path, or as cur of an active PE under the condition of 4.6. It is
+registered once, one cycle
 behind the state. Every register that holds a token counts, so that a
 token moving between two registers, or between two tiles whose reports have
 the same delay, is never missing from the report.
@@ -473,7 +485,7 @@ s_axis_tlast             in     1       final beat of a packet
 s_axis_tvalid            in     1
 s_axis_tready            out    1
 m_axis_tdata             out    128     lane r is bits 32r+31:32r
-m_axis_tkeep             out    16      4'hF for each lane that carries a word
+m_axis_tkeep             out    16      4'hF for each lane that carries data
 m_axis_tuser             out    7       3:0 end token on lane r, 5:4 tag, 6 error
 m_axis_tlast             out    1       the beat carries at least one end token
 m_axis_tvalid            out    1
@@ -551,7 +563,8 @@ tag, and takes whichever lanes have such a word at its head. Lanes are taken
 in rotating priority: the lane after the one that set the tag of the
 previous beat sets the tag of the next. A data flit is sent as its data word
 with ``m_axis_tkeep`` 4'hF for that lane. An end token is sent as a word of 0
-with its end flag set in ``m_axis_tuser[3:0]``, and sets ``m_axis_tlast``.
+with ``m_axis_tkeep`` 4'h0 for that lane and its end flag set in
+``m_axis_tuser[3:0]``, and sets ``m_axis_tlast``.
 ``m_axis_tuser[5:4]`` gives the beat's tag. Order is kept within a lane
 only. ``m_axis_tuser[6]`` is the array error, sticky until reset.
 
@@ -573,4 +586,6 @@ Per epoch, every slot's token inputs receive equal    the PE never ends the epoc
 numbers of tokens, matching the program.
 Two operands of one slot never name the same input.   both take one token (4.6)
 The expect mask names only routed inputs.             the reload never completes
+A reload leaves no queued token on an input that the   the token stays queued and
+new program does not name.                             the epoch never ends
 ===================================================  =============================

@@ -1,0 +1,416 @@
+// ============================================================================
+// cgra_switch.sv : 8x8 flit crossbar with epoch merge
+// ============================================================================
+
+module cgra_switch
+  import cgra_pkg::*;
+(
+  input  logic                         core_clk,
+  input  logic                         rst_n,
+
+  input  logic [NEIGHBORS-1:0][35:0]   mesh_flit_in,
+  input  logic [NEIGHBORS-1:0]         mesh_valid_in,
+  output logic [NEIGHBORS-1:0]         mesh_credit_out,
+  output logic [NEIGHBORS-1:0][35:0]   mesh_flit_out,
+  output logic [NEIGHBORS-1:0]         mesh_valid_out,
+  input  logic [NEIGHBORS-1:0]         mesh_credit_in,
+
+  output logic [PES-1:0]               pe_port_valid,
+  output logic [PES-1:0][2:0]          pe_port_src,
+  output logic [PES-1:0]               pe_port_end,
+  output logic [PES-1:0][1:0]          pe_port_tag,
+  output logic [PES-1:0][31:0]         pe_port_data,
+  input  logic [PES-1:0][7:0]          pe_port_ready,
+  input  logic [PES-1:0]               pe_port_end_ready,
+
+  input  logic [PES-1:0]               pe_result_valid,
+  input  logic [PES-1:0][35:0]         pe_result_flit,
+  input  logic [PES-1:0][7:0]          pe_result_mask,
+  output logic [PES-1:0]               pe_result_pop,
+  input  logic [PES-1:0][7:0]          pe_route_union,
+
+  output logic                         cfg_valid,
+  output logic [35:0]                  cfg_flit,
+  input  logic                         route_write,
+  input  logic [31:0]                  route_masks,
+  output logic [31:0]                  route_table,
+  input  logic                         switch_hold,
+  input  logic [1:0]                   switch_hold_tag,
+  output logic [PORTS-1:0][1:0]        source_epoch,
+  input  logic                         epoch_set,
+  input  logic [PORTS-1:0]             epoch_set_mask,
+  input  logic [1:0]                   epoch_set_tag,
+  output logic [3:0]                   live_tags,
+  output logic                         error
+);
+
+  // ==========================================================================
+  // Crossbar inputs
+  // ==========================================================================
+
+  logic [NEIGHBORS-1:0][FLIT_W-1:0] buffer_flit;
+  logic [NEIGHBORS-1:0]             buffer_valid;
+  logic [NEIGHBORS-1:0]             overflow;
+  logic [NEIGHBORS-1:0][3:0]        input_live_tags;
+  logic [PORTS-1:0]                 pop;
+
+  for (genvar d = 0; d < NEIGHBORS; d++) begin : g_input
+    switch_input u_input (
+      .core_clk   (core_clk),
+      .rst_n      (rst_n),
+      .flit_in    (mesh_flit_in[d]),
+      .valid_in   (mesh_valid_in[d]),
+      .pop        (pop[d]),
+      .head_flit  (buffer_flit[d]),
+      .head_valid (buffer_valid[d]),
+      .credit_out (mesh_credit_out[d]),
+      .overflow   (overflow[d]),
+      .live_tags  (input_live_tags[d])
+    );
+  end
+
+  // Through masks
+  logic [NEIGHBORS-1:0][PORTS-1:0] through_mask;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      through_mask <= '0;
+    end else if (route_write) begin
+      through_mask <= route_masks;
+    end
+  end
+
+  assign route_table = through_mask;
+
+  // West configuration packet state
+  logic west_in_packet;
+  logic west_to_east;
+  logic west_header;
+  logic west_cfg;
+  logic west_to_config;
+
+  assign west_cfg       = buffer_valid[DIR_WEST] & buffer_flit[DIR_WEST][CFG_BIT];
+  assign west_header    = ~west_in_packet;
+  assign west_to_config = west_cfg & (west_in_packet ? ~west_to_east : ~buffer_flit[DIR_WEST][HDR_COLUMN_BIT]);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      west_in_packet <= 1'b0;
+      west_to_east   <= 1'b0;
+    end else if (pop[DIR_WEST] && west_cfg) begin
+      west_in_packet <= ~buffer_flit[DIR_WEST][LAST_BIT];
+      if (west_header) begin
+        west_to_east <= buffer_flit[DIR_WEST][HDR_COLUMN_BIT];
+      end
+    end
+  end
+
+  assign cfg_valid = west_to_config;
+  assign cfg_flit  = buffer_flit[DIR_WEST];
+
+  // Head of every input. A bypassed head leaves without the crossbar, either
+  // to the configuration unit or dropped as misplaced configuration.
+  logic [PORTS-1:0][FLIT_W-1:0] head_flit;
+  logic [PORTS-1:0]             head_valid;
+  logic [PORTS-1:0][PORTS-1:0]  head_route;
+  logic [PORTS-1:0]             head_cfg;
+  logic [PORTS-1:0]             head_end;
+  logic [PORTS-1:0][1:0]        head_tag;
+  logic [PORTS-1:0]             head_bypass;
+  logic [PORTS-1:0]             head_held;
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_head
+    if (i == DIR_WEST) begin : g_west
+      // Only the west input carries configuration. A header for column 1
+      // leaves east with its column bit cleared.
+      assign head_flit[i]   = buffer_flit[i] & ~(FLIT_W'(west_cfg & west_header) << HDR_COLUMN_BIT);
+      assign head_valid[i]  = buffer_valid[i];
+      assign head_cfg[i]    = buffer_flit[i][CFG_BIT];
+      assign head_route[i]  = head_cfg[i] ? PORTS'(1 << DIR_EAST) : through_mask[i];
+      assign head_bypass[i] = west_to_config;
+    end else if (i < NEIGHBORS) begin : g_neighbor
+      assign head_flit[i]   = buffer_flit[i];
+      assign head_valid[i]  = buffer_valid[i];
+      assign head_cfg[i]    = buffer_flit[i][CFG_BIT];
+      assign head_route[i]  = through_mask[i];
+      assign head_bypass[i] = buffer_valid[i] & buffer_flit[i][CFG_BIT];
+    end else begin : g_result
+      assign head_flit[i]   = pe_result_flit[i - NEIGHBORS];
+      assign head_valid[i]  = pe_result_valid[i - NEIGHBORS];
+      assign head_cfg[i]    = 1'b0;
+      assign head_route[i]  = pe_result_mask[i - NEIGHBORS];
+      assign head_bypass[i] = 1'b0;
+    end
+
+    assign head_end[i] = ~head_cfg[i] & head_flit[i][LAST_BIT];
+    assign head_tag[i] = head_flit[i][TAG_LSB +: 2];
+
+    if (i < NEIGHBORS) begin : g_hold
+      assign head_held[i] = switch_hold & ~head_cfg[i] & (head_tag[i] == switch_hold_tag);
+    end else begin : g_no_hold
+      assign head_held[i] = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Source epochs and the merge snapshot
+  // ==========================================================================
+
+  // Source set of each output: through masks and PE route unions
+  logic [PORTS-1:0][PORTS-1:0] source_mask;
+  logic [PORTS-1:0][PORTS-1:0] served;
+  logic [PORTS-1:0][1:0]       epoch;
+  logic [PORTS-1:0][1:0]       epoch_last;
+
+  assign source_mask  = {pe_route_union, through_mask};
+  assign source_epoch = epoch;
+
+  function automatic logic at_least_two(input logic [PORTS-1:0] hits);
+    logic one;
+    logic two;
+    one = 1'b0;
+    two = 1'b0;
+    for (int j = 0; j < PORTS; j++) begin
+      two = two | (one & hits[j]);
+      one = one | hits[j];
+    end
+    return two;
+  endfunction
+
+  // The epoch and end-token rules read a snapshot of the previous cycle's
+  // state, which keeps the compare and count off the arbitration path. The
+  // requesting input's own term is corrected with its previous epoch, and an
+  // output that took an end token skips end tokens for one cycle, so that a
+  // stale count never merges two end tokens or none.
+  logic [PORTS-1:0][3:0] present_one;
+  logic [PORTS-1:0][3:0] present_two;
+  logic [PORTS-1:0][3:0] pending_one;
+  logic [PORTS-1:0][3:0] pending_two;
+  logic [PORTS-1:0][3:0] present_one_next;
+  logic [PORTS-1:0][3:0] present_two_next;
+  logic [PORTS-1:0][3:0] pending_one_next;
+  logic [PORTS-1:0][3:0] pending_two_next;
+
+  for (genvar o = 0; o < PORTS; o++) begin : g_snapshot
+    for (genvar v = 0; v < 4; v++) begin : g_tag
+      logic [PORTS-1:0] present_hit;
+      logic [PORTS-1:0] pending_hit;
+
+      for (genvar j = 0; j < PORTS; j++) begin : g_source
+        assign present_hit[j] = source_mask[j][o] & (epoch[j] == 2'(v));
+        assign pending_hit[j] = present_hit[j] & ~(served[j][o] & head_valid[j] & head_end[j]);
+      end
+
+      assign present_one_next[o][v] = |present_hit;
+      assign present_two_next[o][v] = at_least_two(present_hit);
+      assign pending_one_next[o][v] = |pending_hit;
+      assign pending_two_next[o][v] = at_least_two(pending_hit);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      present_one <= '0;
+      present_two <= '0;
+      pending_one <= '0;
+      pending_two <= '0;
+      epoch_last  <= '0;
+    end else begin
+      present_one <= present_one_next;
+      present_two <= present_two_next;
+      pending_one <= pending_one_next;
+      pending_two <= pending_two_next;
+      epoch_last  <= epoch;
+    end
+  end
+
+  // ==========================================================================
+  // Requests and arbitration
+  // ==========================================================================
+
+  logic [NEIGHBORS-1:0]        credit_ok;
+  logic [PORTS-1:0]            end_quiet;
+  logic [PORTS-1:0][PORTS-1:0] request;
+  logic [PORTS-1:0][PORTS-1:0] grant;
+  logic [PORTS-1:0][PORTS-1:0] absorb;
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_request
+    logic [1:0] tag_before;
+    logic       self_before;
+    logic       self_same;
+
+    assign tag_before  = head_tag[i] - 2'd1;
+    assign self_before = epoch_last[i] == tag_before;
+    assign self_same   = epoch_last[i] == head_tag[i];
+
+    for (genvar o = 0; o < PORTS; o++) begin : g_output
+      logic [3:0] before_one;
+      logic [3:0] before_two;
+      logic [3:0] same_one;
+      logic [3:0] same_two;
+      logic       eligible;
+      logic       room_data;
+      logic       room_end;
+      logic       open;
+      logic       data_ok;
+      logic       end_ok;
+
+      // Eligibility and merge decision
+      assign before_one    = present_one[o];
+      assign before_two    = present_two[o];
+      assign same_one      = pending_one[o];
+      assign same_two      = pending_two[o];
+      assign eligible      = self_before ? ~before_two[tag_before] : ~before_one[tag_before];
+      assign absorb[i][o]  = self_same ? same_two[head_tag[i]] : same_one[head_tag[i]];
+
+      if (o < NEIGHBORS) begin : g_link
+        assign room_data = credit_ok[o];
+        assign room_end  = credit_ok[o];
+      end else begin : g_pe
+        assign room_data = pe_port_ready[o - NEIGHBORS][i];
+        assign room_end  = pe_port_end_ready[o - NEIGHBORS];
+      end
+
+      assign open    = head_valid[i] & head_route[i][o] & ~served[i][o] & ~head_bypass[i];
+      assign data_ok = ~head_held[i] & eligible & room_data;
+      assign end_ok  = ~head_held[i] & eligible & ~end_quiet[o] & (absorb[i][o] | room_end);
+
+      assign request[o][i] = open & (head_cfg[i] ? room_data : (head_end[i] ? end_ok : data_ok));
+    end
+  end
+
+  for (genvar o = 0; o < PORTS; o++) begin : g_arbiter
+    switch_arbiter u_arbiter (
+      .core_clk (core_clk),
+      .rst_n    (rst_n),
+      .request  (request[o]),
+      .grant    (grant[o])
+    );
+  end
+
+  // ==========================================================================
+  // Crossbar outputs
+  // ==========================================================================
+
+  logic [PORTS-1:0]             send;
+  logic [PORTS-1:0]             end_taken;
+  logic [PORTS-1:0][FLIT_W-1:0] out_flit;
+  logic [PORTS-1:0][2:0]        out_source;
+
+  for (genvar o = 0; o < PORTS; o++) begin : g_mux
+    logic [PORTS:0][FLIT_W-1:0] flit_chain;
+    logic [PORTS:0][2:0]        source_chain;
+    logic [PORTS-1:0]           sending;
+    logic [PORTS-1:0]           ending;
+
+    assign flit_chain[0]   = '0;
+    assign source_chain[0] = '0;
+
+    for (genvar i = 0; i < PORTS; i++) begin : g_input
+      assign flit_chain[i + 1]   = flit_chain[i] | ({FLIT_W{grant[o][i]}} & head_flit[i]);
+      assign source_chain[i + 1] = source_chain[i] | ({3{grant[o][i]}} & 3'(i));
+      assign sending[i]          = grant[o][i] & ~(head_end[i] & absorb[i][o]);
+      assign ending[i]           = grant[o][i] & head_end[i];
+    end
+
+    assign out_flit[o]   = flit_chain[PORTS];
+    assign out_source[o] = source_chain[PORTS];
+    assign send[o]       = |sending;
+    assign end_taken[o]  = |ending;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      end_quiet <= '0;
+    end else begin
+      end_quiet <= end_taken;
+    end
+  end
+
+  logic [NEIGHBORS-1:0][3:0] output_live_tags;
+
+  for (genvar d = 0; d < NEIGHBORS; d++) begin : g_output
+    switch_output u_output (
+      .core_clk  (core_clk),
+      .rst_n     (rst_n),
+      .send      (send[d]),
+      .flit      (out_flit[d]),
+      .credit_in (mesh_credit_in[d]),
+      .flit_out  (mesh_flit_out[d]),
+      .valid_out (mesh_valid_out[d]),
+      .credit_ok (credit_ok[d]),
+      .live_tags (output_live_tags[d])
+    );
+  end
+
+  // PE operand ports are written by the PE in the grant cycle
+  for (genvar p = 0; p < PES; p++) begin : g_port
+    assign pe_port_valid[p] = send[NEIGHBORS + p];
+    assign pe_port_src[p]   = out_source[NEIGHBORS + p];
+    assign pe_port_end[p]   = out_flit[NEIGHBORS + p][LAST_BIT];
+    assign pe_port_tag[p]   = out_flit[NEIGHBORS + p][TAG_LSB +: 2];
+    assign pe_port_data[p]  = out_flit[NEIGHBORS + p][DATA_W-1:0];
+  end
+
+  // ==========================================================================
+  // Pops, served bits and source epochs
+  // ==========================================================================
+
+  logic [PORTS-1:0][PORTS-1:0] taken;
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_pop
+    logic [PORTS-1:0] granted;
+    logic             covered;
+
+    for (genvar o = 0; o < PORTS; o++) begin : g_output
+      assign granted[o] = grant[o][i];
+    end
+
+    assign taken[i] = served[i] | granted;
+
+    // A buffer head with an empty mask waits, while an empty PE result
+    // mask means the result goes nowhere.
+    if (i < NEIGHBORS) begin : g_buffer
+      assign covered = (&(taken[i] | ~head_route[i])) & (|head_route[i]);
+    end else begin : g_result
+      assign covered = &(taken[i] | ~head_route[i]);
+    end
+
+    assign pop[i] = head_valid[i] & (covered | head_bypass[i]);
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        served[i] <= '0;
+      end else if (pop[i]) begin
+        served[i] <= '0;
+      end else begin
+        served[i] <= taken[i];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        epoch[i] <= '0;
+      end else if (epoch_set && epoch_set_mask[i]) begin
+        epoch[i] <= epoch_set_tag;
+      end else if (pop[i] && head_end[i]) begin
+        epoch[i] <= epoch[i] + 2'd1;
+      end
+    end
+  end
+
+  assign pe_result_pop = pop[PORTS-1:NEIGHBORS];
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  logic [NEIGHBORS-1:0] cfg_misplaced;
+
+  assign cfg_misplaced = head_bypass[NEIGHBORS-1:0] & ~(NEIGHBORS'(1) << DIR_WEST);
+  assign error         = (|overflow) | (|cfg_misplaced);
+
+  assign live_tags = input_live_tags[0] | input_live_tags[1] | input_live_tags[2] | input_live_tags[3]
+                   | output_live_tags[0] | output_live_tags[1] | output_live_tags[2] | output_live_tags[3];
+
+endmodule

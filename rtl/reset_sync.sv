@@ -1,0 +1,26 @@
+// ============================================================================
+// reset_sync.sv : reset synchronizer, asynchronous assertion
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic stage_first;
+  logic stage_last;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage_first <= 1'b0;
+      stage_last  <= 1'b0;
+    end else begin
+      stage_first <= 1'b1;
+      stage_last  <= stage_first;
+    end
+  end
+
+  assign rst_out_n = stage_last;
+
+endmodule

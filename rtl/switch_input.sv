@@ -1,0 +1,142 @@
+// ============================================================================
+// switch_input.sv : neighbour input buffer with credit return
+// ============================================================================
+
+module switch_input
+  import cgra_pkg::*;
+(
+  input  logic              core_clk,
+  input  logic              rst_n,
+  input  logic [FLIT_W-1:0] flit_in,
+  input  logic              valid_in,
+  input  logic              pop,
+  output logic [FLIT_W-1:0] head_flit,
+  output logic              head_valid,
+  output logic              credit_out,
+  output logic              overflow,
+  output logic [3:0]        live_tags
+);
+
+  // The five entries are two head slots and a ring of three. The head is
+  // the slot named by select, and the other slot is filled ahead of time,
+  // so the late pop from the crossbar only flips select and clears one
+  // full bit. A slot freed by a pop is refilled in the following cycle,
+  // which is still in time for the next pop.
+  localparam int SLOTS = 2;
+  localparam int RING  = BUFFER_DEPTH - SLOTS;
+
+  logic [SLOTS-1:0][FLIT_W-1:0] slot;
+  logic [SLOTS-1:0]             slot_full;
+  logic                         select;
+  logic                         select_control;
+  logic [RING-1:0][FLIT_W-1:0]  ring;
+  logic [RING-1:0]              ring_full;
+  logic [RING-1:0]              write_ptr;
+  logic [RING-1:0]              read_ptr;
+  logic [FLIT_W-1:0]            ring_head;
+  logic                         ring_empty;
+  logic                         target;
+  logic                         fill;
+  logic [FLIT_W-1:0]            fill_flit;
+  logic                         ring_pop;
+  logic                         ring_push;
+
+  assign ring_empty = ~(|ring_full);
+  assign overflow   = valid_in & (&slot_full) & (&ring_full);
+
+  always_comb begin
+    ring_head = '0;
+    for (int k = 0; k < RING; k++) begin
+      ring_head = ring_head | ({FLIT_W{read_ptr[k]}} & ring[k]);
+    end
+  end
+
+  // Slot fill from the ring, or from the link when the ring is empty
+  assign target    = slot_full[select] ? ~select : select;
+  assign fill      = ~slot_full[target] & (~ring_empty | valid_in);
+  assign fill_flit = ring_empty ? flit_in : ring_head;
+  assign ring_pop  = ~slot_full[target] & ~ring_empty;
+  assign ring_push = valid_in & ~(fill & ring_empty) & ~overflow;
+
+  // Data enables are decoded from registers only, so valid_in reaches just
+  // the full bits and pointers. An entry written without a flit stays empty.
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    always_ff @(posedge core_clk) begin
+      if (!slot_full[k] && target == 1'(k)) begin
+        slot[k] <= fill_flit;
+      end
+    end
+  end
+
+  // A full ring can take a flit in the cycle its oldest entry moves to a
+  // slot, because the write pointer then equals the read pointer.
+  for (genvar k = 0; k < RING; k++) begin : g_ring
+    always_ff @(posedge core_clk) begin
+      if (write_ptr[k] && (!ring_full[k] || ring_pop)) begin
+        ring[k] <= flit_in;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_full      <= '0;
+      select         <= 1'b0;
+      select_control <= 1'b0;
+      ring_full      <= '0;
+      write_ptr      <= RING'(1);
+      read_ptr       <= RING'(1);
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        slot_full[k] <= (slot_full[k] & ~(pop & (select == 1'(k)))) | (fill & (target == 1'(k)));
+      end
+      select         <= select ^ pop;
+      select_control <= select_control ^ pop;
+      ring_full      <= (ring_full & ~({RING{ring_pop}} & read_ptr)) | ({RING{ring_push}} & write_ptr);
+      if (ring_push) begin
+        write_ptr <= {write_ptr[RING-2:0], write_ptr[RING-1]};
+      end
+      if (ring_pop) begin
+        read_ptr <= {read_ptr[RING-2:0], read_ptr[RING-1]};
+      end
+    end
+  end
+
+  // Select is kept twice, so that the tag, marker and valid bits that start
+  // the arbitration path see a light load and the data bits take the rest.
+  logic [FLIT_W-1:0] control_slot;
+  logic [FLIT_W-1:0] data_slot;
+
+  assign control_slot = slot[select_control];
+  assign data_slot    = slot[select];
+  assign head_flit    = {control_slot[FLIT_W-1:DATA_W], data_slot[DATA_W-1:0]};
+  assign head_valid   = slot_full[select_control];
+
+  // Credit return, one cycle per freed entry
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      credit_out <= 1'b0;
+    end else begin
+      credit_out <= pop;
+    end
+  end
+
+  // Tags held, configuration flits excluded
+  logic [BUFFER_DEPTH-1:0][FLIT_W-1:0] held;
+  logic [BUFFER_DEPTH-1:0]             held_full;
+
+  assign held      = {ring, slot};
+  assign held_full = {ring_full, slot_full};
+
+  always_comb begin
+    logic [FLIT_W-1:0] entry;
+    live_tags = '0;
+    for (int k = 0; k < BUFFER_DEPTH; k++) begin
+      entry = held[k];
+      if (held_full[k] && !entry[CFG_BIT]) begin
+        live_tags[entry[TAG_LSB +: 2]] = 1'b1;
+      end
+    end
+  end
+
+endmodule
