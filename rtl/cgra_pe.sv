@@ -15,6 +15,7 @@ module cgra_pe
   input  logic [1:0]            port_tag,
   input  logic [31:0]           port_data,
   output logic [PORTS-1:0]      port_ready,
+  output logic [PORTS-1:0]      port_ready_pair,
   output logic                  port_end_ready,
 
   output logic                  result_valid,
@@ -168,7 +169,8 @@ module cgra_pe
   logic [PORTS-1:0][TOKEN_W-1:0] head_token;
   logic [PORTS-1:0][31:0]        head_data;
   logic [PORTS-1:0]              head_current;
-  logic [PORTS-1:0]              room_next;
+  logic [PORTS-1:0]              room_one;
+  logic [PORTS-1:0]              room_two;
   logic [PORTS-1:0]              push;
   logic [PORTS-1:0]              pop;
   logic [PORTS-1:0][3:0]         queue_tags;
@@ -188,7 +190,8 @@ module cgra_pe
       .pop        (pop[i]),
       .head_valid (head_valid[i]),
       .head_token (head_token[i]),
-      .room_next  (room_next[i]),
+      .room_one   (room_one[i]),
+      .room_two   (room_two[i]),
       .live_tags  (queue_tags[i])
     );
 
@@ -271,16 +274,24 @@ module cgra_pe
     end
   end
 
-  // Operand port readiness, registered for the crossbar arbiters
+  // Operand port readiness, registered for the crossbar arbiters. The
+  // switch grants one cycle before the token reaches the queue, so it
+  // checks port_ready_pair when its port register already holds a token
+  // for the same queue.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      port_ready     <= '1;
-      port_end_ready <= 1'b1;
+      port_ready      <= '1;
+      port_ready_pair <= '1;
+      port_end_ready  <= 1'b1;
     end else begin
-      port_ready     <= room_next | ~used;
-      port_end_ready <= !pending_next;
+      port_ready      <= room_one | ~used;
+      port_ready_pair <= room_two | ~used;
+      port_end_ready  <= !pending_next;
     end
   end
+
+  // The switch never delivers a second end token while one is pending
+  single_end : assert property (@(posedge core_clk) disable iff (!rst_n) !(port_valid && port_end && pending));
 
   // ==========================================================================
   // Stage 1: operands and partial products

@@ -21,6 +21,7 @@ module cgra_switch
   output logic [PES-1:0][1:0]          pe_port_tag,
   output logic [PES-1:0][31:0]         pe_port_data,
   input  logic [PES-1:0][7:0]          pe_port_ready,
+  input  logic [PES-1:0][7:0]          pe_port_ready_pair,
   input  logic [PES-1:0]               pe_port_end_ready,
 
   input  logic [PES-1:0]               pe_result_valid,
@@ -229,6 +230,8 @@ module cgra_switch
   // ==========================================================================
 
   logic [NEIGHBORS-1:0]        credit_ok;
+  logic [PES-1:0][PORTS-1:0]   port_room;
+  logic [PES-1:0]              port_end_room;
   logic [PORTS-1:0]            end_quiet;
   logic [PORTS-1:0][PORTS-1:0] request;
   logic [PORTS-1:0][PORTS-1:0] grant;
@@ -267,8 +270,8 @@ module cgra_switch
         assign room_data = credit_ok[o];
         assign room_end  = credit_ok[o];
       end else begin : g_pe
-        assign room_data = pe_port_ready[o - NEIGHBORS][i];
-        assign room_end  = pe_port_end_ready[o - NEIGHBORS];
+        assign room_data = port_room[o - NEIGHBORS][i];
+        assign room_end  = port_end_room[o - NEIGHBORS];
       end
 
       assign open    = head_valid[i] & head_route[i][o] & ~served[i][o] & ~head_bypass[i];
@@ -343,13 +346,57 @@ module cgra_switch
     );
   end
 
-  // PE operand ports are written by the PE in the grant cycle
+  // ==========================================================================
+  // PE operand port registers
+  // ==========================================================================
+
+  logic [PES-1:0][3:0] port_live_tags;
+
   for (genvar p = 0; p < PES; p++) begin : g_port
-    assign pe_port_valid[p] = send[NEIGHBORS + p];
-    assign pe_port_src[p]   = out_source[NEIGHBORS + p];
-    assign pe_port_end[p]   = out_flit[NEIGHBORS + p][LAST_BIT];
-    assign pe_port_tag[p]   = out_flit[NEIGHBORS + p][TAG_LSB +: 2];
-    assign pe_port_data[p]  = out_flit[NEIGHBORS + p][DATA_W-1:0];
+    logic              port_valid;
+    logic [2:0]        port_source;
+    logic [FLIT_W-1:0] port_flit;
+    logic              holds_end;
+
+    // Loaded every cycle like the neighbour output registers
+    always_ff @(posedge core_clk) begin
+      port_flit   <= out_flit[NEIGHBORS + p];
+      port_source <= out_source[NEIGHBORS + p];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        port_valid <= 1'b0;
+      end else begin
+        port_valid <= send[NEIGHBORS + p];
+      end
+    end
+
+    assign pe_port_valid[p] = port_valid;
+    assign pe_port_src[p]   = port_source;
+    assign pe_port_end[p]   = port_flit[LAST_BIT];
+    assign pe_port_tag[p]   = port_flit[TAG_LSB +: 2];
+    assign pe_port_data[p]  = port_flit[DATA_W-1:0];
+
+    // The PE writes its queue one cycle after the grant, so a queue that
+    // already has a token waiting in this register must have room for two.
+    assign holds_end = port_valid & port_flit[LAST_BIT];
+
+    for (genvar i = 0; i < PORTS; i++) begin : g_room
+      logic holds_data;
+
+      assign holds_data      = port_valid & ~port_flit[LAST_BIT] & (port_source == 3'(i));
+      assign port_room[p][i] = holds_data ? pe_port_ready_pair[p][i] : pe_port_ready[p][i];
+    end
+
+    assign port_end_room[p] = pe_port_end_ready[p] & ~holds_end;
+
+    always_comb begin
+      port_live_tags[p] = '0;
+      if (port_valid) begin
+        port_live_tags[p][port_flit[TAG_LSB +: 2]] = 1'b1;
+      end
+    end
   end
 
   // ==========================================================================
@@ -411,6 +458,7 @@ module cgra_switch
   assign error         = (|overflow) | (|cfg_misplaced);
 
   assign live_tags = input_live_tags[0] | input_live_tags[1] | input_live_tags[2] | input_live_tags[3]
-                   | output_live_tags[0] | output_live_tags[1] | output_live_tags[2] | output_live_tags[3];
+                   | output_live_tags[0] | output_live_tags[1] | output_live_tags[2] | output_live_tags[3]
+                   | port_live_tags[0] | port_live_tags[1] | port_live_tags[2] | port_live_tags[3];
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// pe_operand_queue.sv : two-token operand queue
+// pe_operand_queue.sv : three-token operand queue
 // ============================================================================
 
 module pe_operand_queue (
@@ -11,16 +11,29 @@ module pe_operand_queue (
   input  logic        pop,
   output logic        head_valid,
   output logic [33:0] head_token,
-  output logic        room_next,
+  output logic        room_one,
+  output logic        room_two,
   output logic [3:0]  live_tags
 );
 
-  logic [1:0] valid;
-  logic [1:0] valid_next;
+  localparam int DEPTH = 3;
 
-  // Occupancy
-  assign valid_next[0] = valid[1] | (valid[0] & ~pop) | push;
-  assign valid_next[1] = (valid[1] & ~pop) | (valid[0] & ~pop & push) | (valid[1] & pop & push);
+  // Occupancy, as a thermometer code
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] remaining;
+  logic [DEPTH-1:0] valid_next;
+  logic [DEPTH-1:0] load_new;
+
+  assign remaining = pop ? {1'b0, valid[DEPTH-1:1]} : valid;
+
+  always_comb begin
+    load_new[0] = push & ~remaining[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      load_new[k] = push & remaining[k-1] & ~remaining[k];
+    end
+  end
+
+  assign valid_next = remaining | load_new;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -30,49 +43,53 @@ module pe_operand_queue (
     end
   end
 
-  // Storage, head in the first entry
-  logic        load_first;
-  logic        load_second;
-  logic        first_clk;
-  logic        second_clk;
-  logic [33:0] first;
-  logic [33:0] second;
+  // Storage, head in entry 0, shifting toward it on a pop
+  logic [DEPTH-1:0][33:0] entry;
 
-  assign load_first  = (pop & valid[1]) | (push & (~valid[0] | pop));
-  assign load_second = push & ((valid[0] & ~pop) | (valid[1] & pop));
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        shift;
+    logic        entry_clk;
+    logic [33:0] behind;
 
-  clock_gate u_first_gate (
-    .clk         (core_clk),
-    .enable      (load_first),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
+    if (k < DEPTH - 1) begin : g_shift
+      assign shift  = pop & valid[k+1];
+      assign behind = entry[k+1];
+    end else begin : g_last
+      assign shift  = 1'b0;
+      assign behind = push_token;
+    end
 
-  clock_gate u_second_gate (
-    .clk         (core_clk),
-    .enable      (load_second),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (load_new[k] | shift),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge first_clk) begin
-    first <= valid[1] ? second : push_token;
-  end
-
-  always_ff @(posedge second_clk) begin
-    second <= push_token;
+    // A loading entry with a valid entry behind it is shifting
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= shift ? behind : push_token;
+    end
   end
 
   assign head_valid = valid[0];
-  assign head_token = first;
-  assign room_next  = ~valid_next[1];
+  assign head_token = entry[0];
+
+  // Room after this cycle, for the registered ready vectors
+  assign room_one = ~valid_next[DEPTH-1];
+  assign room_two = ~valid_next[DEPTH-2];
 
   // Tags held
-  logic [3:0] first_tag;
-  logic [3:0] second_tag;
+  always_comb begin
+    live_tags = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (valid[k]) begin
+        live_tags[entry[k][33:32]] = 1'b1;
+      end
+    end
+  end
 
-  assign first_tag  = valid[0] ? 4'b0001 << first[33:32] : 4'b0000;
-  assign second_tag = valid[1] ? 4'b0001 << second[33:32] : 4'b0000;
-  assign live_tags  = first_tag | second_tag;
+  // A push into a full queue means the ready vectors were wrong
+  no_overflow : assert property (@(posedge core_clk) disable iff (!rst_n) !(push && !pop && valid[DEPTH-1]));
 
 endmodule
