@@ -79,17 +79,22 @@ cycles after ``core_rst_n`` rises.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is 0, and ``m_axis_tvalid`` is 0 unless a beat was already
-presented before the reset (below).
+presented before a core reset (below). Both fall as the reset is asserted,
+through the asynchronous path of the reset synchronizer, so no transfer
+completes at a reset edge.
 
 ==========================================  =====================================
 Case                                        Outcome
 ==========================================  =====================================
 Core reset while ``m_axis_tvalid`` is 1     The presented beat and ``m_axis_tvalid``
                                             stay until ``m_axis_tready`` is 1.
-Core reset while an egress packet is open   After the presented beat is taken,
-(a beat with ``m_axis_tlast`` 0 was the     the egress sends one null beat
-last one taken)                             (``m_axis_tkeep`` 0, ``m_axis_tuser``
-                                            0, ``m_axis_tlast`` 1).
+Core reset while an egress packet is open   After the presented beat is taken
+(a beat with ``m_axis_tlast`` 0 was the     and the reset has ended, the egress
+last one taken)                             sends one null beat (``m_axis_tkeep``
+                                            0, ``m_axis_tuser`` 0,
+                                            ``m_axis_tlast`` 1) before any other
+                                            beat. Its ``m_axis_tdata`` is not
+                                            defined.
 Core reset while the master is inside an    After the reset, the ingress accepts
 ingress packet (the last beat taken had     and discards every beat up to and
 ``s_axis_tlast`` 0)                         including the next one with
@@ -511,8 +516,10 @@ A configuration packet (``s_axis_tuser`` 1 on its first beat) is one reload
 set. The present words of lane r, in order, are row r's configuration
 stream: a header, then as many payload words as its target needs (P, 1 or
 0). The ingress sends them as configuration flits on lane r, writes E into
-each header's epoch field, and sets ``last`` on each packet's final flit. A
-packet whose words end before its payload is complete is discarded.
+each header's epoch field and the tag field of every configuration flit,
+and sets ``last`` on each packet's final flit. A packet whose words end
+before its payload is complete is discarded. A configuration word with only
+some of its byte enables set is not sent.
 
 The ordering rules of the ingress are given below.
 
@@ -536,7 +543,12 @@ configuration packet in the stream, a packet held at the ingress never blocks
 a token that a pending reload needs.
 
 Lane r is sent to tile (r, 0) under credit flow control, one flit per cycle
-at most.
+at most. A lane can run ahead of the others by at most one configuration
+packet (P+1 words); beyond that the beat split waits for every lane. After
+a configuration packet, the ingress sends nothing more into the array until
+the set is released; up to 9 further beats can still be taken on
+``s_axis`` into its FIFO. The E-2 and E-1 rules are applied to whole beats,
+for all lanes together.
 
 6.3 Epoch and drain controller
 ------------------------------
@@ -560,8 +572,8 @@ live at once.
 Egress lane r takes flits from the east output of tile (r, 1) and returns
 its credits. A beat carries at most one word from each lane, all of the same
 tag, and takes whichever lanes have such a word at its head. Lanes are taken
-in rotating priority: the lane after the one that set the tag of the
-previous beat sets the tag of the next. A data flit is sent as its data word
+in rotating priority: the first lane with a head, starting after the one
+that set the tag of the previous beat, sets the tag of the next. A data flit is sent as its data word
 with ``m_axis_tkeep`` 4'hF for that lane. An end token is sent as a word of 0
 with ``m_axis_tkeep`` 4'h0 for that lane and its end flag set in
 ``m_axis_tuser[3:0]``, and sets ``m_axis_tlast``.
