@@ -349,7 +349,8 @@ so that it is not left open.
 Firing. The slot at pc fires when every token operand has a token at the head
 of its queue with tag equal to cur, the PE is not held (4.8), and the result
 path has room. A slot with no token operand fires only while no end token is
-pending. Firing takes the tokens, advances pc (to 0 after a slot with
+pending; while one is pending, such a slot is passed like a NOP, so that pc
+reaches the token slots that still hold tokens of tag cur. Firing takes the tokens, advances pc (to 0 after a slot with
 ``wrap`` 1 or after slot D-1), and, when ``emit`` is 1, sends r with tag cur
 and the slot's route mask. The PE fires at most once per cycle, and results
 leave in firing order. A NOP slot advances pc without firing.
@@ -548,7 +549,10 @@ packet (P+1 words); beyond that the beat split waits for every lane. After
 a configuration packet, the ingress sends nothing more into the array until
 the set is released; up to 9 further beats can still be taken on
 ``s_axis`` into its FIFO. The E-2 and E-1 rules are applied to whole beats,
-for all lanes together.
+for all lanes together, and the end tokens of E obey both. Because the end
+tokens of E wait until epoch E-1 has left the array, egress lanes included,
+the ingress stalls at each epoch boundary when epochs are short or the egress
+is held back.
 
 6.3 Epoch and drain controller
 ------------------------------
@@ -557,7 +561,7 @@ The controller counts the packets of the open reload set that are not yet
 applied. It samples each row's tile reports through one row register. The
 ingress and egress lane reports pass through the same number of registers
 as a tile's report (the tile's own register and the row register), and a
-lane counts every flit in its queue or output register, so that a flit is
+lane counts every register that holds a flit, so that a flit is
 never missing from the array's live set while it moves from a lane into a
 tile or out of one. When the configuration packet has ended and every one of its
 packets has been applied, it pulses ``sideband_release`` with

@@ -341,14 +341,14 @@ module cgra_pe
     x1_route    <= route;
   end
 
-  logic signed [23:0] product_low;
-  logic signed [23:0] product_high;
+  logic [31:0] product_sum;
+  logic [31:0] product_carry;
 
   pe_partial_product u_product (
-    .factor_x     (x1_a[15:0]),
-    .factor_y     (x1_b[15:0]),
-    .product_low  (product_low),
-    .product_high (product_high)
+    .factor_x      (x1_a[15:0]),
+    .factor_y      (x1_b[15:0]),
+    .product_sum   (product_sum),
+    .product_carry (product_carry)
   );
 
   // ==========================================================================
@@ -382,7 +382,7 @@ module cgra_pe
     if (forward) begin
       x2_a_next = result;
     end else if (x1_multiply) begin
-      x2_a_next = {{8{product_low[23]}}, product_low};
+      x2_a_next = product_sum;
     end else if (x1_a_acc) begin
       x2_a_next = acc;
     end else begin
@@ -395,7 +395,7 @@ module cgra_pe
     x2_subtract   <= x1_op == OP_SUB || x1_op == OP_MIN || x1_op == OP_MAX;
     x2_accumulate <= x1_op == OP_MAC || x1_op == OP_MACS;
     x2_a          <= x2_a_next;
-    x2_b          <= x1_multiply ? {product_high, 8'd0} : x1_b;
+    x2_b          <= x1_multiply ? product_carry : x1_b;
     x2_emit       <= x1_emit;
     x2_route      <= x1_route;
   end

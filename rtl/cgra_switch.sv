@@ -51,6 +51,10 @@ module cgra_switch
 
   logic [NEIGHBORS-1:0][FLIT_W-1:0] buffer_flit;
   logic [NEIGHBORS-1:0]             buffer_valid;
+  logic [NEIGHBORS-1:0][1:0][3:0]   buffer_slot_control;
+  logic [NEIGHBORS-1:0][1:0]        buffer_slot_column;
+  logic [NEIGHBORS-1:0][1:0]        buffer_slot_valid;
+  logic [NEIGHBORS-1:0]             buffer_select;
   logic [NEIGHBORS-1:0]             overflow;
   logic [NEIGHBORS-1:0][3:0]        input_live_tags;
   logic [PORTS-1:0]                 pop;
@@ -62,8 +66,12 @@ module cgra_switch
       .flit_in    (mesh_flit_in[d]),
       .valid_in   (mesh_valid_in[d]),
       .pop        (pop[d]),
-      .head_flit  (buffer_flit[d]),
-      .head_valid (buffer_valid[d]),
+      .head_flit    (buffer_flit[d]),
+      .head_valid   (buffer_valid[d]),
+      .slot_control (buffer_slot_control[d]),
+      .slot_column  (buffer_slot_column[d]),
+      .slot_valid   (buffer_slot_valid[d]),
+      .head_select  (buffer_select[d]),
       .credit_out (mesh_credit_out[d]),
       .overflow   (overflow[d]),
       .live_tags  (input_live_tags[d])
@@ -161,7 +169,6 @@ module cgra_switch
   logic [PORTS-1:0][PORTS-1:0] source_mask;
   logic [PORTS-1:0][PORTS-1:0] served;
   logic [PORTS-1:0][1:0]       epoch;
-  logic [PORTS-1:0][1:0]       epoch_last;
 
   assign source_mask  = {pe_route_union, through_mask};
   assign source_epoch = epoch;
@@ -182,15 +189,13 @@ module cgra_switch
   // state, which keeps the compare and count off the arbitration path. The
   // requesting input's own term is corrected with its previous epoch, and an
   // output that took an end token skips end tokens for one cycle, so that a
-  // stale count never merges two end tokens or none.
+  // stale count never merges two end tokens or none. Both rules are kept as
+  // tables for every input, output and head tag, so that the head tag only
+  // selects a registered bit.
   logic [PORTS-1:0][3:0] present_one;
   logic [PORTS-1:0][3:0] present_two;
   logic [PORTS-1:0][3:0] pending_one;
   logic [PORTS-1:0][3:0] pending_two;
-  logic [PORTS-1:0][3:0] present_one_next;
-  logic [PORTS-1:0][3:0] present_two_next;
-  logic [PORTS-1:0][3:0] pending_one_next;
-  logic [PORTS-1:0][3:0] pending_two_next;
 
   for (genvar o = 0; o < PORTS; o++) begin : g_snapshot
     for (genvar v = 0; v < 4; v++) begin : g_tag
@@ -202,26 +207,40 @@ module cgra_switch
         assign pending_hit[j] = present_hit[j] & ~(served[j][o] & head_valid[j] & head_end[j]);
       end
 
-      assign present_one_next[o][v] = |present_hit;
-      assign present_two_next[o][v] = at_least_two(present_hit);
-      assign pending_one_next[o][v] = |pending_hit;
-      assign pending_two_next[o][v] = at_least_two(pending_hit);
+      assign present_one[o][v] = |present_hit;
+      assign present_two[o][v] = at_least_two(present_hit);
+      assign pending_one[o][v] = |pending_hit;
+      assign pending_two[o][v] = at_least_two(pending_hit);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      present_one <= '0;
-      present_two <= '0;
-      pending_one <= '0;
-      pending_two <= '0;
-      epoch_last  <= '0;
-    end else begin
-      present_one <= present_one_next;
-      present_two <= present_two_next;
-      pending_one <= pending_one_next;
-      pending_two <= pending_two_next;
-      epoch_last  <= epoch;
+  // Bit t of eligible_table[i][o]: a flit of tag t from input i may pass
+  // output o. Bit t of merge_table[i][o]: an end token of tag t from input i
+  // is not the last one at output o.
+  logic [PORTS-1:0][PORTS-1:0][3:0] eligible_table;
+  logic [PORTS-1:0][PORTS-1:0][3:0] merge_table;
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_table
+    for (genvar o = 0; o < PORTS; o++) begin : g_output
+      logic [3:0] eligible_next;
+      logic [3:0] merge_next;
+
+      for (genvar v = 0; v < 4; v++) begin : g_tag
+        localparam logic [1:0] BEFORE = 2'(v - 1);
+
+        assign eligible_next[v] = (epoch[i] == BEFORE) ? ~present_two[o][BEFORE] : ~present_one[o][BEFORE];
+        assign merge_next[v]    = (epoch[i] == 2'(v)) ? pending_two[o][v] : pending_one[o][v];
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+          eligible_table[i][o] <= '1;
+          merge_table[i][o]    <= '0;
+        end else begin
+          eligible_table[i][o] <= eligible_next;
+          merge_table[i][o]    <= merge_next;
+        end
+      end
     end
   end
 
@@ -237,48 +256,94 @@ module cgra_switch
   logic [PORTS-1:0][PORTS-1:0] grant;
   logic [PORTS-1:0][PORTS-1:0] absorb;
 
+  // Request of one head flit at one output
+  function automatic logic head_request(
+    input logic valid,
+    input logic cfg,
+    input logic last,
+    input logic routed,
+    input logic served_here,
+    input logic bypass,
+    input logic held,
+    input logic eligible,
+    input logic merged,
+    input logic quiet,
+    input logic room_data,
+    input logic room_end
+  );
+    logic data_ok;
+    logic end_ok;
+    data_ok = ~held & eligible & room_data;
+    end_ok  = ~held & eligible & ~quiet & (merged | room_end);
+    return valid & routed & ~served_here & ~bypass & (cfg ? room_data : (last ? end_ok : data_ok));
+  endfunction
+
+  // A neighbour input builds the request of both buffer slots from flops
+  // and selects the head's at the end, which keeps the slot select and the
+  // head tag fanout off the arbitration path.
   for (genvar i = 0; i < PORTS; i++) begin : g_request
-    logic [1:0] tag_before;
-    logic       self_before;
-    logic       self_same;
+    logic [PORTS-1:0] room_data;
+    logic [PORTS-1:0] room_end;
 
-    assign tag_before  = head_tag[i] - 2'd1;
-    assign self_before = epoch_last[i] == tag_before;
-    assign self_same   = epoch_last[i] == head_tag[i];
-
-    for (genvar o = 0; o < PORTS; o++) begin : g_output
-      logic [3:0] before_one;
-      logic [3:0] before_two;
-      logic [3:0] same_one;
-      logic [3:0] same_two;
-      logic       eligible;
-      logic       room_data;
-      logic       room_end;
-      logic       open;
-      logic       data_ok;
-      logic       end_ok;
-
-      // Eligibility and merge decision
-      assign before_one    = present_one[o];
-      assign before_two    = present_two[o];
-      assign same_one      = pending_one[o];
-      assign same_two      = pending_two[o];
-      assign eligible      = self_before ? ~before_two[tag_before] : ~before_one[tag_before];
-      assign absorb[i][o]  = self_same ? same_two[head_tag[i]] : same_one[head_tag[i]];
-
+    for (genvar o = 0; o < PORTS; o++) begin : g_room
       if (o < NEIGHBORS) begin : g_link
-        assign room_data = credit_ok[o];
-        assign room_end  = credit_ok[o];
+        assign room_data[o] = credit_ok[o];
+        assign room_end[o]  = credit_ok[o];
       end else begin : g_pe
-        assign room_data = port_room[o - NEIGHBORS][i];
-        assign room_end  = port_end_room[o - NEIGHBORS];
+        assign room_data[o] = port_room[o - NEIGHBORS][i];
+        assign room_end[o]  = port_end_room[o - NEIGHBORS];
+      end
+    end
+
+    if (i < NEIGHBORS) begin : g_buffer
+      logic [1:0][PORTS-1:0] slot_request;
+      logic [1:0][PORTS-1:0] slot_absorb;
+
+      for (genvar k = 0; k < 2; k++) begin : g_slot
+        logic             cfg;
+        logic             last;
+        logic [1:0]       tag;
+        logic [3:0]       tag_select;
+        logic [PORTS-1:0] route;
+        logic             bypass;
+        logic             held;
+
+        assign cfg  = buffer_slot_control[i][k][CFG_BIT - DATA_W];
+        assign last = ~cfg & buffer_slot_control[i][k][LAST_BIT - DATA_W];
+        assign tag  = buffer_slot_control[i][k][TAG_LSB - DATA_W +: 2];
+        assign held = switch_hold & ~cfg & (tag == switch_hold_tag);
+
+        // The tag is decoded once, because each bit would otherwise steer
+        // sixteen table selects.
+        assign tag_select = 4'b0001 << tag;
+
+        if (i == DIR_WEST) begin : g_west
+          assign route  = cfg ? PORTS'(1 << DIR_EAST) : through_mask[i];
+          assign bypass = cfg & (west_in_packet ? ~west_to_east : ~buffer_slot_column[i][k]);
+        end else begin : g_neighbor
+          assign route  = through_mask[i];
+          assign bypass = cfg;
+        end
+
+        for (genvar o = 0; o < PORTS; o++) begin : g_output
+          assign slot_absorb[k][o]  = |(merge_table[i][o] & tag_select);
+          assign slot_request[k][o] = head_request(buffer_slot_valid[i][k], cfg, last, route[o], served[i][o],
+                                                   bypass, held, |(eligible_table[i][o] & tag_select),
+                                                   slot_absorb[k][o], end_quiet[o], room_data[o], room_end[o]);
+        end
       end
 
-      assign open    = head_valid[i] & head_route[i][o] & ~served[i][o] & ~head_bypass[i];
-      assign data_ok = ~head_held[i] & eligible & room_data;
-      assign end_ok  = ~head_held[i] & eligible & ~end_quiet[o] & (absorb[i][o] | room_end);
-
-      assign request[o][i] = open & (head_cfg[i] ? room_data : (head_end[i] ? end_ok : data_ok));
+      for (genvar o = 0; o < PORTS; o++) begin : g_output
+        assign request[o][i] = buffer_select[i] ? slot_request[1][o] : slot_request[0][o];
+        assign absorb[i][o]  = buffer_select[i] ? slot_absorb[1][o] : slot_absorb[0][o];
+      end
+    end else begin : g_result
+      for (genvar o = 0; o < PORTS; o++) begin : g_output
+        assign absorb[i][o]  = merge_table[i][o][head_tag[i]];
+        assign request[o][i] = head_request(head_valid[i], head_cfg[i], head_end[i], head_route[i][o], served[i][o],
+                                            head_bypass[i], head_held[i], eligible_table[i][o][head_tag[i]],
+                                            absorb[i][o], end_quiet[o], room_data[o], room_end[o]);
+      end
     end
   end
 

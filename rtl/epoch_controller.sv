@@ -81,6 +81,9 @@ module epoch_controller #(
   // Live tags and error
   // ==========================================================================
 
+  // Tile reports pass the tile's register and the row register. Lane reports
+  // pass their unit's register and the one here, so every report is two
+  // cycles behind its state when it is merged.
   always_comb begin
     live_next = ingress_live_q | egress_live_q;
     for (int r = 0; r < ROWS; r++) begin

@@ -18,17 +18,44 @@ module pe_alu
   logic [32:0] base;
   logic [32:0] augend;
   logic [32:0] addend;
+  logic [32:0] save_sum;
+  logic [32:0] save_carry;
   logic [32:0] sum;
   logic        a_less;
 
   // ADD, SUB, MIN, MAX and the product sum share one 33-bit adder. Multiply
-  // ops arrive as two partial products in operand_a and operand_b. The sign
-  // of the 33-bit difference orders A and B for MIN and MAX.
-  assign base       = accumulate ? {acc[31], acc} : '0;
-  assign augend     = {operand_a[31], operand_a};
-  assign addend     = subtract ? ~{operand_b[31], operand_b} : {operand_b[31], operand_b};
-  assign sum        = base + augend + addend + {32'd0, subtract};
-  assign a_less     = sum[32];
+  // ops arrive as the product's sum and carry words in operand_a and
+  // operand_b. The sign of the 33-bit difference orders A and B for MIN and
+  // MAX, and is meaningless for a product.
+  assign base   = accumulate ? {acc[31], acc} : '0;
+  assign augend = {operand_a[31], operand_a};
+  assign addend = subtract ? ~{operand_b[31], operand_b} : {operand_b[31], operand_b};
+
+  // Carry-save step, with the carry in of a subtraction in the free low bit
+  assign save_sum   = base ^ augend ^ addend;
+  assign save_carry = {(base[31:0] & augend[31:0]) | (base[31:0] & addend[31:0]) | (augend[31:0] & addend[31:0]), subtract};
+
+  // The carry tree is written out as Kogge-Stone, because the inferred adder
+  // was mapped with a long carry chain.
+  logic [32:0] propagate;
+  logic [32:0] group_generate;
+  logic [32:0] group_propagate;
+
+  assign propagate = save_sum ^ save_carry;
+
+  always_comb begin
+    group_generate  = save_sum & save_carry;
+    group_propagate = propagate;
+    for (int level = 0; level < 5; level++) begin
+      for (int k = 32; k >= (1 << level); k--) begin
+        group_generate[k]  = group_generate[k] | (group_propagate[k] & group_generate[k - (1 << level)]);
+        group_propagate[k] = group_propagate[k] & group_propagate[k - (1 << level)];
+      end
+    end
+  end
+
+  assign sum    = propagate ^ {group_generate[31:0], 1'b0};
+  assign a_less = sum[32];
 
   // Shared shifter, SHR shifts the reversed operand left
   logic        shift_right;

@@ -131,7 +131,7 @@ module stream_egress
     end
   end
 
-  // Live tags, registered once like a tile's report
+  // Live tags, registered here and in the controller like a tile's report
   logic [3:0] lanes_live;
 
   always_comb begin

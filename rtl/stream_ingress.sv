@@ -167,6 +167,7 @@ module stream_ingress
   logic                   words_go;
   logic                   ends_go;
   logic                   old_live;
+  logic                   prior_live;
   logic                   set_wait;
   logic                   set_sent_done;
   logic [ROWS-1:0]        lane_room;
@@ -174,21 +175,26 @@ module stream_ingress
   logic [ROWS-1:0][3:0]   lane_live;
   logic [3:0]             known_live;
 
-  // Nothing of epoch E leaves while tag E-2 is live. The check is registered
-  // to keep it off the split path, and it blocks the cycle after an epoch
-  // change, when the registered value still names the old epoch.
+  // Nothing of epoch E leaves while tag E-2 is live, and the end tokens of
+  // epoch E, which open E+1, also wait until tag E-1 is gone. Both checks are
+  // registered to keep them off the split path, and both block the cycle
+  // after an epoch change, when the registered value still names the old
+  // epoch. The next end tokens come at least three cycles later, when the
+  // lanes' own report already holds the end tokens just written.
   assign known_live = array_live | live_tags;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      old_live <= 1'b1;
+      old_live   <= 1'b1;
+      prior_live <= 1'b1;
     end else begin
-      old_live <= known_live[epoch - 2'd2] | ends_go;
+      old_live   <= known_live[epoch - 2'd2] | ends_go;
+      prior_live <= known_live[epoch - 2'd1] | ends_go;
     end
   end
 
   assign words_go  = beat_valid & ~beat_ends & ~set_wait & ~old_live & (&(lane_room | ~beat_present));
-  assign ends_go   = beat_valid & beat_ends & ~old_live & (&lane_room);
+  assign ends_go   = beat_valid & beat_ends & ~old_live & ~prior_live & (&lane_room);
   assign beat_done = ends_go | (words_go & (beat_config | ~beat_last));
   assign read_ready = ~beat_valid | beat_done;
 
@@ -277,8 +283,9 @@ module stream_ingress
   // Live tags
   // ==========================================================================
 
-  // Registered once, like a tile's report, so the controller sees the lanes
-  // and the tiles at the same state and a flit is never missed on its hop.
+  // Registered here and again in the controller, two registers like a tile's
+  // own register and its row register, so the controller sees the lanes and
+  // the tiles at the same state and a flit is never missed on its hop.
   logic [3:0] lanes_live;
 
   always_comb begin

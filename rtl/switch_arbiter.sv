@@ -20,17 +20,16 @@ module switch_arbiter
 
   assign masked = request & priority_mask;
 
-  // Both first-one searches run in parallel, then one is picked
-  always_comb begin
-    logic seen_masked;
-    logic seen_plain;
-    seen_masked = 1'b0;
-    seen_plain  = 1'b0;
-    for (int k = 0; k < PORTS; k++) begin
-      grant_masked[k] = masked[k] & ~seen_masked;
-      grant_plain[k]  = request[k] & ~seen_plain;
-      seen_masked     = seen_masked | masked[k];
-      seen_plain      = seen_plain | request[k];
+  // Both first-one searches run in parallel, then one is picked. Each grant
+  // bit reduces the requests below it on its own, so that no carry ripples
+  // through the eight inputs.
+  for (genvar k = 0; k < PORTS; k++) begin : g_search
+    if (k == 0) begin : g_first
+      assign grant_masked[k] = masked[k];
+      assign grant_plain[k]  = request[k];
+    end else begin : g_rest
+      assign grant_masked[k] = masked[k] & ~(|masked[k-1:0]);
+      assign grant_plain[k]  = request[k] & ~(|request[k-1:0]);
     end
   end
 

@@ -12,6 +12,10 @@ module switch_input
   input  logic              pop,
   output logic [FLIT_W-1:0] head_flit,
   output logic              head_valid,
+  output logic [1:0][3:0]   slot_control,
+  output logic [1:0]        slot_column,
+  output logic [1:0]        slot_valid,
+  output logic              head_select,
   output logic              credit_out,
   output logic              overflow,
   output logic [3:0]        live_tags
@@ -111,6 +115,16 @@ module switch_input
   assign data_slot    = slot[select];
   assign head_flit    = {control_slot[FLIT_W-1:DATA_W], data_slot[DATA_W-1:0]};
   assign head_valid   = slot_full[select_control];
+
+  // Both head candidates, so that the crossbar can build a request for each
+  // slot from flops and select one only at the end
+  for (genvar k = 0; k < SLOTS; k++) begin : g_candidate
+    assign slot_control[k] = slot[k][FLIT_W-1:DATA_W];
+    assign slot_column[k]  = slot[k][HDR_COLUMN_BIT];
+  end
+
+  assign slot_valid  = slot_full;
+  assign head_select = select_control;
 
   // Credit return, one cycle per freed entry
   always_ff @(posedge core_clk) begin
