@@ -292,7 +292,7 @@ not change the packet's way.
 ----------------------
 
 Each PE has D instruction slots, a program counter (pc), a 32-bit
-accumulator (acc), an epoch register (cur), and an operand queue of 2
+accumulator (acc), an epoch register (cur), and an operand queue of 3
 tokens for each of the 8 crossbar inputs.
 
 Instruction format. Each slot holds 40 bits, as follows.
@@ -355,9 +355,12 @@ reaches the token slots that still hold tokens of tag cur. Firing takes the toke
 and the slot's route mask. The PE fires at most once per cycle, and results
 leave in firing order. A NOP slot advances pc without firing.
 
-Operand port. A data token from input i is put in queue i. The PE is ready
-for input i when queue i has room, or when no slot of the program names
-input i as a token operand, in which case the token is discarded.
+Operand port. A token reaches the PE one cycle after its grant, through a
+port register in the switch. A data token from input i is put in queue i.
+The PE is ready for input i when queue i has room for the token and for one
+that may already be on its way, or when no slot of the program names input
+i as a token operand and the PE is not held, in which case the token is
+discarded.
 
 End of an epoch. The end token at the operand port (4.4) sets the PE's end
 pending state. The PE is ready for an end token only when none is pending.

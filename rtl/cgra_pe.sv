@@ -240,7 +240,9 @@ module cgra_pe
              && (tok_a || tok_b || !pending)
              && !acc_hazard;
 
-  assign advance = active && !held && (fire || no_operation(op));
+  // A slot with no token operand is passed while an end token is pending,
+  // so that pc reaches the token slots that still hold tokens of tag cur
+  assign advance = active && !held && (fire || no_operation(op) || (pending && !tok_a && !tok_b));
 
   assign end_epoch = pending
                   && !held
@@ -277,15 +279,16 @@ module cgra_pe
   // Operand port readiness, registered for the crossbar arbiters. The
   // switch grants one cycle before the token reaches the queue, so it
   // checks port_ready_pair when its port register already holds a token
-  // for the same queue.
+  // for the same queue. Under a hold, an unused input is not taken as free
+  // room, because a slot write can make it used while a token is on its way.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       port_ready      <= '1;
       port_ready_pair <= '1;
       port_end_ready  <= 1'b1;
     end else begin
-      port_ready      <= room_one | ~used;
-      port_ready_pair <= room_two | ~used;
+      port_ready      <= room_one | (~used & ~{PORTS{cfg_hold}});
+      port_ready_pair <= room_two | (~used & ~{PORTS{cfg_hold}});
       port_end_ready  <= !pending_next;
     end
   end

@@ -5,7 +5,7 @@
 package cgra_pkg;
 
   // Sizing
-  localparam int INSTR_DEPTH    = 8;
+  localparam int INSTR_DEPTH    = 6;
   localparam int INSTR_W        = 40;
   localparam int PAYLOAD_TOKENS = (INSTR_W * INSTR_DEPTH + 31) / 32;
   localparam int SLOT_W         = $clog2(INSTR_DEPTH);

@@ -421,7 +421,6 @@ module cgra_switch
     logic              port_valid;
     logic [2:0]        port_source;
     logic [FLIT_W-1:0] port_flit;
-    logic              holds_end;
 
     // Loaded every cycle like the neighbour output registers
     always_ff @(posedge core_clk) begin
@@ -445,8 +444,8 @@ module cgra_switch
 
     // The PE writes its queue one cycle after the grant, so a queue that
     // already has a token waiting in this register must have room for two.
-    assign holds_end = port_valid & port_flit[LAST_BIT];
-
+    // A second end token cannot follow at once, because end_quiet holds the
+    // output for a cycle after every end token.
     for (genvar i = 0; i < PORTS; i++) begin : g_room
       logic holds_data;
 
@@ -454,7 +453,7 @@ module cgra_switch
       assign port_room[p][i] = holds_data ? pe_port_ready_pair[p][i] : pe_port_ready[p][i];
     end
 
-    assign port_end_room[p] = pe_port_end_ready[p] & ~holds_end;
+    assign port_end_room[p] = pe_port_end_ready[p];
 
     always_comb begin
       port_live_tags[p] = '0;

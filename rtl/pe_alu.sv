@@ -47,9 +47,11 @@ module pe_alu
     group_generate  = save_sum & save_carry;
     group_propagate = propagate;
     for (int level = 0; level < 5; level++) begin
-      for (int k = 32; k >= (1 << level); k--) begin
-        group_generate[k]  = group_generate[k] | (group_propagate[k] & group_generate[k - (1 << level)]);
-        group_propagate[k] = group_propagate[k] & group_propagate[k - (1 << level)];
+      for (int k = 32; k > 0; k--) begin
+        if (k >= (1 << level)) begin
+          group_generate[k]  = group_generate[k] | (group_propagate[k] & group_generate[k - (1 << level)]);
+          group_propagate[k] = group_propagate[k] & group_propagate[k - (1 << level)];
+        end
       end
     end
   end

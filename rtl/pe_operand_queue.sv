@@ -81,10 +81,12 @@ module pe_operand_queue (
 
   // Tags held
   always_comb begin
+    logic [33:0] token;
     live_tags = '0;
     for (int k = 0; k < DEPTH; k++) begin
+      token = entry[k];
       if (valid[k]) begin
-        live_tags[entry[k][33:32]] = 1'b1;
+        live_tags[token[33:32]] = 1'b1;
       end
     end
   end
