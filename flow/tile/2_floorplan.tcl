@@ -1,0 +1,200 @@
+# ============================================================================
+# 2_floorplan.tcl : tile scan swap, outline, regions and taps
+# ============================================================================
+
+source flow/common/openroad.tcl
+source flow/common/scan_swap.tcl
+
+read_cell_views
+read_verilog build/tile/1_synth.v
+link_design cgra_tile
+restrict_cells
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+set swapped [scan_swap scan_en]
+puts "scan: $swapped flops swapped for SDFH"
+
+read_constraints constraints/tile.sdc
+check_constraints build/tile/reports/2_floorplan_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Cell groups
+# ----------------------------------------------------------------------------
+# Each direction's input buffer and output register form an edge band, the
+# rest of the switch is the crossbar, and each PE and the configuration unit
+# are groups of their own. The tile's own cells join a group later.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc group_of {name} {
+  if {[regexp {^u_switch\.g_(input|output)\[(\d)\]\.u_\1\.} $name -> kind index]} {
+    return band$index
+  }
+  if {[string match u_switch.* $name]} {
+    return crossbar
+  }
+  if {[regexp {^g_pe\[(\d)\]\.u_pe\.} $name -> index]} {
+    return pe$index
+  }
+  if {[string match u_config.* $name]} {
+    return config
+  }
+  return top
+}
+
+set group_insts {}
+set group_area  {}
+set cell_area   0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set group  [group_of [string map {\\ {}} [$inst getName]]]
+  dict lappend group_insts $group $inst
+  if {![dict exists $group_area $group]} {
+    dict set group_area $group 0.0
+  }
+  dict set group_area $group [expr {[dict get $group_area $group] + $area}]
+  set cell_area [expr {$cell_area + $area}]
+}
+
+dict for {group area} $group_area {
+  puts [format "group %-10s %6d cells %9.1f um2" $group [llength [dict get $group_insts $group]] $area]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Square core at 52% utilization of the cells with scan flops, because the
+# crossbar is bound by wiring. Sides and margins are whole row pairs
+# (0.54 um), which are also whole sites (0.054 um).
+set utilization 0.52
+set row_pair    0.54
+set margin      1.08
+
+set core_pairs [expr {int(ceil(sqrt($cell_area / $utilization) / $row_pair))}]
+set core_side  [expr {$core_pairs * $row_pair}]
+set side       [expr {$core_side + 2 * $margin}]
+set core_low   $margin
+set core_high  [expr {$side - $margin}]
+set middle     [expr {$side / 2}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $side $side] \
+  -core_area [list $core_low $core_low $core_high $core_high] \
+  -site      $site_name
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+puts [format "outline: %.2f um square, core %.2f um, %.1f um2 of cells" $side $core_side $cell_area]
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# Sizes are rounded up to row pairs, so every box edge lies on a row edge.
+proc pairs {length} {
+  global row_pair
+  return [expr {ceil($length / $row_pair - 1e-6) * $row_pair}]
+}
+
+# Edge bands are centred on the mesh pins and span half the edge. Their depth
+# holds the largest band at 55% density.
+set band_density 0.55
+set band_length  [expr {$core_side / 2}]
+set band_low     [expr {$middle - $band_length / 2}]
+set band_high    [expr {$middle + $band_length / 2}]
+set band_area    0.0
+foreach index {0 1 2 3} {
+  set band_area [expr {max($band_area, [dict get $group_area band$index])}]
+}
+set band_depth [pairs [expr {$band_area / $band_density / $band_length}]]
+
+# The crossbar is a square in the centre at 50% density.
+set crossbar_half [expr {[pairs [expr {sqrt([dict get $group_area crossbar] / 0.50)}]] / 2}]
+set inner_low     [expr {$middle - $crossbar_half}]
+set inner_high    [expr {$middle + $crossbar_half}]
+
+# The configuration unit fills the corner west of the south band, beside the
+# sideband pins, at 65% density, so that it takes little from PE 2.
+set config_width  [expr {$band_low - $core_low}]
+set config_height [pairs [expr {[dict get $group_area config] / 0.65 / $config_width}]]
+set config_top    [expr {$core_low + $config_height}]
+
+set edge_low  [expr {$core_low + $band_depth}]
+set edge_high [expr {$core_high - $band_depth}]
+
+# Boxes as {x0 y0 x1 y1} in microns, per group.
+set boxes [dict create \
+  band0    [list [list $band_low $edge_high $band_high $core_high]] \
+  band1    [list [list $edge_high $band_low $core_high $band_high]] \
+  band2    [list [list $band_low $core_low $band_high $edge_low]] \
+  band3    [list [list $core_low $band_low $edge_low $band_high]] \
+  crossbar [list [list $inner_low $inner_low $inner_high $inner_high]] \
+  config   [list [list $core_low $core_low $band_low $config_top]]]
+
+# PEs take the quadrants in reading order (0 north-west, 1 north-east,
+# 2 south-west, 3 south-east), each as an L around the crossbar. PE 2 gives
+# the corner to the configuration unit, so the line between PE 0 and PE 2
+# moves north until both hold the same area.
+set south_floor [expr {max($edge_low, $config_top)}]
+set west_width  [expr {$inner_low - $edge_low}]
+set corner_area [expr {($inner_low - $band_low) * ($south_floor - $edge_low)}]
+set west_split  [expr {$core_low + [pairs [expr {($edge_high + $south_floor) / 2 - $corner_area / 2 / $west_width - $core_low}]]}]
+
+dict set boxes pe0 [list \
+  [list $edge_low $west_split $inner_low $edge_high] \
+  [list $inner_low $inner_high $middle $edge_high]]
+dict set boxes pe1 [list \
+  [list $inner_high $middle $edge_high $edge_high] \
+  [list $middle $inner_high $inner_high $edge_high]]
+dict set boxes pe2 [list \
+  [list $edge_low $south_floor $inner_low $west_split] \
+  [list $band_low $edge_low $inner_low $south_floor] \
+  [list $inner_low $edge_low $middle $inner_low]]
+dict set boxes pe3 [list \
+  [list $inner_high $edge_low $edge_high $middle] \
+  [list $middle $edge_low $inner_high $inner_low]]
+
+proc microns {value} {
+  global dbu
+  return [expr {int(round($value * $dbu))}]
+}
+
+dict for {group group_boxes} $boxes {
+  set region [odb::dbRegion_create $block $group]
+  $region setRegionType INCLUSIVE
+  set capacity 0.0
+  foreach box $group_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 < $row_pair || $y1 - $y0 < $row_pair} {
+      continue
+    }
+    odb::dbBox_create $region [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+    set capacity [expr {$capacity + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set members [odb::dbGroup_create $region $group]
+  foreach inst [dict get $group_insts $group] {
+    $members addInst $inst
+  }
+  puts [format "region %-10s %6.1f%% full over %7.1f um2" $group \
+    [expr {100 * [dict get $group_area $group] / $capacity}] $capacity]
+}
+
+# ----------------------------------------------------------------------------
+# Taps and ties
+# ----------------------------------------------------------------------------
+# Taps 25 um apart in alternate rows keep every cell within 13 um of a tap,
+# well inside the kit's 30 um rule.
+tapcell \
+  -distance        25 \
+  -tapcell_master  TAPCELL_ASAP7_75t_R \
+  -endcap_master   TAPCELL_ASAP7_75t_R
+
+repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
+
+# The tile's own registers and gates, and the new tie cells, join the group
+# of the logic next to them.
+adopt_cells
+
+write_checkpoint build/tile/2_floorplan.odb

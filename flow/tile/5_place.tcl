@@ -1,0 +1,75 @@
+# ============================================================================
+# 5_place.tcl : tile placement and timing repair at SS
+# ============================================================================
+
+source flow/common/openroad.tcl
+
+read_cell_views
+read_db build/tile/4_pdn.odb
+restrict_cells
+read_constraints constraints/tile.sdc
+
+# scan_en stays free so that shift paths get hold repair, but its setup to
+# 8,500 SE pins within one functional cycle is a case that neither sign-off
+# mode has, because scan_en is held constant in both. Setup from scan_en is
+# left out of repair so that it goes to the functional paths.
+set_false_path -setup -from [get_ports scan_en]
+
+set reports build/tile/reports
+
+# SLVT is kept for timing repair alone, to hold its share under 35%.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# The placer's own buffering is undone after its timing pass, because its
+# buffers would join no region, and repair_design buffers afterwards. A
+# single timing pass at 30% overflow is made, because each pass costs about
+# five minutes at this size.
+global_placement -timing_driven -density 0.60 \
+  -keep_resize_below_overflow 0 \
+  -timing_driven_net_reweight_overflow {30}
+stage_time "global placement"
+
+estimate_parasitics -placement
+repair_design
+adopt_cells
+stage_time "repair_design"
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# Derates and uncertainty come from the SDC, so repair sees the sign-off
+# margins at the slow corner. Cells are legalized once, after repair,
+# because legalizing inside the regions takes about four minutes.
+unset_dont_use $slvt_cells
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+adopt_cells
+stage_time "repair_timing"
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+stage_time "legal placement"
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_constraints $reports/5_place_check_setup.txt
+check_supplies    $reports/5_place_grid
+
+report_cells          $reports/5_place_cells.txt
+report_timing_summary $reports/5_place_timing.txt
+report_checks -path_delay max -group_path_count 40 -unique_paths_to_endpoint -format end > $reports/5_place_setup_ends.txt
+report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint -fields {fanout capacitance slew} > $reports/5_place_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/5_place_hold_paths.txt
+
+write_checkpoint build/tile/5_place.odb

@@ -1,0 +1,122 @@
+# ============================================================================
+# tile.mk : cgra_tile synthesis, floorplan, grid and placement
+# ============================================================================
+
+TILE_DIR     := build/tile
+TILE_LOGS    := $(TILE_DIR)/logs
+TILE_STAMPS  := $(TILE_DIR)/stamps
+TILE_REPORTS := $(TILE_DIR)/reports
+TILE_VIEWS   := $(TILE_DIR)/views
+CLEAN_DIRS   += $(TILE_DIR)
+
+# RTL in the order that the design description lists it
+TILE_DESIGN := designs/tile.json
+TILE_RTL    ?= $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TILE_DESIGN) 2>/dev/null)
+
+TILE_PERIOD_PS := 943
+
+# Database the views and the picture are taken from
+TILE_VIEW_DB := $(TILE_DIR)/5_place.odb
+TILE_CORNERS := SS TT FF
+
+OPENROAD_COMMON := flow/common/openroad.tcl flow/common/libs.tcl
+OPENROAD_HASH    = $(OPENROAD_VERSION) $(PLATFORM_DIR) threads=$(THREADS)
+
+# $(call tile_run,NAME,COMMAND): run a stage with its log and run time
+tile_run = @mkdir -p $(TILE_LOGS); \
+  echo "tile: $(1)"; \
+  SECONDS=0; \
+  if ! $(2) > $(TILE_LOGS)/$(1).log 2>&1; then \
+    tail -n 30 $(TILE_LOGS)/$(1).log; \
+    echo "tile: $(1) failed after $$SECONDS s, see $(TILE_LOGS)/$(1).log"; \
+    exit 1; \
+  fi; \
+  echo "tile: $(1) took $$SECONDS s" | tee -a $(TILE_LOGS)/$(1).log
+
+# $(call tile_openroad,STAGE): run flow/tile/STAGE.tcl at the slow corner
+tile_openroad = $(call tile_run,$(1),$(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/$(1).tcl)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(TILE_STAMPS)/1_synth: FORCE
+	@test -n "$(TILE_RTL)" || { echo "tile: no RTL list in $(TILE_DESIGN)"; exit 1; }
+	@$(STAGE_HASH) $@ "$(YOSYS_VERSION) $(PLATFORM_DIR) cgra_tile $(TILE_PERIOD_PS)" \
+	  $(TILE_RTL) flow/common/synth.tcl flow/common/libs.tcl flow/common/clock_gate_map.v
+
+$(TILE_DIR)/1_synth.v: $(TILE_STAMPS)/1_synth
+	$(call tile_run,1_synth,SYNTH_TOP=cgra_tile SYNTH_RTL="$(TILE_RTL)" SYNTH_NETLIST=$@ \
+	  SYNTH_REPORTS=$(TILE_REPORTS)/synth SYNTH_PERIOD_PS=$(TILE_PERIOD_PS) $(YOSYS) -c flow/common/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins, grid and placement
+# ----------------------------------------------------------------------------
+$(TILE_STAMPS)/2_floorplan: $(TILE_STAMPS)/1_synth FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/2_floorplan.tcl flow/common/scan_swap.tcl \
+	  $(OPENROAD_COMMON) constraints/tile.sdc
+
+$(TILE_DIR)/2_floorplan.odb: $(TILE_STAMPS)/2_floorplan | $(TILE_DIR)/1_synth.v
+	$(call tile_openroad,2_floorplan)
+
+$(TILE_STAMPS)/3_pins: $(TILE_STAMPS)/2_floorplan FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/3_pins.tcl $(OPENROAD_COMMON)
+
+$(TILE_DIR)/3_pins.odb: $(TILE_STAMPS)/3_pins | $(TILE_DIR)/2_floorplan.odb
+	$(call tile_openroad,3_pins)
+
+$(TILE_STAMPS)/4_pdn: $(TILE_STAMPS)/3_pins FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/4_pdn.tcl $(OPENROAD_COMMON)
+
+$(TILE_DIR)/4_pdn.odb: $(TILE_STAMPS)/4_pdn | $(TILE_DIR)/3_pins.odb
+	$(call tile_openroad,4_pdn)
+
+$(TILE_STAMPS)/5_place: $(TILE_STAMPS)/4_pdn FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/5_place.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+
+$(TILE_DIR)/5_place.odb: $(TILE_STAMPS)/5_place | $(TILE_DIR)/4_pdn.odb
+	$(call tile_openroad,5_place)
+
+# ----------------------------------------------------------------------------
+# Views for the array and the layout picture
+# ----------------------------------------------------------------------------
+# Each corner's timing model is written in a session of its own, because
+# with several corners loaded every model gets the slow clock-to-output.
+$(TILE_STAMPS)/views_%: $(TILE_STAMPS)/5_place FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_DB)" $< flow/tile/views.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+
+$(TILE_VIEWS)/cgra_tile_%.lib: $(TILE_STAMPS)/views_% | $(TILE_VIEW_DB)
+	$(call tile_run,views_$*,FLOW_CORNERS=$* VIEW_DB=$(TILE_VIEW_DB) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/views.tcl)
+
+$(TILE_VIEWS)/cgra_tile.lef: $(TILE_VIEWS)/cgra_tile_SS.lib ;
+
+$(TILE_STAMPS)/image: $(TILE_STAMPS)/5_place FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_DB)" $< flow/tile/image.tcl $(OPENROAD_COMMON)
+
+$(TILE_DIR)/tile.png: $(TILE_STAMPS)/image | $(TILE_VIEW_DB)
+	$(call tile_run,image,QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TILE_VIEW_DB) $(OPENROAD) -no_init -no_splash -gui -exit flow/tile/image.tcl)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-place tile-early tile-check tile-views tile-image
+
+tile: tile-place tile-views tile-image ## tile through placement, with views and picture
+
+tile-synth: $(TILE_DIR)/1_synth.v ## synthesize cgra_tile
+
+tile-floorplan: $(TILE_DIR)/2_floorplan.odb ## scan swap, outline, regions and taps
+
+tile-pins: $(TILE_DIR)/3_pins.odb ## tile pin placement
+
+tile-pdn: $(TILE_DIR)/4_pdn.odb ## tile power grid
+
+tile-place: $(TILE_DIR)/5_place.odb ## global placement, repair and legal placement
+
+tile-views: $(TILE_DIR)/views/cgra_tile_SS.lib $(TILE_DIR)/views/cgra_tile_TT.lib $(TILE_DIR)/views/cgra_tile_FF.lib ## abstract LEF and timing models
+
+tile-image: $(TILE_DIR)/tile.png ## placed layout picture
+
+tile-early: $(TILE_DIR)/5_place.odb ## sign-off constraint and tap checks on the placed tile
+	$(SIGNOFF) run signoff/tile.toml --early $<
+
+tile-check: tile-early ## flow checks and early sign-off, as CI runs them

@@ -1,0 +1,18 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs
+.. ===========================================================================
+
+==================
+Imperatriz-CGRA runs
+==================
+
+Every run that decided something is listed below, newest last. Times are in
+ps and areas in um2. WNS, TNS and hold are at SS with 5% OCV and the
+specification's uncertainty, from the flow's own report after the stage
+reached. "Placed" counts standard cells without taps and fillers.
+
+=====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
+Run    Level   Stage       Depth  WNS    TNS (ns)  Hold     Overflow  DRC    Area      Placed   Record
+=====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
+T1     tile    placement   8      -369   -2,252    -22.5    --        --     7,115     49,443   ``t1_tile_first_place.rst``
+=====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
