@@ -48,7 +48,7 @@ shift clock   10 ns      both      both clock ports in mode ``shift``
 ----------
 
 Both resets are active low. Each has a minimum asserted length of 20 ns,
-which is 16 cycles of ``stream_clk`` and 22 cycles of ``core_clk``. A reset
+which is 16 cycles of ``stream_clk`` and 21.2 cycles of ``core_clk``. A reset
 may start and end in any cycle of either clock.
 
 The effect of each reset on the array is given below.
@@ -412,6 +412,12 @@ Step   Action
 5      On ``sideband_release`` with ``sideband_epoch`` = n, release the target.
 =====  =============================================================================
 
+A PE whose program has a slot with no token operand can end epoch n-1 and
+fire its old program in epoch n before its packet arrives, because the hold
+starts only with the packet. Its results in epoch n up to the write are not
+defined; programs that need exact output in the reload epoch keep such PEs
+out of the reload set.
+
 The configuration unit stores one packet at a time. A configuration flit
 that arrives while a packet is held (from its header to step 4) is dropped
 and sets ``sideband_error``; the array's ingress never sends one. A header
@@ -605,6 +611,11 @@ Per epoch, every slot's token inputs receive equal    the PE never ends the epoc
 numbers of tokens, matching the program.
 Two operands of one slot never name the same input.   both take one token (4.6)
 The expect mask names only routed inputs.             the reload never completes
+Every column-0 west input has a through mask that      the lane's end tokens block
+is not 0, because the ingress ends every epoch on      the west buffer
+all four lanes.
+No route leads to a tied output (north of row 0,       the flit waits for a credit
+south of row 3, west of column 0).                     that never comes
 A reload leaves no queued token on an input that the   the token stays queued and
 new program does not name.                             the epoch never ends
 ===================================================  =============================

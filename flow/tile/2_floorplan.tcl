@@ -133,27 +133,15 @@ set boxes [dict create \
   config   [list [list $core_low $core_low $band_low $config_top]]]
 
 # PEs take the quadrants in reading order (0 north-west, 1 north-east,
-# 2 south-west, 3 south-east), each as an L around the crossbar. PE 2 gives
-# the corner to the configuration unit, so the line between PE 0 and PE 2
-# moves north until both hold the same area.
+# 2 south-west, 3 south-east) as a pinwheel of rectangles around the
+# crossbar, each along one of its sides. Every region is a single box,
+# because the legalizer spread the cells of two-box regions far from their
+# global places. PE 2 starts above the configuration unit.
 set south_floor [expr {max($edge_low, $config_top)}]
-set west_width  [expr {$inner_low - $edge_low}]
-set corner_area [expr {($inner_low - $band_low) * ($south_floor - $edge_low)}]
-set west_split  [expr {$core_low + [pairs [expr {($edge_high + $south_floor) / 2 - $corner_area / 2 / $west_width - $core_low}]]}]
-
-dict set boxes pe0 [list \
-  [list $edge_low $west_split $inner_low $edge_high] \
-  [list $inner_low $inner_high $middle $edge_high]]
-dict set boxes pe1 [list \
-  [list $inner_high $middle $edge_high $edge_high] \
-  [list $middle $inner_high $inner_high $edge_high]]
-dict set boxes pe2 [list \
-  [list $edge_low $south_floor $inner_low $west_split] \
-  [list $band_low $edge_low $inner_low $south_floor] \
-  [list $inner_low $edge_low $middle $inner_low]]
-dict set boxes pe3 [list \
-  [list $inner_high $edge_low $edge_high $middle] \
-  [list $middle $edge_low $inner_high $inner_low]]
+dict set boxes pe0 [list [list $edge_low $inner_high $inner_high $edge_high]]
+dict set boxes pe1 [list [list $inner_high $inner_low $edge_high $edge_high]]
+dict set boxes pe2 [list [list $edge_low $south_floor $inner_low $inner_high]]
+dict set boxes pe3 [list [list $inner_low $edge_low $edge_high $inner_low]]
 
 proc microns {value} {
   global dbu
