@@ -42,7 +42,7 @@ R5   Merged streams and tied ports     high      Every producer ends each epoch 
                                                  tied inputs are never routed or expected.
 R6   A reset of one FIFO side leaves   high      Each FIFO side is reset by either           bench ``test=reset_core``,
      stale beats in the other.                   domain's reset, released together, and      ``test=reset_stream``,
-                                                 each reset lasts at least 20 ns             ``test=reset_both``
+                                                 each reset lasts at least 20 ns             ``test=reset_min``  
                                                  (interface 2.2).
 R7   A core reset alone breaks         high      Egress holds the presented beat and         bench ``test=reset_core``
      AXI4-Stream on both ports.                  closes an open packet with a null beat;
@@ -60,13 +60,13 @@ R10  Locked ``cells`` are twice the    none      Not changed. The lock is a ceil
                                                  is held to 28,000 and 14,000 through
                                                  ``INSTR_DEPTH``.
 R11  14 um edge strips exceed the      medium    Both strips are 12 um.                      ``scripts/check_floorplan``
-     12 um channel limit.                                                                    in CI
+     12 um channel limit.                                                                    in CI (run A1)
 R12  The IR split has no margin and    low       Tile pitch a multiple of the M7 strap       open: per-instance IR
      leaves the M6 between landings              pitch, tile IR fed at the M7 landings,      script on the routed array
      uncounted.                                  hottest tile as power instance, each
                                                  level aims about 10% under its share.
 R13  Reload length does not fit the    low       The route mask is a field of the            bench counts reload flits
-     sizing range.                               instruction, and a reload is                (``test=config``)
+     sizing range.                               instruction, and a reload is                (``test=backpressure``)
                                                  ceil(40 x D / 32) payload flits plus
                                                  one header (interface 5.2).
 R14  Shift-mode case analysis in the   medium    ``scan_en`` is free in the flow SDC and     open: sign-off timing in
@@ -83,12 +83,12 @@ written.
 ===  ================================  ========  ==========================================  =============================
 ID   Failing case                      Severity  Fix or reason for none                      Cover
 ===  ================================  ========  ==========================================  =============================
-S1   A second packet for one tile,     high      A reload set is its own configuration       bench ``test=reload``;
+S1   A second packet for one tile,     high      A reload set is its own configuration       bench ``test=ordering``;
      held at the ingress, blocks the             packet in the stream, and the old epoch's   Murphi ``cgra_protocol``
      old-epoch data that the first               data and end tokens always precede it, so
      packet needs.                               a held packet never blocks a token that a
                                                  reload waits for (interface 6.2).
-S2   Two producers share a running     high      Each crossbar output merges the end tokens  bench ``test=merge``;
+S2   Two producers share a running     high      Each crossbar output merges the end tokens  bench ``test=ordering``;
      PE's input across an epoch                  of its sources and passes no flit of epoch  Murphi ``cgra_switch_cycle``
      boundary, and the PE mixes                  t+1 before the merged end token of t
      epochs.                                     (interface 4.4).
@@ -102,7 +102,7 @@ S4   Expected end-token counts do      medium    With merging at every output, e
 S5   A stream reset alone leaves a     high      A stream reset resets the whole array       bench ``test=reset_stream``
      tile with half a configuration              (interface 2.2).
      packet.
-S6   Egress packing is undefined for   medium    A beat carries whichever lanes have a word  bench ``test=egress``
+S6   Egress packing is undefined for   medium    A beat carries whichever lanes have a word  bench ``test=ordering``
      unequal row traffic.                        of one tag, marked by ``m_axis_tkeep``,
                                                  in order within a lane only (6.4).
 ===  ================================  ========  ==========================================  =============================

@@ -53,16 +53,18 @@ may start and end in any cycle of either clock.
 
 The effect of each reset on the array is given below.
 
-=====================  ==========================================================
-Reset asserted         Effect
-=====================  ==========================================================
-``core_rst_n`` alone   Core domain reset: tiles, controller, core side of ingress
-                       and egress, and both sides of both FIFOs. The stream side
-                       keeps the AXI4-Stream protocol state (2.3).
-``stream_rst_n`` alone Whole array reset, both domains. The array restarts, and
-                       every program and route is lost.
-both                   Whole array reset.
-=====================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset asserted
+     - Effect
+   * - ``core_rst_n`` alone
+     - Core domain reset: tiles, controller, core side of ingress and egress, and both sides of both FIFOs. The stream side keeps the AXI4-Stream protocol state (2.3).
+   * - ``stream_rst_n`` alone
+     - Whole array reset, both domains. The array restarts, and every program and route is lost.
+   * - both
+     - Whole array reset.
 
 A stream reset restarts the array because a tile can hold part of a
 configuration packet whose remainder was lost in the ingress FIFO.
@@ -533,20 +535,22 @@ some of its byte enables set is not sent.
 
 The ordering rules of the ingress are given below.
 
-=======================================================  ========================
-Rule                                                     Reason
-=======================================================  ========================
-A header for tile (r, c) waits until the tile's previous   the tile stores one
-packet has been applied (``sideband_reload_done``).        packet
-Each lane advances on its own.                             other rows keep running
-A data packet that follows a configuration packet waits    no new-epoch token can
-until every packet of the set is applied, and the          fill a buffer that an
-controller has released epoch E.                           old one needs
-No data flit or header of epoch E is sent while tag E-2   at most two tags are
-is live anywhere in the array.                             live, so tags never wrap
-The end token of epoch E, which opens epoch E+1, is sent   as above
-only when tag E-1 is not live anywhere in the array.
-=======================================================  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Rule
+     - Reason
+   * - A header for tile (r, c) waits until the tile's previous packet has been applied (``sideband_reload_done``).
+     - the tile stores one packet
+   * - Each lane advances on its own.
+     - other rows keep running
+   * - A data packet that follows a configuration packet waits until every packet of the set is applied, and the controller has released epoch E.
+     - no new-epoch token can fill a buffer that an old one needs
+   * - No data flit or header of epoch E is sent while tag E-2 is live anywhere in the array.
+     - at most two tags are live, so tags never wrap
+   * - The end token of epoch E, which opens epoch E+1, is sent only when tag E-1 is not live anywhere in the array.
+     - as above
 
 Because the old epoch's data and end tokens always come before the
 configuration packet in the stream, a packet held at the ingress never blocks
@@ -600,22 +604,25 @@ A configuration is correct when it keeps the rules below. The hardware
 outcome of breaking one is given where it is defined; the configuration
 generator of the testbench rejects every configuration that breaks one.
 
-===================================================  =============================
-Rule                                                 Outcome when broken
-===================================================  =============================
-Every routed input receives one end token per epoch   the epoch never ends at its
-(tied ports are never routed).                        outputs
-Every active PE has at least one source routed to     its epoch never ends
-its operand port.
-Per epoch, every slot's token inputs receive equal    the PE never ends the epoch
-numbers of tokens, matching the program.
-Two operands of one slot never name the same input.   both take one token (4.6)
-The expect mask names only routed inputs.             the reload never completes
-Every column-0 west input has a through mask that      the lane's end tokens block
-is not 0, because the ingress ends every epoch on      the west buffer
-all four lanes.
-No route leads to a tied output (north of row 0,       the flit waits for a credit
-south of row 3, west of column 0).                     that never comes
-A reload leaves no queued token on an input that the   the token stays queued and
-new program does not name.                             the epoch never ends
-===================================================  =============================
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Rule
+     - Outcome when broken
+   * - Every routed input receives one end token per epoch (tied ports are never routed).
+     - the epoch never ends at its outputs
+   * - Every active PE has at least one source routed to its operand port.
+     - its epoch never ends
+   * - Per epoch, every slot's token inputs receive equal numbers of tokens, matching the program.
+     - the PE never ends the epoch
+   * - Two operands of one slot never name the same input.
+     - both take one token (4.6)
+   * - The expect mask names only routed inputs.
+     - the reload never completes
+   * - Every column-0 west input has a through mask that is not 0, because the ingress ends every epoch on all four lanes.
+     - the lane's end tokens block the west buffer
+   * - No route leads to a tied output (north of row 0, south of row 3, west of column 0).
+     - the flit waits for a credit that never comes
+   * - A reload leaves no queued token on an input that the new program does not name.
+     - the token stays queued and the epoch never ends

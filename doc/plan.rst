@@ -97,7 +97,8 @@ that this adds is about 50 ps at FF and 100 ps at SS, out of each end's
 -----------------
 
 The budgets of the other ports are listed below, counted from the mean clock
-arrival at the port registers.
+arrival at the port registers. The array resets are asynchronous and
+bounded by a ``set_max_delay`` of 943 ps.
 
 =====================  =================  =========================================
 Ports                  Mode ``func``      Mode ``shift``
@@ -105,7 +106,7 @@ Ports                  Mode ``func``      Mode ``shift``
 tile sideband          425 ps in and out  50% of 10 ns
 tile reset, scan       50%                50%
 array AXI4-Stream      500 ps of 1,250    50%
-array resets           ``set_max_delay`` 943 ps, asynchronous
+array resets           asynchronous       asynchronous
 array scan             50%                50%
 =====================  =================  =========================================
 

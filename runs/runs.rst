@@ -2,9 +2,9 @@
 .. runs.rst : table of flow runs
 .. ===========================================================================
 
-==================
+====================
 Imperatriz-CGRA runs
-==================
+====================
 
 Every run that decided something is listed below, newest last. Times are in
 ps and areas in um2. WNS, TNS and hold are at SS with 5% OCV and the
