@@ -44,7 +44,7 @@
   "model": "tb/cgra_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["constraints/tile.sdc"]},
+  "flow": {"config": "mk/tile.mk", "sdc": ["constraints/tile.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -60,8 +60,10 @@ ci: ## lock, bench, placement and early sign-off checks, as CI runs them
 ci-tile-bench:
 	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench
 
+# Mutants are drawn over every RTL module, the tile's included, because the
+# tile is tested where it stands in the array.
 ci-array-bench:
-	$(SIGNOFF) run signoff/array.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/array.toml --only lock,design,bench,mutants -j 8
 
 # ----------------------------------------------------------------------------
 # Flow through placement and early sign-off

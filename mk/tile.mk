@@ -2,12 +2,14 @@
 # tile.mk : cgra_tile synthesis, floorplan, grid and placement
 # ============================================================================
 
-TILE_DIR     := build/tile
+TILE_DIR     ?= build/tile
 TILE_LOGS    := $(TILE_DIR)/logs
 TILE_STAMPS  := $(TILE_DIR)/stamps
 TILE_REPORTS := $(TILE_DIR)/reports
 TILE_VIEWS   := $(TILE_DIR)/views
 CLEAN_DIRS   += $(TILE_DIR)
+
+export TILE_DIR
 
 # RTL in the order that the design description lists it
 TILE_DESIGN := designs/tile.json

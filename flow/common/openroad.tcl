@@ -179,6 +179,7 @@ proc adopt_cells {} {
       set group [neighbour_group $inst]
       if {$group ne "NULL"} {
         $group addInst $inst
+        move_into_region $inst [$group getRegion]
         incr changed
       }
     }
@@ -188,6 +189,26 @@ proc adopt_cells {} {
     }
   }
   puts "regions: $adopted new cells joined a group"
+}
+
+# A cell outside its region is moved to the nearest point of the region.
+# The legalizer packs a whole region by a far worse method once a single
+# member can't be placed near where it stands.
+proc move_into_region {inst region} {
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set best {}
+  foreach box [$region getBoundaries] {
+    set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    set distance [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $inside_x $inside_y]
+    }
+  }
+  if {[lindex $best 0] > 0} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+  }
 }
 
 proc neighbour_group {inst} {

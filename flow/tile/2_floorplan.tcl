@@ -3,10 +3,11 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+set tile_dir $::env(TILE_DIR)
 source flow/common/scan_swap.tcl
 
 read_cell_views
-read_verilog build/tile/1_synth.v
+read_verilog $tile_dir/1_synth.v
 link_design cgra_tile
 restrict_cells
 
@@ -17,7 +18,7 @@ set swapped [scan_swap scan_en]
 puts "scan: $swapped flops swapped for SDFH"
 
 read_constraints constraints/tile.sdc
-check_constraints build/tile/reports/2_floorplan_check_setup.txt
+check_constraints $tile_dir/reports/2_floorplan_check_setup.txt
 
 # ----------------------------------------------------------------------------
 # Cell groups
@@ -185,4 +186,4 @@ repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 # of the logic next to them.
 adopt_cells
 
-write_checkpoint build/tile/2_floorplan.odb
+write_checkpoint $tile_dir/2_floorplan.odb

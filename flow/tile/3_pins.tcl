@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+set tile_dir $::env(TILE_DIR)
 
 read_cell_views
-read_db build/tile/2_floorplan.odb
+read_db $tile_dir/2_floorplan.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -115,4 +116,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-write_checkpoint build/tile/3_pins.odb
+write_checkpoint $tile_dir/3_pins.odb

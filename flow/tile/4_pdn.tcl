@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+set tile_dir $::env(TILE_DIR)
 
 read_cell_views
-read_db build/tile/3_pins.odb
+read_db $tile_dir/3_pins.odb
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -46,6 +47,6 @@ pdngen
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-check_supplies build/tile/reports/4_pdn_grid
+check_supplies $tile_dir/reports/4_pdn_grid
 
-write_checkpoint build/tile/4_pdn.odb
+write_checkpoint $tile_dir/4_pdn.odb

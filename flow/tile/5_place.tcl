@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+set tile_dir $::env(TILE_DIR)
 
 read_cell_views
-read_db build/tile/4_pdn.odb
+read_db $tile_dir/4_pdn.odb
 restrict_cells
 read_constraints constraints/tile.sdc
 
@@ -15,7 +16,7 @@ read_constraints constraints/tile.sdc
 # left out of repair so that it goes to the functional paths.
 set_false_path -setup -from [get_ports scan_en]
 
-set reports build/tile/reports
+set reports $tile_dir/reports
 
 # SLVT is kept for timing repair alone, to hold its share under 35%.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
@@ -72,4 +73,4 @@ report_checks -path_delay max -group_path_count 40 -unique_paths_to_endpoint -fo
 report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint -fields {fanout capacitance slew} > $reports/5_place_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 > $reports/5_place_hold_paths.txt
 
-write_checkpoint build/tile/5_place.odb
+write_checkpoint $tile_dir/5_place.odb

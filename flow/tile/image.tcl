@@ -2,6 +2,7 @@
 # image.tcl : placed tile picture for the README
 # ============================================================================
 
+set tile_dir $::env(TILE_DIR)
 read_db $::env(IMAGE_DB)
 
 # Cells, regions and pins without the rails, which would hide the cells.
@@ -13,5 +14,5 @@ gui::set_display_controls "Layers/M2" visible false
 # An explicit area is needed, because the offscreen window has no size.
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 600 build/tile/tile.png
+save_image -area $area -width 600 $tile_dir/tile.png
 exit

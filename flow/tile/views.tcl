@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+set tile_dir $::env(TILE_DIR)
 
 read_cell_views
 read_db $::env(VIEW_DB)
@@ -18,11 +19,11 @@ set_timing_derate -late  1.0
 estimate_parasitics -placement
 
 set corner $flow_corners
-file mkdir build/tile/views
-write_timing_model -library_name cgra_tile_$corner -cell_name cgra_tile build/tile/views/cgra_tile_$corner.lib
+file mkdir $tile_dir/views
+write_timing_model -library_name cgra_tile_$corner -cell_name cgra_tile $tile_dir/views/cgra_tile_$corner.lib
 
 # The abstract blocks every layer that the tile uses, so the array routes
 # over it on M7 alone.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers build/tile/views/cgra_tile.lef
+  write_abstract_lef -bloat_occupied_layers $tile_dir/views/cgra_tile.lef
 }
