@@ -15,4 +15,6 @@ reached. "Placed" counts standard cells without taps and fillers.
 Run    Level   Stage       Depth  WNS    TNS (ns)  Hold     Overflow  DRC    Area      Placed   Record
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 T1     tile    placement   8      -369   -2,252    -22.5    --        --     7,115     49,443   ``t1_tile_first_place.rst``
+T2     tile    placement   6      -265   -1,168    -22.5    --        --     6,995     48,863   ``t2_tile_registered_ports.rst``
+A1     array   placement   6      +27    0         -7.8     --        --     113,600   12,445   ``a1_array_first_place.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
