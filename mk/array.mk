@@ -77,7 +77,7 @@ array-pdn: $(ARRAY_BUILD)/3_pdn.odb ## array rails, channel straps and M7 tile l
 
 array-place: $(ARRAY_BUILD)/4_place.odb ## pins, global placement, repair and legal placement
 
-array-early: $(ARRAY_BUILD)/4_place.odb ## sign-off constraint and tap checks on the placed array
+array-early: $(ARRAY_BUILD)/4_place.odb $(ARRAY_TILE_CORNERS) ## sign-off constraint and tap checks on the placed array
 	$(SIGNOFF) run signoff/array.toml --early $<
 
 array-check: $(ARRAY_BUILD)/4_place.odb ## floorplan and scan targets of the placed array

@@ -114,7 +114,7 @@ tile-pdn: $(TILE_DIR)/4_pdn.odb ## tile power grid
 
 tile-place: $(TILE_DIR)/5_place.odb ## global placement, repair and legal placement
 
-tile-views: $(TILE_DIR)/views/cgra_tile_SS.lib $(TILE_DIR)/views/cgra_tile_TT.lib $(TILE_DIR)/views/cgra_tile_FF.lib ## abstract LEF and timing models
+tile-views: $(TILE_VIEWS)/cgra_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/cgra_tile_$(corner).lib) ## abstract LEF and timing models
 
 tile-image: $(TILE_DIR)/tile.png ## placed layout picture
 

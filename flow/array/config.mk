@@ -39,8 +39,12 @@ ARRAY_PERIOD_PS    := 943
 # Tile views
 # ----------------------------------------------------------------------------
 # Placement repairs at SS alone, so it reads only the tile's SS model.
-ARRAY_TILE_LEF  ?= build/tile/views/cgra_tile.lef
-ARRAY_TILE_LIBS ?= build/tile/views/cgra_tile_SS.lib
+# Sign-off reads all three corners.
+ARRAY_TILE_LEF     ?= build/tile/views/cgra_tile.lef
+ARRAY_TILE_LIBS    ?= build/tile/views/cgra_tile_SS.lib
+ARRAY_TILE_CORNERS ?= build/tile/views/cgra_tile_SS.lib \
+                      build/tile/views/cgra_tile_TT.lib \
+                      build/tile/views/cgra_tile_FF.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan

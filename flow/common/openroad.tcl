@@ -166,8 +166,8 @@ proc check_supplies {report} {
 # every region into the channels. Each new cell joins the group of the cell
 # that drives it, or of its first grouped load when a port or an ungrouped
 # cell drives it. Chains of new buffers need a pass per link. Clock nets are
-# left to the tree builder.
-proc adopt_cells {} {
+# left to the tree builder. Before placement (placed 0) no cell is moved.
+proc adopt_cells {{placed 1}} {
   set block [ord::get_db_block]
   set adopted 0
   for {set pass 0} {$pass < 20} {incr pass} {
@@ -179,7 +179,9 @@ proc adopt_cells {} {
       set group [neighbour_group $inst]
       if {$group ne "NULL"} {
         $group addInst $inst
-        move_into_region $inst [$group getRegion]
+        if {$placed} {
+          move_into_region $inst [$group getRegion]
+        }
         incr changed
       }
     }

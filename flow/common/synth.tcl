@@ -69,15 +69,23 @@ dfflibmap -liberty [lindex [liberty_files SS LVT] end] {*}$dont_use_args
 opt
 setundef -zero
 
-# ABC's own script with a delay target maps for delay and then buffers and
-# sizes the netlist against the driver and load below.
+# ABC maps for delay with its AIG scripts, one round of structural choices
+# and LUT-based restructuring, then buffers and sizes the netlist against the
+# period, driver and load. ABC's default script left the PE's MAC and ALU
+# paths about 400 ps slower at 12% fewer cells.
+set abc_script [join {
+  "&get -n" "&st" "&dch" "&nf"
+  "&st" "&syn2" "&if -g -K 6" "&synch2" "&nf" "&put"
+  "buffer -c" "topo" "stime -c" "upsize -c" "dnsize -c"
+} ";"]
+
 set constraints [file join $reports abc.constr]
 set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.898"
 close $file
 
-abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period_ps
+abc -script +[string map {" " ,} $abc_script] {*}$liberty_args {*}$dont_use_args -constr $constraints -D $period_ps
 splitnets
 opt_clean -purge
 

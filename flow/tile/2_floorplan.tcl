@@ -184,6 +184,6 @@ repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 
 # The tile's own registers and gates, and the new tie cells, join the group
 # of the logic next to them.
-adopt_cells
+adopt_cells 0
 
 write_checkpoint $tile_dir/2_floorplan.odb
