@@ -34,6 +34,7 @@ branch's latest landing unless the run record names another.
 | Tile synthesized cells                        | 84,000 at most     | 47,566                           | T2           | met    |
 | SLVT share, tile and array                    | 35% at most        | 3.8% and 0.0% after placement    | T2, A1       | met    |
 | Link rate in the peak workload                | 100%               | 100%                             | bench        | met    |
+| Mutants caught, all and control               | 85% and 70%        | 66.7% and 60%                    | mutants      | open   |
 | Setup and hold in both modes, routed          | met                | not routed yet                   | --           | open   |
 | Static IR drop per rail at 1.25 x peak power  | 3%                 | not analysed yet                 | --           | open   |
 | Skew between adjacent tiles' mesh registers   | 100 ps             | no clock tree yet                | --           | open   |
@@ -42,7 +43,8 @@ branch's latest landing unless the run record names another.
 ## Test command
 
 `make ci` runs what CI runs (`.ci/run` calls it): the lock, design and
-bench checks of `signoff` for both levels, the tile flow through
+bench checks of `signoff` for both levels, mutants on the array (whose draw
+covers the tile's modules), the tile flow through
 placement with its constraint, placement and supply checks, the array
 flow through placement on views of the placed tile, `signoff run --early`
 on both levels, and `scripts/check_floorplan.tcl` on both levels and on a
@@ -91,6 +93,10 @@ Open:
 - The peak workload keeps 24 of the 32 multipliers busy every cycle. The
   eight free-running generators use ADD and XOR, because a multiply that
   reads the accumulator waits for the MAC pipeline.
-- Mutation coverage in CI, clock trees, routing, power grid to the bumps,
-  IR drop, scan stitching, flat timing and every routed check are not
-  done yet.
+- Mutants: 20 of 30 caught (bar 85%) and 12 of 20 in control logic (bar
+  70%). The row stands in `signoff/pending`; the survivors sit in PE and
+  switch logic of single tile instances that the runs leave idle.
+- Coverage, clock trees, routing, power grid to the bumps, IR drop, scan
+  stitching, flat timing and every routed check are not done yet. CI takes
+  far longer than the 20 minutes aimed at, because the tile is placed with
+  repair and mutants take about half an hour.
