@@ -22,8 +22,10 @@ The placed tile of run T2 (`make tile-image`, scaled down).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Runs are listed in
-`runs/runs.rst`; all figures below come from commit `HEAD` of this
-branch's latest landing unless the run record names another.
+`runs/runs.rst`. The RTL has not changed since commit `3f8d50c`, which
+runs T2 and A1 placed; the bench, link-rate and mutant figures come from
+commit `e698d4b`. The flow's ABC script changed after those runs (commit
+`755ce0e`), and the placed figures have not been taken again with it.
 
 | Target                                        | Limit              | Measured                         | Run          | State  |
 |-----------------------------------------------|--------------------|----------------------------------|--------------|--------|
