@@ -83,6 +83,7 @@ $(TILE_DIR)/5_place.odb: $(TILE_STAMPS)/5_place | $(TILE_DIR)/4_pdn.odb
 # ----------------------------------------------------------------------------
 # Each corner's timing model is written in a session of its own, because
 # with several corners loaded every model gets the slow clock-to-output.
+.PRECIOUS: $(TILE_STAMPS)/views_%
 $(TILE_STAMPS)/views_%: $(TILE_STAMPS)/5_place FORCE
 	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_DB)" $< flow/tile/views.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 

@@ -17,4 +17,5 @@ Run    Level   Stage       Depth  WNS    TNS (ns)  Hold     Overflow  DRC    Are
 T1     tile    placement   8      -369   -2,252    -22.5    --        --     7,115     49,443   ``t1_tile_first_place.rst``
 T2     tile    placement   6      -265   -1,168    -22.5    --        --     6,995     48,863   ``t2_tile_registered_ports.rst``
 A1     array   placement   6      +27    0         -7.8     --        --     113,600   12,445   ``a1_array_first_place.rst``
+T3     tile    placement   6      -22.5  -0.288    -27.8    --        --     7,512     54,091   ``t3_tile_abc_script.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================

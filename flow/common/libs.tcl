@@ -11,10 +11,9 @@ set lef_dir      $platform_dir/lef
 # ----------------------------------------------------------------------------
 # Corner names follow the Liberty files: SS 0.63 V 100 C, TT 0.70 V 0 C,
 # FF 0.77 V 25 C.
-set corners       {SS TT FF}
-set vt_suffix     [dict create LVT L RVT R SLVT SL]
-set tech_lef      $lef_dir/asap7_tech_1x_201209.lef
-set site_name     asap7sc7p5t
+set vt_suffix [dict create LVT L RVT R SLVT SL]
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
 
 proc liberty_files {corner vt} {
   global lib_dir
@@ -34,8 +33,8 @@ proc cell_lef {vt} {
 # ----------------------------------------------------------------------------
 # Cells kept from mapping and repair
 # ----------------------------------------------------------------------------
-# The x1p and xp cells are the kit's weak sizes, which crowd the pins.
-# DFFHQx4 and DFFLQx4 have no scan twin, so flops map to DFFHQN and are
+# The fractional sizes (x1p, xp) stay out, as in the kit's own flow, to
+# ease congestion. DFFHQx4 and DFFLQx4 have no scan twin, so flops map to DFFHQN and are
 # swapped for SDFH before placement. Scan flops and clock gates come only
 # from that swap and from the clock_gate wrapper.
 set dont_use_place {

@@ -43,6 +43,7 @@ proc read_cell_views {} {
   }
 }
 
+# Cells barred from repair, and the kit's wire parasitics
 proc restrict_cells {} {
   global dont_use_place
   set_dont_use $dont_use_place
@@ -242,8 +243,8 @@ proc neighbour_group {inst} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Placed cells count without taps, endcaps and fillers. The SLVT share is
-# over those cells.
+# Placed cells are counted without taps, endcaps and fillers, and the SLVT
+# share and utilization are taken over those cells.
 proc report_cells {report} {
   set placed 0
   set slvt   0
@@ -281,6 +282,7 @@ proc report_timing_summary {report} {
   close $file
 }
 
+# Run time of the session so far, for the stage log
 set stage_start [clock seconds]
 proc stage_time {step} {
   global stage_start

@@ -59,8 +59,8 @@ synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 # ----------------------------------------------------------------------------
 # Technology mapping
 # ----------------------------------------------------------------------------
-# The kit's full-adder map is left out. Its FAx1 and HAxp5 chains were the
-# slowest paths of the MAC, and ABC maps the prefix adders for delay instead.
+# The kit's full-adder map is left out, because its FAx1 and HAxp5 cells
+# form slow carry chains. ABC maps the prefix adders for delay instead.
 chformal -remove
 yosys rename -wire
 opt -purge

@@ -135,9 +135,8 @@ set boxes [dict create \
 
 # PEs take the quadrants in reading order (0 north-west, 1 north-east,
 # 2 south-west, 3 south-east) as a pinwheel of rectangles around the
-# crossbar, each along one of its sides. Every region is a single box,
-# because the legalizer spread the cells of two-box regions far from their
-# global places. PE 2 starts above the configuration unit.
+# crossbar, so that every PE faces one whole side of it and every region is
+# a single box. PE 2 starts above the configuration unit.
 set south_floor [expr {max($edge_low, $config_top)}]
 dict set boxes pe0 [list [list $edge_low $inner_high $inner_high $edge_high]]
 dict set boxes pe1 [list [list $inner_high $inner_low $edge_high $edge_high]]
@@ -172,8 +171,8 @@ dict for {group group_boxes} $boxes {
 # ----------------------------------------------------------------------------
 # Taps and ties
 # ----------------------------------------------------------------------------
-# Taps 25 um apart in alternate rows keep every cell within 13 um of a tap,
-# well inside the kit's 30 um rule.
+# Taps at the kit flow's 25 um distance keep every cell well inside the
+# 30 um rule.
 tapcell \
   -distance        25 \
   -tapcell_master  TAPCELL_ASAP7_75t_R \

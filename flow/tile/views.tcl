@@ -14,8 +14,7 @@ restrict_cells
 # array applies its own 5% derates to the model.
 set tile_ideal_inputs 1
 read_constraints constraints/tile.sdc
-set_timing_derate -early 1.0
-set_timing_derate -late  1.0
+unset_timing_derate
 estimate_parasitics -placement
 
 set corner $flow_corners

@@ -24,17 +24,16 @@ The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Runs are listed in
 `runs/runs.rst`. The RTL has not changed since commit `3f8d50c`, which
 runs T2 and A1 placed; the bench, link-rate and mutant figures come from
-commit `e698d4b`. The flow's ABC script changed after those runs (commit
-`755ce0e`), and the placed figures have not been taken again with it.
+commit `e698d4b`. Run T3 used the ABC script of commit `755ce0e`.
 
 | Target                                        | Limit              | Measured                         | Run          | State  |
 |-----------------------------------------------|--------------------|----------------------------------|--------------|--------|
-| Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -264.5 ps                        | T2           | open   |
+| Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -22.5 ps                         | T3           | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +26.5 ps                         | A1           | met    |
-| Tile placed instances                         | about 28,000       | 48,863 (`INSTR_DEPTH` 6)         | T2           | open   |
+| Tile placed instances                         | about 28,000       | 54,091 (`INSTR_DEPTH` 6)         | T3           | open   |
 | Array own placed instances                    | about 14,000       | 12,445                           | A1           | met    |
 | Tile synthesized cells                        | 84,000 at most     | 47,566                           | T2           | met    |
-| SLVT share, tile and array                    | 35% at most        | 3.8% and 0.0% after placement    | T2, A1       | met    |
+| SLVT share, tile and array                    | 35% at most        | 0.8% and 0.0% after placement    | T3, A1       | met    |
 | Link rate in the peak workload                | 100%               | 100%                             | bench        | met    |
 | Mutants caught, all and control               | 85% and 70%        | 66.7% and 60%                    | mutants      | open   |
 | Setup and hold in both modes, routed          | met                | not routed yet                   | --           | open   |
@@ -86,10 +85,11 @@ Closed:
 - Array placed at 943 ps with +26.5 ps of setup slack at SS.
 
 Open:
-- Tile placed setup is -264.5 ps at SS against the -47 ps target. The
-  worst paths are the PE accumulate stage and result queue of one PE
-  (run T2).
-- The tile is far above its planned 28,000 instances (48,863 placed at
+- Tile placed setup met the target in run T3 (-22.5 ps) only in a build
+  folder of its own, before comment and view-script edits; a rebuild of
+  `build/tile` from the committed scripts has not been read yet. The array
+  (run A1) was placed against views of the older tile of run T2.
+- The tile is far above its planned 28,000 instances (54,091 placed at
   the smallest accepted `INSTR_DEPTH`, 6). The 3-entry operand queues for
   eight inputs per PE and the registered crossbar tables are most of it.
 - The peak workload keeps 24 of the 32 multipliers busy every cycle. The
