@@ -87,6 +87,10 @@ initialize_floorplan \
   -site      $site_name
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# The tile routes on M1 to M6 and leaves M7 and above to the array. The
+# setting is kept in the database for every later stage and check.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
 puts [format "outline: %.2f um square, core %.2f um, %.1f um2 of cells" $side $core_side $cell_area]
 
 # ----------------------------------------------------------------------------
