@@ -12,7 +12,7 @@ CI_CHECKS := array-synth \
              tile-bench \
              array-bench \
              floorplan-case
-CI_FLOW   := tile-place \
+CI_FLOW   := tile-global \
              tile-early \
              tile-floorplan \
              array-place \
@@ -68,14 +68,17 @@ ci-array-bench:
 # ----------------------------------------------------------------------------
 # Flow through placement and early sign-off
 # ----------------------------------------------------------------------------
-# The tile stages stop on an unconstrained endpoint, a query that matches
-# nothing, an illegal placement or an open supply. The array is placed
-# against views written from the placed tile.
-ci-tile-place:
-	$(MAKE) --no-print-directory tile-place
+# The tile runs through global placement. Its stages stop on an
+# unconstrained endpoint, a query that matches nothing or an open supply in
+# the grid. The array is placed against views written from the globally
+# placed tile, so its slack is pessimistic by the tile's missing repair.
+CI_TILE := TILE_VIEW_STAGE=5_global TILE_EARLY_STAGE=5_global
+
+ci-tile-global:
+	$(MAKE) --no-print-directory $(CI_TILE) tile-global
 
 ci-tile-early:
-	$(MAKE) --no-print-directory tile-early
+	$(MAKE) --no-print-directory $(CI_TILE) tile-early
 
 ci-array-synth:
 	$(MAKE) --no-print-directory array-synth
@@ -84,16 +87,17 @@ ci-array-synth:
 # tile is placed. Wait for that step, so that no two runs write it.
 ci-array-place:
 	@for second in $$(seq 600); do test -f $(CI_DIR)/array-synth.status && break; sleep 1; done
-	$(MAKE) --no-print-directory array-place
+	$(MAKE) --no-print-directory $(CI_TILE) tile-views
+	$(MAKE) --no-print-directory $(CI_TILE) array-place
 
 ci-array-early:
-	$(MAKE) --no-print-directory array-early
+	$(MAKE) --no-print-directory $(CI_TILE) array-early
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 ci-tile-floorplan:
-	CHECK_LEVEL=tile CHECK_DB=$(TILE_DIR)/5_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=tile CHECK_DB=$(TILE_DIR)/5_global.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci-array-floorplan:
 	CHECK_LEVEL=array CHECK_DB=$(ARRAY_BUILD)/4_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

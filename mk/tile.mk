@@ -17,8 +17,10 @@ TILE_RTL    ?= $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys
 
 TILE_PERIOD_PS := 943
 
-# Database the views and the picture are taken from
-TILE_VIEW_DB := $(TILE_DIR)/5_place.odb
+# Stage the views and the picture are taken from. CI takes them from global
+# placement.
+TILE_VIEW_STAGE ?= 5_place
+TILE_VIEW_DB    := $(TILE_DIR)/$(TILE_VIEW_STAGE).odb
 TILE_CORNERS := SS TT FF
 
 OPENROAD_COMMON := flow/common/openroad.tcl flow/common/libs.tcl
@@ -72,10 +74,16 @@ $(TILE_STAMPS)/4_pdn: $(TILE_STAMPS)/3_pins FORCE
 $(TILE_DIR)/4_pdn.odb: $(TILE_STAMPS)/4_pdn | $(TILE_DIR)/3_pins.odb
 	$(call tile_openroad,4_pdn)
 
-$(TILE_STAMPS)/5_place: $(TILE_STAMPS)/4_pdn FORCE
+$(TILE_STAMPS)/5_global: $(TILE_STAMPS)/4_pdn FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/5_global.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+
+$(TILE_DIR)/5_global.odb: $(TILE_STAMPS)/5_global | $(TILE_DIR)/4_pdn.odb
+	$(call tile_openroad,5_global)
+
+$(TILE_STAMPS)/5_place: $(TILE_STAMPS)/5_global FORCE
 	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/5_place.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
-$(TILE_DIR)/5_place.odb: $(TILE_STAMPS)/5_place | $(TILE_DIR)/4_pdn.odb
+$(TILE_DIR)/5_place.odb: $(TILE_STAMPS)/5_place | $(TILE_DIR)/5_global.odb
 	$(call tile_openroad,5_place)
 
 # ----------------------------------------------------------------------------
@@ -84,7 +92,7 @@ $(TILE_DIR)/5_place.odb: $(TILE_STAMPS)/5_place | $(TILE_DIR)/4_pdn.odb
 # Each corner's timing model is written in a session of its own, because
 # with several corners loaded every model gets the slow clock-to-output.
 .PRECIOUS: $(TILE_STAMPS)/views_%
-$(TILE_STAMPS)/views_%: $(TILE_STAMPS)/5_place FORCE
+$(TILE_STAMPS)/views_%: $(TILE_STAMPS)/$(TILE_VIEW_STAGE) FORCE
 	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_DB)" $< flow/tile/views.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_VIEWS)/cgra_tile_%.lib: $(TILE_STAMPS)/views_% | $(TILE_VIEW_DB)
@@ -92,7 +100,7 @@ $(TILE_VIEWS)/cgra_tile_%.lib: $(TILE_STAMPS)/views_% | $(TILE_VIEW_DB)
 
 $(TILE_VIEWS)/cgra_tile.lef: $(TILE_VIEWS)/cgra_tile_SS.lib ;
 
-$(TILE_STAMPS)/image: $(TILE_STAMPS)/5_place FORCE
+$(TILE_STAMPS)/image: $(TILE_STAMPS)/$(TILE_VIEW_STAGE) FORCE
 	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_DB)" $< flow/tile/image.tcl $(OPENROAD_COMMON)
 
 $(TILE_DIR)/tile.png: $(TILE_STAMPS)/image | $(TILE_VIEW_DB)
@@ -101,7 +109,7 @@ $(TILE_DIR)/tile.png: $(TILE_STAMPS)/image | $(TILE_VIEW_DB)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-place tile-early tile-check tile-views tile-image
+.PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-early tile-check tile-views tile-image
 
 tile: tile-place tile-views tile-image ## tile through placement, with views and picture
 
@@ -113,13 +121,18 @@ tile-pins: $(TILE_DIR)/3_pins.odb ## tile pin placement
 
 tile-pdn: $(TILE_DIR)/4_pdn.odb ## tile power grid
 
-tile-place: $(TILE_DIR)/5_place.odb ## global placement, repair and legal placement
+tile-global: $(TILE_DIR)/5_global.odb ## timing-driven global placement
+
+tile-place: $(TILE_DIR)/5_place.odb ## repair and legal placement
 
 tile-views: $(TILE_VIEWS)/cgra_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/cgra_tile_$(corner).lib) ## abstract LEF and timing models
 
 tile-image: $(TILE_DIR)/tile.png ## placed layout picture
 
-tile-early: $(TILE_DIR)/5_place.odb ## sign-off constraint and tap checks on the placed tile
+# CI judges the globally placed database, the flow the legal one.
+TILE_EARLY_STAGE ?= 5_place
+
+tile-early: $(TILE_DIR)/$(TILE_EARLY_STAGE).odb ## sign-off constraint and tap checks on the placed tile
 	$(SIGNOFF) run signoff/tile.toml --early $<
 
 tile-check: tile-early ## flow checks and early sign-off, as CI runs them

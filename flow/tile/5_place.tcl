@@ -1,19 +1,16 @@
 # ============================================================================
-# 5_place.tcl : tile placement and timing repair at SS
+# 5_place.tcl : tile timing repair and legal placement at SS
 # ============================================================================
 
 source flow/common/openroad.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_cell_views
-read_db $tile_dir/4_pdn.odb
+read_db $tile_dir/5_global.odb
 restrict_cells
 read_constraints constraints/tile.sdc
 
-# scan_en stays free so that shift paths get hold repair, but its setup to
-# 8,500 SE pins within one functional cycle is a case that neither sign-off
-# mode has, because scan_en is held constant in both. Setup from scan_en is
-# left out of repair so that it goes to the functional paths.
+# Setup from scan_en stays out of repair, as in global placement.
 set_false_path -setup -from [get_ports scan_en]
 
 set reports $tile_dir/reports
@@ -23,17 +20,8 @@ set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Design repair
 # ----------------------------------------------------------------------------
-# The placer's own buffering is undone after its timing pass, because its
-# buffers would join no region, and repair_design buffers afterwards. A
-# single timing pass at 30% overflow is made, because each pass costs about
-# five minutes at this size.
-global_placement -timing_driven -density 0.60 \
-  -keep_resize_below_overflow 0 \
-  -timing_driven_net_reweight_overflow {30}
-stage_time "global placement"
-
 estimate_parasitics -placement
 repair_design
 adopt_cells
