@@ -97,7 +97,7 @@ ci-array-early:
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 ci-tile-floorplan:
-	CHECK_LEVEL=tile CHECK_DB=$(TILE_DIR)/5_global.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=tile CHECK_STAGE=global CHECK_DB=$(TILE_DIR)/5_global.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci-array-floorplan:
 	CHECK_LEVEL=array CHECK_DB=$(ARRAY_BUILD)/4_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

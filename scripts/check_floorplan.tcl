@@ -177,6 +177,10 @@ proc inside {box x y} {
   return [expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}]
 }
 
+# A globally placed cell may overhang the core edge until it is legalized,
+# so with CHECK_STAGE set to global its centre is judged instead of its box.
+set global_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
+
 set outside {}
 set blocked {}
 set blockages {}
@@ -187,7 +191,13 @@ foreach blockage [$block getBlockages] {
 }
 foreach inst $cells {
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  if {$global_stage} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![inside $core $x $y]} {
+      lappend outside [plain [$inst getName]]
+    }
+  } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend outside [plain [$inst getName]]
   }
   foreach keepout $blockages {
