@@ -121,7 +121,7 @@ tile-pins: $(TILE_DIR)/3_pins.odb ## tile pin placement
 
 tile-pdn: $(TILE_DIR)/4_pdn.odb ## tile power grid
 
-tile-global: $(TILE_DIR)/5_global.odb ## timing-driven global placement
+tile-global: $(TILE_DIR)/5_global.odb ## timing-driven global placement and electrical repair
 
 tile-place: $(TILE_DIR)/5_place.odb ## repair and legal placement
 

@@ -18,5 +18,5 @@ T1     tile    placement   8      -369   -2,252    -22.5    --        --     7,1
 T2     tile    placement   6      -265   -1,168    -22.5    --        --     6,995     48,863   ``t2_tile_registered_ports.rst``
 A1     array   placement   6      +27    0         -7.8     --        --     113,600   12,445   ``a1_array_first_place.rst``
 T3     tile    placement   6      -22.5  -0.288    -27.8    --        --     7,512     54,091   ``t3_tile_abc_script.rst``
-T4     tile    placement   6      -24.4  -0.582    -27.8    --        --     7,512     54,090   ``t4_tile_committed_rebuild.rst``
+T4     tile    placement   6      -25.1  -0.624    -27.8    --        --     7,512     54,093   ``t4_tile_committed_rebuild.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================

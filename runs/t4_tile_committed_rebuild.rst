@@ -12,9 +12,9 @@ T4: tile placement rebuilt from the repository
 Run T3 was made in a build folder of its own, before comment and
 view-script edits. Run T4 rebuilt ``build/tile`` with ``make tile-place``
 (8 threads) from commit ``e0218a5``. The placement stage was then split in
-two, global placement (``5_global.tcl``) and repair with legal placement
-(``5_place.tcl``), so that CI can stop after global placement, and the
-rebuild was repeated from the split scripts (commit ``bc4fd59``).
+two, global placement with electrical repair (``5_global.tcl``) and setup
+repair with legal placement (``5_place.tcl``), so that CI can stop after
+global placement, and the rebuild was repeated from the split scripts.
 
 2. Result
 =========
@@ -26,18 +26,20 @@ uncertainty, are compared below.
 Figure                 T3           T4           T4, split
 =====================  ===========  ===========  ============
 Synthesized cells      52,920       52,920       52,920
-Placed cells           54,091       54,090       54,090
+Placed cells           54,091       54,090       54,093
 Cell area              7,512 um2    7,512 um2    7,512 um2
 Utilization            53.7%        53.7%        53.7%
 SLVT share             0.8%         0.8%         0.8%
-Setup WNS              -22.5 ps     -24.4 ps     -24.4 ps
-Setup TNS              -0.288 ns    -0.582 ns    -0.582 ns
+Setup WNS              -22.5 ps     -24.4 ps     -25.1 ps
+Setup TNS              -0.288 ns    -0.582 ns    -0.624 ns
 Hold WNS               -27.8 ps     -27.8 ps     -27.8 ps
-Placement time         960 s        903 s        517 + 287 s
+Placement time         960 s        903 s        651 + 273 s
 =====================  ===========  ===========  ============
 
-The split gives the same database as the single stage. After global
-placement alone the worst setup slack is -586.7 ps, before any repair.
+The split gives nearly the same database as the single stage, 0.7 ps and
+three cells apart, because the electrical repair now starts from a
+database read back from disk. Before setup repair the worst slack is
+-586.7 ps.
 The worst placed endpoint is the switch's epoch register
 (``u_switch.epoch[15]``, -24.4 ps), followed by the result-queue clock-gate
 enables of PEs 2 and 3 and the credit flags of the north and south outputs.

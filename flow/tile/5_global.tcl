@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_global.tcl : tile timing-driven global placement
+# 5_global.tcl : tile global placement and electrical repair
 # ============================================================================
 
 source flow/common/openroad.tcl
@@ -30,6 +30,16 @@ global_placement -timing_driven -density 0.60 \
   -keep_resize_below_overflow 0 \
   -timing_driven_net_reweight_overflow {30}
 stage_time "global placement"
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# Slew, capacitance and fanout are repaired here, so that views written
+# from this database, as CI does, see buffered nets such as scan_en.
+estimate_parasitics -placement
+repair_design
+adopt_cells
+stage_time "repair_design"
 
 # ----------------------------------------------------------------------------
 # Checks and reports

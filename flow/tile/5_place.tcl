@@ -20,14 +20,6 @@ set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
 # ----------------------------------------------------------------------------
-# Design repair
-# ----------------------------------------------------------------------------
-estimate_parasitics -placement
-repair_design
-adopt_cells
-stage_time "repair_design"
-
-# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 # Derates and uncertainty come from the SDC, so repair sees the sign-off
