@@ -39,6 +39,7 @@ stage_time "global placement"
 estimate_parasitics -placement
 repair_design
 adopt_cells
+global_connect
 stage_time "repair_design"
 
 # ----------------------------------------------------------------------------
