@@ -19,4 +19,5 @@ T2     tile    placement   6      -265   -1,168    -22.5    --        --     6,9
 A1     array   placement   6      +27    0         -7.8     --        --     113,600   12,445   ``a1_array_first_place.rst``
 T3     tile    placement   6      -22.5  -0.288    -27.8    --        --     7,512     54,091   ``t3_tile_abc_script.rst``
 T4     tile    placement   6      -25.1  -0.624    -27.8    --        --     7,512     54,093   ``t4_tile_committed_rebuild.rst``
+A2     array   placement   6      +124   0         -7.8     --        --     118,836   13,501   ``a2_array_t4_views.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
