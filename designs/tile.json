@@ -36,7 +36,7 @@
       "tb/cgra_model.sv",
       "tb/cgra_array_tb.sv"
     ],
-    "instance": "dut.g_row[0].g_col[0].u_tile",
+    "instance": "dut.g_row[1].g_col[1].u_tile",
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload"]
   },
