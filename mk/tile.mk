@@ -1,5 +1,5 @@
 # ============================================================================
-# tile.mk : cgra_tile synthesis, floorplan, grid and placement
+# tile.mk : cgra_tile flow from synthesis to GDS and views
 # ============================================================================
 
 TILE_DIR     ?= build/tile
@@ -111,7 +111,7 @@ $(TILE_DIR)/tile.png: $(TILE_STAMPS)/image | $(TILE_VIEW_DB)
 # ----------------------------------------------------------------------------
 .PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-early tile-check tile-views tile-image
 
-tile: tile-place tile-views tile-image ## tile through placement, with views and picture
+tile: tile-place tile-views tile-image tile-final tile-views-final ## whole tile to GDS, with views and picture
 
 tile-synth: $(TILE_DIR)/1_synth.v ## synthesize cgra_tile
 
@@ -136,3 +136,100 @@ tile-early: $(TILE_DIR)/$(TILE_EARLY_STAGE).odb ## sign-off constraint and tap c
 	$(SIGNOFF) run signoff/tile.toml --early $<
 
 tile-check: tile-early ## flow checks and early sign-off, as CI runs them
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# The tree and routing stages repair setup at SS and hold at SS and FF in one
+# session, so they load both corners.
+TILE_REPAIR_CORNERS := SS FF
+TILE_FINAL          := $(TILE_DIR)/final
+
+$(TILE_STAMPS)/6_cts: $(TILE_STAMPS)/5_place FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/6_cts.tcl \
+	  flow/common/scan_stitch.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+
+$(TILE_DIR)/6_cts.odb: $(TILE_STAMPS)/6_cts | $(TILE_DIR)/5_place.odb
+	$(call tile_run,6_cts,FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/6_cts.tcl)
+
+$(TILE_STAMPS)/7_route: $(TILE_STAMPS)/6_cts FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/7_route.tcl \
+	  $(OPENROAD_COMMON) constraints/tile.sdc
+
+$(TILE_DIR)/7_route.odb: $(TILE_STAMPS)/7_route | $(TILE_DIR)/6_cts.odb
+	$(call tile_run,7_route,FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/7_route.tcl)
+
+$(TILE_STAMPS)/8_finish: $(TILE_STAMPS)/7_route FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/8_finish.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+
+$(TILE_DIR)/8_final.odb: $(TILE_STAMPS)/8_finish | $(TILE_DIR)/7_route.odb
+	$(call tile_openroad,8_finish)
+
+$(TILE_DIR)/8_final.def $(TILE_DIR)/8_final.v $(TILE_DIR)/8_final.sdc: $(TILE_DIR)/8_final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout finds the LEFs of the technology file relative to the DEF, so the
+# technology file is written beside the DEF and the stream is run from there.
+# Streamed from elsewhere, the layout loses its vias with only a warning, so
+# any warning fails the stream. The one exception is the DEF's 1 nm unit
+# against the kit's 0.25 nm grid, which KLayout scales exactly.
+KLAYOUT_VERSION = $(eval KLAYOUT_VERSION := $$(shell $(KLAYOUT) -v))$(KLAYOUT_VERSION)
+
+TILE_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_STAMPS)/gds: $(TILE_STAMPS)/8_finish FORCE
+	@$(STAGE_HASH) $@ "$(KLAYOUT_VERSION) $(PLATFORM_DIR)" $< $(FLOW_HOME)/util/def2stream.py \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(TILE_DIR)/8_final.gds: $(TILE_STAMPS)/gds | $(TILE_DIR)/8_final.def
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TILE_DIR)/klayout.lyt \
+	  --lef-files $(TILE_CELL_LEFS) \
+	  --reference-dir $(TILE_DIR)
+	$(call tile_run,gds,(cd $(TILE_DIR) && $(KLAYOUT) -zz \
+	  -rd design_name=cgra_tile -rd in_def=8_final.def -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=8_final.partial.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py))
+	@if grep -i -E 'warning|error' $(TILE_LOGS)/gds.log | grep -v 'DEF UNITS does not match reader DBU'; then \
+	  echo "tile: the GDS stream reported the lines above"; exit 1; \
+	fi
+	@mv $(TILE_DIR)/8_final.partial.gds $@
+
+# ----------------------------------------------------------------------------
+# Views of the routed tile
+# ----------------------------------------------------------------------------
+# Each corner's model and SPEF come from a session of its own on the final
+# database, extracted with the kit's rules.
+.PRECIOUS: $(TILE_STAMPS)/final_views_%
+$(TILE_STAMPS)/final_views_%: $(TILE_STAMPS)/8_finish FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/views.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+
+$(TILE_FINAL)/cgra_tile_%.lib: $(TILE_STAMPS)/final_views_% | $(TILE_DIR)/8_final.odb
+	$(call tile_run,final_views_$*,FLOW_CORNERS=$* VIEW_DB=$(TILE_DIR)/8_final.odb VIEW_DIR=$(TILE_FINAL) \
+	  VIEW_PARASITICS=extracted $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/views.tcl)
+
+$(TILE_FINAL)/cgra_tile_%.spef: $(TILE_FINAL)/cgra_tile_%.lib ;
+
+$(TILE_FINAL)/cgra_tile.lef: $(TILE_FINAL)/cgra_tile_SS.lib ;
+
+# ----------------------------------------------------------------------------
+# Back-end targets
+# ----------------------------------------------------------------------------
+.PHONY: tile-cts tile-route tile-finish tile-final tile-views-final
+
+tile-cts: $(TILE_DIR)/6_cts.odb ## scan chains, clock tree and repair
+
+tile-route: $(TILE_DIR)/7_route.odb ## global and detailed routing
+
+tile-finish: $(TILE_DIR)/8_final.odb ## fill, final database, netlist and SDC
+
+tile-final: $(TILE_DIR)/8_final.gds ## routed tile GDS
+
+tile-views-final: $(TILE_FINAL)/cgra_tile.lef \
+  $(foreach corner,$(TILE_CORNERS),$(TILE_FINAL)/cgra_tile_$(corner).lib $(TILE_FINAL)/cgra_tile_$(corner).spef) \
+  $(TILE_DIR)/8_final.v $(TILE_DIR)/8_final.sdc ## LEF, timing models, SPEF, netlist and SDC of the routed tile

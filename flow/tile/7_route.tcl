@@ -1,0 +1,106 @@
+# ============================================================================
+# 7_route.tcl : tile global and detailed routing on M2 to M6
+# ============================================================================
+
+source flow/common/openroad.tcl
+set tile_dir $::env(TILE_DIR)
+
+read_cell_views
+read_db $tile_dir/6_cts.odb
+restrict_cells
+
+set ::clock_tree_built 1
+read_constraints constraints/tile.sdc
+
+# Setup from scan_en stays out of repair, as in placement, because both
+# sign-off modes hold scan_en constant.
+set_false_path -setup -from [get_ports scan_en]
+
+set reports    $tile_dir/reports
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment M2-M6 0.25
+
+pin_access
+global_route \
+  -congestion_iterations 30 \
+  -congestion_report_file $reports/7_route_congestion.rpt \
+  -verbose
+stage_time "global route"
+
+estimate_parasitics -global_routing
+report_timing_summary $reports/7_route_timing_global.txt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# Setup is repaired with 5 ps of margin for the change from global-route
+# estimates to extraction. The setup pass after hold repair sizes the paths
+# that hold buffers slowed, and the last hold pass mends what that sizing
+# broke without creating setup violations.
+global_route -start_incremental
+repair_design
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin 6
+unset_dont_use $slvt_cells
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+set_dont_use $slvt_cells
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 6
+unset_dont_use $slvt_cells
+adopt_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
+stage_time "repair"
+
+estimate_parasitics -global_routing
+report_timing_summary $reports/7_route_timing_repaired.txt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc $reports/7_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+stage_time "detailed route"
+
+# Markers left by the router, counted from its own report
+set file [open $reports/7_route_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+set file [open $reports/7_route_summary.txt w]
+puts $file [format "router_markers   %8d" $markers]
+close $file
+puts "routing: $markers markers left by the router"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_checkpoint $tile_dir/7_route.odb
+write_def $tile_dir/7_route.def
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $tile_dir/spef
+write_spef $tile_dir/spef/7_route.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $tile_dir/spef/7_route.spef
+}
+
+check_constraints $reports/7_route_check_setup.txt
+report_cells $reports/7_route_cells.txt
+report_timing_summary $reports/7_route_timing.txt
+foreach corner $flow_corners {
+  report_checks -path_delay max -scenes $corner -format slack_only > $reports/7_route_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -format slack_only > $reports/7_route_hold_$corner.txt
+}
+report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint -fields {fanout capacitance slew} > $reports/7_route_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/7_route_hold_paths.txt
