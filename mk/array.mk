@@ -1,5 +1,5 @@
 # ============================================================================
-# array.mk : cgra_array synthesis, floorplan, grid and placement
+# array.mk : cgra_array flow from synthesis to merged GDS
 # ============================================================================
 
 include flow/array/config.mk
@@ -8,10 +8,25 @@ ARRAY_LOGS   := $(ARRAY_BUILD)/logs
 ARRAY_STAMPS := $(ARRAY_BUILD)/stamps
 CLEAN_DIRS   += $(ARRAY_BUILD)
 
-ARRAY_COMMON = flow/common/openroad.tcl flow/common/libs.tcl flow/array/load.tcl flow/array/config.mk
+# Each stage hashes the settings that it reads, not the whole config.mk, so
+# that a routing setting does not send the flow back to synthesis.
+ARRAY_COMMON = flow/common/openroad.tcl flow/common/libs.tcl flow/array/load.tcl
 ARRAY_HASH   = $(OPENROAD_VERSION) $(PLATFORM_DIR) threads=$(ARRAY_THREADS) $(ARRAY_TILE_LEF) $(ARRAY_TILE_LIBS)
 
-export ARRAY_BUILD ARRAY_TILE_LEF ARRAY_TILE_LIBS
+ARRAY_FLOORPLAN_VARS := ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SOUTH ARRAY_NORTH ARRAY_GAP_LIMIT \
+                        ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS
+ARRAY_PDN_VARS       := ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
+ARRAY_PLACE_VARS     := ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN
+ARRAY_CTS_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS \
+                        ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY ARRAY_SETUP_MARGIN ARRAY_HOLD_MARGIN \
+                        ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
+ARRAY_ROUTE_VARS     := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_ITERATIONS \
+                        ARRAY_SETUP_MARGIN ARRAY_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT
+
+# $(call array_settings,VARIABLES): the names and values for a stage hash
+array_settings = $(foreach name,$(1),$(name)=$($(name)))
+
+export ARRAY_BUILD ARRAY_TILE_LEF ARRAY_TILE_LIBS ARRAY_TILE_CORNERS
 
 # $(call array_run,NAME,COMMAND): run a stage with its log and run time
 array_run = @mkdir -p $(ARRAY_LOGS); \
@@ -27,15 +42,19 @@ array_run = @mkdir -p $(ARRAY_LOGS); \
 # $(call array_openroad,STAGE): run flow/array/STAGE.tcl at the slow corner
 array_openroad = $(call array_run,$(1),THREADS=$(ARRAY_THREADS) $(OPENROAD) -no_init -exit -threads $(ARRAY_THREADS) flow/array/$(1).tcl)
 
+# $(call array_corners,STAGE): the same with the corners of the clock stage
+array_corners = $(call array_run,$(1),FLOW_CORNERS="$(ARRAY_CTS_CORNERS)" THREADS=$(ARRAY_THREADS) \
+  $(OPENROAD) -no_init -exit -threads $(ARRAY_THREADS) flow/array/$(1).tcl)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # read_slang takes options among its files, which is how the tile is named
 # a black box to the shared synthesis script.
 $(ARRAY_STAMPS)/1_synth: FORCE
-	@$(STAGE_HASH) $@ "$(YOSYS_VERSION) $(PLATFORM_DIR) cgra_array $(ARRAY_PERIOD_PS)" \
+	@$(STAGE_HASH) $@ "$(YOSYS_VERSION) $(PLATFORM_DIR) cgra_array $(ARRAY_PERIOD_PS) $(ARRAY_RTL) $(ARRAY_BLACKBOX_RTL)" \
 	  $(ARRAY_RTL) $(ARRAY_BLACKBOX_RTL) flow/array/1_synth.tcl flow/common/synth.tcl flow/common/libs.tcl \
-	  flow/common/clock_gate_map.v flow/array/config.mk
+	  flow/common/clock_gate_map.v
 
 $(ARRAY_BUILD)/1_synth.v: $(ARRAY_STAMPS)/1_synth
 	$(call array_run,1_synth,SYNTH_TOP=cgra_array SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ARRAY_BUILD)/reports/synth \
@@ -46,36 +65,94 @@ $(ARRAY_BUILD)/1_synth.v: $(ARRAY_STAMPS)/1_synth
 # Floorplan, grid and placement
 # ----------------------------------------------------------------------------
 $(ARRAY_STAMPS)/2_floorplan: $(ARRAY_STAMPS)/1_synth $(ARRAY_TILE_LEF) $(ARRAY_TILE_LIBS) FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< $(ARRAY_TILE_LEF) $(ARRAY_TILE_LIBS) flow/array/2_floorplan.tcl \
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_FLOORPLAN_VARS))" $< $(ARRAY_TILE_LEF) $(ARRAY_TILE_LIBS) flow/array/2_floorplan.tcl \
 	  flow/common/scan_swap.tcl $(ARRAY_COMMON) constraints/array.sdc
 
 $(ARRAY_BUILD)/2_floorplan.odb: $(ARRAY_STAMPS)/2_floorplan | $(ARRAY_BUILD)/1_synth.v
 	$(call array_openroad,2_floorplan)
 
 $(ARRAY_STAMPS)/3_pdn: $(ARRAY_STAMPS)/2_floorplan FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/3_pdn.tcl $(ARRAY_COMMON)
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_PDN_VARS))" $< flow/array/3_pdn.tcl $(ARRAY_COMMON)
 
 $(ARRAY_BUILD)/3_pdn.odb: $(ARRAY_STAMPS)/3_pdn | $(ARRAY_BUILD)/2_floorplan.odb
 	$(call array_openroad,3_pdn)
 
 $(ARRAY_STAMPS)/4_place: $(ARRAY_STAMPS)/3_pdn FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/4_place.tcl $(ARRAY_COMMON) constraints/array.sdc
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_PLACE_VARS))" $< flow/array/4_place.tcl flow/array/scan.tcl flow/common/scan_stitch.tcl \
+	  $(ARRAY_COMMON) constraints/array.sdc
 
 $(ARRAY_BUILD)/4_place.odb: $(ARRAY_STAMPS)/4_place | $(ARRAY_BUILD)/3_pdn.odb
 	$(call array_openroad,4_place)
 
 # ----------------------------------------------------------------------------
+# Clock trees, routing and finishing
+# ----------------------------------------------------------------------------
+$(ARRAY_STAMPS)/5_cts: $(ARRAY_STAMPS)/4_place $(ARRAY_TILE_CORNERS) FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_CTS_VARS))" $< $(ARRAY_TILE_CORNERS) flow/array/5_cts.tcl $(ARRAY_COMMON) constraints/array.sdc
+
+$(ARRAY_BUILD)/5_cts.odb: $(ARRAY_STAMPS)/5_cts | $(ARRAY_BUILD)/4_place.odb
+	$(call array_corners,5_cts)
+
+$(ARRAY_STAMPS)/6_route: $(ARRAY_STAMPS)/5_cts FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_ROUTE_VARS))" $< flow/array/6_route.tcl $(ARRAY_COMMON) constraints/array.sdc
+
+$(ARRAY_BUILD)/6_route.odb: $(ARRAY_STAMPS)/6_route | $(ARRAY_BUILD)/5_cts.odb
+	$(call array_corners,6_route)
+
+$(ARRAY_STAMPS)/7_finish: $(ARRAY_STAMPS)/6_route FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/7_finish.tcl $(ARRAY_COMMON)
+
+$(ARRAY_BUILD)/7_final.odb: $(ARRAY_STAMPS)/7_finish | $(ARRAY_BUILD)/6_route.odb
+	$(call array_openroad,7_finish)
+
+$(ARRAY_BUILD)/7_final.def $(ARRAY_BUILD)/7_final.v: $(ARRAY_BUILD)/7_final.odb ;
+
+# The merge reads the tile's GDS, which the tile flow writes once it is
+# routed. Without ARRAY_TILE_GDS the step stops.
+ARRAY_TILE_GDS ?=
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(ARRAY_STAMPS)/7_gds: $(ARRAY_STAMPS)/7_finish FORCE
+	@test -n "$(ARRAY_TILE_GDS)" && test -f "$(ARRAY_TILE_GDS)" || { echo "array: no tile GDS, set ARRAY_TILE_GDS"; exit 1; }
+	@$(STAGE_HASH) $@ "$(PLATFORM_DIR) $(ARRAY_TILE_LEF)" $< $(ARRAY_TILE_GDS) flow/array/7_gds.py
+
+$(ARRAY_BUILD)/7_final.gds: $(ARRAY_STAMPS)/7_gds | $(ARRAY_BUILD)/7_final.def
+	$(call array_run,7_gds,$(KLAYOUT_PYTHON) flow/array/7_gds.py $(ARRAY_BUILD)/7_final.def $(ARRAY_TILE_LEF) $(ARRAY_TILE_GDS) $@)
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+# The final database by default. A placed one gives the first estimate.
+ARRAY_IR_DB ?= $(ARRAY_BUILD)/7_final.odb
+ARRAY_IR_LIB = $(filter %_TT.lib,$(ARRAY_TILE_CORNERS))
+
+array-ir: $(ARRAY_IR_DB) ## static drop from the bumps at TT
+	$(call array_run,ir,QT_QPA_PLATFORM=offscreen FLOW_CORNERS=TT ARRAY_TILE_LIBS=$(ARRAY_IR_LIB) ARRAY_IR_DB=$(ARRAY_IR_DB) \
+	  THREADS=$(ARRAY_THREADS) $(OPENROAD) -no_init -no_splash -gui -exit -threads $(ARRAY_THREADS) flow/array/ir.tcl)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: array-synth array-floorplan array-pdn array-place array-early array-check
+.PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-route array-finish array-gds \
+        array-ir array-early array-check
+
+array: array-gds ## cgra_array from synthesis to the merged GDS
 
 array-synth: $(ARRAY_BUILD)/1_synth.v ## synthesize cgra_array with the tile as a black box
 
 array-floorplan: $(ARRAY_BUILD)/2_floorplan.odb ## scan swap, outline, tiles, rows and taps
 
-array-pdn: $(ARRAY_BUILD)/3_pdn.odb ## array rails, channel straps and M7 tile landings
+array-pdn: $(ARRAY_BUILD)/3_pdn.odb ## power grid from rails to the M9 straps under the bumps
 
-array-place: $(ARRAY_BUILD)/4_place.odb ## pins, global placement, repair and legal placement
+array-place: $(ARRAY_BUILD)/4_place.odb ## pins, global placement, scan chains, repair and legal placement
+
+array-cts: $(ARRAY_BUILD)/5_cts.odb ## clock trunks and trees, setup and hold repair
+
+array-route: $(ARRAY_BUILD)/6_route.odb ## global and detailed routing
+
+array-finish: $(ARRAY_BUILD)/7_final.odb ## filler cells, final database, DEF and netlist
+
+array-gds: $(ARRAY_BUILD)/7_final.gds ## GDS with the tile GDS merged
 
 array-early: $(ARRAY_BUILD)/4_place.odb $(ARRAY_TILE_CORNERS) ## sign-off constraint and tap checks on the placed array
 	$(SIGNOFF) run signoff/array.toml --early $<

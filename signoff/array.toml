@@ -5,14 +5,17 @@
 include = "signoff/array.limits.toml"
 design  = "designs/array.json"
 
-# Tile views. CI and early runs point this at views of the placed tile.
+# Tile views and the array's build folder. CI and early runs point
+# tile_views at views of the placed tile; a run of the flow in a folder of
+# its own is judged with -D array_dir=FOLDER.
 [vars]
 tile_views = "build/tile/views"
+array_dir  = "build/array"
 
 [files]
-synth = "build/array/1_synth.v"
-odb   = "build/array/7_final.odb"
-gds   = "build/array/7_final.gds"
+synth = "$array_dir/1_synth.v"
+odb   = "$array_dir/7_final.odb"
+gds   = "$array_dir/7_final.gds"
 
 # ----------------------------------------------------------------------------
 # Hardened tile
@@ -71,3 +74,455 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains of the array's own logic are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Each net is fed at its own bump pads only, at points on the M9 straps
+# that lie under each pad.
+[power]
+# Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads
+sources.VDD = [
+  ["M9", 23.4375, 19.000],
+  ["M9", 23.4375, 23.000],
+  ["M9", 23.4375, 27.000],
+  ["M9", 23.4375, 31.000],
+  ["M9", 29.6875, 19.000],
+  ["M9", 29.6875, 23.000],
+  ["M9", 29.6875, 27.000],
+  ["M9", 29.6875, 31.000],
+  ["M9", 23.4375, 119.000],
+  ["M9", 23.4375, 123.000],
+  ["M9", 23.4375, 127.000],
+  ["M9", 23.4375, 131.000],
+  ["M9", 29.6875, 119.000],
+  ["M9", 29.6875, 123.000],
+  ["M9", 29.6875, 127.000],
+  ["M9", 29.6875, 131.000],
+  ["M9", 23.4375, 219.000],
+  ["M9", 23.4375, 223.000],
+  ["M9", 23.4375, 227.000],
+  ["M9", 23.4375, 231.000],
+  ["M9", 29.6875, 219.000],
+  ["M9", 29.6875, 223.000],
+  ["M9", 29.6875, 227.000],
+  ["M9", 29.6875, 231.000],
+  ["M9", 23.4375, 319.000],
+  ["M9", 23.4375, 323.000],
+  ["M9", 23.4375, 327.000],
+  ["M9", 23.4375, 331.000],
+  ["M9", 29.6875, 319.000],
+  ["M9", 29.6875, 323.000],
+  ["M9", 29.6875, 327.000],
+  ["M9", 29.6875, 331.000],
+  ["M9", 23.4375, 419.000],
+  ["M9", 23.4375, 423.000],
+  ["M9", 23.4375, 427.000],
+  ["M9", 23.4375, 431.000],
+  ["M9", 29.6875, 419.000],
+  ["M9", 29.6875, 423.000],
+  ["M9", 29.6875, 427.000],
+  ["M9", 29.6875, 431.000],
+  ["M9", 23.4375, 519.000],
+  ["M9", 23.4375, 523.000],
+  ["M9", 23.4375, 527.000],
+  ["M9", 23.4375, 531.000],
+  ["M9", 29.6875, 519.000],
+  ["M9", 29.6875, 523.000],
+  ["M9", 29.6875, 527.000],
+  ["M9", 29.6875, 531.000],
+  ["M9", 73.4375, 69.000],
+  ["M9", 73.4375, 73.000],
+  ["M9", 73.4375, 77.000],
+  ["M9", 73.4375, 81.000],
+  ["M9", 79.6875, 69.000],
+  ["M9", 79.6875, 73.000],
+  ["M9", 79.6875, 77.000],
+  ["M9", 79.6875, 81.000],
+  ["M9", 73.4375, 169.000],
+  ["M9", 73.4375, 173.000],
+  ["M9", 73.4375, 177.000],
+  ["M9", 73.4375, 181.000],
+  ["M9", 79.6875, 169.000],
+  ["M9", 79.6875, 173.000],
+  ["M9", 79.6875, 177.000],
+  ["M9", 79.6875, 181.000],
+  ["M9", 73.4375, 269.000],
+  ["M9", 73.4375, 273.000],
+  ["M9", 73.4375, 277.000],
+  ["M9", 73.4375, 281.000],
+  ["M9", 79.6875, 269.000],
+  ["M9", 79.6875, 273.000],
+  ["M9", 79.6875, 277.000],
+  ["M9", 79.6875, 281.000],
+  ["M9", 73.4375, 369.000],
+  ["M9", 73.4375, 373.000],
+  ["M9", 73.4375, 377.000],
+  ["M9", 73.4375, 381.000],
+  ["M9", 79.6875, 369.000],
+  ["M9", 79.6875, 373.000],
+  ["M9", 79.6875, 377.000],
+  ["M9", 79.6875, 381.000],
+  ["M9", 73.4375, 469.000],
+  ["M9", 73.4375, 473.000],
+  ["M9", 73.4375, 477.000],
+  ["M9", 73.4375, 481.000],
+  ["M9", 79.6875, 469.000],
+  ["M9", 79.6875, 473.000],
+  ["M9", 79.6875, 477.000],
+  ["M9", 79.6875, 481.000],
+  ["M9", 123.4375, 19.000],
+  ["M9", 123.4375, 23.000],
+  ["M9", 123.4375, 27.000],
+  ["M9", 123.4375, 31.000],
+  ["M9", 129.6875, 19.000],
+  ["M9", 129.6875, 23.000],
+  ["M9", 129.6875, 27.000],
+  ["M9", 129.6875, 31.000],
+  ["M9", 123.4375, 119.000],
+  ["M9", 123.4375, 123.000],
+  ["M9", 123.4375, 127.000],
+  ["M9", 123.4375, 131.000],
+  ["M9", 129.6875, 119.000],
+  ["M9", 129.6875, 123.000],
+  ["M9", 129.6875, 127.000],
+  ["M9", 129.6875, 131.000],
+  ["M9", 123.4375, 219.000],
+  ["M9", 123.4375, 223.000],
+  ["M9", 123.4375, 227.000],
+  ["M9", 123.4375, 231.000],
+  ["M9", 129.6875, 219.000],
+  ["M9", 129.6875, 223.000],
+  ["M9", 129.6875, 227.000],
+  ["M9", 129.6875, 231.000],
+  ["M9", 123.4375, 319.000],
+  ["M9", 123.4375, 323.000],
+  ["M9", 123.4375, 327.000],
+  ["M9", 123.4375, 331.000],
+  ["M9", 129.6875, 319.000],
+  ["M9", 129.6875, 323.000],
+  ["M9", 129.6875, 327.000],
+  ["M9", 129.6875, 331.000],
+  ["M9", 123.4375, 419.000],
+  ["M9", 123.4375, 423.000],
+  ["M9", 123.4375, 427.000],
+  ["M9", 123.4375, 431.000],
+  ["M9", 129.6875, 419.000],
+  ["M9", 129.6875, 423.000],
+  ["M9", 129.6875, 427.000],
+  ["M9", 129.6875, 431.000],
+  ["M9", 123.4375, 519.000],
+  ["M9", 123.4375, 523.000],
+  ["M9", 123.4375, 527.000],
+  ["M9", 123.4375, 531.000],
+  ["M9", 129.6875, 519.000],
+  ["M9", 129.6875, 523.000],
+  ["M9", 129.6875, 527.000],
+  ["M9", 129.6875, 531.000],
+  ["M9", 173.4375, 69.000],
+  ["M9", 173.4375, 73.000],
+  ["M9", 173.4375, 77.000],
+  ["M9", 173.4375, 81.000],
+  ["M9", 179.6875, 69.000],
+  ["M9", 179.6875, 73.000],
+  ["M9", 179.6875, 77.000],
+  ["M9", 179.6875, 81.000],
+  ["M9", 173.4375, 169.000],
+  ["M9", 173.4375, 173.000],
+  ["M9", 173.4375, 177.000],
+  ["M9", 173.4375, 181.000],
+  ["M9", 179.6875, 169.000],
+  ["M9", 179.6875, 173.000],
+  ["M9", 179.6875, 177.000],
+  ["M9", 179.6875, 181.000],
+  ["M9", 173.4375, 269.000],
+  ["M9", 173.4375, 273.000],
+  ["M9", 173.4375, 277.000],
+  ["M9", 173.4375, 281.000],
+  ["M9", 179.6875, 269.000],
+  ["M9", 179.6875, 273.000],
+  ["M9", 179.6875, 277.000],
+  ["M9", 179.6875, 281.000],
+  ["M9", 173.4375, 369.000],
+  ["M9", 173.4375, 373.000],
+  ["M9", 173.4375, 377.000],
+  ["M9", 173.4375, 381.000],
+  ["M9", 179.6875, 369.000],
+  ["M9", 179.6875, 373.000],
+  ["M9", 179.6875, 377.000],
+  ["M9", 179.6875, 381.000],
+  ["M9", 173.4375, 469.000],
+  ["M9", 173.4375, 473.000],
+  ["M9", 173.4375, 477.000],
+  ["M9", 173.4375, 481.000],
+  ["M9", 179.6875, 469.000],
+  ["M9", 179.6875, 473.000],
+  ["M9", 179.6875, 477.000],
+  ["M9", 179.6875, 481.000],
+  ["M9", 223.4375, 19.000],
+  ["M9", 223.4375, 23.000],
+  ["M9", 223.4375, 27.000],
+  ["M9", 223.4375, 31.000],
+  ["M9", 229.6875, 19.000],
+  ["M9", 229.6875, 23.000],
+  ["M9", 229.6875, 27.000],
+  ["M9", 229.6875, 31.000],
+  ["M9", 223.4375, 119.000],
+  ["M9", 223.4375, 123.000],
+  ["M9", 223.4375, 127.000],
+  ["M9", 223.4375, 131.000],
+  ["M9", 229.6875, 119.000],
+  ["M9", 229.6875, 123.000],
+  ["M9", 229.6875, 127.000],
+  ["M9", 229.6875, 131.000],
+  ["M9", 223.4375, 219.000],
+  ["M9", 223.4375, 223.000],
+  ["M9", 223.4375, 227.000],
+  ["M9", 223.4375, 231.000],
+  ["M9", 229.6875, 219.000],
+  ["M9", 229.6875, 223.000],
+  ["M9", 229.6875, 227.000],
+  ["M9", 229.6875, 231.000],
+  ["M9", 223.4375, 319.000],
+  ["M9", 223.4375, 323.000],
+  ["M9", 223.4375, 327.000],
+  ["M9", 223.4375, 331.000],
+  ["M9", 229.6875, 319.000],
+  ["M9", 229.6875, 323.000],
+  ["M9", 229.6875, 327.000],
+  ["M9", 229.6875, 331.000],
+  ["M9", 223.4375, 419.000],
+  ["M9", 223.4375, 423.000],
+  ["M9", 223.4375, 427.000],
+  ["M9", 223.4375, 431.000],
+  ["M9", 229.6875, 419.000],
+  ["M9", 229.6875, 423.000],
+  ["M9", 229.6875, 427.000],
+  ["M9", 229.6875, 431.000],
+  ["M9", 223.4375, 519.000],
+  ["M9", 223.4375, 523.000],
+  ["M9", 223.4375, 527.000],
+  ["M9", 223.4375, 531.000],
+  ["M9", 229.6875, 519.000],
+  ["M9", 229.6875, 523.000],
+  ["M9", 229.6875, 527.000],
+  ["M9", 229.6875, 531.000],
+]
+sources.VSS = [
+  ["M9", 20.3125, 69.000],
+  ["M9", 20.3125, 73.000],
+  ["M9", 20.3125, 77.000],
+  ["M9", 20.3125, 81.000],
+  ["M9", 26.5625, 69.000],
+  ["M9", 26.5625, 73.000],
+  ["M9", 26.5625, 77.000],
+  ["M9", 26.5625, 81.000],
+  ["M9", 20.3125, 169.000],
+  ["M9", 20.3125, 173.000],
+  ["M9", 20.3125, 177.000],
+  ["M9", 20.3125, 181.000],
+  ["M9", 26.5625, 169.000],
+  ["M9", 26.5625, 173.000],
+  ["M9", 26.5625, 177.000],
+  ["M9", 26.5625, 181.000],
+  ["M9", 20.3125, 269.000],
+  ["M9", 20.3125, 273.000],
+  ["M9", 20.3125, 277.000],
+  ["M9", 20.3125, 281.000],
+  ["M9", 26.5625, 269.000],
+  ["M9", 26.5625, 273.000],
+  ["M9", 26.5625, 277.000],
+  ["M9", 26.5625, 281.000],
+  ["M9", 20.3125, 369.000],
+  ["M9", 20.3125, 373.000],
+  ["M9", 20.3125, 377.000],
+  ["M9", 20.3125, 381.000],
+  ["M9", 26.5625, 369.000],
+  ["M9", 26.5625, 373.000],
+  ["M9", 26.5625, 377.000],
+  ["M9", 26.5625, 381.000],
+  ["M9", 20.3125, 469.000],
+  ["M9", 20.3125, 473.000],
+  ["M9", 20.3125, 477.000],
+  ["M9", 20.3125, 481.000],
+  ["M9", 26.5625, 469.000],
+  ["M9", 26.5625, 473.000],
+  ["M9", 26.5625, 477.000],
+  ["M9", 26.5625, 481.000],
+  ["M9", 70.3125, 19.000],
+  ["M9", 70.3125, 23.000],
+  ["M9", 70.3125, 27.000],
+  ["M9", 70.3125, 31.000],
+  ["M9", 76.5625, 19.000],
+  ["M9", 76.5625, 23.000],
+  ["M9", 76.5625, 27.000],
+  ["M9", 76.5625, 31.000],
+  ["M9", 70.3125, 119.000],
+  ["M9", 70.3125, 123.000],
+  ["M9", 70.3125, 127.000],
+  ["M9", 70.3125, 131.000],
+  ["M9", 76.5625, 119.000],
+  ["M9", 76.5625, 123.000],
+  ["M9", 76.5625, 127.000],
+  ["M9", 76.5625, 131.000],
+  ["M9", 70.3125, 219.000],
+  ["M9", 70.3125, 223.000],
+  ["M9", 70.3125, 227.000],
+  ["M9", 70.3125, 231.000],
+  ["M9", 76.5625, 219.000],
+  ["M9", 76.5625, 223.000],
+  ["M9", 76.5625, 227.000],
+  ["M9", 76.5625, 231.000],
+  ["M9", 70.3125, 319.000],
+  ["M9", 70.3125, 323.000],
+  ["M9", 70.3125, 327.000],
+  ["M9", 70.3125, 331.000],
+  ["M9", 76.5625, 319.000],
+  ["M9", 76.5625, 323.000],
+  ["M9", 76.5625, 327.000],
+  ["M9", 76.5625, 331.000],
+  ["M9", 70.3125, 419.000],
+  ["M9", 70.3125, 423.000],
+  ["M9", 70.3125, 427.000],
+  ["M9", 70.3125, 431.000],
+  ["M9", 76.5625, 419.000],
+  ["M9", 76.5625, 423.000],
+  ["M9", 76.5625, 427.000],
+  ["M9", 76.5625, 431.000],
+  ["M9", 70.3125, 519.000],
+  ["M9", 70.3125, 523.000],
+  ["M9", 70.3125, 527.000],
+  ["M9", 70.3125, 531.000],
+  ["M9", 76.5625, 519.000],
+  ["M9", 76.5625, 523.000],
+  ["M9", 76.5625, 527.000],
+  ["M9", 76.5625, 531.000],
+  ["M9", 120.3125, 69.000],
+  ["M9", 120.3125, 73.000],
+  ["M9", 120.3125, 77.000],
+  ["M9", 120.3125, 81.000],
+  ["M9", 126.5625, 69.000],
+  ["M9", 126.5625, 73.000],
+  ["M9", 126.5625, 77.000],
+  ["M9", 126.5625, 81.000],
+  ["M9", 120.3125, 169.000],
+  ["M9", 120.3125, 173.000],
+  ["M9", 120.3125, 177.000],
+  ["M9", 120.3125, 181.000],
+  ["M9", 126.5625, 169.000],
+  ["M9", 126.5625, 173.000],
+  ["M9", 126.5625, 177.000],
+  ["M9", 126.5625, 181.000],
+  ["M9", 120.3125, 269.000],
+  ["M9", 120.3125, 273.000],
+  ["M9", 120.3125, 277.000],
+  ["M9", 120.3125, 281.000],
+  ["M9", 126.5625, 269.000],
+  ["M9", 126.5625, 273.000],
+  ["M9", 126.5625, 277.000],
+  ["M9", 126.5625, 281.000],
+  ["M9", 120.3125, 369.000],
+  ["M9", 120.3125, 373.000],
+  ["M9", 120.3125, 377.000],
+  ["M9", 120.3125, 381.000],
+  ["M9", 126.5625, 369.000],
+  ["M9", 126.5625, 373.000],
+  ["M9", 126.5625, 377.000],
+  ["M9", 126.5625, 381.000],
+  ["M9", 120.3125, 469.000],
+  ["M9", 120.3125, 473.000],
+  ["M9", 120.3125, 477.000],
+  ["M9", 120.3125, 481.000],
+  ["M9", 126.5625, 469.000],
+  ["M9", 126.5625, 473.000],
+  ["M9", 126.5625, 477.000],
+  ["M9", 126.5625, 481.000],
+  ["M9", 170.3125, 19.000],
+  ["M9", 170.3125, 23.000],
+  ["M9", 170.3125, 27.000],
+  ["M9", 170.3125, 31.000],
+  ["M9", 176.5625, 19.000],
+  ["M9", 176.5625, 23.000],
+  ["M9", 176.5625, 27.000],
+  ["M9", 176.5625, 31.000],
+  ["M9", 170.3125, 119.000],
+  ["M9", 170.3125, 123.000],
+  ["M9", 170.3125, 127.000],
+  ["M9", 170.3125, 131.000],
+  ["M9", 176.5625, 119.000],
+  ["M9", 176.5625, 123.000],
+  ["M9", 176.5625, 127.000],
+  ["M9", 176.5625, 131.000],
+  ["M9", 170.3125, 219.000],
+  ["M9", 170.3125, 223.000],
+  ["M9", 170.3125, 227.000],
+  ["M9", 170.3125, 231.000],
+  ["M9", 176.5625, 219.000],
+  ["M9", 176.5625, 223.000],
+  ["M9", 176.5625, 227.000],
+  ["M9", 176.5625, 231.000],
+  ["M9", 170.3125, 319.000],
+  ["M9", 170.3125, 323.000],
+  ["M9", 170.3125, 327.000],
+  ["M9", 170.3125, 331.000],
+  ["M9", 176.5625, 319.000],
+  ["M9", 176.5625, 323.000],
+  ["M9", 176.5625, 327.000],
+  ["M9", 176.5625, 331.000],
+  ["M9", 170.3125, 419.000],
+  ["M9", 170.3125, 423.000],
+  ["M9", 170.3125, 427.000],
+  ["M9", 170.3125, 431.000],
+  ["M9", 176.5625, 419.000],
+  ["M9", 176.5625, 423.000],
+  ["M9", 176.5625, 427.000],
+  ["M9", 176.5625, 431.000],
+  ["M9", 170.3125, 519.000],
+  ["M9", 170.3125, 523.000],
+  ["M9", 170.3125, 527.000],
+  ["M9", 170.3125, 531.000],
+  ["M9", 176.5625, 519.000],
+  ["M9", 176.5625, 523.000],
+  ["M9", 176.5625, 527.000],
+  ["M9", 176.5625, 531.000],
+  ["M9", 220.3125, 69.000],
+  ["M9", 220.3125, 73.000],
+  ["M9", 220.3125, 77.000],
+  ["M9", 220.3125, 81.000],
+  ["M9", 226.5625, 69.000],
+  ["M9", 226.5625, 73.000],
+  ["M9", 226.5625, 77.000],
+  ["M9", 226.5625, 81.000],
+  ["M9", 220.3125, 169.000],
+  ["M9", 220.3125, 173.000],
+  ["M9", 220.3125, 177.000],
+  ["M9", 220.3125, 181.000],
+  ["M9", 226.5625, 169.000],
+  ["M9", 226.5625, 173.000],
+  ["M9", 226.5625, 177.000],
+  ["M9", 226.5625, 181.000],
+  ["M9", 220.3125, 269.000],
+  ["M9", 220.3125, 273.000],
+  ["M9", 220.3125, 277.000],
+  ["M9", 220.3125, 281.000],
+  ["M9", 226.5625, 269.000],
+  ["M9", 226.5625, 273.000],
+  ["M9", 226.5625, 277.000],
+  ["M9", 226.5625, 281.000],
+  ["M9", 220.3125, 369.000],
+  ["M9", 220.3125, 373.000],
+  ["M9", 220.3125, 377.000],
+  ["M9", 220.3125, 381.000],
+  ["M9", 226.5625, 369.000],
+  ["M9", 226.5625, 373.000],
+  ["M9", 226.5625, 377.000],
+  ["M9", 226.5625, 381.000],
+  ["M9", 220.3125, 469.000],
+  ["M9", 220.3125, 473.000],
+  ["M9", 220.3125, 477.000],
+  ["M9", 220.3125, 481.000],
+  ["M9", 226.5625, 469.000],
+  ["M9", 226.5625, 473.000],
+  ["M9", 226.5625, 477.000],
+  ["M9", 226.5625, 481.000],
+]

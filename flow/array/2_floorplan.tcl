@@ -27,7 +27,13 @@ check_array_constraints $reports/2_floorplan_check_setup.txt
 # All sizes in database units (1 nm). The tile pitch in x is a multiple of
 # 1,728 nm, the least common multiple of the site (54) and the M7 track (64),
 # so that every tile sees the same M7 strap positions at a strap pitch of one
-# ninth of the tile pitch. The pitch in y is a multiple of two rows.
+# ninth of the tile pitch. Each tile's origin also lies on the array's M5
+# track grid in x (48) and its M4 track grid in y (48), as it did in the
+# tile's own layout. Off the grid, the router found no access to the clock
+# pins of the west tiles (DRT-0073). In x this takes a west strip of whole
+# 432 nm steps (site and M5 track). In y it takes a die margin of 432 nm and
+# a south channel and tile pitch of whole 2,160 nm steps (two rows and the
+# M4 track).
 set block       [ord::get_db_block]
 set tile_master [[ord::get_db] findMaster cgra_tile]
 set tile_width  [$tile_master getWidth]
@@ -36,6 +42,9 @@ set tile_height [$tile_master getHeight]
 set site_width  54
 set pair_height 540
 set x_quantum   1728
+set x_origin    432
+set y_quantum   2160
+set die_margin  432
 
 proc round_up {value quantum} {
   return [expr {int(ceil(double($value) / $quantum)) * $quantum}]
@@ -45,12 +54,12 @@ proc round_down {value quantum} {
   return [expr {int(floor(double($value) / $quantum)) * $quantum}]
 }
 
-set strip_west [round_down [ord::microns_to_dbu $::env(ARRAY_STRIP_WEST)] $site_width]
+set strip_west [round_down [ord::microns_to_dbu $::env(ARRAY_STRIP_WEST)] $x_origin]
 set strip_east [round_down [ord::microns_to_dbu $::env(ARRAY_STRIP_EAST)] $site_width]
 set channel    [ord::microns_to_dbu $::env(ARRAY_CHANNEL)]
 set pitch_x    [round_up [expr {$tile_width + $channel}] $x_quantum]
-set pitch_y    [round_up [expr {$tile_height + $channel}] $pair_height]
-set south      [round_up [ord::microns_to_dbu $::env(ARRAY_SOUTH)] $pair_height]
+set pitch_y    [round_up [expr {$tile_height + $channel}] $y_quantum]
+set south      [round_up [ord::microns_to_dbu $::env(ARRAY_SOUTH)] $y_quantum]
 set north      [round_up [ord::microns_to_dbu $::env(ARRAY_NORTH)] $pair_height]
 
 set array_width  [expr {$strip_west + $pitch_x + $tile_width + $strip_east}]
@@ -76,10 +85,9 @@ puts [format "Floorplan: tile pitch %.3f um by %.3f um, core %.3f um by %.3f um"
 # ----------------------------------------------------------------------------
 # Outline and tracks
 # ----------------------------------------------------------------------------
-# The die reaches one row beyond the core at the south and north edges.
-# With the core on the die edge, the outer rails would lose their vias and
-# float (PSM-0069).
-set die_margin 270
+# The die reaches beyond the core at the south and north edges. With the
+# core on the die edge, the outer rails would lose their vias and float
+# (PSM-0069).
 set die  [list 0 0 [ord::dbu_to_microns $array_width] [ord::dbu_to_microns [expr {$array_height + 2 * $die_margin}]]]
 set core [list 0 [ord::dbu_to_microns $die_margin] [ord::dbu_to_microns $array_width] [ord::dbu_to_microns [expr {$array_height + $die_margin}]]]
 initialize_floorplan -die_area $die -core_area $core -site $site_name

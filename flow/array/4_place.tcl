@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/array/load.tcl
+source flow/array/scan.tcl
 
 read_array_views
 read_db $build/3_pdn.odb
@@ -37,6 +38,14 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $::env(ARRAY_PLACE_DENSITY)
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+array_scan_stitch $reports/4_place_scan.txt
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
 # Synthesis left one tie cell of each kind for the tied tile inputs of
 # the whole array. Each load gets its own before repair sees the nets.
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]

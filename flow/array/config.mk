@@ -49,13 +49,15 @@ ARRAY_TILE_CORNERS ?= build/tile/views/cgra_tile_SS.lib \
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Nominal gaps in um. The floorplan rounds each channel up so that the tile
-# pitch lands on the site, row and M7 track grids, and never past 12 um.
+# Nominal gaps in um. The floorplan rounds the west strip down and the
+# channels up, so that the tiles land on the site, row and track grids, and
+# never past 12 um. The north strip lets the top row of bump pads lie wholly
+# on the die.
 ARRAY_STRIP_WEST  := 12
 ARRAY_STRIP_EAST  := 12
 ARRAY_CHANNEL     := 10
 ARRAY_SOUTH       := 10
-ARRAY_NORTH       := 5.4
+ARRAY_NORTH       := 5.94
 ARRAY_GAP_LIMIT   := 12
 
 # Signals route up to M7, which is all they have over the tiles. M8 and M9
@@ -64,10 +66,65 @@ ARRAY_SIGNAL_LAYERS := M2-M7
 ARRAY_CLOCK_LAYERS  := M4-M7
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Bumps in um from the die origin, which lies on the die's 100 um
+# checkerboard period. M8 and M9 pairs of 1.8 um straps, eight per bump
+# pitch. Straps stay under the 1.805 um width at which M8 and M9 need two
+# cuts to the layer below.
+ARRAY_BUMP_PITCH         := 50
+ARRAY_BUMP_FIRST         := 25
+ARRAY_BUMP_PAD           := 16
+ARRAY_TOP_STRAP_WIDTH    := 1.8
+ARRAY_TOP_PAIRS_PER_BUMP := 8
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 ARRAY_PLACE_DENSITY := 0.55
 ARRAY_SETUP_MARGIN  := 10
 
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Trunk stages and the branch drivers, and the cells that the tree builder
+# may use below the taps. The delay lines put each strip's free registers
+# that many buffers behind its clock gates. Tree nets reaching further than
+# ARRAY_CLOCK_WIRE (um) get one more leaf buffer after the tree. The clock
+# stage repairs setup at SS and hold at every corner in one session. Most
+# hold buffers go on scan shift paths, whose neighbours sit under different
+# leaf buffers.
+ARRAY_CLOCK_BUFFER          := BUFx12f_ASAP7_75t_L
+ARRAY_BRANCH_BUFFER         := BUFx16f_ASAP7_75t_L
+ARRAY_TREE_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+ARRAY_CORE_REGISTER_DELAY   := 1
+ARRAY_STREAM_REGISTER_DELAY := 5
+ARRAY_HOLD_MARGIN           := 5
+ARRAY_HOLD_BUFFER_PERCENT   := 60
+ARRAY_CLOCK_WIRE            := 50
+ARRAY_LEAF_BUFFER           := BUFx8_ASAP7_75t_L
+ARRAY_CTS_CORNERS           := SS TT FF
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing keeps a quarter of each layer's tracks in reserve, as the
+# kit's own flow does. Detailed routing stops after this many passes.
+ARRAY_ROUTE_ADJUSTMENT := 0.25
+ARRAY_ROUTE_ITERATIONS := 64
+
+# ----------------------------------------------------------------------------
+# Drop analysis
+# ----------------------------------------------------------------------------
+# Run at TT (0.70 V), the sign-off power corner. The tile abstract carries
+# no power, so each tile takes this figure: the placed tile's power at TT
+# with OpenSTA's vectorless activity, before its clock tree.
+ARRAY_IR_SUPPLY     := 0.70
+ARRAY_TILE_POWER_MW := 50.3
+
 export ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SOUTH ARRAY_NORTH ARRAY_GAP_LIMIT
 export ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN
+export ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
+export ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY
+export ARRAY_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
+export ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_ITERATIONS ARRAY_IR_SUPPLY ARRAY_TILE_POWER_MW

@@ -10,10 +10,22 @@ file mkdir $reports
 
 # The tile LEF always comes first. An empty Liberty list runs the tile as a
 # black box, as CI does before the tile has views, but a named file must
-# exist.
+# exist. A session with several corners takes each corner's model from
+# ARRAY_TILE_CORNERS by the corner's name at the end of the file name.
 proc read_array_views {} {
+  global flow_corners
   read_cell_views
   read_lef $::env(ARRAY_TILE_LEF)
+  if {[llength $flow_corners] > 1} {
+    foreach corner $flow_corners {
+      set libs [lsearch -all -inline $::env(ARRAY_TILE_CORNERS) *_$corner.lib]
+      if {[llength $libs] != 1 || ![file exists [lindex $libs 0]]} {
+        error "no tile Liberty for corner $corner in ARRAY_TILE_CORNERS"
+      }
+      read_liberty -corner $corner [lindex $libs 0]
+    }
+    return
+  }
   foreach lib $::env(ARRAY_TILE_LIBS) {
     if {![file exists $lib]} {
       error "tile Liberty $lib not found"
@@ -76,4 +88,43 @@ proc check_array_constraints {report} {
     error $message
   }
   puts "check_setup: scan_out ports behind unstitched tile chains left out"
+}
+
+# ----------------------------------------------------------------------------
+# Tile clock arrivals
+# ----------------------------------------------------------------------------
+# The late rising arrival at each tile clock pin, by corner, and its spread
+# over the eight tiles.
+proc pin_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) } [$path tag] -> corner]} {
+      dict set found $corner [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc report_tile_arrivals {report} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach cell [get_cells -filter "ref_name == cgra_tile" *] {
+    set name [get_full_name $cell]
+    dict for {corner time} [pin_arrivals [get_pins $name/core_clk]] {
+      dict set arrivals $corner $name $time
+    }
+  }
+  set file [open $report w]
+  puts $file [format "%-6s %10s %10s %10s  %s" corner earliest_ps latest_ps spread_ps "latest tile"]
+  dict for {corner times} $arrivals {
+    set sorted [lsort -real -stride 2 -index 1 $times]
+    set early  [lindex $sorted 1]
+    set late   [lindex $sorted end]
+    puts $file [format "%-6s %10.1f %10.1f %10.1f  %s" $corner $early $late [expr {$late - $early}] [lindex $sorted end-1]]
+  }
+  close $file
 }

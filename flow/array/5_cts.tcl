@@ -1,0 +1,419 @@
+# ============================================================================
+# 5_cts.tcl : clock trunks, trees and repair at every corner
+# ============================================================================
+
+source flow/array/load.tcl
+
+read_array_views
+read_db $build/4_place.odb
+restrict_cells
+read_constraints constraints/array.sdc
+relax_test_paths
+
+# The platform estimates clock wires at 51 ohm/um. The trunks run on M5 and
+# above, where M5 has 19.
+set_wire_rc -clock -layer M5
+
+set block     [ord::get_db_block]
+set buffer    [[ord::get_db] findMaster $::env(ARRAY_CLOCK_BUFFER)]
+set driver    [[ord::get_db] findMaster $::env(ARRAY_BRANCH_BUFFER)]
+set trunk_cells {}
+
+# A buffer centred on x y (dbu), fed from net input, driving a new clock net
+# of its own name. The legalizer moves it onto the rows later.
+proc clock_buffer {name master x y input} {
+  global block trunk_cells
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend trunk_cells $inst
+  return $output
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Sinks are moved from the port's net to the tap nets below. Clock gates
+# and flops both count as sinks here.
+proc port_sinks {name} {
+  set sinks {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# ----------------------------------------------------------------------------
+# core_clk trunk
+# ----------------------------------------------------------------------------
+# The trunk runs up the vertical channel from the core_clk pin, with a
+# buffer at each horizontal channel (a junction) and one halfway between.
+# Each row's tap leaves its junction through a buffer beside the trunk and
+# then passes two padding stages for each junction that the upper rows
+# still climb, so that every tile pin sees the same count of buffers and of
+# stage-long wires. Padding stages run out along the row's own channel and
+# back. The last buffer of each row drives the branch to both tile clock
+# pins, which sit at the centre of each tile's south edge.
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {g_row\\?\[(\d+)\\?\]\.g_col\\?\[(\d+)\\?\]\.u_tile$} [$inst getName] -> row column]} {
+    dict set tiles $row,$column $inst
+  }
+}
+
+set core_y  [[$block getCoreArea] yMin]
+set trunk_x [lindex [port_centre core_clk] 0]
+set junction [dict create]
+for {set row 0} {$row < 4} {incr row} {
+  set tile_y [lindex [[dict get $tiles $row,0] getLocation] 1]
+  if {$row == 3} {
+    set below $core_y
+  } else {
+    set next  [dict get $tiles [expr {$row + 1}],0]
+    set below [expr {[lindex [$next getLocation] 1] + [[$next getMaster] getHeight]}]
+  }
+  dict set junction $row [expr {($tile_y + $below) / 2}]
+}
+set stage [expr {([dict get $junction 0] - [dict get $junction 3]) / 6}]
+puts [format "CTS: core_clk trunk at x %.3f um, stage %.3f um" \
+  [ord::dbu_to_microns $trunk_x] [ord::dbu_to_microns $stage]]
+
+set core_sinks [port_sinks core_clk]
+set core_port  [[$block findBTerm core_clk] getNet]
+foreach iterm $core_sinks {
+  $iterm disconnect
+}
+
+set trunk [dict create]
+dict set trunk 0 [clock_buffer core_clk_root $buffer $trunk_x [dict get $junction 3] $core_port]
+for {set step 1} {$step <= 6} {incr step} {
+  dict set trunk $step [clock_buffer core_clk_trunk_$step $buffer $trunk_x \
+    [expr {[dict get $junction 3] + $step * $stage}] [dict get $trunk [expr {$step - 1}]]]
+}
+
+set branches {}
+for {set row 0} {$row < 4} {incr row} {
+  set y     [dict get $junction $row]
+  set pads  [expr {2 * $row}]
+  set from  [dict get $trunk [expr {6 - 2 * $row}]]
+  set master [expr {$pads ? $buffer : $driver}]
+  set net   [clock_buffer core_clk_tap_$row $master $trunk_x $y $from]
+  for {set pad 1} {$pad <= $pads} {incr pad} {
+    set x      [expr {$pad % 2 ? $trunk_x - $stage : $trunk_x}]
+    set master [expr {$pad == $pads ? $driver : $buffer}]
+    set net    [clock_buffer core_clk_pad_${row}_$pad $master $x $y $net]
+  }
+  foreach column {0 1} {
+    [[dict get $tiles $row,$column] findITerm core_clk] connect $net
+  }
+  lappend branches $net
+}
+
+# ----------------------------------------------------------------------------
+# Strip taps
+# ----------------------------------------------------------------------------
+# Each clock reaches each strip at one tap, and the tool builds a tree below
+# it. The clock gates of a strip hang on a buffer of their own beside the
+# tap, and its free registers behind a short delay line, because a gated
+# register also waits for its gate and the gate's net.
+proc strip_taps {name from x y delays} {
+  global buffer
+  set gates [clock_buffer ${name}_gates $buffer $x $y $from]
+  set registers $from
+  for {set step 1} {$step <= $delays} {incr step} {
+    set registers [clock_buffer ${name}_delay_$step $buffer $x $y $registers]
+  }
+  return [list $gates $registers]
+}
+
+proc hang_sinks {sinks taps} {
+  lassign $taps gates registers
+  foreach iterm $sinks {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect $gates
+    } else {
+      $iterm connect $registers
+    }
+  }
+}
+
+# core_clk reaches the strips from the trunk at the middle junction, which
+# lies at the middle of the array, along that horizontal channel. Each way
+# passes two stages after a buffer beside the trunk, so that a strip tap is
+# as many buffers from the root as a tile pin.
+set die_x    [[$block getDieArea] xMax]
+set west_x   [expr {[lindex [[dict get $tiles 3,0] getLocation] 0] / 2}]
+set east_x   [expr {$die_x - $west_x}]
+set middle_y [dict get $junction 1]
+
+set core_west {}
+set core_east {}
+foreach iterm $core_sinks {
+  if {[[$iterm getInst] getMaster] eq [[dict get $tiles 0,0] getMaster]} {
+    continue
+  }
+  lassign [pin_centre $iterm] x
+  if {$x < $trunk_x} {
+    lappend core_west $iterm
+  } else {
+    lappend core_east $iterm
+  }
+}
+
+set taps {}
+foreach {side far sinks} [list west $west_x $core_west east $east_x $core_east] {
+  set net [clock_buffer core_clk_${side}_0 $buffer $trunk_x $middle_y [dict get $trunk 4]]
+  for {set step 1} {$step <= 2} {incr step} {
+    set x   [expr {$trunk_x + $step * ($far - $trunk_x) / 2}]
+    set net [clock_buffer core_clk_${side}_$step $buffer $x $middle_y $net]
+  }
+  set pair [strip_taps core_clk_$side $net $far $middle_y $::env(ARRAY_CORE_REGISTER_DELAY)]
+  hang_sinks $sinks $pair
+  lappend taps {*}$pair
+}
+
+# ----------------------------------------------------------------------------
+# stream_clk spine
+# ----------------------------------------------------------------------------
+# stream_clk enters at the west end of the south edge. Its root sits in the
+# west strip at the south channel and feeds two equal paths of four stages:
+# east along the south channel to the east strip, and up and down the west
+# strip. Each path ends in a tap for the tool's tree of that strip.
+set spine_y   [dict get $junction 3]
+set spine     [expr {($east_x - $west_x) / 4}]
+
+set stream_sinks [port_sinks stream_clk]
+set stream_port  [[$block findBTerm stream_clk] getNet]
+foreach iterm $stream_sinks {
+  $iterm disconnect
+}
+set root [clock_buffer stream_clk_root $buffer $west_x $spine_y $stream_port]
+
+set east [clock_buffer stream_clk_east_0 $buffer $west_x $spine_y $root]
+for {set step 1} {$step <= 4} {incr step} {
+  set east [clock_buffer stream_clk_east_$step $buffer [expr {$west_x + $step * $spine}] $spine_y $east]
+}
+set west [clock_buffer stream_clk_west_0 $buffer $west_x $spine_y $root]
+for {set step 1} {$step <= 4} {incr step} {
+  set west [clock_buffer stream_clk_west_$step $buffer $west_x [expr {$spine_y + ($step % 2) * $spine}] $west]
+}
+
+set stream_west {}
+set stream_east {}
+foreach iterm $stream_sinks {
+  lassign [pin_centre $iterm] x
+  if {$x < $die_x / 2} {
+    lappend stream_west $iterm
+  } else {
+    lappend stream_east $iterm
+  }
+}
+set pair [strip_taps stream_clk_west $west $west_x $spine_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
+hang_sinks $stream_west $pair
+lappend taps {*}$pair
+set pair [strip_taps stream_clk_east $east $east_x $spine_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
+hang_sinks $stream_east $pair
+lappend taps {*}$pair
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# The trunk is legalized and fixed first, so that the tree builder buffers
+# only the tap nets and the gated nets behind them. A gated net gets a tree
+# only when it is listed. The names go as one string, because odb names
+# keep their escapes and a Tcl list would double them.
+# global_connect passes over dont_touch cells, so their supplies are joined
+# first.
+global_connect
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+
+set tree_nets [lmap net $taps {$net getName}]
+foreach net $taps {
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]] && [$iterm isInputSignal]} {
+      lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+  }
+}
+puts "CTS: [llength $trunk_cells] trunk buffers, [llength $tree_nets] nets for the tree builder"
+
+
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(ARRAY_TREE_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets
+
+# Branch points of the tree that fall over a tile are moved into a channel,
+# up to 90 um from their registers, and those leaves reached 175 ps of slew
+# at SS. The loads of a tree net are cut into groups wherever they lie
+# further apart than ARRAY_CLOCK_WIRE along the net's longer side, and a
+# group that lies that far from the driver gets a buffer of its own at its
+# middle. The trunk is left alone.
+set far_nets 0
+set reach [ord::microns_to_dbu $::env(ARRAY_CLOCK_WIRE)]
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[pin_centre $iterm] $iterm]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set groups {}
+  set group {}
+  set last {}
+  foreach load [lsort -integer -index $axis $loads] {
+    if {[llength $last] && [lindex $load $axis] - $last > $reach} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+    set last [lindex $load $axis]
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set pins [lmap load $group {get_pins [string map {\\ {}} "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"]}]
+    insert_buffer -load_pins $pins -buffer_cell $::env(ARRAY_LEAF_BUFFER) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_leaf_$far_nets -net_name clknet_leaf_far_$far_nets
+    incr far_nets
+  }
+}
+puts "CTS: $far_nets groups of tree loads buffered at their middle"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+stage_time "clock trees"
+
+# The mean arrival at the array's registers by clock, strip and gating, at
+# every corner, against which the delay lines are set.
+proc behind_gate {iterm} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc report_register_arrivals {report} {
+  sta::worst_slack_cmd max
+  set die_x [[[ord::get_db_block] getDieArea] xMax]
+  set sums [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set side [expr {[lindex [[$iterm getInst] getLocation] 0] < $die_x / 2 ? "west" : "east"}]
+    set kind [expr {[behind_gate $iterm] ? "gated" : "free"}]
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) } [$path tag] -> corner clock]} {
+        set key [list $clock $side $kind $corner]
+        set time [expr {[$path arrival] * 1e12}]
+        if {![dict exists $sums $key]} {
+          dict set sums $key [list 0 0.0 $time $time]
+        }
+        lassign [dict get $sums $key] count total low high
+        dict set sums $key [list [incr count] [expr {$total + $time}] [expr {min($low, $time)}] [expr {max($high, $time)}]]
+      }
+    }
+    $paths finish
+  }
+  set file [open $report w]
+  puts $file [format "%-11s %-5s %-6s %-6s %6s %8s %8s %8s" clock strip kind corner count mean_ps min_ps max_ps]
+  foreach key [lsort [dict keys $sums]] {
+    lassign [dict get $sums $key] count total low high
+    puts $file [format "%-11s %-5s %-6s %-6s %6d %8.1f %8.1f %8.1f" {*}$key $count [expr {$total / $count}] $low $high]
+  }
+  close $file
+}
+
+report_tile_arrivals $reports/5_cts_tile_arrivals_before_repair.txt
+report_register_arrivals $reports/5_cts_register_arrivals.txt
+
+# ----------------------------------------------------------------------------
+# Repair on the built tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival at the array's registers once the
+# tree exists, so the SDC is read again.
+set ::clock_tree_built 1
+read_constraints constraints/array.sdc
+relax_test_paths
+estimate_parasitics -placement
+report_timing_summary $reports/5_cts_timing_before_repair.txt
+
+repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
+stage_time "setup repair"
+repair_timing -hold -hold_margin $::env(ARRAY_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
+stage_time "hold repair"
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_array_constraints $reports/5_cts_check_setup.txt
+check_supplies $reports/5_cts_grid
+
+report_tile_arrivals  $reports/5_cts_tile_arrivals.txt
+report_cells          $reports/5_cts_cells.txt
+report_timing_summary $reports/5_cts_timing.txt
+report_clock_skew > $reports/5_cts_skew.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_cts_setup_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $reports/5_cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/5_cts_hold_ends.txt
+report_checks -path_delay min -group_path_count 5 > $reports/5_cts_hold_paths.txt
+
+write_checkpoint $build/5_cts.odb

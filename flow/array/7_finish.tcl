@@ -1,0 +1,24 @@
+# ============================================================================
+# 7_finish.tcl : array filler cells, final database, DEF and netlist
+# ============================================================================
+
+source flow/array/load.tcl
+
+read_array_views
+read_db $build/6_route.odb
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+# Fillers carry only the rails, so they go in after routing.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supplies $reports/7_final_grid
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+write_checkpoint $build/7_final.odb
+write_def $build/7_final.def
+write_verilog $build/7_final.v
