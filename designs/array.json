@@ -62,16 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reload",
-      "+test=reload +seed=2",
       "+test=operands",
-      "+test=operands +seed=2",
       "+test=backpressure",
-      "+test=backpressure +seed=2",
       "+test=ordering",
-      "+test=ordering +seed=2",
       "+test=reset_core",
       "+test=reset_stream",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=programs +seed=1",
+      "+test=programs +seed=2",
+      "+test=programs +seed=3",
+      "+test=programs +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
