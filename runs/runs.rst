@@ -20,4 +20,5 @@ A1     array   placement   6      +27    0         -7.8     --        --     113
 T3     tile    placement   6      -22.5  -0.288    -27.8    --        --     7,512     54,091   ``t3_tile_abc_script.rst``
 T4     tile    placement   6      -25.1  -0.624    -27.8    --        --     7,512     54,093   ``t4_tile_committed_rebuild.rst``
 A2     array   placement   6      +124   0         -7.8     --        --     118,836   13,501   ``a2_array_t4_views.rst``
+T5     tile    route       6      -41.8  -0.350    +9.2     0         0      7,820     57,140   ``t5_tile_first_route.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
