@@ -60,7 +60,7 @@ R10  Locked ``cells`` are twice the    none      Not changed. The lock is a ceil
                                                  is held to 28,000 and 14,000 through
                                                  ``INSTR_DEPTH``.
 R11  14 um edge strips exceed the      medium    Both strips are 12 um.                      ``scripts/check_floorplan``
-     12 um channel limit.                                                                    in CI (run A1)
+     12 um channel limit.                                                                    in CI (runs A1, A2)
 R12  The IR split has no margin and    low       Tile pitch a multiple of the M7 strap       open: per-instance IR
      leaves the M6 between landings              pitch, tile IR fed at the M7 landings,      script on the routed array
      uncounted.                                  hottest tile as power instance, each

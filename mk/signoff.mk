@@ -193,7 +193,7 @@ check-scan: ## scan shift simulation through the 4 tile and 9 array chains
 	  $(SCAN_ARRAY_NETLIST) $(SCAN_TILE_NETLIST) > $(OWN_DIR)/scan/array.log 2>&1 || status=1; \
 	for level in tile array; do \
 	  echo "$$level:"; \
-	  grep -v '^MISMATCH' $(OWN_DIR)/scan/$$level.log | tail -n 20; \
+	  { grep -v '^MISMATCH' $(OWN_DIR)/scan/$$level.log || true; } | tail -n 20; \
 	done; \
 	exit $$status
 
@@ -277,7 +277,7 @@ signoff: ## build every level to GDS, run sign-off and every own check
 	  fi; \
 	  case $$step in \
 	    signoff-*) \
-	      verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_DIR)/$$step.log | tail -n 1); \
+	      verdict=$$( { grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_DIR)/$$step.log || true; } | tail -n 1); \
 	      if [ "$$verdict" = "SIGNOFF OPEN" ]; then state=open; \
 	      elif [ "$$verdict" != "SIGNOFF PASS" ]; then state=failed; fi ;; \
 	  esac; \

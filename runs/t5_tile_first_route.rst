@@ -43,6 +43,12 @@ detailed router ended with no marker after 5,350 s. The scan chains hold
 registers, and the four mesh edge bands lie between -21.1 and -5.0 ps of it
 (FF: -12.7 to -2.1 ps), inside the 30 ps that sign-off allows.
 
+The committed clock-tree stage was also run on the placed tile of run T4 in
+``build/tile`` (commit ``27cf980``). It gave -44.6 ps setup and -13.8 ps
+hold after its repair at SS and FF, with 57,167 cells (1.2% SLVT), and the
+four edge bands within -18.4 and +5.6 ps of the mean arrival at SS. That
+database was not routed.
+
 3. Not checked
 ==============
 

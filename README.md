@@ -14,43 +14,65 @@ of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
 the epoch and drain controller. The design is not signed off.
 
-![Placed tile, run T2](doc/images/tile_placed.png)
+![Routed tile, run T5](doc/images/tile_routed.png)
 
-The placed tile of run T2 (`make tile-image`, scaled down).
+The routed tile of run T5 (`flow/tile/image.tcl` on its final database,
+scaled down).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Runs are listed in
-`runs/runs.rst`. The RTL has not changed since commit `3f8d50c`, which
-runs T2 and A1 placed; the bench, link-rate and mutant figures come from
-commit `e698d4b`. Run T3 used the ABC script of commit `755ce0e`.
+`runs/runs.rst`. The RTL has not changed since commit `3f8d50c`. Runs T4
+and A2 were built from commits `6d2af9e`; run T5 from the scripts of
+commit `27cf980`, with an earlier draft of the clock-tree stage.
 
-| Target                                        | Limit              | Measured                         | Run          | State  |
-|-----------------------------------------------|--------------------|----------------------------------|--------------|--------|
-| Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -22.5 ps                         | T3           | met    |
-| Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +26.5 ps                         | A1           | met    |
-| Tile placed instances                         | about 28,000       | 54,091 (`INSTR_DEPTH` 6)         | T3           | open   |
-| Array own placed instances                    | about 14,000       | 12,445                           | A1           | met    |
-| Tile synthesized cells                        | 84,000 at most     | 47,566                           | T2           | met    |
-| SLVT share, tile and array                    | 35% at most        | 0.8% and 0.0% after placement    | T3, A1       | met    |
-| Link rate in the peak workload                | 100%               | 100%                             | bench        | met    |
-| Mutants caught, all and control               | 85% and 70%        | 66.7% and 60%                    | mutants      | open   |
-| Setup and hold in both modes, routed          | met                | not routed yet                   | --           | open   |
-| Static IR drop per rail at 1.25 x peak power  | 3%                 | not analysed yet                 | --           | open   |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | no clock tree yet                | --           | open   |
-| Top channels and strips                       | 12 um at most      | 10 um channels, 12 um strips     | A1           | met    |
+| Target                                        | Limit              | Measured                          | Run          | State  |
+|-----------------------------------------------|--------------------|-----------------------------------|--------------|--------|
+| Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                          | T4           | met    |
+| Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                         | A2           | met    |
+| Tile placed instances                         | about 28,000       | 54,093 (`INSTR_DEPTH` 6)          | T4           | open   |
+| Array own placed instances                    | about 14,000       | 13,501                            | A2           | met    |
+| Tile routed setup WNS at SS                   | 0 ps or better     | -41.8 ps                          | T5           | open   |
+| Tile routed hold WNS at SS                    | 0 ps or better     | +9.2 ps (FF not read)             | T5           | open   |
+| Tile router markers                           | 0                  | 0                                 | T5           | met    |
+| Tile mesh edge bands from mean clock arrival  | 30 ps              | -21.1 to -5.0 ps at SS            | T5           | met    |
+| SLVT share, tile and array                    | 35% at most        | 1.4% (routed tile) and 0.0%       | T5, A2       | met    |
+| Link rate in the peak workload                | 100%               | 100%                              | bench        | met    |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | see `signoff/pending`             | mutants      | open   |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 7.30% with the 10.8 um grid       | G1           | open   |
+| Setup and hold in both modes, signed off      | met                | sign-off not run in full          | --           | open   |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | array tree not routed             | --           | open   |
+| Top channels and strips                       | 12 um at most      | 10.908 um channels, 11.988 um strips | A2        | met    |
 
 ## Test command
 
 `make ci` runs what CI runs (`.ci/run` calls it): the lock, design and
 bench checks of `signoff` for both levels, mutants on the array (whose draw
-covers the tile's modules), the tile flow through
-placement with its constraint, placement and supply checks, the array
-flow through placement on views of the placed tile, `signoff run --early`
-on both levels, and `scripts/check_floorplan.tcl` on both levels and on a
-broken case that it must reject. `make model` runs the Murphi models
-outside CI.
+covers the tile's modules), the tile flow through global placement with its
+constraint and supply checks, the array flow through placement on views of
+the globally placed tile, `signoff run --early` on both levels, and
+`scripts/check_floorplan.tcl` on both levels and on a broken case that it
+must reject. `make model` runs the Murphi models outside CI.
+
+`make signoff` builds both levels to GDS, runs `signoff run` on
+`signoff/tile.toml` and then `signoff/array.toml`, and then the project's
+own checks. Every step runs even when an earlier one fails, and the target
+exits non-zero unless all passed. A sign-off run counts only with SIGNOFF
+PASS. The own checks are listed below.
+
+| Target              | Checks                                                              | Limit             |
+|---------------------|---------------------------------------------------------------------|-------------------|
+| `check-slvt`        | SLVT share of the standard cells of each routed level               | 35% at most       |
+| `check-channels`    | widest gap from a tile to the next tile or the core edge            | 12 um             |
+| `check-skew`        | flat clock skew between the two ends of each of the 20 mesh links   | 100 ps            |
+| `check-flat-timing` | flat setup and hold, `func` and `shift`, at SS and FF               | no negative slack |
+| `check-scan`        | shift simulation through the 4 tile and 9 array chains              | every bit         |
+| `check-ir-sum`      | array drop plus scaled tile drop, times 1.25, on every tile         | 3% per rail       |
+| `reset-x`           | four-state simulation, no control output unknown after reset        | no X or Z         |
+
+`make check-cases` runs each check on a bad input under `tests/cases/`,
+which it must fail.
 
 ## Tools
 
@@ -82,23 +104,41 @@ Closed:
   passing under five minutes, each seen to fail on twelve broken rules.
 - Full RTL of both levels, lint-clean; the testbench's twelve runs pass,
   with a link rate of 100% in the peak workload.
-- Array placed at 943 ps with +26.5 ps of setup slack at SS.
+- Trial netlist: both levels placed from the repository at 943 ps within
+  the -47 ps target (runs T4 and A2).
+- Tile routed on M1 to M6 with no router marker, GDS streamed and views
+  written for every corner (run T5, in a build folder of its own).
+- Tile strap-pitch analysis (`doc/power_grid.rst`), the hottest tile of
+  the workload as the tile's power instance, and the tile's sign-off feed
+  at the array's M7 landings.
+- The project's own checks, each with a bad input that it must reject
+  (`make check-cases`), and `make signoff`. On the routed tile of run T5
+  the scan shift simulation passed through all four chains of 2,033
+  flops, and the SLVT share is 1.4% of 57,569 cells.
 
 Open:
-- Tile placed setup met the target in run T3 (-22.5 ps) only in a build
-  folder of its own, before comment and view-script edits; a rebuild of
-  `build/tile` from the committed scripts has not been read yet. The array
-  (run A1) was placed against views of the older tile of run T2.
-- The tile is far above its planned 28,000 instances (54,091 placed at
+- Tile setup after routing misses by 41.8 ps at SS (run T5), and hold at
+  FF after routing was not read. The clock-tree stage committed is newer
+  than the one that built T5, and `build/tile` has not been taken through
+  the routing stages from the committed scripts.
+- The tile grid as built (10.8 um M5 and M6 pitch) drops 7.3% at workload
+  power against the tile's 1.0% share. The analysis chooses a 1.8 um pitch
+  thinned to 10.8 um over the crossbar (0.84%), which is not yet in
+  `flow/tile/4_pdn.tcl`.
+- The array's clock trunk, routing, bump-fed grid and merged GDS are
+  scripted (`flow/array/5_cts.tcl` onwards) but no routed array has been
+  read, so flat timing, mesh-link skew, the per-instance IR sum and the
+  scan shift simulation have run only on their own small cases.
+- `signoff run` has not been completed on either level. The four-state
+  reset simulation and coverage have not been run from this commit.
+- The tile is far above its planned 28,000 instances (54,093 placed at
   the smallest accepted `INSTR_DEPTH`, 6). The 3-entry operand queues for
   eight inputs per PE and the registered crossbar tables are most of it.
 - The peak workload keeps 24 of the 32 multipliers busy every cycle. The
   eight free-running generators use ADD and XOR, because a multiply that
   reads the accumulator waits for the MAC pipeline.
-- Mutants: 20 of 30 caught (bar 85%) and 12 of 20 in control logic (bar
-  70%). The row stands in `signoff/pending`; the survivors sit in PE and
-  switch logic of single tile instances that the runs leave idle.
-- Coverage, clock trees, routing, power grid to the bumps, IR drop, scan
-  stitching, flat timing and every routed check are not done yet. CI takes
-  far longer than the 20 minutes aimed at, because the tile is placed with
-  repair and mutants take about half an hour.
+- Mutants stand below their bar, as listed in `signoff/pending`.
+- CI takes about half an hour against the 20 minutes aimed at: the mutant
+  draw takes most of it, and the flow lane runs the tile's global
+  placement, about ten minutes, ahead of the array's placement.
+- RTL freeze has not been declared.
