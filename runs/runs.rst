@@ -21,4 +21,5 @@ T3     tile    placement   6      -22.5  -0.288    -27.8    --        --     7,5
 T4     tile    placement   6      -25.1  -0.624    -27.8    --        --     7,512     54,093   ``t4_tile_committed_rebuild.rst``
 A2     array   placement   6      +124   0         -7.8     --        --     118,836   13,501   ``a2_array_t4_views.rst``
 T5     tile    route       6      -41.8  -0.350    +9.2     0         0      7,820     57,140   ``t5_tile_first_route.rst``
+A3     array   clock tree  6      +7.9   0         +3.0     --        --     119,461   19,043   ``a3_array_clock_tree.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================

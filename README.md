@@ -42,7 +42,8 @@ commit `27cf980`, with an earlier draft of the clock-tree stage.
 | Mutants caught, all and control               | 26 of 30, 14 of 20 | see `signoff/pending`             | mutants      | open   |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 7.30% with the 10.8 um grid       | G1           | open   |
 | Setup and hold in both modes, signed off      | met                | sign-off not run in full          | --           | open   |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | array tree not routed             | --           | open   |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 9.1 ps at SS, 5.4 ps at FF        | A3           | met    |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | flat check not run on the array   | --           | open   |
 | Top channels and strips                       | 12 um at most      | 10.908 um channels, 11.988 um strips | A2        | met    |
 
 ## Test command
@@ -125,8 +126,8 @@ Open:
   power against the tile's 1.0% share. The analysis chooses a 1.8 um pitch
   thinned to 10.8 um over the crossbar (0.84%), which is not yet in
   `flow/tile/4_pdn.tcl`.
-- The array's clock trunk, routing, bump-fed grid and merged GDS are
-  scripted (`flow/array/5_cts.tcl` onwards) but no routed array has been
+- The array's bump-fed grid, scan chains and clock trunk are built (run
+  A3, tile clock pins within 9.1 ps at SS), but no routed array has been
   read, so flat timing, mesh-link skew, the per-instance IR sum and the
   scan shift simulation have run only on their own small cases.
 - `signoff run` has not been completed on either level. The four-state
@@ -138,7 +139,7 @@ Open:
   eight free-running generators use ADD and XOR, because a multiply that
   reads the accumulator waits for the MAC pipeline.
 - Mutants stand below their bar, as listed in `signoff/pending`.
-- CI takes about half an hour against the 20 minutes aimed at: the mutant
-  draw takes most of it, and the flow lane runs the tile's global
-  placement, about ten minutes, ahead of the array's placement.
+- CI took 2,724 s in a clean clone with other runs sharing the machine,
+  against the 20 minutes aimed at. The mutant draw and the tile's global
+  placement take most of it.
 - RTL freeze has not been declared.
