@@ -69,7 +69,7 @@ $(TILE_DIR)/3_pins.odb: $(TILE_STAMPS)/3_pins | $(TILE_DIR)/2_floorplan.odb
 	$(call tile_openroad,3_pins)
 
 $(TILE_STAMPS)/4_pdn: $(TILE_STAMPS)/3_pins FORCE
-	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/4_pdn.tcl $(OPENROAD_COMMON)
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/4_pdn.tcl flow/tile/power_common.tcl $(OPENROAD_COMMON)
 
 $(TILE_DIR)/4_pdn.odb: $(TILE_STAMPS)/4_pdn | $(TILE_DIR)/3_pins.odb
 	$(call tile_openroad,4_pdn)

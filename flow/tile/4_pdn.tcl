@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+source flow/tile/power_common.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_cell_views
@@ -24,12 +25,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # east-west, and the M6 straps are the tile's VDD and VSS pins, where the
 # array's M7 straps land. M7 and above belong to the array.
 #
-# The first strap pitch is 10.8 um on both layers, twice the kit's reference
-# grid. A strap pair then takes about 3% of the M5 tracks and 7% of the M6
-# tracks over the crossbar instead of twice that, while no rail runs more
-# than 5.4 um to a strap. The pitch is to be settled against the tile's IR
-# budget once the placed current map is known.
-set strap_pitch 10.8
+# The straps stand 1.8 um apart, and only every sixth is kept over the
+# crossbar, which gives it 10.8 um there. The pitch was derived from the
+# placed tile's current map at workload power (doc/power_grid.rst, section
+# 3): a plain 10.8 um grid drops 7.3% against the tile's 1% share, and
+# the crossbar is the wire-bound region that pays most for each strap.
+set strap_pitch 1.8
 
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 
@@ -43,6 +44,7 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen
+thin_straps crossbar 6
 
 # ----------------------------------------------------------------------------
 # Checks

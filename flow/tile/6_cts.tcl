@@ -418,6 +418,31 @@ adopt_cells
 unset_dont_use $slvt_cells
 stage_time "hold repair"
 
+# Sign-off wants a buffer between each input and the logic it feeds. Inputs
+# that reach only buffers (hold buffers, mostly) or registers stay as they
+# are, because every cell on a mesh input comes out of its 330 ps. The new
+# buffers are kept from the repairs, which would otherwise take them out.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "core_clk"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] eq "NULL" && ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set name input_buffer_[$bterm getId]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name
+    set_dont_touch [get_cells $name]
+    puts "input buffer on [$bterm getName]"
+  }
+}
+adopt_cells
+
 # Hold buffers on the mesh inputs, which carry a -50 ps minimum delay, take
 # setup slack from the same ports. A second setup pass sizes those paths and
 # keeps every buffer, so that hold stays met.

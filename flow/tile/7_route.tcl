@@ -37,12 +37,13 @@ report_timing_summary $reports/7_route_timing_global.txt
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# Setup is repaired with 5 ps of margin for the change from global-route
-# estimates to extraction. The setup pass after hold repair sizes the paths
+# Slew, capacitance and setup are repaired with margins for the change from
+# global-route estimates to extraction, which left 190 pins over the slew
+# limit at SS without them. The setup pass after hold repair sizes the paths
 # that hold buffers slowed, and the last hold pass mends what that sizing
 # broke without creating setup violations.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set_dont_use $slvt_cells
