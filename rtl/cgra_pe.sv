@@ -100,20 +100,33 @@ module cgra_pe
 
   // Program summary
   logic [PORTS-1:0] used;
+  logic [PORTS-1:0] program_union;
   logic             active;
   logic             generator;
 
   always_comb begin
-    used        = '0;
-    route_union = '0;
+    used          = '0;
+    program_union = '0;
     for (int s = 0; s < INSTR_DEPTH; s++) begin
-      used        = used | slot_used[s];
-      route_union = route_union | slot_route[s];
+      used          = used | slot_used[s];
+      program_union = program_union | slot_route[s];
     end
   end
 
-  assign active    = (|used) || (|route_union);
+  assign active    = (|used) || (|program_union);
   assign generator = |slot_free;
+
+  // The switch takes the new union at the commit, in the same cycle as the
+  // PE's source epoch. Taken during the slot writes, it would put the PE in
+  // source sets with its old epoch, and the merged end token of that epoch
+  // would be absorbed and never sent.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      route_union <= '0;
+    end else if (cfg_commit) begin
+      route_union <= program_union;
+    end
+  end
 
   // ==========================================================================
   // Prefetch
@@ -434,8 +447,8 @@ module cgra_pe
   logic [3:0]                            result_tags;
 
   // The end token leaves with the route union, or not at all when it is 0
-  assign result_push  = (x2_valid && x2_emit) || (end_epoch && (|route_union));
-  assign result_entry = end_epoch ? {route_union, 1'b1, cur, 32'd0} : {x2_route, 1'b0, cur, result};
+  assign result_push  = (x2_valid && x2_emit) || (end_epoch && (|program_union));
+  assign result_entry = end_epoch ? {program_union, 1'b1, cur, 32'd0} : {x2_route, 1'b0, cur, result};
 
   pe_result_queue #(
     .DEPTH (RESULT_DEPTH),

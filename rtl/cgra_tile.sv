@@ -268,15 +268,22 @@ module cgra_tile
     end
   end
 
+  // The switch's error is registered before it joins the sticky flag,
+  // because a buffer overflow is decoded straight from the mesh valid inputs,
+  // which arrive 613 ps into the cycle.
+  logic switch_error_q;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      switch_error_q       <= 1'b0;
       sideband_reload_done <= 1'b0;
       sideband_live_tags   <= '0;
       sideband_error       <= 1'b0;
     end else begin
+      switch_error_q       <= switch_error;
       sideband_reload_done <= reload_done;
       sideband_live_tags   <= live_tags;
-      sideband_error       <= sideband_error | switch_error | config_error;
+      sideband_error       <= sideband_error | switch_error_q | config_error;
     end
   end
 
