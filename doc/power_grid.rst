@@ -85,9 +85,8 @@ straps of 0.408 um gave 12.1 mV for 170 M5 tracks, against 10.8 mV for
 A single pitch meets the share only at 1.62 um, which takes half of the M6
 tracks over the crossbar. The grid chosen is therefore a pitch of 1.8 um
 with every sixth strap kept over the crossbar region, which gives it
-10.8 um there. It is not yet in the flow: ``flow/tile/4_pdn.tcl`` still
-draws the plain 10.8 um grid, which drops 7.30% and misses the share. The worst drop is 5.87 mV (0.84%, 16% under the share), at the north
-edge band, and the crossbar region itself drops 3.3 mV. The crossbar loses
+10.8 um there, and ``flow/tile/4_pdn.tcl`` draws it. Its worst drop is
+5.87 mV (0.84%, 16% under the share), at the north edge band, and the crossbar region itself drops 3.3 mV. The crossbar loses
 40 M5 and 60 M6 tracks, against 32 and 48 for a plain 10.8 um grid. Keeping
 only every twelfth strap raises the crossbar to 8.4 mV, and a pitch of
 2.16 um leaves the edge bands at 7.1 mV.
