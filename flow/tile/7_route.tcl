@@ -37,23 +37,25 @@ report_timing_summary $reports/7_route_timing_global.txt
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# Slew, capacitance and setup are repaired with margins for the change from
-# global-route estimates to extraction, which left 190 pins over the slew
-# limit at SS without them. The setup pass after hold repair sizes the paths
+# Slew, capacitance, setup and hold are repaired with margins for the change
+# from global-route estimates to extraction. Without them 190 pins were over
+# the slew limit at SS, and with 5 ps and 6 ps the routed tile still missed
+# setup at SS by 19.3 ps in the crossbar and hold at FF by 10.6 ps on the
+# mesh inputs (sign-off run S1). The setup pass after hold repair sizes the paths
 # that hold buffers slowed, and the last hold pass mends what that sizing
 # broke without creating setup violations.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 15
 unset_dont_use $slvt_cells
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
 set_dont_use $slvt_cells
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 15
 unset_dont_use $slvt_cells
 adopt_cells
 detailed_placement
