@@ -77,29 +77,28 @@ reset-x-case: ## the reset simulation must fail on RTL with a register left unre
 # ----------------------------------------------------------------------------
 # Reloads under traffic
 # ----------------------------------------------------------------------------
-# Runs that fail on the RTL, kept out of the sign-off bench until it is
-# fixed so that mutants can be judged. A PE that had no route joins the
-# source sets of its new outputs while its slots are written, before its
-# source epoch is set, and a merged end token of the old epoch is lost.
-# reload_idle builds that case, and programs_traffic sends every reload of
-# the random programs while the old epochs drain. Each entry is test,seed.
+# Runs kept outside the sign-off bench, which holds its twelve runs.
+# reload_idle reloads an idle PE onto an output that still merges the old
+# epoch, which lost a merged end token before the route union was taken at
+# the commit, and programs_traffic sends every reload of the random programs
+# while the old epochs drain. Each entry is test,seed.
 VERILATOR      ?= verilator
-BENCH_MISS_DIR := $(VERIFY_DIR)/bench_miss
-BENCH_MISSES   := reload_idle,1 programs_traffic,1 programs_traffic,2
+BENCH_RELOAD_DIR := $(VERIFY_DIR)/bench_reload
+BENCH_RELOADS   := reload_idle,1 programs_traffic,1 programs_traffic,2
 
-.PHONY: bench-miss
+.PHONY: bench-reload
 
-bench-miss: ## runs that the RTL fails: reloads of idle PEs under traffic
-	@mkdir -p $(BENCH_MISS_DIR)
+bench-reload: ## reloads of idle PEs and random reloads under traffic
+	@mkdir -p $(BENCH_RELOAD_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --Mdir $(BENCH_MISS_DIR)/obj --top-module cgra_array_tb -o bench -j 4 -Itb -Irtl \
-	  $(VERIFY_RTL) tb/cgra_model.sv tb/cgra_array_tb.sv > $(BENCH_MISS_DIR)/build.log 2>&1
+	  --Mdir $(BENCH_RELOAD_DIR)/obj --top-module cgra_array_tb -o bench -j 4 -Itb -Irtl \
+	  $(VERIFY_RTL) tb/cgra_model.sv tb/cgra_array_tb.sv > $(BENCH_RELOAD_DIR)/build.log 2>&1
 	@status=0; \
-	for run in $(BENCH_MISSES); do \
+	for run in $(BENCH_RELOADS); do \
 	  test=$${run%,*}; seed=$${run#*,}; \
-	  log=$(BENCH_MISS_DIR)/$${test}_$$seed.log; \
-	  timeout 300 $(BENCH_MISS_DIR)/obj/bench +test=$$test +seed=$$seed +period_ns=0.943 > $$log 2>&1 || true; \
-	  echo "bench-miss: $$test seed $$seed: $$(grep -h -m 1 -E '^BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
+	  log=$(BENCH_RELOAD_DIR)/$${test}_$$seed.log; \
+	  timeout 300 $(BENCH_RELOAD_DIR)/obj/bench +test=$$test +seed=$$seed +period_ns=0.943 > $$log 2>&1 || true; \
+	  echo "bench-reload: $$test seed $$seed: $$(grep -h -m 1 -E '^BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
 	  if ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
 	done; \
 	test $$status -eq 0
