@@ -142,60 +142,175 @@ south edge. The tile routes on M1 to M6.
 4.2 Array
 ---------
 
-The tiles sit in four rows of two, all in R0, with 10 um channels between
-them and a 10 um channel below row 3 for the south-edge pins. The west strip
-holds the ingress and the controller, and the east strip holds the egress;
-both are 12 um wide, the widest channel allowed. With an 80 um tile the
-array is 12 + 80 + 10 + 80 + 12 = 194 um wide and about 365 um tall. Array
-signals route on M1 to M7 in the channels and strips and only on M7 over the
-tiles; M8 and M9 carry supply only.
+The tiles sit in four rows of two, all in R0 and fixed, each under a
+placement blockage. The gaps are derived from the tile outline (120.42 um
+square) and the nominal 10 um channel. The tile pitch in x is rounded up to
+a multiple of 1.728 um, the least common multiple of the site width
+(0.054 um) and the M7 track (0.064 um), so that both columns see the same
+M7 straps. Each tile origin also lies on the M5 track grid in x and on the
+M4 track grid in y (0.048 um), as in the tile's own layout, because the
+router finds no access to off-grid tile pins. The west strip is therefore a
+multiple of 0.432 um, and the south channel and the tile pitch in y are
+multiples of 2.16 um (two rows and the M4 track) above a die margin of
+0.432 um.
+
+The gaps of the array are listed below, as built by the floorplan stage.
+
+==================  ==========  ======================================================
+Gap                 Width (um)  Contents
+==================  ==========  ======================================================
+west strip          11.664      ingress, epoch and drain controller, ``stream_clk`` root
+vertical channel    10.908      ``core_clk`` trunk
+horizontal channel  11.340      sideband row registers, branches to the tile clock pins
+south channel       10.800      row 3 clock branch, ``stream_clk`` spine, south-edge pins
+north strip         5.940       rails and cells above row 0
+east strip          11.988      egress
+==================  ==========  ======================================================
+
+The tile pitch is 131.328 um by 131.760 um, and the core is 275.400 um by
+532.440 um. The die reaches 0.432 um beyond the core at the south and north
+edges, so that the outer rails keep their vias, and measures 275.400 um by
+533.304 um. No gap is wider than 12 um. The north strip is just wide
+enough for the top row of bump pads to lie wholly on the die (6.1). Array
+signals route on M2 to M7 in the gaps and only on M7 over the tiles, whose
+abstract blocks M1 to M6. M8 and M9 carry supply only.
 
 5. Clock structure
 ==================
 
-``core_clk`` enters at the south edge under the vertical channel. A trunk
-runs up the vertical channel, and branches of equal length run along each
-horizontal channel to the tiles' clock pins at the center of their south
-edges, with the lower taps padded to match the upper ones. The eight tile
-clock pins are to see the same arrival within 20 ps at every corner, which
-leaves most of the 100 ps limit on skew between adjacent tiles' mesh-port
-registers for the tiles themselves (40 ps planned). The array's own flops
-hang on the same trunk through the tool's tree. ``stream_clk`` enters on the
-west edge and reaches both strips through the south channel. Inside the
-tile the tree root is the south clock pin, and the edge bands are balanced
-to the mean within 5% of the period.
+5.1 core_clk
+------------
+
+``core_clk`` enters on M5 at the south edge under the vertical channel. A
+trunk of identical stages runs up the channel. Each stage is one buffer
+(BUFx12f) and 65.83 um of wire, a sixth of the distance from the junction
+of the south channel to that of the top horizontal channel, so that a
+buffer sits at each junction and one halfway between. The trunk buffer at
+the junction of row r feeds a tap buffer beside it, and the tap passes 2r
+padding stages of the same length, laid out along the row's own channel
+and back. Every tile clock pin is therefore eight buffers and six
+stage-long wires from the root. The last buffer of each row (BUFx16f) sits
+at the junction and drives a branch of 65.66 um to each tile clock pin, at
+the centre of the tile's south edge. All trunk buffers are fixed and kept
+from repair.
+
+The arrivals at the eight tile clock pins after the clock stage, with the
+routed tile's views and placement parasitics, are given below (run
+A3, report ``5_cts_tile_arrivals.txt``). The limit is 20 ps
+at every corner.
+
+======  =============  ===========  ===========
+Corner  Earliest (ps)  Latest (ps)  Spread (ps)
+======  =============  ===========  ===========
+SS      322.3          331.4        9.1
+TT      254.3          261.0        6.7
+FF      215.9          221.3        5.4
+======  =============  ===========  ===========
+
+The latest pins are those of row 1 at every corner. The spread leaves most
+of the 100 ps limit on skew between adjacent tiles' mesh-port registers for
+the tiles themselves (40 ps planned).
+
+The array's own registers hang on the trunk at the middle junction, which
+lies at the middle of the array. A buffer beside the trunk and two stages of
+65.85 um along that channel lead to each strip, as many buffers from the
+root as a tile pin. There the clock gates of the strip hang on one buffer
+and its free registers on another, and the tool builds a tree below each.
+Tree nets whose loads lie more than 50 um from their driver, mostly where a
+branch point over a tile was moved into a channel, get one more buffer at
+the middle of each group of loads. The tile's own tree adds 182 ps to
+258 ps at SS behind its pin (the routed tile's timing model), so the
+array's registers, at 478 ps to 583 ps on average per strip at SS, are
+clocked close to the tile registers that they exchange data with.
+
+5.2 stream_clk
+--------------
+
+``stream_clk`` enters on M5 at the west end of the south edge. Its root sits
+in the west strip at the south channel and feeds two paths of four stages
+of 65.93 um each: east along the south channel to the east strip, and up
+and down the west strip. Each ends in a strip tap with the same gate buffer
+and register buffer as ``core_clk``, except that the free registers hang
+behind five buffers, because the stream side's gated registers sit behind
+large gated nets.
+
+5.3 Tile
+--------
+
+Inside the tile the tree root is the south clock pin, and the edge bands are
+balanced to the mean within 5% of the period.
 
 6. Power grid
 =============
 
-Supply comes from bumps on a 50 um pitch with VDD and VSS in a checkerboard,
-32 sites over the array. The array sits on the die's 100 um checkerboard
-period, so every tile sees a different bump alignment and one tile grid
-serves all of them.
+6.1 Bumps
+---------
+
+Supply comes from bumps on a 50 um pitch with VDD and VSS in a checkerboard.
+The die origin of the array lies on the die's 100 um checkerboard period,
+so the bump map is fixed in array coordinates. Sites lie at 25 + 50i um in x
+and 25 + 50j um in y from the die origin, and a site carries VDD when i + j
+is even. Each pad is 16 um square.
+
+The sites over the array are counted below.
+
+=========================================  ========  ========  =====
+Sites                                      Columns   Rows      Count
+=========================================  ========  ========  =====
+pad wholly on the die, VDD                 i = 0-4   j = 0-10  28
+pad wholly on the die, VSS                 i = 0-4   j = 0-10  27
+centre on the die, pad over the east edge  i = 5     j = 0-10  11
+=========================================  ========  ========  =====
+
+The 55 sites whose pads lie wholly on the die feed the grid. The column at
+x = 275 um has its pads over the east edge and is left to the die-level
+routing between arrays. Each of the eight tiles sees a different bump
+alignment, so one tile grid serves all of them.
+
+6.2 Layers
+----------
 
 The grid layers are listed below.
 
-=======  ==========  ======  ==========================================
-Layer    Direction   Level   Use
-=======  ==========  ======  ==========================================
-M1, M2   horizontal  both    cell rails
-M5       vertical    both    straps joining the rails
-M6       horizontal  tile    straps, tile VDD and VSS pins
-M7       vertical    array   straps over tiles and channels
-M8       horizontal  array   straps, supply only
-M9       vertical    array   straps under the bump pads, supply only
-=======  ==========  ======  ==========================================
+=======  ==========  ======  ===============================  ===================================================
+Layer    Direction   Level   Straps                           Use
+=======  ==========  ======  ===============================  ===================================================
+M1, M2   horizontal  both    0.018 um rails                   cell rails
+M5       vertical    both    0.12 um, 5.4 um pitch in gaps    straps joining the rails
+M6       horizontal  tile    0.288 um, the tile's pitch       straps, tile VDD and VSS pins
+M6       horizontal  array   0.288 um, 5.4 um pitch in gaps   straps joining M5 to M7
+M7       vertical    array   0.544 um, 14.592 um pitch        straps over tiles and gaps, landing on tile M6 pins
+M8       horizontal  array   1.8 um, 6.25 um pitch            supply only
+M9       vertical    array   1.8 um, 6.25 um pitch            supply only, under the bump pads
+=======  ==========  ======  ===============================  ===================================================
+
+The M7 pitch is one ninth of the tile pitch in x, so every tile sees its M7
+landings at the same places on its M6 pins, and the tile's own drop
+analysis is fed at those landings. The M8 and M9 pitch is an eighth of the
+bump pitch. The M9 pairs sit symmetrically about every bump column, so each
+pad covers two straps of its own net, 1.5625 um and 4.6875 um from its
+centre, and every pad is fed alike. The straps stay under 1.805 um, the
+width at which M8 and M9 need two cuts to the layer below. The vias between
+M6 and M7 and between M7 and M8 stand at a 0.078 um pitch, and those between
+M8 and M9 at 0.114 um, to meet the spacing rules of V6 to V8.
+
+6.3 Drop
+--------
 
 Static drop scales with current, so 3% at 1.25 times peak-workload power is
 2.4% at workload power. It is shared as 1.4% for the array (bumps to tile
 pins and the array's own cells) and 1.0% for the tile (tile pins to cells),
-and each level aims about 10% under its share. The tile pitch (side plus
-channel, 90 um for an 80 um tile) is a multiple of the M7 strap pitch, so
-that every tile sees M7 landings at the same places on its M6 pins, and the
-tile's own drop analysis is fed at those landings. The tile M5 and M6 pitch
-is derived by the strap-period method of the FlexiVia ROM compiler paper
-(the trade of ground bounce against strap period and area efficiency), from
-the placed tile's current map.
+and each level aims about 10% under its share. The tile M5 and M6 pitch is
+derived by the strap-period method of the FlexiVia ROM compiler paper (the
+trade of ground bounce against strap period and area efficiency), from the
+placed tile's current map.
+
+The first routed array (run A4, fed at the bump pads, with every tile
+drawing 20.94 mW) drops 1.99% on VDD and 1.73% on VSS, over the array's
+1.4% share. The sum over the two levels, with the tile's drop on its
+earlier 10.8 um grid scaled by each instance's power, is 4.61% at 1.25
+times workload power on tile (1,1), against 3%. Both figures come before
+the tile's 1.8 um grid was built.
 
 7. Scan
 =======

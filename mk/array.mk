@@ -112,12 +112,34 @@ $(ARRAY_BUILD)/7_final.def $(ARRAY_BUILD)/7_final.v: $(ARRAY_BUILD)/7_final.odb 
 ARRAY_TILE_GDS ?=
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-$(ARRAY_STAMPS)/7_gds: $(ARRAY_STAMPS)/7_finish FORCE
+$(ARRAY_STAMPS)/7_gds: $(ARRAY_STAMPS)/7_finish $(ARRAY_TILE_GDS) FORCE
 	@test -n "$(ARRAY_TILE_GDS)" && test -f "$(ARRAY_TILE_GDS)" || { echo "array: no tile GDS, set ARRAY_TILE_GDS"; exit 1; }
 	@$(STAGE_HASH) $@ "$(PLATFORM_DIR) $(ARRAY_TILE_LEF)" $< $(ARRAY_TILE_GDS) flow/array/7_gds.py
 
 $(ARRAY_BUILD)/7_final.gds: $(ARRAY_STAMPS)/7_gds | $(ARRAY_BUILD)/7_final.def
 	$(call array_run,7_gds,$(KLAYOUT_PYTHON) flow/array/7_gds.py $(ARRAY_BUILD)/7_final.def $(ARRAY_TILE_LEF) $(ARRAY_TILE_GDS) $@)
+
+$(ARRAY_BUILD)/array.png: $(ARRAY_BUILD)/7_final.gds flow/array/image.py
+	$(call array_run,image,QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/array/image.py $< $@)
+
+# ----------------------------------------------------------------------------
+# Routed array
+# ----------------------------------------------------------------------------
+# The full build places and routes the array against the routed tile's views
+# and merges the routed tile's GDS, which the tile flow's rules make when they
+# are missing. CI keeps the defaults of config.mk, the placed tile's views.
+# Both inputs can point at another tile build (ARRAY_FINAL_VIEWS and
+# ARRAY_FINAL_GDS). They are read in the recipe, because tile.mk, which sets
+# TILE_FINAL, is read after this file.
+ARRAY_FINAL_VIEWS ?= $(TILE_FINAL)
+ARRAY_FINAL_GDS   ?= $(TILE_DIR)/8_final.gds
+
+array-final: ## routed array GDS on the routed tile's views
+	$(MAKE) --no-print-directory array-gds \
+	  ARRAY_TILE_LEF=$(ARRAY_FINAL_VIEWS)/cgra_tile.lef \
+	  ARRAY_TILE_LIBS=$(ARRAY_FINAL_VIEWS)/cgra_tile_SS.lib \
+	  ARRAY_TILE_CORNERS="$(foreach corner,SS TT FF,$(ARRAY_FINAL_VIEWS)/cgra_tile_$(corner).lib)" \
+	  ARRAY_TILE_GDS=$(ARRAY_FINAL_GDS)
 
 # ----------------------------------------------------------------------------
 # Static drop
@@ -134,7 +156,7 @@ array-ir: $(ARRAY_IR_DB) ## static drop from the bumps at TT
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-route array-finish array-gds \
-        array-ir array-early array-check
+        array-image array-final array-ir array-early array-check
 
 array: array-gds ## cgra_array from synthesis to the merged GDS
 
@@ -153,6 +175,8 @@ array-route: $(ARRAY_BUILD)/6_route.odb ## global and detailed routing
 array-finish: $(ARRAY_BUILD)/7_final.odb ## filler cells, final database, DEF and netlist
 
 array-gds: $(ARRAY_BUILD)/7_final.gds ## GDS with the tile GDS merged
+
+array-image: $(ARRAY_BUILD)/array.png ## routed array picture from the merged GDS
 
 array-early: $(ARRAY_BUILD)/4_place.odb $(ARRAY_TILE_CORNERS) ## sign-off constraint and tap checks on the placed array
 	$(SIGNOFF) run signoff/array.toml --early $<

@@ -251,6 +251,27 @@ if {$setting <= 0} {
   verdict [expr {$setting == $top_level}] routing_setting "signals set to route up to $name, target $top_layer"
 }
 
+# The layers of a routed wire, read through the wire decoder, because a
+# dbWire has no shape list in Tcl. A via counts on its top layer.
+proc wire_layers {wire} {
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$step == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    dict set layers [$layer getName] $layer
+  }
+  return [dict values $layers]
+}
+
 set high_wires {}
 set high_pins {}
 foreach net [$block getNets] {
@@ -258,12 +279,7 @@ foreach net [$block getNets] {
   set limit  [expr {$supply ? $supply_level : $top_level}]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        set layer [[$shape getTechVia] getTopLayer]
-      } else {
-        set layer [$shape getTechLayer]
-      }
+    foreach layer [wire_layers $wire] {
       if {[$layer getRoutingLevel] > $limit} {
         lappend high_wires "[plain [$net getName]] on [$layer getName]"
         break

@@ -81,6 +81,11 @@ reason = "scan flops and chains of the array's own logic are stitched after plac
 # Each net is fed at its own bump pads only, at points on the M9 straps
 # that lie under each pad.
 [power]
+# The tile's Liberty carries no power, so each tile instance draws the
+# workload power of the hottest tile, g_row[1].g_col[1], from the tile's own
+# sign-off run on the routed tile of run T5 (TT). Renew it with the tile.
+macro_mw.cgra_tile = 20.94
+
 # Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads
 sources.VDD = [
   ["M9", 23.4375, 19.000],
@@ -392,11 +397,9 @@ sources.VSS = [
   ["M9", 70.3125, 519.000],
   ["M9", 70.3125, 523.000],
   ["M9", 70.3125, 527.000],
-  ["M9", 70.3125, 531.000],
   ["M9", 76.5625, 519.000],
   ["M9", 76.5625, 523.000],
   ["M9", 76.5625, 527.000],
-  ["M9", 76.5625, 531.000],
   ["M9", 120.3125, 69.000],
   ["M9", 120.3125, 73.000],
   ["M9", 120.3125, 77.000],
@@ -480,11 +483,9 @@ sources.VSS = [
   ["M9", 170.3125, 519.000],
   ["M9", 170.3125, 523.000],
   ["M9", 170.3125, 527.000],
-  ["M9", 170.3125, 531.000],
   ["M9", 176.5625, 519.000],
   ["M9", 176.5625, 523.000],
   ["M9", 176.5625, 527.000],
-  ["M9", 176.5625, 531.000],
   ["M9", 220.3125, 69.000],
   ["M9", 220.3125, 73.000],
   ["M9", 220.3125, 77.000],

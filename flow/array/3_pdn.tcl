@@ -92,15 +92,43 @@ check_supplies $reports/3_pdn_grid
 # ----------------------------------------------------------------------------
 # Bump sites
 # ----------------------------------------------------------------------------
+# M9 straps of one net stop where the last strap of the other net ends the
+# grid, so a point under a pad at the die edge can lie past its strap.
+# Points are kept only where they lie on a strap of their net.
+proc strap_boxes {name} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc on_strap {boxes x y} {
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Only sites whose pad lies wholly on the die feed the grid. The rest belong
 # to the die-level routing around the array. Sign-off is fed at points along
 # the straps of the pad's own net that lie wholly under the pad, four to a
 # strap, 4 um apart.
+set straps  [dict create VDD [strap_boxes VDD] VSS [strap_boxes VSS]]
 set die     [$block getDieArea]
 set die_x   [ord::dbu_to_microns [$die xMax]]
 set die_y   [ord::dbu_to_microns [$die yMax]]
 set pad     $::env(ARRAY_BUMP_PAD)
-set counts  [dict create VDD 0 VSS 0 outside 0]
+set counts  [dict create VDD 0 VSS 0 outside 0 off_strap 0]
 set points  [dict create VDD {} VSS {}]
 set sites   [open $build/3_pdn_bumps.txt w]
 puts $sites [format "%-6s %-6s %-4s %10s %10s %10s" column row net x_um y_um pad_um]
@@ -119,6 +147,10 @@ for {set column 0} {$bump_first + $column * $bump_pitch < $die_x} {incr column} 
     set strap [expr {$first + ceil(($x - $pad / 2.0 + $top_width / 2 - $first) / $top_pitch) * $top_pitch}]
     for {} {$strap + $top_width / 2 <= $x + $pad / 2.0} {set strap [expr {$strap + $top_pitch}]} {
       foreach offset {-6 -2 2 6} {
+        if {![on_strap [dict get $straps $net] $strap [expr {$y + $offset}]]} {
+          dict incr counts off_strap
+          continue
+        }
         dict lappend points $net [format {["M9", %.4f, %.3f]} $strap [expr {$y + $offset}]]
       }
     }
@@ -126,7 +158,8 @@ for {set column 0} {$bump_first + $column * $bump_pitch < $die_x} {incr column} 
 }
 close $sites
 puts "PDN: bump sites on the array, [dict get $counts VDD] VDD and [dict get $counts VSS] VSS,\
-  [dict get $counts outside] more with the centre on the die but the pad over its edge"
+  [dict get $counts outside] more with the centre on the die but the pad over its edge,\
+  [dict get $counts off_strap] feed points left out beyond the end of their strap"
 
 set file [open $build/3_pdn_sources.toml w]
 puts $file "# Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads"

@@ -20,10 +20,12 @@ set driver    [[ord::get_db] findMaster $::env(ARRAY_BRANCH_BUFFER)]
 set trunk_cells {}
 
 # A buffer centred on x y (dbu), fed from net input, driving a new clock net
-# of its own name. The legalizer moves it onto the rows later.
+# called name. The legalizer moves it onto the rows later. The buffer takes
+# a suffix, because a Verilog netlist cannot hold a cell and a net of one
+# name.
 proc clock_buffer {name master x y input} {
   global block trunk_cells
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -54,11 +56,6 @@ proc port_sinks {name} {
     }
   }
   return $sinks
-}
-
-proc move_sink {iterm net} {
-  $iterm disconnect
-  $iterm connect $net
 }
 
 # ----------------------------------------------------------------------------
@@ -109,7 +106,6 @@ for {set step 1} {$step <= 6} {incr step} {
     [expr {[dict get $junction 3] + $step * $stage}] [dict get $trunk [expr {$step - 1}]]]
 }
 
-set branches {}
 for {set row 0} {$row < 4} {incr row} {
   set y     [dict get $junction $row]
   set pads  [expr {2 * $row}]
@@ -124,7 +120,6 @@ for {set row 0} {$row < 4} {incr row} {
   foreach column {0 1} {
     [[dict get $tiles $row,$column] findITerm core_clk] connect $net
   }
-  lappend branches $net
 }
 
 # ----------------------------------------------------------------------------
@@ -237,11 +232,8 @@ lappend taps {*}$pair
 # Trees
 # ----------------------------------------------------------------------------
 # The trunk is legalized and fixed first, so that the tree builder buffers
-# only the tap nets and the gated nets behind them. A gated net gets a tree
-# only when it is listed. The names go as one string, because odb names
-# keep their escapes and a Tcl list would double them.
-# global_connect passes over dont_touch cells, so their supplies are joined
-# first.
+# only the tap nets and the gated nets behind them. global_connect passes
+# over dont_touch cells, so their supplies are joined before.
 global_connect
 detailed_placement
 foreach inst $trunk_cells {
@@ -249,6 +241,9 @@ foreach inst $trunk_cells {
 }
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 
+# A gated net gets a tree only when it is listed. The names go as one
+# string, because odb names keep their escapes and a Tcl list would double
+# them.
 set tree_nets [lmap net $taps {$net getName}]
 foreach net $taps {
   foreach iterm [$net getITerms] {

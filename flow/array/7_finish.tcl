@@ -10,8 +10,10 @@ read_db $build/6_route.odb
 # ----------------------------------------------------------------------------
 # Filler cells
 # ----------------------------------------------------------------------------
-# Fillers carry only the rails, so they go in after routing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers carry only the rails, so they go in after routing. Each threshold
+# flavour needs fillers of its own implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies $reports/7_final_grid
