@@ -22,4 +22,27 @@ T4     tile    placement   6      -25.1  -0.624    -27.8    --        --     7,5
 A2     array   placement   6      +124   0         -7.8     --        --     118,836   13,501   ``a2_array_t4_views.rst``
 T5     tile    route       6      -41.8  -0.350    +9.2     0         0      7,820     57,140   ``t5_tile_first_route.rst``
 A3     array   clock tree  6      +7.9   0         +3.0     --        --     119,461   19,043   ``a3_array_clock_tree.rst``
+T6     tile    route       6      -84.1  -3.310    -14.1    0         0      7,903     57,585   ``t6_tile_route.rst``
+A4     array   route       6      -18.1  --        -28.8     0         0      119,476   19,151   ``a4_array_route.rst``
+T7     tile    global rt.  6      -49.4  -1.745    -27.8     0         --     --        --       --
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
+
+Some rows depart from that. T6 gives hold at FF from its extracted
+routing report. A4 gives setup and hold from its sign-off run (S3), since
+the flow read both on global routes (+1.1 ps). T7 is the frozen RTL,
+reported after repair and legalization on the global routes, and was in
+detailed routing when this table was written.
+
+The sign-off runs are listed below, each with every check of
+``signoff run``.
+
+=====  ======  ========  ======================================  ==========================
+Run    Level   Layout    Verdict and failing checks              Record
+=====  ======  ========  ======================================  ==========================
+S1     tile    T5        FAIL: mutants, rtl, ir, slack, clocks,  ``s1_tile_signoff.rst``
+                         electrical, record
+S2     tile    T6        FAIL: slack, electrical, rtl, mutants;  ``runs.rst``
+                         ir, drc, lvs, gatesim, coverage pass
+S3     array   A4        FAIL, 19 checks passed                  ``a4_array_route.rst``
+=====  ======  ========  ======================================  ==========================
+

@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. rtl_freeze.rst : RTL freeze at commit 00af862
+.. ===========================================================================
+
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit ``00af862``. Two changes were made after the
+first routed tile and the first tile sign-off run, each for a failure that
+a run or a test showed. Later RTL changes need a reason from a report, a
+review finding or a failing test.
+
+1. Changes
+==========
+
+The two changes are listed below.
+
+======================  ===============================  ========================================
+Unit                    Failure                          Change
+======================  ===============================  ========================================
+``cgra_pe``             bench run ``reload_idle``        route union registered at the commit
+``cgra_tile``           setup at SS, ``sideband_error``  switch error registered before the flag
+======================  ===============================  ========================================
+
+1.1 Route union of a reloaded PE
+--------------------------------
+
+An idle PE that is given a route to an output, while two other PEs still
+merge their end tokens of the old epoch there, joined the switch's source
+set of that output at its first slot write. Its source epoch was still the
+old tag until the commit, so the switch counted it as a source of the old
+epoch and absorbed the second merged end token, which never reached the
+egress. Traced in ``reload_idle`` (seed 1) on tile (0,1), east output:
+
+::
+
+  2462  pe_write[2] writes slot 0, pe_route_union[2] has the east bit, epoch[6] = 0
+  2466  PE 0 end token of tag 0 granted with absorb[4][1] = 1
+  2468  PE 1 end token of tag 0 granted with absorb[5][1] = 1, merged end token lost
+  2469  pe_commit[2] sets epoch[6] to 1
+
+The union that the switch reads is now a register loaded at
+``cfg_commit``, the edge at which the source epoch is set, as section 4.8
+of the interface specification orders it. The PE's own uses of the union
+read the slot fields directly and are unchanged. ``reload_idle`` seeds 1
+to 3 and ``programs_traffic`` seeds 1 to 4 pass. Tile synthesis grew from
+52,920 to 52,944 cells (32 flops).
+
+1.2 Switch error
+----------------
+
+The worst setup path of the tile after the clock tree (run T6) ran from a
+mesh valid input through the overflow decode of the input buffers into the
+sticky error flag:
+
+::
+
+  Startpoint: mesh_south_valid_in (input port clocked by core_clk)
+  Endpoint: sideband_error$_SDFF_PN0_
+                        613.00  918.24 v input external delay
+                               1194.51   data arrival time
+                               1147.10   data required time
+                                -47.41   slack (VIOLATED)
+
+The next endpoint missed by 3.5 ps. The switch's error is now registered
+once before it joins ``sideband_error``, which reports an overflow one
+cycle later. The specification gives no cycle for the flag.
+
+2. Checks at the freeze
+=======================
+
+``signoff run signoff/array.toml --only lock,design,bench`` passed on the
+frozen RTL with the committed testbench (16 of 16 bench items, link rate
+100%, 21,732 cycles). The routed tile of run T6 was built from the RTL
+before the freeze, so the frozen RTL has not yet been placed or routed.

@@ -23,28 +23,32 @@ scaled down).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Runs are listed in
-`runs/runs.rst`. The RTL has not changed since commit `3f8d50c`. Runs T4
-and A2 were built from commits `6d2af9e`; run T5 from the scripts of
-commit `27cf980`, with an earlier draft of the clock-tree stage.
+`runs/runs.rst`. The RTL is frozen at commit `00af862`
+(`runs/rtl_freeze.rst`). Run T6 was built from the scripts of commit
+`edbd89e` with the RTL before the freeze, and runs S1 and A4 judged the
+tile of run T5 (an earlier draft of the clock-tree and routing stages).
 
-| Target                                        | Limit              | Measured                          | Run          | State  |
-|-----------------------------------------------|--------------------|-----------------------------------|--------------|--------|
-| Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                          | T4           | met    |
-| Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                         | A2           | met    |
-| Tile placed instances                         | about 28,000       | 54,093 (`INSTR_DEPTH` 6)          | T4           | open   |
-| Array own placed instances                    | about 14,000       | 13,501                            | A2           | met    |
-| Tile routed setup WNS at SS                   | 0 ps or better     | -41.8 ps                          | T5           | open   |
-| Tile routed hold WNS at SS                    | 0 ps or better     | +9.2 ps (FF not read)             | T5           | open   |
-| Tile router markers                           | 0                  | 0                                 | T5           | met    |
-| Tile mesh edge bands from mean clock arrival  | 30 ps              | -21.1 to -5.0 ps at SS            | T5           | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.4% (routed tile) and 0.0%       | T5, A2       | met    |
-| Link rate in the peak workload                | 100%               | 100%                              | bench        | met    |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | see `signoff/pending`             | mutants      | open   |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 7.30% with the 10.8 um grid       | G1           | open   |
-| Setup and hold in both modes, signed off      | met                | sign-off not run in full          | --           | open   |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 9.1 ps at SS, 5.4 ps at FF        | A3           | met    |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | flat check not run on the array   | --           | open   |
-| Top channels and strips                       | 12 um at most      | 10.908 um channels, 11.988 um strips | A2        | met    |
+| Target                                        | Limit              | Measured                             | Run     | State  |
+|-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
+| Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
+| Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
+| Tile placed instances                         | about 28,000       | 54,093 (`INSTR_DEPTH` 6)             | T4      | open   |
+| Array own placed instances                    | about 14,000       | 19,151 after routing                 | A4      | open   |
+| Tile routed setup WNS at SS                   | 0 ps or better     | -84.1 ps (extracted, flow)           | T6      | open   |
+| Tile routed hold WNS at FF                    | 0 ps or better     | -14.1 ps (extracted, flow)           | T6      | open   |
+| Array routed setup and hold, sign-off         | 0 ps or better     | -18.1 ps setup SS, -28.8 ps hold SS  | A4      | open   |
+| Router markers, tile and array                | 0                  | 0 and 0                              | T6, A4  | met    |
+| Tile mesh edge bands from mean clock arrival  | 30 ps              | -18.4 to +5.6 ps at SS after the tree | T6     | met    |
+| SLVT share, tile and array                    | 35% at most        | 1.8% and 0.4%                        | T6, A4  | met    |
+| Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 27 of 30, tile draw 23 of 30   | mutants, S2 | open |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.54% VDD, 0.64% VSS (sign-off)      | S2      | met    |
+| Array static IR drop                          | 1.4% (array share) | 1.99% VDD, 1.73% VSS                 | A4      | open   |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 4.61% on tile (1,1)                  | A4      | open   |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 14.5 ps at SS, 8.5 ps at FF          | A4      | met    |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 34.5 ps at SS (flat, 20 links)       | A4      | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A4      | met    |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS       | SIGNOFF FAIL on both levels          | S1, S2, A4 | open |
 
 ## Test command
 
@@ -103,43 +107,63 @@ Closed:
   findings of both plan reviews settled in the specification.
 - Murphi models of the message protocol and of the switch cycle, both
   passing under five minutes, each seen to fail on twelve broken rules.
-- Full RTL of both levels, lint-clean; the testbench's twelve runs pass,
-  with a link rate of 100% in the peak workload.
+- Full RTL of both levels, frozen at commit `00af862` after two fixes that
+  a bench run and a routed tile called for (`runs/rtl_freeze.rst`).
+- Testbench of twelve runs with a link rate of 100% in the peak workload.
+  Mutants: 27 of 30 caught and 20 of 20 in control logic, so no mutant row
+  stands in `signoff/pending`.
 - Trial netlist: both levels placed from the repository at 943 ps within
   the -47 ps target (runs T4 and A2).
-- Tile routed on M1 to M6 with no router marker, GDS streamed and views
-  written for every corner (run T5, in a build folder of its own).
-- Tile strap-pitch analysis (`doc/power_grid.rst`), the hottest tile of
-  the workload as the tile's power instance, and the tile's sign-off feed
-  at the array's M7 landings.
-- The project's own checks, each with a bad input that it must reject
-  (`make check-cases`), and `make signoff`. On the routed tile of run T5
-  the scan shift simulation passed through all four chains of 2,033
-  flops, and the SLVT share is 1.4% of 57,569 cells.
+- Tile strap pitch derived from the placed tile's current map
+  (`doc/power_grid.rst`) and built: 1.8 um M5 and M6 straps thinned to
+  10.8 um over the crossbar. Global routing of the tile stayed free of
+  overflow with it (run T6).
+- Tile routed from the repository on M1 to M6 with the new grid, no router
+  marker, GDS streamed (run T6). Array routed on M2 to M7 against the
+  routed tile of run T5, no router marker, tile GDS merged, bump-fed grid
+  on M7 to M9 with 55 pads (run A4).
+- `signoff run` in full on both levels (runs S1 and S2 on the tile, A4 on
+  the array), with every miss in `signoff/pending`.
+- Own checks on routed data: scan shift through the four tile chains of
+  2,033 flops (S1) and the nine array chains of 70,625 scan flops (A4),
+  mesh-link skew 34.5 ps at SS and widest gap 11.988 um (A4), SLVT shares.
+- Tile static drop on the 1.8 um grid: 0.54% on VDD and 0.64% on VSS at
+  sign-off, fed at the M7 landings (run S2), within the 1.0% share.
 
 Open:
-- Tile setup after routing misses by 41.8 ps at SS (run T5), and hold at
-  FF after routing was not read. The clock-tree stage committed is newer
-  than the one that built T5, and `build/tile` has not been taken through
-  the routing stages from the committed scripts.
-- The tile grid as built (10.8 um M5 and M6 pitch) drops 7.3% at workload
-  power against the tile's 1.0% share. The analysis chooses a 1.8 um pitch
-  thinned to 10.8 um over the crossbar (0.84%), which is not yet in
-  `flow/tile/4_pdn.tcl`.
-- The array's bump-fed grid, scan chains and clock trunk are built (run
-  A3, tile clock pins within 9.1 ps at SS), but no routed array has been
-  read, so flat timing, mesh-link skew, the per-instance IR sum and the
-  scan shift simulation have run only on their own small cases.
-- `signoff run` has not been completed on either level. The four-state
-  reset simulation and coverage have not been run from this commit.
+- Timing is not met at either level. The routed tile of run T6 misses
+  setup at SS by 84.1 ps, through long-wire buffers on the PE reset
+  fan-out and seven stacked hold buffers on east mesh inputs, both placed
+  by repair on the global routes. Run T7, from the frozen RTL with wider
+  repair margins, was routing at the time of this commit.
+- Static drop: the array drops 1.99% against its 1.4% share, and the IR
+  sum over both levels is 4.61% on tile (1,1) against 3% (run A4, with the
+  tile's earlier grid). The tile alone, on its 1.8 um grid, drops 0.64% at
+  sign-off (run S2), and the sum has not been taken with it.
+- The array's sign-off misses (A4) include equivalence on the row-0
+  tiles' `scan_in` (the array's chain segments sit ahead of them), n-wells
+  without a tap in the merged GDS, clock port skew, output hold on
+  `m_axis_tdata`, and the gate-level simulation, which stops at time 0 on
+  the `no_overflow` assertion of `pe_operand_queue`.
+- Flat timing of the routed array (A4, with the T5 tile's SPEF) misses
+  setup at SS by 19.3 ps and hold at FF by 30.6 ps in `func`, and hold at
+  FF by 13.7 ps in `shift`. The four-state reset simulation has not run
+  on routed data. Coverage on the array's bench was not run after the
+  bench changed. The tile's own mutant draw catches 23 of 30 (run S2).
+- A timing ECO stage on the extracted layout was tried on the T5 tile and
+  stopped: its detailed route counted 733,985 violations at half of the
+  first pass. It is not in the flow.
+- While a PE's slots are written, `active` and `generator` follow the new
+  program while `cur` keeps the old epoch, so an idle PE given a generator
+  slot could report a stale tag in `sideband_live_tags` for a few cycles.
+  Found by reading the RTL, not by a test.
 - The tile is far above its planned 28,000 instances (54,093 placed at
-  the smallest accepted `INSTR_DEPTH`, 6). The 3-entry operand queues for
-  eight inputs per PE and the registered crossbar tables are most of it.
+  the smallest accepted `INSTR_DEPTH`, 6), and the array's own logic grew
+  to 19,151 cells after routing, against about 14,000.
 - The peak workload keeps 24 of the 32 multipliers busy every cycle. The
   eight free-running generators use ADD and XOR, because a multiply that
   reads the accumulator waits for the MAC pipeline.
-- Mutants stand below their bar, as listed in `signoff/pending`.
-- CI took 2,724 s in a clean clone with other runs sharing the machine,
-  against the 20 minutes aimed at. The mutant draw and the tile's global
-  placement take most of it.
-- RTL freeze has not been declared.
+- Sign-off gives the named tile 20.9 mW at workload, while the pitch
+  analysis took 49.4 mW, so the grid was sized for more current than
+  sign-off reads.
+- CI takes about half an hour against the 20 minutes aimed at.
