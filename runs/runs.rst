@@ -34,7 +34,8 @@ reported after repair and legalization on the global routes, and was in
 detailed routing when this table was written.
 
 The sign-off runs are listed below, each with every check of
-``signoff run``.
+``signoff run``. ``runs/signoff.csv`` holds the figures of run S2, written
+by ``signoff run signoff/tile.toml --record``.
 
 =====  ======  ========  ======================================  ==========================
 Run    Level   Layout    Verdict and failing checks              Record
@@ -42,7 +43,7 @@ Run    Level   Layout    Verdict and failing checks              Record
 S1     tile    T5        FAIL: mutants, rtl, ir, slack, clocks,  ``s1_tile_signoff.rst``
                          electrical, record
 S2     tile    T6        FAIL: slack, electrical, rtl, mutants;  ``runs.rst``
-                         ir, drc, lvs, gatesim, coverage pass
+                         22 checks passed
 S3     array   A4        FAIL, 19 checks passed                  ``a4_array_route.rst``
 =====  ======  ========  ======================================  ==========================
 
