@@ -134,8 +134,10 @@ Open:
 - Timing is not met at either level. The routed tile of run T6 misses
   setup at SS by 84.1 ps, through long-wire buffers on the PE reset
   fan-out and seven stacked hold buffers on east mesh inputs, both placed
-  by repair on the global routes. Run T7, from the frozen RTL with wider
-  repair margins, was routing at the time of this commit.
+  by repair on the global routes. Run T7, from the frozen RTL with 15 ps
+  repair margins, routed with no marker at -45.1 ps setup at SS and
+  -29.4 ps hold at FF, both worst on east mesh inputs. It was not
+  finished or signed off.
 - Static drop: the array drops 1.99% against its 1.4% share, and the IR
   sum over both levels is 4.61% on tile (1,1) against 3% (run A4, with the
   tile's earlier grid). The tile alone, on its 1.8 um grid, drops 0.64% at
