@@ -261,8 +261,9 @@ SIGNOFF_STEPS := tile-final \
 signoff-tile:
 	$(SIGNOFF) run signoff/tile.toml
 
+# The array is judged against the routed tile that array-final merged.
 signoff-array:
-	$(SIGNOFF) run signoff/array.toml
+	$(SIGNOFF) run signoff/array.toml -D tile_views=$(ARRAY_FINAL_VIEWS) -D tile_gds=$(ARRAY_FINAL_GDS)
 
 signoff: ## build every level to GDS, run sign-off and every own check
 	@mkdir -p $(SIGNOFF_DIR); \

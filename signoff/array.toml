@@ -5,11 +5,13 @@
 include = "signoff/array.limits.toml"
 design  = "designs/array.json"
 
-# Tile views and the array's build folder. CI and early runs point
-# tile_views at views of the placed tile; a run of the flow in a folder of
-# its own is judged with -D array_dir=FOLDER.
+# Tile views and GDS, and the array's build folder. CI and early runs read
+# the views of the placed tile. The full sign-off (make signoff-array) sets
+# tile_views to the routed tile's views, and a run of the flow in a folder
+# of its own is judged with -D array_dir=FOLDER.
 [vars]
 tile_views = "build/tile/views"
+tile_gds   = "build/tile/8_final.gds"
 array_dir  = "build/array"
 
 [files]
@@ -23,7 +25,7 @@ gds   = "$array_dir/7_final.gds"
 [[macro]]
 name = "cgra_tile"
 lef  = "$tile_views/cgra_tile.lef"
-gds  = "$tile_views/cgra_tile.gds"
+gds  = "$tile_gds"
 lib  = { slow = "$tile_views/cgra_tile_SS.lib", typical = "$tile_views/cgra_tile_TT.lib", fast = "$tile_views/cgra_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------

@@ -44,6 +44,13 @@ global_placement -timing_driven -density $::env(ARRAY_PLACE_DENSITY)
 array_scan_stitch $reports/4_place_scan.txt
 
 # ----------------------------------------------------------------------------
+# Output ports
+# ----------------------------------------------------------------------------
+# Every output leaves through a buffer of its own, because a port net that
+# also feeds the array's logic would carry the outside load into it.
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # Synthesis left one tie cell of each kind for the tied tile inputs of
@@ -51,8 +58,10 @@ array_scan_stitch $reports/4_place_scan.txt
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 
+# Slew and load keep a fifth of their limits in reserve for the detailed
+# routes, which sign-off extracts.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
 detailed_placement

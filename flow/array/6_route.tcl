@@ -27,7 +27,7 @@ stage_time "global route"
 # are routed again.
 estimate_parasitics -global_routing
 report_timing_summary $reports/6_global_route_timing_before_repair.txt
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ARRAY_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
 global_route -start_incremental

@@ -3,7 +3,7 @@
 # ============================================================================
 
 ARRAY_BUILD   ?= build/array
-ARRAY_THREADS ?= 4
+ARRAY_THREADS ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -82,7 +82,7 @@ ARRAY_TOP_PAIRS_PER_BUMP := 8
 # Placement
 # ----------------------------------------------------------------------------
 ARRAY_PLACE_DENSITY := 0.55
-ARRAY_SETUP_MARGIN  := 10
+ARRAY_SETUP_MARGIN  := 20
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -99,7 +99,7 @@ ARRAY_BRANCH_BUFFER         := BUFx16f_ASAP7_75t_L
 ARRAY_TREE_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 ARRAY_CORE_REGISTER_DELAY   := 1
 ARRAY_STREAM_REGISTER_DELAY := 5
-ARRAY_HOLD_MARGIN           := 5
+ARRAY_HOLD_MARGIN           := 15
 ARRAY_HOLD_BUFFER_PERCENT   := 60
 ARRAY_CLOCK_WIRE            := 50
 ARRAY_LEAF_BUFFER           := BUFx8_ASAP7_75t_L

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl : array scan segments ahead of the tile chains
+# scan.tcl : array scan segments behind the tile chains
 # ============================================================================
 
 source flow/common/scan_stitch.tcl
@@ -40,34 +40,60 @@ proc input_source {iterm} {
 # ----------------------------------------------------------------------------
 # Core chains
 # ----------------------------------------------------------------------------
-# Chain c enters at scan_in[c], runs through its segment of array flops and
-# then through tile chain c mod 4 of the four tiles in column c / 4, which
-# the RTL already links from row 0 to row 3 and on to scan_out[c]. The
-# segment goes between the port and the row 0 tile. Buffers that timing-
-# driven placement put on the way to the tile go with the old connection.
-proc scan_connect_segment {chain order tile_iterm buffer_master} {
+# Chain c enters at scan_in[c], runs through tile chain c mod 4 of the four
+# tiles in column c / 4, which the RTL links from row 0 to row 3, and then
+# through its segment of array flops to scan_out[c]. The segment goes after
+# the row 3 tile, so that every tile input keeps the connection that the RTL
+# gives it. Buffers that timing-driven placement put between the tile and
+# the port are removed with the old connection.
+proc scan_connect_tail {chain order tile_iterm buffer_master} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
-  set in_term [$block findBTerm "scan_in\[$chain\]"]
-  set in_net  [$in_term getNet]
-  if {[input_source $tile_iterm] ne "scan_in\[$chain\]"} {
-    error "scan: [[$tile_iterm getInst] getName]/[[$tile_iterm getMTerm] getName] is not driven from scan_in\[$chain\]"
-  }
-  set old_net [$tile_iterm getNet]
-  $tile_iterm disconnect
-  if {$old_net ne $in_net} {
-    foreach iterm [$old_net getITerms] {
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set out_net  [$out_term getNet]
+  set tile     [$tile_iterm getInst]
+
+  # Buffers from the tile pin to the port
+  set buffers {}
+  set nets {}
+  set net $out_net
+  for {set depth 0} {1} {incr depth} {
+    if {$depth >= 20} {
+      error "scan: scan_out\[$chain\] is not driven from [$tile getName]"
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        scan_remove_unloaded [$iterm getInst]
+        set driver $iterm
       }
     }
+    if {$driver eq "NULL"} {
+      error "scan: scan_out\[$chain\] is not driven from [$tile getName]"
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      error "scan: [$net getName] feeds more than the way to scan_out\[$chain\]"
+    }
+    if {$driver eq $tile_iterm} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      error "scan: [[$driver getInst] getName] on the way to scan_out\[$chain\] is no buffer"
+    }
+    lappend buffers [$driver getInst]
+    set net [$input getNet]
+    lappend nets $net
   }
 
-  set in_buffer [odb::dbInst_create $block $master scan_in_buffer_$chain]
-  [$in_buffer findITerm A] connect $in_net
-  set previous [odb::dbNet_create $block scan_chain_${chain}_in]
-  [$in_buffer findITerm Y] connect $previous
-  scan_place_at_pin $in_buffer $in_term
+  $tile_iterm disconnect
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  set previous [odb::dbNet_create $block scan_chain_${chain}_tile]
+  $tile_iterm connect $previous
 
   set index 0
   foreach inst $order {
@@ -80,7 +106,11 @@ proc scan_connect_segment {chain order tile_iterm buffer_master} {
     }
     incr index
   }
-  $tile_iterm connect $previous
+
+  set out_buffer [odb::dbInst_create $block $master scan_out_buffer_$chain]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  scan_place_at_pin $out_buffer $out_term
 }
 
 # ----------------------------------------------------------------------------
@@ -110,10 +140,10 @@ proc array_scan_stitch {report} {
   puts $file [format "%-6s %-11s %8s %12s" chain clock flops tile_chains]
   set chains [scan_order [dict get $domains core_clk] 8]
   for {set chain 0} {$chain < 8} {incr chain} {
-    set tile [dict get $tiles 0,[expr {$chain / 4}]]
-    set pin  [$tile findITerm "scan_in\[[expr {$chain % 4}]\]"]
+    set tile [dict get $tiles 3,[expr {$chain / 4}]]
+    set pin  [$tile findITerm "scan_out\[[expr {$chain % 4}]\]"]
     set order [lindex $chains $chain]
-    scan_connect_segment $chain $order $pin BUFx2_ASAP7_75t_R
+    scan_connect_tail $chain $order $pin BUFx2_ASAP7_75t_R
     puts $file [format "%-6d %-11s %8d %12d" $chain core_clk [llength $order] 4]
   }
 
