@@ -24,20 +24,18 @@ T5     tile    route       6      -41.8  -0.350    +9.2     0         0      7,8
 A3     array   clock tree  6      +7.9   0         +3.0     --        --     119,461   19,043   ``a3_array_clock_tree.rst``
 T6     tile    route       6      -84.1  -3.310    -14.1    0         0      7,903     57,585   ``t6_tile_route.rst``
 A4     array   route       6      -18.1  --        -28.8     0         0      119,476   19,151   ``a4_array_route.rst``
-T7     tile    route       6      -45.1  -1.119    -29.4    0         0      8,145     60,712   --
+T7     tile    GDS         6      -43.1  -0.936    -29.4    0         0      8,145     60,712   ``t7_tile_route.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
 routing report. A4 gives setup and hold from its sign-off run (S3), since
 the flow read both on global routes (+1.1 ps). T7 is the frozen RTL with
-15 ps of repair margin at global route, routed in ``build/tile7`` (9,189 s
-for the routing stage) and read from its extracted routing report, with
-hold at FF. Its worst setup and hold paths both start at east mesh inputs
-(``mesh_east_flit_in``, ``mesh_east_credit_in``). It was not finished,
-streamed or signed off.
+15 ps of repair margin at global route, built by make and read from
+sign-off run S4, with hold at FF. Its worst setup and hold paths both start
+at east mesh inputs (``mesh_east_flit_in``, ``mesh_east_credit_in``).
 
 The sign-off runs are listed below, each with every check of
-``signoff run``. ``runs/signoff.csv`` holds the figures of run S2, written
+``signoff run``. ``runs/signoff.csv`` holds the tile figures of run S4, written
 by ``signoff run signoff/tile.toml --record``.
 
 =====  ======  ========  ======================================  ==========================
@@ -48,5 +46,7 @@ S1     tile    T5        FAIL: mutants, rtl, ir, slack, clocks,  ``s1_tile_signo
 S2     tile    T6        FAIL: slack, electrical, rtl, mutants;  ``runs.rst``
                          22 checks passed
 S3     array   A4        FAIL, 19 checks passed                  ``a4_array_route.rst``
+S4     tile    T7        FAIL: slack, rtl; open: electrical,     ``t7_tile_route.rst``
+                         mutants; 22 checks passed
 =====  ======  ========  ======================================  ==========================
 

@@ -1,15 +1,15 @@
 name,figure,value
 tile,bench_cycles,21732
 tile,bench_link_rate_pct,100
-tile,cell_area_um2,7903.22
+tile,cell_area_um2,8145.2
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,-0.008748
+tile,hold_slack_ns,-0.029422
 tile,period_ns,0.943
-tile,power_mw,21.5653
-tile,setup_slack_ns,-0.084118
-tile,synth_cells,52920
-tile,timed_endpoints,33428
-tile,wire_length_um,332508
+tile,power_mw,21.6044
+tile,setup_slack_ns,-0.043093
+tile,synth_cells,52906
+tile,timed_endpoints,33560
+tile,wire_length_um,332925

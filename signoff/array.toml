@@ -85,8 +85,8 @@ reason = "scan flops and chains of the array's own logic are stitched after plac
 [power]
 # The tile's Liberty carries no power, so each tile instance draws the
 # workload power of the hottest tile, g_row[1].g_col[1], from the tile's own
-# sign-off run on the routed tile of run T5 (TT). Renew it with the tile.
-macro_mw.cgra_tile = 20.94
+# sign-off run S4 on the routed tile of run T7 (TT). Renew it with the tile.
+macro_mw.cgra_tile = 21.60
 
 # Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads
 sources.VDD = [
