@@ -238,14 +238,16 @@ check-cases: ## every own check must fail on its bad input
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Every level is built to GDS, sign-off runs on the tile and then on the
-# array, and every own check follows. A failed step does not stop the ones
-# after it. A sign-off run passes only with SIGNOFF PASS, so an OPEN verdict
-# is listed as open.
+# Every level is built to GDS, the tile's timing ECO included. Sign-off
+# runs on the tile, its ECO and then the array, and every own check
+# follows. A failed step does not stop the ones after it. A sign-off run
+# passes only with SIGNOFF PASS, so an OPEN verdict is listed as open.
 SIGNOFF_DIR   := $(OWN_DIR)/signoff
 SIGNOFF_STEPS := tile-final \
+                 tile-eco \
                  array-final \
                  signoff-tile \
+                 signoff-tile-eco \
                  signoff-array \
                  check-slvt \
                  check-channels \
@@ -256,10 +258,13 @@ SIGNOFF_STEPS := tile-final \
                  reset-x \
                  check-cases
 
-.PHONY: signoff signoff-tile signoff-array
+.PHONY: signoff signoff-tile signoff-tile-eco signoff-array
 
 signoff-tile:
 	$(SIGNOFF) run signoff/tile.toml
+
+signoff-tile-eco:
+	$(SIGNOFF) run signoff/tile_eco.toml
 
 # The array is judged against the routed tile that array-final merged.
 signoff-array:

@@ -1,0 +1,248 @@
+# ============================================================================
+# eco.tcl : tile timing repair on the extracted routed layout
+# ============================================================================
+
+source flow/common/openroad.tcl
+set tile_dir $::env(TILE_DIR)
+
+read_cell_views
+read_db $::env(ECO_START_DB)
+restrict_cells
+
+set reports    $tile_dir/reports
+set block      [ord::get_db_block]
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics of the routed tile
+# ----------------------------------------------------------------------------
+# The SPEF comes from the routing stage. extract_parasitics rewrites the wire
+# of every net and drops the router's patches, so a session that extracts
+# must never route. This one doesn't. The constraints are read after the
+# SPEF, because their port budgets count from the register nearest the mean
+# clock arrival, and the SPEF is read again because loads set by the
+# constraints are timed wrongly until then.
+foreach corner $flow_corners {
+  read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+
+set ::clock_tree_built 1
+read_constraints constraints/tile.sdc
+
+# Setup from scan_en stays out of repair, as in routing, because both
+# sign-off modes hold scan_en constant.
+set_false_path -setup -from [get_ports scan_en]
+
+foreach corner $flow_corners {
+  read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+report_timing_summary $reports/eco_timing_before.txt
+foreach corner $flow_corners {
+  report_checks -path_delay max -scenes $corner -format slack_only > $reports/eco_setup_${corner}_before.txt
+  report_checks -path_delay min -scenes $corner -format slack_only > $reports/eco_hold_${corner}_before.txt
+}
+stage_time "parasitics"
+
+# ----------------------------------------------------------------------------
+# Net state before repair
+# ----------------------------------------------------------------------------
+# A net keeps its wire only if every pin on it belongs to the same cell
+# footprint in the same place. A change of threshold flavour keeps the
+# footprint, so it needs no new wire.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_state $net]
+  }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Margins cover the few picoseconds between the flow's extraction and
+# sign-off's. Slew and capacitance come first, because the extracted wires
+# load some drivers far more than the global routes did. SLVT is offered to
+# setup repair alone, as in the routing stage.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+remove_fillers
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $slvt_cells
+stage_time "repair"
+
+# ----------------------------------------------------------------------------
+# Hold endpoints left by repair
+# ----------------------------------------------------------------------------
+# repair_timing -hold stops short on the mesh credit counters (RSZ-0064),
+# because it pads the part of the path that the setup-critical arbitration
+# shares. Each endpoint left gets buffers, one at a time, on the input pin of
+# its hold path that has the most setup slack at SS.
+proc hold_path {endpoint} {
+  set ends [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+  if {![llength $ends]} {
+    return {}
+  }
+  set path_end [lindex $ends 0]
+  set pins {}
+  foreach pin [[$path_end path] pins] {
+    lappend pins [get_full_name $pin]
+  }
+  return [list [$path_end slack] $pins]
+}
+
+proc setup_slack_through {pin} {
+  set ends [find_timing_paths -path_delay max -through [get_pins $pin] -scenes SS]
+  if {![llength $ends]} {
+    return 0.0
+  }
+  return [[lindex $ends 0] slack]
+}
+
+set hold_cell  BUFx2_ASAP7_75t_R
+set hold_limit [expr {$hold_margin * 1e-12}]
+set room_limit [expr {($setup_margin + 25) * 1e-12}]
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_limit] {
+  lappend endpoints [get_full_name [$path_end pin]]
+}
+set padded 0
+foreach endpoint $endpoints {
+  for {set step 0} {$step < 6} {incr step} {
+    lassign [hold_path $endpoint] slack pins
+    if {![llength $pins] || $slack >= $hold_limit} {
+      break
+    }
+    set best {}
+    foreach pin $pins {
+      set found [get_pins -quiet $pin]
+      if {![llength $found] || [get_property $found direction] ne "input" || $pin eq $endpoint} {
+        continue
+      }
+      set room [setup_slack_through $pin]
+      if {$room > $room_limit && (![llength $best] || $room > [lindex $best 0])} {
+        set best [list $room $pin]
+      }
+    }
+    if {![llength $best]} {
+      puts "hold: [sta::format_time $slack 1] ps left at $endpoint, no setup room on its path"
+      break
+    }
+    set load [get_pins [lindex $best 1]]
+    set inst [[sta::sta_to_db_pin $load] getInst]
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$padded -net_name eco_hold_net_$padded
+    incr padded
+  }
+}
+puts "hold: $padded buffers on [llength $endpoints] endpoints left by repair"
+report_timing_summary $reports/eco_timing_padded.txt
+
+adopt_cells
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that only those move and the wires of the rest stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------------
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+
+set added   0
+set resized 0
+set moved   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] cell x y
+  if {$cell ne [footprint [$inst getMaster]]} {
+    incr resized
+  } elseif {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+stage_time "incremental global route"
+
+set file [open $reports/eco_changes.txt w]
+puts $file [format "cells_added      %8d" $added]
+puts $file [format "cells_removed    %8d" $removed]
+puts $file [format "cells_resized    %8d" $resized]
+puts $file [format "cells_moved      %8d" $moved]
+puts $file [format "nets_rerouted    %8d" $rerouted]
+close $file
+puts "eco: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets to reroute"
+
+report_cells $reports/eco_cells.txt
+report_timing_summary $reports/eco_timing_repaired.txt
+
+write_checkpoint $tile_dir/eco_repair.odb

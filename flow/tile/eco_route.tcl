@@ -1,0 +1,80 @@
+# ============================================================================
+# eco_route.tcl : tile detailed route of the ECO changes
+# ============================================================================
+
+source flow/common/openroad.tcl
+set tile_dir $::env(TILE_DIR)
+
+read_cell_views
+read_db $tile_dir/eco_repair.odb
+restrict_cells
+
+set reports $tile_dir/reports
+
+# ----------------------------------------------------------------------------
+# Nets without pin access
+# ----------------------------------------------------------------------------
+# With the wires of unchanged nets kept, the router stopped in its first
+# pass with DRT-1231 on a pin that the ECO did not touch
+# (g_pe[1].u_pe.g_queue[6].u_queue.entry[99]$_DFF_P_/SE). The nets of such pins
+# lose their wires as well, and are routed again from their guides.
+set block [ord::get_db_block]
+foreach name {net4204} {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Unchanged nets keep their wires and guides. The router still passes over
+# the whole tile, so pin access and the first pass take as long as in a
+# first route, while the later passes have far fewer violations to mend.
+detailed_route \
+  -output_drc $reports/eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+stage_time "detailed route"
+
+set file [open $reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+set file [open $reports/eco_route_summary.txt w]
+puts $file [format "router_markers   %8d" $markers]
+close $file
+puts "routing: $markers markers left by the router"
+
+# The routed ECO takes the routing stage's name, so that the finishing stage
+# and the views run on it unchanged. It is written before extraction, which
+# drops the router's patches.
+write_checkpoint $tile_dir/7_route.odb
+write_def $tile_dir/7_route.def
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $tile_dir/spef
+write_spef $tile_dir/spef/7_route.spef
+
+foreach corner $flow_corners {
+  read_spef -corner $corner $tile_dir/spef/7_route.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/tile.sdc
+
+# Setup from scan_en stays out, as in routing, because both sign-off modes
+# hold scan_en constant.
+set_false_path -setup -from [get_ports scan_en]
+foreach corner $flow_corners {
+  read_spef -corner $corner $tile_dir/spef/7_route.spef
+}
+
+check_constraints $reports/eco_check_setup.txt
+report_cells $reports/eco_route_cells.txt
+report_timing_summary $reports/eco_route_timing.txt
+foreach corner $flow_corners {
+  report_checks -path_delay max -scenes $corner -format slack_only > $reports/eco_route_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -format slack_only > $reports/eco_route_hold_$corner.txt
+}
+report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint -fields {fanout capacitance slew} > $reports/eco_route_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $reports/eco_route_hold_paths.txt
