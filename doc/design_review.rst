@@ -51,27 +51,29 @@ R7   A core reset alone breaks         high      Egress holds the presented beat
 R8   Epoch tags stall running PEs      high      A PE not under reload follows the epochs    Murphi ``cgra_protocol``;
      and wrap.                                   of its port, and no flit of epoch E is      bench ``test=backpressure``
                                                  sent while tag E-2 is live (6.2).
-R9   Flat hold at FF across a mesh     high      Mesh port budgets carry a -min of -50 ps    open: flat hold at FF and
-     boundary covers only about                  against the mean clock arrival, and the     skew script on the routed
-     35 ps of skew.                              tile clock pins are balanced by a           array
-                                                 scripted trunk (plan 6).
+R9   Flat hold at FF across a mesh     high      Mesh port budgets carry a -min of -50 ps    ``check-flat-timing`` and
+     boundary covers only about                  against the mean clock arrival, and the     ``check-skew`` on run A5:
+     35 ps of skew.                              tile clock pins are balanced by a           mesh hold +25.0 ps at FF,
+                                                 scripted trunk (plan 6).                    skew 36.0 ps at SS
 R10  Locked ``cells`` are twice the    none      Not changed. The lock is a ceiling at       placed count in every run
      planned sizes.                              twice the estimate, and the placed count    record
                                                  is held to 28,000 and 14,000 through
                                                  ``INSTR_DEPTH``.
 R11  14 um edge strips exceed the      medium    Both strips are 12 um.                      ``scripts/check_floorplan``
-     12 um channel limit.                                                                    in CI (runs A1, A2)
-R12  The IR split has no margin and    low       Tile pitch a multiple of the M7 strap       open: per-instance IR
-     leaves the M6 between landings              pitch, tile IR fed at the M7 landings,      script on the routed array
+     12 um channel limit.                                                                    in CI (runs A1, A2);
+                                                                                             ``check-channels`` on A5,
+                                                                                             11.988 um
+R12  The IR split has no margin and    low       Tile pitch a multiple of the M7 strap       ``check-ir-sum`` on A5 with
+     leaves the M6 between landings              pitch, tile IR fed at the M7 landings,      runs S4 and S5: 1.48%
      uncounted.                                  hottest tile as power instance, each
                                                  level aims about 10% under its share.
 R13  Reload length does not fit the    low       The route mask is a field of the            bench counts reload flits
      sizing range.                               instruction, and a reload is                (``test=backpressure``)
                                                  ceil(40 x D / 32) payload flits plus
                                                  one header (interface 5.2).
-R14  Shift-mode case analysis in the   medium    ``scan_en`` is free in the flow SDC and     open: sign-off timing in
-     flow leaves ICG-gated registers             held only in sign-off's modes.              mode ``shift``
-     untimed.
+R14  Shift-mode case analysis in the   medium    ``scan_en`` is free in the flow SDC and     sign-off timing in mode
+     flow leaves ICG-gated registers             held only in sign-off's modes.              ``shift``: runs S4 (tile)
+     untimed.                                                                                and S5 (array)
 ===  ================================  ========  ==========================================  =============================
 
 1.2 Second review

@@ -25,6 +25,8 @@ A3     array   clock tree  6      +7.9   0         +3.0     --        --     119
 T6     tile    route       6      -84.1  -3.310    -14.1    0         0      7,903     57,585   ``t6_tile_route.rst``
 A4     array   route       6      -18.1  --        -28.8     0         0      119,476   19,151   ``a4_array_route.rst``
 T7     tile    GDS         6      -43.1  -0.936    -29.4    0         0      8,145     60,712   ``t7_tile_route.rst``
+A5     array   GDS         6      -514   -1.586    -43.0    0         0      119,745   23,738   ``a5_array_route.rst``
+T8     tile    ECO route   6      -7.6   -0.022    -0.4     0         0      8,154     60,820   ``t8_tile_eco.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -33,10 +35,15 @@ the flow read both on global routes (+1.1 ps). T7 is the frozen RTL with
 15 ps of repair margin at global route, built by make and read from
 sign-off run S4, with hold at FF. Its worst setup and hold paths both start
 at east mesh inputs (``mesh_east_flit_in``, ``mesh_east_credit_in``).
+A5 gives setup, TNS and hold at FF from its sign-off run S5; the worst
+setup path runs from a core ``scan_in`` port to a row 0 tile, and the
+flow, which bounds it as a test path, read +17.6 ps on the global routes.
+T8 is the timing ECO on the routed T7 tile, with its figures from the
+ECO's extracted timing at one corner a session (hold at FF).
 
 The sign-off runs are listed below, each with every check of
-``signoff run``. ``runs/signoff.csv`` holds the tile figures of run S4, written
-by ``signoff run signoff/tile.toml --record``.
+``signoff run``. ``runs/signoff.csv`` holds the figures of runs S4 (tile) and S5 (array),
+written by ``signoff run --record``.
 
 =====  ======  ========  ======================================  ==========================
 Run    Level   Layout    Verdict and failing checks              Record
@@ -48,5 +55,8 @@ S2     tile    T6        FAIL: slack, electrical, rtl, mutants;  ``runs.rst``
 S3     array   A4        FAIL, 19 checks passed                  ``a4_array_route.rst``
 S4     tile    T7        FAIL: slack, rtl; open: electrical,     ``t7_tile_route.rst``
                          mutants; 22 checks passed
+S5     array   A5        FAIL: slack, electrical, and pending    ``a5_array_route.rst``
+                         rows that no longer fail; open: clocks,
+                         gatesim, lvs, levels; 20 checks passed
 =====  ======  ========  ======================================  ==========================
 

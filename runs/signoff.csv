@@ -1,4 +1,19 @@
 name,figure,value
+array,bench_cycles,21732
+array,bench_link_rate_pct,100
+array,cell_area_um2,3737.19
+array,core_area_um2,146560
+array,die_area_um2,146872
+array,excepted_endpoints,1200
+array,exceptions,14
+array,hold_slack_ns,-0.042963
+array,max_delays_ns,0.943
+array,period_ns,0.943
+array,power_mw,178.769
+array,setup_slack_ns,-0.513974
+array,synth_cells,13428
+array,timed_endpoints,24866
+array,wire_length_um,178500
 tile,bench_cycles,21732
 tile,bench_link_rate_pct,100
 tile,cell_area_um2,8145.2

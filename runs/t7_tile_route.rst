@@ -33,7 +33,8 @@ Stage         Wall time   Note
 7_route       9,189 s     repair on the global routes about 3,900 s
 8_finish      307 s
 gds           27 s
-views         185, 149 and 147 s (SS, TT, FF, each in its own session)
+views         481 s       SS, TT and FF (185, 149 and 147 s), each in its
+                          own session
 ============  ==========  ==================================================
 
 2. Results of the flow

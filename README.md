@@ -14,41 +14,42 @@ of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
 the epoch and drain controller. The design is not signed off.
 
-![Routed tile, run T5](doc/images/tile_routed.png)
+![Routed tile, run T7](doc/images/tile_routed.png)
 
-The routed tile of run T5 (`flow/tile/image.tcl` on its final database,
-scaled down).
+The routed tile of run T7 (`flow/tile/image.tcl` on its final database,
+360 pixels wide).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Runs are listed in
 `runs/runs.rst`. The RTL is frozen at commit `00af862`
-(`runs/rtl_freeze.rst`). Run T6 was built from the scripts of commit
-`edbd89e` with the RTL before the freeze, and runs S1 and A4 judged the
-tile of run T5 (an earlier draft of the clock-tree and routing stages).
+(`runs/rtl_freeze.rst`). Run T7 (tile) was built by make from the scripts
+of commit `c0c89d8`, which later commits leave unchanged for the tile, and
+run A5 (array) by make from commit `9c7b1d6` against the T7 tile. Sign-off
+runs S4 (tile) and S5 (array) judged them.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
 | Tile placed instances                         | about 28,000       | 54,093 (`INSTR_DEPTH` 6)             | T4      | open   |
-| Array own placed instances                    | about 14,000       | 19,151 after routing                 | A4      | open   |
-| Tile routed setup WNS at SS                   | 0 ps or better     | -84.1 ps (extracted, flow)           | T6      | open   |
-| Tile routed hold WNS at FF                    | 0 ps or better     | -14.1 ps (extracted, flow)           | T6      | open   |
-| Array routed setup and hold, sign-off         | 0 ps or better     | -18.1 ps setup SS, -28.8 ps hold SS  | A4      | open   |
-| Router markers, tile and array                | 0                  | 0 and 0                              | T6, A4  | met    |
-| Tile mesh edge bands from mean clock arrival  | 30 ps              | -18.4 to +5.6 ps at SS after the tree | T6     | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.8% and 0.4%                        | T6, A4  | met    |
+| Array own placed instances                    | about 14,000       | 23,738 after routing                 | A5      | open   |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | -43.1 ps                             | S4      | open   |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | -29.4 ps                             | S4      | open   |
+| Array routed setup and hold, sign-off         | 0 ps or better     | -514 ps setup SS (scan_in), -43.0 ps hold FF | S5 | open  |
+| Router markers, tile and array                | 0                  | 0 and 0                              | T7, A5  | met    |
+| Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.4 to +5.7 ps at SS after the tree | T7     | met    |
+| SLVT share, tile and array                    | 35% at most        | 1.9% and 0.3%                        | T7, A5  | met    |
 | Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 27 of 30, tile draw 23 of 30   | mutants, S2 | open |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.54% VDD, 0.64% VSS (sign-off)      | S2      | met    |
-| Array static IR drop                          | 1.4% (array share) | 1.99% VDD, 1.73% VSS                 | A4      | open   |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 4.61% on tile (1,1)                  | A4      | open   |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 14.5 ps at SS, 8.5 ps at FF          | A4      | met    |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | 34.5 ps at SS (flat, 20 links)       | A4      | met    |
-| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A4      | met    |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS       | SIGNOFF FAIL on both levels          | S1, S2, A4 | open |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 27 and 20, tile 26 and 18      | S5, bench | met  |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.64% VDD, 0.61% VSS (sign-off)      | S4      | met    |
+| Array static IR drop                          | 1.4% (array share) | 1.04% VDD, 1.14% VSS (sign-off)      | S5      | met    |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.48% on tile (1,1), VDD             | A5      | met    |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 31.8 ps at SS, 28.0 ps at FF         | A5      | open   |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 36.0 ps at SS (flat, 20 links)       | A5      | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A5      | met    |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS       | SIGNOFF FAIL on both levels          | S4, S5  | open   |
 
 ## Test command
 
@@ -110,62 +111,63 @@ Closed:
 - Full RTL of both levels, frozen at commit `00af862` after two fixes that
   a bench run and a routed tile called for (`runs/rtl_freeze.rst`).
 - Testbench of twelve runs with a link rate of 100% in the peak workload.
-  Mutants: 27 of 30 caught and 20 of 20 in control logic, so no mutant row
-  stands in `signoff/pending`.
+  Mutants: the array's draw catches 27 of 30 and 20 of 20 in control logic
+  (S5), the tile's own draw 26 of 30 and 18 of 20. The four tile survivors
+  (6, 11, 19 and 29) and the two control survivors (97 and 98) are argued
+  to be equivalent at the array's ports: a test enable that acts only with
+  `scan_en` high, a reset term that a longer reset upstream already
+  covers, an epoch match on a queue that only the PE's own results fill,
+  and a route between two tied ports. These arguments rest on reading the
+  RTL and the specification, not on a proof.
 - Trial netlist: both levels placed from the repository at 943 ps within
   the -47 ps target (runs T4 and A2).
 - Tile strap pitch derived from the placed tile's current map
   (`doc/power_grid.rst`) and built: 1.8 um M5 and M6 straps thinned to
-  10.8 um over the crossbar. Global routing of the tile stayed free of
-  overflow with it (run T6).
-- Tile routed from the repository on M1 to M6 with the new grid, no router
-  marker, GDS streamed (run T6). Array routed on M2 to M7 against the
-  routed tile of run T5, no router marker, tile GDS merged, bump-fed grid
-  on M7 to M9 with 55 pads (run A4).
-- `signoff run` in full on both levels (runs S1 and S2 on the tile, A4 on
-  the array), with every miss in `signoff/pending`.
-- Own checks on routed data: scan shift through the four tile chains of
-  2,033 flops (S1) and the nine array chains of 70,625 scan flops (A4),
-  mesh-link skew 34.5 ps at SS and widest gap 11.988 um (A4), SLVT shares.
-- Tile static drop on the 1.8 um grid: 0.54% on VDD and 0.64% on VSS at
-  sign-off, fed at the M7 landings (run S2), within the 1.0% share.
+  10.8 um over the crossbar.
+- Both levels built to GDS by make from committed files: the frozen tile
+  on M1 to M6 (run T7) and the array on M2 to M7 against the T7 tile's
+  routed views, with the tile GDS merged and the bump-fed grid on M7 to
+  M9 (run A5). Neither has a router marker.
+- `signoff run` in full on both levels in both modes at SS, TT and FF
+  (runs S4 and S5), with every miss in `signoff/pending`.
+- Static drop within both shares at sign-off: tile 0.64% (S4), array
+  1.14% (S5), and the IR sum over both levels 1.48% at 1.25 times the
+  workload power on tile (1,1), against 3% (A5).
+- Own checks on the routed array (A5): mesh-link skew 36.0 ps at SS,
+  widest channel 11.988 um, SLVT 1.9% in the tile and 0.3% in the array.
 
 Open:
-- Timing is not met at either level. The routed tile of run T6 misses
-  setup at SS by 84.1 ps, through long-wire buffers on the PE reset
-  fan-out and seven stacked hold buffers on east mesh inputs, both placed
-  by repair on the global routes. Run T7, from the frozen RTL with 15 ps
-  repair margins, routed with no marker at -45.1 ps setup at SS and
-  -29.4 ps hold at FF, both worst on east mesh inputs. It was not
-  finished or signed off.
-- Static drop: the array drops 1.99% against its 1.4% share, and the IR
-  sum over both levels is 4.61% on tile (1,1) against 3% (run A4, with the
-  tile's earlier grid). The tile alone, on its 1.8 um grid, drops 0.64% at
-  sign-off (run S2), and the sum has not been taken with it.
-- The array's sign-off misses (A4) include equivalence on the row-0
-  tiles' `scan_in` (the array's chain segments sit ahead of them), n-wells
-  without a tap in the merged GDS, clock port skew, output hold on
-  `m_axis_tdata`, and the gate-level simulation, which stops at time 0 on
-  the `no_overflow` assertion of `pe_operand_queue`.
-- Flat timing of the routed array (A4, with the T5 tile's SPEF) misses
-  setup at SS by 19.3 ps and hold at FF by 30.6 ps in `func`, and hold at
-  FF by 13.7 ps in `shift`. The four-state reset simulation has not run
-  on routed data. Coverage on the array's bench was not run after the
-  bench changed. The tile's own mutant draw catches 23 of 30 (run S2).
-- A timing ECO stage on the extracted layout was tried on the T5 tile and
-  stopped: its detailed route counted 733,985 violations at half of the
-  first pass. It is not in the flow.
+- Timing is not met at either level. The tile (S4) misses setup at SS by
+  43.1 ps on east mesh inputs, whose gated input ring registers are
+  clocked 48 ps before the mean arrival that the port budget counts from,
+  through seven hold buffers that the -50 ps hold budget at FF called for.
+  Its hold misses by 29.4 ps at FF on `mesh_east_credit_in`. 72 pins break
+  the slew limit at SS, the worst on a reset net that a 69-load long-wire
+  buffer drives.
+- The array (S5) misses setup by 514 ps at SS from the core `scan_in`
+  ports to the row 0 tiles' `scan_in`, because the chains' array segments
+  now follow the row 3 tiles and the flow bounds the long port wire as a
+  test path without repairing it. Output hold misses by 36.8 ps at FF on
+  148 of 163 outputs, the `stream_clk` port registers sit 150 ps after the
+  mean arrival (limit 62.5 ps), and the tile clock pins spread by 31.8 ps
+  after routing against 20 ps after the tree.
+- The 1,752 n-wells that sign-off finds without a tap in the merged array
+  GDS are the well stripes inside the tiles, whose GDS passes alone. The
+  item stands as a fault of the command (`tool:` row).
+- A timing ECO stage on the routed tile is not yet in the flow.
 - While a PE's slots are written, `active` and `generator` follow the new
   program while `cur` keeps the old epoch, so an idle PE given a generator
   slot could report a stale tag in `sideband_live_tags` for a few cycles.
   Found by reading the RTL, not by a test.
 - The tile is far above its planned 28,000 instances (54,093 placed at
   the smallest accepted `INSTR_DEPTH`, 6), and the array's own logic grew
-  to 19,151 cells after routing, against about 14,000.
+  to 23,738 cells after routing, against about 14,000, most of it hold
+  buffers on scan shift paths from a 15 ps hold margin.
 - The peak workload keeps 24 of the 32 multipliers busy every cycle. The
   eight free-running generators use ADD and XOR, because a multiply that
   reads the accumulator waits for the MAC pipeline.
-- Sign-off gives the named tile 20.9 mW at workload, while the pitch
-  analysis took 49.4 mW, so the grid was sized for more current than
-  sign-off reads.
+- Sign-off gives the named tile 21.6 mW at workload (S4), while the
+  placed tile's power with the workload activity reads 49.0 mW
+  (`build/power/tiles.tsv`, which the IR sum scales by), so the grid was
+  sized for more current than sign-off reads.
 - CI takes about half an hour against the 20 minutes aimed at.
