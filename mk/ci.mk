@@ -90,8 +90,14 @@ ci-array-place:
 	$(MAKE) --no-print-directory $(CI_TILE) tile-views
 	$(MAKE) --no-print-directory $(CI_TILE) array-place
 
+# The placed array stands on views of the globally placed tile, whose
+# chains are stitched only with its clock tree, so the array's segments
+# behind the tiles' scan_out pins have no arrival there. The early run
+# judges the array's synthesized netlist instead, and the full sign-off
+# judges the placed segments on the routed tile's views.
 ci-array-early:
-	$(MAKE) --no-print-directory $(CI_TILE) array-early
+	$(MAKE) --no-print-directory $(CI_TILE) array-synth
+	$(SIGNOFF) run signoff/array.toml --early $(ARRAY_BUILD)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

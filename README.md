@@ -57,7 +57,10 @@ runs S4 (tile) and S5 (array) judged them.
 bench checks of `signoff` for both levels, mutants on the array (whose draw
 covers the tile's modules), the tile flow through global placement with its
 constraint and supply checks, the array flow through placement on views of
-the globally placed tile, `signoff run --early` on both levels, and
+the globally placed tile, `signoff run --early` on the tile's placed
+database and on the array's synthesized netlist (the placed array's scan
+segments follow tile chains that the globally placed tile does not have
+yet), and
 `scripts/check_floorplan.tcl` on both levels and on a broken case that it
 must reject. `make model` runs the Murphi models outside CI.
 
