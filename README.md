@@ -136,8 +136,12 @@ Closed:
 - Static drop within both shares at sign-off: tile 0.64% (S4), array
   1.14% (S5), and the IR sum over both levels 1.48% at 1.25 times the
   workload power on tile (1,1), against 3% (A5).
-- Own checks on the routed array (A5): mesh-link skew 36.0 ps at SS,
-  widest channel 11.988 um, SLVT 1.9% in the tile and 0.3% in the array.
+- Own checks on the routed levels (T7, A5): scan shift through the 4 tile
+  chains (8,165 flops) and the 9 array chains (70,889 flops), mesh-link
+  skew 36.0 ps at SS, widest channel 11.988 um, SLVT 1.9% in the tile and
+  0.3% in the array, and the four-state reset simulation of the RTL with
+  both resets and with the stream reset alone. Flat timing runs and
+  misses (listed below).
 
 Open:
 - Timing is not met at either level. The tile (S4) misses setup at SS by
@@ -154,10 +158,18 @@ Open:
   148 of 163 outputs, the `stream_clk` port registers sit 150 ps after the
   mean arrival (limit 62.5 ps), and the tile clock pins spread by 31.8 ps
   after routing against 20 ps after the tree.
+- Flat timing of A5 with the T7 tile holds the mesh links at FF
+  (+25.0 ps) but misses output hold on `m_axis_tuser` (-102.6 ps at FF in
+  `shift`, -48.2 ps in `func`) and setup from the chain tails to
+  `scan_out` (-105.6 ps at SS).
 - The 1,752 n-wells that sign-off finds without a tap in the merged array
   GDS are the well stripes inside the tiles, whose GDS passes alone. The
   item stands as a fault of the command (`tool:` row).
-- A timing ECO stage on the routed tile is not yet in the flow.
+- The timing ECO of the tile (run T8, `make tile-eco`) brings setup to
+  -7.6 ps at SS and hold to -0.4 ps at FF on the mesh credit counters,
+  whose clock sits 36 ps before the port budget's reference at SS and
+  20 ps after it at FF. The array still stands on the T7 tile, and the
+  ECO has not had a full sign-off run.
 - While a PE's slots are written, `active` and `generator` follow the new
   program while `cur` keeps the old epoch, so an idle PE given a generator
   slot could report a stale tag in `sideband_live_tags` for a few cycles.
