@@ -168,3 +168,12 @@ The following was not run or did not pass.
     PASS  routing      6 of 6 items passed, 1082 s
 
   The frozen check and the rest of sign-off were not run.
+
+6. Rebuild by make
+==================
+
+``make tile-eco`` was then run in ``build/tile_eco`` at 8 threads from
+commit ``39d5791`` (repair 507 s, detailed route 2,938 s, finish 256 s,
+GDS, the three views and the timing of each corner). Its extracted
+timing at FF gives hold -0.4 ps, as the run by hand did; its reports are
+in ``build/tile_eco/reports``. Sign-off of the rebuilt ECO was not run.

@@ -42,7 +42,7 @@ runs S4 (tile) and S5 (array) judged them.
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.4 to +5.7 ps at SS after the tree | T7     | met    |
 | SLVT share, tile and array                    | 35% at most        | 1.9% and 0.3%                        | T7, A5  | met    |
 | Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 27 and 20, tile 26 and 18      | S5, bench | met  |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 27 and 20, tile 26 and 18      | S5, mutants at 6a8464d | met |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 0.64% VDD, 0.61% VSS (sign-off)      | S4      | met    |
 | Array static IR drop                          | 1.4% (array share) | 1.04% VDD, 1.14% VSS (sign-off)      | S5      | met    |
 | IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.48% on tile (1,1), VDD             | A5      | met    |
