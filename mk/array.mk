@@ -11,7 +11,7 @@ CLEAN_DIRS   += $(ARRAY_BUILD)
 # Each stage hashes the settings that it reads, not the whole config.mk, so
 # that a routing setting does not send the flow back to synthesis.
 ARRAY_COMMON = flow/common/openroad.tcl flow/common/libs.tcl flow/array/load.tcl
-ARRAY_HASH   = $(OPENROAD_VERSION) $(PLATFORM_DIR) threads=$(ARRAY_THREADS) $(ARRAY_TILE_LEF) $(ARRAY_TILE_LIBS)
+ARRAY_HASH   = $(OPENROAD_VERSION) $(PLATFORM_DIR) threads=$(ARRAY_THREADS)
 
 ARRAY_FLOORPLAN_VARS := ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SOUTH ARRAY_NORTH ARRAY_GAP_LIMIT \
                         ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS
@@ -114,7 +114,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 $(ARRAY_STAMPS)/7_gds: $(ARRAY_STAMPS)/7_finish $(ARRAY_TILE_GDS) FORCE
 	@test -n "$(ARRAY_TILE_GDS)" && test -f "$(ARRAY_TILE_GDS)" || { echo "array: no tile GDS, set ARRAY_TILE_GDS"; exit 1; }
-	@$(STAGE_HASH) $@ "$(PLATFORM_DIR) $(ARRAY_TILE_LEF)" $< $(ARRAY_TILE_GDS) flow/array/7_gds.py
+	@$(STAGE_HASH) $@ "$(PLATFORM_DIR)" $< $(ARRAY_TILE_LEF) $(ARRAY_TILE_GDS) flow/array/7_gds.py
 
 $(ARRAY_BUILD)/7_final.gds: $(ARRAY_STAMPS)/7_gds | $(ARRAY_BUILD)/7_final.def
 	$(call array_run,7_gds,$(KLAYOUT_PYTHON) flow/array/7_gds.py $(ARRAY_BUILD)/7_final.def $(ARRAY_TILE_LEF) $(ARRAY_TILE_GDS) $@)

@@ -93,7 +93,7 @@ $(TILE_DIR)/5_place.odb: $(TILE_STAMPS)/5_place | $(TILE_DIR)/5_global.odb
 # with several corners loaded every model gets the slow clock-to-output.
 .PRECIOUS: $(TILE_STAMPS)/views_%
 $(TILE_STAMPS)/views_%: $(TILE_STAMPS)/$(TILE_VIEW_STAGE) FORCE
-	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_DB)" $< flow/tile/views.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_STAGE)" $< flow/tile/views.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_VIEWS)/cgra_tile_%.lib: $(TILE_STAMPS)/views_% | $(TILE_VIEW_DB)
 	$(call tile_run,views_$*,FLOW_CORNERS=$* VIEW_DB=$(TILE_VIEW_DB) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/views.tcl)
@@ -101,7 +101,7 @@ $(TILE_VIEWS)/cgra_tile_%.lib: $(TILE_STAMPS)/views_% | $(TILE_VIEW_DB)
 $(TILE_VIEWS)/cgra_tile.lef: $(TILE_VIEWS)/cgra_tile_SS.lib ;
 
 $(TILE_STAMPS)/image: $(TILE_STAMPS)/$(TILE_VIEW_STAGE) FORCE
-	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_DB)" $< flow/tile/image.tcl $(OPENROAD_COMMON)
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_VIEW_STAGE)" $< flow/tile/image.tcl $(OPENROAD_COMMON)
 
 $(TILE_DIR)/tile.png: $(TILE_STAMPS)/image | $(TILE_VIEW_DB)
 	$(call tile_run,image,QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TILE_VIEW_DB) $(OPENROAD) -no_init -no_splash -gui -exit flow/tile/image.tcl)

@@ -15,8 +15,10 @@ if [ $# -eq 0 ]; then
 fi
 
 # The stamp keeps its date unless the hash moves, so make compares contents.
+# Only the contents are hashed, not the file names, so that a build folder
+# can move without its stages being redone.
 mkdir -p "$(dirname "$stamp")"
-hash=$( { printf '%s\n' "$settings"; sha256sum -- "$@"; } | sha256sum | cut -d ' ' -f 1 )
+hash=$( { printf '%s\n' "$settings"; sha256sum -- "$@" | cut -d ' ' -f 1; } | sha256sum | cut -d ' ' -f 1 )
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
   echo "$hash" > "$stamp"
 fi

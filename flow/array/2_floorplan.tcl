@@ -89,6 +89,15 @@ puts [format "Floorplan: tile pitch %.3f um by %.3f um, core %.3f um by %.3f um"
 # core on the die edge, the outer rails would lose their vias and float
 # (PSM-0069).
 set die  [list 0 0 [ord::dbu_to_microns $array_width] [ord::dbu_to_microns [expr {$array_height + 2 * $die_margin}]]]
+
+# The outline is fixed at RTL freeze. A tile or channel change that would
+# move it stops here instead.
+set frozen_outline {275.400 533.304}
+foreach name {width height} value [lrange $die 2 3] frozen $frozen_outline {
+  if {abs($value - $frozen) > 0.0005} {
+    error [format "die %s %.3f um differs from the frozen %.3f um" $name $value $frozen]
+  }
+}
 set core [list 0 [ord::dbu_to_microns $die_margin] [ord::dbu_to_microns $array_width] [ord::dbu_to_microns [expr {$array_height + $die_margin}]]]
 initialize_floorplan -die_area $die -core_area $core -site $site_name
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

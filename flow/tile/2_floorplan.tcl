@@ -67,14 +67,15 @@ dict for {group area} $group_area {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Square core at 52% utilization of the cells with scan flops, because the
-# crossbar is bound by wiring. Sides and margins are whole row pairs
-# (0.54 um), which are also whole sites (0.054 um).
-set utilization 0.52
+# The outline is fixed at RTL freeze: a square core of 219 row pairs
+# (118.26 um), which 52% utilization gave for the frozen cells with scan
+# flops, because the crossbar is bound by wiring. Sides and margins are whole
+# row pairs (0.54 um), which are also whole sites (0.054 um). A later cell
+# change moves the starting utilization, never the outline.
 set row_pair    0.54
 set margin      1.08
+set core_pairs  219
 
-set core_pairs [expr {int(ceil(sqrt($cell_area / $utilization) / $row_pair))}]
 set core_side  [expr {$core_pairs * $row_pair}]
 set side       [expr {$core_side + 2 * $margin}]
 set core_low   $margin
@@ -91,7 +92,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # setting is kept in the database for every later stage and check.
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-puts [format "outline: %.2f um square, core %.2f um, %.1f um2 of cells" $side $core_side $cell_area]
+puts [format "outline: %.2f um square, core %.2f um, %.1f um2 of cells, %.1f%% utilization" \
+  $side $core_side $cell_area [expr {100.0 * $cell_area / ($core_side * $core_side)}]]
 
 # ----------------------------------------------------------------------------
 # Regions
