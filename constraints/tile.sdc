@@ -34,15 +34,18 @@ set outside [at_mean_arrival core_clk]
 # Mesh ports
 # ----------------------------------------------------------------------------
 # The neighbour's port logic and the channel take 613 ps of each cycle. The
-# -50 ps minimum lets the two ends of a link absorb 100 ps of skew between
-# adjacent tiles.
+# two ends of a link absorb 100 ps of skew between adjacent tiles: the
+# output holds its data 90 ps past the mean clock arrival, so an input can
+# see it change 10 ps before. The output side takes the larger share because
+# its register-to-pin path has about 250 ps of setup room, while the input
+# side's credit path is setup-critical.
 set mesh_inputs  [get_ports {mesh_*_flit_in[*] mesh_*_valid_in mesh_*_credit_in}]
 set mesh_outputs [get_ports {mesh_*_flit_out[*] mesh_*_valid_out mesh_*_credit_out}]
 
 set_input_delay  {*}$outside -max 613 $mesh_inputs
-set_input_delay  {*}$outside -min -50 $mesh_inputs
+set_input_delay  {*}$outside -min -10 $mesh_inputs
 set_output_delay {*}$outside -max 613 $mesh_outputs
-set_output_delay {*}$outside -min -50 $mesh_outputs
+set_output_delay {*}$outside -min -90 $mesh_outputs
 
 # ----------------------------------------------------------------------------
 # Sideband

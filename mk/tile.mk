@@ -75,7 +75,7 @@ $(TILE_DIR)/4_pdn.odb: $(TILE_STAMPS)/4_pdn | $(TILE_DIR)/3_pins.odb
 	$(call tile_openroad,4_pdn)
 
 $(TILE_STAMPS)/5_global: $(TILE_STAMPS)/4_pdn FORCE
-	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/5_global.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/5_global.tcl flow/common/fanout_tree.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_DIR)/5_global.odb: $(TILE_STAMPS)/5_global | $(TILE_DIR)/4_pdn.odb
 	$(call tile_openroad,5_global)

@@ -32,12 +32,45 @@ global_placement -timing_driven -density 0.60 \
 stage_time "global placement"
 
 # ----------------------------------------------------------------------------
+# Reset and scan enable trees
+# ----------------------------------------------------------------------------
+# Nets of more than 100 loads (the registered reset and scan_en) are spread
+# through placed trees of at most 16 loads a buffer. Left to the electrical
+# repair, the reset ended in long wires behind single large buffers, one of
+# 69 loads, which broke the slew limit once routed.
+source flow/common/fanout_tree.tcl
+set block [ord::get_db_block]
+set tree_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set clock 1
+    }
+  }
+  if {$loads > 100 && !$clock} {
+    set name    [$net getName]
+    set added   [fanout_tree $net $tree_master 16 fanout_[$net getId]]
+    puts "fanout tree: $name, $loads loads, $added buffers"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout are repaired here, so that views written
-# from this database, as CI does, see buffered nets such as scan_en.
+# from this database, as CI does, see buffered nets such as scan_en. A
+# fifth of each limit is held back for the change from placement estimates
+# to routed wires.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 adopt_cells
 global_connect
 stage_time "repair_design"
