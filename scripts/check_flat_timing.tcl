@@ -79,7 +79,8 @@ foreach {side check} {max setup min hold} {
 }
 
 # Hold across the mesh boundary, from one tile's output register into its
-# neighbour's input buffer, is the case that the tile's -50 ps budget covers.
+# neighbour's input buffer, is the case that the tile's mesh hold budgets
+# (90 ps at the output, 10 ps at the input) cover.
 set mesh_inputs {}
 foreach tile $tiles {
   lappend mesh_inputs {*}[get_pins -quiet [get_full_name $tile]/mesh_*_in*]

@@ -12,27 +12,36 @@ restrict_cells
 set reports $tile_dir/reports
 
 # ----------------------------------------------------------------------------
-# Nets without pin access
-# ----------------------------------------------------------------------------
-# With the wires of unchanged nets kept, the router stopped in its first
-# pass with DRT-1231 on a pin that the ECO did not touch
-# (g_pe[1].u_pe.g_queue[6].u_queue.entry[99]$_DFF_P_/SE). The nets of such pins
-# lose their wires as well, and are routed again from their guides.
-set block [ord::get_db_block]
-foreach name {net4204} {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-}
-
-# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 # Unchanged nets keep their wires and guides. The router still passes over
 # the whole tile, so pin access and the first pass take as long as in a
 # first route, while the later passes have far fewer violations to mend.
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# With the wires of unchanged nets kept, the router can stop in its first
+# pass with DRT-1231 on a pin that the ECO did not touch. The net of that
+# pin loses its wire as well, and the route is started again.
+set block [ord::get_db_block]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc $reports/eco_drc.rpt \
+      -drc_report_iter_step 5 \
+      -verbose 1
+  } message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net   [$iterm getNet]
+  puts "routing: no access to $inst_name/$pin_name, rerouting [$net getName] as well"
+  odb::dbWire_destroy [$net getWire]
+}
 stage_time "detailed route"
 
 set file [open $reports/eco_drc.rpt]
