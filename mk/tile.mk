@@ -146,14 +146,14 @@ TILE_REPAIR_CORNERS := SS FF
 TILE_FINAL          := $(TILE_DIR)/final
 
 $(TILE_STAMPS)/6_cts: $(TILE_STAMPS)/5_place FORCE
-	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/6_cts.tcl \
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/6_cts.tcl flow/tile/arrivals.tcl \
 	  flow/common/scan_stitch.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_DIR)/6_cts.odb: $(TILE_STAMPS)/6_cts | $(TILE_DIR)/5_place.odb
 	$(call tile_run,6_cts,FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/6_cts.tcl)
 
 $(TILE_STAMPS)/7_route: $(TILE_STAMPS)/6_cts FORCE
-	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/7_route.tcl \
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/7_route.tcl flow/tile/arrivals.tcl \
 	  $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_DIR)/7_route.odb: $(TILE_STAMPS)/7_route | $(TILE_DIR)/6_cts.odb

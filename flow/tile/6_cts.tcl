@@ -127,11 +127,19 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getId] 1
 }
 
+# Every register gets the same number of buffer levels, and leaf clusters
+# span at most 20 um. With the default 50 um clusters the edge bands'
+# registers hung on long leaf wires: the credit counters' clock carried
+# about 75 ps of wire delay at every corner, which put them 36 ps before the
+# cell-dominated gated registers at SS and 20 ps after them at FF.
 clock_tree_synthesis \
   -clk_nets  core_clk \
   -root_buf  BUFx12_ASAP7_75t_L \
   -buf_list  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 20 \
+  -balance_levels \
   -repair_clock_nets
 stage_time "clock tree"
 
@@ -299,102 +307,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Register arrivals
 # ----------------------------------------------------------------------------
-# Registers on the paths of a port net, forward for an input and backward
-# for an output.
-proc port_registers {net forward} {
-  set found {}
-  set seen  [dict create [$net getId] 1]
-  set nets  [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[$inst findITerm CLK] ne "NULL"} {
-          dict set found $inst 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if {$other_net eq "NULL" || [dict exists $seen [$other_net getId]]} {
-            continue
-          }
-          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
-            dict set seen [$other_net getId] 1
-            lappend next $other_net
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $found]
-}
-
-# Clock arrivals against the mean at each corner, for the gated registers
-# and for the registers on each edge's mesh ports, which must lie within
-# 30 ps of the mean.
-proc report_arrivals {report} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    dict set arrivals [get_full_name $pin] $corners
-  }
-  set groups {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          dict lappend groups gated "[string map {\\ {}} [[$iterm getInst] getName]]/CLK"
-        }
-      }
-    }
-  }
-  foreach edge {north east south west} {
-    set pins {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match mesh_${edge}_* [$bterm getName]]} {
-        foreach inst [port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
-          lappend pins "[string map {\\ {}} [$inst getName]]/CLK"
-        }
-      }
-    }
-    dict set groups $edge [lsort -unique $pins]
-  }
-
-  set file [open $report w]
-  foreach corner [dict keys [lindex [dict values $arrivals] 0]] {
-    set total 0.0
-    dict for {pin corners} $arrivals {
-      set total [expr {$total + [dict get $corners $corner]}]
-    }
-    set mean [expr {$total / [dict size $arrivals]}]
-    puts $file [format "%-3s mean %6.1f ps over %d registers" $corner [expr {$mean * 1e12}] [dict size $arrivals]]
-    dict for {group pins} $groups {
-      set low 1.0
-      set high -1.0
-      set outside 0
-      set count 0
-      foreach pin $pins {
-        if {![dict exists $arrivals $pin]} {
-          continue
-        }
-        set offset [expr {[dict get $arrivals $pin $corner] - $mean}]
-        set low  [expr {min($low, $offset)}]
-        set high [expr {max($high, $offset)}]
-        if {abs($offset) > 30e-12} {
-          incr outside
-        }
-        incr count
-      }
-      puts $file [format "%-3s %-6s %5d registers  %7.1f to %7.1f ps from the mean  %4d beyond 30 ps" \
-        $corner $group $count [expr {$low * 1e12}] [expr {$high * 1e12}] $outside]
-    }
-  }
-  close $file
-}
+source flow/tile/arrivals.tcl
 
 report_arrivals $reports/6_cts_arrivals_before_repair.txt
 report_clock_skew > $reports/6_cts_skew_before_repair.txt

@@ -107,3 +107,6 @@ foreach corner $flow_corners {
 }
 report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint -fields {fanout capacitance slew} > $reports/7_route_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 > $reports/7_route_hold_paths.txt
+
+source flow/tile/arrivals.tcl
+report_arrivals $reports/7_route_arrivals.txt

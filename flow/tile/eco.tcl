@@ -38,6 +38,8 @@ foreach corner $flow_corners {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
 report_timing_summary $reports/eco_timing_before.txt
+source flow/tile/arrivals.tcl
+report_arrivals $reports/eco_arrivals_before.txt
 foreach corner $flow_corners {
   report_checks -path_delay max -scenes $corner -format slack_only > $reports/eco_setup_${corner}_before.txt
   report_checks -path_delay min -scenes $corner -format slack_only > $reports/eco_hold_${corner}_before.txt

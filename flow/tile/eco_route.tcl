@@ -81,6 +81,8 @@ foreach corner $flow_corners {
 check_constraints $reports/eco_check_setup.txt
 report_cells $reports/eco_route_cells.txt
 report_timing_summary $reports/eco_route_timing.txt
+source flow/tile/arrivals.tcl
+report_arrivals $reports/eco_route_arrivals.txt
 foreach corner $flow_corners {
   report_checks -path_delay max -scenes $corner -format slack_only > $reports/eco_route_setup_$corner.txt
   report_checks -path_delay min -scenes $corner -format slack_only > $reports/eco_route_hold_$corner.txt
