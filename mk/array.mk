@@ -125,14 +125,14 @@ $(ARRAY_BUILD)/array.png: $(ARRAY_BUILD)/7_final.gds flow/array/image.py
 # ----------------------------------------------------------------------------
 # Routed array
 # ----------------------------------------------------------------------------
-# The full build places and routes the array against the routed tile's views
-# and merges the routed tile's GDS, which the tile flow's rules make when they
+# The full build places and routes the array against the views and GDS of
+# the tile's timing ECO, its last stage, which the ECO's rules make when they
 # are missing. CI keeps the defaults of config.mk, the placed tile's views.
 # Both inputs can point at another tile build (ARRAY_FINAL_VIEWS and
-# ARRAY_FINAL_GDS). They are read in the recipe, because tile.mk, which sets
-# TILE_FINAL, is read after this file.
-ARRAY_FINAL_VIEWS ?= $(TILE_FINAL)
-ARRAY_FINAL_GDS   ?= $(TILE_DIR)/8_final.gds
+# ARRAY_FINAL_GDS). They are read in the recipe, because eco.mk, which sets
+# TILE_ECO_FINAL, is read after this file.
+ARRAY_FINAL_VIEWS ?= $(TILE_ECO_FINAL)
+ARRAY_FINAL_GDS   ?= $(TILE_ECO_DIR)/8_final.gds
 
 array-final: ## routed array GDS on the routed tile's views
 	$(MAKE) --no-print-directory array-gds \

@@ -14,7 +14,7 @@ CLEAN_DIRS  += $(OWN_DIR)
 # Routed databases of the flow, and the final netlists and parasitics that
 # sign-off writes for each level. Each can be pointed at other data, for
 # example SLVT_TILE_DB=build/tile/5_place.odb before the tile is routed.
-SLVT_TILE_DB  ?= $(TILE_DIR)/8_final.odb
+SLVT_TILE_DB  ?= $(TILE_ECO_DIR)/8_final.odb
 SLVT_ARRAY_DB ?= $(ARRAY_BUILD)/7_final.odb
 CHANNEL_DB    ?= $(ARRAY_BUILD)/7_final.odb
 
@@ -247,7 +247,6 @@ SIGNOFF_STEPS := tile-final \
                  tile-eco \
                  array-final \
                  signoff-tile \
-                 signoff-tile-eco \
                  signoff-array \
                  check-slvt \
                  check-channels \
@@ -258,13 +257,11 @@ SIGNOFF_STEPS := tile-final \
                  reset-x \
                  check-cases
 
-.PHONY: signoff signoff-tile signoff-tile-eco signoff-array
+.PHONY: signoff signoff-tile signoff-array
 
+# The tile is judged on the output of its timing ECO, its last stage.
 signoff-tile:
 	$(SIGNOFF) run signoff/tile.toml
-
-signoff-tile-eco:
-	$(SIGNOFF) run signoff/tile_eco.toml
 
 # The array is judged against the routed tile that array-final merged.
 signoff-array:
