@@ -111,7 +111,9 @@ power-sources: $(POWER_DIR)/sources.toml ## write the M7 landings into the tile'
 	done
 
 check-ir-sum: $(POWER_DIR)/tiles.tsv ## array plus scaled tile drop against 3% on every tile instance
-	$(IR_SUM) -array build/signoff/array/ir -tile build/signoff/tile/ir -power $< -named '$(POWER_NAMED)'
+	@rm -f $(POWER_DIR)/ir_table.txt
+	$(IR_SUM) -array build/signoff/array/ir -tile build/signoff/tile/ir -power $< -named '$(POWER_NAMED)' \
+	  -table $(POWER_DIR)/ir_table.txt
 
 # The made-up cases must give exactly their findings: one clean, one tile
 # over the limit with its own power, and one without voltages at its pins.

@@ -3,7 +3,7 @@
 # ir_sum.tcl : array plus tile IR drop for every tile instance
 # ============================================================================
 # tclsh scripts/ir_sum.tcl -array DIR -tile DIR -power FILE -named INSTANCE
-#   [-supply VOLTS] [-scale FACTOR] [-limit PERCENT] [-pattern GLOB]
+#   [-supply VOLTS] [-scale FACTOR] [-limit PERCENT] [-pattern GLOB] [-table FILE]
 
 set options [dict create \
   -array   "" \
@@ -13,10 +13,12 @@ set options [dict create \
   -supply  0.70 \
   -scale   1.25 \
   -limit   3.0 \
-  -pattern "*u_tile"]
+  -pattern "*u_tile" \
+  -table   ""]
 
 set failures 0
 set checked  0
+set tile_drops [dict create]
 
 proc fail {message} {
   global failures
@@ -165,6 +167,8 @@ puts [format "ir_sum: tile drop of %s at %.3f mW scales with each instance's pow
 puts [format "%-4s %-28s %9s %9s %9s %9s %9s %7s" \
   net instance power_mw array_mv tile_mv sum_mv scaled_mv pct]
 
+set own_worst [dict create]
+set rows      [dict create]
 foreach net {VDD VSS} {
   set tile_worst ""
   foreach {instance voltage} [read_voltages [file join [dict get $options -tile] $net.voltage.csv]] {
@@ -183,6 +187,10 @@ foreach net {VDD VSS} {
   set array_worst [dict create]
   foreach {instance voltage} [read_voltages [file join [dict get $options -array] $net.voltage.csv]] {
     if {![string match $pattern $instance]} {
+      set own_mv [drop_mv $net $voltage]
+      if {![dict exists $own_worst $net] || $own_mv > [dict get $own_worst $net]} {
+        dict set own_worst $net $own_mv
+      }
       continue
     }
     set drop [drop_mv $net $voltage]
@@ -210,10 +218,47 @@ foreach net {VDD VSS} {
     incr checked
     puts [format "%-4s %-28s %9.3f %9.3f %9.3f %9.3f %9.3f %7.3f" \
       $net $instance [dict get $power $instance] $array_mv $tile_mv $sum_mv $total_mv $percent]
+    dict set rows $instance $net [list $array_mv $tile_mv $percent]
     if {$total_mv > $limit_mv} {
       fail [format "%s %s: %.3f mV is %.3f%% of the supply, over %.2f%%" $net $instance $total_mv $percent $limit]
     }
   }
+  dict set tile_drops $net $tile_worst
+}
+
+# ----------------------------------------------------------------------------
+# Table for the grid description
+# ----------------------------------------------------------------------------
+# One row per instance and both rails at workload power, with the scaled
+# sum, and the worst drop at the array's own cells.
+set table_path [dict get $options -table]
+if {$table_path ne "" && $checked} {
+  set table [open $table_path w]
+  puts $table "# Written by scripts/ir_sum.tcl: drop at workload power in mV, sum times $scale in % of $supply V"
+  puts $table "# array [dict get $options -array], tile [dict get $options -tile], power $power_path"
+  puts $table [format "# verdict %s, %d findings over %d instance rails against %.2f%%" \
+    [expr {$failures ? "FAIL" : "PASS"}] $failures $checked $limit]
+  foreach net {VDD VSS} {
+    puts $table [format "# tile %s worst %.3f mV at %.3f mW (%s)" $net [dict get $tile_drops $net] $named_mw $named]
+    if {[dict exists $own_worst $net]} {
+      puts $table [format "# array %s worst away from the tile pins %.3f mV (%.3f%%)" $net [dict get $own_worst $net] \
+        [expr {100.0 * [dict get $own_worst $net] / (1000.0 * $supply)}]]
+    }
+  }
+  puts $table [format "%-26s %9s %9s %9s %8s %9s %9s %8s" \
+    instance power_mw vdd_array vdd_tile vdd_pct vss_array vss_tile vss_pct]
+  foreach instance [lsort [dict keys $rows]] {
+    set line [format "%-26s %9.3f" $instance [dict get $power $instance]]
+    foreach net {VDD VSS} {
+      if {[dict exists $rows $instance $net]} {
+        append line [format " %9.3f %9.3f %8.3f" {*}[dict get $rows $instance $net]]
+      } else {
+        append line [format " %9s %9s %8s" - - -]
+      }
+    }
+    puts $table $line
+  }
+  close $table
 }
 
 if {!$checked} {

@@ -1,0 +1,201 @@
+# ============================================================================
+# handoff.mk : views, bump map, grid, IR table and workload
+# ============================================================================
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_ORIGIN  := $(HANDOFF_DIR)/.origin
+HANDOFF_THREADS ?= 4
+CLEAN_DIRS      += $(HANDOFF_DIR)
+
+# Make reads this file before tile.mk and power.mk, so their folders are
+# named here in full. HANDOFF_TILE=build/tile_eco hands off the tile of the ECO, which
+# the array must then have merged (ARRAY_FINAL_VIEWS and ARRAY_FINAL_GDS).
+HANDOFF_TILE         ?= build/tile
+HANDOFF_TILE_DB      ?= $(HANDOFF_TILE)/8_final.odb
+HANDOFF_TILE_GDS     ?= $(HANDOFF_TILE)/8_final.gds
+HANDOFF_TILE_NETLIST ?= $(HANDOFF_TILE)/8_final.v
+HANDOFF_TILE_VIEWS   ?= $(HANDOFF_TILE)/final
+HANDOFF_ARRAY_DB     ?= $(ARRAY_BUILD)/7_final.odb
+HANDOFF_ARRAY_GDS    ?= $(ARRAY_BUILD)/7_final.gds
+HANDOFF_POWER        := build/power
+
+# Routed databases are extracted. A placed database, named above to try the
+# scripts before routing, takes placement estimates and gives no SPEF.
+HANDOFF_PARASITICS ?= extracted
+
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+
+HANDOFF_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+
+# $(call handoff_origin,FILE,SOURCE,MAKER): record where a hand-off file
+# came from, for the manifest
+handoff_origin = @mkdir -p $(dir $(HANDOFF_ORIGIN)/$(1)); echo "$(2) $(3)" > $(HANDOFF_ORIGIN)/$(1)
+
+# $(call handoff_log,NAME,COMMAND): run a step with its log
+handoff_log = @mkdir -p $(HANDOFF_DIR)/logs; \
+  echo "handoff: $(1)"; \
+  if ! $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1; then \
+    tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; \
+    echo "handoff: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; \
+    exit 1; \
+  fi
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+# The tile's views, SPEF, netlist and GDS are the tile flow's own, copied.
+define handoff_copy
+$(HANDOFF_DIR)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_origin,$(1),$(2),$(3))
+endef
+
+HANDOFF_TILE_COPIES := tile/cgra_tile.gds:$(HANDOFF_TILE_GDS):make-tile-final \
+                       tile/cgra_tile.v:$(HANDOFF_TILE_NETLIST):flow/tile/8_finish.tcl \
+                       tile/cgra_tile.lef:$(HANDOFF_TILE_VIEWS)/cgra_tile.lef:flow/tile/views.tcl \
+                       $(foreach corner,$(HANDOFF_CORNERS), \
+                         tile/cgra_tile_$(corner).lib:$(HANDOFF_TILE_VIEWS)/cgra_tile_$(corner).lib:flow/tile/views.tcl \
+                         tile/cgra_tile_$(corner).spef:$(HANDOFF_TILE_VIEWS)/cgra_tile_$(corner).spef:flow/tile/views.tcl)
+
+$(foreach copy,$(HANDOFF_TILE_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))),$(word 3,$(subst :, ,$(copy))))))
+
+HANDOFF_TILE_SPEF = $(if $(filter extracted,$(HANDOFF_PARASITICS)),$(HANDOFF_TILE_VIEWS)/cgra_tile_SS.spef)
+
+$(HANDOFF_DIR)/tile/cgra_tile_%.sdc: $(HANDOFF_TILE_DB) $(HANDOFF_TILE_SPEF) flow/handoff/modes.tcl
+	$(call handoff_log,tile_$*_sdc,MODE_LEVEL=tile MODE_NAME=$* MODE_DB=$(HANDOFF_TILE_DB) MODE_SPEF=$(HANDOFF_TILE_SPEF) \
+	  MODE_SDC=$@ $(HANDOFF_OPENROAD) flow/handoff/modes.tcl)
+	$(call handoff_origin,tile/cgra_tile_$*.sdc,$(HANDOFF_TILE_DB),flow/handoff/modes.tcl)
+
+HANDOFF_TILE_FILES := $(foreach copy,$(HANDOFF_TILE_COPIES),$(word 1,$(subst :, ,$(copy)))) \
+                      $(foreach mode,$(HANDOFF_MODES),tile/cgra_tile_$(mode).sdc)
+
+# ----------------------------------------------------------------------------
+# Array
+# ----------------------------------------------------------------------------
+# Each corner's model and SPEF come from a session of their own, because
+# with several corners loaded every model gets the slow clock-to-output.
+# The SS session also writes the abstract and the netlist.
+HANDOFF_ARRAY_VIEW_INPUTS := $(HANDOFF_ARRAY_DB) $(HANDOFF_TILE_VIEWS)/cgra_tile.lef flow/handoff/array_views.tcl \
+                             flow/array/load.tcl constraints/array.sdc constraints/array_func.sdc
+
+$(HANDOFF_DIR)/array/cgra_array_%.lib: $(HANDOFF_ARRAY_VIEW_INPUTS) $(HANDOFF_TILE_VIEWS)/cgra_tile_%.lib
+	$(call handoff_log,array_views_$*,FLOW_CORNERS=$* ARRAY_TILE_LEF=$(HANDOFF_TILE_VIEWS)/cgra_tile.lef \
+	  ARRAY_TILE_LIBS=$(HANDOFF_TILE_VIEWS)/cgra_tile_$*.lib VIEW_DB=$(HANDOFF_ARRAY_DB) VIEW_DIR=$(@D) \
+	  VIEW_WORK=$(HANDOFF_DIR)/work VIEW_PARASITICS=$(HANDOFF_PARASITICS) $(HANDOFF_OPENROAD) flow/handoff/array_views.tcl)
+	$(call handoff_origin,array/cgra_array_$*.lib,$(HANDOFF_ARRAY_DB),flow/handoff/array_views.tcl)
+	$(if $(filter extracted,$(HANDOFF_PARASITICS)),$(call handoff_origin,array/cgra_array_$*.spef,$(HANDOFF_ARRAY_DB),flow/handoff/array_views.tcl))
+	$(if $(filter SS,$*),$(call handoff_origin,array/cgra_array.lef,$(HANDOFF_ARRAY_DB),flow/handoff/array_views.tcl))
+	$(if $(filter SS,$*),$(call handoff_origin,array/cgra_array.v,$(HANDOFF_ARRAY_DB),flow/handoff/array_views.tcl))
+
+$(HANDOFF_DIR)/array/cgra_array_%.spef: $(HANDOFF_DIR)/array/cgra_array_%.lib ;
+
+$(HANDOFF_DIR)/array/cgra_array.lef $(HANDOFF_DIR)/array/cgra_array.v: $(HANDOFF_DIR)/array/cgra_array_SS.lib ;
+
+HANDOFF_ARRAY_SPEF = $(if $(filter extracted,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/array/cgra_array_SS.spef)
+
+$(HANDOFF_DIR)/array/cgra_array_%.sdc: $(HANDOFF_ARRAY_DB) $(HANDOFF_ARRAY_SPEF) $(HANDOFF_TILE_VIEWS)/cgra_tile_SS.lib \
+                                       flow/handoff/modes.tcl
+	$(call handoff_log,array_$*_sdc,MODE_LEVEL=array MODE_NAME=$* MODE_DB=$(HANDOFF_ARRAY_DB) MODE_SPEF=$(HANDOFF_ARRAY_SPEF) \
+	  ARRAY_TILE_LEF=$(HANDOFF_TILE_VIEWS)/cgra_tile.lef ARRAY_TILE_LIBS=$(HANDOFF_TILE_VIEWS)/cgra_tile_SS.lib \
+	  MODE_SDC=$@ $(HANDOFF_OPENROAD) flow/handoff/modes.tcl)
+	$(call handoff_origin,array/cgra_array_$*.sdc,$(HANDOFF_ARRAY_DB),flow/handoff/modes.tcl)
+
+$(eval $(call handoff_copy,array/cgra_array.gds,$(HANDOFF_ARRAY_GDS),flow/array/7_gds.py))
+
+HANDOFF_ARRAY_FILES := array/cgra_array.gds array/cgra_array.lef array/cgra_array.v \
+                       $(foreach corner,$(HANDOFF_CORNERS),array/cgra_array_$(corner).lib) \
+                       $(if $(filter extracted,$(HANDOFF_PARASITICS)),$(foreach corner,$(HANDOFF_CORNERS),array/cgra_array_$(corner).spef)) \
+                       $(foreach mode,$(HANDOFF_MODES),array/cgra_array_$(mode).sdc)
+
+# ----------------------------------------------------------------------------
+# Bump map and grid
+# ----------------------------------------------------------------------------
+# The grid is complete from the grid stage on, but the map handed off is
+# read from the final database.
+BUMP_DB ?= $(HANDOFF_ARRAY_DB)
+
+$(HANDOFF_DIR)/bump_map.txt: $(BUMP_DB) flow/handoff/bump_map.tcl flow/array/config.mk
+	$(call handoff_log,bump_map,BUMP_DB=$(BUMP_DB) BUMP_MAP=$@ BUMP_SHAPES=$(HANDOFF_DIR)/work/bump_shapes.txt \
+	  BUMP_SOURCE="$(BUMP_DB) at commit $$(git rev-parse --short HEAD)" $(HANDOFF_OPENROAD) flow/handoff/bump_map.tcl)
+	@grep '^bump map:' $(HANDOFF_DIR)/logs/bump_map.log
+	$(call handoff_origin,bump_map.txt,$(BUMP_DB),flow/handoff/bump_map.tcl)
+
+$(HANDOFF_DIR)/bump_map.png: $(HANDOFF_DIR)/bump_map.txt flow/handoff/bump_image.py
+	$(call handoff_log,bump_image,QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/handoff/bump_image.py \
+	  $< $(HANDOFF_DIR)/work/bump_shapes.txt $@)
+
+GRID_TILE_DB  ?= $(HANDOFF_TILE_DB)
+GRID_ARRAY_DB ?= $(HANDOFF_ARRAY_DB)
+
+$(HANDOFF_DIR)/grid_tile.txt: $(GRID_TILE_DB) flow/handoff/grid.tcl
+	$(call handoff_log,grid_tile,GRID_DB=$(GRID_TILE_DB) GRID_REPORT=$@ $(HANDOFF_OPENROAD) flow/handoff/grid.tcl)
+	$(call handoff_origin,grid_tile.txt,$(GRID_TILE_DB),flow/handoff/grid.tcl)
+
+$(HANDOFF_DIR)/grid_array.txt: $(GRID_ARRAY_DB) flow/handoff/grid.tcl
+	$(call handoff_log,grid_array,GRID_DB=$(GRID_ARRAY_DB) GRID_REPORT=$@ $(HANDOFF_OPENROAD) flow/handoff/grid.tcl)
+	@if grep -q '^landings alike on every instance: no' $@; then echo "handoff: tiles see different M7 landings, see $@"; exit 1; fi
+	$(call handoff_origin,grid_array.txt,$(GRID_ARRAY_DB),flow/handoff/grid.tcl)
+
+# ----------------------------------------------------------------------------
+# IR table
+# ----------------------------------------------------------------------------
+# check-ir-sum writes the table whether or not every instance passes, and
+# the table carries the verdict. Missing inputs leave no table, which stops
+# the hand-off.
+$(HANDOFF_DIR)/ir_table.txt: FORCE
+	-@$(MAKE) --no-print-directory check-ir-sum
+	@test -s $(HANDOFF_POWER)/ir_table.txt || { echo "handoff: check-ir-sum wrote no table"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(HANDOFF_POWER)/ir_table.txt $@
+	$(call handoff_origin,ir_table.txt,build/signoff/array/ir,scripts/ir_sum.tcl)
+
+# ----------------------------------------------------------------------------
+# Peak workload
+# ----------------------------------------------------------------------------
+# The workload run of the testbench with a SAIF dump, split into one
+# activity file per tile instance (power-activity), its figures, and each
+# instance's power on the placed tile (power-tiles).
+$(HANDOFF_DIR)/workload/figures.txt: $(HANDOFF_POWER)/activity/toggles.tsv $(HANDOFF_POWER)/tiles.tsv
+	@mkdir -p $(@D)
+	@{ echo "# Peak workload (+test=workload), written by mk/handoff.mk at commit $$(git rev-parse --short HEAD)"; \
+	   grep '^FIGURE' $(HANDOFF_POWER)/bench/workload.log; \
+	   echo "# power per tile instance in mW at TT, from $(POWER_DB)"; \
+	   grep -v '^#' $(HANDOFF_POWER)/tiles.tsv; } > $@
+	cp $(HANDOFF_POWER)/activity/*.saif $(@D)/
+	@cat $@
+	$(call handoff_origin,workload/figures.txt,$(HANDOFF_POWER)/bench/workload.log,tb/cgra_array_tb.sv)
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+HANDOFF_FILES := $(HANDOFF_TILE_FILES) $(HANDOFF_ARRAY_FILES) bump_map.txt grid_tile.txt grid_array.txt ir_table.txt \
+                 workload/figures.txt
+
+$(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/handoff/manifest.tcl
+	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $@ $(HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: handoff handoff-tile handoff-array bump-map bump-image grid-description ir-table workload-activity workload
+
+handoff: $(HANDOFF_DIR)/manifest.txt ## GDS, views, bump map, grid, IR table and workload of both levels, with a manifest
+
+handoff-tile: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TILE_FILES)) ## tile GDS, LEF, Liberty, SPEF, netlist and SDC by mode
+
+handoff-array: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_ARRAY_FILES)) ## array GDS, LEF, Liberty, SPEF, netlist and SDC by mode
+
+bump-map: $(HANDOFF_DIR)/bump_map.txt ## bump sites, nets, pads and the M9 straps that each feeds
+
+bump-image: $(HANDOFF_DIR)/bump_map.png ## picture of the bump map over the array
+
+grid-description: $(HANDOFF_DIR)/grid_tile.txt $(HANDOFF_DIR)/grid_array.txt ## straps, vias and tile landings as built
+
+ir-table: $(HANDOFF_DIR)/ir_table.txt ## array and scaled tile drop of every tile instance, both rails
+
+workload-activity: power-activity ## peak workload run: SAIF of every tile instance, for power and IR
+
+workload: $(HANDOFF_DIR)/workload/figures.txt ## peak workload figures, activity files and power of every tile instance
