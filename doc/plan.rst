@@ -23,14 +23,26 @@ standard cells after timing repair, without tap and filler cells.
 =======  ==============  ======  ===================  ==========================
 Level    RTL top         Copies  Planned instances    Ceiling (``cells``)
 =======  ==============  ======  ===================  ==========================
-tile     ``cgra_tile``   8       28,000               56,000
+tile     ``cgra_tile``   8       54,000               56,000
 array    ``cgra_array``  1       14,000 (own logic)   28,000
 =======  ==============  ======  ===================  ==========================
 
-``INSTR_DEPTH`` sets the depth of each PE instruction memory. It is
-planned at 8 and may take any value from 6 to 10. It is set to the value
-whose placed tile count comes nearest 28,000; the runs record gives the
-count and the setting.
+``INSTR_DEPTH`` sets the depth of each PE instruction memory. It was
+planned at 8, may take any value from 6 to 10, and is set to 6, the value
+whose placed tile count comes nearest the specification's estimate of
+28,000. At that depth the tile placed 54,093 instances (run T4). The
+excess over the estimate lies in logic that the function needs: one
+operand queue per crossbar input in each PE, which operand identity
+requires, the registered route tables, and the carry-save MAC. The planned
+tile size is therefore 54,000 placed instances, and the whole array about
+446,000. The design is neither padded nor cut to meet the estimate. The
+array's own logic stays planned at 14,000 (13,501 placed before the clock
+tree, run A2).
+
+The outlines were fixed at RTL freeze, the tile at 120.42 um square and
+the array at 275.400 um by 533.304 um (section 4). Both stand as outline
+goals in the locked limits, and the floorplan stages build exactly those
+outlines.
 
 2. Units
 ========
@@ -87,11 +99,17 @@ output register and the receiver writes the flit straight into its input
 buffer, so each end spends only a clock-to-output or a setup time and a
 wire to the edge within its 330 ps.
 
-Each mesh input and output carries a -min of -50 ps against the mean clock
-arrival. The two ends of a link together then absorb 100 ps of skew between
-adjacent tiles in flat hold at FF, which is the skew limit. The hold delay
-that this adds is about 50 ps at FF and 100 ps at SS, out of each end's
-330 ps.
+The hold budget of a link is split unevenly between its ends. Each mesh
+input carries a -min of -10 ps and each mesh output a -min of -90 ps
+against the mean clock arrival. A sender's output therefore changes no
+earlier than 90 ps after its mean arrival, and a receiver accepts data as
+early as 10 ps before its own, so the two ends together absorb 100 ps of
+skew between adjacent tiles in flat hold at FF, which is the skew limit.
+The split follows the setup room at each end. On the input side the credit
+input feeds the output credit counter and the arbiter, which is
+setup-critical, so that side takes little hold delay. On the output side
+the path from the output register to the pin has about 250 ps of setup
+room, which pays for the hold delay that a -90 ps budget adds.
 
 3.3 Other budgets
 -----------------
@@ -125,8 +143,10 @@ be counted again here.
 --------
 
 The tile is square and starts at 52% utilization, because the crossbar is
-bound by wiring. Its side is set from the synthesized cell area with scan
-flops and rounded to an even number of rows (0.54 um) and to the site width.
+bound by wiring. Its core is 219 row pairs (118.26 um) on a side, which
+52% gave for the frozen cells with scan flops, and a margin of 1.08 um on
+every side makes the outline 120.42 um square. A later cell change moves
+the utilization, never the outline.
 
 The crossbar, arbiters and route table sit in the center. The PEs take the
 four quadrants, each with its MAC toward the tile center. Each mesh port's
