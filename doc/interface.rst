@@ -25,7 +25,7 @@ tile (r, 1).
 
 The sizing parameter is ``INSTR_DEPTH`` (D), the number of instruction slots
 of each PE, set in ``cgra_pkg``. Every figure below that depends on it is
-given as a formula. It is 8 unless the runs record says otherwise.
+given as a formula. It is 6 in this release.
 
 2. Clocks and resets
 ====================
@@ -189,6 +189,37 @@ scan_out                     out    4       scan chain outputs
 
 In the RTL, ``scan_out`` is 0 and ``scan_in`` is unused. The chains are
 stitched after placement. ``scan_en`` opens every clock gate.
+
+The pin edges, layers and timing budgets of the tile are given below.
+Budgets are input and output delays in mode ``func``, counted from the mean
+arrival of ``core_clk`` at the tile's registers. In mode ``shift`` every
+port takes 5,000 ps (50% of the 10 ns shift period) with a minimum of 0.
+
+=========================  ======  =====  ============  ==============
+Ports                      Edge    Layer  Max (ps)      Min (ps)
+=========================  ======  =====  ============  ==============
+mesh inputs of edge D      D       M4/M5  613           -10
+mesh outputs of edge D     D       M4/M5  613           -90
+``sideband_*``             south   M5     425           0
+``core_rst_n``             south   M5     471           0
+``scan_en``, ``scan_in``   south   M5     471           0
+``scan_out``               south   M5     471           0
+``core_clk``               south   M5     clock         --
+=========================  ======  =====  ============  ==============
+
+East and west pins are on M4, north and south pins on M5. Each edge holds
+its 76 mesh pins in slots 0.72 um apart, 38 on each side of the edge's
+centre (32.844 um to 87.564 um from the tile origin). On the north and
+east edges a slot holds an output and the next slot its input, and on the
+south and west edges the reverse, so that a pin faces its partner on the
+neighbour's opposite edge across the channel (``mesh_east_flit_out[k]``
+and ``mesh_west_flit_in[k]`` share one y). ``core_clk`` sits in the free
+slot at the centre of the south edge. The reset, sideband and scan pins
+sit on the south edge between 7.884 um and 26.028 um, 1.008 um apart.
+The tile is 120.42 um square and is placed in R0 only.
+
+The -10 ps and -90 ps minimums together cover 100 ps of skew between the
+clocks of adjacent tiles in flat hold, which is the specification's limit.
 
 4.2 Crossbar inputs and outputs
 -------------------------------
@@ -469,9 +500,12 @@ Bits     Field       Meaning
 5.2 PE payload
 --------------
 
-A PE packet has P = ceil(40 x D / 32) payload flits (10 at D = 8). The
-payload is one bit string: flit k holds bits 32k+31 to 32k, and slot s
-holds bits 40s+39 to 40s. Bits beyond 40 x D are 0.
+A PE packet has P = ceil(40 x D / 32) payload flits. At D = 6, the depth
+of this release, a full PE reload is a header and 8 payload flits, 9 flits
+in all on the lane. The specification's reload of 10 tokens is the payload
+at D = 8 and is met by any depth up to 8. The payload is one bit string:
+flit k holds bits 32k+31 to 32k, and slot s holds bits 40s+39 to 40s. Bits
+beyond 40 x D are 0.
 
 5.3 Switch route payload
 ------------------------
