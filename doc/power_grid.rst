@@ -1,138 +1,256 @@
 .. ===========================================================================
-.. power_grid.rst : tile strap pitch, feed points and the IR sum
+.. power_grid.rst : grid datasheet, tile and array, and the IR sum
 .. ===========================================================================
 
 ==================================
-Imperatriz-CGRA tile power grid
+Imperatriz-CGRA power grid
 ==================================
 
 1. Design
 =========
 
-The tile grid has M1 and M2 rails on every row pair (0.54 um), M5 straps
-running north to south (0.12 um wide) and M6 straps running east to west
-(0.288 um wide), which are the tile's VDD and VSS pins. The array's M7
-straps (0.544 um) cross the tile at one ninth of the tile pitch in x and land
-on the M6 pins. For the 120.42 um tile the pitch in x is 131.328 um, so the
-M7 pitch is 14.592 um. Every tile sees VSS straps centred at
-3.648 + 14.592k um from its west edge and VDD straps 1.056 um east of them,
-eight of each over the M6 pins. The same rule gives the M7 straps that
-``flow/array/3_pdn.tcl`` drew over the 117.72 um tiles of run A1.
+Supply enters from bumps on a 50 um pitch, VDD and VSS in a checkerboard,
+onto M9 straps that run north to south under the pads. M8 straps cross
+them east to west, and M7 straps run north to south over the whole array
+at one ninth of the tile pitch, landing on the tile's M6 straps, which are
+the tile's VDD and VSS pins. Inside the tile, M6 and M5 straps feed the M1
+and M2 rails of every row. In the strips and channels the array has its
+own M5 and M6 straps and rails. M8 and M9 carry supply alone, and M7 is
+shared with the array's signals.
 
-The tile's share of the IR limit is 1.0% of the 0.70 V supply (7.0 mV) at
-workload power, and the grid aims at 6.3 mV. Drop figures in this document
-are at the TT corner, the corner of sign-off's power check.
+Every figure in this document was read from the committed scripts
+(``flow/tile/4_pdn.tcl``, ``flow/array/3_pdn.tcl`` and
+``flow/array/config.mk``) and checked against the grid databases with
+``make grid-description``, which writes ``build/handoff/grid_tile.txt`` and
+``build/handoff/grid_array.txt``. Offsets are strap centres from the
+level's own origin (the lower left corner of its outline). Drop figures
+are at TT (0.70 V), the corner of sign-off's power check.
 
-2. Workload power
-=================
+2. Tile grid
+============
 
-Each tile's power was taken from the peak workload of the array testbench
-(run W1, ``make power-activity power-tiles``). The testbench ran with a SAIF
-dump over the whole run, each tile's register bits were set on the flops of
-the placed tile of run T3, and the timer propagated the activity through
-the logic between them. The hottest tile is (1,1) (``g_row[1].g_col[1]``) at
-49.4 mW, which is the tile's power instance. The coolest is (3,0) at
-38.8 mW. Clock tree power is missing, because the placed tile has an ideal
-clock.
+2.1 Layers
+----------
 
-The tile averages 3.5 W/mm2. The north, west and east edge bands and the
-south-east corner (PE 3 beside the south band) reach 10 to 15 W/mm2 over
-20 um squares, while the crossbar region in the centre draws 0.5 to
-1.5 W/mm2. The worst drop is therefore found in the edge bands at every
-pitch, and the crossbar needs far fewer straps than the rest of the tile.
+The tile's layers are given below, as built in the tile database of the
+frozen outline (120.42 um square, core from 1.08 um to 119.34 um).
 
-3. Strap pitch
+=====  ==========  =========  =========  ================  ================  =======
+Layer  Direction   Width      Pitch      First VSS         First VDD         Count
+                   (um)       (um)       (um)              (um)              per net
+=====  ==========  =========  =========  ================  ================  =======
+M1     horizontal  0.018      0.54       1.080             1.350             220/219
+M2     horizontal  0.018      0.54       1.080             1.350             220/219
+M5     vertical    0.120      1.8        1.380             1.572             66
+M6     horizontal  0.288      1.8        1.593             1.977             66
+=====  ==========  =========  =========  ================  ================  =======
+
+M1 and M2 rails follow the rows, so each net has a rail every 0.54 um.
+Each M5 VDD strap stands 0.192 um east of its VSS partner (0.072 um
+apart) and each M6 VDD strap 0.384 um north of its partner (0.096 um
+apart). The M6 straps are the tile's VDD and VSS pins, and M7 and above
+belong to the array.
+
+Over the crossbar region (36.99 um to 83.43 um in both axes) only every
+sixth M5 and M6 strap of each net is kept, which gives a pitch of 10.8 um
+there. The thinning stage cut 42 M5 and 84 M6 pieces and removed 15,666
+vias with them.
+
+2.2 Vias
+--------
+
+The via stacks of the tile grid are given below, with the counts of one
+net (VDD) from the grid database.
+
+=========  ==============================  ==================================
+Layers     Cut array                       Count (VDD)
+=========  ==============================  ==================================
+M1 to M2   along each rail                 219 rails
+M2 to M3   3 cuts, 0.036 um pitch          12,669 stacks from M2 to M5
+M3 to M4   2 cuts, 0.052 um pitch
+M4 to M5   2 cuts, 0.058 um pitch
+M5 to M6   2 cuts, 0.058 um pitch          3,705
+=========  ==============================  ==================================
+
+2.3 M7 landings
+---------------
+
+The array's M7 straps cross every tile at the same places, eight of each
+net over the M6 pins. VSS straps are centred at 3.648 + 14.592k um from the
+tile's west edge (k = 0 to 7) and VDD straps 1.056 um east of them. The
+tile's own drop analysis is fed at these landings through the ``[power]``
+sources of ``signoff/tile.toml``, one point per M7 strap over each M6
+strap of its net, written by ``make power-sources``, so the M6 between
+landings is counted at the tile level.
+
+3. Array grid
+=============
+
+3.1 Layers
+----------
+
+The array's layers are given below. M1, M2, M5 and M6 exist only in the
+strips and channels, because the tiles block M1 to M6. The array's origin
+is the lower left corner of its outline (275.400 um by 533.304 um), and its
+core starts 0.432 um above it.
+
+=====  ==========  =========  ==========  ================  ================  ===================
+Layer  Direction   Width      Pitch       First VSS         First VDD         Over
+                   (um)       (um)        (um)              (um)
+=====  ==========  =========  ==========  ================  ================  ===================
+M1     horizontal  0.018      0.54        rows              rows              strips and channels
+M2     horizontal  0.018      0.54        rows              rows              strips and channels
+M5     vertical    0.120      5.4         0.300             0.492             strips and channels
+M6     horizontal  0.288      5.4         0.945             1.329             strips and channels
+M7     vertical    0.544      14.592      0.720             1.776             whole array
+M8     horizontal  1.800      6.25        8.245             5.120             whole array
+M9     vertical    1.800      6.25        7.8125            4.6875            whole array
+=====  ==========  =========  ==========  ================  ================  ===================
+
+The M7 pitch is one ninth of the tile pitch in x (131.328 um), which is a
+multiple of 1.728 um, so both tile columns see the same M7 landings. M8
+and M9 run at an eighth of the bump pitch, each pair 1.325 um apart. The
+M8 and M9 straps stay under 1.805 um, the width at which they would need
+two cuts to the layer below.
+
+3.2 Vias
+--------
+
+The via arrays between wide straps are given their own cut pitch, because
+the generator's default arrays break the V6 to V8 spacing rules. They are
+listed below.
+
+=========  ======================================  =====================
+Layers     Where                                   Cut pitch
+=========  ======================================  =====================
+M1 to M2   rails in the strips and channels        generator's default
+M2 to M5   M5 straps on the rails                  generator's default
+M5 to M6   strips and channels                     generator's default
+M6 to M7   array M6 straps and tile M6 pins        0.078 um
+M7 to M8   everywhere                              0.078 um
+M8 to M9   everywhere                              0.114 um
+=========  ======================================  =====================
+
+4. Bump feed
+============
+
+Bump sites lie at 25 + 50i um in x and 25 + 50j um in y from the array's
+origin, VDD where i + j is even, each with a 16 um square pad. The 55
+sites whose pads lie wholly on the array (28 VDD and 27 VSS, columns 0 to
+4 and rows 0 to 10) feed the grid. Each pad covers two M9 straps of its
+own net, 1.5625 um and 4.6875 um from its centre, on opposite sides (west
+and east for a VDD pad, east and west for a VSS pad). The 11 sites of
+column 5 (x = 275 um) reach past the east edge and are left to the die.
+``make bump-map`` writes the map from the array database, and the
+integration notes give the placement rule that keeps the checkerboard.
+
+Sign-off feeds each net only at its own pads, at four points 4 um apart
+along each M9 strap under the pad (the ``sources`` that
+``flow/array/3_pdn.tcl`` writes into ``signoff/array.toml``).
+
+5. Strap pitch
 ==============
 
-The pitch follows the strapping-period method of the FlexiVia ROM compiler
-paper (sections 3 and 4): the worst drop is computed for each strap period
-and weighed against the routing that the straps take. Each grid was drawn on
-a copy of the placed tile of run T3 by ``flow/tile/power_grid.tcl``, loaded
-with the activity of tile (1,1), fed at the M7 landings and solved with
-``analyze_power_grid`` (runs G1, ``make power-grid``). The cost is the number
-of M5 and M6 tracks over the crossbar region (46.44 um square, 967 M5 and
-726 M6 tracks) on which a minimum-width wire would come closer to a strap
-than the layer's spacing.
+The tile pitch follows the strapping-period method of the FlexiVia ROM
+compiler paper (sections 3 and 4): the worst drop for each strap period,
+weighed against the routing that the straps take. Each grid was drawn on a
+copy of the placed tile of run T3, loaded with the activity of the hottest
+tile, fed at the M7 landings and solved with ``analyze_power_grid`` (runs
+G1, ``make power-grid``). The cost is the number of M5 and M6 tracks over
+the crossbar region (967 M5 and 726 M6 tracks) that a strap takes. The
+main candidates are given below.
 
-The results are listed below. Where two pitches are given, the second one
-applies over the crossbar region, where only every sixth or twelfth strap
-is kept.
+=============  ========  ========  =========  ===========  ===========
+Pitch (um)     VDD (mV)  VSS (mV)  Worst (%)  M5 tracks    M6 tracks
+=============  ========  ========  =========  ===========  ===========
+10.8           43.63     51.08     7.30       32 (3.3%)    48 (6.6%)
+5.4            17.60     19.31     2.76       62 (6.4%)    108 (14.9%)
+3.6            10.79     10.61     1.54       104 (10.8%)  156 (21.5%)
+1.62           4.58      5.47      0.78       215 (22.2%)  366 (50.4%)
+2.16 / 10.8    6.29      7.13      1.02       41 (4.2%)    60 (8.3%)
+1.8 / 10.8     5.30      5.87      0.84       40 (4.1%)    60 (8.3%)
+=============  ========  ========  =========  ===========  ===========
 
-=============  ========  ========  =========  ==========  ===========  ===========
-Pitch (um)     VDD (mV)  VSS (mV)  Worst (%)  At 1.25 x   M5 tracks    M6 tracks
-=============  ========  ========  =========  ==========  ===========  ===========
-21.6           83.33     79.54     11.90      14.88       16 (1.7%)    48 (6.6%)
-14.4           58.14     58.60     8.37       10.46       24 (2.5%)    72 (9.9%)
-10.8           43.63     51.08     7.30       9.12        32 (3.3%)    48 (6.6%)
-7.2            26.35     30.07     4.30       5.37        56 (5.8%)    108 (14.9%)
-5.4            17.60     19.31     2.76       3.45        62 (6.4%)    108 (14.9%)
-3.6            10.79     10.61     1.54       1.93        104 (10.8%)  156 (21.5%)
-2.7            8.22      9.23      1.32       1.65        126 (13.0%)  209 (28.8%)
-1.62           4.58      5.47      0.78       0.98        215 (22.2%)  366 (50.4%)
-2.16 / 10.8    6.29      7.13      1.02       1.27        41 (4.2%)    60 (8.3%)
-1.8 / 21.6     7.48      8.37      1.20       1.50        24 (2.5%)    36 (5.0%)
-1.8 / 10.8     5.30      5.87      0.84       1.05        40 (4.1%)    60 (8.3%)
-=============  ========  ========  =========  ==========  ===========  ===========
+Where two pitches are given, the second applies over the crossbar region.
+The drop grows about in proportion to the pitch, because the rails and
+via stacks carry a current that grows with it, while the crossbar draws
+only 0.5 to 1.5 W/mm2 against 10 to 15 W/mm2 in the edge bands. A single
+pitch meets the tile's share only at 1.62 um, at half of the M6 tracks over
+the crossbar. The 1.8 um grid thinned to 10.8 um over the crossbar drops
+5.87 mV (0.84%) at the north edge band and takes 40 M5 and 60 M6 crossbar
+tracks, so it was built.
 
-Drop is close to proportional to the pitch, because the rails, the via
-stacks from M2 to M5 and the M5 to M6 vias each carry a current that grows
-with it. Feeding every M6 strap along its whole length lowered the drop at
-5.4 um only from 19.3 to 16.5 mV, so the M6 between landings is a small
-part. Wider straps gained less per track than a finer pitch: at 5.4 um, M5
-straps of 0.408 um gave 12.1 mV for 170 M5 tracks, against 10.8 mV for
-104 tracks at 3.6 um (``POWER_M5_WIDTH`` set for the script).
+6. Drop budget
+==============
 
-A single pitch meets the share only at 1.62 um, which takes half of the M6
-tracks over the crossbar. The grid chosen is therefore a pitch of 1.8 um
-with every sixth strap kept over the crossbar region, which gives it
-10.8 um there, and ``flow/tile/4_pdn.tcl`` draws it. Its worst drop is
-5.87 mV (0.84%, 16% under the share), at the north edge band, and the crossbar region itself drops 3.3 mV. The crossbar loses
-40 M5 and 60 M6 tracks, against 32 and 48 for a plain 10.8 um grid. Keeping
-only every twelfth strap raises the crossbar to 8.4 mV, and a pitch of
-2.16 um leaves the edge bands at 7.1 mV.
+Static drop scales with current, so the specification's 3% per rail at
+1.25 times peak-workload power is 2.4% at workload power. The limit is
+split between the levels as given below, and each level aims about 10%
+under its share, because the sum has no margin of its own.
 
-Outside the crossbar the 1.8 um straps take about 22% of the M5 and 45% of
-the M6 tracks, estimated from the 1.62 um and 2.7 um grids. Whether the
-edge bands and PE quadrants still route with that is shown only by routing
-the tile. The M3 and M4 tracks under the via stacks are not counted.
+=====================================  ==========  ========  ==========
+Level                                  Share       mV        Aim (mV)
+=====================================  ==========  ========  ==========
+array (bumps to tile pins, own cells)  1.4%        9.8       8.8
+tile (tile pins to cells)              1.0%        7.0       6.3
+sum at workload power                  2.4%        16.8      15.1
+sum at 1.25 times workload power       3.0%        21.0      18.9
+=====================================  ==========  ========  ==========
 
-4. Sign-off feed points
-=======================
+The last sign-off runs left margin at both levels. The tile dropped 0.64%
+on VDD and 0.61% on VSS (run S4 on T7), and the array 1.04% on VDD and
+1.14% on VSS (run S5 on A5). The sum at 1.25 times the workload power
+was 1.48% on tile (1,1), VDD (A5 with S4 and S5), which leaves 1.52
+points of the 3% limit.
 
-Sign-off feeds the tile's own drop analysis at the M7 landings through
-``[power] sources`` in ``signoff/tile.toml``, so that the M6 between
-landings is counted at the tile level. The list is written by
-``flow/tile/power_sources.tcl`` from the tile's grid database
-(``make power-sources``), with one point per M7 strap over each M6 strap
-of its net. It must be written again whenever the grid changes.
+7. Drop on each tile instance
+=============================
 
-5. IR sum over the tile instances
-=================================
-
-Static drop adds over the two levels and scales with current. For every
-tile instance i and each rail, ``scripts/ir_sum.tcl`` checks
+For every tile instance i and each rail, ``scripts/ir_sum.tcl`` checks
 
   1.25 x (D_array,i + D_tile x P_i / P_named) <= 3% of 0.70 V = 21.0 mV
 
-where D_array,i is the worst drop among the voltages of instance i's pins in
-the array's sign-off ``ir/NET.voltage.csv``, D_tile is the worst drop in the
-tile's own sign-off output, P_i is the instance's workload power from run
-W1 and P_named is that of the power instance. ``make check-ir-sum`` runs it
-on the sign-off outputs of both levels, and fails when a file, a column, an
-instance or a voltage is missing. ``make check-ir-sum-cases`` runs it on the
-made-up inputs in ``tests/cases/ir_sum``: one that passes, one in which a
-tile passes with the power instance's power and fails with its own, and one
-without voltages at one tile's pins. Both failing cases must fail with
-exactly their listed findings.
+where D_array,i is the worst drop at instance i's pins in the array's
+sign-off output, D_tile the worst drop in the tile's own sign-off output,
+P_i the instance's workload power (``build/power/tiles.tsv``) and P_named
+that of the hottest instance, with whose activity the tile is analysed.
+``make check-ir-sum`` runs the check and writes the table below as
+``build/power/ir_table.txt``, whatever its verdict, and ``make ir-table``
+copies it into the hand-off. The check fails when a file, a column, an
+instance or a voltage is missing, and ``make check-ir-sum-cases`` shows it
+failing on made-up inputs in ``tests/cases/ir_sum``.
 
-The sum has been run only on the made-up inputs, because no sign-off IR
-output of the routed array exists yet.
+The table of the release run is given below. Array and tile columns are
+in mV at workload power, and the sum is in % of 0.70 V at 1.25 times it.
+The release run has not been made, so every figure is not yet measured.
 
-6. Limits of these figures
+========================  =====  ======  ======  ======  ======  ======  ======
+Instance                  Power  VDD     VDD     VDD     VSS     VSS     VSS
+                          (mW)   array   tile    sum     array   tile    sum
+========================  =====  ======  ======  ======  ======  ======  ======
+``g_row[0].g_col[0]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[0].g_col[1]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[1].g_col[0]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[1].g_col[1]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[2].g_col[0]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[2].g_col[1]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[3].g_col[0]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[3].g_col[1]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+array's own cells         --     n.m.    --      --      n.m.    --      --
+========================  =====  ======  ======  ======  ======  ======  ======
+
+n.m.: not yet measured. The table is filled from the release run's
+``build/power/ir_table.txt``, whose header names the sign-off outputs and
+power file that it was made from.
+
+8. Limits of these figures
 ==========================
 
-The figures come from a placed tile with placement parasitics, an ideal
-clock and propagated logic activity. The layer and via resistances are those
-of the platform's ``setRC.tcl``, while sign-off takes the kit's own, so the
-routed sign-off figure can differ. The edge bands set the worst drop, so a
-change to the port logic's power or to the bands' density moves it.
+The instance powers come from the placed tile with an ideal clock and
+propagated logic activity, so clock tree power is missing. Sign-off gave
+the hottest tile 21.6 mW at workload (S4), while the placed tile with the
+same activity reads about 49 mW. The IR sum uses only the ratio of the
+instance powers, but the array's own sign-off run draws every tile at the
+sign-off figure, so the array drop rests on that figure. The strap pitch
+study used the platform's layer resistances, while sign-off takes the
+kit's own.

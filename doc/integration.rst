@@ -1,0 +1,248 @@
+.. ===========================================================================
+.. integration.rst : placing and connecting the array in the chip
+.. ===========================================================================
+
+==================================
+Imperatriz-CGRA chip integration
+==================================
+
+1. Design
+=========
+
+The array (``cgra_array``) is delivered as a hard block with eight
+hardened tiles inside. It has no macro other than its tiles, takes its
+supply from the chip's bumps straight onto its own M9 straps, and uses
+every metal layer up to M9. The die carries 16 copies. Ports, formats and
+behaviour are given in the interface specification, and the supply grid
+in the grid description.
+
+``make handoff`` writes every file that the chip needs into
+``build/handoff``, each listed in ``manifest.txt`` with its size, checksum,
+the database or file it was made from and the script that made it. The
+files are listed below.
+
+=================================  ==========================================================
+File                               Contents
+=================================  ==========================================================
+``array/cgra_array.gds``           routed array with the tile GDS merged
+``array/cgra_array.lef``           abstract: outline, signal pins, VDD and VSS on the M9 straps
+``array/cgra_array_SS.lib``        timing model at SS, and the same at TT and FF
+``array/cgra_array_SS.spef``       extracted parasitics of the array's own nets, one per corner
+``array/cgra_array.v``             netlist, with the tile as a cell
+``array/cgra_array_func.sdc``      constraints of mode ``func``, and ``_shift`` for mode ``shift``
+``tile/cgra_tile.*``               the same views of the tile, for flat analysis
+``bump_map.txt``                   every bump site with its net, centre, pad and M9 straps
+``grid_tile.txt``,                 the grid as built, read from the final databases
+``grid_array.txt``
+``ir_table.txt``                   drop of every tile instance in top context
+``workload/``                      peak workload figures and one activity file per tile
+=================================  ==========================================================
+
+Each timing model is written in a session of its own, with ideal inputs
+(the SDC's ``set_driving_cell`` left out) and without derates, so the chip
+applies its own drivers and OCV. Each SDC is written in plain commands
+with its reference registers resolved, and needs none of the project's
+Tcl. The array's SDC in mode ``func`` is the flow's constraints with the
+case analysis that sign-off adds.
+
+2. Outline and placement
+========================
+
+2.1 Outline
+-----------
+
+The array is 275.400 um wide and 533.304 um high, and its origin is the
+lower left corner of that outline. Its tiles are 120.42 um square, in four
+rows of two, all in R0.
+
+2.2 Placement on the die
+------------------------
+
+The array's grid was built for bump sites at 25 + 50i um in x and
+25 + 50j um in y from its origin, VDD where i + j is even. On the die the
+sites lie on the same 50 um grid from the die's bump origin, VDD where the
+die's column plus row is even. A copy keeps the checkerboard over its own
+grid when it is placed in R0 with its origin at (50m, 50n) um from the
+die's bump origin and m + n even. The rule is given below.
+
+=====================  ===================================================
+Item                   Rule
+=====================  ===================================================
+orientation            R0 only
+origin                 (50m, 50n) um from the die's bump origin, m + n even
+period in x            a multiple of 100 um, at least 300 um (24.6 um gap)
+period in y            600 um (66.696 um gap), or 550 um (16.696 um gap)
+                       with alternate rows moved by 50 um in x
+=====================  ===================================================
+
+For example, 16 copies in four columns and four rows at 300 um by 600 um
+take 1,175.4 um by 2,333.304 um. Other orientations are not supported,
+because the grid, the bump map and the drop analysis were made for R0.
+
+2.3 Pads at the edges
+---------------------
+
+The bump sites that fall at the array's edges are listed below.
+
+=============  =======================  =====================================
+Edge           Sites                    Pad position
+=============  =======================  =====================================
+west           column 0, x = 25 um      pad from 17 um, wholly on the array
+south          row 0, y = 25 um         pad from 17 um, wholly on the array
+north          row 10, y = 525 um       pad to 533 um, 0.304 um inside the edge
+east           column 5, x = 275 um     pad from 267 um to 283 um, 7.6 um past
+                                        the 275.4 um edge
+=============  =======================  =====================================
+
+3. Power
+========
+
+3.1 Bumps
+---------
+
+The array has two supply nets, VDD (0.70 V at TT) and VSS, and no supply
+pins on its lower edges. Its 66 bump sites are counted below.
+
+==========================================  ========  ========  =====
+Sites                                       Columns   Rows      Count
+==========================================  ========  ========  =====
+VDD, pad wholly on the array                0 to 4    0 to 10   28
+VSS, pad wholly on the array                0 to 4    0 to 10   27
+pad past the east edge, left to the die     5         0 to 10   11
+==========================================  ========  ========  =====
+
+.. image:: images/bump_map_3_pdn.png
+   :width: 240
+
+The bump map over the array (``make bump-image`` on the array grid
+database of commit ``d78415d``, ``build/array/3_pdn.odb``): VDD pads in
+red, VSS pads in blue over their M9 straps, and the east column, which the
+die feeds, in outline.
+
+The array needs the following from the die:
+
+* a pad at each of the 55 sites on the array, with its vias to M9 only on
+  the straps of its own net that ``bump_map.txt`` lists for it, because
+  every pad also covers straps of the other net;
+* the 11 sites of column 5 fed at die level, with any via into the array's
+  M9 only on a strap of the pad's own net;
+* no die wiring on M8 or M9 over the array, and none on M7 over it except
+  through its pins.
+
+3.2 Power and drop
+------------------
+
+The peak power of the array and of each tile instance comes from the peak
+workload (workload description). The release run's figures are given below.
+
+=======================================  ===================  ==============================
+Figure                                   Release run          Last measured
+=======================================  ===================  ==============================
+array power at workload, TT              not yet measured     178.8 mW (S5 on A5)
+hottest tile instance                    not yet measured     21.6 mW (S4 on T7)
+array drop, VDD and VSS                  not yet measured     1.04% and 1.14% (S5)
+worst sum on a tile instance, 1.25 x     not yet measured     1.48%, tile (1,1), VDD (A5)
+=======================================  ===================  ==============================
+
+The drop of every tile instance is tabulated in the grid description,
+section 7.
+
+4. Pins
+=======
+
+The array's signal pins are grouped by edge below. West and east pins are
+on M4 and south pins on M5.
+
+========  =====  ================================================  ==========================
+Edge      Layer  Pins                                              Place
+========  =====  ================================================  ==========================
+west      M4     ``s_axis_*`` (ingress)                            middle half of the edge
+east      M4     ``m_axis_*`` (egress)                             middle half of the edge
+south     M5     ``core_clk``                                      under the vertical channel
+south     M5     ``stream_clk``                                    near the west end
+south     M5     ``core_rst_n``, ``stream_rst_n``, ``scan_en``,    placed against the cells
+                 ``scan_in[8:0]``, ``scan_out[8:0]``
+========  =====  ================================================  ==========================
+
+The exact positions are those of the abstract ``cgra_array.lef``.
+
+5. Clocks
+=========
+
+Both clocks enter on the south edge. ``core_clk`` (943 ps) clocks the tiles
+and the array's core logic, and ``stream_clk`` (1,250 ps) clocks the
+AXI4-Stream ports and the stream side of both FIFOs. They are asynchronous
+to each other. In mode ``shift`` both ports carry the 100 MHz shift clock.
+The trees are built inside the array, and the chip drives each port as an
+ideal clock at the pin. The figures of the built trees are given below.
+
+==========================================  ================  ===============================
+Figure                                      Release run       Last measured
+==========================================  ================  ===============================
+``core_clk`` insertion delay to tile pins   not yet measured  322.3 to 331.4 ps at SS (A3)
+spread of the eight tile clock pins         not yet measured  31.8 ps SS, 28.0 ps FF (A5)
+skew between adjacent tiles' mesh ports     not yet measured  36.0 ps at SS, flat (A5)
+``stream_clk`` port registers from mean     not yet measured  150 ps at SS (S5)
+==========================================  ================  ===============================
+
+6. Resets
+=========
+
+``core_rst_n`` and ``stream_rst_n`` are active low. Each is asserted
+asynchronously and released inside the array through a two-flop
+synchronizer, and each must be held low for at least 20 ns (16
+``stream_clk`` cycles, 21.2 ``core_clk`` cycles), from any cycle of either
+clock. A core reset alone keeps the AXI4-Stream protocol state, and a
+stream reset restarts the whole array (interface specification, sections
+2.2 and 2.3). The assertion path is bounded by a ``set_max_delay`` of
+943 ps from each reset port, and has no hold check.
+
+7. Scan
+=======
+
+``scan_en`` shifts every chain at once, with the 100 MHz shift clock on
+both clock ports. The chains are given below.
+
+=========  ==========  ===========  ================  ===========================================
+Chain      In          Out          Domain            Path
+=========  ==========  ===========  ================  ===========================================
+0 to 7     scan_in[c]  scan_out[c]  ``core_clk``      tile chain c mod 4 of the four tiles of
+                                                      column c / 4, rows 0 to 3, then the
+                                                      array's own segment
+8          scan_in[8]  scan_out[8]  ``stream_clk``    the array's stream-side flops
+=========  ==========  ===========  ================  ===========================================
+
+The 9 chains held 70,889 flops in run A5, of which each tile has 8,165 in
+four balanced chains (T7). The length of each chain in the release run is
+printed by ``make check-scan`` and is not yet measured.
+
+8. Port budgets
+===============
+
+The array's port budgets are given below. They are input and output
+delays from the mean clock arrival at the array's port registers, with a
+minimum of 0. In mode ``shift`` every port takes 5,000 ps.
+
+=====================================  ==============  ================================
+Ports                                  Clock           Budget in ``func``
+=====================================  ==============  ================================
+``s_axis_*``, ``m_axis_*``             ``stream_clk``  500 ps of 1,250 ps, in and out
+``scan_in[7:0]``, ``scan_out[7:0]``    ``core_clk``    471 ps
+``scan_in[8]``, ``scan_out[8]``        ``stream_clk``  625 ps
+``scan_en``                            ``core_clk``    471 ps
+``core_rst_n``, ``stream_rst_n``       asynchronous    ``set_max_delay`` 943 ps
+=====================================  ==============  ================================
+
+9. Open in this release
+=======================
+
+The design is not signed off. The following items stay open and are
+listed with their figures in ``signoff/pending``:
+
+* setup and hold of both levels in both modes, including the array's
+  scan ports and AXI4-Stream output hold;
+* the spread of the tile clock pins (20 ps planned) and the position of
+  the ``stream_clk`` port registers against the mean arrival;
+* the n-wells without a tap that sign-off finds inside the merged tiles;
+* the 11 bump sites past the east edge, which the array does not feed;
+* the figures of this release's run, marked not yet measured above.
