@@ -18,11 +18,14 @@ and M2 rails of every row. In the strips and channels the array has its
 own M5 and M6 straps and rails. M8 and M9 carry supply alone, and M7 is
 shared with the array's signals.
 
-Every figure in this document was read from the committed scripts
+Every figure in this document follows the committed scripts
 (``flow/tile/4_pdn.tcl``, ``flow/array/3_pdn.tcl`` and
-``flow/array/config.mk``) and checked against the grid databases with
+``flow/array/config.mk``) and was read from the grid databases by
 ``make grid-description``, which writes ``build/handoff/grid_tile.txt`` and
-``build/handoff/grid_array.txt``. Offsets are strap centres from the
+``build/handoff/grid_array.txt``. The databases were those of this
+release's build at commit ``d78415d``: the tile's ``4_pdn.odb`` and
+``5_place.odb``, which give the same grid, and the array's ``3_pdn.odb``
+built on the placed tile's views. Offsets are strap centres from the
 level's own origin (the lower left corner of its outline). Drop figures
 are at TT (0.70 V), the corner of sign-off's power check.
 
@@ -94,18 +97,18 @@ strips and channels, because the tiles block M1 to M6. The array's origin
 is the lower left corner of its outline (275.400 um by 533.304 um), and its
 core starts 0.432 um above it.
 
-=====  ==========  =========  ==========  ================  ================  ===================
-Layer  Direction   Width      Pitch       First VSS         First VDD         Over
-                   (um)       (um)        (um)              (um)
-=====  ==========  =========  ==========  ================  ================  ===================
-M1     horizontal  0.018      0.54        rows              rows              strips and channels
-M2     horizontal  0.018      0.54        rows              rows              strips and channels
-M5     vertical    0.120      5.4         0.300             0.492             strips and channels
-M6     horizontal  0.288      5.4         0.945             1.329             strips and channels
-M7     vertical    0.544      14.592      0.720             1.776             whole array
-M8     horizontal  1.800      6.25        8.245             5.120             whole array
-M9     vertical    1.800      6.25        7.8125            4.6875            whole array
-=====  ==========  =========  ==========  ================  ================  ===================
+=====  ==========  =========  ==========  =========  =========  =======  ===================
+Layer  Direction   Width      Pitch       First VSS  First VDD  Count    Over
+                   (um)       (um)        (um)       (um)       per net
+=====  ==========  =========  ==========  =========  =========  =======  ===================
+M1     horizontal  0.018      0.54        0.540      0.810      986      strips and channels
+M2     horizontal  0.018      0.54        0.540      0.810      986      strips and channels
+M5     vertical    0.120      5.4         0.300      0.492      51       strips and channels
+M6     horizontal  0.288      5.4         1.053      1.437      99       strips and channels
+M7     vertical    0.544      14.592      0.720      1.776      19       whole array
+M8     horizontal  1.800      6.25        8.353      5.228      84/85    whole array
+M9     vertical    1.800      6.25        7.813      4.688      43/44    whole array
+=====  ==========  =========  ==========  =========  =========  =======  ===================
 
 The M7 pitch is one ninth of the tile pitch in x (131.328 um), which is a
 multiple of 1.728 um, so both tile columns see the same M7 landings. M8
@@ -117,19 +120,23 @@ two cuts to the layer below.
 --------
 
 The via arrays between wide straps are given their own cut pitch, because
-the generator's default arrays break the V6 to V8 spacing rules. They are
-listed below.
+the generator's default arrays break the V6 to V8 spacing rules. The vias
+of the array grid are listed below, with their counts on VDD.
 
-=========  ======================================  =====================
-Layers     Where                                   Cut pitch
-=========  ======================================  =====================
-M1 to M2   rails in the strips and channels        generator's default
-M2 to M5   M5 straps on the rails                  generator's default
-M5 to M6   strips and channels                     generator's default
-M6 to M7   array M6 straps and tile M6 pins        0.078 um
-M7 to M8   everywhere                              0.078 um
-M8 to M9   everywhere                              0.114 um
-=========  ======================================  =====================
+=========  ======================================  ==================  ===========
+Layers     Where                                   Cut array           Count (VDD)
+=========  ======================================  ==================  ===========
+M1 to M2   rails in the strips and channels        along each rail     2,834
+M2 to M5   M5 straps on the rails                  as in the tile      7,782
+M5 to M6   strips and channels                     2 cuts              1,089
+M6 to M7   array M6 straps and tile M6 pins        7 x 4, 0.078 um     4,161
+M7 to M8   every crossing                          7 x 23, 0.078 um    1,615
+M8 to M9   every crossing                          16 x 16, 0.114 um   3,740
+=========  ======================================  ==================  ===========
+
+Every tile instance gets 465 M6 to M7 landings on each net, at the same
+eight M7 straps of each net (2.3). ``grid_array.txt`` lists the strap
+offsets of every instance and stops the hand-off if any two differ.
 
 4. Bump feed
 ============

@@ -7,10 +7,11 @@ HANDOFF_ORIGIN  := $(HANDOFF_DIR)/.origin
 HANDOFF_THREADS ?= 4
 CLEAN_DIRS      += $(HANDOFF_DIR)
 
-# Make reads this file before tile.mk and power.mk, so their folders are
-# named here in full. HANDOFF_TILE=build/tile_eco hands off the tile of the ECO, which
-# the array must then have merged (ARRAY_FINAL_VIEWS and ARRAY_FINAL_GDS).
-HANDOFF_TILE         ?= build/tile
+# The tile handed off is its last stage, the timing ECO, whose views and
+# GDS the array merges (ARRAY_FINAL_VIEWS and ARRAY_FINAL_GDS). The two
+# must name the same tile. Make reads this file before power.mk, so the
+# power folder is named here in full.
+HANDOFF_TILE         ?= $(TILE_ECO_DIR)
 HANDOFF_TILE_DB      ?= $(HANDOFF_TILE)/8_final.odb
 HANDOFF_TILE_GDS     ?= $(HANDOFF_TILE)/8_final.gds
 HANDOFF_TILE_NETLIST ?= $(HANDOFF_TILE)/8_final.v

@@ -14,17 +14,17 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("bump_map")
 
-# Drawing layers, back to front
+# Drawing layers, back to front. Tiles are drawn as outlines over the
+# straps.
 layers = {
-    "die":       (layout.layer(1, 0), 0x404040, 0x202020),
-    "tile":      (layout.layer(2, 0), 0x808080, 0x303030),
-    "m9_VDD":    (layout.layer(3, 0), 0xa04040, 0x602020),
-    "m9_VSS":    (layout.layer(4, 0), 0x4060a0, 0x203060),
+    "die":       (layout.layer(1, 0), 0x303030, 0x606060),
+    "m9_VDD":    (layout.layer(3, 0), 0x803030, 0x803030),
+    "m9_VSS":    (layout.layer(4, 0), 0x304a80, 0x304a80),
+    "tile":      (layout.layer(2, 0), 0xffffff, 0xffffff),
     "pad_VDD":   (layout.layer(5, 0), 0xff5030, 0xff5030),
     "pad_VSS":   (layout.layer(6, 0), 0x30a0ff, 0x30a0ff),
-    "pad_die":   (layout.layer(7, 0), 0xffffff, 0x000000),
+    "pad_die":   (layout.layer(7, 0), 0xffffff, 0xffffff),
 }
-
 
 def box(name, x0, y0, x1, y1):
     top.shapes(layers[name][0]).insert(db.DBox(x0, y0, x1, y1))
@@ -73,7 +73,8 @@ for name, (index, fill, frame) in layers.items():
     node.source = f"{layout.get_info(index).layer}/0@1"
     node.fill_color = fill
     node.frame_color = frame
-    node.dither_pattern = 1 if name == "pad_die" else 0
+    node.dither_pattern = 1 if name in ("tile", "pad_die") else 0
+    node.width = 2 if name in ("tile", "pad_die") else 1
     node.name = name
     view.insert_layer(view.end_layers(), node)
 

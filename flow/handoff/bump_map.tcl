@@ -2,9 +2,10 @@
 # bump_map.tcl : bump sites and the M9 straps under them
 # ============================================================================
 
-set database  $::env(BUMP_DB)
-set map_path  $::env(BUMP_MAP)
+set database   $::env(BUMP_DB)
+set map_path   $::env(BUMP_MAP)
 set shape_path $::env(BUMP_SHAPES)
+file mkdir [file dirname $map_path] [file dirname $shape_path]
 
 read_db $database
 
@@ -82,15 +83,17 @@ for {set column 0} {$first + $column * $pitch < $die_x} {incr column} {
     foreach strap [dict get $straps $net] {
       lassign $strap x_min x_max y_min y_max
       if {$x_min >= $left && $x_max <= $right && $y_min < $top && $y_max > $bottom} {
-        lappend under [format %.4f [ord::dbu_to_microns [expr {($x_min + $x_max) / 2}]]]
+        lappend under [format %.3f [ord::dbu_to_microns [expr {($x_min + $x_max) / 2}]]]
       }
     }
     if {$feed eq "array" && ![llength $under]} {
       error "bump_${column}_$row ($net) covers no M9 strap of its net"
     }
 
-    puts $map [format "%-11s %-4s %9.3f %9.3f %7.3f %-6s %s" bump_${column}_$row $net $x $y $pad $feed \
-      [expr {[llength $under] ? [join $under ,] : "-"}]]
+    if {![llength $under]} {
+      set under -
+    }
+    puts $map [format "%-11s %-4s %9.3f %9.3f %7.3f %-6s %s" bump_${column}_$row $net $x $y $pad $feed [join $under ,]]
     dict incr counts $feed
     if {$feed eq "array"} {
       dict incr counts $net
