@@ -115,7 +115,7 @@ pad past the east edge, left to the die     5         0 to 10   11
    :width: 240
 
 The bump map over the array (``make bump-image`` on the array grid
-database of commit ``d78415d``, ``build/array/3_pdn.odb``): VDD pads in
+database built at commit ``aba831f``, ``build/array/3_pdn.odb``): VDD pads in
 red, VSS pads in blue over their M9 straps, and the east column, which the
 die feeds, in outline.
 

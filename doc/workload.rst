@@ -67,10 +67,12 @@ model and the count of reports in each epoch.
 3. Figures
 ==========
 
-The figures of the workload are listed below, from ``make workload`` at
-commit ``d78415d`` on the frozen RTL. The power of each tile instance is
-its workload activity on the placed tile at TT (0.70 V), with an ideal
-clock, as ``flow/tile/power_tiles.tcl`` computes it.
+The figures of the workload are listed below. The run was made by
+``make workload-activity`` at commit ``93211c5``, whose RTL and testbench
+later commits leave unchanged. The power of each tile instance is its
+workload activity on the placed tile of this release's build
+(``5_place.odb``) at TT (0.70 V), with an ideal clock, as
+``flow/tile/power_tiles.tcl`` computes it (``make power-tiles``).
 
 =================================  ============  ==============
 Figure                             Goal          Measured
@@ -86,20 +88,25 @@ steady window and the eight generators' multipliers never do, so the
 lowest share would be 0%.
 
 Each instance's toggle count over the whole run and its power are given
-below, hottest first.
+below, hottest first. The eight instances draw 360.2 mW together.
 
 ============================  ===============  ==========
 Instance                      Toggles          Power (mW)
 ============================  ===============  ==========
-``g_row[1].g_col[1]``         202,316,383
-``g_row[2].g_col[1]``         195,740,983
-``g_row[0].g_col[1]``         192,495,725
-``g_row[1].g_col[0]``         191,048,795
-``g_row[2].g_col[0]``         178,598,315
-``g_row[0].g_col[0]``         177,858,638
-``g_row[3].g_col[1]``         165,348,313
-``g_row[3].g_col[0]``         155,587,136
+``g_row[1].g_col[1]``             202,316,383       49.08
+``g_row[0].g_col[1]``             192,495,725       48.08
+``g_row[1].g_col[0]``             191,048,795       47.49
+``g_row[2].g_col[1]``             195,740,983       47.29
+``g_row[0].g_col[0]``             177,858,638       45.10
+``g_row[2].g_col[0]``             178,598,315       43.76
+``g_row[3].g_col[1]``             165,348,313       40.64
+``g_row[3].g_col[0]``             155,587,136       38.73
 ============================  ===============  ==========
+
+The hottest instance, (1,1), is the one whose activity loads the tile's
+own IR analysis. Clock tree power is missing, because the placed tile has
+an ideal clock. Net switching is about 40% of each figure (19.38 mW of
+49.08 mW on (1,1)), and the rest is the cells' internal and leakage power.
 
 4. Activity files
 =================
