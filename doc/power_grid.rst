@@ -86,76 +86,7 @@ sources of ``signoff/tile.toml``, one point per M7 strap over each M6
 strap of its net, written by ``make power-sources``, so the M6 between
 landings is counted at the tile level.
 
-3. Array grid
-=============
-
-3.1 Layers
-----------
-
-The array's layers are given below. M1, M2, M5 and M6 exist only in the
-strips and channels, because the tiles block M1 to M6. The array's origin
-is the lower left corner of its outline (275.400 um by 533.304 um), and its
-core starts 0.432 um above it.
-
-=====  ==========  =========  ==========  =========  =========  =======  ===================
-Layer  Direction   Width      Pitch       First VSS  First VDD  Count    Over
-                   (um)       (um)        (um)       (um)       per net
-=====  ==========  =========  ==========  =========  =========  =======  ===================
-M1     horizontal  0.018      0.54        0.540      0.810      986      strips and channels
-M2     horizontal  0.018      0.54        0.540      0.810      986      strips and channels
-M5     vertical    0.120      5.4         0.300      0.492      51       strips and channels
-M6     horizontal  0.288      5.4         1.053      1.437      99       strips and channels
-M7     vertical    0.544      14.592      0.720      1.776      19       whole array
-M8     horizontal  1.800      6.25        8.353      5.228      84/85    whole array
-M9     vertical    1.800      6.25        7.813      4.688      43/44    whole array
-=====  ==========  =========  ==========  =========  =========  =======  ===================
-
-The M7 pitch is one ninth of the tile pitch in x (131.328 um), which is a
-multiple of 1.728 um, so both tile columns see the same M7 landings. M8
-and M9 run at an eighth of the bump pitch, each pair 1.325 um apart. The
-M8 and M9 straps stay under 1.805 um, the width at which they would need
-two cuts to the layer below.
-
-3.2 Vias
---------
-
-The via arrays between wide straps are given their own cut pitch, because
-the generator's default arrays break the V6 to V8 spacing rules. The vias
-of the array grid are listed below, with their counts on VDD.
-
-=========  ======================================  ==================  ===========
-Layers     Where                                   Cut array           Count (VDD)
-=========  ======================================  ==================  ===========
-M1 to M2   rails in the strips and channels        along each rail     2,834
-M2 to M5   M5 straps on the rails                  as in the tile      7,782
-M5 to M6   strips and channels                     2 cuts              1,089
-M6 to M7   array M6 straps and tile M6 pins        7 x 4, 0.078 um     4,161
-M7 to M8   every crossing                          7 x 23, 0.078 um    1,615
-M8 to M9   every crossing                          16 x 16, 0.114 um   3,740
-=========  ======================================  ==================  ===========
-
-Every tile instance gets 465 M6 to M7 landings on each net, at the same
-eight M7 straps of each net (2.3). ``grid_array.txt`` lists the strap
-offsets of every instance and stops the hand-off if any two differ.
-
-4. Bump feed
-============
-
-Bump sites lie at 25 + 50i um in x and 25 + 50j um in y from the array's
-origin, VDD where i + j is even, each with a 16 um square pad. The 55
-sites whose pads lie wholly on the array (28 VDD and 27 VSS, columns 0 to
-4 and rows 0 to 10) feed the grid. Each pad covers two M9 straps of its
-own net, 1.5625 um and 4.6875 um from its centre, on opposite sides (west
-and east for a VDD pad, east and west for a VSS pad). The 11 sites of
-column 5 (x = 275 um) reach past the east edge and are left to the die.
-``make bump-map`` writes the map from the array database, and the
-integration notes give the placement rule that keeps the checkerboard.
-
-Sign-off feeds each net only at its own pads, at four points 4 um apart
-along each M9 strap under the pad (the ``sources`` that
-``flow/array/3_pdn.tcl`` writes into ``signoff/array.toml``).
-
-5. Strap pitch
+3. Strap pitch
 ==============
 
 The tile pitch follows the strapping-period method of the FlexiVia ROM
@@ -186,6 +117,75 @@ pitch meets the tile's share only at 1.62 um, at half of the M6 tracks over
 the crossbar. The 1.8 um grid thinned to 10.8 um over the crossbar drops
 5.87 mV (0.84%) at the north edge band and takes 40 M5 and 60 M6 crossbar
 tracks, so it was built.
+
+4. Array grid
+=============
+
+4.1 Layers
+----------
+
+The array's layers are given below. M1, M2, M5 and M6 exist only in the
+strips and channels, because the tiles block M1 to M6. The array's origin
+is the lower left corner of its outline (275.400 um by 533.304 um), and its
+core starts 0.432 um above it.
+
+=====  ==========  =========  ==========  =========  =========  =======  ===================
+Layer  Direction   Width      Pitch       First VSS  First VDD  Count    Over
+                   (um)       (um)        (um)       (um)       per net
+=====  ==========  =========  ==========  =========  =========  =======  ===================
+M1     horizontal  0.018      0.54        0.540      0.810      986      strips and channels
+M2     horizontal  0.018      0.54        0.540      0.810      986      strips and channels
+M5     vertical    0.120      5.4         0.300      0.492      51       strips and channels
+M6     horizontal  0.288      5.4         1.053      1.437      99       strips and channels
+M7     vertical    0.544      14.592      0.720      1.776      19       whole array
+M8     horizontal  1.800      6.25        8.353      5.228      84/85    whole array
+M9     vertical    1.800      6.25        7.813      4.688      43/44    whole array
+=====  ==========  =========  ==========  =========  =========  =======  ===================
+
+The M7 pitch is one ninth of the tile pitch in x (131.328 um), which is a
+multiple of 1.728 um, so both tile columns see the same M7 landings. M8
+and M9 run at an eighth of the bump pitch, each pair 1.325 um apart. The
+M8 and M9 straps stay under 1.805 um, the width at which they would need
+two cuts to the layer below.
+
+4.2 Vias
+--------
+
+The via arrays between wide straps are given their own cut pitch, because
+the generator's default arrays break the V6 to V8 spacing rules. The vias
+of the array grid are listed below, with their counts on VDD.
+
+=========  ======================================  ==================  ===========
+Layers     Where                                   Cut array           Count (VDD)
+=========  ======================================  ==================  ===========
+M1 to M2   rails in the strips and channels        along each rail     2,834
+M2 to M5   M5 straps on the rails                  as in the tile      7,782
+M5 to M6   strips and channels                     2 cuts              1,089
+M6 to M7   array M6 straps and tile M6 pins        7 x 4, 0.078 um     4,161
+M7 to M8   every crossing                          7 x 23, 0.078 um    1,615
+M8 to M9   every crossing                          16 x 16, 0.114 um   3,740
+=========  ======================================  ==================  ===========
+
+Every tile instance gets 465 M6 to M7 landings on each net, at the same
+eight M7 straps of each net (2.3). ``grid_array.txt`` lists the strap
+offsets of every instance and stops the hand-off if any two differ.
+
+5. Bump feed
+============
+
+Bump sites lie at 25 + 50i um in x and 25 + 50j um in y from the array's
+origin, VDD where i + j is even, each with a 16 um square pad. The 55
+sites whose pads lie wholly on the array (28 VDD and 27 VSS, columns 0 to
+4 and rows 0 to 10) feed the grid. Each pad covers two M9 straps of its
+own net, 1.5625 um and 4.6875 um from its centre, on opposite sides (west
+and east for a VDD pad, east and west for a VSS pad). The 11 sites of
+column 5 (x = 275 um) reach past the east edge and are left to the die.
+``make bump-map`` writes the map from the array database, and the
+integration notes give the placement rule that keeps the checkerboard.
+
+Sign-off feeds each net only at its own pads, at four points 4 um apart
+along each M9 strap under the pad (the ``sources`` that
+``flow/array/3_pdn.tcl`` writes into ``signoff/array.toml``).
 
 6. Drop budget
 ==============
