@@ -183,7 +183,18 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/
 # ----------------------------------------------------------------------------
 .PHONY: handoff handoff-tile handoff-array bump-map bump-image grid-description ir-table workload-activity workload
 
-handoff: $(HANDOFF_DIR)/manifest.txt ## GDS, views, bump map, grid, IR table and workload of both levels, with a manifest
+# The array is built by array-final on the final tile's views, and the
+# files are then collected with the same views named, so that make finds
+# every stage of the array up to date instead of building it again on the
+# placed tile's views.
+HANDOFF_FINAL = HANDOFF_TILE=$(patsubst %/,%,$(dir $(ARRAY_FINAL_GDS))) HANDOFF_TILE_VIEWS=$(ARRAY_FINAL_VIEWS) \
+  ARRAY_TILE_LEF=$(ARRAY_FINAL_VIEWS)/cgra_tile.lef ARRAY_TILE_LIBS=$(ARRAY_FINAL_VIEWS)/cgra_tile_SS.lib \
+  ARRAY_TILE_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(ARRAY_FINAL_VIEWS)/cgra_tile_$(corner).lib)" \
+  ARRAY_TILE_GDS=$(ARRAY_FINAL_GDS)
+
+handoff: ## GDS, views, bump map, grid, IR table and workload of both levels, with a manifest
+	$(MAKE) --no-print-directory array-final
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/manifest.txt $(HANDOFF_FINAL)
 
 handoff-tile: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TILE_FILES)) ## tile GDS, LEF, Liberty, SPEF, netlist and SDC by mode
 
