@@ -58,8 +58,9 @@ HANDOFF_TILE_COPIES := tile/cgra_tile.gds:$(HANDOFF_TILE_GDS):make-tile-final \
                        tile/cgra_tile.v:$(HANDOFF_TILE_NETLIST):flow/tile/8_finish.tcl \
                        tile/cgra_tile.lef:$(HANDOFF_TILE_VIEWS)/cgra_tile.lef:flow/tile/views.tcl \
                        $(foreach corner,$(HANDOFF_CORNERS), \
-                         tile/cgra_tile_$(corner).lib:$(HANDOFF_TILE_VIEWS)/cgra_tile_$(corner).lib:flow/tile/views.tcl \
-                         tile/cgra_tile_$(corner).spef:$(HANDOFF_TILE_VIEWS)/cgra_tile_$(corner).spef:flow/tile/views.tcl)
+                         tile/cgra_tile_$(corner).lib:$(HANDOFF_TILE_VIEWS)/cgra_tile_$(corner).lib:flow/tile/views.tcl) \
+                       $(if $(filter extracted,$(HANDOFF_PARASITICS)),$(foreach corner,$(HANDOFF_CORNERS), \
+                         tile/cgra_tile_$(corner).spef:$(HANDOFF_TILE_VIEWS)/cgra_tile_$(corner).spef:flow/tile/views.tcl))
 
 $(foreach copy,$(HANDOFF_TILE_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))),$(word 3,$(subst :, ,$(copy))))))
 
