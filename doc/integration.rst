@@ -115,7 +115,8 @@ pad past the east edge, left to the die     5         0 to 10   11
    :width: 240
 
 The bump map over the array (``make bump-image`` on the array grid
-database built at commit ``aba831f``, ``build/array/3_pdn.odb``): VDD pads in
+database built at commit ``2489108`` on the placed tile's views,
+``build/array/3_pdn.odb``): VDD pads in
 red, VSS pads in blue over their M9 straps, and the east column, which the
 die feeds, in outline.
 
@@ -151,20 +152,27 @@ section 7.
 =======
 
 The array's signal pins are grouped by edge below. West and east pins are
-on M4 and south pins on M5.
+on M4 and south pins on M5. The clock pins are placed by the floorplan
+stage, and the others by the placement stage against the cells that they
+serve, within the regions named. The spans are those of the array placed
+at commit ``2489108`` on the placed tile's views (``4_place.odb``), and
+the pins stay where placement put them.
 
-========  =====  ================================================  ==========================
-Edge      Layer  Pins                                              Place
-========  =====  ================================================  ==========================
-west      M4     ``s_axis_*`` (ingress)                            middle half of the edge
-east      M4     ``m_axis_*`` (egress)                             middle half of the edge
-south     M5     ``core_clk``                                      under the vertical channel
-south     M5     ``stream_clk``                                    near the west end
-south     M5     ``core_rst_n``, ``stream_rst_n``, ``scan_en``,    placed against the cells
-                 ``scan_in[8:0]``, ``scan_out[8:0]``
-========  =====  ================================================  ==========================
+========  =====  ==================================  ===========================  =============================
+Edge      Layer  Pins                                Region                       Span in the placed array (um)
+========  =====  ==================================  ===========================  =============================
+west      M4     ``s_axis_*`` (148)                  middle half of the edge      y 206.748 to 324.444
+east      M4     ``m_axis_*`` (154)                  middle half of the edge      y 210.588 to 325.980
+south     M5     ``core_clk``                        under the vertical channel   x 137.532
+south     M5     ``stream_clk``                      west end                     x 2.988
+south     M5     ``scan_en``, ``scan_in[8:0]``,      anywhere on the edge         x 0.732 to 168.924
+                 ``scan_out[8:0]``, ``core_rst_n``,
+                 ``stream_rst_n``
+========  =====  ==================================  ===========================  =============================
 
-The exact positions are those of the abstract ``cgra_array.lef``.
+The abstract ``cgra_array.lef`` gives the exact position of every pin. Its
+VDD and VSS pins are the M9 straps, with the grid's short stubs at the
+outline on M1, M2, M6 and M8.
 
 5. Clocks
 =========

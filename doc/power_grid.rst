@@ -24,7 +24,7 @@ Every figure in this document follows the committed scripts
 ``make grid-description``, which writes ``build/handoff/grid_tile.txt`` and
 ``build/handoff/grid_array.txt``. The databases were the tile's
 ``4_pdn.odb`` and ``5_place.odb`` of this release's build, which give the
-same grid, and the array's ``3_pdn.odb``, built at commit ``aba831f`` on
+same grid, and the array's ``3_pdn.odb``, built at commit ``2489108`` on
 that tile's placed views. Offsets are strap centres from the
 level's own origin (the lower left corner of its outline). Drop figures
 are at TT (0.70 V), the corner of sign-off's power check.
