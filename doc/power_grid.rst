@@ -18,16 +18,16 @@ and M2 rails of every row. In the strips and channels the array has its
 own M5 and M6 straps and rails. M8 and M9 carry supply alone, and M7 is
 shared with the array's signals.
 
-Every figure in this document follows the committed scripts
+The figures of sections 2 and 4 follow the committed scripts
 (``flow/tile/4_pdn.tcl``, ``flow/array/3_pdn.tcl`` and
-``flow/array/config.mk``) and was read from the grid databases by
-``make grid-description``, which writes ``build/handoff/grid_tile.txt`` and
-``build/handoff/grid_array.txt``. The databases were the tile's
+``flow/array/config.mk``) and were read from the grid databases by
+``make grid-description``, which writes ``build/handoff/grid_tile.txt``
+and ``build/handoff/grid_array.txt``. The databases were the tile's
 ``4_pdn.odb`` and ``5_place.odb`` of this release's build, which give the
 same grid, and the array's ``3_pdn.odb``, built at commit ``2489108`` on
-that tile's placed views. Offsets are strap centres from the
-level's own origin (the lower left corner of its outline). Drop figures
-are at TT (0.70 V), the corner of sign-off's power check.
+that tile's placed views. Offsets are strap centres from the level's own
+origin (the lower left corner of its outline). Drop figures are at TT
+(0.70 V), the corner of sign-off's power check.
 
 2. Tile grid
 ============
@@ -229,20 +229,23 @@ failing on made-up inputs in ``tests/cases/ir_sum``.
 
 The table of the release run is given below. Array and tile columns are
 in mV at workload power, and the sum is in % of 0.70 V at 1.25 times it.
-The release run has not been made, so every figure is not yet measured.
+The powers are those of the peak workload on the placed tile of this
+release's build (workload description, section 3). The drops need the
+sign-off runs of the routed levels, which have not been made, so they are
+not yet measured.
 
 ========================  =====  ======  ======  ======  ======  ======  ======
 Instance                  Power  VDD     VDD     VDD     VSS     VSS     VSS
                           (mW)   array   tile    sum     array   tile    sum
 ========================  =====  ======  ======  ======  ======  ======  ======
-``g_row[0].g_col[0]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[0].g_col[1]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[1].g_col[0]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[1].g_col[1]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[2].g_col[0]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[2].g_col[1]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[3].g_col[0]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[3].g_col[1]``     n.m.   n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[0].g_col[0]``     45.10  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[0].g_col[1]``     48.08  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[1].g_col[0]``     47.49  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[1].g_col[1]``     49.08  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[2].g_col[0]``     43.76  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[2].g_col[1]``     47.29  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[3].g_col[0]``     38.73  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[3].g_col[1]``     40.64  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
 array's own cells         --     n.m.    --      --      n.m.    --      --
 ========================  =====  ======  ======  ======  ======  ======  ======
 
