@@ -15,7 +15,7 @@ levels: the tile, a hardened partition placed eight times, and the array,
 which holds the tiles, the AXI4-Stream ingress and egress and the epoch and
 drain controller. There are no macros other than the tile. The die carries
 16 arrays. Ports, formats and behaviour are given in the interface
-specification (``doc/interface.rst``).
+specification.
 
 The levels and their planned sizes are listed below. Sizes count placed
 standard cells after timing repair, without tap and filler cells.
@@ -325,12 +325,8 @@ derived by the strap-period method of the FlexiVia ROM compiler paper (the
 trade of ground bounce against strap period and area efficiency), from the
 placed tile's current map.
 
-The first routed array (run A4, fed at the bump pads, with every tile
-drawing 20.94 mW) drops 1.99% on VDD and 1.73% on VSS, over the array's
-1.4% share. The sum over the two levels, with the tile's drop on its
-earlier 10.8 um grid scaled by each instance's power, is 4.61% at 1.25
-times workload power on tile (1,1), against 3%. Both figures come before
-the tile's 1.8 um grid was built.
+The grid as built, the drop of each level and the sum on every tile
+instance are given in the grid description, sections 2 to 7.
 
 7. Scan
 =======
