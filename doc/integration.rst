@@ -100,8 +100,8 @@ east           column 5, x = 275 um     pad from 267 um to 283 um, 7.6 um past
 3.1 Bumps
 ---------
 
-The array has two supply nets, VDD (0.70 V at TT) and VSS, and no supply
-pins on its lower edges. Its 66 bump sites are counted below.
+The array has two supply nets, VDD (0.70 V at TT) and VSS, whose pins are
+the M9 straps under the bumps. Its 66 bump sites are counted below.
 
 ==========================================  ========  ========  =====
 Sites                                       Columns   Rows      Count
@@ -111,14 +111,30 @@ VSS, pad wholly on the array                0 to 4    0 to 10   27
 pad past the east edge, left to the die     5         0 to 10   11
 ==========================================  ========  ========  =====
 
+The map by column is given below. Site (i, j) lies at x = 25 + 50i um and
+y = 25 + 50j um (j = 0 to 10), and carries VDD where i + j is even. The
+last two columns give the centres of the M9 straps of the pad's own net
+that lie wholly under it, to which the pad's vias must land.
+
+======  =======  ======  ========================  ========================
+Column  x (um)   Feed    VDD pad, M9 straps (um)   VSS pad, M9 straps (um)
+======  =======  ======  ========================  ========================
+0       25       array   23.438, 29.688            20.313, 26.563
+1       75       array   73.438, 79.688            70.313, 76.563
+2       125      array   123.438, 129.688          120.313, 126.563
+3       175      array   173.438, 179.688          170.313, 176.563
+4       225      array   223.438, 229.688          220.313, 226.563
+5       275      die     273.438                   270.313
+======  =======  ======  ========================  ========================
+
 .. image:: images/bump_map_3_pdn.png
    :width: 240
 
 The bump map over the array (``make bump-image`` on the array grid
-database built at commit ``2489108`` on the placed tile's views,
-``build/array/3_pdn.odb``): VDD pads in
-red, VSS pads in blue over their M9 straps, and the east column, which the
-die feeds, in outline.
+database ``build/array/3_pdn.odb``, built at commit ``2489108`` on the
+placed tile's views): VDD pads in red, VSS pads in blue over their M9
+straps, tile outlines in white, and the east column, which the die feeds,
+in outline.
 
 The array needs the following from the die:
 
@@ -127,8 +143,8 @@ The array needs the following from the die:
   every pad also covers straps of the other net;
 * the 11 sites of column 5 fed at die level, with any via into the array's
   M9 only on a strap of the pad's own net;
-* no die wiring on M8 or M9 over the array, and none on M7 over it except
-  through its pins.
+* no die wiring over the array on any layer, because the array uses M1 to
+  M9 everywhere.
 
 3.2 Power and drop
 ------------------
