@@ -264,3 +264,19 @@ instance powers, but the array's own sign-off run draws every tile at the
 sign-off figure, so the array drop rests on that figure. The strap pitch
 study used the platform's layer resistances, while sign-off takes the
 kit's own.
+
+The array drop at the higher figure was estimated on the placed array of
+this build (``make array-ir`` on ``4_place.odb``, every tile at 50.3 mW,
+the array's own cells at vectorless activity, placement parasitics). The
+summary is given below.
+
+=====  ==================  ==================
+Net    At the tile pins    At the array cells
+=====  ==================  ==================
+VDD    7.69 mV (1.10%)     11.94 mV (1.71%)
+VSS    7.75 mV (1.11%)     10.55 mV (1.51%)
+=====  ==================  ==================
+
+The tile pins stay within the array's 1.4% share, while the worst of the
+array's own cells exceeds it. Sign-off's figure for the release will
+depend on the tile power that ``signoff/array.toml`` names.
