@@ -278,5 +278,9 @@ VSS    7.75 mV (1.11%)     10.55 mV (1.51%)
 =====  ==================  ==================
 
 The tile pins stay within the array's 1.4% share, while the worst of the
-array's own cells exceeds it. Sign-off's figure for the release will
-depend on the tile power that ``signoff/array.toml`` names.
+array's own cells exceeds it. Those cells sit in the east strip beside
+the egress (x near 266 um, y near 276 um), next to the column of pads
+that the die feeds and the array does not, so their drop would fall if
+the die connected those pads to the array's M9, which has not been
+analysed. Sign-off's figure for the release will depend on the tile
+power that ``signoff/array.toml`` names.
