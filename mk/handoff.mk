@@ -212,3 +212,18 @@ ir-table: $(HANDOFF_DIR)/ir_table.txt ## array and scaled tile drop of every til
 workload-activity: power-activity ## peak workload run: SAIF of every tile instance, for power and IR
 
 workload: $(HANDOFF_DIR)/workload/figures.txt ## peak workload figures, activity files and power of every tile instance
+
+# The made-up folder holds one file with its origin, one without, and
+# misses a third. The manifest must refuse it with exactly those two.
+.PHONY: handoff-manifest-case
+
+handoff-manifest-case: ## the manifest on a made-up hand-off with missing files
+	@mkdir -p $(HANDOFF_DIR)/cases
+	@if tclsh flow/handoff/manifest.tcl tests/cases/handoff $(HANDOFF_DIR)/cases/manifest.txt present.txt orphan.txt absent.txt \
+	     > $(HANDOFF_DIR)/cases/manifest.log 2>&1; then \
+	  cat $(HANDOFF_DIR)/cases/manifest.log; echo "handoff-manifest-case: the manifest accepted missing files"; exit 1; \
+	fi
+	@grep 'is missing' $(HANDOFF_DIR)/cases/manifest.log > $(HANDOFF_DIR)/cases/manifest.fails || true
+	@diff -u tests/cases/handoff/fails $(HANDOFF_DIR)/cases/manifest.fails \
+	  || { echo "handoff-manifest-case: other findings than expected"; exit 1; }
+	@echo "handoff-manifest-case: PASS, the manifest fails as it must"
