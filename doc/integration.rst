@@ -38,6 +38,10 @@ File                               Contents
 ``workload/``                      peak workload figures and one activity file per tile
 =================================  ==========================================================
 
+The target builds both levels to GDS when they are missing, but takes the
+drop of each level from the sign-off runs (``make signoff``), so the IR
+table, and with it the hand-off, fails until those runs have been made.
+
 Each timing model is written in a session of its own, with ideal inputs
 (the SDC's ``set_driving_cell`` left out) and without derates, so the chip
 applies its own drivers and OCV. Each SDC is written in plain commands

@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/$(1): $(2)
 	$$(call handoff_origin,$(1),$(2),$(3))
 endef
 
-HANDOFF_TILE_COPIES := tile/cgra_tile.gds:$(HANDOFF_TILE_GDS):make-tile-final \
+HANDOFF_TILE_COPIES := tile/cgra_tile.gds:$(HANDOFF_TILE_GDS):def2stream.py \
                        tile/cgra_tile.v:$(HANDOFF_TILE_NETLIST):flow/tile/8_finish.tcl \
                        tile/cgra_tile.lef:$(HANDOFF_TILE_VIEWS)/cgra_tile.lef:flow/tile/views.tcl \
                        $(foreach corner,$(HANDOFF_CORNERS), \
@@ -160,21 +160,27 @@ $(HANDOFF_DIR)/ir_table.txt: FORCE
 # The workload run of the testbench with a SAIF dump, split into one
 # activity file per tile instance (power-activity), its figures, and each
 # instance's power on the placed tile (power-tiles).
+HANDOFF_ACTIVITY := $(foreach row,0 1 2 3,$(foreach column,0 1,g_row_$(row)__g_col_$(column)__u_tile.saif))
+
 $(HANDOFF_DIR)/workload/figures.txt: $(HANDOFF_POWER)/activity/toggles.tsv $(HANDOFF_POWER)/tiles.tsv
 	@mkdir -p $(@D)
 	@{ echo "# Peak workload (+test=workload), written by mk/handoff.mk at commit $$(git rev-parse --short HEAD)"; \
 	   grep '^FIGURE' $(HANDOFF_POWER)/bench/workload.log; \
 	   echo "# power per tile instance in mW at TT, from $(POWER_DB)"; \
 	   grep -v '^#' $(HANDOFF_POWER)/tiles.tsv; } > $@
-	cp $(HANDOFF_POWER)/activity/*.saif $(@D)/
 	@cat $@
 	$(call handoff_origin,workload/figures.txt,$(HANDOFF_POWER)/bench/workload.log,tb/cgra_array_tb.sv)
+	@for file in $(HANDOFF_ACTIVITY); do \
+	  cp $(HANDOFF_POWER)/activity/$$file $(@D)/$$file; \
+	  mkdir -p $(HANDOFF_ORIGIN)/workload; \
+	  echo "$(HANDOFF_POWER)/bench/workload.saif flow/tile/power_saif.tcl" > $(HANDOFF_ORIGIN)/workload/$$file; \
+	done
 
 # ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
 HANDOFF_FILES := $(HANDOFF_TILE_FILES) $(HANDOFF_ARRAY_FILES) bump_map.txt grid_tile.txt grid_array.txt ir_table.txt \
-                 workload/figures.txt
+                 workload/figures.txt $(addprefix workload/,$(HANDOFF_ACTIVITY))
 
 $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/handoff/manifest.tcl
 	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $@ $(HANDOFF_FILES)

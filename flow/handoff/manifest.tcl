@@ -42,9 +42,9 @@ set out [open $manifest_path w]
 puts $out "# Hand-off of Imperatriz-CGRA, written by flow/handoff/manifest.tcl"
 puts $out "# commit $commit, [clock format [clock seconds] -format "%Y-%m-%d %H:%M UTC" -gmt 1]"
 puts $out "# stage: the database or file each one was made from, dated by its last change"
-puts $out [format "%-26s %12s %-16s %-12s %-17s %-40s %s" file bytes sha256 stage date source made_by]
+puts $out [format "%-40s %10s %-16s %-12s %-17s %-40s %s" file bytes sha256 stage date source made_by]
 foreach row $rows {
-  puts $out [format "%-26s %12d %-16s %-12s %-17s %-40s %s" {*}$row]
+  puts $out [format "%-40s %10d %-16s %-12s %-17s %-40s %s" {*}$row]
 }
 close $out
 puts "manifest: [llength $rows] files listed in $manifest_path"
