@@ -14,7 +14,7 @@ proc um {value} {
   return [format %.4f [ord::dbu_to_microns $value]]
 }
 
-# Most frequent value of a list, and the largest
+# Most frequent value of a list
 proc mode_of {values} {
   set counts [dict create]
   foreach value $values {
