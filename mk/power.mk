@@ -117,15 +117,20 @@ check-ir-sum: $(POWER_DIR)/tiles.tsv ## array plus scaled tile drop against 3% o
 
 # The made-up cases must give exactly their findings: one clean, one tile
 # over the limit with its own power, and one without voltages at its pins.
+# Each case's table must carry its verdict.
 check-ir-sum-cases: ## the IR sum on made-up inputs, including its failures
 	@mkdir -p $(POWER_DIR)
 	$(IR_SUM) -array $(IR_SUM_CASES)/pass/array -tile $(IR_SUM_CASES)/pass/tile \
-	  -power $(IR_SUM_CASES)/pass/instances.tsv -named '$(IR_SUM_NAMED)'
+	  -power $(IR_SUM_CASES)/pass/instances.tsv -named '$(IR_SUM_NAMED)' -table $(POWER_DIR)/ir_sum_pass.table
+	@grep -q '^# verdict PASS' $(POWER_DIR)/ir_sum_pass.table || { echo "ir_sum wrote no PASS table on the pass case"; exit 1; }
 	@for case in over missing; do \
 	  if $(IR_SUM) -array $(IR_SUM_CASES)/$$case/array -tile $(IR_SUM_CASES)/$$case/tile \
-	       -power $(IR_SUM_CASES)/$$case/instances.tsv -named '$(IR_SUM_NAMED)' > $(POWER_DIR)/ir_sum_$$case.txt 2>&1; then \
+	       -power $(IR_SUM_CASES)/$$case/instances.tsv -named '$(IR_SUM_NAMED)' \
+	       -table $(POWER_DIR)/ir_sum_$$case.table > $(POWER_DIR)/ir_sum_$$case.txt 2>&1; then \
 	    cat $(POWER_DIR)/ir_sum_$$case.txt; echo "ir_sum passed the $$case case"; exit 1; \
 	  fi; \
+	  grep -q '^# verdict FAIL' $(POWER_DIR)/ir_sum_$$case.table \
+	    || { echo "ir_sum wrote no FAIL table on the $$case case"; exit 1; }; \
 	  grep '^FAIL' $(POWER_DIR)/ir_sum_$$case.txt > $(POWER_DIR)/ir_sum_$$case.fails || true; \
 	  if ! diff -u $(IR_SUM_CASES)/$$case/fails $(POWER_DIR)/ir_sum_$$case.fails; then \
 	    echo "ir_sum gave other findings than expected on the $$case case"; exit 1; \
