@@ -67,9 +67,9 @@ model and the count of reports in each epoch.
 3. Figures
 ==========
 
-The figures of the workload are listed below. The run was made by
-``make workload-activity`` at commit ``93211c5``, whose RTL and testbench
-later commits leave unchanged. The power of each tile instance is its
+The figures of the workload are listed below. The run was made by the
+rule that ``make workload-activity`` names (``power-activity``) at commit
+``93211c5``, whose RTL and testbench later commits leave unchanged. The power of each tile instance is its
 workload activity on the placed tile of this release's build
 (``5_place.odb``) at TT (0.70 V), with an ideal clock, as
 ``flow/tile/power_tiles.tcl`` computes it (``make power-tiles``).
