@@ -492,9 +492,12 @@ module cgra_pe
   // holding one: a firing in flight, a pending end token, or a slot with no
   // token operand. Counting an idle cur would report a third live tag as
   // soon as a PE passes the end of an epoch that is still live downstream.
+  // While the slots are written, active and generator already follow the
+  // new program but cur keeps the old tag until the commit, so cur is not
+  // counted then.
   logic cur_live;
 
-  assign cur_live = active && (x1_valid || x2_valid || pending || generator);
+  assign cur_live = active && !loading && (x1_valid || x2_valid || pending || generator);
 
   always_comb begin
     live_tags = result_tags;

@@ -1,26 +1,28 @@
 .. ===========================================================================
-.. rtl_freeze.rst : RTL freeze at commit 00af862
+.. rtl_freeze.rst : RTL freeze and the changes after it
 .. ===========================================================================
 
 ==========
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``00af862``. Two changes were made after the
-first routed tile and the first tile sign-off run, each for a failure that
-a run or a test showed. Later RTL changes need a reason from a report, a
-review finding or a failing test.
+The RTL was frozen at commit ``00af862``. Two changes were made before the
+freeze, after the first routed tile and the first tile sign-off run, and
+one after it, each for a failure that a run or a test showed. Later RTL
+changes need a reason from a report, a review finding or a failing test.
 
 1. Changes
 ==========
 
-The two changes are listed below.
+The three changes are listed below.
 
 ======================  ===============================  ========================================
 Unit                    Failure                          Change
 ======================  ===============================  ========================================
 ``cgra_pe``             bench run ``reload_idle``        route union registered at the commit
 ``cgra_tile``           setup at SS, ``sideband_error``  switch error registered before the flag
+``cgra_pe``             bench run ``stale_tag``          a PE under load leaves its old tag out
+                        (after the freeze)               of ``sideband_live_tags``
 ======================  ===============================  ========================================
 
 1.1 Route union of a reloaded PE
@@ -66,6 +68,28 @@ sticky error flag:
 The next endpoint missed by 3.5 ps. The switch's error is now registered
 once before it joins ``sideband_error``, which reports an overflow one
 cycle later. The specification gives no cycle for the flag.
+
+1.3 Stale tag of a PE under load
+--------------------------------
+
+An idle PE that is given a generator slot while its slots are written
+follows the new program in ``active`` and ``generator`` at once, but keeps
+its old ``cur`` tag until the commit. Its live-tag term then reported the
+old tag as live, and with the new epoch held and the next already live the
+controller saw three live tags and raised the array error. The directed
+bench run ``stale_tag`` shows it in tile (1,1):
+
+::
+
+  TAGDBG 293.5 ctl_live 1101 err 0 | pe2 cur 0 load 1 act 1 gen 1 live 0001
+  TAGDBG 294.5 ctl_live 1101 err 1 | pe2 cur 0 load 1 act 1 gen 1 live 0001
+  BENCH FAIL: 6.4: array error flag m_axis_tuser[6] set
+
+A PE under load (``loading``) no longer counts its ``cur`` tag, as section
+4.9 of the interface specification states. With the change ``stale_tag``,
+``workload`` (link rate and multiplier share 100%), ``reload``,
+``reload_idle``, ``programs_traffic`` and ``operands`` pass at seed 1.
+Tile runs from T10 on carry it. Run T9 was built before it.
 
 2. Checks at the freeze
 =======================
