@@ -53,16 +53,20 @@ runs S4 (tile) and S5 (array) judged them.
 
 ## Test command
 
-`make ci` runs what CI runs (`.ci/run` calls it): the lock, design and
-bench checks of `signoff` for both levels, mutants on the array (whose draw
-covers the tile's modules), the tile flow through global placement with its
-constraint and supply checks, the array flow through placement on views of
-the globally placed tile, `signoff run --early` on the tile's placed
-database and on the array's synthesized netlist (the placed array's scan
-segments follow tile chains that the globally placed tile does not have
-yet), and
-`scripts/check_floorplan.tcl` on both levels and on a broken case that it
-must reject. `make model` runs the Murphi models outside CI.
+`make ci` runs what CI runs (`.ci/run` calls it): the lock, design, bench
+and coverage checks of `signoff` for both levels, mutants on the array
+(whose draw covers the tile's modules), the tile flow through global
+placement with its constraint and supply checks, the array flow through
+placement on views of the globally placed tile, `signoff run --early` on
+the tile's placed database and on the array's synthesized netlist (the
+placed array's scan segments follow tile chains that the globally placed
+tile does not have yet), and `scripts/check_floorplan.tcl` on both levels
+and on a broken case that it must reject. The steps run side by side on up
+to 15 cores, each as soon as the steps that it needs have passed. The flow
+keeps its pinned 8 threads, the mutant run takes 6 cores and each bench run
+takes 2. Every step writes its own log in `build/ci/`, and CI fails when a
+step fails or is left out after a failed one. `make model` runs the Murphi
+models outside CI.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on
 `signoff/tile.toml` and then `signoff/array.toml`, and then the project's
