@@ -39,6 +39,11 @@ ci-step-array-floorplan: ci-step-array-place
 CI_MUTANT_CORES := 6
 CI_BENCH_CORES  := 2
 
+# The tile and array placement chain sets the length of a CI run, and the
+# sign-off runs beside it have time to spare. They run at a lower priority,
+# so that on a busy machine the placement keeps its 8 threads.
+CI_LOW := nice -n 10
+
 .PHONY: ci $(addprefix ci-,$(CI_STEPS)) $(addprefix ci-step-,$(CI_STEPS))
 
 ci: ## lock, bench, coverage, mutants, placement and early sign-off checks, as CI runs them
@@ -93,16 +98,16 @@ $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
 # Lock, design, bench, coverage and mutants
 # ----------------------------------------------------------------------------
 ci-tile-bench:
-	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,coverage -j $(CI_BENCH_CORES)
+	$(CI_LOW) $(SIGNOFF) run signoff/tile.toml --only lock,design,bench,coverage -j $(CI_BENCH_CORES)
 
 ci-array-bench:
-	$(SIGNOFF) run signoff/array.toml --only lock,design,bench,coverage -j $(CI_BENCH_CORES)
+	$(CI_LOW) $(SIGNOFF) run signoff/array.toml --only lock,design,bench,coverage -j $(CI_BENCH_CORES)
 
 # Mutants are drawn over every RTL module, the tile's included, because the
 # tile is tested where it stands in the array. The run writes to a folder of
 # its own, because the array's bench run beside it empties the default one.
 ci-array-mutants:
-	$(SIGNOFF) run signoff/array.toml --only mutants -j $(CI_MUTANT_CORES) --out build/signoff/array.mutants
+	$(CI_LOW) $(SIGNOFF) run signoff/array.toml --only mutants -j $(CI_MUTANT_CORES) --out build/signoff/array.mutants
 
 # ----------------------------------------------------------------------------
 # Flow through placement and early sign-off
@@ -122,7 +127,7 @@ ci-tile-views:
 	$(MAKE) --no-print-directory $(CI_FLOW) tile-views
 
 ci-tile-early:
-	$(MAKE) --no-print-directory $(CI_FLOW) tile-early
+	$(CI_LOW) $(MAKE) --no-print-directory $(CI_FLOW) tile-early
 
 ci-array-synth:
 	$(MAKE) --no-print-directory $(CI_FLOW) array-synth
@@ -138,7 +143,7 @@ ci-array-place:
 # the tile views, so that paths through the tiles are judged on their
 # timing models.
 ci-array-early:
-	$(SIGNOFF) run signoff/array.toml --early $(ARRAY_BUILD)/1_synth.v
+	$(CI_LOW) $(SIGNOFF) run signoff/array.toml --early $(ARRAY_BUILD)/1_synth.v
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
