@@ -189,4 +189,9 @@ Open:
   placed tile's power with the workload activity reads 49.0 mW
   (`build/power/tiles.tsv`, which the IR sum scales by), so the grid was
   sized for more current than sign-off reads.
-- CI takes about half an hour against the 20 minutes aimed at.
+- CI has not been timed on an idle machine of 15 cores, and the aim is 20
+  minutes. From a clean checkout it took 1,294 s on 8 cores of a busy
+  machine (commit `4ddcb1f`), where the tile and array placement chain set
+  the length. With the sign-off steps at a lower priority it took 1,405 s
+  on 4 cores (commit `4293b6b`), where the mutant run set the length and
+  the placement chain took 816 s.
