@@ -33,7 +33,8 @@ proc fanout_region_group {x y} {
 
 # One level of the tree: every group of loads gets a buffer at its centre
 # on a net of its own, placed in the region that holds that centre. The new
-# buffers' inputs are returned as the next level's loads.
+# buffers' inputs are returned as the next level's loads. A net never takes
+# a cell's name, which a Verilog reader refuses.
 proc fanout_level {net loads master limit prefix} {
   set block [ord::get_db_block]
   set entries {}
@@ -46,7 +47,7 @@ proc fanout_level {net loads master limit prefix} {
   foreach cluster [fanout_clusters $entries $limit] {
     set name   ${prefix}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     foreach entry $cluster {
