@@ -18,28 +18,31 @@ set reports $tile_dir/reports
 # the whole tile, so pin access and the first pass take as long as in a
 # first route, while the later passes have far fewer violations to mend.
 # With the wires of unchanged nets kept, the router can stop in its first
-# pass with DRT-1231 on a pin that the ECO did not touch. The net of that
-# pin loses its wire as well, and the route is started again.
+# pass with DRT-1231 on a pin that the ECO did not touch (T7 and T9 both
+# stopped on g_queue[6] entry 99 of PE 1). The net of the pin that the
+# router names then loses its wire too, and the route starts again.
 set block [ord::get_db_block]
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {
+  utl::teeStringBegin
+  set failed [catch {
     detailed_route \
       -output_drc $reports/eco_drc.rpt \
       -drc_report_iter_step 5 \
       -verbose 1
-  } message]} {
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
     error $message
   }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  set iterm [$inst findITerm $pin_name]
-  set net   [$iterm getNet]
-  puts "routing: no access to $inst_name/$pin_name, rerouting [$net getName] as well"
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "routing: no access point on $inst_name/$pin_name, [$net getName] is routed again"
   odb::dbWire_destroy [$net getWire]
 }
 stage_time "detailed route"
