@@ -33,17 +33,11 @@ tile-unit-bench: ## directed tile bench at the tile's ports, on the RTL
 # ----------------------------------------------------------------------------
 # Elaborated tile, as sign-off's mutant check reads it
 # ----------------------------------------------------------------------------
-$(MUTANT_DIR)/tile.json: $(MUTANT_RTL) designs/tile.json
+$(MUTANT_DIR)/tile.json: $(MUTANT_RTL) designs/tile.json formal/mutants/elaborate.ys
 	@mkdir -p $(MUTANT_DIR)
-	$(YOSYS) -q -l $(MUTANT_DIR)/elaborate.log -p '\
-	  read_slang --top cgra_tile -j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing \
-	    --ignore-assertions --unroll-limit 100000 -Irtl $(MUTANT_RTL); \
-	  setattr -unset keep_hierarchy -unset keep; \
-	  setattr -mod -unset keep_hierarchy -unset keep; \
-	  proc; flatten; chformal -remove; delete t:$$print t:$$scopeinfo; tribuf; \
-	  opt_expr -mux_undef -mux_bool; opt_clean; opt_reduce -fine; wreduce; \
-	  opt_expr -mux_undef -mux_bool; opt_clean; wreduce; opt_clean; \
-	  write_json $@' > /dev/null
+	$(YOSYS) -q -l $(MUTANT_DIR)/elaborate.log -p "read_slang --top cgra_tile -j 1 --single-unit --compat vcs \
+	  --timescale 1ns/1ps --ignore-timing --ignore-assertions --unroll-limit 100000 -Irtl $(MUTANT_RTL); \
+	  script formal/mutants/elaborate.ys; write_json $@" > /dev/null
 
 # ----------------------------------------------------------------------------
 # Survivors and the broken case
@@ -56,8 +50,8 @@ mutant-proofs: $(MUTANT_DIR)/tile.json ## prove or catch every tile mutant survi
 mutant-proofs-case: $(MUTANT_DIR)/tile.json ## the mutant checks must reject false claims
 	@$(PYTHON) formal/mutants/check_survivors.py $(MUTANT_DIR)/tile.json $(MUTANT_CASE) $(MUTANT_DIR)/case \
 	  --threads $(MUTANT_THREADS) --limit 300 | tee $(MUTANT_DIR)/case.log || true
-	@rows=$$(grep -c '^check_survivors: mutant' $(MUTANT_DIR)/case.log); \
-	held=$$(grep -c '^check_survivors: mutant.* holds:' $(MUTANT_DIR)/case.log); \
+	@rows=$$(grep -c '^check_survivors: mutant' $(MUTANT_DIR)/case.log || true); \
+	held=$$(grep -c '^check_survivors: mutant.* holds:' $(MUTANT_DIR)/case.log || true); \
 	if [ "$$rows" -eq 0 ] || [ "$$held" -ne 0 ]; then \
 	  echo "mutant-proofs-case: $$held of $$rows false claims held"; exit 1; \
 	fi; \

@@ -60,3 +60,5 @@ S5     array   A5        FAIL: slack, electrical, and pending    ``a5_array_rout
                          gatesim, lvs, levels; 20 checks passed
 =====  ======  ========  ======================================  ==========================
 
+Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
+draw with equivalence proofs and tests of the directed tile bench.

@@ -9,7 +9,6 @@ import re
 import sys
 
 MODES = ("stuck_at_0", "stuck_at_1", "inverted")
-FLOPS = ("$dff",)
 
 
 def fail(message):

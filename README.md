@@ -83,6 +83,13 @@ PASS. The own checks are listed below.
 `make check-cases` runs each check on a bad input under `tests/cases/`,
 which it must fail.
 
+`make mutant-proofs` answers the tile's mutant survivors outside CI (about
+17 minutes). It regenerates each mutant from the RTL, proves it equivalent
+or runs the test of the directed tile bench (`make tile-unit-bench`,
+`tb/cgra_tile_tb.sv`) that must fail on it, and
+`make mutant-proofs-case` shows that false claims are rejected
+(`runs/mutant_proofs.rst`).
+
 ## Tools
 
 The project needs `signoff` (the sign-off command), OpenROAD, Yosys with
@@ -95,7 +102,7 @@ package `rumur`). The ASAP7 platform is read in place from
 | Folder         | Contents                                                       |
 |----------------|----------------------------------------------------------------|
 | `rtl/`         | SystemVerilog RTL, one module per file                         |
-| `tb/`          | self-checking array testbench and reference model              |
+| `tb/`          | self-checking array testbench, reference model, tile testbench |
 | `model/`       | Murphi models of the link, epoch and reload protocol           |
 | `constraints/` | SDC by level and mode                                          |
 | `flow/`        | Yosys and OpenROAD scripts, one per stage                      |
@@ -103,6 +110,7 @@ package `rumur`). The ASAP7 platform is read in place from
 | `doc/`         | plan, interface specification, review table, protocol models   |
 | `runs/`        | runs table and run records                                     |
 | `scripts/`     | the project's own checks                                       |
+| `formal/`      | mutant survivor table, mutant generator and equivalence miter  |
 
 ## Closed and open
 
@@ -115,13 +123,12 @@ Closed:
   a bench run and a routed tile called for (`runs/rtl_freeze.rst`).
 - Testbench of twelve runs with a link rate of 100% in the peak workload.
   Mutants: the array's draw catches 27 of 30 and 20 of 20 in control logic
-  (S5), the tile's own draw 26 of 30 and 18 of 20. The four tile survivors
-  (6, 11, 19 and 29) and the two control survivors (97 and 98) are argued
-  to be equivalent at the array's ports: a test enable that acts only with
-  `scan_en` high, a reset term that a longer reset upstream already
-  covers, an epoch match on a queue that only the PE's own results fill,
-  and a route between two tied ports. These arguments rest on reading the
-  RTL and the specification, not on a proof.
+  (S5), the tile's own draw 26 of 30 and 18 of 20. Of the tile's six
+  survivors, 6 is proved equivalent with `scan_en` at 0 and 29 with the
+  east input tied as in tile (1,1), and the directed tile bench catches
+  11, 19 and 98. Mutants 11 and 98 cannot reach the array's ports, and 19
+  reaches them only through a configuration that breaks a rule
+  (`runs/mutant_proofs.rst`).
 - Trial netlist: both levels placed from the repository at 943 ps within
   the -47 ps target (runs T4 and A2).
 - Tile strap pitch derived from the placed tile's current map
@@ -144,6 +151,11 @@ Closed:
   misses (listed below).
 
 Open:
+- Tile mutant 97 (the write counter of the configuration unit no longer
+  restarts at a reload) is not equivalent. It makes every PE reload after
+  a tile's first take 12 cycles from the final flit to
+  `sideband_reload_done` instead of 10. The interface specification gives
+  no reload time, so no test from it catches the mutant.
 - Timing is not met at either level. The tile (S4) misses setup at SS by
   43.1 ps on east mesh inputs, whose gated input ring registers are
   clocked 48 ps before the mean arrival that the port budget counts from,
