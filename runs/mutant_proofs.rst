@@ -68,18 +68,18 @@ The tool lines of one proof were:
 2. Result
 =========
 
-``make mutant-proofs`` ran in 988 s at 2 threads, on the files of the
+``make mutant-proofs`` ran in 969 s at 2 threads, on the files of the
 commit that adds this record and from an empty ``build/mutants``, after
-``make tile-unit-bench`` had passed its four tests on the RTL in 24 s. Its
+``make tile-unit-bench`` had passed its four tests on the RTL in 22 s. Its
 lines were:
 
 .. code-block:: text
 
-   check_survivors: mutant   6 (all), context scan_en=0: claim equivalent holds: proved (447 s)
-   check_survivors: mutant  11 (all), context none: claim caught:reset_reload holds: test reset_reload: fail on the mutant, pass on the reference (54 s)
-   check_survivors: mutant  19 (all), context none: claim caught:stale_token holds: test stale_token: fail on the mutant, pass on the reference (51 s)
-   check_survivors: mutant  29 (all), context mesh_east_valid_in=0,mesh_east_flit_in=0: claim equivalent holds: proved (297 s)
-   check_survivors: mutant  97 (control), context none: claim differs:reload_series holds: test reload_series: pass on the mutant, pass on the reference; figures FIGURE reload_1_cycles 10 FIGURE reload_2_cycles 12 FIGURE reload_3_cycles 12 against FIGURE reload_1_cycles 10 FIGURE reload_2_cycles 10 FIGURE reload_3_cycles 10 (47 s)
+   check_survivors: mutant   6 (all), context scan_en=0: claim equivalent holds: proved (433 s)
+   check_survivors: mutant  11 (all), context none: claim caught:reset_reload holds: test reset_reload: fail on the mutant, pass on the reference (49 s)
+   check_survivors: mutant  19 (all), context none: claim caught:stale_token holds: test stale_token: fail on the mutant, pass on the reference (52 s)
+   check_survivors: mutant  29 (all), context mesh_east_valid_in=0,mesh_east_flit_in=0: claim equivalent holds: proved (294 s)
+   check_survivors: mutant  97 (control), context none: claim differs:reload_series holds: test reload_series: pass on the mutant, pass on the reference; figures FIGURE reload_1_cycles 10 FIGURE reload_2_cycles 12 FIGURE reload_3_cycles 12 against FIGURE reload_1_cycles 10 FIGURE reload_2_cycles 10 FIGURE reload_3_cycles 10 (45 s)
    check_survivors: mutant  98 (control), context none: claim caught:short_packet holds: test short_packet: fail on the mutant, pass on the reference (47 s)
    check_survivors: 6 of 6 claims hold
 
@@ -127,7 +127,7 @@ reset at every offset around a switch reload and failed at offset 4:
 
 .. code-block:: text
 
-   BENCH ERROR at cycle 141: 2.2: sideband_reload_done is 1 in reset (offset 4)
+   BENCH ERROR at cycle 138: 2.2: sideband_reload_done is 1 in reset (offset 4)
 
 In the array, the pulse comes two cycles after the row register's
 ``tile_rst_n`` falls, and that register's ``reload_done``, the only reader,
@@ -185,12 +185,12 @@ same framing.
 ``tests/cases/mutant_proofs/false_claims.tsv``, which claims that mutant
 98 is equivalent with no context and that the packet length test catches
 mutant 97. Both claims must fail, and the target fails otherwise. It ran
-in 443 s after the run above:
+in 399 s after the run above:
 
 .. code-block:: text
 
-   check_survivors: mutant  98 (control), context none: claim equivalent FAILS: counterexample in frame 4 (348 s)
-   check_survivors: mutant  97 (control), context none: claim caught:short_packet FAILS: test short_packet: pass on the mutant, pass on the reference (55 s)
+   check_survivors: mutant  98 (control), context none: claim equivalent FAILS: counterexample in frame 4 (309 s)
+   check_survivors: mutant  97 (control), context none: claim caught:short_packet FAILS: test short_packet: pass on the mutant, pass on the reference (51 s)
    mutant-proofs-case: all 2 false claims rejected, as they must be
 
 For mutant 98, ``scorr`` left 2,656 latches and ``dprove`` found the

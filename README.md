@@ -84,7 +84,7 @@ PASS. The own checks are listed below.
 which it must fail.
 
 `make mutant-proofs` answers the tile's mutant survivors outside CI (about
-17 minutes). It regenerates each mutant from the RTL, proves it equivalent
+16 minutes). It regenerates each mutant from the RTL, proves it equivalent
 or runs the test of the directed tile bench (`make tile-unit-bench`,
 `tb/cgra_tile_tb.sv`) that must fail on it, and
 `make mutant-proofs-case` shows that false claims are rejected
