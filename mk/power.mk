@@ -19,35 +19,73 @@ POWER_NAMED = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.a
 # ----------------------------------------------------------------------------
 # Workload activity
 # ----------------------------------------------------------------------------
-# The array bench runs in a copy with a bound module that dumps SAIF over
-# the whole run, as sign-off's power check takes it. Verilator stops with an
-# internal error in V3Localize when tracing is on with its optimizations, so
-# the copy is built at -O0.
-POWER_BENCH    := $(POWER_DIR)/bench
-POWER_BENCH_RTL = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"])' designs/array.json)
+# The activity is taken over the window that sign-off's power check reads:
+# from the time that the workload run prints under the FIGURE named by
+# from_ns in the [power] table of signoff/tile.toml to the one named by
+# to_ns. The window follows the bench's own markers, never fixed times.
+POWER_BENCH     := $(POWER_DIR)/bench
+POWER_BENCH_RTL  = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"])' designs/array.json)
+POWER_PERIOD_NS  = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/tile.json)
+POWER_MARKERS    = $(shell $(PYTHON) -c 'import tomllib, sys; p = tomllib.load(open(sys.argv[1], "rb"))["power"]; print(p["from_ns"], p["to_ns"])' signoff/tile.toml)
+POWER_RUN        = ./obj/sim +test=workload +period_ns=$(POWER_PERIOD_NS)
 
-$(POWER_BENCH)/workload.saif: designs/array.json $(POWER_BENCH_RTL)
+# The bound module starts the SAIF at the window's start and ends the run at
+# its end, when both times are given. Verilator stops with an internal error
+# in V3Localize when tracing is on with its optimizations, so the copy is
+# built at -O0.
+$(POWER_BENCH)/obj/sim: designs/array.json $(POWER_BENCH_RTL)
 	@mkdir -p $(POWER_BENCH)
 	@printf '%s\n' \
-	  '// Written by mk/power.mk: SAIF of the array over the workload run' \
+	  '// Written by mk/power.mk: SAIF of the array over the power window' \
 	  'module power_trace;' \
+	  '  real from_ns;' \
+	  '  real to_ns;' \
 	  '  initial begin' \
-	  '    $$dumpfile("workload.saif");' \
-	  '    $$dumpvars(0, cgra_array_tb.dut);' \
+	  '    if ($$value$$plusargs("power_from_ns=%f", from_ns) && $$value$$plusargs("power_to_ns=%f", to_ns)) begin' \
+	  '      #(from_ns);' \
+	  '      $$dumpfile("window.saif");' \
+	  '      $$dumpvars(0, cgra_array_tb.dut);' \
+	  '      #(to_ns - from_ns);' \
+	  '      $$finish;' \
+	  '    end' \
 	  '  end' \
 	  'endmodule' \
 	  'bind cgra_array_tb power_trace u_power_trace ();' > $(POWER_BENCH)/power_trace.sv
 	verilator --binary --timing -j $(POWER_THREADS) -Wno-fatal -O0 --timescale 1ns/1ps --trace-saif \
 	  --top-module cgra_array_tb -Mdir $(POWER_BENCH)/obj -o sim \
 	  $(POWER_BENCH_RTL) $(POWER_BENCH)/power_trace.sv > $(POWER_BENCH)/build.log 2>&1
-	cd $(POWER_BENCH) && ./obj/sim +test=workload > workload.log 2>&1
-	grep -q '^BENCH PASS' $(POWER_BENCH)/workload.log
 
-$(POWER_DIR)/activity/toggles.tsv: $(POWER_BENCH)/workload.saif flow/tile/power_saif.tcl
-	tclsh flow/tile/power_saif.tcl $< $(POWER_DIR)/activity
+# Whole run first, for the verdict and the window's markers
+$(POWER_BENCH)/workload.log: $(POWER_BENCH)/obj/sim signoff/tile.toml
+	cd $(POWER_BENCH) && $(POWER_RUN) > workload.log 2>&1 || { tail -n 20 workload.log; exit 1; }
+	grep -q '^BENCH PASS' $@ || { tail -n 20 $@; echo "power: the workload run did not pass"; exit 1; }
+	@for marker in $(POWER_MARKERS); do \
+	  grep -q "^FIGURE $$marker " $@ || { echo "power: the workload run printed no FIGURE $$marker"; exit 1; }; \
+	done
+
+# The window run repeats the whole run up to the window's end, so its start
+# marker must fall at the same time.
+$(POWER_BENCH)/window.txt: $(POWER_BENCH)/workload.log
+	set -- $(POWER_MARKERS); \
+	from=$$(awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { print $$3; exit }' $<); \
+	to=$$(awk -v name=$$2 '$$1 == "FIGURE" && $$2 == name { print $$3; exit }' $<); \
+	awk -v from=$$from -v to=$$to 'BEGIN { exit !(to > from && from >= 0) }' || { echo "power: window $$from to $$to ns is empty"; exit 1; }; \
+	rm -f $(POWER_BENCH)/window.saif; \
+	cd $(POWER_BENCH) && $(POWER_RUN) +power_from_ns=$$from +power_to_ns=$$to > window.log 2>&1; \
+	grep -q "^FIGURE $$1 $$from\$$" window.log || { echo "power: the window run moved the $$1 marker"; exit 1; }; \
+	test -s window.saif || { echo "power: the window run wrote no SAIF"; exit 1; }; \
+	echo "$$1 $$from $$2 $$to" > window.txt
+	@cat $@
+
+$(POWER_DIR)/activity/toggles.tsv: $(POWER_BENCH)/window.txt flow/tile/power_saif.tcl
+	tclsh flow/tile/power_saif.tcl $(POWER_BENCH)/window.saif $(POWER_DIR)/activity $$(cut -d ' ' -f 2,4 $<)
+
+# The tile table is taken on the clock-tree database, so that each tile's
+# weight counts the clock network that every copy carries alike.
+POWER_TILES_DB ?= build/tile/6_cts.odb
 
 $(POWER_DIR)/tiles.tsv: $(POWER_DIR)/activity/toggles.tsv flow/tile/power_tiles.tcl flow/tile/power_common.tcl
-	POWER_DB=$(POWER_DB) POWER_ACTIVITY=$(POWER_DIR)/activity POWER_TABLE=$@ \
+	POWER_DB=$(POWER_TILES_DB) POWER_ACTIVITY=$(POWER_DIR)/activity POWER_TABLE=$@ POWER_WINDOW="$$(cat $(POWER_BENCH)/window.txt)" \
 	  $(POWER_OPENROAD) flow/tile/power_tiles.tcl > $(POWER_DIR)/tiles.log 2>&1 || { tail -n 20 $(POWER_DIR)/tiles.log; exit 1; }
 	grep -v '^#' $@
 

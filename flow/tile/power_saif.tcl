@@ -2,12 +2,21 @@
 # power_saif.tcl : flat SAIF and toggle count per tile instance
 # ============================================================================
 
-lassign $argv saif_path output_dir
-if {$saif_path eq "" || $output_dir eq ""} {
-  puts stderr "power_saif: give the workload SAIF and an output folder"
+lassign $argv saif_path output_dir from_ns to_ns
+if {$saif_path eq "" || $output_dir eq "" || ![string is double -strict $from_ns] || ![string is double -strict $to_ns]} {
+  puts stderr "power_saif: give the window SAIF, an output folder and the window's start and end in ns"
   exit 1
 }
 file mkdir $output_dir
+
+# Verilator starts counting at $dumpvars but keeps the time before it in
+# DURATION and T0. Both are set to the window here, and T0 is taken as the
+# window less T1.
+set window [expr {round(1000.0 * ($to_ns - $from_ns))}]
+if {$window <= 0} {
+  puts stderr "power_saif: the window from $from_ns to $to_ns ns is empty"
+  exit 1
+}
 
 # The synthesized tile is flat, and its nets keep the RTL path with dots
 # (g_pe[0].u_pe.acc[3]). Nets below a tile instance are written with that
@@ -61,7 +70,19 @@ while {[gets $file line] >= 0} {
 
   # Header before the first instance
   if {![llength $open]} {
-    if {[regexp {^\((SAIFVERSION|DIRECTION|DIVIDER|TIMESCALE|DURATION) } $text]} {
+    if {[regexp {^\(TIMESCALE (.*)\)$} $text -> timescale] && [string map {{ } {}} $timescale] ne "1ps"} {
+      puts stderr "power_saif: $saif_path counts in $timescale, expected 1ps"
+      exit 1
+    }
+    if {[regexp {^\(DURATION (\d+)\)$} $text -> duration]} {
+      if {$duration < $window} {
+        puts stderr "power_saif: $saif_path lasts $duration ps, less than the window of $window ps"
+        exit 1
+      }
+      lappend header "(DURATION $window)"
+      continue
+    }
+    if {[regexp {^\((SAIFVERSION|DIRECTION|DIVIDER|TIMESCALE) } $text]} {
       lappend header $text
     }
     continue
@@ -73,7 +94,11 @@ while {[gets $file line] >= 0} {
       if {$prefix ne ""} {
         set prefix [string map {[ \\[ ] \\]} $prefix].
       }
-      puts $out "  ($prefix$net (T0 $low) (T1 $high) (TC $count))"
+      if {$high > $window} {
+        puts stderr "power_saif: line $number of $saif_path is high for longer than the window"
+        exit 1
+      }
+      puts $out "  ($prefix$net (T0 [expr {$window - $high}]) (T1 $high) (TC $count))"
       dict incr toggles $tile $count
     }
     continue
@@ -96,7 +121,7 @@ if {[dict size $toggles] != 8} {
 
 # Toggle totals, hottest first
 set table [open [file join $output_dir toggles.tsv] w]
-puts $table "# Written by flow/tile/power_saif.tcl: net toggles per tile in the workload"
+puts $table "# Written by flow/tile/power_saif.tcl: net toggles per tile in the workload window"
 foreach {tile count} [lsort -stride 2 -index 1 -integer -decreasing $toggles] {
   puts $table [format "%-26s %12d" $tile $count]
   puts [format "power_saif: %-26s %12d toggles" $tile $count]
