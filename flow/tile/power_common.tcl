@@ -8,9 +8,25 @@
 # read_saif annotates the tile's ports only, because RTL nets inside the
 # tile are not pins of the flat netlist. Each flop output is therefore set
 # from the toggle count and high time of the register bit it was made from
-# (g_pe[0].u_pe.acc[3]$_SDFFE_PP0P_ from g_pe[0].u_pe.acc[3]), and the
-# activity of the logic between flops is propagated by the timer.
+# (g_pe[0].u_pe.acc[3]$_SDFFE_PP0P_ from g_pe[0].u_pe.acc[3]), and so is the
+# driver of every other net that kept an RTL name. The timer propagates the
+# rest.
+#
+# The timer adds up the toggles of a gate's inputs as if each one changed the
+# output, so adder and multiplier nets reach several toggles per cycle
+# (3.3 on ALU XNOR outputs). A net without glitches changes at most once
+# per cycle, and with its values in successive cycles taken as independent,
+# with probability 2p(1-p) at a high-time share p, which the timer's
+# probabilities give well. Every propagated output is therefore held to that
+# bound, set on the pin itself so that nothing is propagated from it again.
+set capped_pins {}
+
 proc annotate_workload {saif_path period_ps} {
+  global capped_pins
+  if {[llength $capped_pins]} {
+    unset_power_activity -pins $capped_pins
+    set capped_pins {}
+  }
   read_saif -scope cgra_tile $saif_path
 
   set file [open $saif_path]
@@ -53,8 +69,48 @@ proc annotate_workload {saif_path period_ps} {
   if {!$flops} {
     error "no flops found to annotate"
   }
-  puts [format "activity: %d of %d flops from %s (%.1f%%), %.0f cycles" \
-    $matched $flops [file tail $saif_path] [expr {100.0 * $matched / $flops}] $cycles]
+
+  # Named nets between flops
+  set named 0
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if {![dict exists $bits $name]} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+      continue
+    }
+    lassign [dict get $bits $name] high count
+    foreach pin $drivers {
+      set_power_activity -pins $pin -activity [expr {$count / $cycles}] -duty [expr {double($high) / $duration}]
+    }
+    incr named
+  }
+
+  # Bound on propagated outputs, read in one pass before any is set
+  set frequency [expr {1.0e12 / $period_ps}]
+  set bounds {}
+  set propagated 0
+  foreach pin [get_pins */* -filter "direction == output"] {
+    lassign [get_property $pin activity] density duty origin
+    if {$origin ne "propagated"} {
+      continue
+    }
+    incr propagated
+    set bound [expr {2.0 * $duty * (1.0 - $duty)}]
+    if {$density / $frequency > $bound} {
+      lappend bounds $pin $bound $duty
+    }
+  }
+  foreach {pin bound duty} $bounds {
+    set_power_activity -pins $pin -activity $bound -duty $duty
+    lappend capped_pins $pin
+  }
+
+  puts [format "activity: %d of %d flops and %d named nets from %s (%.1f%% of flops), %.0f cycles, %d of %d propagated outputs bounded" \
+    $matched $flops $named [file tail $saif_path] [expr {100.0 * $matched / $flops}] $cycles \
+    [llength $capped_pins] $propagated]
   return $matched
 }
 
