@@ -84,9 +84,12 @@ reason = "scan flops and chains of the array's own logic are stitched after plac
 # that lie under each pad.
 [power]
 # The tile's Liberty carries no power, so each tile instance draws the
-# workload power of the hottest tile, g_row[1].g_col[1], from the tile's own
-# sign-off run S4 on the routed tile of run T7 (TT). Renew it with the tile.
-macro_mw.cgra_tile = 21.60
+# power of the hottest tile, g_row[1].g_col[1], over the workload's steady
+# window. Sign-off run S4 read 21.60 mW on the routed tile of run T7 (TT)
+# over the whole run, and the window draws 1.35% more on the placed tile
+# (run P1), which gives 21.89 mW. Renew it from the tile's own sign-off
+# power_mw, which now reads the same window.
+macro_mw.cgra_tile = 21.89
 
 # Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads
 sources.VDD = [

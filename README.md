@@ -185,10 +185,14 @@ Open:
 - The peak workload keeps 24 of the 32 multipliers busy every cycle. The
   eight free-running generators use ADD and XOR, because a multiply that
   reads the accumulator waits for the MAC pipeline.
-- Sign-off gives the named tile 21.6 mW at workload (S4), while the
-  placed tile's power with the workload activity reads 49.0 mW
-  (`build/power/tiles.tsv`, which the IR sum scales by), so the grid was
-  sized for more current than sign-off reads.
+- The flow's own workload power propagated register activity through the
+  logic without bound and read 49.0 mW for the named tile against
+  sign-off's 21.6 mW (S4). It now stays within 3% of sign-off's gate-level
+  activity on the placed tile (run P1). The strap pitch was chosen at
+  49.4 mW, about three times the tile's power. Sign-off and
+  the flow read the workload's steady window between the bench's figures
+  `steady_start_ns` and `steady_end_ns`, which the committed bench does
+  not print yet, so the tile's power check fails until it does.
 - CI has not been timed on an idle machine of 15 cores, and the aim is 20
   minutes. From a clean checkout it took 1,294 s on 8 cores of a busy
   machine (commit `4ddcb1f`), where the tile and array placement chain set
