@@ -83,6 +83,11 @@ reason = "scan flops and chains of the array's own logic are stitched after plac
 # Each net is fed at its own bump pads only, at points on the M9 straps
 # that lie under each pad.
 [power]
+# The array's own cells are judged over the tile's window, between the
+# bench's two figures that signoff/tile.toml names.
+from_ns = "steady_start_ns"
+to_ns   = "steady_end_ns"
+
 # The tile's Liberty carries no power, so each tile instance draws the
 # power of the hottest tile, g_row[1].g_col[1], over the workload's steady
 # window. Sign-off run S4 read 21.60 mW on the routed tile of run T7 (TT)
