@@ -231,6 +231,15 @@ Instance                     mW          Over (1,1)
 ``g_row[3].g_col[0]``        15.967      0.853
 ===========================  ==========  ===========
 
+The chosen grid of the strap pitch analysis (1.8 um, every sixth strap
+kept over the crossbar, target ``m1.8_k6`` of ``make power-grid`` on
+``5_place``) was drawn again with the bounded activity. At 15.41 mW it
+drops 2.78 mV on VDD and 4.05 mV on VSS (0.58%), against 5.30 mV and
+5.87 mV (0.84%) at 49.4 mW in run G1. The drop falls by less than the
+power, because the excess lay in the PEs, while the worst drop sits where
+the activity was already close (the edge bands in G1, the south side of
+the centre now).
+
 5. Array power and the IR sum
 =============================
 
@@ -256,9 +265,8 @@ tiles' own drop grows by up to 10% (0.853 against 0.785 in run W1).
 Sign-off's power check did not give a figure on this build, because no
 routed tile existed. ``make check-ir-sum`` was not run, since no sign-off
 IR output of either level exists in this build, and the figure of 1.50% in
-section 5 is scaled by hand. The strap pitch analysis (run G1) was not run
-again. Its drops were computed at 49.4 mW, about three times the tile's
-power, so the grid it chose has that much more margin than it showed. The
+section 5 is scaled by hand. Of the strap pitch analysis (run G1) only the
+chosen grid was run again (section 4). The
 workload whose programs keep all 32 multipliers busy was not measured. The
 clock pins behind shut clock gates are counted at the full clock rate in
 the flow's session (section 2.4).
