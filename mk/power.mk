@@ -57,6 +57,7 @@ $(POWER_BENCH)/obj/sim: designs/array.json $(POWER_BENCH_RTL)
 
 # Whole run first, for the verdict and the window's markers
 $(POWER_BENCH)/workload.log: $(POWER_BENCH)/obj/sim signoff/tile.toml
+	@test "$(words $(POWER_MARKERS))" = 2 || { echo "power: the [power] table of signoff/tile.toml names no from_ns and to_ns"; exit 1; }
 	cd $(POWER_BENCH) && $(POWER_RUN) > workload.log 2>&1 || { tail -n 20 workload.log; exit 1; }
 	grep -q '^BENCH PASS' $@ || { tail -n 20 $@; echo "power: the workload run did not pass"; exit 1; }
 	@for marker in $(POWER_MARKERS); do \
@@ -71,7 +72,7 @@ $(POWER_BENCH)/window.txt: $(POWER_BENCH)/workload.log
 	to=$$(awk -v name=$$2 '$$1 == "FIGURE" && $$2 == name { print $$3; exit }' $<); \
 	awk -v from=$$from -v to=$$to 'BEGIN { exit !(to > from && from >= 0) }' || { echo "power: window $$from to $$to ns is empty"; exit 1; }; \
 	rm -f $(POWER_BENCH)/window.saif; \
-	cd $(POWER_BENCH) && $(POWER_RUN) +power_from_ns=$$from +power_to_ns=$$to > window.log 2>&1; \
+	cd $(POWER_BENCH) && $(POWER_RUN) +power_from_ns=$$from +power_to_ns=$$to > window.log 2>&1 || { tail -n 20 window.log; exit 1; }; \
 	grep -q "^FIGURE $$1 $$from\$$" window.log || { echo "power: the window run moved the $$1 marker"; exit 1; }; \
 	test -s window.saif || { echo "power: the window run wrote no SAIF"; exit 1; }; \
 	echo "$$1 $$from $$2 $$to" > window.txt
