@@ -14,18 +14,18 @@
 #
 # The timer adds up the toggles of a gate's inputs as if each one changed the
 # output, so adder and multiplier nets reach several toggles per cycle
-# (3.3 on ALU XNOR outputs). A net without glitches changes at most once
-# per cycle, and with its values in successive cycles taken as independent,
-# with probability 2p(1-p) at a high-time share p, which the timer's
-# probabilities give well. Every propagated output is therefore held to that
-# bound, set on the pin itself so that nothing is propagated from it again.
-set capped_pins {}
+# (3.3 on ALU XNOR outputs). A net without glitches changes at most once per
+# cycle. If its values in successive cycles are taken as independent, it
+# changes with probability 2p(1-p), where p is its high-time share, which
+# the timer propagates well. Every propagated output is held to that bound
+# on the pin itself, so that nothing is propagated from it again.
+set bounded_pins {}
 
 proc annotate_workload {saif_path period_ps} {
-  global capped_pins
-  if {[llength $capped_pins]} {
-    unset_power_activity -pins $capped_pins
-    set capped_pins {}
+  global bounded_pins
+  if {[llength $bounded_pins]} {
+    unset_power_activity -pins $bounded_pins
+    set bounded_pins {}
   }
   read_saif -scope cgra_tile $saif_path
 
@@ -105,12 +105,12 @@ proc annotate_workload {saif_path period_ps} {
   }
   foreach {pin bound duty} $bounds {
     set_power_activity -pins $pin -activity $bound -duty $duty
-    lappend capped_pins $pin
+    lappend bounded_pins $pin
   }
 
   puts [format "activity: %d of %d flops and %d named nets from %s (%.1f%% of flops), %.0f cycles, %d of %d propagated outputs bounded" \
     $matched $flops $named [file tail $saif_path] [expr {100.0 * $matched / $flops}] $cycles \
-    [llength $capped_pins] $propagated]
+    [llength $bounded_pins] $propagated]
   return $matched
 }
 
