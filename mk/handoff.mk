@@ -166,14 +166,14 @@ $(HANDOFF_DIR)/workload/figures.txt: $(HANDOFF_POWER)/activity/toggles.tsv $(HAN
 	@mkdir -p $(@D)
 	@{ echo "# Peak workload (+test=workload), written by mk/handoff.mk at commit $$(git rev-parse --short HEAD)"; \
 	   grep '^FIGURE' $(HANDOFF_POWER)/bench/workload.log; \
-	   echo "# power per tile instance in mW at TT, from $(POWER_DB)"; \
+	   echo "# power per tile instance in mW at TT over the window $$(cat $(HANDOFF_POWER)/bench/window.txt), from $(POWER_TILES_DB)"; \
 	   grep -v '^#' $(HANDOFF_POWER)/tiles.tsv; } > $@
 	@cat $@
 	$(call handoff_origin,workload/figures.txt,$(HANDOFF_POWER)/bench/workload.log,tb/cgra_array_tb.sv)
 	@for file in $(HANDOFF_ACTIVITY); do \
 	  cp $(HANDOFF_POWER)/activity/$$file $(@D)/$$file; \
 	  mkdir -p $(HANDOFF_ORIGIN)/workload; \
-	  echo "$(HANDOFF_POWER)/bench/workload.saif flow/tile/power_saif.tcl" > $(HANDOFF_ORIGIN)/workload/$$file; \
+	  echo "$(HANDOFF_POWER)/bench/window.saif flow/tile/power_saif.tcl" > $(HANDOFF_ORIGIN)/workload/$$file; \
 	done
 
 # ----------------------------------------------------------------------------

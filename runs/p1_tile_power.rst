@@ -54,7 +54,8 @@ meet on the same netlist, parasitics and corner. The databases of that build als
 hold 713 nets that share a cell's name (``fanout_47970_0_0``), which the
 check's netlist reader refuses (``Cannot add cell `\fanout_47970_0_0'
 because a signal with the same name was already created``). The copy
-renames those nets only.
+renames those nets only. The fanout trees of later builds name their nets
+apart from their buffers (commit ``54756a8``).
 
 2. Cause of the gap
 ===================
@@ -149,7 +150,7 @@ the steady window.
 ======
 
 The window is now named once, in the ``[power]`` table of
-``signoff/tile.toml`` (and of ``signoff/tile_eco.toml``):
+``signoff/tile.toml``:
 
 .. code-block:: text
 
