@@ -118,6 +118,14 @@ the crossbar. The 1.8 um grid thinned to 10.8 um over the crossbar drops
 5.87 mV (0.84%) at the north edge band and takes 40 M5 and 60 M6 crossbar
 tracks, so it was built.
 
+Runs G1 loaded the tile with activity that the timer propagated through the
+logic without bound, about three times the tile's power (49.4 mW for the
+hottest tile). The excess lay mostly in the PEs, while the edge bands that
+set the worst drop were overstated by about a third. With the bounded
+activity over the steady window (15.4 mW on the placed tile, run P1), the
+built grid drops 2.78 mV on VDD and 4.05 mV on VSS (0.58%), on the south
+side of the crossbar region. The other pitches were not solved again.
+
 4. Array grid
 =============
 
@@ -229,23 +237,23 @@ failing on made-up inputs in ``tests/cases/ir_sum``.
 
 The table of the release run is given below. Array and tile columns are
 in mV at workload power, and the sum is in % of 0.70 V at 1.25 times it.
-The powers are those of the peak workload on the placed tile of this
-release's build (workload description, section 3). The drops need the
-sign-off runs of the routed levels, which have not been made, so they are
+The powers are those of the peak workload over its steady window on the
+clock-tree tile of this release's build (workload description, section
+3). The drops need the sign-off runs of the routed levels, which have not been made, so they are
 not yet measured.
 
 ========================  =====  ======  ======  ======  ======  ======  ======
 Instance                  Power  VDD     VDD     VDD     VSS     VSS     VSS
                           (mW)   array   tile    sum     array   tile    sum
 ========================  =====  ======  ======  ======  ======  ======  ======
-``g_row[0].g_col[0]``     45.10  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[0].g_col[1]``     48.08  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[1].g_col[0]``     47.49  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[1].g_col[1]``     49.08  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[2].g_col[0]``     43.76  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[2].g_col[1]``     47.29  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[3].g_col[0]``     38.73  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[3].g_col[1]``     40.64  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[0].g_col[0]``     16.91  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[0].g_col[1]``     18.01  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[1].g_col[0]``     17.55  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[1].g_col[1]``     18.73  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[2].g_col[0]``     17.13  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[2].g_col[1]``     18.37  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[3].g_col[0]``     15.97  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
+``g_row[3].g_col[1]``     16.84  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
 array's own cells         --     n.m.    --      --      n.m.    --      --
 ========================  =====  ======  ======  ======  ======  ======  ======
 
@@ -256,17 +264,18 @@ power file that it was made from.
 8. Limits of these figures
 ==========================
 
-The instance powers come from the placed tile with an ideal clock and
-propagated logic activity, so clock tree power is missing. Sign-off gave
-the hottest tile 21.6 mW at workload (S4), while the placed tile with the
-same activity reads about 49 mW. The IR sum uses only the ratio of the
-instance powers, but the array's own sign-off run draws every tile at the
-sign-off figure, so the array drop rests on that figure. The strap pitch
-study used the platform's layer resistances, while sign-off takes the
-kit's own.
+The instance powers are the flow's own estimate over the steady window,
+with propagated logic activity held to 2p(1-p) toggles per cycle, and with
+the clock tree at the full clock rate also behind clock gates that stay
+shut. On the placed tile they are within 3% of the activity that sign-off
+counts at gate level (run P1). The IR sum uses only their ratios, and the
+array's own sign-off run draws every tile at the named tile's sign-off
+figure (21.89 mW in ``signoff/array.toml``, derived in run P1), so the
+array drop rests on that figure. The strap pitch study used the platform's
+layer resistances, while sign-off takes the kit's own.
 
-The array drop at the higher figure was estimated on the placed array of
-this build (``make array-ir`` on ``4_place.odb``, every tile at 50.3 mW,
+The array drop at the flow's earlier figure was estimated on the placed
+array of this build (``make array-ir`` on ``4_place.odb``, every tile at 50.3 mW,
 the array's own cells at vectorless activity, placement parasitics). The
 summary is given below.
 

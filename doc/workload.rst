@@ -68,11 +68,12 @@ model and the count of reports in each epoch.
 ==========
 
 The figures of the workload are listed below. The run was made by the
-rule that ``make workload-activity`` names (``power-activity``) at commit
-``93211c5``, whose RTL and testbench later commits leave unchanged. The power of each tile instance is its
-workload activity on the placed tile of this release's build
-(``5_place.odb``) at TT (0.70 V), with an ideal clock, as
-``flow/tile/power_tiles.tcl`` computes it (``make power-tiles``).
+rule that ``make workload-activity`` names (``power-activity``) on the RTL
+and testbench of commit ``93211c5``, with the testbench's steady window
+marked as section 4 describes (run P1). The power of each tile instance is
+its activity over that window on the clock-tree tile of that build
+(``6_cts.odb``) at TT (0.70 V), as ``flow/tile/power_tiles.tcl`` computes
+it (``make power-tiles``).
 
 =================================  ============  ==============
 Figure                             Goal          Measured
@@ -87,33 +88,41 @@ programs, 24 of the 32 multipliers start a multiply in every cycle of the
 steady window and the eight generators' multipliers never do, so the
 lowest share would be 0%.
 
-Each instance's toggle count over the whole run and its power are given
-below, hottest first. The eight instances draw 360.2 mW together.
+Each instance's toggle count over the steady window (16,000 cycles, from
+1,444.205 ns to 16,532.205 ns) and its power are given below, hottest
+first. The eight instances draw 139.5 mW together.
 
 ============================  ===============  ==========
 Instance                      Toggles          Power (mW)
 ============================  ===============  ==========
-``g_row[1].g_col[1]``             202,316,383       49.08
-``g_row[0].g_col[1]``             192,495,725       48.08
-``g_row[1].g_col[0]``             191,048,795       47.49
-``g_row[2].g_col[1]``             195,740,983       47.29
-``g_row[0].g_col[0]``             177,858,638       45.10
-``g_row[2].g_col[0]``             178,598,315       43.76
-``g_row[3].g_col[1]``             165,348,313       40.64
-``g_row[3].g_col[0]``             155,587,136       38.73
+``g_row[1].g_col[1]``             151,306,270       18.73
+``g_row[2].g_col[1]``             145,749,871       18.37
+``g_row[0].g_col[1]``             143,539,550       18.01
+``g_row[1].g_col[0]``             142,674,299       17.55
+``g_row[2].g_col[0]``             133,625,460       17.13
+``g_row[0].g_col[0]``             133,204,452       16.91
+``g_row[3].g_col[1]``             122,870,489       16.84
+``g_row[3].g_col[0]``             115,751,985       15.97
 ============================  ===============  ==========
 
 The hottest instance, (1,1), is the one whose activity loads the tile's
-own IR analysis. Clock tree power is missing, because the placed tile has
-an ideal clock. Net switching is about 40% of each figure (19.38 mW of
-49.08 mW on (1,1)), and the rest is the cells' internal and leakage power.
+own IR analysis. Net switching is about 36% of each figure (6.72 mW of
+18.73 mW on (1,1)), and the rest is the cells' internal and leakage power.
+The clock tree is counted at the full clock rate, also behind clock gates
+that stay shut. On the placed tile the method reads within 3% of the
+gate-level activity that sign-off counts (run P1), while the earlier
+propagation without bound read 49.08 mW for (1,1) over the whole run.
 
 4. Activity files
 =================
 
-``make workload-activity`` runs the workload in a Verilator build of the
-testbench with a SAIF dump over the whole run
-(``build/power/bench/workload.saif``), and splits it into one SAIF per
+``make workload-activity`` runs the workload twice in a Verilator build of
+the testbench. The first run must pass and print the figures
+``steady_start_ns`` and ``steady_end_ns``, which the ``[power]`` table of
+``signoff/tile.toml`` names as the window of sign-off's power check. The
+testbench does not print them yet, so run P1 used a copy of it with one
+line added where the window opens and one where it closes. The second run starts a SAIF dump at the first time and ends at the second
+(``build/power/bench/window.saif``), and the dump is split into one SAIF per
 tile instance under ``build/power/activity``, with net names as the flat
 tile netlist keeps them. ``make workload`` adds each instance's power
 (``build/power/tiles.tsv``) and collects the figures and the eight
