@@ -239,8 +239,8 @@ The table of the release run is given below. Array and tile columns are
 in mV at workload power, and the sum is in % of 0.70 V at 1.25 times it.
 The powers are those of the peak workload over its steady window on the
 clock-tree tile of this release's build (workload description, section
-3). The drops need the sign-off runs of the routed levels, which have not been made, so they are
-not yet measured.
+3). The drops need the sign-off runs of the routed levels, which have not
+been made, so they are not yet measured.
 
 ========================  =====  ======  ======  ======  ======  ======  ======
 Instance                  Power  VDD     VDD     VDD     VSS     VSS     VSS
