@@ -270,7 +270,7 @@ the clock tree at the full clock rate also behind clock gates that stay
 shut. On the placed tile they are within 3% of the activity that sign-off
 counts at gate level (run P1). The IR sum uses only their ratios, and the
 array's own sign-off run draws every tile at the named tile's sign-off
-figure (21.89 mW in ``signoff/array.toml``, derived in run P1), so the
+figure (20.10 mW in ``signoff/array.toml``, from run P1), so the
 array drop rests on that figure. The strap pitch study used the platform's
 layer resistances, while sign-off takes the kit's own.
 

@@ -17,9 +17,10 @@ tile, and the grid pitch analysis (run G1) was made at 49.4 mW. The array's
 ``macro_mw`` had been set to the sign-off figure, while the IR sum took its
 instance weights from the flow's table.
 
-Every measurement below was made on the tile rebuilt by make from commit
-``93211c5`` (``5_global.odb``, ``5_place.odb`` and ``6_cts.odb``). No routed
-database of that build existed during the run. The committed bench prints
+Every measurement below was made on the tile of run T9 (``5_global.odb``,
+``5_place.odb``, ``6_cts.odb`` and the routed ``7_route.odb``, before its
+timing ECO and finishing), with the RTL and bench of commit ``93211c5``.
+The committed bench prints
 no mark at the edges of its steady window, so a copy of it in the build
 folder printed the two figures of section 3 at the points where it sets
 ``window_start`` and ``window_end``. The runs were the following.
@@ -38,6 +39,10 @@ P1-c   sign-off's power check alone (``signoff run ... --only power``) on
 P1-d   sign-off's gate-level activity of P1-c (its ``activity.tcl``) read
        into the flow's own session on ``5_place`` and ``6_cts``, with
        placement parasitics
+P1-e   sign-off's power check alone on the routed ``7_route.odb`` of T9,
+       for tile (1,1) over the window and over the whole run
+P1-f   the flow's annotation as changed by this run, on the same routed
+       database with the parasitics that P1-e extracted
 =====  ==================================================================
 
 The check of P1-c counted the activity of every pin and then stopped,
@@ -48,10 +53,10 @@ because a placed database has no wires to extract:
    ERROR power        0 of 1 items passed, 1337 s
            error run: extraction found no routed net; see .../parasitics/SS.log
 
-Sign-off's own power figure was therefore not produced. P1-d puts its
-activity into the flow's session instead, so that the two activity methods
-meet on the same netlist, parasitics and corner. The databases of that build also
-hold 713 nets that share a cell's name (``fanout_47970_0_0``), which the
+P1-d puts that activity into the flow's session instead, so that the two
+activity methods meet on the same netlist, parasitics and corner. The
+routed database gave sign-off's own figure in P1-e. The databases of T9
+also hold 713 nets that share a cell's name (``fanout_47970_0_0``), which the
 check's netlist reader refuses (``Cannot add cell `\fanout_47970_0_0'
 because a signal with the same name was already created``). The copy
 renames those nets only. The fanout trees of later builds name their nets
@@ -126,25 +131,32 @@ too high:
 -----------------
 
 The placed tile has an ideal clock, so its clock group holds only the 144
-clock gates (0.10 mW). On ``6_cts`` the clock tree adds 3.05 mW in the
-flow's session, which S4 counted on the routed T7 tile. The flow's session
-gives every clock pin the full clock rate, gated or not. In the window 137
+clock gates (0.10 mW), and the flow's 49.0 mW left the clock tree out. On
+the routed T9 tile sign-off counts 3.67 mW of clock power (P1-e), and the
+flow's session 3.64 mW with the same parasitics (P1-f). In the window 137
 of the 144 gates stay shut, and the 4,836 flops behind them draw 0.90 mW
-in the session (1,1), so the flow's figure and the figure of P1-d both
-include up to that much clock power that sign-off's simulation does not
-see. ``set_case_analysis 0`` on the shut gates' outputs did not change
-the timer's figure.
+in the flow's session, which gives every clock pin the full clock rate.
+Sign-off's sequential power (6.36 mW) is as high as the flow's (6.31 mW),
+so the two count those clock pins alike. ``set_case_analysis 0`` on the
+shut gates' outputs did not change the timer's figure.
 
 2.5 Which figure is right
 -------------------------
 
 Sign-off's figure is right in method. It counts toggles on 95.9% of the
-pins, the clock network included, and the 21.60 mW of S4 is consistent
-with the placed tile's 15.80 mW (P1-d) plus the 3.05 mW of the clock tree
-and the hold buffers and wire capacitance that routing adds. The flow's
-49.0 mW came from propagated logic activity and overstated the tile's power
-about three times. Both figures, however, read the whole run instead of
-the steady window.
+pins, the clock network included. On the routed T9 tile it reads
+19.89 mW over the whole run, close to the 21.60 mW of S4 on T7, whose clock
+tree and repair differ. The flow's 49.0 mW came from propagated logic
+activity and overstated the tile's power about three times. Both figures,
+however, read the whole run instead of the steady window. The sign-off
+check reads as follows on T9:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 876 s
+           note: activity is counted from 1444.2 to 16532.2 ns of the run's 20492.8
+   figures: power_mw=20.104
+   (whole run: figures: power_mw=19.885)
 
 3. Fix
 ======
@@ -202,16 +214,19 @@ clock-tree database (``POWER_TILES_DB``, default ``build/tile/6_cts.odb``).
 The following table sets the flow's figures before and after the fix
 against sign-off's activity on the same placed tile, over the window.
 
-========================  ==============  =============  ==================
-Figure (``5_place``)      Flow before     Flow after     Sign-off activity
-========================  ==============  =============  ==================
-Tile (1,1)                50.54 mW        15.41 mW       15.80 mW
-Tile (3,0)                39.63 mW        12.85 mW       12.80 mW
-(3,0) over (1,1)          0.784           0.834          0.810
-========================  ==============  =============  ==================
+===============================  ===========  ==========  ==================
+Figure                           Flow before  Flow after  Sign-off activity
+===============================  ===========  ==========  ==================
+Tile (1,1), ``5_place``          50.54 mW     15.41 mW    15.80 mW
+Tile (3,0), ``5_place``          39.63 mW     12.85 mW    12.80 mW
+(3,0) over (1,1), ``5_place``    0.784        0.834       0.810
+Tile (1,1), routed, extracted    --           19.6 mW     20.10 mW (P1-e)
+===============================  ===========  ==========  ==================
 
-The flow's figure for the named tile is now 2.5% under sign-off's activity,
-and that of the coolest tile 0.4% over. Its ratio between them is 3% high,
+The flow's figure for the named tile is now 2.5% under sign-off's activity
+on the placed tile and on the routed one, where its groups read 6.31,
+9.67 and 3.64 mW (sequential, combinational, clock) against sign-off's
+6.36, 10.07 and 3.67 mW. That of the coolest tile is 0.4% over. Its ratio between them is 3% high,
 which is on the safe side for the IR sum. Before the fix the ratio was 3%
 low. By cell family the two now agree within 10%, except buffers (1.82 mW
 against 2.26 mW).
@@ -244,29 +259,31 @@ the centre now).
 5. Array power and the IR sum
 =============================
 
-The array's ``macro_mw`` is the named tile's power at the window. Until
-sign-off reads the window on a routed tile, it is derived from S4 and the
-window's share measured by sign-off's activity on the placed tile:
-
-  21.60 mW x 15.796 / 15.586 = 21.89 mW
+The array's ``macro_mw`` is the named tile's power over the window, as
+sign-off reads it on the routed tile: 20.10 mW (P1-e, T9 before its timing
+ECO), in place of the 21.60 mW of S4 (T7, whole run). The window draws
+1.10% more than the whole run on the routed tile and 1.35% more on the
+placed one. The ECO adds a few hold buffers, so the figure must be renewed
+from the sign-off run of the tile that the array merges.
 
 The IR sum takes the tile's own drop from sign-off, at sign-off's power,
 and scales it for each instance by P_i / P_named from the tile table. The
 flow's 49.0 mW therefore never scaled the named tile's drop, which stood at
 the 21.60 mW of S4, but the table's ratios were taken from the whole run
 and from propagated activity. The ratios are now those of the table above
-(0.853 to 1.000), taken over the window. Every term of the sum grows with
-the named tile's power, so the sum on tile (1,1) moves from 1.48% (run A5)
-to at most about 1.50% at 1.25 times the window's power. The cooler
-tiles' own drop grows by up to 10% (0.853 against 0.785 in run W1).
+(0.853 to 1.000), taken over the window. Both drops of the sum follow the
+named tile's power, which moves from 21.60 mW to 20.10 mW, so with T7's
+current map the 1.48% of run A5 on tile (1,1) would become about 1.4%.
+Against the named tile, the cooler tiles' own drop grows by up to 9%
+(0.853 against 0.785 in run W1).
 
 6. Not run
 ==========
 
-Sign-off's power check did not give a figure on this build, because no
-routed tile existed. ``make check-ir-sum`` was not run, since no sign-off
-IR output of either level exists in this build, and the figure of 1.50% in
-section 5 is scaled by hand. Of the strap pitch analysis (run G1) only the
+Sign-off's power check ran alone on the routed tile, without its drop
+check, and not on the tile after its ECO. ``make check-ir-sum`` was not
+run, since no sign-off IR output of either level exists for T9, and the
+figure of about 1.4% in section 5 is scaled by hand. Of the strap pitch analysis (run G1) only the
 chosen grid was run again (section 4). The
 workload whose programs keep all 32 multipliers busy was not measured. The
 clock pins behind shut clock gates are counted at the full clock rate in

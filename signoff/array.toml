@@ -90,11 +90,10 @@ to_ns   = "steady_end_ns"
 
 # The tile's Liberty carries no power, so each tile instance draws the
 # power of the hottest tile, g_row[1].g_col[1], over the workload's steady
-# window. Sign-off run S4 read 21.60 mW on the routed tile of run T7 (TT)
-# over the whole run, and the window draws 1.35% more on the placed tile
-# (run P1), which gives 21.89 mW. Renew it from the tile's own sign-off
-# power_mw, which now reads the same window.
-macro_mw.cgra_tile = 21.89
+# window, as the tile's own power check read it on the routed tile of run T9
+# before its timing ECO (run P1, TT). Renew it from the tile's sign-off
+# power_mw with the tile that the array merges.
+macro_mw.cgra_tile = 20.10
 
 # Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads
 sources.VDD = [
