@@ -178,7 +178,12 @@ The second run must print the start figure at the same time as the first.
 ``flow/tile/power_saif.tcl`` sets the duration and the low time of each net
 to the window, because Verilator keeps the time before ``$dumpvars`` in
 both. No cycle number is written anywhere, so the window follows the bench
-when its programs change.
+when its programs change. It refuses a SAIF that is shorter than the window, or
+a net that is high for longer than it, as on a window given too long:
+
+.. code-block:: text
+
+   power_saif: build/power_w/bench/window.saif lasts 16532205 ps, less than the window of 99999000 ps
 
 The bench must print the two figures in its workload run, at the first and
 the last time of its steady window, in ns. The copy used here added these
