@@ -145,8 +145,8 @@ shut gates' outputs did not change the timer's figure.
 
 Sign-off's figure is right in method. It counts toggles on 95.9% of the
 pins, the clock network included. On the routed T9 tile it reads
-19.89 mW over the whole run, close to the 21.60 mW of S4 on T7, whose clock
-tree and repair differ. The flow's 49.0 mW came from propagated logic
+19.89 mW over the whole run, 8% under the 21.60 mW of S4 on T7, whose
+clock tree, repair and hold buffers differ. The flow's 49.0 mW came from propagated logic
 activity and overstated the tile's power about three times. Both figures,
 however, read the whole run instead of the steady window. The sign-off
 check reads as follows on T9:
@@ -178,8 +178,9 @@ The second run must print the start figure at the same time as the first.
 ``flow/tile/power_saif.tcl`` sets the duration and the low time of each net
 to the window, because Verilator keeps the time before ``$dumpvars`` in
 both. No cycle number is written anywhere, so the window follows the bench
-when its programs change. It refuses a SAIF that is shorter than the window, or
-a net that is high for longer than it, as on a window given too long:
+when its programs change. The script refuses a SAIF that is shorter than
+the window, or a net that is high for longer than it, as on a window given
+too long:
 
 .. code-block:: text
 
@@ -217,7 +218,9 @@ clock-tree database (``POWER_TILES_DB``, default ``build/tile/6_cts.odb``).
 ========================
 
 The following table sets the flow's figures before and after the fix
-against sign-off's activity on the same placed tile, over the window.
+against sign-off's, over the window. On ``5_place`` sign-off's activity is
+read in the flow's session (P1-d), and on the routed tile sign-off's figure
+is its own (P1-e).
 
 ===============================  ===========  ==========  ==================
 Figure                           Flow before  Flow after  Sign-off activity
@@ -231,9 +234,9 @@ Tile (1,1), routed, extracted    --           19.6 mW     20.10 mW (P1-e)
 The flow's figure for the named tile is now 2.5% under sign-off's activity
 on the placed tile and on the routed one, where its groups read 6.31,
 9.67 and 3.64 mW (sequential, combinational, clock) against sign-off's
-6.36, 10.07 and 3.67 mW. That of the coolest tile is 0.4% over. Its ratio between them is 3% high,
-which is on the safe side for the IR sum. Before the fix the ratio was 3%
-low. By cell family the two now agree within 10%, except buffers (1.82 mW
+6.36, 10.07 and 3.67 mW. That of the coolest tile is 0.4% over. The
+flow's ratio between them is 3% high, which is on the safe side for the IR
+sum. Before the fix the ratio was 3% low. By cell family the two now agree within 10%, except buffers (1.82 mW
 against 2.26 mW).
 
 The tile table that the IR sum reads (``make power-tiles``, run P1-b on
@@ -288,8 +291,11 @@ Against the named tile, the cooler tiles' own drop grows by up to 9%
 Sign-off's power check ran alone on the routed tile, without its drop
 check, and not on the tile after its ECO. ``make check-ir-sum`` was not
 run, since no sign-off IR output of either level exists for T9, and the
-figure of about 1.4% in section 5 is scaled by hand. Of the strap pitch analysis (run G1) only the
-chosen grid was run again (section 4). The
-workload whose programs keep all 32 multipliers busy was not measured. The
-clock pins behind shut clock gates are counted at the full clock rate in
-the flow's session (section 2.4).
+figure of about 1.4% in section 5 is scaled by hand. Of the strap pitch
+analysis (run G1) only the chosen grid was run again (section 4). The
+workload whose programs keep all 32 multipliers busy was not measured.
+The clock pins behind shut clock gates are counted at the full clock rate
+in the flow's session (section 2.4). The RTL of the array tiles that
+sign-off simulates beside the named tile's netlist was read from the work
+tree while it moved from commit ``93211c5`` to ``54756a8``, whose PE change
+touches only the live-tag report.
