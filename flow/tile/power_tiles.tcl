@@ -42,8 +42,8 @@ foreach saif_path $saif_files {
 set file [open $table_path w]
 puts $file "# Written by flow/tile/power_tiles.tcl: tile power in mW in the workload window"
 puts $file "# $::env(POWER_WINDOW), TT corner, [file tail $::env(POWER_DB)]."
-puts $file "# Activity is propagated between registers and named nets, which overstates"
-puts $file "# the logic's power, so the IR sum takes only the ratios between tiles."
+puts $file "# Activity is propagated between registers and named nets, at most 2p(1-p)"
+puts $file "# toggles per cycle. The IR sum takes only the ratios between tiles."
 foreach {instance total switching} [lsort -stride 3 -index 1 -real -decreasing $powers] {
   puts $file [format "%-26s %8.3f" $instance $total]
   puts [format "tile power: %-26s %8.3f mW, %8.3f mW switching" $instance $total $switching]
