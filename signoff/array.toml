@@ -83,10 +83,17 @@ reason = "scan flops and chains of the array's own logic are stitched after plac
 # Each net is fed at its own bump pads only, at points on the M9 straps
 # that lie under each pad.
 [power]
+# The array's own cells are judged over the tile's window, between the
+# bench's two figures that signoff/tile.toml names.
+from_ns = "steady_start_ns"
+to_ns   = "steady_end_ns"
+
 # The tile's Liberty carries no power, so each tile instance draws the
-# workload power of the hottest tile, g_row[1].g_col[1], from the tile's own
-# sign-off run S4 on the routed tile of run T7 (TT). Renew it with the tile.
-macro_mw.cgra_tile = 21.60
+# power of the hottest tile, g_row[1].g_col[1], over the workload's steady
+# window, as the tile's own power check read it on the routed tile of run T9
+# before its timing ECO (run P1, TT). Renew it from the tile's sign-off
+# power_mw with the tile that the array merges.
+macro_mw.cgra_tile = 20.10
 
 # Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads
 sources.VDD = [
