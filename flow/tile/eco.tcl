@@ -94,17 +94,36 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
+# Threshold swaps come first. A swap keeps the cell's footprint, so every
+# wire stays valid. When swaps alone meet both margins and no pin breaks a
+# slew or load limit, the routed wires are kept and nothing is routed again.
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup -match_cell_footprint \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $slvt_cells
-stage_time "repair"
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: after threshold swaps setup %.1f ps, hold %.1f ps, %d slew and load violations" \
+  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $electrical]
+set swaps_only [expr {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12 && !$electrical}]
+stage_time "threshold swaps"
+
+if {!$swaps_only} {
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use $slvt_cells
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $slvt_cells
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $slvt_cells
+  stage_time "repair"
+} else {
+  puts "eco: threshold swaps met both margins, the routed wires are kept"
+}
 
 # ----------------------------------------------------------------------------
 # Hold endpoints left by repair

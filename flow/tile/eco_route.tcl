@@ -18,32 +18,42 @@ set reports $tile_dir/reports
 # the whole tile, so pin access and the first pass take as long as in a
 # first route, while the later passes have far fewer violations to mend.
 # With the wires of unchanged nets kept, the router can stop in its first
-# pass with DRT-1231 on a pin that the ECO did not touch (T7 and T9 both
-# stopped on g_queue[6] entry 99 of PE 1). The net of the pin that the
-# router names then loses its wire too, and the route starts again.
-set block [ord::get_db_block]
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/eco_drc.rpt \
-      -drc_report_iter_step 5 \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# pass with DRT-1231 on a pin that the ECO did not touch (T7 and T9 stopped
+# on scan enable pins in PE 1's operand queues, a different one each time a
+# single net was cleared). Every signal wire is then destroyed and the tile
+# routed again from the kept guides. When the ECO changed no net, the
+# routed wires are kept and the router is not run.
+set block    [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+}
+puts "routing: $unrouted nets without a wire"
+
+proc eco_detailed_route {reports} {
+  detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+}
+
+if {!$unrouted} {
+  close [open $reports/eco_drc.rpt w]
+} elseif {[catch {eco_detailed_route $reports} message]} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-  set net [[$inst findITerm $pin_name] getNet]
-  puts "routing: no access point on $inst_name/$pin_name, [$net getName] is routed again"
-  odb::dbWire_destroy [$net getWire]
+  puts "routing: a pin without access point, $destroyed signal wires destroyed and routed again"
+  eco_detailed_route $reports
 }
 stage_time "detailed route"
 
