@@ -94,23 +94,28 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 remove_fillers
 global_route -start_incremental
 
-# Threshold swaps come first. A swap keeps the cell's footprint, so every
-# wire stays valid. When swaps alone meet both margins and no pin breaks a
-# slew or load limit, the routed wires are kept and nothing is routed again.
+# Slew and load come first. Threshold swaps follow, and they keep each
+# cell's footprint, so every wire stays valid. When no pin broke a slew or
+# load limit and swaps alone meet both margins, the routed wires are kept
+# and nothing is routed again.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup -match_cell_footprint \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 set_dont_use $slvt_cells
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
-set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: after threshold swaps setup %.1f ps, hold %.1f ps, %d slew and load violations" \
-  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $electrical]
-set swaps_only [expr {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12 && !$electrical}]
+puts [format "eco: %d slew and load violations, after threshold swaps setup %.1f ps and hold %.1f ps" \
+  $electrical [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 stage_time "threshold swaps"
 
-if {!$swaps_only} {
-  repair_design -slew_margin 10 -cap_margin 10
+if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12} {
+  puts "eco: no further repair"
+} else {
   unset_dont_use $slvt_cells
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   set_dont_use $slvt_cells
@@ -121,8 +126,6 @@ if {!$swaps_only} {
   repair_timing -hold -hold_margin $hold_margin
   unset_dont_use $slvt_cells
   stage_time "repair"
-} else {
-  puts "eco: threshold swaps met both margins, the routed wires are kept"
 }
 
 # ----------------------------------------------------------------------------
