@@ -398,11 +398,10 @@ then acts as follows.
 =====  =============================================================================
 Step   Action
 =====  =============================================================================
-1      Hold the target from the final flit of the packet: a held PE does not
-       fire or end an epoch while cur = n, nor at all between its first slot
-       write and the commit. For
-       the switch, no flit of tag n (data or end token) leaves a
-       neighbour input.
+1      Hold the target from the cycle after its header is taken: a held PE
+       does not fire or end an epoch while cur = n, nor at all between its
+       first slot write and the commit. For the switch, no flit of tag n
+       (data or end token) leaves a neighbour input.
 2      Wait for drain. PE target: the PE is inactive, or cur = n and its pipeline
        and result path are empty. Switch target: every neighbour input whose
        through mask is not 0 has E(i) = n. Both: every input i with bit i of the
@@ -414,11 +413,21 @@ Step   Action
 5      On ``sideband_release`` with ``sideband_epoch`` = n, release the target.
 =====  =============================================================================
 
-A PE whose program has a slot with no token operand can end epoch n-1 and
-fire its old program in epoch n before its packet arrives, because the hold
-starts only with the packet. Its results in epoch n up to the write are not
-defined; programs that need exact output in the reload epoch keep such PEs
-out of the reload set.
+A target PE can already have cur = n when its header is taken. This is the
+case for a PE whose program has a slot with no token operand, which can end
+epoch n-1 and go on firing its old program in epoch n before its packet
+arrives. It is also the case for a PE that is still in the epoch that the
+ingress has open, because that epoch cannot end for it (a ring of PEs, each
+in the source set of the next, never ends an epoch). Such a PE runs its old
+program in epoch n up to the cycle in which the header is taken and fires no
+more from the next cycle on. Its results up to then are ordinary tokens of
+epoch n, which carry tag n, leave by the old routes and are taken by their
+consumers like any other token of the epoch. The drain of step 2 then waits
+only for its pipeline and result path. The write sets pc and acc to 0, and
+tokens of tag n that the old program left in the queues are operands of the
+new program. Seen at a consumer, epoch n therefore holds a prefix of what
+the old program gives in a whole epoch, starting from pc 0 and acc 0, of a
+length that depends on timing, followed by the results of the new program.
 
 The configuration unit stores one packet at a time. A configuration flit
 that arrives while a packet is held (from its header to step 4) is dropped
