@@ -178,9 +178,11 @@ Open:
   the smallest accepted `INSTR_DEPTH`, 6), and the array's own logic grew
   to 23,738 cells after routing, against about 14,000, most of it hold
   buffers on scan shift paths from a 15 ps hold margin.
-- The peak workload keeps 24 of the 32 multipliers busy every cycle. The
-  eight free-running generators use ADD and XOR, because a multiply that
-  reads the accumulator waits for the MAC pipeline.
+- The peak workload keeps all 32 multipliers and all 20 links busy on a
+  ring that never ends its epoch, so the steady window comes before the
+  reload of tile (1,0), which opens the ring. Both figures are measured at
+  the four reporting relays and carried to the other PEs by the ring's
+  structure, because the bench reads only the array's ports.
 - Sign-off gives the named tile 21.6 mW at workload (S4), while the
   placed tile's power with the workload activity reads 49.0 mW
   (`build/power/tiles.tsv`, which the IR sum scales by), so the grid was
