@@ -448,7 +448,10 @@ result path, or as cur of an active PE under the condition of 4.6. It is
 registered once, one cycle
 behind the state. Every register that holds a token counts, so that a
 token moving between two registers, or between two tiles whose reports have
-the same delay, is never missing from the report.
+the same delay, is never missing from the report. A PE under reload counts
+by its old program until the write of step 3 (4.8) and by the new one from
+then on, so the cur of a PE whose slots are being written, which still
+holds the old tag, is never reported as live.
 
 ``sideband_error`` is set by a flit into a full buffer, a configuration flit
 on an input other than west, or a configuration flit while a packet is held.

@@ -172,8 +172,10 @@ Open:
   ECO has not had a full sign-off run.
 - While a PE's slots are written, `active` and `generator` follow the new
   program while `cur` keeps the old epoch, so an idle PE given a generator
-  slot could report a stale tag in `sideband_live_tags` for a few cycles.
-  Found by reading the RTL, not by a test.
+  slot reports a stale tag in `sideband_live_tags` until the commit. The
+  bench run `stale_tag`, kept out of the twelve sign-off runs, shows it
+  setting the array error with three tags live. The RTL is frozen, so the
+  run stands in `signoff/pending`.
 - The tile is far above its planned 28,000 instances (54,093 placed at
   the smallest accepted `INSTR_DEPTH`, 6), and the array's own logic grew
   to 23,738 cells after routing, against about 14,000, most of it hold
