@@ -418,16 +418,18 @@ case for a PE whose program has a slot with no token operand, which can end
 epoch n-1 and go on firing its old program in epoch n before its packet
 arrives. It is also the case for a PE that is still in the epoch that the
 ingress has open, because that epoch cannot end for it (a ring of PEs, each
-in the source set of the next, never ends an epoch). Such a PE runs its old
-program in epoch n up to the cycle in which the header is taken and fires no
-more from the next cycle on. Its results up to then are ordinary tokens of
-epoch n, which carry tag n, leave by the old routes and are taken by their
-consumers like any other token of the epoch. The drain of step 2 then waits
-only for its pipeline and result path. The write sets pc and acc to 0, and
-tokens of tag n that the old program left in the queues are operands of the
-new program. Seen at a consumer, epoch n therefore holds a prefix of what
-the old program gives in a whole epoch, starting from pc 0 and acc 0, of a
-length that depends on timing, followed by the results of the new program.
+in the source set of the next, never ends an epoch), and a reload in that
+epoch is then the only way to open the ring without a reset. Such a PE runs
+its old program in epoch n up to the cycle in which the header is taken and
+fires no more from the next cycle on. Its results up to then are ordinary
+tokens of epoch n, which carry tag n, leave by the old routes and are taken
+by their consumers like any other token of the epoch. The drain of step 2
+then waits only for its pipeline and result path. The write sets pc and acc
+to 0, and tokens of tag n that the old program left in the queues are
+operands of the new program. Seen at a consumer, epoch n therefore holds a
+prefix of what the old program gives in a whole epoch, starting from pc 0
+and acc 0, of a length that depends on timing, followed by the results of
+the new program.
 
 The configuration unit stores one packet at a time. A configuration flit
 that arrives while a packet is held (from its header to step 4) is dropped
@@ -613,8 +615,9 @@ only. ``m_axis_tuser[6]`` is the array error, sticky until reset.
 ======================
 
 A configuration is correct when it keeps the rules below. The hardware
-outcome of breaking one is given where it is defined; the configuration
-generator of the testbench rejects every configuration that breaks one.
+outcome of breaking one is given where it is defined. The configuration
+generator of the testbench rejects every configuration that breaks one,
+except where a test breaks a rule on purpose to see its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +626,7 @@ generator of the testbench rejects every configuration that breaks one.
    * - Rule
      - Outcome when broken
    * - Every routed input receives one end token per epoch (tied ports are never routed).
-     - the epoch never ends at its outputs
+     - the epoch never ends at its outputs, until a reload in that epoch opens the loop of source sets that starves them (4.8)
    * - Every active PE has at least one source routed to its operand port.
      - its epoch never ends
    * - Per epoch, every slot's token inputs receive equal numbers of tokens, matching the program.
