@@ -42,7 +42,8 @@ runs S4 (tile) and S5 (array) judged them.
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.4 to +5.7 ps at SS after the tree | T7     | met    |
 | SLVT share, tile and array                    | 35% at most        | 1.9% and 0.3%                        | T7, A5  | met    |
 | Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 27 and 20, tile 26 and 18      | S5, mutants at 6a8464d | met |
+| Multipliers busy in the peak workload         | 100%               | 100%                                 | bench   | met    |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | mutants at cc3facc | met |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 0.64% VDD, 0.61% VSS (sign-off)      | S4      | met    |
 | Array static IR drop                          | 1.4% (array share) | 1.04% VDD, 1.14% VSS (sign-off)      | S5      | met    |
 | IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.48% on tile (1,1), VDD             | A5      | met    |
@@ -113,9 +114,10 @@ Closed:
   passing under five minutes, each seen to fail on twelve broken rules.
 - Full RTL of both levels, frozen at commit `00af862` after two fixes that
   a bench run and a routed tile called for (`runs/rtl_freeze.rst`).
-- Testbench of twelve runs with a link rate of 100% in the peak workload.
-  Mutants: the array's draw catches 27 of 30 and 20 of 20 in control logic
-  (S5), the tile's own draw 26 of 30 and 18 of 20. The four tile survivors
+- Testbench of twelve runs with a link rate of 100% and all 32
+  multipliers busy in the peak workload. Mutants: the array's draw catches
+  28 of 30 and 20 of 20 in control logic, the tile's own draw 26 of 30 and
+  18 of 20 (both at `cc3facc`). The four tile survivors
   (6, 11, 19 and 29) and the two control survivors (97 and 98) are argued
   to be equivalent at the array's ports: a test enable that acts only with
   `scan_en` high, a reset term that a longer reset upstream already
