@@ -429,11 +429,10 @@ then acts as follows.
 =====  =============================================================================
 Step   Action
 =====  =============================================================================
-1      Hold the target from the final flit of the packet: a held PE does not
-       fire or end an epoch while cur = n, nor at all between its first slot
-       write and the commit. For
-       the switch, no flit of tag n (data or end token) leaves a
-       neighbour input.
+1      Hold the target from the cycle after its header is taken: a held PE
+       does not fire or end an epoch while cur = n, nor at all between its
+       first slot write and the commit. For the switch, no flit of tag n
+       (data or end token) leaves a neighbour input.
 2      Wait for drain. PE target: the PE is inactive, or cur = n and its pipeline
        and result path are empty. Switch target: every neighbour input whose
        through mask is not 0 has E(i) = n. Both: every input i with bit i of the
@@ -445,11 +444,23 @@ Step   Action
 5      On ``sideband_release`` with ``sideband_epoch`` = n, release the target.
 =====  =============================================================================
 
-A PE whose program has a slot with no token operand can end epoch n-1 and
-fire its old program in epoch n before its packet arrives, because the hold
-starts only with the packet. Its results in epoch n up to the write are not
-defined; programs that need exact output in the reload epoch keep such PEs
-out of the reload set.
+A target PE can already have cur = n when its header is taken. This is the
+case for a PE whose program has a slot with no token operand, which can end
+epoch n-1 and go on firing its old program in epoch n before its packet
+arrives. It is also the case for a PE that is still in the epoch that the
+ingress has open, because that epoch cannot end for it (a ring of PEs, each
+in the source set of the next, never ends an epoch), and a reload in that
+epoch is then the only way to open the ring without a reset. Such a PE runs
+its old program in epoch n up to the cycle in which the header is taken and
+fires no more from the next cycle on. Its results up to then are ordinary
+tokens of epoch n, which carry tag n, leave by the old routes and are taken
+by their consumers like any other token of the epoch. The drain of step 2
+then waits only for its pipeline and result path. The write sets pc and acc
+to 0, and tokens of tag n that the old program left in the queues are
+operands of the new program. Seen at a consumer, epoch n therefore holds a
+prefix of what the old program gives in a whole epoch, starting from pc 0
+and acc 0, of a length that depends on timing, followed by the results of
+the new program.
 
 The configuration unit stores one packet at a time. A configuration flit
 that arrives while a packet is held (from its header to step 4) is dropped
@@ -470,7 +481,10 @@ result path, or as cur of an active PE under the condition of 4.6. It is
 registered once, one cycle
 behind the state. Every register that holds a token counts, so that a
 token moving between two registers, or between two tiles whose reports have
-the same delay, is never missing from the report.
+the same delay, is never missing from the report. A PE under reload counts
+by its old program until the write of step 3 (4.8) and by the new one from
+then on, so the cur of a PE whose slots are being written, which still
+holds the old tag, is never reported as live.
 
 ``sideband_error`` is set by a flit into a full buffer, a configuration flit
 on an input other than west, or a configuration flit while a packet is held.
@@ -635,8 +649,9 @@ only. ``m_axis_tuser[6]`` is the array error, sticky until reset.
 ======================
 
 A configuration is correct when it keeps the rules below. The hardware
-outcome of breaking one is given where it is defined; the configuration
-generator of the testbench rejects every configuration that breaks one.
+outcome of breaking one is given where it is defined. The configuration
+generator of the testbench rejects every configuration that breaks one,
+except where a test breaks a rule on purpose to see its outcome.
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +660,7 @@ generator of the testbench rejects every configuration that breaks one.
    * - Rule
      - Outcome when broken
    * - Every routed input receives one end token per epoch (tied ports are never routed).
-     - the epoch never ends at its outputs
+     - the epoch never ends at its outputs, until a reload in that epoch opens the loop of source sets that starves them (4.8)
    * - Every active PE has at least one source routed to its operand port.
      - its epoch never ends
    * - Per epoch, every slot's token inputs receive equal numbers of tokens, matching the program.

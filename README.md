@@ -42,7 +42,8 @@ runs S4 (tile) and S5 (array) judged them.
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.4 to +5.7 ps at SS after the tree | T7     | met    |
 | SLVT share, tile and array                    | 35% at most        | 1.9% and 0.3%                        | T7, A5  | met    |
 | Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 27 and 20, tile 26 and 18      | S5, mutants at 6a8464d | met |
+| Multipliers busy in the peak workload         | 100%               | 100%                                 | bench   | met    |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | mutants at cc3facc | met |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 0.64% VDD, 0.61% VSS (sign-off)      | S4      | met    |
 | Array static IR drop                          | 1.4% (array share) | 1.04% VDD, 1.14% VSS (sign-off)      | S5      | met    |
 | IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.48% on tile (1,1), VDD             | A5      | met    |
@@ -124,15 +125,17 @@ Closed:
 - Murphi models of the message protocol and of the switch cycle, both
   passing under five minutes, each seen to fail on twelve broken rules.
 - Full RTL of both levels, frozen at commit `00af862` after two fixes that
-  a bench run and a routed tile called for (`runs/rtl_freeze.rst`).
-- Testbench of twelve runs with a link rate of 100% in the peak workload.
-  Mutants: the array's draw catches 27 of 30 and 20 of 20 in control logic
-  (S5), the tile's own draw 26 of 30 and 18 of 20. Of the tile's six
-  survivors, 6 is proved equivalent with `scan_en` at 0 and 29 with the
-  east input tied as in tile (1,1), and the directed tile bench catches
-  11, 19 and 98. Mutants 11 and 98 cannot reach the array's ports, and 19
-  reaches them only through a configuration that breaks a rule
-  (`runs/mutant_proofs.rst`).
+  a bench run and a routed tile called for, with one change after the
+  freeze for the directed bench run `stale_tag`, in which a PE under load
+  reported its old tag as live (`runs/rtl_freeze.rst`).
+- Testbench of thirteen runs with a link rate of 100% and all 32
+  multipliers busy in the peak workload. Mutants: the array's draw catches
+  28 of 30 and 20 of 20 in control logic, the tile's own draw 26 of 30 and
+  18 of 20 (both at `cc3facc`). Of the tile's six survivors, 6 is proved
+  equivalent with `scan_en` at 0 and 29 with the east input tied as in
+  tile (1,1), and the directed tile bench catches 11, 19 and 98. Mutants
+  11 and 98 cannot reach the array's ports, and 19 reaches them only
+  through a configuration that breaks a rule (`runs/mutant_proofs.rst`).
 - Trial netlist: both levels placed from the repository at 943 ps within
   the -47 ps target (runs T4 and A2).
 - Tile strap pitch derived from the placed tile's current map
@@ -186,25 +189,22 @@ Open:
   whose clock sits 36 ps before the port budget's reference at SS and
   20 ps after it at FF. The array still stands on the T7 tile, and the
   ECO has not had a full sign-off run.
-- While a PE's slots are written, `active` and `generator` follow the new
-  program while `cur` keeps the old epoch, so an idle PE given a generator
-  slot could report a stale tag in `sideband_live_tags` for a few cycles.
-  Found by reading the RTL, not by a test.
 - The tile is far above its planned 28,000 instances (54,093 placed at
   the smallest accepted `INSTR_DEPTH`, 6), and the array's own logic grew
   to 23,738 cells after routing, against about 14,000, most of it hold
   buffers on scan shift paths from a 15 ps hold margin.
-- The peak workload keeps 24 of the 32 multipliers busy every cycle. The
-  eight free-running generators use ADD and XOR, because a multiply that
-  reads the accumulator waits for the MAC pipeline.
+- The peak workload keeps all 32 multipliers and all 20 links busy on a
+  ring that never ends its epoch, so the steady window comes before the
+  reload of tile (1,0), which opens the ring. Both figures are measured at
+  the four reporting relays and carried to the other PEs by the ring's
+  structure, because the bench reads only the array's ports.
 - The flow's own workload power propagated register activity through the
   logic without bound and read 49.0 mW for the named tile against
   sign-off's 21.6 mW (S4). It now stays within 3% of sign-off's gate-level
   activity on the placed tile (run P1). The strap pitch was chosen at
-  49.4 mW, about three times the tile's power. Sign-off and
-  the flow read the workload's steady window between the bench's figures
-  `steady_start_ns` and `steady_end_ns`, which the committed bench does
-  not print yet, so the tile's power check fails until it does.
+  49.4 mW, about three times the tile's power. Sign-off and the flow read
+  the workload's steady window between the bench's figures
+  `steady_start_ns` and `steady_end_ns`.
 - CI has not been timed on an idle machine of 15 cores, and the aim is 20
   minutes. From a clean checkout it took 1,294 s on 8 cores of a busy
   machine (commit `4ddcb1f`), where the tile and array placement chain set
