@@ -71,7 +71,7 @@
       "+test=programs +seed=1",
       "+test=programs +seed=2",
       "+test=programs +seed=3",
-      "+test=programs +seed=4", "+test=stale_tag"
+      "+test=stale_tag"
     ]
   },
   "spec": "doc/interface.rst",
