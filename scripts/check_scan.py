@@ -16,6 +16,7 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(L|R|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(L|R|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(L|R|SL)$")
+LOCKUP = re.compile(r"^DLL\w*_ASAP7_75t_(L|R|SL)$")
 
 
 class ScanError(Exception):
@@ -101,8 +102,10 @@ class Module:
 # ----------------------------------------------------------------------------
 # Chain tracing
 # ----------------------------------------------------------------------------
-# From a scan input, each step follows buffers and inverters to exactly one
-# scan input of a flop, a scan_in pin of a lower module, or a scan_out port.
+# From a scan input, each step follows buffers, inverters and lockup
+# latches to exactly one scan input of a flop, a scan_in pin of a lower
+# module, or a scan_out port. A lockup latch passes its bit in the same
+# cycle, so it adds no length.
 # A net that reaches none ends the chain open; one that reaches several
 # forks it. Functional loads of a flop output are left behind because they
 # lead to none of these.
@@ -132,6 +135,8 @@ class Tracer:
                 elif (BUFFER.match(kind) or INVERTER.match(kind)) and port == "A":
                     step = 1 if INVERTER.match(kind) else 0
                     stack.append((module.output_bit(cell_name, "Y"), parity ^ step))
+                elif LOCKUP.match(kind) and port == "D":
+                    stack.append((module.output_bit(cell_name, "Q"), parity))
         return found
 
     # Length, inversions and end of the chain that enters module at scan_in[index]
