@@ -18,10 +18,10 @@ ARRAY_FLOORPLAN_VARS := ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SO
 ARRAY_PDN_VARS       := ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
 ARRAY_PLACE_VARS     := ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN
 ARRAY_CTS_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS \
-                        ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY ARRAY_SETUP_MARGIN ARRAY_HOLD_MARGIN \
+                        ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY ARRAY_SETUP_MARGIN ARRAY_CTS_HOLD_MARGIN \
                         ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
-ARRAY_ROUTE_VARS     := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_ITERATIONS \
-                        ARRAY_SETUP_MARGIN ARRAY_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT
+ARRAY_ROUTE_VARS     := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ROUTE_ADJUSTMENT \
+                        ARRAY_SETUP_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT
 
 # $(call array_settings,VARIABLES): the names and values for a stage hash
 array_settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -93,10 +93,16 @@ $(ARRAY_STAMPS)/5_cts: $(ARRAY_STAMPS)/4_place $(ARRAY_TILE_CORNERS) FORCE
 $(ARRAY_BUILD)/5_cts.odb: $(ARRAY_STAMPS)/5_cts | $(ARRAY_BUILD)/4_place.odb
 	$(call array_corners,5_cts)
 
-$(ARRAY_STAMPS)/6_route: $(ARRAY_STAMPS)/5_cts FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_ROUTE_VARS))" $< flow/array/6_route.tcl $(ARRAY_COMMON) constraints/array.sdc
+$(ARRAY_STAMPS)/6_global_route: $(ARRAY_STAMPS)/5_cts FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_ROUTE_VARS))" $< flow/array/6_global_route.tcl $(ARRAY_COMMON) constraints/array.sdc
 
-$(ARRAY_BUILD)/6_route.odb: $(ARRAY_STAMPS)/6_route | $(ARRAY_BUILD)/5_cts.odb
+$(ARRAY_BUILD)/6_global_route.odb: $(ARRAY_STAMPS)/6_global_route | $(ARRAY_BUILD)/5_cts.odb
+	$(call array_corners,6_global_route)
+
+$(ARRAY_STAMPS)/6_route: $(ARRAY_STAMPS)/6_global_route FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) ARRAY_ROUTE_ITERATIONS=$(ARRAY_ROUTE_ITERATIONS)" $< flow/array/6_route.tcl $(ARRAY_COMMON) constraints/array.sdc
+
+$(ARRAY_BUILD)/6_route.odb: $(ARRAY_STAMPS)/6_route | $(ARRAY_BUILD)/6_global_route.odb
 	$(call array_corners,6_route)
 
 $(ARRAY_STAMPS)/7_finish: $(ARRAY_STAMPS)/6_route FORCE
@@ -155,7 +161,7 @@ array-ir: $(ARRAY_IR_DB) ## static drop from the bumps at TT
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-route array-finish array-gds \
+.PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-global-route array-route array-finish array-gds \
         array-image array-final array-ir array-early array-check
 
 array: array-gds ## cgra_array from synthesis to the merged GDS
@@ -170,7 +176,9 @@ array-place: $(ARRAY_BUILD)/4_place.odb ## pins, global placement, scan chains, 
 
 array-cts: $(ARRAY_BUILD)/5_cts.odb ## clock trunks and trees, setup and hold repair
 
-array-route: $(ARRAY_BUILD)/6_route.odb ## global and detailed routing
+array-global-route: $(ARRAY_BUILD)/6_global_route.odb ## global routing and repair on the global routes
+
+array-route: $(ARRAY_BUILD)/6_route.odb ## detailed routing
 
 array-finish: $(ARRAY_BUILD)/7_final.odb ## filler cells, final database, DEF and netlist
 

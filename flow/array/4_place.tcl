@@ -9,8 +9,7 @@ read_array_views
 read_db $build/3_pdn.odb
 restrict_cells
 read_constraints constraints/array.sdc
-
-relax_test_paths
+bound_scan_enable
 
 # SLVT is kept for timing repair alone, to hold its share under 35%.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
@@ -44,11 +43,14 @@ global_placement -timing_driven -density $::env(ARRAY_PLACE_DENSITY)
 array_scan_stitch $reports/4_place_scan.txt
 
 # ----------------------------------------------------------------------------
-# Output ports
+# Port buffers
 # ----------------------------------------------------------------------------
 # Every output leaves through a buffer of its own, because a port net that
-# also feeds the array's logic would carry the outside load into it.
-buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+# also feeds the array's logic would carry the outside load into it. Every
+# input but the clocks enters through one too, because electrical repair
+# leaves a net that a port drives as it is (scan_en reached 5,600 pins on
+# one net).
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -59,7 +61,11 @@ repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 
 # Slew and load keep a fifth of their limits in reserve for the detailed
-# routes, which sign-off extracts.
+# routes, which sign-off extracts. The fanout bound exists in the flow
+# alone. It makes repair build a tree under scan_en and the resets, whose
+# one net reaches every flop and would leave setup repair a net of 5,600
+# loads to split.
+set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 global_connect
@@ -87,6 +93,7 @@ check_array_constraints $reports/4_place_check_setup.txt
 check_supplies    $reports/4_place_grid
 
 report_cells          $reports/4_place_cells.txt
+report_cell_classes   $reports/4_place_cell_classes.txt
 report_timing_summary $reports/4_place_timing.txt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/4_place_setup_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $reports/4_place_setup_paths.txt

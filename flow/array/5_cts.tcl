@@ -8,7 +8,7 @@ read_array_views
 read_db $build/4_place.odb
 restrict_cells
 read_constraints constraints/array.sdc
-relax_test_paths
+bound_scan_enable
 
 # The platform estimates clock wires at 51 ohm/um. The trunks run on M5 and
 # above, where M5 has 19.
@@ -127,26 +127,55 @@ for {set row 0} {$row < 4} {incr row} {
 # ----------------------------------------------------------------------------
 # Each clock reaches each strip at one tap, and the tool builds a tree below
 # it. The clock gates of a strip hang on a buffer of their own beside the
-# tap, and its free registers behind a short delay line, because a gated
-# register also waits for its gate and the gate's net.
-proc strip_taps {name from x y delays} {
+# tap, and its free registers behind a delay line, because a gated register
+# also waits for its gate and the gate's net. Registers on port paths get a
+# delay line of their own. Both lines are cut or lengthened once the trees
+# are built, to bring their registers to the mean arrival of their clock.
+set port_registers [dict create]
+foreach name [port_register_names] {
+  dict set port_registers $name 1
+}
+puts "CTS: [dict size $port_registers] registers on port paths"
+
+set lines {}
+proc delay_line {name from x y stages} {
   global buffer
-  set gates [clock_buffer ${name}_gates $buffer $x $y $from]
-  set registers $from
-  for {set step 1} {$step <= $delays} {incr step} {
-    set registers [clock_buffer ${name}_delay_$step $buffer $x $y $registers]
+  set line [list $from]
+  for {set step 1} {$step <= $stages} {incr step} {
+    lappend line [clock_buffer ${name}_$step $buffer $x $y [lindex $line end]]
   }
-  return [list $gates $registers]
+  return $line
 }
 
+# The path is the list of nets from the clock's root to the tap. A line
+# holds it ahead of its own stages, so that a line can be cut back past the
+# tap onto the path, whose buffers it shares and never removes.
+proc strip_taps {name clock path x y stages} {
+  global buffer lines
+  set from      [lindex $path end]
+  set gates     [clock_buffer ${name}_gates $buffer $x $y $from]
+  set registers [delay_line ${name}_delay $from $x $y $stages]
+  set ports     [delay_line ${name}_ports $from $x $y $stages]
+  set shared    [lrange $path 0 end-1]
+  set fixed     [llength $path]
+  lappend lines [list ${name}_delay mean $clock [concat $shared $registers] $fixed] \
+                [list ${name}_ports worst $clock [concat $shared $ports] $fixed]
+  return [list $gates [lindex $registers end] [lindex $ports end]]
+}
+
+set line_registers [dict create]
 proc hang_sinks {sinks taps} {
-  lassign $taps gates registers
+  global port_registers line_registers
+  lassign $taps gates registers ports
   foreach iterm $sinks {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       $iterm connect $gates
-    } else {
-      $iterm connect $registers
+      continue
     }
+    set tap [expr {[dict exists $port_registers [$inst getName]] ? $ports : $registers}]
+    $iterm connect $tap
+    dict lappend line_registers [$tap getName] [$inst getName]
   }
 }
 
@@ -175,14 +204,15 @@ foreach iterm $core_sinks {
 
 set taps {}
 foreach {side far sinks} [list west $west_x $core_west east $east_x $core_east] {
-  set net [clock_buffer core_clk_${side}_0 $buffer $trunk_x $middle_y [dict get $trunk 4]]
+  set path [list [dict get $trunk 4]]
+  lappend path [clock_buffer core_clk_${side}_0 $buffer $trunk_x $middle_y [lindex $path end]]
   for {set step 1} {$step <= 2} {incr step} {
-    set x   [expr {$trunk_x + $step * ($far - $trunk_x) / 2}]
-    set net [clock_buffer core_clk_${side}_$step $buffer $x $middle_y $net]
+    set x [expr {$trunk_x + $step * ($far - $trunk_x) / 2}]
+    lappend path [clock_buffer core_clk_${side}_$step $buffer $x $middle_y [lindex $path end]]
   }
-  set pair [strip_taps core_clk_$side $net $far $middle_y $::env(ARRAY_CORE_REGISTER_DELAY)]
-  hang_sinks $sinks $pair
-  lappend taps {*}$pair
+  set strip [strip_taps core_clk_$side core_clk $path $far $middle_y $::env(ARRAY_CORE_REGISTER_DELAY)]
+  hang_sinks $sinks $strip
+  lappend taps {*}$strip
 }
 
 # ----------------------------------------------------------------------------
@@ -202,13 +232,13 @@ foreach iterm $stream_sinks {
 }
 set root [clock_buffer stream_clk_root $buffer $west_x $spine_y $stream_port]
 
-set east [clock_buffer stream_clk_east_0 $buffer $west_x $spine_y $root]
+set east [list $root [clock_buffer stream_clk_east_0 $buffer $west_x $spine_y $root]]
 for {set step 1} {$step <= 4} {incr step} {
-  set east [clock_buffer stream_clk_east_$step $buffer [expr {$west_x + $step * $spine}] $spine_y $east]
+  lappend east [clock_buffer stream_clk_east_$step $buffer [expr {$west_x + $step * $spine}] $spine_y [lindex $east end]]
 }
-set west [clock_buffer stream_clk_west_0 $buffer $west_x $spine_y $root]
+set west [list $root [clock_buffer stream_clk_west_0 $buffer $west_x $spine_y $root]]
 for {set step 1} {$step <= 4} {incr step} {
-  set west [clock_buffer stream_clk_west_$step $buffer $west_x [expr {$spine_y + ($step % 2) * $spine}] $west]
+  lappend west [clock_buffer stream_clk_west_$step $buffer $west_x [expr {$spine_y + ($step % 2) * $spine}] [lindex $west end]]
 }
 
 set stream_west {}
@@ -221,12 +251,37 @@ foreach iterm $stream_sinks {
     lappend stream_east $iterm
   }
 }
-set pair [strip_taps stream_clk_west $west $west_x $spine_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
-hang_sinks $stream_west $pair
-lappend taps {*}$pair
-set pair [strip_taps stream_clk_east $east $east_x $spine_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
-hang_sinks $stream_east $pair
-lappend taps {*}$pair
+set strip [strip_taps stream_clk_west stream_clk $west $west_x $spine_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
+hang_sinks $stream_west $strip
+lappend taps {*}$strip
+set strip [strip_taps stream_clk_east stream_clk $east $east_x $spine_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
+hang_sinks $stream_east $strip
+lappend taps {*}$strip
+
+# A line without registers is taken out again.
+set kept {}
+foreach entry $lines {
+  lassign $entry name objective clock line fixed
+  if {[dict exists $line_registers [[lindex $line end] getName]]} {
+    lappend kept $entry
+    continue
+  }
+  set taps [lsearch -all -inline -exact -not $taps [lindex $line end]]
+  foreach net [lreverse [lrange $line $fixed end]] {
+    set inst [[$net getFirstOutput] getInst]
+    set trunk_cells [lsearch -all -inline -exact -not $trunk_cells $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+set lines $kept
+
+# Every net that a trunk or line buffer drives is routed at twice the width
+# and spacing of the layer.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach inst $trunk_cells {
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+}
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -266,6 +321,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(ARRAY_TREE
 # group that lies that far from the driver gets a buffer of its own at its
 # middle. The trunk is left alone.
 set far_nets 0
+set core [$block getCoreArea]
 set reach [ord::microns_to_dbu $::env(ARRAY_CLOCK_WIRE)]
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} {
@@ -302,6 +358,8 @@ foreach net [$block getNets] {
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
       continue
     }
+    set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+    set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
     set pins [lmap load $group {get_pins [string map {\\ {}} "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"]}]
     insert_buffer -load_pins $pins -buffer_cell $::env(ARRAY_LEAF_BUFFER) \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -312,8 +370,124 @@ foreach net [$block getNets] {
 puts "CTS: $far_nets groups of tree loads buffered at their middle"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
 stage_time "clock trees"
+
+# ----------------------------------------------------------------------------
+# Delay lines
+# ----------------------------------------------------------------------------
+# Each line loses or gains whole stages until its registers lie nearest
+# the mean arrival of their clock over every corner: the mean of a line of
+# free registers, and the worst of a line of port registers, which
+# sign-off holds to 5% of the period. The mean moves with a line by its
+# share of the clock's registers. A stage's delay is read from the line's
+# first buffer at each corner, and each line is measured after the cuts
+# before it.
+proc line_cut {clock line registers objective} {
+  global flow_corners
+  lassign [::clock_arrival::measure $clock] name pins means
+  set share [expr {double([llength $registers]) / [dict size $pins]}]
+
+  set first [string map {\\ {}} [[[[lindex $line end] getFirstOutput] getInst] getName]]
+  set stage_input  [pin_latency [get_pins $first/A]]
+  set stage_output [pin_latency [get_pins $first/Y]]
+
+  set arrivals {}
+  foreach register $registers {
+    lappend arrivals [pin_latency [get_pins [string map {\\ {}} $register]/CLK]]
+  }
+
+  set best {}
+  for {set cut -6} {$cut < [llength $line] - 1} {incr cut} {
+    set worst 0.0
+    foreach corner $flow_corners {
+      set shift [expr {-$cut * ([dict get $stage_output $corner] - [dict get $stage_input $corner])}]
+      set mean  [expr {[dict get $means $corner] * 1e12 + $share * $shift}]
+      set times [lmap arrival $arrivals {expr {[dict get $arrival $corner] + $shift - $mean}}]
+      if {$objective eq "mean"} {
+        set off [expr {abs([tcl::mathop::+ {*}$times] / [llength $times])}]
+      } else {
+        set off [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time)}}]]
+      }
+      set worst [expr {max($worst, $off)}]
+    }
+    if {![llength $best] || $worst < [lindex $best 1]} {
+      set best [list $cut $worst]
+    }
+  }
+  return $best
+}
+
+proc cut_line {name line fixed cut} {
+  global buffer
+  set last [lindex $line end]
+  if {$cut > 0} {
+    set target [lindex $line end-$cut]
+    foreach iterm [$last getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $target
+      }
+    }
+    set first [expr {max($fixed, [llength $line] - $cut)}]
+    foreach net [lreverse [lrange $line $first end]] {
+      set inst [[$net getFirstOutput] getInst]
+      unset_dont_touch [get_cells [$inst getName]]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    return [lrange $line 0 end-$cut]
+  }
+  lassign [[[$last getFirstOutput] getInst] getLocation] x y
+  for {set step 1} {$step <= -$cut} {incr step} {
+    set loads {}
+    foreach iterm [$last getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set net [clock_buffer ${name}_[llength $line] $buffer $x $y $last]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend line $net
+    set last $net
+  }
+  return $line
+}
+
+# A line's registers are the loads of its last net's tree, which keeps the
+# last net's name only while the line is unchanged, so they are looked up
+# once.
+set file [open $reports/5_cts_delay_lines.txt w]
+puts $file [format "%-5s %-22s %-6s %9s %6s %6s %10s" pass line fit registers stages cut off_ps]
+set entries {}
+foreach entry $lines {
+  lappend entries [list {*}$entry [dict get $line_registers [[lindex $entry 3 end] getName]]]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed 0
+  set next {}
+  foreach entry $entries {
+    lassign $entry name objective clock line fixed registers
+    lassign [line_cut $clock $line $registers $objective] cut off
+    puts $file [format "%-5d %-22s %-6s %9d %6d %6d %10.1f" $pass $name $objective [llength $registers] [expr {[llength $line] - $fixed}] $cut $off]
+    if {$cut != 0} {
+      set line [cut_line $name $line $fixed $cut]
+      set fixed [expr {min($fixed, [llength $line])}]
+      estimate_parasitics -placement
+      set changed 1
+    }
+    lappend next [list $name $objective $clock $line $fixed $registers]
+  }
+  set entries $next
+  detailed_placement
+  estimate_parasitics -placement
+  if {!$changed} {
+    break
+  }
+}
+close $file
 
 # The mean arrival at the array's registers by clock, strip and gating, at
 # every corner, against which the delay lines are set.
@@ -381,13 +555,13 @@ report_register_arrivals $reports/5_cts_register_arrivals.txt
 # tree exists, so the SDC is read again.
 set ::clock_tree_built 1
 read_constraints constraints/array.sdc
-relax_test_paths
+bound_scan_enable
 estimate_parasitics -placement
 report_timing_summary $reports/5_cts_timing_before_repair.txt
 
 repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
 stage_time "setup repair"
-repair_timing -hold -hold_margin $::env(ARRAY_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ARRAY_CTS_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
 stage_time "hold repair"
 global_connect
 
@@ -402,8 +576,10 @@ estimate_parasitics -placement
 check_array_constraints $reports/5_cts_check_setup.txt
 check_supplies $reports/5_cts_grid
 
-report_tile_arrivals  $reports/5_cts_tile_arrivals.txt
-report_cells          $reports/5_cts_cells.txt
+report_tile_arrivals   $reports/5_cts_tile_arrivals.txt
+report_port_registers  $reports/5_cts_port_registers.txt
+report_cells           $reports/5_cts_cells.txt
+report_cell_classes    $reports/5_cts_cell_classes.txt
 report_timing_summary $reports/5_cts_timing.txt
 report_clock_skew > $reports/5_cts_skew.txt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_cts_setup_ends.txt

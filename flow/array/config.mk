@@ -89,21 +89,27 @@ ARRAY_SETUP_MARGIN  := 20
 # ----------------------------------------------------------------------------
 # Trunk stages and the branch drivers, and the cells that the tree builder
 # may use below the taps. The delay lines put each strip's free registers
-# that many buffers behind its clock gates. Tree nets reaching further than
-# ARRAY_CLOCK_WIRE (um) get one more leaf buffer after the tree. The clock
-# stage repairs setup at SS and hold at every corner in one session. Most
-# hold buffers go on scan shift paths, whose neighbours sit under different
-# leaf buffers.
+# and port registers that many buffers behind its clock gates before they
+# are set by measurement. Tree nets reaching further than ARRAY_CLOCK_WIRE
+# (um) get one more leaf buffer after the tree. The clock stage repairs
+# setup at SS and hold at every corner in one session.
 ARRAY_CLOCK_BUFFER          := BUFx12f_ASAP7_75t_L
 ARRAY_BRANCH_BUFFER         := BUFx16f_ASAP7_75t_L
 ARRAY_TREE_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 ARRAY_CORE_REGISTER_DELAY   := 1
 ARRAY_STREAM_REGISTER_DELAY := 5
-ARRAY_HOLD_MARGIN           := 15
 ARRAY_HOLD_BUFFER_PERCENT   := 60
 ARRAY_CLOCK_WIRE            := 50
 ARRAY_LEAF_BUFFER           := BUFx8_ASAP7_75t_L
 ARRAY_CTS_CORNERS           := SS TT FF
+
+# Hold repair margins in ps. The clock stage repairs on placement
+# parasitics and the routing stage on the global routes. From the clock
+# stage to the global routes, nine in ten hold endpoints lost at most
+# 1.1 ps at FF, and the few that lost up to 45 ps sit on clock branches
+# that the routing stage repairs again (run A6).
+ARRAY_CTS_HOLD_MARGIN       := 0
+ARRAY_ROUTE_HOLD_MARGIN     := 5
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -126,5 +132,5 @@ export ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SOUTH ARRAY_NORTH A
 export ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN
 export ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
 export ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY
-export ARRAY_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
+export ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
 export ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_ITERATIONS ARRAY_IR_SUPPLY ARRAY_TILE_POWER_MW
