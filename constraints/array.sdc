@@ -65,9 +65,12 @@ set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# The zero input delays only give each reset a clock for check_setup.
-set_input_delay {*}$core_outside   0 [get_ports core_rst_n]
-set_input_delay {*}$stream_outside 0 [get_ports stream_rst_n]
+# The zero input delays only give each reset a clock for check_setup. They
+# count from the clock's edge, not from the mean arrival, because a
+# reference pin would add the tree's latency (550 ps at SS) to the bound
+# below, which ignores clock latency.
+set_input_delay -clock core_clk   0 [get_ports core_rst_n]
+set_input_delay -clock stream_clk 0 [get_ports stream_rst_n]
 
 # Both resets assert asynchronously and are released through reset_sync.
 # Bound the assertion path to one core period and drop hold, which the

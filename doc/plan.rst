@@ -211,28 +211,42 @@ The latest pins are those of row 1 at every corner. The spread leaves most
 of the 100 ps limit on skew between adjacent tiles' mesh-port registers for
 the tiles themselves (40 ps planned).
 
+The trunk and branch nets are routed at twice the layer's width and
+spacing, and global routing assigns layers by resistance, which puts all
+four branches on M6. Assigned by congestion alone, the branches took M2
+in some rows and M4 in others, and the spread grew to 20.4 ps at SS on the
+global routes (run A6).
+
 The array's own registers hang on the trunk at the middle junction, which
 lies at the middle of the array. A buffer beside the trunk and two stages of
 65.85 um along that channel lead to each strip, as many buffers from the
-root as a tile pin. There the clock gates of the strip hang on one buffer
-and its free registers on another, and the tool builds a tree below each.
-Tree nets whose loads lie more than 50 um from their driver, mostly where a
-branch point over a tile was moved into a channel, get one more buffer at
-the middle of each group of loads. The tile's own tree adds 182 ps to
-258 ps at SS behind its pin (the routed tile's timing model), so the
-array's registers, at 478 ps to 583 ps on average per strip at SS, are
-clocked close to the tile registers that they exchange data with.
+root as a tile pin. There the clock gates of the strip hang on one buffer,
+its free registers on a delay line and its registers on port paths on a
+second delay line, and the tool builds a tree below each. Tree nets whose
+loads lie more than 50 um from their driver, mostly where a branch point
+over a tile was moved into a channel, get one more buffer at the middle of
+each group of loads. The tile's own tree adds 182 ps to 292 ps behind its
+pin, so the array's registers are clocked close to the tile registers that
+they exchange data with.
+
+Each delay line is set by measurement once the trees are built. It loses
+or gains whole buffers, or is moved back onto the path that feeds the
+strip, until its registers lie nearest the mean arrival of the clock's
+registers over all three corners: the mean of the free registers, and the
+worst of the port registers, which must lie within 5% of the period
+(47.2 ps for ``core_clk``, 62.5 ps for ``stream_clk``). The stage
+reports each line's cut in ``5_cts_delay_lines.txt`` and the port
+registers against the mean in ``5_cts_port_registers.txt``.
 
 5.2 stream_clk
 --------------
 
 ``stream_clk`` enters on M5 at the west end of the south edge. Its root sits
-in the west strip at the south channel and feeds two paths of four stages
-of 65.93 um each: east along the south channel to the east strip, and up
-and down the west strip. Each ends in a strip tap with the same gate buffer
-and register buffer as ``core_clk``, except that the free registers hang
-behind five buffers, because the stream side's gated registers sit behind
-large gated nets.
+in the west strip at the south channel and feeds two paths of eight stages
+to the middle of each strip, where the stream FIFOs and port registers
+sit: east along the south channel and up the east strip, and up the west
+strip and then up and down beside its tap. Each ends in a strip tap with
+the same gate buffer and delay lines as ``core_clk``.
 
 5.3 Tile
 --------
@@ -317,7 +331,17 @@ the tile's 1.8 um grid was built.
 
 Every flop except synchronizer and reset-synchronizer stages is a scan
 flop. The tile has four balanced chains stitched by placement. The array has
-nine chains: eight in the core domain, chain c running through the array's
-own segment and through tile chain c mod 4 of the four tiles of column
-c / 4, and one in the stream domain. No chain changes clock or ends on a
-synchronizer's first stage.
+nine chains: eight in the core domain and one in the stream domain. Core
+chain c enters at ``scan_in[c]`` on the south edge, climbs through its own
+segment of array flops, ordered by placement, to a lockup latch beside the
+row 0 tile of column c / 4, and then runs through tile chain c mod 4 of
+that column's tiles from row 0 to row 3, whose ``scan_out`` drives
+``scan_out[c]``. The stream chain climbs the west strip and comes back,
+passes a lockup latch and does the same in the east strip. No chain
+changes clock or ends on a synchronizer's first stage.
+
+A lockup latch (``DLLx1``, transparent while its clock is low) sits on the
+launching side's clock wherever a chain passes to a later clock branch:
+from a segment into a tile, and between two array flops whose clocks
+differ by more than 10 ps at some corner. It releases the bit half a
+period after the launching edge, so such steps need no hold buffers.

@@ -18,7 +18,7 @@ ARRAY_FLOORPLAN_VARS := ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SO
 ARRAY_PDN_VARS       := ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
 ARRAY_PLACE_VARS     := ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN
 ARRAY_CTS_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS \
-                        ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY ARRAY_SETUP_MARGIN ARRAY_CTS_HOLD_MARGIN \
+                        ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY ARRAY_SETUP_MARGIN ARRAY_LOCKUP_SKEW ARRAY_CTS_HOLD_MARGIN \
                         ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
 ARRAY_ROUTE_VARS     := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ROUTE_ADJUSTMENT \
                         ARRAY_SETUP_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT
@@ -88,7 +88,8 @@ $(ARRAY_BUILD)/4_place.odb: $(ARRAY_STAMPS)/4_place | $(ARRAY_BUILD)/3_pdn.odb
 # Clock trees, routing and finishing
 # ----------------------------------------------------------------------------
 $(ARRAY_STAMPS)/5_cts: $(ARRAY_STAMPS)/4_place $(ARRAY_TILE_CORNERS) FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_CTS_VARS))" $< $(ARRAY_TILE_CORNERS) flow/array/5_cts.tcl $(ARRAY_COMMON) constraints/array.sdc
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_CTS_VARS))" $< $(ARRAY_TILE_CORNERS) flow/array/5_cts.tcl flow/array/scan.tcl \
+	  flow/common/scan_stitch.tcl $(ARRAY_COMMON) constraints/array.sdc
 
 $(ARRAY_BUILD)/5_cts.odb: $(ARRAY_STAMPS)/5_cts | $(ARRAY_BUILD)/4_place.odb
 	$(call array_corners,5_cts)
@@ -159,10 +160,22 @@ array-ir: $(ARRAY_IR_DB) ## static drop from the bumps at TT
 	  THREADS=$(ARRAY_THREADS) $(OPENROAD) -no_init -no_splash -gui -exit -threads $(ARRAY_THREADS) flow/array/ir.tcl)
 
 # ----------------------------------------------------------------------------
+# Own cells by class
+# ----------------------------------------------------------------------------
+# The final database by default, any stage's on request.
+ARRAY_CELLS_DB ?= $(ARRAY_BUILD)/7_final.odb
+
+array-cells: ## the array's own cells by class (logic, scan, clock tree, hold, repair)
+	@test -f $(ARRAY_CELLS_DB) || { echo "array: no database $(ARRAY_CELLS_DB)"; exit 1; }
+	@mkdir -p $(ARRAY_BUILD)/reports
+	ARRAY_CELLS_DB=$(ARRAY_CELLS_DB) ARRAY_CELLS_REPORT=$(ARRAY_BUILD)/reports/cell_classes_$(basename $(notdir $(ARRAY_CELLS_DB))).txt \
+	  THREADS=1 $(OPENROAD) -no_init -no_splash -exit scripts/array_cells.tcl
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-global-route array-route array-finish array-gds \
-        array-image array-final array-ir array-early array-check
+        array-image array-final array-ir array-early array-check array-cells
 
 array: array-gds ## cgra_array from synthesis to the merged GDS
 

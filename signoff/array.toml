@@ -71,11 +71,20 @@ reason = "asynchronous reset inputs, asserted at once and released through reset
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# Each core chain reaches its row 0 tile through the array's own segment,
+# so the tile's scan_in pins are rewired as well. The tile reads them only
+# through its scan flops' SI, which its own scan_en selects, and its RTL
+# leaves them unread.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "cgra_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains of the array's own logic are stitched after placement"
+reason = "scan flops and chains of the array's own logic, with the row 0 tiles' scan_in pins, are stitched after placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "negative-level lockup latches on the scan chains, where a chain passes from one clock branch to a later one; each holds its bit through the high phase of the launching flop's clock"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/array/load.tcl
+source flow/array/scan.tcl
 
 read_array_views
 read_db $build/4_place.odb
@@ -219,11 +220,14 @@ foreach {side far sinks} [list west $west_x $core_west east $east_x $core_east] 
 # stream_clk spine
 # ----------------------------------------------------------------------------
 # stream_clk enters at the west end of the south edge. Its root sits in the
-# west strip at the south channel and feeds two equal paths of four stages:
-# east along the south channel to the east strip, and up and down the west
-# strip. Each path ends in a tap for the tool's tree of that strip.
-set spine_y   [dict get $junction 3]
-set spine     [expr {($east_x - $west_x) / 4}]
+# west strip at the south channel and feeds two equal paths of eight
+# stages to the middle of each strip, beside the stream FIFOs and port
+# registers: east along the south channel and up the east strip, and up
+# the west strip and then up and down beside its tap. Each path ends in a
+# tap for the tool's tree of that strip.
+set spine_y [dict get $junction 3]
+set spine   [expr {($east_x - $west_x) / 4}]
+set climb   [expr {($middle_y - $spine_y) / 4}]
 
 set stream_sinks [port_sinks stream_clk]
 set stream_port  [[$block findBTerm stream_clk] getNet]
@@ -233,17 +237,28 @@ foreach iterm $stream_sinks {
 set root [clock_buffer stream_clk_root $buffer $west_x $spine_y $stream_port]
 
 set east [list $root [clock_buffer stream_clk_east_0 $buffer $west_x $spine_y $root]]
-for {set step 1} {$step <= 4} {incr step} {
-  lappend east [clock_buffer stream_clk_east_$step $buffer [expr {$west_x + $step * $spine}] $spine_y [lindex $east end]]
+for {set step 1} {$step <= 8} {incr step} {
+  set x [expr {$step <= 4 ? $west_x + $step * $spine : $east_x}]
+  set y [expr {$step <= 4 ? $spine_y : $spine_y + ($step - 4) * $climb}]
+  lappend east [clock_buffer stream_clk_east_$step $buffer $x $y [lindex $east end]]
 }
 set west [list $root [clock_buffer stream_clk_west_0 $buffer $west_x $spine_y $root]]
-for {set step 1} {$step <= 4} {incr step} {
-  lappend west [clock_buffer stream_clk_west_$step $buffer $west_x [expr {$spine_y + ($step % 2) * $spine}] [lindex $west end]]
+for {set step 1} {$step <= 8} {incr step} {
+  set y [expr {$step <= 4 ? $spine_y + $step * $climb : $middle_y - ($step % 2) * $climb}]
+  lappend west [clock_buffer stream_clk_west_$step $buffer $west_x $y [lindex $west end]]
 }
 
+# The stream chain's lockup latch, where the chain crosses from the west
+# strip to the east, hangs on the root. Clocked before the west flop that
+# launches into it, it still closes before that flop's bit changes, and it
+# opens earlier, which leaves the crossing most of the half period.
 set stream_west {}
 set stream_east {}
 foreach iterm $stream_sinks {
+  if {[[$iterm getInst] getName] eq "scan_lockup_8"} {
+    $iterm connect $root
+    continue
+  }
   lassign [pin_centre $iterm] x
   if {$x < $die_x / 2} {
     lappend stream_west $iterm
@@ -251,10 +266,10 @@ foreach iterm $stream_sinks {
     lappend stream_east $iterm
   }
 }
-set strip [strip_taps stream_clk_west stream_clk $west $west_x $spine_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
+set strip [strip_taps stream_clk_west stream_clk $west $west_x $middle_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
 hang_sinks $stream_west $strip
 lappend taps {*}$strip
-set strip [strip_taps stream_clk_east stream_clk $east $east_x $spine_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
+set strip [strip_taps stream_clk_east stream_clk $east $east_x $middle_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
 hang_sinks $stream_east $strip
 lappend taps {*}$strip
 
@@ -311,21 +326,22 @@ foreach net $taps {
 puts "CTS: [llength $trunk_cells] trunk buffers, [llength $tree_nets] nets for the tree builder"
 
 
+# The tool's dummy loads (416 cells in run A6) are left out. The delay
+# lines and the leaf buffers below set the balance instead.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(ARRAY_TREE_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Branch points of the tree that fall over a tile are moved into a channel,
 # up to 90 um from their registers, and those leaves reached 175 ps of slew
 # at SS. The loads of a tree net are cut into groups wherever they lie
-# further apart than ARRAY_CLOCK_WIRE along the net's longer side, and a
-# group that lies that far from the driver gets a buffer of its own at its
-# middle. The trunk is left alone.
-set far_nets 0
-set core [$block getCoreArea]
-set reach [ord::microns_to_dbu $::env(ARRAY_CLOCK_WIRE)]
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} {
-    continue
+# further apart than reach (dbu) along the net's longer side, and a group
+# that lies further than near (dbu, reach unless given) from the driver gets
+# a buffer of its own at its middle. The trunk is left alone.
+set leaf_buffers 0
+proc buffer_far_loads {net reach {near ""}} {
+  global core leaf_buffers
+  if {$near eq ""} {
+    set near $reach
   }
   lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
   set loads {}
@@ -335,7 +351,7 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $loads]} {
-    continue
+    return
   }
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
@@ -355,7 +371,7 @@ foreach net [$block getNets] {
   foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $near} {
       continue
     }
     set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
@@ -363,11 +379,18 @@ foreach net [$block getNets] {
     set pins [lmap load $group {get_pins [string map {\\ {}} "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"]}]
     insert_buffer -load_pins $pins -buffer_cell $::env(ARRAY_LEAF_BUFFER) \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_leaf_$far_nets -net_name clknet_leaf_far_$far_nets
-    incr far_nets
+      -buffer_name clock_leaf_$leaf_buffers -net_name clknet_leaf_far_$leaf_buffers
+    incr leaf_buffers
   }
 }
-puts "CTS: $far_nets groups of tree loads buffered at their middle"
+
+set core [$block getCoreArea]
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]]} {
+    buffer_far_loads $net [ord::microns_to_dbu $::env(ARRAY_CLOCK_WIRE)]
+  }
+}
+puts "CTS: $leaf_buffers groups of tree loads buffered at their middle"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 stage_time "clock trees"
@@ -489,6 +512,101 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 close $file
 
+# ----------------------------------------------------------------------------
+# Lockup latches
+# ----------------------------------------------------------------------------
+# A scan step from one flop to the next gets a lockup latch where the next
+# flop is clocked more than ARRAY_LOCKUP_SKEW ps after the first at any
+# corner, as where a chain passes from a strip's tree to a gated branch or
+# to the row registers in the channels. The latch sits beside the first
+# flop on the same clock net and releases the bit half a period later, so
+# the step needs no hold buffer. Steps through repair buffers are left to
+# hold repair.
+set lockup_master [[ord::get_db] findMaster $scan_lockup_cell]
+sta::worst_slack_cmd max
+set late_steps {}
+set steps 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SI] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set source [$driver getInst]
+  set launch  [pin_latency [get_pins [string map {\\ {}} [$source getName]]/CLK]]
+  set capture [pin_latency [get_pins [string map {\\ {}} [$inst getName]]/CLK]]
+  incr steps
+  set skew -1e9
+  foreach corner $flow_corners {
+    set skew [expr {max($skew, [dict get $capture $corner] - [dict get $launch $corner])}]
+  }
+  if {$skew > $::env(ARRAY_LOCKUP_SKEW)} {
+    lappend late_steps [list $source $inst $net]
+  }
+}
+
+set lockups 0
+foreach step $late_steps {
+  lassign $step source inst net
+  set latch [odb::dbInst_create $block $lockup_master scan_lockup_step_$lockups]
+  [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+  [$inst findITerm SI] disconnect
+  [$latch findITerm D] connect $net
+  set output [odb::dbNet_create $block scan_lockup_step_$lockups]
+  [$latch findITerm Q] connect $output
+  [$inst findITerm SI] connect $output
+  lassign [$source getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  incr lockups
+}
+puts "CTS: $lockups lockup latches on $steps scan steps between flops"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# Sign-off holds register clock pins to 60 ps of slew at TT, and the global
+# routes added about 20 ps to the slowest (run A6). Every tree net with a
+# register clock pin over 40 ps there has its loads grouped again at a
+# reach of 20 um, so that a lone register far from its tree gets a buffer
+# of its own. A net with a single group gets one buffer at its middle.
+proc slow_clock_nets {limit} {
+  sta::worst_slack_cmd max
+  set keys(-corner) TT
+  set scenes [sta::parse_scenes_or_all keys]
+  set nets [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $scenes max 0 3], [$vertex slew_scenes_string fall $scenes max 0 3])}]
+    if {$slew > $limit} {
+      dict set nets [$iterm getNet] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+set first $leaf_buffers
+foreach net [slow_clock_nets 40] {
+  set before $leaf_buffers
+  buffer_far_loads $net [ord::microns_to_dbu 20]
+  if {$leaf_buffers == $before} {
+    buffer_far_loads $net [ord::microns_to_dbu 10000] 0
+  }
+}
+puts "CTS: slow clock nets at TT took [expr {$leaf_buffers - $first}] leaf buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # The mean arrival at the array's registers by clock, strip and gating, at
 # every corner, against which the delay lines are set.
 proc behind_gate {iterm} {
@@ -561,7 +679,13 @@ report_timing_summary $reports/5_cts_timing_before_repair.txt
 
 repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
 stage_time "setup repair"
+# Hold repair alone may use the kit's delay cells (HB*xp67), which the rule
+# on fractional sizes keeps from every other step. One of them stands for
+# two or three BUFx2 on a scan step.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ARRAY_CTS_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
+set_dont_use $delay_cells
 stage_time "hold repair"
 global_connect
 
@@ -578,6 +702,7 @@ check_supplies $reports/5_cts_grid
 
 report_tile_arrivals   $reports/5_cts_tile_arrivals.txt
 report_port_registers  $reports/5_cts_port_registers.txt
+report_clock_slews     $reports/5_cts_clock_slews.txt
 report_cells           $reports/5_cts_cells.txt
 report_cell_classes    $reports/5_cts_cell_classes.txt
 report_timing_summary $reports/5_cts_timing.txt

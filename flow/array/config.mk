@@ -103,11 +103,13 @@ ARRAY_CLOCK_WIRE            := 50
 ARRAY_LEAF_BUFFER           := BUFx8_ASAP7_75t_L
 ARRAY_CTS_CORNERS           := SS TT FF
 
-# Hold repair margins in ps. The clock stage repairs on placement
+# Scan steps whose next flop is clocked more than ARRAY_LOCKUP_SKEW ps later
+# get a lockup latch. Hold repair margins in ps. The clock stage repairs on placement
 # parasitics and the routing stage on the global routes. From the clock
 # stage to the global routes, nine in ten hold endpoints lost at most
 # 1.1 ps at FF, and the few that lost up to 45 ps sit on clock branches
 # that the routing stage repairs again (run A6).
+ARRAY_LOCKUP_SKEW           := 10
 ARRAY_CTS_HOLD_MARGIN       := 0
 ARRAY_ROUTE_HOLD_MARGIN     := 5
 
@@ -132,5 +134,5 @@ export ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SOUTH ARRAY_NORTH A
 export ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN
 export ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
 export ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY
-export ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
+export ARRAY_LOCKUP_SKEW ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
 export ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_ITERATIONS ARRAY_IR_SUPPLY ARRAY_TILE_POWER_MW

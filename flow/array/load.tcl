@@ -304,3 +304,38 @@ proc report_cell_classes {report} {
   puts $file [format "%-12s %8d" total $total]
   close $file
 }
+
+# Clock pin slew of the array's registers at TT, where sign-off holds it to
+# 60 ps on ASAP7, with the worst pins
+proc report_clock_slews {report} {
+  sta::worst_slack_cmd max
+  set keys(-corner) TT
+  set scenes [sta::parse_scenes_or_all keys]
+  set rows {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $scenes max 0 3], [$vertex slew_scenes_string fall $scenes max 0 3])}]
+    lappend rows [list $slew [get_full_name $pin]]
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  set over_margin 0
+  set over_limit  0
+  foreach row $rows {
+    if {[lindex $row 0] > 48} {
+      incr over_margin
+    }
+    if {[lindex $row 0] > 60} {
+      incr over_limit
+    }
+  }
+  set file [open $report w]
+  puts $file [format "clock pins %d, over 48 ps %d, over 60 ps %d at TT" [llength $rows] $over_margin $over_limit]
+  foreach row [lrange $rows 0 9] {
+    puts $file [format "%8.1f  %s" {*}$row]
+  }
+  close $file
+}
