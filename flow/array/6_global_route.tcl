@@ -43,6 +43,19 @@ set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_global_route_congestion_repair.rpt
+
+# Legalizing the repair and routing it again moved hold on a few scan and
+# latch inputs by up to 10 ps at FF, and left one long scan net 28 ps over
+# the slew limit at SS (run A6), so slew and hold are repaired once more on
+# the new routes.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(ARRAY_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
+set_dont_use $delay_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_global_route_congestion_repair.rpt
 global_connect
 stage_time "repair on global routes"
 
