@@ -521,7 +521,8 @@ close $file
 # to the row registers in the channels. The latch sits beside the first
 # flop on the same clock net and releases the bit half a period later, so
 # the step needs no hold buffer. Steps through repair buffers are left to
-# hold repair.
+# hold repair. The latch's output net takes a suffix, because a Verilog
+# netlist cannot hold a cell and a net of one name.
 set lockup_master [[ord::get_db] findMaster $scan_lockup_cell]
 sta::worst_slack_cmd max
 set late_steps {}
@@ -555,7 +556,7 @@ foreach step $late_steps {
   [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
   [$inst findITerm SI] disconnect
   [$latch findITerm D] connect $net
-  set output [odb::dbNet_create $block scan_lockup_step_$lockups]
+  set output [odb::dbNet_create $block scan_lockup_step_${lockups}_q]
   [$latch findITerm Q] connect $output
   [$inst findITerm SI] connect $output
   lassign [$source getLocation] x y

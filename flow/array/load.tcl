@@ -231,7 +231,7 @@ proc pin_latency {pin} {
 # Port registers against the mean arrival of their clock at every corner,
 # and the 5% of the period that sign-off allows on ASAP7
 proc report_port_registers {report} {
-  global flow_corners
+  sta::worst_slack_cmd max
   set rows [dict create]
   foreach name [port_register_names] {
     set pin [get_pins [string map {\\ {}} $name]/CLK]
