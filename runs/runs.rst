@@ -27,6 +27,8 @@ A4     array   route       6      -18.1  --        -28.8     0         0      11
 T7     tile    GDS         6      -43.1  -0.936    -29.4    0         0      8,145     60,712   ``t7_tile_route.rst``
 A5     array   GDS         6      -514   -1.586    -43.0    0         0      119,745   23,738   ``a5_array_route.rst``
 T8     tile    ECO route   6      -7.6   -0.022    -0.4     0         0      8,154     60,820   ``t8_tile_eco.rst``
+A6     array   global      6      +20.9  0         +4.2     0         --     119,482   18,173   ``a6_array_flow.rst``
+                route
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -39,7 +41,9 @@ A5 gives setup, TNS and hold at FF from its sign-off run S5; the worst
 setup path runs from a core ``scan_in`` port to a row 0 tile, and the
 flow, which bounds it as a test path, read +17.6 ps on the global routes.
 T8 is the timing ECO on the routed T7 tile, with its figures from the
-ECO's extracted timing at one corner a session (hold at FF).
+ECO's extracted timing at one corner a session (hold at FF). A6 stops at
+the repair on the global routes, on views of the tile's clock-tree
+database, and gives the flow's figures there, with hold at FF.
 
 The sign-off runs are listed below, each with every check of
 ``signoff run``. ``runs/signoff.csv`` holds the figures of runs S4 (tile) and S5 (array),

@@ -106,9 +106,10 @@ ARRAY_CTS_CORNERS           := SS TT FF
 # Scan steps whose next flop is clocked more than ARRAY_LOCKUP_SKEW ps later
 # get a lockup latch. Hold repair margins in ps. The clock stage repairs on placement
 # parasitics and the routing stage on the global routes. From the clock
-# stage to the global routes, nine in ten hold endpoints lost at most
-# 1.1 ps at FF, and the few that lost up to 45 ps sit on clock branches
-# that the routing stage repairs again (run A6).
+# stage to the global routes, nine in ten scan endpoints lost at most
+# 1.1 ps at FF and nine in ten others 3.9 ps, and the few that lost up to
+# 45 ps sit on clock branches that the routing stage repairs again (run
+# A6).
 ARRAY_LOCKUP_SKEW           := 10
 ARRAY_CTS_HOLD_MARGIN       := 0
 ARRAY_ROUTE_HOLD_MARGIN     := 5
