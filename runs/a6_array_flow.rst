@@ -188,14 +188,18 @@ fails, as in run A4.
 No detailed route, extraction or full sign-off was run, so every figure
 above rests on the global routes and the flow's estimate. The ``core_clk``
 port registers sit at the limit at FF, and the ``stream_clk`` ones 0.1 ps
-inside it at SS, which extraction may break. The routing-stage margin of
+inside it at SS, which extraction may break. The latest of them are the
+reset synchronizers (``u_stream_reset`` +62.4 ps at SS, ``u_core_reset``
++47.2 ps at FF), which placement put in the middle channel, up to 120 um
+from their strip's tree, behind a leaf buffer for far loads. A line
+shifts all port registers of a strip together and cannot narrow that
+spread. The routing-stage margin of
 5 ps is not backed by a measured gap to extraction. The tile views come
-from the tile's clock-tree database, not the routed tile. The scan shift
-simulation was not run on this netlist. The structure check passed on it
-(503 listed latches). The netlist of the equivalence and structure checks
-came from a copy of the database whose lockup latch output nets were
-renamed, because the flow gave them the latch's own name then, which a
-Verilog netlist cannot hold. The flow now gives them a suffix. The stream
+from the tile's clock-tree database, not the routed tile. The flow was
+built twice from the last commit, in two folders, with equal figures, and
+the equivalence and structure checks (503 listed latches) passed on the
+second build's netlist. An earlier build had named each lockup latch's
+output net like the latch, which a Verilog netlist cannot hold. The stream
 chain still
 crosses the array once, from the west strip to the east, behind its
 lockup latch. The placed tile's views still give the tile clock pin the
