@@ -176,32 +176,37 @@ Max slew violations, SS            0                  0
 
 Before, func setup fails on the scan port paths and shift hold on
 ``m_axis_tuser[1]``, as in S5. Global routing ended without overflow in
-both runs. The early check of sign-off passed on the placed A6 database
-(``signoff run signoff/array.toml --early``, SIGNOFF PARTIAL, 5 checks),
-and ``signoff run --only equiv`` passed on the A6 netlist from the global
-routes (6 of 6 items). Without the hold on the tile's ``scan_in`` pins it
-fails, as in run A4.
+both runs.
+
+The flow was built twice from the last commit, in two folders, with equal
+figures. On the second build, the early check of sign-off passed on the
+placed database (``--early``, SIGNOFF PARTIAL, 5 checks), and
+``signoff run --only equiv,structure`` passed on the netlist of the global
+routes (equivalence 6 of 6 items, 503 listed latches). Without the hold
+on the tile's ``scan_in`` pins equivalence fails, as in run A4. The scan
+shift simulation (``scripts/check_scan.py``) shifted all nine chains of
+that netlist with the tile's clock-tree netlist, 70,889 scan flops with no
+bit wrong, and still fails the broken test chain. The tile's clock-tree
+netlist names 713 cells like nets, which a Verilog reader refuses, so
+those nets were renamed in a copy for this run. The floorplan check
+(``scripts/check_floorplan.tcl``) passed on the placed database.
+
 
 4. Not checked
 ==============
 
 No detailed route, extraction or full sign-off was run, so every figure
-above rests on the global routes and the flow's estimate. The ``core_clk``
-port registers sit at the limit at FF, and the ``stream_clk`` ones 0.1 ps
+above rests on the global routes and the flow's estimate, and the spread
+of the tile clock pins after routing is not known. The ``core_clk`` port
+registers sit at the limit at FF, and the ``stream_clk`` ones 0.1 ps
 inside it at SS, which extraction may break. The latest of them are the
 reset synchronizers (``u_stream_reset`` +62.4 ps at SS, ``u_core_reset``
 +47.2 ps at FF), which placement put in the middle channel, up to 120 um
 from their strip's tree, behind a leaf buffer for far loads. A line
 shifts all port registers of a strip together and cannot narrow that
-spread. The routing-stage margin of
-5 ps is not backed by a measured gap to extraction. The tile views come
-from the tile's clock-tree database, not the routed tile. The flow was
-built twice from the last commit, in two folders, with equal figures, and
-the equivalence and structure checks (503 listed latches) passed on the
-second build's netlist. An earlier build had named each lockup latch's
-output net like the latch, which a Verilog netlist cannot hold. The stream
-chain still
-crosses the array once, from the west strip to the east, behind its
-lockup latch. The placed tile's views still give the tile clock pin the
-load of the whole tile, so the array's clock stage cannot be judged on
-the views that CI uses.
+spread. The routing stage's 5 ps margin is not backed by a measured gap
+to extraction. The tile views come from the tile's clock-tree database,
+not the routed tile, and the placed tile's views, which CI uses, still
+give the tile clock pin the load of the whole tile. The stream chain
+still crosses the array once, from the west strip to the east, behind its
+lockup latch. The own cells stay about 4,000 above the planned 14,000.
