@@ -189,7 +189,9 @@ that netlist with the tile's clock-tree netlist, 70,889 scan flops with no
 bit wrong, and still fails the broken test chain. The tile's clock-tree
 netlist names 713 cells like nets, which a Verilog reader refuses, so
 those nets were renamed in a copy for this run. The floorplan check
-(``scripts/check_floorplan.tcl``) passed on the placed database.
+(``scripts/check_floorplan.tcl``) passed on the placed database. On the
+placed tile's views, as CI runs it, placement took 207 s and ended at
++37.1 ps of setup.
 
 
 4. Not checked

@@ -157,24 +157,33 @@ proc strip_taps {name clock path x y stages} {
   set gates     [clock_buffer ${name}_gates $buffer $x $y $from]
   set registers [delay_line ${name}_delay $from $x $y $stages]
   set ports     [delay_line ${name}_ports $from $x $y $stages]
+  set remote    [delay_line ${name}_remote $from $x $y $stages]
   set shared    [lrange $path 0 end-1]
   set fixed     [llength $path]
   lappend lines [list ${name}_delay mean $clock [concat $shared $registers] $fixed] \
-                [list ${name}_ports worst $clock [concat $shared $ports] $fixed]
-  return [list $gates [lindex $registers end] [lindex $ports end]]
+                [list ${name}_ports worst $clock [concat $shared $ports] $fixed] \
+                [list ${name}_remote worst $clock [concat $shared $remote] $fixed]
+  return [list $gates [lindex $registers end] [lindex $ports end] [lindex $remote end] $x]
 }
 
 set line_registers [dict create]
+# Port registers more than 20 um from the strip, such as reset
+# synchronizers that placement put in a channel, hang on a line of their
+# own, because their tree reaches them late and a line moves all of its
+# registers together.
 proc hang_sinks {sinks taps} {
   global port_registers line_registers
-  lassign $taps gates registers ports
+  lassign $taps gates registers ports remote strip_x
   foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       $iterm connect $gates
       continue
     }
-    set tap [expr {[dict exists $port_registers [$inst getName]] ? $ports : $registers}]
+    set tap $registers
+    if {[dict exists $port_registers [$inst getName]]} {
+      set tap [expr {abs([lindex [pin_centre $iterm] 0] - $strip_x) > [ord::microns_to_dbu 20] ? $remote : $ports}]
+    }
     $iterm connect $tap
     dict lappend line_registers [$tap getName] [$inst getName]
   }
@@ -213,7 +222,7 @@ foreach {side far sinks} [list west $west_x $core_west east $east_x $core_east] 
   }
   set strip [strip_taps core_clk_$side core_clk $path $far $middle_y $::env(ARRAY_CORE_REGISTER_DELAY)]
   hang_sinks $sinks $strip
-  lappend taps {*}$strip
+  lappend taps {*}[lrange $strip 0 3]
 }
 
 # ----------------------------------------------------------------------------
@@ -268,10 +277,10 @@ foreach iterm $stream_sinks {
 }
 set strip [strip_taps stream_clk_west stream_clk $west $west_x $middle_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
 hang_sinks $stream_west $strip
-lappend taps {*}$strip
+lappend taps {*}[lrange $strip 0 3]
 set strip [strip_taps stream_clk_east stream_clk $east $east_x $middle_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
 hang_sinks $stream_east $strip
-lappend taps {*}$strip
+lappend taps {*}[lrange $strip 0 3]
 
 # A line without registers is taken out again.
 set kept {}
