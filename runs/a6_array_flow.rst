@@ -12,7 +12,10 @@ A6: array flow closure, judged on the global routes
 The array flow was changed at the causes of the timing items of sign-off
 run S5 and built by ``make array-global-route`` at 4 threads
 (``THREADS=4 ARRAY_THREADS=4``) through global routing and its repair
-(stage ``6_global_route``, now separate from detailed routing). No
+(stage ``6_global_route``, now separate from detailed routing). The
+figures below are those of the last commit: its stages up to placement
+were built twice from scratch with equal results, and its clock and
+routing stages were then rebuilt by make in a copy of that folder. No
 detailed route was run. For comparison, the flow of commit ``93211c5``
 (the flow of A5) was built in a folder of its own on the same tile views
 and stopped at the same point, with its routing script cut after the
@@ -57,7 +60,7 @@ parasitics to the global routes, nine in ten scan endpoints lost at most
 on clock branches that the routing stage repairs again), so the clock
 stage repairs with no margin and the routing stage with 5 ps. The delay lines of free and port registers are
 set by measurement to the clock's mean arrival. A scan step into a flop
-clocked more than 10 ps later gets a lockup latch (494 of 5,556 steps),
+clocked more than 10 ps later gets a lockup latch (422 of 5,556 steps),
 and hold repair may use the kit's delay cells. The gap between the global
 routes and extraction could not be measured here.
 
@@ -66,7 +69,11 @@ the strips, and the port registers hung behind five fixed buffers. The
 taps now sit at the middle of each strip, beside the FIFOs, and each strip
 has a delay line for its port registers that is cut or lengthened, back
 onto the path that feeds it if need be, until they lie nearest the mean
-at all three corners.
+at all three corners. Port registers more than 20 um from their strip,
+the reset synchronizers that placement put in the middle channel up to
+120 um away, hang on a second such line. On one line with the others
+they came 62.4 ps late at SS while the nearest came 36 ps early, a spread
+that no shift of the line could fit.
 
 **Output hold.** The egress output registers follow the port line, and
 the routing stage repairs hold again after the repair is routed, with the
@@ -113,12 +120,12 @@ worst over SS, TT and FF, with the flow's constraints.
 Figure                    Before          A6
 ========================  ==============  ==============
 Setup WNS, placement      +111.4 ps       +118.6 ps
-Setup WNS, clock tree     +22.8 ps        +25.0 ps
-Setup WNS, global route   +24.7 ps        +20.9 ps
-Hold WNS, global route    +11.0 ps        +4.2 ps
+Setup WNS, clock tree     +22.8 ps        +31.7 ps
+Setup WNS, global route   +24.7 ps        +23.8 ps
+Hold WNS, global route    +11.0 ps        +4.5 ps
 Own cells, placement      13,703          14,214
-Own cells, clock tree     23,799          16,832
-Own cells, global route   24,614          18,173
+Own cells, clock tree     23,799          16,770
+Own cells, global route   24,614          18,197
 Longest core chain step   about 400 um    173 um
 ========================  ==============  ==============
 
@@ -130,14 +137,14 @@ class below (``make array-cells``).
 Class               Before    A6
 ==================  ========  ========
 Logic               12,817    12,817
-Scan                10        503
-Clock tree          1,379     1,036
-Hold                9,505     2,376
+Scan                10        431
+Clock tree          1,379     1,041
+Hold                9,505     2,467
 Electrical repair   903       1,441
-Total               24,614    18,173
+Total               24,614    18,197
 ==================  ========  ========
 
-The scan class holds the 503 lockup latches. Electrical repair holds 320
+The scan class holds the 431 lockup latches. Electrical repair holds 320
 port buffers and the ``scan_en`` and reset trees. The clock tree lost 416
 dummy loads of the tool. The total stays above the planned 14,000.
 
@@ -150,11 +157,11 @@ Figure                                 Before            A6
 =====================================  ================  ================
 Tile clock pin spread, SS / TT / FF    33.3 / 30.9 /     12.3 / 8.6 /
                                        29.4 ps           6.2 ps
-``stream_clk`` port registers, SS      -59.5 / +125.0    -36.0 / +62.4
+``stream_clk`` port registers, SS      -59.5 / +125.0    -38.3 / +10.2
 from the mean (limit 62.5 ps)          ps                ps
-``core_clk`` port registers, worst     +37.5 ps (SS)     +47.2 ps (FF)
+``core_clk`` port registers, worst     +37.5 ps (SS)     -44.7 ps (SS)
 (limit 47.2 ps)
-Clock pins over 60 ps at TT            22 (187.3 ps)     0 (43.6 ps)
+Clock pins over 60 ps at TT            22 (187.3 ps)     0 (35.2 ps)
 =====================================  ================  ================
 
 Both databases were also timed in the sign-off modes (``func`` with
@@ -165,12 +172,12 @@ below.
 =================================  =================  =================
 Check                              Before             A6
 =================================  =================  =================
-func setup, SS                     -214.4 ps          +20.9 ps
-func hold, FF                      +10.9 ps           +4.2 ps
+func setup, SS                     -214.4 ps          +23.9 ps
+func hold, FF                      +10.9 ps           +4.5 ps
 shift hold, FF                     -33.5 ps           +6.1 ps
-Output hold, FF, func / shift      +27.4 / -33.5 ps   +32.2 / +9.5 ps
-Reset bound, shift, SS             -53.9 ps           +418.1 ps
-Reset removal, FF                  +52.3 ps           +19.7 ps
+Output hold, FF, func / shift      +27.4 / -33.5 ps   +28.0 / +59.9 ps
+Reset bound, shift, SS             -53.9 ps           +435.9 ps
+Reset removal, FF                  +52.3 ps           +18.0 ps
 Max slew violations, SS            0                  0
 =================================  =================  =================
 
@@ -178,11 +185,10 @@ Before, func setup fails on the scan port paths and shift hold on
 ``m_axis_tuser[1]``, as in S5. Global routing ended without overflow in
 both runs.
 
-The flow was built twice from the last commit, in two folders, with equal
-figures. On the second build, the early check of sign-off passed on the
-placed database (``--early``, SIGNOFF PARTIAL, 5 checks), and
-``signoff run --only equiv,structure`` passed on the netlist of the global
-routes (equivalence 6 of 6 items, 503 listed latches). Without the hold
+The early check of sign-off passed on the placed database (``--early``,
+SIGNOFF PARTIAL, 5 checks), and ``signoff run --only equiv,structure``
+passed on the netlist of the global routes (equivalence 6 of 6 items, 431
+listed latches). Without the hold
 on the tile's ``scan_in`` pins equivalence fails, as in run A4. The scan
 shift simulation (``scripts/check_scan.py``) shifted all nine chains of
 that netlist with the tile's clock-tree netlist, 70,889 scan flops with no
@@ -200,13 +206,9 @@ placed tile's views, as CI runs it, placement took 207 s and ended at
 No detailed route, extraction or full sign-off was run, so every figure
 above rests on the global routes and the flow's estimate, and the spread
 of the tile clock pins after routing is not known. The ``core_clk`` port
-registers sit at the limit at FF, and the ``stream_clk`` ones 0.1 ps
-inside it at SS, which extraction may break. The latest of them are the
-reset synchronizers (``u_stream_reset`` +62.4 ps at SS, ``u_core_reset``
-+47.2 ps at FF), which placement put in the middle channel, up to 120 um
-from their strip's tree, behind a leaf buffer for far loads. A line
-shifts all port registers of a strip together and cannot narrow that
-spread. The routing stage's 5 ps margin is not backed by a measured gap
+registers keep 2.5 ps of the limit, on the early side, where the earliest
+are gated egress registers that no delay line moves, and extraction may
+take that. The routing stage's 5 ps margin is not backed by a measured gap
 to extraction. The tile views come from the tile's clock-tree database,
 not the routed tile, and the placed tile's views, which CI uses, still
 give the tile clock pin the load of the whole tile. The stream chain

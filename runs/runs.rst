@@ -27,7 +27,7 @@ A4     array   route       6      -18.1  --        -28.8     0         0      11
 T7     tile    GDS         6      -43.1  -0.936    -29.4    0         0      8,145     60,712   ``t7_tile_route.rst``
 A5     array   GDS         6      -514   -1.586    -43.0    0         0      119,745   23,738   ``a5_array_route.rst``
 T8     tile    ECO route   6      -7.6   -0.022    -0.4     0         0      8,154     60,820   ``t8_tile_eco.rst``
-A6     array   global      6      +20.9  0         +4.2     0         --     119,482   18,173   ``a6_array_flow.rst``
+A6     array   global      6      +23.8  0         +4.5     0         --     119,479   18,197   ``a6_array_flow.rst``
                 route
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
