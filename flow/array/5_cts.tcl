@@ -130,8 +130,9 @@ for {set row 0} {$row < 4} {incr row} {
 # it. The clock gates of a strip hang on a buffer of their own beside the
 # tap, and its free registers behind a delay line, because a gated register
 # also waits for its gate and the gate's net. Registers on port paths get a
-# delay line of their own. Both lines are cut or lengthened once the trees
-# are built, to bring their registers to the mean arrival of their clock.
+# delay line of their own, and those far from the strip a third. The lines
+# are cut or lengthened once the trees are built, to bring their registers
+# to the mean arrival of their clock.
 set port_registers [dict create]
 foreach name [port_register_names] {
   dict set port_registers $name 1
@@ -166,11 +167,11 @@ proc strip_taps {name clock path x y stages} {
   return [list $gates [lindex $registers end] [lindex $ports end] [lindex $remote end] $x]
 }
 
-set line_registers [dict create]
 # Port registers more than 20 um from the strip, such as reset
 # synchronizers that placement put in a channel, hang on a line of their
 # own, because their tree reaches them late and a line moves all of its
 # registers together.
+set line_registers [dict create]
 proc hang_sinks {sinks taps} {
   global port_registers line_registers
   lassign $taps gates registers ports remote strip_x
