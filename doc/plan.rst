@@ -221,8 +221,10 @@ The array's own registers hang on the trunk at the middle junction, which
 lies at the middle of the array. A buffer beside the trunk and two stages of
 65.85 um along that channel lead to each strip, as many buffers from the
 root as a tile pin. There the clock gates of the strip hang on one buffer,
-its free registers on a delay line and its registers on port paths on a
-second delay line, and the tool builds a tree below each. Tree nets whose
+its free registers on a delay line, its registers on port paths on a
+second delay line, and port registers more than 20 um from the strip
+(the reset synchronizers in the channels) on a third, and the tool builds
+a tree below each. Tree nets whose
 loads lie more than 50 um from their driver, mostly where a branch point
 over a tile was moved into a channel, get one more buffer at the middle of
 each group of loads. The tile's own tree adds 182 ps to 292 ps behind its
