@@ -50,19 +50,20 @@ the reason that the tile reads them only through its scan flops.
 
 **Hold buffers.** In a first run of the new chains with the old 15 ps
 margin, 6,024 of the clock stage's 8,100 hold buffers sat on scan steps
-alone (``SI``). Three things set them: the
-blanket 15 ps margin, free registers clocked 30 to 110 ps away from the
-gated ones in the same strip, and steps from a strip's tree into the row
-registers of the channels, up to 158 ps later. The margin is now set per
-stage from a measurement on this run: from the clock stage's placement
-parasitics to the global routes, nine in ten scan endpoints lost at most
-1.1 ps at FF and nine in ten others at most 3.9 ps (the worst lost 45 ps,
-on clock branches that the routing stage repairs again), so the clock
-stage repairs with no margin and the routing stage with 5 ps. The delay lines of free and port registers are
-set by measurement to the clock's mean arrival. A scan step into a flop
-clocked more than 10 ps later gets a lockup latch (422 of 5,556 steps),
-and hold repair may use the kit's delay cells. The gap between the global
-routes and extraction could not be measured here.
+alone (``SI``). Three things set them: the blanket 15 ps margin, free
+registers clocked 30 to 110 ps away from the gated ones in the same
+strip, and steps from a strip's tree into the row registers of the
+channels, up to 158 ps later. The margin is now set per stage from a
+measurement on this run: from the clock stage's placement parasitics to
+the global routes, nine in ten scan endpoints lost at most 1.1 ps at FF
+and nine in ten others at most 3.9 ps (the worst lost 45 ps, on clock
+branches that the routing stage repairs again), so the clock stage
+repairs with no margin and the routing stage with 5 ps. The delay lines
+of free and port registers are set by measurement to the clock's mean
+arrival. A scan step into a flop clocked more than 10 ps later gets a
+lockup latch (422 of 5,556 steps), and hold repair may use the kit's
+delay cells. The gap between the global routes and extraction could not
+be measured here.
 
 **Port clocks.** The ``stream_clk`` strip taps sat at the south ends of
 the strips, and the port registers hung behind five fixed buffers. The
@@ -73,7 +74,7 @@ at all three corners. Port registers more than 20 um from their strip,
 the reset synchronizers that placement put in the middle channel up to
 120 um away, hang on a second such line. On one line with the others
 they came 62.4 ps late at SS while the nearest came 36 ps early, a spread
-that no shift of the line could fit.
+of 98 ps that left the late side at the limit.
 
 **Output hold.** The egress output registers follow the port line, and
 the routing stage repairs hold again after the repair is routed, with the
