@@ -88,6 +88,13 @@ PASS. The own checks are listed below.
 `make check-cases` runs each check on a bad input under `tests/cases/`,
 which it must fail.
 
+`make handoff` collects what chip integration builds on into
+`build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
+the SDC of each mode for both levels, the bump map, the grid as built, the
+drop of every tile instance and the peak workload's figures and activity,
+with a manifest (`doc/integration.rst`). It takes the drop from the
+sign-off runs of `make signoff`.
+
 `make mutant-proofs` answers the tile's mutant survivors outside CI (about
 16 minutes). It regenerates each mutant from the RTL, proves it equivalent
 or runs the test of the directed tile bench (`make tile-unit-bench`,
@@ -110,9 +117,9 @@ package `rumur`). The ASAP7 platform is read in place from
 | `tb/`          | self-checking array testbench, reference model, tile testbench |
 | `model/`       | Murphi models of the link, epoch and reload protocol           |
 | `constraints/` | SDC by level and mode                                          |
-| `flow/`        | Yosys and OpenROAD scripts, one per stage                      |
+| `flow/`        | Yosys and OpenROAD scripts, one per stage, and hand-off views  |
 | `signoff/`     | sign-off configurations, locked limits and open items          |
-| `doc/`         | plan, interface specification, review table, protocol models   |
+| `doc/`         | plan, interface, integration notes, grid, workload, reviews    |
 | `runs/`        | runs table and run records                                     |
 | `scripts/`     | the project's own checks                                       |
 | `formal/`      | mutant survivor table, mutant generator and equivalence miter  |
