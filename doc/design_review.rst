@@ -113,22 +113,23 @@ S6   Egress packing is undefined for   medium    A beat carries whichever lanes 
 -----------------
 
 The routed levels of runs T7 and A5 and their sign-off runs S4 and S5
-gave the cases below. Each was traced to its cause before the fix.
+gave the cases below. Each was traced to its cause before the fix. A
+cover marked "open" has not yet been run on the fixed design.
 
 ===  ================================  ========  ==========================================  =============================
 ID   Failing case                      Severity  Fix or reason for none                      Cover
 ===  ================================  ========  ==========================================  =============================
-C1   The credit counters' clock        high      Clock tree with balanced buffer levels and  run T9 arrivals by band;
-     carries about 75 ps of wire                 leaf clusters of at most 20 um, so every    tile sign-off ``clocks``,
-     delay, so it sits 36 ps before              edge band is cell-dominated like the gated  ``slack``
+C1   The credit counters' clock        high      Clock tree with balanced buffer levels and  runs T9 and T10 arrivals by
+     carries about 75 ps of wire                 leaf clusters of at most 20 um, so every    band; S6 ``clocks``
+     delay, so it sits 36 ps before              edge band is cell-dominated like the gated
      the port reference at SS and                registers (plan 6).
      20 ps after it at FF.
-C2   Hold padding for the -50 ps       high      Mesh hold budget split 10 ps at the inputs  tile sign-off ``slack``;
-     input budget sits on the                    and 90 ps at the outputs, 100 ps in all     ``check-flat-timing`` mesh
-     setup-critical credit path                  (plan 3.2).                                 links at FF
+C2   Hold padding for the -50 ps       high      Mesh hold budget split 10 ps at the inputs  S6 ``slack`` (hold met);
+     input budget sits on the                    and 90 ps at the outputs, 100 ps in all     flat mesh-link hold at FF
+     setup-critical credit path                  (plan 3.2).                                 open
      (seven hold buffers, -43 ps).
-C3   One BUFx24 drives 69 reset        medium    Placed trees of at most 16 loads a buffer   tile sign-off
-     loads over a long wire, 410 ps              on every net of more than 100 loads, and    ``electrical``
+C3   One BUFx24 drives 69 reset        medium    Placed trees of at most 16 loads a buffer   S6 ``electrical`` (9 pins
+     loads over a long wire, 410 ps              on every net of more than 100 loads, and    left, open)
      of slew at SS.                              20% slew and load margins before routing.
 C4   A PE under load reports its       high      The old tag is not counted while the PE     bench ``test=stale_tag``
      old tag as live, and a held                 is written (interface 4.9, RTL change
@@ -144,14 +145,14 @@ C6   Eight of the 32 PEs never         medium    Workload programs pass tokens a
 C7   The flow reads 49.0 mW for the    medium    Both read the bench's steady window, and    run P1
      hottest tile and sign-off                   the flow bounds propagated toggles to a
      21.6 mW.                                    glitch-free rate.
-C8   Core ``scan_in`` ports run        high      Chains ordered by placement from the south  array sign-off ``slack``
-     straight to the row-0 tiles                 edge with a lockup latch at each tile, and
+C8   Core ``scan_in`` ports run        high      Chains ordered by placement from the south  run A6 (global routes);
+     straight to the row-0 tiles                 edge with a lockup latch at each tile, and  routed sign-off open
      across the array (-514 ps),                 test nets repaired like any other net.
      exempt from repair.
-C9   Hold buffers from a blanket       medium    Lockup latches between clock branches and   own cells by class
-     15 ps margin make a third of                margins from the measured gap between       (``scripts/array_cells.tcl``)
+C9   Hold buffers from a blanket       medium    Lockup latches between clock branches and   ``make array-cells`` on A6;
+     15 ps margin make a third of                margins from the measured gap between       routed gap open
      the array's own cells.                      estimate and extraction.
-C10  Stage stamps hash the build       low       Stamps hash file contents only.             moving ``build/tile``
-     folder's path, so a moved                                                               rebuilds nothing
+C10  Stage stamps hash the build       low       Stamps hash file contents only.             T10 moved to ``build/tile``:
+     folder's path, so a moved                                                               synthesis to pins kept
      folder rebuilds every stage.
 ===  ================================  ========  ==========================================  =============================

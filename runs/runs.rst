@@ -29,6 +29,9 @@ A5     array   GDS         6      -514   -1.586    -43.0    0         0      119
 T8     tile    ECO route   6      -7.6   -0.022    -0.4     0         0      8,154     60,820   ``t8_tile_eco.rst``
 A6     array   global      6      +23.8  0         +4.5     0         --     119,479   18,197   ``a6_array_flow.rst``
                 route
+T9     tile    route       6      -6.4   -0.007    +7.9     0         0      7,991     60,413   ``t9_tile_route.rst``
+T10    tile    GDS         6      -6.8   -0.007    +0.6     0         0      8,001     60,478   ``t10_tile_eco.rst``
+T10E   tile    ECO route   6      -10.4  -0.010    +3.3     0         142    --        60,489   ``t10_tile_eco.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -43,10 +46,14 @@ flow, which bounds it as a test path, read +17.6 ps on the global routes.
 T8 is the timing ECO on the routed T7 tile, with its figures from the
 ECO's extracted timing at one corner a session (hold at FF). A6 stops at
 the repair on the global routes, on views of the tile's clock-tree
-database, and gives the flow's figures there, with hold at FF.
+database, and gives the flow's figures there, with hold at FF. T9 is the
+frozen RTL with the balanced edge-band clocks and the split mesh hold
+budget, T10 the same with the live-tag change, read from sign-off run S6
+(hold at FF). T10E is the timing ECO on T10, whose full reroute left 142
+markers, with the flow's extracted figures.
 
 The sign-off runs are listed below, each with every check of
-``signoff run``. ``runs/signoff.csv`` holds the figures of runs S4 (tile) and S5 (array),
+``signoff run``. ``runs/signoff.csv`` holds the figures of runs S6 (tile) and S5 (array),
 written by ``signoff run --record``.
 
 =====  ======  ========  ======================================  ==========================
@@ -62,7 +69,13 @@ S4     tile    T7        FAIL: slack, rtl; open: electrical,     ``t7_tile_route
 S5     array   A5        FAIL: slack, electrical, and pending    ``a5_array_route.rst``
                          rows that no longer fail; open: clocks,
                          gatesim, lvs, levels; 20 checks passed
+S6     tile    T10       FAIL: slack (setup -6.8 ps at one       ``t10_tile_eco.rst``
+                         endpoint); open: electrical; 26 checks
+                         passed
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
 draw with equivalence proofs and tests of the directed tile bench.
+
+Run P1 (``p1_tile_power.rst``) compares sign-off's tile power with the
+flow's own figure and sets both on the workload's steady window.

@@ -14,17 +14,20 @@ array,setup_slack_ns,-0.513974
 array,synth_cells,13428
 array,timed_endpoints,24866
 array,wire_length_um,178500
-tile,bench_cycles,21732
+tile,bench_cycles,18588
 tile,bench_link_rate_pct,100
-tile,cell_area_um2,8145.2
+tile,bench_mul_busy_pct,100
+tile,bench_steady_end_ns,16890.5
+tile,bench_steady_start_ns,1802.55
+tile,cell_area_um2,8000.94
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,-0.029422
+tile,hold_slack_ns,0.000594
 tile,period_ns,0.943
-tile,power_mw,21.6044
-tile,setup_slack_ns,-0.043093
-tile,synth_cells,52906
+tile,power_mw,21.669
+tile,setup_slack_ns,-0.006753
+tile,synth_cells,53160
 tile,timed_endpoints,33560
-tile,wire_length_um,332925
+tile,wire_length_um,329905
