@@ -161,8 +161,8 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 826 s from a clean checkout on 8 busy
-  cores (commit `c5253ff`).
+- CI runs its steps side by side: about 750 s from a clean checkout on 8
+  cores (commit `fe67d37`, 826 s at `c5253ff` on a busier machine).
 
 Open:
 - The tile misses sign-off (S6) by 6.8 ps of setup at SS on one path,
@@ -198,4 +198,4 @@ Open:
 - A clean `make signoff` into an empty build folder, the hand-off views
   from it and release 1.0 have not been run.
 - CI has not been timed on an idle machine of 15 cores. From a clean
-  checkout it took 826 s on 8 busy cores (commit `c5253ff`).
+  checkout it took about 750 s on 8 cores (commit `fe67d37`).
