@@ -269,8 +269,8 @@ module cgra_tile
   end
 
   // The switch's error is registered before it joins the sticky flag,
-  // because a buffer overflow is decoded straight from the mesh valid inputs,
-  // which arrive 613 ps into the cycle.
+  // because it gathers the overflow registers of the four edge buffers and
+  // the misplaced-configuration decode from across the tile.
   logic switch_error_q;
 
   always_ff @(posedge core_clk) begin

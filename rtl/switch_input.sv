@@ -44,9 +44,10 @@ module switch_input
   logic [FLIT_W-1:0]            fill_flit;
   logic                         ring_pop;
   logic                         ring_push;
+  logic                         overflow_now;
 
-  assign ring_empty = ~(|ring_full);
-  assign overflow   = valid_in & (&slot_full) & (&ring_full);
+  assign ring_empty   = ~(|ring_full);
+  assign overflow_now = valid_in & (&slot_full) & (&ring_full);
 
   always_comb begin
     ring_head = '0;
@@ -60,7 +61,7 @@ module switch_input
   assign fill      = ~slot_full[target] & (~ring_empty | valid_in);
   assign fill_flit = ring_empty ? flit_in : ring_head;
   assign ring_pop  = ~slot_full[target] & ~ring_empty;
-  assign ring_push = valid_in & ~(fill & ring_empty) & ~overflow;
+  assign ring_push = valid_in & ~(fill & ring_empty) & ~overflow_now;
 
   // Data enables are decoded from registers only, so valid_in reaches just
   // the full bits and pointers. An entry written without a flit stays empty.
@@ -126,12 +127,17 @@ module switch_input
   assign slot_valid  = slot_full;
   assign head_select = select_control;
 
-  // Credit return, one cycle per freed entry
+  // Credit return, one cycle per freed entry. A flit into a full buffer is
+  // reported from a register beside the buffer, so that the mesh valid
+  // input, which arrives late in the cycle, reaches no logic outside the
+  // buffer at its edge (interface specification, section 4.1).
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       credit_out <= 1'b0;
+      overflow   <= 1'b0;
     end else begin
       credit_out <= pop;
+      overflow   <= overflow_now;
     end
   end
 

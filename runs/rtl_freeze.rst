@@ -8,13 +8,13 @@ RTL freeze
 
 The RTL was frozen at commit ``00af862``. Two changes were made before the
 freeze, after the first routed tile and the first tile sign-off run, and
-one after it, each for a failure that a run or a test showed. Later RTL
+two after it, each for a failure that a run or a test showed. Later RTL
 changes need a reason from a report, a review finding or a failing test.
 
 1. Changes
 ==========
 
-The three changes are listed below.
+The four changes are listed below.
 
 ======================  ===============================  ========================================
 Unit                    Failure                          Change
@@ -23,6 +23,9 @@ Unit                    Failure                          Change
 ``cgra_tile``           setup at SS, ``sideband_error``  switch error registered before the flag
 ``cgra_pe``             bench run ``stale_tag``          a PE under load leaves its old tag out
                         (after the freeze)               of ``sideband_live_tags``
+``switch_input``        setup at SS, ``switch_error_q``  overflow registered beside each edge
+                        (sign-off run S6, after the      buffer
+                        freeze)
 ======================  ===============================  ========================================
 
 1.1 Route union of a reloaded PE
@@ -90,6 +93,37 @@ A PE under load (``loading``) no longer counts its ``cur`` tag, as section
 ``workload`` (link rate and multiplier share 100%), ``reload``,
 ``reload_idle``, ``programs_traffic`` and ``operands`` pass at seed 1.
 Tile runs from T10 on carry it. Run T9 was built before it.
+
+1.4 Overflow beside the edge buffer
+-----------------------------------
+
+Sign-off run S6 on the routed tile T10 missed setup at SS at one endpoint,
+from a mesh valid input through the overflow decode of the four edge
+buffers to the switch error register (``signoff/tile`` report
+``timing/func/SS/setup.rpt``):
+
+::
+
+  Startpoint: mesh_south_valid_in (input port clocked by core_clk)
+  Endpoint: switch_error_q$_SDFF_PN0_
+                              0.6130    0.8855 v input external delay
+       1   15.2601    0.0265    0.0216    0.9473 v wire3471/Y (BUFx6f_ASAP7_75t_SL)
+       1    7.0197    0.0456    0.0845    1.0318 v u_switch.cell_5723/Y (OR4x2_ASAP7_75t_SL)
+                                          1.1383   data arrival time
+                                          1.1316   data required time
+                                         -0.0068   slack (VIOLATED)
+
+The register gathers the overflow of the four edges, so from one edge or
+another the late valid input crosses half the tile; the path also breaks
+section 4.1 of the interface specification, by which mesh inputs are
+written into the edge buffer without other logic. Each ``switch_input``
+now registers its own overflow beside its buffer, and the four registers
+feed the switch error register, which reports an overflow one cycle later
+again. The specification gives no cycle for the flag (section 4.9). With
+the change the array bench (``signoff run signoff/array.toml --only
+design,bench``: 16 of 16 items, link rate and multiplier share 100%,
+18,588 cycles) and the directed tile bench (``make tile-unit-bench``) pass.
+Tile runs from T11 on carry it.
 
 2. Checks at the freeze
 =======================

@@ -57,6 +57,13 @@ set_dont_use $slvt_cells
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15
 unset_dont_use $slvt_cells
+
+# Setup repair also resizes the drivers of side loads down, and nothing
+# mended the limits after it: in T10 one INVx1 left on eight crossbar pins
+# (pe_result_flit[42]) reached 325 ps of slew at SS after extraction. A last
+# electrical pass follows the timing passes.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
 adopt_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
