@@ -18,12 +18,15 @@ set reports $tile_dir/reports
 # the whole tile, so pin access and the first pass take as long as in a
 # first route, while the later passes have far fewer violations to mend.
 # With the wires of unchanged nets kept, the router can stop in its first
-# pass with DRT-1231 on a pin that the ECO did not touch (T7 and T9 stopped
-# on scan enable pins in PE 1's operand queues, a different one each time a
-# single net was cleared). Every signal wire is then destroyed and the tile
-# routed again from the kept guides. When the ECO changed no net, the
-# routed wires are kept and the router is not run.
+# pass with DRT-1231 on a pin that the ECO did not touch (T7, T9 and T10E
+# stopped on scan enable pins of PE registers, a different one each time a
+# single net was cleared, and the full reroute of T10E from the kept guides
+# left 142 markers). Each time, the wires of every net on the named cell and
+# on the cells within 3 um of it are destroyed and the router is run again,
+# up to eight times; only then is every signal wire destroyed. When the ECO
+# changed no net, the routed wires are kept and the router is not run.
 set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -39,21 +42,70 @@ proc eco_detailed_route {reports} {
     -verbose 1
 }
 
-if {!$unrouted} {
-  close [open $reports/eco_drc.rpt w]
-} elseif {[catch {eco_detailed_route $reports} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
+# Wires of the nets on the cell of a pin named by DRT-1231 and on its
+# neighbours; returns the number of wires destroyed.
+proc clear_around {block pin_name reach} {
+  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
+  if {$inst eq "NULL"} {
+    error "eco route: cell $inst_name of pin $pin_name not found"
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
   set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  puts "routing: a pin without access point, $destroyed signal wires destroyed and routed again"
-  eco_detailed_route $reports
+  return $destroyed
+}
+
+if {!$unrouted} {
+  close [open $reports/eco_drc.rpt w]
+} else {
+  set routed 0
+  for {set round 0} {$round < 8 && !$routed} {incr round} {
+    if {![catch {eco_detailed_route $reports} message]} {
+      set routed 1
+      break
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      puts "routing: DRT-1231 without a pin name in the message: $message"
+      break
+    }
+    set destroyed [clear_around $block $pin_name [expr {3 * $dbu}]]
+    puts "routing: no access point on $pin_name, $destroyed wires around it destroyed (round [expr {$round + 1}])"
+  }
+  if {!$routed} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "routing: no access point after eight rounds, $destroyed signal wires destroyed and routed again"
+    eco_detailed_route $reports
+  }
 }
 stage_time "detailed route"
 
