@@ -19,6 +19,52 @@ set_false_path -setup -from [get_ports scan_en]
 set reports    $tile_dir/reports
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 
+# Cells that stand now, by name, with their footprint
+proc before_round {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# Legalization, with the largest moves and their groups written to a file.
+# Given the cells of an earlier round, those that kept their cell are locked.
+proc legalize_and_report {file {keep {}}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set where {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set where [$inst getName] [$inst getLocation]
+    if {[dict size $keep] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict exists $keep [$inst getName]] && [dict get $keep [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moves {}
+  foreach inst [$block getInsts] {
+    lassign [dict get $where [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    if {$distance > 2.0} {
+      set group [expr {[$inst getGroup] eq "NULL" ? "-" : [[$inst getGroup] getName]}]
+      lappend moves [list $distance [$inst getName] [[$inst getMaster] getName] $group]
+    }
+  }
+  set out [open $file w]
+  puts $out [format "%d cells moved more than 2 um" [llength $moves]]
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 39] {
+    puts $out [format "%7.2f um  %-24s  %-12s  %s" [lindex $move 0] [lindex $move 2] [lindex $move 3] [lindex $move 1]]
+  }
+  close $out
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -65,12 +111,37 @@ unset_dont_use $slvt_cells
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 adopt_cells
-detailed_placement
+legalize_and_report $reports/7_route_moves.txt
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
 stage_time "repair"
 
 estimate_parasitics -global_routing
 report_timing_summary $reports/7_route_timing_repaired.txt
+
+# Legalizing the 3,300 new cells moved some by up to 25.6 um in T11 (4.0 um
+# in T10), and setup went from +15.0 to -96.0 ps. When legalization leaves a
+# miss, the paths are repaired once more on the legalized placement, with
+# the cells that stood before the round locked, so that only new and
+# resized cells move.
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  global_route -start_incremental
+  unset_dont_use $slvt_cells
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin 10
+  unset_dont_use $slvt_cells
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  adopt_cells
+  legalize_and_report $reports/7_route_moves_second.txt [before_round]
+  global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
+  stage_time "second repair"
+  estimate_parasitics -global_routing
+  report_timing_summary $reports/7_route_timing_repaired_second.txt
+}
+
+# The repaired placement is kept before the router starts.
+write_checkpoint $tile_dir/7_repair.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route
