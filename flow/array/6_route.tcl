@@ -15,7 +15,10 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# The markers are written every second pass, so that a route that stops
+# converging shows where it stands.
 detailed_route -output_drc $reports/6_route_drc.rpt \
+  -drc_report_iter_step 2 \
   -droute_end_iter $::env(ARRAY_ROUTE_ITERATIONS) -verbose 1
 stage_time "detailed route"
 
