@@ -24,6 +24,7 @@ TILE_ECO_START_SPEF := $(TILE_ECO_FROM)/spef/7_route.spef
 TILE_ECO_CORNERS    := SS TT FF
 TILE_ECO_INPUTS     := flow/common/openroad.tcl flow/common/libs.tcl flow/tile/arrivals.tcl constraints/tile.sdc
 TILE_ECO_ENV         = TILE_DIR=$(TILE_ECO_DIR) ECO_START_DB=$(TILE_ECO_START) ECO_START_SPEF=$(TILE_ECO_START_SPEF) \
+  ECO_START_MARKERS=$(TILE_ECO_FROM)/reports/7_route_drc.rpt \
   ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN)
 
 $(TILE_ECO_START_SPEF): $(TILE_ECO_START) ;

@@ -236,6 +236,30 @@ foreach net [$block getNets] {
   incr rerouted
 }
 
+# Nets named by a marker that the routing stage's router left are routed
+# again (T11 ended with two M1 markers between cell pins).
+set marker_nets {}
+if {[file exists $::env(ECO_START_MARKERS)]} {
+  set file [open $::env(ECO_START_MARKERS)]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    dict set marker_nets $name 1
+  }
+  close $file
+} else {
+  error "eco: no marker report of the routing stage at $::env(ECO_START_MARKERS)"
+}
+foreach name [dict keys $marker_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [dict size $marker_nets] nets named by the routing stage's markers"
+
 set added   0
 set resized 0
 set moved   0
