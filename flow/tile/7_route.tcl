@@ -29,7 +29,10 @@ proc before_round {} {
 }
 
 # Legalization, with the largest moves and their groups written to a file.
-# Given the cells of an earlier round, those that kept their cell are locked.
+# Given the cells from before a round, those that kept their cell are
+# locked. (T11 took the list after the round's repair, locked the new cells
+# too and left three of them on top of others, which the router could not
+# mend and the database could not be written.)
 proc legalize_and_report {file {keep {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -47,6 +50,8 @@ proc legalize_and_report {file {keep {}}} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # An overlap left by the legalizer stops the stage here.
+  check_placement -verbose
   set moves {}
   foreach inst [$block getInsts] {
     lassign [dict get $where [$inst getName]] x0 y0
@@ -125,6 +130,7 @@ report_timing_summary $reports/7_route_timing_repaired.txt
 # resized cells move.
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   global_route -start_incremental
+  set kept [before_round]
   unset_dont_use $slvt_cells
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
   set_dont_use $slvt_cells
@@ -133,7 +139,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 20
   adopt_cells
-  legalize_and_report $reports/7_route_moves_second.txt [before_round]
+  legalize_and_report $reports/7_route_moves_second.txt $kept
   global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
   stage_time "second repair"
   estimate_parasitics -global_routing
