@@ -301,9 +301,12 @@ foreach entry $lines {
 }
 set lines $kept
 
-# Every net that a trunk or line buffer drives is routed at twice the width
-# and spacing of the layer.
-create_ndr -name clock_trunk -spacing *2 -width *2
+# Every net that a trunk or line buffer drives is routed at twice the
+# spacing of the layer, at its own width. At twice the width too, the
+# router's jogs and via landings on those nets broke the kit's rule that
+# wires be rectangles (LEF58_RECTONLY): 594 of the 597 markers after four
+# passes of run A7 were on them, on M2 to M6, and they did not fall.
+create_ndr -name clock_trunk -spacing *2
 foreach inst $trunk_cells {
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
 }
