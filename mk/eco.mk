@@ -11,9 +11,13 @@ TILE_ECO_REPORTS := $(TILE_ECO_DIR)/reports
 TILE_ECO_FINAL   := $(TILE_ECO_DIR)/final
 CLEAN_DIRS       += $(TILE_ECO_DIR)
 
-# Repair margins on the flow's extraction, to cover its gap to sign-off
+# Repair margins on the flow's extraction, to cover its gap to sign-off. On
+# the routed T10 the flow and sign-off read the same hold at FF (+0.6 ps)
+# and sign-off read setup at SS 2.9 ps better than the flow (-6.8 against
+# -9.7 ps), so 3 ps of hold margin covers the gap. With 6 ps, T11 went past
+# threshold swaps for one hold buffer, and its route stopped on DRT-1231.
 TILE_ECO_SETUP_MARGIN ?= 5
-TILE_ECO_HOLD_MARGIN  ?= 6
+TILE_ECO_HOLD_MARGIN  ?= 3
 
 # The ECO starts from the routed tile and the SPEF that the routing stage
 # extracted from it. Its stages run with TILE_DIR set to the ECO folder, so

@@ -81,15 +81,20 @@ if {!$unrouted} {
 } else {
   set routed 0
   for {set round 0} {$round < 8 && !$routed} {incr round} {
-    if {![catch {eco_detailed_route $reports} message]} {
+    # The error that stops the router carries only its code, so the pin is
+    # read from the router's own log lines, kept while they are printed.
+    utl::teeStringBegin
+    set failed [catch {eco_detailed_route $reports} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       set routed 1
       break
     }
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      puts "routing: DRT-1231 without a pin name in the message: $message"
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+      puts "routing: DRT-1231 without a pin name in the router's log"
       break
     }
     set destroyed [clear_around $block $pin_name [expr {3 * $dbu}]]
@@ -103,7 +108,7 @@ if {!$unrouted} {
         incr destroyed
       }
     }
-    puts "routing: no access point after eight rounds, $destroyed signal wires destroyed and routed again"
+    puts "routing: no access point after [expr {$round + 1}] rounds, $destroyed signal wires destroyed and routed again"
     eco_detailed_route $reports
   }
 }
