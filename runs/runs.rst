@@ -32,6 +32,9 @@ A6     array   global      6      +23.8  0         +4.5     0         --     119
 T9     tile    route       6      -6.4   -0.007    +7.9     0         0      7,991     60,413   ``t9_tile_route.rst``
 T10    tile    GDS         6      -6.8   -0.007    +0.6     0         0      8,001     60,478   ``t10_tile_eco.rst``
 T10E   tile    ECO route   6      -10.4  -0.010    +3.3     0         142    --        60,489   ``t10_tile_eco.rst``
+T11    tile    route       6      -12.0  -0.035    +3.4     0         0      7,981     60,575   ``t11_tile_route.rst``
+T11E   tile    ECO route   6      --     --        --       0         243    --        60,576   ``t11_tile_route.rst``
+A7     array   GDS         6      +3.7   0         +4.4     0         0      --        18,126   ``a7_array_route.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -50,7 +53,12 @@ database, and gives the flow's figures there, with hold at FF. T9 is the
 frozen RTL with the balanced edge-band clocks and the split mesh hold
 budget, T10 the same with the live-tag change, read from sign-off run S6
 (hold at FF). T10E is the timing ECO on T10, whose full reroute left 142
-markers, with the flow's extracted figures.
+markers, with the flow's extracted figures. T11 carries the overflow
+registers (``runs/rtl_freeze.rst`` 1.4) and gives the routing stage's
+extracted figures (hold at FF); T11E is its ECO with a 6 ps hold margin,
+whose full reroute left 243 markers. A7 is the array routed on the T10
+tile's views, with the figures that its routing stage reads on the
+global routes.
 
 The sign-off runs are listed below, each with every check of
 ``signoff run``. ``runs/signoff.csv`` holds the figures of runs S6 (tile) and S5 (array),

@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. t11_tile_route.rst : tile with the overflow registers, route and ECO
+.. ===========================================================================
+
+=====================================================
+T11: tile with the overflow registers, route and ECO
+=====================================================
+
+1. Setting
+==========
+
+T11 is the tile with each edge buffer's overflow registered beside it
+(``runs/rtl_freeze.rst`` 1.4), built by ``make tile-eco`` at 8 threads in
+``build/tile`` from synthesis on. The routing stage gained a last
+electrical repair after the timing passes (T10's nine slew pins over the
+limit were all on one INVx1, ``pe_result_flit[42]``, that setup repair had
+left on eight crossbar pins), a report of the legalizer's largest moves,
+a second repair round when legalization leaves a miss, and a saved
+database of the repaired placement (``7_repair.odb``).
+
+2. First attempt: legalization and the written database
+========================================================
+
+Repair on the global routes reached +15.0 ps setup and +11.5 ps hold, but
+legalizing its 3,295 new cells repacked the region of the east input
+buffer (``band1``): 1,257 cells moved more than 2 um, up to 25.6 um
+(``reports/7_route_moves.txt``), and setup fell to -96.0 ps. The second
+round brought it back to +10.0 ps. It had taken its list of cells to lock
+after its own repair, so its new cells were locked too: three of them
+(``load_slew9503``, ``wire9499``, ``rebuffer9495``) stayed on top of other
+cells. The router ended with two M1 markers beside them, and the database
+could not be written::
+
+  routing: 2 markers left by the router
+  [ERROR ODB-0390] order_wires failed: net net9503, shorts to another term at wire point (73845 57969)
+
+The second round now takes its list before its repair, and every
+legalization of the stage ends with ``check_placement``.
+
+3. Second attempt: route
+========================
+
+The figures after each stage are listed below, from the flow's reports,
+setup at SS and hold at the worst of SS and FF.
+
+=====================  ===========  ===========  ===========  ===========  ===========
+Figure                 Placement    Clock tree   Global       Second       Routed,
+                                                 route        round        extracted
+=====================  ===========  ===========  ===========  ===========  ===========
+Setup WNS              -18.1 ps     +2.1 ps      -31.2 ps     +9.4 ps      -12.0 ps
+Setup TNS              -0.304 ns    0            -2.148 ns    0            -0.035 ns
+Hold WNS               +9.3 ps      +2.5 ps      -1.5 ps      +11.5 ps     +3.4 ps
+=====================  ===========  ===========  ===========  ===========  ===========
+
+The router left no marker after 3,018 s for the stage (1,107 s of it
+repair). The routed tile has 60,575 placed cells, 1.6% SLVT, 57.1% of the
+core. The worst setup path after extraction runs from the crossbar's
+``through_mask`` register to an east output register (-12.0 ps); the old
+path from ``mesh_south_valid_in`` into ``switch_error_q`` is gone.
+
+4. ECO
+======
+
+With the ECO's margins of 5 ps (setup) and 6 ps (hold), threshold swaps on
+10 cells gave +6.1 ps setup and +3.1 ps hold, so the ECO went on to full
+repair, added one hold buffer, and routed its two nets with the other
+wires kept. The router stopped on DRT-1231 (a scan enable pin in PE 3's
+operand queue 4). The error as caught carries only its code, so the new
+per-pin rounds could not name the pin, and the stage fell back to a route
+of the whole tile from the guides, which left 243 markers (run T11E, kept
+in ``build/tile11_eco_failed``, not signed off).
+
+On T10 the flow and sign-off read the same hold at FF (+0.6 ps) and
+sign-off read setup 2.9 ps better. The hold margin is now 3 ps, and the
+ECO route reads the pin of a DRT-1231 from the router's log lines
+(``utl::teeStringBegin``). With it the ECO on T11 stops after the
+threshold swaps::
+
+  eco: 0 slew and load violations, after threshold swaps setup 6.1 ps and hold 3.1 ps
+  eco: no further repair
+  eco: 0 cells added, 0 removed, 0 resized, 0 moved, 0 nets to reroute
+
+so the routed wires of T11 stand unchanged. Its sign-off is recorded in
+``runs/runs.rst`` once it has run.

@@ -30,6 +30,11 @@ finished by hand with the finishing stage's script. Its timing ECO (run
 T10E) left 142 router markers and was not signed off. The array's latest routed
 run is A5 (sign-off S5, on the T7 tile); run A6 is the present array flow,
 judged on the global routes on views of the tile's clock-tree database.
+Later runs, not yet signed off: T11 (tile with the overflow registers,
+routed by make with no router marker, setup -12.0 ps at SS and hold
++3.4 ps at FF in the flow's extraction, +6.1 ps and +3.1 ps after the ECO's
+threshold swaps) and A7 (the array routed to GDS with no router marker on
+the T10 tile's views).
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
@@ -165,13 +170,20 @@ Closed:
   cores (commit `fe67d37`, 826 s at `c5253ff` on a busier machine).
 
 Open:
-- The tile misses sign-off (S6) by 6.8 ps of setup at SS on one path,
-  `mesh_south_valid_in` through the overflow decode into `switch_error_q`,
-  and 9 pins exceed the slew limit by up to 5.4 ps. Every other check
-  passes, hold at FF (+0.6 ps) among them. The timing ECO met both in its
-  estimate, but its route of the whole tile from the guides (needed after
-  DRT-1231 on a scan enable pin) ended with 142 markers (run T10E).
-- The array has not been routed on the signed-off tile. Run A6 closes
+- The tile misses sign-off (S6 on T10) by 6.8 ps of setup at SS on one
+  path, `mesh_south_valid_in` through the overflow decode into
+  `switch_error_q`, and 9 pins exceed the slew limit by up to 5.4 ps.
+  Every other check passes, hold at FF (+0.6 ps) among them. Each edge
+  buffer now registers its own overflow (`runs/rtl_freeze.rst` 1.4), and
+  the routing stage repairs slew and load last. The tile built with both
+  (T11, `runs/t11_tile_route.rst`) has no router marker and meets +6.1 ps
+  setup and +3.1 ps hold in the flow after the ECO's threshold swaps; its
+  sign-off has not been recorded.
+- The array has not been routed on a signed-off tile. Run A7 routed the
+  present array flow to GDS with no marker on the T10 tile's views, once
+  the clock trunk's rule of double width (594 markers of the kit's
+  rectangle-only rule) became double spacing only
+  (`runs/a7_array_route.rst`); its sign-off has not been recorded. Run A6 closes
   setup, hold, output hold, port clocks, clock slew and the tile clock pin
   spread on the global routes (views of the tile's clock-tree database),
   and the routed figures of A5 and S5 stand in `signoff/pending`. The
@@ -193,8 +205,10 @@ Open:
   empty top cell) has not been run. The item stands as a `tool:` row.
 - The tile ECO's detailed route with the untouched wires kept stops on a
   scan enable pin without an access point (DRT-1231) in every run so far
-  (T7, T9, T10), and the route of the whole tile from the guides that the
-  stage then runs did not converge on T10 (142 markers after 2,684 s).
+  (T7, T9, T10, T11E), and the route of the whole tile from the guides
+  that the stage then runs did not converge (142 markers on T10, 243 on
+  T11E). The stage now reads the pin from the router's log and clears the
+  wires around it for up to eight rounds first; that path has not yet run.
 - A clean `make signoff` into an empty build folder, the hand-off views
   from it and release 1.0 have not been run.
 - CI has not been timed on an idle machine of 15 cores. From a clean
