@@ -80,5 +80,11 @@ threshold swaps::
   eco: no further repair
   eco: 0 cells added, 0 removed, 0 resized, 0 moved, 0 nets to reroute
 
-so the routed wires of T11 stand unchanged. Its sign-off is recorded in
-``runs/runs.rst`` once it has run.
+The ECO route still ran the router, because it counted 30 nets of the
+routed T11 that have no wire of their own. The router stopped on the
+same DRT-1231 pin; the new round cleared 360 wires around it, and the
+second round ended with 198 markers (kept in
+``build/tile11_eco_reroute``, not signed off). The ECO route now runs the
+router only when the repair stage took the wires of some net
+(``nets_rerouted`` in its change report). The per-pin rounds did not
+converge on the one case where they ran.

@@ -35,6 +35,19 @@ foreach net [$block getNets] {
 }
 puts "routing: $unrouted nets without a wire"
 
+# The routed tile already has nets without a wire of their own (30 in T11,
+# whose router left no marker), so the router runs only when the repair
+# stage took the wires of some net, as its change report gives.
+set file [open $reports/eco_changes.txt]
+if {![regexp {nets_rerouted\s+(\d+)} [read $file] -> rerouted]} {
+  error "eco route: no nets_rerouted line in $reports/eco_changes.txt"
+}
+close $file
+puts "routing: $rerouted nets changed by the ECO"
+if {!$rerouted} {
+  set unrouted 0
+}
+
 proc eco_detailed_route {reports} {
   detailed_route \
     -output_drc $reports/eco_drc.rpt \

@@ -208,7 +208,8 @@ Open:
   (T7, T9, T10, T11E), and the route of the whole tile from the guides
   that the stage then runs did not converge (142 markers on T10, 243 on
   T11E). The stage now reads the pin from the router's log and clears the
-  wires around it for up to eight rounds first; that path has not yet run.
+  wires around it for up to eight rounds first; on T11 the first such
+  round ended with 198 markers.
 - A clean `make signoff` into an empty build folder, the hand-off views
   from it and release 1.0 have not been run.
 - CI has not been timed on an idle machine of 15 cores. From a clean
