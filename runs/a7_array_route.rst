@@ -49,6 +49,27 @@ Own cells                                   18,197       18,126
 
 The thinner trunk adds about 22 ps of latency at the tile pins at SS and
 leaves the spread as it was. The own cells are 12,817 logic, 1,028 clock
-tree, 566 scan, 2,273 hold and 1,442 electrical repair. The sign-off run
-on A7 (``build/signoff/array_a7``) was started at the end of the session;
-its verdicts are not recorded here.
+tree, 566 scan, 2,273 hold and 1,442 electrical repair.
+
+4. Sign-off S8
+==============
+
+``signoff run signoff/array.toml -D tile_views=build/tile10/final -D
+tile_gds=build/tile10/8_final.gds -D array_dir=build/array_a7 -j 5``
+(about 47 minutes)::
+
+  figures: ... power_mw=166.49 period_ns=0.943 setup_slack_ns=0.013435 hold_slack_ns=0.00074 ...
+  SIGNOFF FAIL array (not signed off): 24 passed; failed: slack, clocks, record; open: lvs, electrical, levels
+
+Setup is met at +13.4 ps and hold at +0.7 ps over every mode and corner,
+and port skew and clock slew pass: slack and clocks failed only on
+pending rows under which nothing fails any more (the S5 rows for setup,
+hold, output setup and hold, removal, port skew and clock slew), which are
+removed. DRC, routing, IR drop, power, gate-level simulation, bench and
+mutants pass. Open: one pin over the slew limit (340.9 ps at SS on
+``g_row[3].u_row.cell_10/A``), the 1,752 tile n-wells of the ``tool:``
+row (the GDS merge without doubled kit cells gives the same count), and
+levels, since the T10 tile's own sign-off is FAIL. ``record`` failed
+because the array's figures in ``runs/signoff.csv`` are S5's.
+Flat timing (``make check-flat-timing``), ``check-skew`` and
+``check-ir-sum`` were not run on A7.

@@ -61,7 +61,7 @@ tile's views, with the figures that its routing stage reads on the
 global routes.
 
 The sign-off runs are listed below, each with every check of
-``signoff run``. ``runs/signoff.csv`` holds the figures of runs S6 (tile) and S5 (array),
+``signoff run``. ``runs/signoff.csv`` holds the figures of runs S7 (tile) and S5 (array),
 written by ``signoff run --record``.
 
 =====  ======  ========  ======================================  ==========================
@@ -80,6 +80,14 @@ S5     array   A5        FAIL: slack, electrical, and pending    ``a5_array_rout
 S6     tile    T10       FAIL: slack (setup -6.8 ps at one       ``t10_tile_eco.rst``
                          endpoint); open: electrical; 26 checks
                          passed
+S7     tile    T11       FAIL: routing, lvs, parasitics (30      ``t11_tile_route.rst``
+                         nets without a wire), and two pending
+                         rows that no longer fail; setup +6.3,
+                         hold +3.1 ps; 23 checks passed
+S8     array   A7        FAIL: slack and clocks (only pending    ``a7_array_route.rst``
+                         rows that no longer fail), record;
+                         open: lvs, electrical, levels; setup
+                         +13.4, hold +0.7 ps; 24 checks passed
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant

@@ -19,15 +19,15 @@ tile,bench_link_rate_pct,100
 tile,bench_mul_busy_pct,100
 tile,bench_steady_end_ns,16890.5
 tile,bench_steady_start_ns,1802.55
-tile,cell_area_um2,8000.94
+tile,cell_area_um2,7981.4
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.000594
+tile,hold_slack_ns,0.003107
 tile,period_ns,0.943
-tile,power_mw,21.669
-tile,setup_slack_ns,-0.006753
-tile,synth_cells,53160
-tile,timed_endpoints,33560
-tile,wire_length_um,329905
+tile,power_mw,21.6053
+tile,setup_slack_ns,0.006335
+tile,synth_cells,53146
+tile,timed_endpoints,33576
+tile,wire_length_um,334423

@@ -88,3 +88,30 @@ second round ended with 198 markers (kept in
 router only when the repair stage took the wires of some net
 (``nets_rerouted`` in its change report). The per-pin rounds did not
 converge on the one case where they ran.
+
+5. Sign-off S7
+==============
+
+``signoff run signoff/tile.toml -j 9 --record`` judged the ECO's output
+of this last run (the routed T11 with 10 threshold swaps), about 22
+minutes::
+
+  figures: ... power_mw=21.605 period_ns=0.943 setup_slack_ns=0.006335 hold_slack_ns=0.003107 ...
+  SIGNOFF FAIL tile (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, electrical
+
+Setup is met at +6.3 ps (SS) and hold at +3.1 ps (FF); no pin breaks the
+slew limit, so the two pending rows of S6 (setup, slew) failed as rows
+under which nothing fails, and are removed. IR drop 0.49% (VDD) and 0.62%
+(VSS), mutants 26 of 30 and 18 of 20, DRC, gate-level simulation,
+equivalence and the bench pass. The miss is 30 signal nets without a
+wire::
+
+  fail opens: 30 of 60615 signal nets open: fanout_52583_0_137_net (g_pe[3].u_pe.route_union[1]$_SDFFE_PN0P_/SE on V1 at 46.629 36.765 um does not reach fanout_52583_0_137/Y), _38831_ (u_switch.cell_1501/Y on M1 at 70.939 63.684 um does not reach u_switch.cell_1533/A), ...
+
+The routing stage's router left no marker and printed no warning, and the
+database written after it already lacks the wires of these nets (the
+ECO counted 30 nets without a wire on reading it). T10, routed by the
+same stage without the second repair round, had none (S6 passed routing
+and lvs). The cause is not found; the slack figures above stand on 30
+nets without parasitics. The three failing items are listed in
+``signoff/pending`` with this run.
