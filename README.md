@@ -30,11 +30,11 @@ finished by hand with the finishing stage's script. Its timing ECO (run
 T10E) left 142 router markers and was not signed off. The array's latest routed
 run is A5 (sign-off S5, on the T7 tile); run A6 is the present array flow,
 judged on the global routes on views of the tile's clock-tree database.
-Later runs, not yet signed off: T11 (tile with the overflow registers,
-routed by make with no router marker, setup -12.0 ps at SS and hold
-+3.4 ps at FF in the flow's extraction, +6.1 ps and +3.1 ps after the ECO's
-threshold swaps) and A7 (the array routed to GDS with no router marker on
-the T10 tile's views).
+Run T11 (tile with the overflow registers, commit `cdc8f1e` and
+the routing-stage fixes up to `42f6e78`, built by make in `build/tile`)
+was judged by sign-off run S7, and run A7 (the array routed to GDS on the
+T10 tile's views) by sign-off run S8. Both fail; the misses are listed
+below and in `signoff/pending`.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
@@ -42,13 +42,14 @@ the T10 tile's views).
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
 | Tile placed instances                         | 54,000 (corrected plan) | 54,468 (`INSTR_DEPTH` 6)        | T10     | met    |
 | Array own instances                           | about 14,000       | 18,197 on the global routes          | A6      | open   |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | -6.8 ps at 1 endpoint                | S6      | open   |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +0.6 ps                              | S6      | met    |
-| Tile slew at SS, sign-off                     | 320 ps             | 9 pins over, worst 325.4 ps          | S6      | open   |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.51% VDD, 0.64% VSS (21.67 mW)      | S6      | met    |
-| Array routed setup and hold, sign-off         | 0 ps or better     | -514 ps setup SS (scan_in), -43.0 ps hold FF | S5 | open  |
-| Array setup and hold on the global routes     | 0 ps or better     | +23.9 ps setup SS, +4.5 ps hold FF   | A6      | open   |
-| Router markers, tile                          | 0                  | 0                                    | T10     | met    |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +6.3 ps (30 nets without parasitics) | S7      | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.1 ps                              | S7      | met    |
+| Tile slew at SS, sign-off                     | 320 ps             | no pin over                          | S7      | met    |
+| Tile routed nets, sign-off                    | no open net        | 30 nets without a wire               | S7      | open   |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S7      | met    |
+| Array routed setup and hold, sign-off         | 0 ps or better     | +13.4 ps setup, +0.7 ps hold (T10 tile views) | S8 | met |
+| Array slew, sign-off                          | 320 ps             | 1 pin, 340.9 ps at SS                | S8      | open   |
+| Router markers, tile and array                | 0                  | 0 and 0                              | T11, A7 | met    |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
 | SLVT share, tile and array                    | 35% at most        | 1.4% and 0.3%                        | T10, A5 | met    |
 | Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
@@ -56,10 +57,10 @@ the T10 tile's views).
 | Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | mutants | met    |
 | Array static IR drop                          | 1.4% (array share) | 1.04% VDD, 1.14% VSS (sign-off)      | S5      | met    |
 | IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.48% on tile (1,1), VDD             | A5      | met    |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 12.3 ps at SS on the global routes (31.8 ps routed in A5) | A6 | open |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 12.3 ps at SS on the global routes of the routed A7 (31.8 ps extracted in A5) | A7 | open |
 | Skew between adjacent tiles' mesh registers   | 100 ps             | 36.0 ps at SS (flat, 20 links)       | A5      | met    |
 | Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A5      | met    |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS       | FAIL, 26 checks passed (tile), FAIL (array)    | S6, S5  | open   |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS       | FAIL, 23 checks passed (tile), FAIL, 24 passed (array) | S7, S8 | open |
 
 ## Test command
 
@@ -142,9 +143,11 @@ Closed:
   and the flow.
 - Murphi models of the message protocol and of the switch cycle, both
   passing under five minutes, each seen to fail on twelve broken rules.
-- Full RTL of both levels, frozen at commit `00af862`, with one change
-  after the freeze for the directed bench run `stale_tag`, in which a PE
-  under load reported its old tag as live (`runs/rtl_freeze.rst`).
+- Full RTL of both levels, frozen at commit `00af862`, with two changes
+  after the freeze: for the directed bench run `stale_tag`, in which a PE
+  under load reported its old tag as live, and for S6's setup miss, by
+  which each edge buffer registers its own overflow
+  (`runs/rtl_freeze.rst`).
 - Testbench of twelve sign-off runs, `stale_tag` among them, with a link
   rate of 100% and all 32 multipliers busy in the peak workload
   (`mul_busy_pct` 100, 18,588 cycles). Mutants: the array's draw catches
@@ -170,24 +173,21 @@ Closed:
   cores (commit `fe67d37`, 826 s at `c5253ff` on a busier machine).
 
 Open:
-- The tile misses sign-off (S6 on T10) by 6.8 ps of setup at SS on one
-  path, `mesh_south_valid_in` through the overflow decode into
-  `switch_error_q`, and 9 pins exceed the slew limit by up to 5.4 ps.
-  Every other check passes, hold at FF (+0.6 ps) among them. Each edge
-  buffer now registers its own overflow (`runs/rtl_freeze.rst` 1.4), and
-  the routing stage repairs slew and load last. The tile built with both
-  (T11, `runs/t11_tile_route.rst`) has no router marker and meets +6.1 ps
-  setup and +3.1 ps hold in the flow after the ECO's threshold swaps; its
-  sign-off has not been recorded.
+- The tile misses sign-off (S7 on T11) only by 30 signal nets that have
+  no wire in the routed database, although its router left no marker:
+  routing, lvs and parasitics fail on them. Setup (+6.3 ps), hold
+  (+3.1 ps), slew, IR drop, DRC, mutants and the other checks pass, with
+  those 30 nets unannotated. The cause is not found
+  (`runs/t11_tile_route.rst`). The S6 setup miss is gone with the
+  overflow registers (`runs/rtl_freeze.rst` 1.4).
 - The array has not been routed on a signed-off tile. Run A7 routed the
   present array flow to GDS with no marker on the T10 tile's views, once
   the clock trunk's rule of double width (594 markers of the kit's
-  rectangle-only rule) became double spacing only
-  (`runs/a7_array_route.rst`); its sign-off has not been recorded. Run A6 closes
-  setup, hold, output hold, port clocks, clock slew and the tile clock pin
-  spread on the global routes (views of the tile's clock-tree database),
-  and the routed figures of A5 and S5 stand in `signoff/pending`. The
-  tile clock pin spread after detailed routing is not known.
+  rectangle-only rule) became double spacing only, and sign-off S8 found
+  setup (+13.4 ps), hold (+0.7 ps), port skew and clock slew met, DRC
+  clean, and one pin over the slew limit (340.9 ps at SS). Flat timing,
+  `check-skew` and `check-ir-sum` were not run on A7, and the tile clock
+  pin spread after extraction is not known.
 - The array's own logic is 18,197 cells on the global routes (A6), about
   4,000 above the plan, of which 2,467 are hold buffers and 431 lockup
   latches.
@@ -200,8 +200,8 @@ Open:
   no reload time, so no test from it catches the mutant.
 - The 1,752 n-wells that sign-off found without a tap in the merged array
   GDS of A5 are the well stripes inside the tiles, whose GDS passes alone.
-  The GDS merge no longer draws kit cells twice (A6), but no array GDS has
-  been merged since, and the smallest case (the tile GDS placed once in an
+  The GDS merge no longer draws kit cells twice, and the merged A7 gives
+  the same 1,752 (S8). The smallest case (the tile GDS placed once in an
   empty top cell) has not been run. The item stands as a `tool:` row.
 - The tile ECO's detailed route with the untouched wires kept stops on a
   scan enable pin without an access point (DRT-1231) in every run so far
@@ -209,8 +209,10 @@ Open:
   that the stage then runs did not converge (142 markers on T10, 243 on
   T11E). The stage now reads the pin from the router's log and clears the
   wires around it for up to eight rounds first; on T11 the first such
-  round ended with 198 markers.
+  round ended with 198 markers. The ECO on T11 stopped at threshold
+  swaps, so its route did not run.
 - A clean `make signoff` into an empty build folder, the hand-off views
   from it and release 1.0 have not been run.
 - CI has not been timed on an idle machine of 15 cores. From a clean
-  checkout it took about 750 s on 8 cores (commit `fe67d37`).
+  checkout it took about 750 s on 8 cores (commit `fe67d37`), and 1,114 s
+  at `b3b08ec` beside a tile ECO and an array sign-off run.
