@@ -92,7 +92,27 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 remove_fillers
-global_route -start_incremental
+
+# Nets with a wire before repair, to find any that repair leaves without
+set wired_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
+
+# The incremental global route starts only ahead of a repair that moves or
+# adds cells. Started before the threshold swaps of T11, it took the wires
+# of the nets on the 10 swapped cells at its end, and those 30 nets stayed
+# open in the routed tile (sign-off S7).
+set incremental 0
+proc start_incremental {} {
+  upvar incremental incremental
+  if {!$incremental} {
+    global_route -start_incremental
+    set incremental 1
+  }
+}
 
 # Slew and load come first. Threshold swaps follow, and they keep each
 # cell's footprint, so every wire stays valid. When no pin broke a slew or
@@ -100,6 +120,7 @@ global_route -start_incremental
 # and nothing is routed again.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$electrical} {
+  start_incremental
   repair_design -slew_margin 10 -cap_margin 10
 }
 
@@ -116,6 +137,7 @@ stage_time "threshold swaps"
 if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12} {
   puts "eco: no further repair"
 } else {
+  start_incremental
   unset_dont_use $slvt_cells
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   set_dont_use $slvt_cells
@@ -189,6 +211,7 @@ foreach endpoint $endpoints {
     set inst [[sta::sta_to_db_pin $load] getInst]
     set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
+    start_incremental
     insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $load] -load_pins $load \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_$padded -net_name eco_hold_net_$padded
@@ -278,8 +301,21 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-stage_time "incremental global route"
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  stage_time "incremental global route"
+}
+
+# Every net that lost its wire is routed again, whatever took it.
+set lost 0
+foreach name [dict keys $wired_before] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    incr lost
+  }
+}
+puts "eco: $lost nets lost their wire"
+set rerouted [expr {max($rerouted, $lost)}]
 
 set file [open $reports/eco_changes.txt w]
 puts $file [format "cells_added      %8d" $added]
