@@ -101,17 +101,16 @@ foreach net [$block getNets] {
   }
 }
 
-# The incremental global route starts only ahead of a repair that moves or
-# adds cells. Started before the threshold swaps of T11, it took the wires
-# of the nets on the 10 swapped cells at its end, and those 30 nets stayed
-# open in the routed tile (sign-off S7).
+# The incremental global route is started at once, since repair_timing
+# crashes without it, but it is ended only after a repair that moves or
+# adds cells. Ended after the threshold swaps alone of T11, it took the
+# wires of the nets on the 10 swapped cells, and those 30 nets stayed open
+# in the routed tile (sign-off S7).
+global_route -start_incremental
 set incremental 0
 proc start_incremental {} {
   upvar incremental incremental
-  if {!$incremental} {
-    global_route -start_incremental
-    set incremental 1
-  }
+  set incremental 1
 }
 
 # Slew and load come first. Threshold swaps follow, and they keep each
