@@ -77,6 +77,10 @@ foreach net [$block getNets] {
   }
 }
 set cells_before [dict create]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] {*}[$inst getLocation]]
 }
@@ -132,6 +136,27 @@ set hold_slack  [sta::worst_slack_cmd min]
 puts [format "eco: %d slew and load violations, after threshold swaps setup %.1f ps and hold %.1f ps" \
   $electrical [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 stage_time "threshold swaps"
+
+# Threshold swaps, as cell and new master, for the route stage. The
+# resizer's swaps take the wires of the swapped cells' nets (30 nets on
+# T11), while a swap of master in the database keeps them, so when the ECO
+# ends with swaps alone the route stage applies this list to the routed
+# database instead of routing.
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend swaps [list $name [[$inst getMaster] getName]]
+  }
+}
+set swaps_only [expr {!$electrical && $setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12}]
+set file [open $reports/eco_swaps.txt w]
+puts $file "swaps_only $swaps_only"
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file
+puts "eco: [llength $swaps] threshold swaps, swaps alone: $swaps_only"
 
 if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12} {
   puts "eco: no further repair"

@@ -6,7 +6,31 @@ source flow/common/openroad.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_cell_views
-read_db $tile_dir/eco_repair.odb
+
+# When the ECO ended with threshold swaps alone, they are applied to the
+# routed database, whose wires all stay valid, and nothing is routed.
+set file [open $tile_dir/reports/eco_swaps.txt]
+set swap_lines [split [string trim [read $file]] "\n"]
+close $file
+if {![regexp {^swaps_only ([01])$} [lindex $swap_lines 0] -> swaps_only]} {
+  error "eco route: no swaps_only line in $tile_dir/reports/eco_swaps.txt"
+}
+if {$swaps_only} {
+  read_db $::env(ECO_START_DB)
+  set swap_block [ord::get_db_block]
+  foreach line [lrange $swap_lines 1 end] {
+    lassign $line name master_name
+    set inst   [$swap_block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco route: swap $line names no cell or master"
+    }
+    $inst swapMaster $master
+  }
+  puts "routing: [expr {[llength $swap_lines] - 1}] threshold swaps applied to the routed tile"
+} else {
+  read_db $tile_dir/eco_repair.odb
+}
 restrict_cells
 
 set reports $tile_dir/reports
@@ -44,7 +68,7 @@ if {![regexp {nets_rerouted\s+(\d+)} [read $file] -> rerouted]} {
 }
 close $file
 puts "routing: $rerouted nets changed by the ECO"
-if {!$rerouted} {
+if {!$rerouted || $swaps_only} {
   set unrouted 0
 }
 
