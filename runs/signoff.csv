@@ -24,10 +24,10 @@ tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.003107
+tile,hold_slack_ns,0.003192
 tile,period_ns,0.943
-tile,power_mw,21.6053
-tile,setup_slack_ns,0.006335
+tile,power_mw,21.6092
+tile,setup_slack_ns,0.006074
 tile,synth_cells,53146
 tile,timed_endpoints,33576
-tile,wire_length_um,334423
+tile,wire_length_um,335316
