@@ -115,3 +115,30 @@ same stage without the second repair round, had none (S6 passed routing
 and lvs). The cause is not found; the slack figures above stand on 30
 nets without parasitics. The three failing items are listed in
 ``signoff/pending`` with this run.
+
+6. The open nets and sign-off S9
+================================
+
+The 30 nets were the nets of the 10 cells that the ECO's threshold swaps
+changed: the routed T11 has a wire on every net, and the ECO's own count
+of nets that lost their wire gave 30 after the swaps, with or without the
+end of the incremental global route. The resizer's swap takes the wires
+of the swapped cell's nets. When threshold swaps alone meet the margins,
+the ECO now writes the swaps to ``reports/eco_swaps.txt`` and the route
+stage applies them to the routed database by a swap of master, which
+keeps every wire::
+
+  eco: 10 threshold swaps, swaps alone: 1
+  routing: 10 threshold swaps applied to the routed tile
+  routing: 0 nets without a wire
+
+Sign-off S9 on that output (``signoff run signoff/tile.toml -j 14
+--record``, about 20 minutes)::
+
+  figures: ... power_mw=21.609 period_ns=0.943 setup_slack_ns=0.006074 hold_slack_ns=0.003192 ...
+  SIGNOFF FAIL tile (not signed off): 25 passed; failed: routing, lvs, parasitics
+
+The three failures are the pending rows of S7 under which nothing fails
+any more: no net is open. Setup is met at +6.1 ps (SS), hold at +3.2 ps
+(FF), with no slew miss, and every other check passes. The rows were
+removed and sign-off run again (S10).
