@@ -84,14 +84,14 @@ S7     tile    T11       FAIL: routing, lvs, parasitics (30      ``t11_tile_rout
                          nets without a wire), and two pending
                          rows that no longer fail; setup +6.3,
                          hold +3.1 ps; 23 checks passed
-S9     tile    T11,      FAIL: routing, lvs, parasitics, only    ``t11_tile_route.rst``
-               ECO by    on pending rows that no longer fail;
-               master    setup +6.1, hold +3.2 ps; 25 checks
-               swap      passed
 S8     array   A7        FAIL: slack and clocks (only pending    ``a7_array_route.rst``
                          rows that no longer fail), record;
                          open: lvs, electrical, levels; setup
                          +13.4, hold +0.7 ps; 24 checks passed
+S9     tile    T11,      FAIL: routing, lvs, parasitics, only    ``t11_tile_route.rst``
+               ECO by    on pending rows that no longer fail;
+               master    setup +6.1, hold +3.2 ps; 25 checks
+               swap      passed
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant

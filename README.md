@@ -32,7 +32,8 @@ run is A5 (sign-off S5, on the T7 tile); run A6 is the present array flow,
 judged on the global routes on views of the tile's clock-tree database.
 Run T11 (tile with the overflow registers, commit `cdc8f1e` and
 the routing-stage fixes up to `42f6e78`, built by make in `build/tile`)
-was judged by sign-off run S7, and run A7 (the array routed to GDS on the
+was judged by sign-off runs S7 and S9 (after the ECO fix for the open
+nets of S7), and run A7 (the array routed to GDS on the
 T10 tile's views) by sign-off run S8. Both fail; the misses are listed
 below and in `signoff/pending`.
 
@@ -42,10 +43,10 @@ below and in `signoff/pending`.
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
 | Tile placed instances                         | 54,000 (corrected plan) | 54,468 (`INSTR_DEPTH` 6)        | T10     | met    |
 | Array own instances                           | about 14,000       | 18,197 on the global routes          | A6      | open   |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +6.3 ps (30 nets without parasitics) | S7      | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.1 ps                              | S7      | met    |
-| Tile slew at SS, sign-off                     | 320 ps             | no pin over                          | S7      | met    |
-| Tile routed nets, sign-off                    | no open net        | 30 nets without a wire               | S7      | open   |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +6.1 ps                              | S9      | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.2 ps                              | S9      | met    |
+| Tile slew at SS, sign-off                     | 320 ps             | no pin over                          | S9      | met    |
+| Tile routed nets, sign-off                    | no open net        | none open                            | S9      | met    |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S7      | met    |
 | Array routed setup and hold, sign-off         | 0 ps or better     | +13.4 ps setup, +0.7 ps hold (T10 tile views) | S8 | met |
 | Array slew, sign-off                          | 320 ps             | 1 pin, 340.9 ps at SS                | S8      | open   |
@@ -60,7 +61,7 @@ below and in `signoff/pending`.
 | Arrival spread at the eight tile clock pins   | 20 ps              | 12.3 ps at SS on the global routes of the routed A7 (31.8 ps extracted in A5) | A7 | open |
 | Skew between adjacent tiles' mesh registers   | 100 ps             | 36.0 ps at SS (flat, 20 links)       | A5      | met    |
 | Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A5      | met    |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS       | FAIL, 23 checks passed (tile), FAIL, 24 passed (array) | S7, S8 | open |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS       | FAIL, 25 checks passed, only on pending rows that no longer fail (tile); FAIL, 24 passed (array) | S9, S8 | open |
 
 ## Test command
 
@@ -173,13 +174,13 @@ Closed:
   cores (commit `fe67d37`, 826 s at `c5253ff` on a busier machine).
 
 Open:
-- The tile misses sign-off (S7 on T11) only by 30 signal nets that have
-  no wire in the routed database, although its router left no marker:
-  routing, lvs and parasitics fail on them. Setup (+6.3 ps), hold
-  (+3.1 ps), slew, IR drop, DRC, mutants and the other checks pass, with
-  those 30 nets unannotated. The cause is not found
-  (`runs/t11_tile_route.rst`). The S6 setup miss is gone with the
-  overflow registers (`runs/rtl_freeze.rst` 1.4).
+- Tile sign-off S9 (T11 with the ECO's threshold swaps applied by master
+  swap) failed only on three pending rows of S7 under which nothing fails
+  any more: setup +6.1 ps, hold +3.2 ps, no slew miss, no open net, IR
+  drop, DRC, LVS, mutants and the other checks pass. The rows are removed
+  and sign-off runs again (S10), whose verdict is not recorded here unless
+  given below. The tile database is the one make builds, but a clean
+  `make signoff` has not run it (`runs/t11_tile_route.rst`).
 - The array has not been routed on a signed-off tile. Run A7 routed the
   present array flow to GDS with no marker on the T10 tile's views, once
   the clock trunk's rule of double width (594 markers of the kit's
