@@ -14,10 +14,11 @@ of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
 the epoch and drain controller. The design is not signed off.
 
-![Routed tile, run T10](doc/images/tile_routed.png)
+![Routed tile, run T11](doc/images/tile_routed.png)
 
-The routed tile of run T10 (`flow/tile/image.tcl` on its final database,
-scaled to 360 pixels wide).
+The routed tile of run T11 after its ECO (`flow/tile/image.tcl` on the
+ECO's final database, scaled to 360 pixels wide with ImageMagick
+`convert -resize 360x`).
 
 ## Targets and results
 
