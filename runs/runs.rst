@@ -61,7 +61,7 @@ tile's views, with the figures that its routing stage reads on the
 global routes.
 
 The sign-off runs are listed below, each with every check of
-``signoff run``. ``runs/signoff.csv`` holds the figures of runs S7 (tile) and S5 (array),
+``signoff run``. ``runs/signoff.csv`` holds the figures of runs S10 (tile) and S5 (array),
 written by ``signoff run --record``.
 
 =====  ======  ========  ======================================  ==========================
@@ -92,6 +92,8 @@ S9     tile    T11,      FAIL: routing, lvs, parasitics, only    ``t11_tile_rout
                ECO by    on pending rows that no longer fail;
                master    setup +6.1, hold +3.2 ps; 25 checks
                swap      passed
+S10    tile    T11, as   SIGNOFF PASS, 28 checks passed;         ``t11_tile_route.rst``
+               S9        setup +6.1, hold +3.2 ps
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant

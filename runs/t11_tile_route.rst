@@ -142,3 +142,17 @@ The three failures are the pending rows of S7 under which nothing fails
 any more: no net is open. Setup is met at +6.1 ps (SS), hold at +3.2 ps
 (FF), with no slew miss, and every other check passes. The rows were
 removed and sign-off run again (S10).
+
+7. Sign-off S10
+===============
+
+With the three rows removed from ``signoff/pending``, ``signoff run
+signoff/tile.toml -j 14 --record`` on the same database, about 17
+minutes::
+
+  figures: ... power_mw=21.609 period_ns=0.943 setup_slack_ns=0.006074 hold_slack_ns=0.003192 ...
+  SIGNOFF PASS tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The database is the one ``make tile-eco`` built in ``build/tile`` and
+``build/tile_eco`` at the commits of this record; a clean ``make
+signoff`` from an empty build folder has not yet rebuilt it.

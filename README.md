@@ -33,10 +33,10 @@ run is A5 (sign-off S5, on the T7 tile); run A6 is the present array flow,
 judged on the global routes on views of the tile's clock-tree database.
 Run T11 (tile with the overflow registers, commit `cdc8f1e` and
 the routing-stage fixes up to `42f6e78`, built by make in `build/tile`)
-was judged by sign-off runs S7 and S9 (after the ECO fix for the open
-nets of S7), and run A7 (the array routed to GDS on the
-T10 tile's views) by sign-off run S8. Both fail; the misses are listed
-below and in `signoff/pending`.
+was judged by sign-off runs S7, S9 and S10 (SIGNOFF PASS, after the ECO
+fix for the open nets of S7), and run A7 (the array routed to GDS on the
+T10 tile's views) by sign-off run S8, which fails; the array's misses are
+listed below and in `signoff/pending`. The design is not signed off.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
@@ -44,10 +44,10 @@ below and in `signoff/pending`.
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
 | Tile placed instances                         | 54,000 (corrected plan) | 54,468 (`INSTR_DEPTH` 6)        | T10     | met    |
 | Array own instances                           | about 14,000       | 18,197 on the global routes          | A6      | open   |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +6.1 ps                              | S9      | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.2 ps                              | S9      | met    |
-| Tile slew at SS, sign-off                     | 320 ps             | no pin over                          | S9      | met    |
-| Tile routed nets, sign-off                    | no open net        | none open                            | S9      | met    |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +6.1 ps                              | S10     | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.2 ps                              | S10     | met    |
+| Tile slew at SS, sign-off                     | 320 ps             | no pin over                          | S10     | met    |
+| Tile routed nets, sign-off                    | no open net        | none open                            | S10     | met    |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S7      | met    |
 | Array routed setup and hold, sign-off         | 0 ps or better     | +13.4 ps setup, +0.7 ps hold (T10 tile views) | S8 | met |
 | Array slew, sign-off                          | 320 ps             | 1 pin, 340.9 ps at SS                | S8      | open   |
@@ -62,7 +62,7 @@ below and in `signoff/pending`.
 | Arrival spread at the eight tile clock pins   | 20 ps              | 12.3 ps at SS on the global routes of the routed A7 (31.8 ps extracted in A5) | A7 | open |
 | Skew between adjacent tiles' mesh registers   | 100 ps             | 36.0 ps at SS (flat, 20 links)       | A5      | met    |
 | Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A5      | met    |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS       | FAIL, 25 checks passed, only on pending rows that no longer fail (tile); FAIL, 24 passed (array) | S9, S8 | open |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS       | PASS, 28 checks (tile); FAIL, 24 passed (array) | S10, S8 | open |
 
 ## Test command
 
@@ -175,13 +175,10 @@ Closed:
   cores (commit `fe67d37`, 826 s at `c5253ff` on a busier machine).
 
 Open:
-- Tile sign-off S9 (T11 with the ECO's threshold swaps applied by master
-  swap) failed only on three pending rows of S7 under which nothing fails
-  any more: setup +6.1 ps, hold +3.2 ps, no slew miss, no open net, IR
-  drop, DRC, LVS, mutants and the other checks pass. The rows are removed
-  and sign-off runs again (S10), whose verdict is not recorded here unless
-  given below. The tile database is the one make builds, but a clean
-  `make signoff` has not run it (`runs/t11_tile_route.rst`).
+- The tile is signed off on run T11 (sign-off S10: SIGNOFF PASS, 28
+  checks, setup +6.1 ps at SS, hold +3.2 ps at FF), built by make in a
+  build folder of its own; a clean `make signoff` into an empty build
+  folder has not rebuilt it (`runs/t11_tile_route.rst`).
 - The array has not been routed on a signed-off tile. Run A7 routed the
   present array flow to GDS with no marker on the T10 tile's views, once
   the clock trunk's rule of double width (594 markers of the kit's
