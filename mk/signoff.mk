@@ -257,7 +257,7 @@ SIGNOFF_STEPS := tile-final \
                  reset-x \
                  check-cases
 
-.PHONY: signoff signoff-tile signoff-array
+.PHONY: signoff signoff-tile signoff-array release release-tile release-array
 
 # The tile is judged on the output of its timing ECO, its last stage.
 signoff-tile:
@@ -266,6 +266,27 @@ signoff-tile:
 # The array is judged against the routed tile that array-final merged.
 signoff-array:
 	$(SIGNOFF) run signoff/array.toml -D tile_views=$(ARRAY_FINAL_VIEWS) -D tile_gds=$(ARRAY_FINAL_GDS)
+
+# The release runs apply the release bars, under which an open item fails.
+# Each has its own folder, so that the sign-off runs above stay as they are.
+RELEASE_DIR := build/signoff/release
+
+release-tile:
+	$(SIGNOFF) run signoff/tile.toml --release --out $(RELEASE_DIR)/tile
+
+release-array:
+	$(SIGNOFF) run signoff/array.toml --release --out $(RELEASE_DIR)/array \
+	  -D tile_views=$(ARRAY_FINAL_VIEWS) -D tile_gds=$(ARRAY_FINAL_GDS)
+
+release: ## sign-off of both levels under the release bars, after make signoff
+	@mkdir -p $(OWN_DIR); failed=0; \
+	for level in tile array; do \
+	  $(MAKE) --no-print-directory release-$$level > $(OWN_DIR)/release-$$level.log 2>&1; \
+	  verdict=$$( { grep -o 'SIGNOFF [A-Z]*' $(OWN_DIR)/release-$$level.log || true; } | tail -n 1); \
+	  echo "release: $$level $${verdict:-no verdict}, see $(OWN_DIR)/release-$$level.log"; \
+	  if [ "$$verdict" != "SIGNOFF PASS" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
 
 signoff: ## build every level to GDS, run sign-off and every own check
 	@mkdir -p $(SIGNOFF_DIR); \

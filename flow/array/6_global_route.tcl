@@ -30,11 +30,12 @@ global_route -resistance_aware -congestion_report_file $reports/6_global_route_c
 stage_time "global route"
 
 # Repair on the global routes moves cells, and only the nets that they touch
-# are routed again. Hold repair may use the kit's delay cells, as in the
+# are routed again. The slew margin covers the gap between the global-route
+# estimate and the extracted wires (flow/array/config.mk). Hold repair may use the kit's delay cells, as in the
 # clock stage.
 estimate_parasitics -global_routing
 report_timing_summary $reports/6_global_route_timing_before_repair.txt
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(ARRAY_ROUTE_SLEW_MARGIN) -cap_margin 20
 repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
@@ -49,7 +50,7 @@ global_route -end_incremental -congestion_report_file $reports/6_global_route_co
 # the slew limit at SS (run A6), so slew and hold are repaired once more on
 # the new routes.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(ARRAY_ROUTE_SLEW_MARGIN) -cap_margin 20
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ARRAY_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
 set_dont_use $delay_cells

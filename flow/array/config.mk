@@ -122,6 +122,13 @@ ARRAY_ROUTE_HOLD_MARGIN     := 5
 ARRAY_ROUTE_ADJUSTMENT := 0.25
 ARRAY_ROUTE_ITERATIONS := 64
 
+# Slew margin in percent of the repair on the global routes. The one pin
+# over the limit in sign-off S8 (run A7, g_row[3].u_row.cell_10/A, a BUFx3
+# driving 170 um of wire) read 221 ps on the global-route estimate and
+# 340.9 ps on the extracted wires, 1.54 times more, so the repair aims at
+# 320 / 1.54 = 208 ps, a margin of 35%. Capacitance keeps 20%.
+ARRAY_ROUTE_SLEW_MARGIN := 35
+
 # ----------------------------------------------------------------------------
 # Drop analysis
 # ----------------------------------------------------------------------------
@@ -136,4 +143,4 @@ export ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS ARRAY_PLACE_DENSITY ARRAY_SETUP_MA
 export ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
 export ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY
 export ARRAY_LOCKUP_SKEW ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
-export ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_ITERATIONS ARRAY_IR_SUPPLY ARRAY_TILE_POWER_MW
+export ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_SLEW_MARGIN ARRAY_ROUTE_ITERATIONS ARRAY_IR_SUPPLY ARRAY_TILE_POWER_MW
