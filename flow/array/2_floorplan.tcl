@@ -129,9 +129,13 @@ if {$tiles != 8} {
 }
 
 # Rows stop at the tile edges. Taps every 25 um keep each cell within the
-# kit's 30 um well-tap distance.
+# kit's 30 um well-tap distance. The taps are the tile's own tap master:
+# with the array's taps drawn as another master, sign-off's lvs wells item
+# took the tile's n-wells into its count without the tile's taps (1,752
+# wells in runs A5 and A7), while the tile placed alone with taps of its own
+# master beside it passes (tests/cases/wells_smallest, run W1).
 cut_rows -halo_width_x 0.216 -halo_width_y 0
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock pins

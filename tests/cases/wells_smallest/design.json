@@ -1,0 +1,5 @@
+{
+  "top": "wells_top",
+  "files": ["tests/cases/wells_smallest/wells_top.v"],
+  "inc": []
+}
