@@ -35,6 +35,7 @@ T10E   tile    ECO route   6      -10.4  -0.010    +3.3     0         142    -- 
 T11    tile    route       6      -12.0  -0.035    +3.4     0         0      7,981     60,575   ``t11_tile_route.rst``
 T11E   tile    ECO route   6      --     --        --       0         243    --        60,576   ``t11_tile_route.rst``
 A7     array   GDS         6      +3.7   0         +4.4     0         0      --        18,126   ``a7_array_route.rst``
+A8     array   GDS         6      -1.3   -0.001    -1.8     0         0      --        18,253   ``a8_array_t11_views.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -58,7 +59,8 @@ registers (``runs/rtl_freeze.rst`` 1.4) and gives the routing stage's
 extracted figures (hold at FF); T11E is its ECO with a 6 ps hold margin,
 whose full reroute left 243 markers. A7 is the array routed on the T10
 tile's views, with the figures that its routing stage reads on the
-global routes.
+global routes. A8 is the array routed on the T11 tile's views with the
+35% slew margin, with the figures of its global routes.
 
 The sign-off runs are listed below, each with every check of
 ``signoff run``. ``runs/signoff.csv`` holds the figures of runs S10 (tile) and S5 (array),
@@ -94,10 +96,16 @@ S9     tile    T11,      FAIL: routing, lvs, parasitics, only    ``t11_tile_rout
                swap      passed
 S10    tile    T11, as   SIGNOFF PASS, 28 checks passed;         ``t11_tile_route.rst``
                S9        setup +6.1, hold +3.2 ps
+S11    array   A8        FAIL: slack (hold -13.7 ps at FF, 2     ``a8_array_t11_views.rst``
+                         endpoints), record; open: lvs wells;
+                         27 checks passed
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
 draw with equivalence proofs and tests of the directed tile bench.
+
+Run W1 (``w1_lvs_wells.rst``) finds the cause of the array's lvs wells
+finding in the tap master of the array's own rows.
 
 Run P1 (``p1_tile_power.rst``) compares sign-off's tile power with the
 flow's own figure and sets both on the workload's steady window.
