@@ -159,10 +159,10 @@ workload (workload description). The release run's figures are given below.
 =======================================  ===================  ==============================
 Figure                                   Release run          Last measured
 =======================================  ===================  ==============================
-array power at workload, TT              not yet measured     178.8 mW (S5 on A5)
-hottest tile instance                    not yet measured     21.6 mW (S4 on T7)
-array drop, VDD and VSS                  not yet measured     1.04% and 1.14% (S5)
-worst sum on a tile instance, 1.25 x     not yet measured     1.48%, tile (1,1), VDD (A5)
+array power at workload, TT              not yet measured     166.5 mW (S14 on A9)
+hottest tile instance                    not yet measured     20.25 mW, tile (2,1) (C1)
+array drop, VDD and VSS                  not yet measured     1.05% and 1.14% (S14)
+worst sum on a tile instance, 1.25 x     not yet measured     1.43%, tile (3,1), VSS (C1)
 =======================================  ===================  ==============================
 
 The drop of every tile instance is tabulated in the grid description,
@@ -208,9 +208,9 @@ ideal clock at the pin. The figures of the built trees are given below.
 Figure                                      Release run       Last measured
 ==========================================  ================  ===============================
 ``core_clk`` insertion delay to tile pins   not yet measured  322.3 to 331.4 ps at SS (A3)
-spread of the eight tile clock pins         not yet measured  31.8 ps SS, 28.0 ps FF (A5)
-skew between adjacent tiles' mesh ports     not yet measured  36.0 ps at SS, flat (A5)
-``stream_clk`` port registers from mean     not yet measured  150 ps at SS (S5)
+spread of the eight tile clock pins         not yet measured  12.3 ps SS, global routes (A9)
+skew between adjacent tiles' mesh ports     not yet measured  26.9 ps at SS, flat (C1)
+``stream_clk`` port registers from mean     not yet measured  67.4 ps at SS (S14)
 ==========================================  ================  ===============================
 
 6. Resets
@@ -240,8 +240,8 @@ Chain      In          Out          Domain            Path
 8          scan_in[8]  scan_out[8]  ``stream_clk``    the array's stream-side flops
 =========  ==========  ===========  ================  ===========================================
 
-The 9 chains held 70,889 flops in run A5, of which each tile has 8,165 in
-four balanced chains (T7). The length of each chain in the release run is
+The 9 chains held 70,921 flops in run C1 (70,889 in A5), of which each
+tile has 8,165 in four balanced chains (T7). The length of each chain in the release run is
 printed by ``make check-scan`` and is not yet measured.
 
 8. Port budgets

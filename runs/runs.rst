@@ -36,6 +36,8 @@ T11    tile    route       6      -12.0  -0.035    +3.4     0         0      7,9
 T11E   tile    ECO route   6      --     --        --       0         243    --        60,576   ``t11_tile_route.rst``
 A7     array   GDS         6      +3.7   0         +4.4     0         0      --        18,126   ``a7_array_route.rst``
 A8     array   GDS         6      -1.3   -0.001    -1.8     0         0      --        18,253   ``a8_array_t11_views.rst``
+T12    tile    ECO route   6      +5.5   0         +3.3     0         0      7,981     60,572   ``c1_clean_signoff.rst``
+A9     array   GDS         6      -2.2   -0.002    +4.9     0         0      --        18,043   ``c1_clean_signoff.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -60,10 +62,13 @@ extracted figures (hold at FF); T11E is its ECO with a 6 ps hold margin,
 whose full reroute left 243 markers. A7 is the array routed on the T10
 tile's views, with the figures that its routing stage reads on the
 global routes. A8 is the array routed on the T11 tile's views with the
-35% slew margin, with the figures of its global routes.
+35% slew margin, with the figures of its global routes. T12 and A9 are
+the tile and array of run C1, ``make signoff`` from a clean checkout; T12
+gives its ECO's extracted figures (hold at FF), A9 those of its global
+routes.
 
 The sign-off runs are listed below, each with every check of
-``signoff run``. ``runs/signoff.csv`` holds the figures of runs S10 (tile) and S5 (array),
+``signoff run``. ``runs/signoff.csv`` holds the figures of runs S10 (tile) and S14 (array),
 written by ``signoff run --record``.
 
 =====  ======  ========  ======================================  ==========================
@@ -99,6 +104,16 @@ S10    tile    T11, as   SIGNOFF PASS, 28 checks passed;         ``t11_tile_rout
 S11    array   A8        FAIL: slack (hold -13.7 ps at FF, 2     ``a8_array_t11_views.rst``
                          endpoints), record; open: lvs wells;
                          27 checks passed
+S12    tile    T12       SIGNOFF PASS, 29 checks passed;         ``c1_clean_signoff.rst``
+                         setup +5.5, hold +3.3 ps
+S13    array   A9        killed by the kernel after 237 s (out   ``c1_clean_signoff.rst``
+                         of memory)
+S14    array   A9        FAIL: slack (hold -1.3 ps at FF),       ``c1_clean_signoff.rst``
+                         clocks (stream_clk port skew 67.4 ps),
+                         levels (tile not yet judged); 26
+                         checks passed; ``--record``
+S15    tile    T12       SIGNOFF PASS under ``--release``, 29    ``c1_clean_signoff.rst``
+                         checks passed
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant

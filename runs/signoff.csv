@@ -1,19 +1,22 @@
 name,figure,value
-array,bench_cycles,21732
+array,bench_cycles,18588
 array,bench_link_rate_pct,100
-array,cell_area_um2,3737.19
+array,bench_mul_busy_pct,100
+array,bench_steady_end_ns,16890.5
+array,bench_steady_start_ns,1802.55
+array,cell_area_um2,3471
 array,core_area_um2,146560
 array,die_area_um2,146872
 array,excepted_endpoints,1200
 array,exceptions,14
-array,hold_slack_ns,-0.042963
+array,hold_slack_ns,-0.001328
 array,max_delays_ns,0.943
 array,period_ns,0.943
-array,power_mw,178.769
-array,setup_slack_ns,-0.513974
+array,power_mw,166.521
+array,setup_slack_ns,0.05937
 array,synth_cells,13428
-array,timed_endpoints,24866
-array,wire_length_um,178500
+array,timed_endpoints,25768
+array,wire_length_um,154406
 tile,bench_cycles,18588
 tile,bench_link_rate_pct,100
 tile,bench_mul_busy_pct,100

@@ -18,123 +18,53 @@ the epoch and drain controller. The design is not signed off.
 
 The routed tile of run T11 after its ECO (`flow/tile/image.tcl` on the
 ECO's final database, scaled to 360 pixels wide with ImageMagick
-`convert -resize 360x`).
+`convert -resize 360x`). The routed array of run A9 is in
+`doc/images/array_routed.png` (`flow/array/image.py` on its merged GDS).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Runs are listed in
-`runs/runs.rst`. The RTL was frozen at commit `00af862`, with one change
-after the freeze (`runs/rtl_freeze.rst`). Run T10 (tile) was built by make
-from commit `54756a8`, and sign-off run S6 judged its routed database,
-finished by hand with the finishing stage's script. Its timing ECO (run
-T10E) left 142 router markers and was not signed off. The array's latest routed
-run is A5 (sign-off S5, on the T7 tile); run A6 is the present array flow,
-judged on the global routes on views of the tile's clock-tree database.
-Run T11 (tile with the overflow registers, commit `cdc8f1e` and
-the routing-stage fixes up to `42f6e78`, built by make in `build/tile`)
-was judged by sign-off runs S7, S9 and S10 (SIGNOFF PASS, after the ECO
-fix for the open nets of S7), and run A7 (the array routed to GDS on the
-T10 tile's views) by sign-off run S8, which fails; the array's misses are
-listed below and in `signoff/pending`. The design is not signed off.
+`runs/runs.rst`. The RTL was frozen at commit `00af862`, with two changes
+after the freeze (`runs/rtl_freeze.rst`). The figures come from run C1,
+`make signoff` from a clean checkout into an empty build folder
+(`runs/c1_clean_signoff.rst`): the tile was built from nothing at commit
+`7605ddc`, and the run was started again in the same folder at commit
+`b2c9207`, which changed only the array's tap master, so the tile's
+stages were found up to date and every later step ran (run T12 and its
+ECO, array run A9). The tile's sign-off S12 and its release run S15 give
+SIGNOFF PASS. The array's sign-off (S14, the same run with `--record`)
+fails on hold by 1.3 ps and on the `stream_clk` port skew, and its flat
+timing fails on hold, so the design is not signed off.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
-| Tile placed instances                         | 54,000 (corrected plan) | 54,468 (`INSTR_DEPTH` 6)        | T10     | met    |
-| Array own instances                           | about 14,000       | 18,197 on the global routes          | A6      | open   |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +6.1 ps                              | S10     | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.2 ps                              | S10     | met    |
-| Tile slew at SS, sign-off                     | 320 ps             | no pin over                          | S10     | met    |
-| Tile routed nets, sign-off                    | no open net        | none open                            | S10     | met    |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S7      | met    |
-| Array routed setup and hold, sign-off         | 0 ps or better     | +13.4 ps setup, +0.7 ps hold (T10 tile views) | S8 | met |
-| Array slew, sign-off                          | 320 ps             | 1 pin, 340.9 ps at SS                | S8      | open   |
-| Router markers, tile and array                | 0                  | 0 and 0                              | T11, A7 | met    |
+| Tile placed instances                         | 54,000 (corrected plan) | 60,572 routed, 54,468 placed (`INSTR_DEPTH` 6) | T12, T10 | met |
+| Array own instances                           | about 14,000       | 18,043                               | A9      | open   |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.5 ps                              | S12     | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.3 ps                              | S12     | met    |
+| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S12     | met    |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S12     | met    |
+| Tile sign-off under the release bars          | SIGNOFF PASS       | PASS, 29 checks                      | S15     | met    |
+| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +59.4 ps                             | S14     | met    |
+| Array routed hold WNS, sign-off               | 0 ps or better     | -1.3 ps at FF, -0.8 ps at SS (one endpoint each) | S14 | open |
+| Array `stream_clk` port registers from mean   | 62.5 ps            | 67.4 ps at SS (90 of 308 over)       | S14     | open   |
+| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S14 | met    |
+| Router markers, tile and array                | 0                  | 0 and 0                              | T12, A9 | met    |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.4% and 0.3%                        | T10, A5 | met    |
+| SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | C1      | met    |
 | Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
 | Multipliers busy in the peak workload         | 100%               | 100%                                 | bench   | met    |
 | Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | mutants | met    |
-| Array static IR drop                          | 1.4% (array share) | 1.04% VDD, 1.14% VSS (sign-off)      | S5      | met    |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.48% on tile (1,1), VDD             | A5      | met    |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 12.3 ps at SS on the global routes of the routed A7 (31.8 ps extracted in A5) | A7 | open |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | 36.0 ps at SS (flat, 20 links)       | A5      | met    |
-| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A5      | met    |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS       | PASS, 28 checks (tile); FAIL, 24 passed (array) | S10, S8 | open |
-
-## Test command
-
-`make ci` runs what CI runs (`.ci/run` calls it): the lock, design, bench
-and coverage checks of `signoff` for both levels, mutants on the array
-(whose draw covers the tile's modules), the tile flow through global
-placement with its constraint and supply checks, the array flow through
-placement on views of the globally placed tile, `signoff run --early` on
-the tile's placed database and on the array's synthesized netlist (the
-placed array's scan segments follow tile chains that the globally placed
-tile does not have yet), and `scripts/check_floorplan.tcl` on both levels
-and on a broken case that it must reject. The steps run side by side on up
-to 15 cores, each as soon as the steps that it needs have passed. The flow
-keeps its pinned 8 threads, the mutant run takes 6 cores and each bench run
-takes 2. Every step writes its own log in `build/ci/`, and CI fails when a
-step fails or is left out after a failed one. `make model` runs the Murphi
-models outside CI.
-
-`make signoff` builds both levels to GDS, runs `signoff run` on
-`signoff/tile.toml` and then `signoff/array.toml`, and then the project's
-own checks. Every step runs even when an earlier one fails, and the target
-exits non-zero unless all passed. A sign-off run counts only with SIGNOFF
-PASS. The own checks are listed below.
-
-| Target              | Checks                                                              | Limit             |
-|---------------------|---------------------------------------------------------------------|-------------------|
-| `check-slvt`        | SLVT share of the standard cells of each routed level               | 35% at most       |
-| `check-channels`    | widest gap from a tile to the next tile or the core edge            | 12 um             |
-| `check-skew`        | flat clock skew between the two ends of each of the 20 mesh links   | 100 ps            |
-| `check-flat-timing` | flat setup and hold, `func` and `shift`, at SS and FF               | no negative slack |
-| `check-scan`        | shift simulation through the 4 tile and 9 array chains              | every bit         |
-| `check-ir-sum`      | array drop plus scaled tile drop, times 1.25, on every tile         | 3% per rail       |
-| `reset-x`           | four-state simulation, no control output unknown after reset        | no X or Z         |
-
-`make check-cases` runs each check on a bad input under `tests/cases/`,
-which it must fail.
-
-`make handoff` collects what chip integration builds on into
-`build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
-the SDC of each mode for both levels, the bump map, the grid as built, the
-drop of every tile instance and the peak workload's figures and activity,
-with a manifest (`doc/integration.rst`). It takes the drop from the
-sign-off runs of `make signoff`.
-
-`make mutant-proofs` answers the tile's mutant survivors outside CI (about
-16 minutes). It regenerates each mutant from the RTL, proves it equivalent
-or runs the test of the directed tile bench (`make tile-unit-bench`,
-`tb/cgra_tile_tb.sv`) that must fail on it, and
-`make mutant-proofs-case` shows that false claims are rejected
-(`runs/mutant_proofs.rst`).
-
-## Tools
-
-The project needs `signoff` (the sign-off command), OpenROAD, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (Debian
-package `rumur`). The ASAP7 platform is read in place from
-`$FLOW_HOME/platforms/asap7`.
-
-## Layout of the repository
-
-| Folder         | Contents                                                       |
-|----------------|----------------------------------------------------------------|
-| `rtl/`         | SystemVerilog RTL, one module per file                         |
-| `tb/`          | self-checking array testbench, reference model, tile testbench |
-| `model/`       | Murphi models of the link, epoch and reload protocol           |
-| `constraints/` | SDC by level and mode                                          |
-| `flow/`        | Yosys and OpenROAD scripts, one per stage, and hand-off views  |
-| `signoff/`     | sign-off configurations, locked limits and open items          |
-| `doc/`         | plan, interface, integration notes, grid, workload, reviews    |
-| `runs/`        | runs table and run records                                     |
-| `scripts/`     | the project's own checks                                       |
-| `formal/`      | mutant survivor table, mutant generator and equivalence miter  |
+| Array static IR drop                          | 1.4% (array share) | 1.05% VDD, 1.14% VSS (166.5 mW)      | S14     | met    |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.43% on tile (3,1), VSS             | C1      | met    |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 12.3 ps at SS on the global routes (31.8 ps extracted in A5) | A9 | open |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 26.9 ps at SS (flat, 20 links)       | C1      | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C1      | met    |
+| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold -13.1 ps SS, -29.0 ps FF | C1 | open |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS       | PASS, 29 checks (tile); FAIL, 26 passed (array) | S12, S14 | open |
 
 ## Closed and open
 
@@ -167,6 +97,17 @@ Closed:
   routing (runs T9 and T10), where T7's credit counters sat 36 ps early at
   SS and 20 ps late at FF. The mesh hold budget is split 10 ps at the
   inputs and 90 ps at the outputs.
+- The tile is signed off from a clean checkout: run T12 built by
+  `make signoff` into an empty build folder, sign-off S12 SIGNOFF PASS
+  with 29 checks (setup +5.5 ps at SS, hold +3.3 ps at FF, 21.61 mW) and
+  the same under the release bars (S15).
+- The array's lvs wells finding (1,752 n-wells in A5, A7 and A8) came from
+  the array's taps being another master than the tile's; the tile placed
+  alone passes, and with taps of the tile's master the array's lvs passes
+  every item (run W1, sign-off S14).
+- The array's slew: with a repair margin of 35% on the global routes,
+  taken from the measured gap on A7's one failing pin, no pin is over the
+  limit (S11, S14).
 - Trial netlist: both levels placed from the repository at 943 ps within
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
@@ -175,43 +116,40 @@ Closed:
   cores (commit `fe67d37`, 826 s at `c5253ff` on a busier machine).
 
 Open:
-- The tile is signed off on run T11 (sign-off S10: SIGNOFF PASS, 28
-  checks, setup +6.1 ps at SS, hold +3.2 ps at FF), built by make in a
-  build folder of its own; a clean `make signoff` into an empty build
-  folder has not rebuilt it (`runs/t11_tile_route.rst`).
-- The array has not been routed on a signed-off tile. Run A7 routed the
-  present array flow to GDS with no marker on the T10 tile's views, once
-  the clock trunk's rule of double width (594 markers of the kit's
-  rectangle-only rule) became double spacing only, and sign-off S8 found
-  setup (+13.4 ps), hold (+0.7 ps), port skew and clock slew met, DRC
-  clean, and one pin over the slew limit (340.9 ps at SS). Flat timing,
-  `check-skew` and `check-ir-sum` were not run on A7, and the tile clock
-  pin spread after extraction is not known.
-- The array's own logic is 18,197 cells on the global routes (A6), about
-  4,000 above the plan, of which 2,467 are hold buffers and 431 lockup
+- The array is not signed off. On run A9, the array routed on the tile
+  of C1, sign-off S14 fails on hold (-1.3 ps at FF and -0.8 ps at SS, one
+  endpoint each) and on the `stream_clk` port skew (67.4 ps against
+  62.5 ps at SS, 90 of 308 port registers). The array repairs hold on
+  global-route estimates, and on A8 their gap to the extracted wires was
+  under 2.4 ps for nine endpoints in ten but reached -19.5 ps
+  (`runs/a8_array_t11_views.rst`). A hold repair on the extracted wires,
+  as the tile's ECO does, has been written and took A8's worst hold from
+  -13.7 to +3.1 ps before routing, but its incremental route stood at 539
+  markers in its second pass when it was stopped, and the stage is not
+  part of the flow.
+- Flat timing of A9 with the tile's SPEF fails on hold: -29.0 ps at FF and
+  -13.1 ps at SS from the tiles' `sideband_live_tags` and
+  `sideband_reload_done` registers into the controller rows, which
+  sign-off, timing the tile by its Liberty model, finds met. Setup (+5.9 ps at SS) and the mesh
+  links' hold pass.
+- C1 is one `make signoff` from a clean checkout, but it was started again
+  once, after the tile's final stage, at a commit that changed only the
+  array. Its `signoff-array` step was stopped by the kernel for lack of
+  memory beside other runs, and sign-off S14, the same command with
+  `--record`, stands for it. The array's release run and the hand-off
+  from C1 are listed in `runs/c1_clean_signoff.rst` as far as they ran.
+- The array's own logic is 18,043 cells on the global routes (A9), about
+  4,000 above the plan, of which 2,252 are hold buffers and 451 lockup
   latches.
-- The core port registers of the array sit 2.5 ps inside their limit on
-  the global routes (A6), and the stream chain crosses the array once.
 - Tile mutant 97 (the write counter of the configuration unit no longer
   restarts at a reload) is not equivalent. It makes every PE reload after
   a tile's first take 12 cycles from the final flit to
   `sideband_reload_done` instead of 10. The interface specification gives
   no reload time, so no test from it catches the mutant.
-- The 1,752 n-wells that sign-off found without a tap in the merged array
-  GDS of A5 are the well stripes inside the tiles, whose GDS passes alone.
-  The GDS merge no longer draws kit cells twice, and the merged A7 gives
-  the same 1,752 (S8). The smallest case (the tile GDS placed once in an
-  empty top cell) has not been run. The item stands as a `tool:` row.
 - The tile ECO's detailed route with the untouched wires kept stops on a
   scan enable pin without an access point (DRT-1231) in every run so far
-  (T7, T9, T10, T11E), and the route of the whole tile from the guides
-  that the stage then runs did not converge (142 markers on T10, 243 on
-  T11E). The stage now reads the pin from the router's log and clears the
-  wires around it for up to eight rounds first; on T11 the first such
-  round ended with 198 markers. The ECO on T11 stopped at threshold
-  swaps, so its route did not run.
-- A clean `make signoff` into an empty build folder, the hand-off views
-  from it and release 1.0 have not been run.
+  (T7, T9, T10, T11E). The ECOs of T11 and T12 stopped at threshold
+  swaps, which are applied without routing, so the route did not run.
 - CI has not been timed on an idle machine of 15 cores. From a clean
-  checkout it took about 750 s on 8 cores (commit `fe67d37`), and 1,114 s
-  at `b3b08ec` beside a tile ECO and an array sign-off run.
+  checkout with an empty HOME it took 859 s on 8 cores beside an array
+  route and an array sign-off (commit `5f8935b`, 12 of 12 steps passed).
