@@ -87,7 +87,10 @@ route of another array running beside it. S14 is the same command with
   ``u_egress.pack_data[122]`` SI), one endpoint each in both modes.
 - ``clocks``: ``stream_clk`` port skew 67.4 ps against 62.5 ps at SS, 90
   of 308 port registers over (``u_egress.out_data[46]`` 67.4 ps before the
-  mean). A8, the same flow on the T11 tile's views, passed this item.
+  mean). A8, the same flow on the T11 tile's views, passed this item. On
+  the global routes of A9 the earliest ``stream_clk`` port register sat
+  50.4 ps before the mean at SS (A8 34.8 ps), so the 12 ps left under the
+  limit did not cover the 17 ps that extraction added.
 - ``levels``: S14 started before S12 had judged the tile's GDS, so it
   found no run of the tile's own; the tile's GDS has been judged since
   (S12, S15).
