@@ -75,7 +75,8 @@ because the case fills no row.
 
 The array's floorplan stage now places taps and end caps of the tile's
 master, ``TAPCELL_ASAP7_75t_R`` (a tap has no transistor, so its threshold
-flavour changes nothing else), and the pending row is removed. The fix is
-judged by the array's sign-off on the next routed array. The command's
+flavour changes nothing else), and the pending row is removed. On A9, the
+first array routed with these taps, sign-off S14 passed all 7 lvs items,
+the wells item included. The command's
 count depends on the top's tap master while the tile's taps are the same
 in both cases; the record keeps the cases so that this can be shown again.
