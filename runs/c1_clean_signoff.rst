@@ -123,7 +123,13 @@ The hold misses run from the tiles' ``sideband_live_tags`` and
 ``sideband_reload_done`` registers to the controller rows' ``live_tags``
 and ``reload_done`` (tiles (3,0), (1,0) and (0,0), -29.0 to -6.8 ps at
 FF), plus one core ``scan_in`` path at -7.6 ps. Sign-off, which times the
-tile by its Liberty model, finds these paths met.
+tile by its Liberty model, finds these paths met. On the worst path the
+flat timing reaches the tile's ``sideband_live_tags[3]`` pin 153 ps after
+the tile's clock pin (116.6 ps of the tile's own tree, 31.9 ps clock to
+output, 4.7 ps inverter), while the FF model's arc from ``core_clk`` to
+that pin gives 186 ps at its smallest load (1.44 fF). The model is 33 ps
+slow on this arc, which hides the hold miss at the top; why
+``write_timing_model`` gives that figure has not been traced.
 
 6. Release runs
 ===============
