@@ -130,7 +130,9 @@ Open:
 - Flat timing of A9 with the tile's SPEF fails on hold: -29.0 ps at FF and
   -13.1 ps at SS from the tiles' `sideband_live_tags` and
   `sideband_reload_done` registers into the controller rows, which
-  sign-off, timing the tile by its Liberty model, finds met. Setup (+5.9 ps at SS) and the mesh
+  sign-off, timing the tile by its Liberty model, finds met. The FF
+  model's arc to `sideband_live_tags[3]` is 33 ps slower than the flat
+  path (`runs/c1_clean_signoff.rst`). Setup (+5.9 ps at SS) and the mesh
   links' hold pass.
 - C1 is one `make signoff` from a clean checkout, but it was started again
   once, after the tile's final stage, at a commit that changed only the
