@@ -141,9 +141,20 @@ was started on A9 after S14 had written the record. A second run of the
 the hand-off its array drop. Neither had finished when this record was
 written.
 
-7. What was not done
-====================
-
 The run is not a single uninterrupted ``make signoff`` (section 1), and
-R1, the run that would have been, was stopped. The hand-off (``make
-handoff``) and the IR table were not built from C1.
+R1, the run that would have been, was stopped.
+
+7. Hand-off
+===========
+
+``make handoff`` ran in C1's folder after S17 had written its drop (10
+minutes, run with a raised OOM score so that the sign-off runs beside it
+came first). Its manifest lists 35 files (767 MB): GDS, netlist, LEF,
+Liberty and SPEF at SS, TT and FF and the SDC of both modes for each
+level, the bump map, both grid descriptions, the IR table and the peak
+workload's figures and SAIF of every tile instance. The IR table passes
+on all 16 instance rails (1.43% at most). The manifest names commit
+``b2c9207-modified``, because the clone's ``runs/signoff.csv`` had been
+rewritten by S14's ``--record``. The tile powers of the workload are taken
+on the tile's clock-tree database (``build/tile/6_cts.odb``), as
+``power.mk`` sets it, not on the routed tile.
