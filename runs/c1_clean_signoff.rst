@@ -138,8 +138,13 @@ slow on this arc, which hides the hold miss at the top; why
 checks passed, with the same figures as S12. ``make release-array`` (S16)
 was started on A9 after S14 had written the record. A second run of the
 ``signoff-array`` step (S17, ``make signoff-array``) was started to give
-the hand-off its array drop. Neither had finished when this record was
-written.
+the hand-off its array drop. Both ended in SIGNOFF FAIL with 28 checks
+passed and only ``slack`` and ``clocks`` failing, with S14's figures
+(hold -1.3 ps at FF, ``stream_clk`` port skew 67.4 ps); ``levels`` and
+``record`` passed once S12 had judged the tile and S14 had written the
+record. Both read the pending list of ``b2c9207``, which did not yet hold
+these two misses. Release 1.0 has therefore not been made: the tile passes
+the release bars, the array does not.
 
 The run is not a single uninterrupted ``make signoff`` (section 1), and
 R1, the run that would have been, was stopped.

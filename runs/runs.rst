@@ -114,6 +114,10 @@ S14    array   A9        FAIL: slack (hold -1.3 ps at FF),       ``c1_clean_sign
                          checks passed; ``--record``
 S15    tile    T12       SIGNOFF PASS under ``--release``, 29    ``c1_clean_signoff.rst``
                          checks passed
+S16    array   A9        FAIL under ``--release``: slack,        ``c1_clean_signoff.rst``
+                         clocks; 28 checks passed
+S17    array   A9        FAIL: slack, clocks; 28 checks passed   ``c1_clean_signoff.rst``
+                         (``make signoff-array`` again)
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant

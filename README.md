@@ -33,9 +33,11 @@ after the freeze (`runs/rtl_freeze.rst`). The figures come from run C1,
 `b2c9207`, which changed only the array's tap master, so the tile's
 stages were found up to date and every later step ran (run T12 and its
 ECO, array run A9). The tile's sign-off S12 and its release run S15 give
-SIGNOFF PASS. The array's sign-off (S14, the same run with `--record`)
-fails on hold by 1.3 ps and on the `stream_clk` port skew, and its flat
-timing fails on hold, so the design is not signed off.
+SIGNOFF PASS. The array's sign-off (S14 with `--record`, S17, and S16
+under the release bars) fails on hold by 1.3 ps and on the `stream_clk`
+port skew, with 28 checks passed, and its flat timing fails on hold, so
+the design is not signed off and release 1.0 has not been made. The
+hand-off of both levels was built from C1 by `make handoff`.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
@@ -64,7 +66,7 @@ timing fails on hold, so the design is not signed off.
 | Skew between adjacent tiles' mesh registers   | 100 ps             | 26.9 ps at SS (flat, 20 links)       | C1      | met    |
 | Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C1      | met    |
 | Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold -13.1 ps SS, -29.0 ps FF | C1 | open |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS       | PASS, 29 checks (tile); FAIL, 26 passed (array) | S12, S14 | open |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS       | PASS, 29 checks (tile); FAIL, 28 passed (array) | S12, S17 | open |
 
 ## Closed and open
 
@@ -138,8 +140,9 @@ Open:
   once, after the tile's final stage, at a commit that changed only the
   array. Its `signoff-array` step was stopped by the kernel for lack of
   memory beside other runs, and sign-off S14, the same command with
-  `--record`, stands for it. The array's release run and the hand-off
-  from C1 are listed in `runs/c1_clean_signoff.rst` as far as they ran.
+  `--record`, stands for it (S17 repeated the step later with the same
+  result). The array fails under the release bars (S16), so release 1.0
+  has not been made.
 - The array's own logic is 18,043 cells on the global routes (A9), about
   4,000 above the plan, of which 2,252 are hold buffers and 451 lockup
   latches.
