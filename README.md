@@ -156,5 +156,6 @@ Open:
   (T7, T9, T10, T11E). The ECOs of T11 and T12 stopped at threshold
   swaps, which are applied without routing, so the route did not run.
 - CI has not been timed on an idle machine of 15 cores. From a clean
-  checkout with an empty HOME it took 859 s on 8 cores beside an array
-  route and an array sign-off (commit `5f8935b`, 12 of 12 steps passed).
+  checkout with an empty HOME it took 804 s with the machine otherwise
+  idle (commit `bef3a3c`, 12 of 12 steps passed), and 859 s beside an
+  array route and an array sign-off (commit `5f8935b`).
