@@ -39,7 +39,8 @@ if {[catch {
   set tiles [read_flat_design $corner $::env(FLAT_ARRAY_NETLIST) $::env(FLAT_TILE_NETLIST) \
     $::env(FLAT_ARRAY_SPEF) $::env(FLAT_TILE_SPEF)]
   check_annotation $report/${name}_annotation.txt
-  read_flat_constraints $sdc_files $::env(FLAT_ARRAY_SPEF)
+  read_flat_constraints $sdc_files $::env(FLAT_ARRAY_SPEF) $tiles $::env(FLAT_TILE_SPEF) \
+    $report/${name}_boundary.spef
 } message]} {
   finish 1 "FAIL design: $message"
 }

@@ -31,7 +31,8 @@ if {[catch {
 
   # Port budgets play no part in clock arrival, and finding the mean arrival
   # for them would time the whole design.
-  read_flat_constraints $sdc_files $::env(FLAT_ARRAY_SPEF) 0
+  read_flat_constraints $sdc_files $::env(FLAT_ARRAY_SPEF) $tiles $::env(FLAT_TILE_SPEF) \
+    $report/skew_${corner}_boundary.spef 0
 } message]} {
   finish 1 "FAIL design: $message"
 }

@@ -101,12 +101,24 @@ proc loaded {driver} {
 # ----------------------------------------------------------------------------
 # With budgets set, the SDC is read with the tree built, so port budgets
 # count from the mean arrival. set_load in the SDC is timed wrongly until
-# parasitics are read again, so the array SPEF is read a second time after it.
-proc read_flat_constraints {sdc_files array_spef {budgets 1}} {
+# parasitics are read again, so both SPEFs are read a second time after it.
+#
+# sta keeps one network for each flat net, so a net through a tile pin
+# carries only the wire of the SPEF read last. Read that way, every tile
+# output lost its wire inside the tile (17.5 fF and 47 ps on
+# sideband_live_tags[3]), and flat hold on the sideband read 65 ps short.
+# Those nets are stitched from both files by spef_boundary.py and read last.
+proc read_flat_constraints {sdc_files array_spef tiles tile_spef stitched {budgets 1}} {
   set ::clock_tree_built $budgets
   foreach file $sdc_files {
     source [require_file $file]
   }
   set_propagated_clock [all_clocks]
   read_spef $array_spef
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_spef
+  }
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  puts [exec $python scripts/spef_boundary.py $array_spef $tile_spef $stitched]
+  read_spef $stitched
 }
