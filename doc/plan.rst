@@ -240,10 +240,10 @@ global routes (run A6).
 The array's own registers hang on the trunk at the middle junction, which
 lies at the middle of the array. A buffer beside the trunk and two stages of
 65.85 um along that channel lead to each strip, as many buffers from the
-root as a tile pin. There the clock gates of the strip hang on one buffer,
-its free registers on a delay line, its registers on port paths on a
-second delay line, and port registers more than 20 um from the strip
-(the reset synchronizers in the channels) on a third, and the tool builds
+root as a tile pin. There the clock gates of the strip hang on a short
+delay line of their own, its free registers on a second, its registers on
+port paths on a third, and port registers more than 20 um from the strip
+(the reset synchronizers in the channels) on a fourth, and the tool builds
 a tree below each. Tree nets whose
 loads lie more than 50 um from their driver, mostly where a branch point
 over a tile was moved into a channel, get one more buffer at the middle of
@@ -256,9 +256,15 @@ or gains whole buffers, or is moved back onto the path that feeds the
 strip, until its registers lie nearest the mean arrival of the clock's
 registers over all three corners: the mean of the free registers, and the
 worst of the port registers, which must lie within 5% of the period
-(47.2 ps for ``core_clk``, 62.5 ps for ``stream_clk``). The stage
-reports each line's cut in ``5_cts_delay_lines.txt`` and the port
-registers against the mean in ``5_cts_port_registers.txt``.
+(47.2 ps for ``core_clk``, 62.5 ps for ``stream_clk``). The gates' line is
+set by the port registers behind its gates and moves every register
+behind them, and a strip without such registers keeps its gates on one
+buffer. A strip with few gated registers gets a shallow tree below its
+gates: before the gates had a line, the east strip's 128 gated
+``stream_clk`` port registers (the egress AXI4-Stream outputs) sat 55 ps
+before the mean at SS, and 67 ps once extracted (run A9, sign-off S14).
+The stage reports each line's cut in ``5_cts_delay_lines.txt`` and the
+port registers against the mean in ``5_cts_port_registers.txt``.
 
 5.2 stream_clk
 --------------

@@ -22,6 +22,7 @@ ARRAY_CTS_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_CLOCK_BUFFER 
                         ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
 ARRAY_ROUTE_VARS     := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_SLEW_MARGIN \
                         ARRAY_SETUP_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT
+ARRAY_ECO_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ECO_HOLD_MARGIN ARRAY_ECO_SETUP_MARGIN ARRAY_ECO_SLEW_LIMIT
 
 # $(call array_settings,VARIABLES): the names and values for a stage hash
 array_settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -106,10 +107,26 @@ $(ARRAY_STAMPS)/6_route: $(ARRAY_STAMPS)/6_global_route FORCE
 $(ARRAY_BUILD)/6_route.odb: $(ARRAY_STAMPS)/6_route | $(ARRAY_BUILD)/6_global_route.odb
 	$(call array_corners,6_route)
 
-$(ARRAY_STAMPS)/7_finish: $(ARRAY_STAMPS)/6_route FORCE
+# Hold is repaired once more on the extracted wires, by threshold swaps that
+# keep every routed wire. Extraction drops the router's patches, so it runs
+# in a session of its own that writes only the SPEF.
+$(ARRAY_STAMPS)/6_extract: $(ARRAY_STAMPS)/6_route FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/6_extract.tcl $(ARRAY_COMMON)
+
+$(ARRAY_BUILD)/6_route.spef: $(ARRAY_STAMPS)/6_extract | $(ARRAY_BUILD)/6_route.odb
+	$(call array_openroad,6_extract)
+
+$(ARRAY_STAMPS)/6_eco: $(ARRAY_STAMPS)/6_extract FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_ECO_VARS))" $< flow/array/6_eco.tcl flow/array/eco_reports.tcl \
+	  $(ARRAY_COMMON) constraints/array.sdc
+
+$(ARRAY_BUILD)/6_eco.odb: $(ARRAY_STAMPS)/6_eco | $(ARRAY_BUILD)/6_route.spef
+	$(call array_corners,6_eco)
+
+$(ARRAY_STAMPS)/7_finish: $(ARRAY_STAMPS)/6_eco FORCE
 	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/7_finish.tcl $(ARRAY_COMMON)
 
-$(ARRAY_BUILD)/7_final.odb: $(ARRAY_STAMPS)/7_finish | $(ARRAY_BUILD)/6_route.odb
+$(ARRAY_BUILD)/7_final.odb: $(ARRAY_STAMPS)/7_finish | $(ARRAY_BUILD)/6_eco.odb
 	$(call array_openroad,7_finish)
 
 $(ARRAY_BUILD)/7_final.def $(ARRAY_BUILD)/7_final.v: $(ARRAY_BUILD)/7_final.odb ;

@@ -127,12 +127,15 @@ for {set row 0} {$row < 4} {incr row} {
 # Strip taps
 # ----------------------------------------------------------------------------
 # Each clock reaches each strip at one tap, and the tool builds a tree below
-# it. The clock gates of a strip hang on a buffer of their own beside the
-# tap, and its free registers behind a delay line, because a gated register
-# also waits for its gate and the gate's net. Registers on port paths get a
-# delay line of their own, and those far from the strip a third. The lines
-# are cut or lengthened once the trees are built, to bring their registers
-# to the mean arrival of their clock.
+# it. The clock gates of a strip hang on a line of their own beside the
+# tap, and its free registers behind a longer delay line, because a gated
+# register also waits for its gate and the gate's net. Registers on port
+# paths get a delay line of their own, and those far from the strip a third.
+# The lines are cut or lengthened once the trees are built, to bring their
+# registers to the mean arrival of their clock. The gates' line is set by
+# the port registers behind the gates, since a strip with few gated
+# registers gets a shallow tree below them (the east stream_clk strip's
+# gated port registers sat 55 ps before the mean at SS in run A9).
 set port_registers [dict create]
 foreach name [port_register_names] {
   dict set port_registers $name 1
@@ -155,16 +158,17 @@ proc delay_line {name from x y stages} {
 proc strip_taps {name clock path x y stages} {
   global buffer lines
   set from      [lindex $path end]
-  set gates     [clock_buffer ${name}_gates $buffer $x $y $from]
+  set gates     [delay_line ${name}_gates $from $x $y 1]
   set registers [delay_line ${name}_delay $from $x $y $stages]
   set ports     [delay_line ${name}_ports $from $x $y $stages]
   set remote    [delay_line ${name}_remote $from $x $y $stages]
   set shared    [lrange $path 0 end-1]
   set fixed     [llength $path]
-  lappend lines [list ${name}_delay mean $clock [concat $shared $registers] $fixed] \
+  lappend lines [list ${name}_gates gated $clock [concat $shared $gates] $fixed] \
+                [list ${name}_delay mean $clock [concat $shared $registers] $fixed] \
                 [list ${name}_ports worst $clock [concat $shared $ports] $fixed] \
                 [list ${name}_remote worst $clock [concat $shared $remote] $fixed]
-  return [list $gates [lindex $registers end] [lindex $ports end] [lindex $remote end] $x]
+  return [list [lindex $gates end] [lindex $registers end] [lindex $ports end] [lindex $remote end] $x]
 }
 
 # Port registers more than 20 um from the strip, such as reset
@@ -179,6 +183,7 @@ proc hang_sinks {sinks taps} {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       $iterm connect $gates
+      dict lappend line_registers [$gates getName] [$inst getName]
       continue
     }
     set tap $registers
@@ -418,10 +423,10 @@ stage_time "clock trees"
 # share of the clock's registers. A stage's delay is read from the line's
 # first buffer at each corner, and each line is measured after the cuts
 # before it.
-proc line_cut {clock line registers objective} {
+proc line_cut {clock line registers objective moved} {
   global flow_corners
   lassign [::clock_arrival::measure $clock] name pins means
-  set share [expr {double([llength $registers]) / [dict size $pins]}]
+  set share [expr {double($moved) / [dict size $pins]}]
 
   set first [string map {\\ {}} [[[[lindex $line end] getFirstOutput] getInst] getName]]
   set stage_input  [pin_latency [get_pins $first/A]]
@@ -453,16 +458,16 @@ proc line_cut {clock line registers objective} {
   return $best
 }
 
-proc cut_line {name line fixed cut} {
+# Only the line's own loads move, because a line cut back onto the path
+# shares its last net with the other lines of the strip.
+proc cut_line {name line fixed cut loads} {
   global buffer
   set last [lindex $line end]
   if {$cut > 0} {
     set target [lindex $line end-$cut]
-    foreach iterm [$last getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $target
-      }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $target
     }
     set first [expr {max($fixed, [llength $line] - $cut)}]
     foreach net [lreverse [lrange $line $first end]] {
@@ -475,12 +480,6 @@ proc cut_line {name line fixed cut} {
   }
   lassign [[[$last getFirstOutput] getInst] getLocation] x y
   for {set step 1} {$step <= -$cut} {incr step} {
-    set loads {}
-    foreach iterm [$last getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
     set net [clock_buffer ${name}_[llength $line] $buffer $x $y $last]
     foreach iterm $loads {
       $iterm disconnect
@@ -492,29 +491,83 @@ proc cut_line {name line fixed cut} {
   return $line
 }
 
+# Registers clocked through the given clock gates and the tree below them
+proc gated_registers {gates} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $gates {
+    lappend nets [[[$block findInst $name] findITerm GCLK] getNet]
+  }
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+        lappend found [$inst getName]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # A line's registers are the loads of its last net's tree, which keeps the
 # last net's name only while the line is unchanged, so they are looked up
-# once.
+# once. A gates' line is measured at the port registers behind its gates
+# and moves every register behind them. Without port registers there it
+# stays as built.
 set file [open $reports/5_cts_delay_lines.txt w]
 puts $file [format "%-5s %-22s %-6s %9s %6s %6s %10s" pass line fit registers stages cut off_ps]
 set entries {}
 foreach entry $lines {
-  lappend entries [list {*}$entry [dict get $line_registers [[lindex $entry 3 end] getName]]]
+  set registers [dict get $line_registers [[lindex $entry 3 end] getName]]
+  set moved     [llength $registers]
+  if {[lindex $entry 1] eq "gated"} {
+    set behind    [gated_registers $registers]
+    set moved     [llength $behind]
+    set registers {}
+    foreach name $behind {
+      if {[dict exists $port_registers $name]} {
+        lappend registers $name
+      }
+    }
+    if {![llength $registers]} {
+      continue
+    }
+  }
+  set loads {}
+  foreach iterm [[lindex $entry 3 end] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lappend entries [list {*}$entry $registers $moved $loads]
 }
 for {set pass 1} {$pass <= 3} {incr pass} {
   set changed 0
   set next {}
   foreach entry $entries {
-    lassign $entry name objective clock line fixed registers
-    lassign [line_cut $clock $line $registers $objective] cut off
+    lassign $entry name objective clock line fixed registers moved loads
+    lassign [line_cut $clock $line $registers $objective $moved] cut off
     puts $file [format "%-5d %-22s %-6s %9d %6d %6d %10.1f" $pass $name $objective [llength $registers] [expr {[llength $line] - $fixed}] $cut $off]
+    flush $file
     if {$cut != 0} {
-      set line [cut_line $name $line $fixed $cut]
+      set line [cut_line $name $line $fixed $cut $loads]
       set fixed [expr {min($fixed, [llength $line])}]
       estimate_parasitics -placement
       set changed 1
     }
-    lappend next [list $name $objective $clock $line $fixed $registers]
+    lappend next [list $name $objective $clock $line $fixed $registers $moved $loads]
   }
   set entries $next
   detailed_placement

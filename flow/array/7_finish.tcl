@@ -5,7 +5,7 @@
 source flow/array/load.tcl
 
 read_array_views
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 
 # ----------------------------------------------------------------------------
 # Filler cells

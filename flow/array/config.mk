@@ -130,6 +130,16 @@ ARRAY_ROUTE_ITERATIONS := 64
 ARRAY_ROUTE_SLEW_MARGIN := 35
 
 # ----------------------------------------------------------------------------
+# Hold ECO on the extracted wires
+# ----------------------------------------------------------------------------
+# Margins in ps over sign-off's extraction, which the flow's equals within
+# a picosecond (A9: hold -1.3 ps at FF in both). Swapped cells keep their
+# output slew at SS under the limit, well inside the 320 ps of the Liberty.
+ARRAY_ECO_HOLD_MARGIN  := 3
+ARRAY_ECO_SETUP_MARGIN := 5
+ARRAY_ECO_SLEW_LIMIT   := 200
+
+# ----------------------------------------------------------------------------
 # Drop analysis
 # ----------------------------------------------------------------------------
 # Run at TT (0.70 V), the sign-off power corner. The tile abstract carries
@@ -144,3 +154,4 @@ export ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH AR
 export ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY
 export ARRAY_LOCKUP_SKEW ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
 export ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_SLEW_MARGIN ARRAY_ROUTE_ITERATIONS ARRAY_IR_SUPPLY ARRAY_TILE_POWER_MW
+export ARRAY_ECO_HOLD_MARGIN ARRAY_ECO_SETUP_MARGIN ARRAY_ECO_SLEW_LIMIT

@@ -1,0 +1,182 @@
+# ============================================================================
+# 6_eco.tcl : array hold repair by threshold swaps on extracted wires
+# ============================================================================
+
+source flow/array/load.tcl
+source flow/array/eco_reports.tcl
+
+read_array_views
+read_db $build/6_route.odb
+restrict_cells
+
+set block        [ord::get_db_block]
+set hold_margin  $::env(ARRAY_ECO_HOLD_MARGIN)
+set setup_margin $::env(ARRAY_ECO_SETUP_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival on the extracted clock
+# wires, so the SPEF is read before the constraints, and again after them
+# for the loads that they set.
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/6_route.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/array.sdc
+bound_scan_enable
+set_propagated_clock [all_clocks]
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/6_route.spef
+}
+
+report_corner_slacks $reports/6_eco_before.txt $hold_margin
+report_hold_endpoints $reports/6_eco_hold_before.txt FF 10
+stage_time "parasitics"
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on hold paths
+# ----------------------------------------------------------------------------
+# The global routes read hold a few picoseconds better than the extracted
+# wires on a few endpoints (run A8: 1% of endpoints lost more than 4.8 ps,
+# the worst 19.5 ps). Those paths are slowed by moving their cells to the
+# next slower threshold flavour (SL to L, L to R) in place. A flavour keeps
+# the footprint and the pins, so every routed wire stays valid and nothing
+# is routed again. A swap stands only while the worst setup path through
+# the cell keeps the setup margin at SS and its output slew stays under
+# ARRAY_ECO_SLEW_LIMIT ps at SS.
+proc slower_master {inst} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> base flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[expr {$flavour eq "SL" ? "L" : "R"}]]
+}
+
+proc output_pins {inst} {
+  return [get_pins -quiet -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction == output"]
+}
+
+proc setup_slack_through {inst} {
+  set pins [output_pins $inst]
+  if {![llength $pins]} {
+    return -1
+  }
+  set ends [find_timing_paths -path_delay max -through $pins -scenes SS]
+  if {![llength $ends]} {
+    return 1
+  }
+  return [[lindex $ends 0] slack]
+}
+
+# get_property gives the slew in the SDC's units
+proc output_slew {inst} {
+  set worst 0.0
+  foreach pin [output_pins $inst] {
+    set worst [expr {max($worst, [sta::time_ui_sta [get_property $pin slew_max]])}]
+  }
+  return $worst
+}
+
+proc hold_end {pin} {
+  return [lindex [find_timing_paths -path_delay min -to $pin] 0]
+}
+
+set setup_limit [expr {$setup_margin * 1e-12}]
+set hold_limit  [expr {$hold_margin * 1e-12}]
+set slew_limit  [expr {$::env(ARRAY_ECO_SLEW_LIMIT) * 1e-12}]
+set swaps {}
+set left  {}
+set endpoints {}
+foreach corner $flow_corners {
+  foreach path_end [corner_ends $corner min $hold_margin] {
+    lappend endpoints [get_full_name [$path_end pin]]
+  }
+}
+set endpoints [lsort -unique $endpoints]
+puts "eco: [llength $endpoints] hold endpoints under $hold_margin ps"
+
+foreach endpoint $endpoints {
+  set pin [get_pins $endpoint]
+  while {1} {
+    # A path end is valid only until the next search, so its slack and
+    # pins are read at once.
+    set path_end [hold_end $pin]
+    if {$path_end eq "" || [$path_end slack] >= $hold_limit} {
+      break
+    }
+    set slack     [$path_end slack]
+    set path_pins [[$path_end path] pins]
+
+    # Cells of the data path back to the launching register or tile, the
+    # register included, most setup room first. The path's pins run from
+    # the endpoint back through the launch clock's network, which is never
+    # touched.
+    set cells [dict create]
+    foreach path_pin $path_pins {
+      if {[get_full_name $path_pin] eq $endpoint || [catch {sta::sta_to_db_pin $path_pin} iterm]
+          || $iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        break
+      }
+      if {[slower_master $inst] ne "NULL" && ![$inst isDoNotTouch]} {
+        dict set cells $inst 1
+      }
+      if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC|ICG)} [$master getName]]} {
+        break
+      }
+    }
+    set candidates {}
+    foreach inst [dict keys $cells] {
+      lappend candidates [list [setup_slack_through $inst] $inst]
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate room inst
+      if {$room < $setup_limit} {
+        break
+      }
+      set master [$inst getMaster]
+      $inst swapMaster [slower_master $inst]
+      if {[setup_slack_through $inst] >= $setup_limit && [output_slew $inst] <= $slew_limit} {
+        lappend swaps [list [$inst getName] [$master getName] [[$inst getMaster] getName]]
+        set swapped 1
+        break
+      }
+      $inst swapMaster $master
+    }
+    if {!$swapped} {
+      lappend left [list $endpoint $slack]
+      break
+    }
+  }
+}
+stage_time "threshold swaps"
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+set file [open $reports/6_eco_swaps.txt w]
+puts $file [format "%-60s %-24s %s" cell from to]
+foreach swap $swaps {
+  puts $file [format "%-60s %-24s %s" {*}$swap]
+}
+close $file
+set file [open $reports/6_eco_left.txt w]
+puts $file [format "%10s  %s" slack_ps "endpoint without a swap left"]
+foreach entry $left {
+  puts $file [format "%10.1f  %s" [expr {[lindex $entry 1] * 1e12}] [lindex $entry 0]]
+}
+close $file
+puts "eco: [llength $swaps] threshold swaps, [llength $left] endpoints left under $hold_margin ps"
+
+report_corner_slacks $reports/6_eco_after.txt $hold_margin
+report_hold_endpoints $reports/6_eco_hold_after.txt FF 10
+report_timing_summary $reports/6_eco_timing.txt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $reports/6_eco_hold_paths.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout capacitance slew} > $reports/6_eco_setup_paths.txt
+
+write_checkpoint $build/6_eco.odb
