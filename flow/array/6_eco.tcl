@@ -32,6 +32,8 @@ foreach corner $flow_corners {
 
 report_corner_slacks $reports/6_eco_before.txt $hold_margin
 report_hold_endpoints $reports/6_eco_hold_before.txt FF 10
+report_tile_arrivals $reports/6_eco_tile_arrivals.txt
+report_port_registers $reports/6_eco_port_registers.txt
 stage_time "parasitics"
 
 # ----------------------------------------------------------------------------
