@@ -239,7 +239,7 @@ check-cases: ## every own check must fail on its bad input
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Every level is built to GDS, the tile's timing ECO included. Sign-off
-# runs on the tile, its ECO and then the array, and every own check
+# runs on the tile's ECO output and then the array, and every own check
 # follows. A failed step does not stop the ones after it. A sign-off run
 # passes only with SIGNOFF PASS, so an OPEN verdict is listed as open.
 SIGNOFF_DIR   := $(OWN_DIR)/signoff
@@ -288,30 +288,52 @@ release: ## sign-off of both levels under the release bars, after make signoff
 	done; \
 	test $$failed -eq 0
 
+# Each step starts once the steps that it reads have ended: the tile's
+# sign-off beside the array flow, and the own checks side by side once the
+# array is judged. Each step runs its own stages one at a time, as it does
+# alone. A step's status file holds its state and run time.
+SIGNOFF_JOBS ?= 3
+
+signoff_status = $(foreach step,$(1),$(SIGNOFF_DIR)/$(step).status)
+
+$(call signoff_status,tile-eco):      $(call signoff_status,tile-final)
+$(call signoff_status,array-final):   $(call signoff_status,tile-eco)
+$(call signoff_status,signoff-tile):  $(call signoff_status,tile-eco)
+$(call signoff_status,signoff-array): $(call signoff_status,array-final signoff-tile)
+$(call signoff_status,check-slvt check-channels): $(call signoff_status,array-final)
+$(call signoff_status,check-skew check-flat-timing check-scan check-ir-sum): $(call signoff_status,signoff-array)
+
+$(SIGNOFF_DIR)/%.status:
+	@start=$$(date +%s); \
+	echo "signoff: $* started"; \
+	if $(MAKE) -j1 --no-print-directory $* > $(SIGNOFF_DIR)/$*.log 2>&1; then \
+	  state=passed; \
+	else \
+	  state=failed; \
+	fi; \
+	case $* in \
+	  signoff-*) \
+	    verdict=$$( { grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_DIR)/$*.log || true; } | tail -n 1); \
+	    if [ "$$verdict" = "SIGNOFF OPEN" ]; then state=open; \
+	    elif [ "$$verdict" != "SIGNOFF PASS" ]; then state=failed; fi ;; \
+	esac; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$state $$seconds" > $@; \
+	echo "signoff: $* $$state in $$seconds s"
+
 signoff: ## build every level to GDS, run sign-off and every own check
 	@mkdir -p $(SIGNOFF_DIR); \
 	rm -f $(SIGNOFF_DIR)/*.status; \
 	SECONDS=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
-	    state=passed; \
-	  else \
-	    state=failed; \
-	  fi; \
-	  case $$step in \
-	    signoff-*) \
-	      verdict=$$( { grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_DIR)/$$step.log || true; } | tail -n 1); \
-	      if [ "$$verdict" = "SIGNOFF OPEN" ]; then state=open; \
-	      elif [ "$$verdict" != "SIGNOFF PASS" ]; then state=failed; fi ;; \
-	  esac; \
-	  echo "$$state $$((SECONDS - start))" > $(SIGNOFF_DIR)/$$step.status; \
-	  echo "signoff: $$step $$state in $$((SECONDS - start)) s"; \
-	done; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(call signoff_status,$(SIGNOFF_STEPS)) || true; \
 	passed=0; \
 	printf '%-20s %-8s %8s  %s\n' step state seconds log; \
 	for step in $(SIGNOFF_STEPS); do \
-	  read -r state seconds < $(SIGNOFF_DIR)/$$step.status; \
+	  if [ -f $(SIGNOFF_DIR)/$$step.status ]; then \
+	    read -r state seconds < $(SIGNOFF_DIR)/$$step.status; \
+	  else \
+	    state=missing; seconds=--; \
+	  fi; \
 	  printf '%-20s %-8s %8s  %s\n' $$step $$state $$seconds $(SIGNOFF_DIR)/$$step.log; \
 	  if [ $$state = passed ]; then passed=$$((passed + 1)); fi; \
 	done; \
