@@ -260,12 +260,16 @@ SIGNOFF_STEPS := tile-final \
 .PHONY: signoff signoff-tile signoff-array release release-tile release-array
 
 # The tile is judged on the output of its timing ECO, its last stage.
+# SIGNOFF_RUN_FLAGS=--record writes a changed design's figures into
+# runs/signoff.csv.
+SIGNOFF_RUN_FLAGS ?=
+
 signoff-tile:
-	$(SIGNOFF) run signoff/tile.toml
+	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_RUN_FLAGS)
 
 # The array is judged against the routed tile that array-final merged.
 signoff-array:
-	$(SIGNOFF) run signoff/array.toml -D tile_views=$(ARRAY_FINAL_VIEWS) -D tile_gds=$(ARRAY_FINAL_GDS)
+	$(SIGNOFF) run signoff/array.toml $(SIGNOFF_RUN_FLAGS) -D tile_views=$(ARRAY_FINAL_VIEWS) -D tile_gds=$(ARRAY_FINAL_GDS)
 
 # The release runs apply the release bars, under which an open item fails.
 # Each has its own folder, so that the sign-off runs above stay as they are.
