@@ -155,4 +155,15 @@ C9   Hold buffers from a blanket       medium    Lockup latches between clock br
 C10  Stage stamps hash the build       low       Stamps hash file contents only.             T10 moved to ``build/tile``:
      folder's path, so a moved                                                               synthesis to pins kept
      folder rebuilds every stage.
+C11  The east strip's gated            high      The gates of each strip hang on a delay     run A10 (extracted,
+     ``stream_clk`` port registers               line set by the port registers behind       -11.7 ps at SS)
+     sit 67 ps before the mean                   them (plan 5.1).
+     (A9, limit 62.5 ps).
+C12  Hold on the global routes is a    medium    Hold ECO on the extracted routed array by   runs E1 (A9) and A10
+     few ps off the extracted wires              threshold swaps, which keep every wire.
+     on a few endpoints (-1.3 ps).
+C13  Flat timing keeps one SPEF's      high      Nets through tile pins are stitched from    run F1 (sideband hold
+     wire on each net through a tile             both SPEFs and read last.                   -29.0 to +36.2 ps at FF);
+     pin, so the tile outputs lost                                                           ``check-flat-timing-case``
+     their wire inside the tile.
 ===  ================================  ========  ==========================================  =============================

@@ -159,10 +159,10 @@ workload (workload description). The release run's figures are given below.
 =======================================  ===================  ==============================
 Figure                                   Release run          Last measured
 =======================================  ===================  ==============================
-array power at workload, TT              not yet measured     166.5 mW (S14 on A9)
-hottest tile instance                    not yet measured     20.25 mW, tile (2,1) (C1)
-array drop, VDD and VSS                  not yet measured     1.05% and 1.14% (S14)
-worst sum on a tile instance, 1.25 x     not yet measured     1.43%, tile (3,1), VSS (C1)
+array power at workload, TT              not yet measured     166.5 mW (S19 on A10)
+hottest tile instance                    not yet measured     20.25 mW, tile (2,1) (A10)
+array drop, VDD and VSS                  not yet measured     1.06% and 1.15% (S19)
+worst sum on a tile instance, 1.25 x     not yet measured     1.43%, tile (3,1), VSS (A10)
 =======================================  ===================  ==============================
 
 The drop of every tile instance is tabulated in the grid description,
@@ -207,10 +207,10 @@ ideal clock at the pin. The figures of the built trees are given below.
 ==========================================  ================  ===============================
 Figure                                      Release run       Last measured
 ==========================================  ================  ===============================
-``core_clk`` insertion delay to tile pins   not yet measured  322.3 to 331.4 ps at SS (A3)
-spread of the eight tile clock pins         not yet measured  12.3 ps SS, global routes (A9)
-skew between adjacent tiles' mesh ports     not yet measured  26.9 ps at SS, flat (C1)
-``stream_clk`` port registers from mean     not yet measured  67.4 ps at SS (S14)
+``core_clk`` insertion delay to tile pins   not yet measured  258.1 to 261.5 ps at SS (A10)
+spread of the eight tile clock pins         not yet measured  3.3 ps at SS, extracted (A10)
+skew between adjacent tiles' mesh ports     not yet measured  40.9 ps at SS, flat (A10)
+``stream_clk`` port registers from mean     not yet measured  11.7 ps at SS, extracted (A10)
 ==========================================  ================  ===============================
 
 6. Resets

@@ -168,3 +168,53 @@ own cells by class on the global routes were logic 12,817, clock tree
 1,033, scan (lockup latches) 428, hold 2,327 and electrical repair 1,481.
 The extracted spread of the eight tile clock pins, 3.3 ps at SS, is the
 first extracted figure since A5's 31.8 ps.
+
+5. Sign-off S18 and S19, own checks
+===================================
+
+``make signoff SIGNOFF_RUN_FLAGS=--record`` then ran in the same copy of
+the checkout, with the steps as a graph three at a time. The tile, its
+ECO and the array were found up to date, so the steps built nothing:
+this is not a run from a clean checkout. Sign-off S18 judged the T12 tile
+again and S19 the A10 array, both with ``--record``, which wrote their
+figures into ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: 13 of 13 steps passed in 4199 s
+
+The table gives the array's sign-off figures against those of S14 on A9.
+
+================================  ==============  ==============
+Figure                            S14 (A9)        S19 (A10)
+================================  ==============  ==============
+setup WNS at SS                   +59.4 ps        +48.0 ps
+hold WNS                          -1.3 ps (FF)    +1.2 ps
+port registers from the mean      67.4 ps         37.4 ps
+clock-pin slew at TT              --              32.7 ps
+static IR drop, worst rail        1.14%           1.15%
+power at TT                       166.5 mW        166.5 mW
+DRC                               clean           clean
+================================  ==============  ==============
+
+The own checks on the same outputs:
+
+===================  ========  ==================================================
+Check                Verdict   Figures
+===================  ========  ==================================================
+check-flat-timing    PASS      hold +3.1 ps func FF, +6.3 ps func SS, +4.1 ps shift
+                               FF; setup +5.9 ps func SS; mesh-link hold +33.3 ps FF
+check-skew           PASS      worst 40.9 ps SS, 30.3 ps TT, 24.9 ps FF (20 links)
+check-scan           PASS      4 tile chains, 9 array chains, all 70,921 flops
+check-ir-sum         PASS      worst 1.427% on ``g_row[3].g_col[1].u_tile`` VSS
+check-slvt           PASS      tile 1.6%, array 0.1%
+check-channels       PASS      11.988 um widest gap
+reset-x              PASS
+check-cases          PASS      every own check fails on its bad input
+===================  ========  ==================================================
+
+The step times were 973 s for the tile's sign-off (beside the checks of
+the routed databases), 1,432 s for the array's (DRC 1,425 s of it), and
+567 s to 1,045 s for the checks that followed side by side.

@@ -38,6 +38,7 @@ A7     array   GDS         6      +3.7   0         +4.4     0         0      -- 
 A8     array   GDS         6      -1.3   -0.001    -1.8     0         0      --        18,253   ``a8_array_t11_views.rst``
 T12    tile    ECO route   6      +5.5   0         +3.3     0         0      7,981     60,572   ``c1_clean_signoff.rst``
 A9     array   GDS         6      -2.2   -0.002    +4.9     0         0      --        18,043   ``c1_clean_signoff.rst``
+A10    array   ECO GDS     6      +48.0  0         +1.1     0         0      --        18,086   ``a10_array_eco.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -65,11 +66,13 @@ global routes. A8 is the array routed on the T11 tile's views with the
 35% slew margin, with the figures of its global routes. T12 and A9 are
 the tile and array of run C1, ``make signoff`` from a clean checkout; T12
 gives its ECO's extracted figures (hold at FF), A9 those of its global
-routes.
+routes. A10 is A9 rebuilt from its clock stage with the gates' delay
+lines and the hold ECO on the extracted wires, and gives the ECO's
+extracted figures (hold at FF).
 
 The sign-off runs are listed below, each with every check of
-``signoff run``. ``runs/signoff.csv`` holds the figures of runs S10 (tile) and S14 (array),
-written by ``signoff run --record``.
+``signoff run``. ``runs/signoff.csv`` holds the figures of runs S18 (tile)
+and S19 (array), written by ``signoff run --record``.
 
 =====  ======  ========  ======================================  ==========================
 Run    Level   Layout    Verdict and failing checks              Record
@@ -118,10 +121,17 @@ S16    array   A9        FAIL under ``--release``: slack,        ``c1_clean_sign
                          clocks; 28 checks passed
 S17    array   A9        FAIL: slack, clocks; 28 checks passed   ``c1_clean_signoff.rst``
                          (``make signoff-array`` again)
+S18    tile    T12       SIGNOFF PASS, 28 checks passed;         ``a10_array_eco.rst``
+                         setup +5.5, hold +3.3 ps; ``--record``
+S19    array   A10       SIGNOFF PASS, 29 checks passed;         ``a10_array_eco.rst``
+                         setup +48.0, hold +1.2 ps; ``--record``
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
 draw with equivalence proofs and tests of the directed tile bench.
+
+Runs F1 and E1 (``a10_array_eco.rst``) rerun the flat timing check with
+the nets through tile pins stitched, and the array's hold ECO, on A9.
 
 Run W1 (``w1_lvs_wells.rst``) finds the cause of the array's lvs wells
 finding in the tap master of the array's own rows.

@@ -4,33 +4,33 @@ array,bench_link_rate_pct,100
 array,bench_mul_busy_pct,100
 array,bench_steady_end_ns,16890.5
 array,bench_steady_start_ns,1802.55
-array,cell_area_um2,3471
+array,cell_area_um2,3471.91
 array,core_area_um2,146560
 array,die_area_um2,146872
 array,excepted_endpoints,1200
 array,exceptions,14
-array,hold_slack_ns,-0.001328
+array,hold_slack_ns,0.001224
 array,max_delays_ns,0.943
 array,period_ns,0.943
-array,power_mw,166.521
-array,setup_slack_ns,0.05937
+array,power_mw,166.466
+array,setup_slack_ns,0.048028
 array,synth_cells,13428
-array,timed_endpoints,25768
-array,wire_length_um,154406
+array,timed_endpoints,25722
+array,wire_length_um,154378
 tile,bench_cycles,18588
 tile,bench_link_rate_pct,100
 tile,bench_mul_busy_pct,100
 tile,bench_steady_end_ns,16890.5
 tile,bench_steady_start_ns,1802.55
-tile,cell_area_um2,7981.4
+tile,cell_area_um2,7981.02
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.003192
+tile,hold_slack_ns,0.003252
 tile,period_ns,0.943
-tile,power_mw,21.6092
-tile,setup_slack_ns,0.006074
+tile,power_mw,21.6065
+tile,setup_slack_ns,0.005526
 tile,synth_cells,53146
 tile,timed_endpoints,33576
-tile,wire_length_um,335316
+tile,wire_length_um,335219

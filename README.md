@@ -12,13 +12,15 @@ crossbar of 36-bit flits under valid/credit flow control, and a
 configuration unit that reloads one PE or the switch routes while the rest
 of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
-the epoch and drain controller. The design is not signed off.
+the epoch and drain controller. Both levels pass sign-off and every own
+check on run A10, but that run was not made from a clean checkout, so the
+design is not yet signed off and release 1.0 has not been made.
 
 ![Routed tile, run T11](doc/images/tile_routed.png)
 
 The routed tile of run T11 after its ECO (`flow/tile/image.tcl` on the
 ECO's final database, scaled to 360 pixels wide with ImageMagick
-`convert -resize 360x`). The routed array of run A9 is in
+`convert -resize 360x`). The routed array of run A10 is in
 `doc/images/array_routed.png` (`flow/array/image.py` on its merged GDS).
 
 ## Targets and results
@@ -26,47 +28,46 @@ ECO's final database, scaled to 360 pixels wide with ImageMagick
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Runs are listed in
 `runs/runs.rst`. The RTL was frozen at commit `00af862`, with two changes
-after the freeze (`runs/rtl_freeze.rst`). The figures come from run C1,
-`make signoff` from a clean checkout into an empty build folder
-(`runs/c1_clean_signoff.rst`): the tile was built from nothing at commit
-`7605ddc`, and the run was started again in the same folder at commit
-`b2c9207`, which changed only the array's tap master, so the tile's
-stages were found up to date and every later step ran (run T12 and its
-ECO, array run A9). The tile's sign-off S12 and its release run S15 give
-SIGNOFF PASS. The array's sign-off (S14 with `--record`, S17, and S16
-under the release bars) fails on hold by 1.3 ps and on the `stream_clk`
-port skew, with 28 checks passed, and its flat timing fails on hold, so
-the design is not signed off and release 1.0 has not been made. The
-hand-off of both levels was built from C1 by `make handoff`.
+after the freeze (`runs/rtl_freeze.rst`). The figures come from commit
+`6e41b39` and `make signoff SIGNOFF_RUN_FLAGS=--record` in a copy of the
+checkout (`runs/a10_array_eco.rst`). Its build folder held the tile of
+run C1 (T12, built by `make signoff` from a clean checkout,
+`runs/c1_clean_signoff.rst`) and the array A10, rebuilt from its clock
+stage on A9's placement, so the run's steps found both levels built. All
+13 steps passed: sign-off S18 (tile) and S19 (array) give SIGNOFF PASS,
+and every own check passes. Release 1.0 waits for one `make signoff` from
+a clean checkout into an empty build folder and the release runs on its
+outputs. The hand-off of both levels was last built from C1 by
+`make handoff`.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
 | Tile placed instances                         | 54,000 (corrected plan) | 60,572 routed, 54,468 placed (`INSTR_DEPTH` 6) | T12, T10 | met |
-| Array own instances                           | about 14,000       | 18,043                               | A9      | open   |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.5 ps                              | S12     | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.3 ps                              | S12     | met    |
-| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S12     | met    |
+| Array own instances                           | about 14,000       | 18,086 (logic 12,817)                | A10     | open   |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.5 ps                              | S18     | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.3 ps                              | S18     | met    |
+| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S18     | met    |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S12     | met    |
 | Tile sign-off under the release bars          | SIGNOFF PASS       | PASS, 29 checks                      | S15     | met    |
-| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +59.4 ps                             | S14     | met    |
-| Array routed hold WNS, sign-off               | 0 ps or better     | -1.3 ps at FF, -0.8 ps at SS (one endpoint each) | S14 | open |
-| Array `stream_clk` port registers from mean   | 62.5 ps            | 67.4 ps at SS (90 of 308 over)       | S14     | open   |
-| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S14 | met    |
-| Router markers, tile and array                | 0                  | 0 and 0                              | T12, A9 | met    |
+| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +48.0 ps                             | S19     | met    |
+| Array routed hold WNS, sign-off               | 0 ps or better     | +1.2 ps                              | S19     | met    |
+| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 37.4 ps worst                        | S19     | met    |
+| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S19 | met    |
+| Router markers, tile and array                | 0                  | 0 and 0                              | T12, A10 | met   |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | C1      | met    |
+| SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | A10     | met    |
 | Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
 | Multipliers busy in the peak workload         | 100%               | 100%                                 | bench   | met    |
 | Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | mutants | met    |
-| Array static IR drop                          | 1.4% (array share) | 1.05% VDD, 1.14% VSS (166.5 mW)      | S14     | met    |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.43% on tile (3,1), VSS             | C1      | met    |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 12.3 ps at SS on the global routes (31.8 ps extracted in A5) | A9 | open |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | 26.9 ps at SS (flat, 20 links)       | C1      | met    |
-| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C1      | met    |
-| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold -13.1 ps SS, -29.0 ps FF | C1 | open |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS       | PASS, 29 checks (tile); FAIL, 28 passed (array) | S12, S17 | open |
+| Array static IR drop                          | 1.4% (array share) | 1.06% VDD, 1.15% VSS (166.5 mW)      | S19     | met    |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.43% on tile (3,1), VSS             | A10     | met    |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 3.3 ps at SS, extracted              | A10     | met    |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 40.9 ps at SS (flat, 20 links)       | A10     | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A10     | met    |
+| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold +6.3 ps SS, +3.1 ps FF | A10 | met |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS       | PASS, 28 checks (tile); PASS, 29 checks (array) | S18, S19 | met, not from a clean checkout |
 
 ## Closed and open
 
@@ -110,6 +111,24 @@ Closed:
 - The array's slew: with a repair margin of 35% on the global routes,
   taken from the measured gap on A7's one failing pin, no pin is over the
   limit (S11, S14).
+- The array's hold and port skew at sign-off (S19 on A10): the hold
+  repair on the global routes is followed by an ECO on the extracted
+  routed array that moves cells of the few paths under 3 ps to a slower
+  threshold, which keeps every wire (on A9 it took hold from -1.3 to
+  +3.0 ps with 31 swaps), and the clock gates of each strip hang on a
+  delay line set by the port registers behind them, which brought the
+  egress's gated `stream_clk` port registers from 67.4 ps before the mean
+  to within 11.7 ps (`runs/a10_array_eco.rst`).
+- Flat timing: sta keeps one parasitic network for each flat net, so the
+  nets through tile pins are stitched from both SPEFs
+  (`scripts/spef_boundary.py`). Read before from the array's SPEF alone,
+  the tile outputs lost their wire inside the tile, and the sideband hold
+  read -29.0 ps where it is +36.2 ps (run F1). The tile's Liberty model
+  was right.
+- Tile clock pins: 3.3 ps of spread at SS on A10's extracted wires,
+  against the 20 ps planned.
+- `make signoff` runs its steps as a graph, three at a time, and the
+  passing run took 4,199 s after the builds.
 - Trial netlist: both levels placed from the repository at 943 ps within
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
@@ -118,34 +137,19 @@ Closed:
   cores (commit `fe67d37`, 826 s at `c5253ff` on a busier machine).
 
 Open:
-- The array is not signed off. On run A9, the array routed on the tile
-  of C1, sign-off S14 fails on hold (-1.3 ps at FF and -0.8 ps at SS, one
-  endpoint each) and on the `stream_clk` port skew (67.4 ps against
-  62.5 ps at SS, 90 of 308 port registers). The array repairs hold on
-  global-route estimates, and on A8 their gap to the extracted wires was
-  under 2.4 ps for nine endpoints in ten but reached -19.5 ps
-  (`runs/a8_array_t11_views.rst`). A hold repair on the extracted wires,
-  as the tile's ECO does, has been written and took A8's worst hold from
-  -13.7 to +3.1 ps before routing, but its incremental route stood at 539
-  markers in its second pass when it was stopped, and the stage is not
-  part of the flow.
-- Flat timing of A9 with the tile's SPEF fails on hold: -29.0 ps at FF and
-  -13.1 ps at SS from the tiles' `sideband_live_tags` and
-  `sideband_reload_done` registers into the controller rows, which
-  sign-off, timing the tile by its Liberty model, finds met. The FF
-  model's arc to `sideband_live_tags[3]` is 33 ps slower than the flat
-  path (`runs/c1_clean_signoff.rst`). Setup (+5.9 ps at SS) and the mesh
-  links' hold pass.
-- C1 is one `make signoff` from a clean checkout, but it was started again
-  once, after the tile's final stage, at a commit that changed only the
-  array. Its `signoff-array` step was stopped by the kernel for lack of
-  memory beside other runs, and sign-off S14, the same command with
-  `--record`, stands for it (S17 repeated the step later with the same
-  result). The array fails under the release bars (S16), so release 1.0
-  has not been made.
-- The array's own logic is 18,043 cells on the global routes (A9), about
-  4,000 above the plan, of which 2,252 are hold buffers and 451 lockup
-  latches.
+- Release 1.0 and the sign-off from a clean checkout. The passing run
+  (S18, S19 and every own check) found both levels built: the tile of C1
+  and the array A10, rebuilt from its clock stage in a copy of A9's
+  folder. One `make signoff` from a clean checkout into an empty build
+  folder, about four hours on this machine, must give the same before the
+  design counts as signed off, and `make release` and `make handoff` then
+  follow on its outputs.
+- The array's hold margin is thin: +1.2 ps at FF in S19. The ECO left one
+  endpoint at +1.1 ps in the flow (`u_ingress.g_lane[3].u_lane.flit_out[23]`
+  SI) without a cell that has setup room for a slower threshold.
+- The array's own cells are 18,086 on the global routes (A10), about
+  4,000 above the plan: logic 12,817, hold 2,327, electrical repair
+  1,481, clock tree 1,033 and lockup latches 428.
 - Tile mutant 97 (the write counter of the configuration unit no longer
   restarts at a reload) is not equivalent. It makes every PE reload after
   a tile's first take 12 cycles from the final flit to
@@ -156,6 +160,6 @@ Open:
   (T7, T9, T10, T11E). The ECOs of T11 and T12 stopped at threshold
   swaps, which are applied without routing, so the route did not run.
 - CI has not been timed on an idle machine of 15 cores. From a clean
-  checkout with an empty HOME it took 804 s with the machine otherwise
-  idle (commit `bef3a3c`, 12 of 12 steps passed), and 859 s beside an
-  array route and an array sign-off (commit `5f8935b`).
+  checkout with an empty HOME it took 835 s beside an array sign-off
+  (commit `061e5c0`, 12 of 12 steps passed) and 804 s with the machine
+  otherwise idle (commit `bef3a3c`).
