@@ -218,3 +218,27 @@ check-cases          PASS      every own check fails on its bad input
 The step times were 973 s for the tile's sign-off (beside the checks of
 the routed databases), 1,432 s for the array's (DRC 1,425 s of it), and
 567 s to 1,045 s for the checks that followed side by side.
+
+6. Release bars S20 and S21
+===========================
+
+``make release-tile`` and ``make release-array`` then ran on the same
+outputs, each into its own folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first release run of the array was stopped by the kernel for lack of
+memory while the tile's release run and a CI run shared the machine, and
+S21 is its repeat alone (1,800 s). These runs are not release 1.0, which
+must come from one ``make signoff`` from a clean checkout into an empty
+build folder.
+
+7. Not run
+==========
+
+No run of this record started from a clean checkout: the build folder
+held C1's tile and A9's first four array stages, so ``make signoff`` here
+built nothing. ``make handoff`` was not run on A10.

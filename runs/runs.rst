@@ -125,6 +125,10 @@ S18    tile    T12       SIGNOFF PASS, 28 checks passed;         ``a10_array_eco
                          setup +5.5, hold +3.3 ps; ``--record``
 S19    array   A10       SIGNOFF PASS, 29 checks passed;         ``a10_array_eco.rst``
                          setup +48.0, hold +1.2 ps; ``--record``
+S20    tile    T12       SIGNOFF PASS under ``--release``, 29    ``a10_array_eco.rst``
+                         checks passed
+S21    array   A10       SIGNOFF PASS under ``--release``, 30    ``a10_array_eco.rst``
+                         checks passed (record compared)
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant

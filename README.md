@@ -35,7 +35,8 @@ run C1 (T12, built by `make signoff` from a clean checkout,
 `runs/c1_clean_signoff.rst`) and the array A10, rebuilt from its clock
 stage on A9's placement, so the run's steps found both levels built. All
 13 steps passed: sign-off S18 (tile) and S19 (array) give SIGNOFF PASS,
-and every own check passes. Release 1.0 waits for one `make signoff` from
+and every own check passes. Under the release bars both levels give
+SIGNOFF PASS on the same outputs (S20 and S21). Release 1.0 waits for one `make signoff` from
 a clean checkout into an empty build folder and the release runs on its
 outputs. The hand-off of both levels was last built from C1 by
 `make handoff`.
@@ -50,11 +51,12 @@ outputs. The hand-off of both levels was last built from C1 by
 | Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.3 ps                              | S18     | met    |
 | Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S18     | met    |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S12     | met    |
-| Tile sign-off under the release bars          | SIGNOFF PASS       | PASS, 29 checks                      | S15     | met    |
+| Tile sign-off under the release bars          | SIGNOFF PASS       | PASS, 29 checks                      | S20     | met    |
 | Array routed setup WNS at SS, sign-off        | 0 ps or better     | +48.0 ps                             | S19     | met    |
 | Array routed hold WNS, sign-off               | 0 ps or better     | +1.2 ps                              | S19     | met    |
 | Array port registers from the mean            | 47.2 ps, 62.5 ps   | 37.4 ps worst                        | S19     | met    |
 | Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S19 | met    |
+| Array sign-off under the release bars         | SIGNOFF PASS       | PASS, 30 checks                      | S21     | met    |
 | Router markers, tile and array                | 0                  | 0 and 0                              | T12, A10 | met   |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
 | SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | A10     | met    |
