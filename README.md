@@ -161,7 +161,6 @@ Open:
   scan enable pin without an access point (DRT-1231) in every run so far
   (T7, T9, T10, T11E). The ECOs of T11 and T12 stopped at threshold
   swaps, which are applied without routing, so the route did not run.
-- CI has not been timed on an idle machine of 15 cores. From a clean
-  checkout with an empty HOME it took 835 s beside an array sign-off
-  (commit `061e5c0`, 12 of 12 steps passed) and 804 s with the machine
-  otherwise idle (commit `bef3a3c`).
+- CI aims at 20 minutes. From a clean checkout with an empty HOME it
+  took 802 s with the machine otherwise idle (commit `f373ecd`, 12 of 12
+  steps passed) and 1,105 s beside two sign-off runs (commit `c4a017f`).
