@@ -462,6 +462,13 @@ prefix of what the old program gives in a whole epoch, starting from pc 0
 and acc 0, of a length that depends on timing, followed by the results of
 the new program.
 
+A PE packet whose target has already drained when its final flit arrives
+takes a fixed time. With cycle 0 the cycle in which the final flit is on
+``mesh_west_flit_in`` with ``mesh_west_valid_in`` 1, ``sideband_reload_done``
+is 1 in cycle D + 5 (cycle 11 at D = 6). This holds for the first packet
+after reset and for every later one. A target that has not drained delays
+steps 3 and 4 until it has.
+
 The configuration unit stores one packet at a time. A configuration flit
 that arrives while a packet is held (from its header to step 4) is dropped
 and sets ``sideband_error``; the array's ingress never sends one. A header

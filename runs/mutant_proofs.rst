@@ -106,8 +106,8 @@ Number  Answer                      Array's ports
                                     section 7 of the interface specification
 29      proved with the east input  not reachable: tile (1,1) has its east input tied
         tied
-97      differs, open               reachable as reload time only, which the specification
-                                    leaves free
+97      test ``reload_series`` (M2) reachable as reload time, which section 4.8 of the
+                                    interface specification now gives
 98      test ``short_packet``       not reachable (below)
 ======  ==========================  =========================================================
 
@@ -162,8 +162,8 @@ two codes 6 and 7 (no slot) before slots 0 to 5 and takes 2 more cycles.
 The test loads three empty programs into PE 0. Both designs pass, with 10,
 10 and 10 cycles from the final flit to ``sideband_reload_done`` on the
 reference and 10, 12 and 12 on the mutant. The interface specification
-gives no reload time, so no test from it can catch the mutant, and the
-survivor stays open.
+gave no reload time in M1, so no test from it could catch the mutant.
+Run M2 (section 5) answers it.
 
 Mutant 98 drops the error of a header that ends a packet for a PE or the
 switch. Section 4.8 of the interface specification requires
@@ -213,5 +213,50 @@ The array bench was not changed, so sign-off's tile draw still counts the
 six survivors. The new tile bench is not a sign-off bench and does not run
 in CI. No proof was tried at the array's level, and the arguments above
 for mutants 11, 19 and 98 at the array's ports rest on the RTL and the
-specification. Mutant 97 has no answer until the specification bounds
-the reload time.
+specification.
+
+5. M2: reload time
+==================
+
+Section 4.8 of the interface specification now gives the time of a PE
+reload whose target has already drained: with cycle 0 the cycle in which
+the final flit is on ``mesh_west_flit_in``, ``sideband_reload_done`` is 1
+in cycle D + 5 (11 at D = 6), for the first packet after reset and every
+later one. The test ``reload_series`` of the tile bench checks this on
+each of its three reloads of an idle PE 0, and the claim for mutant 97 in
+``formal/mutants/survivors.tsv`` is now ``caught:reload_series``. The
+figures count from cycle 0, so they read one more than the cycle counts
+of M1.
+
+``make tile-unit-bench`` passed its four tests on the RTL in 17 s.
+``make mutant-proofs`` then ran from the tile JSON of M1 in about 900 s
+at 2 threads, and every claim held:
+
+.. code-block:: text
+
+   check_survivors: mutant   6 (all), context scan_en=0: claim equivalent holds: proved (426 s)
+   check_survivors: mutant  11 (all), context none: claim caught:reset_reload holds: test reset_reload: fail on the mutant, pass on the reference (54 s)
+   check_survivors: mutant  19 (all), context none: claim caught:stale_token holds: test stale_token: fail on the mutant, pass on the reference (62 s)
+   check_survivors: mutant  29 (all), context mesh_east_valid_in=0,mesh_east_flit_in=0: claim equivalent holds: proved (319 s)
+   check_survivors: mutant  97 (control), context none: claim caught:reload_series holds: test reload_series: fail on the mutant, pass on the reference (55 s)
+   check_survivors: mutant  98 (control), context none: claim caught:short_packet holds: test short_packet: fail on the mutant, pass on the reference (56 s)
+   check_survivors: 6 of 6 claims hold
+
+The mutant's bench log:
+
+.. code-block:: text
+
+   FIGURE reload_1_cycles 11
+   FIGURE reload_2_cycles 13
+   BENCH ERROR at cycle 57: 4.8: reload 2 of an idle PE 0 pulsed sideband_reload_done in cycle 13, not 11
+   FIGURE reload_3_cycles 13
+   BENCH ERROR at cycle 83: 4.8: reload 3 of an idle PE 0 pulsed sideband_reload_done in cycle 13, not 11
+   BENCH FAIL: 2 checks failed in test reload_series
+
+``make mutant-proofs-case`` rejected both false claims again (mutant 98
+with a counterexample in frame 4 after 352 s, mutant 97 under
+``short_packet`` in 44 s). The reload time is checked only for a target
+that has drained before its final flit, and at D = 6, the depth that the
+bench is built with. The time of a reload that waits for drain is not
+given, and no bench checks it. The array bench was not changed, so
+sign-off's tile draw still counts six survivors.

@@ -132,7 +132,9 @@ S21    array   A10       SIGNOFF PASS under ``--release``, 30    ``a10_array_eco
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
-draw with equivalence proofs and tests of the directed tile bench.
+draw with equivalence proofs and tests of the directed tile bench. Run M2
+(same record) catches the last one, mutant 97, with the reload time that
+section 4.8 of the interface specification now gives.
 
 Runs F1 and E1 (``a10_array_eco.rst``) rerun the flat timing check with
 the nets through tile pins stitched, and the array's hold ECO, on A9.

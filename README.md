@@ -91,7 +91,9 @@ Closed:
   28 of 30 and 20 of 20 in control logic, the tile's own draw 26 of 30 and
   18 of 20. Of the tile's six survivors, 6 is proved equivalent with
   `scan_en` at 0 and 29 with the east input tied as in tile (1,1), and the
-  directed tile bench catches 11, 19 and 98 (`runs/mutant_proofs.rst`).
+  directed tile bench catches 11, 19, 97 and 98 (`runs/mutant_proofs.rst`,
+  runs M1 and M2). Mutant 97 is caught by the reload time that the
+  interface specification now gives (section 4.8).
 - Tile power: sign-off's gate-level figure is the right one. The flow's
   own figure now bounds propagated toggles and stays within 3% of it, and
   both read the workload's steady window between the bench's figures
@@ -152,11 +154,6 @@ Open:
 - The array's own cells are 18,086 on the global routes (A10), about
   4,000 above the plan: logic 12,817, hold 2,327, electrical repair
   1,481, clock tree 1,033 and lockup latches 428.
-- Tile mutant 97 (the write counter of the configuration unit no longer
-  restarts at a reload) is not equivalent. It makes every PE reload after
-  a tile's first take 12 cycles from the final flit to
-  `sideband_reload_done` instead of 10. The interface specification gives
-  no reload time, so no test from it catches the mutant.
 - The tile ECO's detailed route with the untouched wires kept stops on a
   scan enable pin without an access point (DRT-1231) in every run so far
   (T7, T9, T10, T11E). The ECOs of T11 and T12 stopped at threshold
