@@ -259,4 +259,7 @@ with a counterexample in frame 4 after 352 s, mutant 97 under
 that has drained before its final flit, and at D = 6, the depth that the
 bench is built with. The time of a reload that waits for drain is not
 given, and no bench checks it. The array bench was not changed, so
-sign-off's tile draw still counts six survivors.
+sign-off's tile draw still counts six survivors. Sign-off 1.6d (tile run
+S22) names the same six, with the two control survivors numbered 96 and
+97 (97 and 98 here) and survivor 6 named by the first name of its
+``scan_en`` net.

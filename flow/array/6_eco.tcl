@@ -159,6 +159,161 @@ foreach endpoint $endpoints {
 stage_time "threshold swaps"
 
 # ----------------------------------------------------------------------------
+# Clock swaps for endpoints without a data swap
+# ----------------------------------------------------------------------------
+# An endpoint whose data path is already at the slowest flavour can still
+# gain from an earlier capture clock. In C2 the only one left was a
+# controller register hung 70 ps late behind two far-load buffers that
+# served it alone, on a reset path whose cells were all R. The clock
+# buffers between such a register and the first clock net that serves more
+# than ARRAY_ECO_CLOCK_REGISTERS registers move to the next faster flavour
+# (R to L, L to SL), nearest the register first. A swap stands only while
+# every register below the buffer keeps the setup margin at SS on the paths
+# into it and the hold margin on the paths out of it. No port register,
+# clock gate or tile may lie below the buffer, so that the port budgets and
+# the tile clock arrivals stay as they are.
+proc faster_master {inst} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[expr {$flavour eq "R" ? "L" : "SL"}]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# Registers that a clock buffer drives through buffers, or {} when a clock
+# gate or a tile lies below it
+proc registers_below {inst} {
+  set registers {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set driver [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set sink [$load getInst]
+        switch [cell_kind $sink] {
+          stop     { return {} }
+          register { lappend registers $sink }
+          default  { lappend pending $sink }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Clock buffers between a register and the first net that serves more than
+# the given count of registers, nearest the register first
+proc private_clock_buffers {register limit} {
+  set buffers {}
+  set iterm [$register findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set inputs [lmap candidate [$inst getITerms] {
+      expr {[$candidate isInputSignal] ? $candidate : [continue]}
+    }]
+    if {[cell_kind $inst] ne "logic" || [llength $inputs] != 1} {
+      break
+    }
+    set below [registers_below $inst]
+    if {![llength $below] || [llength $below] > $limit} {
+      break
+    }
+    lappend buffers $inst
+    set iterm [lindex $inputs 0]
+  }
+  return $buffers
+}
+
+# Worst setup slack into a register at SS and worst hold slack out of it
+proc register_slacks {register} {
+  set name [string map {\\ {}} [$register getName]]
+  set inputs {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend inputs [sta_pin $iterm]
+    }
+  }
+  set setup 1
+  set into [find_timing_paths -path_delay max -to $inputs -scenes SS]
+  if {[llength $into]} {
+    set setup [[lindex $into 0] slack]
+  }
+  set hold 1
+  set out [find_timing_paths -path_delay min -from [get_pins $name/CLK]]
+  if {[llength $out]} {
+    set hold [[lindex $out 0] slack]
+  }
+  return [list $setup $hold]
+}
+
+set port_registers [port_register_names]
+set clock_swaps {}
+set still_left {}
+foreach entry $left {
+  set endpoint [lindex $entry 0]
+  set pin      [get_pins $endpoint]
+  set register [[sta::sta_to_db_pin $pin] getInst]
+  set fixed 0
+  foreach buffer [private_clock_buffers $register $::env(ARRAY_ECO_CLOCK_REGISTERS)] {
+    set below [registers_below $buffer]
+    set ports 0
+    foreach inst $below {
+      if {[$inst getName] in $port_registers} {
+        set ports 1
+      }
+    }
+    if {$ports} {
+      break
+    }
+    while {[faster_master $buffer] ne "NULL"} {
+      set before [[hold_end $pin] slack]
+      set master [$buffer getMaster]
+      $buffer swapMaster [faster_master $buffer]
+      set keep [expr {[[hold_end $pin] slack] > $before}]
+      foreach inst $below {
+        lassign [register_slacks $inst] setup hold
+        if {$setup < $setup_limit || $hold < $hold_limit} {
+          set keep 0
+        }
+      }
+      if {!$keep} {
+        $buffer swapMaster $master
+        break
+      }
+      lappend clock_swaps [list [$buffer getName] [$master getName] [[$buffer getMaster] getName]]
+      if {[[hold_end $pin] slack] >= $hold_limit} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      break
+    }
+  }
+  if {!$fixed} {
+    lappend still_left [list $endpoint [[hold_end $pin] slack]]
+  }
+}
+set left $still_left
+set swaps [concat $swaps $clock_swaps]
+puts "eco: [llength $clock_swaps] clock buffer swaps"
+stage_time "clock swaps"
+
+# ----------------------------------------------------------------------------
 # Reports and database
 # ----------------------------------------------------------------------------
 set file [open $reports/6_eco_swaps.txt w]
