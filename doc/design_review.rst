@@ -166,4 +166,9 @@ C13  Flat timing keeps one SPEF's      high      Nets through tile pins are stit
      wire on each net through a tile             both SPEFs and read last.                   -29.0 to +36.2 ps at FF);
      pin, so the tile outputs lost                                                           ``check-flat-timing-case``
      their wire inside the tile.
+C14  A hold endpoint whose data path   medium    The ECO moves the clock buffers that serve  run E2 (A11, -0.8 to
+     is all R already has no swap                only that register and at most three        +3.0 ps at FF), sign-off
+     left (C2: -0.8 ps at FF on a                others to a faster flavour, under the       S25
+     reset path, capture clock 116 ps            setup and hold margins.
+     after launch).
 ===  ================================  ========  ==========================================  =============================

@@ -159,10 +159,10 @@ workload (workload description). The release run's figures are given below.
 =======================================  ===================  ==============================
 Figure                                   Release run          Last measured
 =======================================  ===================  ==============================
-array power at workload, TT              not yet measured     166.5 mW (S19 on A10)
-hottest tile instance                    not yet measured     20.25 mW, tile (2,1) (A10)
-array drop, VDD and VSS                  not yet measured     1.06% and 1.15% (S19)
-worst sum on a tile instance, 1.25 x     not yet measured     1.43%, tile (3,1), VSS (A10)
+array power at workload, TT              not yet measured     166.6 mW (S23 on A11)
+hottest tile instance                    not yet measured     20.25 mW, tile (2,1) (C2)
+array drop, VDD and VSS                  not yet measured     1.15% and 1.19% (S23)
+worst sum on a tile instance, 1.25 x     not yet measured     1.42%, tile (3,1), VSS (C2)
 =======================================  ===================  ==============================
 
 The drop of every tile instance is tabulated in the grid description,
@@ -207,10 +207,10 @@ ideal clock at the pin. The figures of the built trees are given below.
 ==========================================  ================  ===============================
 Figure                                      Release run       Last measured
 ==========================================  ================  ===============================
-``core_clk`` insertion delay to tile pins   not yet measured  258.1 to 261.5 ps at SS (A10)
-spread of the eight tile clock pins         not yet measured  3.3 ps at SS, extracted (A10)
-skew between adjacent tiles' mesh ports     not yet measured  40.9 ps at SS, flat (A10)
-``stream_clk`` port registers from mean     not yet measured  11.7 ps at SS, extracted (A10)
+``core_clk`` insertion delay to tile pins   not yet measured  258.3 to 262.9 ps at SS (A11)
+spread of the eight tile clock pins         not yet measured  4.6 ps at SS, extracted (A11)
+skew between adjacent tiles' mesh ports     not yet measured  42.6 ps at SS, flat (C2)
+``stream_clk`` port registers from mean     not yet measured  28.2 ps at SS, extracted (A11)
 ==========================================  ================  ===============================
 
 6. Resets
@@ -240,9 +240,10 @@ Chain      In          Out          Domain            Path
 8          scan_in[8]  scan_out[8]  ``stream_clk``    the array's stream-side flops
 =========  ==========  ===========  ================  ===========================================
 
-The 9 chains held 70,921 flops in run C1 (70,889 in A5), of which each
-tile has 8,165 in four balanced chains (T7). The length of each chain in the release run is
-printed by ``make check-scan`` and is not yet measured.
+The 9 chains held 70,921 flops in run C2, as in C1: 8,675 to 8,709 on
+each ``core_clk`` chain and 1,390 on the ``stream_clk`` chain. Each tile
+has 8,169 scan flops in four chains of 2,042 or 2,043. The release run's
+lengths are printed by ``make check-scan`` and are not yet measured.
 
 8. Port budgets
 ===============
@@ -264,13 +265,10 @@ Ports                                  Clock           Budget in ``func``
 9. Open in this release
 =======================
 
-The design is not signed off. The following items stay open and are
-listed with their figures in ``signoff/pending``:
+The design is not signed off. The following items stay open:
 
-* setup and hold of both levels in both modes, including the array's
-  scan ports and AXI4-Stream output hold;
-* the spread of the tile clock pins (20 ps planned) and the position of
-  the ``stream_clk`` port registers against the mean arrival;
-* the n-wells without a tap that sign-off finds inside the merged tiles;
+* the array's hold at FF, which failed by 0.8 ps on one endpoint in the
+  last clean run (C2) and passes with the ECO's clock swaps on the same
+  routed array (E2), with no clean run of that flow yet;
 * the 11 bump sites past the east edge, which the array does not feed;
 * the figures of this release's run, marked not yet measured above.

@@ -39,6 +39,9 @@ A8     array   GDS         6      -1.3   -0.001    -1.8     0         0      -- 
 T12    tile    ECO route   6      +5.5   0         +3.3     0         0      7,981     60,572   ``c1_clean_signoff.rst``
 A9     array   GDS         6      -2.2   -0.002    +4.9     0         0      --        18,043   ``c1_clean_signoff.rst``
 A10    array   ECO GDS     6      +48.0  0         +1.1     0         0      --        18,086   ``a10_array_eco.rst``
+T13    tile    ECO route   6      +6.1   0         +3.1     0         0      7,981     60,575   ``c2_clean_signoff.rst``
+A11    array   ECO GDS     6      +60.9  0         -0.8     0         0      --        18,251   ``c2_clean_signoff.rst``
+E2     array   ECO GDS     6      +60.9  0         +3.0     0         0      --        18,251   ``c2_clean_signoff.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -68,6 +71,9 @@ the tile and array of run C1, ``make signoff`` from a clean checkout; T12
 gives its ECO's extracted figures (hold at FF), A9 those of its global
 routes. A10 is A9 rebuilt from its clock stage with the gates' delay
 lines and the hold ECO on the extracted wires, and gives the ECO's
+extracted figures (hold at FF). T13 and A11 are the tile and array of run
+C2, ``make signoff`` from a clean checkout, and E2 is A11's routed
+database through the ECO with clock swaps; all three give their ECO's
 extracted figures (hold at FF).
 
 The sign-off runs are listed below, each with every check of
@@ -129,12 +135,24 @@ S20    tile    T12       SIGNOFF PASS under ``--release``, 29    ``a10_array_eco
                          checks passed
 S21    array   A10       SIGNOFF PASS under ``--release``, 30    ``a10_array_eco.rst``
                          checks passed (record compared)
+S22    tile    T13       SIGNOFF PASS, 29 checks passed;         ``c2_clean_signoff.rst``
+                         setup +6.1, hold +3.2 ps (C2)
+S23    array   A11       FAIL: slack (hold -0.8 ps at FF, one    ``c2_clean_signoff.rst``
+                         endpoint); 29 checks passed (C2)
+S24    tile    T13       SIGNOFF PASS under ``--release``, 29    ``c2_clean_signoff.rst``
+                         checks passed
+S25    array   E2        SIGNOFF PASS, 30 checks passed;         ``c2_clean_signoff.rst``
+                         setup +60.9, hold +3.0 ps
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
 draw with equivalence proofs and tests of the directed tile bench. Run M2
 (same record) catches the last one, mutant 97, with the reload time that
 section 4.8 of the interface specification now gives.
+
+Run C2 (``c2_clean_signoff.rst``) is ``make signoff`` from a clean
+checkout into an empty build folder: 11 of 13 steps passed in 12,507 s,
+and the array's sign-off and flat timing failed on one hold endpoint.
 
 Runs F1 and E1 (``a10_array_eco.rst``) rerun the flat timing check with
 the nets through tile pins stitched, and the array's hold ECO, on A9.

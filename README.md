@@ -12,15 +12,18 @@ crossbar of 36-bit flits under valid/credit flow control, and a
 configuration unit that reloads one PE or the switch routes while the rest
 of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
-the epoch and drain controller. Both levels pass sign-off and every own
-check on run A10, but that run was not made from a clean checkout, so the
-design is not yet signed off and release 1.0 has not been made.
+the epoch and drain controller. The design is not yet signed off. In the
+latest `make signoff` from a clean checkout (run C2) the tile passes
+sign-off and the array fails on one hold endpoint, by 0.8 ps at FF. The
+array ECO now handles that case, and the same routed array then passes
+sign-off (run E2), but no clean run of that flow has ended yet, so
+release 1.0 has not been made.
 
 ![Routed tile, run T11](doc/images/tile_routed.png)
 
 The routed tile of run T11 after its ECO (`flow/tile/image.tcl` on the
 ECO's final database, scaled to 360 pixels wide with ImageMagick
-`convert -resize 360x`). The routed array of run A10 is in
+`convert -resize 360x`). The routed array of run A11 (run C2) is in
 `doc/images/array_routed.png` (`flow/array/image.py` on its merged GDS).
 
 ## Targets and results
@@ -28,48 +31,124 @@ ECO's final database, scaled to 360 pixels wide with ImageMagick
 The table gives each target of the specification against the latest
 measured figure, with the run that gave it. Runs are listed in
 `runs/runs.rst`. The RTL was frozen at commit `00af862`, with two changes
-after the freeze (`runs/rtl_freeze.rst`). The figures come from commit
-`6e41b39` and `make signoff SIGNOFF_RUN_FLAGS=--record` in a copy of the
-checkout (`runs/a10_array_eco.rst`). Its build folder held the tile of
-run C1 (T12, built by `make signoff` from a clean checkout,
-`runs/c1_clean_signoff.rst`) and the array A10, rebuilt from its clock
-stage on A9's placement, so the run's steps found both levels built. All
-13 steps passed: sign-off S18 (tile) and S19 (array) give SIGNOFF PASS,
-and every own check passes. Under the release bars both levels give
-SIGNOFF PASS on the same outputs (S20 and S21). Release 1.0 waits for one `make signoff` from
-a clean checkout into an empty build folder and the release runs on its
-outputs. The hand-off of both levels was last built from C1 by
-`make handoff`.
+after the freeze (`runs/rtl_freeze.rst`). Most figures come from run C2,
+one `make signoff` of commit `19b08ea` from a clean checkout into an empty
+build folder (`runs/c2_clean_signoff.rst`): tile T13 with sign-off S22
+(SIGNOFF PASS) and S24 (the same under the release bars), array A11 with
+sign-off S23 (SIGNOFF FAIL on one hold endpoint), and the own checks, of
+which all but flat timing pass. Run E2 takes A11's routed database
+through the ECO of commit `35edece`, which adds clock swaps, and sign-off
+S25 judges it. Of the commits after `19b08ea`, `b48c8f8` changes the
+directed tile bench, its mutant claims and the interface specification,
+which no step of `make signoff` reads, `35edece` changes the array ECO,
+and the rest change only documents and records. The hand-off was last
+built from C1 by `make handoff`.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
-| Tile placed instances                         | 54,000 (corrected plan) | 60,572 routed, 54,468 placed (`INSTR_DEPTH` 6) | T12, T10 | met |
-| Array own instances                           | about 14,000       | 18,086 (logic 12,817)                | A10     | open   |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.5 ps                              | S18     | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.3 ps                              | S18     | met    |
-| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S18     | met    |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S12     | met    |
-| Tile sign-off under the release bars          | SIGNOFF PASS       | PASS, 29 checks                      | S20     | met    |
-| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +48.0 ps                             | S19     | met    |
-| Array routed hold WNS, sign-off               | 0 ps or better     | +1.2 ps                              | S19     | met    |
-| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 37.4 ps worst                        | S19     | met    |
-| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S19 | met    |
-| Array sign-off under the release bars         | SIGNOFF PASS       | PASS, 30 checks                      | S21     | met    |
-| Router markers, tile and array                | 0                  | 0 and 0                              | T12, A10 | met   |
+| Tile placed instances                         | 54,000 (corrected plan) | 60,575 routed, 54,468 placed (`INSTR_DEPTH` 6) | T13, T10 | met |
+| Array own instances                           | about 14,000       | 18,251 (logic 12,817)                | A11     | open   |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +6.1 ps                              | S22     | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.2 ps                              | S22     | met    |
+| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S22     | met    |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S22     | met    |
+| Tile sign-off under the release bars          | SIGNOFF PASS       | PASS, 29 checks                      | S24     | met    |
+| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +60.9 ps                             | S23     | met    |
+| Array routed hold WNS, sign-off               | 0 ps or better     | -0.8 ps at FF, one endpoint (C2); +3.0 ps after the clock swaps | S23, S25 | open |
+| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 40.9 ps worst (`core_clk`)           | S23     | met    |
+| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S23 | met    |
+| Router markers, tile and array                | 0                  | 0 and 0                              | T13, A11 | met   |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | A10     | met    |
-| Link rate in the peak workload                | 100%               | 100%                                 | bench   | met    |
-| Multipliers busy in the peak workload         | 100%               | 100%                                 | bench   | met    |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | mutants | met    |
-| Array static IR drop                          | 1.4% (array share) | 1.06% VDD, 1.15% VSS (166.5 mW)      | S19     | met    |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.43% on tile (3,1), VSS             | A10     | met    |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 3.3 ps at SS, extracted              | A10     | met    |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | 40.9 ps at SS (flat, 20 links)       | A10     | met    |
-| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | A10     | met    |
-| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold +6.3 ps SS, +3.1 ps FF | A10 | met |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS       | PASS, 28 checks (tile); PASS, 29 checks (array) | S18, S19 | met, not from a clean checkout |
+| SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | C2      | met    |
+| Link rate in the peak workload                | 100%               | 100%                                 | S22, S23 | met   |
+| Multipliers busy in the peak workload         | 100%               | 100%                                 | S22, S23 | met   |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | S23, S22 | met   |
+| Array static IR drop                          | 1.4% (array share) | 1.15% VDD, 1.19% VSS (166.6 mW)      | S23     | met    |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.42% on tile (3,1), VSS             | C2      | met    |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 4.6 ps at SS, extracted              | A11     | met    |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 42.6 ps at SS (flat, 20 links)       | C2      | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C2      | met    |
+| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +6.1 ps; hold +7.5 ps SS, -0.8 ps FF (C2); hold +3.0 ps FF after the clock swaps | C2, E2 | open |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | tile PASS, 29 checks; array FAIL on hold, 29 checks passed (C2); array PASS, 30 checks, on E2 | S22, S23, S25 | open |
+
+## Test command
+
+`make ci` runs what CI runs (`.ci/run` calls it): the lock, design, bench
+and coverage checks of `signoff` for both levels, mutants on the array
+(whose draw covers the tile's modules), the tile flow through global
+placement with its constraint and supply checks, the array flow through
+placement on views of the globally placed tile, `signoff run --early` on
+the tile's placed database and on the array's synthesized netlist (the
+placed array's scan segments follow tile chains that the globally placed
+tile does not have yet), and `scripts/check_floorplan.tcl` on both levels
+and on a broken case that it must reject. The steps run side by side, each
+as soon as the steps that it needs have passed. The flow keeps its pinned
+8 threads, the mutant run takes 6 cores and each bench run takes 2. Every
+step writes its own log in `build/ci/`, and CI fails when a step fails or
+is left out after a failed one. `make model` runs the Murphi models
+outside CI.
+
+`make signoff` builds both levels to GDS, the tile's timing ECO and the
+array's hold ECO included, runs `signoff run` on `signoff/tile.toml` and
+`signoff/array.toml`, and then the project's own checks. Its steps run as
+a graph, three at a time, and every step runs even when another fails.
+The target exits non-zero unless all passed, and `build/owncheck/signoff/`
+holds each step's log and state. A sign-off run counts only with SIGNOFF
+PASS. The own checks are listed below.
+
+| Target              | Checks                                                              | Limit             |
+|---------------------|---------------------------------------------------------------------|-------------------|
+| `check-slvt`        | SLVT share of the standard cells of each routed level               | 35% at most       |
+| `check-channels`    | widest gap from a tile to the next tile or the core edge            | 12 um             |
+| `check-skew`        | flat clock skew between the two ends of each of the 20 mesh links   | 100 ps            |
+| `check-flat-timing` | flat setup and hold, `func` and `shift`, at SS and FF               | no negative slack |
+| `check-scan`        | shift simulation through the 4 tile and 9 array chains              | every bit         |
+| `check-ir-sum`      | array drop plus scaled tile drop, times 1.25, on every tile         | 3% per rail       |
+| `reset-x`           | four-state simulation, no control output unknown after reset        | no X or Z         |
+
+`make check-cases` runs each check on a bad input under `tests/cases/`,
+which it must fail.
+
+`make release` runs `signoff run --release` on both levels after
+`make signoff`, each into its own folder under `build/signoff/release/`.
+
+`make handoff` collects what chip integration builds on into
+`build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
+the SDC of each mode for both levels, the bump map, the grid as built, the
+drop of every tile instance and the peak workload's figures and activity,
+with a manifest (`doc/integration.rst`). It takes the drop from the
+sign-off runs of `make signoff`.
+
+`make mutant-proofs` answers the tile's mutant survivors outside CI (about
+15 minutes). It regenerates each mutant from the RTL, proves it equivalent
+or runs the test of the directed tile bench (`make tile-unit-bench`,
+`tb/cgra_tile_tb.sv`) that must fail on it, and
+`make mutant-proofs-case` shows that false claims are rejected
+(`runs/mutant_proofs.rst`).
+
+## Tools
+
+The project needs `signoff` (the sign-off command), OpenROAD, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog, KLayout and rumur (Debian
+package `rumur`). The ASAP7 platform is read in place from
+`$FLOW_HOME/platforms/asap7`.
+
+## Layout of the repository
+
+| Folder         | Contents                                                       |
+|----------------|----------------------------------------------------------------|
+| `rtl/`         | SystemVerilog RTL, one module per file                         |
+| `tb/`          | self-checking array testbench, reference model, tile testbench |
+| `model/`       | Murphi models of the link, epoch and reload protocol           |
+| `constraints/` | SDC by level and mode                                          |
+| `flow/`        | Yosys and OpenROAD scripts, one per stage, and hand-off views  |
+| `signoff/`     | sign-off configurations, locked limits and open items          |
+| `doc/`         | plan, interface, integration notes, grid, workload, reviews    |
+| `runs/`        | runs table and run records                                     |
+| `scripts/`     | the project's own checks                                       |
+| `formal/`      | mutant survivor table, mutant generator and equivalence miter  |
 
 ## Closed and open
 
@@ -104,10 +183,10 @@ Closed:
   routing (runs T9 and T10), where T7's credit counters sat 36 ps early at
   SS and 20 ps late at FF. The mesh hold budget is split 10 ps at the
   inputs and 90 ps at the outputs.
-- The tile is signed off from a clean checkout: run T12 built by
-  `make signoff` into an empty build folder, sign-off S12 SIGNOFF PASS
-  with 29 checks (setup +5.5 ps at SS, hold +3.3 ps at FF, 21.61 mW) and
-  the same under the release bars (S15).
+- The tile passes sign-off from a clean checkout in two runs: T12 (run
+  C1, sign-off S12) and T13 (run C2, sign-off S22: SIGNOFF PASS with 29
+  checks, setup +6.1 ps at SS, hold +3.2 ps at FF, 21.61 mW), and the
+  same under the release bars (S15, S24).
 - The array's lvs wells finding (1,752 n-wells in A5, A7 and A8) came from
   the array's taps being another master than the tile's; the tile placed
   alone passes, and with taps of the tile's master the array's lvs passes
@@ -129,35 +208,48 @@ Closed:
   the tile outputs lost their wire inside the tile, and the sideband hold
   read -29.0 ps where it is +36.2 ps (run F1). The tile's Liberty model
   was right.
-- Tile clock pins: 3.3 ps of spread at SS on A10's extracted wires,
+- Tile clock pins: 4.6 ps of spread at SS on A11's extracted wires,
   against the 20 ps planned.
-- `make signoff` runs its steps as a graph, three at a time, and the
-  passing run took 4,199 s after the builds.
+- `make signoff` runs its steps as a graph, three at a time. From a clean
+  checkout into an empty build folder it took 12,507 s (run C2).
+- The array ECO's clock swaps: an endpoint whose data path has no slower
+  flavour left gets an earlier capture clock from the clock buffers that
+  serve it and at most three other registers. On A11 it closed the one
+  endpoint that C2 left (-0.8 to +3.0 ps at FF with two swaps), and
+  sign-off S25 gives SIGNOFF PASS with 30 checks on the result (run E2).
 - Trial netlist: both levels placed from the repository at 943 ps within
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: about 750 s from a clean checkout on 8
-  cores (commit `fe67d37`, 826 s at `c5253ff` on a busier machine).
+- CI runs its steps side by side: 836 s from a clean checkout with an
+  empty HOME at commit `b48c8f8`, 12 of 12 steps passed, beside the tile
+  route of run C2.
 
 Open:
-- Release 1.0 and the sign-off from a clean checkout. The passing run
-  (S18, S19 and every own check) found both levels built: the tile of C1
-  and the array A10, rebuilt from its clock stage in a copy of A9's
-  folder. One `make signoff` from a clean checkout into an empty build
-  folder, about four hours on this machine, must give the same before the
-  design counts as signed off, and `make release` and `make handoff` then
-  follow on its outputs.
-- The array's hold margin is thin: +1.2 ps at FF in S19. The ECO left one
-  endpoint at +1.1 ps in the flow (`u_ingress.g_lane[3].u_lane.flit_out[23]`
-  SI) without a cell that has setup room for a slower threshold.
-- The array's own cells are 18,086 on the global routes (A10), about
-  4,000 above the plan: logic 12,817, hold 2,327, electrical repair
-  1,481, clock tree 1,033 and lockup latches 428.
+- The sign-off from a clean checkout and release 1.0. Run C2, one
+  `make signoff` of commit `19b08ea` from a clean checkout, passed 11 of
+  13 steps: the array's sign-off (S23) and the flat timing failed on one
+  hold endpoint, the synchronous reset into
+  `u_controller.ingress_live_q[0]`, by 0.8 ps at FF. The ECO of commit
+  `35edece` closes it on C2's routed array (E2, S25), but a clean run of
+  that commit has not ended, so the design is not signed off. `make
+  release` and `make handoff` follow such a run.
+- The array's hold margin after the ECO is the ECO's own 3 ps, and the
+  outcome of each run moves by a few picoseconds: the tile flow gave two
+  different results on the same inputs (T12 and T13 differ from the
+  routing stage's repair on), and A11's extracted hold before the ECO
+  reached -12.6 ps on 18 endpoints.
+- The array's own cells are 18,251 on the global routes (A11), about
+  4,000 above the plan: logic 12,817, hold 2,432, electrical repair
+  1,496, clock tree 1,041 and lockup latches 465. On A10, 1,726 of the
+  2,327 hold buffers sit one each ahead of a scan input, between two
+  consecutive chain flops on different clock nets, the gated clocks of
+  the FIFO entries among them (`runs/c2_clean_signoff.rst`, section 6).
+  A chain order that keeps the flops of each clock net together has not
+  been tried.
 - The tile ECO's detailed route with the untouched wires kept stops on a
   scan enable pin without an access point (DRT-1231) in every run so far
-  (T7, T9, T10, T11E). The ECOs of T11 and T12 stopped at threshold
+  (T7, T9, T10, T11E). The ECOs of T11, T12 and T13 stopped at threshold
   swaps, which are applied without routing, so the route did not run.
-- CI aims at 20 minutes. From a clean checkout with an empty HOME it
-  took 802 s with the machine otherwise idle (commit `f373ecd`, 12 of 12
-  steps passed) and 1,105 s beside two sign-off runs (commit `c4a017f`).
+- The hand-off was last built from run C1 (tile T12, array A9), not from
+  a passing clean run.
