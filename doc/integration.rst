@@ -154,15 +154,17 @@ The array needs the following from the die:
 ------------------
 
 The peak power of the array and of each tile instance comes from the peak
-workload (workload description). The release run's figures are given below.
+workload (workload description). The figures of the release run and of
+run C2 are given below.
 
 =======================================  ===================  ==============================
-Figure                                   Release run          Last measured
+Figure                                   Release 1.0 (C3)     Run C2
 =======================================  ===================  ==============================
-array power at workload, TT              not yet measured     166.6 mW (S23 on A11)
-hottest tile instance                    not yet measured     20.25 mW, tile (2,1) (C2)
-array drop, VDD and VSS                  not yet measured     1.15% and 1.19% (S23)
-worst sum on a tile instance, 1.25 x     not yet measured     1.42%, tile (3,1), VSS (C2)
+array power at workload, TT              166.5 mW (S27)       166.6 mW (S23 on A11)
+hottest tile instance                    20.25 mW, (2,1)      20.25 mW, tile (2,1) (C2)
+array drop, VDD and VSS                  1.06% and 1.15%      1.15% and 1.19% (S23)
+worst sum on a tile instance, 1.25 x     1.43%, tile (3,1),   1.42%, tile (3,1), VSS (C2)
+                                         VSS
 =======================================  ===================  ==============================
 
 The drop of every tile instance is tabulated in the grid description,
@@ -205,12 +207,13 @@ The trees are built inside the array, and the chip drives each port as an
 ideal clock at the pin. The figures of the built trees are given below.
 
 ==========================================  ================  ===============================
-Figure                                      Release run       Last measured
+Figure                                      Release 1.0 (C3)  Run C2
 ==========================================  ================  ===============================
-``core_clk`` insertion delay to tile pins   not yet measured  258.3 to 262.9 ps at SS (A11)
-spread of the eight tile clock pins         not yet measured  4.6 ps at SS, extracted (A11)
-skew between adjacent tiles' mesh ports     not yet measured  42.6 ps at SS, flat (C2)
-``stream_clk`` port registers from mean     not yet measured  28.2 ps at SS, extracted (A11)
+``core_clk`` insertion delay to tile pins   258.1 to 261.5    258.3 to 262.9 ps at SS (A11)
+                                            ps at SS
+spread of the eight tile clock pins         3.3 ps at SS      4.6 ps at SS, extracted (A11)
+skew between adjacent tiles' mesh ports     40.9 ps at SS     42.6 ps at SS, flat (C2)
+``stream_clk`` port registers from mean     11.7 ps at SS     28.2 ps at SS, extracted (A11)
 ==========================================  ================  ===============================
 
 6. Resets
@@ -240,10 +243,9 @@ Chain      In          Out          Domain            Path
 8          scan_in[8]  scan_out[8]  ``stream_clk``    the array's stream-side flops
 =========  ==========  ===========  ================  ===========================================
 
-The 9 chains held 70,921 flops in run C2, as in C1: 8,675 to 8,709 on
-each ``core_clk`` chain and 1,390 on the ``stream_clk`` chain. Each tile
-has 8,169 scan flops in four chains of 2,042 or 2,043. The release run's
-lengths are printed by ``make check-scan`` and are not yet measured.
+In the release run (C3) the 9 chains hold 70,921 flops: 8,675 to 8,709
+on each ``core_clk`` chain and 1,390 on the ``stream_clk`` chain. Each
+tile has 8,169 scan flops in four chains of 2,042 or 2,043.
 
 8. Port budgets
 ===============
@@ -265,10 +267,10 @@ Ports                                  Clock           Budget in ``func``
 9. Open in this release
 =======================
 
-The design is not signed off. The following items stay open:
+Release 1.0 is commit ``35edece``, signed off by run C3 (sign-off S26
+and S27, release runs S28 and S29). The following items stay open:
 
-* the array's hold at FF, which failed by 0.8 ps on one endpoint in the
-  last clean run (C2) and passes with the ECO's clock swaps on the same
-  routed array (E2), with no clean run of that flow yet;
-* the 11 bump sites past the east edge, which the array does not feed;
-* the figures of this release's run, marked not yet measured above.
+* the array's hold margin at FF is 1.2 ps, and one run on the other of
+  the tile flow's two outcomes (C2) missed by 0.8 ps before the ECO's
+  clock swaps;
+* the 11 bump sites past the east edge, which the array does not feed.

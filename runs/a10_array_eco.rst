@@ -2,9 +2,9 @@
 .. a10_array_eco.rst : flat boundary nets, hold ECO and gated port clocks
 .. ===========================================================================
 
-====================================================
+=======================================================
 A10: flat boundary nets, hold ECO and gated port clocks
-====================================================
+=======================================================
 
 A9, the array of run C1, failed sign-off on hold (-1.3 ps at FF, -0.8 ps
 at SS) and on the ``stream_clk`` port skew (67.4 ps against 62.5 ps), and

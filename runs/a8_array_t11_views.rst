@@ -2,9 +2,9 @@
 .. a8_array_t11_views.rst : array routed on the views of the T11 tile
 .. ===========================================================================
 
-============================================
+=============================================
 A8: array routed on the views of the T11 tile
-============================================
+=============================================
 
 1. Setting
 ==========

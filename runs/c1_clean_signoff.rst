@@ -33,23 +33,23 @@ with ``--release`` (``make release-tile`` and ``make release-array``).
 The steps of ``make signoff`` at ``b2c9207``, with their verdicts and
 times, are as follows.
 
-====================  =======  =======  ===============================================
-Step                  State    Seconds  Note
-====================  =======  =======  ===============================================
-``tile-final``        passed   1        built before the restart in 5,754 s
-``tile-eco``          passed   373      8 threshold swaps, applied without routing
-``array-final``       passed   5,254    A9, 0 router markers
-``signoff-tile``      passed   1,498    S12, SIGNOFF PASS
-``signoff-array``     failed   237      S13, killed by the kernel (out of memory)
-``check-slvt``        passed   10       1.6% (tile), 0.1% (array)
-``check-channels``    passed   38       11.988 um widest
-``check-skew``        passed   483      worst link 26.9 ps SS, 20.5 TT, 16.8 FF
-``check-flat-timing`` failed   1,263    hold -13.1 ps SS, -29.0 ps FF
-``check-scan``        passed   597      9 chains, 70,921 flops
-``check-ir-sum``      failed   917      no array drop, since S13 was killed
-``reset-x``           passed   17
-``check-cases``       passed   48       every own check fails on its bad input
-====================  =======  =======  ===============================================
+=====================  =======  =======  ===============================================
+Step                   State    Seconds  Note
+=====================  =======  =======  ===============================================
+``tile-final``         passed   1        built before the restart in 5,754 s
+``tile-eco``           passed   373      8 threshold swaps, applied without routing
+``array-final``        passed   5,254    A9, 0 router markers
+``signoff-tile``       passed   1,498    S12, SIGNOFF PASS
+``signoff-array``      failed   237      S13, killed by the kernel (out of memory)
+``check-slvt``         passed   10       1.6% (tile), 0.1% (array)
+``check-channels``     passed   38       11.988 um widest
+``check-skew``         passed   483      worst link 26.9 ps SS, 20.5 TT, 16.8 FF
+``check-flat-timing``  failed   1,263    hold -13.1 ps SS, -29.0 ps FF
+``check-scan``         passed   597      9 chains, 70,921 flops
+``check-ir-sum``       failed   917      no array drop, since S13 was killed
+``reset-x``            passed   17
+``check-cases``        passed   48       every own check fails on its bad input
+=====================  =======  =======  ===============================================
 
 The run took 10,736 s after the restart, 10 of 13 steps passed.
 
@@ -141,7 +141,7 @@ was started on A9 after S14 had written the record. A second run of the
 the hand-off its array drop. Both ended in SIGNOFF FAIL with 28 checks
 passed and only ``slack`` and ``clocks`` failing, with S14's figures
 (hold -1.3 ps at FF, ``stream_clk`` port skew 67.4 ps); ``levels`` and
-``record`` passed once S12 had judged the tile and S14 had written the
+``record``             passed once S12 had judged the tile and S14 had written the
 record. Both read the pending list of ``b2c9207``, which did not yet hold
 these two misses. Release 1.0 has therefore not been made: the tile passes
 the release bars, the array does not.

@@ -21,23 +21,23 @@ and, after the array's sign-off, run E2 and its sign-off (section 5).
 
 The steps and their verdicts are as follows.
 
-====================  =======  =======  ===============================================
-Step                  State    Seconds  Note
-====================  =======  =======  ===============================================
-``tile-final``        passed   4,805    T13, 0 router markers
-``tile-eco``          passed   718      10 threshold swaps, applied without routing
-``array-final``       passed   4,309    A11, 0 router markers
-``signoff-tile``      passed   952      S22, SIGNOFF PASS, 29 checks
-``signoff-array``     failed   1,275    S23, slack: hold -0.8 ps at FF, one endpoint
-``check-slvt``        passed   8        1.6% (tile), 0.1% (array)
-``check-channels``    passed   40       11.988 um widest
-``check-skew``        passed   636      worst link 42.6 ps SS, 32.0 TT, 26.6 FF
-``check-flat-timing`` failed   1,400    hold -0.8 ps at FF in both modes, same endpoint
-``check-scan``        passed   450      9 chains, 70,921 flops
-``check-ir-sum``      passed   771      1.42% at most, tile (3,1), VSS
-``reset-x``           passed   19
-``check-cases``       passed   50       every own check fails on its bad input
-====================  =======  =======  ===============================================
+=====================  =======  =======  ===============================================
+Step                   State    Seconds  Note
+=====================  =======  =======  ===============================================
+``tile-final``         passed   4,805    T13, 0 router markers
+``tile-eco``           passed   718      10 threshold swaps, applied without routing
+``array-final``        passed   4,309    A11, 0 router markers
+``signoff-tile``       passed   952      S22, SIGNOFF PASS, 29 checks
+``signoff-array``      failed   1,275    S23, slack: hold -0.8 ps at FF, one endpoint
+``check-slvt``         passed   8        1.6% (tile), 0.1% (array)
+``check-channels``     passed   40       11.988 um widest
+``check-skew``         passed   636      worst link 42.6 ps SS, 32.0 TT, 26.6 FF
+``check-flat-timing``  failed   1,400    hold -0.8 ps at FF in both modes, same endpoint
+``check-scan``         passed   450      9 chains, 70,921 flops
+``check-ir-sum``       passed   771      1.42% at most, tile (3,1), VSS
+``reset-x``            passed   19
+``check-cases``        passed   50       every own check fails on its bad input
+=====================  =======  =======  ===============================================
 
 The run took 12,507 s, and 11 of 13 steps passed.
 
@@ -194,4 +194,4 @@ item that the release bars would judge first. ``make handoff`` was not
 run on C2's outputs, so the hand-off was last built from C1. E2 is not a
 clean run: its database is C2's, changed by the new ECO stage outside
 make. A ``make signoff`` of commit ``35edece`` from a clean checkout (C3)
-was started once E2 had passed; its outcome is not part of this record.
+was started once E2 had passed; it is recorded in ``c3_release.rst``.

@@ -106,8 +106,8 @@ Number  Answer                      Array's ports
                                     section 7 of the interface specification
 29      proved with the east input  not reachable: tile (1,1) has its east input tied
         tied
-97      test ``reload_series`` (M2) reachable as reload time, which section 4.8 of the
-                                    interface specification now gives
+97      test ``reload_series``      reachable as reload time, which section 4.8 of the
+                                    interface specification now gives (run M2)
 98      test ``short_packet``       not reachable (below)
 ======  ==========================  =========================================================
 

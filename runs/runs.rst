@@ -42,6 +42,9 @@ A10    array   ECO GDS     6      +48.0  0         +1.1     0         0      -- 
 T13    tile    ECO route   6      +6.1   0         +3.1     0         0      7,981     60,575   ``c2_clean_signoff.rst``
 A11    array   ECO GDS     6      +60.9  0         -0.8     0         0      --        18,251   ``c2_clean_signoff.rst``
 E2     array   ECO GDS     6      +60.9  0         +3.0     0         0      --        18,251   ``c2_clean_signoff.rst``
+A12    array   ECO route   6      +53.9  0         -0.4     0         0      --        16,080   ``c3_release.rst``
+T14    tile    ECO route   6      +5.5   0         +3.3     0         0      7,981     60,572   ``c3_release.rst``
+A13    array   ECO GDS     6      +48.0  0         +1.1     0         0      --        18,086   ``c3_release.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -74,7 +77,10 @@ lines and the hold ECO on the extracted wires, and gives the ECO's
 extracted figures (hold at FF). T13 and A11 are the tile and array of run
 C2, ``make signoff`` from a clean checkout, and E2 is A11's routed
 database through the ECO with clock swaps; all three give their ECO's
-extracted figures (hold at FF).
+extracted figures (hold at FF). A12 is the array with scan chains grouped
+by clock net, a probe outside make on T13's views, and gives its ECO's
+figures and its own cells on the global routes. T14 and A13 are the tile
+and array of run C3, the clean run of release 1.0.
 
 The sign-off runs are listed below, each with every check of
 ``signoff run``. ``runs/signoff.csv`` holds the figures of runs S18 (tile)
@@ -91,8 +97,9 @@ S3     array   A4        FAIL, 19 checks passed                  ``a4_array_rout
 S4     tile    T7        FAIL: slack, rtl; open: electrical,     ``t7_tile_route.rst``
                          mutants; 22 checks passed
 S5     array   A5        FAIL: slack, electrical, and pending    ``a5_array_route.rst``
-                         rows that no longer fail; open: clocks,
-                         gatesim, lvs, levels; 20 checks passed
+                         rows that no longer fail; open:
+                         clocks, gatesim, lvs, levels; 20
+                         checks passed
 S6     tile    T10       FAIL: slack (setup -6.8 ps at one       ``t10_tile_eco.rst``
                          endpoint); open: electrical; 26 checks
                          passed
@@ -130,7 +137,8 @@ S17    array   A9        FAIL: slack, clocks; 28 checks passed   ``c1_clean_sign
 S18    tile    T12       SIGNOFF PASS, 28 checks passed;         ``a10_array_eco.rst``
                          setup +5.5, hold +3.3 ps; ``--record``
 S19    array   A10       SIGNOFF PASS, 29 checks passed;         ``a10_array_eco.rst``
-                         setup +48.0, hold +1.2 ps; ``--record``
+                         setup +48.0, hold +1.2 ps;
+                         ``--record``
 S20    tile    T12       SIGNOFF PASS under ``--release``, 29    ``a10_array_eco.rst``
                          checks passed
 S21    array   A10       SIGNOFF PASS under ``--release``, 30    ``a10_array_eco.rst``
@@ -143,6 +151,14 @@ S24    tile    T13       SIGNOFF PASS under ``--release``, 29    ``c2_clean_sign
                          checks passed
 S25    array   E2        SIGNOFF PASS, 30 checks passed;         ``c2_clean_signoff.rst``
                          setup +60.9, hold +3.0 ps
+S26    tile    T14       SIGNOFF PASS, 29 checks passed;         ``c3_release.rst``
+                         setup +5.5, hold +3.3 ps (C3)
+S27    array   A13       SIGNOFF PASS, 30 checks passed;         ``c3_release.rst``
+                         setup +48.0, hold +1.2 ps (C3)
+S28    tile    T14       SIGNOFF PASS under ``--release``, 29    ``c3_release.rst``
+                         checks passed (release 1.0)
+S29    array   A13       SIGNOFF PASS under ``--release``, 30    ``c3_release.rst``
+                         checks passed (release 1.0)
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
@@ -153,6 +169,10 @@ section 4.8 of the interface specification now gives.
 Run C2 (``c2_clean_signoff.rst``) is ``make signoff`` from a clean
 checkout into an empty build folder: 11 of 13 steps passed in 12,507 s,
 and the array's sign-off and flat timing failed on one hold endpoint.
+
+Run C3 (``c3_release.rst``) is ``make signoff`` of commit ``35edece``
+from a clean checkout into an empty build folder: all 13 steps passed in
+11,454 s, and release 1.0 was made from its outputs.
 
 Runs F1 and E1 (``a10_array_eco.rst``) rerun the flat timing check with
 the nets through tile pins stitched, and the array's hold ECO, on A9.

@@ -2,9 +2,9 @@
 .. t4_tile_committed_rebuild.rst : tile placement rebuilt from the repository
 .. ===========================================================================
 
-============================================
+==============================================
 T4: tile placement rebuilt from the repository
-============================================
+==============================================
 
 1. Setting
 ==========

@@ -30,8 +30,8 @@ Stage         Wall time   Note
 5_place       315 s       same placement as T4 (-25.1 ps, 54,093 cells)
 6_cts         1,027 s
 7_route       5,141 s     global route 413 s, repair 785 s, detailed 3,943 s
-8_finish      about 5 min
-gds           about 4 min
+8_finish      5 min       approximate time
+gds           4 min       approximate time
 ============  ==========  ==================================================
 
 2. Results

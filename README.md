@@ -12,66 +12,59 @@ crossbar of 36-bit flits under valid/credit flow control, and a
 configuration unit that reloads one PE or the switch routes while the rest
 of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
-the epoch and drain controller. The design is not yet signed off. In the
-latest `make signoff` from a clean checkout (run C2) the tile passes
-sign-off and the array fails on one hold endpoint, by 0.8 ps at FF. The
-array ECO now handles that case, and the same routed array then passes
-sign-off (run E2), but no clean run of that flow has ended yet, so
-release 1.0 has not been made.
+the epoch and drain controller. Release 1.0 is commit `35edece`: one
+`make signoff` from a clean checkout into an empty build folder (run C3)
+gave SIGNOFF PASS on the tile and on the array and passed every own
+check, and both levels pass the release bars.
 
 ![Routed tile, run T11](doc/images/tile_routed.png)
 
 The routed tile of run T11 after its ECO (`flow/tile/image.tcl` on the
 ECO's final database, scaled to 360 pixels wide with ImageMagick
-`convert -resize 360x`). The routed array of run A11 (run C2) is in
+`convert -resize 360x`). The routed array of run A13 (release 1.0) is in
 `doc/images/array_routed.png` (`flow/array/image.py` on its merged GDS).
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure, with the run that gave it. Runs are listed in
+The table gives each target of the specification against the figure of
+release 1.0, with the run that gave it. Runs are listed in
 `runs/runs.rst`. The RTL was frozen at commit `00af862`, with two changes
-after the freeze (`runs/rtl_freeze.rst`). Most figures come from run C2,
-one `make signoff` of commit `19b08ea` from a clean checkout into an empty
-build folder (`runs/c2_clean_signoff.rst`): tile T13 with sign-off S22
-(SIGNOFF PASS) and S24 (the same under the release bars), array A11 with
-sign-off S23 (SIGNOFF FAIL on one hold endpoint), and the own checks, of
-which all but flat timing pass. Run E2 takes A11's routed database
-through the ECO of commit `35edece`, which adds clock swaps, and sign-off
-S25 judges it. Of the commits after `19b08ea`, `b48c8f8` changes the
-directed tile bench, its mutant claims and the interface specification,
-which no step of `make signoff` reads, `35edece` changes the array ECO,
-and the rest change only documents and records. The hand-off was last
-built from C1 by `make handoff`.
+after the freeze (`runs/rtl_freeze.rst`). The figures come from run C3,
+one `make signoff` of commit `35edece` from a clean checkout into an
+empty build folder (`runs/c3_release.rst`): tile T14 with sign-off S26
+and, under the release bars, S28; array A13 with sign-off S27 and, under
+the release bars, S29; and the own checks, all 13 steps passed in
+11,454 s. `make handoff` wrote the hand-off from the same folder. Later
+commits change only documents and records.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
-| Tile placed instances                         | 54,000 (corrected plan) | 60,575 routed, 54,468 placed (`INSTR_DEPTH` 6) | T13, T10 | met |
-| Array own instances                           | about 14,000       | 18,251 (logic 12,817)                | A11     | open   |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +6.1 ps                              | S22     | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.2 ps                              | S22     | met    |
-| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S22     | met    |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S22     | met    |
-| Tile sign-off under the release bars          | SIGNOFF PASS       | PASS, 29 checks                      | S24     | met    |
-| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +60.9 ps                             | S23     | met    |
-| Array routed hold WNS, sign-off               | 0 ps or better     | -0.8 ps at FF, one endpoint (C2); +3.0 ps after the clock swaps | S23, S25 | open |
-| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 40.9 ps worst (`core_clk`)           | S23     | met    |
-| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S23 | met    |
-| Router markers, tile and array                | 0                  | 0 and 0                              | T13, A11 | met   |
+| Tile placed instances                         | 54,000 (corrected plan) | 60,572 routed, 54,468 placed (`INSTR_DEPTH` 6) | T14, T10 | met |
+| Array own instances                           | about 14,000       | 18,086 (logic 12,817)                | A13     | open   |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.5 ps                              | S26     | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.3 ps                              | S26     | met    |
+| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S26     | met    |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S26     | met    |
+| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +48.0 ps                             | S27     | met    |
+| Array routed hold WNS, sign-off               | 0 ps or better     | +1.2 ps at FF                        | S27     | met    |
+| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 37.4 ps worst (`core_clk`)           | S27     | met    |
+| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S27 | met    |
+| Router markers, tile and array                | 0                  | 0 and 0                              | T14, A13 | met   |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | C2      | met    |
-| Link rate in the peak workload                | 100%               | 100%                                 | S22, S23 | met   |
-| Multipliers busy in the peak workload         | 100%               | 100%                                 | S22, S23 | met   |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | S23, S22 | met   |
-| Array static IR drop                          | 1.4% (array share) | 1.15% VDD, 1.19% VSS (166.6 mW)      | S23     | met    |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.42% on tile (3,1), VSS             | C2      | met    |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 4.6 ps at SS, extracted              | A11     | met    |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | 42.6 ps at SS (flat, 20 links)       | C2      | met    |
-| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C2      | met    |
-| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +6.1 ps; hold +7.5 ps SS, -0.8 ps FF (C2); hold +3.0 ps FF after the clock swaps | C2, E2 | open |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | tile PASS, 29 checks; array FAIL on hold, 29 checks passed (C2); array PASS, 30 checks, on E2 | S22, S23, S25 | open |
+| SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | C3      | met    |
+| Link rate in the peak workload                | 100%               | 100%                                 | S26, S27 | met   |
+| Multipliers busy in the peak workload         | 100%               | 100%                                 | S26, S27 | met   |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | S27, S26 | met   |
+| Array static IR drop                          | 1.4% (array share) | 1.06% VDD, 1.15% VSS (166.5 mW)      | S27     | met    |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.43% on tile (3,1), VSS             | C3      | met    |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 3.3 ps at SS, extracted              | A13     | met    |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 40.9 ps at SS (flat, 20 links)       | C3      | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C3      | met    |
+| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold +6.3 ps SS, +3.1 ps FF | C3 | met   |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | PASS, 29 checks (tile); PASS, 30 checks (array) | S26, S27 | met |
+| Sign-off under the release bars               | SIGNOFF PASS       | PASS, 29 checks (tile); PASS, 30 checks (array) | S28, S29 | met |
 
 ## Test command
 
@@ -183,10 +176,18 @@ Closed:
   routing (runs T9 and T10), where T7's credit counters sat 36 ps early at
   SS and 20 ps late at FF. The mesh hold budget is split 10 ps at the
   inputs and 90 ps at the outputs.
-- The tile passes sign-off from a clean checkout in two runs: T12 (run
-  C1, sign-off S12) and T13 (run C2, sign-off S22: SIGNOFF PASS with 29
-  checks, setup +6.1 ps at SS, hold +3.2 ps at FF, 21.61 mW), and the
-  same under the release bars (S15, S24).
+- Release 1.0 (commit `35edece`, run C3): one `make signoff` from a
+  clean checkout into an empty build folder passed all 13 steps in
+  11,454 s. Tile T14: sign-off S26 SIGNOFF PASS with 29 checks (setup
+  +5.5 ps at SS, hold +3.3 ps at FF, 21.61 mW). Array A13: sign-off S27
+  SIGNOFF PASS with 30 checks, `levels` included (setup +48.0 ps, hold
+  +1.2 ps, port registers 37.4 ps from the mean, drop 1.15%). Flat timing
+  passes in both modes at SS and FF (hold +3.1 ps at FF), and skew, scan,
+  IR sum, SLVT, channels, reset and the bad-input cases pass. Both levels
+  pass the release bars (S28, S29), and `make handoff` wrote the hand-off
+  from the same folder (35 files, manifest at `35edece`).
+- The tile passed sign-off from a clean checkout in every run so far: T12
+  (C1, S12), T13 (C2, S22) and T14 (C3, S26).
 - The array's lvs wells finding (1,752 n-wells in A5, A7 and A8) came from
   the array's taps being another master than the tile's; the tile placed
   alone passes, and with taps of the tile's master the array's lvs passes
@@ -208,48 +209,45 @@ Closed:
   the tile outputs lost their wire inside the tile, and the sideband hold
   read -29.0 ps where it is +36.2 ps (run F1). The tile's Liberty model
   was right.
-- Tile clock pins: 4.6 ps of spread at SS on A11's extracted wires,
+- Tile clock pins: 3.3 ps of spread at SS on A13's extracted wires,
   against the 20 ps planned.
 - `make signoff` runs its steps as a graph, three at a time. From a clean
-  checkout into an empty build folder it took 12,507 s (run C2).
+  checkout into an empty build folder it took 11,454 s (run C3).
 - The array ECO's clock swaps: an endpoint whose data path has no slower
   flavour left gets an earlier capture clock from the clock buffers that
   serve it and at most three other registers. On A11 it closed the one
   endpoint that C2 left (-0.8 to +3.0 ps at FF with two swaps), and
   sign-off S25 gives SIGNOFF PASS with 30 checks on the result (run E2).
+  In C3 it found no clock buffer that it may move for the one endpoint
+  left at +1.1 ps.
 - Trial netlist: both levels placed from the repository at 943 ps within
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 836 s from a clean checkout with an
-  empty HOME at commit `b48c8f8`, 12 of 12 steps passed, beside the tile
-  route of run C2.
+- CI runs its steps side by side: 646 s from a clean checkout with an
+  empty HOME at commit `0d085a4`, 12 of 12 steps passed, beside the tile
+  flow of another `make signoff` (836 s at `b48c8f8` beside C2's tile
+  route).
 
 Open:
-- The sign-off from a clean checkout and release 1.0. Run C2, one
-  `make signoff` of commit `19b08ea` from a clean checkout, passed 11 of
-  13 steps: the array's sign-off (S23) and the flat timing failed on one
-  hold endpoint, the synchronous reset into
-  `u_controller.ingress_live_q[0]`, by 0.8 ps at FF. The ECO of commit
-  `35edece` closes it on C2's routed array (E2, S25), but a clean run of
-  that commit has not ended, so the design is not signed off. `make
-  release` and `make handoff` follow such a run.
-- The array's hold margin after the ECO is the ECO's own 3 ps, and the
-  outcome of each run moves by a few picoseconds: the tile flow gave two
-  different results on the same inputs (T12 and T13 differ from the
-  routing stage's repair on), and A11's extracted hold before the ECO
-  reached -12.6 ps on 18 endpoints.
-- The array's own cells are 18,251 on the global routes (A11), about
-  4,000 above the plan: logic 12,817, hold 2,432, electrical repair
-  1,496, clock tree 1,041 and lockup latches 465. On A10, 1,726 of the
-  2,327 hold buffers sit one each ahead of a scan input, between two
-  consecutive chain flops on different clock nets, the gated clocks of
-  the FIFO entries among them (`runs/c2_clean_signoff.rst`, section 6).
-  A chain order that keeps the flops of each clock net together has not
-  been tried.
+- The array's hold margin is thin: +1.2 ps at FF in S27, with one
+  endpoint at +1.1 ps in the flow (`u_ingress.g_lane[3].u_lane.flit_out[23]`
+  SI) that neither a threshold swap nor a clock swap reaches. The outcome
+  of a run moves by a few picoseconds: the tile flow gives one of two
+  results on the same inputs (T12 and T14 against T13, differing from the
+  routing stage's repair on, cause not traced), and on T13's views the
+  array (A11) missed by 0.8 ps until the ECO's clock swaps (run C2).
+- The array's own cells are 18,086 on the global routes (A13), about
+  4,000 above the plan: logic 12,817, hold 2,327, electrical repair
+  1,481, clock tree 1,033 and lockup latches 428. Most hold buffers sit
+  on scan steps between flops of different clock nets
+  (`runs/c2_clean_signoff.rst`, section 6). Chains grouped by clock net
+  brought the array to 16,080 cells with 596 hold buffers and 52 lockup
+  latches on the global routes (probe A12), but left one sideband hold
+  endpoint at -0.4 ps after the ECO, so the change is not in the flow
+  (`runs/c3_release.rst`, section 5).
 - The tile ECO's detailed route with the untouched wires kept stops on a
   scan enable pin without an access point (DRT-1231) in every run so far
   (T7, T9, T10, T11E). The ECOs of T11, T12 and T13 stopped at threshold
   swaps, which are applied without routing, so the route did not run.
-- The hand-off was last built from run C1 (tile T12, array A9), not from
-  a passing clean run.
+
