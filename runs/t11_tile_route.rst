@@ -113,8 +113,8 @@ database written after it already lacks the wires of these nets (the
 ECO counted 30 nets without a wire on reading it). T10, routed by the
 same stage without the second repair round, had none (S6 passed routing
 and lvs). The cause is not found; the slack figures above stand on 30
-nets without parasitics. The three failing items are listed in
-``signoff/pending`` with this run.
+nets without parasitics. The three failing items were listed as pending
+with this run, in ``signoff/pending`` (now ``tb/pending``).
 
 6. The open nets and sign-off S9
 ================================
@@ -146,7 +146,7 @@ removed and sign-off run again (S10).
 7. Sign-off S10
 ===============
 
-With the three rows removed from ``signoff/pending``, ``signoff run
+With the three rows removed from the pending list, ``signoff run
 signoff/tile.toml -j 14 --record`` on the same database, about 17
 minutes::
 
