@@ -214,6 +214,38 @@ check-scan-case:
 	test $$missing -eq 0 && echo "check-scan-case: PASS, the check fails as it must"
 
 # ----------------------------------------------------------------------------
+# Tile power at the array
+# ----------------------------------------------------------------------------
+# The tile's Liberty carries no power, so the array's power and drop checks
+# draw each tile at power.macro_mw.cgra_tile of signoff/array.toml. That
+# figure must stay within 1% of the power_mw of the tile's own sign-off.
+TILE_POWER_CASES := tests/cases/tile_power
+
+.PHONY: check-tile-power check-tile-power-case
+
+check-tile-power: ## tile power of the array's sign-off within 1% of the tile's sign-off
+	@$(PYTHON) scripts/check_tile_power.py signoff/array.toml $(TILE_SIGNOFF)/report.json
+
+# The stale figure of run P1 and a report without power must fail, and the
+# figure of S26 must pass.
+check-tile-power-case:
+	@mkdir -p $(OWN_DIR)/cases; \
+	for case in stale:stale.toml:report.json no_power:renewed.toml:no_power.json; do \
+	  set -- $$(echo $$case | tr : ' '); \
+	  $(PYTHON) scripts/check_tile_power.py $(TILE_POWER_CASES)/$$2 $(TILE_POWER_CASES)/$$3 \
+	    > $(OWN_DIR)/cases/tile_power_$$1.log 2>&1 \
+	    && { cat $(OWN_DIR)/cases/tile_power_$$1.log; echo "check-tile-power-case: the $$1 case passed"; exit 1; } || true; \
+	  cat $(OWN_DIR)/cases/tile_power_$$1.log; \
+	done; \
+	grep -q '^check_tile_power: FAIL, power.macro_mw.cgra_tile = 20.100 mW .* power_mw = 21.606 mW .*, -6.97%' \
+	  $(OWN_DIR)/cases/tile_power_stale.log || { echo "check-tile-power-case: both figures not named"; exit 1; }; \
+	grep -q '^check_tile_power: FAIL, .* has no power_mw figure' $(OWN_DIR)/cases/tile_power_no_power.log \
+	  || { echo "check-tile-power-case: the missing figure was not reported"; exit 1; }; \
+	$(PYTHON) scripts/check_tile_power.py $(TILE_POWER_CASES)/renewed.toml $(TILE_POWER_CASES)/report.json \
+	  || { echo "check-tile-power-case: the renewed figure failed"; exit 1; }; \
+	echo "check-tile-power-case: PASS, the check fails as it must"
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # The IR sum and the reset simulation keep their own cases beside their checks.
@@ -223,6 +255,7 @@ OWN_CASES := check-slvt-case \
              check-flat-timing-case \
              check-scan-case \
              check-ir-sum-cases \
+             check-tile-power-case \
              reset-x-case
 
 .PHONY: check-cases
@@ -267,8 +300,9 @@ SIGNOFF_RUN_FLAGS ?=
 signoff-tile:
 	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_RUN_FLAGS)
 
-# The array is judged against the routed tile that array-final merged.
-signoff-array:
+# The array is judged against the routed tile that array-final merged, and
+# only while it draws that tile at the power of the tile's sign-off.
+signoff-array: check-tile-power
 	$(SIGNOFF) run signoff/array.toml $(SIGNOFF_RUN_FLAGS) -D tile_views=$(ARRAY_FINAL_VIEWS) -D tile_gds=$(ARRAY_FINAL_GDS)
 
 # The release runs apply the release bars, under which an open item fails.
@@ -278,7 +312,7 @@ RELEASE_DIR := build/signoff/release
 release-tile:
 	$(SIGNOFF) run signoff/tile.toml --release --out $(RELEASE_DIR)/tile
 
-release-array:
+release-array: check-tile-power
 	$(SIGNOFF) run signoff/array.toml --release --out $(RELEASE_DIR)/array \
 	  -D tile_views=$(ARRAY_FINAL_VIEWS) -D tile_gds=$(ARRAY_FINAL_GDS)
 

@@ -98,11 +98,11 @@ from_ns = "steady_start_ns"
 to_ns   = "steady_end_ns"
 
 # The tile's Liberty carries no power, so each tile instance draws the
-# power of the hottest tile, g_row[1].g_col[1], over the workload's steady
-# window, as the tile's own power check read it on the routed tile of run T9
-# before its timing ECO (run P1, TT). Renew it from the tile's sign-off
-# power_mw with the tile that the array merges.
-macro_mw.cgra_tile = 20.10
+# power_mw of the tile's own sign-off, which is that of the named instance
+# g_row[1].g_col[1] over the workload's steady window at TT (S26 on the ECO
+# output of T14). make signoff-array stops when this figure is more than 1%
+# from the one in build/signoff/tile/report.json.
+macro_mw.cgra_tile = 21.61
 
 # Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads
 sources.VDD = [
