@@ -124,13 +124,14 @@ C1   The credit counters' clock        high      Clock tree with balanced buffer
      delay, so it sits 36 ps before              edge band is cell-dominated like the gated
      the port reference at SS and                registers (plan 6).
      20 ps after it at FF.
-C2   Hold padding for the -50 ps       high      Mesh hold budget split 10 ps at the inputs  S6 ``slack`` (hold met);
-     input budget sits on the                    and 90 ps at the outputs, 100 ps in all     flat mesh-link hold at FF
-     setup-critical credit path                  (plan 3.2).                                 open
-     (seven hold buffers, -43 ps).
-C3   One BUFx24 drives 69 reset        medium    Placed trees of at most 16 loads a buffer   S6 ``electrical`` (9 pins
-     loads over a long wire, 410 ps              on every net of more than 100 loads, and    left, open)
-     of slew at SS.                              20% slew and load margins before routing.
+C2   Hold padding for the -50 ps       high      Mesh hold budget split 10 ps at the inputs  S26 ``slack`` (setup +5.5,
+     input budget sits on the                    and 90 ps at the outputs, 100 ps in all     hold +3.3 ps);
+     setup-critical credit path                  (plan 3.2).                                 ``check-flat-timing`` in
+     (seven hold buffers, -43 ps).                                                           C3, mesh-link hold +33.3 ps
+                                                                                             at FF
+C3   One BUFx24 drives 69 reset        medium    Placed trees of at most 16 loads a buffer   S26 and S27 ``electrical``:
+     loads over a long wire, 410 ps              on every net of more than 100 loads, and    no pin over 320 ps, tile
+     of slew at SS.                              20% slew and load margins before routing.   worst 304.9 ps at SS
 C4   A PE under load reports its       high      The old tag is not counted while the PE     bench ``test=stale_tag``
      old tag as live, and a held                 is written (interface 4.9, RTL change
      reload set raises the array                 after the freeze).
@@ -145,13 +146,16 @@ C6   Eight of the 32 PEs never         medium    Workload programs pass tokens a
 C7   The flow reads 49.0 mW for the    medium    Both read the bench's steady window, and    run P1
      hottest tile and sign-off                   the flow bounds propagated toggles to a
      21.6 mW.                                    glitch-free rate.
-C8   Core ``scan_in`` ports run        high      Chains ordered by placement from the south  run A6 (global routes);
-     straight to the row-0 tiles                 edge with a lockup latch at each tile, and  routed sign-off open
-     across the array (-514 ps),                 test nets repaired like any other net.
+C8   Core ``scan_in`` ports run        high      Chains ordered by placement from the south  S27 ``slack`` in both modes
+     straight to the row-0 tiles                 edge with a lockup latch at each tile, and  (setup +48.0 ps at SS);
+     across the array (-514 ps),                 test nets repaired like any other net.      ``check-scan`` in C3
      exempt from repair.
-C9   Hold buffers from a blanket       medium    Lockup latches between clock branches and   ``make array-cells`` on A6;
-     15 ps margin make a third of                margins from the measured gap between       routed gap open
-     the array's own cells.                      estimate and extraction.
+C9   Hold buffers from a blanket       medium    Lockup latches between clock branches and   C3 on A13: 2,327 hold
+     15 ps margin make a third of                margins from the measured gap between       buffers of 18,086 own
+     the array's own cells.                      estimate and extraction.                    cells; hold at FF +5.0 ps
+                                                                                             on the global routes,
+                                                                                             -2.3 ps extracted before
+                                                                                             the ECO, +1.2 ps in S27
 C10  Stage stamps hash the build       low       Stamps hash file contents only.             T10 moved to ``build/tile``:
      folder's path, so a moved                                                               synthesis to pins kept
      folder rebuilds every stage.
