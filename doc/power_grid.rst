@@ -212,11 +212,25 @@ sum at workload power                  2.4%        16.8      15.1
 sum at 1.25 times workload power       3.0%        21.0      18.9
 =====================================  ==========  ========  ==========
 
-The last sign-off runs left margin at both levels. The tile dropped 0.64%
-on VDD and 0.61% on VSS (run S4 on T7), and the array 1.04% on VDD and
-1.14% on VSS (run S5 on A5). The sum at 1.25 times the workload power
-was 1.48% on tile (1,1), VDD (A5 with S4 and S5), which leaves 1.52
-points of the 3% limit.
+The drops of release 1.0 (run C3) are given below with those of run P2,
+which repeats the array's power and drop checks on the same databases
+with every tile drawn at the tile's sign-off power. Each figure is the
+worst drop at workload power in % of 0.70 V.
+
+===================  ====================================  ======  ======  =====
+Level and run        Power                                 VDD     VSS     Share
+===================  ====================================  ======  ======  =====
+tile, S26 on T14     21.61 mW, the named instance          0.49%   0.62%   1.0%
+array, S27 on A13    166.5 mW, every tile at 20.10 mW      1.06%   1.15%   1.4%
+array, P2 on A13     178.5 mW, every tile at 21.61 mW      1.08%   1.17%   1.4%
+===================  ====================================  ======  ======  =====
+
+Both levels stay under their aims. The array's worst drop lies at its own
+cells in the east strip (``clkbuf_3_1_0_core_clk_east_delay_1``), and the
+drop at the tile pins is tabulated in section 7. The worst sum at 1.25
+times the workload power rises from C3's figure (section 7) to 1.48% on
+the same rail, tile (3,1), VSS, in P2, which leaves 1.52 points of the 3%
+limit.
 
 7. Drop on each tile instance
 =============================
@@ -228,38 +242,20 @@ For every tile instance i and each rail, ``scripts/ir_sum.tcl`` checks
 where D_array,i is the worst drop at instance i's pins in the array's
 sign-off output, D_tile the worst drop in the tile's own sign-off output,
 P_i the instance's workload power (``build/power/tiles.tsv``) and P_named
-that of the hottest instance, with whose activity the tile is analysed.
-``make check-ir-sum`` runs the check and writes the table below as
-``build/power/ir_table.txt``, whatever its verdict, and ``make ir-table``
-copies it into the hand-off. The check fails when a file, a column, an
-instance or a voltage is missing, and ``make check-ir-sum-cases`` shows it
-failing on made-up inputs in ``tests/cases/ir_sum``.
+that of the named instance, with whose activity the tile is analysed.
+``make check-ir-sum`` runs the check and writes ``build/power/ir_table.txt``
+whatever its verdict, and ``make ir-table`` copies it into the hand-off.
+The check fails when a file, a column, an instance or a voltage is
+missing, and ``make check-ir-sum-cases`` shows it failing on made-up
+inputs in ``tests/cases/ir_sum``.
 
-The table of the release run is given below. Array and tile columns are
-in mV at workload power, and the sum is in % of 0.70 V at 1.25 times it.
-The powers are those of the peak workload over its steady window on the
-clock-tree tile of this release's build (workload description, section
-3). The drops need the sign-off runs of the routed levels, which have not
-been made, so they are not yet measured.
+The rest of this section is written by ``make doc-ir-table`` from that
+table and the two sign-off reports, and the target stops when the table's
+worst drops are not those of the reports. The table below was written
+with ``DOC_IR_RUN=C3 DOC_IR_TILE_RUN=S26 DOC_IR_ARRAY_RUN=S27`` from the
+outputs of run C3.
 
-========================  =====  ======  ======  ======  ======  ======  ======
-Instance                  Power  VDD     VDD     VDD     VSS     VSS     VSS
-                          (mW)   array   tile    sum     array   tile    sum
-========================  =====  ======  ======  ======  ======  ======  ======
-``g_row[0].g_col[0]``     16.91  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[0].g_col[1]``     18.01  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[1].g_col[0]``     17.55  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[1].g_col[1]``     18.73  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[2].g_col[0]``     17.13  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[2].g_col[1]``     18.37  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[3].g_col[0]``     15.97  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-``g_row[3].g_col[1]``     16.84  n.m.    n.m.    n.m.    n.m.    n.m.    n.m.
-array's own cells         --     n.m.    --      --      n.m.    --      --
-========================  =====  ======  ======  ======  ======  ======  ======
-
-n.m.: not yet measured. The table is filled from the release run's
-``build/power/ir_table.txt``, whose header names the sign-off outputs and
-power file that it was made from.
+.. include:: power_grid_instances.inc
 
 8. Limits of these figures
 ==========================
@@ -268,11 +264,19 @@ The instance powers are the flow's own estimate over the steady window,
 with propagated logic activity held to 2p(1-p) toggles per cycle, and with
 the clock tree at the full clock rate also behind clock gates that stay
 shut. On the placed tile they are within 3% of the activity that sign-off
-counts at gate level (run P1). The IR sum uses only their ratios, and the
-array's own sign-off run draws every tile at the named tile's sign-off
-figure (20.10 mW in ``signoff/array.toml``, from run P1), so the
-array drop rests on that figure. The strap pitch study used the platform's
-layer resistances, while sign-off takes the kit's own.
+counts at gate level (run P1). The IR sum uses only their ratios.
+
+The tile's Liberty carries no power, so the array's sign-off draws every
+tile instance at one figure, ``power.macro_mw.cgra_tile`` in
+``signoff/array.toml``, and the array drop rests on it. Release 1.0 (S27)
+drew 20.10 mW, the figure of the routed T9 tile before its ECO (run P1),
+which is 7% under the sign-off power of the tile that the array merges
+(21.61 mW, S26). The figure is now 21.61 mW, and ``make signoff-array``
+stops before it runs when the figure is more than 1% from the
+``power_mw`` in ``build/signoff/tile/report.json``. Section 6 gives the
+array drop at 21.61 mW on the databases of release 1.0 (run P2). The
+strap pitch study used the platform's layer resistances, while sign-off
+takes the kit's own.
 
 The array drop at the flow's earlier figure was estimated on the placed
 array of this build (``make array-ir`` on ``4_place.odb``, every tile at 50.3 mW,
@@ -291,5 +295,5 @@ array's own cells exceeds it. Those cells sit in the east strip beside
 the egress (x near 266 um, y near 276 um), next to the column of pads
 that the die feeds and the array does not, so their drop would fall if
 the die connected those pads to the array's M9, which has not been
-analysed. Sign-off's figure for the release will depend on the tile
-power that ``signoff/array.toml`` names.
+analysed. The routed array's sign-off keeps its own cells within the
+share (section 6).

@@ -155,6 +155,48 @@ $(HANDOFF_DIR)/ir_table.txt: FORCE
 	$(call handoff_origin,ir_table.txt,build/signoff/array/ir,scripts/ir_sum.tcl)
 
 # ----------------------------------------------------------------------------
+# Grid datasheet table
+# ----------------------------------------------------------------------------
+# doc/power_grid.rst includes the drop table of every tile instance that
+# this target writes from the IR table and the two sign-off reports that it
+# was summed from. The runs that made them are named on the command line,
+# for example DOC_IR_RUN=C3 DOC_IR_TILE_RUN=S26 DOC_IR_ARRAY_RUN=S27.
+DOC_IR_TABLE        ?= $(HANDOFF_POWER)/ir_table.txt
+DOC_IR_TILE_REPORT  ?= build/signoff/tile/report.json
+DOC_IR_ARRAY_REPORT ?= build/signoff/array/report.json
+DOC_IR_FRAGMENT     ?= doc/power_grid_instances.inc
+
+.PHONY: doc-ir-table
+
+doc-ir-table: ## drop table of every tile instance for doc/power_grid.rst, from the IR table and both sign-offs
+	@test -n "$(DOC_IR_RUN)" && test -n "$(DOC_IR_TILE_RUN)" && test -n "$(DOC_IR_ARRAY_RUN)" \
+	  || { echo "doc-ir-table: name the runs in DOC_IR_RUN, DOC_IR_TILE_RUN and DOC_IR_ARRAY_RUN"; exit 1; }
+	$(PYTHON) scripts/ir_doc_table.py --table $(DOC_IR_TABLE) --tile-report $(DOC_IR_TILE_REPORT) \
+	  --array-report $(DOC_IR_ARRAY_REPORT) --run $(DOC_IR_RUN) --tile-run $(DOC_IR_TILE_RUN) \
+	  --array-run $(DOC_IR_ARRAY_RUN) --out $(DOC_IR_FRAGMENT)
+
+# C3's table must be refused with the array report of run P2, and taken
+# with its own (S27).
+DOC_IR_CASES := tests/cases/ir_doc
+
+.PHONY: doc-ir-table-case
+
+doc-ir-table-case:
+	@mkdir -p $(HANDOFF_DIR)/cases
+	@if $(PYTHON) scripts/ir_doc_table.py --table $(DOC_IR_CASES)/ir_table.txt --tile-report $(DOC_IR_CASES)/tile.json \
+	     --array-report $(DOC_IR_CASES)/array_other_run.json --run C3 --tile-run S26 --array-run S27 \
+	     --out $(HANDOFF_DIR)/cases/ir_doc_other.inc > $(HANDOFF_DIR)/cases/ir_doc_other.log 2>&1; then \
+	  echo "doc-ir-table-case: the table was taken with another run's array report"; exit 1; \
+	fi
+	@cat $(HANDOFF_DIR)/cases/ir_doc_other.log
+	@grep -q "the table's array drop 8.065 mV is not .*'s 8.207 mV" $(HANDOFF_DIR)/cases/ir_doc_other.log \
+	  || { echo "doc-ir-table-case: the wrong drop was not named"; exit 1; }
+	@$(PYTHON) scripts/ir_doc_table.py --table $(DOC_IR_CASES)/ir_table.txt --tile-report $(DOC_IR_CASES)/tile.json \
+	  --array-report $(DOC_IR_CASES)/array.json --run C3 --tile-run S26 --array-run S27 \
+	  --out $(HANDOFF_DIR)/cases/ir_doc_same.inc
+	@echo "doc-ir-table-case: PASS, the generator refuses a report of another run"
+
+# ----------------------------------------------------------------------------
 # Peak workload
 # ----------------------------------------------------------------------------
 # The workload run of the testbench with a SAIF dump, split into one

@@ -248,7 +248,8 @@ check-tile-power-case:
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
-# The IR sum and the reset simulation keep their own cases beside their checks.
+# The IR sum, the reset simulation and the grid table keep their cases
+# beside their own targets.
 OWN_CASES := check-slvt-case \
              check-channels-case \
              check-skew-case \
@@ -256,6 +257,7 @@ OWN_CASES := check-slvt-case \
              check-scan-case \
              check-ir-sum-cases \
              check-tile-power-case \
+             doc-ir-table-case \
              reset-x-case
 
 .PHONY: check-cases
