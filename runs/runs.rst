@@ -182,3 +182,8 @@ finding in the tap master of the array's own rows.
 
 Run P1 (``p1_tile_power.rst``) compares sign-off's tile power with the
 flow's own figure and sets both on the workload's steady window.
+
+Run P2 (``p2_tile_power_figure.rst``) repeats the array's power and drop
+checks on the databases of release 1.0 with every tile drawn at the power
+of the tile's own sign-off (21.61 mW, S26) instead of 20.10 mW: the array
+drops 1.08% (VDD) and 1.17% (VSS), and the IR sum reaches 1.48%.
