@@ -113,6 +113,16 @@ The worst point of the array stays at its own clock buffer in the east
 strip, whose drop grows by 1.8% (VSS) and 1.9% (VDD). The array keeps 0.23 points of its 1.4%
 share, and the sum 1.52 points of the 3% limit.
 
+The array's ``power_mw`` in ``runs/signoff.csv`` was 166.466, which the
+next array sign-off would miss by 7% in its ``record`` check. A second run
+of the power check alone (``--only power --record --out build/p2_record``,
+same variables, 215 s) wrote P2's figure:
+
+.. code-block:: text
+
+   N/A   record       1 figures were written to runs/signoff.csv, not compared
+   figures: power_mw=178.55
+
 5. Not checked
 ==============
 

@@ -12,7 +12,7 @@ array,exceptions,14
 array,hold_slack_ns,0.001224
 array,max_delays_ns,0.943
 array,period_ns,0.943
-array,power_mw,166.466
+array,power_mw,178.546
 array,setup_slack_ns,0.048028
 array,synth_cells,13428
 array,timed_endpoints,25722
