@@ -154,7 +154,7 @@ $(TILE_DIR)/6_cts.odb: $(TILE_STAMPS)/6_cts | $(TILE_DIR)/5_place.odb
 
 $(TILE_STAMPS)/7_route: $(TILE_STAMPS)/6_cts FORCE
 	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/7_route.tcl flow/tile/arrivals.tcl \
-	  $(OPENROAD_COMMON) constraints/tile.sdc
+	  scripts/design_hash.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_DIR)/7_route.odb: $(TILE_STAMPS)/7_route | $(TILE_DIR)/6_cts.odb
 	$(call tile_run,7_route,FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/7_route.tcl)

@@ -3,11 +3,18 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+source scripts/design_hash.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_cell_views
 read_db $tile_dir/6_cts.odb
 restrict_cells
+
+# Content hashes of the input and of each checkpoint, so that two runs can
+# be compared without their databases, whose bytes differ for equal content.
+set hashes $tile_dir/reports/7_route_hashes.txt
+file delete $hashes
+design_hash 6_cts.odb $hashes
 
 set ::clock_tree_built 1
 read_constraints constraints/tile.sdc
@@ -148,6 +155,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
 
 # The repaired placement is kept before the router starts.
 write_checkpoint $tile_dir/7_repair.odb
+design_hash 7_repair.odb $hashes
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -171,6 +179,7 @@ puts "routing: $markers markers left by the router"
 # router's patches.
 write_checkpoint $tile_dir/7_route.odb
 write_def $tile_dir/7_route.def
+design_hash 7_route.odb $hashes
 
 # ----------------------------------------------------------------------------
 # Extracted timing
