@@ -44,16 +44,20 @@ proc hash_nets {path} {
   return [list [hash_lines $path $lines] [llength $lines]]
 }
 
-# Database order of cells and nets, with their ids. Commands that walk the
-# database in this order can decide ties differently when it changes, even
-# where names and placement are equal.
+# Database order of cells, nets and the pins on each net, with ids.
+# Commands that walk the database in this order can decide ties
+# differently when it changes, even where names and placement are equal.
 proc hash_order {path} {
   set lines {}
   foreach inst [[ord::get_db_block] getInsts] {
     lappend lines "[$inst getId] [$inst getName]"
   }
   foreach net [[ord::get_db_block] getNets] {
-    lappend lines "[$net getId] [$net getName]"
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getId]
+    }
+    lappend lines "[$net getId] [$net getName] $pins"
   }
   return [hash_lines $path $lines 0]
 }
