@@ -45,6 +45,8 @@ E2     array   ECO GDS     6      +60.9  0         +3.0     0         0      -- 
 A12    array   ECO route   6      +53.9  0         -0.4     0         0      --        16,080   ``c3_release.rst``
 T14    tile    ECO route   6      +5.5   0         +3.3     0         0      7,981     60,572   ``c3_release.rst``
 A13    array   ECO GDS     6      +48.0  0         +1.1     0         0      --        18,086   ``c3_release.rst``
+R1     tile    global      6      +9.5   0         +11.5    0         --     --        --       ``r1_repeatable_route.rst``
+                route
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -80,7 +82,10 @@ database through the ECO with clock swaps; all three give their ECO's
 extracted figures (hold at FF). A12 is the array with scan chains grouped
 by clock net, a probe outside make on T13's views, and gives its ECO's
 figures and its own cells on the global routes. T14 and A13 are the tile
-and array of run C3, the clean run of release 1.0.
+and array of run C3, the clean run of release 1.0. R1 is the tile's routing
+stage run twice from T14's clock tree database up to the repaired
+placement, with the figures of its second repair round (hold at the worst
+of SS and FF), the same in both runs and in T14.
 
 The sign-off runs are listed below, each with every check of
 ``signoff run``. ``runs/signoff.csv`` holds the figures of runs S18 (tile)
@@ -187,3 +192,9 @@ Run P2 (``p2_tile_power_figure.rst``) repeats the array's power and drop
 checks on the databases of release 1.0 with every tile drawn at the power
 of the tile's own sign-off (21.61 mW, S26) instead of 20.10 mW: the array
 drops 1.08% (VDD) and 1.17% (VSS), and the IR sum reaches 1.48%.
+
+Run R1 (``r1_repeatable_route.rst``) compares T12, T13 and T14 by the
+content of their checkpoints and runs the tile's routing stage twice from
+T14's clock tree database up to the repaired placement. The routing stage
+repeats exactly, and T13 departs from the others at the placement stage's
+``optimize_mirroring``, in the orientation of one cell.
