@@ -197,9 +197,10 @@ Stage            Runs compared                                    Repeats
 ==============
 
 No full routing stage was run in R1, so the comparison of routed
-databases rests on T12 and T14. The routing stage as now committed ran
-once up to ``7_repair.odb`` (section 3 ran a copy of the stage before
-the hash lines were added). The clock tree and finishing stages were not
-rerun, and the array's stages, which also call ``optimize_mirroring``,
-were not compared. The second mirroring pass of section 5 was tried on
-the tile's placement stage only.
+databases rests on T12 and T14. The routing stage with its new hash lines
+has not run as a whole. Its first hash line was checked in a session that
+read T14's ``6_cts.odb`` and wrote the same hashes as section 3, whose
+copy of the stage predates the hash lines. The clock tree and finishing
+stages were not rerun, and the array's stages, which also call
+``optimize_mirroring``, were not compared. The second mirroring pass of
+section 5 was tried on the tile's placement stage only.
