@@ -117,13 +117,14 @@ A copy of ``flow/tile/5_place.tcl`` ran from T14's ``5_global.odb`` as
 ``mk/tile.mk`` runs the stage (one corner, eight threads) and hashed the
 design after every command. Two runs took the whole stage, and the others
 stopped after ``optimize_mirroring``. Seven runs took the stage as it
-stands. Five first built a number of Tcl strings of growing length before
+stands. Six first built a number of Tcl strings of growing length before
 reading anything, and kept them or freed them again, which changes only
 where the session's memory is placed. The runs went through the slot
 wrapper one or two at a time and took 3 to 5 minutes each once started.
 
 Every run gave the same hashes through ``detailed_placement`` (cells
-``f1c314c6``, DEF ``c7e6c546``, database and pin order ``9cea5688``).
+``f1c314c6``, DEF ``c7e6c546``, and database and pin order ``9cea5688``
+in the ten runs that hashed the pin order).
 The results of ``optimize_mirroring`` are listed below.
 
 =================================  ====  ========  ==================  ========
@@ -131,7 +132,7 @@ Strings built first                Runs  Mirrored  Cells, DEF          Same as
 =================================  ====  ========  ==================  ========
 none                               7     15,435    78260f96 050d1139   T12, T14
 77 (freed), 20,000                 2     15,435    78260f96 050d1139   T12, T14
-1,001 (freed, twice), 5,000        3     15,434    20b115dc 0e96c416   T13
+1,001 (freed), 5,000, each twice   4     15,434    20b115dc 0e96c416   T13
 =================================  ====  ========  ==================  ========
 
 With 1,001 or 5,000 strings the stage gave T13's placement exactly, from
@@ -156,8 +157,8 @@ affected, and only carries forward the placement it is given.
 A second ``optimize_mirroring`` after the first ended both outcomes on
 the same placement (cells ``c88745e6``, DEF ``a814a5b3``) in every case
 tried: in the flow's session after a first pass of each outcome (1,001
-strings: 2,369 more mirrored, none: 2,368) and in new sessions on T13's
-and T14's ``5_place.odb``. Further passes do not settle (1,769, 1,740 and
+and 5,000 strings: 2,369 more mirrored, none: 2,368) and in new sessions
+on T13's and T14's ``5_place.odb``. Further passes do not settle (1,769, 1,740 and
 1,738 cells mirrored in passes three to five, for 4.2 um of wire), so a
 second pass narrows the spread but does not prove an order-free result.
 
@@ -187,7 +188,7 @@ Stage            Runs compared                                    Repeats
 3_pins           T12, T13, T14, and two runs from T14's input     yes
 4_pdn            T12, T13, T14, and two runs from T14's input     yes
 5_global         T12, T13, T14                                    yes
-5_place          T12, T13, T14, and 12 runs from T14's input      no
+5_place          T12, T13, T14, and 13 runs from T14's input      no
 6_cts            T12, T14 (T13 had another input)                 yes
 7_route          T12, T14, R1a, R1b (R1a and R1b to 7_repair)     yes
 8_finish         T12, T14                                         yes
