@@ -3,10 +3,10 @@
 # ============================================================================
 
 # Mirrors each placed standard cell about its vertical axis where that
-# shortens the half-perimeter of its signal nets, in database order, one
-# pass. optimize_mirroring did the same, but in one run of fifteen it
-# decided one cell differently from an equal placement (run R1), which
-# changed every stage after it.
+# shortens the half-perimeter of its signal nets, one pass in database
+# order. optimize_mirroring visits cells in an order that follows memory
+# addresses: from one database it left one flop unmirrored whenever the
+# session's memory had moved (run R1), and every later stage followed.
 proc mirror_cells {} {
   set block   [ord::get_db_block]
   set flipped 0
