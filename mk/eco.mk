@@ -11,13 +11,14 @@ TILE_ECO_REPORTS := $(TILE_ECO_DIR)/reports
 TILE_ECO_FINAL   := $(TILE_ECO_DIR)/final
 CLEAN_DIRS       += $(TILE_ECO_DIR)
 
-# Repair margins on the flow's extraction, to cover its gap to sign-off. On
-# the routed T10 the flow and sign-off read the same hold at FF (+0.6 ps)
-# and sign-off read setup at SS 2.9 ps better than the flow (-6.8 against
-# -9.7 ps), so 3 ps of hold margin covers the gap. With 6 ps, T11 went past
-# threshold swaps for one hold buffer, and its route stopped on DRT-1231.
+# Repair margins on the flow's extraction. On the routed T10 the flow and
+# sign-off read the same hold at FF (+0.6 ps) and sign-off read setup at SS
+# 2.9 ps better than the flow (-6.8 against -9.7 ps). Hold keeps 5 ps,
+# because flat timing reads hold inside a block a few picoseconds worse
+# than the block alone, and T14 ended its swaps at +3.1 ps on a mesh
+# output. Endpoints that the swaps leave under it get delay cells.
 TILE_ECO_SETUP_MARGIN ?= 5
-TILE_ECO_HOLD_MARGIN  ?= 3
+TILE_ECO_HOLD_MARGIN  ?= 5
 
 # The ECO starts from the routed tile and the SPEF that the routing stage
 # extracted from it. Its stages run with TILE_DIR set to the ECO folder, so

@@ -139,9 +139,9 @@ stage_time "threshold swaps"
 
 # Threshold swaps, as cell and new master, for the route stage. The
 # resizer's swaps take the wires of the swapped cells' nets (30 nets on
-# T11), while a swap of master in the database keeps them, so when the ECO
-# ends with swaps alone the route stage applies this list to the routed
-# database instead of routing.
+# T11), while a swap of master in the database keeps them, so unless the
+# full repair runs, the route stage applies this list to the routed
+# database, with the delay cells below, instead of taking this database.
 set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -149,16 +149,13 @@ foreach inst [$block getInsts] {
     lappend swaps [list $name [[$inst getMaster] getName]]
   }
 }
-set swaps_only [expr {!$electrical && $setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12}]
-set file [open $reports/eco_swaps.txt w]
-puts $file "swaps_only $swaps_only"
-foreach swap $swaps {
-  puts $file $swap
-}
-close $file
-puts "eco: [llength $swaps] threshold swaps, swaps alone: $swaps_only"
+set full_repair [expr {$electrical || $setup_slack < $setup_margin * 1e-12}]
+puts "eco: [llength $swaps] threshold swaps, full repair: $full_repair"
 
-if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12} {
+# Hold alone left under its margin goes to the delay cells below, which
+# keep every other wire. Setup or a limit left after the swaps needs the
+# full repair, which resizes and buffers.
+if {!$full_repair} {
   puts "eco: no further repair"
 } else {
   start_incremental
@@ -175,14 +172,20 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
 }
 
 # ----------------------------------------------------------------------------
-# Hold endpoints left by repair
+# Delay cells for hold endpoints left
 # ----------------------------------------------------------------------------
-# repair_timing -hold stops short on the mesh credit counters (RSZ-0064),
-# because it pads the part of the path that the setup-critical arbitration
-# shares. Each endpoint left gets buffers, one at a time, on the input pin of
-# its hold path that has the most setup slack at SS.
+# Endpoints that the swaps leave under the hold margin, and those that
+# repair_timing -hold leaves (RSZ-0064 on the mesh credit counters, where
+# it pads the part of the path that the setup-critical arbitration shares),
+# get delay cells, one at a time, on the input pin of their hold path that
+# has the most setup slack at SS.
+# Mesh outputs end their hold paths at a port.
 proc hold_path {endpoint} {
-  set ends [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+  set object [get_pins -quiet $endpoint]
+  if {![llength $object]} {
+    set object [get_ports $endpoint]
+  }
+  set ends [find_timing_paths -path_delay min -to $object]
   if {![llength $ends]} {
     return {}
   }
@@ -206,7 +209,10 @@ set hold_cell  BUFx2_ASAP7_75t_R
 set hold_limit [expr {$hold_margin * 1e-12}]
 set room_limit [expr {($setup_margin + 25) * 1e-12}]
 set endpoints {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_limit] {
+# find_timing_paths takes its limit in the SDC's unit (ps). Given in
+# seconds, it found only endpoints that already failed.
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [sta::time_sta_ui $hold_limit]] {
   lappend endpoints [get_full_name [$path_end pin]]
 }
 set padded 0
@@ -268,6 +274,7 @@ check_placement -verbose
 # Wires of changed nets
 # ----------------------------------------------------------------------------
 set rerouted 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -280,6 +287,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  lappend changed_nets $name
   incr rerouted
 }
 
@@ -352,5 +360,33 @@ puts "eco: $added cells added, $removed removed, $resized resized, $moved moved,
 
 report_cells $reports/eco_cells.txt
 report_timing_summary $reports/eco_timing_repaired.txt
+
+# ----------------------------------------------------------------------------
+# Patch for the routed database
+# ----------------------------------------------------------------------------
+# Without the full repair, the route stage rebuilds this result on the
+# routed tile from the swaps, the new cells as legalized here, and the
+# changed nets by their pins.
+set file [open $reports/eco_swaps.txt w]
+puts $file "replay [expr {!$full_repair}]"
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file
+
+set file [open $reports/eco_patch.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    set group [expr {[$inst getGroup] eq "NULL" ? "" : [[$inst getGroup] getName]}]
+    puts $file [list cell [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $group]
+  }
+}
+foreach name $changed_nets {
+  set net   [$block findNet $name]
+  set pins  [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  puts $file [list net $name $pins $ports]
+}
+close $file
 
 write_checkpoint $tile_dir/eco_repair.odb

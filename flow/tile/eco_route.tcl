@@ -7,20 +7,24 @@ set tile_dir $::env(TILE_DIR)
 
 read_cell_views
 
-# When the ECO ended with threshold swaps alone, they are applied to the
-# routed database, whose wires all stay valid, and nothing is routed.
-set file [open $tile_dir/reports/eco_swaps.txt]
+# Unless the ECO ran the full repair, its swaps and delay cells are applied
+# to the routed database, whose wires all stay valid except on the nets
+# that the new cells cut.
+set reports $tile_dir/reports
+set file [open $reports/eco_swaps.txt]
 set swap_lines [split [string trim [read $file]] "\n"]
 close $file
-if {![regexp {^swaps_only ([01])$} [lindex $swap_lines 0] -> swaps_only]} {
-  error "eco route: no swaps_only line in $tile_dir/reports/eco_swaps.txt"
+if {![regexp {^replay ([01])$} [lindex $swap_lines 0] -> replay]} {
+  error "eco route: no replay line in $reports/eco_swaps.txt"
 }
-if {$swaps_only} {
+if {!$replay} {
+  read_db $tile_dir/eco_repair.odb
+} else {
   read_db $::env(ECO_START_DB)
-  set swap_block [ord::get_db_block]
+  set block [ord::get_db_block]
   foreach line [lrange $swap_lines 1 end] {
     lassign $line name master_name
-    set inst   [$swap_block findInst $name]
+    set inst   [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
       error "eco route: swap $line names no cell or master"
@@ -28,12 +32,73 @@ if {$swaps_only} {
     $inst swapMaster $master
   }
   puts "routing: [expr {[llength $swap_lines] - 1}] threshold swaps applied to the routed tile"
-} else {
-  read_db $tile_dir/eco_repair.odb
 }
 restrict_cells
 
-set reports $tile_dir/reports
+# ----------------------------------------------------------------------------
+# Delay cells on the routed tile
+# ----------------------------------------------------------------------------
+# The cells go where the ECO legalized them, and each changed net gets the
+# pins that it had there. Only those nets lose their wires, and the
+# incremental global route gives them guides.
+set patched {}
+if {$replay} {
+  set file [open $reports/eco_patch.txt]
+  set patch_lines [split [string trim [read $file]] "\n"]
+  close $file
+  set block [ord::get_db_block]
+  if {[llength $patch_lines]} {
+    global_route -start_incremental
+  }
+  foreach line $patch_lines {
+    if {[lindex $line 0] ne "cell"} {
+      continue
+    }
+    lassign $line - name master_name x y orient group_name
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    if {$inst eq "NULL"} {
+      error "eco route: cell $name of master $master_name not created"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$group_name ne ""} {
+      [$block findGroup $group_name] addInst $inst
+    }
+  }
+  foreach line $patch_lines {
+    if {[lindex $line 0] ne "net"} {
+      continue
+    }
+    lassign $line - name pins ports
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+    }
+    foreach pin $pins {
+      lassign $pin inst_name term
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+        error "eco route: pin $inst_name/$term of net $name not found"
+      }
+      [$inst findITerm $term] connect $net
+    }
+    foreach port $ports {
+      [$block findBTerm $port] connect $net
+    }
+    lappend patched $net
+  }
+  foreach net $patched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  if {[llength $patch_lines]} {
+    global_route -end_incremental -congestion_report_file $reports/eco_route_congestion.rpt
+  }
+  puts "routing: [llength $patched] nets of the delay cells to route"
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -41,14 +106,15 @@ set reports $tile_dir/reports
 # Unchanged nets keep their wires and guides. The router still passes over
 # the whole tile, so pin access and the first pass take as long as in a
 # first route, while the later passes have far fewer violations to mend.
-# With the wires of unchanged nets kept, the router can stop in its first
-# pass with DRT-1231 on a pin that the ECO did not touch (T7, T9 and T10E
-# stopped on scan enable pins of PE registers, a different one each time a
-# single net was cleared, and the full reroute of T10E from the kept guides
-# left 142 markers). Each time, the wires of every net on the named cell and
-# on the cells within 3 um of it are destroyed and the router is run again,
-# up to eight times; only then is every signal wire destroyed. When the ECO
-# changed no net, the routed wires are kept and the router is not run.
+# After the full repair, the router also reconnects every net of a swapped
+# or resized cell, among them scan enable and clock nets that reach many
+# untouched registers, and it stopped there with DRT-1231 on scan enable
+# pins of PE registers (T7, T9, T10E and T11E, a different one each time a
+# single net was cleared). Each time, the wires of every net on the named
+# cell and on the cells within 3 um of it are destroyed and the router is
+# run again, up to eight times; only then is every signal wire destroyed.
+# When the ECO changed no net, the routed wires are kept and the router is
+# not run.
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set unrouted 0
@@ -59,16 +125,19 @@ foreach net [$block getNets] {
 }
 puts "routing: $unrouted nets without a wire"
 
-# The routed tile already has nets without a wire of their own (30 in T11,
-# whose router left no marker), so the router runs only when the repair
-# stage took the wires of some net, as its change report gives.
-set file [open $reports/eco_changes.txt]
-if {![regexp {nets_rerouted\s+(\d+)} [read $file] -> rerouted]} {
-  error "eco route: no nets_rerouted line in $reports/eco_changes.txt"
+# After the full repair, the repair stage's change report gives the nets
+# whose wires it took.
+if {$replay} {
+  set rerouted [llength $patched]
+} else {
+  set file [open $reports/eco_changes.txt]
+  if {![regexp {nets_rerouted\s+(\d+)} [read $file] -> rerouted]} {
+    error "eco route: no nets_rerouted line in $reports/eco_changes.txt"
+  }
+  close $file
 }
-close $file
 puts "routing: $rerouted nets changed by the ECO"
-if {!$rerouted || $swaps_only} {
+if {!$rerouted} {
   set unrouted 0
 }
 
