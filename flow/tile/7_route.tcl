@@ -103,6 +103,7 @@ report_timing_summary $reports/7_route_timing_global.txt
 # that hold buffers slowed, and the last hold pass mends what that sizing
 # broke without creating setup violations.
 global_route -start_incremental
+set kept [before_round]
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 15 -repair_tns 100
@@ -123,7 +124,13 @@ unset_dont_use $slvt_cells
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 adopt_cells
-legalize_and_report $reports/7_route_moves.txt
+
+# The cells that stood before the repair are locked while it is legalized.
+# Unlocked, a region that can't take one new cell near where it stands is
+# packed whole by a far worse method: the crossbar region of T15 moved
+# 8,319 cells by more than 2 um and grew the wire length by 32%, and band1
+# of T14 moved 1,257 cells by up to 25.6 um.
+legalize_and_report $reports/7_route_moves.txt $kept
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
 stage_time "repair"
 
