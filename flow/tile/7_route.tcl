@@ -35,27 +35,91 @@ proc before_round {} {
   return $cells
 }
 
-# Legalization, with the largest moves and their groups written to a file.
-# Given the cells from before a round, those that kept their cell are
-# locked. (T11 took the list after the round's repair, locked the new cells
-# too and left three of them on top of others, which the router could not
-# mend and the database could not be written.)
-proc legalize_and_report {file {keep {}}} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set where {}
+# Locks the kept cells that lie further than the radius (um) from every
+# changed cell, and returns them. Changed cells are binned by the radius.
+proc lock_away_from {kept changed radius} {
+  if {$radius eq "none"} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {max(1, int($radius * $dbu))}]
+  set bins {}
+  foreach inst $changed {
+    lassign [$inst getLocation] x y
+    dict set bins [expr {$x / $reach}],[expr {$y / $reach}] 1
+  }
   set locked {}
-  foreach inst [$block getInsts] {
-    dict set where [$inst getName] [$inst getLocation]
-    if {[dict size $keep] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict exists $keep [$inst getName]] && [dict get $keep [$inst getName]] eq [[$inst getMaster] getName]} {
+  foreach inst $kept {
+    lassign [$inst getLocation] x y
+    set near 0
+    if {$radius > 0} {
+      set bx [expr {$x / $reach}]
+      set by [expr {$y / $reach}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          if {[dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {!$near} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  return $locked
+}
+
+# Legalization, with the largest moves and their groups written to a file.
+# Given the cells from before a round, those that kept their cell are
+# locked, except within a radius of a new or resized cell. (T11 took the
+# list after the round's repair, locked the new cells too and left three
+# of them on top of others, which the router could not mend and the
+# database could not be written.) With no radius T16 stopped on a resized
+# flop that had no free site left beside it (DPL-0017), so a failed
+# legalization is tried again with the cells around every change free to
+# move, 5, 10 and then 20 um.
+proc legalize_and_report {file {keep {}}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set where {}
+  set kept {}
+  set changed {}
+  set orient {}
+  foreach inst [$block getInsts] {
+    dict set where [$inst getName] [$inst getLocation]
+    dict set orient [$inst getName] [$inst getOrient]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict size $keep] && [dict exists $keep [$inst getName]] && [dict get $keep [$inst getName]] eq [[$inst getMaster] getName]} {
+      lappend kept $inst
+    } else {
+      lappend changed $inst
+    }
+  }
+  set radii [expr {[dict size $keep] ? {0 5 10 20} : {none}}]
+  foreach radius $radii {
+    set locked [lock_away_from $kept $changed $radius]
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed} {
+      puts [format "legalization: %d cells locked, radius %s um" [llength $locked] $radius]
+      break
+    }
+    puts "legalization: radius $radius um failed ($message), cells put back"
+    foreach inst [$block getInsts] {
+      if {[dict exists $where [$inst getName]]} {
+        $inst setOrient [dict get $orient [$inst getName]]
+        $inst setLocation {*}[dict get $where [$inst getName]]
+      }
+    }
+  }
+  if {$failed} {
+    error "legalization failed with every radius: $message"
   }
   # An overlap left by the legalizer stops the stage here.
   check_placement -verbose
