@@ -356,13 +356,21 @@ instance are given in the grid description, sections 2 to 7.
 Every flop except synchronizer and reset-synchronizer stages is a scan
 flop. The tile has four balanced chains stitched by placement. The array has
 nine chains: eight in the core domain and one in the stream domain. Core
-chain c enters at ``scan_in[c]`` on the south edge, climbs through its own
-segment of array flops, ordered by placement, to a lockup latch beside the
-row 0 tile of column c / 4, and then runs through tile chain c mod 4 of
-that column's tiles from row 0 to row 3, whose ``scan_out`` drives
-``scan_out[c]``. The stream chain climbs the west strip and comes back,
-passes a lockup latch and does the same in the east strip. No chain
-changes clock or ends on a synchronizer's first stage.
+chain c enters at ``scan_in[c]`` on the south edge, passes through its own
+segment of array flops to a lockup latch beside the row 0 tile of column
+c / 4, and then runs through tile chain c mod 4 of that column's tiles from
+row 0 to row 3, whose ``scan_out`` drives ``scan_out[c]``. The stream chain
+climbs the west strip, passes a lockup latch and descends the east strip.
+No chain changes clock or ends on a synchronizer's first stage.
+
+Within a segment the flops are grouped by the net at their clock pin, which
+is a clock gate's output or the free clock, and the groups are taken in
+order of their mean height. Each group is swept in horizontal bands of
+3 um. Consecutive flops therefore hang on the same clock gate or on
+neighbouring leaves of the free tree, except at the few steps between
+groups. Ordered by position alone, 1,726 of the 2,327 hold
+buffers of run A10 sat on scan steps between flops of different clock
+nets.
 
 A lockup latch (``DLLx1``, transparent while its clock is low) sits on the
 launching side's clock wherever a chain passes to a later clock branch:

@@ -84,35 +84,30 @@ proc scan_bands {located direction previous_x} {
   return [list $order $previous_x]
 }
 
-# The walk starts at the south end and finishes near end_x end_y. Flops
-# below end_y are climbed band by band. Those above it are split at their
-# median x, and the half further from the end is climbed before the nearer
-# half is descended.
-proc scan_climb {located end_x end_y} {
-  set lower {}
-  set upper {}
+# Flops are grouped by the net at their CLK pin, a clock gate's output or
+# the free clock, so that consecutive flops share a branch of the tree and
+# a step seldom needs a lockup latch or a hold buffer. Ordered by position
+# alone, 1,726 of the 2,327 hold buffers of run A10 sat on scan steps
+# between two clock nets. The groups are taken in order of their mean y,
+# each swept in bands.
+proc scan_by_clock {located direction} {
+  set groups [dict create]
   foreach entry $located {
-    if {[lindex $entry 1] < $end_y} {
-      lappend lower $entry
-    } else {
-      lappend upper $entry
-    }
+    set net [[[lindex $entry 2] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $entry
   }
-  lassign [scan_bands $lower increasing ""] order previous_x
-  if {![llength $upper]} {
-    return $order
+  set keyed {}
+  dict for {name members} $groups {
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / [llength $members]}]
+    lappend keyed [list $mean_y $members]
   }
-
-  set upper  [lsort -real -index 0 $upper]
-  set middle [expr {[llength $upper] / 2}]
-  set west   [lrange $upper 0 [expr {$middle - 1}]]
-  set east   [lrange $upper $middle end]
-  if {abs([lindex $east 0 0] - $end_x) > abs([lindex $west end 0] - $end_x)} {
-    lassign [list $east $west] west east
+  set order {}
+  set previous_x ""
+  foreach group [lsort -real -$direction -index 0 $keyed] {
+    lassign [scan_bands [lindex $group 1] $direction $previous_x] members previous_x
+    lappend order {*}$members
   }
-  lassign [scan_bands $west increasing $previous_x] climbed previous_x
-  lassign [scan_bands $east decreasing $previous_x] descended
-  return [concat $order $climbed $descended]
+  return $order
 }
 
 # ----------------------------------------------------------------------------
@@ -225,16 +220,16 @@ proc scan_move_port {name x} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-# Every core chain c starts at scan_in[c] on the south edge, climbs through
-# its own segment of array flops to a lockup latch at the row 0 tile of
+# Every core chain c starts at scan_in[c] on the south edge, passes its own
+# segment of array flops by clock group to a lockup latch at the row 0 tile of
 # column c / 4, enters that tile's chain c mod 4 and follows the RTL's links
 # from row 0 down to row 3, whose scan_out drives scan_out[c]. Each half of
 # the array feeds its own tile column. Its flops are split into the west and
 # east parts of the column, which get chains in proportion to their flops,
 # and each part is cut into segments by distance from its strip or channel,
 # so that only the segment nearest the tiles picks up the flops of the
-# horizontal channels. The stream chain climbs the west strip and returns,
-# passes a lockup latch, and does the same in the east strip.
+# horizontal channels. The stream chain climbs the west strip, passes a
+# lockup latch, and descends the east strip.
 proc array_scan_stitch {report} {
   set block [ord::get_db_block]
   set domains [dict create core_clk {} stream_clk {}]
@@ -314,7 +309,7 @@ proc array_scan_stitch {report} {
       lassign $pin pin_x index iterm
       set chain [expr {4 * $column + $index}]
       set pin_y [lindex [scan_centre [$iterm getBBox]] 1]
-      set order [scan_climb $segment $pin_x $pin_y]
+      set order [scan_by_clock $segment increasing]
 
       scan_detach_input "scan_in\[$chain\]" $iterm
       lassign [scan_centre [[lindex $order 0] getBBox]] first_x
@@ -340,9 +335,8 @@ proc array_scan_stitch {report} {
       lappend east $entry
     }
   }
-  set east_x     [expr {[[$block getDieArea] xMax] / double($dbu)}]
-  set west_order [scan_climb $west $east_x $south_y]
-  set east_order [scan_climb $east $east_x $south_y]
+  set west_order [scan_by_clock $west increasing]
+  set east_order [scan_by_clock $east decreasing]
   lassign [scan_centre [[lindex $west_order end] getBBox]] lockup_x lockup_y
   set lockup [scan_lockup scan_lockup_8 stream_clk $lockup_x $lockup_y]
   set order [concat $west_order [list $lockup] $east_order]
