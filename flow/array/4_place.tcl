@@ -62,10 +62,9 @@ repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 
 # Slew and load keep a fifth of their limits in reserve for the detailed
 # routes, which sign-off extracts. The fanout bound exists in the flow
-# alone. It makes repair build a tree under scan_en and the resets, whose
-# one net reaches every flop and would leave setup repair a net of 5,600
-# loads to split.
-set_max_fanout 24 [current_design]
+# alone, so that no net that placement left unbuffered reaches setup
+# repair with thousands of loads.
+set_max_fanout $::env(ARRAY_PLACE_MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 global_connect

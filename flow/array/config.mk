@@ -81,8 +81,14 @@ ARRAY_TOP_PAIRS_PER_BUMP := 8
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-ARRAY_PLACE_DENSITY := 0.55
-ARRAY_SETUP_MARGIN  := 20
+# The fanout bound holds in the flow alone, for electrical repair at
+# placement. Timing-driven placement has already split scan_en and the
+# resets into trees whose leaves drive about 58 pins each within the slew
+# limit. A bound of 24 split every such leaf again and put 241 of the 1,481
+# repair buffers of run A13 under scan_en.
+ARRAY_PLACE_DENSITY    := 0.55
+ARRAY_SETUP_MARGIN     := 20
+ARRAY_PLACE_MAX_FANOUT := 64
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -152,7 +158,7 @@ ARRAY_IR_SUPPLY     := 0.70
 ARRAY_TILE_POWER_MW := 50.3
 
 export ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SOUTH ARRAY_NORTH ARRAY_GAP_LIMIT
-export ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN
+export ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN ARRAY_PLACE_MAX_FANOUT
 export ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
 export ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY
 export ARRAY_LOCKUP_SKEW ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
