@@ -29,12 +29,41 @@ set_global_routing_layer_adjustment M2-M7 $::env(ARRAY_ROUTE_ADJUSTMENT)
 global_route -resistance_aware -congestion_report_file $reports/6_global_route_congestion.rpt -verbose
 stage_time "global route"
 
+estimate_parasitics -global_routing
+report_timing_summary $reports/6_global_route_timing_before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Hold margin behind the tiles
+# ----------------------------------------------------------------------------
+# Registers whose hold path from a tile output lies within the repair
+# margin plus the tile pins' shift (flow/array/config.mk) get that shift on
+# top of the SDC's 8 ps of hold uncertainty until repair is done. The one
+# endpoint left after the ECO of run A12 was such a path, at +8.8 ps on the
+# global routes and -3.9 ps extracted at FF.
+set tile_outputs     [get_pins -of_objects [get_cells -filter "ref_name == cgra_tile" *] -filter "direction == output"]
+set tile_margin      [expr {$::env(ARRAY_ROUTE_HOLD_MARGIN) + $::env(ARRAY_TILE_HOLD_SHIFT)}]
+set tile_uncertainty [expr {8 + $::env(ARRAY_TILE_HOLD_SHIFT)}]
+set tile_clocks      {}
+foreach path_end [find_timing_paths -path_delay min -through $tile_outputs -sort_by_slack -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$tile_margin * 1e-12}]]] {
+  set pin [$path_end pin]
+  if {![$pin is_top_level_port] && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend tile_clocks [get_pins "[get_full_name [$pin instance]]/CLK"]
+  }
+}
+set tile_clocks [lsort -unique $tile_clocks]
+puts "route: [llength $tile_clocks] registers behind tile outputs within $tile_margin ps of hold"
+if {[llength $tile_clocks]} {
+  set_clock_uncertainty -hold $tile_uncertainty $tile_clocks
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 # Repair on the global routes moves cells, and only the nets that they touch
 # are routed again. The slew margin covers the gap between the global-route
 # estimate and the extracted wires (flow/array/config.mk). Hold repair may use the kit's delay cells, as in the
 # clock stage.
-estimate_parasitics -global_routing
-report_timing_summary $reports/6_global_route_timing_before_repair.txt
 repair_design -slew_margin $::env(ARRAY_ROUTE_SLEW_MARGIN) -cap_margin 20
 repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -59,6 +88,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_global_route_congestion_repair.rpt
 global_connect
 stage_time "repair on global routes"
+
+if {[llength $tile_clocks]} {
+  unset_clock_uncertainty -hold $tile_clocks
+}
 
 estimate_parasitics -global_routing
 report_timing_summary $reports/6_global_route_timing.txt

@@ -120,6 +120,14 @@ ARRAY_LOCKUP_SKEW           := 10
 ARRAY_CTS_HOLD_MARGIN       := 0
 ARRAY_ROUTE_HOLD_MARGIN     := 5
 
+# The global routes put the tile clock pins 16 to 20 ps later at FF than
+# the extracted wires do (runs A12 and A13), and the array's own clock pins
+# move less, so a hold path that starts in a tile loses ground after
+# routing (12.7 ps on the one endpoint that A12 left). The routing stage
+# repairs such paths with this much more hold uncertainty at their capture
+# registers.
+ARRAY_TILE_HOLD_SHIFT       := 16
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -161,6 +169,6 @@ export ARRAY_STRIP_WEST ARRAY_STRIP_EAST ARRAY_CHANNEL ARRAY_SOUTH ARRAY_NORTH A
 export ARRAY_SIGNAL_LAYERS ARRAY_CLOCK_LAYERS ARRAY_PLACE_DENSITY ARRAY_SETUP_MARGIN ARRAY_PLACE_MAX_FANOUT
 export ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH ARRAY_TOP_PAIRS_PER_BUMP
 export ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY
-export ARRAY_LOCKUP_SKEW ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
+export ARRAY_LOCKUP_SKEW ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_TILE_HOLD_SHIFT ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
 export ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_SLEW_MARGIN ARRAY_ROUTE_ITERATIONS ARRAY_IR_SUPPLY ARRAY_TILE_POWER_MW
 export ARRAY_ECO_HOLD_MARGIN ARRAY_ECO_SETUP_MARGIN ARRAY_ECO_SLEW_LIMIT ARRAY_ECO_CLOCK_REGISTERS
