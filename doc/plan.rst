@@ -39,6 +39,26 @@ tile size is therefore 54,000 placed instances, and the whole array about
 array's own logic stays planned at 14,000 (13,501 placed before the clock
 tree, run A2).
 
+The array's own cells are counted by the step that made them, from the
+instance names (``make array-cells``). Release 1.0's routed array (A13)
+and the routed array of run A14 are compared below. The current flow adds
+the scan sweep of run A15 to A14, which shortened the long scan hops.
+
+=================  ============  ============
+Class              A13           A14
+=================  ============  ============
+logic              12,817        12,817
+clock tree         1,033         1,027
+lockup latches     428           46
+hold buffers       2,327         681
+electrical repair  1,481         1,102
+total              18,086        15,673
+=================  ============  ============
+
+The total stays above the plan by the clock tree and the repair buffers.
+The hold buffers left sit on functional paths, nearly all into register
+data pins and the logic before them, and only 17 on scan inputs.
+
 The outlines were fixed at RTL freeze, the tile at 120.42 um square and
 the array at 275.400 um by 533.304 um (section 4). Both stand as outline
 goals in the locked limits, and the floorplan stages build exactly those

@@ -47,6 +47,10 @@ T14    tile    ECO route   6      +5.5   0         +3.3     0         0      7,9
 A13    array   ECO GDS     6      +48.0  0         +1.1     0         0      --        18,086   ``c3_release.rst``
 R1     tile    global      6      +9.5   0         +11.5    0         --     --        --       ``r1_repeatable_route.rst``
                 route
+A14    array   ECO GDS     6      +66.2  0         +3.1     0         0      --        15,673   ``a14_array_own_cells.rst``
+A14B   array   global      6      +30.0  0         +5.2     0         --     --        15,478   ``a14_array_own_cells.rst``
+               route
+A15    array   ECO route   6      +63.1  0         +3.0     0         0      --        15,472   ``a14_array_own_cells.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -85,7 +89,13 @@ figures and its own cells on the global routes. T14 and A13 are the tile
 and array of run C3, the clean run of release 1.0. R1 is the tile's routing
 stage run twice from T14's clock tree database up to the repaired
 placement, with the figures of its second repair round (hold at the worst
-of SS and FF), the same in both runs and in T14.
+of SS and FF), the same in both runs and in T14. A14 is the array with
+scan chains grouped by clock net, a fanout bound of 64 at placement and a
+larger hold margin behind the tile outputs, on release 1.0's tile views,
+and gives its ECO's extracted figures (hold at FF). A14B is A14's
+placement with larger leaf clusters in the clock tree, stopped at the
+global routes. A15 adds the scan sweep from each group's nearer end to
+A14B and gives its ECO's figures.
 
 The sign-off runs are listed below, each with every check of
 ``signoff run``. ``runs/signoff.csv`` holds the figures of runs S18 (tile)
