@@ -19,8 +19,9 @@ C3's build folder) and uses release 1.0's tile views (T14 after its ECO).
 The stages are the flow's own scripts, run one at a time outside make, at
 eight threads, each from the database of the stage before. The own cells
 are counted by ``scripts/array_cells.tcl`` after every stage. A14 ran from
-placement to the GDS, A15 from placement to the final database, and A14B
-ran the clock stage and global routes on A14's placed database.
+placement to the GDS and sign-off, A15 from placement to the final
+database, and A14B ran the clock stage and global routes on A14's placed
+database.
 
 2. Where A13's own cells went
 =============================
@@ -238,12 +239,23 @@ committed is A14's with A15's scan sweep, which was not run alone.
 6. Sign-off
 ===========
 
-The array sign-off of A14 (``signoff run signoff/array.toml`` with
-release 1.0's tile views and GDS, output ``build/signoff_a14``) was
-queued for a shared memory slot from the end of A14's GDS and had not
-started when this record was written, so A14 is not signed off. The
-flow's own extracted figures above (setup +66.2 ps at SS, hold +3.1 ps at
-FF after the ECO) are the only timing read on the routed A14.
+Sign-off S30 is ``signoff run signoff/array.toml`` on A14 with release
+1.0's tile views and GDS (1,839 s in a shared slot). It passed 29 checks,
+among them ``slack``, ``clocks``, ``electrical``, ``drc``, ``lvs`` and
+``ir``, with setup +66.2 ps at SS and hold +3.1 ps at FF, the flow's own
+extracted figures, and 166.3 mW. It failed only ``record``, whose figures
+in ``runs/signoff.csv`` are those of A10:
+
+.. code-block:: text
+
+   SIGNOFF FAIL array (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+           fail cell_area_um2: 3186.7, recorded as 3471.9 (within 69.4)
+           fail timed_endpoints: 24958, recorded as 25722 (within 514)
+           fail wire_length_um: 1.7201e+05, recorded as 1.5438e+05 (within 3.09e+03)
+
+The area and endpoints fall with the hold buffers and lockup latches
+removed. The wire grows by 11%, which the longer scan hops between clock
+groups account for. The figures were not recorded again.
 
 7. Not run
 ==========
@@ -254,6 +266,7 @@ sweep, has not been run as a whole. The margin behind the tile outputs
 selected no register on A14's global routes and one on A15's. On A12's
 global routes it was shown to select the register that A12 left, but A12
 was not routed again. The own checks of ``make signoff`` (flat timing,
-adjacent-tile skew, scan shift, IR sum) were not run on A14. The
+adjacent-tile skew, scan shift, IR sum) were not run on A14, and S30 was
+not run with ``--record``. The
 breakdowns of section 2 and the slew comparison came from scripts run by
 hand on the databases of A12 and A13, which are not part of the flow.

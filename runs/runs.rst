@@ -174,6 +174,10 @@ S28    tile    T14       SIGNOFF PASS under ``--release``, 29    ``c3_release.rs
                          checks passed (release 1.0)
 S29    array   A13       SIGNOFF PASS under ``--release``, 30    ``c3_release.rst``
                          checks passed (release 1.0)
+S30    array   A14       FAIL: record (area, endpoints and       ``a14_array_own_cells.rst``
+                         wire against A10's figures); 29
+                         checks passed; setup +66.2, hold
+                         +3.1 ps
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
