@@ -41,8 +41,8 @@ tree, run A2).
 
 The array's own cells are counted by the step that made them, from the
 instance names (``make array-cells``). Release 1.0's routed array (A13)
-and the routed array of run A14 are compared below. The current flow adds
-the scan sweep of run A15 to A14, which shortened the long scan hops.
+and the routed array of run A14, whose settings the flow now holds, are
+compared below.
 
 =================  ============  ============
 Class              A13           A14

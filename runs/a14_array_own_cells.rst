@@ -232,8 +232,9 @@ routes), and the worst lost at least 16.5 ps from the global routes:
 The ECO closed them with 63 threshold swaps and two clock buffer swaps,
 but the saving of 36 tree buffers does not justify a leaf whose wire the
 global routes misjudge by that much, nor clock pins within 6 ps of the
-limit. The cluster setting was therefore not kept, and the flow as
-committed is A14's with A15's scan sweep, which was not run alone.
+limit. The cluster setting was therefore not kept. The scan sweep of A15
+ran only together with that setting, so it is not in the flow either,
+and the flow as committed is A14's.
 
 
 6. Sign-off
@@ -261,8 +262,8 @@ groups account for. The figures were not recorded again.
 ==========
 
 A14B and A15 were not signed off, and A15 stopped at its final database
-without a GDS. The flow as committed, A14's settings with A15's scan
-sweep, has not been run as a whole. The margin behind the tile outputs
+without a GDS. The flow as committed (A14's settings) was run stage by
+stage outside make, not by one ``make signoff``. The margin behind the tile outputs
 selected no register on A14's global routes and one on A15's. On A12's
 global routes it was shown to select the register that A12 left, but A12
 was not routed again. The own checks of ``make signoff`` (flat timing,
