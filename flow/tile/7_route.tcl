@@ -35,35 +35,31 @@ proc before_round {} {
   return $cells
 }
 
-# Locks the kept cells that lie further than the radius (um) from every
-# changed cell, and returns them. Changed cells are binned by the radius.
-proc lock_away_from {kept changed radius} {
-  if {$radius eq "none"} {
-    return {}
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {max(1, int($radius * $dbu))}]
-  set bins {}
-  foreach inst $changed {
-    lassign [$inst getLocation] x y
-    dict set bins [expr {$x / $reach}],[expr {$y / $reach}] 1
+# Locks the kept cells except those within the radius (um) of a cell that
+# could not be placed, and returns them.
+proc lock_kept {kept stuck} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set boxes {}
+  dict for {name radius} $stuck {
+    set inst  [$block findInst $name]
+    set reach [expr {int($radius * $dbu)}]
+    set box   [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
   set locked {}
   foreach inst $kept {
     lassign [$inst getLocation] x y
-    set near 0
-    if {$radius > 0} {
-      set bx [expr {$x / $reach}]
-      set by [expr {$y / $reach}]
-      foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-          if {[dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} {
-            set near 1
-          }
-        }
+    set free 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set free 1
+        break
       }
     }
-    if {!$near} {
+    if {!$free} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -73,44 +69,48 @@ proc lock_away_from {kept changed radius} {
 
 # Legalization, with the largest moves and their groups written to a file.
 # Given the cells from before a round, those that kept their cell are
-# locked, except within a radius of a new or resized cell. (T11 took the
-# list after the round's repair, locked the new cells too and left three
-# of them on top of others, which the router could not mend and the
-# database could not be written.) With no radius T16 stopped on a resized
-# flop that had no free site left beside it (DPL-0017), so a failed
-# legalization is tried again with the cells around every change free to
-# move, 5, 10 and then 20 um.
+# locked. (T11 took the list after the round's repair, locked the new cells
+# too and left three of them on top of others, which the router could not
+# mend and the database could not be written.) A cell that then can't be
+# placed (DPL-0017, T16: a resized flop of the west input band with no
+# free site beside it) frees the kept cells within 10 um of it, twice that
+# each time it fails again, and the legalization is repeated from the
+# positions before it. Freeing the cells around every change instead left
+# 307 of 60,000 locked and let the legalizer pack T16's crossbar whole.
 proc legalize_and_report {file {keep {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set where {}
-  set kept {}
-  set changed {}
   set orient {}
+  set kept {}
   foreach inst [$block getInsts] {
     dict set where [$inst getName] [$inst getLocation]
     dict set orient [$inst getName] [$inst getOrient]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    if {[dict size $keep] && [dict exists $keep [$inst getName]] && [dict get $keep [$inst getName]] eq [[$inst getMaster] getName]} {
+    if {[dict size $keep] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict exists $keep [$inst getName]] && [dict get $keep [$inst getName]] eq [[$inst getMaster] getName]} {
       lappend kept $inst
-    } else {
-      lappend changed $inst
     }
   }
-  set radii [expr {[dict size $keep] ? {0 5 10 20} : {none}}]
-  foreach radius $radii {
-    set locked [lock_away_from $kept $changed $radius]
+  set stuck {}
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+    set locked [lock_kept $kept $stuck]
+    utl::teeStringBegin
     set failed [catch {detailed_placement} message]
+    set log [utl::teeStringEnd]
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     if {!$failed} {
-      puts [format "legalization: %d cells locked, radius %s um" [llength $locked] $radius]
+      puts [format "legalization: %d cells locked, attempt %d" [llength $locked] $attempt]
       break
     }
-    puts "legalization: radius $radius um failed ($message), cells put back"
+    set named [regexp -all -inline {cannot place instance (\S+)\.} $log]
+    set name  [lindex $named end]
+    if {$name eq "" || [$block findInst $name] eq "NULL"} {
+      error "legalization failed, no cell named: $message"
+    }
+    dict set stuck $name [expr {[dict exists $stuck $name] ? 2 * [dict get $stuck $name] : 10}]
+    puts "legalization: attempt $attempt could not place $name, [dict get $stuck $name] um around it freed"
     foreach inst [$block getInsts] {
       if {[dict exists $where [$inst getName]]} {
         $inst setOrient [dict get $orient [$inst getName]]
@@ -119,7 +119,7 @@ proc legalize_and_report {file {keep {}}} {
     }
   }
   if {$failed} {
-    error "legalization failed with every radius: $message"
+    error "legalization failed after 12 attempts: $message"
   }
   # An overlap left by the legalizer stops the stage here.
   check_placement -verbose
