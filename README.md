@@ -15,7 +15,11 @@ ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
 the epoch and drain controller. Release 1.0 is commit `35edece`: one
 `make signoff` from a clean checkout into an empty build folder (run C3)
 gave SIGNOFF PASS on the tile and on the array and passed every own
-check, and both levels pass the release bars.
+check, and both levels pass the release bars. It stays buildable: check
+out `35edece` and run `make signoff` into an empty build folder. Work
+toward release 1.1 (fewer array cells, runs that repeat exactly, ECOs that
+add delay cells) is on main and is not released yet; its open items stand
+in `tb/pending`.
 
 ![Routed tile, run T11](doc/images/tile_routed.png)
 
@@ -42,7 +46,7 @@ commits change only documents and records.
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
 | Tile placed instances                         | 54,000 (corrected plan) | 60,572 routed, 54,468 placed (`INSTR_DEPTH` 6) | T14, T10 | met |
-| Array own instances                           | about 14,000       | 18,086 (logic 12,817)                | A13     | open   |
+| Array own instances                           | about 14,000       | 18,086 (logic 12,817); 15,673 on A14, not yet released | A13, A14 | open |
 | Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.5 ps                              | S26     | met    |
 | Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.3 ps                              | S26     | met    |
 | Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S26     | met    |
@@ -57,8 +61,8 @@ commits change only documents and records.
 | Link rate in the peak workload                | 100%               | 100%                                 | S26, S27 | met   |
 | Multipliers busy in the peak workload         | 100%               | 100%                                 | S26, S27 | met   |
 | Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | S27, S26 | met   |
-| Array static IR drop                          | 1.4% (array share) | 1.06% VDD, 1.15% VSS (166.5 mW)      | S27     | met    |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.43% on tile (3,1), VSS             | C3      | met    |
+| Array static IR drop                          | 1.4% (array share) | 1.06% VDD, 1.15% VSS (166.5 mW); 1.08%, 1.17% with tiles at 21.61 mW | S27, P2 | met |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.43% on tile (3,1), VSS; 1.48% with tiles at 21.61 mW | C3, P2 | met |
 | Arrival spread at the eight tile clock pins   | 20 ps              | 3.3 ps at SS, extracted              | A13     | met    |
 | Skew between adjacent tiles' mesh registers   | 100 ps             | 40.9 ps at SS (flat, 20 links)       | C3      | met    |
 | Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C3      | met    |
@@ -100,9 +104,13 @@ PASS. The own checks are listed below.
 | `check-scan`        | shift simulation through the 4 tile and 9 array chains              | every bit         |
 | `check-ir-sum`      | array drop plus scaled tile drop, times 1.25, on every tile         | 3% per rail       |
 | `reset-x`           | four-state simulation, no control output unknown after reset        | no X or Z         |
+| `check-tile-power`  | `macro_mw.cgra_tile` of `signoff/array.toml` against the tile's sign-off power, before the array's sign-off | 1%  |
 
 `make check-cases` runs each check on a bad input under `tests/cases/`,
-which it must fail.
+which it must fail (9 cases, the tile power figure and the grid
+datasheet's table among them). `make doc-ir-table` writes section 7 of
+`doc/power_grid.rst` (`doc/power_grid_instances.inc`) from the IR sum and
+both sign-off reports.
 
 `make release` runs `signoff run --release` on both levels after
 `make signoff`, each into its own folder under `build/signoff/release/`.
@@ -133,11 +141,11 @@ package `rumur`). The ASAP7 platform is read in place from
 | Folder         | Contents                                                       |
 |----------------|----------------------------------------------------------------|
 | `rtl/`         | SystemVerilog RTL, one module per file                         |
-| `tb/`          | self-checking array testbench, reference model, tile testbench |
+| `tb/`          | locked testbenches, reference model, and `pending` (open items) |
 | `model/`       | Murphi models of the link, epoch and reload protocol           |
 | `constraints/` | SDC by level and mode                                          |
 | `flow/`        | Yosys and OpenROAD scripts, one per stage, and hand-off views  |
-| `signoff/`     | sign-off configurations, locked limits and open items          |
+| `signoff/`     | sign-off configurations and locked limits                      |
 | `doc/`         | plan, interface, integration notes, grid, workload, reviews    |
 | `runs/`        | runs table and run records                                     |
 | `scripts/`     | the project's own checks                                       |
@@ -170,7 +178,9 @@ Closed:
   own figure now bounds propagated toggles and stays within 3% of it, and
   both read the workload's steady window between the bench's figures
   `steady_start_ns` and `steady_end_ns` (run P1). The array's `macro_mw`
-  is 20.10 mW, sign-off's figure on the routed T9 tile.
+  is 21.61 mW, the power of the tile's sign-off S26 (run P2), and
+  `check-tile-power` stops the array's sign-off when the two differ by
+  more than 1%.
 - Tile clock tree with balanced levels and 20 um leaf clusters: every edge
   band keeps its offset from the mean arrival at every corner after
   routing (runs T9 and T10), where T7's credit counters sat 36 ps early at
@@ -229,25 +239,36 @@ Closed:
   flow of another `make signoff` (836 s at `b48c8f8` beside C2's tile
   route).
 
-Open:
-- The array's hold margin is thin: +1.2 ps at FF in S27, with one
-  endpoint at +1.1 ps in the flow (`u_ingress.g_lane[3].u_lane.flit_out[23]`
-  SI) that neither a threshold swap nor a clock swap reaches. The outcome
-  of a run moves by a few picoseconds: the tile flow gives one of two
-  results on the same inputs (T12 and T14 against T13, differing from the
-  routing stage's repair on, cause not traced), and on T13's views the
-  array (A11) missed by 0.8 ps until the ECO's clock swaps (run C2).
-- The array's own cells are 18,086 on the global routes (A13), about
-  4,000 above the plan: logic 12,817, hold 2,327, electrical repair
-  1,481, clock tree 1,033 and lockup latches 428. Most hold buffers sit
-  on scan steps between flops of different clock nets
-  (`runs/c2_clean_signoff.rst`, section 6). Chains grouped by clock net
-  brought the array to 16,080 cells with 596 hold buffers and 52 lockup
-  latches on the global routes (probe A12), but left one sideband hold
-  endpoint at -0.4 ps after the ECO, so the change is not in the flow
-  (`runs/c3_release.rst`, section 5).
-- The tile ECO's detailed route with the untouched wires kept stops on a
-  scan enable pin without an access point (DRT-1231) in every run so far
-  (T7, T9, T10, T11E). The ECOs of T11, T12 and T13 stopped at threshold
-  swaps, which are applied without routing, so the route did not run.
+- ECO delay cells on the tile: hold endpoints that the threshold swaps
+  leave under the margin get delay cells, and only the nets that they cut
+  are routed, the swaps being applied as master swaps that keep every
+  wire. On T14 (run E3T) two BUFx2 on west mesh outputs routed with 0
+  markers, and sign-off S31 gives SIGNOFF PASS with 29 checks (setup
+  +6.1 ps at SS, hold +4.4 ps at FF). Every earlier ECO route that stopped
+  on DRT-1231 had started from a database in which the resizer's swaps
+  had taken the scan enable and clock wires of untouched registers; the
+  failing pin itself was not reproduced (`runs/e3_eco_delay_cells.rst`).
+- Open items stand in `tb/pending`, the one list that `signoff` reads
+  (the lock allows any row there); `signoff/pending` is gone.
 
+Open (each item is a row of `tb/pending`):
+- Release 1.1 is not built. The changes since release 1.0 (array scan
+  chains grouped by clock net, the deterministic mirroring pass, the
+  routing stage's locked legalization, ECO delay cells) have run stage by
+  stage, not in one clean `make signoff`, and `runs/signoff.csv` still
+  holds release 1.0's area and wire figures, which the array's `record`
+  check compares against (S30 on A14 failed only there).
+- Array own cells: 15,673 on A14 (logic 12,817, hold 681, electrical
+  repair 1,102, clock tree 1,027, lockup latches 46) against at most
+  16,000, and 18,086 in release 1.0 (A13). A14 ran on release 1.0's tile
+  views outside make (`runs/a14_array_own_cells.rst`).
+- Array hold margin: release 1.0 reads +1.2 ps at FF (S27), one endpoint
+  at +1.1 ps (`u_ingress.g_lane[3].u_lane.flit_out[23]` SI) that no swap
+  reaches; A14 reads +3.1 ps (S30). The array ECO's delay cell for that
+  endpoint is placed, but its route with the other wires kept has not
+  ended with 0 markers (`runs/e3_eco_delay_cells.rst`).
+- Repeatable runs: the tile's two outcomes came from `optimize_mirroring`,
+  whose order follows memory addresses (run R1); both levels now mirror
+  by a pass in database order. Two runs of every stage of both levels
+  from the same checkpoint have not yet been compared on the current
+  flow.
