@@ -68,30 +68,43 @@ proc lock_kept {kept stuck} {
 }
 
 # Legalization, with the largest moves and their groups written to a file.
-# Given the cells from before a round, those that kept their cell are
+# Given the cells from before a round, those that kept their width are
 # locked. (T11 took the list after the round's repair, locked the new cells
 # too and left three of them on top of others, which the router could not
 # mend and the database could not be written.) A cell that then can't be
-# placed (DPL-0017, T16: a resized flop of the west input band with no
-# free site beside it) frees the kept cells within 10 um of it, twice that
-# each time it fails again, and the legalization is repeated from the
-# positions before it. Freeing the cells around every change instead left
-# 307 of 60,000 locked and let the legalizer pack T16's crossbar whole.
+# placed (DPL-0017, T16: resized flops with no free site beside them)
+# frees the kept cells within 10 um of it, twice that each time it fails
+# again, and the legalization is repeated from the positions before it.
+# Freeing the cells around every change instead left 307 of 60,000 locked
+# and let the legalizer pack T16's crossbar whole.
 proc legalize_and_report {file {keep {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set where {}
   set orient {}
   set kept {}
+  # A cell that kept its width (a threshold swap, a pin swap) keeps its
+  # site too. Cells that grew have no room among locked neighbours, so the
+  # kept cells within 5 um of each are free from the start.
+  set db    [ord::get_db]
+  set stuck {}
   foreach inst [$block getInsts] {
-    dict set where [$inst getName] [$inst getLocation]
-    dict set orient [$inst getName] [$inst getOrient]
-    if {[dict size $keep] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict exists $keep [$inst getName]] && [dict get $keep [$inst getName]] eq [[$inst getMaster] getName]} {
+    set name [$inst getName]
+    dict set where $name [$inst getLocation]
+    dict set orient $name [$inst getOrient]
+    if {![dict size $keep] || [$inst getPlacementStatus] ne "PLACED" || ![dict exists $keep $name]} {
+      continue
+    }
+    set width [[$db findMaster [dict get $keep $name]] getWidth]
+    if {[[$inst getMaster] getWidth] == $width} {
       lappend kept $inst
+    } elseif {[[$inst getMaster] getWidth] > $width} {
+      dict set stuck $name 5
     }
   }
-  set stuck {}
+  if {[dict size $keep]} {
+    puts "legalization: [llength $kept] cells kept their site, [dict size $stuck] grew"
+  }
   for {set attempt 1} {$attempt <= 12} {incr attempt} {
     set locked [lock_kept $kept $stuck]
     utl::teeStringBegin
@@ -109,7 +122,7 @@ proc legalize_and_report {file {keep {}}} {
     if {$name eq "" || [$block findInst $name] eq "NULL"} {
       error "legalization failed, no cell named: $message"
     }
-    dict set stuck $name [expr {[dict exists $stuck $name] ? 2 * [dict get $stuck $name] : 10}]
+    dict set stuck $name [expr {[dict exists $stuck $name] ? 2 * max(5, [dict get $stuck $name]) : 10}]
     puts "legalization: attempt $attempt could not place $name, [dict get $stuck $name] um around it freed"
     foreach inst [$block getInsts] {
       if {[dict exists $where [$inst getName]]} {
