@@ -4,7 +4,6 @@
 
 source flow/array/load.tcl
 source flow/array/scan.tcl
-source flow/common/mirror.tcl
 
 read_array_views
 read_db $build/4_place.odb
@@ -758,7 +757,7 @@ stage_time "hold repair"
 global_connect
 
 detailed_placement
-mirror_cells
+optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
-source flow/common/mirror.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_cell_views
@@ -37,7 +36,7 @@ stage_time "repair_timing"
 # ----------------------------------------------------------------------------
 global_connect
 detailed_placement
-mirror_cells
+optimize_mirroring
 check_placement -verbose
 stage_time "legal placement"
 

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
-source flow/common/mirror.tcl
 set tile_dir $::env(TILE_DIR)
 source flow/common/scan_stitch.tcl
 
@@ -370,7 +369,7 @@ stage_time "second setup repair"
 # ----------------------------------------------------------------------------
 global_connect
 detailed_placement
-mirror_cells
+optimize_mirroring
 check_placement -verbose
 stage_time "legal placement"
 

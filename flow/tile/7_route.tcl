@@ -35,104 +35,27 @@ proc before_round {} {
   return $cells
 }
 
-# Locks the kept cells except those within the radius (um) of a cell that
-# could not be placed, and returns them.
-proc lock_kept {kept stuck} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set boxes {}
-  dict for {name radius} $stuck {
-    set inst  [$block findInst $name]
-    set reach [expr {int($radius * $dbu)}]
-    set box   [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  set locked {}
-  foreach inst $kept {
-    lassign [$inst getLocation] x y
-    set free 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set free 1
-        break
-      }
-    }
-    if {!$free} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-
 # Legalization, with the largest moves and their groups written to a file.
-# Given the cells from before a round, those that kept their width are
+# Given the cells from before a round, those that kept their cell are
 # locked. (T11 took the list after the round's repair, locked the new cells
 # too and left three of them on top of others, which the router could not
-# mend and the database could not be written.) A cell that then can't be
-# placed (DPL-0017, T16: resized flops with no free site beside them)
-# frees the kept cells within 10 um of it, twice that each time it fails
-# again, and the legalization is repeated from the positions before it.
-# Freeing the cells around every change instead left 307 of 60,000 locked
-# and let the legalizer pack T16's crossbar whole.
+# mend and the database could not be written.)
 proc legalize_and_report {file {keep {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set where {}
-  set orient {}
-  set kept {}
-  # A cell that kept its width (a threshold swap, a pin swap) keeps its
-  # site too. Cells that grew have no room among locked neighbours, so the
-  # kept cells within 5 um of each are free from the start.
-  set db    [ord::get_db]
-  set stuck {}
+  set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set where $name [$inst getLocation]
-    dict set orient $name [$inst getOrient]
-    if {![dict size $keep] || [$inst getPlacementStatus] ne "PLACED" || ![dict exists $keep $name]} {
-      continue
-    }
-    set width [[$db findMaster [dict get $keep $name]] getWidth]
-    if {[[$inst getMaster] getWidth] == $width} {
-      lappend kept $inst
-    } elseif {[[$inst getMaster] getWidth] > $width} {
-      dict set stuck $name 5
+    dict set where [$inst getName] [$inst getLocation]
+    if {[dict size $keep] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict exists $keep [$inst getName]] && [dict get $keep [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {[dict size $keep]} {
-    puts "legalization: [llength $kept] cells kept their site, [dict size $stuck] grew"
-  }
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
-    set locked [lock_kept $kept $stuck]
-    utl::teeStringBegin
-    set failed [catch {detailed_placement} message]
-    set log [utl::teeStringEnd]
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    if {!$failed} {
-      puts [format "legalization: %d cells locked, attempt %d" [llength $locked] $attempt]
-      break
-    }
-    set named [regexp -all -inline {cannot place instance (\S+)\.} $log]
-    set name  [lindex $named end]
-    if {$name eq "" || [$block findInst $name] eq "NULL"} {
-      error "legalization failed, no cell named: $message"
-    }
-    dict set stuck $name [expr {[dict exists $stuck $name] ? 2 * max(5, [dict get $stuck $name]) : 10}]
-    puts "legalization: attempt $attempt could not place $name, [dict get $stuck $name] um around it freed"
-    foreach inst [$block getInsts] {
-      if {[dict exists $where [$inst getName]]} {
-        $inst setOrient [dict get $orient [$inst getName]]
-        $inst setLocation {*}[dict get $where [$inst getName]]
-      }
-    }
-  }
-  if {$failed} {
-    error "legalization failed after 12 attempts: $message"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   # An overlap left by the legalizer stops the stage here.
   check_placement -verbose
@@ -180,7 +103,6 @@ report_timing_summary $reports/7_route_timing_global.txt
 # that hold buffers slowed, and the last hold pass mends what that sizing
 # broke without creating setup violations.
 global_route -start_incremental
-set kept [before_round]
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 15 -repair_tns 100
@@ -201,13 +123,7 @@ unset_dont_use $slvt_cells
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 adopt_cells
-
-# The cells that stood before the repair are locked while it is legalized.
-# Unlocked, a region that can't take one new cell near where it stands is
-# packed whole by a far worse method: the crossbar region of T15 moved
-# 8,319 cells by more than 2 um and grew the wire length by 32%, and band1
-# of T14 moved 1,257 cells by up to 25.6 um.
-legalize_and_report $reports/7_route_moves.txt $kept
+legalize_and_report $reports/7_route_moves.txt
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
 stage_time "repair"
 
