@@ -172,7 +172,11 @@ shows at once. ``scripts/design_hash.tcl`` joins the stage's stamp in
 ``mk/tile.mk``. The routing commands are unchanged. The placement and
 clock tree stages (and the array's placement and clock stages, which also
 call ``optimize_mirroring``) are unchanged by R1, so a tile build can
-still take either outcome until they are.
+still take either outcome until they are. A mirroring pass in database
+order was tried in their place (runs T15 and T16,
+``t15_tile_legalization.rst``): it repeats, but on this tile it led the
+routing stage's legalization to pack the crossbar region whole, so it
+was taken out again.
 
 7. Other stages
 ===============
