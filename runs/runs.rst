@@ -51,6 +51,10 @@ A14    array   ECO GDS     6      +66.2  0         +3.1     0         0      -- 
 A14B   array   global      6      +30.0  0         +5.2     0         --     --        15,478   ``a14_array_own_cells.rst``
                route
 A15    array   ECO route   6      +63.1  0         +3.0     0         0      --        15,472   ``a14_array_own_cells.rst``
+T15    tile    global      6      --     --        --       --        --     --        --       ``t15_tile_legalization.rst``
+                route
+T16    tile    global      6      --     --        --       --        --     --        --       ``t15_tile_legalization.rst``
+                route
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -95,7 +99,11 @@ larger hold margin behind the tile outputs, on release 1.0's tile views,
 and gives its ECO's extracted figures (hold at FF). A14B is A14's
 placement with larger leaf clusters in the clock tree, stopped at the
 global routes. A15 adds the scan sweep from each group's nearer end to
-A14B and gives its ECO's figures.
+A14B and gives its ECO's figures. T15 is the tile with a mirroring pass
+in database order, whose routing stage packed the crossbar region whole
+and was stopped in the incremental global route, and T16 (with T16b to
+T16d) the same stage with the old cells locked in four ways, each
+stopped at its legalization; neither reached a timing report.
 
 The sign-off runs are listed below, each with every check of
 ``signoff run``. ``runs/signoff.csv`` holds the figures of runs S18 (tile)
