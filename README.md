@@ -253,9 +253,9 @@ Closed:
 
 Open (each item is a row of `tb/pending`):
 - Release 1.1 is not built. The changes since release 1.0 (array scan
-  chains grouped by clock net, the deterministic mirroring pass, the
-  routing stage's locked legalization, ECO delay cells) have run stage by
-  stage, not in one clean `make signoff`, and `runs/signoff.csv` still
+  chains grouped by clock net, the fanout bound and the hold margin behind
+  tile outputs, tile ECO delay cells) have run stage by stage, not in one
+  clean `make signoff`, and `runs/signoff.csv` still
   holds release 1.0's area and wire figures, which the array's `record`
   check compares against (S30 on A14 failed only there).
 - Array own cells: 15,673 on A14 (logic 12,817, hold 681, electrical
@@ -268,7 +268,9 @@ Open (each item is a row of `tb/pending`):
   endpoint is placed, but its route with the other wires kept has not
   ended with 0 markers (`runs/e3_eco_delay_cells.rst`).
 - Repeatable runs: the tile's two outcomes came from `optimize_mirroring`,
-  whose order follows memory addresses (run R1); both levels now mirror
-  by a pass in database order. Two runs of every stage of both levels
-  from the same checkpoint have not yet been compared on the current
-  flow.
+  whose order follows memory addresses (run R1). The routing stage itself
+  repeats exactly. A mirroring pass in database order repeats too, but on
+  this tile it led the routing stage's legalization to pack the crossbar
+  region whole (T15, wire length +32%), and locking the old cells did not
+  prevent it (T16), so the flow keeps `optimize_mirroring` until the
+  legalization is safe (`runs/t15_tile_legalization.rst`).
