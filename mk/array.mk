@@ -23,7 +23,7 @@ ARRAY_CTS_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_CLOCK_BUFFER 
 ARRAY_ROUTE_VARS     := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_SLEW_MARGIN \
                         ARRAY_SETUP_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_TILE_HOLD_SHIFT ARRAY_HOLD_BUFFER_PERCENT
 ARRAY_ECO_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ECO_HOLD_MARGIN ARRAY_ECO_SETUP_MARGIN ARRAY_ECO_SLEW_LIMIT \
-                        ARRAY_ECO_CLOCK_REGISTERS
+                        ARRAY_ECO_CLOCK_REGISTERS ARRAY_ECO_DELAY_CELL ARRAY_ECO_DELAY_CELLS ARRAY_ECO_DELAY_ROOM
 
 # $(call array_settings,VARIABLES): the names and values for a stage hash
 array_settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -109,8 +109,9 @@ $(ARRAY_BUILD)/6_route.odb: $(ARRAY_STAMPS)/6_route | $(ARRAY_BUILD)/6_global_ro
 	$(call array_corners,6_route)
 
 # Hold is repaired once more on the extracted wires, by threshold swaps that
-# keep every routed wire. Extraction drops the router's patches, so it runs
-# in a session of its own that writes only the SPEF.
+# keep every routed wire, and by delay cells where no swap is left, whose
+# nets alone are then routed. Extraction drops the router's patches, so it
+# runs in sessions of its own that write only the SPEF.
 $(ARRAY_STAMPS)/6_extract: $(ARRAY_STAMPS)/6_route FORCE
 	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/6_extract.tcl $(ARRAY_COMMON)
 
@@ -121,13 +122,26 @@ $(ARRAY_STAMPS)/6_eco: $(ARRAY_STAMPS)/6_extract FORCE
 	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_ECO_VARS))" $< flow/array/6_eco.tcl flow/array/eco_reports.tcl \
 	  $(ARRAY_COMMON) constraints/array.sdc
 
-$(ARRAY_BUILD)/6_eco.odb: $(ARRAY_STAMPS)/6_eco | $(ARRAY_BUILD)/6_route.spef
+$(ARRAY_BUILD)/6_eco_placed.odb: $(ARRAY_STAMPS)/6_eco | $(ARRAY_BUILD)/6_route.spef
 	$(call array_corners,6_eco)
 
-$(ARRAY_STAMPS)/7_finish: $(ARRAY_STAMPS)/6_eco FORCE
+$(ARRAY_STAMPS)/6_eco_route: $(ARRAY_STAMPS)/6_eco FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) ARRAY_ROUTE_ITERATIONS=$(ARRAY_ROUTE_ITERATIONS)" $< flow/array/eco_route.tcl $(ARRAY_COMMON)
+
+$(ARRAY_BUILD)/6_eco.odb: $(ARRAY_STAMPS)/6_eco_route | $(ARRAY_BUILD)/6_eco_placed.odb
+	$(call array_openroad,eco_route)
+
+$(ARRAY_STAMPS)/6_eco_timing: $(ARRAY_STAMPS)/6_eco_route FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ECO_HOLD_MARGIN)" $< \
+	  flow/array/eco_timing.tcl flow/array/eco_reports.tcl $(ARRAY_COMMON) constraints/array.sdc
+
+$(ARRAY_BUILD)/reports/6_eco_routed.txt: $(ARRAY_STAMPS)/6_eco_timing | $(ARRAY_BUILD)/6_eco.odb
+	$(call array_corners,eco_timing)
+
+$(ARRAY_STAMPS)/7_finish: $(ARRAY_STAMPS)/6_eco_route FORCE
 	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/7_finish.tcl $(ARRAY_COMMON)
 
-$(ARRAY_BUILD)/7_final.odb: $(ARRAY_STAMPS)/7_finish | $(ARRAY_BUILD)/6_eco.odb
+$(ARRAY_BUILD)/7_final.odb: $(ARRAY_STAMPS)/7_finish | $(ARRAY_BUILD)/6_eco.odb $(ARRAY_BUILD)/reports/6_eco_routed.txt
 	$(call array_openroad,7_finish)
 
 $(ARRAY_BUILD)/7_final.def $(ARRAY_BUILD)/7_final.v: $(ARRAY_BUILD)/7_final.odb ;
@@ -192,7 +206,7 @@ array-cells: ## the array's own cells by class (logic, scan, clock tree, hold, r
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-global-route array-route array-finish array-gds \
+.PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-global-route array-route array-eco array-finish array-gds \
         array-image array-final array-ir array-early array-check array-cells
 
 array: array-gds ## cgra_array from synthesis to the merged GDS
@@ -210,6 +224,8 @@ array-cts: $(ARRAY_BUILD)/5_cts.odb ## clock trunks and trees, setup and hold re
 array-global-route: $(ARRAY_BUILD)/6_global_route.odb ## global routing and repair on the global routes
 
 array-route: $(ARRAY_BUILD)/6_route.odb ## detailed routing
+
+array-eco: $(ARRAY_BUILD)/reports/6_eco_routed.txt ## hold ECO on the extracted wires, its delay cells routed and timed
 
 array-finish: $(ARRAY_BUILD)/7_final.odb ## filler cells, final database, DEF and netlist
 

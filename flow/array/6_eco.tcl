@@ -314,6 +314,97 @@ puts "eco: [llength $clock_swaps] clock buffer swaps"
 stage_time "clock swaps"
 
 # ----------------------------------------------------------------------------
+# Delay cells for endpoints left
+# ----------------------------------------------------------------------------
+# An endpoint that neither swap kind brings to the margin gets delay cells
+# on its own pin, one at a time, placed at its register. In A13 the one
+# endpoint left was a scan input whose path (scan_in[2], a delay cell and
+# an input buffer) was already at the slowest flavour. A cell is added only
+# while the setup slack through the pin at SS keeps the margin plus
+# ARRAY_ECO_DELAY_ROOM ps, the most that one delay cell adds there. The new
+# net has no parasitics until it is routed, so its hold estimate is low.
+set delay_cell [get_lib_cells $::env(ARRAY_ECO_DELAY_CELL)]
+set room_limit [expr {($setup_margin + $::env(ARRAY_ECO_DELAY_ROOM)) * 1e-12}]
+set dbu        [$block getDbUnitsPerMicron]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+if {[llength $left]} {
+  unset_dont_use $delay_cell
+  global_route -start_incremental
+}
+set still_left {}
+set delays 0
+foreach entry $left {
+  set endpoint [lindex $entry 0]
+  set pin      [get_pins $endpoint]
+  set register [[sta::sta_to_db_pin $pin] getInst]
+  for {set count 0} {$count < $::env(ARRAY_ECO_DELAY_CELLS)} {incr count} {
+    set slack [[hold_end $pin] slack]
+    if {$slack >= $hold_limit} {
+      break
+    }
+    set room [find_timing_paths -path_delay max -through $pin -scenes SS]
+    if {[llength $room] && [[lindex $room 0] slack] < $room_limit} {
+      break
+    }
+    lassign [$register getLocation] x y
+    insert_buffer -buffer_cell [lindex $delay_cell 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_delay_$delays -net_name eco_delay_net_$delays
+    incr delays
+  }
+  set slack [[hold_end $pin] slack]
+  puts [format "eco: %s at %.1f ps after %d delay cells" $endpoint [expr {$slack * 1e12}] $count]
+  if {$slack < $hold_limit} {
+    lappend still_left [list $endpoint $slack]
+  }
+}
+set left $still_left
+
+# Only the new cells move in legalization, so every other wire stays valid.
+set nets_rerouted 0
+if {$delays} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach net [$block getNets] {
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    if {[dict exists $nets_before [$net getName]] && [dict get $nets_before [$net getName]] eq $pins} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr nets_rerouted
+  }
+  global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+}
+set_dont_use $delay_cell
+puts "eco: $delays delay cells, $nets_rerouted nets to route"
+stage_time "delay cells"
+
+# ----------------------------------------------------------------------------
 # Reports and database
 # ----------------------------------------------------------------------------
 set file [open $reports/6_eco_swaps.txt w]
@@ -330,10 +421,16 @@ foreach entry $left {
 close $file
 puts "eco: [llength $swaps] threshold swaps, [llength $left] endpoints left under $hold_margin ps"
 
+set file [open $reports/6_eco_changes.txt w]
+puts $file [format "cells_swapped    %8d" [llength $swaps]]
+puts $file [format "cells_added      %8d" $delays]
+puts $file [format "nets_rerouted    %8d" $nets_rerouted]
+close $file
+
 report_corner_slacks $reports/6_eco_after.txt $hold_margin
 report_hold_endpoints $reports/6_eco_hold_after.txt FF 10
 report_timing_summary $reports/6_eco_timing.txt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $reports/6_eco_hold_paths.txt
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout capacitance slew} > $reports/6_eco_setup_paths.txt
 
-write_checkpoint $build/6_eco.odb
+write_checkpoint $build/6_eco_placed.odb
