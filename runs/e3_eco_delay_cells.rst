@@ -1,0 +1,318 @@
+.. ===========================================================================
+.. e3_eco_delay_cells.rst : ECO delay cells routed on the tile and array
+.. ===========================================================================
+
+==========================================================
+E3: ECO delay cells routed on the release tile and array
+==========================================================
+
+1. Setting
+==========
+
+Release 1.0 (run C3) ended both timing ECOs with swaps alone. The tile's
+ECO on T14 made 8 threshold swaps and signed off at +3.3 ps hold at FF
+(S26). The array's ECO on A13 made 16 swaps and left
+``u_ingress.g_lane[3].u_lane.flit_out[23]$_DFF_P_/SI`` at +1.1 ps, which
+sign-off S27 read as +1.2 ps, because no slower flavour was left on its
+path and no clock buffer served it alone. An added cell must be routed,
+and every ECO route of the tile so far (T7, T9, T10E, T11E) stopped on
+DRT-1231 at a scan enable pin. Run E3 finds what those routes had in
+common, lets both ECO stages insert delay cells and route only their
+nets, and signs off the result of each level.
+
+Every run of this record starts from the databases of run C3, read from
+its build folder and never written there. Every router run used 8
+threads through the shared slot queue.
+
+2. DRT-1231 on the tile
+=======================
+
+2.1 What the earlier routes shared
+----------------------------------
+
+The ECO's threshold swaps are made by ``repair_timing -sequence vt_swap``,
+and each swap takes the wires of every net on the swapped cell. On T14
+the 8 swaps took 27 wires (``eco_repair.odb`` of C3), and two of the
+swapped cells are switch registers (``u_switch.end_quiet[1]``,
+``u_switch.through_mask[17]``). Their scan enable and clock nets lost
+their wires with them, although no pin of those nets changed.
+
+The four nets that reach untouched registers are listed below.
+
+=================================  ====  ===================================
+Net without a wire                 Pins  Loads
+=================================  ====  ===================================
+``fanout_52583_0_137_net``         10    9 SE pins, switch and PE 3
+``fanout_52583_0_493_net``         17    16 SE pins, PE 1 slot registers
+``clknet_leaf_131_core_clk_regs``  18    17 register clocks
+``clknet_leaf_185_core_clk_regs``  17    16 register clocks
+=================================  ====  ===================================
+
+Whenever the ECO went past the swaps, its route started from that
+database, so the router had to reconnect every pin of such nets, and
+scan enable pins of untouched registers among them. Each route that
+stopped (T7, T9, T10E, T11E) named a scan enable pin of a PE register
+that the ECO had not touched, and the open nets of sign-off S7 (T11)
+included ``fanout_52583_0_137_net`` itself. In T8 the named pin's own net
+(``net4204``) still had its wire, and destroying it let the route
+finish, so the named net itself need not be without a wire. Clearing one
+net, or every net within 3 um, only moved the error to another such pin.
+
+2.2 Reproduction on T14
+-----------------------
+
+Two probes ran ``detailed_route`` with the other wires kept (log
+``build/repro``, not committed):
+
+=====  ==========================================  =======================  ==========
+Probe  Database                                    Nets without a wire      Result
+=====  ==========================================  =======================  ==========
+R1     T14 ECO output, one BUFx2 before the port   2 (the cut net, the      0 markers
+       ``mesh_west_flit_out[23]``                  new net)                 in 989 s
+R2     T14 ``eco_repair.odb`` (8 resizer swaps)    27, among them the       31 markers
+                                                   four nets above          after two
+                                                                            passes
+=====  ==========================================  =======================  ==========
+
+In R1 the new cell was legalized without joining the west band's region,
+so it went 25.9 um north of its driver (``hold4483`` at x 1.188,
+y 63.990 um, the cell at y 89.910 um). The router passes ran 34, 29, 29,
+1 and 0 markers, and the 12 M1 and 17 M2 spacing markers of the first
+passes came from the untouched layout read afresh and were cleared by
+the guide-tile passes. No pin lacked an access point.
+
+In R2 the first pass found 183 markers and the second 31, again without
+DRT-1231, so on T14 the unwired scan enable nets do not by themselves
+leave a pin without an access point.
+
+2.3 What stays open
+-------------------
+
+Neither probe stopped, so the geometry of a pin without an access point
+could not be traced on T14: no pin was named, and the straps, pin shapes
+and neighbours of the earlier pins belong to layouts that are no longer
+kept (T7 to T11). T13 of run C2 came out of the tile flow's other outcome
+(``c3_release.rst``, section 3), the one T11 also took, and its swap
+database (``eco_repair.odb``, 10 swaps, 30 nets without wires) is the
+nearest to the database on which T11's route stopped. A probe on it was
+prepared but found no free slot in time and was not run. The cause of
+DRT-1231 is therefore narrowed to the unwired nets of untouched
+registers, which the fix below no longer creates, and not shown down to
+the pin.
+
+2.4 Fix
+-------
+
+The ECO no longer routes any net that it did not cut. When setup and the
+limits hold after the swaps, the repair stage (``eco.tcl``) adds delay
+cells for hold and writes the swaps and a patch (``eco_patch.txt``: each
+new cell with its master, place, orientation and region, and each changed
+net with its pins). The route stage (``eco_route.tcl``) reads the routed
+tile, applies the swaps by a swap of master, which keeps every wire, then
+creates the cells and nets of the patch, so that only the nets cut by the
+delay cells are without wires, and routes those. The full repair, which
+resizes and buffers, still routes from its own database.
+
+The repair stage also looked for the endpoints under the hold margin with
+the margin in seconds, while ``find_timing_paths`` takes the SDC's
+picoseconds, so it had only ever found endpoints that failed outright.
+
+3. Tile
+=======
+
+3.1 ECO (run E3T)
+-----------------
+
+``make tile-eco TILE_ECO_FROM=build/tile_from`` ran in the project's own
+build folder, with ``build/tile_from`` holding links to T14's routed
+database, SPEF and synthesized netlist, so that make judged none of the
+release's stages. The hold margin is now 5 ps (``mk/eco.mk``). The swaps
+were T14's own 8, after which the flow read +5.4 ps setup and +3.1 ps
+hold, and two endpoints stood under the margin:
+
+::
+
+  eco: 0 slew and load violations, after threshold swaps setup 5.4 ps and hold 3.1 ps
+  eco: 8 threshold swaps, full repair: 0
+  hold: 2 buffers on 2 endpoints left by repair
+  max displacement            1.2 u
+
+Both cells (``BUFx2_ASAP7_75t_R``) went into the west edge band's region,
+one before ``hold4483`` on ``mesh_west_flit_out[23]`` (x 2.160,
+y 63.720 um) and one before ``hold4766`` on ``mesh_west_credit_out``
+(x 1.188, y 86.400 um). The route stage applied the 8 swaps and the
+patch to the routed tile and routed 4 nets:
+
+::
+
+  routing: 8 threshold swaps applied to the routed tile
+  routing: 4 nets of the delay cells to route
+  routing: 0 markers left by the router
+  tile eco: eco_route took 1130 s
+
+The router's passes left 32, 28, 28 and 0 markers. The first three held
+11 M1 and 17 M2 spacing markers in the untouched layout, as in R1, and the
+guide-tile pass cleared them by rewiring nets around them. A comparison of
+every net's wire with C3's ECO output found 19 changed wires besides the
+two new nets: the cut net, 10 data nets and the 6 root nets of the clock
+tree (``core_clk_regs``, ``clknet_0_core_clk_regs`` and the four
+``clknet_2_*_0_core_clk_regs``), which carry the double-spacing rule. The
+clock arrivals moved by up to about 1 ps, which is why the mesh outputs'
+hold at FF fell by 1.2 to 1.6 ps (section 3.2).
+
+3.2 Figures
+-----------
+
+The table gives the extracted timing of the ECO's output, one corner a
+session (``eco_timing.tcl``), for C3 and E3T, and the sign-off of each.
+
+============================  ===========  ===========  ===========  ===========
+Figure                        C3 flow      E3T flow     S26 (T14)    S30 (E3T)
+============================  ===========  ===========  ===========  ===========
+Setup WNS, SS                 +5.5         +6.1         +5.5         +6.1
+Hold WNS, SS                  +30.9        +31.0        +30.9        +31.0
+Setup WNS, TT                 +99.6        +99.6        +99.6        +99.6
+Hold WNS, TT                  +18.3        +18.3        +18.3        +18.3
+Setup WNS, FF                 +147.1       +148.8       +147.1       +148.8
+Hold WNS, FF                  +3.3         +4.4         +3.3         +4.4
+Cells added                   0            2            --           --
+Nets routed                   0            4            --           --
+Router markers                0            0            0            0
+Placed cells                  60,572       60,574       60,572       60,574
+============================  ===========  ===========  ===========  ===========
+
+Slacks are in ps. The worst hold endpoint at FF is now
+``mesh_north_flit_out[1]`` (+4.4 ps), and the two padded outputs are no
+longer among the five worst (+5.4 ps and better).
+
+Sign-off S30 (``signoff run signoff/tile.toml --out build/signoff_d_tile
+-D tile_dir=build/tile_eco -D from_dir=build/tile_from``, 16:12 to
+16:28, slot of 14 GB) passed every check that applies, ``frozen``,
+``lvs``, ``drc`` and ``routing`` among them:
+
+::
+
+  figures: ... power_mw=21.607 period_ns=0.943 setup_slack_ns=0.006134 hold_slack_ns=0.004424 ...
+  SIGNOFF PASS tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Its frozen figures against T14's routed database are 2 cells added, 8
+resized (the swaps), none moved or removed, and 26 nets rerouted. Hold in
+mode ``shift`` at FF is +11.2 ps (S26 +11.1 ps). The drop stays at 0.62%
+and the power at 21.61 mW.
+
+4. Array
+========
+
+4.1 ECO (run E3A)
+-----------------
+
+The array's ECO stage (``6_eco.tcl``) keeps its swaps and adds delay
+cells for an endpoint that neither swap kind lifts to the margin, on the
+endpoint's own pin and at its register, while the setup slack through the
+pin at SS keeps the margin plus 40 ps. It writes ``6_eco_placed.odb``, in
+which only the nets cut by the delay cells lack wires, and the new route
+stage (``eco_route.tcl``) routes them with every other wire kept and
+stops on any marker or on any other net without a wire. A session of its
+own (``eco_timing.tcl``) extracts the routed result and reports its
+slacks, and ``7_finish.tcl`` reads the routed ``6_eco.odb`` as before.
+
+The stages ran by hand on a copy of A13's ``6_route.odb`` and
+``6_route.spef`` in ``build/array_e3``, with the environment that
+``mk/array.mk`` sets and C3's tile views. ``make array-eco`` was only
+checked with ``make -n``, because make would have rebuilt the array from
+synthesis in a folder without C3's stamps.
+
+On A13 the swaps were C3's own 16, and the one endpoint left took one
+``HB1xp67_ASAP7_75t_R``, which legalization moved by 0.2 um:
+
+::
+
+  eco: 16 hold endpoints under 3 ps
+  eco: 0 clock buffer swaps
+  eco: u_ingress.g_lane[3].u_lane.flit_out[23]$_DFF_P_/SI at 3.9 ps after 1 delay cells
+  eco: 1 delay cells, 2 nets to route
+
+The path is ``scan_in[2]``, ``hold3223`` (``HB4xp67_ASAP7_75t_R``) and
+``input1915`` (``BUFx4_ASAP7_75t_R``) into the SI pin, all at the slowest
+flavour already. The cell went between ``input1915`` and the SI pin. The
+estimate of +3.9 ps is low, because the cut net loses its extracted wire
+until it is routed.
+
+The route stage found only the two cut nets without wires, as it must,
+and started at 16:28 in a slot of 12 GB. Its first pass over the array
+took 754 s and found 541 markers in the layout read afresh, almost all
+spacing between existing shapes, where the tile's first pass had found
+28:
+
+::
+
+  eco route: 2 nets without a wire, 2 cut by delay cells
+  [INFO DRT-0199]   Number of violations = 541.
+  Viol/Layer          M1     M2     M3
+  Metal Spacing      149    381      3
+  Short                0      0      2
+  eolKeepOut           0      0      6
+
+Its second pass again covered the whole array (about 14 minutes), and
+the route had not ended when this record was written (16:50). The
+extracted timing, finishing, GDS and sign-off S31 follow it in the same
+job (``array_steps.sh`` in the build folder, logs in ``build/array_e3``
+and ``build/signoff_d_array.log``), so the array's figures after the
+route are not given here.
+
+4.2 Figures
+-----------
+
+The table gives the array's figures that exist: C3's ECO and sign-off,
+and E3A's estimate before routing, with the cut net and the new net
+without parasitics.
+
+============================  ===========  ===========  ===========
+Figure                        C3 flow      S27 (A13)    E3A estimate
+============================  ===========  ===========  ===========
+Setup WNS, SS                 +48.0        +48.0        +48.0
+Hold WNS, SS                  +6.3         +6.3         +6.3
+Setup WNS, TT                 +193.9       +193.9       +193.9
+Hold WNS, TT                  +4.1         +4.1         +4.1
+Setup WNS, FF                 +270.0       +270.0       +270.0
+Hold WNS, FF                  +1.1         +1.2         +3.1
+Hold of flit_out[23] SI, FF   +1.1         +1.2         +3.9
+Cells added                   0            --           1
+Nets to route                 0            --           2
+============================  ===========  ===========  ===========
+
+Slacks are in ps. The worst hold endpoints at FF in the estimate are
+scan inputs of the ingress FIFO and lanes at +3.1 ps, which the swaps
+left as in C3.
+
+5. Failed or not run
+====================
+
+The following was not run or did not pass.
+
+- The array's route, extracted timing, GDS and sign-off S31 had not
+  ended by the end of this record (section 4.1), so the array target
+  (+3 ps at FF in sign-off) is not yet shown.
+- DRT-1231 was not reproduced on T14, and a probe on T13's swap database
+  was not run (section 2.3). The fallback of the tile's route stage
+  (clearing around the named pin, then a full reroute) is kept for the
+  full repair, whose own database still carries the unwired nets of
+  resized and swapped cells, and was not exercised.
+- With the other wires kept, the router still rewires untouched nets
+  around the spacing markers that it finds in the layout read afresh:
+  19 nets on the tile, the clock tree's root nets among them. Holding
+  those wires would need the held nets made special in a session of
+  their own, which was not tried.
+- ``eco_changes.txt`` of the tile still counts the 29 nets whose wires
+  the resizer took in the repair session (``nets_rerouted``), although
+  the route stage routed only the 4 nets of the patch.
+- The make targets of the array's ECO (``make array-eco``, and
+  ``array-final`` through it) were checked with ``make -n`` only, and
+  the stop on an unwired net or a marker in ``eco_route.tcl`` was not
+  shown failing on a bad database.
+- The views of the E3T tile were written, but the array was neither
+  placed nor judged on them. E3A and S31 use C3's tile views and GDS,
+  and the array's ``levels`` check is set to read S26's tile sign-off
+  (copied into ``build/signoff/tile``), not S30.
+- Flat timing, adjacent-tile skew, scan, the IR sum and the other own
+  checks were not run on either level.
