@@ -131,6 +131,23 @@ $(ARRAY_STAMPS)/6_eco_route: $(ARRAY_STAMPS)/6_eco FORCE
 $(ARRAY_BUILD)/6_eco.odb: $(ARRAY_STAMPS)/6_eco_route | $(ARRAY_BUILD)/6_eco_placed.odb
 	$(call array_openroad,eco_route)
 
+# The route stage must stop on a net without a wire that the ECO did not cut
+ARRAY_ECO_CASE := $(ARRAY_BUILD)/cases/eco_route
+
+array-eco-route-case:
+	@rm -rf $(ARRAY_ECO_CASE)
+	@mkdir -p $(ARRAY_ECO_CASE)/reports
+	@cp tests/cases/eco_route/reports/6_eco_changes.txt $(ARRAY_ECO_CASE)/reports/
+	@ARRAY_BUILD=$(ARRAY_ECO_CASE) THREADS=1 $(OPENROAD) -no_init -exit tests/cases/eco_route/make_db.tcl \
+	  > $(ARRAY_ECO_CASE)/make_db.log 2>&1 || { tail -n 20 $(ARRAY_ECO_CASE)/make_db.log; exit 1; }
+	@ARRAY_BUILD=$(ARRAY_ECO_CASE) ARRAY_TILE_LEF=tests/cases/floorplan/tile_stub.lef ARRAY_TILE_LIBS= THREADS=1 \
+	  $(OPENROAD) -no_init -exit flow/array/eco_route.tcl > $(ARRAY_ECO_CASE)/eco_route.log 2>&1 \
+	  && { echo "array-eco-route-case: eco_route.tcl routed a database with an extra unwired net"; exit 1; } || true
+	@grep '^eco route:' $(ARRAY_ECO_CASE)/eco_route.log || true
+	@grep -q 'eco route: 3 nets without a wire against 2 cut by the ECO' $(ARRAY_ECO_CASE)/eco_route.log \
+	  || { echo "array-eco-route-case: FAIL, the extra unwired net was not reported"; exit 1; }
+	@echo "array-eco-route-case: PASS, the route stage stops as it must"
+
 $(ARRAY_STAMPS)/6_eco_timing: $(ARRAY_STAMPS)/6_eco_route FORCE
 	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ECO_HOLD_MARGIN)" $< \
 	  flow/array/eco_timing.tcl flow/array/eco_reports.tcl $(ARRAY_COMMON) constraints/array.sdc
@@ -207,7 +224,7 @@ array-cells: ## the array's own cells by class (logic, scan, clock tree, hold, r
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-global-route array-route array-eco array-finish array-gds \
-        array-image array-final array-ir array-early array-check array-cells
+        array-image array-final array-ir array-early array-check array-cells array-eco-route-case
 
 array: array-gds ## cgra_array from synthesis to the merged GDS
 
