@@ -126,10 +126,16 @@ $(ARRAY_BUILD)/6_eco_placed.odb: $(ARRAY_STAMPS)/6_eco | $(ARRAY_BUILD)/6_route.
 	$(call array_corners,6_eco)
 
 $(ARRAY_STAMPS)/6_eco_route: $(ARRAY_STAMPS)/6_eco FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH) ARRAY_ROUTE_ITERATIONS=$(ARRAY_ROUTE_ITERATIONS)" $< flow/array/eco_route.tcl $(ARRAY_COMMON)
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/eco_route.tcl $(ARRAY_COMMON)
 
-$(ARRAY_BUILD)/6_eco.odb: $(ARRAY_STAMPS)/6_eco_route | $(ARRAY_BUILD)/6_eco_placed.odb
+$(ARRAY_BUILD)/6_eco_routed.odb: $(ARRAY_STAMPS)/6_eco_route | $(ARRAY_BUILD)/6_eco_placed.odb
 	$(call array_openroad,eco_route)
+
+$(ARRAY_STAMPS)/6_eco_restore: $(ARRAY_STAMPS)/6_eco_route FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/eco_restore.tcl $(ARRAY_COMMON)
+
+$(ARRAY_BUILD)/6_eco.odb: $(ARRAY_STAMPS)/6_eco_restore | $(ARRAY_BUILD)/6_eco_routed.odb
+	$(call array_openroad,eco_restore)
 
 # The route stage must stop on a net without a wire that the ECO did not cut
 ARRAY_ECO_CASE := $(ARRAY_BUILD)/cases/eco_route
@@ -148,14 +154,14 @@ array-eco-route-case:
 	  || { echo "array-eco-route-case: FAIL, the extra unwired net was not reported"; exit 1; }
 	@echo "array-eco-route-case: PASS, the route stage stops as it must"
 
-$(ARRAY_STAMPS)/6_eco_timing: $(ARRAY_STAMPS)/6_eco_route FORCE
+$(ARRAY_STAMPS)/6_eco_timing: $(ARRAY_STAMPS)/6_eco_restore FORCE
 	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ECO_HOLD_MARGIN)" $< \
 	  flow/array/eco_timing.tcl flow/array/eco_reports.tcl $(ARRAY_COMMON) constraints/array.sdc
 
 $(ARRAY_BUILD)/reports/6_eco_routed.txt: $(ARRAY_STAMPS)/6_eco_timing | $(ARRAY_BUILD)/6_eco.odb
 	$(call array_corners,eco_timing)
 
-$(ARRAY_STAMPS)/7_finish: $(ARRAY_STAMPS)/6_eco_route FORCE
+$(ARRAY_STAMPS)/7_finish: $(ARRAY_STAMPS)/6_eco_restore FORCE
 	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/7_finish.tcl $(ARRAY_COMMON)
 
 $(ARRAY_BUILD)/7_final.odb: $(ARRAY_STAMPS)/7_finish | $(ARRAY_BUILD)/6_eco.odb $(ARRAY_BUILD)/reports/6_eco_routed.txt
