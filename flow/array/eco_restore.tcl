@@ -104,6 +104,7 @@ set others  0
 if {[llength $routed]} {
   lassign $box x1 y1 x2 y2
   set window [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  puts "eco restore: checked window [lmap edge $window {format %.3f [expr {double($edge) / $dbu}]}] um"
   drt::check_drc -box $window -output_file $reports/6_eco_drc_routed.rpt
   set file [open $reports/6_eco_drc_routed.rpt]
   set text [read $file]
