@@ -123,6 +123,10 @@ if {[llength $routed]} {
       incr others
     }
   }
+  set listed [llength [regexp -all -inline -line {^violation type:} $text]]
+  if {$listed != $markers + $others} {
+    error "eco restore: $listed markers in $reports/6_eco_drc_routed.rpt, [expr {$markers + $others}] with sources"
+  }
   stage_time "markers"
 }
 
