@@ -210,16 +210,17 @@ The array's ECO stage (``6_eco.tcl``) keeps its swaps and adds delay
 cells for an endpoint that neither swap kind lifts to the margin, on the
 endpoint's own pin and at its register, while the setup slack through the
 pin at SS keeps the margin plus 40 ps. It writes ``6_eco_placed.odb``, in
-which only the nets cut by the delay cells lack wires, and the new route
-stage (``eco_route.tcl``) routes them with every other wire kept and
-stops on any marker or on any other net without a wire. A session of its
-own (``eco_timing.tcl``) extracts the routed result and reports its
-slacks, and ``7_finish.tcl`` reads the routed ``6_eco.odb`` as before.
+which only the nets cut by the delay cells lack wires. The route stage
+(``eco_route.tcl``) stops on any other net without a wire and routes the
+cut nets, and the restore stage (``eco_restore.tcl``, section 4.3) puts
+back every other wire and judges the routed nets. A session of its own
+(``eco_timing.tcl``) extracts the routed result and reports its slacks,
+and ``7_finish.tcl`` reads the routed ``6_eco.odb`` as before.
 
 The stages ran by hand on a copy of A13's ``6_route.odb`` and
-``6_route.spef`` in ``build/array_e3``, with the environment that
-``mk/array.mk`` sets and C3's tile views. ``make array-eco`` was only
-checked with ``make -n``, because make would have rebuilt the array from
+``6_route.spef`` in ``build/array_e3``, later ``build/array_d2``, with the
+environment that ``mk/array.mk`` sets and C3's tile views. ``make
+array-eco`` was not run, because make would have rebuilt the array from
 synthesis in a folder without C3's stamps.
 
 On A13 the swaps were C3's own 16, and the one endpoint left took one
@@ -253,63 +254,219 @@ spacing between existing shapes, where the tile's first pass had found
   Short                0      0      2
   eolKeepOut           0      0      6
 
-Its second pass again covered the whole array (about 14 minutes), and
-the route had not ended when this record was written (16:50). The
-extracted timing, finishing, GDS and sign-off S31 follow it in the same
-job (``array_steps.sh`` in the build folder, logs in ``build/array_e3``
-and ``build/signoff_d_array.log``), so the array's figures after the
-route are not given here.
+Its second pass stood at 536 markers at 70% when the job was stopped.
 
-4.2 Figures
+4.2 Markers in the untouched layout
+-----------------------------------
+
+A13's own route ended with 0 markers (``6_route_drc.rpt`` is empty). The
+router's checker (``drt::check_drc``, in eight bands over the die) was
+run on A13's ``6_route.odb`` as written, and on E3A's placed database:
+
+=============================  =======  ====  ====  ====  ====  ====
+Database                       Markers  M1    M2    M3    M4    M6
+=============================  =======  ====  ====  ====  ====  ====
+A13 ``6_route.odb``            241      16    115   96    11    3
+E3A ``6_eco_placed.odb``       246      16    120   96    11    3
+=============================  =======  ====  ====  ====  ====  ====
+
+Every marker of A13 is also in E3A, and the 5 more of E3A lie on two
+nets at x 5.2 to 8.3 um, y 399.0 um, in the west strip. So the markers
+belong to A13's layout as read back, not to the ECO's cell. All but one
+lie in the strips (142 in the west strip, 98 in the east strip) and the
+last on a tile pin at the edge of tile (2,0). Of the 241, 219 name a
+single net, which marks a spacing between two shapes of that net:
+
+::
+
+  violation type: Metal Spacing
+    srcs: net:net1367
+    bbox = (1.7510, 319.2120) - (1.7590, 319.2300) on Layer M2
+
+In the written wires the net has two vias ``VIA23`` 36 nm apart at
+y 319.221 um, whose M2 pads end at x 1.751 and start at x 1.759 um, and an
+M2 segment between them, ``( 1737 319221 ) ( 1773 * )``, which covers that
+gap with its default extension. The checker reports the gap as if the
+segment were not there. Of the 241 markers, 175 lie on such a jog of the
+marked net (a segment shorter than 60 nm, mostly 36 nm, between two via
+pads), 58 more at a via pad of the marked net or beside such a jog, and 8
+elsewhere on M4 and M6. Sign-off's deck passed the same wires in S27.
+
+The two router sessions differ in nothing else that was found. Both read
+the same tile abstract (``rel4_build/tile_eco/final/cgra_tile.lef``),
+take M2 to M7 from the database (``detailed_route`` no longer accepts
+``-bottom_routing_layer`` or ``-top_routing_layer``), use no block vias
+(``Number of DEF vias: 0``) and run with the same options, and
+``6_route.tcl`` writes ``6_route.odb`` straight after the route, changing
+no wire before it (``check_supplies`` only reads). The markers therefore
+come from the router reading its own short jogs back from the database,
+which its repair passes then try to clear by rewiring the nets around
+them.
+
+4.3 Fix
+-------
+
+The route stage now stops after the fewest passes that the router
+accepts (``-droute_end_iter 1`` gives two) and writes
+``6_eco_routed.odb``. A new stage, ``eco_restore.tcl``, opens
+``6_eco_placed.odb`` as a second database beside it, gives every routed
+net that the ECO did not cut its wire back from there (the raw wire data
+is copied, and both databases share the technology and the object order),
+and compares each such wire with the placed database, stopping on any
+difference. The router's checker then judges the cut nets against the
+wires put back, in a window 2 um around their points, and the stage stops
+on any marker of which a cut net is a source. Markers between held wires
+in the window are counted but do not stop it. The result is
+``6_eco.odb``, which ``eco_timing.tcl`` and ``7_finish.tcl`` read as
+before.
+
+The stop on an unwired net was shown failing on a made-up database
+(``tests/cases/eco_route``, ``make array-eco-route-case``, 20 s): its
+delay cell cuts one net, and a third net has lost its wire.
+
+::
+
+  eco route: 3 nets without a wire, 2 cut by delay cells
+  Error: eco_route.tcl, 38 eco route: 3 nets without a wire against 2 cut by the ECO: net_drive eco_delay_net_0 net_side
+  array-eco-route-case: PASS, the route stage stops as it must
+
+The marker stop of ``eco_restore.tcl`` was seen failing once, on A13
+itself with ``net1367`` and ``net2500`` named as routed nets (4 markers on
+them, 110 between held wires in the window).
+
+4.4 Route (run E3A)
+-------------------
+
+The fixed stages ran by hand in ``build/array_d2`` on the same
+``6_eco_placed.odb``, with the environment of ``mk/array.mk`` and C3's
+tile views, each in a slot of the shared queue. The route started at
+17:40 and took 1,548 s, and its two passes left 541 and 531 markers, none
+of them on a cut net:
+
+::
+
+  eco route: 2 nets without a wire, 2 cut by delay cells
+  [INFO DRT-0199]   Number of violations = 541.
+  [INFO DRT-0199]   Number of violations = 531.
+  eco route: 531 markers in the router's last pass, 0 nets without a wire
+
+The restore stage took 20 s:
+
+::
+
+  eco restore: 275 held nets rewired by the router
+  eco restore: checked window 3.913 -1.235 8.957 99.083 um
+  eco restore: 0 markers on the routed nets, 0 between held wires in the window, 275 nets restored
+
+The two routed nets are ``net1915`` (``input1915`` to the delay cell) and
+``eco_delay_net_05343`` (the delay cell to the SI pin). The first runs
+about 97 um up the west strip from the input buffer beside the
+``scan_in[2]`` pin, which the window follows. Every other wire of
+``6_eco.odb`` equals A13's, so the 275 nets that the router's second pass
+rewired keep A13's wires.
+
+An earlier run of the same route (17:12 to 17:40) ended in a Tcl error
+after its passes, because the script was edited while the session was
+reading it. Its summary, written just before, gave the same counts: no
+marker on the routed nets and 275 held nets rewired.
+
+``eco_timing.tcl`` (51 s) and ``7_finish.tcl`` (144 s, 636,816 fillers)
+ran side by side, then ``7_gds.py``. The ``scan_in[2]`` path now reads
++37.8 ps of hold at FF, since the routed ``HB1xp67_ASAP7_75t_R`` adds
+48.8 ps there, where the ECO stage's estimate without the cut nets'
+wires gave +3.9 ps:
+
+::
+
+     0.5   12.8   33.1  277.9 ^ hold3223/Y (HB4xp67_ASAP7_75t_R)
+    13.9   21.8   20.7  298.6 ^ input1915/Y (BUFx4_ASAP7_75t_R)
+     0.6   11.0   48.8  347.4 ^ eco_delay_05349/Y (HB1xp67_ASAP7_75t_R)
+                        37.8   slack (MET)
+
+Sign-off S31 (``signoff run signoff/array.toml --out
+build/signoff_d2_array -D array_dir=build/array_d2`` with C3's tile views
+and GDS, 18:18 to 18:39, slot of 12 GB) passed every check that applies,
+``drc``, ``lvs`` and ``routing`` among them:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1256 s
+  figures: ... wire_length_um=1.5438e+05 power_mw=166.47 period_ns=0.943 setup_slack_ns=0.048028 hold_slack_ns=0.003073 ...
+  SIGNOFF PASS array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its worst hold endpoint at FF is
+``u_ingress.u_fifo.g_entry[5].word[88]$_DFF_P_/SI`` at +3.1 ps, in both
+modes. The deck found 0 violations beyond the stock block's, the router
+figure of the routing check is 0, and the drop is 1.15%.
+
+4.5 Figures
 -----------
 
-The table gives the array's figures that exist: C3's ECO and sign-off,
-and E3A's estimate before routing, with the cut net and the new net
-without parasitics.
+The table gives the extracted timing of the array's ECO output, one
+corner a session (``eco_timing.tcl``), for C3 and E3A, and the sign-off
+of each.
 
-============================  ===========  ===========  ===========
-Figure                        C3 flow      S27 (A13)    E3A estimate
-============================  ===========  ===========  ===========
-Setup WNS, SS                 +48.0        +48.0        +48.0
-Hold WNS, SS                  +6.3         +6.3         +6.3
-Setup WNS, TT                 +193.9       +193.9       +193.9
-Hold WNS, TT                  +4.1         +4.1         +4.1
-Setup WNS, FF                 +270.0       +270.0       +270.0
-Hold WNS, FF                  +1.1         +1.2         +3.1
-Hold of flit_out[23] SI, FF   +1.1         +1.2         +3.9
-Cells added                   0            --           1
-Nets to route                 0            --           2
-============================  ===========  ===========  ===========
+============================  ===========  ===========  ===========  ===========
+Figure                        C3 flow      S27 (A13)    E3A flow     S31 (E3A)
+============================  ===========  ===========  ===========  ===========
+Setup WNS, SS                 +48.0        +48.0        +48.0        +48.0
+Hold WNS, SS                  +6.3         +6.3         +6.3         +6.3
+Setup WNS, TT                 +193.9       +193.9       +193.9       +193.9
+Hold WNS, TT                  +4.1         +4.1         +4.1         +4.1
+Setup WNS, FF                 +270.0       +270.0       +270.0       +270.0
+Hold WNS, FF                  +1.1         +1.2         +3.1         +3.1
+Hold of flit_out[23] SI, FF   +1.1         +1.2         +37.8        --
+Cells added                   0            --           1            --
+Nets routed                   0            --           2            --
+Router markers, routed nets   --           --           0            0
+Held nets rewired, restored   --           --           275          --
+Placed cells                  18,086       18,086       18,087       18,087
+============================  ===========  ===========  ===========  ===========
 
-Slacks are in ps. The worst hold endpoints at FF in the estimate are
-scan inputs of the ingress FIFO and lanes at +3.1 ps, which the swaps
-left as in C3.
+Slacks are in ps, in mode ``func``. Mode ``shift`` gives the same hold
+figures. The worst hold endpoints at FF are scan inputs of the ingress
+FIFO and lanes at +3.1 ps, which the swaps left as in C3, so the delay
+cell lifted the array's worst hold at FF from +1.2 to +3.1 ps in
+sign-off, and setup stays at +48.0 ps at SS.
 
 5. Failed or not run
 ====================
 
 The following was not run or did not pass.
 
-- The array's route, extracted timing, GDS and sign-off S31 had not
-  ended by the end of this record (section 4.1), so the array target
-  (+3 ps at FF in sign-off) is not yet shown.
 - DRT-1231 was not reproduced on T14, and a probe on T13's swap database
   was not run (section 2.3). The fallback of the tile's route stage
   (clearing around the named pin, then a full reroute) is kept for the
   full repair, whose own database still carries the unwired nets of
   resized and swapped cells, and was not exercised.
-- With the other wires kept, the router still rewires untouched nets
-  around the spacing markers that it finds in the layout read afresh:
-  19 nets on the tile, the clock tree's root nets among them. Holding
-  those wires would need the held nets made special in a session of
-  their own, which was not tried.
+- The tile's route stage still lets the router rewire untouched nets
+  around the markers that it reads in its own wires (19 nets on E3T, the
+  clock tree's root nets among them). The array's restore stage was not
+  carried over to the tile.
+- Why the router reads its short jogs as gaps was traced from the marker
+  positions and the written wires only. The router's source is not
+  installed, so the reader itself was not examined, and the 8 markers
+  not at a jog or a via pad were not explained.
+- The restore stage judges the routed nets only in the window around
+  them. Elsewhere the held wires are proven equal to A13's raw data, and
+  the router's 531 markers there were left to sign-off's deck.
 - ``eco_changes.txt`` of the tile still counts the 29 nets whose wires
   the resizer took in the repair session (``nets_rerouted``), although
   the route stage routed only the 4 nets of the patch.
 - The make targets of the array's ECO (``make array-eco``, and
-  ``array-final`` through it) were checked with ``make -n`` only, and
-  the stop on an unwired net or a marker in ``eco_route.tcl`` was not
-  shown failing on a bad database.
+  ``array-final`` through it) were checked with ``make -n`` only, which
+  lists ``eco_route``, ``eco_restore`` and ``eco_timing`` in that order.
+  The stop on a marker of a routed net was seen only on A13 with two of
+  its own nets named as routed (section 4.3), and not as a test case,
+  since it needs a routed array.
+- S31 judged the ``6_eco.odb`` of the restore stage before its last
+  change, the stop on a marker report entry without sources. The changed
+  stage was rerun on the same routed database with the same result (275
+  nets restored, 0 markers), but its output went no further.
+- The route stage's second pass is wasted work (about 12 minutes of the
+  1,548 s), since its rewiring is undone. ``-droute_end_iter 1`` is the
+  fewest passes that the router accepts, and its single-step mode was not
+  tried.
 - The views of the E3T tile were written, but the array was neither
   placed nor judged on them. E3A and S31 use C3's tile views and GDS,
   and the array's ``levels`` check is set to read S26's tile sign-off

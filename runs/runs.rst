@@ -56,7 +56,7 @@ T15    tile    global      6      --     --        --       --        --     -- 
 T16    tile    global      6      --     --        --       --        --     --        --       ``t15_tile_legalization.rst``
                 route
 E3T    tile    ECO route   6      +6.1   0         +4.4     0         0      7,981     60,574   ``e3_eco_delay_cells.rst``
-E3A    array   ECO route   6      +48.0  0         +3.1     0         --     --        18,087   ``e3_eco_delay_cells.rst``
+E3A    array   ECO GDS     6      +48.0  0         +3.1     0         0      --        18,087   ``e3_eco_delay_cells.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -105,10 +105,11 @@ A14B and gives its ECO's figures. T15 is the tile with a mirroring pass
 in database order, whose routing stage packed the crossbar region whole
 and was stopped in the incremental global route, and T16 (with T16b to
 T16d) the same stage with the old cells locked in four ways, each
-stopped at its legalization; neither reached a timing report. E3T and E3A are
-the ECOs of T14 and A13 with routed delay cells. E3T gives its ECO's extracted
-figures (hold at FF), E3A the ECO's estimate before its route, which had
-not ended when recorded.
+stopped at its legalization; neither reached a timing report.
+E3T and E3A are the ECOs of T14 and A13 with routed delay cells. Both
+give their ECO's extracted figures (hold at FF). E3A's DRC count is the
+router's markers on the two nets that it routed, since every other wire
+is A13's own.
 
 The sign-off runs are listed below, each with every check of
 ``signoff run``. ``runs/signoff.csv`` holds the figures of runs S18 (tile)
@@ -193,8 +194,8 @@ S30    array   A14       FAIL: record (area, endpoints and       ``a14_array_own
                          +3.1 ps
 S30    tile    E3T       SIGNOFF PASS, 29 checks passed;         ``e3_eco_delay_cells.rst``
                          setup +6.1, hold +4.4 ps
-S31    array   E3A       not ended when recorded (route still    ``e3_eco_delay_cells.rst``
-                         running)
+S31    array   E3A       SIGNOFF PASS, 30 checks passed;         ``e3_eco_delay_cells.rst``
+                         setup +48.0, hold +3.1 ps
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
