@@ -167,7 +167,7 @@ The table gives the extracted timing of the ECO's output, one corner a
 session (``eco_timing.tcl``), for C3 and E3T, and the sign-off of each.
 
 ============================  ===========  ===========  ===========  ===========
-Figure                        C3 flow      E3T flow     S26 (T14)    S30 (E3T)
+Figure                        C3 flow      E3T flow     S26 (T14)    S32 (E3T)
 ============================  ===========  ===========  ===========  ===========
 Setup WNS, SS                 +5.5         +6.1         +5.5         +6.1
 Hold WNS, SS                  +30.9        +31.0        +30.9        +31.0
@@ -185,7 +185,7 @@ Slacks are in ps. The worst hold endpoint at FF is now
 ``mesh_north_flit_out[1]`` (+4.4 ps), and the two padded outputs are no
 longer among the five worst (+5.4 ps and better).
 
-Sign-off S30 (``signoff run signoff/tile.toml --out build/signoff_d_tile
+Sign-off S32 (``signoff run signoff/tile.toml --out build/signoff_d_tile
 -D tile_dir=build/tile_eco -D from_dir=build/tile_from``, 16:12 to
 16:28, slot of 14 GB) passed every check that applies, ``frozen``,
 ``lvs``, ``drc`` and ``routing`` among them:
@@ -470,6 +470,6 @@ The following was not run or did not pass.
 - The views of the E3T tile were written, but the array was neither
   placed nor judged on them. E3A and S31 use C3's tile views and GDS,
   and the array's ``levels`` check is set to read S26's tile sign-off
-  (copied into ``build/signoff/tile``), not S30.
+  (copied into ``build/signoff/tile``), not S32.
 - Flat timing, adjacent-tile skew, scan, the IR sum and the other own
   checks were not run on either level.

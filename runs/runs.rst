@@ -192,10 +192,10 @@ S30    array   A14       FAIL: record (area, endpoints and       ``a14_array_own
                          wire against A10's figures); 29
                          checks passed; setup +66.2, hold
                          +3.1 ps
-S30    tile    E3T       SIGNOFF PASS, 29 checks passed;         ``e3_eco_delay_cells.rst``
-                         setup +6.1, hold +4.4 ps
 S31    array   E3A       SIGNOFF PASS, 30 checks passed;         ``e3_eco_delay_cells.rst``
                          setup +48.0, hold +3.1 ps
+S32    tile    E3T       SIGNOFF PASS, 29 checks passed;         ``e3_eco_delay_cells.rst``
+                         setup +6.1, hold +4.4 ps
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant

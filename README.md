@@ -243,11 +243,22 @@ Closed:
   leave under the margin get delay cells, and only the nets that they cut
   are routed, the swaps being applied as master swaps that keep every
   wire. On T14 (run E3T) two BUFx2 on west mesh outputs routed with 0
-  markers, and sign-off S31 gives SIGNOFF PASS with 29 checks (setup
+  markers, and sign-off S32 gives SIGNOFF PASS with 29 checks (setup
   +6.1 ps at SS, hold +4.4 ps at FF). Every earlier ECO route that stopped
   on DRT-1231 had started from a database in which the resizer's swaps
   had taken the scan enable and clock wires of untouched registers; the
   failing pin itself was not reproduced (`runs/e3_eco_delay_cells.rst`).
+- ECO delay cells on the array: an endpoint that no threshold or clock
+  swap lifts to the margin gets delay cells on its own pin. The router
+  reads about 240 markers in A13's own wires (short jogs between via
+  pads, which the sign-off deck passes) and rewires 275 untouched nets
+  around them, so a restore stage copies back every wire that the ECO did
+  not cut, checks each against the routed database and stops on any
+  marker on the routed nets. On A13 (run E3A) one HB1xp67 lifted
+  `u_ingress.g_lane[3].u_lane.flit_out[23]` SI from +1.1 to +37.8 ps,
+  and sign-off S31 gives SIGNOFF PASS with 30 checks (setup +48.0 ps at
+  SS, hold +3.1 ps at FF). The stages ran by hand; `make array-eco` has
+  not run as a whole.
 - Open items stand in `tb/pending`, the one list that `signoff` reads
   (the lock allows any row there); `signoff/pending` is gone.
 
@@ -262,11 +273,6 @@ Open (each item is a row of `tb/pending`):
   repair 1,102, clock tree 1,027, lockup latches 46) against at most
   16,000, and 18,086 in release 1.0 (A13). A14 ran on release 1.0's tile
   views outside make (`runs/a14_array_own_cells.rst`).
-- Array hold margin: release 1.0 reads +1.2 ps at FF (S27), one endpoint
-  at +1.1 ps (`u_ingress.g_lane[3].u_lane.flit_out[23]` SI) that no swap
-  reaches; A14 reads +3.1 ps (S30). The array ECO's delay cell for that
-  endpoint is placed, but its route with the other wires kept has not
-  ended with 0 markers (`runs/e3_eco_delay_cells.rst`).
 - Repeatable runs: the tile's two outcomes came from `optimize_mirroring`,
   whose order follows memory addresses (run R1). The routing stage itself
   repeats exactly. A mirroring pass in database order repeats too, but on
