@@ -39,7 +39,9 @@ empty build folder (`runs/c3_release.rst`): tile T14 with sign-off S26
 and, under the release bars, S28; array A13 with sign-off S27 and, under
 the release bars, S29; and the own checks, all 13 steps passed in
 11,454 s. `make handoff` wrote the hand-off from the same folder. Later
-commits change only documents and records.
+commits change the flow toward release 1.1, whose runs so far are named
+in the closed and open lists below, so the table stays with release 1.0
+except where a row names a later run.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
