@@ -236,8 +236,9 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 646 s from a clean checkout with an
-  empty HOME at commit `0d085a4`, 12 of 12 steps passed, beside the tile
+- CI runs its steps side by side: 633 s from a clean checkout with an
+  empty HOME at commit `3c9847c`, 12 of 12 steps passed (646 s at
+  `0d085a4`), beside the tile
   flow of another `make signoff` (836 s at `b48c8f8` beside C2's tile
   route).
 
