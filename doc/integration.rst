@@ -154,18 +154,23 @@ The array needs the following from the die:
 ------------------
 
 The peak power of the array and of each tile instance comes from the peak
-workload (workload description). The figures of the release run and of
-run C2 are given below.
+workload (workload description). The array's power and drop checks draw
+every tile at ``macro_mw.cgra_tile`` of ``signoff/array.toml``, which was
+20.10 mW in release 1.0 and is now the tile's own sign-off power, 21.61 mW
+(S26). Run P2 repeated those checks and the IR sum on release 1.0's
+databases at the new figure. The per-instance power is the flow's estimate
+from each instance's own activity in the workload. The figures are given
+below.
 
-=======================================  ===================  ==============================
-Figure                                   Release 1.0 (C3)     Run C2
-=======================================  ===================  ==============================
-array power at workload, TT              166.5 mW (S27)       166.6 mW (S23 on A11)
-hottest tile instance                    20.25 mW, (2,1)      20.25 mW, tile (2,1) (C2)
-array drop, VDD and VSS                  1.06% and 1.15%      1.15% and 1.19% (S23)
-worst sum on a tile instance, 1.25 x     1.43%, tile (3,1),   1.42%, tile (3,1), VSS (C2)
-                                         VSS
-=======================================  ===================  ==============================
+=======================================  ===================  ===================  =====================
+Figure                                   Release 1.0 (C3)     Run P2               Run C2
+=======================================  ===================  ===================  =====================
+array power at workload, TT              166.5 mW (S27)       178.5 mW             166.6 mW (S23)
+hottest tile instance, own activity      20.25 mW, (2,1)      20.25 mW, (2,1)      20.25 mW, (2,1)
+array drop, VDD and VSS                  1.06% and 1.15%      1.08% and 1.17%      1.15% and 1.19%
+worst sum on a tile instance, 1.25 x     1.43%, tile (3,1),   1.48%, tile (3,1),   1.42%, tile (3,1),
+                                         VSS                  VSS                  VSS
+=======================================  ===================  ===================  =====================
 
 The drop of every tile instance is tabulated in the grid description,
 section 7.
