@@ -80,7 +80,7 @@ $(ARRAY_BUILD)/3_pdn.odb: $(ARRAY_STAMPS)/3_pdn | $(ARRAY_BUILD)/2_floorplan.odb
 	$(call array_openroad,3_pdn)
 
 $(ARRAY_STAMPS)/4_place: $(ARRAY_STAMPS)/3_pdn FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_PLACE_VARS))" $< flow/array/4_place.tcl flow/array/scan.tcl flow/common/scan_stitch.tcl \
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_PLACE_VARS))" $< flow/array/4_place.tcl flow/array/scan.tcl flow/common/mirror.tcl flow/common/scan_stitch.tcl \
 	  $(ARRAY_COMMON) constraints/array.sdc
 
 $(ARRAY_BUILD)/4_place.odb: $(ARRAY_STAMPS)/4_place | $(ARRAY_BUILD)/3_pdn.odb
@@ -90,7 +90,7 @@ $(ARRAY_BUILD)/4_place.odb: $(ARRAY_STAMPS)/4_place | $(ARRAY_BUILD)/3_pdn.odb
 # Clock trees, routing and finishing
 # ----------------------------------------------------------------------------
 $(ARRAY_STAMPS)/5_cts: $(ARRAY_STAMPS)/4_place $(ARRAY_TILE_CORNERS) FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_CTS_VARS))" $< $(ARRAY_TILE_CORNERS) flow/array/5_cts.tcl flow/array/scan.tcl \
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_CTS_VARS))" $< $(ARRAY_TILE_CORNERS) flow/array/5_cts.tcl flow/array/scan.tcl flow/common/mirror.tcl \
 	  flow/common/scan_stitch.tcl $(ARRAY_COMMON) constraints/array.sdc
 
 $(ARRAY_BUILD)/5_cts.odb: $(ARRAY_STAMPS)/5_cts | $(ARRAY_BUILD)/4_place.odb

@@ -81,7 +81,7 @@ $(TILE_DIR)/5_global.odb: $(TILE_STAMPS)/5_global | $(TILE_DIR)/4_pdn.odb
 	$(call tile_openroad,5_global)
 
 $(TILE_STAMPS)/5_place: $(TILE_STAMPS)/5_global FORCE
-	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/5_place.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/5_place.tcl flow/common/mirror.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_DIR)/5_place.odb: $(TILE_STAMPS)/5_place | $(TILE_DIR)/5_global.odb
 	$(call tile_openroad,5_place)
@@ -146,7 +146,7 @@ TILE_REPAIR_CORNERS := SS FF
 TILE_FINAL          := $(TILE_DIR)/final
 
 $(TILE_STAMPS)/6_cts: $(TILE_STAMPS)/5_place FORCE
-	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/6_cts.tcl flow/tile/arrivals.tcl \
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/6_cts.tcl flow/common/mirror.tcl flow/tile/arrivals.tcl \
 	  flow/common/scan_stitch.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_DIR)/6_cts.odb: $(TILE_STAMPS)/6_cts | $(TILE_DIR)/5_place.odb

@@ -4,6 +4,7 @@
 
 source flow/array/load.tcl
 source flow/array/scan.tcl
+source flow/common/mirror.tcl
 
 read_array_views
 read_db $build/3_pdn.odb
@@ -81,7 +82,7 @@ repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
 global_connect
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source flow/array/load.tcl
 source flow/array/scan.tcl
+source flow/common/mirror.tcl
 
 read_array_views
 read_db $build/4_place.odb
@@ -757,7 +758,7 @@ stage_time "hold repair"
 global_connect
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

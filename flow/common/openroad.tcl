@@ -192,6 +192,24 @@ proc adopt_cells {{placed 1}} {
     }
   }
   puts "regions: $adopted new cells joined a group"
+
+  # The resizer puts some of its buffers into a group at a point outside the
+  # group's region, and a cell that grows at a region's edge can cross it.
+  # The legalizer finds no site for such a cell and then packs its whole
+  # region by a far worse method (T15: 8,319 cells moved, wire +32%).
+  if {$placed} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set group [$inst getGroup]
+      if {$group eq "NULL" || [$inst getPlacementStatus] ne "PLACED" || [$group getRegion] eq "NULL"} {
+        continue
+      }
+      if {[move_into_region $inst [$group getRegion]]} {
+        incr moved
+      }
+    }
+    puts "regions: $moved cells moved back inside their region"
+  }
 }
 
 # A cell outside its region is moved to the nearest point of the region.
@@ -211,7 +229,9 @@ proc move_into_region {inst region} {
   }
   if {[lindex $best 0] > 0} {
     $inst setLocation [lindex $best 1] [lindex $best 2]
+    return 1
   }
+  return 0
 }
 
 proc neighbour_group {inst} {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+source flow/common/mirror.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_cell_views
@@ -36,7 +37,7 @@ stage_time "repair_timing"
 # ----------------------------------------------------------------------------
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 stage_time "legal placement"
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/openroad.tcl
+source flow/common/mirror.tcl
 set tile_dir $::env(TILE_DIR)
 source flow/common/scan_stitch.tcl
 
@@ -369,7 +370,7 @@ stage_time "second setup repair"
 # ----------------------------------------------------------------------------
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 stage_time "legal placement"
 
