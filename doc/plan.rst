@@ -40,24 +40,26 @@ array's own logic stays planned at 14,000 (13,501 placed before the clock
 tree, run A2).
 
 The array's own cells are counted by the step that made them, from the
-instance names (``make array-cells``). Release 1.0's routed array (A13)
-and the routed array of run A14, whose settings the flow now holds, are
-compared below.
+instance names (``make array-cells``). Release 1.0's routed array (A13),
+the routed array of run A14, whose settings the flow holds, and release
+1.1's routed array (A16, run C5) are compared below.
 
-=================  ============  ============
-Class              A13           A14
-=================  ============  ============
-logic              12,817        12,817
-clock tree         1,033         1,027
-lockup latches     428           46
-hold buffers       2,327         681
-electrical repair  1,481         1,102
-total              18,086        15,673
-=================  ============  ============
+=================  ============  ============  ============
+Class              A13 (1.0)     A14           A16 (1.1)
+=================  ============  ============  ============
+logic              12,817        12,817        12,821
+clock tree         1,033         1,027         1,032
+lockup latches     428           46            49
+hold buffers       2,327         681           624
+electrical repair  1,481         1,102         1,132
+total              18,086        15,673        15,658
+=================  ============  ============  ============
 
-The total stays above the plan by the clock tree and the repair buffers.
-The hold buffers left sit on functional paths, nearly all into register
-data pins and the logic before them, and only 17 on scan inputs.
+The total stays 1,658 above the plan by the clock tree and the repair
+buffers, and within the 16,000 that release 1.1 allows. The four more
+logic cells of A16 are the hold ECO's delay cells. In A14 the hold
+buffers left sat on functional paths, nearly all into register data pins
+and the logic before them, and only 17 on scan inputs.
 
 The outlines were fixed at RTL freeze, the tile at 120.42 um square and
 the array at 275.400 um by 533.304 um (section 4). Both stand as outline

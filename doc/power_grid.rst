@@ -212,25 +212,27 @@ sum at workload power                  2.4%        16.8      15.1
 sum at 1.25 times workload power       3.0%        21.0      18.9
 =====================================  ==========  ========  ==========
 
-The drops of release 1.0 (run C3) are given below with those of run P2,
-which repeats the array's power and drop checks on the same databases
-with every tile drawn at the tile's sign-off power. Each figure is the
-worst drop at workload power in % of 0.70 V.
+The drops of release 1.1 (run C5) are given below with those of release
+1.0 (run C3) and of run P2, which repeated the array's power and drop
+checks on C3's databases with every tile drawn at the tile's sign-off
+power. Each figure is the worst drop at workload power in % of 0.70 V.
 
 ===================  ====================================  ======  ======  =====
 Level and run        Power                                 VDD     VSS     Share
 ===================  ====================================  ======  ======  =====
+tile, S33 on T17     21.57 mW, the named instance          0.51%   0.61%   1.0%
+array, S34 on A16    178.7 mW, every tile at 21.61 mW      0.98%   1.13%   1.4%
 tile, S26 on T14     21.61 mW, the named instance          0.49%   0.62%   1.0%
 array, S27 on A13    166.5 mW, every tile at 20.10 mW      1.06%   1.15%   1.4%
 array, P2 on A13     178.5 mW, every tile at 21.61 mW      1.08%   1.17%   1.4%
 ===================  ====================================  ======  ======  =====
 
-Both levels stay under their aims. The array's worst drop lies at its own
-cells in the east strip (``clkbuf_3_1_0_core_clk_east_delay_1``), and the
-drop at the tile pins is tabulated in section 7. The worst sum at 1.25
-times the workload power rises from C3's figure (section 7) to 1.48% on
-the same rail, tile (3,1), VSS, in P2, which leaves 1.52 points of the 3%
-limit.
+Both levels stay under their aims. The array's worst drop in C5 lies at
+its own cells in the east strip (``clock_leaf_22564`` on VSS,
+``clkbuf_2_2__f_core_clk_east_gates_1`` on VDD), and the drop at the tile
+pins is tabulated in section 7. The worst sum at 1.25 times the workload
+power is 1.47% on tile (3,1), VSS, in C5 (1.43% in C3 and 1.48% in P2),
+which leaves 1.53 points of the 3% limit.
 
 7. Drop on each tile instance
 =============================
@@ -252,8 +254,8 @@ inputs in ``tests/cases/ir_sum``.
 The rest of this section is written by ``make doc-ir-table`` from that
 table and the two sign-off reports, and the target stops when the table's
 worst drops are not those of the reports. The table below was written
-with ``DOC_IR_RUN=C3 DOC_IR_TILE_RUN=S26 DOC_IR_ARRAY_RUN=S27`` from the
-outputs of run C3.
+with ``DOC_IR_RUN=C5 DOC_IR_TILE_RUN=S33 DOC_IR_ARRAY_RUN=S34`` from the
+outputs of run C5.
 
 .. include:: power_grid_instances.inc
 
@@ -274,7 +276,8 @@ which is 7% under the sign-off power of the tile that the array merges
 (21.61 mW, S26). The figure is now 21.61 mW, and ``make signoff-array``
 stops before it runs when the figure is more than 1% from the
 ``power_mw`` in ``build/signoff/tile/report.json``. Section 6 gives the
-array drop at 21.61 mW on the databases of release 1.0 (run P2). The
+array drop at 21.61 mW on the databases of release 1.0 (run P2) and of
+release 1.1 (run C5), whose tile reads 21.57 mW in S33. The
 strap pitch study used the platform's layer resistances, while sign-off
 takes the kit's own.
 

@@ -57,6 +57,13 @@ T16    tile    global      6      --     --        --       --        --     -- 
                 route
 E3T    tile    ECO route   6      +6.1   0         +4.4     0         0      7,981     60,574   ``e3_eco_delay_cells.rst``
 E3A    array   ECO GDS     6      +48.0  0         +3.1     0         0      --        18,087   ``e3_eco_delay_cells.rst``
+R2     tile    legalized   6      --     --        --       --        --     --        --       ``r2_region_legalization.rst``
+C4     tile    route       6      -96.0  -0.711    +11.5    --        --     --        --       ``c5_release.rst``
+                (stopped)
+T17    tile    ECO GDS     6      +5.9   0         +4.9     0         0      7,986     60,652   ``c5_release.rst``
+A16    array   ECO GDS     6      +45.8  0         +3.1     0         0      --        15,658   ``c5_release.rst``
+R3     both    every       6      --     --        --       --        --     --        --       ``r3_repeat_stages.rst``
+                stage
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -112,8 +119,8 @@ router's markers on the two nets that it routed, since every other wire
 is A13's own.
 
 The sign-off runs are listed below, each with every check of
-``signoff run``. ``runs/signoff.csv`` holds the figures of runs S18 (tile)
-and S19 (array), written by ``signoff run --record``.
+``signoff run``. ``runs/signoff.csv`` holds the figures of runs S33 (tile)
+and S34 (array) of release 1.1, written by ``signoff run --record``.
 
 =====  ======  ========  ======================================  ==========================
 Run    Level   Layout    Verdict and failing checks              Record
@@ -196,6 +203,12 @@ S31    array   E3A       SIGNOFF PASS, 30 checks passed;         ``e3_eco_delay_
                          setup +48.0, hold +3.1 ps
 S32    tile    E3T       SIGNOFF PASS, 29 checks passed;         ``e3_eco_delay_cells.rst``
                          setup +6.1, hold +4.4 ps
+S33    tile    T17       SIGNOFF PASS, 27 checks passed, 7       ``c5_release.rst``
+                         not applicable; setup +5.9, hold
+                         +5.2 ps (C5)
+S34    array   A16       SIGNOFF PASS, 28 checks passed, 6       ``c5_release.rst``
+                         not applicable; setup +45.8, hold
+                         +3.1 ps (C5)
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
@@ -230,3 +243,22 @@ content of their checkpoints and runs the tile's routing stage twice from
 T14's clock tree database up to the repaired placement. The routing stage
 repeats exactly, and T13 departs from the others at the placement stage's
 ``optimize_mirroring``, in the orientation of one cell.
+
+Run R2 (``r2_region_legalization.rst``) finds why the tile's
+legalization packed whole regions: two buffers of the resizer stood in
+their groups just outside the regions, where the legalizer finds no site
+for them. With every grouped cell moved inside first, T15's database
+legalizes with 1,497 um of displacement instead of 68,095 um, and the
+deterministic mirroring pass returns to the flow.
+
+Run C4 is ``make signoff`` of commit ``d0e4f10``, stopped in its tile
+routing stage once R2 had found the cause. Its tile took T13's course
+again, from the clock stage's ``optimize_mirroring`` (``c5_release.rst``).
+
+Run C5 (``c5_release.rst``) is ``make signoff`` of commit ``93cd241``
+from a clean checkout into an empty build folder. Release 1.1 is made
+from its outputs: tile T17 (sign-off S33) and array A16 (sign-off S34).
+
+Run R3 (``r3_repeat_stages.rst``) runs every stage of both levels a
+second time from C5's checkpoints, in build folders at other paths, and
+finds every checkpoint equal.

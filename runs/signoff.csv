@@ -4,33 +4,33 @@ array,bench_link_rate_pct,100
 array,bench_mul_busy_pct,100
 array,bench_steady_end_ns,16890.5
 array,bench_steady_start_ns,1802.55
-array,cell_area_um2,3471.91
+array,cell_area_um2,3184.24
 array,core_area_um2,146560
 array,die_area_um2,146872
 array,excepted_endpoints,1200
 array,exceptions,14
-array,hold_slack_ns,0.001224
+array,hold_slack_ns,0.003086
 array,max_delays_ns,0.943
 array,period_ns,0.943
-array,power_mw,178.546
-array,setup_slack_ns,0.048028
+array,power_mw,178.655
+array,setup_slack_ns,0.045771
 array,synth_cells,13428
-array,timed_endpoints,25722
-array,wire_length_um,154378
+array,timed_endpoints,24964
+array,wire_length_um,173851
 tile,bench_cycles,18588
 tile,bench_link_rate_pct,100
 tile,bench_mul_busy_pct,100
 tile,bench_steady_end_ns,16890.5
 tile,bench_steady_start_ns,1802.55
-tile,cell_area_um2,7981.02
+tile,cell_area_um2,7986.34
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.003252
+tile,hold_slack_ns,0.005181
 tile,period_ns,0.943
-tile,power_mw,21.6065
-tile,setup_slack_ns,0.005526
+tile,power_mw,21.566
+tile,setup_slack_ns,0.005895
 tile,synth_cells,53146
 tile,timed_endpoints,33576
-tile,wire_length_um,335219
+tile,wire_length_um,327629

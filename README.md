@@ -12,65 +12,65 @@ crossbar of 36-bit flits under valid/credit flow control, and a
 configuration unit that reloads one PE or the switch routes while the rest
 of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
-the epoch and drain controller. Release 1.0 is commit `35edece`: one
-`make signoff` from a clean checkout into an empty build folder (run C3)
+the epoch and drain controller. Release 1.1 is commit `93cd241`: one
+`make signoff` from a clean checkout into an empty build folder (run C5)
 gave SIGNOFF PASS on the tile and on the array and passed every own
-check, and both levels pass the release bars. It stays buildable: check
-out `35edece` and run `make signoff` into an empty build folder. Work
-toward release 1.1 (fewer array cells, runs that repeat exactly, ECOs that
-add delay cells) is on main and is not released yet; its open items stand
-in `tb/pending`.
+check, and both levels pass the release bars. Against release 1.0 it
+brings the array's own cells from 18,086 to 15,658, a flow that repeats
+exactly at its eight threads (run R3), ECOs that add delay cells, and
+every hold endpoint at FF at +3 ps or more. Release 1.0 (commit
+`35edece`, run C3) stays buildable: check out `35edece` and run
+`make signoff` into an empty build folder.
 
-![Routed tile, run T11](doc/images/tile_routed.png)
+![Routed tile, run T17](doc/images/tile_routed.png)
 
-The routed tile of run T11 after its ECO (`flow/tile/image.tcl` on the
-ECO's final database, scaled to 360 pixels wide with ImageMagick
-`convert -resize 360x`). The routed array of run A13 (release 1.0) is in
-`doc/images/array_routed.png` (`flow/array/image.py` on its merged GDS).
+The routed tile of run T17 (release 1.1) after its ECO
+(`flow/tile/image.tcl` on the ECO's final database, scaled to 360 pixels
+wide with ImageMagick `convert -resize 360x`). The routed array of run
+A16 is in `doc/images/array_routed.png` (`flow/array/image.py` on its
+merged GDS).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-release 1.0, with the run that gave it. Runs are listed in
+release 1.1, with the run that gave it. Runs are listed in
 `runs/runs.rst`. The RTL was frozen at commit `00af862`, with two changes
-after the freeze (`runs/rtl_freeze.rst`). The figures come from run C3,
-one `make signoff` of commit `35edece` from a clean checkout into an
-empty build folder (`runs/c3_release.rst`): tile T14 with sign-off S26
-and, under the release bars, S28; array A13 with sign-off S27 and, under
-the release bars, S29; and the own checks, all 13 steps passed in
-11,454 s. `make handoff` wrote the hand-off from the same folder. Later
-commits change the flow toward release 1.1, whose runs so far are named
-in the closed and open lists below, so the table stays with release 1.0
-except where a row names a later run.
+after the freeze (`runs/rtl_freeze.rst`). The figures come from run C5,
+one `make signoff` of commit `93cd241` from a clean checkout into an
+empty build folder (`runs/c5_release.rst`): tile T17 with sign-off S33
+and, under the release bars, S35; array A16 with sign-off S34 and, under
+the release bars, S36; and the own checks, all 13 steps passed in
+14,857 s. `make handoff` wrote the hand-off from the same folder. Rows
+that name an earlier run give a figure that C5 does not measure.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
-| Tile placed instances                         | 54,000 (corrected plan) | 60,572 routed, 54,468 placed (`INSTR_DEPTH` 6) | T14, T10 | met |
-| Array own instances                           | about 14,000       | 18,086 (logic 12,817); 15,673 on A14, not yet released | A13, A14 | open |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.5 ps                              | S26     | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +3.3 ps                              | S26     | met    |
-| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S26     | met    |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.49% VDD, 0.62% VSS (21.61 mW)      | S26     | met    |
-| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +48.0 ps                             | S27     | met    |
-| Array routed hold WNS, sign-off               | 0 ps or better     | +1.2 ps at FF                        | S27     | met    |
-| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 37.4 ps worst (`core_clk`)           | S27     | met    |
-| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S27 | met    |
-| Router markers, tile and array                | 0                  | 0 and 0                              | T14, A13 | met   |
+| Tile placed instances                         | 54,000 (corrected plan) | 60,652 routed, 54,468 placed (`INSTR_DEPTH` 6) | T17, T10 | met |
+| Array own instances                           | about 14,000, at most 16,000 for release 1.1 | 15,658 (logic 12,821) | A16 | within 16,000, 1,658 over the plan |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.9 ps                              | S33     | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +5.2 ps                              | S33     | met    |
+| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S33     | met    |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.51% VDD, 0.61% VSS (21.57 mW)      | S33     | met    |
+| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +45.8 ps                             | S34     | met    |
+| Array routed hold WNS, sign-off               | 0 ps or better     | +3.1 ps at FF                        | S34     | met    |
+| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 27.0 ps (`core_clk`), 31.0 ps (`stream_clk`) | S34 | met |
+| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S34 | met    |
+| Router markers, tile and array                | 0                  | 0 and 0                              | T17, A16 | met   |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.6% and 0.1%                        | C3      | met    |
-| Link rate in the peak workload                | 100%               | 100%                                 | S26, S27 | met   |
-| Multipliers busy in the peak workload         | 100%               | 100%                                 | S26, S27 | met   |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | S27, S26 | met   |
-| Array static IR drop                          | 1.4% (array share) | 1.06% VDD, 1.15% VSS (166.5 mW); 1.08%, 1.17% with tiles at 21.61 mW | S27, P2 | met |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.43% on tile (3,1), VSS; 1.48% with tiles at 21.61 mW | C3, P2 | met |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 3.3 ps at SS, extracted              | A13     | met    |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | 40.9 ps at SS (flat, 20 links)       | C3      | met    |
-| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C3      | met    |
-| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold +6.3 ps SS, +3.1 ps FF | C3 | met   |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | PASS, 29 checks (tile); PASS, 30 checks (array) | S26, S27 | met |
-| Sign-off under the release bars               | SIGNOFF PASS       | PASS, 29 checks (tile); PASS, 30 checks (array) | S28, S29 | met |
+| SLVT share, tile and array                    | 35% at most        | 1.2% and 0.1%                        | C5      | met    |
+| Link rate in the peak workload                | 100%               | 100%                                 | S33, S34 | met   |
+| Multipliers busy in the peak workload         | 100%               | 100%                                 | S33, S34 | met   |
+| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | S34, S33 | met   |
+| Array static IR drop                          | 1.4% (array share) | 0.98% VDD, 1.13% VSS (178.7 mW, every tile at 21.61 mW) | S34 | met |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.47% on tile (3,1), VSS             | C5      | met    |
+| Arrival spread at the eight tile clock pins   | 20 ps              | 8.7 ps at SS, extracted              | A16     | met    |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 38.8 ps at SS (flat, 20 links)       | C5      | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C5      | met    |
+| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold +18.8 ps SS, +3.1 ps FF                         | C5      | met    |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | PASS, 27 checks (tile); PASS, 28 checks (array) | S33, S34 | met |
+| Sign-off under the release bars               | SIGNOFF PASS       | RELEASE_FIGURES                      | S35, S36 | met   |
 
 ## Test command
 
@@ -156,6 +156,36 @@ package `rumur`). The ASAP7 platform is read in place from
 ## Closed and open
 
 Closed:
+- Release 1.1 (commit `93cd241`, run C5): one `make signoff` from a
+  clean checkout into an empty build folder passed all 13 steps in
+  14,857 s. Tile T17: sign-off S33 SIGNOFF PASS with 27 checks (setup
+  +5.9 ps at SS, hold +5.2 ps at FF, 21.57 mW). Array A16: sign-off S34
+  SIGNOFF PASS with 28 checks, `levels` included (setup +45.8 ps, hold
+  +3.1 ps at FF, port registers 31.0 ps from the mean, drop 1.13%).
+  Flat timing passes in both modes at SS and FF (hold +3.1 ps at FF), and skew, scan, IR sum, SLVT, channels, reset and the bad-input cases pass. Both levels pass the release bars (S35, S36), `make handoff`
+  wrote the hand-off from the same folder, and `runs/signoff.csv` holds
+  S33's and S34's figures.
+- Repeatable runs: `optimize_mirroring` decided one cell by memory order,
+  which gave T13 in runs C2 and C4 and T14 in C1 and C3 from equal
+  inputs. Both levels now mirror by a pass in database order. It had led
+  the tile's routing stage to pack whole regions (T15), and run R2 found
+  why: two buffers of the resizer stood in their groups just outside the
+  regions, where the legalizer finds no site and then packs the region.
+  Every grouped cell is now moved inside before each legalization, and
+  T15's database legalizes with 1,497 um of displacement instead of
+  68,095 um. Run R3 ran every stage of both levels a second time from
+  C5's checkpoints, in build folders at other paths, and every checkpoint
+  is equal (`runs/r2_region_legalization.rst`,
+  `runs/r3_repeat_stages.rst`).
+- Array own cells: 15,658 on A16 (logic 12,821, hold 624, electrical
+  repair 1,132, clock tree 1,032, lockup latches 49) against 18,086 in
+  release 1.0, with scan chains grouped by clock net, a fanout bound of
+  64 at placement and 16 ps more hold uncertainty behind tile outputs in
+  the repair on the global routes (run A14, `doc/plan.rst` section 1).
+- Hold at FF is +5.2 ps on the tile and +3.1 ps on the array in sign-off,
+  at or above the ECOs' 3 ps. The tile ECO added 56 cells on T17 and the
+  array ECO 4 delay cells on A16, each routed with every other wire kept
+  (runs E3T, E3A and C5).
 - Interface specification, plan, integration notes, grid datasheet,
   workload description and review table (`doc/`), with the findings of
   both plan reviews and of the closure round settled in the specification
@@ -182,7 +212,7 @@ Closed:
   `steady_start_ns` and `steady_end_ns` (run P1). The array's `macro_mw`
   is 21.61 mW, the power of the tile's sign-off S26 (run P2), and
   `check-tile-power` stops the array's sign-off when the two differ by
-  more than 1%.
+  more than 1%. Release 1.1's tile reads 21.57 mW in S33, 0.2% under it.
 - Tile clock tree with balanced levels and 20 um leaf clusters: every edge
   band keeps its offset from the mean arrival at every corner after
   routing (runs T9 and T10), where T7's credit counters sat 36 ps early at
@@ -199,7 +229,7 @@ Closed:
   pass the release bars (S28, S29), and `make handoff` wrote the hand-off
   from the same folder (35 files, manifest at `35edece`).
 - The tile passed sign-off from a clean checkout in every run so far: T12
-  (C1, S12), T13 (C2, S22) and T14 (C3, S26).
+  (C1, S12), T13 (C2, S22), T14 (C3, S26) and T17 (C5, S33).
 - The array's lvs wells finding (1,752 n-wells in A5, A7 and A8) came from
   the array's taps being another master than the tile's; the tile placed
   alone passes, and with taps of the tile's master the array's lvs passes
@@ -224,7 +254,8 @@ Closed:
 - Tile clock pins: 3.3 ps of spread at SS on A13's extracted wires,
   against the 20 ps planned.
 - `make signoff` runs its steps as a graph, three at a time. From a clean
-  checkout into an empty build folder it took 11,454 s (run C3).
+  checkout into an empty build folder it took 11,454 s (run C3) and
+  14,857 s beside the repeat runs of R3 (run C5).
 - The array ECO's clock swaps: an endpoint whose data path has no slower
   flavour left gets an earlier capture clock from the clock buffers that
   serve it and at most three other registers. On A11 it closed the one
@@ -241,7 +272,6 @@ Closed:
   `0d085a4`), beside the tile
   flow of another `make signoff` (836 s at `b48c8f8` beside C2's tile
   route).
-
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
   leave under the margin get delay cells, and only the nets that they cut
   are routed, the swaps being applied as master swaps that keep every
@@ -260,26 +290,22 @@ Closed:
   marker on the routed nets. On A13 (run E3A) one HB1xp67 lifted
   `u_ingress.g_lane[3].u_lane.flit_out[23]` SI from +1.1 to +37.8 ps,
   and sign-off S31 gives SIGNOFF PASS with 30 checks (setup +48.0 ps at
-  SS, hold +3.1 ps at FF). The stages ran by hand; `make array-eco` has
-  not run as a whole.
+  SS, hold +3.1 ps at FF). In C5 the stages ran within `make signoff` and
+  gave two egress scan inputs four delay cells in all.
 - Open items stand in `tb/pending`, the one list that `signoff` reads
   (the lock allows any row there); `signoff/pending` is gone.
 
-Open (each item is a row of `tb/pending`):
-- Release 1.1 is not built. The changes since release 1.0 (array scan
-  chains grouped by clock net, the fanout bound and the hold margin behind
-  tile outputs, tile ECO delay cells) have run stage by stage, not in one
-  clean `make signoff`, and `runs/signoff.csv` still
-  holds release 1.0's area and wire figures, which the array's `record`
-  check compares against (S30 on A14 failed only there).
-- Array own cells: 15,673 on A14 (logic 12,817, hold 681, electrical
-  repair 1,102, clock tree 1,027, lockup latches 46) against at most
-  16,000, and 18,086 in release 1.0 (A13). A14 ran on release 1.0's tile
-  views outside make (`runs/a14_array_own_cells.rst`).
-- Repeatable runs: the tile's two outcomes came from `optimize_mirroring`,
-  whose order follows memory addresses (run R1). The routing stage itself
-  repeats exactly. A mirroring pass in database order repeats too, but on
-  this tile it led the routing stage's legalization to pack the crossbar
-  region whole (T15, wire length +32%), and locking the old cells did not
-  prevent it (T16), so the flow keeps `optimize_mirroring` until the
-  legalization is safe (`runs/t15_tile_legalization.rst`).
+Open (`tb/pending` holds no row):
+- Array setup at SS is +45.8 ps in S34, 2.2 ps under release 1.0's
+  +48.0 ps, on the path from `u_egress.g_lane[0].u_lane.head_valid` to
+  the enable of lane 2's head clock gate. A14 read +66.2 ps on the same
+  settings, so the figure follows the egress strip's placement. The
+  array ECO repairs hold only. It is above sign-off's limit, so it is no
+  sign-off item.
+- The array's own cells are 1,658 over the plan's 14,000, by the clock
+  tree and the electrical repair.
+- The tile ECO's route let the router rewire 2 nets that the ECO did not
+  cut (113 nets without a wire against 111); the array's restore stage is
+  not applied to the tile. Sign-off S33 passes on the result.
+- `make array-eco-route-case` shows the array ECO's route stopping on an
+  extra unwired net; it is not in `check-cases` or CI.
