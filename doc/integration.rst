@@ -157,20 +157,20 @@ The peak power of the array and of each tile instance comes from the peak
 workload (workload description). The array's power and drop checks draw
 every tile at ``macro_mw.cgra_tile`` of ``signoff/array.toml``, which was
 20.10 mW in release 1.0 and is now the tile's own sign-off power, 21.61 mW
-(S26). Run P2 repeated those checks and the IR sum on release 1.0's
-databases at the new figure. The per-instance power is the flow's estimate
-from each instance's own activity in the workload. The figures are given
-below.
+(S26). Release 1.1's tile reads 21.57 mW in its sign-off (S33), within 1%
+of the figure. Run P2 repeated release 1.0's checks and the IR sum at the
+new figure. The per-instance power is the flow's estimate from each
+instance's own activity in the workload. The figures are given below.
 
-=======================================  ===================  ===================  =====================
-Figure                                   Release 1.0 (C3)     Run P2               Run C2
-=======================================  ===================  ===================  =====================
-array power at workload, TT              166.5 mW (S27)       178.5 mW             166.6 mW (S23)
+=======================================  ===================  ===================  ===================
+Figure                                   Release 1.1 (C5)     Release 1.0 (C3)     Run P2
+=======================================  ===================  ===================  ===================
+array power at workload, TT              178.7 mW (S34)       166.5 mW (S27)       178.5 mW
 hottest tile instance, own activity      20.25 mW, (2,1)      20.25 mW, (2,1)      20.25 mW, (2,1)
-array drop, VDD and VSS                  1.06% and 1.15%      1.08% and 1.17%      1.15% and 1.19%
-worst sum on a tile instance, 1.25 x     1.43%, tile (3,1),   1.48%, tile (3,1),   1.42%, tile (3,1),
+array drop, VDD and VSS                  0.98% and 1.13%      1.06% and 1.15%      1.08% and 1.17%
+worst sum on a tile instance, 1.25 x     1.47%, tile (3,1),   1.43%, tile (3,1),   1.48%, tile (3,1),
                                          VSS                  VSS                  VSS
-=======================================  ===================  ===================  =====================
+=======================================  ===================  ===================  ===================
 
 The drop of every tile instance is tabulated in the grid description,
 section 7.
@@ -211,15 +211,15 @@ to each other. In mode ``shift`` both ports carry the 100 MHz shift clock.
 The trees are built inside the array, and the chip drives each port as an
 ideal clock at the pin. The figures of the built trees are given below.
 
-==========================================  ================  ===============================
-Figure                                      Release 1.0 (C3)  Run C2
-==========================================  ================  ===============================
-``core_clk`` insertion delay to tile pins   258.1 to 261.5    258.3 to 262.9 ps at SS (A11)
-                                            ps at SS
-spread of the eight tile clock pins         3.3 ps at SS      4.6 ps at SS, extracted (A11)
-skew between adjacent tiles' mesh ports     40.9 ps at SS     42.6 ps at SS, flat (C2)
-``stream_clk`` port registers from mean     11.7 ps at SS     28.2 ps at SS, extracted (A11)
-==========================================  ================  ===============================
+==========================================  ==================  ==================
+Figure                                      Release 1.1 (C5)    Release 1.0 (C3)
+==========================================  ==================  ==================
+``core_clk`` insertion delay to tile pins   258.0 to 266.8 ps   258.1 to 261.5 ps
+                                            at SS               at SS
+spread of the eight tile clock pins         8.7 ps at SS        3.3 ps at SS
+skew between adjacent tiles' mesh ports     38.8 ps at SS       40.9 ps at SS
+``stream_clk`` port registers from mean     31.0 ps at SS       11.7 ps at SS
+==========================================  ==================  ==================
 
 6. Resets
 =========
@@ -248,7 +248,7 @@ Chain      In          Out          Domain            Path
 8          scan_in[8]  scan_out[8]  ``stream_clk``    the array's stream-side flops
 =========  ==========  ===========  ================  ===========================================
 
-In the release run (C3) the 9 chains hold 70,921 flops: 8,675 to 8,709
+In the release runs (C3 and C5) the 9 chains hold 70,921 flops: 8,675 to 8,709
 on each ``core_clk`` chain and 1,390 on the ``stream_clk`` chain. Each
 tile has 8,169 scan flops in four chains of 2,042 or 2,043.
 
@@ -272,10 +272,9 @@ Ports                                  Clock           Budget in ``func``
 9. Open in this release
 =======================
 
-Release 1.0 is commit ``35edece``, signed off by run C3 (sign-off S26
-and S27, release runs S28 and S29). The following items stay open:
+Release 1.1 is commit ``93cd241``, signed off by run C5 (sign-off S33
+and S34, release runs S35 and S36). Release 1.0 is commit ``35edece``
+(run C3). The following items stay open:
 
-* the array's hold margin at FF is 1.2 ps, and one run on the other of
-  the tile flow's two outcomes (C2) missed by 0.8 ps before the ECO's
-  clock swaps;
+* the array's hold margin at FF is 3.1 ps, at the ECO's 3 ps;
 * the 11 bump sites past the east edge, which the array does not feed.

@@ -172,7 +172,39 @@ shift  FF      +712.1  +3.6   +18.4
 Every hold endpoint at FF is at +3.1 ps or more in flat timing as in the
 array's own sign-off. The other own checks are in the table of section 2.
 
-7. Misses and what was not run
+7. Release bars and hand-off
+============================
+
+Once ``make signoff`` had ended, the folder was brought to commit
+``22d58e0``, which empties ``tb/pending`` and records S33's and S34's
+figures in ``runs/signoff.csv`` and changes no flow, script or
+constraint. ``make release-tile`` (S35) and ``make release-array`` (S36)
+then ran side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both pass the release bars, the ``record`` check included, which now
+compares each level with the figures that S33 and S34 recorded.
+
+``make handoff`` wrote 35 files from the same folder, with the manifest
+at ``22d58e0``, and the IR table passed on all 16 instance rails (1.47%
+at most). ``make doc-ir-table`` wrote section 7 of the grid datasheet
+from C5's table and reports.
+
+Before the hand-off, ``make array-image`` was run in the release folder
+without the tile ECO's views. It rewrote the placed tile's views and the
+array's stage stamps for them, then stopped for want of a tile GDS. The
+first ``make handoff`` found the stamps changed back, began to rebuild
+the array and was stopped after ``2_floorplan`` (the same bytes as
+before, ``9b1723b0``). Every stamp then held C5's content again (it
+equals the repeat run's), and their dates were set back under their
+outputs', so the second ``make handoff`` rebuilt nothing. The routed
+databases, GDS and sign-off outputs of C5 were not touched.
+
+8. Misses and what was not run
 ==============================
 
 - Array setup at SS is +45.8 ps against release 1.0's +48.0 ps. The path
@@ -181,3 +213,10 @@ array's own sign-off. The other own checks are in the table of section 2.
   register's. A14 read +66.2 ps on the same flow, so the figure follows
   the placement of the egress strip. The ECO repairs only hold and does
   not hold setup to release 1.0's figure.
+- The tile ECO's route rewired 2 nets that the ECO did not cut (113
+  nets without a wire against 111 cut). The array's restore stage is not
+  applied to the tile; S33 passes on the result.
+- The array ECO's route read 483 markers in A16's own wires, as in E3A,
+  and the restore stage put back 271 rewired nets.
+- The layout pictures of T17 and A16 in ``doc/images`` were drawn from
+  C5's databases by hand, not by a make target of the release folder.

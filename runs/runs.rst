@@ -209,6 +209,10 @@ S33    tile    T17       SIGNOFF PASS, 27 checks passed, 7       ``c5_release.rs
 S34    array   A16       SIGNOFF PASS, 28 checks passed, 6       ``c5_release.rst``
                          not applicable; setup +45.8, hold
                          +3.1 ps (C5)
+S35    tile    T17       SIGNOFF PASS under ``--release``, 28    ``c5_release.rst``
+                         checks passed (release 1.1)
+S36    array   A16       SIGNOFF PASS under ``--release``, 29    ``c5_release.rst``
+                         checks passed (release 1.1)
 =====  ======  ========  ======================================  ==========================
 
 Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant

@@ -40,8 +40,10 @@ one `make signoff` of commit `93cd241` from a clean checkout into an
 empty build folder (`runs/c5_release.rst`): tile T17 with sign-off S33
 and, under the release bars, S35; array A16 with sign-off S34 and, under
 the release bars, S36; and the own checks, all 13 steps passed in
-14,857 s. `make handoff` wrote the hand-off from the same folder. Rows
-that name an earlier run give a figure that C5 does not measure.
+14,857 s. S35, S36 and `make handoff` ran in the same folder at commit
+`22d58e0`, which changes only `tb/pending`, `runs/signoff.csv` and
+documents. Rows that name an earlier run give a figure that C5 does not
+measure.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
@@ -70,7 +72,7 @@ that name an earlier run give a figure that C5 does not measure.
 | Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C5      | met    |
 | Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold +18.8 ps SS, +3.1 ps FF                         | C5      | met    |
 | Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | PASS, 27 checks (tile); PASS, 28 checks (array) | S33, S34 | met |
-| Sign-off under the release bars               | SIGNOFF PASS       | RELEASE_FIGURES                      | S35, S36 | met   |
+| Sign-off under the release bars               | SIGNOFF PASS       | PASS, 28 checks (tile); PASS, 29 checks (array)                      | S35, S36 | met   |
 
 ## Test command
 
@@ -268,10 +270,9 @@ Closed:
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
 - CI runs its steps side by side: 633 s from a clean checkout with an
-  empty HOME at commit `3c9847c`, 12 of 12 steps passed (646 s at
-  `0d085a4`), beside the tile
-  flow of another `make signoff` (836 s at `b48c8f8` beside C2's tile
-  route).
+  empty HOME at commit `93cd241`, 12 of 12 steps passed, beside the own
+  checks of run C5 (633 s at `3c9847c`, 836 s at `b48c8f8` beside C2's
+  tile route).
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
   leave under the margin get delay cells, and only the nets that they cut
   are routed, the swaps being applied as master swaps that keep every
