@@ -145,6 +145,6 @@ so the array's repeat started from the same tile as C5.
 ==========
 
 The own checks and sign-off were not repeated, and the stages were not
-run at another thread count. The tile timing reports of the ECO's last
-step (``timing_SS`` and the rest) were still running in the third clone
-when this record was written.
+run at another thread count. The tile ECO's timing reports
+(``reports/eco_timing_SS.txt``, ``_TT`` and ``_FF``) are the same bytes
+in both runs.
