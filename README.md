@@ -271,7 +271,7 @@ Closed:
   without its stages being redone.
 - CI runs its steps side by side: 633 s from a clean checkout with an
   empty HOME at commit `93cd241`, 12 of 12 steps passed, beside the own
-  checks of run C5 (633 s at `3c9847c`, 836 s at `b48c8f8` beside C2's
+  checks of run C5, and 730 s at `1c3a191` (633 s at `3c9847c`, 836 s at `b48c8f8` beside C2's
   tile route).
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
   leave under the margin get delay cells, and only the nets that they cut
