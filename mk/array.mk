@@ -79,11 +79,17 @@ $(ARRAY_STAMPS)/3_pdn: $(ARRAY_STAMPS)/2_floorplan FORCE
 $(ARRAY_BUILD)/3_pdn.odb: $(ARRAY_STAMPS)/3_pdn | $(ARRAY_BUILD)/2_floorplan.odb
 	$(call array_openroad,3_pdn)
 
-$(ARRAY_STAMPS)/4_place: $(ARRAY_STAMPS)/3_pdn FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_PLACE_VARS))" $< flow/array/4_place.tcl flow/array/scan.tcl flow/common/mirror.tcl flow/common/scan_stitch.tcl \
-	  $(ARRAY_COMMON) constraints/array.sdc
+$(ARRAY_STAMPS)/3_spares: $(ARRAY_STAMPS)/3_pdn FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH)" $< flow/array/3_spares.tcl flow/common/spares.tcl $(ARRAY_COMMON)
 
-$(ARRAY_BUILD)/4_place.odb: $(ARRAY_STAMPS)/4_place | $(ARRAY_BUILD)/3_pdn.odb
+$(ARRAY_BUILD)/3_spares.odb: $(ARRAY_STAMPS)/3_spares | $(ARRAY_BUILD)/3_pdn.odb
+	$(call array_openroad,3_spares)
+
+$(ARRAY_STAMPS)/4_place: $(ARRAY_STAMPS)/3_spares FORCE
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_PLACE_VARS))" $< flow/array/4_place.tcl flow/array/scan.tcl flow/common/mirror.tcl flow/common/scan_stitch.tcl \
+	  flow/common/spares.tcl $(ARRAY_COMMON) constraints/array.sdc
+
+$(ARRAY_BUILD)/4_place.odb: $(ARRAY_STAMPS)/4_place | $(ARRAY_BUILD)/3_spares.odb
 	$(call array_openroad,4_place)
 
 # ----------------------------------------------------------------------------
@@ -97,7 +103,8 @@ $(ARRAY_BUILD)/5_cts.odb: $(ARRAY_STAMPS)/5_cts | $(ARRAY_BUILD)/4_place.odb
 	$(call array_corners,5_cts)
 
 $(ARRAY_STAMPS)/6_global_route: $(ARRAY_STAMPS)/5_cts FORCE
-	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_ROUTE_VARS))" $< flow/array/6_global_route.tcl $(ARRAY_COMMON) constraints/array.sdc
+	@$(STAGE_HASH) $@ "$(ARRAY_HASH) $(call array_settings,$(ARRAY_ROUTE_VARS))" $< flow/array/6_global_route.tcl flow/common/spares.tcl \
+	  $(ARRAY_COMMON) constraints/array.sdc
 
 $(ARRAY_BUILD)/6_global_route.odb: $(ARRAY_STAMPS)/6_global_route | $(ARRAY_BUILD)/5_cts.odb
 	$(call array_corners,6_global_route)
@@ -229,7 +236,7 @@ array-cells: ## the array's own cells by class (logic, scan, clock tree, hold, r
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: array array-synth array-floorplan array-pdn array-place array-cts array-global-route array-route array-eco array-finish array-gds \
+.PHONY: array array-synth array-floorplan array-pdn array-spares array-place array-cts array-global-route array-route array-eco array-finish array-gds \
         array-image array-final array-ir array-early array-check array-cells array-eco-route-case
 
 array: array-gds ## cgra_array from synthesis to the merged GDS
@@ -239,6 +246,8 @@ array-synth: $(ARRAY_BUILD)/1_synth.v ## synthesize cgra_array with the tile as 
 array-floorplan: $(ARRAY_BUILD)/2_floorplan.odb ## scan swap, outline, tiles, rows and taps
 
 array-pdn: $(ARRAY_BUILD)/3_pdn.odb ## power grid from rails to the M9 straps under the bumps
+
+array-spares: $(ARRAY_BUILD)/3_spares.odb ## fixed spare cell clusters in the strips and channels
 
 array-place: $(ARRAY_BUILD)/4_place.odb ## pins, global placement, scan chains, repair and legal placement
 

@@ -142,6 +142,26 @@ $(HANDOFF_DIR)/grid_array.txt: $(GRID_ARRAY_DB) flow/handoff/grid.tcl
 	$(call handoff_origin,grid_array.txt,$(GRID_ARRAY_DB),flow/handoff/grid.tcl)
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each level's spares with master, place and cluster, and the figures of
+# their reach, from the final database. The array's session reads the
+# tile's abstract for the tile instances.
+$(HANDOFF_DIR)/spares_tile.csv: $(HANDOFF_TILE_DB) flow/common/spare_report.tcl flow/common/spares.tcl
+	$(call handoff_log,spares_tile,SPARE_DB=$(HANDOFF_TILE_DB) SPARE_LIST=$@ SPARE_FIGURES=$(HANDOFF_DIR)/spares_tile.txt \
+	  $(HANDOFF_OPENROAD) flow/common/spare_report.tcl)
+	$(call handoff_origin,spares_tile.csv,$(HANDOFF_TILE_DB),flow/common/spare_report.tcl)
+	$(call handoff_origin,spares_tile.txt,$(HANDOFF_TILE_DB),flow/common/spare_report.tcl)
+
+$(HANDOFF_DIR)/spares_array.csv: $(HANDOFF_ARRAY_DB) flow/common/spare_report.tcl flow/common/spares.tcl
+	$(call handoff_log,spares_array,SPARE_DB=$(HANDOFF_ARRAY_DB) SPARE_MACRO_LEF=$(HANDOFF_TILE_VIEWS)/cgra_tile.lef \
+	  SPARE_LIST=$@ SPARE_FIGURES=$(HANDOFF_DIR)/spares_array.txt $(HANDOFF_OPENROAD) flow/common/spare_report.tcl)
+	$(call handoff_origin,spares_array.csv,$(HANDOFF_ARRAY_DB),flow/common/spare_report.tcl)
+	$(call handoff_origin,spares_array.txt,$(HANDOFF_ARRAY_DB),flow/common/spare_report.tcl)
+
+$(HANDOFF_DIR)/spares_%.txt: $(HANDOFF_DIR)/spares_%.csv ;
+
+# ----------------------------------------------------------------------------
 # IR table
 # ----------------------------------------------------------------------------
 # check-ir-sum writes the table whether or not every instance passes, and
@@ -222,6 +242,7 @@ $(HANDOFF_DIR)/workload/figures.txt: $(HANDOFF_POWER)/activity/toggles.tsv $(HAN
 # Manifest
 # ----------------------------------------------------------------------------
 HANDOFF_FILES := $(HANDOFF_TILE_FILES) $(HANDOFF_ARRAY_FILES) bump_map.txt grid_tile.txt grid_array.txt ir_table.txt \
+                 spares_tile.csv spares_tile.txt spares_array.csv spares_array.txt \
                  workload/figures.txt $(addprefix workload/,$(HANDOFF_ACTIVITY))
 
 $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/handoff/manifest.tcl
@@ -230,7 +251,7 @@ $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: handoff handoff-tile handoff-array bump-map bump-image grid-description ir-table workload-activity workload
+.PHONY: handoff handoff-tile handoff-array bump-map bump-image grid-description ir-table spare-lists workload-activity workload
 
 # The array is built by array-final on the final tile's views, and the
 # files are then collected with the same views named, so that make finds
@@ -256,6 +277,8 @@ bump-image: $(HANDOFF_DIR)/bump_map.png ## picture of the bump map over the arra
 grid-description: $(HANDOFF_DIR)/grid_tile.txt $(HANDOFF_DIR)/grid_array.txt ## straps, vias and tile landings as built
 
 ir-table: $(HANDOFF_DIR)/ir_table.txt ## array and scaled tile drop of every tile instance, both rails
+
+spare-lists: $(foreach level,tile array,$(HANDOFF_DIR)/spares_$(level).csv) ## spare cells of both levels with their reach
 
 workload-activity: power-activity ## peak workload run: SAIF of every tile instance, for power and IR
 

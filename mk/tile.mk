@@ -74,10 +74,16 @@ $(TILE_STAMPS)/4_pdn: $(TILE_STAMPS)/3_pins FORCE
 $(TILE_DIR)/4_pdn.odb: $(TILE_STAMPS)/4_pdn | $(TILE_DIR)/3_pins.odb
 	$(call tile_openroad,4_pdn)
 
-$(TILE_STAMPS)/5_global: $(TILE_STAMPS)/4_pdn FORCE
+$(TILE_STAMPS)/4_spares: $(TILE_STAMPS)/4_pdn FORCE
+	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/4_spares.tcl flow/common/spares.tcl $(OPENROAD_COMMON)
+
+$(TILE_DIR)/4_spares.odb: $(TILE_STAMPS)/4_spares | $(TILE_DIR)/4_pdn.odb
+	$(call tile_openroad,4_spares)
+
+$(TILE_STAMPS)/5_global: $(TILE_STAMPS)/4_spares FORCE
 	@$(STAGE_HASH) $@ "$(OPENROAD_HASH)" $< flow/tile/5_global.tcl flow/common/fanout_tree.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
-$(TILE_DIR)/5_global.odb: $(TILE_STAMPS)/5_global | $(TILE_DIR)/4_pdn.odb
+$(TILE_DIR)/5_global.odb: $(TILE_STAMPS)/5_global | $(TILE_DIR)/4_spares.odb
 	$(call tile_openroad,5_global)
 
 $(TILE_STAMPS)/5_place: $(TILE_STAMPS)/5_global FORCE
@@ -109,7 +115,7 @@ $(TILE_DIR)/tile.png: $(TILE_STAMPS)/image | $(TILE_VIEW_DB)
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-early tile-check tile-views tile-image
+.PHONY: tile tile-synth tile-floorplan tile-pins tile-pdn tile-spares tile-global tile-place tile-early tile-check tile-views tile-image
 
 tile: tile-place tile-views tile-image tile-final tile-views-final ## whole tile to GDS, with views and picture
 
@@ -120,6 +126,8 @@ tile-floorplan: $(TILE_DIR)/2_floorplan.odb ## scan swap, outline, regions and t
 tile-pins: $(TILE_DIR)/3_pins.odb ## tile pin placement
 
 tile-pdn: $(TILE_DIR)/4_pdn.odb ## tile power grid
+
+tile-spares: $(TILE_DIR)/4_spares.odb ## fixed spare cell clusters
 
 tile-global: $(TILE_DIR)/5_global.odb ## timing-driven global placement and electrical repair
 
@@ -154,7 +162,7 @@ $(TILE_DIR)/6_cts.odb: $(TILE_STAMPS)/6_cts | $(TILE_DIR)/5_place.odb
 
 $(TILE_STAMPS)/7_route: $(TILE_STAMPS)/6_cts FORCE
 	@$(STAGE_HASH) $@ "$(OPENROAD_HASH) $(TILE_REPAIR_CORNERS)" $< flow/tile/7_route.tcl flow/tile/arrivals.tcl \
-	  scripts/design_hash.tcl $(OPENROAD_COMMON) constraints/tile.sdc
+	  scripts/design_hash.tcl flow/common/spares.tcl $(OPENROAD_COMMON) constraints/tile.sdc
 
 $(TILE_DIR)/7_route.odb: $(TILE_STAMPS)/7_route | $(TILE_DIR)/6_cts.odb
 	$(call tile_run,7_route,FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(OPENROAD) -no_init -exit -threads $(THREADS) flow/tile/7_route.tcl)

@@ -5,9 +5,10 @@
 source flow/array/load.tcl
 source flow/array/scan.tcl
 source flow/common/mirror.tcl
+source flow/common/spares.tcl
 
 read_array_views
-read_db $build/3_pdn.odb
+read_db $build/3_spares.odb
 restrict_cells
 read_constraints constraints/array.sdc
 bound_scan_enable
@@ -41,6 +42,7 @@ global_placement -timing_driven -density $::env(ARRAY_PLACE_DENSITY)
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+spare_flop_clocks
 array_scan_stitch $reports/4_place_scan.txt
 
 # ----------------------------------------------------------------------------

@@ -163,28 +163,44 @@ proc strip_taps {name clock path x y stages} {
   set registers [delay_line ${name}_delay $from $x $y $stages]
   set ports     [delay_line ${name}_ports $from $x $y $stages]
   set remote    [delay_line ${name}_remote $from $x $y $stages]
+  set spares    [delay_line ${name}_spares $from $x $y $stages]
   set shared    [lrange $path 0 end-1]
   set fixed     [llength $path]
   lappend lines [list ${name}_gates gated $clock [concat $shared $gates] $fixed] \
                 [list ${name}_delay mean $clock [concat $shared $registers] $fixed] \
                 [list ${name}_ports worst $clock [concat $shared $ports] $fixed] \
-                [list ${name}_remote worst $clock [concat $shared $remote] $fixed]
-  return [list [lindex $gates end] [lindex $registers end] [lindex $ports end] [lindex $remote end] $x]
+                [list ${name}_remote worst $clock [concat $shared $remote] $fixed] \
+                [list ${name}_spares mean $clock [concat $shared $spares] $fixed]
+  return [list [lindex $gates end] [lindex $registers end] [lindex $ports end] [lindex $remote end] $x [lindex $spares end]]
+}
+
+# Taps of a strip that get a tree
+proc strip_tree_taps {strip} {
+  return [concat [lrange $strip 0 3] [lindex $strip 5]]
 }
 
 # Port registers more than 20 um from the strip, such as reset
 # synchronizers that placement put in a channel, hang on a line of their
 # own, because their tree reaches them late and a line moves all of its
-# registers together.
+# registers together. Spare flops hang on a line of their own too, since
+# many stand in the channels up to 170 um from any register: among the
+# strip's registers their far branches spread the strip's free registers
+# over 240 ps at FF and tripled the hold buffers (spares probe on A16's
+# settings).
 set line_registers [dict create]
 proc hang_sinks {sinks taps} {
   global port_registers line_registers
-  lassign $taps gates registers ports remote strip_x
+  lassign $taps gates registers ports remote strip_x spares
   foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       $iterm connect $gates
       dict lappend line_registers [$gates getName] [$inst getName]
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      $iterm connect $spares
+      dict lappend line_registers [$spares getName] [$inst getName]
       continue
     }
     set tap $registers
@@ -229,7 +245,7 @@ foreach {side far sinks} [list west $west_x $core_west east $east_x $core_east] 
   }
   set strip [strip_taps core_clk_$side core_clk $path $far $middle_y $::env(ARRAY_CORE_REGISTER_DELAY)]
   hang_sinks $sinks $strip
-  lappend taps {*}[lrange $strip 0 3]
+  lappend taps {*}[strip_tree_taps $strip]
 }
 
 # ----------------------------------------------------------------------------
@@ -284,10 +300,10 @@ foreach iterm $stream_sinks {
 }
 set strip [strip_taps stream_clk_west stream_clk $west $west_x $middle_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
 hang_sinks $stream_west $strip
-lappend taps {*}[lrange $strip 0 3]
+lappend taps {*}[strip_tree_taps $strip]
 set strip [strip_taps stream_clk_east stream_clk $east $east_x $middle_y $::env(ARRAY_STREAM_REGISTER_DELAY)]
 hang_sinks $stream_east $strip
-lappend taps {*}[lrange $strip 0 3]
+lappend taps {*}[strip_tree_taps $strip]
 
 # A line without registers is taken out again.
 set kept {}

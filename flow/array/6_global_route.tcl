@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/array/load.tcl
+source flow/common/spares.tcl
 
 read_array_views
 read_db $build/5_cts.odb
@@ -28,6 +29,7 @@ set_routing_layers -signal $::env(ARRAY_SIGNAL_LAYERS) -clock $::env(ARRAY_CLOCK
 set_global_routing_layer_adjustment M2-M7 $::env(ARRAY_ROUTE_ADJUSTMENT)
 global_route -resistance_aware -congestion_report_file $reports/6_global_route_congestion.rpt -verbose
 stage_time "global route"
+spare_tracks $reports/6_global_route_spare_tracks.txt {M2 M3 M4 M5 M6 M7} 2.0
 
 estimate_parasitics -global_routing
 report_timing_summary $reports/6_global_route_timing_before_repair.txt

@@ -259,15 +259,16 @@ proc report_port_registers {report} {
 # Cells by class
 # ----------------------------------------------------------------------------
 # The array's own cells by the step that made them, read from instance
-# names: the scripted clock trunks and lines (core_clk_*, stream_clk_*) and
-# the tree builder's buffers (clkbuf_*, clkload*, clock_leaf_*), lockup
-# latches and scan port buffers (scan_*), hold buffers (hold*), port and
-# electrical repair buffers, including those that timing-driven placement
-# keeps (input*, output*, place*, fanout*, wire*, load_slew*, max_*), and
-# setup repair (rebuffer*, split*, clone*). Everything else came from
-# synthesis, with the tie cells that repair gave each load. Taps and
-# fillers are left out.
+# names: the spare clusters (spare_*), the scripted clock trunks and lines
+# (core_clk_*, stream_clk_*) and the tree builder's buffers (clkbuf_*,
+# clkload*, clock_leaf_*), lockup latches and scan port buffers (scan_*),
+# hold buffers (hold*), port and electrical repair buffers, including those
+# that timing-driven placement keeps (input*, output*, place*, fanout*,
+# wire*, load_slew*, max_*), and setup repair (rebuffer*, split*, clone*).
+# Everything else came from synthesis, with the tie cells that repair gave
+# each load. Taps and fillers are left out.
 set cell_classes {
+  spare      {^spare_}
   clock_tree {^(core_clk_|stream_clk_|clkbuf_|clkload|clock_leaf_)}
   scan       {^scan_}
   hold       {^hold[0-9]}

@@ -11,6 +11,10 @@ set_thread_count $::env(THREADS)
 # each, thousands per session.
 suppress_message STA 1212
 
+# Spare cells are dont_touch once their supplies are joined, and every later
+# global_connect warns once for each of them.
+suppress_message ODB 383
+
 # ----------------------------------------------------------------------------
 # Cell views
 # ----------------------------------------------------------------------------
@@ -167,14 +171,15 @@ proc check_supplies {report} {
 # every region into the channels. Each new cell joins the group of the cell
 # that drives it, or of its first grouped load when a port or an ungrouped
 # cell drives it. Chains of new buffers need a pass per link. Clock nets are
-# left to the tree builder. Before placement (placed 0) no cell is moved.
+# left to the tree builder, and fixed cells (spares) to their places. Before
+# placement (placed 0) no cell is moved.
 proc adopt_cells {{placed 1}} {
   set block [ord::get_db_block]
   set adopted 0
   for {set pass 0} {$pass < 20} {incr pass} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
         continue
       }
       set group [neighbour_group $inst]

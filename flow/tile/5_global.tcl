@@ -6,7 +6,7 @@ source flow/common/openroad.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_cell_views
-read_db $tile_dir/4_pdn.odb
+read_db $tile_dir/4_spares.odb
 restrict_cells
 read_constraints constraints/tile.sdc
 

@@ -4,6 +4,7 @@
 
 source flow/common/openroad.tcl
 source scripts/design_hash.tcl
+source flow/common/spares.tcl
 set tile_dir $::env(TILE_DIR)
 
 read_cell_views
@@ -88,6 +89,7 @@ global_route \
   -congestion_report_file $reports/7_route_congestion.rpt \
   -verbose
 stage_time "global route"
+spare_tracks $reports/7_route_spare_tracks.txt {M2 M3 M4 M5 M6} 2.0
 
 estimate_parasitics -global_routing
 report_timing_summary $reports/7_route_timing_global.txt
