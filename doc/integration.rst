@@ -155,7 +155,7 @@ The array needs the following from the die:
 
 The peak power of the array and of each tile instance comes from the peak
 workload (workload description). The array's power and drop checks draw
-every tile at ``macro_mw.cgra_tile`` of ``signoff/array.toml``, which was
+every tile at ``macro_mw.cgra_tile`` of ``signoff/array_common.toml``, which was
 20.10 mW in release 1.0 and is now the tile's own sign-off power, 21.61 mW
 (S26). Release 1.1's tile reads 21.57 mW in its sign-off (S33), within 1%
 of the figure. Run P2 repeated release 1.0's checks and the IR sum at the

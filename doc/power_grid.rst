@@ -82,7 +82,7 @@ The array's M7 straps cross every tile at the same places, eight of each
 net over the M6 pins. VSS straps are centred at 3.648 + 14.592k um from the
 tile's west edge (k = 0 to 7) and VDD straps 1.056 um east of them. The
 tile's own drop analysis is fed at these landings through the ``[power]``
-sources of ``signoff/tile.toml``, one point per M7 strap over each M6
+sources of ``signoff/tile_common.toml``, one point per M7 strap over each M6
 strap of its net, written by ``make power-sources``, so the M6 between
 landings is counted at the tile level.
 
@@ -193,7 +193,7 @@ integration notes give the placement rule that keeps the checkerboard.
 
 Sign-off feeds each net only at its own pads, at four points 4 um apart
 along each M9 strap under the pad (the ``sources`` that
-``flow/array/3_pdn.tcl`` writes into ``signoff/array.toml``).
+``flow/array/3_pdn.tcl`` writes into ``signoff/array_common.toml``).
 
 6. Drop budget
 ==============
@@ -270,7 +270,7 @@ counts at gate level (run P1). The IR sum uses only their ratios.
 
 The tile's Liberty carries no power, so the array's sign-off draws every
 tile instance at one figure, ``power.macro_mw.cgra_tile`` in
-``signoff/array.toml``, and the array drop rests on it. Release 1.0 (S27)
+``signoff/array_common.toml``, and the array drop rests on it. Release 1.0 (S27)
 drew 20.10 mW, the figure of the routed T9 tile before its ECO (run P1),
 which is 7% under the sign-off power of the tile that the array merges
 (21.61 mW, S26). The figure is now 21.61 mW, and ``make signoff-array``

@@ -217,14 +217,14 @@ check-scan-case:
 # Tile power at the array
 # ----------------------------------------------------------------------------
 # The tile's Liberty carries no power, so the array's power and drop checks
-# draw each tile at power.macro_mw.cgra_tile of signoff/array.toml. That
+# draw each tile at power.macro_mw.cgra_tile of signoff/array_common.toml. That
 # figure must stay within 1% of the power_mw of the tile's own sign-off.
 TILE_POWER_CASES := tests/cases/tile_power
 
 .PHONY: check-tile-power check-tile-power-case
 
 check-tile-power: ## tile power of the array's sign-off within 1% of the tile's sign-off
-	@$(PYTHON) scripts/check_tile_power.py signoff/array.toml $(TILE_SIGNOFF)/report.json
+	@$(PYTHON) scripts/check_tile_power.py signoff/array_common.toml $(TILE_SIGNOFF)/report.json
 
 # The stale figure of run P1 and a report without power must fail, and the
 # figure of S26 must pass.

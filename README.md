@@ -108,7 +108,7 @@ PASS. The own checks are listed below.
 | `check-scan`        | shift simulation through the 4 tile and 9 array chains              | every bit         |
 | `check-ir-sum`      | array drop plus scaled tile drop, times 1.25, on every tile         | 3% per rail       |
 | `reset-x`           | four-state simulation, no control output unknown after reset        | no X or Z         |
-| `check-tile-power`  | `macro_mw.cgra_tile` of `signoff/array.toml` against the tile's sign-off power, before the array's sign-off | 1%  |
+| `check-tile-power`  | `macro_mw.cgra_tile` of `signoff/array_common.toml` against the tile's sign-off power, before the array's sign-off | 1%  |
 
 `make check-cases` runs each check on a bad input under `tests/cases/`,
 which it must fail (9 cases, the tile power figure and the grid
