@@ -188,3 +188,26 @@ release-images: ## layout pictures of the routed tile and array in ECO_RELEASE, 
 	@echo "release-images: $(IMAGE_DIR)/tile_routed.png and $(IMAGE_DIR)/array_routed.png"
 
 .PHONY: release-images
+
+# ----------------------------------------------------------------------------
+# Stop on a gate without a spare
+# ----------------------------------------------------------------------------
+# The case's only NAND2 spare lies 87.9 um from the gate that needs it, so
+# the ECO stage must stop and name the gate, as tests/cases/eco_spares/fails
+# gives it.
+ECO_CASE := build/cases/eco_spares
+
+eco-spares-case: ## the ECO stage must stop on a gate that no spare within reach provides
+	@rm -rf $(ECO_CASE)
+	@mkdir -p $(ECO_CASE)
+	@ECO_CASE_DB=$(ECO_CASE)/start.odb THREADS=1 $(OPENROAD) -no_init -exit tests/cases/eco_spares/make_db.tcl \
+	  > $(ECO_CASE)/make_db.log 2>&1 || { tail -n 20 $(ECO_CASE)/make_db.log; exit 1; }
+	@ECO_LEVEL=tile ECO_DIR=$(ECO_CASE) ECO_START_DB=$(ECO_CASE)/start.odb ECO_PATCH=tests/cases/eco_spares/netlist.tcl \
+	  ECO_REACH=$(ECO_REACH_tile) ECO_ROUTE_ITERATIONS=1 THREADS=1 $(OPENROAD) -no_init -exit flow/common/eco_map.tcl \
+	  > $(ECO_CASE)/map.log 2>&1 && { echo "eco-spares-case: FAIL, the ECO stage mapped a gate beyond reach"; exit 1; } || true
+	@grep '^eco:' $(ECO_CASE)/map.log || true
+	@grep -q -F -f tests/cases/eco_spares/fails $(ECO_CASE)/map.log \
+	  || { echo "eco-spares-case: FAIL, the stage did not stop on the gate as tests/cases/eco_spares/fails gives it"; exit 1; }
+	@echo "eco-spares-case: PASS, the ECO stage stops on the gate as it must"
+
+.PHONY: eco-spares-case

@@ -258,7 +258,9 @@ OWN_CASES := check-slvt-case \
              check-ir-sum-cases \
              check-tile-power-case \
              doc-ir-table-case \
-             reset-x-case
+             reset-x-case \
+             array-eco-route-case \
+             eco-spares-case
 
 .PHONY: check-cases
 

@@ -35,9 +35,9 @@ set start_block [[$start_db getChip] getBlock]
 source $::env(ECO_PATCH)
 puts "eco: [llength $eco_gates] gates and [llength $eco_pins] moved pins in $::env(ECO_PATCH)"
 
+set chosen [eco_choose $reports/eco_spares.txt $::env(ECO_REACH)]
 set before [eco_net_pins]
 global_route -start_incremental
-set chosen [eco_choose $reports/eco_spares.txt $::env(ECO_REACH)]
 eco_connect $chosen
 set changed [eco_changed_nets $before]
 foreach name $changed {
