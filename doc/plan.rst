@@ -399,3 +399,99 @@ launching side's clock wherever a chain passes to a later clock branch:
 from a segment into a tile, and between two array flops whose clocks
 differ by more than 10 ps at some corner. It releases the bit half a
 period after the launching edge, so such steps need no hold buffers.
+
+8. Spare cells and metal-only ECO
+=================================
+
+8.1 Clusters
+------------
+
+From release 1.2 both levels carry spare cells, so that a logic or timing
+fix found after the base layers are made costs only metal masks. The
+spares stand in clusters, each of the cells below, in the LVT flavour of
+the logic. ``flow/common/spares.tcl`` places a cluster in two rows from
+the row at its point, on free sites beside the taps. The clusters are
+placed and fixed after the power grid and before global placement (stage
+``4_spares`` of the tile and ``3_spares`` of the array), so that the
+placer and the router work around them. Their instance names begin with
+``spare_`` and name the cluster.
+
+=========  ========================  =====  =====================================
+Kind       Master                    Count  Inputs
+=========  ========================  =====  =====================================
+nand2      ``NAND2x1_ASAP7_75t_L``   2      tie-low
+nor2       ``NOR2x1_ASAP7_75t_L``    2      tie-high
+inv        ``INVx1_ASAP7_75t_L``     2      tie-low
+aoi21      ``AOI21x1_ASAP7_75t_L``   1      tie-low
+oai21      ``OAI21x1_ASAP7_75t_L``   1      tie-high
+buf        ``BUFx2_ASAP7_75t_L``     1      tie-low
+delay      ``HB1xp67_ASAP7_75t_L``   1      tie-low
+flop       ``SDFHx1_ASAP7_75t_L``    1      D tie-low, SE ``scan_en``, SI on its chain
+tie        ``TIELOx1``, ``TIEHIx1``  2      --
+=========  ========================  =====  =====================================
+
+The combinational spares have open outputs and draw leakage only. They
+and their tie cells are ``dont_touch``, so that no repair removes them or
+splits their tie nets. The spare flop is a sink of the clock tree from
+the clock stage on and is stitched into the nearest scan chain by
+placement, so a fix that uses it needs no change to the clock tree and
+the register stays scanned.
+
+The tile has 36 clusters, one in the middle of each cell of a six by six
+grid over the core, 19.7 um apart. The four grid points inside the
+crossbar, whose tracks are the tile's scarcest, move out to the crossbar's
+edges, each to the side that faces its PE in the pinwheel. The array
+places its logic in the two strips and in the channels. It has 75
+clusters on the centre lines of the strips and of the vertical channel,
+from the south channel to the north strip, and of the south and
+horizontal channels, from strip to strip. Each crossing of two lines holds
+one, and each stretch between crossings is cut into equal steps of at
+most 40 um (about 33 um). The north strip holds only tie cells of the
+row 0 tiles' unused inputs and has clusters only where the strips and the
+vertical channel end in it.
+
+Each array spare flop takes the clock of its nearest register after
+global placement (``stream_clk`` beside stream logic, ``core_clk``
+elsewhere), before the chains are stitched by clock. Many stand in
+channels far from any register, so the spare flops of each strip hang on
+a tap and delay line of their own, fitted to the mean arrival of their
+clock. Among the strip's free registers they tripled the hold buffers
+(run A17, ``runs/a17_array_spares.rst``).
+
+The global route reports the free tracks around every cluster
+(``reports/7_route_spare_tracks.txt`` of the tile, M2 to M6, and
+``reports/6_global_route_spare_tracks.txt`` of the array, M2 to M7), and
+stops if a cluster has none on any layer. Each level's final database
+gives the list of spares and their reach (``make spare-lists``), which the
+hand-off carries.
+
+8.2 Metal-only ECO
+------------------
+
+A metal-only ECO keeps every instance's master, place and orientation and
+every layer below M1. The released RTL and scripts stay as they are, so
+that make rebuilds the released database. An ECO lives in
+``eco/LEVEL_NAME/``: ``rtl.patch`` and ``test.patch`` for a copy of the
+sources, and ``netlist.tcl``, the change in the netlist's terms as gates
+of the spare kinds and moved pins. ``make eco-metal ECO=LEVEL_NAME``
+synthesizes the changed RTL, maps each gate onto the nearest free spare
+of its kind within reach of the cells that it joins (35 um in the tile,
+45 um in the array, Manhattan), and stops naming the gate when there is
+none (``make eco-spares-case``). The spares leave their tie nets for the
+patch's nets. Only the nets whose pins change lose their wires. The
+router is run for three passes, and every other net then gets its wire
+back from the released database, since the router also rips up wires
+around markers of its own. Markers on the routed nets stop the stage.
+
+Each ECO has its own sign-off configuration, ``signoff/LEVEL_NAME.toml``,
+with the level's locked limits and a ``[frozen]`` table that starts from
+the released routed database and keeps base layers, placement, clock
+tree, pins, pin order and outline, the spares excepted because their
+connections change. ``files.synth`` is the changed RTL synthesized, so
+that sign-off's equivalence check proves the change on the layout. Its
+goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``cells_resized`` at 0 and ``nets_rerouted`` at the nets that the change
+names. A tile ECO changes all eight copies. The array's base build always
+reads the released tile's views, and a changed tile reaches the array
+through a copy of the array's released layout with the changed tile's
+models and GDS merged in, signed off by ``signoff/LEVEL_NAME_array.toml``.

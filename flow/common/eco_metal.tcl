@@ -9,7 +9,7 @@ source flow/common/spares.tcl
 # ----------------------------------------------------------------------------
 # A patch lists the change's gates in the netlist's terms:
 #   eco_gate NAME KIND {PIN NET ...}   one gate on a spare of that kind
-#   eco_pin  CELL/PIN NET              an existing input moved to another net
+#   eco_pin  CELL/PIN NET              an existing pin moved to another net
 # KIND is a spare kind (nand2, nor2, inv, aoi21, oai21, buf, delay, flop).
 # Every input of the gate is named. A net that does not exist is created,
 # except on the flop's QN, which keeps the net of its scan chain.
@@ -218,8 +218,8 @@ proc eco_connect {chosen} {
       error "eco: no cell $cell_name for pin $pin"
     }
     set iterm [$inst findITerm [lindex [split $pin /] end]]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-      error "eco: $pin is not an input pin"
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      error "eco: $pin is not a signal pin"
     }
     set net [eco_net $net_name]
     $iterm disconnect

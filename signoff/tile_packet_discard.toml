@@ -1,0 +1,58 @@
+# ============================================================================
+# tile_packet_discard.toml : tile exercise sign-off, metal only
+# ============================================================================
+
+include = ["signoff/tile.limits.toml", "signoff/tile_common.toml"]
+design  = "$eco_dir/tile.json"
+
+# The exercise's folder and the release folder that it starts from, which
+# make eco-signoff sets with -D eco_dir=... -D release=...
+[vars]
+eco_dir = "build/eco/tile_packet_discard"
+release = "build"
+
+# The netlist before layout is the changed RTL synthesized, so that the
+# equivalence check proves the change on the spare cells.
+[files]
+synth = "$eco_dir/1_synth.v"
+odb   = "$eco_dir/8_final.odb"
+gds   = "$eco_dir/8_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen start
+# ----------------------------------------------------------------------------
+# The released tile with every layer below the first metal, every place and
+# the clock tree. The spares are excepted, because the change gives them new
+# connections; their places and masters are held by the goals below.
+[frozen]
+start  = "$release/tile_eco/8_final.odb"
+keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "metal-only ECO: the change's gates are spare cells, rewired from their tie cells on the metal layers"
+
+# ----------------------------------------------------------------------------
+# Goals of a metal-only change
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The nets that the change names in eco/tile_packet_discard/netlist.tcl:
+# eleven of its own (six new, four that gain a pin and the flop's scan
+# chain net) and cfg_valid, which loses six, with the tie nets of the two
+# clusters whose spares it takes.
+[[goal]]
+figure = "nets_rerouted"
+max = 16
