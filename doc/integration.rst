@@ -35,6 +35,10 @@ File                               Contents
 ``grid_tile.txt``,                 the grid as built, read from the final databases
 ``grid_array.txt``
 ``ir_table.txt``                   drop of every tile instance in top context
+``spares_tile.csv``,               every spare cell with master, place and cluster (section 9)
+``spares_array.csv``
+``spares_tile.txt``,               spares by master and their reach
+``spares_array.txt``
 ``workload/``                      peak workload figures and one activity file per tile
 =================================  ==========================================================
 
@@ -269,8 +273,69 @@ Ports                                  Clock           Budget in ``func``
 ``core_rst_n``, ``stream_rst_n``       asynchronous    ``set_max_delay`` 943 ps
 =====================================  ==============  ================================
 
-9. Open in this release
-=======================
+9. Spare cells and metal-only ECOs
+==================================
+
+9.1 Spare cells
+---------------
+
+Both levels carry clusters of spare cells (plan section 8), 36 in the tile
+and 75 in the array. Each cluster holds two NAND2, two NOR2 and two
+inverters, an AOI21 and an OAI21, a buffer and a delay cell, a scan flop
+and its own tie-high and tie-low cells. Their instance names begin with
+``spare_`` and the cluster's name. The hand-off lists every spare with its
+master, place and cluster (``spares_tile.csv``, ``spares_array.csv``) and
+gives the spares by master and their reach (``spares_tile.txt``,
+``spares_array.txt``): the largest distance from a logic cell to the
+nearest cluster and from a register to the nearest spare flop.
+
+The combinational spares have tied inputs and open outputs. The spare
+flops are scan flops on the chains of section 7, with their data inputs
+tied low, so they shift like any other flop and hold 0 in functional
+mode. The test patterns of each chain take them as they do every other
+flop.
+
+9.2 Making a metal-only ECO
+---------------------------
+
+A fix after the base layers are made is done on the released routed
+database of its level, never by building the level again. It is written
+in ``eco/LEVEL_NAME/`` as follows:
+
+=================  ===========================================================
+File               Contents
+=================  ===========================================================
+``rtl.patch``      the change to ``rtl/``, applied to a copy
+``test.patch``     new tests in ``tb/``, applied to the same copy
+``netlist.tcl``    the change in the netlist's terms: ``eco_gate`` for each
+                   gate on a spare of its kind, ``eco_pin`` for each existing
+                   pin moved to another net
+=================  ===========================================================
+
+``make eco-metal ECO=LEVEL_NAME ECO_RELEASE=FOLDER`` builds the ECO in
+``FOLDER/eco/LEVEL_NAME``. It synthesizes the changed RTL, maps each gate
+onto the nearest free spare of its kind within reach and stops naming the
+first gate without one, routes only the nets that change, puts every
+other wire back from the released database, and writes the final
+database, GDS and, for the tile, its views. A tile ECO must keep the
+tile's abstract, which the target compares with the released LEF, and it
+changes all eight tile instances. The array then takes the changed tile's
+timing models and GDS into a copy of its released layout, with no change
+to its own cells or wires.
+
+``make eco-signoff ECO=LEVEL_NAME`` runs sign-off on the ECO's own
+configuration, ``signoff/LEVEL_NAME.toml``, and for a tile ECO on the
+array with the changed tile, ``signoff/LEVEL_NAME_array.toml``. Each
+includes the level's limits, takes the changed RTL synthesized as the
+netlist before layout, so that the equivalence check proves the change on
+the layout, and holds the released layout by its ``[frozen]`` table: base
+layers, placement, clock tree, pins, pin order and outline. Its goals
+hold the cells added, removed, moved and resized at 0 and the rerouted
+nets at those that the change names. SIGNOFF PASS on that configuration
+shows that the change is metal-only and equivalent to the changed RTL.
+
+10. Open in this release
+========================
 
 Release 1.1 is commit ``93cd241``, signed off by run C5 (sign-off S33
 and S34, release runs S35 and S36). Release 1.0 is commit ``35edece``
