@@ -64,6 +64,13 @@ T17    tile    ECO GDS     6      +5.9   0         +4.9     0         0      7,9
 A16    array   ECO GDS     6      +45.8  0         +3.1     0         0      --        15,658   ``c5_release.rst``
 R3     both    every       6      --     --        --       --        --     --        --       ``r3_repeat_stages.rst``
                 stage
+T18    tile    route       6      +5.9   0         -0.0     0         0      --        --       ``t18_tile_spares.rst``
+A17    array   global      6      -9.2   --        +3.9     --        --     --        --       ``a17_array_spares.rst``
+                route
+A18    array   global      6      +46.1  0         +5.8     --        --     --        --       ``a17_array_spares.rst``
+                route
+C6     tile    GDS         6      --     --        --       --        --     --        --       ``c7_release.rst``
+                (stopped)
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -266,3 +273,16 @@ from its outputs: tile T17 (sign-off S33) and array A16 (sign-off S34).
 Run R3 (``r3_repeat_stages.rst``) runs every stage of both levels a
 second time from C5's checkpoints, in build folders at other paths, and
 finds every checkpoint equal.
+
+Run T18 (``t18_tile_spares.rst``) builds the tile with its 36 spare
+clusters for the first time. It routes with 0 markers and setup at
++5.9 ps, as release 1.1's tile did at the same stage.
+
+Runs A17 and A18 (``a17_array_spares.rst``) build the array with its 75
+spare clusters to the global route. In A17 the spare flops joined the
+trees of the strips' free registers and tripled the hold buffers; A18
+gives them a tap and delay line of their own.
+
+Run C6 is ``make signoff`` of commit ``49dcfd3`` from a clean checkout. It
+was ended by the machine's stop while its tile was written to GDS, and
+left no result (``c7_release.rst``).
