@@ -50,9 +50,9 @@ figure = "cells_resized"
 max = 0
 
 # The nets that the change names in eco/tile_packet_discard/netlist.tcl:
-# eleven of its own (six new, four that gain a pin and the flop's scan
-# chain net) and cfg_valid, which loses six, with the tie nets of the two
-# clusters whose spares it takes.
+# eleven of its own (five new, five that gain or lose a pin, and the
+# flop's scan chain net) and the tie-low and tie-high nets of the one
+# cluster whose spares it takes.
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 13
