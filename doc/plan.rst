@@ -486,8 +486,10 @@ around markers of its own. Markers on the routed nets stop the stage.
 Each ECO has its own sign-off configuration, ``signoff/LEVEL_NAME.toml``,
 with the level's locked limits and a ``[frozen]`` table that starts from
 the released routed database and keeps base layers, placement, clock
-tree, pins, pin order and outline, the spares excepted because their
-connections change. ``files.synth`` is the changed RTL synthesized, so
+tree, pins, pin order and outline. The spares need no exception there,
+because the change keeps their masters, places and clock pins and none of
+those items compares their signal pins, and sign-off fails an exception
+that matches no change. ``files.synth`` is the changed RTL synthesized, so
 that sign-off's equivalence check proves the change on the layout. Its
 goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``cells_resized`` at 0 and ``nets_rerouted`` at the nets that the change

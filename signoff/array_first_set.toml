@@ -26,10 +26,11 @@ lib  = { slow = "$release/tile_eco/final/cgra_tile_SS.lib", typical = "$release/
 # ----------------------------------------------------------------------------
 # Frozen start
 # ----------------------------------------------------------------------------
+# The released array. The spares are not excepted, as in the tile's
+# exercise, because no kept item compares their signal pins.
 [frozen]
 start  = "$release/array/7_final.odb"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*"]
 reason = "metal-only ECO: the change's gates are spare cells, rewired from their tie cells on the metal layers"
 
 # ----------------------------------------------------------------------------

@@ -22,12 +22,12 @@ gds   = "$eco_dir/8_final.gds"
 # Frozen start
 # ----------------------------------------------------------------------------
 # The released tile with every layer below the first metal, every place and
-# the clock tree. The spares are excepted, because the change gives them new
-# connections; their places and masters are held by the goals below.
+# the clock tree. The spares are not excepted. The change moves only their
+# signal pins from tie nets to its own, which none of the kept items
+# compares, and sign-off fails an exception that matches no change.
 [frozen]
 start  = "$release/tile_eco/8_final.odb"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*"]
 reason = "metal-only ECO: the change's gates are spare cells, rewired from their tie cells on the metal layers"
 
 # ----------------------------------------------------------------------------

@@ -32,7 +32,6 @@ report = "$release/signoff/tile_packet_discard/report.json"
 [frozen]
 start  = "$release/array/7_final.odb"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*"]
 reason = "metal-only ECO inside the tile: the array's layout is the release's, with the changed tile's models and GDS"
 
 [[goal]]
