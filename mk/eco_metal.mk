@@ -215,10 +215,10 @@ eco-spares-case: ## the ECO stage must stop on a gate that no spare within reach
 # ----------------------------------------------------------------------------
 # Exercises
 # ----------------------------------------------------------------------------
-# Both exercises from the release folder, each in its own folder: the
-# metal-only ECO, its sign-off (the tile's at both levels), and its test on
-# the released netlist, which must fail, and on the ECO's, which must pass.
-# A failed step does not stop the ones after it.
+# Both exercises from the release folder, side by side, each in its own
+# folder: the metal-only ECO, its sign-off (the tile's at both levels), and
+# its test on the released netlist, which must fail, and on the ECO's,
+# which must pass. A failed step does not stop the ones after it.
 EXERCISES := tile_packet_discard array_first_set
 
 exercise_netlist_tile  = tile_eco/8_final.v
@@ -231,22 +231,23 @@ exercises: ## both exercises from ECO_RELEASE: metal-only ECO, sign-off and gate
 	summary=$(ECO_RELEASE)/eco/exercises.txt; \
 	: > $$summary; \
 	for eco in $(EXERCISES); do \
-	  level=$${eco%%_*}; \
-	  dir=$(ECO_RELEASE)/eco/$$eco; \
-	  for step in eco-metal eco-signoff gate-released gate-changed; do \
-	    case $$step in \
-	      gate-released) command="exercise-gate EXERCISE=$$eco EXERCISE_EXPECT=fail EXERCISE_GATE_DIR=$$dir/gate_released \
-	                       EXERCISE_NETLIST=$(ECO_RELEASE)/$$([ $$level = tile ] && echo $(exercise_netlist_tile) || echo $(exercise_netlist_array))";; \
-	      gate-changed)  command="exercise-gate EXERCISE=$$eco EXERCISE_EXPECT=pass EXERCISE_GATE_DIR=$$dir/gate_changed \
-	                       EXERCISE_NETLIST=$$dir/$$([ $$level = tile ] && echo $(exercise_changed_tile) || echo $(exercise_changed_array))";; \
-	      *)             command="$$step ECO=$$eco ECO_RELEASE=$(ECO_RELEASE)";; \
-	    esac; \
+	  ( level=$${eco%%_*}; \
+	    dir=$(ECO_RELEASE)/eco/$$eco; \
 	    mkdir -p $$dir; \
-	    SECONDS=0; \
-	    if $(MAKE) --no-print-directory $$command > $$dir/$$step.log 2>&1; then state=passed; else state=failed; fi; \
-	    printf '%-22s %-14s %-8s %6s s\n' $$eco $$step $$state $$SECONDS | tee -a $$summary; \
-	  done; \
+	    for step in eco-metal eco-signoff gate-released gate-changed; do \
+	      case $$step in \
+	        gate-released) command="exercise-gate EXERCISE=$$eco EXERCISE_EXPECT=fail EXERCISE_GATE_DIR=$$dir/gate_released \
+	                         EXERCISE_NETLIST=$(ECO_RELEASE)/$$([ $$level = tile ] && echo $(exercise_netlist_tile) || echo $(exercise_netlist_array))";; \
+	        gate-changed)  command="exercise-gate EXERCISE=$$eco EXERCISE_EXPECT=pass EXERCISE_GATE_DIR=$$dir/gate_changed \
+	                         EXERCISE_NETLIST=$$dir/$$([ $$level = tile ] && echo $(exercise_changed_tile) || echo $(exercise_changed_array))";; \
+	        *)             command="$$step ECO=$$eco ECO_RELEASE=$(ECO_RELEASE)";; \
+	      esac; \
+	      SECONDS=0; \
+	      if $(MAKE) --no-print-directory $$command > $$dir/$$step.log 2>&1; then state=passed; else state=failed; fi; \
+	      printf '%-22s %-14s %-8s %6s s\n' $$eco $$step $$state $$SECONDS | tee -a $$summary; \
+	    done ) & \
 	done; \
-	! grep -q ' failed ' $$summary
+	wait; \
+	test $$(wc -l < $$summary) -eq $$(( 4 * $(words $(EXERCISES)) )) && ! grep -q ' failed ' $$summary
 
 .PHONY: exercises
