@@ -52,9 +52,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the change names in eco/array_first_set/netlist.tcl: nine
-# of its own (six new, two that gain a pin and the flop's scan chain net)
-# with the tie nets of the cluster whose spares it takes.
+# The nets that the change names in eco/array_first_set/netlist.tcl:
+# twelve of its own (five new, six that gain or lose a pin, and the flop's
+# scan chain net) and the tie-low and tie-high nets of the two clusters
+# whose spares it takes (j20 and h200, the nearest to its gates).
 [[goal]]
 figure = "nets_rerouted"
-max = 11
+max = 16
