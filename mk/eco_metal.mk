@@ -132,8 +132,8 @@ eco-finish-array:
 # ----------------------------------------------------------------------------
 # The array's released layout stays as it is. A metal-only tile ECO keeps
 # the tile's abstract (checked above), so only the tile's timing models and
-# GDS are swapped in: the array's database is copied and its GDS merged
-# again with the changed tile.
+# GDS are swapped in: the array's database is copied, compared with the
+# release's, and its GDS merged again with the changed tile.
 ECO_ARRAY_DIR = $(ECO_DIR)/array
 
 eco-tile-in-array:
@@ -142,6 +142,8 @@ eco-tile-in-array:
 	@mkdir -p $(ECO_ARRAY_DIR)
 	cp $(ECO_RELEASE)/array/1_synth.v $(ECO_RELEASE)/array/7_final.odb $(ECO_RELEASE)/array/7_final.def \
 	  $(ECO_RELEASE)/array/7_final.v $(ECO_ARRAY_DIR)/
+	@cmp -s $(ECO_ARRAY_DIR)/7_final.odb $(ECO_RELEASE)/array/7_final.odb \
+	  || { echo "eco $(ECO): the array's database differs from the released one"; exit 1; }
 	$(call eco_run,array_gds,$(KLAYOUT_PYTHON) flow/array/7_gds.py $(ECO_ARRAY_DIR)/7_final.def $(ECO_DIR)/final/cgra_tile.lef \
 	  $(ECO_DIR)/8_final.gds $(ECO_ARRAY_DIR)/7_final.gds)
 

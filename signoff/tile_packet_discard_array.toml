@@ -25,31 +25,11 @@ lib  = { slow = "$eco_dir/final/cgra_tile_SS.lib", typical = "$eco_dir/final/cgr
 report = "$release/signoff/tile_packet_discard/report.json"
 
 # ----------------------------------------------------------------------------
-# Frozen start
+# No frozen start
 # ----------------------------------------------------------------------------
-# The released array, whose every cell, wire and pin stays. The tile keeps
-# its abstract, which eco-finish-tile compares with the released one.
-[frozen]
-start  = "$release/array/7_final.odb"
-keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "metal-only ECO inside the tile: the array's layout is the release's, with the changed tile's models and GDS"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# The array's database is the released one byte for byte, because a
+# metal-only tile ECO keeps the tile's abstract (eco-finish-tile compares
+# it) and the array takes only the changed tile's models and GDS
+# (eco-tile-in-array compares the database). Sign-off refuses a frozen
+# start equal to the final layout, so the tile's own configuration,
+# tile_packet_discard.toml, holds the frozen items and goals of the change.
