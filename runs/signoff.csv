@@ -34,3 +34,20 @@ tile,setup_slack_ns,0.005895
 tile,synth_cells,53146
 tile,timed_endpoints,33576
 tile,wire_length_um,327629
+tile_packet_discard,bench_cycles,18588
+tile_packet_discard,bench_link_rate_pct,100
+tile_packet_discard,bench_mul_busy_pct,100
+tile_packet_discard,bench_steady_end_ns,16890.5
+tile_packet_discard,bench_steady_start_ns,1802.55
+tile_packet_discard,cell_area_um2,8023.4
+tile_packet_discard,core_area_um2,13985.4
+tile_packet_discard,die_area_um2,14501
+tile_packet_discard,excepted_endpoints,0
+tile_packet_discard,exceptions,2
+tile_packet_discard,hold_slack_ns,0.005024
+tile_packet_discard,period_ns,0.943
+tile_packet_discard,power_mw,21.7085
+tile_packet_discard,setup_slack_ns,0.006537
+tile_packet_discard,synth_cells,53212
+tile_packet_discard,timed_endpoints,33650
+tile_packet_discard,wire_length_um,328616
