@@ -325,21 +325,33 @@ to its own cells or wires.
 
 ``make eco-signoff ECO=LEVEL_NAME`` runs sign-off on the ECO's own
 configuration, ``signoff/LEVEL_NAME.toml``, and for a tile ECO on the
-array with the changed tile, ``signoff/LEVEL_NAME_array.toml``. Each
-includes the level's limits, takes the changed RTL synthesized as the
-netlist before layout, so that the equivalence check proves the change on
-the layout, and holds the released layout by its ``[frozen]`` table: base
-layers, placement, clock tree, pins, pin order and outline. Its goals
-hold the cells added, removed, moved and resized at 0 and the rerouted
-nets at those that the change names. SIGNOFF PASS on that configuration
-shows that the change is metal-only and equivalent to the changed RTL.
+array with the changed tile, ``signoff/LEVEL_NAME_array.toml``. The
+ECO's own configuration includes the level's limits, takes the changed
+RTL synthesized as the netlist before layout, so that the equivalence
+check proves the change on the layout, and holds the released layout by
+its ``[frozen]`` table: base layers, placement, clock tree, pins, pin
+order and outline. Its goals hold the cells added, removed, moved and
+resized at 0 and the rerouted nets at those that the change names.
+SIGNOFF PASS on that configuration shows that the change is metal-only
+and equivalent to the changed RTL. The array with a changed tile has no
+``[frozen]`` table, because its database is the released one byte for
+byte, which ``make eco-tile-in-array`` checks, and sign-off refuses a
+start equal to the final layout. Its sign-off judges the changed tile in
+place, ``levels`` included.
+
+The spares of release 1.2's candidate run and the two exercises made on
+it are described in the plan, section 8, and in the run records C7 and
+X1.
 
 10. Open in this release
 ========================
 
 Release 1.1 is commit ``93cd241``, signed off by run C5 (sign-off S33
 and S34, release runs S35 and S36). Release 1.0 is commit ``35edece``
-(run C3). The following items stay open:
+(run C3). Release 1.2, with the spares of section 9, is not made: its
+run C7 signs off the tile (S37) and misses setup at SS in the array by
+9.0 ps (S38), so the hand-off stays that of release 1.1. The following
+items stay open:
 
 * the array's hold margin at FF is 3.1 ps, at the ECO's 3 ps;
 * the 11 bump sites past the east edge, which the array does not feed.

@@ -497,3 +497,36 @@ names. A tile ECO changes all eight copies. The array's base build always
 reads the released tile's views, and a changed tile reaches the array
 through a copy of the array's released layout with the changed tile's
 models and GDS merged in, signed off by ``signoff/LEVEL_NAME_array.toml``.
+
+8.3 Measured spares
+-------------------
+
+The spares of run C7 (``runs/c7_release.rst``) are given below by level.
+The figures come from ``flow/common/spare_report.tcl`` on the final
+databases of tile T19 and array A19. Distances are Manhattan, between
+cell centres.
+
+==========================================  ===============  ===============
+Figure                                      Tile             Array
+==========================================  ===============  ===============
+clusters                                    36               75
+spare cells                                 468              975
+share of the level's own cells              0.77%            5.6%
+NAND2, NOR2 and inverter                    72 each          150 each
+AOI21, OAI21, buffer and delay cell         36 each          75 each
+scan flops                                  36               75
+tie-low and tie-high                        36 each          75 each
+largest, logic cell to nearest cluster      33.2 um          66.2 um
+largest, register to nearest spare flop     33.2 um          22.2 um
+==========================================  ===============  ===============
+
+The tile's largest distance is in the crossbar centre, and the array's
+is a tie cell in the north strip, which holds no logic. With the tiles'
+spares, the array holds 4,719 spares in 505,172 cells (0.93%), against
+the 1% planned. The array's own share is higher because the rule of at
+most 40 um between clusters along every channel sets the count, not the
+logic. Nine of the array's 75 spare flops were upsized by repair. At the
+tile level the spares cost 0.6% of power and 0.3% of wire. At the array
+level, in C7, the spare flops' late clock led the clock stage's hold
+repair to 1,147 hold buffers in all (624 in release 1.1) and setup to
+-9.0 ps at SS, so the array is not yet signed off with its spares.

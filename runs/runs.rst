@@ -71,6 +71,12 @@ A18    array   global      6      +46.1  0         +5.8     --        --     -- 
                 route
 C6     tile    GDS         6      --     --        --       --        --     --        --       ``c7_release.rst``
                 (stopped)
+T19    tile    ECO GDS     6      +6.5   0         +5.0     0         0      8,023     60,956   ``c7_release.rst``
+A19    array   ECO GDS     6      -9.0   -0.017    +3.2     0         0      3,457     17,524   ``c7_release.rst``
+A20    array   global      6      +32.6  0         +1.7     0         --     --        --       ``c7_release.rst``
+                route
+X1     tile    metal ECO   6      +6.5   0         +5.0     --        0      8,023     60,956   ``x1_exercises.rst``
+X2     array   metal ECO   6      -9.0   -0.017    +3.2     --        0      3,457     17,524   ``x1_exercises.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -286,3 +292,14 @@ gives them a tap and delay line of their own.
 Run C6 is ``make signoff`` of commit ``49dcfd3`` from a clean checkout. It
 was ended by the machine's stop while its tile was written to GDS, and
 left no result (``c7_release.rst``).
+
+Run C7 (``c7_release.rst``) is ``make signoff`` of commit ``b6db6ef``
+from a clean checkout into an empty build folder, with spares at both
+levels. Its tile T19 signs off (S37), and its array A19 fails on setup at
+SS by 9.0 ps (S38), so release 1.2 is not made. Run A20 repeats A19 from
+its placement with hold repair bounded by the setup margin, and is
+judged at global route. T19 and A19 give setup and TNS at SS and hold at
+FF from their sign-off runs.
+
+Runs X1 and X2 (``x1_exercises.rst``) are the two metal-only ECO
+exercises on C7's routed databases.
