@@ -22,13 +22,21 @@ every hold endpoint at FF at +3 ps or more. Release 1.0 (commit
 `35edece`, run C3) stays buildable: check out `35edece` and run
 `make signoff` into an empty build folder.
 
+Release 1.2, which adds spare cells to both levels and a metal-only ECO
+path, is not made. Its clean run C7 (commit `b6db6ef`) gives SIGNOFF PASS
+on the tile (S37) and fails the array on setup at SS by 9.0 ps (S38), so
+the main branch does not build a signed-off array today; release 1.1 is
+the one to hand over (section "Release 1.2 candidate").
+
 ![Routed tile, run T17](doc/images/tile_routed.png)
 
 The routed tile of run T17 (release 1.1) after its ECO
 (`flow/tile/image.tcl` on the ECO's final database, scaled to 360 pixels
 wide with ImageMagick `convert -resize 360x`). The routed array of run
 A16 is in `doc/images/array_routed.png` (`flow/array/image.py` on its
-merged GDS).
+merged GDS). The tile of run C7 with its 36 spare clusters highlighted in
+green is in `doc/images/tile_spares.png` (`make release-images` on C7's
+build folder).
 
 ## Targets and results
 
@@ -74,6 +82,51 @@ measure.
 | Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | PASS, 27 checks (tile); PASS, 28 checks (array) | S33, S34 | met |
 | Sign-off under the release bars               | SIGNOFF PASS       | PASS, 28 checks (tile); PASS, 29 checks (array)                      | S35, S36 | met   |
 
+## Release 1.2 candidate
+
+Release 1.2 adds spare cells and a metal-only ECO path to release 1.1
+(`doc/plan.rst` section 8, `doc/integration.rst` section 9). Its clean
+run C7, `make signoff` of commit `b6db6ef` into an empty build folder
+(`runs/c7_release.rst`), did not make it. The table gives its figures
+against release 1.1's, which the release must keep (setup and hold at or
+above, power within 1%).
+
+| Figure                       | Release 1.1 (C5) | C7                   | State                          |
+|------------------------------|------------------|----------------------|--------------------------------|
+| Tile setup at SS, sign-off   | +5.9 ps          | +6.5 ps (S37)        | kept                           |
+| Tile hold at FF, sign-off    | +5.2 ps          | +5.0 ps (S37)        | 0.2 ps under, in `tb/pending`  |
+| Tile power                   | 21.57 mW         | 21.71 mW (+0.6%)     | kept                           |
+| Tile sign-off                | PASS (S33)       | PASS, 27 checks (S37) | met                           |
+| Array setup at SS, sign-off  | +45.8 ps         | -9.0 ps (S38)        | missed, in `tb/pending`        |
+| Array hold at FF, sign-off   | +3.1 ps          | +3.2 ps (S38)        | kept                           |
+| Array power                  | 178.7 mW         | 179.7 mW (+0.5%)     | kept                           |
+| Array own cells              | 15,658           | 17,524 (975 spares)  | over 16,000, in `tb/pending`   |
+| Array sign-off               | PASS (S34)       | FAIL on slack alone (S38) | missed                    |
+| Spares, tile and array       | none             | 468 and 975 cells, 36 and 75 clusters | built           |
+
+The array's miss comes from its clock stage. The spare flops in the
+channels are clocked about 75 ps after the mean arrival of their clock
+even on a delay line of their own, the hold repair then inserted 983
+hold buffers (624 in release 1.1's whole array), and three of them sit
+on the worst setup path in lane 3 of the ingress. One attempt of three
+(run A20) bounds hold repair by the setup margin and reads +32.6 ps at
+global route with hold at +1.7 ps. The other own checks of C7 are in
+its record.
+
+### Exercises
+
+Each exercise is a control change of one register and five gates, made
+as a metal-only ECO on C7's routed databases with spare cells only
+(`eco/*/README.rst`, `runs/x1_exercises.rst`).
+
+| Exercise | Change | Spares used | Nets routed | Sign-off | Gate-level test |
+|----------|--------|-------------|-------------|----------|-----------------|
+| X1, `tile_packet_discard` | `discard` register in the configuration unit | 6 of cluster `r0c1`, 3.3 to 11.7 um | 13, 10 others put back | tile: SIGNOFF PASS (S39, S41); array with the changed tile: SIGNOFF FAIL on C7's setup miss alone (S42), `levels` passes | released fails, changed passes |
+| X2, `array_first_set` | `array_loaded` register in the epoch controller | 6 of clusters `j20` and `h200`, 2.3 to 12.1 um | 16, 383 others put back | SIGNOFF FAIL on C7's setup miss alone (S43); frozen items 0 changes, goals, equivalence and levels pass | released fails, changed passes |
+
+Neither exercise can pass at the array level until the array itself
+meets setup.
+
 ## Test command
 
 `make ci` runs what CI runs (`.ci/run` calls it): the lock, design, bench
@@ -111,13 +164,24 @@ PASS. The own checks are listed below.
 | `check-tile-power`  | `macro_mw.cgra_tile` of `signoff/array_common.toml` against the tile's sign-off power, before the array's sign-off | 1%  |
 
 `make check-cases` runs each check on a bad input under `tests/cases/`,
-which it must fail (9 cases, the tile power figure and the grid
-datasheet's table among them). `make doc-ir-table` writes section 7 of
+which it must fail (11 cases, the tile power figure, the grid
+datasheet's table, the array ECO's route and the metal-only ECO's stop on
+a gate without a spare within reach among them). `make doc-ir-table` writes section 7 of
 `doc/power_grid.rst` (`doc/power_grid_instances.inc`) from the IR sum and
 both sign-off reports.
 
 `make release` runs `signoff run --release` on both levels after
 `make signoff`, each into its own folder under `build/signoff/release/`.
+
+`make eco-metal ECO=LEVEL_NAME ECO_RELEASE=FOLDER` makes the metal-only
+ECO in `eco/LEVEL_NAME/` on the released databases in `FOLDER`, each into
+its own folder there, and `make eco-signoff` signs it off with
+`signoff/LEVEL_NAME.toml` (and `signoff/LEVEL_NAME_array.toml` for a
+tile ECO). `make exercises ECO_RELEASE=FOLDER` runs both exercises side
+by side, each with its ECO, sign-off and gate-level test on the released
+and the changed netlist; the two ECO routes need about 33 GB together.
+`make release-images ECO_RELEASE=FOLDER` draws both levels' pictures
+without touching any stage stamp.
 
 `make handoff` collects what chip integration builds on into
 `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and
@@ -158,6 +222,18 @@ package `rumur`). The ASAP7 platform is read in place from
 ## Closed and open
 
 Closed:
+- Spare cells at both levels (run C7): 36 clusters in the tile and 75 in
+  the array, fixed before global placement, 468 and 975 cells, with free
+  tracks around every cluster, spare flops on the clock trees and shifted
+  by `check-scan` in the chains. The tile with its spares signs off (S37).
+- Metal-only ECO path: the tile exercise maps onto six spares of one
+  cluster, routes only the 13 nets that it names, puts back every other
+  wire, keeps the abstract, and gives SIGNOFF PASS with base layers,
+  placement, clock tree, pins, pin order and outline unchanged and the
+  change proved equivalent (S39, S41). The stage stops, naming the gate,
+  on a gate without a spare in reach (`make eco-spares-case`, in
+  `check-cases`). The array's own exercise routes its 16 nets the same
+  way and passes every check but C7's setup miss (S43).
 - Release 1.1 (commit `93cd241`, run C5): one `make signoff` from a
   clean checkout into an empty build folder passed all 13 steps in
   14,857 s. Tile T17: sign-off S33 SIGNOFF PASS with 27 checks (setup
@@ -296,17 +372,24 @@ Closed:
 - Open items stand in `tb/pending`, the one list that `signoff` reads
   (the lock allows any row there); `signoff/pending` is gone.
 
-Open (`tb/pending` holds no row):
-- Array setup at SS is +45.8 ps in S34, 2.2 ps under release 1.0's
-  +48.0 ps, on the path from `u_egress.g_lane[0].u_lane.head_valid` to
-  the enable of lane 2's head clock gate. A14 read +66.2 ps on the same
-  settings, so the figure follows the egress strip's placement. The
-  array ECO repairs hold only. It is above sign-off's limit, so it is no
-  sign-off item.
+Open (each release 1.2 miss has a row in `tb/pending`):
+- Array setup at SS in release 1.1 is +45.8 ps in S34, on the path from
+  `u_egress.g_lane[0].u_lane.head_valid` to the enable of lane 2's head
+  clock gate. In C7 the clock stage's setup repair meets that kind of
+  path, and the worst of them reads +89.0 ps in S38; the gates keep their
+  early clock on the shortest line of their strip.
 - The array's own cells are 1,658 over the plan's 14,000, by the clock
   tree and the electrical repair.
-- The tile ECO's route let the router rewire 2 nets that the ECO did not
-  cut (113 nets without a wire against 111); the array's restore stage is
-  not applied to the tile. Sign-off S33 passes on the result.
-- `make array-eco-route-case` shows the array ECO's route stopping on an
-  extra unwired net; it is not in `check-cases` or CI.
+- The tile's timing ECO in release 1.1 let the router rewire 2 nets that
+  it did not cut (113 nets without a wire against 111); that stage still
+  has no restore. The metal-only ECO stage of both levels puts back every
+  wire that the change does not name (10 nets in the tile exercise).
+- Release 1.2 is not made (section "Release 1.2 candidate"): the array
+  misses setup at SS by 9.0 ps in C7 (S38), with one attempt (A20) of
+  three, the tile's hold at FF is 0.2 ps under release 1.1's, and the
+  array's own cells are 17,524 against 16,000. Each stands in
+  `tb/pending`.
+- The array's spares are 5.6% of its own cells against the plan's 1%,
+  because the 40 um rule along every channel sets 75 clusters; with the
+  tiles' spares the whole array holds 0.93%. Nine spare flops were
+  upsized by the repair.
