@@ -22,7 +22,7 @@ the machine that ran it while its tile was written to GDS. Commits after
 
 Beside C7 ran the debugging steps of the tile exercise (from
 ``tile-eco`` on), then ``make exercises`` on C7's folder
-(``x1_exercises.rst``) and run A20 (section 6), so its steps after
+(``x1_exercises.rst``) and run A20 (section 7), so its steps after
 ``tile-eco`` took longer than they would alone.
 
 2. Steps
