@@ -345,8 +345,9 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 633 s from a clean checkout with an
-  empty HOME at commit `93cd241`, 12 of 12 steps passed, beside the own
+- CI runs its steps side by side: 899 s from a clean checkout with an
+  empty HOME at commit `98654ff`, 12 of 12 steps passed, beside the array
+  exercise's ECO route; 633 s at commit `93cd241` beside the own
   checks of run C5, and 730 s at `1c3a191` (633 s at `3c9847c`, 836 s at `b48c8f8` beside C2's
   tile route).
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
