@@ -16,9 +16,11 @@ CLEAN_DIRS       += $(TILE_ECO_DIR)
 # 2.9 ps better than the flow (-6.8 against -9.7 ps). Hold keeps 5 ps,
 # because flat timing reads hold inside a block a few picoseconds worse
 # than the block alone, and T14 ended its swaps at +3.1 ps on a mesh
-# output. Endpoints that the swaps leave under it get delay cells.
+# output. Endpoints that the swaps leave under it get delay cells. The
+# ECO ends its worst endpoint at this margin, and T19 read +5.0 ps at
+# sign-off, so 6 ps keeps release 1.1's +5.2 ps.
 TILE_ECO_SETUP_MARGIN ?= 5
-TILE_ECO_HOLD_MARGIN  ?= 5
+TILE_ECO_HOLD_MARGIN  ?= 6
 
 # The ECO starts from the routed tile and the SPEF that the routing stage
 # extracted from it. Its stages run with TILE_DIR set to the ECO folder, so

@@ -190,8 +190,19 @@ module cgra_pe
   logic [1:0]                    cur;
   logic                          fire;
 
+  // From the header to the commit, used[] follows the slot writes, so a
+  // token of the new epoch is queued whatever input it comes on, and an
+  // old one only on an input of the old program before the first write.
+  logic             loading;
+  logic             committed;
+  logic             keep_new;
+  logic [PORTS-1:0] take;
+
+  assign keep_new = cfg_hold && !committed;
+
   for (genvar i = 0; i < PORTS; i++) begin : g_queue
-    assign push[i] = port_valid && !port_end && port_src == 3'(i) && used[i];
+    assign take[i] = keep_new ? (port_tag == cfg_tag || (used[i] && !loading)) : used[i];
+    assign push[i] = port_valid && !port_end && port_src == 3'(i) && take[i];
     assign pop[i]  = fire && ((tok_a && src_a == 3'(i)) || (tok_b && src_b == 3'(i)));
 
     pe_operand_queue u_queue (
@@ -218,7 +229,6 @@ module cgra_pe
 
   logic                    pending;
   logic                    pending_next;
-  logic                    loading;
   logic                    held;
   logic                    a_ready;
   logic                    b_ready;
@@ -269,9 +279,10 @@ module cgra_pe
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      cur     <= '0;
-      pending <= 1'b0;
-      loading <= 1'b0;
+      cur       <= '0;
+      pending   <= 1'b0;
+      loading   <= 1'b0;
+      committed <= 1'b0;
     end else begin
       if (cfg_commit) begin
         cur <= cfg_tag;
@@ -285,6 +296,12 @@ module cgra_pe
         loading <= 1'b0;
       end else if (cfg_write) begin
         loading <= 1'b1;
+      end
+
+      if (cfg_commit) begin
+        committed <= 1'b1;
+      end else if (!cfg_hold) begin
+        committed <= 1'b0;
       end
     end
   end
@@ -446,8 +463,9 @@ module cgra_pe
   logic [RESULT_DEPTH-1:0][3:0]          result_tag;
   logic [3:0]                            result_tags;
 
-  // The end token leaves with the route union, or not at all when it is 0
-  assign result_push  = (x2_valid && x2_emit) || (end_epoch && (|program_union));
+  // An end token with a route union of 0 still takes the result path,
+  // where the switch pops it at once and counts it in the PE's source epoch
+  assign result_push  = (x2_valid && x2_emit) || end_epoch;
   assign result_entry = end_epoch ? {program_union, 1'b1, cur, 32'd0} : {x2_route, 1'b0, cur, result};
 
   pe_result_queue #(

@@ -37,6 +37,8 @@ module cgra_switch
   output logic [31:0]                  route_table,
   input  logic                         switch_hold,
   input  logic [1:0]                   switch_hold_tag,
+  input  logic                         release_valid,
+  input  logic [1:0]                   release_epoch,
   output logic [PORTS-1:0][1:0]        source_epoch,
   input  logic                         epoch_set,
   input  logic [PORTS-1:0]             epoch_set_mask,
@@ -116,6 +118,25 @@ module cgra_switch
 
   assign cfg_valid = west_to_config;
   assign cfg_flit  = buffer_flit[DIR_WEST];
+
+  // From the first header that leaves east until the release of its epoch,
+  // no flit of that epoch leaves east. The neighbour's west buffer holds
+  // data and configuration in one queue, and a flit of the new epoch whose
+  // PE or switch is held there would stop the rest of the set behind it.
+  logic       east_hold;
+  logic [1:0] east_hold_tag;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      east_hold     <= 1'b0;
+      east_hold_tag <= '0;
+    end else if (pop[DIR_WEST] && west_cfg && west_header && buffer_flit[DIR_WEST][HDR_COLUMN_BIT]) begin
+      east_hold     <= 1'b1;
+      east_hold_tag <= buffer_flit[DIR_WEST][HDR_EPOCH_LSB +: 2];
+    end else if (release_valid && release_epoch == east_hold_tag) begin
+      east_hold     <= 1'b0;
+    end
+  end
 
   // Head of every input. A bypassed head leaves without the crossbar, either
   // to the configuration unit or dropped as misplaced configuration.
@@ -307,11 +328,13 @@ module cgra_switch
         logic [PORTS-1:0] route;
         logic             bypass;
         logic             held;
+        logic             east_held;
 
         assign cfg  = buffer_slot_control[i][k][CFG_BIT - DATA_W];
         assign last = ~cfg & buffer_slot_control[i][k][LAST_BIT - DATA_W];
         assign tag  = buffer_slot_control[i][k][TAG_LSB - DATA_W +: 2];
-        assign held = switch_hold & ~cfg & (tag == switch_hold_tag);
+        assign held      = switch_hold & ~cfg & (tag == switch_hold_tag);
+        assign east_held = east_hold & ~cfg & (tag == east_hold_tag);
 
         // The tag is decoded once, because each bit would otherwise steer
         // sixteen table selects.
@@ -326,9 +349,17 @@ module cgra_switch
         end
 
         for (genvar o = 0; o < PORTS; o++) begin : g_output
+          logic held_here;
+
+          if (o == DIR_EAST) begin : g_east
+            assign held_here = held | east_held;
+          end else begin : g_other
+            assign held_here = held;
+          end
+
           assign slot_absorb[k][o]  = |(merge_table[i][o] & tag_select);
           assign slot_request[k][o] = head_request(buffer_slot_valid[i][k], cfg, last, route[o], served[i][o],
-                                                   bypass, held, |(eligible_table[i][o] & tag_select),
+                                                   bypass, held_here, |(eligible_table[i][o] & tag_select),
                                                    slot_absorb[k][o], end_quiet[o], room_data[o], room_end[o]);
         end
       end
@@ -339,9 +370,17 @@ module cgra_switch
       end
     end else begin : g_result
       for (genvar o = 0; o < PORTS; o++) begin : g_output
+        logic held_here;
+
+        if (o == DIR_EAST) begin : g_east
+          assign held_here = head_held[i] | (east_hold & (head_tag[i] == east_hold_tag));
+        end else begin : g_other
+          assign held_here = head_held[i];
+        end
+
         assign absorb[i][o]  = merge_table[i][o][head_tag[i]];
         assign request[o][i] = head_request(head_valid[i], head_cfg[i], head_end[i], head_route[i][o], served[i][o],
-                                            head_bypass[i], head_held[i], eligible_table[i][o][head_tag[i]],
+                                            head_bypass[i], held_here, eligible_table[i][o][head_tag[i]],
                                             absorb[i][o], end_quiet[o], room_data[o], room_end[o]);
       end
     end

@@ -170,6 +170,8 @@ module cgra_tile
     .route_table        (route_table),
     .switch_hold        (switch_hold),
     .switch_hold_tag    (switch_hold_tag),
+    .release_valid      (release_valid),
+    .release_epoch      (release_epoch),
     .source_epoch       (source_epoch),
     .epoch_set          (epoch_set),
     .epoch_set_mask     (epoch_set_mask),

@@ -765,10 +765,13 @@ repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
 stage_time "setup repair"
 # Hold repair alone may use the kit's delay cells (HB*xp67), which the rule
 # on fractional sizes keeps from every other step. One of them stands for
-# two or three BUFx2 on a scan step.
+# two or three BUFx2 on a scan step. No hold buffer may take a path below
+# the setup margin, since three of them on one ingress lane path left it
+# at -9.0 ps at SS once routed (run A19).
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(ARRAY_CTS_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ARRAY_CTS_HOLD_MARGIN) -setup_margin $::env(ARRAY_SETUP_MARGIN) \
+  -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
 set_dont_use $delay_cells
 stage_time "hold repair"
 global_connect

@@ -64,13 +64,15 @@ if {[llength $tile_clocks]} {
 # ----------------------------------------------------------------------------
 # Repair on the global routes moves cells, and only the nets that they touch
 # are routed again. The slew margin covers the gap between the global-route
-# estimate and the extracted wires (flow/array/config.mk). Hold repair may use the kit's delay cells, as in the
-# clock stage.
+# estimate and the extracted wires (flow/array/config.mk). Hold repair may
+# use the kit's delay cells and keeps the setup margin, as in the clock
+# stage.
 repair_design -slew_margin $::env(ARRAY_ROUTE_SLEW_MARGIN) -cap_margin 20
 repair_timing -setup -setup_margin $::env(ARRAY_SETUP_MARGIN) -repair_tns 100
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(ARRAY_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ARRAY_ROUTE_HOLD_MARGIN) -setup_margin $::env(ARRAY_SETUP_MARGIN) \
+  -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
@@ -83,7 +85,8 @@ global_route -end_incremental -congestion_report_file $reports/6_global_route_co
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ARRAY_ROUTE_SLEW_MARGIN) -cap_margin 20
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(ARRAY_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ARRAY_ROUTE_HOLD_MARGIN) -setup_margin $::env(ARRAY_SETUP_MARGIN) \
+  -max_buffer_percent $::env(ARRAY_HOLD_BUFFER_PERCENT)
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement
