@@ -244,12 +244,17 @@ stream reset restarts the whole array (interface specification, sections
 both clock ports. The chains are given below.
 
 =========  ==========  ===========  ================  ===========================================
-Chain      In          Out          Domain            Path
+Chain      In          Out          Domain            Path, in shift order
 =========  ==========  ===========  ================  ===========================================
-0 to 7     scan_in[c]  scan_out[c]  ``core_clk``      tile chain c mod 4 of the four tiles of
-                                                      column c / 4, rows 0 to 3, then the
-                                                      array's own segment
-8          scan_in[8]  scan_out[8]  ``stream_clk``    the array's stream-side flops
+0 to 7     scan_in[c]  scan_out[c]  ``core_clk``      the array's own segment of chain c, a
+                                                      lockup latch beside the row 0 tile of
+                                                      column c / 4, then tile chain c mod 4
+                                                      of that column's tiles from row 0 to
+                                                      row 3, whose ``scan_out`` drives
+                                                      ``scan_out[c]``
+8          scan_in[8]  scan_out[8]  ``stream_clk``    the array's stream-side flops up the west
+                                                      strip, a lockup latch, then down the
+                                                      east strip
 =========  ==========  ===========  ================  ===========================================
 
 In the release runs (C3 and C5) the 9 chains hold 70,921 flops: 8,675 to 8,709
@@ -269,9 +274,11 @@ Ports                                  Clock           Budget in ``func``
 ``s_axis_*``, ``m_axis_*``             ``stream_clk``  500 ps of 1,250 ps, in and out
 ``scan_in[7:0]``, ``scan_out[7:0]``    ``core_clk``    471 ps
 ``scan_in[8]``, ``scan_out[8]``        ``stream_clk``  625 ps
-``scan_en``                            ``core_clk``    471 ps
 ``core_rst_n``, ``stream_rst_n``       asynchronous    ``set_max_delay`` 943 ps
 =====================================  ==============  ================================
+
+``scan_en`` is constant within each mode and is not timed. It must be
+settled before the first clock edge of the mode that follows it.
 
 9. Spare cells and metal-only ECOs
 ==================================

@@ -248,8 +248,10 @@ route fields of all its D slots. A mask with several bits set multicasts:
 the flit leaves its input once every output in its mask has taken it, and
 the outputs take it independently. A mask of 0 at a buffer head blocks that
 input; a correct configuration never routes traffic into an input whose mask
-is 0. A PE result whose route is 0 is not sent, and a PE end token with a
-route union of 0 is not sent either but still counts in E(4+p).
+is 0. A PE result whose route is 0 is not sent. A PE end token with a
+route union of 0 is not sent either, but it passes through the PE's result
+path, which the switch empties at once, so it counts in E(4+p) like any
+other end token.
 
 A flit delivered to a PE operand port carries the index of the crossbar
 input it came from.
@@ -321,6 +323,16 @@ sets ``sideband_error``. A data flit that arrives on the west input between
 the flits of a configuration packet is routed by the through mask and does
 not change the packet's way.
 
+A tile that sends a header for column 1 out of its east output holds that
+output for the header's epoch n from the next cycle until
+``sideband_release`` names n. While it is held, no data flit or end token
+of tag n leaves east. Configuration flits and flits of other tags pass.
+The neighbour's west buffer holds data and configuration flits in one
+queue, and a flit of tag n at its head that waits for a held PE or switch
+(4.8) would stop the rest of the reload set behind it. The hold keeps every
+such flit in column 0 until the set is released, as the ingress does for
+its own data (6.2).
+
 4.6 Processing element
 ----------------------
 
@@ -389,11 +401,28 @@ and the slot's route mask. The PE fires at most once per cycle, and results
 leave in firing order. A NOP slot advances pc without firing.
 
 Operand port. A token reaches the PE one cycle after its grant, through a
-port register in the switch. A data token from input i is put in queue i.
-The PE is ready for input i when queue i has room for the token and for one
-that may already be on its way, or when no slot of the program names input
-i as a token operand and the PE is not held, in which case the token is
-discarded.
+port register in the switch. The PE is ready for input i when queue i has
+room for the token and for one that may already be on its way, or when no
+slot of the program names input i as a token operand and the PE is not
+under a reload hold (4.8, from the cycle after its header is taken until
+the release). A data token from input i is either put in queue i or
+discarded, as the table below gives for a reload of epoch n. A PE that is
+not under a reload hold follows the first row.
+
+=====================================  ==================================  ==================================
+PE state                               Token of tag n                      Token of another tag
+=====================================  ==================================  ==================================
+not held                               queued if a slot names input i      queued if a slot names input i
+held, before its first slot write      queued                              queued if a slot of the old
+                                                                           program names input i
+held, during its slot writes           queued                              discarded
+held, after the commit                 queued if a slot of the new         queued if a slot of the new
+                                       program names input i               program names input i
+=====================================  ==================================  ==================================
+
+So no token of the new epoch that reaches a held PE before its commit is
+lost, and a token of the old epoch on an input that the old program does
+not name is still discarded, so that the old epoch can end on that route.
 
 End of an epoch. The end token at the operand port (4.4) sets the PE's end
 pending state. The PE is ready for an end token only when none is pending.
@@ -412,9 +441,11 @@ tokens of tag cur on its own).
 4.7 Route table
 ---------------
 
-The route table holds one 8-bit through mask for each neighbour input,
-written by a switch route packet (5.3). The route masks of PE results are
-the route fields of the instructions, written by PE packets. Reset clears
+The route table has D contexts for each PE and one through mask for each
+neighbour input. The contexts of a PE are the route fields of its D
+instruction slots, each routing the result of its own slot, and are
+written by PE packets. The four 8-bit through masks are written by a
+switch route packet (5.3). Reset clears
 every slot to 0 (NOP, no route) and every through mask to 0, and sets every
 cur and every E(i) to 0.
 
@@ -441,7 +472,8 @@ Step   Action
        E(4+p) = n. Tokens in the PE queues are kept. Switch target: the four
        through masks, and E(i) = n for every neighbour input whose old mask was 0.
 4      Pulse ``sideband_reload_done`` for one cycle. The target stays held.
-5      On ``sideband_release`` with ``sideband_epoch`` = n, release the target.
+5      On ``sideband_release`` with ``sideband_epoch`` = n, release the target
+       and the east hold of 4.5.
 =====  =============================================================================
 
 A target PE can already have cur = n when its header is taken. This is the
@@ -567,6 +599,9 @@ scan_in                  in     9       scan chain inputs
 scan_out                 out    9       scan chain outputs
 =======================  =====  ======  ==========================================
 
+In the RTL, ``scan_out`` is 0 and ``scan_in`` is unused. The chains are
+stitched after placement.
+
 6.2 Ingress
 -----------
 
@@ -577,7 +612,7 @@ Each present lane word of each beat becomes a data flit for lane r, with the
 ingress's current epoch tag E. After the words of the beat with
 ``s_axis_tlast`` 1, the ingress sends one end token of tag E on each of the
 four lanes, and E becomes E+1. A lane word with only some of its byte
-enables set is not sent.
+enables set is not sent. Reset sets E to 0.
 
 A configuration packet (``s_axis_tuser`` 1 on its first beat) is one reload
 set. The present words of lane r, in order, are row r's configuration
@@ -609,7 +644,11 @@ The ordering rules of the ingress are given below.
 
 Because the old epoch's data and end tokens always come before the
 configuration packet in the stream, a packet held at the ingress never blocks
-a token that a pending reload needs.
+a token that a pending reload needs. A PE in column 0 can still make tokens
+of the new epoch before the release (4.8), but from the first header of the
+set that a column-0 tile forwards east, none of them leaves east until the
+release (4.5). So no flit of the new epoch stands between the packets of a
+set in a column-1 tile's west buffer either.
 
 Lane r is sent to tile (r, 0) under credit flow control, one flit per cycle
 at most. A lane can run ahead of the others by at most one configuration
@@ -652,6 +691,10 @@ with ``m_axis_tkeep`` 4'h0 for that lane and its end flag set in
 ``m_axis_tuser[5:4]`` gives the beat's tag. Order is kept within a lane
 only. ``m_axis_tuser[6]`` is the array error, sticky until reset.
 
+A lane counts a flit as live (6.3) until its beat enters the clock-crossing
+FIFO, and beats leave ``m_axis`` in that order. So no word of epoch E leaves
+before every lane's end token of epoch E-2 has left.
+
 7. Configuration rules
 ======================
 
@@ -674,11 +717,13 @@ except where a test breaks a rule on purpose to see its outcome.
      - the PE never ends the epoch
    * - Two operands of one slot never name the same input.
      - both take one token (4.6)
-   * - The expect mask names only routed inputs.
+   * - The expect mask names only inputs that receive end tokens: a routed neighbour input, or the result input of a PE that receives end tokens, whatever its route union.
      - the reload never completes
    * - Every column-0 west input has a through mask that is not 0, because the ingress ends every epoch on all four lanes.
      - the lane's end tokens block the west buffer
    * - No route leads to a tied output (north of row 0, south of row 3, west of column 0).
      - the flit waits for a credit that never comes
-   * - A reload leaves no queued token on an input that the new program does not name.
+   * - A reload leaves no queued token on an input that the new program does not name, and no token of the new epoch reaches a held PE before its commit on such an input (4.6).
      - the token stays queued and the epoch never ends
+   * - In a data packet, the words of two lanes whose tokens meet at one PE are at most P+1 words apart.
+     - the beat split waits for the lane ahead (6.2), and the array hangs until reset

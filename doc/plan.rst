@@ -377,13 +377,10 @@ instance are given in the grid description, sections 2 to 7.
 
 Every flop except synchronizer and reset-synchronizer stages is a scan
 flop. The tile has four balanced chains stitched by placement. The array has
-nine chains: eight in the core domain and one in the stream domain. Core
-chain c enters at ``scan_in[c]`` on the south edge, passes through its own
-segment of array flops to a lockup latch beside the row 0 tile of column
-c / 4, and then runs through tile chain c mod 4 of that column's tiles from
-row 0 to row 3, whose ``scan_out`` drives ``scan_out[c]``. The stream chain
-climbs the west strip, passes a lockup latch and descends the east strip.
-No chain changes clock or ends on a synchronizer's first stage.
+nine chains: eight in the core domain, each through its own segment of
+array flops and four tile chains, and one in the stream domain. The order
+of every chain is given in the Imperatriz-CGRA chip integration notes,
+section 7. No chain changes clock or ends on a synchronizer's first stage.
 
 Within a segment the flops are grouped by the net at their clock pin, which
 is a clock gate's output or the free clock, and the groups are taken in
