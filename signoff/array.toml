@@ -20,6 +20,32 @@ odb   = "$array_dir/7_final.odb"
 gds   = "$array_dir/7_final.gds"
 
 # ----------------------------------------------------------------------------
+# Directed reload tests
+# ----------------------------------------------------------------------------
+# Reloads of column-1 tiles behind column-0 producers of the new epoch, a
+# token of the new epoch at a held PE, and an expect bit on the result
+# input of a PE whose route union is 0.
+[[extra_bench]]
+top       = "cgra_reload_tb"
+files     = ["tb/cgra_model.sv", "tb/cgra_reload_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=column1_pe +seed=1",
+  "+test=column1_two_packets +seed=2",
+  "+test=column1_switch +seed=3",
+  "+test=column0_no_generator +seed=4",
+  "+test=held_token +seed=5",
+  "+test=expect_sink +seed=6"
+]
+
+# Peak workload whose window holds a whole reload of one PE
+[[extra_bench]]
+top       = "cgra_workload_tb"
+files     = ["tb/cgra_model.sv", "tb/cgra_workload_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1"]
+
+# ----------------------------------------------------------------------------
 # Hardened tile
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,1268 @@
+// ============================================================================
+// cgra_reload_tb.sv : directed reload tests of the array
+// ============================================================================
+
+module cgra_reload_tb;
+
+  import cgra_pkg::*;
+  import cgra_model::*;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  localparam real STREAM_PERIOD = 1.25;
+  localparam real WATCHDOG_NS   = 12000.0;
+
+  localparam logic [7:0] TO_EAST  = 8'h02;
+  localparam logic [7:0] TO_SOUTH = 8'h04;
+
+  real           core_period;
+  real           core_high;
+  real           core_low;
+  bit            trace;
+  string         test_name;
+  int            seed;
+  int            failures;
+
+  logic          core_clk;
+  logic          stream_clk;
+  logic          core_rst_n;
+  logic          stream_rst_n;
+
+  logic [127:0]  s_axis_tdata;
+  logic [15:0]   s_axis_tkeep;
+  logic          s_axis_tuser;
+  logic          s_axis_tlast;
+  logic          s_axis_tvalid;
+  logic          s_axis_tready;
+
+  logic [127:0]  m_axis_tdata;
+  logic [15:0]   m_axis_tkeep;
+  logic [6:0]    m_axis_tuser;
+  logic          m_axis_tlast;
+  logic          m_axis_tvalid;
+  logic          m_axis_tready;
+
+  logic [8:0]    scan_out;
+
+  cgra_array dut (
+    .core_clk      (core_clk),
+    .stream_clk    (stream_clk),
+    .core_rst_n    (core_rst_n),
+    .stream_rst_n  (stream_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .scan_en       (1'b0),
+    .scan_in       (9'h000),
+    .scan_out      (scan_out)
+  );
+
+  // Repeats of one check are counted, and only the first few printed
+  int failure_kinds [string];
+
+  function automatic void fail(string message);
+    string kind;
+    kind = message.substr(0, (message.len() < 24 ? message.len() : 24) - 1);
+    failures++;
+    if (!failure_kinds.exists(kind))
+      failure_kinds[kind] = 0;
+    failure_kinds[kind]++;
+    if (failure_kinds[kind] <= 3 && failures <= 40)
+      $display("BENCH FAIL: %s", message);
+  endfunction
+
+  function automatic longint now_cycles();
+    return longint'($realtime / core_period);
+  endfunction
+
+  // Both resets are held from time 0, so that no output is judged before
+  // the reset has acted on a random start state.
+  initial begin
+    core_rst_n = 1'b0;
+    stream_rst_n = 1'b0;
+    $assertoff;
+    fork
+      begin
+        @(posedge core_rst_n);
+        $asserton;
+      end
+    join_none
+
+    core_clk = 1'b0;
+    stream_clk = 1'b0;
+    failures = 0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.943;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "column1_pe";
+    void'($urandom(seed));
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    fork
+      forever begin
+        #(core_low) core_clk = 1'b1;
+        #(core_high) core_clk = 1'b0;
+      end
+      begin
+        #(0.05 + 0.01 * $urandom_range(100));
+        forever #(STREAM_PERIOD / 2.0) stream_clk = ~stream_clk;
+      end
+    join_none
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic power_on();
+    #(30.0);
+    core_rst_n = 1'b1;
+    stream_rst_n = 1'b1;
+    cycles(10);
+  endtask
+
+  // ==========================================================================
+  // Stream master
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic         user;
+    logic         last;
+  } beat_t;
+
+  beat_t tx_queue [$];
+  int    beats_taken;
+
+  initial begin
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    beats_taken = 0;
+  end
+
+  always @(posedge stream_clk) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (tx_queue.size() == 0) begin
+        fail("s_axis beat accepted with nothing presented");
+      end else begin
+        if (trace)
+          $display("%0d ingress keep %h user %0d last %0d data %h", now_cycles(), tx_queue[0].keep,
+                   tx_queue[0].user, tx_queue[0].last, tx_queue[0].data);
+        beats_taken++;
+        void'(tx_queue.pop_front());
+      end
+    end
+    if (!stream_rst_n) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (!(s_axis_tvalid && !s_axis_tready)) begin
+      if (tx_queue.size() != 0) begin
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= tx_queue[0].data;
+        s_axis_tkeep <= tx_queue[0].keep;
+        s_axis_tuser <= tx_queue[0].user;
+        s_axis_tlast <= tx_queue[0].last;
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Absent lanes carry junk with a partial or empty byte enable, and later
+  // beats a random TUSER, because only the first beat decides the kind.
+  function automatic void queue_packet(logic [31:0] lanes [LANES][$], bit user);
+    int    index [LANES];
+    int    left;
+    bit    first;
+    beat_t beat;
+    left = 0;
+    for (int r = 0; r < LANES; r++) begin
+      index[r] = 0;
+      left += lanes[r].size();
+    end
+    if (left == 0) begin
+      beat = '0;
+      beat.user = user;
+      beat.last = 1'b1;
+      tx_queue.push_back(beat);
+      return;
+    end
+    first = 1'b1;
+    while (left > 0) begin
+      beat = '0;
+      for (int r = 0; r < LANES; r++) begin
+        beat.data[32*r +: 32] = $urandom();
+        if (index[r] < lanes[r].size()) begin
+          beat.data[32*r +: 32] = lanes[r][index[r]];
+          beat.keep[4*r +: 4] = 4'hF;
+          index[r]++;
+          left--;
+        end else if ($urandom_range(3) == 0) begin
+          beat.keep[4*r +: 4] = 4'(1 << $urandom_range(3));
+        end
+      end
+      beat.user = first ? user : 1'($urandom_range(1));
+      beat.last = (left == 0);
+      first = 1'b0;
+      tx_queue.push_back(beat);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Stream slave
+  // ==========================================================================
+
+  seen_t  seen [LANES][$];
+  int     beats_seen;
+  bit     monitor_on;
+  bit     held_valid;
+  logic [151:0] held_beat;
+
+  initial begin
+    m_axis_tready = 1'b0;
+    beats_seen = 0;
+    monitor_on = 1'b0;
+    held_valid = 1'b0;
+  end
+
+  function automatic void take_beat(logic [151:0] beat);
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic [6:0]   user;
+    logic         last;
+    bit           present;
+    data = beat[151:24];
+    keep = beat[23:8];
+    user = beat[7:1];
+    last = beat[0];
+    if (trace)
+      $display("%0d egress keep %h user %h last %0d data %h", now_cycles(), keep, user, last, data);
+    if (user[6])
+      fail("6.4: array error flag m_axis_tuser[6] set");
+    present = 1'b0;
+    for (int r = 0; r < LANES; r++) begin
+      seen_t item;
+      item.tag = user[5:4];
+      item.data = data[32*r +: 32];
+      item.is_end = user[r];
+      if (user[r]) begin
+        if (keep[4*r +: 4] != 4'h0)
+          fail($sformatf("6.4: end token on lane %0d with tkeep %h", r, keep[4*r +: 4]));
+        if (data[32*r +: 32] != 0)
+          fail($sformatf("6.4: end token on lane %0d with word %08h", r, data[32*r +: 32]));
+      end else if (keep[4*r +: 4] != 4'hF) begin
+        if (keep[4*r +: 4] != 4'h0)
+          fail($sformatf("6.4: lane %0d with partial tkeep %h", r, keep[4*r +: 4]));
+        continue;
+      end
+      seen[r].push_back(item);
+      present = 1'b1;
+    end
+    if (!present)
+      fail("6.4: beat carries no word");
+    if (last != |user[3:0])
+      fail($sformatf("6.4: tlast %0d with end flags %b", last, user[3:0]));
+    beats_seen++;
+  endfunction
+
+  always @(posedge stream_clk) begin
+    logic [151:0] beat;
+    beat = {m_axis_tdata, m_axis_tkeep, m_axis_tuser, m_axis_tlast};
+    if (monitor_on) begin
+      if (held_valid && (!m_axis_tvalid || beat !== held_beat))
+        fail("AXI4-Stream: egress beat changed or withdrawn before its handshake");
+      if (m_axis_tvalid && m_axis_tready)
+        take_beat(beat);
+    end
+    held_valid = m_axis_tvalid && !m_axis_tready;
+    held_beat = beat;
+    m_axis_tready <= stream_rst_n;
+  end
+
+  initial begin
+    wait (core_rst_n);
+    monitor_on = 1'b1;
+  end
+
+  function automatic int ends_seen(int lane);
+    int ends;
+    ends = 0;
+    foreach (seen[lane][k])
+      ends += int'(seen[lane][k].is_end);
+    return ends;
+  endfunction
+
+  // Words of one epoch of a lane, with tags checked
+  function automatic void epoch_words(int lane, int epoch, ref logic [31:0] words [$], ref bit ended);
+    int ends;
+    words.delete();
+    ended = 1'b0;
+    ends = 0;
+    foreach (seen[lane][k]) begin
+      if (ends == epoch) begin
+        if (seen[lane][k].tag != 2'(epoch))
+          fail($sformatf("6.4: lane %0d epoch %0d: %s with tag %0d", lane, epoch,
+                         seen[lane][k].is_end ? "end token" : "word", seen[lane][k].tag));
+        if (seen[lane][k].is_end) begin
+          ended = 1'b1;
+          return;
+        end
+        words.push_back(seen[lane][k].data);
+      end
+      ends += int'(seen[lane][k].is_end);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Configuration and traffic
+  // ==========================================================================
+
+  typedef struct packed {
+    int         tile;
+    int         target;
+    logic [7:0] expect_mask;
+  } reload_t;
+
+  array_config nxt;
+  array_config now_config;
+  reload_t     reloads [$];
+
+  // Lane words of every data packet, by epoch
+  class lane_words;
+    logic [31:0] words [LANES][$];
+  endclass
+
+  lane_words sent [$];
+
+  initial begin
+    nxt = new();
+    now_config = new();
+  end
+
+  function automatic int tile_at(int row, int column);
+    return tile_index(row, column);
+  endfunction
+
+  function automatic logic [7:0] to_pe(int pe);
+    return 8'(1) << (NEIGHBORS + pe);
+  endfunction
+
+  function automatic void set_through(int row, int column, int direction, logic [7:0] mask);
+    nxt.through[tile_at(row, column)][direction] = mask;
+  endfunction
+
+  function automatic void set_slot(int row, int column, int pe, int slot, instr_t word);
+    nxt.prog[tile_at(row, column)][pe][slot] = word;
+  endfunction
+
+  function automatic void pass_all();
+    nxt.clear();
+    for (int r = 0; r < LANES; r++)
+      for (int c = 0; c < COLUMNS; c++)
+        set_through(r, c, DIR_WEST, TO_EAST);
+  endfunction
+
+  // Routed inputs that the new program takes tokens from
+  function automatic logic [7:0] expect_for(int tile, int target);
+    logic [7:0] mask;
+    mask = '0;
+    if (target >= PES)
+      return mask;
+    for (int i = 0; i < PORTS; i++)
+      if (nxt.token_inputs(tile, target)[i] && now_config.routed(tile, i) && i != NEIGHBORS + target)
+        mask[i] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic void queue_reload(int row, int column, int target, int expect_mask = -1);
+    reload_t item;
+    item.tile = tile_at(row, column);
+    item.target = target;
+    item.expect_mask = (expect_mask < 0) ? expect_for(item.tile, target) : 8'(expect_mask);
+    reloads.push_back(item);
+  endfunction
+
+  // An expect bit may name a neighbour input that carries end tokens, or
+  // the result input of any active PE, because such a PE ends every epoch
+  // and moves its source epoch even when its route union is 0
+  function automatic int check_expect(int tile, logic [7:0] expect_mask, ref string errors [$]);
+    int first_error;
+    first_error = errors.size();
+    for (int i = 0; i < PORTS; i++) begin
+      bit carries;
+      carries = (i < NEIGHBORS) ? now_config.routed(tile, i) : now_config.active(tile, i - NEIGHBORS);
+      if (expect_mask[i] && !carries)
+        errors.push_back($sformatf("tile %s: expect mask names input %0d, which never carries an end token",
+                                   tile_name(tile), i));
+    end
+    return errors.size() - first_error;
+  endfunction
+
+  // The queued reloads as one configuration packet, in queue order on each lane
+  function automatic void send_reloads();
+    logic [31:0] lanes [LANES][$];
+    string       errors [$];
+    void'(nxt.check(1'b0, errors));
+    foreach (reloads[k]) begin
+      int tile;
+      int target;
+      tile = reloads[k].tile;
+      target = reloads[k].target;
+      void'(check_expect(tile, reloads[k].expect_mask, errors));
+      if (target < PES)
+        void'(nxt.check_reload(now_config, tile, target, errors));
+      lanes[tile_row(tile)].push_back(header(tile_column(tile), target, reloads[k].expect_mask));
+      if (target < PES) begin
+        logic [PAYLOAD_TOKENS*32-1:0] bits;
+        bits = '0;
+        for (int s = 0; s < INSTR_DEPTH; s++)
+          bits[INSTR_W*s +: INSTR_W] = nxt.prog[tile][target][s];
+        for (int w = 0; w < PAYLOAD_TOKENS; w++)
+          lanes[tile_row(tile)].push_back(bits[32*w +: 32]);
+      end else if (target == int'(TARGET_SWITCH)) begin
+        lanes[tile_row(tile)].push_back({nxt.through[tile][DIR_WEST], nxt.through[tile][DIR_SOUTH],
+                                         nxt.through[tile][DIR_EAST], nxt.through[tile][DIR_NORTH]});
+      end
+    end
+    foreach (errors[k])
+      fail($sformatf("configuration generator: %s", errors[k]));
+    queue_packet(lanes, 1'b1);
+    now_config.copy_from(nxt);
+    reloads.delete();
+  endfunction
+
+  // Every target that differs from the reset state, with no expect bit
+  function automatic void send_full_config();
+    for (int t = 0; t < TILES; t++) begin
+      bit switch_used;
+      switch_used = 1'b0;
+      for (int p = 0; p < PES; p++) begin
+        bit used;
+        used = 1'b0;
+        for (int s = 0; s < INSTR_DEPTH; s++)
+          used |= nxt.prog[t][p][s] != 0;
+        if (used)
+          queue_reload(tile_row(t), tile_column(t), p, 0);
+      end
+      for (int d = 0; d < NEIGHBORS; d++)
+        switch_used |= nxt.through[t][d] != 0;
+      if (switch_used)
+        queue_reload(tile_row(t), tile_column(t), int'(TARGET_SWITCH), 0);
+    end
+    send_reloads();
+  endfunction
+
+  function automatic void send_data(int count0, int count1, int count2, int count3);
+    int counts [LANES];
+    counts = '{count0, count1, count2, count3};
+    send_counts(counts);
+  endfunction
+
+  function automatic void send_counts(int counts [LANES]);
+    lane_words record;
+    record = new();
+    for (int r = 0; r < LANES; r++)
+      for (int k = 0; k < counts[r]; k++)
+        record.words[r].push_back($urandom());
+    sent.push_back(record);
+    queue_packet(record.words, 1'b0);
+  endfunction
+
+  // End tokens on every lane
+  task automatic wait_epochs(int count, int limit, string what);
+    int  waited;
+    bit  done;
+    waited = 0;
+    do begin
+      done = 1'b1;
+      for (int r = 0; r < LANES; r++)
+        done &= ends_seen(r) >= count;
+      if (!done) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while (!done && waited < limit);
+    if (!done)
+      fail($sformatf("%s: after %0d cycles the lanes show %0d %0d %0d %0d of %0d end tokens, %0d beats wait at the ingress with s_axis_tready %0d",
+                     what, limit, ends_seen(0), ends_seen(1), ends_seen(2), ends_seen(3), count, tx_queue.size(),
+                     s_axis_tready));
+  endtask
+
+  task automatic wait_lane_ends(int lane, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (ends_seen(lane) < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ends_seen(lane) < count)
+      fail($sformatf("%s: lane %0d shows %0d of %0d end tokens after %0d cycles", what, lane, ends_seen(lane), count,
+                     limit));
+  endtask
+
+  function automatic string word_list(logic [31:0] words [$], int first, int count = 6);
+    string text;
+    text = "";
+    for (int k = first; k < words.size() && k < first + count; k++)
+      text = {text, $sformatf(" %08h", words[k])};
+    if (first + count < words.size())
+      text = {text, " ..."};
+    return text;
+  endfunction
+
+  // A lane that carries its ingress words alone must give them in order
+  function automatic void check_lane_exact(int lane, int epoch, logic [31:0] want [$]);
+    logic [31:0] got [$];
+    bit          ended;
+    epoch_words(lane, epoch, got, ended);
+    if (!ended)
+      fail($sformatf("lane %0d epoch %0d: no end token", lane, epoch));
+    if (got.size() != want.size()) begin
+      fail($sformatf("lane %0d epoch %0d: %0d words, %0d sent", lane, epoch, got.size(), want.size()));
+      return;
+    end
+    foreach (want[k])
+      if (got[k] != want[k]) begin
+        fail($sformatf("lane %0d epoch %0d: word %0d is %08h, %08h sent", lane, epoch, k, got[k], want[k]));
+        return;
+      end
+  endfunction
+
+  function automatic void check_pass_lanes(int epochs, bit skip [LANES]);
+    for (int r = 0; r < LANES; r++)
+      if (!skip[r])
+        for (int e = 0; e < epochs; e++)
+          check_lane_exact(r, e, sent[e].words[r]);
+  endfunction
+
+  // ==========================================================================
+  // Generators and the reloaded PE
+  // ==========================================================================
+
+  // Words of a program whose slots take no token, from pc 0 and acc 0
+  function automatic void free_words(instr_t slots [INSTR_DEPTH], int count, ref logic [31:0] words [$]);
+    logic [31:0] acc;
+    int          pc;
+    acc = '0;
+    pc = 0;
+    words.delete();
+    while (words.size() < count) begin
+      instr_t word;
+      word = slots[pc];
+      if (!is_nop(word)) begin
+        acc = execute(instr_op(word), acc, 32'(signed'(word[IMM_LSB +: 16])), acc);
+        if (word[EMIT_BIT])
+          words.push_back(acc);
+      end
+      pc = (word[WRAP_BIT] || pc == INSTR_DEPTH - 1) ? 0 : pc + 1;
+    end
+  endfunction
+
+  // The new program of PE 1 sends acc - token from acc 0, so each token is
+  // the difference of two results and a stale acc shows in the first one
+  function automatic instr_t subtract_from_acc(int source);
+    return instr(OP_SUB, 0, source, 1'b0, 1'b1, 1'b1, 1'b1, TO_EAST, 16'h0);
+  endfunction
+
+  function automatic void undo_subtract(logic [31:0] results [$], ref logic [31:0] tokens [$]);
+    logic [31:0] acc;
+    acc = '0;
+    tokens.delete();
+    foreach (results[k]) begin
+      tokens.push_back(acc - results[k]);
+      acc = results[k];
+    end
+  endfunction
+
+  localparam int WHOLE_EPOCH  = 0;
+  localparam int RELOAD_EPOCH = 1;
+  localparam int NEXT_EPOCH   = 2;
+
+  // One epoch of an output that merges straight copies of the generator
+  // with PE 1, which passes each token in its old program and sends
+  // acc - token in its new one. Generator values are positive and the new
+  // results negative, so bit 31 tells them apart. The merge order is free,
+  // so the plain words are split greedily into two prefixes of the
+  // sequence.
+  function automatic void check_merged(string what, logic [31:0] words [$], logic [31:0] values [$],
+                                       int kind, bit direct_whole, bit direct_after);
+    int          position [logic [31:0]];
+    logic [31:0] fresh [$];
+    logic [31:0] tokens [$];
+    int          streams [2];
+    int          start;
+    int          direct;
+    int          total;
+    foreach (values[k])
+      position[values[k]] = k;
+    streams = '{0, 0};
+    foreach (words[k]) begin
+      int index;
+      if (words[k][31]) begin
+        fresh.push_back(words[k]);
+        continue;
+      end
+      if (!position.exists(words[k])) begin
+        fail($sformatf("%s: word %0d (%08h) is not a generator value", what, k, words[k]));
+        return;
+      end
+      index = position[words[k]];
+      if (index == streams[0])
+        streams[0]++;
+      else if (index == streams[1])
+        streams[1]++;
+      else begin
+        fail($sformatf("%s: word %0d is generator value %0d (%08h), next of the two streams are %0d and %0d", what,
+                       k, index, words[k], streams[0], streams[1]));
+        return;
+      end
+    end
+
+    undo_subtract(fresh, tokens);
+    start = -1;
+    if (tokens.size() != 0) begin
+      if (!position.exists(tokens[0])) begin
+        fail($sformatf("%s: first result of the new program %08h gives token %08h, not a generator value", what,
+                       fresh[0], tokens[0]));
+        return;
+      end
+      start = position[tokens[0]];
+      foreach (tokens[k])
+        if (start + k >= values.size() || tokens[k] != values[start + k]) begin
+          fail($sformatf("%s: new program result %0d (%08h) gives token %08h, generator value %0d is %08h", what, k,
+                         fresh[k], tokens[k], start + k, values[start + k]));
+          return;
+        end
+    end
+
+    case (kind)
+      WHOLE_EPOCH: begin
+        if (fresh.size() != 0)
+          fail($sformatf("%s: %0d results of the new program in an epoch of the old one", what, fresh.size()));
+        if (streams[0] == 0)
+          fail($sformatf("%s: no generator value", what));
+        if (streams[0] != streams[1])
+          fail($sformatf("%s: generator values 0 to %0d straight and 0 to %0d through PE 1, the same expected", what,
+                         streams[0] - 1, streams[1] - 1));
+      end
+      RELOAD_EPOCH: begin
+        if (tokens.size() == 0) begin
+          fail($sformatf("%s: no result of the new program (plain streams %0d and %0d)", what, streams[0],
+                         streams[1]));
+          return;
+        end
+        if (streams[1] == start)
+          direct = streams[0];
+        else if (streams[0] == start)
+          direct = streams[1];
+        else begin
+          fail($sformatf("%s: old program passed values 0 to %0d or 0 to %0d, new program starts at value %0d", what,
+                         streams[0] - 1, streams[1] - 1, start));
+          return;
+        end
+        total = start + tokens.size();
+        if (direct > total)
+          fail($sformatf("%s: %0d straight copies, generator gave %0d values", what, direct, total));
+        if (direct_whole && direct != total)
+          fail($sformatf("%s: %0d straight copies of %0d generator values", what, direct, total));
+        if (direct < start)
+          fail($sformatf("%s: old program passed %0d values, only %0d went straight", what, start, direct));
+      end
+      default: begin
+        if (tokens.size() != 0 && start != 0)
+          fail($sformatf("%s: new program starts at generator value %0d, not 0", what, start));
+        if (streams[1] != 0)
+          fail($sformatf("%s: %0d plain words twice after the reload epoch", what, streams[1]));
+        if (!direct_after && streams[0] != 0)
+          fail($sformatf("%s: %0d straight copies after the west mask dropped east", what, streams[0]));
+      end
+    endcase
+    $display("%s: %0d plain and %0d new-program words, plain streams %0d and %0d, new program from value %0d", what,
+             words.size() - fresh.size(), fresh.size(), streams[0], streams[1], start);
+  endfunction
+
+  // Generator sequence from acc 0
+  function automatic void check_prefix(string what, logic [31:0] words [$], logic [31:0] values [$]);
+    foreach (words[k])
+      if (k >= values.size() || words[k] != values[k]) begin
+        fail($sformatf("%s: word %0d is %08h, generator value %0d is %08h", what, k, words[k], k, values[k]));
+        return;
+      end
+  endfunction
+
+  // ==========================================================================
+  // Tests: column 1 reloads behind a column 0 generator
+  // ==========================================================================
+
+  localparam int VALUES = 4096;
+
+  int           row;
+  logic [31:0]  generated [$];
+
+  // PE 0 of (row,0) adds a small immediate of its own slot to acc in every
+  // slot and sends east, so its values rise and stay positive. Its west
+  // words are discarded because no slot names the west input.
+  function automatic void generator_config();
+    pass_all();
+    set_through(row, 0, DIR_WEST, to_pe(0));
+    for (int s = 0; s < INSTR_DEPTH; s++)
+      set_slot(row, 0, 0, s, op_acc(OP_ADD, 16'(5 + 3 * s + seed % 4), 1'b1, TO_EAST));
+    free_words(nxt.prog[tile_at(row, 0)][0], VALUES, generated);
+  endfunction
+
+  function automatic void passing_pe1();
+    for (int s = 0; s < INSTR_DEPTH; s++)
+      set_slot(row, 1, 1, s, op_token(OP_PASS, DIR_WEST, 16'h0, 1'b1, TO_EAST, s == INSTR_DEPTH - 1));
+  endfunction
+
+  function automatic void subtracting_pe1();
+    nxt.clear_pe(tile_at(row, 1), 1);
+    set_slot(row, 1, 1, 0, subtract_from_acc(DIR_WEST));
+  endfunction
+
+  // Epochs 0 and 1 on the other lanes, and the words of lane row after the
+  // end token of epoch 1, which belong to epoch 2
+  task automatic finish_generator_test(string what, bit direct_whole, bit direct_after);
+    logic [31:0] words [$];
+    bit          ended;
+    bit          skip [LANES];
+
+    wait_epochs(2, 4000, $sformatf("%s: epoch 1 after the reload", what));
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(2, skip);
+
+    // Lane row
+    epoch_words(row, 0, words, ended);
+    if (!ended)
+      fail($sformatf("%s: lane %0d never ended epoch 0", what, row));
+    check_merged($sformatf("%s: lane %0d epoch 0", what, row), words, generated, WHOLE_EPOCH, 1'b1, 1'b1);
+    epoch_words(row, 1, words, ended);
+    if (!ended) begin
+      fail($sformatf("%s: lane %0d never ended epoch 1, %0d words seen", what, row, words.size()));
+      return;
+    end
+    check_merged($sformatf("%s: lane %0d epoch 1", what, row), words, generated, RELOAD_EPOCH, direct_whole,
+                 direct_after);
+    epoch_words(row, 2, words, ended);
+    if (ended)
+      fail($sformatf("%s: lane %0d ended epoch 2, which the ingress never closed", what, row));
+    check_merged($sformatf("%s: lane %0d epoch 2 so far", what, row), words, generated, NEXT_EPOCH, direct_whole,
+                 direct_after);
+  endtask
+
+  // The set is sent once lane row has closed epoch 0, so that the
+  // generator already runs in epoch 1 and its tokens meet the packet's
+  // flits at the east output of (row,0) in every cycle
+  task automatic generator_epoch0(string what);
+    send_full_config();
+    send_data(6, 6, 6, 6);
+    wait_lane_ends(row, 1, 2000, $sformatf("%s: epoch 0", what));
+    cycles(20);
+  endtask
+
+  // Tile (row,0) forwards the packet for PE 1 of (row,1) while its own
+  // generator sends tokens of the new epoch east on the same link
+  task automatic test_column1_pe();
+    row = seed % LANES;
+    power_on();
+    generator_config();
+    set_through(row, 1, DIR_WEST, TO_EAST | to_pe(1));
+    passing_pe1();
+    generator_epoch0("column1_pe");
+
+    // Reload set and epoch 1
+    subtracting_pe1();
+    queue_reload(row, 1, 1);
+    send_reloads();
+    send_data(5, 7, 4, 6);
+    finish_generator_test("column1_pe", 1'b1, 1'b1);
+  endtask
+
+  // Two packets for (row,1) in one set: PE 1 first, then the switch, which
+  // drops the straight copies so that lane row carries PE 1 alone
+  task automatic test_column1_two_packets();
+    row = seed % LANES;
+    power_on();
+    generator_config();
+    set_through(row, 1, DIR_WEST, TO_EAST | to_pe(1));
+    passing_pe1();
+    generator_epoch0("column1_two_packets");
+
+    // Reload set and epoch 1
+    subtracting_pe1();
+    set_through(row, 1, DIR_WEST, to_pe(1));
+    queue_reload(row, 1, 1);
+    queue_reload(row, 1, int'(TARGET_SWITCH));
+    send_reloads();
+    send_data(7, 5, 6, 4);
+    finish_generator_test("column1_two_packets", 1'b0, 1'b0);
+  endtask
+
+  // A switch packet for (row,1) whose west input passes the generator's
+  // tokens east. The packet writes the same masks, so lane row must carry
+  // every generator value once, in order, in each epoch.
+  task automatic test_column1_switch();
+    logic [31:0] words [$];
+    bit          ended;
+    bit          skip [LANES];
+
+    row = seed % LANES;
+    power_on();
+    generator_config();
+    generator_epoch0("column1_switch");
+
+    // Reload set and epoch 1
+    queue_reload(row, 1, int'(TARGET_SWITCH), 1 << DIR_WEST);
+    send_reloads();
+    send_data(4, 6, 7, 5);
+    wait_epochs(2, 4000, "column1_switch: epoch 1 after the reload");
+    cycles(200);
+
+    // Lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(2, skip);
+    for (int e = 0; e < 3; e++) begin
+      epoch_words(row, e, words, ended);
+      if (e < 2 && !ended)
+        fail($sformatf("column1_switch: lane %0d never ended epoch %0d", row, e));
+      if (e < 2 && words.size() == 0)
+        fail($sformatf("column1_switch: lane %0d epoch %0d has no generator value", row, e));
+      check_prefix($sformatf("column1_switch: lane %0d epoch %0d", row, e), words, generated);
+      $display("column1_switch: lane %0d epoch %0d gave %0d generator values", row, e, words.size());
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: column 0 PE with free slots ahead of a token slot
+  // ==========================================================================
+
+  // Expected sequence of PE 0 of (row,0) in one epoch: each pass fires
+  // D-1 slots on acc, then one on a west word. Once the end token is
+  // pending the slots without a token operand are passed, so the runs are
+  // lost from some point on, and a run may stop part way.
+  typedef struct packed {
+    logic [31:0] value;
+    logic        token;
+  } step_t;
+
+  function automatic void paced_steps(logic [31:0] lane_in [$], ref step_t steps [$]);
+    logic [31:0] acc;
+    instr_t      slots [INSTR_DEPTH];
+    step_t       step;
+    slots = nxt.prog[tile_at(row, 0)][0];
+    acc = '0;
+    steps.delete();
+    for (int pass = 0; pass <= lane_in.size(); pass++) begin
+      for (int s = 0; s < INSTR_DEPTH - 1; s++) begin
+        acc = execute(instr_op(slots[s]), acc, 32'(signed'(slots[s][IMM_LSB +: 16])), acc);
+        step.value = acc;
+        step.token = 1'b0;
+        steps.push_back(step);
+      end
+      if (pass < lane_in.size()) begin
+        acc = execute(instr_op(slots[INSTR_DEPTH - 1]), lane_in[pass],
+                      32'(signed'(slots[INSTR_DEPTH - 1][IMM_LSB +: 16])), acc);
+        step.value = acc;
+        step.token = 1'b1;
+        steps.push_back(step);
+      end
+    end
+  endfunction
+
+  function automatic bit paced_match(logic [31:0] words [$], step_t steps [$], ref string why);
+    int index;
+    bit cut;
+    index = 0;
+    cut = 1'b0;
+    foreach (words[k]) begin
+      while (cut && index < steps.size() && !steps[index].token)
+        index++;
+      if (index < steps.size() && steps[index].value == words[k]) begin
+        index++;
+        continue;
+      end
+      if (cut) begin
+        why = $sformatf("word %0d is %08h where %08h was due", k, words[k],
+                        index < steps.size() ? steps[index].value : 32'h0);
+        return 1'b0;
+      end
+      cut = 1'b1;
+      while (index < steps.size() && !steps[index].token)
+        index++;
+      if (index < steps.size() && steps[index].value == words[k]) begin
+        index++;
+        continue;
+      end
+      why = $sformatf("word %0d is %08h where %08h was due", k, words[k],
+                      index < steps.size() ? steps[index].value : 32'h0);
+      return 1'b0;
+    end
+    for (int k = index; k < steps.size(); k++)
+      if (steps[k].token) begin
+        why = $sformatf("result %08h of a west word missing after %0d words", steps[k].value, words.size());
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic void undo_program(bit subtract, logic [31:0] results [$], ref logic [31:0] tokens [$]);
+    if (subtract)
+      undo_subtract(results, tokens);
+    else
+      tokens = results;
+  endfunction
+
+  // A reload epoch is a prefix through the old program followed by the
+  // results of the new one. The west words of the epoch enter after the
+  // release, so every result of a west word meets the new program.
+  function automatic void check_paced_epoch(int epoch, bit old_subtract, bit new_subtract, bit reloaded);
+    logic [31:0] words [$];
+    logic [31:0] tokens [$];
+    step_t       steps [$];
+    bit          ended;
+    bit          found;
+    string       why;
+    string       first_why;
+    int          split;
+    epoch_words(row, epoch, words, ended);
+    paced_steps(sent[epoch].words[row], steps);
+    if (!ended)
+      fail($sformatf("column0_no_generator: lane %0d never ended epoch %0d, %0d words seen", row, epoch,
+                     words.size()));
+    if (!reloaded) begin
+      undo_program(old_subtract, words, tokens);
+      if (!paced_match(tokens, steps, why))
+        fail($sformatf("column0_no_generator: lane %0d epoch %0d: %s", row, epoch, why));
+      return;
+    end
+    found = 1'b0;
+    first_why = "fewer results than west words";
+    for (split = 0; split + sent[epoch].words[row].size() <= words.size(); split++) begin
+      logic [31:0] values [$];
+      logic [31:0] older [$];
+      logic [31:0] fresh [$];
+      foreach (words[k])
+        if (k < split)
+          older.push_back(words[k]);
+        else
+          fresh.push_back(words[k]);
+      undo_program(old_subtract, older, values);
+      undo_program(new_subtract, fresh, tokens);
+      foreach (tokens[k])
+        values.push_back(tokens[k]);
+      if (paced_match(values, steps, why)) begin
+        found = 1'b1;
+        break;
+      end
+      if (split == 0)
+        first_why = why;
+    end
+    if (!found)
+      fail($sformatf("column0_no_generator: lane %0d epoch %0d (%0d words:%s) is no prefix through the old program followed by results of the new one; all new: %s",
+                     row, epoch, words.size(), word_list(words, 0), first_why));
+    else
+      $display("column0_no_generator: lane %0d epoch %0d: %0d words through the old program, %0d through the new",
+               row, epoch, split, words.size() - split);
+  endfunction
+
+  // The new epoch's D-1 tokens leave PE 0 as soon as it ends the old epoch,
+  // which is set by how many west words it still holds when the end token
+  // arrives. The epochs sweep that count and the distance of the header
+  // behind the end token (headers of no target for (row,0)), so that the
+  // tokens meet the flits of the packet for PE 1 at the east output.
+  localparam int SWEEP = 8;
+
+  task automatic test_column0_no_generator();
+    logic [31:0] words [$];
+    logic [31:0] tokens [$];
+    logic [31:0] none [$];
+    step_t       steps [$];
+    bit          ended;
+    bit          skip [LANES];
+    int          counts [LANES];
+    bit          subtract [SWEEP + 1];
+
+    row = seed % LANES;
+    power_on();
+    pass_all();
+    set_through(row, 0, DIR_WEST, to_pe(0));
+    for (int s = 0; s < INSTR_DEPTH - 1; s++)
+      set_slot(row, 0, 0, s, op_acc(OP_ADD, 16'(11 + 2 * s), 1'b1, TO_EAST));
+    set_slot(row, 0, 0, INSTR_DEPTH - 1, op_token(OP_ADD, DIR_WEST, 16'h0101, 1'b1, TO_EAST));
+    set_through(row, 1, DIR_WEST, to_pe(1));
+    passing_pe1();
+    send_full_config();
+    subtract[0] = 1'b0;
+
+    // One reload set after each epoch
+    for (int e = 0; e < SWEEP; e++) begin
+      counts = '{4, 4, 4, 4};
+      counts[row] = 1 + e % 4;
+      send_counts(counts);
+      subtract[e + 1] = !subtract[e];
+      if (subtract[e + 1])
+        subtracting_pe1();
+      else
+        passing_pe1();
+      for (int k = 0; k < e / 4; k++)
+        queue_reload(row, 0, 5, 0);
+      queue_reload(row, 1, 1);
+      send_reloads();
+    end
+    send_data(4, 4, 4, 4);
+    wait_epochs(SWEEP + 1, 3000 + 400 * SWEEP, "column0_no_generator: reload epochs");
+    cycles(200);
+
+    // Lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(SWEEP + 1, skip);
+
+    check_paced_epoch(0, subtract[0], subtract[0], 1'b0);
+    for (int e = 1; e <= SWEEP; e++)
+      check_paced_epoch(e, subtract[e - 1], subtract[e], 1'b1);
+
+    // One run from acc 0 in the open epoch
+    epoch_words(row, SWEEP + 1, words, ended);
+    undo_program(subtract[SWEEP], words, tokens);
+    paced_steps(none, steps);
+    if (ended || tokens.size() != INSTR_DEPTH - 1)
+      fail($sformatf("column0_no_generator: lane %0d epoch %0d gave %0d words and end %0d, %0d words and no end expected",
+                     row, SWEEP + 1, words.size(), ended, INSTR_DEPTH - 1));
+    else
+      foreach (tokens[k])
+        if (tokens[k] != steps[k].value) begin
+          fail($sformatf("column0_no_generator: lane %0d epoch %0d word %0d (%08h) gives %08h, %08h expected", row,
+                         SWEEP + 1, k, words[k], tokens[k], steps[k].value));
+          break;
+        end
+  endtask
+
+  // ==========================================================================
+  // Test: token of the new epoch during the slot writes
+  // ==========================================================================
+
+  // PE 0 of (row-1,1) fires its only slot once every INSTR_DEPTH cycles and
+  // sends imm, 2 imm, 3 imm and so on south in each epoch. PE 1 of (row,1)
+  // passes them east from slot 0 in program A and from slot D-1 in program
+  // B, so from the first slot write of a reload from A to B until the last
+  // no slot names the north input. A token is at risk only on its way to
+  // the port during the writes, so later sets wait for the egress to close
+  // the epoch and then a delay that steps through the generator's period.
+  localparam logic [15:0] STEP = 16'h4A4F;
+
+  function automatic void program_a();
+    nxt.clear_pe(tile_at(row, 1), 1);
+    set_slot(row, 1, 1, 0, op_token(OP_PASS, DIR_NORTH, 16'h0, 1'b1, TO_EAST, 1'b1));
+  endfunction
+
+  function automatic void program_b();
+    nxt.clear_pe(tile_at(row, 1), 1);
+    set_slot(row, 1, 1, INSTR_DEPTH - 1, op_token(OP_PASS, DIR_NORTH, 16'h0, 1'b1, TO_EAST, 1'b1));
+  endfunction
+
+  task automatic test_held_token();
+    logic [31:0] words [$];
+    bit          ended;
+    bit          skip [LANES];
+    int          counts [LANES];
+    int          epochs;
+
+    row = 1 + seed % (LANES - 1);
+    power_on();
+    pass_all();
+    set_through(row - 1, 1, DIR_WEST, TO_EAST | to_pe(0));
+    set_slot(row - 1, 1, 0, 0, op_acc(OP_ADD, STEP, 1'b1, TO_SOUTH));
+    set_through(row, 1, DIR_NORTH, to_pe(1));
+    program_a();
+    send_full_config();
+    counts = '{6, 6, 6, 6};
+    counts[row] = 0;
+    send_counts(counts);
+    program_b();
+    queue_reload(row, 1, 1);
+    send_reloads();
+    send_counts(counts);
+    epochs = 2;
+
+    // Sets after the egress has closed each epoch
+    for (int delay = 0; delay < INSTR_DEPTH; delay++)
+      for (int half = 0; half < 2; half++) begin
+        wait_lane_ends(row, epochs - 1, 3000, $sformatf("held_token: epoch %0d", epochs - 2));
+        if (half == 1)
+          cycles(delay);
+        if (half == 0)
+          program_a();
+        else
+          program_b();
+        queue_reload(row, 1, 1);
+        send_reloads();
+        send_counts(counts);
+        epochs++;
+      end
+    wait_epochs(epochs, 3000, "held_token: reload epochs");
+    cycles(200);
+
+    // Lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(epochs, skip);
+
+    // Lane row, last epoch still open
+    for (int e = 0; e <= epochs; e++) begin
+      epoch_words(row, e, words, ended);
+      if (e < epochs && !ended)
+        fail($sformatf("held_token: lane %0d never ended epoch %0d", row, e));
+      if (e < epochs && words.size() == 0)
+        fail($sformatf("held_token: lane %0d epoch %0d has no word", row, e));
+      foreach (words[k])
+        if (words[k] != 32'(k + 1) * 32'(STEP)) begin
+          fail($sformatf("held_token: lane %0d epoch %0d word %0d is %08h, %08h expected (%0d x %04h), seen:%s", row,
+                         e, k, words[k], 32'(k + 1) * 32'(STEP), k + 1, STEP, word_list(words, k > 2 ? k - 2 : 0)));
+          break;
+        end
+      $display("held_token: lane %0d epoch %0d gave %0d multiples of %04h", row, e, words.size(), STEP);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: expect bit on a PE with no route
+  // ==========================================================================
+
+  // Lane row carries every word twice, straight and through PE 1, in an
+  // order between the two that is free. PE 1 sends each word XOR key.
+  function automatic void check_twice(string what, int epoch, logic [31:0] key);
+    logic [31:0] words [$];
+    logic [31:0] want [$];
+    bit          ended;
+    int          streams [2];
+    want = sent[epoch].words[row];
+    epoch_words(row, epoch, words, ended);
+    if (!ended)
+      fail($sformatf("%s: lane %0d never ended epoch %0d", what, row, epoch));
+    if (words.size() != 2 * want.size()) begin
+      fail($sformatf("%s: lane %0d epoch %0d gave %0d words, %0d expected", what, row, epoch, words.size(),
+                     2 * want.size()));
+      return;
+    end
+    streams = '{0, 0};
+    foreach (words[k]) begin
+      if (streams[0] < want.size() && words[k] == want[streams[0]])
+        streams[0]++;
+      else if (streams[1] < want.size() && words[k] == (want[streams[1]] ^ key))
+        streams[1]++;
+      else begin
+        fail($sformatf("%s: lane %0d epoch %0d word %0d is %08h, next straight %08h, next through PE 1 %08h", what,
+                       row, epoch, k, words[k], want[streams[0] < want.size() ? streams[0] : 0],
+                       want[streams[1] < want.size() ? streams[1] : 0] ^ key));
+        return;
+      end
+    end
+  endfunction
+
+  // PE 0 of (row,column) takes every west word and sends nothing. Its
+  // route union is 0, yet it ends every epoch and moves E(4), so the expect
+  // bit 4 of the switch packet in the first set and of the PE packet in
+  // the second must both be met.
+  task automatic test_expect_sink();
+    int          column;
+    bit          skip [LANES];
+    logic [31:0] key;
+
+    row = seed % LANES;
+    column = (seed / LANES) % COLUMNS;
+    power_on();
+    pass_all();
+    set_through(row, column, DIR_WEST, TO_EAST | to_pe(0));
+    for (int s = 0; s < INSTR_DEPTH; s++)
+      set_slot(row, column, 0, s, op_token(OP_ADD, DIR_WEST, 16'(s + 1), 1'b1, 8'h00, s == INSTR_DEPTH - 1));
+    send_full_config();
+    send_data(5, 6, 7, 8);
+    send_data(8, 7, 6, 5);
+    wait_epochs(2, 3000, "expect_sink: epochs 0 and 1");
+
+    // Switch packet waits for the sink's end token of epoch 1
+    set_through(row, column, DIR_WEST, TO_EAST | to_pe(0) | to_pe(1));
+    set_slot(row, column, 1, 0, op_token(OP_PASS, DIR_WEST, 16'h0, 1'b1, TO_EAST));
+    queue_reload(row, column, int'(TARGET_SWITCH), 1 << (NEIGHBORS + 0));
+    queue_reload(row, column, 1);
+    send_reloads();
+    send_data(6, 6, 6, 6);
+    wait_epochs(3, 3000, "expect_sink: switch packet with expect bit 4");
+
+    // PE packet waits for the sink's end token of epoch 2
+    key = 32'h0000_3C3C;
+    set_slot(row, column, 1, 0, op_token(OP_XOR, DIR_WEST, key[15:0], 1'b1, TO_EAST));
+    queue_reload(row, column, 1, 1 << (NEIGHBORS + 0));
+    send_reloads();
+    send_data(5, 5, 5, 5);
+    wait_epochs(4, 3000, "expect_sink: PE packet with expect bit 4");
+    cycles(100);
+
+    // Lanes
+
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(4, skip);
+    for (int e = 0; e < 2; e++)
+      check_lane_exact(row, e, sent[e].words[row]);
+    check_twice("expect_sink", 2, 32'h0);
+    check_twice("expect_sink", 3, key);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    #(0.001);
+    fork
+      begin
+        #(WATCHDOG_NS);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, WATCHDOG_NS));
+        $display("FIGURE cycles %0d", now_cycles());
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "column1_pe":           test_column1_pe();
+      "column1_two_packets":  test_column1_two_packets();
+      "column1_switch":       test_column1_switch();
+      "column0_no_generator": test_column0_no_generator();
+      "held_token":           test_held_token();
+      "expect_sink":          test_expect_sink();
+      default:                fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("bench: %0d ingress beats, %0d egress beats", beats_taken, beats_seen);
+    $display("FIGURE cycles %0d", now_cycles());
+    if (failures != 0)
+      $display("BENCH FAIL: %0d checks failed in test %s", failures, test_name);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
