@@ -243,8 +243,14 @@ module ingress_lane
   assign head_header = head[HEADER_BIT];
   assign head_column = head[HDR_COLUMN_BIT];
 
-  // A header waits while its tile still holds a packet
-  assign send = (committed != '0) & (credit != '0) & ~(head_header & tile_busy[head_column]);
+  // A header waits while its tile still holds a packet. A header for column
+  // 1 also waits until column 0 has applied its packet, so that a column-0
+  // target has emptied its result path before the east hold of column 0
+  // starts, since that hold would keep the target's results from draining.
+  logic header_wait;
+
+  assign header_wait = tile_busy[head_column] | (head_column & tile_busy[0]);
+  assign send        = (committed != '0) & (credit != '0) & ~(head_header & header_wait);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
