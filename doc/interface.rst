@@ -633,6 +633,8 @@ The ordering rules of the ingress are given below.
      - Reason
    * - A header for tile (r, c) waits until the tile's previous packet has been applied (``sideband_reload_done``).
      - the tile stores one packet
+   * - A header for tile (r, 1) also waits until tile (r, 0) has applied its packet.
+     - a column-0 target empties its result path before the east hold of 4.5 starts
    * - Each lane advances on its own.
      - other rows keep running
    * - A data packet that follows a configuration packet waits until every packet of the set is applied, and the controller has released epoch E.
@@ -648,7 +650,10 @@ a token that a pending reload needs. A PE in column 0 can still make tokens
 of the new epoch before the release (4.8), but from the first header of the
 set that a column-0 tile forwards east, none of them leaves east until the
 release (4.5). So no flit of the new epoch stands between the packets of a
-set in a column-1 tile's west buffer either.
+set in a column-1 tile's west buffer either. The east hold cannot keep a
+column-0 target from draining, because the row's column-0 packets come
+first in the set (section 7) and a column-1 header waits until they are
+applied.
 
 Lane r is sent to tile (r, 0) under credit flow control, one flit per cycle
 at most. A lane can run ahead of the others by at most one configuration
@@ -725,5 +730,7 @@ except where a test breaks a rule on purpose to see its outcome.
      - the flit waits for a credit that never comes
    * - A reload leaves no queued token on an input that the new program does not name, and no token of the new epoch reaches a held PE before its commit on such an input (4.6).
      - the token stays queued and the epoch never ends
+   * - In a reload set, a row's packets for column 0 come before its packets for column 1.
+     - a column-0 target that routes east can keep a result of the new epoch behind the east hold (4.5), and the array hangs until reset
    * - In a data packet, the words of two lanes whose tokens meet at one PE are at most P+1 words apart.
      - the beat split waits for the lane ahead (6.2), and the array hangs until reset
