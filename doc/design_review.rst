@@ -176,3 +176,38 @@ C14  A hold endpoint whose data path   medium    The ECO moves the clock buffers
      reset path, capture clock 116 ps            setup and hold margins.
      after launch).
 ===  ================================  ========  ==========================================  =============================
+
+1.4 Reload cases after freeze
+-----------------------------
+
+Directed cases worked through the RTL after freeze gave the faults below.
+Each failing case is a bench run that hangs or loses a token on the RTL
+before the fix and passes after it.
+
+===  ================================  ========  ==========================================  =============================
+ID   Failing case                      Severity  Fix or reason for none                      Cover
+===  ================================  ========  ==========================================  =============================
+D1   A column-0 PE runs into epoch n   high      From the first header of the set that a     Murphi ``cgra_protocol``
+     and sends its results east, so              column-0 tile forwards east, its east       (column-0 producer);
+     tag-n flits stand between the               output holds flits of tag n until the       reload bench runs
+     flits of a packet for (r,1) in              release (interface 4.5). A column-1         ``column1_pe``,
+     its west buffer. The held target            header waits until the row's column-0       ``column1_two_packets``,
+     fills its queue, a tag-n flit               packet is applied, and a set puts a         ``column1_switch``,
+     waits at the buffer head, and               row's column-0 packets first, so the hold   ``column0_no_generator``
+     the set is never released.                  never keeps a column-0 target's result
+                                                 (6.2, 7).
+D2   A token of the new epoch reaches  high      A held PE queues every token of the new     reload bench run
+     a held PE between the write of              epoch until its commit, and discards        ``held_token``
+     the old slot that named its                 old-epoch tokens of inputs that the old
+     input and the new one, and is               program does not name (interface 4.6).
+     dropped.
+D3   An expect bit names the result    medium    The end token of a PE with a route union    reload bench run
+     input of a sink PE (route union             of 0 passes through its result path and     ``expect_sink``
+     0), whose E(4+p) never moves,               moves E(4+p) (interface 4.2, 7).
+     and the reload never completes.
+D4   The peak workload's window holds  medium    A second workload keeps all 20 links and    workload bench
+     no reload.                                  31 of 32 PEs busy through a whole reload
+                                                 of one PE. The reloaded PE, fed by its
+                                                 ingress lane, multiplies in 74% of the
+                                                 window's cycles.
+===  ================================  ========  ==========================================  =============================

@@ -13,17 +13,19 @@ The ordering rules of the mesh link, the epoch merge and the reload sequence
 are checked by two explicit-state Murphi models, verified with Rumur. The
 message model (``model/cgra_protocol.m``) follows flits, end tokens and
 configuration packets through a row of two tiles and checks the reload
-sequence against running traffic. The cycle model
+sequence against running traffic, including a generator in column 0 that
+runs ahead into the epoch of an open reload set. The cycle model
 (``model/cgra_switch_cycle.m``) follows one switch cycle by cycle with its
 input buffers, crossbar grant, epoch merge and credit return. Both are
-written against the interface specification, sections 3.2, 4.2 to 4.8, 6.2
-and 6.3, and both carry the amended rules of section 6.
+written against the interface specification, sections 3.2, 4.2 to 4.8, 6.2,
+6.3 and 7, and both contain the rules that section 6 shows to be needed.
 
 ``make model`` generates each verifier with ``--threads 4``, compiles it
 with ``-O2 -mcx16`` and runs it. A run fails on any error, on a missing
-summary line and after 300 s. ``make model-faults`` turns one rule switch at
-a time in a copy of a model and fails unless the verifier then reports the
-expected error. Neither target runs in CI.
+summary line and after 300 s. ``make model-faults`` runs each variant of
+section 5 in a copy of its model with the variant's switches turned, and
+fails unless the verifier then reports the expected error. Neither target
+runs in CI.
 
 Every epoch is held in the models as its true count, and the modelled
 hardware sees only the count modulo 4. The checks compare true counts, so a
@@ -48,26 +50,44 @@ ingress lane               feeds the west input of tile 0
 tile 0 west through mask   east output and PE operand port (multicast)
 tile 1 west through mask   PE operand port
 PE program                 one PASS slot on the west input, result routed east
+PE 0 in scenarios 4 to 7   one slot with no token operand (generator), result
+                           routed east
 north inputs               tied, through mask 0
 tile 1 east output         egress, which drains at will
-data words                 0 or 1 per epoch, chosen by the ingress
+data words                 0 or 1 per epoch in scenarios 0 to 3, none in
+                           scenarios 4 to 7
+generator results          up to 3 in epoch 1, up to 1 in every other epoch
 PE packet                  header and 2 payload flits
 switch packet              header and 1 payload flit
 =========================  ===================================================
 
 The link into tile 1 therefore carries two producers, the ingress data passed
 through tile 0 and the results of PE 0, merged by the east output of tile 0.
+In scenarios 4 to 7 the west input of tile 0 carries only end tokens and
+configuration flits, and PE 0 fires on its own whenever no end token is
+pending. It ends each epoch on the lane's end token and goes on in the next,
+so it makes results of the new epoch while a reload set is still open. The
+3 results of epoch 1 are enough to fill the operand queue of PE 1 and stand
+at the head of its west buffer.
 
-The stream scripts are listed below. Each start state runs one of them.
+The stream scripts are listed below. Dk is epoch k of the lane, and every
+set opens epoch 1 except the second set of scenario 3, which opens epoch 2.
+Each start state runs one of them. A set with packets for both tiles puts
+the tile 0 packet first, as the configuration rules require (interface
+specification, section 7).
 
 ========  ======================================  ============================
 Scenario  Stream                                  Case
 ========  ======================================  ============================
 0         D0, set {tile 1 PE}, D1 to D4           reload over a merged link
 1         D0, set {tile 1 PE, tile 1 PE}, D1..D4  second packet behind first
-2         D0, set {tile 1 PE, tile 0 PE}, D1..D4  reloads of both tiles
+2         D0, set {tile 0 PE, tile 1 PE}, D1..D4  reloads of both tiles
 3         D0, set {tile 0 PE}, D1, set {tile 1    two reload sets, switch
           switch}, D2 to D4                       target
+4         D0, set {tile 1 PE}, D1 to D4           generator ahead of the set
+5         D0, set {tile 1 PE, tile 1 PE}, D1..D4  generator, second packet
+6         D0, set {tile 1 switch}, D1 to D4       generator, switch target
+7         D0, set {tile 0 PE, tile 1 PE}, D1..D4  generator is a target
 ========  ======================================  ============================
 
 2.2 Rules
@@ -75,15 +95,30 @@ Scenario  Stream                                  Case
 
 The model contains the credit link with its output register and returning
 credits, the crossbar grant with multicast and the merge rule of section 4.4,
-the PE with its queue, one pipeline stage, result path, end pending state
-and hold, the configuration unit with its store, drain test, write and
-reload-done, and the ingress with the ordering rules of section 6.2 and the
-release of section 6.3. Every move is atomic and any enabled move may come
-next, so every order of arrival is explored.
+the east hold of section 4.5, the PE with its queue, one pipeline stage,
+result path, end pending state and hold, the configuration unit with its
+store, drain test, write and reload-done, and the ingress with the ordering
+rules of section 6.2 and the release of section 6.3. Every move is atomic
+and any enabled move may come next, so every order of arrival is explored.
+
+The reload hold starts with the move that takes the header, which stands for
+the cycle after the header is taken (section 4.8 step 1). A held PE neither
+fires nor ends an epoch while its cur equals the new epoch, and a held switch
+lets no data flit or end token of the new tag leave its west input. Tile 0
+holds every data flit and end token of tag n at its east output, from the
+move after it forwards a header for column 1 until the release of n.
+
+The ingress sends a header only once the target tile has applied its
+previous packet, and a header for tile 1 only once tile 0 has applied the
+packet that it was sent. It sends no data flit or header of epoch E while
+tag E-2 is live, and no end token of epoch E while tag E-1 is live. The cur
+of a PE counts as live while its end token is pending, and the cur of a
+generator counts always.
 
 A message that the receiving state does not expect is an error: a flit into
 a full buffer, a configuration flit while the store holds a packet, a payload
-flit without a header and a configuration flit at the egress.
+flit without a header, a data token at the operand port of a generator and a
+configuration flit at the egress.
 
 2.3 Properties
 --------------
@@ -104,9 +139,10 @@ drain before write                     at the write, no old flit or old work is
                                        anywhere upstream of the target, and the
                                        target's epoch is the new one
 no token lost or duplicated            the egress counts twice the words of
-                                       each epoch, then exactly one end token
-at most two tags live                  over buffers, registers, queues, pipeline
-                                       and pending PEs
+                                       each epoch plus the generator's results,
+                                       then exactly one end token
+at most two tags live                  over buffers, registers, queues, pipeline,
+                                       pending PEs and the generator's cur
 credits                                credits, returning credits, register and
                                        buffer add up to 2 on every link
 deadlock                               liveness: from every state a quiescent
@@ -177,60 +213,112 @@ same liveness property.
 4. Results
 ==========
 
-The runs of ``make model`` on the shared machine, with 4 verifier threads,
-are given below. State counts of passing runs repeat, and run times vary
-with machine load by about 20%.
+The runs of the models with every rule in place are given below. They used
+4 verifier threads on a machine that also ran layout jobs, and the verifiers
+were generated, compiled and run in the same way as ``make model`` does it.
+State counts repeat, and run times vary with the load of the machine.
 
-==================  ===========  ============  =============  ======
-Model               States       Rules fired   Time           Result
-==================  ===========  ============  =============  ======
-cgra_protocol       1,416,341    7,367,227     103 to 124 s   pass
-cgra_switch_cycle   256,542      1,254,736     192 to 194 s   pass
-==================  ===========  ============  =============  ======
+=================  =========  ===========  ==========  ======
+Model              States     Rules fired  Time        Result
+=================  =========  ===========  ==========  ======
+cgra_protocol      1,504,969  7,461,153    83 to 86 s  pass
+cgra_switch_cycle  256,542    1,254,736    137 s       pass
+=================  =========  ===========  ==========  ======
 
-Of each time, the liveness proof takes about three quarters. ``make
-model-faults`` takes about six minutes in all.
+The state counts of each scenario of the message model on its own are given
+below. They add up to the count of the whole model, since the scenario is
+part of every state.
+
+========  =======  =====  ======
+Scenario  States   Time   Result
+========  =======  =====  ======
+0         137,208  5 s    pass
+1         139,188  4 s    pass
+2         132,185  4 s    pass
+3         153,685  6 s    pass
+4         234,954  12 s   pass
+5         280,674  18 s   pass
+6         177,574  9 s    pass
+7         249,501  12 s   pass
+========  =======  =====  ======
+
+The search of the message model takes 20 s, and the liveness proof the rest.
+In scenarios 0 to 3 the end-token rule of the ingress (section 6.4) removes
+more than half of the states, since without it those scenarios reach
+1,370,281 states instead of 562,266.
 
 5. Broken rules
 ===============
 
-Each rule switch below removes or changes one rule. ``make model-faults``
-runs each variant and passes only when the verifier reports the error
-listed. The first three rows restore rules as first written in the
-interface specification (section 6).
+Each rule switch below removes or moves one rule, and the verifier must then
+report the error listed. A run stops at its first error, and a liveness
+error is reported with the trace of one scenario, which the last column
+names. The traces of section 6 come from runs with the start state fixed to
+one scenario. The two rows of the message model that turn INGRESS_END_WAIT
+off as well run scenarios 0 to 3 only (``SCENARIOS`` set to 4), because
+scenarios 4 to 7 can fail first on the live-tag error of section 6.4. The
+results for the message model are given below.
 
-=========================  ====================  =================================
-Switch (model)             Error reported        Counterexample
-=========================  ====================  =================================
-END_TOKEN_WAITS false      flit leaves an        6.1, trace in both models
-(both)                     output out of epoch
-                           order
-LIVE_IDLE_CUR true         at most two tags      6.2
-(message)                  live
-LANE_HOLDS_SENT false      at most two tags      6.3
-(cycle)                    live
-BREAK_MERGE (message)      out of epoch order    every end token is forwarded,
-                                                 so tile 0 east sends the west
-                                                 and the PE 0 end tokens of
-                                                 epoch 0 (merged streams)
-BREAK_HEADER (message)     configuration flit    scenario 1, the second header
-                           while a packet is     for tile 1 arrives while the
-                           held                  first packet waits for drain
-BREAK_LIVE_TAG (message)   at most two tags      the ingress sends a word of
-                           live                  epoch 2 while the end token of
-                                                 epoch 0 is on its way to the
-                                                 egress
-BREAK_DRAIN_PIPE           reload before the     scenario 3, PE 0 is rewritten
-(message)                  old epoch has         while its end token of epoch 0
-                           drained               is still in its result path
-BREAK_STORE (message)      liveness violated     see below
-BREAK_TIED (message)       liveness violated     the expect mask names a tied
-                                                 north input, so the reload
-                                                 never completes
-BREAK_CREDIT (cycle)       credits match         the credit is returned when
-                           buffer space          the flit is written
-BREAK_STALE (cycle)        out of epoch order    see below
-=========================  ====================  =================================
+==========================  =====================  =========  =====  ============================
+Switch                      Error reported         States     Time   Counterexample
+==========================  =====================  =========  =====  ============================
+EAST_HOLD false             liveness violated      1,688,551  103 s  6.5, scenario 5
+INGRESS_COLUMN_WAIT false   liveness violated      1,708,712  115 s  6.6, scenario 7
+BREAK_COLUMN_ORDER true     liveness violated      1,766,303  146 s  6.6, scenario 7
+INGRESS_END_WAIT false      at most two tags live  112,659    1 s    6.4, scenario 6
+HOLD_AT_LAST true and       liveness violated      1,688,551  92 s   6.5, scenario 5
+EAST_HOLD false
+END_TOKEN_WAITS false and   flit leaves an output  99,127     1 s    6.1, scenario 2
+INGRESS_END_WAIT false      out of epoch order
+LIVE_IDLE_CUR true and      at most two tags live  19,588     0 s    6.2, scenario 3
+INGRESS_END_WAIT false
+BREAK_MERGE                 flit leaves an output  240        1 s    scenario 1, every end token
+                            out of epoch order                       is forwarded, so tile 0
+                                                                     east sends the west and the
+                                                                     PE 0 end tokens of epoch 0
+BREAK_HEADER                configuration flit     157,181    2 s    scenario 1, the second
+                            while a packet is                        header for tile 1 arrives
+                            held                                     while the first packet
+                                                                     waits for drain
+BREAK_LIVE_TAG              at most two tags live  112,418    2 s    scenario 6, the ingress
+                                                                     sends the end token of
+                                                                     epoch 2 while PE 1 still
+                                                                     has its end of epoch 0
+                                                                     pending
+BREAK_DRAIN_PIPE            reload before the old  17,320     0 s    scenario 3, PE 0 is
+                            epoch has drained                        rewritten while its end
+                                                                     token of epoch 0 is still
+                                                                     in its result path
+BREAK_STORE                 liveness violated      1,270,234  67 s   scenario 1, see below
+BREAK_TIED                  liveness violated      662,045    19 s   scenario 7, the expect mask
+                                                                     names a tied north input,
+                                                                     so the reload never
+                                                                     completes
+==========================  =====================  =========  =====  ============================
+
+END_TOKEN_WAITS false and LIVE_IDLE_CUR true each pass on their own in the
+message model (1,504,969 states), because the end-token rule of the ingress
+keeps their cases from arising there. The results for the cycle model are
+given below.
+
+======================  =========================  ======  ====  ====================
+Switch                  Error reported             States  Time  Counterexample
+======================  =========================  ======  ====  ====================
+END_TOKEN_WAITS false   flit leaves an output out  751     0 s   6.1
+                        of epoch order
+LANE_HOLDS_SENT false   at most two tags live      4,180   0 s   6.3
+BREAK_CREDIT            input credits match        9       0 s   the credit is
+                        buffer space                             returned when the
+                                                                 flit is written
+BREAK_STALE             flit leaves an output out  41,369  2 s   see below
+                        of epoch order
+======================  =========================  ======  ====  ====================
+
+BREAK_LIVE_TAG removes both ordering rules of the ingress in section 6.2.
+Under the end-token rule alone the data and header rule never blocks a send,
+because the ingress reaches epoch E only through an end token that waited
+until tag E-2 was dead. The message model reaches the same 1,504,969 states
+with the data and header rule removed.
 
 BREAK_STORE lets a header wait at its buffer head until the target has
 drained, instead of being stored whole. The header for tile 1 leaves tile 0
@@ -253,11 +341,10 @@ must therefore be read from the same cycle.
 6.1 End token overtakes a source an epoch behind
 ------------------------------------------------
 
-The merge rule of section 4.4 holds back data flits of tag t while a source
-of the output has E(j) = t-1, but not end tokens. A source with an empty
-epoch can then send its end tokens of t and t+1 back to back, and the second
-is found to be the last one because every other source has E(j) different
-from t+1.
+If the epoch rule of section 4.4 held back only data flits of tag t while a
+source of the output has E(j) = t-1, a source with an empty epoch could send
+its end tokens of t and t+1 back to back. The second would be found to be
+the last one, because every other source has E(j) different from t+1.
 
 The cycle model's trace is as follows. In cycle 1 the west sender sends a
 data flit of epoch 0 and the south sender an end token of epoch 0. In cycle
@@ -269,43 +356,52 @@ which differs from 1, so the token is taken as last and the east output sends
 an end token of epoch 1 while the west input and the PE are still in epoch 0.
 
 The message model finds the same fault with the two producers of the link
-into tile 1. The lane sends end tokens of epochs 1 and 2 with no data. The
-west end token of epoch 1 is taken by the east output of tile 0 as not last
-and by PE 0, so E(west) becomes 2 while PE 0 is still in epoch 1. The west
-end token of epoch 2 is then taken as last, and the east output of tile 0
-sends an end token of epoch 2 before the merged end token of epoch 1.
+into tile 1, but only with the end-token rule of the ingress turned off
+(section 6.4), since under that rule the lane sends the end token of epoch 2
+only once tag 1 is dead. The lane sends end tokens of epochs 1 and 2 with no
+data. The west end token of epoch 1 is taken by the east output of tile 0 as
+not last and by PE 0, so E(west) becomes 2 while PE 0 is still in epoch 1.
+The west end token of epoch 2 is then taken as last, and the east output of
+tile 0 sends an end token of epoch 2 before the merged end token of epoch 1.
+The cycle model, whose two lanes run against the live report and not against
+each other's end tokens, shows the fault with every other rule in place.
 
-The models use this rule: an end token of tag t, like a data flit, may be
-taken by output o only if no input j in S(o) has E(j) = t-1.
+The models use the rule of section 4.4, under which an end token of tag t,
+like a data flit, may be taken by output o only if no input j in S(o) has E(j) = t-1.
 
 6.2 Idle PE ahead makes a third live tag
 ----------------------------------------
 
-Section 4.9 counts the cur of every active PE as live. A PE that has ended
-epoch t holds cur = t+1 and no token, while tokens of t-1 and t are still on
-their way elsewhere, so three tags are live and the controller of section
-6.3 raises the array error in normal operation.
+If the cur of every active PE counted as live, a PE that has ended epoch t
+would hold cur = t+1 and no token while tokens of t-1 and t are still on
+their way elsewhere. Three tags would be live, and the controller of section
+6.3 would raise the array error in normal operation.
 
-The message model's trace (scenario 3) is as follows. The lane sends the end
-token of epoch 0 and the reload packet of PE 0. PE 0 ends epoch 0, and its
-end token goes east as the merged end token, so tag 0 is on the link into
-tile 1. The reload is written and released, and the lane sends the end token
-of epoch 1, which PE 0 takes while the east output has not yet taken it. PE 0
-ends epoch 1 and holds cur = 2. Tags 0 (on the link), 1 (in the west buffer
-and the result path of PE 0) and 2 (cur of PE 0) are live.
+The message model's trace (scenario 3, end-token rule of the ingress turned
+off) is as follows. The lane sends the end token of epoch 0 and the reload
+packet of PE 0. PE 0 ends epoch 0, and its end token goes east as the merged
+end token, so tag 0 is on the link into tile 1. The reload is written and
+released, and the lane sends the end token of epoch 1, which PE 0 takes
+while the east output has not yet taken it. PE 0 ends epoch 1 and holds
+cur = 2. Tags 0 (on the link), 1 (in the west buffer and the result path of
+PE 0) and 2 (cur of PE 0) are live.
 
-The models use this rule: the cur of a PE counts as live only while its end
-token is pending. A PE with no pending end token and no work owes nothing to
-its epoch, since every token it still needs is counted where it is.
+The models use the rule of section 4.6, under which the cur of a PE counts as
+live only while its end token is pending, or at all times for a generator (section
+6.4). A PE with no pending end token and no work owes nothing to its epoch,
+since every token it still needs is counted where it is. Under the
+end-token rule of the ingress the case cannot arise, because the lane sends
+the end token of epoch 1 only once tag 0 is dead, and the message model
+reaches the same states whichever way an idle cur is counted.
 
 6.3 Flit missing from every live report
 ---------------------------------------
 
 The tile reports its live tags through a register, one cycle behind its
 state. A flit that has left an ingress lane's output register and entered a
-tile buffer is in neither report for that cycle. Section 6.3 does not say
-what an ingress lane reports, and if it reports only what it holds, another
-lane can send a flit of epoch E+2 in that window.
+tile buffer is in neither report for that cycle. If an ingress lane reported
+only what it holds, another lane could send a flit of epoch E+2 in that
+window.
 
 The cycle model's trace is as follows. In cycle 1 the south lane sends the
 end token of epoch 0, which leaves the south buffer in cycle 3. In cycle 3
@@ -316,14 +412,147 @@ lane's output register and the south buffer was already empty. Tag 0 is
 reported dead, the south lane sends a data flit of epoch 2, and tags 0, 1
 and 2 are live.
 
-The cycle model uses this rule: an ingress lane counts as live every flit it
-holds, which includes the end token of every epoch that the stream has
-passed, and every flit it has sent until the report of the receiving tile
-includes it. In the array that is the tile's register plus the controller's
-register for the row, and every tile and lane report must reach the
-controller with the same delay.
+The cycle model uses the rule of section 6.3, under which an ingress lane
+counts as live every flit it holds, which includes the end token of every epoch that the
+stream has passed, and every flit it has sent until the report of the
+receiving tile includes it. In the array that is the tile's register plus
+the controller's register for the row, and every tile and lane report must
+reach the controller with the same delay.
 
-6.4 Decisions
+6.4 Generator ahead of the lane
+-------------------------------
+
+A PE whose program has a slot with no token operand (a generator) counts its
+cur as live at all times (section 4.6), because it can make tokens of tag cur
+on its own. It moves to the next epoch as soon as the lane's end token
+reaches it. If the ingress sent the end token of epoch E once tag E-2 was
+dead, the generator could be in epoch E+1 while tokens of E-1 were still on
+their way, and three tags would be live.
+
+The message model's trace (scenario 4, 46,479 states) with the end token
+sent under the E-2 rule is as follows. The lane sends the end token of epoch
+0 and the packet for PE 1. PE 0 ends epoch 0 without a result. PE 1 ends
+epoch 0, its reload is written and the set is released while its end token
+of epoch 0 is still on the link to the egress. The lane then sends the end
+token of epoch 1, and PE 0 takes it and ends epoch 1 at once. Tags 0 (on the
+link to the egress), 1 (in the west buffer and the result path of tile 0)
+and 2 (cur of PE 0) are live.
+
+The models use the rule of section 6.2, under which the end token of epoch
+E is sent only when tag E-1 is not live anywhere.
+
+6.5 Flit of the new epoch inside a reload packet
+------------------------------------------------
+
+The ingress keeps every token of the new epoch n back until the set is
+released (section 6.2), but a generator in column 0 ends epoch n-1 on its
+end token and goes on making results of tag n (section 4.8). Routed east,
+they share the link into column 1 with the packet, because configuration
+flits are arbitrated with data flits at the east output (section 4.5). A
+flit of tag n that reaches the head of the column-1 west buffer while its
+consumer is held waits for the release, and every configuration flit behind
+it waits too. The packet is never completed, so the set is never released.
+
+The message model's trace (scenario 4, EAST_HOLD false, 294,874 states) is
+as follows.
+
+1. The lane sends the end token of epoch 0 and the header of the packet for
+   PE 1 (tag 1). The east output of tile 0 takes the end token as not last,
+   because PE 0 is still in epoch 0. PE 0 makes one result of epoch 0 and
+   then takes the end token, so its end is pending.
+2. The result of PE 0 passes through PE 1 to the egress. PE 0 ends epoch 0,
+   and its end token leaves tile 0 east as the merged end token of epoch 0.
+   PE 1 takes it, so its end is pending.
+3. PE 0 makes two results of tag 1, which pass east and fill the operand
+   queue of PE 1.
+4. Tile 0 forwards the header east, and PE 0 makes a third result of tag 1.
+5. PE 1 ends epoch 0 and now has cur = 1. The configuration unit of tile 1
+   takes the header, so the hold stops PE 1 and its queue stays full.
+6. The third result of tag 1 leaves tile 0 east and stands at the head of
+   the west buffer of tile 1, with the first payload flit behind it. It
+   never leaves, and neither payload flit reaches the configuration unit.
+
+The east hold of section 4.5 removes the fault. In the model, tile 0 holds
+every data flit and end token of tag n at its east output, from whichever
+input, from the move after it forwards a header for column 1 until the
+release of n, and configuration flits still pass. A switch target in column
+1 fails in the same way without it (scenario 6, 211,728 states), where the
+switch hold keeps the flit of tag n at the west input.
+
+Starting the target hold at the final flit instead of the header does not
+remove the fault. With one packet the target takes every token of tag n
+until its packet is complete, and the reload completes (scenario 4 passes
+with HOLD_AT_LAST true and EAST_HOLD false, 294,874 states). With two
+packets for one column-1 tile (scenario 5, 370,182 states) the first target
+stays held until the release, tokens of tag n fill its queue and the west
+buffer again, and the second header, which the ingress sends only once the
+first packet is applied, waits behind them.
+
+6.6 East hold against the drain of a column-0 target
+----------------------------------------------------
+
+The drain of section 4.8 step 2 waits for the target's pipeline and result
+path to empty. A column-0 PE that makes tokens of the new epoch n before its
+header is taken, such as a generator, can hold a result of tag n routed east
+in its pipeline or result path. Once the east hold of n has started, that
+result cannot leave, so the target never drains, its packet is never applied
+and the set is never released.
+
+Two rules keep the east hold from starting while a column-0 target can
+still hold such a result. A row's packets for column 0 come before its
+packets for column 1 (interface specification, section 7), and the ingress
+sends a header for column 1 only once the column-0 tile has applied its
+packet (section 6.2). The target has then drained before the first column-1
+header leaves tile 0, and it fires no more from its header until the
+release. Scenario 7 fails without either rule.
+
+The trace with the column-1 packet first (scenario 7, BREAK_COLUMN_ORDER
+true, 464,775 states) is as follows.
+
+1. The lane sends the end token of epoch 0. PE 0 takes it and ends epoch 0,
+   its end token passes east as the merged end token of epoch 0, and PE 1
+   takes that, so its end is pending.
+2. The lane sends the header for PE 1 (tag 1), the first packet of the set.
+   PE 0 makes two results of tag 1, which pass east to tile 1.
+3. Tile 0 forwards the header east, and its east hold of tag 1 starts. PE 0,
+   whose own header has not arrived, makes a third result of tag 1, and the
+   east hold keeps it in the result path of PE 0.
+4. The packet for PE 1 passes tile 0 and is applied, since configuration
+   flits are not held.
+5. The configuration unit of tile 0 takes the header for PE 0. Its result
+   of tag 1 stays behind the east hold, so PE 0 never drains and the set is
+   never released.
+
+The trace ends early in step 4, in a state from which no quiescent state
+can be reached, and every continuation runs as in steps 4 and 5. The
+trace with the packets in order but without the ingress wait (scenario 7,
+INGRESS_COLUMN_WAIT false, 420,585 states) is as follows.
+
+1. The lane sends the end token of epoch 0 and the header for PE 0 (tag 1).
+   PE 0 takes the end token, ends epoch 0, and its end token passes east as
+   the merged end token of epoch 0, which PE 1 takes.
+2. PE 0 makes two results of tag 1, which pass east into the operand queue
+   of PE 1, and fires a third time.
+3. The configuration unit of tile 0 takes the header, so PE 0 is held, but
+   its third firing is still in its pipeline. The rest of the packet follows
+   and the unit waits for PE 0 to drain.
+4. The lane sends the header for PE 1. Tile 0 forwards it east, and its
+   east hold of tag 1 starts.
+5. The third result of PE 0 reaches its result path, where the east hold
+   keeps it. PE 0 never drains and the set is never released.
+
+With the ingress wait, the header for PE 1 stays at the ingress until the
+third result has left east and the packet for PE 0 is applied.
+
+Scenario 2, whose PE 0 makes no token of the new epoch before the release,
+passes with the column-1 packet first (178,245 states) and without the
+ingress wait (164,844 states). Scenario 7 passes with both rules and without
+the east hold (249,501 states), because PE 0, its only producer of the new
+epoch, is held from its header until the release. The east hold is needed
+where a column-0 PE that is not a target makes tokens of the new epoch, as
+in scenarios 4 to 6.
+
+6.7 Decisions
 -------------
 
 The interface specification leaves the following points open. The models
@@ -337,22 +566,21 @@ non-last end token at an output        counts as that output's one grant for
 E(i) update                            at the end of the cycle in which the end
                                        token leaves, and read in the same cycle
                                        as the taken flags (section 5)
-start of the hold (4.8 step 1)         when the final flit of the packet is
-                                       stored
 release                                releases every hold whose tag equals
-                                       ``sideband_epoch`` modulo 4
+                                       ``sideband_epoch`` modulo 4, the east
+                                       hold included
 configuration flits                    not counted as live tags
+column-1 header wait                   only while a packet sent to column 0 is
+                                       not yet applied, so a set without a
+                                       column-0 packet does not wait
 =====================================  =========================================
 
-With the hold of section 4.8 step 1 removed, the message model reaches
-exactly the same states, because the ingress alone keeps every new-epoch
-flit away from a held target. The hold is kept as a second guard.
-
-With the live-tag rule removed and the two-tag property dropped, the message
-model found no ordering error in 6,484,049 states (551 s, not part of
-``make model``). In this configuration the merge rule's backpressure keeps
-the producers within two epochs, so the live-tag rule is shown to hold only
-through the two-tag property.
+The target hold starts with the header, as section 4.8 step 1 gives it. With
+the PE hold left out, every scenario still passes (1,665,934 states),
+because the model does not check which program made a result of epoch n, and
+the east hold and the ordering rules of the ingress keep every token that
+could stop a packet out of tile 1. Starting the hold at the final flit
+instead passes as well while the east hold is in place (1,504,969 states).
 
 7. Limits
 =========
@@ -360,11 +588,20 @@ through the two-tag property.
 The models leave out the following, which the testbench must cover.
 
 * Data values, operations and the accumulator. Every PE runs one PASS slot
-  with one token operand, so operand pairing by input index, two-operand
-  slots, discarded tokens and multi-slot programs are not modelled.
+  with one token operand, or one generator slot in the case of PE 0 in
+  scenarios 4 to 7, so operand pairing by input index, two-operand slots,
+  discarded tokens, the queue and discard rules of a held PE (section 4.6)
+  and multi-slot programs are not modelled.
+* A generator that runs on. PE 0 makes at most 3 results in epoch 1 and 1
+  in every other epoch, and none after epoch 4. In scenarios 4 to 7 the
+  lane sends no data words, and every set opens epoch 1.
 * Four PEs per tile, the rows and their north and south links, 5-entry
   buffers and the 10-flit PE payload. Buffers hold 2 flits and a PE packet
-  has 2 payload flits.
+  has 2 payload flits. A column-0 tile therefore never holds both a target
+  and a generator that is not a target, and the wait of a column-1 header is
+  checked against one row only.
+* A set with more than one packet for column 0, and a set that reloads a
+  column-0 switch together with a column-1 tile.
 * More than one data word per lane and epoch.
 * Route changes by reload. Reloaded programs and through masks equal the old
   ones, so inactive PEs, a route union of 0 and headers for targets 5 to 7

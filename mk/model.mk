@@ -67,41 +67,56 @@ model-protocol model-switch:
 # ----------------------------------------------------------------------------
 # Broken rules
 # ----------------------------------------------------------------------------
-# Each entry turns one rule switch of a model and names a word of the error
-# that the verifier must then report: model, switch, value, word.
-fault_end_token       := cgra_protocol     END_TOKEN_WAITS  false order
-fault_idle_cur        := cgra_protocol     LIVE_IDLE_CUR    true  tags
-fault_merge           := cgra_protocol     BREAK_MERGE      true  order
-fault_header          := cgra_protocol     BREAK_HEADER     true  held
-fault_live_tag        := cgra_protocol     BREAK_LIVE_TAG   true  tags
-fault_drain_pipe      := cgra_protocol     BREAK_DRAIN_PIPE true  drained
-fault_store           := cgra_protocol     BREAK_STORE      true  quiescent
-fault_tied            := cgra_protocol     BREAK_TIED       true  quiescent
-fault_cycle_end_token := cgra_switch_cycle END_TOKEN_WAITS  false order
-fault_cycle_lane      := cgra_switch_cycle LANE_HOLDS_SENT  false tags
-fault_cycle_credit    := cgra_switch_cycle BREAK_CREDIT     true  credits
-fault_cycle_stale     := cgra_switch_cycle BREAK_STALE      true  order
+# Each entry names a model, a word of the error that the verifier must then
+# report, and the switches to turn. The two end-token and live-tag faults
+# show only on scenario 4 with the ingress's end-token wait removed, since
+# that wait alone keeps a third tag from going live in the other scenarios.
+fault_end_token       := cgra_protocol     order     SCENARIOS=4 INGRESS_END_WAIT=false END_TOKEN_WAITS=false
+fault_idle_cur        := cgra_protocol     tags      SCENARIOS=4 INGRESS_END_WAIT=false LIVE_IDLE_CUR=true
+fault_ingress_end     := cgra_protocol     tags      INGRESS_END_WAIT=false
+fault_merge           := cgra_protocol     order     BREAK_MERGE=true
+fault_header          := cgra_protocol     held      BREAK_HEADER=true
+fault_live_tag        := cgra_protocol     tags      BREAK_LIVE_TAG=true
+fault_drain_pipe      := cgra_protocol     drained   BREAK_DRAIN_PIPE=true
+fault_store           := cgra_protocol     quiescent BREAK_STORE=true
+fault_tied            := cgra_protocol     quiescent BREAK_TIED=true
+fault_east_hold       := cgra_protocol     quiescent EAST_HOLD=false
+fault_column_wait     := cgra_protocol     quiescent INGRESS_COLUMN_WAIT=false
+fault_column_order    := cgra_protocol     quiescent BREAK_COLUMN_ORDER=true
+fault_cycle_end_token := cgra_switch_cycle order     END_TOKEN_WAITS=false
+fault_cycle_lane      := cgra_switch_cycle tags      LANE_HOLDS_SENT=false
+fault_cycle_credit    := cgra_switch_cycle credits   BREAK_CREDIT=true
+fault_cycle_stale     := cgra_switch_cycle order     BREAK_STALE=true
 
-MODEL_FAULTS := end_token idle_cur merge header live_tag drain_pipe store tied \
-                cycle_end_token cycle_lane cycle_credit cycle_stale
+MODEL_FAULTS := end_token idle_cur ingress_end merge header live_tag drain_pipe store tied \
+                east_hold column_wait column_order cycle_end_token cycle_lane cycle_credit cycle_stale
 
-# $(call model_fault_rules,NAME): copy of the model with one switch turned.
-# The copy is made on every run so that a changed entry is never checked
-# with an old verifier.
+# Switches of an entry as "NAME VALUE" pairs, and the word it must report
+model_fault_switches = $(subst =, ,$(wordlist 3,$(words $(fault_$(1))),$(fault_$(1))))
+model_fault_word     = $(word 2,$(fault_$(1)))
+
+# $(call model_fault_rules,NAME): copy of the model with its switches
+# turned. The copy is made on every run so that a changed entry is never
+# checked with an old verifier.
 define model_fault_rules
 $(MODEL_DIR)/fault_$(1).m: $(MODEL_SRC)/$(word 1,$(fault_$(1))).m FORCE | $(MODEL_DIR)
-	sed 's/^\(  $(word 2,$(fault_$(1))) *: *\)[a-z]*;/\1$(word 3,$(fault_$(1)));/' $$< > $$@
-	grep -q '^  $(word 2,$(fault_$(1))) *: *$(word 3,$(fault_$(1)));' $$@
+	cp $$< $$@
+	set -- $(call model_fault_switches,$(1)); \
+	while [ $$$$# -ge 2 ]; do \
+	  sed -i "s/^\(  $$$$1 *: *\)[A-Za-z0-9]*;/\1$$$$2;/" $$@; \
+	  grep -q "^  $$$$1 *: *$$$$2;" $$@ || { echo "model: no switch $$$$1 in $$<"; exit 1; }; \
+	  shift 2; \
+	done
 
 .PHONY: model-fault-$(1)
 model-fault-$(1): $(MODEL_DIR)/fault_$(1).verifier
 	@log=$(MODEL_DIR)/fault_$(1).log; \
 	status=0; \
 	timeout $(MODEL_LIMIT_S) $$< > $$$$log 2>&1 || status=$$$$?; \
-	if [ $$$$status -eq 1 ] && grep -q 'error trace for\|violated' $$$$log && grep -v 'further liveness' $$$$log | grep -q '$(word 4,$(fault_$(1)))'; then \
+	if [ $$$$status -eq 1 ] && grep -q 'error trace for\|violated' $$$$log && grep -v 'further liveness' $$$$log | grep -q '$(call model_fault_word,$(1))'; then \
 	  echo "model-fault-$(1): caught, $$$$($(call model_summary,$$$$log))"; \
 	else \
-	  echo "model-fault-$(1): FAIL, $(word 2,$(fault_$(1))) = $(word 3,$(fault_$(1))) was not caught (exit $$$$status), see $$$$log"; \
+	  echo "model-fault-$(1): FAIL, $(call model_fault_switches,$(1)) was not caught (exit $$$$status), see $$$$log"; \
 	  exit 1; \
 	fi
 endef

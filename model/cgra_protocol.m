@@ -4,29 +4,44 @@
 
 const
   -- Size
-  BUFFER_DEPTH : 2;
-  QUEUE_DEPTH  : 2;
-  MAX_WORDS    : 1;
-  EPOCHS       : 5;
-  PE_PAYLOAD   : 2;
-  SCENARIOS    : 4;
-  STEPS        : 8;
+  BUFFER_DEPTH    : 2;
+  QUEUE_DEPTH     : 2;
+  MAX_WORDS       : 1;
+  GENERATOR_WORDS : 3;
+  EPOCHS          : 5;
+  PE_PAYLOAD      : 2;
+  SCENARIOS       : 8;
+  STEPS           : 8;
 
   -- Rule switches
-  -- An end token is held while another source of its output is an epoch
-  -- behind, as a data flit is, because otherwise it can overtake that source.
-  -- The cur of a PE counts as live only while its end token is pending,
-  -- because an idle PE that has moved ahead would show a third tag. Each
-  -- switch set the other way checks the rule as first written, and every
-  -- BREAK switch removes one rule to show that the model catches it.
-  END_TOKEN_WAITS  : true;
-  LIVE_IDLE_CUR    : false;
-  BREAK_MERGE      : false;
-  BREAK_HEADER     : false;
-  BREAK_LIVE_TAG   : false;
-  BREAK_DRAIN_PIPE : false;
-  BREAK_STORE      : false;
-  BREAK_TIED       : false;
+  -- END_TOKEN_WAITS holds an end token while another source of its output is
+  -- an epoch behind, as a data flit is, because otherwise it can overtake
+  -- that source. LIVE_IDLE_CUR counts the cur of an idle PE as live.
+  -- INGRESS_END_WAIT holds the end token of epoch E at the ingress until tag
+  -- E-1 is dead, because the cur of a generator is always live and moves on
+  -- with that token. EAST_HOLD keeps flits of tag n in tile 0 from the first
+  -- column-1 header of tag n until the release, because one of them in the
+  -- west buffer of tile 1 can stand in front of the packet while the target
+  -- is held. INGRESS_COLUMN_WAIT holds a column-1 header at the ingress until
+  -- the packet of tile 0 is applied, because the east hold would otherwise
+  -- keep a result that a column-0 target must drain. HOLD_AT_LAST starts the
+  -- reload hold at the final flit of the packet instead of the header.
+  -- Every BREAK switch removes one rule to show that the model catches it.
+  -- BREAK_COLUMN_ORDER sends the tile 1 packet of scenarios 2 and 7 first,
+  -- against the configuration rules.
+  END_TOKEN_WAITS     : true;
+  LIVE_IDLE_CUR       : false;
+  INGRESS_END_WAIT    : true;
+  EAST_HOLD           : true;
+  INGRESS_COLUMN_WAIT : true;
+  HOLD_AT_LAST        : false;
+  BREAK_MERGE         : false;
+  BREAK_HEADER        : false;
+  BREAK_LIVE_TAG      : false;
+  BREAK_DRAIN_PIPE    : false;
+  BREAK_STORE         : false;
+  BREAK_TIED          : false;
+  BREAK_COLUMN_ORDER  : false;
 
   -- Crossbar ports of the model
   IN_WEST   : 0;
@@ -97,6 +112,8 @@ type
     unit_received : 0..PE_PAYLOAD;
     switch_held   : boolean;
     switch_hold   : EpochCount;
+    east_held     : boolean;
+    east_hold     : EpochCount;
     east_epoch    : EpochCount;
   end;
 
@@ -114,7 +131,7 @@ type
   Egress : record
     fifo     : Fifo;
     epoch    : EpochCount;
-    received : 0..2 * MAX_WORDS;
+    received : 0..2 * MAX_WORDS + GENERATOR_WORDS;
   end;
 
 var
@@ -124,6 +141,7 @@ var
   tile     : array [TileIdx] of Tile;
   egress   : Egress;
   sent     : array [EpochCount] of 0..MAX_WORDS;
+  produced : array [EpochCount] of 0..GENERATOR_WORDS;
 
 -- ============================================================================
 -- Stream script
@@ -131,8 +149,19 @@ var
 
 -- Scenario 0: one PE reload of tile 1 between epochs 0 and 1.
 -- Scenario 1: two packets for tile 1, the second behind the first.
--- Scenario 2: PE reloads of tile 1 and then tile 0.
+-- Scenario 2: PE reloads of tile 0 and then tile 1.
 -- Scenario 3: two reload sets, PE of tile 0 and then switch of tile 1.
+-- Scenarios 4 to 7 run PE 0 as a generator, and the lane sends end tokens
+-- and configuration only.
+-- Scenario 4: one PE reload of tile 1.
+-- Scenario 5: two packets for tile 1, the second behind the first.
+-- Scenario 6: switch reload of tile 1.
+-- Scenario 7: PE reloads of tile 0 and then tile 1.
+
+function GeneratorScenario(s : Scenario) : boolean;
+begin
+  return s >= 4;
+end;
 
 function Item(s : Scenario; step : StepIdx) : ItemKind;
 begin
@@ -153,7 +182,7 @@ end;
 
 function SetSize(s : Scenario) : 0..2;
 begin
-  if s = 1 | s = 2 then
+  if s = 1 | s = 2 | s = 5 | s = 7 then
     return 2;
   endif;
   return 1;
@@ -161,8 +190,11 @@ end;
 
 function PacketColumn(s : Scenario; step : StepIdx; packet : 0..2) : TileIdx;
 begin
-  if s = 2 & packet = 1 then
-    return 0;
+  if s = 2 | s = 7 then
+    if BREAK_COLUMN_ORDER then
+      return 1 - packet;
+    endif;
+    return packet;
   endif;
   if s = 3 & step = 1 then
     return 0;
@@ -172,7 +204,7 @@ end;
 
 function PacketTarget(s : Scenario; step : StepIdx; packet : 0..2) : Target;
 begin
-  if s = 3 & step = 3 then
+  if (s = 3 & step = 3) | s = 6 then
     return TARGET_SWITCH;
   endif;
   return TARGET_PE;
@@ -194,13 +226,32 @@ end;
 -- tile 1, whose east output feeds the egress. Tile 0 multicasts its west input
 -- to its PE and east, and its PE result also goes east, so the link into
 -- tile 1 carries two merged producers. Every PE runs one PASS slot on its west
--- input, and every north input is tied.
+-- input, and every north input is tied. In the generator scenarios PE 0 runs
+-- one slot with no token operand instead, and its west input brings it only
+-- the end tokens that close its epochs.
 
 -- Epochs are held as true counts and the hardware sees them modulo 4, so a
 -- tag that wraps into a live epoch fails the ordering checks.
 function Tag(e : EpochCount) : TagValue;
 begin
   return e % 4;
+end;
+
+function Generator(t : TileIdx) : boolean;
+begin
+  return t = 0 & GeneratorScenario(scenario);
+end;
+
+-- Generator results per epoch
+-- Epoch 1, which the reload set opens, gets three, enough to fill the queue
+-- of PE 1 and stand at the head of its west buffer. Every other epoch gets
+-- one, to keep the state count down.
+function GeneratorLimit(e : EpochCount) : 0..GENERATOR_WORDS;
+begin
+  if e = 1 then
+    return GENERATOR_WORDS;
+  endif;
+  return 1;
 end;
 
 function ThroughMask(t : TileIdx; i : InputIdx; o : OutputIdx) : boolean;
@@ -354,8 +405,10 @@ begin
   endexists;
 end;
 
-function PeLive(p : Pe; tag : TagValue) : boolean;
+function PeLive(t : TileIdx; tag : TagValue) : boolean;
+var p : Pe;
 begin
+  p := tile[t].pe;
   if exists k : 0..QUEUE_DEPTH-1 do k < p.count & Tag(p.queue[k]) = tag endexists then
     return true;
   endif;
@@ -365,7 +418,7 @@ begin
   if p.result_valid & FlitLive(p.result, tag) then
     return true;
   endif;
-  if Tag(p.epoch) = tag & (LIVE_IDLE_CUR | p.pending) then
+  if Tag(p.epoch) = tag & (LIVE_IDLE_CUR | p.pending | Generator(t)) then
     return true;
   endif;
   return false;
@@ -380,7 +433,7 @@ begin
     return true;
   endif;
   return exists t : TileIdx do
-    FifoLive(tile[t].west, tag) | PeLive(tile[t].pe, tag)
+    FifoLive(tile[t].west, tag) | PeLive(t, tag)
   endexists;
 end;
 
@@ -485,6 +538,8 @@ ruleset s : Scenario do
       undefine tile[t].unit_received;
       tile[t].switch_held := false;
       undefine tile[t].switch_hold;
+      tile[t].east_held := false;
+      undefine tile[t].east_hold;
       tile[t].east_epoch := 0;
     endfor;
 
@@ -493,6 +548,10 @@ ruleset s : Scenario do
     egress.epoch := 0;
     egress.received := 0;
     undefine sent;
+    undefine produced;
+    if GeneratorScenario(scenario) then
+      produced[0] := 0;
+    endif;
   end;
 end;
 
@@ -508,6 +567,15 @@ begin
   return !Live((tag + 2) % 4);
 end;
 
+-- End tokens of epoch E
+function EndMaySend(tag : TagValue) : boolean;
+begin
+  if INGRESS_END_WAIT & !BREAK_LIVE_TAG & Live((tag + 3) % 4) then
+    return false;
+  endif;
+  return IngressMaySend(tag);
+end;
+
 function DataMayStart() : boolean;
 begin
   return ingress.set = SET_NONE | ingress.set = SET_RELEASED;
@@ -515,6 +583,7 @@ end;
 
 rule "ingress data word"
   Item(scenario, ingress.step) = ITEM_DATA
+  & !GeneratorScenario(scenario)
   & !link[0].valid & link[0].credits > 0
   & ingress.words < MAX_WORDS
   & DataMayStart()
@@ -533,7 +602,7 @@ rule "ingress end token"
   Item(scenario, ingress.step) = ITEM_DATA
   & !link[0].valid & link[0].credits > 0
   & DataMayStart()
-  & IngressMaySend(Tag(ingress.epoch))
+  & EndMaySend(Tag(ingress.epoch))
 ==>
 begin
   link[0].valid := true;
@@ -559,7 +628,13 @@ begin
   target := PacketTarget(scenario, ingress.step, ingress.packet);
 
   if ingress.flit = 0 then
-    if (ingress.outstanding[column] & !BREAK_HEADER) | !IngressMaySend(Tag(ingress.epoch)) then
+    if ingress.outstanding[column] & !BREAK_HEADER then
+      return;
+    endif;
+    if INGRESS_COLUMN_WAIT & column = 1 & ingress.outstanding[0] then
+      return;
+    endif;
+    if !IngressMaySend(Tag(ingress.epoch)) then
       return;
     endif;
     f.kind := HEADER;
@@ -606,6 +681,10 @@ begin
     if tile[t].switch_held & Tag(tile[t].switch_hold) = Tag(ingress.epoch) then
       tile[t].switch_held := false;
       undefine tile[t].switch_hold;
+    endif;
+    if tile[t].east_held & Tag(tile[t].east_hold) = Tag(ingress.epoch) then
+      tile[t].east_held := false;
+      undefine tile[t].east_hold;
     endif;
   endfor;
   ingress.set := SET_RELEASED;
@@ -662,6 +741,17 @@ begin
   endif;
 end;
 
+procedure Hold(t : TileIdx);
+begin
+  if tile[t].unit_target = TARGET_PE then
+    tile[t].pe.held := true;
+    tile[t].pe.hold := tile[t].unit_epoch;
+  else
+    tile[t].switch_held := true;
+    tile[t].switch_hold := tile[t].unit_epoch;
+  endif;
+end;
+
 procedure SendEast(t : TileIdx; x : Flit);
 begin
   if x.kind = DATA | x.kind = END_TOKEN then
@@ -683,6 +773,7 @@ begin
     expect := expect + 1;
   endif;
   assert x.epoch = expect "operand port out of epoch order";
+  assert x.kind = END_TOKEN | !Generator(t) "data token for a generator";
   if x.kind = DATA then
     tile[t].pe.queue[tile[t].pe.count] := x.epoch;
     tile[t].pe.count := tile[t].pe.count + 1;
@@ -704,13 +795,16 @@ ruleset t : TileIdx; i : InputIdx; o : OutputIdx do
   begin
     x := Head(t, i);
 
-    -- Epoch order and switch hold
+    -- Epoch order and holds
     if x.kind = DATA | END_TOKEN_WAITS then
       if SourceBehind(t, o, Tag(x.epoch)) then
         return;
       endif;
     endif;
-    if x.kind = DATA & i != IN_PE & tile[t].switch_held & Tag(tile[t].switch_hold) = Tag(x.epoch) then
+    if i != IN_PE & tile[t].switch_held & Tag(tile[t].switch_hold) = Tag(x.epoch) then
+      return;
+    endif;
+    if o = OUT_EAST & tile[t].east_held & Tag(tile[t].east_hold) = Tag(x.epoch) then
       return;
     endif;
 
@@ -778,6 +872,9 @@ ruleset t : TileIdx do
         tile[t].unit_epoch := x.epoch;
         tile[t].unit_received := 0;
         tile[t].way := WAY_LOCAL;
+        if !HOLD_AT_LAST then
+          Hold(t);
+        endif;
       else
         assert tile[t].unit = UNIT_STORING "payload without a header";
         tile[t].unit_received := tile[t].unit_received + 1;
@@ -786,12 +883,8 @@ ruleset t : TileIdx do
         undefine tile[t].way;
         undefine tile[t].unit_received;
         tile[t].unit := UNIT_DRAINING;
-        if tile[t].unit_target = TARGET_PE then
-          tile[t].pe.held := true;
-          tile[t].pe.hold := tile[t].unit_epoch;
-        else
-          tile[t].switch_held := true;
-          tile[t].switch_hold := tile[t].unit_epoch;
+        if HOLD_AT_LAST then
+          Hold(t);
         endif;
       endif;
     else
@@ -802,6 +895,10 @@ ruleset t : TileIdx do
       if x.kind = HEADER then
         x.column := 0;
         tile[t].way := WAY_EAST;
+        if EAST_HOLD then
+          tile[t].east_held := true;
+          tile[t].east_hold := x.epoch;
+        endif;
       endif;
       if x.last then
         undefine tile[t].way;
@@ -897,6 +994,20 @@ ruleset t : TileIdx do
     tile[t].pe.stage := operand;
   end;
 
+  rule "pe generate"
+    Generator(t)
+    & !tile[t].pe.pending
+    & !PeHeld(tile[t].pe)
+    & !tile[t].pe.stage_valid
+    & tile[t].pe.epoch < EPOCHS
+    & produced[tile[t].pe.epoch] < GeneratorLimit(tile[t].pe.epoch)
+  ==>
+  begin
+    produced[tile[t].pe.epoch] := produced[tile[t].pe.epoch] + 1;
+    tile[t].pe.stage_valid := true;
+    tile[t].pe.stage := tile[t].pe.epoch;
+  end;
+
   rule "pe result"
     tile[t].pe.stage_valid & !tile[t].pe.result_valid
   ==>
@@ -920,12 +1031,29 @@ ruleset t : TileIdx do
     tile[t].pe.result := MakeEnd(tile[t].pe.epoch);
     tile[t].pe.epoch := tile[t].pe.epoch + 1;
     tile[t].pe.pending := false;
+    if Generator(t) & tile[t].pe.epoch < EPOCHS then
+      produced[tile[t].pe.epoch] := 0;
+    endif;
   end;
 end;
 
 -- ============================================================================
 -- Egress
 -- ============================================================================
+
+-- Tokens owed to the egress in epoch e
+function Expected(e : EpochCount) : 0..2 * MAX_WORDS + GENERATOR_WORDS;
+var n : 0..2 * MAX_WORDS + GENERATOR_WORDS;
+begin
+  n := 0;
+  if !isundefined(sent[e]) then
+    n := 2 * sent[e];
+  endif;
+  if !isundefined(produced[e]) then
+    n := n + produced[e];
+  endif;
+  return n;
+end;
 
 rule "egress beat"
   egress.fifo.count > 0
@@ -936,15 +1064,16 @@ begin
   x := egress.fifo.slot[0];
   assert x.kind = DATA | x.kind = END_TOKEN "configuration flit at the egress";
   assert x.epoch = egress.epoch "egress out of epoch order";
-  assert !isundefined(sent[x.epoch]) "egress ahead of the ingress";
   if x.kind = DATA then
-    assert egress.received < 2 * sent[x.epoch] "token duplicated";
+    assert egress.received < Expected(x.epoch) "token duplicated";
     egress.received := egress.received + 1;
   else
-    assert egress.received = 2 * sent[x.epoch] "token lost";
+    assert !isundefined(sent[x.epoch]) "egress ahead of the ingress";
+    assert egress.received = Expected(x.epoch) "token lost";
     egress.received := 0;
     egress.epoch := egress.epoch + 1;
     undefine sent[x.epoch];
+    undefine produced[x.epoch];
   endif;
   Pop(egress.fifo);
   link[2].returning := link[2].returning + 1;
