@@ -633,7 +633,7 @@ The ordering rules of the ingress are given below.
      - Reason
    * - A header for tile (r, c) waits until the tile's previous packet has been applied (``sideband_reload_done``).
      - the tile stores one packet
-   * - A header for tile (r, 1) also waits until tile (r, 0) has applied its packet.
+   * - A header for tile (r, 1) also waits while a packet sent to tile (r, 0) has not been applied.
      - a column-0 target empties its result path before the east hold of 4.5 starts
    * - Each lane advances on its own.
      - other rows keep running
