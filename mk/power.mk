@@ -2,7 +2,7 @@
 # power.mk : workload activity, tile grid pitch and the IR sum
 # ============================================================================
 
-POWER_DIR      := build/power
+POWER_DIR      ?= build/power
 POWER_THREADS  := 2
 POWER_DB       ?= build/tile/5_place.odb
 POWER_SUPPLY   := 0.70
@@ -24,10 +24,13 @@ POWER_NAMED = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.a
 # from_ns in the [power] table of signoff/tile_common.toml to the one named by
 # to_ns. The window follows the bench's own markers, never fixed times.
 POWER_BENCH     := $(POWER_DIR)/bench
-POWER_BENCH_RTL  = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"])' designs/array.json)
+POWER_TB_TOP    ?= cgra_array_tb
+POWER_TB_FILES  ?= $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' designs/array.json)
+POWER_TB_ARGS   ?= +test=workload
+POWER_BENCH_RTL  = $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/array.json) $(POWER_TB_FILES)
 POWER_PERIOD_NS  = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/tile.json)
-POWER_MARKERS    = $(shell $(PYTHON) -c 'import tomllib, sys; p = tomllib.load(open(sys.argv[1], "rb"))["power"]; print(p["from_ns"], p["to_ns"])' signoff/tile_common.toml)
-POWER_RUN        = ./obj/sim +test=workload +period_ns=$(POWER_PERIOD_NS)
+POWER_MARKERS   ?= $(shell $(PYTHON) -c 'import tomllib, sys; p = tomllib.load(open(sys.argv[1], "rb"))["power"]; print(p["from_ns"], p["to_ns"])' signoff/tile_common.toml)
+POWER_RUN        = ./obj/sim $(POWER_TB_ARGS) +period_ns=$(POWER_PERIOD_NS)
 
 # The bound module starts the SAIF at the window's start and ends the run at
 # its end, when both times are given. Verilator stops with an internal error
@@ -44,20 +47,20 @@ $(POWER_BENCH)/obj/sim: designs/array.json $(POWER_BENCH_RTL)
 	  '    if ($$value$$plusargs("power_from_ns=%f", from_ns) && $$value$$plusargs("power_to_ns=%f", to_ns)) begin' \
 	  '      #(from_ns);' \
 	  '      $$dumpfile("window.saif");' \
-	  '      $$dumpvars(0, cgra_array_tb.dut);' \
+	  '      $$dumpvars(0, $(POWER_TB_TOP).dut);' \
 	  '      #(to_ns - from_ns);' \
 	  '      $$finish;' \
 	  '    end' \
 	  '  end' \
 	  'endmodule' \
-	  'bind cgra_array_tb power_trace u_power_trace ();' > $(POWER_BENCH)/power_trace.sv
+	  'bind $(POWER_TB_TOP) power_trace u_power_trace ();' > $(POWER_BENCH)/power_trace.sv
 	verilator --binary --timing -j $(POWER_THREADS) -Wno-fatal -O0 --timescale 1ns/1ps --trace-saif \
-	  --top-module cgra_array_tb -Mdir $(POWER_BENCH)/obj -o sim \
+	  --top-module $(POWER_TB_TOP) -Mdir $(POWER_BENCH)/obj -o sim \
 	  $(POWER_BENCH_RTL) $(POWER_BENCH)/power_trace.sv > $(POWER_BENCH)/build.log 2>&1
 
 # Whole run first, for the verdict and the window's markers
 $(POWER_BENCH)/workload.log: $(POWER_BENCH)/obj/sim signoff/tile_common.toml
-	@test "$(words $(POWER_MARKERS))" = 2 || { echo "power: the [power] table of signoff/tile_common.toml names no from_ns and to_ns"; exit 1; }
+	@test "$(words $(POWER_MARKERS))" = 2 || { echo "power: no from_ns and to_ns markers (the [power] table of signoff/tile_common.toml)"; exit 1; }
 	cd $(POWER_BENCH) && $(POWER_RUN) > workload.log 2>&1 || { tail -n 20 workload.log; exit 1; }
 	grep -q '^BENCH PASS' $@ || { tail -n 20 $@; echo "power: the workload run did not pass"; exit 1; }
 	@for marker in $(POWER_MARKERS); do \
@@ -134,7 +137,7 @@ IR_SUM       := tclsh scripts/ir_sum.tcl -supply $(POWER_SUPPLY)
 IR_SUM_CASES := tests/cases/ir_sum
 IR_SUM_NAMED := g_row[1].g_col[0].u_tile
 
-.PHONY: power-activity power-tiles power-grid power-sources check-ir-sum check-ir-sum-cases
+.PHONY: power-activity power-tiles power-grid power-sources check-ir-sum check-ir-sum-cases power-reload ir-sum-reload
 
 power-activity: $(POWER_DIR)/activity/toggles.tsv ## workload SAIF of every tile instance
 
@@ -153,6 +156,20 @@ check-ir-sum: $(POWER_DIR)/tiles.tsv ## array plus scaled tile drop against 3% o
 	@rm -f $(POWER_DIR)/ir_table.txt
 	$(IR_SUM) -array build/signoff/array/ir -tile build/signoff/tile/ir -power $< -named '$(POWER_NAMED)' \
 	  -table $(POWER_DIR)/ir_table.txt
+
+# The same tile powers and IR sum over the window of the workload bench,
+# which holds a whole reload of one PE. Sign-off's power check and the own
+# IR sum above read the array bench's steady window, over which the
+# specification's multiplier goal is set.
+POWER_RELOAD := POWER_DIR=build/power_reload POWER_TB_TOP=cgra_workload_tb \
+  POWER_TB_FILES="tb/cgra_model.sv tb/cgra_workload_tb.sv" POWER_TB_ARGS=+seed=1 \
+  POWER_MARKERS="reload_start_ns reload_end_ns"
+
+power-reload: ## workload power of every tile instance over the reload window
+	$(MAKE) --no-print-directory $(POWER_RELOAD) power-tiles
+
+ir-sum-reload: ## IR sum on every tile instance with the reload window's tile powers
+	$(MAKE) --no-print-directory $(POWER_RELOAD) check-ir-sum
 
 # The made-up cases must give exactly their findings: one clean, one tile
 # over the limit with its own power, and one without voltages at its pins.

@@ -365,16 +365,9 @@ module cgra_workload_tb;
   endfunction
 
   function automatic void ring_table();
-    int links;
-    int steps;
-    int tile;
-    int direction;
-    bit crossed [TILES][NEIGHBORS];
     for (int t = 0; t < TILES; t++)
-      for (int d = 0; d < NEIGHBORS; d++) begin
+      for (int d = 0; d < NEIGHBORS; d++)
         ring_out[t][d] = -1;
-        crossed[t][d] = 1'b0;
-      end
     ring_flow(0, 0, DIR_EAST,  DIR_EAST);
     ring_flow(0, 0, DIR_SOUTH, DIR_SOUTH);
     ring_flow(0, 1, DIR_WEST,  DIR_SOUTH);
@@ -396,8 +389,24 @@ module cgra_workload_tb;
     ring_flow(3, 1, DIR_NORTH, DIR_WEST);
     ring_flow(3, 1, DIR_WEST,  DIR_NORTH);
     reload_tile = tile_at(RELOAD_ROW, 0);
+  endfunction
 
-    // One cycle through every link
+  // The table is filled at time zero, apart from the test. Verilator 5.046
+  // stops with an internal error when tracing is on and a traced array of
+  // this size is written only after the test's first delay.
+  initial
+    ring_table();
+
+  // One cycle through every link
+  function automatic void check_ring();
+    int links;
+    int steps;
+    int tile;
+    int direction;
+    bit crossed [TILES][NEIGHBORS];
+    for (int t = 0; t < TILES; t++)
+      for (int d = 0; d < NEIGHBORS; d++)
+        crossed[t][d] = 1'b0;
     links = 0;
     for (int t = 0; t < TILES; t++)
       for (int d = 0; d < NEIGHBORS; d++)
@@ -785,7 +794,7 @@ module cgra_workload_tb;
     int  waited;
 
     power_on();
-    ring_table();
+    check_ring();
 
     // Ring seeding
     ring_config(RING_SEED, 0);
