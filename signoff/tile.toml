@@ -27,3 +27,26 @@ gds   = "$tile_dir/8_final.gds"
 start  = "$from_dir/7_route.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "timing ECO on the routed tile: sizes, threshold swaps and buffers from repair on extracted parasitics"
+
+# ----------------------------------------------------------------------------
+# Directed reload tests and the reload-window workload
+# ----------------------------------------------------------------------------
+# The tile is tested where it stands in the array, by the array's benches.
+[[extra_bench]]
+top       = "cgra_reload_tb"
+files     = ["tb/cgra_model.sv", "tb/cgra_reload_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=column1_pe +seed=1",
+  "+test=column1_two_packets +seed=2",
+  "+test=column1_switch +seed=3",
+  "+test=column0_no_generator +seed=4",
+  "+test=held_token +seed=5",
+  "+test=expect_sink +seed=6"
+]
+
+[[extra_bench]]
+top       = "cgra_workload_tb"
+files     = ["tb/cgra_model.sv", "tb/cgra_workload_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1"]
