@@ -193,12 +193,12 @@ D1   A column-0 PE runs into epoch n   high      From the first header of the se
      flits of a packet for (r,1) in              release (interface 4.5). A column-1         ``column1_pe``,
      its west buffer. The held target            header waits until the row's column-0       ``column1_two_packets``,
      fills its queue, a tag-n flit               packet is applied, and a set puts a         ``column1_switch``,
-     waits at the buffer head, and               row's column-0 packets first, so the hold   ``column0_no_generator``
-     the set is never released.                  never keeps a column-0 target's result
-                                                 (6.2, 7).
-D2   A token of the new epoch reaches  high      A held PE queues every token of the new     reload bench run
-     a held PE between the write of              epoch until its commit, and discards        ``held_token``
-     the old slot that named its                 old-epoch tokens of inputs that the old
+     waits at the buffer head, and               row's column-0 packets first, so the hold   ``column0_no_generator``,
+     the set is never released.                  never keeps a column-0 target's result      ``column0_then_column1``,
+                                                 (6.2, 7).                                   ``model_column1``
+D2   A token of the new epoch reaches  high      A held PE queues every token of the new     reload bench runs
+     a held PE between the write of              epoch until its commit, and discards        ``held_token``,
+     the old slot that named its                 old-epoch tokens of inputs that the old     ``held_discard``
      input and the new one, and is               program does not name (interface 4.6).
      dropped.
 D3   An expect bit names the result    medium    The end token of a PE with a route union    reload bench run

@@ -479,6 +479,11 @@ release of n, and configuration flits still pass. A switch target in column
 1 fails in the same way without it (scenario 6, 211,728 states), where the
 switch hold keeps the flit of tag n at the west input.
 
+The reload bench run ``model_column1`` is this trace on the RTL: a one-slot
+generator in PE 0 of (r,0) shares the east output with a lane that carries
+end tokens alone, and the set for PE 1 of (r,1) follows the first end token
+at once. It hangs on the RTL without the east hold and passes with it.
+
 Starting the target hold at the final flit instead of the header does not
 remove the fault. With one packet the target takes every token of tag n
 until its packet is complete, and the reload completes (scenario 4 passes
@@ -542,7 +547,10 @@ INGRESS_COLUMN_WAIT false, 420,585 states) is as follows.
    keeps it. PE 0 never drains and the set is never released.
 
 With the ingress wait, the header for PE 1 stays at the ingress until the
-third result has left east and the packet for PE 0 is applied.
+third result has left east and the packet for PE 0 is applied. The reload
+bench run ``column0_then_column1`` takes this case on the RTL with a
+generator reloaded in (r,0) ahead of PE 1 of (r,1), and hangs without the
+ingress wait.
 
 Scenario 2, whose PE 0 makes no token of the new epoch before the release,
 passes with the column-1 packet first (178,245 states) and without the

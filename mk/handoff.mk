@@ -224,26 +224,49 @@ doc-ir-table-case:
 # instance's power on the placed tile (power-tiles).
 HANDOFF_ACTIVITY := $(foreach row,0 1 2 3,$(foreach column,0 1,g_row_$(row)__g_col_$(column)__u_tile.saif))
 
-$(HANDOFF_DIR)/workload/figures.txt: $(HANDOFF_POWER)/activity/toggles.tsv $(HANDOFF_POWER)/tiles.tsv
-	@mkdir -p $(@D)
-	@{ echo "# Peak workload (+test=workload), written by mk/handoff.mk at commit $$(git rev-parse --short HEAD)"; \
-	   grep '^FIGURE' $(HANDOFF_POWER)/bench/workload.log; \
-	   echo "# power per tile instance in mW at TT over the window $$(cat $(HANDOFF_POWER)/bench/window.txt), from $(POWER_TILES_DB)"; \
-	   grep -v '^#' $(HANDOFF_POWER)/tiles.tsv; } > $@
-	@cat $@
-	$(call handoff_origin,workload/figures.txt,$(HANDOFF_POWER)/bench/workload.log,tb/cgra_array_tb.sv)
+# $(call handoff_workload,FOLDER,POWER,BENCH,TESTBENCH): figures, tile
+# powers and activity files of one workload window
+define handoff_workload
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	@{ echo "# $(3), written by mk/handoff.mk at commit $$(git rev-parse --short HEAD)"; \
+	   grep '^FIGURE' $(2)/bench/workload.log; \
+	   echo "# power per tile instance in mW at TT over the window $$(cat $(2)/bench/window.txt), from $(POWER_TILES_DB)"; \
+	   grep -v '^#' $(2)/tiles.tsv; } > $(HANDOFF_DIR)/$(1)/figures.txt
+	@cat $(HANDOFF_DIR)/$(1)/figures.txt
+	$(call handoff_origin,$(1)/figures.txt,$(2)/bench/workload.log,$(4))
 	@for file in $(HANDOFF_ACTIVITY); do \
-	  cp $(HANDOFF_POWER)/activity/$$file $(@D)/$$file; \
-	  mkdir -p $(HANDOFF_ORIGIN)/workload; \
-	  echo "$(HANDOFF_POWER)/bench/window.saif flow/tile/power_saif.tcl" > $(HANDOFF_ORIGIN)/workload/$$file; \
+	  cp $(2)/activity/$$file $(HANDOFF_DIR)/$(1)/$$file; \
+	  mkdir -p $(HANDOFF_ORIGIN)/$(1); \
+	  echo "$(2)/bench/window.saif flow/tile/power_saif.tcl" > $(HANDOFF_ORIGIN)/$(1)/$$file; \
 	done
+endef
+
+$(HANDOFF_DIR)/workload/figures.txt: $(HANDOFF_POWER)/activity/toggles.tsv $(HANDOFF_POWER)/tiles.tsv
+	$(call handoff_workload,workload,$(HANDOFF_POWER),Peak workload (+test=workload),tb/cgra_array_tb.sv)
+
+# The workload bench's window holds a whole reload of one PE while every
+# link stays busy. Its tile powers and IR table are handed off beside the
+# steady window's, which sign-off reads.
+HANDOFF_RELOAD_POWER := build/power_reload
+
+$(HANDOFF_DIR)/workload_reload/figures.txt: FORCE
+	$(MAKE) --no-print-directory power-reload
+	$(call handoff_workload,workload_reload,$(HANDOFF_RELOAD_POWER),Peak workload with a reload (cgra_workload_tb +seed=1),tb/cgra_workload_tb.sv)
+
+$(HANDOFF_DIR)/ir_table_reload.txt: FORCE
+	-@$(MAKE) --no-print-directory ir-sum-reload
+	@test -s $(HANDOFF_RELOAD_POWER)/ir_table.txt || { echo "handoff: ir-sum-reload wrote no table"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(HANDOFF_RELOAD_POWER)/ir_table.txt $@
+	$(call handoff_origin,ir_table_reload.txt,build/signoff/array/ir,scripts/ir_sum.tcl)
 
 # ----------------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------------
 HANDOFF_FILES := $(HANDOFF_TILE_FILES) $(HANDOFF_ARRAY_FILES) bump_map.txt grid_tile.txt grid_array.txt ir_table.txt \
                  spares_tile.csv spares_tile.txt spares_array.csv spares_array.txt \
-                 workload/figures.txt $(addprefix workload/,$(HANDOFF_ACTIVITY))
+                 workload/figures.txt $(addprefix workload/,$(HANDOFF_ACTIVITY)) \
+                 ir_table_reload.txt workload_reload/figures.txt $(addprefix workload_reload/,$(HANDOFF_ACTIVITY))
 
 $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/handoff/manifest.tcl
 	tclsh flow/handoff/manifest.tcl $(HANDOFF_DIR) $@ $(HANDOFF_FILES)

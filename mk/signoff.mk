@@ -291,6 +291,7 @@ SIGNOFF_STEPS := tile-final \
                  check-flat-timing \
                  check-scan \
                  check-ir-sum \
+                 ir-sum-reload \
                  reset-x \
                  check-cases
 
@@ -343,7 +344,7 @@ $(call signoff_status,array-final):   $(call signoff_status,tile-eco)
 $(call signoff_status,signoff-tile):  $(call signoff_status,tile-eco)
 $(call signoff_status,signoff-array): $(call signoff_status,array-final signoff-tile)
 $(call signoff_status,check-slvt check-channels): $(call signoff_status,array-final)
-$(call signoff_status,check-skew check-flat-timing check-scan check-ir-sum): $(call signoff_status,signoff-array)
+$(call signoff_status,check-skew check-flat-timing check-scan check-ir-sum ir-sum-reload): $(call signoff_status,signoff-array)
 
 $(SIGNOFF_DIR)/%.status:
 	@start=$$(date +%s); \

@@ -22,9 +22,10 @@ gds   = "$array_dir/7_final.gds"
 # ----------------------------------------------------------------------------
 # Directed reload tests
 # ----------------------------------------------------------------------------
-# Reloads of column-1 tiles behind column-0 producers of the new epoch, a
-# token of the new epoch at a held PE, and an expect bit on the result
-# input of a PE whose route union is 0.
+# Reloads of column-1 tiles behind column-0 producers of the new epoch,
+# tokens of both epochs at a held PE, an expect bit on the result input of
+# a PE whose route union is 0, tokens of the next epoch queued at a PE
+# whose result path is full, and the epoch tag wrap at a merging output.
 [[extra_bench]]
 top       = "cgra_reload_tb"
 files     = ["tb/cgra_model.sv", "tb/cgra_reload_tb.sv"]
@@ -35,7 +36,18 @@ plusargs  = [
   "+test=column1_switch +seed=3",
   "+test=column0_no_generator +seed=4",
   "+test=held_token +seed=5",
-  "+test=expect_sink +seed=6"
+  "+test=expect_sink +seed=6",
+  "+test=column0_then_column1 +seed=7",
+  "+test=model_column1 +seed=8",
+  "+test=held_discard +seed=9",
+  "+test=epoch_boundary +seed=8",
+  "+test=epoch_boundary +seed=9",
+  "+test=epoch_boundary +seed=10",
+  "+test=epoch_boundary +seed=11",
+  "+test=epoch_boundary +seed=12",
+  "+test=epoch_boundary +seed=13",
+  "+test=epoch_boundary +seed=14",
+  "+test=epoch_wrap +seed=1"
 ]
 
 # Peak workload whose window holds a whole reload of one PE

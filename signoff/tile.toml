@@ -42,7 +42,18 @@ plusargs  = [
   "+test=column1_switch +seed=3",
   "+test=column0_no_generator +seed=4",
   "+test=held_token +seed=5",
-  "+test=expect_sink +seed=6"
+  "+test=expect_sink +seed=6",
+  "+test=column0_then_column1 +seed=7",
+  "+test=model_column1 +seed=8",
+  "+test=held_discard +seed=9",
+  "+test=epoch_boundary +seed=8",
+  "+test=epoch_boundary +seed=9",
+  "+test=epoch_boundary +seed=10",
+  "+test=epoch_boundary +seed=11",
+  "+test=epoch_boundary +seed=12",
+  "+test=epoch_boundary +seed=13",
+  "+test=epoch_boundary +seed=14",
+  "+test=epoch_wrap +seed=1"
 ]
 
 [[extra_bench]]

@@ -14,8 +14,10 @@ module cgra_reload_tb;
   localparam real STREAM_PERIOD = 1.25;
   localparam real WATCHDOG_NS   = 12000.0;
 
+  localparam logic [7:0] TO_NORTH = 8'h01;
   localparam logic [7:0] TO_EAST  = 8'h02;
   localparam logic [7:0] TO_SOUTH = 8'h04;
+  localparam logic [7:0] TO_WEST  = 8'h08;
 
   real           core_period;
   real           core_high;
@@ -233,10 +235,12 @@ module cgra_reload_tb;
   int     beats_seen;
   bit     monitor_on;
   bit     held_valid;
+  bit     egress_stall;
   logic [151:0] held_beat;
 
   initial begin
     m_axis_tready = 1'b0;
+    egress_stall = 1'b0;
     beats_seen = 0;
     monitor_on = 1'b0;
     held_valid = 1'b0;
@@ -293,7 +297,7 @@ module cgra_reload_tb;
     end
     held_valid = m_axis_tvalid && !m_axis_tready;
     held_beat = beat;
-    m_axis_tready <= stream_rst_n;
+    m_axis_tready <= stream_rst_n && !egress_stall;
   end
 
   initial begin
@@ -1233,6 +1237,427 @@ module cgra_reload_tb;
   endtask
 
   // ==========================================================================
+  // Output of one PE across a reload
+  // ==========================================================================
+
+  // PASS of every west word, one in every period cycles
+  function automatic void slow_pass(int row_index, int column, int pe, int period, logic [7:0] route);
+    nxt.clear_pe(tile_at(row_index, column), pe);
+    set_slot(row_index, column, pe, period - 1, op_token(OP_PASS, DIR_WEST, 16'h0, 1'b1, route));
+  endfunction
+
+  // Results of one program on the first values of its source
+  function automatic void check_program_prefix(string what, logic [31:0] words [$], bit subtract,
+                                               logic [31:0] values [$], int least);
+    logic [31:0] tokens [$];
+    undo_program(subtract, words, tokens);
+    if (tokens.size() < least)
+      fail($sformatf("%s: %0d words, at least %0d expected", what, tokens.size(), least));
+    foreach (tokens[k])
+      if (k >= values.size() || tokens[k] != values[k]) begin
+        fail($sformatf("%s: word %0d (%08h) comes from %08h where source value %0d is %08h, seen:%s", what, k,
+                       words[k], tokens[k], k, k < values.size() ? values[k] : 32'h0,
+                       word_list(words, k > 2 ? k - 2 : 0)));
+        return;
+      end
+  endfunction
+
+  // A reload epoch of an output that carries one PE alone: results of the
+  // old program on the first source values, then results of the new one
+  // on the values that follow. PASS keeps the positive source values and
+  // acc - token makes negative ones, so bit 31 marks the split. A source
+  // that is reloaded in the same set runs on from its old sequence into
+  // its new one, which starts again from acc 0.
+  function automatic void check_reload_stream(string what, logic [31:0] words [$], bit old_subtract,
+                                              bit new_subtract, logic [31:0] old_values [$],
+                                              logic [31:0] new_values [$], bit old_allowed);
+    logic [31:0] older [$];
+    logic [31:0] fresh [$];
+    logic [31:0] tokens [$];
+    int          split;
+    int          change;
+    bit          found;
+
+    split = 0;
+    while (split < words.size() && words[split][31] == old_subtract)
+      split++;
+    foreach (words[k])
+      if (k < split)
+        older.push_back(words[k]);
+      else
+        fresh.push_back(words[k]);
+    foreach (fresh[k])
+      if (fresh[k][31] != new_subtract) begin
+        fail($sformatf("%s: word %0d (%08h) of the old program follows %0d results of the new one", what,
+                       split + k, fresh[k], k));
+        return;
+      end
+    if (!old_allowed && split != 0)
+      fail($sformatf("%s: %0d results of the old program, none expected", what, split));
+    if (fresh.size() == 0) begin
+      fail($sformatf("%s: no result of the new program among %0d words", what, words.size()));
+      return;
+    end
+    check_program_prefix($sformatf("%s, old program", what), older, old_subtract, old_values, 0);
+
+    // Source values through the new program
+    undo_program(new_subtract, fresh, tokens);
+    found = 1'b0;
+    for (change = 0; change <= tokens.size(); change++) begin
+      bit match;
+      match = 1'b1;
+      for (int k = 0; k < tokens.size() && match; k++)
+        if (k < change)
+          match = split + k < old_values.size() && tokens[k] == old_values[split + k];
+        else
+          match = k - change < new_values.size() && tokens[k] == new_values[k - change];
+      if (match) begin
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) begin
+      string expected;
+      expected = $sformatf("source values from value %0d are%s", split, word_list(old_values, split));
+      if (new_values.size() != 0)
+        expected = {expected, $sformatf(", the reloaded source starts with%s", word_list(new_values, 0))};
+      fail($sformatf("%s: new program results%s give tokens%s, where %s", what, word_list(fresh, 0),
+                     word_list(tokens, 0), expected));
+      return;
+    end
+    if (new_values.size() != 0 && change == tokens.size())
+      fail($sformatf("%s: no value of the reloaded source among %0d tokens", what, tokens.size()));
+    if (new_values.size() != 0)
+      $display("%s: %0d results of the old program, %0d of the new one, %0d of them on the old source values",
+               what, split, fresh.size(), change);
+    else
+      $display("%s: %0d results of the old program, %0d of the new one", what, split, fresh.size());
+  endfunction
+
+  function automatic void lane_epoch(string what, int epoch, bit closed, ref logic [31:0] words [$]);
+    bit ended;
+    epoch_words(row, epoch, words, ended);
+    if (closed && !ended)
+      fail($sformatf("%s: lane %0d never ended epoch %0d, %0d words seen", what, row, epoch, words.size()));
+    if (!closed && ended)
+      fail($sformatf("%s: lane %0d ended epoch %0d, which the ingress never closed", what, row, epoch));
+  endfunction
+
+  // ==========================================================================
+  // Test: column-0 packet ahead of a column-1 packet
+  // ==========================================================================
+
+  // PE 0 of (row,0) is a generator that runs in epoch 1 when one set
+  // reloads it and then PE 1 of (row,1). PE 1 passes a token only every D
+  // cycles, so PE 0 still holds results of epoch 1 in its result path when
+  // its header is taken. Once the header for (row,1) has passed, the east
+  // hold keeps them, so the ingress must send that header only after the
+  // packet for (row,0) has been applied.
+  task automatic test_column0_then_column1();
+    logic [31:0] words [$];
+    logic [31:0] fresh [$];
+    bit          skip [LANES];
+
+    row = seed % LANES;
+    power_on();
+    generator_config();
+    set_through(row, 1, DIR_WEST, to_pe(1));
+    slow_pass(row, 1, 1, INSTR_DEPTH, TO_EAST);
+    generator_epoch0("column0_then_column1");
+
+    // Reload set, column 0 first
+    nxt.clear_pe(tile_at(row, 0), 0);
+    set_slot(row, 0, 0, 0, op_acc(OP_ADD, 16'(9 + seed % 4), 1'b1, TO_EAST, 1'b1));
+    free_words(nxt.prog[tile_at(row, 0)][0], VALUES, fresh);
+    queue_reload(row, 0, 0);
+    subtracting_pe1();
+    queue_reload(row, 1, 1);
+    send_reloads();
+    send_data(5, 7, 4, 6);
+    wait_epochs(2, 4000, "column0_then_column1: epoch 1 after the reload");
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(2, skip);
+
+    // Lane row
+    lane_epoch("column0_then_column1", 0, 1'b1, words);
+    check_program_prefix($sformatf("column0_then_column1: lane %0d epoch 0", row), words, 1'b0, generated, 1);
+    lane_epoch("column0_then_column1", 1, 1'b1, words);
+    check_reload_stream($sformatf("column0_then_column1: lane %0d epoch 1", row), words, 1'b0, 1'b1, generated,
+                        fresh, 1'b1);
+    lane_epoch("column0_then_column1", 2, 1'b0, words);
+    check_program_prefix($sformatf("column0_then_column1: lane %0d epoch 2 so far", row), words, 1'b1, fresh, 0);
+  endtask
+
+  // ==========================================================================
+  // Test: generator ahead of a column-1 set, as in the protocol model
+  // ==========================================================================
+
+  // PE 0 of (row,0) fires one free slot and shares the east output with
+  // the west input, which carries end tokens alone because every data
+  // packet is empty. The set for PE 1 of (row,1) follows the first end
+  // token straight away, so the generator's first results of epoch 1 meet
+  // the packet at the east output.
+  task automatic test_model_column1();
+    logic [31:0] words [$];
+    logic [31:0] none [$];
+    bit          skip [LANES];
+
+    row = seed % LANES;
+    power_on();
+    pass_all();
+    set_through(row, 0, DIR_WEST, TO_EAST | to_pe(0));
+    set_slot(row, 0, 0, 0, op_acc(OP_ADD, 16'(7 + 2 * (seed % 4)), 1'b1, TO_EAST, 1'b1));
+    free_words(nxt.prog[tile_at(row, 0)][0], VALUES, generated);
+    set_through(row, 1, DIR_WEST, to_pe(1));
+    nxt.clear_pe(tile_at(row, 1), 1);
+    set_slot(row, 1, 1, 0, op_token(OP_PASS, DIR_WEST, 16'h0, 1'b1, TO_EAST));
+    send_full_config();
+
+    // Empty epoch, reload set, two empty epochs
+    send_data(0, 0, 0, 0);
+    subtracting_pe1();
+    queue_reload(row, 1, 1);
+    send_reloads();
+    send_data(0, 0, 0, 0);
+    send_data(0, 0, 0, 0);
+    wait_epochs(3, 4000, "model_column1: epochs 0 to 2");
+    cycles(200);
+
+    // Lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(3, skip);
+    lane_epoch("model_column1", 0, 1'b1, words);
+    check_program_prefix($sformatf("model_column1: lane %0d epoch 0", row), words, 1'b0, generated, 0);
+    lane_epoch("model_column1", 1, 1'b1, words);
+    check_reload_stream($sformatf("model_column1: lane %0d epoch 1", row), words, 1'b0, 1'b1, generated, none,
+                        1'b1);
+    lane_epoch("model_column1", 2, 1'b1, words);
+    check_program_prefix($sformatf("model_column1: lane %0d epoch 2", row), words, 1'b1, generated, 1);
+    lane_epoch("model_column1", 3, 1'b0, words);
+    check_program_prefix($sformatf("model_column1: lane %0d epoch 3 so far", row), words, 1'b1, generated, 0);
+  endtask
+
+  // ==========================================================================
+  // Test: old tokens at a held PE
+  // ==========================================================================
+
+  // PE 1 of (row,0) takes generator PE 2 of the same tile, and its north
+  // input brings lane row-1 through a PE of (row-1,0) that passes one word
+  // every SLOW_PERIOD cycles, so the old epoch of that lane still arrives
+  // long after the header on lane row. No program of PE 1 names north. A
+  // north token queued under the hold would stay there, or fill the queue
+  // and stop the north route before its end token, and the run would hang.
+  // Tokens of the new epoch from PE 2 wait behind the north end token, so
+  // they reach the held PE 1 just before and during its slot writes.
+  //
+  // The first set loads PE 1 from its reset state. Such a PE counts as
+  // drained at once, so its expect mask also names north. Without that bit
+  // the end token of the old north epoch would reach PE 1 after the write
+  // and end its new epoch.
+  localparam int SLOW_PERIOD = 3;
+  localparam int SLOW_WORDS  = 24;
+
+  task automatic test_held_discard();
+    logic [31:0] words [$];
+    logic [31:0] none [$];
+    bit          skip [LANES];
+    int          counts [LANES];
+    logic [7:0]  expect_mask;
+
+    row = 1 + seed % (LANES - 1);
+    power_on();
+    pass_all();
+    set_through(row - 1, 0, DIR_WEST, to_pe(0));
+    slow_pass(row - 1, 0, 0, SLOW_PERIOD, TO_EAST | TO_SOUTH);
+    set_through(row, 0, DIR_NORTH, to_pe(1));
+    set_through(row, 0, DIR_WEST, TO_EAST | to_pe(2));
+    for (int s = 0; s < INSTR_DEPTH; s++)
+      set_slot(row, 0, 2, s, op_acc(OP_ADD, 16'(3 + 4 * s + seed % 3), 1'b1, to_pe(1)));
+    free_words(nxt.prog[tile_at(row, 0)][2], VALUES, generated);
+    send_full_config();
+    counts = '{4, 4, 4, 4};
+    counts[row - 1] = SLOW_WORDS;
+    counts[row] = 0;
+    send_counts(counts);
+
+    // First set: PE 1 from its reset state to acc - token of PE 2
+    nxt.clear_pe(tile_at(row, 0), 1);
+    set_slot(row, 0, 1, 0, subtract_from_acc(NEIGHBORS + 2));
+    expect_mask = expect_for(tile_at(row, 0), 1);
+    expect_mask[DIR_NORTH] = 1'b1;
+    queue_reload(row, 0, 1, int'(expect_mask));
+    send_reloads();
+    send_counts(counts);
+
+    // Second set: PASS of PE 2
+    nxt.clear_pe(tile_at(row, 0), 1);
+    set_slot(row, 0, 1, 0, op_token(OP_PASS, NEIGHBORS + 2, 16'h0, 1'b1, TO_EAST));
+    queue_reload(row, 0, 1);
+    send_reloads();
+    send_counts(counts);
+    wait_epochs(3, 4000, "held_discard: epochs 0 to 2");
+    cycles(200);
+
+    // Lanes, row-1 included
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(3, skip);
+
+    // Lane row
+    lane_epoch("held_discard", 0, 1'b1, words);
+    if (words.size() != 0)
+      fail($sformatf("held_discard: lane %0d epoch 0 has %0d words before PE 1 has a program", row, words.size()));
+    lane_epoch("held_discard", 1, 1'b1, words);
+    check_reload_stream($sformatf("held_discard: lane %0d epoch 1", row), words, 1'b0, 1'b1, generated, none, 1'b0);
+    lane_epoch("held_discard", 2, 1'b1, words);
+    check_reload_stream($sformatf("held_discard: lane %0d epoch 2", row), words, 1'b1, 1'b0, generated, none, 1'b1);
+    lane_epoch("held_discard", 3, 1'b0, words);
+    check_program_prefix($sformatf("held_discard: lane %0d epoch 3 so far", row), words, 1'b0, generated, 0);
+  endtask
+
+  // ==========================================================================
+  // Test: next epoch queued behind a full result path
+  // ==========================================================================
+
+  // PE 3 of (row,1) passes the words of one input east, and the seed picks
+  // the input: north or south from a neighbour row that also keeps its own
+  // lane, west, or the result of PE 0, 1 or 2, which pass the west words.
+  // For the east input, PE 0 of (row,1) sends lane row back west, and PE 3
+  // of (row,0) passes it south onto lane row+1.
+  // The egress is stalled while three data packets enter, so the PE takes
+  // the end token of epoch 0 with results still queued and tokens of epoch
+  // 1 behind it. Those tokens must wait until epoch 0 has ended at the PE.
+  task automatic test_epoch_boundary();
+    int  input_port;
+    int  column;
+    int  source_lane;
+    int  output_lane;
+    int  counts [LANES];
+    bit  skip [LANES];
+
+    input_port = seed % PORTS;
+    row = 1 + (seed / PORTS) % 2;
+    column = 1;
+    source_lane = row;
+    output_lane = row;
+    counts = '{24, 24, 24, 24};
+    power_on();
+    pass_all();
+    case (input_port)
+      DIR_NORTH: begin
+        source_lane = row - 1;
+        set_through(row - 1, 1, DIR_WEST, TO_EAST | TO_SOUTH);
+        set_through(row, 1, DIR_NORTH, to_pe(3));
+      end
+      DIR_SOUTH: begin
+        source_lane = row + 1;
+        set_through(row + 1, 1, DIR_WEST, TO_EAST | TO_NORTH);
+        set_through(row, 1, DIR_SOUTH, to_pe(3));
+      end
+      DIR_WEST: begin
+        set_through(row, 1, DIR_WEST, to_pe(3));
+      end
+      DIR_EAST: begin
+        column = 0;
+        source_lane = row;
+        output_lane = row + 1;
+        set_through(row, 1, DIR_WEST, TO_EAST | to_pe(0));
+        nxt.clear_pe(tile_at(row, 1), 0);
+        set_slot(row, 1, 0, 0, op_token(OP_PASS, DIR_WEST, 16'h0, 1'b1, TO_WEST, 1'b1));
+        set_through(row, 0, DIR_EAST, to_pe(3));
+        set_through(row + 1, 0, DIR_NORTH, TO_EAST);
+      end
+      NEIGHBORS + 0, NEIGHBORS + 1, NEIGHBORS + 2: begin
+        set_through(row, 1, DIR_WEST, to_pe(input_port - NEIGHBORS));
+        nxt.clear_pe(tile_at(row, 1), input_port - NEIGHBORS);
+        set_slot(row, 1, input_port - NEIGHBORS, 0, op_token(OP_PASS, DIR_WEST, 16'h0, 1'b1, to_pe(3), 1'b1));
+      end
+      default: fail($sformatf("epoch_boundary: no case for input %0d of PE 3", input_port));
+    endcase
+    nxt.clear_pe(tile_at(row, column), 3);
+    set_slot(row, column, 3, 0, op_token(OP_PASS, input_port, 16'h0, 1'b1, column == 0 ? TO_SOUTH : TO_EAST, 1'b1));
+    send_full_config();
+
+    // The output lane carries end tokens alone when it is not the source
+    if (source_lane != output_lane)
+      counts[output_lane] = 0;
+    egress_stall = 1'b1;
+    send_counts(counts);
+    send_counts(counts);
+    counts = '{8, 8, 8, 8};
+    if (source_lane != output_lane)
+      counts[output_lane] = 0;
+    send_counts(counts);
+    cycles(600);
+    egress_stall = 1'b0;
+    wait_epochs(3, 4000, "epoch_boundary: epochs 0 to 2");
+    cycles(100);
+
+    foreach (skip[r])
+      skip[r] = r == output_lane;
+    check_pass_lanes(3, skip);
+    for (int e = 0; e < 3; e++)
+      check_lane_exact(output_lane, e, sent[e].words[source_lane]);
+  endtask
+
+  // ==========================================================================
+  // Test: epoch tag wrap at a merging output
+  // ==========================================================================
+
+  // The north output of (row,1) merges lane row, slowed by PE 0 of (row,0),
+  // and lane row+1 from its south input, and (row-1,1) sends the merge east
+  // on lane row-1, which carries no words of its own. Lane row+1 runs up to
+  // two epochs ahead, so its flits of epoch 4 (tag 0) reach the south input
+  // while lane row is still in epoch 3. They must wait for the end of epoch
+  // 3 at the north output.
+  task automatic test_epoch_wrap();
+    localparam int EPOCHS = 6;
+    int          counts [LANES];
+    bit          skip [LANES];
+    logic [31:0] words [$];
+    logic [31:0] want [$];
+    bit          ended;
+
+    row = 1 + seed % 2;
+    power_on();
+    pass_all();
+    set_through(row, 0, DIR_WEST, to_pe(0));
+    slow_pass(row, 0, 0, INSTR_DEPTH, TO_EAST);
+    set_through(row, 1, DIR_WEST, TO_NORTH | TO_EAST);
+    set_through(row, 1, DIR_SOUTH, TO_NORTH);
+    set_through(row + 1, 1, DIR_WEST, TO_NORTH | TO_EAST);
+    set_through(row - 1, 1, DIR_SOUTH, TO_EAST);
+    send_full_config();
+
+    counts = '{4, 4, 4, 4};
+    counts[row - 1] = 0;
+    counts[row] = 12;
+    counts[row + 1] = 1;
+    for (int e = 0; e < EPOCHS; e++)
+      send_counts(counts);
+    wait_epochs(EPOCHS, 20000, "epoch_wrap: six epochs");
+    cycles(100);
+
+    foreach (skip[r])
+      skip[r] = r == row - 1;
+    check_pass_lanes(EPOCHS, skip);
+    for (int e = 0; e < EPOCHS; e++) begin
+      epoch_words(row - 1, e, words, ended);
+      want = {sent[e].words[row], sent[e].words[row + 1]};
+      words.sort();
+      want.sort();
+      if (!ended || words != want)
+        fail($sformatf("epoch_wrap: lane %0d epoch %0d holds %0d words, %0d expected from lanes %0d and %0d",
+                       row - 1, e, words.size(), want.size(), row, row + 1));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1254,6 +1679,11 @@ module cgra_reload_tb;
       "column0_no_generator": test_column0_no_generator();
       "held_token":           test_held_token();
       "expect_sink":          test_expect_sink();
+      "column0_then_column1": test_column0_then_column1();
+      "model_column1":        test_model_column1();
+      "held_discard":         test_held_discard();
+      "epoch_boundary":       test_epoch_boundary();
+      "epoch_wrap":           test_epoch_wrap();
       default:                fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d ingress beats, %0d egress beats", beats_taken, beats_seen);
