@@ -69,7 +69,7 @@
       "+test=reset_stream",
       "+test=reset_min",
       "+test=programs +seed=1",
-      "+test=programs +seed=2",
+      "+test=programs +seed=6",
       "+test=programs +seed=3",
       "+test=stale_tag"
     ]

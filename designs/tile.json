@@ -38,7 +38,7 @@
     ],
     "instance": "dut.g_row[1].g_col[1].u_tile",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=reload", "+test=operands", "+test=backpressure", "+test=ordering", "+test=reset_core", "+test=reset_stream", "+test=reset_min", "+test=programs +seed=1", "+test=programs +seed=2", "+test=programs +seed=3", "+test=stale_tag"]
+    "plusargs": ["+test=workload", "+test=reload", "+test=operands", "+test=backpressure", "+test=ordering", "+test=reset_core", "+test=reset_stream", "+test=reset_min", "+test=programs +seed=1", "+test=programs +seed=6", "+test=programs +seed=3", "+test=stale_tag"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cgra_model.sv",
