@@ -257,9 +257,9 @@ Chain      In          Out          Domain            Path, in shift order
                                                       east strip
 =========  ==========  ===========  ================  ===========================================
 
-In the release runs (C3 and C5) the 9 chains hold 70,921 flops: 8,675 to 8,709
-on each ``core_clk`` chain and 1,390 on the ``stream_clk`` chain. Each
-tile has 8,169 scan flops in four chains of 2,042 or 2,043.
+In run C9, spare flops included, the 9 chains hold 71,340 flops: 8,726 to
+8,760 on each ``core_clk`` chain and 1,394 on the ``stream_clk`` chain.
+Each tile has 8,212 scan flops in four chains of 2,053.
 
 8. Port budgets
 ===============

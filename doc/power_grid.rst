@@ -212,14 +212,17 @@ sum at workload power                  2.4%        16.8      15.1
 sum at 1.25 times workload power       3.0%        21.0      18.9
 =====================================  ==========  ========  ==========
 
-The drops of release 1.1 (run C5) are given below with those of release
-1.0 (run C3) and of run P2, which repeated the array's power and drop
-checks on C3's databases with every tile drawn at the tile's sign-off
-power. Each figure is the worst drop at workload power in % of 0.70 V.
+The drops of run C9, the layout of the mended RTL, are given below with
+those of release 1.1 (run C5), release 1.0 (run C3) and run P2, which
+repeated the array's power and drop checks on C3's databases with every
+tile drawn at the tile's sign-off power. Each figure is the worst drop at
+workload power in % of 0.70 V.
 
 ===================  ====================================  ======  ======  =====
 Level and run        Power                                 VDD     VSS     Share
 ===================  ====================================  ======  ======  =====
+tile, S44 on T21     21.72 mW, the named instance          0.50%   0.47%   1.0%
+array, S45 on A22    179.7 mW, every tile at 21.61 mW      1.21%   1.20%   1.4%
 tile, S33 on T17     21.57 mW, the named instance          0.51%   0.61%   1.0%
 array, S34 on A16    178.7 mW, every tile at 21.61 mW      0.98%   1.13%   1.4%
 tile, S26 on T14     21.61 mW, the named instance          0.49%   0.62%   1.0%
@@ -227,7 +230,10 @@ array, S27 on A13    166.5 mW, every tile at 20.10 mW      1.06%   1.15%   1.4%
 array, P2 on A13     178.5 mW, every tile at 21.61 mW      1.08%   1.17%   1.4%
 ===================  ====================================  ======  ======  =====
 
-Both levels stay under their aims. The array's worst drop in C5 lies at
+Both levels stay under their aims. The worst sum at 1.25 times the
+workload power is 1.32% on tile (1,1), VDD, in C9, with the steady
+window's tile powers and with the reload window's alike
+(``doc/workload.rst`` section 6). The array's worst drop in C5 lies at
 its own cells in the east strip (``clock_leaf_22564`` on VSS,
 ``clkbuf_2_2__f_core_clk_east_gates_1`` on VDD), and the drop at the tile
 pins is tabulated in section 7. The worst sum at 1.25 times the workload
@@ -254,8 +260,8 @@ inputs in ``tests/cases/ir_sum``.
 The rest of this section is written by ``make doc-ir-table`` from that
 table and the two sign-off reports, and the target stops when the table's
 worst drops are not those of the reports. The table below was written
-with ``DOC_IR_RUN=C5 DOC_IR_TILE_RUN=S33 DOC_IR_ARRAY_RUN=S34`` from the
-outputs of run C5.
+with ``DOC_IR_RUN=C9 DOC_IR_TILE_RUN=S44 DOC_IR_ARRAY_RUN=S45`` from the
+outputs of run C9.
 
 .. include:: power_grid_instances.inc
 

@@ -285,24 +285,25 @@ watchdog                                    20,000 ns
 -----------
 
 The figures below come from the single run of the workload testbench on the
-RTL of commit ``606ef56``, built with Verilator 5.046 at a core period of
-943 ps. The run takes less than a second.
+RTL of commit ``54b40f3``, built with Verilator 5.046 at a core period of
+943 ps, as ``make power-reload`` runs it (run C9). The run takes less than
+a second.
 
 ==================================  ==================================
 Figure                              Value
 ==================================  ==================================
-``reload_start_ns``                 1,802.545
-``reload_end_ns``                   3,736.638 (2,051 cycles)
-reports per relay in the window     1,025, 100.00%, spread 1.32 cycles
-lane words of PE 3 of (1,0)         1,521 (74.16%)
-reload packet taken                 2,749.635 ns
-tenth beat behind it taken          2,793.385 ns
+``reload_start_ns``                 1,807.260
+``reload_end_ns``                   3,742.296 (2,052 cycles)
+reports per relay in the window     1,026, 100.03%, spread 1.32 cycles
+lane words of PE 3 of (1,0)         1,522 (74.17%)
+reload packet taken                 2,754.635 ns
+tenth beat behind it taken          2,798.385 ns
 ``link_rate_pct``                   100.0
 ``link_rate_other_pct``             100.0
 ``mul_busy_pct``                    74.2
 ``mul_busy_other_pct``              100.0
 ``reload_cycles``                   46
-``cycles``                          4,063
+``cycles``                          4,069
 ==================================  ==================================
 
 The lowest share over the 32 PEs is the reload target's, which the lane
@@ -317,7 +318,8 @@ the array at its ports, so the figures of the links and of the ring PEs rest
 on the single ring, as section 3.2 gives, and the target's firings rest on
 its program taking one lane word per firing. The reload target's new
 program is not seen at the ports, because its results would need a mesh
-link. No power was computed from these runs.
+link. The tile powers of both windows are computed from RTL activity on the
+placed tile (section 6).
 
 6. Activity files
 =================
@@ -333,7 +335,33 @@ net names as the flat tile netlist keeps them. ``make workload`` adds the
 power of each instance (``build/power/tiles.tsv``) and collects the figures
 and the eight activity files under ``build/handoff/workload``.
 
-The workload testbench, whose top module is ``cgra_workload_tb``, is not
-part of these rules. Its markers ``reload_start_ns`` and ``reload_end_ns``
-bound a window of the same kind, and it prints each of them at the time
-that it names.
+Sign-off's power check must read a run of the array testbench, so its
+power, the IR drop of both levels and ``check-ir-sum`` rest on the steady
+window, which holds no reload. ``make power-reload`` takes the same steps
+over the window of the workload testbench (``cgra_workload_tb``), between
+its markers ``reload_start_ns`` and ``reload_end_ns``, into
+``build/power_reload``, and ``make ir-sum-reload`` sums the drop on every
+tile instance with those tile powers. ``make handoff`` collects both
+windows. The tile powers of both windows from run C9 (TT, tile
+``6_cts.odb``, in mW) are given below with the IR sum of the worse rail
+at 1.25 times that power.
+
+========================  ==============  ==============  ============  ============
+Tile instance             Steady window   Reload window   IR sum        IR sum
+                                                          (steady)      (reload)
+========================  ==============  ==============  ============  ============
+(1,0), reload target      20.338          20.940          1.261% VSS    1.275% VSS
+(2,1)                     20.471          20.594          1.308% VDD    1.308% VDD
+(1,1)                     20.462          20.592          1.316% VDD    1.316% VDD
+(2,0)                     20.155          20.131          1.147% VSS    1.143% VSS
+(0,1)                     19.587          19.708          1.279% VSS    1.279% VSS
+(3,1)                     19.538          19.661          1.293% VSS    1.293% VSS
+(3,0)                     19.187          19.164          1.274% VDD    1.270% VDD
+(0,0)                     19.185          19.162          1.254% VDD    1.250% VDD
+========================  ==============  ==============  ============  ============
+
+The reload target draws the most in the reload window, 3.0% more than in
+the steady window, while the other tiles move by less than 0.7%. The IR
+sum takes only the ratios between the tiles' powers, so the worst rail
+stays at 1.316% on tile (1,1).
+

@@ -77,6 +77,11 @@ A20    array   global      6      +32.6  0         +1.7     0         --     -- 
                 route
 X1     tile    metal ECO   6      +6.5   0         +5.0     --        0      8,023     60,956   ``x1_exercises.rst``
 X2     array   metal ECO   6      -9.0   -0.017    +3.2     --        0      3,457     17,524   ``x1_exercises.rst``
+C8     both    array       6      --     --        --       --        --     --        --       ``c9_release.rst``
+                route
+                (stopped)
+T21    tile    ECO GDS     6      +5.4   0         +5.8     0         352    8,060     61,156   ``c9_release.rst``
+A22    array   ECO GDS     6      +19.3  0         +2.9     0         0      3,325     16,878   ``c9_release.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -303,3 +308,15 @@ FF from their sign-off runs.
 
 Runs X1 and X2 (``x1_exercises.rst``) are the two metal-only ECO
 exercises on C7's routed databases.
+
+Run C8 is ``make signoff`` of commit ``3b32b67``, the first with the
+reload mends. It was ended with its machine while the array was in
+detailed routing, and its folder was lost (``c9_release.rst``).
+
+Run C9 (``c9_release.rst``) is ``make signoff`` from a clean checkout into
+an empty build folder with the reload mends and the hold repair of A20.
+T21 and A22 give setup and TNS at SS and hold at FF from their sign-off
+runs (S44, S45), and T21's DRC count is the router's markers after its
+ECO route, which sign-off's DRC does not bear out. The tile signs off
+(S44, and S46 under the release bars); the array's clean-run sign-off S45
+fails only on a stale pending row, and S47 passes without it.

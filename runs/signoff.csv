@@ -1,22 +1,22 @@
 name,figure,value
-array,bench_cycles,18588
+array,bench_cycles,18593
 array,bench_link_rate_pct,100
 array,bench_mul_busy_pct,100
-array,bench_steady_end_ns,16890.5
-array,bench_steady_start_ns,1802.55
-array,cell_area_um2,3184.24
+array,bench_steady_end_ns,16895.3
+array,bench_steady_start_ns,1807.26
+array,cell_area_um2,3325.22
 array,core_area_um2,146560
 array,die_area_um2,146872
 array,excepted_endpoints,1200
 array,exceptions,14
-array,hold_slack_ns,0.003086
+array,hold_slack_ns,0.002935
 array,max_delays_ns,0.943
 array,period_ns,0.943
-array,power_mw,178.655
-array,setup_slack_ns,0.045771
-array,synth_cells,13428
-array,timed_endpoints,24964
-array,wire_length_um,173851
+array,power_mw,179.691
+array,setup_slack_ns,0.019275
+array,synth_cells,13516
+array,timed_endpoints,25158
+array,wire_length_um,187180
 array_first_set,bench_cycles,18588
 array_first_set,bench_link_rate_pct,100
 array_first_set,bench_mul_busy_pct,100
@@ -35,23 +35,23 @@ array_first_set,setup_slack_ns,-0.009008
 array_first_set,synth_cells,13431
 array_first_set,timed_endpoints,25192
 array_first_set,wire_length_um,187531
-tile,bench_cycles,18588
+tile,bench_cycles,18593
 tile,bench_link_rate_pct,100
 tile,bench_mul_busy_pct,100
-tile,bench_steady_end_ns,16890.5
-tile,bench_steady_start_ns,1802.55
-tile,cell_area_um2,7986.34
+tile,bench_steady_end_ns,16895.3
+tile,bench_steady_start_ns,1807.26
+tile,cell_area_um2,8060.41
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.005181
+tile,hold_slack_ns,0.005778
 tile,period_ns,0.943
-tile,power_mw,21.566
-tile,setup_slack_ns,0.005895
-tile,synth_cells,53146
-tile,timed_endpoints,33576
-tile,wire_length_um,327629
+tile,power_mw,21.715
+tile,setup_slack_ns,0.005389
+tile,synth_cells,53409
+tile,timed_endpoints,33676
+tile,wire_length_um,329995
 tile_packet_discard,bench_cycles,18588
 tile_packet_discard,bench_link_rate_pct,100
 tile_packet_discard,bench_mul_busy_pct,100

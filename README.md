@@ -12,112 +12,125 @@ crossbar of 36-bit flits under valid/credit flow control, and a
 configuration unit that reloads one PE or the switch routes while the rest
 of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
-the epoch and drain controller. Release 1.1 is commit `93cd241`: one
-`make signoff` from a clean checkout into an empty build folder (run C5)
-gave SIGNOFF PASS on the tile and on the array and passed every own
-check, and both levels pass the release bars. Against release 1.0 it
-brings the array's own cells from 18,086 to 15,658, a flow that repeats
-exactly at its eight threads (run R3), ECOs that add delay cells, and
-every hold endpoint at FF at +3 ps or more. Release 1.0 (commit
+the epoch and drain controller.
+
+The main branch lays out the RTL with the reload mends of the interface
+specification (sections 4.2, 4.5, 4.6 and 6.2), in run C9: one
+`make signoff` from a clean checkout into an empty build folder. The tile
+gives SIGNOFF PASS (S44, and S46 under the release bars). The array meets
+every check but one in S45, which failed only because `tb/pending` still
+held the row of C7's setup miss. With that row removed, S47 gives
+SIGNOFF PASS with 29 checks under the release bars in the same folder.
+Every own check of C9 passed, the IR sum with the reload window's tile
+powers among them.
+C9 is not release 1.2, because its setup at SS on both levels and the
+array's hold at FF stay under release 1.1's (section "Release 1.2
+candidate").
+
+Release 1.1 is commit `93cd241` (run C5, SIGNOFF PASS on both levels and
+every own check passed). It carries the reload faults that the mends
+remove: a column-1 reload can deadlock the array, a token of the new
+epoch can be lost at a held PE, and an expect bit on the result input of
+a PE with a route union of 0 never completes. Release 1.0 (commit
 `35edece`, run C3) stays buildable: check out `35edece` and run
 `make signoff` into an empty build folder.
 
-Release 1.2, which adds spare cells to both levels and a metal-only ECO
-path, is not made. Its clean run C7 (commit `b6db6ef`) gives SIGNOFF PASS
-on the tile (S37) and fails the array on setup at SS by 9.0 ps (S38), so
-the main branch does not build a signed-off array today; release 1.1 is
-the one to hand over (section "Release 1.2 candidate").
+![Routed tile, run T21](doc/images/tile_routed.png)
 
-![Routed tile, run T17](doc/images/tile_routed.png)
-
-The routed tile of run T17 (release 1.1) after its ECO
-(`flow/tile/image.tcl` on the ECO's final database, scaled to 360 pixels
-wide with ImageMagick `convert -resize 360x`). The routed array of run
-A16 is in `doc/images/array_routed.png` (`flow/array/image.py` on its
-merged GDS). The tile of run C7 with its 36 spare clusters highlighted in
-green is in `doc/images/tile_spares.png` (`make release-images` on C7's
-build folder).
+The routed tile of run T21 (run C9) after its ECO (`make release-images`
+on C9's build folder: `flow/tile/image.tcl` on the ECO's final database,
+scaled to 360 pixels wide with ImageMagick `convert -resize 360x`). The
+routed array of run A22 is in `doc/images/array_routed.png`
+(`flow/array/image.py` on its merged GDS, from the same target). The tile
+of run C7 with its 36 spare clusters highlighted in green is in
+`doc/images/tile_spares.png`.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-release 1.1, with the run that gave it. Runs are listed in
-`runs/runs.rst`. The RTL was frozen at commit `00af862`, with two changes
-after the freeze (`runs/rtl_freeze.rst`). The figures come from run C5,
-one `make signoff` of commit `93cd241` from a clean checkout into an
-empty build folder (`runs/c5_release.rst`): tile T17 with sign-off S33
-and, under the release bars, S35; array A16 with sign-off S34 and, under
-the release bars, S36; and the own checks, all 13 steps passed in
-14,857 s. S35, S36 and `make handoff` ran in the same folder at commit
-`22d58e0`, which changes only `tb/pending`, `runs/signoff.csv` and
-documents. Rows that name an earlier run give a figure that C5 does not
-measure.
+run C9, `make signoff` from a clean checkout into an empty build folder
+at eight threads (`runs/c9_release.rst`): tile T21 with sign-off S44
+(commit `54b40f3`) and, under the release bars, S46 (`54cbc39`); array A22
+with sign-off S45 (`54cbc39`) and, under the release bars, S47
+(`6268767`, which changes only `tb/pending`); and the own checks. The
+commits after `fd39e7c`, where the run began, change no input of a flow
+stage. Runs are listed in `runs/runs.rst`, and rows that name an earlier
+run give a figure that C9 does not measure.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
-| Tile placed instances                         | 54,000 (corrected plan) | 60,652 routed, 54,468 placed (`INSTR_DEPTH` 6) | T17, T10 | met |
-| Array own instances                           | about 14,000, at most 16,000 for release 1.1 | 15,658 (logic 12,821) | A16 | within 16,000, 1,658 over the plan |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.9 ps                              | S33     | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +5.2 ps                              | S33     | met    |
-| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S33     | met    |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.51% VDD, 0.61% VSS (21.57 mW)      | S33     | met    |
-| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +45.8 ps                             | S34     | met    |
-| Array routed hold WNS, sign-off               | 0 ps or better     | +3.1 ps at FF                        | S34     | met    |
-| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 27.0 ps (`core_clk`), 31.0 ps (`stream_clk`) | S34 | met |
-| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S34 | met    |
-| Router markers, tile and array                | 0                  | 0 and 0                              | T17, A16 | met   |
+| Tile placed instances                         | 54,000 (corrected plan) | 61,156 routed, 53,409 synthesized (`INSTR_DEPTH` 6) | T21 | met |
+| Array own instances                           | about 14,000, at most 16,000 | 16,878 (logic 12,910, spares 975) | A22 | over 16,000, in `tb/pending` |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.4 ps                              | S44     | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +5.8 ps                              | S44     | met    |
+| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S44     | met    |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.50% VDD, 0.47% VSS (21.72 mW)      | S44     | met    |
+| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +19.3 ps                             | S45     | met    |
+| Array routed hold WNS, sign-off               | 0 ps or better     | +2.9 ps at FF                        | S45     | met    |
+| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 15.1 ps (`core_clk`), 54.1 ps (`stream_clk`) | S45 | met |
+| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S45     | met    |
+| Router markers, tile and array                | 0                  | tile route 0, tile ECO route 352 (sign-off DRC and LVS pass), array 0 | T21, A22 | open at the tile ECO |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.2% and 0.1%                        | C5      | met    |
-| Link rate in the peak workload                | 100%               | 100%                                 | S33, S34 | met   |
-| Multipliers busy in the peak workload         | 100%               | 100%                                 | S33, S34 | met   |
-| Mutants caught, all and control               | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18      | S34, S33 | met   |
-| Array static IR drop                          | 1.4% (array share) | 0.98% VDD, 1.13% VSS (178.7 mW, every tile at 21.61 mW) | S34 | met |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.47% on tile (3,1), VSS             | C5      | met    |
-| Arrival spread at the eight tile clock pins   | 20 ps              | 8.7 ps at SS, extracted              | A16     | met    |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | 38.8 ps at SS (flat, 20 links)       | C5      | met    |
-| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C5      | met    |
-| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.9 ps; hold +18.8 ps SS, +3.1 ps FF                         | C5      | met    |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | PASS, 27 checks (tile); PASS, 28 checks (array) | S33, S34 | met |
-| Sign-off under the release bars               | SIGNOFF PASS       | PASS, 28 checks (tile); PASS, 29 checks (array)                      | S35, S36 | met   |
+| SLVT share, tile and array                    | 35% at most        | 1.5% and 0.3%                        | C9      | met    |
+| Link rate in the peak workload                | 100%               | 100%                                 | S44, S45 | met   |
+| Multipliers busy in the peak workload         | 100%               | 100% (steady window)                 | S44, S45 | met   |
+| Mutants caught by the design's own bench, all and control | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18 | S47, S46 | met |
+| Array static IR drop                          | 1.4% (array share) | 1.21% VDD, 1.20% VSS (179.7 mW)      | S45     | met    |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.32% on tile (1,1), VDD (steady window) | C9   | met    |
+| IR sum with the reload window's tile powers   | 3% per rail        | 1.32% on tile (1,1), VDD; 1.28% on the reloading tile (1,0), VSS | C9 | met |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 26.9 ps at SS (flat, 20 links)       | C9      | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C9      | met    |
+| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.4 ps SS; hold +11.5 ps SS, +2.9 ps FF (`func`), +3.3 ps FF (`shift`) | C9 | met |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | tile PASS, 27 checks (S44); array FAIL on the stale pending row alone (S45), PASS, 29 checks (S47) | S44, S45, S47 | array not from the clean run |
+| Sign-off under the release bars               | SIGNOFF PASS       | tile PASS, 28 checks (S46); array PASS, 29 checks (S47) | S46, S47 | met |
+
+Sign-off's power check, its IR drop and the row "IR sum on every tile
+instance" read the array testbench's steady window, which holds no
+reload, because sign-off's power must come from a run of the locked array
+testbench. The row below it takes the tile powers of the workload
+testbench's window, which holds a whole reload of PE 3 of tile (1,0)
+while every link carries a flit in every cycle (`doc/workload.rst`
+section 4).
 
 ## Release 1.2 candidate
 
 Release 1.2 adds spare cells and a metal-only ECO path to release 1.1
-(`doc/plan.rst` section 8, `doc/integration.rst` section 9). Its clean
-run C7, `make signoff` of commit `b6db6ef` into an empty build folder
-(`runs/c7_release.rst`), did not make it. The table gives its figures
-against release 1.1's, which the release must keep (setup and hold at or
-above, power within 1%).
+(`doc/plan.rst` section 8, `doc/integration.rst` section 9), and now the
+reload mends too. It must keep release 1.1's setup and hold and stay
+within 1% of its power. The table gives run C9 against release 1.1 and
+against C7, the run before the mends.
 
-| Figure                       | Release 1.1 (C5) | C7                   | State                          |
-|------------------------------|------------------|----------------------|--------------------------------|
-| Tile setup at SS, sign-off   | +5.9 ps          | +6.5 ps (S37)        | kept                           |
-| Tile hold at FF, sign-off    | +5.2 ps          | +5.0 ps (S37)        | 0.2 ps under, in `tb/pending`  |
-| Tile power                   | 21.57 mW         | 21.71 mW (+0.6%)     | kept                           |
-| Tile sign-off                | PASS (S33)       | PASS, 27 checks (S37) | met                           |
-| Array setup at SS, sign-off  | +45.8 ps         | -9.0 ps (S38)        | missed, in `tb/pending`        |
-| Array hold at FF, sign-off   | +3.1 ps          | +3.2 ps (S38)        | kept                           |
-| Array power                  | 178.7 mW         | 179.7 mW (+0.5%)     | kept                           |
-| Array own cells              | 15,658           | 17,524 (975 spares)  | over 16,000, in `tb/pending`   |
-| Array sign-off               | PASS (S34)       | FAIL on slack alone (S38) | missed                    |
-| Spares, tile and array       | none             | 468 and 975 cells, 36 and 75 clusters | built           |
+| Figure                       | Release 1.1 (C5) | C7 (spares)          | C9 (spares, mends)   | State against 1.1              |
+|------------------------------|------------------|----------------------|----------------------|--------------------------------|
+| Tile setup at SS, sign-off   | +5.9 ps          | +6.5 ps (S37)        | +5.4 ps (S44)        | 0.5 ps under, in `tb/pending`  |
+| Tile hold at FF, sign-off    | +5.2 ps          | +5.0 ps (S37)        | +5.8 ps (S44)        | kept                           |
+| Tile power                   | 21.57 mW         | 21.71 mW             | 21.72 mW (+0.7%)     | kept                           |
+| Tile sign-off                | PASS (S33)       | PASS (S37)           | PASS (S44, S46)      | met                            |
+| Array setup at SS, sign-off  | +45.8 ps         | -9.0 ps (S38)        | +19.3 ps (S45)       | 26.5 ps under, in `tb/pending` |
+| Array hold at FF, sign-off   | +3.1 ps          | +3.2 ps (S38)        | +2.9 ps (S45)        | 0.2 ps under, in `tb/pending`  |
+| Array power                  | 178.7 mW         | 179.7 mW             | 179.7 mW (+0.6%)     | kept                           |
+| Array own cells              | 15,658           | 17,524               | 16,878               | over 16,000, in `tb/pending`   |
+| Array sign-off               | PASS (S34)       | FAIL on slack (S38)  | FAIL on a stale pending row (S45), PASS, 29 checks (S47) | met after the row was removed |
 
-The array's miss comes from its clock stage. The spare flops in the
-channels are clocked about 75 ps after the mean arrival of their clock
-even on a delay line of their own, the hold repair then inserted 983
-hold buffers (624 in release 1.1's whole array), and three of them sit
-on the worst setup path in lane 3 of the ingress. One attempt of three
-(run A20) bounds hold repair by the setup margin and reads +32.6 ps at
-global route with hold at +1.7 ps. The other own checks of C7 are in
-its record.
+The array's clock stage inserted 30 hold buffers where C7's inserted 983,
+since its hold repair now keeps the 20 ps setup margin (run A20's change).
+The array's worst setup path now runs from the scan lockup latches in
+front of tile (0,1) to its `scan_in` pins. The latch's falling edge
+arrives through the east delay line and a far leaf, 668 ps after the
+edge, while the tile's clock pin sits on the tap line at 225 ps, so the
+half-cycle path keeps 19.3 ps. The tile's worst path, from the switch's
+through mask to an output register of the crossbar, reads 0.6 ps more
+in the ECO's own extraction than in sign-off, and the ECO repairs setup
+only under 5 ps. Neither was attempted in this session.
 
 ### Exercises
 
 Each exercise is a control change of one register and five gates, made
 as a metal-only ECO on C7's routed databases with spare cells only
-(`eco/*/README.rst`, `runs/x1_exercises.rst`).
+(`eco/*/README.rst`, `runs/x1_exercises.rst`), at commit `a154e4a`. Their
+patches still apply to the mended RTL, but they were not run on C9.
 
 | Exercise | Change | Spares used | Nets routed | Sign-off | Gate-level test |
 |----------|--------|-------------|-------------|----------|-----------------|
@@ -141,8 +154,13 @@ and on a broken case that it must reject. The steps run side by side, each
 as soon as the steps that it needs have passed. The flow keeps its pinned
 8 threads, the mutant run takes 6 cores and each bench run takes 2. Every
 step writes its own log in `build/ci/`, and CI fails when a step fails or
-is left out after a failed one. `make model` runs the Murphi models
-outside CI.
+is left out after a failed one. Beside the locked array testbench, both
+sign-off configurations run two extra benches, whose runs count in
+coverage and mutants: `tb/cgra_reload_tb.sv`, 17 directed runs of reloads
+and epoch rules, and `tb/cgra_workload_tb.sv`, the peak workload with a
+whole reload in its window. `make model` runs the Murphi models and the
+broken-rule variants that they must reject (`make model-faults`) outside
+CI.
 
 `make signoff` builds both levels to GDS, the tile's timing ECO and the
 array's hold ECO included, runs `signoff run` on `signoff/tile.toml` and
@@ -160,6 +178,7 @@ PASS. The own checks are listed below.
 | `check-flat-timing` | flat setup and hold, `func` and `shift`, at SS and FF               | no negative slack |
 | `check-scan`        | shift simulation through the 4 tile and 9 array chains              | every bit         |
 | `check-ir-sum`      | array drop plus scaled tile drop, times 1.25, on every tile         | 3% per rail       |
+| `ir-sum-reload`     | the same with the tile powers of the reload window (`make power-reload`) | 3% per rail  |
 | `reset-x`           | four-state simulation, no control output unknown after reset        | no X or Z         |
 | `check-tile-power`  | `macro_mw.cgra_tile` of `signoff/array_common.toml` against the tile's sign-off power, before the array's sign-off | 1%  |
 
@@ -188,7 +207,9 @@ without touching any stage stamp.
 the SDC of each mode for both levels, the bump map, the grid as built, the
 drop of every tile instance and the peak workload's figures and activity,
 with a manifest (`doc/integration.rst`). It takes the drop from the
-sign-off runs of `make signoff`.
+sign-off runs of `make signoff`. The figures, activity files and IR table
+of the reload window (`workload_reload/`, `ir_table_reload.txt`) stand
+beside those of the steady window, which sign-off reads.
 
 `make mutant-proofs` answers the tile's mutant survivors outside CI (about
 15 minutes). It regenerates each mutant from the RTL, proves it equivalent
@@ -209,7 +230,7 @@ package `rumur`). The ASAP7 platform is read in place from
 | Folder         | Contents                                                       |
 |----------------|----------------------------------------------------------------|
 | `rtl/`         | SystemVerilog RTL, one module per file                         |
-| `tb/`          | locked testbenches, reference model, and `pending` (open items) |
+| `tb/`          | locked testbenches, reload and workload benches, reference model, and `pending` (open items) |
 | `model/`       | Murphi models of the link, epoch and reload protocol           |
 | `constraints/` | SDC by level and mode                                          |
 | `flow/`        | Yosys and OpenROAD scripts, one per stage, and hand-off views  |
@@ -222,6 +243,37 @@ package `rumur`). The ASAP7 platform is read in place from
 ## Closed and open
 
 Closed:
+- Reload faults of the RTL, mended and laid out in run C9. A column-0
+  switch that forwards a header for column 1 holds flits of the new epoch
+  at its east output until the release (interface 4.5), and a header for
+  column 1 waits until the row's column-0 packet is applied (6.2), so a
+  column-1 reload no longer deadlocks behind a column-0 producer of the
+  new epoch. A held PE queues every token of the new epoch until its
+  commit and discards old tokens only on inputs that the old program does
+  not name (4.6). The end token of a PE whose route union is 0 passes its
+  result path, so an expect bit on that PE's result input completes
+  (4.2). The reload bench (`tb/cgra_reload_tb.sv`) holds a run for each
+  case that fails on the RTL before the mends (commit `e171db8`) and
+  passes after them, and the message model takes a column-0 producer of
+  the new epoch (scenarios 4 to 7, `doc/protocol_model.rst`), whose trace
+  is the bench run `model_column1`. `make model` passes (1,504,969 and
+  256,542 states), and each of the 16 broken-rule variants is caught.
+  Review table rows D1 to D4 (`doc/design_review.rst` 1.4).
+- Peak workload with a reload: `tb/cgra_workload_tb.sv` keeps all 20
+  links and 31 of 32 PEs busy through a whole reload of PE 3 of tile
+  (1,0), whose multiplier is busy in 74.2% of the window. Its tile powers
+  (`make power-reload`) and the IR sum with them (`ir-sum-reload`, a step
+  of `make signoff`) are in the targets table, and `make handoff` carries
+  its figures, activity files and IR table beside the steady window's.
+- Interface specification: the lane skew allowed at a PE that joins two
+  lanes (section 7), expect bits on a PE's result input (4.2, 7), the
+  ingress epoch after reset (6.2), egress lanes live until the
+  clock-crossing FIFO (6.4), the route contexts (4.7), which tokens a
+  held PE queues and discards (4.6), and the array's scan ports in the
+  RTL (6.1). The integration notes give the core chain order as built
+  (section 7, to which plan section 7 refers) and `scan_en` as constant
+  within each mode and not timed (section 8). The workload description
+  and the protocol model description follow the runs and the RTL.
 - Spare cells at both levels (run C7): 36 clusters in the tile and 75 in
   the array, fixed before global placement, 468 and 975 cells, with free
   tracks around every cluster, spare flops on the clock trees and shifted
@@ -277,13 +329,17 @@ Closed:
   (`runs/rtl_freeze.rst`).
 - Testbench of twelve sign-off runs, `stale_tag` among them, with a link
   rate of 100% and all 32 multipliers busy in the peak workload
-  (`mul_busy_pct` 100, 18,588 cycles). Mutants: the array's draw catches
-  28 of 30 and 20 of 20 in control logic, the tile's own draw 26 of 30 and
-  18 of 20. Of the tile's six survivors, 6 is proved equivalent with
-  `scan_en` at 0 and 29 with the east input tied as in tile (1,1), and the
-  directed tile bench catches 11, 19, 97 and 98 (`runs/mutant_proofs.rst`,
-  runs M1 and M2). Mutant 97 is caught by the reload time that the
-  interface specification now gives (section 4.8).
+  (`mul_busy_pct` 100, 18,593 cycles in S44). Mutants on the mended RTL,
+  by the design's own bench: the array's draw catches 28 of 30 and 20 of
+  20 in control logic, the tile's 26 of 30 and 18 of 20. The tile's new
+  mutant 17 (the epoch tag wrap at a merging output) is caught by
+  `programs` seed 6, which took the place of seed 2, and by the reload
+  bench's run `epoch_wrap`. Of the tile's six survivors, 6 is proved
+  equivalent with `scan_en` at 0 and 29 with the east input tied as in
+  tile (1,1), and the directed tile bench catches 11, 19, 97 and 98
+  (`make mutant-proofs`, 6 of 6 claims held on commit `54b40f3`;
+  `runs/mutant_proofs.rst`). Mutant 19 sits on the compare of PE 3's
+  own-result input, which no legal program feeds.
 - Tile power: sign-off's gate-level figure is the right one. The flow's
   own figure now bounds propagated toggles and stays within 3% of it, and
   both read the workload's steady window between the bench's figures
@@ -307,7 +363,8 @@ Closed:
   pass the release bars (S28, S29), and `make handoff` wrote the hand-off
   from the same folder (35 files, manifest at `35edece`).
 - The tile passed sign-off from a clean checkout in every run so far: T12
-  (C1, S12), T13 (C2, S22), T14 (C3, S26) and T17 (C5, S33).
+  (C1, S12), T13 (C2, S22), T14 (C3, S26), T17 (C5, S33), T19 (C7, S37)
+  and T21 (C9, S44).
 - The array's lvs wells finding (1,752 n-wells in A5, A7 and A8) came from
   the array's taps being another master than the tile's; the tile placed
   alone passes, and with taps of the tile's master the array's lvs passes
@@ -374,22 +431,29 @@ Closed:
   (the lock allows any row there); `signoff/pending` is gone.
 
 Open (each release 1.2 miss has a row in `tb/pending`):
-- Array setup at SS in release 1.1 is +45.8 ps in S34, on the path from
-  `u_egress.g_lane[0].u_lane.head_valid` to the enable of lane 2's head
-  clock gate. In C7 the clock stage's setup repair meets that kind of
-  path, and the worst of them reads +89.0 ps in S38; the gates keep their
-  early clock on the shortest line of their strip.
-- The array's own cells are 1,658 over the plan's 14,000, by the clock
-  tree and the electrical repair.
+- Release 1.2 is not made (section "Release 1.2 candidate"). On C9 the
+  tile's setup at SS is 0.5 ps under release 1.1's, the array's setup at
+  SS 26.5 ps under and its hold at FF 0.2 ps under, and the array's own
+  cells are 16,878 against 16,000. The exercises X1 and X2 were made on
+  C7 and not on C9.
+- The tile's ECO route on C9 ended with 352 router markers, 142 of them
+  shorts on the nets of the ECO's new buffers. The one site looked at in
+  the GDS shows no short, and sign-off's DRC and LVS pass; the rest were
+  not traced.
+- The array's make signoff step failed in C9 (S45) only on a pending row
+  that the run had made stale, so the array's SIGNOFF PASS comes from S47
+  in the same folder, not from the clean run itself.
+- Sign-off's power and IR drop at both levels, and `check-ir-sum`, rest
+  on the steady window of the array testbench, which holds no reload,
+  because sign-off's power check reads only runs of that locked
+  testbench. The reload window enters the IR sum through the own check
+  `ir-sum-reload` alone.
+- The array's own cells are 2,878 over the plan's 14,000 on C9 (975
+  spares among them), by the clock tree and the electrical repair.
 - The tile's timing ECO in release 1.1 let the router rewire 2 nets that
   it did not cut (113 nets without a wire against 111); that stage still
   has no restore. The metal-only ECO stage of both levels puts back every
   wire that the change does not name (10 nets in the tile exercise).
-- Release 1.2 is not made (section "Release 1.2 candidate"): the array
-  misses setup at SS by 9.0 ps in C7 (S38), with one attempt (A20) of
-  three, the tile's hold at FF is 0.2 ps under release 1.1's, and the
-  array's own cells are 17,524 against 16,000. Each stands in
-  `tb/pending`.
 - The array's spares are 5.6% of its own cells against the plan's 1%,
   because the 40 um rule along every channel sets 75 clusters; with the
   tiles' spares the whole array holds 0.93%. Nine spare flops were
