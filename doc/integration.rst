@@ -34,12 +34,17 @@ File                               Contents
 ``bump_map.txt``                   every bump site with its net, centre, pad and M9 straps
 ``grid_tile.txt``,                 the grid as built, read from the final databases
 ``grid_array.txt``
-``ir_table.txt``                   drop of every tile instance in top context
+``ir_table.txt``                   drop of every tile instance in top context, with the tile
+                                   powers of the steady window, which sign-off reads
+``ir_table_reload.txt``            the same with the tile powers of the reload window
 ``spares_tile.csv``,               every spare cell with master, place and cluster (section 9)
 ``spares_array.csv``
 ``spares_tile.txt``,               spares by master and their reach
 ``spares_array.txt``
 ``workload/``                      peak workload figures and one activity file per tile
+                                   instance, over the steady window of the array testbench
+``workload_reload/``               the same over the workload testbench's window, which holds
+                                   a whole reload of one PE
 =================================  ==========================================================
 
 The target builds both levels to GDS when they are missing, but takes the

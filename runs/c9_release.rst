@@ -31,8 +31,8 @@ mutants, 25 of 30 caught, which led to the bench runs of section 5.
 ========
 
 The steps of ``make signoff``, their states and times are given below.
-``release-tile``, ``release-array``, ``ir-sum-reload`` and
-``release-images`` ran by hand in the same folder.
+``release-tile``, ``release-array``, ``ir-sum-reload``,
+``release-images`` and ``handoff`` ran by hand in the same folder.
 
 =====================  =======  =======  ===============================================
 Step                   State    Seconds  Note
@@ -54,6 +54,7 @@ Step                   State    Seconds  Note
 ``release-tile``       passed            S46, SIGNOFF PASS, 28 checks (commit ``54cbc39``)
 ``release-array``      passed            S47, SIGNOFF PASS, 29 checks (``6268767``)
 ``ir-sum-reload``      passed            1.32% at most, tile (1,1), VDD
+``handoff``            passed            49 files, manifest at ``affd99d``
 =====================  =======  =======  ===============================================
 
 The run took 18,146 s, and 12 of its 13 steps passed:
@@ -269,7 +270,7 @@ total              15,658        17,524        16,878
 - The tile ECO route left 352 router markers. One site was looked at in
   the GDS; the rest were not traced.
 - The array's own cells are 16,878 against 16,000.
-- The exercises X1 and X2 and ``make handoff`` were not run on C9.
+- The exercises X1 and X2 were not run on C9.
 - The array's port registers on ``stream_clk`` are 54.1 ps from the mean
   against a limit of 62.5 ps, where release 1.1 read 31.0 ps; the cause
   (``u_stream_reset.stage_last``, 54 ps early) was not traced.

@@ -22,8 +22,8 @@ every check but one in S45, which failed only because `tb/pending` still
 held the row of C7's setup miss. With that row removed, S47 gives
 SIGNOFF PASS with 29 checks under the release bars in the same folder.
 Every own check of C9 passed, the IR sum with the reload window's tile
-powers among them.
-C9 is not release 1.2, because its setup at SS on both levels and the
+powers among them, and `make handoff` wrote the hand-off from the same
+folder (49 files, manifest at commit `affd99d`). C9 is not release 1.2, because its setup at SS on both levels and the
 array's hold at FF stay under release 1.1's (section "Release 1.2
 candidate").
 
@@ -264,7 +264,8 @@ Closed:
   (1,0), whose multiplier is busy in 74.2% of the window. Its tile powers
   (`make power-reload`) and the IR sum with them (`ir-sum-reload`, a step
   of `make signoff`) are in the targets table, and `make handoff` carries
-  its figures, activity files and IR table beside the steady window's.
+  its figures, activity files and IR table beside the steady window's
+  (run C9's hand-off: 49 files, manifest at commit `affd99d`).
 - Interface specification: the lane skew allowed at a PE that joins two
   lanes (section 7), expect bits on a PE's result input (4.2, 7), the
   ingress epoch after reset (6.2), egress lanes live until the
@@ -402,11 +403,12 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 899 s from a clean checkout with an
-  empty HOME at commit `98654ff`, 12 of 12 steps passed, beside the array
-  exercise's ECO route; 633 s at commit `93cd241` beside the own
-  checks of run C5, and 730 s at `1c3a191` (633 s at `3c9847c`, 836 s at `b48c8f8` beside C2's
-  tile route).
+- CI runs its steps side by side: 1,600 s from a clean checkout with an
+  empty HOME at commit `6268767`, 12 of 12 steps passed, beside run C9's
+  own checks, the array's release sign-off and the hand-off, with the 17
+  reload runs and the workload bench in its coverage and mutant runs.
+  Earlier: 899 s at `98654ff` beside the array exercise's ECO route, 633 s
+  at `93cd241` beside the own checks of run C5.
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
   leave under the margin get delay cells, and only the nets that they cut
   are routed, the swaps being applied as master swaps that keep every
