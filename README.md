@@ -123,7 +123,7 @@ edge, while the tile's clock pin sits on the tap line at 225 ps, so the
 half-cycle path keeps 19.3 ps. The tile's worst path, from the switch's
 through mask to an output register of the crossbar, reads 0.6 ps more
 in the ECO's own extraction than in sign-off, and the ECO repairs setup
-only under 5 ps. Neither was attempted in this session.
+only under 5 ps. Neither fix was tried.
 
 ### Exercises
 
@@ -137,8 +137,8 @@ patches still apply to the mended RTL, but they were not run on C9.
 | X1, `tile_packet_discard` | `discard` register in the configuration unit | 6 of cluster `r0c1`, 3.3 to 11.7 um | 13, 10 others put back | tile: SIGNOFF PASS (S39, S41); array with the changed tile: SIGNOFF FAIL on C7's setup miss alone (S42), `levels` passes | released fails, changed passes |
 | X2, `array_first_set` | `array_loaded` register in the epoch controller | 6 of clusters `j20` and `h200`, 2.3 to 12.1 um | 16, 383 others put back | SIGNOFF FAIL on C7's setup miss alone (S43); frozen items 0 changes, goals, equivalence and levels pass | released fails, changed passes |
 
-Neither exercise can pass at the array level until the array itself
-meets setup.
+Their array-level sign-offs fail only on C7's setup miss, which C9's
+array does not carry. On C9 they were not run.
 
 ## Test command
 
