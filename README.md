@@ -403,12 +403,12 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 1,600 s from a clean checkout with an
-  empty HOME at commit `6268767`, 12 of 12 steps passed, beside run C9's
-  own checks, the array's release sign-off and the hand-off, with the 17
-  reload runs and the workload bench in its coverage and mutant runs.
-  Earlier: 899 s at `98654ff` beside the array exercise's ECO route, 633 s
-  at `93cd241` beside the own checks of run C5.
+- CI runs its steps side by side: 923 s from a clean checkout with an
+  empty HOME at commit `ee60678`, 12 of 12 steps passed on an idle
+  machine, with the 17 reload runs and the workload bench in its coverage
+  and mutant runs; 1,600 s at `6268767` beside run C9's own checks, the
+  array's release sign-off and the hand-off. Earlier: 899 s at `98654ff`
+  beside the array exercise's ECO route.
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
   leave under the margin get delay cells, and only the nets that they cut
   are routed, the swaps being applied as master swaps that keep every
