@@ -14,6 +14,7 @@ module cgra_config
 
   output logic [PES-1:0]            pe_hold,
   output logic [PES-1:0][1:0]       pe_hold_tag,
+  output logic [PES-1:0]            pe_header,
   input  logic [PES-1:0]            pe_drained,
   output logic [PES-1:0]            pe_write,
   output logic [SLOT_W-1:0]         write_slot,
@@ -212,12 +213,16 @@ module cgra_config
   logic [TARGETS-1:0]      hold;
   logic [TARGETS-1:0][1:0] hold_tag;
 
+  logic [TARGETS-1:0] header_for;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      hold     <= '0;
-      hold_tag <= '0;
+      hold       <= '0;
+      hold_tag   <= '0;
+      header_for <= '0;
     end else begin
       for (int t = 0; t < TARGETS; t++) begin
+        header_for[t] <= header_taken && hold_target && !cfg_flit[LAST_BIT] && cfg_flit[HDR_TARGET_LSB +: 3] == 3'(t);
         if (header_taken && hold_target && cfg_flit[HDR_TARGET_LSB +: 3] == 3'(t)) begin
           hold[t]     <= !cfg_flit[LAST_BIT];
           hold_tag[t] <= cfg_flit[HDR_EPOCH_LSB +: 2];
@@ -233,6 +238,7 @@ module cgra_config
   for (genvar p = 0; p < PES; p++) begin : g_hold
     assign pe_hold[p]     = hold[p];
     assign pe_hold_tag[p] = hold_tag[p];
+    assign pe_header[p]   = header_for[p];
   end
 
   assign switch_hold     = hold[PES];

@@ -26,6 +26,7 @@ module cgra_pe
 
   input  logic                  cfg_hold,
   input  logic [1:0]            cfg_tag,
+  input  logic                  cfg_header,
   output logic                  cfg_drained,
   input  logic                  cfg_write,
   input  logic [SLOT_W-1:0]     cfg_slot,
@@ -190,9 +191,10 @@ module cgra_pe
   logic [1:0]                    cur;
   logic                          fire;
 
-  // From the header to the commit, used[] follows the slot writes, so a
+  // From each header to its commit, used[] follows the slot writes, so a
   // token of the new epoch is queued whatever input it comes on, and an
   // old one only on an input of the old program before the first write.
+  // A further packet in the same hold starts this again at its header.
   logic             loading;
   logic             committed;
   logic             keep_new;
@@ -300,7 +302,7 @@ module cgra_pe
 
       if (cfg_commit) begin
         committed <= 1'b1;
-      end else if (!cfg_hold) begin
+      end else if (!cfg_hold || cfg_header) begin
         committed <= 1'b0;
       end
     end

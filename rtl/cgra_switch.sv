@@ -54,7 +54,8 @@ module cgra_switch
   logic [NEIGHBORS-1:0][FLIT_W-1:0] buffer_flit;
   logic [NEIGHBORS-1:0]             buffer_valid;
   logic [NEIGHBORS-1:0][1:0][3:0]   buffer_slot_control;
-  logic [NEIGHBORS-1:0][1:0]        buffer_slot_column;
+  logic [NEIGHBORS-1:0]             input_cfg_valid;
+  logic [NEIGHBORS-1:0][FLIT_W-1:0] input_cfg_flit;
   logic [NEIGHBORS-1:0][1:0]        buffer_slot_valid;
   logic [NEIGHBORS-1:0]             buffer_select;
   logic [NEIGHBORS-1:0]             overflow;
@@ -62,7 +63,9 @@ module cgra_switch
   logic [PORTS-1:0]                 pop;
 
   for (genvar d = 0; d < NEIGHBORS; d++) begin : g_input
-    switch_input u_input (
+    switch_input #(
+      .CONFIG_INPUT (d == DIR_WEST)
+    ) u_input (
       .core_clk   (core_clk),
       .rst_n      (rst_n),
       .flit_in    (mesh_flit_in[d]),
@@ -71,9 +74,10 @@ module cgra_switch
       .head_flit    (buffer_flit[d]),
       .head_valid   (buffer_valid[d]),
       .slot_control (buffer_slot_control[d]),
-      .slot_column  (buffer_slot_column[d]),
       .slot_valid   (buffer_slot_valid[d]),
       .head_select  (buffer_select[d]),
+      .cfg_valid  (input_cfg_valid[d]),
+      .cfg_flit   (input_cfg_flit[d]),
       .credit_out (mesh_credit_out[d]),
       .overflow   (overflow[d]),
       .live_tags  (input_live_tags[d])
@@ -93,48 +97,58 @@ module cgra_switch
 
   assign route_table = through_mask;
 
-  // West configuration packet state
+  // Configuration for this tile arrives through the west input's own
+  // register. A packet in the west buffer is for the next column and leaves
+  // east, its header's column bit cleared.
   logic west_in_packet;
-  logic west_to_east;
   logic west_header;
   logic west_cfg;
-  logic west_to_config;
 
-  assign west_cfg       = buffer_valid[DIR_WEST] & buffer_flit[DIR_WEST][CFG_BIT];
-  assign west_header    = ~west_in_packet;
-  assign west_to_config = west_cfg & (west_in_packet ? ~west_to_east : ~buffer_flit[DIR_WEST][HDR_COLUMN_BIT]);
+  assign west_cfg    = buffer_valid[DIR_WEST] & buffer_flit[DIR_WEST][CFG_BIT];
+  assign west_header = ~west_in_packet;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       west_in_packet <= 1'b0;
-      west_to_east   <= 1'b0;
     end else if (pop[DIR_WEST] && west_cfg) begin
       west_in_packet <= ~buffer_flit[DIR_WEST][LAST_BIT];
-      if (west_header) begin
-        west_to_east <= buffer_flit[DIR_WEST][HDR_COLUMN_BIT];
-      end
     end
   end
 
-  assign cfg_valid = west_to_config;
-  assign cfg_flit  = buffer_flit[DIR_WEST];
+  assign cfg_valid = input_cfg_valid[DIR_WEST];
+  assign cfg_flit  = input_cfg_flit[DIR_WEST];
 
   // From the first header that leaves east until the release of its epoch,
-  // no flit of that epoch leaves east. The neighbour's west buffer holds
-  // data and configuration in one queue, and a flit of the new epoch whose
-  // PE or switch is held there would stop the rest of the set behind it.
-  logic       east_hold;
-  logic [1:0] east_hold_tag;
+  // data flits and end tokens leave east only while two credits are left,
+  // so that the neighbour's west buffer always has room for a configuration
+  // flit, which then skips the data waiting there for a held target. The
+  // register is loaded with the reserve of the next cycle, because a data
+  // grant in the first cycle of the reserve must already see it.
+  logic       east_reserve;
+  logic       east_reserve_next;
+  logic [1:0] east_reserve_tag;
+  logic       east_header_sent;
+
+  assign east_header_sent = pop[DIR_WEST] & west_cfg & west_header;
+
+  always_comb begin
+    east_reserve_next = east_reserve;
+    if (east_header_sent) begin
+      east_reserve_next = 1'b1;
+    end else if (release_valid && release_epoch == east_reserve_tag) begin
+      east_reserve_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      east_hold     <= 1'b0;
-      east_hold_tag <= '0;
-    end else if (pop[DIR_WEST] && west_cfg && west_header && buffer_flit[DIR_WEST][HDR_COLUMN_BIT]) begin
-      east_hold     <= 1'b1;
-      east_hold_tag <= buffer_flit[DIR_WEST][HDR_EPOCH_LSB +: 2];
-    end else if (release_valid && release_epoch == east_hold_tag) begin
-      east_hold     <= 1'b0;
+      east_reserve     <= 1'b0;
+      east_reserve_tag <= '0;
+    end else begin
+      east_reserve <= east_reserve_next;
+      if (east_header_sent) begin
+        east_reserve_tag <= buffer_flit[DIR_WEST][HDR_EPOCH_LSB +: 2];
+      end
     end
   end
 
@@ -157,7 +171,7 @@ module cgra_switch
       assign head_valid[i]  = buffer_valid[i];
       assign head_cfg[i]    = buffer_flit[i][CFG_BIT];
       assign head_route[i]  = head_cfg[i] ? PORTS'(1 << DIR_EAST) : through_mask[i];
-      assign head_bypass[i] = west_to_config;
+      assign head_bypass[i] = 1'b0;
     end else if (i < NEIGHBORS) begin : g_neighbor
       assign head_flit[i]   = buffer_flit[i];
       assign head_valid[i]  = buffer_valid[i];
@@ -270,6 +284,7 @@ module cgra_switch
   // ==========================================================================
 
   logic [NEIGHBORS-1:0]        credit_ok;
+  logic [NEIGHBORS-1:0]        data_credit_ok;
   logic [PES-1:0][PORTS-1:0]   port_room;
   logic [PES-1:0]              port_end_room;
   logic [PORTS-1:0]            end_quiet;
@@ -290,13 +305,14 @@ module cgra_switch
     input logic merged,
     input logic quiet,
     input logic room_data,
-    input logic room_end
+    input logic room_end,
+    input logic room_cfg
   );
     logic data_ok;
     logic end_ok;
     data_ok = ~held & eligible & room_data;
     end_ok  = ~held & eligible & ~quiet & (merged | room_end);
-    return valid & routed & ~served_here & ~bypass & (cfg ? room_data : (last ? end_ok : data_ok));
+    return valid & routed & ~served_here & ~bypass & (cfg ? room_cfg : (last ? end_ok : data_ok));
   endfunction
 
   // A neighbour input builds the request of both buffer slots from flops
@@ -305,14 +321,17 @@ module cgra_switch
   for (genvar i = 0; i < PORTS; i++) begin : g_request
     logic [PORTS-1:0] room_data;
     logic [PORTS-1:0] room_end;
+    logic [PORTS-1:0] room_cfg;
 
     for (genvar o = 0; o < PORTS; o++) begin : g_room
       if (o < NEIGHBORS) begin : g_link
-        assign room_data[o] = credit_ok[o];
-        assign room_end[o]  = credit_ok[o];
+        assign room_data[o] = data_credit_ok[o];
+        assign room_end[o]  = data_credit_ok[o];
+        assign room_cfg[o]  = credit_ok[o];
       end else begin : g_pe
         assign room_data[o] = port_room[o - NEIGHBORS][i];
         assign room_end[o]  = port_end_room[o - NEIGHBORS];
+        assign room_cfg[o]  = 1'b0;
       end
     end
 
@@ -328,13 +347,11 @@ module cgra_switch
         logic [PORTS-1:0] route;
         logic             bypass;
         logic             held;
-        logic             east_held;
 
         assign cfg  = buffer_slot_control[i][k][CFG_BIT - DATA_W];
         assign last = ~cfg & buffer_slot_control[i][k][LAST_BIT - DATA_W];
         assign tag  = buffer_slot_control[i][k][TAG_LSB - DATA_W +: 2];
-        assign held      = switch_hold & ~cfg & (tag == switch_hold_tag);
-        assign east_held = east_hold & ~cfg & (tag == east_hold_tag);
+        assign held = switch_hold & ~cfg & (tag == switch_hold_tag);
 
         // The tag is decoded once, because each bit would otherwise steer
         // sixteen table selects.
@@ -342,25 +359,18 @@ module cgra_switch
 
         if (i == DIR_WEST) begin : g_west
           assign route  = cfg ? PORTS'(1 << DIR_EAST) : through_mask[i];
-          assign bypass = cfg & (west_in_packet ? ~west_to_east : ~buffer_slot_column[i][k]);
+          assign bypass = 1'b0;
         end else begin : g_neighbor
           assign route  = through_mask[i];
           assign bypass = cfg;
         end
 
         for (genvar o = 0; o < PORTS; o++) begin : g_output
-          logic held_here;
-
-          if (o == DIR_EAST) begin : g_east
-            assign held_here = held | east_held;
-          end else begin : g_other
-            assign held_here = held;
-          end
-
           assign slot_absorb[k][o]  = |(merge_table[i][o] & tag_select);
           assign slot_request[k][o] = head_request(buffer_slot_valid[i][k], cfg, last, route[o], served[i][o],
-                                                   bypass, held_here, |(eligible_table[i][o] & tag_select),
-                                                   slot_absorb[k][o], end_quiet[o], room_data[o], room_end[o]);
+                                                   bypass, held, |(eligible_table[i][o] & tag_select),
+                                                   slot_absorb[k][o], end_quiet[o], room_data[o], room_end[o],
+                                                   room_cfg[o]);
         end
       end
 
@@ -370,18 +380,10 @@ module cgra_switch
       end
     end else begin : g_result
       for (genvar o = 0; o < PORTS; o++) begin : g_output
-        logic held_here;
-
-        if (o == DIR_EAST) begin : g_east
-          assign held_here = head_held[i] | (east_hold & (head_tag[i] == east_hold_tag));
-        end else begin : g_other
-          assign held_here = head_held[i];
-        end
-
         assign absorb[i][o]  = merge_table[i][o][head_tag[i]];
         assign request[o][i] = head_request(head_valid[i], head_cfg[i], head_end[i], head_route[i][o], served[i][o],
-                                            head_bypass[i], held_here, eligible_table[i][o][head_tag[i]],
-                                            absorb[i][o], end_quiet[o], room_data[o], room_end[o]);
+                                            head_bypass[i], head_held[i], eligible_table[i][o][head_tag[i]],
+                                            absorb[i][o], end_quiet[o], room_data[o], room_end[o], room_cfg[o]);
       end
     end
   end
@@ -443,9 +445,11 @@ module cgra_switch
       .send      (send[d]),
       .flit      (out_flit[d]),
       .credit_in (mesh_credit_in[d]),
+      .reserve   (d == DIR_EAST ? east_reserve_next : 1'b0),
       .flit_out  (mesh_flit_out[d]),
       .valid_out (mesh_valid_out[d]),
       .credit_ok (credit_ok[d]),
+      .data_credit_ok (data_credit_ok[d]),
       .live_tags (output_live_tags[d])
     );
   end

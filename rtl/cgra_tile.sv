@@ -186,6 +186,7 @@ module cgra_tile
 
   logic [PES-1:0]        pe_hold;
   logic [PES-1:0][1:0]   pe_hold_tag;
+  logic [PES-1:0]        pe_header;
   logic [PES-1:0]        pe_drained;
   logic [PES-1:0]        pe_write;
   logic [SLOT_W-1:0]     write_slot;
@@ -202,6 +203,7 @@ module cgra_tile
     .cfg_flit        (cfg_flit),
     .pe_hold         (pe_hold),
     .pe_hold_tag     (pe_hold_tag),
+    .pe_header       (pe_header),
     .pe_drained      (pe_drained),
     .pe_write        (pe_write),
     .write_slot      (write_slot),
@@ -248,6 +250,7 @@ module cgra_tile
       .route_union     (pe_route_union[p]),
       .cfg_hold        (pe_hold[p]),
       .cfg_tag         (pe_hold_tag[p]),
+      .cfg_header      (pe_header[p]),
       .cfg_drained     (pe_drained[p]),
       .cfg_write       (pe_write[p]),
       .cfg_slot        (write_slot),

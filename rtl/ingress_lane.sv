@@ -244,9 +244,9 @@ module ingress_lane
   assign head_column = head[HDR_COLUMN_BIT];
 
   // A header waits while its tile still holds a packet. A header for column
-  // 1 also waits until column 0 has applied its packet, so that a column-0
-  // target has emptied its result path before the east hold of column 0
-  // starts, since that hold would keep the target's results from draining.
+  // 1 also waits until column 0 has applied its packet, because a held
+  // column-1 target stops taking new-epoch tokens, and a column-0 target
+  // that feeds it could then never empty its result path.
   logic header_wait;
 
   assign header_wait = tile_busy[head_column] | (head_column & tile_busy[0]);

@@ -4,7 +4,9 @@
 
 module switch_input
   import cgra_pkg::*;
-(
+#(
+  parameter bit CONFIG_INPUT = 1'b0
+) (
   input  logic              core_clk,
   input  logic              rst_n,
   input  logic [FLIT_W-1:0] flit_in,
@@ -13,9 +15,10 @@ module switch_input
   output logic [FLIT_W-1:0] head_flit,
   output logic              head_valid,
   output logic [1:0][3:0]   slot_control,
-  output logic [1:0]        slot_column,
   output logic [1:0]        slot_valid,
   output logic              head_select,
+  output logic              cfg_valid,
+  output logic [FLIT_W-1:0] cfg_flit,
   output logic              credit_out,
   output logic              overflow,
   output logic [3:0]        live_tags
@@ -45,9 +48,12 @@ module switch_input
   logic                         ring_pop;
   logic                         ring_push;
   logic                         overflow_now;
+  logic                         cfg_here;
+  logic                         buffer_valid;
 
+  assign buffer_valid = valid_in & ~cfg_here;
   assign ring_empty   = ~(|ring_full);
-  assign overflow_now = valid_in & (&slot_full) & (&ring_full);
+  assign overflow_now = buffer_valid & (&slot_full) & (&ring_full);
 
   always_comb begin
     ring_head = '0;
@@ -58,10 +64,10 @@ module switch_input
 
   // Slot fill from the ring, or from the link when the ring is empty
   assign target    = slot_full[select] ? ~select : select;
-  assign fill      = ~slot_full[target] & (~ring_empty | valid_in);
+  assign fill      = ~slot_full[target] & (~ring_empty | buffer_valid);
   assign fill_flit = ring_empty ? flit_in : ring_head;
   assign ring_pop  = ~slot_full[target] & ~ring_empty;
-  assign ring_push = valid_in & ~(fill & ring_empty) & ~overflow_now;
+  assign ring_push = buffer_valid & ~(fill & ring_empty) & ~overflow_now;
 
   // Data enables are decoded from registers only, so valid_in reaches just
   // the full bits and pointers. An entry written without a flit stays empty.
@@ -121,22 +127,87 @@ module switch_input
   // slot from flops and select one only at the end
   for (genvar k = 0; k < SLOTS; k++) begin : g_candidate
     assign slot_control[k] = slot[k][FLIT_W-1:DATA_W];
-    assign slot_column[k]  = slot[k][HDR_COLUMN_BIT];
   end
 
   assign slot_valid  = slot_full;
   assign head_select = select_control;
 
-  // Credit return, one cycle per freed entry. A flit into a full buffer is
-  // reported from a register beside the buffer, so that the mesh valid
-  // input, which arrives late in the cycle, reaches no logic outside the
-  // buffer at its edge (interface specification, section 4.1).
+  // ==========================================================================
+  // Configuration register
+  // ==========================================================================
+
+  // On the configuration input, the flits of a packet for this tile skip the
+  // buffer and reach the configuration unit through one register, so that
+  // they never wait behind data flits that wait for the reload they carry.
+  // A packet for the next column goes through the buffer. The header's
+  // column bit decides the way of the whole packet.
+  logic              cfg_taken;
+  logic              credit_owed;
+
+  if (CONFIG_INPUT) begin : g_config
+    logic link_in_packet;
+    logic link_local;
+
+    assign cfg_here = flit_in[CFG_BIT] & (link_in_packet ? link_local : ~flit_in[HDR_COLUMN_BIT]);
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        link_in_packet <= 1'b0;
+        link_local     <= 1'b0;
+        cfg_valid      <= 1'b0;
+      end else begin
+        if (valid_in && flit_in[CFG_BIT]) begin
+          link_in_packet <= ~flit_in[LAST_BIT];
+          if (!link_in_packet) begin
+            link_local <= ~flit_in[HDR_COLUMN_BIT];
+          end
+        end
+        cfg_valid <= valid_in & cfg_here;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      cfg_flit <= flit_in;
+    end
+
+    assign cfg_taken = cfg_valid;
+  end else begin : g_no_config
+    assign cfg_here  = 1'b0;
+    assign cfg_valid = 1'b0;
+    assign cfg_flit  = '0;
+    assign cfg_taken = 1'b0;
+  end
+
+  // Credit return, one a cycle, for each freed entry and each configuration
+  // flit taken. When both come in one cycle, the second credit is returned
+  // in the next cycle. A flit into a full buffer is reported from a register
+  // beside the buffer, so that the mesh valid input, which arrives late in
+  // the cycle, reaches no logic outside the buffer at its edge (interface
+  // specification, section 4.1).
+  if (CONFIG_INPUT) begin : g_owed
+    logic [2:0] owed;
+    logic [2:0] owed_total;
+
+    assign owed_total  = owed + 3'(pop) + 3'(cfg_taken);
+    assign credit_owed = (|owed) | pop | cfg_taken;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        owed <= '0;
+      end else begin
+        owed <= owed_total - 3'(credit_owed);
+      end
+    end
+  end else begin : g_direct
+    assign credit_owed = pop;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       credit_out <= 1'b0;
       overflow   <= 1'b0;
     end else begin
-      credit_out <= pop;
+      credit_out <= credit_owed;
       overflow   <= overflow_now;
     end
   end

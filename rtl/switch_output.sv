@@ -10,9 +10,11 @@ module switch_output
   input  logic              send,
   input  logic [FLIT_W-1:0] flit,
   input  logic              credit_in,
+  input  logic              reserve,
   output logic [FLIT_W-1:0] flit_out,
   output logic              valid_out,
   output logic              credit_ok,
+  output logic              data_credit_ok,
   output logic [3:0]        live_tags
 );
 
@@ -45,15 +47,17 @@ module switch_output
     end
   end
 
-  // The nonzero flag is kept in its own flop so that the arbiter reads a
-  // register rather than a compare.
+  // The flags are kept in their own flops so that the arbiter reads a
+  // register rather than a compare. Under a reserve, data needs two credits.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      credit_count <= COUNT_W'(CREDITS);
-      credit_ok    <= 1'b1;
+      credit_count   <= COUNT_W'(CREDITS);
+      credit_ok      <= 1'b1;
+      data_credit_ok <= 1'b1;
     end else begin
-      credit_count <= count_next;
-      credit_ok    <= count_next != '0;
+      credit_count   <= count_next;
+      credit_ok      <= count_next != '0;
+      data_credit_ok <= reserve ? count_next > COUNT_W'(1) : count_next != '0;
     end
   end
 
