@@ -439,13 +439,21 @@ module cgra_switch
   logic [NEIGHBORS-1:0][3:0] output_live_tags;
 
   for (genvar d = 0; d < NEIGHBORS; d++) begin : g_output
+    logic reserve;
+
+    if (d == DIR_EAST) begin : g_east
+      assign reserve = east_reserve_next;
+    end else begin : g_other
+      assign reserve = 1'b0;
+    end
+
     switch_output u_output (
       .core_clk  (core_clk),
       .rst_n     (rst_n),
       .send      (send[d]),
       .flit      (out_flit[d]),
       .credit_in (mesh_credit_in[d]),
-      .reserve   (d == DIR_EAST ? east_reserve_next : 1'b0),
+      .reserve   (reserve),
       .flit_out  (mesh_flit_out[d]),
       .valid_out (mesh_valid_out[d]),
       .credit_ok (credit_ok[d]),
