@@ -47,7 +47,12 @@ plusargs  = [
   "+test=epoch_boundary +seed=12",
   "+test=epoch_boundary +seed=13",
   "+test=epoch_boundary +seed=14",
-  "+test=epoch_wrap +seed=1"
+  "+test=epoch_wrap +seed=1",
+  "+test=generator_other_row +seed=1",
+  "+test=generator_other_row +seed=2",
+  "+test=column1_first +seed=1",
+  "+test=second_packet_token +seed=2",
+  "+test=second_packet_token +seed=5"
 ]
 
 # Peak workload whose window holds a whole reload of one PE

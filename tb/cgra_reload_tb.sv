@@ -339,9 +339,10 @@ module cgra_reload_tb;
   // ==========================================================================
 
   typedef struct packed {
-    int         tile;
-    int         target;
-    logic [7:0] expect_mask;
+    int                           tile;
+    int                           target;
+    logic [7:0]                   expect_mask;
+    logic [PAYLOAD_TOKENS*32-1:0] payload;
   } reload_t;
 
   array_config nxt;
@@ -395,11 +396,20 @@ module cgra_reload_tb;
     return mask;
   endfunction
 
+  // The payload is taken from nxt when the packet is queued, so that one
+  // set can carry several programs for the same target.
   function automatic void queue_reload(int row, int column, int target, int expect_mask = -1);
     reload_t item;
     item.tile = tile_at(row, column);
     item.target = target;
     item.expect_mask = (expect_mask < 0) ? expect_for(item.tile, target) : 8'(expect_mask);
+    item.payload = '0;
+    if (target < PES)
+      for (int s = 0; s < INSTR_DEPTH; s++)
+        item.payload[INSTR_W*s +: INSTR_W] = nxt.prog[item.tile][target][s];
+    else if (target == int'(TARGET_SWITCH))
+      item.payload[31:0] = {nxt.through[item.tile][DIR_WEST], nxt.through[item.tile][DIR_SOUTH],
+                            nxt.through[item.tile][DIR_EAST], nxt.through[item.tile][DIR_NORTH]};
     reloads.push_back(item);
   endfunction
 
@@ -433,17 +443,8 @@ module cgra_reload_tb;
       if (target < PES)
         void'(nxt.check_reload(now_config, tile, target, errors));
       lanes[tile_row(tile)].push_back(header(tile_column(tile), target, reloads[k].expect_mask));
-      if (target < PES) begin
-        logic [PAYLOAD_TOKENS*32-1:0] bits;
-        bits = '0;
-        for (int s = 0; s < INSTR_DEPTH; s++)
-          bits[INSTR_W*s +: INSTR_W] = nxt.prog[tile][target][s];
-        for (int w = 0; w < PAYLOAD_TOKENS; w++)
-          lanes[tile_row(tile)].push_back(bits[32*w +: 32]);
-      end else if (target == int'(TARGET_SWITCH)) begin
-        lanes[tile_row(tile)].push_back({nxt.through[tile][DIR_WEST], nxt.through[tile][DIR_SOUTH],
-                                         nxt.through[tile][DIR_EAST], nxt.through[tile][DIR_NORTH]});
-      end
+      for (int w = 0; w < payload_words(target); w++)
+        lanes[tile_row(tile)].push_back(reloads[k].payload[32*w +: 32]);
     end
     foreach (errors[k])
       fail($sformatf("configuration generator: %s", errors[k]));
@@ -519,6 +520,37 @@ module cgra_reload_tb;
     if (ends_seen(lane) < count)
       fail($sformatf("%s: lane %0d shows %0d of %0d end tokens after %0d cycles", what, lane, ends_seen(lane), count,
                      limit));
+  endtask
+
+  // End tokens on every lane, with a limit on the time between two of them
+  // rather than on the whole wait, so that long runs of epochs need no
+  // estimate of their length.
+  task automatic wait_epochs_moving(int count, int stall_limit, string what, output bit done);
+    int  idle;
+    int  total;
+    int  last_total;
+    idle = 0;
+    last_total = -1;
+    forever begin
+      done = 1'b1;
+      total = 0;
+      for (int r = 0; r < LANES; r++) begin
+        done &= ends_seen(r) >= count;
+        total += ends_seen(r);
+      end
+      if (total != last_total) begin
+        idle = 0;
+        last_total = total;
+      end
+      if (done || idle >= stall_limit)
+        break;
+      @(posedge core_clk);
+      idle++;
+    end
+    if (!done)
+      fail($sformatf("%s: no end token on any egress lane for %0d cycles, the lanes show %0d %0d %0d %0d of %0d end tokens, %0d beats wait at the ingress with s_axis_tready %0d",
+                     what, stall_limit, ends_seen(0), ends_seen(1), ends_seen(2), ends_seen(3), count, tx_queue.size(),
+                     s_axis_tready));
   endtask
 
   function automatic string word_list(logic [31:0] words [$], int first, int count = 6);
@@ -1393,6 +1425,54 @@ module cgra_reload_tb;
   endtask
 
   // ==========================================================================
+  // Test: column-1 consumer's packet before its column-0 producer's
+  // ==========================================================================
+
+  // The same set as column0_then_column1 with the packet for PE 1 of
+  // (row,1) first. PE 1 is held from its header and takes the generator's
+  // new-epoch tokens only into its queue, so the generator's results stop in
+  // its result path and the set is never released (interface 4.8). The run
+  // fails on the design and is kept outside the sign-off runs.
+  task automatic test_column1_then_column0();
+    logic [31:0] words [$];
+    logic [31:0] fresh [$];
+    bit          skip [LANES];
+
+    row = seed % LANES;
+    power_on();
+    generator_config();
+    set_through(row, 1, DIR_WEST, to_pe(1));
+    slow_pass(row, 1, 1, INSTR_DEPTH, TO_EAST);
+    generator_epoch0("column1_then_column0");
+
+    // Reload set, column 1 first
+    nxt.clear_pe(tile_at(row, 0), 0);
+    set_slot(row, 0, 0, 0, op_acc(OP_ADD, 16'(9 + seed % 4), 1'b1, TO_EAST, 1'b1));
+    free_words(nxt.prog[tile_at(row, 0)][0], VALUES, fresh);
+    subtracting_pe1();
+    queue_reload(row, 1, 1);
+    queue_reload(row, 0, 0);
+    send_reloads();
+    send_data(5, 7, 4, 6);
+    wait_epochs(2, 4000, "column1_then_column0: epoch 1 after the reload");
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(2, skip);
+
+    // Lane row
+    lane_epoch("column1_then_column0", 0, 1'b1, words);
+    check_program_prefix($sformatf("column1_then_column0: lane %0d epoch 0", row), words, 1'b0, generated, 1);
+    lane_epoch("column1_then_column0", 1, 1'b1, words);
+    check_reload_stream($sformatf("column1_then_column0: lane %0d epoch 1", row), words, 1'b0, 1'b1, generated,
+                        fresh, 1'b1);
+    lane_epoch("column1_then_column0", 2, 1'b0, words);
+    check_program_prefix($sformatf("column1_then_column0: lane %0d epoch 2 so far", row), words, 1'b1, fresh, 0);
+  endtask
+
+  // ==========================================================================
   // Test: generator ahead of a column-1 set, as in the protocol model
   // ==========================================================================
 
@@ -1658,6 +1738,294 @@ module cgra_reload_tb;
   endtask
 
   // ==========================================================================
+  // Tests: column-0 generator while a header passes east
+  // ==========================================================================
+
+  localparam int STALL_CYCLES = 4000;
+
+  logic [31:0] renewed [$];
+  logic [31:0] nothing [$];
+
+  // Every slot ADD or XOR of acc and an immediate, picked by the seed
+  function automatic void free_generator(int row_index, int column, int pe, int base, logic [7:0] route,
+                                         ref logic [31:0] values [$]);
+    nxt.clear_pe(tile_at(row_index, column), pe);
+    for (int s = 0; s < INSTR_DEPTH; s++)
+      set_slot(row_index, column, pe, s, op_acc($urandom_range(1) ? OP_XOR : OP_ADD,
+                                                16'(base + 4 * s + $urandom_range(3)), 1'b1, route));
+    free_words(nxt.prog[tile_at(row_index, column)][pe], VALUES, values);
+  endfunction
+
+  function automatic void random_counts(ref int counts [LANES]);
+    foreach (counts[r])
+      counts[r] = $urandom_range(3, 8);
+  endfunction
+
+  // The ingress keeps the data packet behind a set until the release, so a
+  // lane that passes its own words shows whether the release came
+  function automatic void check_released(string what, int lane, int epoch);
+    logic [31:0] words [$];
+    bit          ended;
+    epoch_words(lane, epoch, words, ended);
+    if (words.size() == 0 && !ended)
+      fail($sformatf("%s: the set of epoch %0d is never released, lane %0d shows no word of epoch %0d", what, epoch,
+                     lane, epoch));
+  endfunction
+
+  // One epoch of a lane that merges its own words with a generator. Every
+  // lane word must come in order, and the other words must be a prefix of
+  // the old program followed by a prefix of the new one, both from acc 0.
+  // A generator value equal to the next lane word is taken as the lane
+  // word, which random lane words make unlikely.
+  function automatic void check_generator_lane(string what, logic [31:0] words [$], logic [31:0] plain [$],
+                                               logic [31:0] older [$], logic [31:0] newer [$], bit closed);
+    logic [31:0] made [$];
+    int          taken;
+    int          matched;
+    int          split;
+    bit          found;
+
+    taken = 0;
+    foreach (words[k])
+      if (taken < plain.size() && words[k] == plain[taken])
+        taken++;
+      else
+        made.push_back(words[k]);
+    if (closed && taken != plain.size())
+      fail($sformatf("%s: %0d of %0d lane words, %08h is missing", what, taken, plain.size(), plain[taken]));
+
+    // Longest old prefix first
+    matched = 0;
+    while (matched < made.size() && matched < older.size() && made[matched] == older[matched])
+      matched++;
+    found = 1'b0;
+    split = matched;
+    while (!found && split >= 0) begin
+      found = 1'b1;
+      for (int k = split; k < made.size() && found; k++)
+        found = k - split < newer.size() && made[k] == newer[k - split];
+      if (!found)
+        split--;
+    end
+    if (!found) begin
+      fail($sformatf("%s: generator words from word %0d are%s, where the old program gives%s and the new one starts with%s",
+                     what, matched > 2 ? matched - 2 : 0, word_list(made, matched > 2 ? matched - 2 : 0),
+                     word_list(older, matched > 2 ? matched - 2 : 0), word_list(newer, 0)));
+      return;
+    end
+    if (newer.size() == 0) begin
+      $display("%s: %0d lane words, %0d generator words", what, taken, made.size());
+      return;
+    end
+    if (split == made.size())
+      fail($sformatf("%s: no result of the new program among %0d generator words", what, made.size()));
+    $display("%s: %0d lane words, %0d generator words of the old program and %0d of the new one", what, taken,
+             split, made.size() - split);
+  endfunction
+
+  task automatic check_generator_epochs(string what, logic [31:0] older [$]);
+    logic [31:0] words [$];
+    string       label;
+    for (int e = 0; e < 3; e++) begin
+      label = $sformatf("%s: lane %0d epoch %0d", what, row, e);
+      if (e == 2)
+        label = {label, " so far"};
+      lane_epoch(what, e, e < 2, words);
+      check_generator_lane(label, words, e < 2 ? sent[e].words[row] : nothing, e < 2 ? older : renewed,
+                           e == 1 ? renewed : nothing, e < 2);
+    end
+  endtask
+
+  // PE 0 of (2,0) generates south into the north input of (3,0), which
+  // merges it east with lane 3. The set reloads PE 2 of (3,1), so (3,0)
+  // forwards a header east while the generator already sends tokens of
+  // epoch 1 to its north input. On lane 2 the packet for the generator
+  // follows one for PE 3 of (2,0), and its drain needs those tokens to
+  // leave the result path. Odd seeds send the set once lane 3 has closed
+  // epoch 0, even seeds straight behind the data packet.
+  task automatic test_generator_other_row();
+    bit skip [LANES];
+    bit done;
+    int counts [LANES];
+
+    row = 3;
+    power_on();
+    pass_all();
+    set_through(2, 0, DIR_WEST, TO_EAST | to_pe(0));
+    free_generator(2, 0, 0, 5, TO_SOUTH, generated);
+    set_through(3, 0, DIR_NORTH, TO_EAST);
+    send_full_config();
+    random_counts(counts);
+    send_counts(counts);
+    if (seed % 2 == 1) begin
+      wait_lane_ends(3, 1, 2000, "generator_other_row: epoch 0");
+      cycles($urandom_range(40));
+    end
+
+    // Reload set of epoch 1
+    queue_reload(3, 1, 2);
+    queue_reload(2, 0, 3);
+    free_generator(2, 0, 0, 16'h0140, TO_SOUTH, renewed);
+    queue_reload(2, 0, 0);
+    send_reloads();
+    random_counts(counts);
+    send_counts(counts);
+    wait_epochs_moving(2, STALL_CYCLES, "generator_other_row: epoch 1 after the reload", done);
+    if (!done) begin
+      check_released("generator_other_row", 0, 1);
+      return;
+    end
+    cycles(200);
+
+    // Lanes
+    foreach (skip[r])
+      skip[r] = r == 3;
+    check_pass_lanes(2, skip);
+    check_generator_epochs("generator_other_row", generated);
+  endtask
+
+  // PE 0 of (row,0) generates east, and the set of epoch 1 reloads PE 2 of
+  // (row,1) ahead of the generator on the same lane, so (row,0) forwards
+  // that header east before its own packet arrives.
+  task automatic test_column1_first();
+    bit skip [LANES];
+    bit done;
+    int counts [LANES];
+    int other;
+
+    row = seed % LANES;
+    other = (row + 1) % LANES;
+    power_on();
+    generator_config();
+    set_through(row, 0, DIR_WEST, TO_EAST | to_pe(0));
+    generator_epoch0("column1_first");
+
+    // Reload set, column 1 first
+    queue_reload(row, 1, 2);
+    free_generator(row, 0, 0, 16'h0140, TO_EAST, renewed);
+    queue_reload(row, 0, 0);
+    send_reloads();
+    random_counts(counts);
+    send_counts(counts);
+    wait_epochs_moving(2, STALL_CYCLES, "column1_first: epoch 1 after the reload", done);
+    if (!done) begin
+      check_released("column1_first", other, 1);
+      return;
+    end
+    cycles(200);
+
+    // Lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(2, skip);
+    check_generator_epochs("column1_first", generated);
+  endtask
+
+  // ==========================================================================
+  // Test: token during the second packet of a set
+  // ==========================================================================
+
+  // PE 0 of (row-1,1) adds imm to acc once in every D cycles, and PE 1 and
+  // PE 2 each add pairs of tokens, so one token leaves south every 4 D
+  // cycles and token k of an epoch is (16 k + 10) imm. PE 1 of (row,1)
+  // passes them east with program A or B (held_token), and every set loads
+  // it twice, A and B in an order picked by the seed.
+  localparam int PAIR_SETS = 8;
+
+  function automatic void summing_source(logic [15:0] imm);
+    int tile;
+    tile = tile_at(row - 1, 1);
+    set_through(row - 1, 1, DIR_WEST, TO_EAST | to_pe(0));
+    nxt.clear_pe(tile, 0);
+    set_slot(row - 1, 1, 0, 0, op_acc(OP_ADD, imm, 1'b1, to_pe(1)));
+    for (int p = 1; p <= 2; p++) begin
+      nxt.clear_pe(tile, p);
+      set_slot(row - 1, 1, p, 0, instr(OP_PASS, NEIGHBORS + p - 1, 0, 1'b1, 1'b0, 1'b0, 1'b0, 8'h00, 16'h0));
+      set_slot(row - 1, 1, p, 1, instr(OP_ADD, 0, NEIGHBORS + p - 1, 1'b0, 1'b1, 1'b1, 1'b1,
+                                       p == 1 ? to_pe(2) : TO_SOUTH, 16'h0));
+    end
+  endfunction
+
+  task automatic test_second_packet_token();
+    logic [31:0] words [$];
+    logic [31:0] want;
+    logic [15:0] imm;
+    bit          skip [LANES];
+    bit          b_second [PAIR_SETS + 1];
+    bit          done;
+    int          counts [LANES];
+    string       order;
+    string       missing;
+
+    row = 1 + seed % (LANES - 1);
+    imm = 16'($urandom()) | 16'h0001;
+    power_on();
+    pass_all();
+    summing_source(imm);
+    set_through(row, 1, DIR_NORTH, to_pe(1));
+    program_b();
+    send_full_config();
+    random_counts(counts);
+    counts[row] = 0;
+    send_counts(counts);
+
+    // Sets of two packets for PE 1 of (row,1), each sent a random part of
+    // the source period after the egress closes the epoch before it
+    b_second[0] = 1'b0;
+    for (int k = 1; k <= PAIR_SETS; k++) begin
+      wait_lane_ends(row, k, STALL_CYCLES, $sformatf("second_packet_token: epoch %0d", k - 1));
+      cycles($urandom_range(4 * INSTR_DEPTH - 1));
+      b_second[k] = 1'($urandom_range(1));
+      if (b_second[k])
+        program_a();
+      else
+        program_b();
+      queue_reload(row, 1, 1);
+      if (b_second[k])
+        program_b();
+      else
+        program_a();
+      queue_reload(row, 1, 1);
+      send_reloads();
+      random_counts(counts);
+      counts[row] = 0;
+      send_counts(counts);
+    end
+    wait_epochs_moving(PAIR_SETS + 1, STALL_CYCLES, "second_packet_token: reload epochs", done);
+    if (!done)
+      return;
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(PAIR_SETS + 1, skip);
+
+    // Lane row, last epoch still open
+    for (int e = 0; e <= PAIR_SETS + 1; e++) begin
+      order = "no set";
+      if (e >= 1 && e <= PAIR_SETS)
+        order = b_second[e] ? "set A, B" : "set B, A";
+      lane_epoch("second_packet_token", e, e <= PAIR_SETS, words);
+      if (e >= 1 && e <= PAIR_SETS && words.size() == 0)
+        fail($sformatf("second_packet_token: lane %0d epoch %0d (%s) has no word", row, e, order));
+      foreach (words[k]) begin
+        want = 32'(16 * k + 10) * 32'(signed'(imm));
+        if (words[k] != want) begin
+          missing = "";
+          if (words[k] == 32'(16 * k + 26) * 32'(signed'(imm)))
+            missing = ", so that word is missing";
+          fail($sformatf("second_packet_token: lane %0d epoch %0d (%s) word %0d is %08h, %08h expected ((16 x %0d + 10) x %04h)%s, seen:%s",
+                         row, e, order, k, words[k], want, k, imm, missing, word_list(words, k > 2 ? k - 2 : 0)));
+          break;
+        end
+      end
+      $display("second_packet_token: lane %0d epoch %0d (%s) gave %0d sums of imm %04h", row, e, order, words.size(),
+               imm);
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1684,6 +2052,10 @@ module cgra_reload_tb;
       "held_discard":         test_held_discard();
       "epoch_boundary":       test_epoch_boundary();
       "epoch_wrap":           test_epoch_wrap();
+      "generator_other_row":  test_generator_other_row();
+      "column1_first":        test_column1_first();
+      "column1_then_column0": test_column1_then_column0();
+      "second_packet_token":  test_second_packet_token();
       default:                fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d ingress beats, %0d egress beats", beats_taken, beats_seen);
