@@ -187,15 +187,15 @@ before the fix and passes after it.
 ===  ================================  ========  ==========================================  =============================
 ID   Failing case                      Severity  Fix or reason for none                      Cover
 ===  ================================  ========  ==========================================  =============================
-D1   A column-0 PE runs into epoch n   high      From the first header of the set that a     Murphi ``cgra_protocol``
-     and sends its results east, so              column-0 tile forwards east, its east       (column-0 producer);
-     tag-n flits stand between the               output holds flits of tag n until the       reload bench runs
-     flits of a packet for (r,1) in              release (interface 4.5). A column-1         ``column1_pe``,
-     its west buffer. The held target            header waits until the row's column-0       ``column1_two_packets``,
-     fills its queue, a tag-n flit               packet is applied, and a set puts a         ``column1_switch``,
-     waits at the buffer head, and               row's column-0 packets first, so the hold   ``column0_no_generator``,
-     the set is never released.                  never keeps a column-0 target's result      ``column0_then_column1``,
-                                                 (6.2, 7).                                   ``model_column1``
+D1   A column-0 PE runs into epoch n   high      Configuration for a tile skips its west     Murphi ``cgra_protocol``
+     and sends its results east, so              buffer through a register of its own, and   (column-0 producer);
+     tag-n flits stand between the               from the first header that a column-0       reload bench runs
+     flits of a packet for (r,1) in              tile forwards east until the release, its   ``column1_pe``,
+     its west buffer. The held target            east output keeps one credit for            ``column1_two_packets``,
+     fills its queue, a tag-n flit               configuration (interface 4.5). A column-1   ``column1_switch``,
+     waits at the buffer head, and               header waits until the row's column-0       ``column0_no_generator``,
+     the set is never released.                  packet is applied (6.2).                    ``column0_then_column1``,
+                                                                                             ``model_column1``
 D2   A token of the new epoch reaches  high      A held PE queues every token of the new     reload bench runs
      a held PE between the write of              epoch until its commit, and discards        ``held_token``,
      the old slot that named its                 old-epoch tokens of inputs that the old     ``held_discard``
@@ -210,4 +210,27 @@ D4   The peak workload's window holds  medium    A second workload keeps all 20 
                                                  of one PE. The reloaded PE, fed by its
                                                  ingress lane, multiplies in 74% of the
                                                  window's cycles.
+D5   A reload target's new-epoch       high      No flit of any tag is held at an east       reload bench runs
+     results leave through a column-0            output. The credit reserve of D1 keeps      ``generator_other_row``,
+     east output that is held for a              configuration free while data still         ``column1_first``
+     column-1 packet (a generator of             flows (interface 4.5).
+     another row routed through it,
+     or a column-0 target whose
+     packet follows the column-1
+     packet). The target never
+     drains, and the set is never
+     released.
+D6   A set holds two packets for one   high      Each header that a held PE takes starts     reload bench run
+     PE. A new-epoch token that                  the queue rule of 4.6 again, so the slot    ``second_packet_token``
+     reaches the PE during the second            writes of every packet queue new-epoch
+     packet's slot writes is dropped.            tokens.
+D7   A set holds the packet of a       high      None in this design. A held PE takes        ``make reload-order``
+     column-1 PE that takes the new-             new-epoch tokens only into its queues       (``column1_then_column0``
+     epoch results of a column-0 PE              until the release (interface 4.8), and      fails), row
+     before the packet of that PE.               the ingress's column-1 wait covers only     ``reload-order`` of
+     The column-1 PE is held and                 the set that lists the column-0 packet      ``tb/pending``
+     stops taking them, the column-0             first.
+     PE never empties its result
+     path, and the set is never
+     released.
 ===  ================================  ========  ==========================================  =============================

@@ -134,13 +134,15 @@ final result as an ordinary flit and then one end token.
 Each direction of a link carries ``flit`` and ``valid`` from the sender and
 ``credit`` from the receiver. A flit is transferred in every cycle in which
 ``valid`` is 1. ``credit`` is 1 for one cycle for each input buffer entry
-freed. The sender starts with 5 credits, one per receiver buffer entry, sends
-only with a credit, and regains one in the cycle after it samples ``credit``
-at 1.
+freed, and on the west input also for each configuration flit taken from
+its configuration register (4.5). The sender starts with 5 credits, one per
+receiver buffer entry, sends only with a credit, and regains one in the
+cycle after it samples ``credit`` at 1.
 
 The credit loop is counted below, from cycle 0, the first cycle in which the
 flit is on the wire. It takes 4 cycles, so the 5-entry buffer sustains one
-flit per cycle.
+flit per cycle, with one entry to spare. During a reload, the east output of
+a column-0 tile keeps that entry for configuration flits (4.5).
 
 =======  ==============================================================
 Cycle    Event
@@ -164,7 +166,8 @@ returned for it, and the tile's ``sideband_error`` is set.
 
 The tile ports are listed below. D stands for each of ``north``, ``east``,
 ``south`` and ``west``. Every output is driven from a register. Mesh inputs
-are written into the input buffer at the tile edge without other logic.
+are written at the tile edge, without other logic, into the input buffer or,
+on the west edge, into the configuration register beside it (4.5).
 
 ===========================  =====  ======  ====================================
 Port                         Dir    Width   Description
@@ -173,7 +176,7 @@ core_clk                     in     1       core clock
 core_rst_n                   in     1       synchronous reset, active low
 mesh_D_flit_in               in     36      flit from the neighbour on edge D
 mesh_D_valid_in              in     1       ``mesh_D_flit_in`` holds a flit
-mesh_D_credit_out            out    1       one input buffer entry freed
+mesh_D_credit_out            out    1       one input buffer entry freed (3.2)
 mesh_D_flit_out              out    36      flit to the neighbour on edge D
 mesh_D_valid_out             out    1       ``mesh_D_flit_out`` holds a flit
 mesh_D_credit_in             in     1       one credit returned by the neighbour
@@ -310,28 +313,37 @@ route keeps full rate across epochs.
 -----------------------------------
 
 Configuration flits enter a tile only through its west input. The first flit
-of a packet is its header (5.1). A header whose column field is 0 is taken by
-this tile's configuration unit; one whose column field is 1 is sent on
+of a packet is its header (5.1). A packet whose header has column field 0 is
+for this tile. Its flits are not written into the west buffer but into a
+configuration register beside it, from which the configuration unit takes
+one flit in every cycle, so they never wait behind data flits. A packet
+whose header has column field 1 is written into the west buffer and sent on
 through the east output with the column field cleared. The following flits
-of the packet, up to and including the one with ``last`` 1, take the same
-way. Configuration flits are not routed by the route table and are exempt
-from the epoch rule. At the east output they are arbitrated with data flits
-and need credits. The configuration unit accepts a flit in every cycle.
+of a packet, up to and including the one with ``last`` 1, take the way of
+its header. Configuration flits are not routed by the route table and are
+exempt from the epoch rule. At the east output they are arbitrated with
+data flits.
+
+Every configuration flit takes a credit. A flit taken from the configuration
+register returns its credit on ``mesh_west_credit_out`` in the next cycle, as
+a freed buffer entry does. When both fall in one cycle, the second credit
+follows one cycle later.
 
 A configuration flit at any other input is dropped, returns its credit and
 sets ``sideband_error``. A data flit that arrives on the west input between
 the flits of a configuration packet is routed by the through mask and does
 not change the packet's way.
 
-A tile that sends a header for column 1 out of its east output holds that
-output for the header's epoch n from the next cycle until
-``sideband_release`` names n. While it is held, no data flit or end token
-of tag n leaves east. Configuration flits and flits of other tags pass.
-The neighbour's west buffer holds data and configuration flits in one
-queue, and a flit of tag n at its head that waits for a held PE or switch
-(4.8) would stop the rest of the reload set behind it. The hold keeps every
-such flit in column 0 until the set is released, as the ingress does for
-its own data (6.2).
+A tile that sends a header for column 1 out of its east output keeps one
+credit of that output for configuration from the next cycle until
+``sideband_release`` names the header's epoch n. Meanwhile a data flit or end
+token leaves east only while at least two credits are left, and a
+configuration flit needs one. The neighbour's west buffer then holds at most
+four data flits, which can wait there for a held PE or switch (4.8), and the
+fifth credit always comes back for the configuration flits of the set, which
+skip those data flits. Data flits and end tokens of every tag still leave
+east while credits last, so the reserve never keeps a reload target's results
+from draining.
 
 4.6 Processing element
 ----------------------
@@ -420,9 +432,11 @@ held, after the commit                 queued if a slot of the new         queue
                                        program names input i               program names input i
 =====================================  ==================================  ==================================
 
-So no token of the new epoch that reaches a held PE before its commit is
-lost, and a token of the old epoch on an input that the old program does
-not name is still discarded, so that the old epoch can end on that route.
+A PE that takes a further packet while it is held goes through the rows
+again from that packet's header, so no token of the new epoch that reaches
+a held PE before its last commit is lost, however many packets the set holds
+for it. A token of the old epoch on an input that the old program does not
+name is still discarded, so that the old epoch can end on that route.
 
 End of an epoch. The end token at the operand port (4.4) sets the PE's end
 pending state. The PE is ready for an end token only when none is pending.
@@ -473,7 +487,7 @@ Step   Action
        through masks, and E(i) = n for every neighbour input whose old mask was 0.
 4      Pulse ``sideband_reload_done`` for one cycle. The target stays held.
 5      On ``sideband_release`` with ``sideband_epoch`` = n, release the target
-       and the east hold of 4.5.
+       and end the east output's reserve of 4.5.
 =====  =============================================================================
 
 A target PE can already have cur = n when its header is taken. This is the
@@ -493,6 +507,16 @@ operands of the new program. Seen at a consumer, epoch n therefore holds a
 prefix of what the old program gives in a whole epoch, starting from pc 0
 and acc 0, of a length that depends on timing, followed by the results of
 the new program.
+
+A held PE takes tokens of the new epoch only into the room of its queues
+(4.6) until the release. A target that runs into epoch n before its packet
+therefore drains only if its results of epoch n do not wait for another
+target of the set that is already held. The ingress's column-1 wait (6.2)
+keeps this true for a column-0 target that feeds a column-1 target of its
+row when the set holds the column-0 packet first. Where a held target takes
+such results otherwise (the column-1 packet first, or a producer and its
+consumer in different rows), the set can stop, and the array hangs until
+reset.
 
 A PE packet whose target has already drained when its final flit arrives
 takes a fixed time. With cycle 0 the cycle in which the final flit is on
@@ -634,7 +658,7 @@ The ordering rules of the ingress are given below.
    * - A header for tile (r, c) waits until the tile's previous packet has been applied (``sideband_reload_done``).
      - the tile stores one packet
    * - A header for tile (r, 1) also waits while a packet sent to tile (r, 0) has not been applied.
-     - a column-0 target empties its result path before the east hold of 4.5 starts
+     - a held target takes only as many new-epoch tokens as its queues hold (4.6), so a column-0 target that feeds a column-1 target empties its result path first
    * - Each lane advances on its own.
      - other rows keep running
    * - A data packet that follows a configuration packet waits until every packet of the set is applied, and the controller has released epoch E.
@@ -647,13 +671,10 @@ The ordering rules of the ingress are given below.
 Because the old epoch's data and end tokens always come before the
 configuration packet in the stream, a packet held at the ingress never blocks
 a token that a pending reload needs. A PE in column 0 can still make tokens
-of the new epoch before the release (4.8), but from the first header of the
-set that a column-0 tile forwards east, none of them leaves east until the
-release (4.5). So no flit of the new epoch stands between the packets of a
-set in a column-1 tile's west buffer either. The east hold cannot keep a
-column-0 target from draining, because the row's column-0 packets come
-first in the set (section 7) and a column-1 header waits until they are
-applied.
+of the new epoch before the release (4.8). Those that reach a column-1 tile
+can wait in its west buffer for a held target, but the configuration flits
+for that tile skip the buffer, and the reserve of 4.5 keeps a credit for
+them, so a set never waits for its own release.
 
 Lane r is sent to tile (r, 0) under credit flow control, one flit per cycle
 at most. A lane can run ahead of the others by at most one configuration
@@ -730,7 +751,5 @@ except where a test breaks a rule on purpose to see its outcome.
      - the flit waits for a credit that never comes
    * - A reload leaves no queued token on an input that the new program does not name, and no token of the new epoch reaches a held PE before its commit on such an input (4.6).
      - the token stays queued and the epoch never ends
-   * - In a reload set, a row's packets for column 0 come before its packets for column 1.
-     - a column-0 target that routes east can keep a result of the new epoch behind the east hold (4.5), and the array hangs until reset
    * - In a data packet, the words of two lanes whose tokens meet at one PE are at most P+1 words apart.
      - the beat split waits for the lane ahead (6.2), and the array hangs until reset

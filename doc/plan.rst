@@ -155,8 +155,9 @@ array scan             50%                50%
 
 The credit round trip is 4 cycles (interface 3.2). A link needs as many
 buffer entries as cycles in its loop to move one flit per cycle, so the
-5-entry buffers hold one entry of margin. Any stage added to the link must
-be counted again here.
+5-entry buffers hold one entry of margin. During a reload, the east output
+of a column-0 tile keeps that entry for configuration flits (interface 4.5).
+Any stage added to the link must be counted again here.
 
 4. Floorplan
 ============

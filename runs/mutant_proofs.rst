@@ -263,3 +263,40 @@ sign-off's tile draw still counts six survivors. Sign-off 1.6d (tile run
 S22) names the same six, with the two control survivors numbered 96 and
 97 (97 and 98 here) and survivor 6 named by the first name of its
 ``scan_en`` net.
+
+6. M3: the RTL of the configuration register
+============================================
+
+On the RTL of commit ``2d2843c`` (configuration register on the west input,
+east credit reserve, queue rule from each header), sign-off's tile draw
+(``signoff run signoff/tile.toml --only mutants,bench,coverage -j 4``,
+1,354 s for the mutants) catches 27 of 30 mutants over all modules and 18
+of 20 in control logic by the design's own bench. Mutant 29 of M1 is no
+longer among the survivors. The others are drawn again under new numbers,
+as listed below, and ``formal/mutants/survivors.tsv`` and the false claims
+of ``tests/cases/mutant_proofs/false_claims.tsv`` follow them.
+
+======  =======  ========================================  =======================
+Number  Draw     Change                                    M1 number
+======  =======  ========================================  =======================
+6       all      ``clock_gate.sv:17``, as in M1            6
+11      all      ``cgra_tile.sv:282``, as in M1            11
+20      all      ``cgra_pe.sv:225``, as mutant 19 of M1    19
+96      control  ``cgra_config.sv:188``, as mutant 97      97
+97      control  ``cgra_config.sv:298``, as mutant 98      98
+======  =======  ========================================  =======================
+
+``make mutant-proofs`` held every claim, at 3 threads:
+
+.. code-block:: text
+
+   check_survivors: mutant   6 (all), context scan_en=0: claim equivalent holds: proved (554 s)
+   check_survivors: mutant  11 (all), context none: claim caught:reset_reload holds: test reset_reload: fail on the mutant, pass on the reference (54 s)
+   check_survivors: mutant  20 (all), context none: claim caught:stale_token holds: test stale_token: fail on the mutant, pass on the reference (52 s)
+   check_survivors: mutant  96 (control), context none: claim caught:reload_series holds: test reload_series: fail on the mutant, pass on the reference (50 s)
+   check_survivors: mutant  97 (control), context none: claim caught:short_packet holds: test short_packet: fail on the mutant, pass on the reference (57 s)
+   check_survivors: 5 of 5 claims hold
+
+``make mutant-proofs-case`` rejected both false claims (mutant 97 with a
+counterexample in frame 4 after 406 s, mutant 96 under ``short_packet`` in
+60 s). The array's draw was not run on this RTL outside sign-off.
