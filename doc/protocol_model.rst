@@ -48,33 +48,38 @@ Item                       Setting
 =========================  ===================================================
 ingress lane               feeds the west input of tile 0
 tile 0 west through mask   east output and PE operand port (multicast)
-tile 1 west through mask   PE operand port
+tile 1 west through mask   PE operand port, or east output in scenario 8
 PE program                 one PASS slot on the west input, result routed east
-PE 0 in scenarios 4 to 7   one slot with no token operand (generator), result
+PE 0 in scenarios 4 to 8   one slot with no token operand (generator), result
                            routed east
+PE 1 in scenario 8         inactive, before and after its reload
 north inputs               tied, through mask 0
 tile 1 east output         egress, which drains at will
 data words                 0 or 1 per epoch in scenarios 0 to 3, none in
-                           scenarios 4 to 7
-generator results          up to 3 in epoch 1, up to 1 in every other epoch
+                           scenarios 4 to 8
+generator results          up to 3 in epoch 1 (4 in scenario 7), up to 1 in
+                           every other epoch
 PE packet                  header and 2 payload flits
 switch packet              header and 1 payload flit
 =========================  ===================================================
 
 The link into tile 1 therefore carries two producers, the ingress data passed
 through tile 0 and the results of PE 0, merged by the east output of tile 0.
-In scenarios 4 to 7 the west input of tile 0 carries only end tokens and
+In scenarios 4 to 8 the west input of tile 0 carries only end tokens and
 configuration flits, and PE 0 fires on its own whenever no end token is
 pending. It ends each epoch on the lane's end token and goes on in the next,
 so it makes results of the new epoch while a reload set is still open. The
 3 results of epoch 1 are enough to fill the operand queue of PE 1 and stand
-at the head of its west buffer.
+at the head of its west buffer. In scenario 7, where PE 0 is itself a
+target, a fourth result stays in the result path of PE 0 once the queue and
+the one buffer entry that the east reserve leaves to data are full. In
+scenario 8 the results of PE 0 pass the inactive PE 1 on their way to the
+egress.
 
 The stream scripts are listed below. Dk is epoch k of the lane, and every
 set opens epoch 1 except the second set of scenario 3, which opens epoch 2.
-Each start state runs one of them. A set with packets for both tiles puts
-the tile 0 packet first, as the configuration rules require (interface
-specification, section 7).
+Each start state runs one of them. Scenarios 2 and 7 send the tile 0 packet
+of the set first, and scenario 8 sends the tile 1 packet first.
 
 ========  ======================================  ============================
 Scenario  Stream                                  Case
@@ -88,32 +93,53 @@ Scenario  Stream                                  Case
 5         D0, set {tile 1 PE, tile 1 PE}, D1..D4  generator, second packet
 6         D0, set {tile 1 switch}, D1 to D4       generator, switch target
 7         D0, set {tile 0 PE, tile 1 PE}, D1..D4  generator is a target
+8         D0, set {tile 1 PE, tile 0 PE}, D1..D4  generator is a target,
+                                                  column 1 first, its results
+                                                  pass tile 1
 ========  ======================================  ============================
 
 2.2 Rules
 ---------
 
 The model contains the credit link with its output register and returning
-credits, the crossbar grant with multicast and the merge rule of section 4.4,
-the east hold of section 4.5, the PE with its queue, one pipeline stage,
-result path, end pending state and hold, the configuration unit with its
-store, drain test, write and reload-done, and the ingress with the ordering
-rules of section 6.2 and the release of section 6.3. Every move is atomic
-and any enabled move may come next, so every order of arrival is explored.
+credits, the configuration register and the east reserve of section 4.5,
+the crossbar grant with multicast and the merge rule of section 4.4, the PE
+with its queue, one pipeline stage, result path, end pending state and
+hold, the configuration unit with its store, drain test, write and
+reload-done, and the ingress with the ordering rules of section 6.2 and the
+release of section 6.3. Every move is atomic and any enabled move may come
+next, so every order of arrival is explored.
+
+A configuration flit of a packet for the tile (a header with column 0, and
+the payload flits that follow it) is written at the west link into a
+one-flit register beside the west buffer, and the configuration unit takes
+it from there in a later move. A packet for column 1 goes through the west
+buffer of tile 0 and leaves east with its column cleared. The register
+holds the flit's credit until the unit takes the flit. The unit takes one
+flit in every cycle in the hardware, so the register is never full when the
+next flit arrives, and in the model the link waits for the unit's move
+instead.
+
+From the move after tile 0 forwards a header for column 1 until the release
+of that header's epoch, its east output sends data flits and end tokens
+only while it holds 2 credits, and configuration flits need one. Tile 0
+therefore always gets a credit back for the next configuration flit, which
+then passes any data flit that waits in the west buffer of tile 1 for a
+held target.
 
 The reload hold starts with the move that takes the header, which stands for
 the cycle after the header is taken (section 4.8 step 1). A held PE neither
 fires nor ends an epoch while its cur equals the new epoch, and a held switch
-lets no data flit or end token of the new tag leave its west input. Tile 0
-holds every data flit and end token of tag n at its east output, from the
-move after it forwards a header for column 1 until the release of n.
+lets no data flit or end token of the new tag leave its west input. An
+inactive PE takes no token, counts as drained and has its cur set to the
+new epoch by the write.
 
 The ingress sends a header only once the target tile has applied its
 previous packet, and a header for tile 1 only once tile 0 has applied the
 packet that it was sent. It sends no data flit or header of epoch E while
 tag E-2 is live, and no end token of epoch E while tag E-1 is live. The cur
-of a PE counts as live while its end token is pending, and the cur of a
-generator counts always.
+of an active PE counts as live while its end token is pending, and the cur
+of a generator counts always.
 
 A message that the receiving state does not expect is an error: a flit into
 a full buffer, a configuration flit while the store holds a packet, a payload
@@ -135,19 +161,23 @@ epoch order at every operand port      same, against the PE's epoch and pending
 one epoch per firing                   the operand's epoch equals the PE's
 result tag                             the result takes the PE's epoch
 no old operand on a new program        operand epoch not below the program's
-drain before write                     at the write, no old flit or old work is
-                                       anywhere upstream of the target, and the
-                                       target's epoch is the new one
+drain before write                     at the write of an active PE, no old
+                                       flit or old work is anywhere upstream
+                                       of the target, and the target's epoch
+                                       is the new one
 no token lost or duplicated            the egress counts twice the words of
                                        each epoch plus the generator's results,
                                        then exactly one end token
 at most two tags live                  over buffers, registers, queues, pipeline,
                                        pending PEs and the generator's cur
-credits                                credits, returning credits, register and
-                                       buffer add up to 2 on every link
+credits                                credits, returning credits, output
+                                       register, buffer and configuration
+                                       register add up to 2 on every link
 deadlock                               liveness: from every state a quiescent
                                        state is reachable (stream done, every
-                                       epoch at the egress, no reload open)
+                                       epoch at the egress, no reload open,
+                                       buffers and configuration registers
+                                       empty)
 =====================================  =========================================
 
 3. Cycle model
@@ -213,17 +243,18 @@ same liveness property.
 4. Results
 ==========
 
-The runs of the models with every rule in place are given below. They used
-4 verifier threads on a machine that also ran layout jobs, and the verifiers
-were generated, compiled and run in the same way as ``make model`` does it.
-State counts repeat, and run times vary with the load of the machine.
+The runs of the models with every rule in place are given below. They were
+made by ``make model`` with 4 verifier threads, four times, on a machine
+that also ran other jobs. State counts repeat, and run times vary with the
+load of the machine. A whole ``make model`` takes 330 to 369 s, and
+``make model-faults`` 1,077 to 1,141 s.
 
-=================  =========  ===========  ==========  ======
-Model              States     Rules fired  Time        Result
-=================  =========  ===========  ==========  ======
-cgra_protocol      1,504,969  7,461,153    83 to 86 s  pass
-cgra_switch_cycle  256,542    1,254,736    137 s       pass
-=================  =========  ===========  ==========  ======
+=================  =========  ===========  ============  ======
+Model              States     Rules fired  Time          Result
+=================  =========  ===========  ============  ======
+cgra_protocol      1,886,724  9,519,665    140 to 154 s  pass
+cgra_switch_cycle  256,542    1,254,736    151 to 182 s  pass
+=================  =========  ===========  ============  ======
 
 The state counts of each scenario of the message model on its own are given
 below. They add up to the count of the whole model, since the scenario is
@@ -232,108 +263,134 @@ part of every state.
 ========  =======  =====  ======
 Scenario  States   Time   Result
 ========  =======  =====  ======
-0         137,208  5 s    pass
-1         139,188  4 s    pass
-2         132,185  4 s    pass
-3         153,685  6 s    pass
-4         234,954  12 s   pass
-5         280,674  18 s   pass
-6         177,574  9 s    pass
-7         249,501  12 s   pass
+0         133,636  6 s    pass
+1         135,506  5 s    pass
+2         138,937  7 s    pass
+3         156,379  7 s    pass
+4         255,751  15 s   pass
+5         316,133  26 s   pass
+6         191,378  9 s    pass
+7         420,472  28 s   pass
+8         138,532  6 s    pass
 ========  =======  =====  ======
 
-The search of the message model takes 20 s, and the liveness proof the rest.
+The search of the message model takes 35 s, and the liveness proof the rest.
 In scenarios 0 to 3 the end-token rule of the ingress (section 6.4) removes
 more than half of the states, since without it those scenarios reach
-1,370,281 states instead of 562,266.
+1,372,473 states instead of 564,458.
 
 5. Broken rules
 ===============
 
 Each rule switch below removes or moves one rule, and the verifier must then
-report the error listed. A run stops at its first error, and a liveness
-error is reported with the trace of one scenario, which the last column
-names. The traces of section 6 come from runs with the start state fixed to
-one scenario. The two rows of the message model that turn INGRESS_END_WAIT
-off as well run scenarios 0 to 3 only (``SCENARIOS`` set to 4), because
-scenarios 4 to 7 can fail first on the live-tag error of section 6.4. The
-results for the message model are given below.
+report the error listed. COLUMN1_FIRST removes no rule. It sends the tile 1
+packet of scenarios 2 and 7 first, an order that the interface specification
+allows and for which its section 4.8 gives a hang, and the verifier must
+show that hang. ``make model-faults`` runs every row, and the report must
+contain the word that the row's entry in ``mk/model.mk`` names.
+
+A run stops at its first error. A liveness error is found only after the
+whole search, so its state count repeats. The count of a run that stops on
+an invariant or an assertion varies with the timing of the threads, and so
+can the scenario of its trace, which the last column names. A liveness trace
+ends in a state from which no quiescent state can be reached, and the last
+steps given for it in section 6 follow in every continuation. The traces of
+section 6 come from runs with the start state fixed to one scenario. The two
+rows of the message model that turn INGRESS_END_WAIT off as well run
+scenarios 0 to 3 only (``SCENARIOS`` set to 4), because scenarios 4 to 8 can
+fail first on the live-tag error of section 6.4. The results for the message
+model, from the last run of ``make model-faults``, are given below.
 
 ==========================  =====================  =========  =====  ============================
 Switch                      Error reported         States     Time   Counterexample
 ==========================  =====================  =========  =====  ============================
-EAST_HOLD false             liveness violated      1,688,551  103 s  6.5, scenario 5
-INGRESS_COLUMN_WAIT false   liveness violated      1,708,712  115 s  6.6, scenario 7
-BREAK_COLUMN_ORDER true     liveness violated      1,766,303  146 s  6.6, scenario 7
-INGRESS_END_WAIT false      at most two tags live  112,659    1 s    6.4, scenario 6
-HOLD_AT_LAST true and       liveness violated      1,688,551  92 s   6.5, scenario 5
-EAST_HOLD false
-END_TOKEN_WAITS false and   flit leaves an output  99,127     1 s    6.1, scenario 2
+CONFIG_BYPASS false         liveness violated      1,852,727  145 s  6.5, scenario 6
+EAST_RESERVE false          liveness violated      1,988,726  148 s  6.5, scenario 6
+INGRESS_COLUMN_WAIT false   liveness violated      2,391,158  174 s  6.6, scenario 7
+COLUMN1_FIRST true          liveness violated      2,502,431  193 s  6.6, scenario 7
+INGRESS_END_WAIT false      at most two tags live  127,332    2 s    6.4, scenario 6
+END_TOKEN_WAITS false and   flit leaves an output  107,007    2 s    6.1, scenario 0
 INGRESS_END_WAIT false      out of epoch order
-LIVE_IDLE_CUR true and      at most two tags live  19,588     0 s    6.2, scenario 3
+LIVE_IDLE_CUR true and      at most two tags live  34,121     0 s    6.2, scenario 3
 INGRESS_END_WAIT false
-BREAK_MERGE                 flit leaves an output  240        1 s    scenario 1, every end token
+BREAK_MERGE                 flit leaves an output  826        0 s    scenario 3, every end token
                             out of epoch order                       is forwarded, so tile 0
                                                                      east sends the west and the
                                                                      PE 0 end tokens of epoch 0
-BREAK_HEADER                configuration flit     157,181    2 s    scenario 1, the second
+BREAK_HEADER                configuration flit     167,470    3 s    scenario 1, the second
                             while a packet is                        header for tile 1 arrives
                             held                                     while the first packet
                                                                      waits for drain
-BREAK_LIVE_TAG              at most two tags live  112,418    2 s    scenario 6, the ingress
+BREAK_LIVE_TAG              at most two tags live  119,234    2 s    scenario 6, the ingress
                                                                      sends the end token of
                                                                      epoch 2 while PE 1 still
                                                                      has its end of epoch 0
                                                                      pending
-BREAK_DRAIN_PIPE            reload before the old  17,320     0 s    scenario 3, PE 0 is
+BREAK_DRAIN_PIPE            reload before the old  18,724     0 s    scenario 2, PE 0 is
                             epoch has drained                        rewritten while its end
                                                                      token of epoch 0 is still
                                                                      in its result path
-BREAK_STORE                 liveness violated      1,270,234  67 s   scenario 1, see below
-BREAK_TIED                  liveness violated      662,045    19 s   scenario 7, the expect mask
+BREAK_STORE                 liveness violated      1,507,156  100 s  scenario 1, see below
+BREAK_TIED                  liveness violated      890,776    31 s   scenario 7, the expect mask
                                                                      names a tied north input,
                                                                      so the reload never
                                                                      completes
 ==========================  =====================  =========  =====  ============================
 
 END_TOKEN_WAITS false and LIVE_IDLE_CUR true each pass on their own in the
-message model (1,504,969 states), because the end-token rule of the ingress
-keeps their cases from arising there. The results for the cycle model are
-given below.
+message model (1,886,724 states), because the end-token rule of the ingress
+keeps their cases from arising there.
+
+The scenarios in which the two rules of the reload path fail on their own
+are given below, from runs with the start state fixed to one scenario.
+
+========  ===================  ===================
+Scenario  CONFIG_BYPASS false  EAST_RESERVE false
+========  ===================  ===================
+0 to 3    pass                 pass
+4         fail, 255,318        pass, 278,924
+5         fail, 314,292        pass, 349,013
+6         fail, 188,414        fail, 205,137
+7         pass, 419,806        pass, 420,472
+8         pass, 122,643        pass, 165,018
+========  ===================  ===================
+
+The results for the cycle model are given below.
 
 ======================  =========================  ======  ====  ====================
 Switch                  Error reported             States  Time  Counterexample
 ======================  =========================  ======  ====  ====================
-END_TOKEN_WAITS false   flit leaves an output out  751     0 s   6.1
+END_TOKEN_WAITS false   flit leaves an output out  938     0 s   6.1
                         of epoch order
-LANE_HOLDS_SENT false   at most two tags live      4,180   0 s   6.3
+LANE_HOLDS_SENT false   at most two tags live      3,996   0 s   6.3
 BREAK_CREDIT            input credits match        9       0 s   the credit is
                         buffer space                             returned when the
                                                                  flit is written
-BREAK_STALE             flit leaves an output out  41,369  2 s   see below
+BREAK_STALE             flit leaves an output out  19,964  0 s   see below
                         of epoch order
 ======================  =========================  ======  ====  ====================
 
 BREAK_LIVE_TAG removes both ordering rules of the ingress in section 6.2.
 Under the end-token rule alone the data and header rule never blocks a send,
 because the ingress reaches epoch E only through an end token that waited
-until tag E-2 was dead. The message model reaches the same 1,504,969 states
+until tag E-2 was dead. The message model reaches the same 1,886,724 states
 with the data and header rule removed.
 
-BREAK_STORE lets a header wait at its buffer head until the target has
-drained, instead of being stored whole. The header for tile 1 leaves tile 0
-east ahead of the epoch-0 results of PE 0, because configuration flits are
-exempt from the epoch rule. At the head of tile 1's west buffer it then
-blocks the merged end token of epoch 0 that PE 1 needs to drain, so the
-reload never completes.
+BREAK_STORE lets a header wait in the configuration register until the
+target has drained, instead of being stored whole. In the trace (scenario 1,
+121,370 states on its own) the header for tile 1 leaves tile 0 east ahead of
+the epoch-0 end token of PE 0, because configuration flits are exempt from
+the epoch rule. It waits in the register of tile 1, the payload flit behind
+it waits on the link, and the merged end token of epoch 0 that PE 1 needs
+to drain can never follow, so the reload never completes.
 
 BREAK_STALE reads E(i) one cycle late in the merge rule. In the trace, the
-west end token of epoch 0 leaves the west input in cycle 7 and the PE's end
-token of epoch 0 reaches the east output in cycle 8. The stale E(west) still
-equals 0 while the west taken flag is already cleared, so the PE's end token
-is taken as not last, and the merged end token of epoch 0 is never sent. The
-south data flit of epoch 1 then leaves in epoch 0. E(i) and the taken flags
-must therefore be read from the same cycle.
+south end token of epoch 0 leaves the south input one cycle before the PE's
+end token of epoch 0 is granted at the east output. The stale E(south) still
+equals 0 while the south taken flag is already cleared, so the PE's end
+token is taken as not last, and the merged end token of epoch 0 is never
+sent. The south data flit of epoch 1 then leaves in epoch 0. E(i) and the
+taken flags must therefore be read from the same cycle.
 
 6. Findings
 ===========
@@ -429,7 +486,7 @@ reaches it. If the ingress sent the end token of epoch E once tag E-2 was
 dead, the generator could be in epoch E+1 while tokens of E-1 were still on
 their way, and three tags would be live.
 
-The message model's trace (scenario 4, 46,479 states) with the end token
+The message model's trace (scenario 4, 72,445 states) with the end token
 sent under the E-2 rule is as follows. The lane sends the end token of epoch
 0 and the packet for PE 1. PE 0 ends epoch 0 without a result. PE 1 ends
 epoch 0, its reload is written and the set is released while its end token
@@ -441,124 +498,136 @@ and 2 (cur of PE 0) are live.
 The models use the rule of section 6.2, under which the end token of epoch
 E is sent only when tag E-1 is not live anywhere.
 
-6.5 Flit of the new epoch inside a reload packet
-------------------------------------------------
+6.5 Flit of the new epoch in front of a reload packet
+-----------------------------------------------------
 
 The ingress keeps every token of the new epoch n back until the set is
 released (section 6.2), but a generator in column 0 ends epoch n-1 on its
 end token and goes on making results of tag n (section 4.8). Routed east,
 they share the link into column 1 with the packet, because configuration
 flits are arbitrated with data flits at the east output (section 4.5). A
-flit of tag n that reaches the head of the column-1 west buffer while its
-consumer is held waits for the release, and every configuration flit behind
-it waits too. The packet is never completed, so the set is never released.
+flit of tag n in the column-1 west buffer whose consumer is held waits for
+the release. If the packet's flits queued behind it, or found no free entry,
+the packet would never be completed and the set never released.
 
-The message model's trace (scenario 4, EAST_HOLD false, 294,874 states) is
-as follows.
+Two rules keep the packet moving. Configuration flits of a packet for the
+tile skip the west buffer through the configuration register, and the east
+output of tile 0 keeps one credit for configuration from the column-1
+header to the release, so that the next configuration flit always finds
+room. Neither is enough alone, as the table of section 5 shows.
+
+The message model's trace without the register (scenario 4, CONFIG_BYPASS
+false, 255,318 states) is as follows.
 
 1. The lane sends the end token of epoch 0 and the header of the packet for
-   PE 1 (tag 1). The east output of tile 0 takes the end token as not last,
-   because PE 0 is still in epoch 0. PE 0 makes one result of epoch 0 and
-   then takes the end token, so its end is pending.
-2. The result of PE 0 passes through PE 1 to the egress. PE 0 ends epoch 0,
-   and its end token leaves tile 0 east as the merged end token of epoch 0.
-   PE 1 takes it, so its end is pending.
-3. PE 0 makes two results of tag 1, which pass east and fill the operand
-   queue of PE 1.
-4. Tile 0 forwards the header east, and PE 0 makes a third result of tag 1.
-5. PE 1 ends epoch 0 and now has cur = 1. The configuration unit of tile 1
-   takes the header, so the hold stops PE 1 and its queue stays full.
-6. The third result of tag 1 leaves tile 0 east and stands at the head of
-   the west buffer of tile 1, with the first payload flit behind it. It
-   never leaves, and neither payload flit reaches the configuration unit.
+   PE 1 (tag 1). PE 0 makes one result of epoch 0 and then takes the end
+   token, so its end is pending.
+2. Tile 0 forwards the header east, its reserve starts, and the
+   configuration unit of tile 1 takes the header, so PE 1 is held from then
+   on. The result of PE 0 passes through PE 1 to the egress.
+3. PE 0 ends epoch 0, and its end token leaves tile 0 east as the merged end
+   token of epoch 0. PE 1 takes it, so its end is pending.
+4. PE 0 makes two results of tag 1, which fill the operand queue of PE 1,
+   and a third, which leaves tile 0 east with the two credits it needs and
+   stands at the head of the west buffer of tile 1.
+5. The first payload flit leaves tile 0 east with the last credit and waits
+   in the west buffer of tile 1 behind that result.
+6. PE 1 ends epoch 0 and now has cur = 1, so the hold stops it and its
+   queue stays full. The result never leaves the buffer, and neither
+   payload flit reaches the configuration unit.
 
-The east hold of section 4.5 removes the fault. In the model, tile 0 holds
-every data flit and end token of tag n at its east output, from whichever
-input, from the move after it forwards a header for column 1 until the
-release of n, and configuration flits still pass. A switch target in column
-1 fails in the same way without it (scenario 6, 211,728 states), where the
-switch hold keeps the flit of tag n at the west input.
+With the register, the payload flit passes the waiting result. Without the
+reserve (scenario 6, EAST_RESERVE false, 205,137 states), the target is the
+switch of tile 1, whose hold keeps every flit of tag 1 at its west input.
+Two results of PE 0 fill the west buffer of tile 1, tile 0 has no credit
+left, and the payload flit of the switch packet never leaves the west
+buffer of tile 0. In scenarios 4 and 5 the 3 results of epoch 1 leave one
+entry of the buffer free, so those scenarios pass without the reserve. A
+generator that runs on fills it in the same way.
 
-The reload bench run ``model_column1`` is this trace on the RTL: a one-slot
-generator in PE 0 of (r,0) shares the east output with a lane that carries
-end tokens alone, and the set for PE 1 of (r,1) follows the first end token
-at once. It hangs on the RTL without the east hold and passes with it.
+The reload bench run ``model_column1`` is the first trace on the RTL: a
+one-slot generator in PE 0 of (r,0) shares the east output with a lane that
+carries end tokens alone, and the set for PE 1 of (r,1) follows the first
+end token at once.
 
-Starting the target hold at the final flit instead of the header does not
-remove the fault. With one packet the target takes every token of tag n
-until its packet is complete, and the reload completes (scenario 4 passes
-with HOLD_AT_LAST true and EAST_HOLD false, 294,874 states). With two
-packets for one column-1 tile (scenario 5, 370,182 states) the first target
-stays held until the release, tokens of tag n fill its queue and the west
-buffer again, and the second header, which the ingress sends only once the
-first packet is applied, waits behind them.
-
-6.6 East hold against the drain of a column-0 target
-----------------------------------------------------
+6.6 Held column-1 target against the drain of a column-0 target
+----------------------------------------------------------------
 
 The drain of section 4.8 step 2 waits for the target's pipeline and result
 path to empty. A column-0 PE that makes tokens of the new epoch n before its
-header is taken, such as a generator, can hold a result of tag n routed east
-in its pipeline or result path. Once the east hold of n has started, that
-result cannot leave, so the target never drains, its packet is never applied
+header is taken, such as a generator, can hold a result of tag n in its
+pipeline or result path. A held PE takes tokens of the new epoch only into
+the room of its queue. If the results of a column-0 target go to a column-1
+target that is already held, they fill its queue and the west buffer entries
+that the reserve leaves to data. The next one stays in the result path of
+the column-0 target, which then never drains, so its packet is never applied
 and the set is never released.
 
-Two rules keep the east hold from starting while a column-0 target can
-still hold such a result. A row's packets for column 0 come before its
-packets for column 1 (interface specification, section 7), and the ingress
-sends a header for column 1 only once the column-0 tile has applied its
-packet (section 6.2). The target has then drained before the first column-1
-header leaves tile 0, and it fires no more from its header until the
-release. Scenario 7 fails without either rule.
+The ingress sends a header for column 1 only once the column-0 tile has
+applied its packet (section 6.2). With the column-0 packet first, as in
+scenario 7, the column-0 target has therefore drained before the column-1
+target is held, and it fires no more from its header until the release.
+Scenario 7 hangs without the ingress wait. With the column-1 packet first
+(COLUMN1_FIRST true) it hangs with every rule in place, which is the outcome
+that section 4.8 of the interface specification gives for that order.
 
-The trace with the column-1 packet first (scenario 7, BREAK_COLUMN_ORDER
-true, 464,775 states) is as follows.
+The trace with the column-1 packet first (scenario 7, COLUMN1_FIRST true,
+997,072 states) is as follows.
 
-1. The lane sends the end token of epoch 0. PE 0 takes it and ends epoch 0,
-   its end token passes east as the merged end token of epoch 0, and PE 1
-   takes that, so its end is pending.
-2. The lane sends the header for PE 1 (tag 1), the first packet of the set.
-   PE 0 makes two results of tag 1, which pass east to tile 1.
-3. Tile 0 forwards the header east, and its east hold of tag 1 starts. PE 0,
-   whose own header has not arrived, makes a third result of tag 1, and the
-   east hold keeps it in the result path of PE 0.
-4. The packet for PE 1 passes tile 0 and is applied, since configuration
-   flits are not held.
-5. The configuration unit of tile 0 takes the header for PE 0. Its result
-   of tag 1 stays behind the east hold, so PE 0 never drains and the set is
-   never released.
+1. The lane sends the end token of epoch 0 and the header for PE 1 (tag 1),
+   the first packet of the set. PE 0 makes one result of epoch 0 and takes
+   the end token, so its end is pending.
+2. Tile 0 forwards the header east, and its reserve starts. The
+   configuration unit of tile 1 takes the header, so PE 1 is held from
+   then on.
+3. The result of epoch 0 passes through PE 1 to the egress. PE 0 ends epoch
+   0, and its end token passes east as the merged end token of epoch 0,
+   which PE 1 takes, so its end is pending.
+4. PE 0 makes two results of tag 1, which fill the operand queue of PE 1,
+   and a third, which leaves tile 0 east with two credits.
+5. PE 0 makes a fourth result of tag 1. Tile 0 has one credit left, which
+   the reserve keeps for configuration, so the result stays in the result
+   path of PE 0.
+6. PE 1 ends epoch 0 and now has cur = 1, so the hold stops it and its
+   queue stays full. The third result waits in the west buffer of tile 1,
+   and the fourth never leaves PE 0. Once the packet for PE 0 arrives, PE
+   0 never drains and the set is never released.
 
-The trace ends early in step 4, in a state from which no quiescent state
-can be reached, and every continuation runs as in steps 4 and 5. The
-trace with the packets in order but without the ingress wait (scenario 7,
-INGRESS_COLUMN_WAIT false, 420,585 states) is as follows.
+The trace without the ingress wait (scenario 7, INGRESS_COLUMN_WAIT false,
+886,445 states) is as follows.
 
 1. The lane sends the end token of epoch 0 and the header for PE 0 (tag 1).
-   PE 0 takes the end token, ends epoch 0, and its end token passes east as
-   the merged end token of epoch 0, which PE 1 takes.
-2. PE 0 makes two results of tag 1, which pass east into the operand queue
-   of PE 1, and fires a third time.
-3. The configuration unit of tile 0 takes the header, so PE 0 is held, but
-   its third firing is still in its pipeline. The rest of the packet follows
-   and the unit waits for PE 0 to drain.
-4. The lane sends the header for PE 1. Tile 0 forwards it east, and its
-   east hold of tag 1 starts.
-5. The third result of PE 0 reaches its result path, where the east hold
-   keeps it. PE 0 never drains and the set is never released.
+   PE 0 makes one result of epoch 0 and takes the end token. The result
+   passes through PE 1 to the egress, PE 0 ends epoch 0, and the merged end
+   token of epoch 0 reaches PE 1, whose end is pending.
+2. PE 0 makes two results of tag 1, which fill the operand queue of PE 1,
+   a third, which stands in its result path, and fires a fourth time.
+3. The configuration unit of tile 0 takes the header, so PE 0 is held with
+   its third result in the result path and its fourth firing in the
+   pipeline. The rest of the packet follows, and the unit waits for PE 0 to
+   drain.
+4. The lane sends the header for PE 1 at once. Tile 0 forwards it east, its
+   reserve starts, and the configuration unit of tile 1 takes it, so PE 1
+   is held.
+5. The third result leaves tile 0 east with two credits and waits in the
+   west buffer of tile 1, while the packet for PE 1 passes it through the
+   configuration register.
+6. The fourth result reaches the result path of PE 0 and stays there, since
+   the reserve keeps the last credit. PE 1 ends epoch 0 and is held with its
+   queue full, so PE 0 never drains.
 
 With the ingress wait, the header for PE 1 stays at the ingress until the
-third result has left east and the packet for PE 0 is applied. The reload
+fourth result has left east and the packet for PE 0 is applied. The reload
 bench run ``column0_then_column1`` takes this case on the RTL with a
-generator reloaded in (r,0) ahead of PE 1 of (r,1), and hangs without the
-ingress wait.
+generator reloaded in (r,0) ahead of PE 1 of (r,1).
 
-Scenario 2, whose PE 0 makes no token of the new epoch before the release,
-passes with the column-1 packet first (178,245 states) and without the
-ingress wait (164,844 states). Scenario 7 passes with both rules and without
-the east hold (249,501 states), because PE 0, its only producer of the new
-epoch, is held from its header until the release. The east hold is needed
-where a column-0 PE that is not a target makes tokens of the new epoch, as
-in scenarios 4 to 6.
+Scenario 8 sends the column-1 packet first and passes, because PE 1 takes
+none of the results of PE 0. They pass the held PE 1 to the egress, and
+under the reserve they still leave tile 0 east, so PE 0 drains. Scenario 2,
+whose PE 0 makes no token of the new epoch before the release, passes with
+the column-1 packet first (178,044 states) and without the ingress wait
+(177,398 states). In the model a column-1 packet can therefore come first
+unless the column-0 target makes new-epoch tokens for the column-1 target.
 
 6.7 Decisions
 -------------
@@ -575,8 +644,8 @@ E(i) update                            at the end of the cycle in which the end
                                        token leaves, and read in the same cycle
                                        as the taken flags (section 5)
 release                                releases every hold whose tag equals
-                                       ``sideband_epoch`` modulo 4, the east
-                                       hold included
+                                       ``sideband_epoch`` modulo 4, and the
+                                       east reserve of that tag
 configuration flits                    not counted as live tags
 column-1 header wait                   only while a packet sent to column 0 is
                                        not yet applied, so a set without a
@@ -584,11 +653,11 @@ column-1 header wait                   only while a packet sent to column 0 is
 =====================================  =========================================
 
 The target hold starts with the header, as section 4.8 step 1 gives it. With
-the PE hold left out, every scenario still passes (1,665,934 states),
-because the model does not check which program made a result of epoch n, and
-the east hold and the ordering rules of the ingress keep every token that
-could stop a packet out of tile 1. Starting the hold at the final flit
-instead passes as well while the east hold is in place (1,504,969 states).
+the PE hold left out, every scenario still passes (2,195,903 states),
+because the model does not check which program made a result of epoch n,
+and without the hold no token waits for its target. Starting the hold at
+the final flit instead passes as well (HOLD_AT_LAST true, 1,886,724
+states).
 
 7. Limits
 =========
@@ -597,27 +666,40 @@ The models leave out the following, which the testbench must cover.
 
 * Data values, operations and the accumulator. Every PE runs one PASS slot
   with one token operand, or one generator slot in the case of PE 0 in
-  scenarios 4 to 7, so operand pairing by input index, two-operand slots,
-  discarded tokens, the queue and discard rules of a held PE (section 4.6)
-  and multi-slot programs are not modelled.
-* A generator that runs on. PE 0 makes at most 3 results in epoch 1 and 1
-  in every other epoch, and none after epoch 4. In scenarios 4 to 7 the
-  lane sends no data words, and every set opens epoch 1.
+  scenarios 4 to 8, so operand pairing by input index, two-operand slots,
+  discarded tokens and multi-slot programs are not modelled.
+* The queue and discard rules of a held PE (section 4.6). The write is one
+  move and the reloaded program equals the old one, so the model has no
+  state between the first slot write and the commit, and a held PE queues
+  every token for which its queue has room. That a second packet for one
+  PE in a set starts the rules again at its header is not checked.
+* A generator that runs on. PE 0 makes at most 3 results in epoch 1 (4 in
+  scenario 7) and 1 in every other epoch, and none after epoch 4. In
+  scenarios 4 to 8 the lane sends no data words, and every set opens epoch
+  1.
 * Four PEs per tile, the rows and their north and south links, 5-entry
-  buffers and the 10-flit PE payload. Buffers hold 2 flits and a PE packet
-  has 2 payload flits. A column-0 tile therefore never holds both a target
-  and a generator that is not a target, and the wait of a column-1 header is
-  checked against one row only.
+  buffers and the 10-flit PE payload. Buffers hold 2 flits, so the east
+  reserve leaves one entry of the west buffer of tile 1 to data, where the
+  RTL leaves four, and a PE packet has 2 payload flits. A column-0 tile
+  therefore never holds both a target and a generator that is not a target,
+  and the wait of a column-1 header is checked against one row only. A
+  producer in one row that feeds a held target of another row (interface
+  specification, section 4.8) is not modelled.
 * A set with more than one packet for column 0, and a set that reloads a
   column-0 switch together with a column-1 tile.
 * More than one data word per lane and epoch.
 * Route changes by reload. Reloaded programs and through masks equal the old
-  ones, so inactive PEs, a route union of 0 and headers for targets 5 to 7
-  are not modelled.
+  ones, so a PE that a reload makes active or inactive and headers for
+  targets 5 to 7 are not modelled. The only inactive PE is PE 1 of scenario
+  8, and its expect mask is empty.
 * Reset, scan, the AXI4-Stream side and the egress beat packing. The egress
   is a sink that checks order per lane.
 * In the message model, cycle timing and the delay of the live report. The
-  live set is read at once there.
-* In the cycle model, configuration flits, the hold and the reload, and the
-  controller's row register, which adds delay to the report in the same way
-  as the tile register that is modelled.
+  live set is read at once there. The configuration register returns its
+  credit when the unit takes the flit, in any order with the credits of the
+  buffer, so the credit that the RTL returns one cycle late when both fall
+  in one cycle is not modelled.
+* In the cycle model, configuration flits, the configuration register, the
+  east reserve, the hold and the reload, and the controller's row register,
+  which adds delay to the report in the same way as the tile register that
+  is modelled.

@@ -68,9 +68,12 @@ model-protocol model-switch:
 # Broken rules
 # ----------------------------------------------------------------------------
 # Each entry names a model, a word of the error that the verifier must then
-# report, and the switches to turn. The two end-token and live-tag faults
-# show only on scenario 4 with the ingress's end-token wait removed, since
-# that wait alone keeps a third tag from going live in the other scenarios.
+# report, and the switches to turn. The end-token and idle-cur faults show
+# only with the ingress's end-token wait removed, and those two entries run
+# scenarios 0 to 3 alone, because without that wait the generator scenarios
+# fail first on a third live tag. The column1_first entry breaks no rule
+# but must show the hang of a held column-1 target that takes the results
+# of a column-0 target, which the specification leaves open.
 fault_end_token       := cgra_protocol     order     SCENARIOS=4 INGRESS_END_WAIT=false END_TOKEN_WAITS=false
 fault_idle_cur        := cgra_protocol     tags      SCENARIOS=4 INGRESS_END_WAIT=false LIVE_IDLE_CUR=true
 fault_ingress_end     := cgra_protocol     tags      INGRESS_END_WAIT=false
@@ -80,16 +83,18 @@ fault_live_tag        := cgra_protocol     tags      BREAK_LIVE_TAG=true
 fault_drain_pipe      := cgra_protocol     drained   BREAK_DRAIN_PIPE=true
 fault_store           := cgra_protocol     quiescent BREAK_STORE=true
 fault_tied            := cgra_protocol     quiescent BREAK_TIED=true
-fault_east_hold       := cgra_protocol     quiescent EAST_HOLD=false
+fault_config_bypass   := cgra_protocol     quiescent CONFIG_BYPASS=false
+fault_east_reserve    := cgra_protocol     quiescent EAST_RESERVE=false
 fault_column_wait     := cgra_protocol     quiescent INGRESS_COLUMN_WAIT=false
-fault_column_order    := cgra_protocol     quiescent BREAK_COLUMN_ORDER=true
+fault_column1_first   := cgra_protocol     quiescent COLUMN1_FIRST=true
 fault_cycle_end_token := cgra_switch_cycle order     END_TOKEN_WAITS=false
 fault_cycle_lane      := cgra_switch_cycle tags      LANE_HOLDS_SENT=false
 fault_cycle_credit    := cgra_switch_cycle credits   BREAK_CREDIT=true
 fault_cycle_stale     := cgra_switch_cycle order     BREAK_STALE=true
 
 MODEL_FAULTS := end_token idle_cur ingress_end merge header live_tag drain_pipe store tied \
-                east_hold column_wait column_order cycle_end_token cycle_lane cycle_credit cycle_stale
+                config_bypass east_reserve column_wait column1_first \
+                cycle_end_token cycle_lane cycle_credit cycle_stale
 
 # Switches of an entry as "NAME VALUE" pairs, and the word it must report
 model_fault_switches = $(subst =, ,$(wordlist 3,$(words $(fault_$(1))),$(fault_$(1))))
@@ -97,7 +102,8 @@ model_fault_word     = $(word 2,$(fault_$(1)))
 
 # $(call model_fault_rules,NAME): copy of the model with its switches
 # turned. The copy is made on every run so that a changed entry is never
-# checked with an old verifier.
+# checked with an old verifier. The word is looked for without a pipe into
+# grep -q, because under pipefail an early match can fail the pipe.
 define model_fault_rules
 $(MODEL_DIR)/fault_$(1).m: $(MODEL_SRC)/$(word 1,$(fault_$(1))).m FORCE | $(MODEL_DIR)
 	cp $$< $$@
@@ -113,7 +119,7 @@ model-fault-$(1): $(MODEL_DIR)/fault_$(1).verifier
 	@log=$(MODEL_DIR)/fault_$(1).log; \
 	status=0; \
 	timeout $(MODEL_LIMIT_S) $$< > $$$$log 2>&1 || status=$$$$?; \
-	if [ $$$$status -eq 1 ] && grep -q 'error trace for\|violated' $$$$log && grep -v 'further liveness' $$$$log | grep -q '$(call model_fault_word,$(1))'; then \
+	if [ $$$$status -eq 1 ] && grep -q 'error trace for\|violated' $$$$log && awk '/further liveness/ { next } /$(call model_fault_word,$(1))/ { found = 1 } END { exit !found }' $$$$log; then \
 	  echo "model-fault-$(1): caught, $$$$($(call model_summary,$$$$log))"; \
 	else \
 	  echo "model-fault-$(1): FAIL, $(call model_fault_switches,$(1)) was not caught (exit $$$$status), see $$$$log"; \
@@ -123,4 +129,4 @@ endef
 
 $(foreach fault,$(MODEL_FAULTS),$(eval $(call model_fault_rules,$(fault))))
 
-model-faults: $(addprefix model-fault-,$(MODEL_FAULTS)) ## each model must fail on every broken rule
+model-faults: $(addprefix model-fault-,$(MODEL_FAULTS)) ## each model must fail on every entry of the fault list

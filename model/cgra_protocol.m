@@ -7,10 +7,10 @@ const
   BUFFER_DEPTH    : 2;
   QUEUE_DEPTH     : 2;
   MAX_WORDS       : 1;
-  GENERATOR_WORDS : 3;
+  GENERATOR_WORDS : 4;
   EPOCHS          : 5;
   PE_PAYLOAD      : 2;
-  SCENARIOS       : 8;
+  SCENARIOS       : 9;
   STEPS           : 8;
 
   -- Rule switches
@@ -19,20 +19,25 @@ const
   -- that source. LIVE_IDLE_CUR counts the cur of an idle PE as live.
   -- INGRESS_END_WAIT holds the end token of epoch E at the ingress until tag
   -- E-1 is dead, because the cur of a generator is always live and moves on
-  -- with that token. EAST_HOLD keeps flits of tag n in tile 0 from the first
-  -- column-1 header of tag n until the release, because one of them in the
-  -- west buffer of tile 1 can stand in front of the packet while the target
-  -- is held. INGRESS_COLUMN_WAIT holds a column-1 header at the ingress until
-  -- the packet of tile 0 is applied, because the east hold would otherwise
-  -- keep a result that a column-0 target must drain. HOLD_AT_LAST starts the
-  -- reload hold at the final flit of the packet instead of the header.
-  -- Every BREAK switch removes one rule to show that the model catches it.
-  -- BREAK_COLUMN_ORDER sends the tile 1 packet of scenarios 2 and 7 first,
-  -- against the configuration rules.
+  -- with that token. CONFIG_BYPASS puts the configuration flits of a packet
+  -- for this tile into a register beside the west buffer, because a data flit
+  -- in that buffer can wait for the held target that the packet reloads.
+  -- EAST_RESERVE lets data flits and end tokens leave tile 0 east only with
+  -- two credits, from a column-1 header until its release, so that the west
+  -- buffer of tile 1 always has room for the next configuration flit.
+  -- INGRESS_COLUMN_WAIT holds a column-1 header at the ingress until the
+  -- packet of tile 0 is applied, because a held column-1 target stops taking
+  -- the new-epoch results that a column-0 target must drain. HOLD_AT_LAST
+  -- starts the reload hold at the final flit of the packet instead of the
+  -- header. Every BREAK switch removes one rule to show that the model
+  -- catches it. COLUMN1_FIRST sends the tile 1 packet of scenarios 2 and 7
+  -- first, which hangs scenario 7 because held PE 1 stops taking the results
+  -- that PE 0 must drain.
   END_TOKEN_WAITS     : true;
   LIVE_IDLE_CUR       : false;
   INGRESS_END_WAIT    : true;
-  EAST_HOLD           : true;
+  CONFIG_BYPASS       : true;
+  EAST_RESERVE        : true;
   INGRESS_COLUMN_WAIT : true;
   HOLD_AT_LAST        : false;
   BREAK_MERGE         : false;
@@ -41,7 +46,7 @@ const
   BREAK_DRAIN_PIPE    : false;
   BREAK_STORE         : false;
   BREAK_TIED          : false;
-  BREAK_COLUMN_ORDER  : false;
+  COLUMN1_FIRST       : false;
 
   -- Crossbar ports of the model
   IN_WEST   : 0;
@@ -110,10 +115,12 @@ type
     unit_target   : Target;
     unit_epoch    : EpochCount;
     unit_received : 0..PE_PAYLOAD;
+    config_valid  : boolean;
+    config_flit   : Flit;
     switch_held   : boolean;
     switch_hold   : EpochCount;
-    east_held     : boolean;
-    east_hold     : EpochCount;
+    east_reserved : boolean;
+    east_reserve  : EpochCount;
     east_epoch    : EpochCount;
   end;
 
@@ -151,12 +158,14 @@ var
 -- Scenario 1: two packets for tile 1, the second behind the first.
 -- Scenario 2: PE reloads of tile 0 and then tile 1.
 -- Scenario 3: two reload sets, PE of tile 0 and then switch of tile 1.
--- Scenarios 4 to 7 run PE 0 as a generator, and the lane sends end tokens
+-- Scenarios 4 to 8 run PE 0 as a generator, and the lane sends end tokens
 -- and configuration only.
 -- Scenario 4: one PE reload of tile 1.
 -- Scenario 5: two packets for tile 1, the second behind the first.
 -- Scenario 6: switch reload of tile 1.
 -- Scenario 7: PE reloads of tile 0 and then tile 1.
+-- Scenario 8: PE reloads of tile 1 and then tile 0. PE 1 is inactive, and
+-- the results of PE 0 pass tile 1 on their way to the egress.
 
 function GeneratorScenario(s : Scenario) : boolean;
 begin
@@ -182,7 +191,7 @@ end;
 
 function SetSize(s : Scenario) : 0..2;
 begin
-  if s = 1 | s = 2 | s = 5 | s = 7 then
+  if s = 1 | s = 2 | s = 5 | s = 7 | s = 8 then
     return 2;
   endif;
   return 1;
@@ -191,10 +200,13 @@ end;
 function PacketColumn(s : Scenario; step : StepIdx; packet : 0..2) : TileIdx;
 begin
   if s = 2 | s = 7 then
-    if BREAK_COLUMN_ORDER then
+    if COLUMN1_FIRST then
       return 1 - packet;
     endif;
     return packet;
+  endif;
+  if s = 8 then
+    return 1 - packet;
   endif;
   if s = 3 & step = 1 then
     return 0;
@@ -228,7 +240,8 @@ end;
 -- tile 1 carries two merged producers. Every PE runs one PASS slot on its west
 -- input, and every north input is tied. In the generator scenarios PE 0 runs
 -- one slot with no token operand instead, and its west input brings it only
--- the end tokens that close its epochs.
+-- the end tokens that close its epochs. In scenario 8 PE 1 is inactive and
+-- tile 1 sends its west input east.
 
 -- Epochs are held as true counts and the hardware sees them modulo 4, so a
 -- tag that wraps into a live epoch fails the ordering checks.
@@ -244,14 +257,24 @@ end;
 
 -- Generator results per epoch
 -- Epoch 1, which the reload set opens, gets three, enough to fill the queue
--- of PE 1 and stand at the head of its west buffer. Every other epoch gets
--- one, to keep the state count down.
+-- of PE 1 and stand at the head of its west buffer. In scenario 7 it gets a
+-- fourth, which stays in the result path of PE 0, a reload target, once
+-- the queue and the one buffer entry that the reserve leaves to data are
+-- full. Every other epoch gets one, to keep the state count down.
 function GeneratorLimit(e : EpochCount) : 0..GENERATOR_WORDS;
 begin
-  if e = 1 then
+  if e != 1 then
+    return 1;
+  endif;
+  if scenario = 7 then
     return GENERATOR_WORDS;
   endif;
-  return 1;
+  return GENERATOR_WORDS - 1;
+end;
+
+function Active(t : TileIdx) : boolean;
+begin
+  return !(t = 1 & scenario = 8);
 end;
 
 function ThroughMask(t : TileIdx; i : InputIdx; o : OutputIdx) : boolean;
@@ -260,7 +283,10 @@ begin
     if t = 0 then
       return true;
     endif;
-    return o = OUT_PORT;
+    if Active(t) then
+      return o = OUT_PORT;
+    endif;
+    return o = OUT_EAST;
   endif;
   return false;
 end;
@@ -268,7 +294,7 @@ end;
 function InMask(t : TileIdx; i : InputIdx; o : OutputIdx) : boolean;
 begin
   if i = IN_PE then
-    return o = OUT_EAST;
+    return o = OUT_EAST & Active(t);
   endif;
   return ThroughMask(t, i, o);
 end;
@@ -278,7 +304,7 @@ begin
   if BREAK_TIED & i = IN_NORTH then
     return true;
   endif;
-  return target = TARGET_PE & i = IN_WEST;
+  return target = TARGET_PE & i = IN_WEST & Active(t);
 end;
 
 -- ============================================================================
@@ -384,9 +410,16 @@ begin
   return !tile[t].pe.pending;
 end;
 
-function EastFree(t : TileIdx) : boolean;
+-- Under the reserve, data flits and end tokens leave only with two credits
+function EastFree(t : TileIdx; x : Flit) : boolean;
 begin
-  return !link[t+1].valid & link[t+1].credits > 0;
+  if link[t+1].valid then
+    return false;
+  endif;
+  if tile[t].east_reserved & (x.kind = DATA | x.kind = END_TOKEN) then
+    return link[t+1].credits >= 2;
+  endif;
+  return link[t+1].credits > 0;
 end;
 
 -- ============================================================================
@@ -418,7 +451,7 @@ begin
   if p.result_valid & FlitLive(p.result, tag) then
     return true;
   endif;
-  if Tag(p.epoch) = tag & (LIVE_IDLE_CUR | p.pending | Generator(t)) then
+  if Tag(p.epoch) = tag & Active(t) & (LIVE_IDLE_CUR | p.pending | Generator(t)) then
     return true;
   endif;
   return false;
@@ -536,10 +569,12 @@ ruleset s : Scenario do
       undefine tile[t].unit_target;
       undefine tile[t].unit_epoch;
       undefine tile[t].unit_received;
+      tile[t].config_valid := false;
+      undefine tile[t].config_flit;
       tile[t].switch_held := false;
       undefine tile[t].switch_hold;
-      tile[t].east_held := false;
-      undefine tile[t].east_hold;
+      tile[t].east_reserved := false;
+      undefine tile[t].east_reserve;
       tile[t].east_epoch := 0;
     endfor;
 
@@ -682,9 +717,9 @@ begin
       tile[t].switch_held := false;
       undefine tile[t].switch_hold;
     endif;
-    if tile[t].east_held & Tag(tile[t].east_hold) = Tag(ingress.epoch) then
-      tile[t].east_held := false;
-      undefine tile[t].east_hold;
+    if tile[t].east_reserved & Tag(tile[t].east_reserve) = Tag(ingress.epoch) then
+      tile[t].east_reserved := false;
+      undefine tile[t].east_reserve;
     endif;
   endfor;
   ingress.set := SET_RELEASED;
@@ -694,15 +729,44 @@ end;
 -- Links
 -- ============================================================================
 
+-- Way of a configuration flit at the west link, from its packet's header
+function ForThisTile(t : TileIdx; x : Flit) : boolean;
+begin
+  if x.kind = HEADER then
+    return x.column = 0;
+  endif;
+  return tile[t].way = WAY_LOCAL;
+end;
+
 ruleset l : LinkIdx do
   rule "link transfer"
     link[l].valid
   ==>
+  var
+    x : Flit;
   begin
+    x := link[l].flit;
     if l = 2 then
-      Push(egress.fifo, link[l].flit);
+      Push(egress.fifo, x);
+    elsif CONFIG_BYPASS & (x.kind = HEADER | x.kind = PAYLOAD) then
+      if ForThisTile(l, x) then
+        -- The unit takes the flit in the next cycle, so the register is
+        -- never full when another arrives. Here the link waits instead.
+        if tile[l].config_valid then
+          return;
+        endif;
+        tile[l].config_valid := true;
+        tile[l].config_flit := x;
+        tile[l].way := WAY_LOCAL;
+      else
+        Push(tile[l].west, x);
+        tile[l].way := WAY_EAST;
+      endif;
+      if x.last then
+        undefine tile[l].way;
+      endif;
     else
-      Push(tile[l].west, link[l].flit);
+      Push(tile[l].west, x);
     endif;
     link[l].valid := false;
     undefine link[l].flit;
@@ -804,15 +868,12 @@ ruleset t : TileIdx; i : InputIdx; o : OutputIdx do
     if i != IN_PE & tile[t].switch_held & Tag(tile[t].switch_hold) = Tag(x.epoch) then
       return;
     endif;
-    if o = OUT_EAST & tile[t].east_held & Tag(tile[t].east_hold) = Tag(x.epoch) then
-      return;
-    endif;
 
     -- Take or merge
     last := x.kind = DATA | LastEnd(t, i, o, Tag(x.epoch));
     if last then
       if o = OUT_EAST then
-        if !EastFree(t) then
+        if !EastFree(t, x) then
           return;
         endif;
         SendEast(t, x);
@@ -845,7 +906,58 @@ begin
   return Tag(p.epoch) = Tag(n) & !p.stage_valid & !p.result_valid;
 end;
 
+procedure TakeConfig(t : TileIdx; x : Flit);
+begin
+  if x.kind = HEADER then
+    assert tile[t].unit = UNIT_IDLE "configuration flit while a packet is held";
+    tile[t].unit := UNIT_STORING;
+    tile[t].unit_target := x.target;
+    tile[t].unit_epoch := x.epoch;
+    tile[t].unit_received := 0;
+    if !HOLD_AT_LAST then
+      Hold(t);
+    endif;
+  else
+    assert tile[t].unit = UNIT_STORING "payload without a header";
+    tile[t].unit_received := tile[t].unit_received + 1;
+  endif;
+  if x.last then
+    undefine tile[t].unit_received;
+    tile[t].unit := UNIT_DRAINING;
+    if HOLD_AT_LAST then
+      Hold(t);
+    endif;
+  endif;
+end;
+
+-- An inactive PE counts as drained
+function TargetDrained(t : TileIdx; n : EpochCount) : boolean;
+begin
+  return !Active(t) | PeDrained(t, n);
+end;
+
+function StoreWaits(t : TileIdx; x : Flit) : boolean;
+begin
+  return BREAK_STORE & x.kind = HEADER & x.target = TARGET_PE & !TargetDrained(t, x.epoch);
+end;
+
 ruleset t : TileIdx do
+  rule "configuration register"
+    tile[t].config_valid
+  ==>
+  var
+    x : Flit;
+  begin
+    x := tile[t].config_flit;
+    if StoreWaits(t, x) then
+      return;
+    endif;
+    TakeConfig(t, x);
+    tile[t].config_valid := false;
+    undefine tile[t].config_flit;
+    link[t].returning := link[t].returning + 1;
+  end;
+
   rule "configuration flit"
     tile[t].west.count > 0
     & (tile[t].west.slot[0].kind = HEADER | tile[t].west.slot[0].kind = PAYLOAD)
@@ -855,55 +967,41 @@ ruleset t : TileIdx do
     local : boolean;
   begin
     x := tile[t].west.slot[0];
-    if x.kind = HEADER then
-      local := x.column = 0;
+    if CONFIG_BYPASS then
+      local := false;
     else
-      local := tile[t].way = WAY_LOCAL;
+      local := ForThisTile(t, x);
     endif;
 
     if local then
-      if BREAK_STORE & x.kind = HEADER & x.target = TARGET_PE & !PeDrained(t, x.epoch) then
+      if StoreWaits(t, x) then
         return;
       endif;
-      if x.kind = HEADER then
-        assert tile[t].unit = UNIT_IDLE "configuration flit while a packet is held";
-        tile[t].unit := UNIT_STORING;
-        tile[t].unit_target := x.target;
-        tile[t].unit_epoch := x.epoch;
-        tile[t].unit_received := 0;
-        tile[t].way := WAY_LOCAL;
-        if !HOLD_AT_LAST then
-          Hold(t);
-        endif;
-      else
-        assert tile[t].unit = UNIT_STORING "payload without a header";
-        tile[t].unit_received := tile[t].unit_received + 1;
-      endif;
-      if x.last then
-        undefine tile[t].way;
-        undefine tile[t].unit_received;
-        tile[t].unit := UNIT_DRAINING;
-        if HOLD_AT_LAST then
-          Hold(t);
-        endif;
-      endif;
+      TakeConfig(t, x);
     else
       assert t = 0 "configuration flit for a column beyond the row";
-      if !EastFree(t) then
+      if !EastFree(t, x) then
         return;
       endif;
       if x.kind = HEADER then
         x.column := 0;
-        tile[t].way := WAY_EAST;
-        if EAST_HOLD then
-          tile[t].east_held := true;
-          tile[t].east_hold := x.epoch;
+        if EAST_RESERVE then
+          tile[t].east_reserved := true;
+          tile[t].east_reserve := x.epoch;
         endif;
       endif;
+      SendEast(t, x);
+    endif;
+
+    -- Way of the packet at the buffer head
+    if !CONFIG_BYPASS then
       if x.last then
         undefine tile[t].way;
+      elsif local then
+        tile[t].way := WAY_LOCAL;
+      else
+        tile[t].way := WAY_EAST;
       endif;
-      SendEast(t, x);
     endif;
 
     Pop(tile[t].west);
@@ -920,7 +1018,7 @@ ruleset t : TileIdx do
 
     -- Drain
     if tile[t].unit_target = TARGET_PE then
-      if !PeDrained(t, n) then
+      if !TargetDrained(t, n) then
         return;
       endif;
     else
@@ -938,8 +1036,11 @@ ruleset t : TileIdx do
 
     -- Write
     if tile[t].unit_target = TARGET_PE then
-      assert tile[t].pe.epoch = n "reload of a PE that is not in its new epoch";
-      assert !OldWorkFor(t, n) "reload before the old epoch has drained";
+      if Active(t) then
+        assert tile[t].pe.epoch = n "reload of a PE that is not in its new epoch";
+        assert !OldWorkFor(t, n) "reload before the old epoch has drained";
+      endif;
+      tile[t].pe.epoch := n;
       tile[t].pe.version := n;
       tile[t].source[IN_PE] := n;
     else
@@ -1089,11 +1190,13 @@ invariant "at most two tags live"
 invariant "credits match buffer space"
   forall l : LinkIdx do
     link[l].credits + link[l].returning + (link[l].valid ? 1 : 0)
-      + (l = 2 ? egress.fifo.count : tile[l].west.count) = BUFFER_DEPTH
+      + (l = 2 ? egress.fifo.count : tile[l].west.count + (tile[l].config_valid ? 1 : 0)) = BUFFER_DEPTH
   endforall;
 
 liveness "quiescent"
   Item(scenario, ingress.step) = ITEM_DONE
   & egress.epoch = EPOCHS
   & ingress.set != SET_OPEN & ingress.set != SET_ENDED
-  & forall t : TileIdx do tile[t].unit = UNIT_IDLE & tile[t].west.count = 0 endforall;
+  & forall t : TileIdx do
+      tile[t].unit = UNIT_IDLE & !tile[t].config_valid & tile[t].west.count = 0
+    endforall;
