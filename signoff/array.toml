@@ -52,7 +52,8 @@ plusargs  = [
   "+test=generator_other_row +seed=2",
   "+test=column1_first +seed=1",
   "+test=second_packet_token +seed=2",
-  "+test=second_packet_token +seed=5"
+  "+test=second_packet_token +seed=5",
+  "+test=held_after_commit +seed=1"
 ]
 
 # Peak workload whose window holds a whole reload of one PE

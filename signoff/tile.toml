@@ -58,7 +58,8 @@ plusargs  = [
   "+test=generator_other_row +seed=2",
   "+test=column1_first +seed=1",
   "+test=second_packet_token +seed=2",
-  "+test=second_packet_token +seed=5"
+  "+test=second_packet_token +seed=5",
+  "+test=held_after_commit +seed=1"
 ]
 
 [[extra_bench]]

@@ -2026,6 +2026,86 @@ module cgra_reload_tb;
   endtask
 
   // ==========================================================================
+  // Test: new-epoch token after the commit on an input the PE never names
+  // ==========================================================================
+
+  // PE 1 of (1,1) passes the slowed lane 0 words from north, and the set
+  // reloads it to acc - token on the same input. Its west input carries
+  // sums from PE 2 of (1,0), one per six generator values, which no program
+  // of PE 1 names. The first sum of epoch 1 comes about 36 cycles after the
+  // generator ends epoch 0, so it reaches PE 1 after the commit. Extra
+  // packets for the idle PE 3 keep the set from its release until then. A
+  // sum queued under the hold would never leave, and epoch 1 would not end.
+  localparam int HOLD_PACKETS = 3;
+
+  task automatic test_held_after_commit();
+    logic [31:0] words [$];
+    bit          skip [LANES];
+    bit          done;
+    int          counts [LANES];
+    string       label;
+
+    row = 1;
+    power_on();
+    pass_all();
+
+    // Slow lane 0 into (0,1) and the generator
+    set_through(0, 0, DIR_WEST, to_pe(0));
+    slow_pass(0, 0, 0, SLOW_PERIOD, TO_EAST | TO_SOUTH);
+    set_through(0, 1, DIR_WEST, TO_EAST | TO_SOUTH);
+
+    // Generator and summing relay in (1,0)
+    set_through(1, 0, DIR_WEST, to_pe(0));
+    set_through(1, 0, DIR_NORTH, to_pe(0));
+    for (int s = 0; s < INSTR_DEPTH; s++)
+      set_slot(1, 0, 0, s, op_acc(OP_ADD, 16'(3 + 2 * s + seed % 5), s == INSTR_DEPTH - 1,
+                                  s == INSTR_DEPTH - 1 ? to_pe(2) : 8'h00));
+    for (int s = 0; s < INSTR_DEPTH; s++)
+      set_slot(1, 0, 2, s, instr(OP_ADD, 0, NEIGHBORS, 1'b0, 1'b1, 1'b0, s == INSTR_DEPTH - 1,
+                                 s == INSTR_DEPTH - 1 ? TO_EAST : 8'h00, 16'h0));
+
+    // PE 1 of (1,1)
+    set_through(1, 1, DIR_WEST, to_pe(1));
+    set_through(1, 1, DIR_NORTH, to_pe(1));
+    set_slot(1, 1, 1, 0, op_token(OP_PASS, DIR_NORTH, 16'h0, 1'b1, TO_EAST));
+    send_full_config();
+    counts = '{SLOW_WORDS, SLOW_WORDS, 4, 4};
+    send_counts(counts);
+
+    // Reload set of epoch 1
+    nxt.clear_pe(tile_at(1, 1), 1);
+    set_slot(1, 1, 1, 0, subtract_from_acc(DIR_NORTH));
+    queue_reload(1, 1, 1);
+    repeat (HOLD_PACKETS)
+      queue_reload(1, 1, 3);
+    send_reloads();
+    send_counts(counts);
+    send_counts(counts);
+    wait_epochs_moving(3, STALL_CYCLES, "held_after_commit: epochs 0 to 2", done);
+    if (!done) begin
+      check_released("held_after_commit", 0, 1);
+      return;
+    end
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == 1;
+    check_pass_lanes(3, skip);
+
+    // Lane 1
+    for (int e = 0; e < 3; e++) begin
+      label = $sformatf("held_after_commit: lane 1 epoch %0d", e);
+      lane_epoch("held_after_commit", e, 1'b1, words);
+      check_program_prefix(label, words, e > 0, sent[e].words[0], sent[e].words[0].size());
+      $display("%s gave %0d words", label, words.size());
+    end
+    lane_epoch("held_after_commit", 3, 1'b0, words);
+    if (words.size() != 0)
+      fail($sformatf("held_after_commit: lane 1 has %0d words of epoch 3, which no packet carries", words.size()));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2056,6 +2136,7 @@ module cgra_reload_tb;
       "column1_first":        test_column1_first();
       "column1_then_column0": test_column1_then_column0();
       "second_packet_token":  test_second_packet_token();
+      "held_after_commit":    test_held_after_commit();
       default:                fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d ingress beats, %0d egress beats", beats_taken, beats_seen);
