@@ -262,9 +262,9 @@ Chain      In          Out          Domain            Path, in shift order
                                                       east strip
 =========  ==========  ===========  ================  ===========================================
 
-In run C9, spare flops included, the 9 chains hold 71,340 flops: 8,726 to
-8,760 on each ``core_clk`` chain and 1,394 on the ``stream_clk`` chain.
-Each tile has 8,212 scan flops in four chains of 2,053.
+In run C10, spare flops included, the 9 chains hold 71,684 flops: 8,766 to
+8,804 on each ``core_clk`` chain and 1,394 on the ``stream_clk`` chain.
+Each tile has 8,255 scan flops in four chains of 2,063 or 2,064.
 
 8. Port budgets
 ===============

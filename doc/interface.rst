@@ -166,8 +166,9 @@ returned for it, and the tile's ``sideband_error`` is set.
 
 The tile ports are listed below. D stands for each of ``north``, ``east``,
 ``south`` and ``west``. Every output is driven from a register. Mesh inputs
-are written at the tile edge, without other logic, into the input buffer or,
-on the west edge, into the configuration register beside it (4.5).
+go into the input buffer at the tile edge. On the west edge, a
+configuration flit for the tile goes into the configuration register beside
+the buffer instead (4.5).
 
 ===========================  =====  ======  ====================================
 Port                         Dir    Width   Description

@@ -212,8 +212,9 @@ sum at workload power                  2.4%        16.8      15.1
 sum at 1.25 times workload power       3.0%        21.0      18.9
 =====================================  ==========  ========  ==========
 
-The drops of run C9, the layout of the mended RTL, are given below with
-those of release 1.1 (run C5), release 1.0 (run C3) and run P2, which
+The drops of run C10, the layout of the RTL with the configuration
+register, are given below with those of run C9, release 1.1 (run C5),
+release 1.0 (run C3) and run P2, which
 repeated the array's power and drop checks on C3's databases with every
 tile drawn at the tile's sign-off power. Each figure is the worst drop at
 workload power in % of 0.70 V.
@@ -221,6 +222,8 @@ workload power in % of 0.70 V.
 ===================  ====================================  ======  ======  =====
 Level and run        Power                                 VDD     VSS     Share
 ===================  ====================================  ======  ======  =====
+tile, S48 on T22     21.78 mW, the named instance          0.53%   0.65%   1.0%
+array, S49 on A23    179.5 mW, every tile at 21.61 mW      1.05%   1.10%   1.4%
 tile, S44 on T21     21.72 mW, the named instance          0.50%   0.47%   1.0%
 array, S45 on A22    179.7 mW, every tile at 21.61 mW      1.21%   1.20%   1.4%
 tile, S33 on T17     21.57 mW, the named instance          0.51%   0.61%   1.0%
@@ -231,7 +234,7 @@ array, P2 on A13     178.5 mW, every tile at 21.61 mW      1.08%   1.17%   1.4%
 ===================  ====================================  ======  ======  =====
 
 Both levels stay under their aims. The worst sum at 1.25 times the
-workload power is 1.32% on tile (1,1), VDD, in C9, with the steady
+workload power is 1.51% on tile (3,1), VSS, in C10, with the steady
 window's tile powers and with the reload window's alike
 (``doc/workload.rst`` section 6). The array's worst drop in C5 lies at
 its own cells in the east strip (``clock_leaf_22564`` on VSS,
@@ -260,8 +263,8 @@ inputs in ``tests/cases/ir_sum``.
 The rest of this section is written by ``make doc-ir-table`` from that
 table and the two sign-off reports, and the target stops when the table's
 worst drops are not those of the reports. The table below was written
-with ``DOC_IR_RUN=C9 DOC_IR_TILE_RUN=S44 DOC_IR_ARRAY_RUN=S45`` from the
-outputs of run C9.
+with ``DOC_IR_RUN=C10 DOC_IR_TILE_RUN=S48 DOC_IR_ARRAY_RUN=S49`` from the
+outputs of run C10.
 
 .. include:: power_grid_instances.inc
 

@@ -285,8 +285,9 @@ watchdog                                    20,000 ns
 -----------
 
 The figures below come from the single run of the workload testbench on the
-RTL of commit ``54b40f3``, built with Verilator 5.046 at a core period of
-943 ps, as ``make power-reload`` runs it (run C9). The run takes less than
+RTL of commit ``2d2843c``, built with Verilator 5.046 at a core period of
+943 ps, as ``make power-reload`` runs it (run C10). The RTL of run C9 gave
+the same figures. The run takes less than
 a second.
 
 ==================================  ==================================
@@ -342,7 +343,7 @@ over the window of the workload testbench (``cgra_workload_tb``), between
 its markers ``reload_start_ns`` and ``reload_end_ns``, into
 ``build/power_reload``, and ``make ir-sum-reload`` sums the drop on every
 tile instance with those tile powers. ``make handoff`` collects both
-windows. The tile powers of both windows from run C9 (TT, tile
+windows. The tile powers of both windows from run C10 (TT, tile
 ``6_cts.odb``, in mW) are given below with the IR sum of the worse rail
 at 1.25 times that power.
 
@@ -350,18 +351,18 @@ at 1.25 times that power.
 Tile instance             Steady window   Reload window   IR sum        IR sum
                                                           (steady)      (reload)
 ========================  ==============  ==============  ============  ============
-(1,0), reload target      20.338          20.940          1.261% VSS    1.275% VSS
-(2,1)                     20.471          20.594          1.308% VDD    1.308% VDD
-(1,1)                     20.462          20.592          1.316% VDD    1.316% VDD
-(2,0)                     20.155          20.131          1.147% VSS    1.143% VSS
-(0,1)                     19.587          19.708          1.279% VSS    1.279% VSS
-(3,1)                     19.538          19.661          1.293% VSS    1.293% VSS
-(3,0)                     19.187          19.164          1.274% VDD    1.270% VDD
-(0,0)                     19.185          19.162          1.254% VDD    1.250% VDD
+(1,0), reload target      20.348          20.914          1.487% VSS    1.504% VSS
+(2,1)                     20.445          20.572          1.493% VSS    1.493% VSS
+(1,1)                     20.433          20.568          1.461% VSS    1.461% VSS
+(2,0)                     20.167          20.142          1.373% VSS    1.366% VSS
+(0,1)                     19.526          19.651          1.496% VSS    1.495% VSS
+(3,1)                     19.468          19.595          1.510% VSS    1.510% VSS
+(0,0)                     19.227          19.203          1.284% VDD    1.279% VDD
+(3,0)                     19.208          19.183          1.303% VDD    1.298% VDD
 ========================  ==============  ==============  ============  ============
 
-The reload target draws the most in the reload window, 3.0% more than in
+The reload target draws the most in the reload window, 2.8% more than in
 the steady window, while the other tiles move by less than 0.7%. The IR
 sum takes only the ratios between the tiles' powers, so the worst rail
-stays at 1.316% on tile (1,1).
+stays at 1.510% on tile (3,1), VSS.
 

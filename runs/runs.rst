@@ -82,6 +82,8 @@ C8     both    array       6      --     --        --       --        --     -- 
                 (stopped)
 T21    tile    ECO GDS     6      +5.4   0         +5.8     0         352    8,060     61,156   ``c9_release.rst``
 A22    array   ECO GDS     6      +19.3  0         +2.9     0         0      3,325     16,878   ``c9_release.rst``
+T22    tile    ECO GDS     6      +3.7   0         +6.5     0         705    8,067     61,267   ``c10_release.rst``
+A23    array   ECO GDS     6      +59.7  0         +3.0     0         0      3,417     17,184   ``c10_release.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -237,6 +239,8 @@ Run M1 (``mutant_proofs.rst``) answers the survivors of the tile's mutant
 draw with equivalence proofs and tests of the directed tile bench. Run M2
 (same record) catches the last one, mutant 97, with the reload time that
 section 4.8 of the interface specification now gives.
+Run M3 (same record) renumbers the survivors for the RTL of the
+configuration register and answers them again.
 
 Run C2 (``c2_clean_signoff.rst``) is ``make signoff`` from a clean
 checkout into an empty build folder: 11 of 13 steps passed in 12,507 s,
@@ -320,3 +324,11 @@ runs (S44, S45), and T21's DRC count is the router's markers after its
 ECO route, which sign-off's DRC does not bear out. The tile signs off
 (S44, and S46 under the release bars); the array's clean-run sign-off S45
 fails only on a stale pending row, and S47 passes without it.
+
+Run C10 (``c10_release.rst``) is ``make signoff`` from a clean checkout
+into an empty build folder with the configuration register and the east
+credit reserve in place of the east hold. T22 and A23 give setup and TNS
+at SS and hold at FF from their sign-off runs (S48, S49), and T22's DRC
+count is the router's markers after its ECO route, which sign-off's DRC
+does not bear out. Both levels sign off in the run (S48, S49) and under
+the release bars (S50, S51).

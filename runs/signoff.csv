@@ -4,19 +4,19 @@ array,bench_link_rate_pct,100
 array,bench_mul_busy_pct,100
 array,bench_steady_end_ns,16895.3
 array,bench_steady_start_ns,1807.26
-array,cell_area_um2,3325.22
+array,cell_area_um2,3416.75
 array,core_area_um2,146560
 array,die_area_um2,146872
 array,excepted_endpoints,1200
 array,exceptions,14
-array,hold_slack_ns,0.002935
+array,hold_slack_ns,0.003035
 array,max_delays_ns,0.943
 array,period_ns,0.943
-array,power_mw,179.691
-array,setup_slack_ns,0.019275
+array,power_mw,179.483
+array,setup_slack_ns,0.059682
 array,synth_cells,13516
-array,timed_endpoints,25158
-array,wire_length_um,187180
+array,timed_endpoints,25184
+array,wire_length_um,190567
 array_first_set,bench_cycles,18588
 array_first_set,bench_link_rate_pct,100
 array_first_set,bench_mul_busy_pct,100
@@ -40,18 +40,18 @@ tile,bench_link_rate_pct,100
 tile,bench_mul_busy_pct,100
 tile,bench_steady_end_ns,16895.3
 tile,bench_steady_start_ns,1807.26
-tile,cell_area_um2,8060.41
+tile,cell_area_um2,8066.73
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.005778
+tile,hold_slack_ns,0.006467
 tile,period_ns,0.943
-tile,power_mw,21.715
-tile,setup_slack_ns,0.005389
-tile,synth_cells,53409
-tile,timed_endpoints,33676
-tile,wire_length_um,329995
+tile,power_mw,21.7832
+tile,setup_slack_ns,0.003732
+tile,synth_cells,53302
+tile,timed_endpoints,33848
+tile,wire_length_um,331579
 tile_packet_discard,bench_cycles,18588
 tile_packet_discard,bench_link_rate_pct,100
 tile_packet_discard,bench_mul_busy_pct,100

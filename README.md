@@ -15,17 +15,16 @@ ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
 the epoch and drain controller.
 
 The main branch lays out the RTL with the reload mends of the interface
-specification (sections 4.2, 4.5, 4.6 and 6.2), in run C9: one
-`make signoff` from a clean checkout into an empty build folder. The tile
-gives SIGNOFF PASS (S44, and S46 under the release bars). The array meets
-every check but one in S45, which failed only because `tb/pending` still
-held the row of C7's setup miss. With that row removed, S47 gives
-SIGNOFF PASS with 29 checks under the release bars in the same folder.
-Every own check of C9 passed, the IR sum with the reload window's tile
-powers among them, and `make handoff` wrote the hand-off from the same
-folder (49 files, manifest at commit `affd99d`). C9 is not release 1.2, because its setup at SS on both levels and the
-array's hold at FF stay under release 1.1's (section "Release 1.2
-candidate").
+specification (sections 4.2, 4.5, 4.6 and 6.2), in run C10: one
+`make signoff` from a clean checkout into an empty build folder. Both
+levels give SIGNOFF PASS in that run, the tile with 27 checks (S48) and
+the array with 28 (S49), and under the release bars (S50, S51). Every own
+check of C10 passed, the IR sum with the reload window's tile powers
+among them. C10 is not release 1.2, because the tile's setup at SS and
+the array's hold at FF stay under release 1.1's (section "Release 1.2
+candidate"). One reload case stays open: a set that holds a column-1
+PE's packet before the packet of the column-0 PE that feeds it hangs the
+array (section "Closed and open").
 
 Release 1.1 is commit `93cd241` (run C5, SIGNOFF PASS on both levels and
 every own check passed). It carries the reload faults that the mends
@@ -35,12 +34,12 @@ a PE with a route union of 0 never completes. Release 1.0 (commit
 `35edece`, run C3) stays buildable: check out `35edece` and run
 `make signoff` into an empty build folder.
 
-![Routed tile, run T21](doc/images/tile_routed.png)
+![Routed tile, run T22](doc/images/tile_routed.png)
 
-The routed tile of run T21 (run C9) after its ECO (`make release-images`
-on C9's build folder: `flow/tile/image.tcl` on the ECO's final database,
+The routed tile of run T22 (run C10) after its ECO (`make release-images`
+on C10's build folder: `flow/tile/image.tcl` on the ECO's final database,
 scaled to 360 pixels wide with ImageMagick `convert -resize 360x`). The
-routed array of run A22 is in `doc/images/array_routed.png`
+routed array of run A23 is in `doc/images/array_routed.png`
 (`flow/array/image.py` on its merged GDS, from the same target). The tile
 of run C7 with its 36 spare clusters highlighted in green is in
 `doc/images/tile_spares.png`.
@@ -48,43 +47,42 @@ of run C7 with its 36 spare clusters highlighted in green is in
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run C9, `make signoff` from a clean checkout into an empty build folder
-at eight threads (`runs/c9_release.rst`): tile T21 with sign-off S44
-(commit `54b40f3`) and, under the release bars, S46 (`54cbc39`); array A22
-with sign-off S45 (`54cbc39`) and, under the release bars, S47
-(`6268767`, which changes only `tb/pending`); and the own checks. The
-commits after `fd39e7c`, where the run began, change no input of a flow
-stage. Runs are listed in `runs/runs.rst`, and rows that name an earlier
-run give a figure that C9 does not measure.
+run C10, `make signoff` from a clean checkout into an empty build folder
+at eight threads (`runs/c10_release.rst`): tile T22 with sign-off S48 and,
+under the release bars, S50; array A23 with sign-off S49 and, under the
+release bars, S51; and the own checks. The run began at commit `2d2843c`,
+and its sign-offs ran on the bench of `58754cb`, which changes no input
+of a flow stage. Runs are listed in `runs/runs.rst`, and rows that name an
+earlier run give a figure that C10 does not measure.
 
 | Target                                        | Limit              | Measured                             | Run     | State  |
 |-----------------------------------------------|--------------------|--------------------------------------|---------|--------|
 | Tile placed setup WNS at SS, trial netlist    | -47 ps or better   | -25.1 ps                             | T4      | met    |
 | Array placed setup WNS at SS, trial netlist   | -47 ps or better   | +123.5 ps                            | A2      | met    |
-| Tile placed instances                         | 54,000 (corrected plan) | 61,156 routed, 53,409 synthesized (`INSTR_DEPTH` 6) | T21 | met |
-| Array own instances                           | about 14,000, at most 16,000 | 16,878 (logic 12,910, spares 975) | A22 | over 16,000, in `tb/pending` |
-| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +5.4 ps                              | S44     | met    |
-| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +5.8 ps                              | S44     | met    |
-| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S44     | met    |
-| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.50% VDD, 0.47% VSS (21.72 mW)      | S44     | met    |
-| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +19.3 ps                             | S45     | met    |
-| Array routed hold WNS, sign-off               | 0 ps or better     | +2.9 ps at FF                        | S45     | met    |
-| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 15.1 ps (`core_clk`), 54.1 ps (`stream_clk`) | S45 | met |
-| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S45     | met    |
-| Router markers, tile and array                | 0                  | tile route 0, tile ECO route 352 (sign-off DRC and LVS pass), array 0 | T21, A22 | open at the tile ECO |
+| Tile placed instances                         | 54,000 (corrected plan) | 61,267 routed, 53,302 synthesized (`INSTR_DEPTH` 6) | T22 | met |
+| Array own instances                           | about 14,000, at most 16,000 | 17,184 (logic 12,902, spares 975) | A23 | over 16,000, in `tb/pending` |
+| Tile routed setup WNS at SS, sign-off         | 0 ps or better     | +3.7 ps                              | S48     | met    |
+| Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +6.5 ps                              | S48     | met    |
+| Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S48     | met    |
+| Tile static IR drop at workload power         | 1.0% (tile share)  | 0.53% VDD, 0.65% VSS (21.78 mW)      | S48     | met    |
+| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +59.7 ps                             | S49     | met    |
+| Array routed hold WNS, sign-off               | 0 ps or better     | +3.0 ps at FF                        | S49     | met    |
+| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 41.6 ps (`core_clk`), 37.1 ps (`stream_clk`) | S49 | met |
+| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S49     | met    |
+| Router markers, tile and array                | 0                  | tile route 0, tile ECO route 705 (sign-off DRC and LVS pass), array 0 | T22, A23 | open at the tile ECO |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
-| SLVT share, tile and array                    | 35% at most        | 1.5% and 0.3%                        | C9      | met    |
-| Link rate in the peak workload                | 100%               | 100%                                 | S44, S45 | met   |
-| Multipliers busy in the peak workload         | 100%               | 100% (steady window)                 | S44, S45 | met   |
-| Mutants caught by the design's own bench, all and control | 26 of 30, 14 of 20 | array 28 and 20, tile 26 and 18 | S47, S46 | met |
-| Array static IR drop                          | 1.4% (array share) | 1.21% VDD, 1.20% VSS (179.7 mW)      | S45     | met    |
-| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.32% on tile (1,1), VDD (steady window) | C9   | met    |
-| IR sum with the reload window's tile powers   | 3% per rail        | 1.32% on tile (1,1), VDD; 1.28% on the reloading tile (1,0), VSS | C9 | met |
-| Skew between adjacent tiles' mesh registers   | 100 ps             | 26.9 ps at SS (flat, 20 links)       | C9      | met    |
-| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C9      | met    |
-| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +5.4 ps SS; hold +11.5 ps SS, +2.9 ps FF (`func`), +3.3 ps FF (`shift`) | C9 | met |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | tile PASS, 27 checks (S44); array FAIL on the stale pending row alone (S45), PASS, 29 checks (S47) | S44, S45, S47 | array not from the clean run |
-| Sign-off under the release bars               | SIGNOFF PASS       | tile PASS, 28 checks (S46); array PASS, 29 checks (S47) | S46, S47 | met |
+| SLVT share, tile and array                    | 35% at most        | 1.4% and 0.2%                        | C10     | met    |
+| Link rate in the peak workload                | 100%               | 100%                                 | S48, S49 | met   |
+| Multipliers busy in the peak workload         | 100%               | 100% (steady window)                 | S48, S49 | met   |
+| Mutants caught by the design's own bench, all and control | 26 of 30, 14 of 20 | array 28 and 20 (27 and 20 in S51), tile 27 and 18 | S49, S51, S48 | met |
+| Array static IR drop                          | 1.4% (array share) | 1.05% VDD, 1.10% VSS (179.5 mW)      | S49     | met    |
+| IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.51% on tile (3,1), VSS (steady window) | C10     | met    |
+| IR sum with the reload window's tile powers   | 3% per rail        | 1.51% on tile (3,1), VSS; 1.50% on the reloading tile (1,0), VSS | C10     | met    |
+| Skew between adjacent tiles' mesh registers   | 100 ps             | 46.9 ps at SS (flat, 20 links)       | C10     | met    |
+| Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C10     | met    |
+| Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +3.7 ps SS; hold +22.8 ps SS, +3.0 ps FF (`func`), +4.2 ps FF (`shift`) | C10     | met    |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | tile PASS, 27 checks (S48); array PASS, 28 checks (S49) | S48, S49 | met |
+| Sign-off under the release bars               | SIGNOFF PASS       | tile PASS, 28 checks (S50); array PASS, 29 checks (S51) | S50, S51 | met |
 
 Sign-off's power check, its IR drop and the row "IR sum on every tile
 instance" read the array testbench's steady window, which holds no
@@ -99,46 +97,45 @@ section 4).
 Release 1.2 adds spare cells and a metal-only ECO path to release 1.1
 (`doc/plan.rst` section 8, `doc/integration.rst` section 9), and now the
 reload mends too. It must keep release 1.1's setup and hold and stay
-within 1% of its power. The table gives run C9 against release 1.1 and
-against C7, the run before the mends.
+within 1% of its power. The table gives run C10 against release 1.1 and
+against C9, the run before the configuration register.
 
-| Figure                       | Release 1.1 (C5) | C7 (spares)          | C9 (spares, mends)   | State against 1.1              |
-|------------------------------|------------------|----------------------|----------------------|--------------------------------|
-| Tile setup at SS, sign-off   | +5.9 ps          | +6.5 ps (S37)        | +5.4 ps (S44)        | 0.5 ps under, in `tb/pending`  |
-| Tile hold at FF, sign-off    | +5.2 ps          | +5.0 ps (S37)        | +5.8 ps (S44)        | kept                           |
-| Tile power                   | 21.57 mW         | 21.71 mW             | 21.72 mW (+0.7%)     | kept                           |
-| Tile sign-off                | PASS (S33)       | PASS (S37)           | PASS (S44, S46)      | met                            |
-| Array setup at SS, sign-off  | +45.8 ps         | -9.0 ps (S38)        | +19.3 ps (S45)       | 26.5 ps under, in `tb/pending` |
-| Array hold at FF, sign-off   | +3.1 ps          | +3.2 ps (S38)        | +2.9 ps (S45)        | 0.2 ps under, in `tb/pending`  |
-| Array power                  | 178.7 mW         | 179.7 mW             | 179.7 mW (+0.6%)     | kept                           |
-| Array own cells              | 15,658           | 17,524               | 16,878               | over 16,000, in `tb/pending`   |
-| Array sign-off               | PASS (S34)       | FAIL on slack (S38)  | FAIL on a stale pending row (S45), PASS, 29 checks (S47) | met after the row was removed |
+| Figure                       | Release 1.1 (C5) | C9 (first mends)     | C10 (configuration register) | State against 1.1              |
+|------------------------------|------------------|----------------------|------------------------------|--------------------------------|
+| Tile setup at SS, sign-off   | +5.9 ps          | +5.4 ps (S44)        | +3.7 ps (S48)                | 2.2 ps under, in `tb/pending`  |
+| Tile hold at FF, sign-off    | +5.2 ps          | +5.8 ps (S44)        | +6.5 ps (S48)                | kept                           |
+| Tile power                   | 21.57 mW         | 21.72 mW             | 21.78 mW (+0.99%)            | kept                           |
+| Tile sign-off                | PASS (S33)       | PASS (S44, S46)      | PASS (S48, S50)              | met                            |
+| Array setup at SS, sign-off  | +45.8 ps         | +19.3 ps (S45)       | +59.7 ps (S49)               | kept                           |
+| Array hold at FF, sign-off   | +3.1 ps          | +2.9 ps (S45)        | +3.0 ps (S49)                | 0.1 ps under, in `tb/pending`  |
+| Array power                  | 178.7 mW         | 179.7 mW             | 179.5 mW (+0.4%)             | kept                           |
+| Array own cells              | 15,658           | 16,878               | 17,184                       | over 16,000, in `tb/pending`   |
+| Array sign-off               | PASS (S34)       | PASS (S47)           | PASS (S49, S51)              | met                            |
 
-The array's clock stage inserted 30 hold buffers where C7's inserted 983,
-since its hold repair now keeps the 20 ps setup margin (run A20's change).
-The array's worst setup path now runs from the scan lockup latches in
-front of tile (0,1) to its `scan_in` pins. The latch's falling edge
-arrives through the east delay line and a far leaf, 668 ps after the
-edge, while the tile's clock pin sits on the tap line at 225 ps, so the
-half-cycle path keeps 19.3 ps. The tile's worst path, from the switch's
-through mask to an output register of the crossbar, reads 0.6 ps more
-in the ECO's own extraction than in sign-off, and the ECO repairs setup
-only under 5 ps. Neither fix was tried.
+The tile's worst setup path at SS runs from `g_pe[1].u_pe.port_end_ready`
+through the crossbar's arbitration to the clock gate of PE 3's result
+entry 3. The tile ECO repairs setup only under its 5 ps margin on its own
+extraction, which read +5.7 ps, so it did not touch the path; a larger
+margin was not tried. The array's worst setup path now runs from egress
+lane 0's `head_valid` to the head clock gate of lane 3, and its worst hold
+at FF is the ECO's 3 ps margin. The array's clock stage inserted 587 hold
+buffers where C9's inserted 30, and its own cells rose by 306.
 
 ### Exercises
 
 Each exercise is a control change of one register and five gates, made
 as a metal-only ECO on C7's routed databases with spare cells only
 (`eco/*/README.rst`, `runs/x1_exercises.rst`), at commit `a154e4a`. Their
-patches still apply to the mended RTL, but they were not run on C9.
+patches still apply to the RTL of C10 (`git apply --check`), but they
+were not run on C9 or C10.
 
 | Exercise | Change | Spares used | Nets routed | Sign-off | Gate-level test |
 |----------|--------|-------------|-------------|----------|-----------------|
 | X1, `tile_packet_discard` | `discard` register in the configuration unit | 6 of cluster `r0c1`, 3.3 to 11.7 um | 13, 10 others put back | tile: SIGNOFF PASS (S39, S41); array with the changed tile: SIGNOFF FAIL on C7's setup miss alone (S42), `levels` passes | released fails, changed passes |
 | X2, `array_first_set` | `array_loaded` register in the epoch controller | 6 of clusters `j20` and `h200`, 2.3 to 12.1 um | 16, 383 others put back | SIGNOFF FAIL on C7's setup miss alone (S43); frozen items 0 changes, goals, equivalence and levels pass | released fails, changed passes |
 
-Their array-level sign-offs fail only on C7's setup miss, which C9's
-array does not carry. On C9 they were not run.
+Their array-level sign-offs fail only on C7's setup miss, which C10's
+array does not carry.
 
 ## Test command
 
@@ -156,8 +153,9 @@ as soon as the steps that it needs have passed. The flow keeps its pinned
 step writes its own log in `build/ci/`, and CI fails when a step fails or
 is left out after a failed one. Beside the locked array testbench, both
 sign-off configurations run two extra benches, whose runs count in
-coverage and mutants: `tb/cgra_reload_tb.sv`, 17 directed runs of reloads
-and epoch rules, and `tb/cgra_workload_tb.sv`, the peak workload with a
+coverage and mutants: `tb/cgra_reload_tb.sv`, 23 directed runs of reloads
+and epoch rules (22 in run C10's sign-offs; `held_after_commit` was added
+after them and catches the array draw's survivor 1), and `tb/cgra_workload_tb.sv`, the peak workload with a
 whole reload in its window. `make model` runs the Murphi models and the
 broken-rule variants that they must reject (`make model-faults`) outside
 CI.
@@ -243,29 +241,34 @@ package `rumur`). The ASAP7 platform is read in place from
 ## Closed and open
 
 Closed:
-- Reload faults of the RTL, mended and laid out in run C9. A column-0
-  switch that forwards a header for column 1 holds flits of the new epoch
-  at its east output until the release (interface 4.5), and a header for
-  column 1 waits until the row's column-0 packet is applied (6.2), so a
-  column-1 reload no longer deadlocks behind a column-0 producer of the
-  new epoch. A held PE queues every token of the new epoch until its
-  commit and discards old tokens only on inputs that the old program does
-  not name (4.6). The end token of a PE whose route union is 0 passes its
-  result path, so an expect bit on that PE's result input completes
-  (4.2). The reload bench (`tb/cgra_reload_tb.sv`) holds a run for each
-  case that fails on the RTL before the mends (commit `e171db8`) and
-  passes after them, and the message model takes a column-0 producer of
-  the new epoch (scenarios 4 to 7, `doc/protocol_model.rst`), whose trace
-  is the bench run `model_column1`. `make model` passes (1,504,969 and
+- Reload faults of the RTL, mended and laid out in run C10.
+  Configuration flits for a tile reach its configuration unit through a
+  register beside the west buffer, and a column-0 tile that forwards a
+  header for column 1 keeps one credit of its east output for
+  configuration until the release (interface 4.5). No data flit then
+  stands in front of a packet, and no flit is held at an east output, so
+  a reload target's new-epoch results always leave. A header for column 1
+  waits until the row's column-0 packet is applied (6.2). A held PE
+  queues every token of the new epoch from each header it takes until
+  that packet's commit, however many packets the set holds for it, and
+  discards old tokens only on inputs that the old program does not name
+  (4.6). The end token of a PE whose route union is 0 passes its result
+  path, so an expect bit on that PE's result input completes (4.2). The
+  reload bench (`tb/cgra_reload_tb.sv`) holds a run for each case that
+  fails on the RTL before its mend (commit `e171db8`, and `1899b8e` for
+  `generator_other_row`, `column1_first` and `second_packet_token`) and
+  passes after it. The message model takes a column-0 producer of the new
+  epoch and a column-1 packet ahead of a column-0 generator (scenarios 4
+  to 8, `doc/protocol_model.rst`). `make model` passes (1,886,724 and
   256,542 states), and each of the 16 broken-rule variants is caught.
-  Review table rows D1 to D4 (`doc/design_review.rst` 1.4).
+  Review table rows D1 to D6 (`doc/design_review.rst` 1.4).
 - Peak workload with a reload: `tb/cgra_workload_tb.sv` keeps all 20
   links and 31 of 32 PEs busy through a whole reload of PE 3 of tile
   (1,0), whose multiplier is busy in 74.2% of the window. Its tile powers
   (`make power-reload`) and the IR sum with them (`ir-sum-reload`, a step
   of `make signoff`) are in the targets table, and `make handoff` carries
   its figures, activity files and IR table beside the steady window's
-  (run C9's hand-off: 49 files, manifest at commit `affd99d`).
+  (run C10's hand-off: 49 files, manifest at commit `58754cb` with the run's own `runs/signoff.csv`).
 - Interface specification: the lane skew allowed at a PE that joins two
   lanes (section 7), expect bits on a PE's result input (4.2, 7), the
   ingress epoch after reset (6.2), egress lanes live until the
@@ -330,17 +333,20 @@ Closed:
   (`runs/rtl_freeze.rst`).
 - Testbench of twelve sign-off runs, `stale_tag` among them, with a link
   rate of 100% and all 32 multipliers busy in the peak workload
-  (`mul_busy_pct` 100, 18,593 cycles in S44). Mutants on the mended RTL,
+  (`mul_busy_pct` 100, 18,593 cycles in S48). Mutants on the RTL of C10,
   by the design's own bench: the array's draw catches 28 of 30 and 20 of
-  20 in control logic, the tile's 26 of 30 and 18 of 20. The tile's new
-  mutant 17 (the epoch tag wrap at a merging output) is caught by
-  `programs` seed 6, which took the place of seed 2, and by the reload
-  bench's run `epoch_wrap`. Of the tile's six survivors, 6 is proved
-  equivalent with `scan_en` at 0 and 29 with the east input tied as in
-  tile (1,1), and the directed tile bench catches 11, 19, 97 and 98
-  (`make mutant-proofs`, 6 of 6 claims held on commit `54b40f3`;
-  `runs/mutant_proofs.rst`). Mutant 19 sits on the compare of PE 3's
-  own-result input, which no legal program feeds.
+  20 in control logic, the tile's 27 of 30 and 18 of 20 (S49, S48). Of
+  the tile's five survivors, 6 is proved equivalent with `scan_en` at 0,
+  and the directed tile bench catches 11, 20, 96 and 97
+  (`make mutant-proofs`, 5 of 5 claims held on commit `2d2843c`;
+  `runs/mutant_proofs.rst`, run M3). Mutant 20 sits on the compare of
+  PE 3's own-result input, which no legal program feeds. The array's draw
+  leaves survivors 1 and 27 (and 32 under the release bars, S51, which
+  only the reload bench catches). Survivor 1 holds the header pulse of PE
+  1 of tile (1,1) at 1; the reload bench run `held_after_commit`, added
+  after C10's sign-offs, fails on it and passes on the RTL. Survivor 27
+  inverts an end-token term of tile (3,0)'s west output, which the array
+  ties, and has no proof on this RTL.
 - Tile power: sign-off's gate-level figure is the right one. The flow's
   own figure now bounds propagated toggles and stays within 3% of it, and
   both read the workload's steady window between the bench's figures
@@ -364,8 +370,8 @@ Closed:
   pass the release bars (S28, S29), and `make handoff` wrote the hand-off
   from the same folder (35 files, manifest at `35edece`).
 - The tile passed sign-off from a clean checkout in every run so far: T12
-  (C1, S12), T13 (C2, S22), T14 (C3, S26), T17 (C5, S33), T19 (C7, S37)
-  and T21 (C9, S44).
+  (C1, S12), T13 (C2, S22), T14 (C3, S26), T17 (C5, S33), T19 (C7, S37),
+  T21 (C9, S44) and T22 (C10, S48).
 - The array's lvs wells finding (1,752 n-wells in A5, A7 and A8) came from
   the array's taps being another master than the tile's; the tile placed
   alone passes, and with taps of the tile's master the array's lvs passes
@@ -403,12 +409,12 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 923 s from a clean checkout with an
-  empty HOME at commit `ee60678`, 12 of 12 steps passed on an idle
-  machine, with the 17 reload runs and the workload bench in its coverage
-  and mutant runs; 1,600 s at `6268767` beside run C9's own checks, the
-  array's release sign-off and the hand-off. Earlier: 899 s at `98654ff`
-  beside the array exercise's ECO route.
+- CI runs its steps side by side: 1,941 s from a clean checkout with an
+  empty HOME at commit `58754cb`, 12 of 12 steps passed beside run C10's
+  tile ECO, with the 22 reload runs and the workload bench in its
+  coverage and mutant runs. The commits after it change documents, the
+  message model and `tb/pending`, none of which CI reads. Earlier: 923 s
+  at `ee60678` on an idle machine.
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
   leave under the margin get delay cells, and only the nets that they cut
   are routed, the swaps being applied as master swaps that keep every
@@ -433,25 +439,33 @@ Closed:
   (the lock allows any row there); `signoff/pending` is gone.
 
 Open (each release 1.2 miss has a row in `tb/pending`):
-- Release 1.2 is not made (section "Release 1.2 candidate"). On C9 the
-  tile's setup at SS is 0.5 ps under release 1.1's, the array's setup at
-  SS 26.5 ps under and its hold at FF 0.2 ps under, and the array's own
-  cells are 16,878 against 16,000. The exercises X1 and X2 were made on
-  C7 and not on C9.
-- The tile's ECO route on C9 ended with 352 router markers, 142 of them
-  shorts on the nets of the ECO's new buffers. The one site looked at in
-  the GDS shows no short, and sign-off's DRC and LVS pass; the rest were
-  not traced.
-- The array's make signoff step failed in C9 (S45) only on a pending row
-  that the run had made stale, so the array's SIGNOFF PASS comes from S47
-  in the same folder, not from the clean run itself.
+- A set that holds the packet of a column-1 PE before the packet of the
+  column-0 PE whose new-epoch results it takes hangs the array
+  (interface 4.8, review row D7): the held column-1 PE takes those
+  results only into its queues, so the column-0 PE never drains.
+  `make reload-order` runs `column1_then_column0`, which fails on seeds
+  1, 2 and 7 and is kept outside the sign-off runs (row `reload-order`
+  in `tb/pending`), and the message model shows the same hang with tile
+  1's packet first in scenario 7 (`make model-faults`, entry
+  `column1_first`). By the same reasoning a producer that feeds a held
+  consumer in another row can stop a set; no run covers that. No mend
+  was tried.
+- Release 1.2 is not made (section "Release 1.2 candidate"). On C10 the
+  tile's setup at SS is 2.2 ps under release 1.1's and the array's hold
+  at FF 0.1 ps under, and the array's own cells are 17,184 against
+  16,000. The exercises X1 and X2 were made on C7 and not on C9 or C10.
+- The tile's ECO route on C10 ended with 705 router markers, 329 of them
+  shorts, most on the nets of the ECO's new buffers. Sign-off's DRC and
+  LVS pass; the markers were not traced in the GDS (on C9, with 352
+  markers, the one site looked at showed no short).
 - Sign-off's power and IR drop at both levels, and `check-ir-sum`, rest
   on the steady window of the array testbench, which holds no reload,
   because sign-off's power check reads only runs of that locked
   testbench. The reload window enters the IR sum through the own check
   `ir-sum-reload` alone.
-- The array's own cells are 2,878 over the plan's 14,000 on C9 (975
-  spares among them), by the clock tree and the electrical repair.
+- The array's own cells are 3,184 over the plan's 14,000 on C10 (975
+  spares among them), by the clock tree, the electrical repair and 637
+  hold buffers.
 - The tile's timing ECO in release 1.1 let the router rewire 2 nets that
   it did not cut (113 nets without a wire against 111); that stage still
   has no restore. The metal-only ECO stage of both levels puts back every
