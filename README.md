@@ -158,7 +158,8 @@ and epoch rules (22 in run C10's sign-offs; `held_after_commit` was added
 after them and catches the array draw's survivor 1), and `tb/cgra_workload_tb.sv`, the peak workload with a
 whole reload in its window. `make model` runs the Murphi models and the
 broken-rule variants that they must reject (`make model-faults`) outside
-CI.
+CI. `make reload-order` runs the reload bench on the open packet-order
+hang (review row D7), and fails until that is mended.
 
 `make signoff` builds both levels to GDS, the tile's timing ECO and the
 array's hold ECO included, runs `signoff run` on `signoff/tile.toml` and
