@@ -410,12 +410,12 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 1,941 s from a clean checkout with an
-  empty HOME at commit `58754cb`, 12 of 12 steps passed beside run C10's
-  tile ECO, with the 22 reload runs and the workload bench in its
-  coverage and mutant runs. The commits after it change documents, the
-  message model and `tb/pending`, none of which CI reads. Earlier: 923 s
-  at `ee60678` on an idle machine.
+- CI runs its steps side by side: 1,760 s from a clean checkout with an
+  empty HOME at commit `f1ef164`, 12 of 12 steps passed beside run C10's
+  release sign-off of the array, with the 23 reload runs and the workload
+  bench in its coverage and mutant runs; 1,941 s at `58754cb` beside the
+  tile ECO. The commits after `f1ef164` change documents, run records and
+  `tb/pending`. Earlier: 923 s at `ee60678` on an idle machine.
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
   leave under the margin get delay cells, and only the nets that they cut
   are routed, the swaps being applied as master swaps that keep every
