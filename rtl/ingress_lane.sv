@@ -243,13 +243,10 @@ module ingress_lane
   assign head_header = head[HEADER_BIT];
   assign head_column = head[HDR_COLUMN_BIT];
 
-  // A header waits while its tile still holds a packet. A header for column
-  // 1 also waits until column 0 has applied its packet, because a held
-  // column-1 target stops taking new-epoch tokens, and a column-0 target
-  // that feeds it could then never empty its result path.
+  // A header waits while its tile still holds a packet
   logic header_wait;
 
-  assign header_wait = tile_busy[head_column] | (head_column & tile_busy[0]);
+  assign header_wait = tile_busy[head_column];
   assign send        = (committed != '0) & (credit != '0) & ~(head_header & header_wait);
 
   always_ff @(posedge core_clk) begin
