@@ -120,19 +120,11 @@ module cgra_pe
   // The switch takes the new union at the commit, in the same cycle as the
   // PE's source epoch. Taken during the slot writes, it would put the PE in
   // source sets with its old epoch, and the merged end token of that epoch
-  // would be absorbed and never sent. Results of tag cur that the old
-  // program left in the result queue keep their outputs in the union until
-  // the end token of cur has left, so that no output closes the epoch ahead
-  // of them, and that end token goes to those outputs too.
-  logic [PORTS-1:0] queued_union;
-  logic             end_leaves;
-
+  // would be absorbed and never sent.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       route_union <= '0;
     end else if (cfg_commit) begin
-      route_union <= program_union | queued_union;
-    end else if (end_leaves) begin
       route_union <= program_union;
     end
   end
@@ -476,11 +468,12 @@ module cgra_pe
   // An end token with a route union of 0 still takes the result path,
   // where the switch pops it at once and counts it in the PE's source epoch
   assign result_push  = (x2_valid && x2_emit) || end_epoch;
-  assign result_entry = end_epoch ? {route_union, 1'b1, cur, 32'd0} : {x2_route, 1'b0, cur, result};
+  assign result_entry = end_epoch ? {program_union, 1'b1, cur, 32'd0} : {x2_route, 1'b0, cur, result};
 
   pe_result_queue #(
-    .DEPTH (RESULT_DEPTH),
-    .WIDTH (RESULT_W)
+    .DEPTH   (RESULT_DEPTH),
+    .WIDTH   (RESULT_W),
+    .ROUTE_W (PORTS)
   ) u_result (
     .core_clk   (core_clk),
     .rst_n      (rst_n),
@@ -488,6 +481,7 @@ module cgra_pe
     .push       (result_push),
     .push_entry (result_entry),
     .pop        (result_pop),
+    .discard    (cfg_commit),
     .valid      (result_valids),
     .entry      (result_entries)
   );
@@ -495,33 +489,27 @@ module cgra_pe
   assign result_valid = result_valids[0];
   assign result_mask  = result_entries[0][42:35];
   assign result_flit  = {result_entries[0][34], 1'b0, result_entries[0][33:0]};
-  assign end_leaves   = result_pop && result_entries[0][34];
 
   // ==========================================================================
   // Status
   // ==========================================================================
 
-  // Results of tag cur in the result queue do not delay the drain. They are
-  // tokens of the new epoch with their own routes, and their consumer can be
-  // a target of the same set that is already held.
+  // Results of tag cur in the result queue do not delay the drain. Their
+  // consumer can be a target of the same set that is already held, and the
+  // commit discards them.
   assign cfg_drained = !active || (cur == cfg_tag && !x1_valid && !x2_valid && !result_tags[cur - 2'd1]);
-
-  logic [RESULT_DEPTH-1:0][PORTS-1:0] result_route;
 
   for (genvar k = 0; k < RESULT_DEPTH; k++) begin : g_result_tag
     logic [1:0] tag;
 
-    assign tag             = result_entries[k][33:32];
-    assign result_tag[k]   = result_valids[k] ? 4'b0001 << tag : 4'b0000;
-    assign result_route[k] = result_valids[k] ? result_entries[k][42:35] : '0;
+    assign tag            = result_entries[k][33:32];
+    assign result_tag[k]  = result_valids[k] ? 4'b0001 << tag : 4'b0000;
   end
 
   always_comb begin
-    result_tags  = '0;
-    queued_union = '0;
+    result_tags = '0;
     for (int k = 0; k < RESULT_DEPTH; k++) begin
-      result_tags  = result_tags | result_tag[k];
-      queued_union = queued_union | result_route[k];
+      result_tags = result_tags | result_tag[k];
     end
   end
 
