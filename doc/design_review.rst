@@ -192,9 +192,9 @@ D1   A column-0 PE runs into epoch n   high      Configuration for a tile skips 
      tag-n flits stand between the               from the first header that a column-0       reload bench runs
      flits of a packet for (r,1) in              tile forwards east until the release, its   ``column1_pe``,
      its west buffer. The held target            east output keeps one credit for            ``column1_two_packets``,
-     fills its queue, a tag-n flit               configuration (interface 4.5). A column-1   ``column1_switch``,
-     waits at the buffer head, and               header waits until the row's column-0       ``column0_no_generator``,
-     the set is never released.                  packet is applied (6.2).                    ``column0_then_column1``,
+     fills its queue, a tag-n flit               configuration (interface 4.5).              ``column1_switch``,
+     waits at the buffer head, and                                                           ``column0_no_generator``,
+     the set is never released.                                                              ``column0_then_column1``,
                                                                                              ``model_column1``
 D2   A token of the new epoch reaches  high      A held PE queues every token of the new     reload bench runs
      a held PE between the write of              epoch until its commit, and discards        ``held_token``,
@@ -224,13 +224,14 @@ D6   A set holds two packets for one   high      Each header that a held PE take
      PE. A new-epoch token that                  the queue rule of 4.6 again, so the slot    ``second_packet_token``
      reaches the PE during the second            writes of every packet queue new-epoch
      packet's slot writes is dropped.            tokens.
-D7   A set holds the packet of a       high      None in this design. A held PE takes        ``make reload-order``
-     column-1 PE that takes the new-             new-epoch tokens only into its queues       (``column1_then_column0``
-     epoch results of a column-0 PE              until the release (interface 4.8), and      fails), row
-     before the packet of that PE.               the ingress's column-1 wait covers only     ``reload-order`` of
-     The column-1 PE is held and                 the set that lists the column-0 packet      ``tb/pending``
-     stops taking them, the column-0             first.
-     PE never empties its result
-     path, and the set is never
-     released.
+D7   A set holds the packet of a PE    high      The drain of a PE target waits for its      reload bench runs
+     or switch on the way of a PE                pipeline and for its end token of epoch     ``consumer_first``,
+     target's new-epoch results                  n-1 to leave the result path, and the       ``consumer_other_row``,
+     before that target's packet (in             write discards results of tag n left there  ``switch_between``,
+     its row, in another row, or a               (interface 4.8). The ingress's column-1     ``column1_then_column0``,
+     switch between). The held                   header wait is removed (6.2).               ``route_moved``,
+     consumer stops taking the                                                               ``ring_reload``,
+     results, the target never                                                               ``ring_held_egress``; Murphi
+     empties its result path, and the                                                        ``cgra_protocol`` scenario 8
+     set is never released.                                                                  and fault ``drain_new``
 ===  ================================  ========  ==========================================  =============================

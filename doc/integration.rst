@@ -360,10 +360,24 @@ X1.
 
 Release 1.1 is commit ``93cd241``, signed off by run C5 (sign-off S33
 and S34, release runs S35 and S36). Release 1.0 is commit ``35edece``
-(run C3). Release 1.2, with the spares of section 9, is not made: its
-run C7 signs off the tile (S37) and misses setup at SS in the array by
-9.0 ps (S38), so the hand-off stays that of release 1.1. The following
-items stay open:
+(run C3). Release 1.2, with the spares of section 9 and the reload mends
+of the interface specification, is not made.
 
-* the array's hold margin at FF is 3.1 ps, at the ECO's 3 ps;
+Run C10 laid out the RTL of commit ``2d2843c`` from a clean checkout. It
+signs off both levels (S48 and S49, and S50 and S51 under the release
+bars), and every own check passes, but the tile's setup at SS (+3.7 ps)
+and the array's hold at FF (+3.0 ps) stay under release 1.1's (+5.9 ps
+and +3.1 ps), and the array has 17,184 cells of its own against 16,000.
+Section 3.2 gives release 1.1's power and drop, and section 7 C10's chain
+lengths.
+
+The RTL of the main branch has since changed the reload drain of a PE
+(interface specification, section 4.8) and removed the ingress's wait of
+a column-1 header for column 0 (section 6.2). That RTL is not laid out,
+so no hand-off of it exists, and the hand-off of C10 is of the RTL before
+the change. The following items stay open:
+
+* the layout and sign-off of the reload drain change;
+* the tile's setup margin at SS and the array's hold margin at FF against
+  release 1.1, and the array's own cell count;
 * the 11 bump sites past the east edge, which the array does not feed.

@@ -343,8 +343,8 @@ configuration flit needs one. The neighbour's west buffer then holds at most
 four data flits, which can wait there for a held PE or switch (4.8), and the
 fifth credit always comes back for the configuration flits of the set, which
 skip those data flits. Data flits and end tokens of every tag still leave
-east while credits last, so the reserve never keeps a reload target's results
-from draining.
+east while credits last, so the reserve never keeps a reload target from
+draining.
 
 4.6 Processing element
 ----------------------
@@ -479,13 +479,14 @@ Step   Action
        does not fire or end an epoch while cur = n, nor at all between its
        first slot write and the commit. For the switch, no flit of tag n
        (data or end token) leaves a neighbour input.
-2      Wait for drain. PE target: the PE is inactive, or cur = n and its pipeline
-       and result path are empty. Switch target: every neighbour input whose
-       through mask is not 0 has E(i) = n. Both: every input i with bit i of the
-       header's expect mask set has E(i) = n.
+2      Wait for drain. PE target: the PE is inactive, or cur = n, its pipeline
+       is empty and its result path holds no token of tag n-1. Switch target:
+       every neighbour input whose through mask is not 0 has E(i) = n. Both:
+       every input i with bit i of the header's expect mask set has E(i) = n.
 3      Write. PE target: the D slots from the payload, cur = n, pc = 0, acc = 0,
-       E(4+p) = n. Tokens in the PE queues are kept. Switch target: the four
-       through masks, and E(i) = n for every neighbour input whose old mask was 0.
+       E(4+p) = n. Tokens in the PE queues are kept, and results in its result
+       path are discarded. Switch target: the four through masks, and E(i) = n
+       for every neighbour input whose old mask was 0.
 4      Pulse ``sideband_reload_done`` for one cycle. The target stays held.
 5      On ``sideband_release`` with ``sideband_epoch`` = n, release the target
        and end the east output's reserve of 4.5.
@@ -499,25 +500,23 @@ ingress has open, because that epoch cannot end for it (a ring of PEs, each
 in the source set of the next, never ends an epoch), and a reload in that
 epoch is then the only way to open the ring without a reset. Such a PE runs
 its old program in epoch n up to the cycle in which the header is taken and
-fires no more from the next cycle on. Its results up to then are ordinary
-tokens of epoch n, which carry tag n, leave by the old routes and are taken
-by their consumers like any other token of the epoch. The drain of step 2
-then waits only for its pipeline and result path. The write sets pc and acc
-to 0, and tokens of tag n that the old program left in the queues are
-operands of the new program. Seen at a consumer, epoch n therefore holds a
-prefix of what the old program gives in a whole epoch, starting from pc 0
-and acc 0, of a length that depends on timing, followed by the results of
-the new program.
-
-A held PE takes tokens of the new epoch only into the room of its queues
-(4.6) until the release. A target that runs into epoch n before its packet
-therefore drains only if its results of epoch n do not wait for another
-target of the set that is already held. The ingress's column-1 wait (6.2)
-keeps this true for a column-0 target that feeds a column-1 target of its
-row when the set holds the column-0 packet first. Where a held target takes
-such results otherwise (the column-1 packet first, or a producer and its
-consumer in different rows), the set can stop, and the array hangs until
-reset.
+fires no more from the next cycle on. Its results up to then carry tag n
+and leave by the old routes in firing order, and those that leave before
+the write are taken by their consumers like any other token of the epoch.
+The drain of step 2 does not wait for them, because a consumer on the way
+can be a target of the same set that is already held, and a held PE takes
+tokens of tag n only into the room of its queues (4.6) while a held switch
+passes none. Those still in the result path at the write are discarded
+there, so that no token of the PE leaves by an old route after its source
+sets have taken the new route union. Each one leaves the result path
+without being sent, one per cycle. A result that some outputs of its mask
+took before the write reaches only those. The write sets pc and acc to 0,
+and tokens of tag n that the old program left in the queues are operands of
+the new program. Seen at a consumer, epoch n therefore holds a prefix of
+what the old program gives in a whole epoch, starting from pc 0 and acc 0,
+of a length that depends on timing, followed by the results of the new
+program. No drain waits for a token of epoch n, so a set completes whatever
+the order of its packets on one lane and across lanes.
 
 A PE packet whose target has already drained when its final flit arrives
 takes a fixed time. With cycle 0 the cycle in which the final flit is on
@@ -658,8 +657,6 @@ The ordering rules of the ingress are given below.
      - Reason
    * - A header for tile (r, c) waits until the tile's previous packet has been applied (``sideband_reload_done``).
      - the tile stores one packet
-   * - A header for tile (r, 1) also waits while a packet sent to tile (r, 0) has not been applied.
-     - a held target takes only as many new-epoch tokens as its queues hold (4.6), so a column-0 target that feeds a column-1 target empties its result path first
    * - Each lane advances on its own.
      - other rows keep running
    * - A data packet that follows a configuration packet waits until every packet of the set is applied, and the controller has released epoch E.

@@ -14,9 +14,11 @@ are checked by two explicit-state Murphi models, verified with Rumur. The
 message model (``model/cgra_protocol.m``) follows flits, end tokens and
 configuration packets through a row of two tiles and checks the reload
 sequence against running traffic, including a generator in column 0 that
-runs ahead into the epoch of an open reload set. The cycle model
-(``model/cgra_switch_cycle.m``) follows one switch cycle by cycle with its
-input buffers, crossbar grant, epoch merge and credit return. Both are
+runs ahead into the epoch of an open reload set and is itself a target of
+that set, with its packet before or after the packet of its consumer in
+column 1. The cycle model (``model/cgra_switch_cycle.m``) follows one
+switch cycle by cycle with its input buffers, crossbar grant, epoch merge
+and credit return. Both are
 written against the interface specification, sections 3.2, 4.2 to 4.8, 6.2,
 6.3 and 7, and both contain the rules that section 6 shows to be needed.
 
@@ -48,38 +50,40 @@ Item                       Setting
 =========================  ===================================================
 ingress lane               feeds the west input of tile 0
 tile 0 west through mask   east output and PE operand port (multicast)
-tile 1 west through mask   PE operand port, or east output in scenario 8
+tile 1 west through mask   PE operand port, or east output in scenario 9
 PE program                 one PASS slot on the west input, result routed east
-PE 0 in scenarios 4 to 8   one slot with no token operand (generator), result
+PE 0 in scenarios 4 to 9   one slot with no token operand (generator), result
                            routed east
-PE 1 in scenario 8         inactive, before and after its reload
+PE 1 in scenario 9         inactive, before and after its reload
+PE result path             one flit
 north inputs               tied, through mask 0
 tile 1 east output         egress, which drains at will
 data words                 0 or 1 per epoch in scenarios 0 to 3, none in
-                           scenarios 4 to 8
-generator results          up to 3 in epoch 1 (4 in scenario 7), up to 1 in
-                           every other epoch
+                           scenarios 4 to 9
+generator results          up to 3 in epoch 1 (4 in scenarios 7 and 8), up
+                           to 1 in every other epoch
 PE packet                  header and 2 payload flits
 switch packet              header and 1 payload flit
 =========================  ===================================================
 
 The link into tile 1 therefore carries two producers, the ingress data passed
 through tile 0 and the results of PE 0, merged by the east output of tile 0.
-In scenarios 4 to 8 the west input of tile 0 carries only end tokens and
+In scenarios 4 to 9 the west input of tile 0 carries only end tokens and
 configuration flits, and PE 0 fires on its own whenever no end token is
 pending. It ends each epoch on the lane's end token and goes on in the next,
 so it makes results of the new epoch while a reload set is still open. The
 3 results of epoch 1 are enough to fill the operand queue of PE 1 and stand
-at the head of its west buffer. In scenario 7, where PE 0 is itself a
+at the head of its west buffer. In scenarios 7 and 8, where PE 0 is itself a
 target, a fourth result stays in the result path of PE 0 once the queue and
-the one buffer entry that the east reserve leaves to data are full. In
-scenario 8 the results of PE 0 pass the inactive PE 1 on their way to the
-egress.
+the one buffer entry that the east reserve leaves to data are full, so PE 0
+can reach its drain with a result of the new epoch that its held consumer
+does not take. In scenario 9 the results of PE 0 pass the inactive PE 1 on
+their way to the egress.
 
 The stream scripts are listed below. Dk is epoch k of the lane, and every
 set opens epoch 1 except the second set of scenario 3, which opens epoch 2.
 Each start state runs one of them. Scenarios 2 and 7 send the tile 0 packet
-of the set first, and scenario 8 sends the tile 1 packet first.
+of the set first, and scenarios 8 and 9 send the tile 1 packet first.
 
 ========  ======================================  ============================
 Scenario  Stream                                  Case
@@ -92,8 +96,11 @@ Scenario  Stream                                  Case
 4         D0, set {tile 1 PE}, D1 to D4           generator ahead of the set
 5         D0, set {tile 1 PE, tile 1 PE}, D1..D4  generator, second packet
 6         D0, set {tile 1 switch}, D1 to D4       generator, switch target
-7         D0, set {tile 0 PE, tile 1 PE}, D1..D4  generator is a target
+7         D0, set {tile 0 PE, tile 1 PE}, D1..D4  generator is a target,
+                                                  column 0 first
 8         D0, set {tile 1 PE, tile 0 PE}, D1..D4  generator is a target,
+                                                  column 1 first
+9         D0, set {tile 1 PE, tile 0 PE}, D1..D4  generator is a target,
                                                   column 1 first, its results
                                                   pass tile 1
 ========  ======================================  ============================
@@ -109,6 +116,15 @@ hold, the configuration unit with its store, drain test, write and
 reload-done, and the ingress with the ordering rules of section 6.2 and the
 release of section 6.3. Every move is atomic and any enabled move may come
 next, so every order of arrival is explored.
+
+A PE fires only while its pipeline stage and its result path are both
+empty. This is the room rule of section 4.6 for a result path of one flit,
+and it keeps a firing from ever waiting in the pipeline. The drain of a PE
+target waits for cur = n, an empty pipeline stage and no flit of tag n-1 in
+the result path, which holds once the PE's end token of epoch n-1 has left.
+A result of tag n can still be in the result path at the write, which
+discards it and takes it off the count of tokens that the egress must see
+(section 4.8).
 
 A configuration flit of a packet for the tile (a header with column 0, and
 the payload flits that follow it) is written at the west link into a
@@ -135,11 +151,10 @@ inactive PE takes no token, counts as drained and has its cur set to the
 new epoch by the write.
 
 The ingress sends a header only once the target tile has applied its
-previous packet, and a header for tile 1 only once tile 0 has applied the
-packet that it was sent. It sends no data flit or header of epoch E while
-tag E-2 is live, and no end token of epoch E while tag E-1 is live. The cur
-of an active PE counts as live while its end token is pending, and the cur
-of a generator counts always.
+previous packet. It sends no data flit or header of epoch E while tag E-2 is
+live, and no end token of epoch E while tag E-1 is live. The cur of an
+active PE counts as live while its end token is pending, and the cur of a
+generator counts always.
 
 A message that the receiving state does not expect is an error: a flit into
 a full buffer, a configuration flit while the store holds a packet, a payload
@@ -161,10 +176,10 @@ epoch order at every operand port      same, against the PE's epoch and pending
 one epoch per firing                   the operand's epoch equals the PE's
 result tag                             the result takes the PE's epoch
 no old operand on a new program        operand epoch not below the program's
-drain before write                     at the write of an active PE, no old
-                                       flit or old work is anywhere upstream
-                                       of the target, and the target's epoch
-                                       is the new one
+drain before write                     at the write of an active PE, no flit
+                                       or work of an older epoch is in the
+                                       target or anywhere upstream of it,
+                                       and the target's epoch is the new one
 no token lost or duplicated            the egress counts twice the words of
                                        each epoch plus the generator's results,
                                        then exactly one end token
@@ -244,16 +259,16 @@ same liveness property.
 ==========
 
 The runs of the models with every rule in place are given below. They were
-made by ``make model`` with 4 verifier threads, four times, on a machine
-that also ran other jobs. State counts repeat, and run times vary with the
-load of the machine. A whole ``make model`` takes 330 to 369 s, and
-``make model-faults`` 1,077 to 1,141 s.
+made by ``make model`` with 4 verifier threads, twice, on a machine that
+also ran other jobs. State counts repeat, and run times vary with the load
+of the machine. A whole ``make model`` takes about 300 s, and
+``make model-faults`` about 1,200 s.
 
 =================  =========  ===========  ============  ======
 Model              States     Rules fired  Time          Result
 =================  =========  ===========  ============  ======
-cgra_protocol      1,886,724  9,519,665    140 to 154 s  pass
-cgra_switch_cycle  256,542    1,254,736    151 to 182 s  pass
+cgra_protocol      2,708,979  14,092,930   148 to 155 s  pass
+cgra_switch_cycle  256,542    1,254,736    142 to 169 s  pass
 =================  =========  ===========  ============  ======
 
 The state counts of each scenario of the message model on its own are given
@@ -263,31 +278,30 @@ part of every state.
 ========  =======  =====  ======
 Scenario  States   Time   Result
 ========  =======  =====  ======
-0         133,636  6 s    pass
-1         135,506  5 s    pass
-2         138,937  7 s    pass
-3         156,379  7 s    pass
-4         255,751  15 s   pass
-5         316,133  26 s   pass
-6         191,378  9 s    pass
-7         420,472  28 s   pass
-8         138,532  6 s    pass
+0         125,663  5 s    pass
+1         127,533  5 s    pass
+2         168,341  9 s    pass
+3         147,324  6 s    pass
+4         207,237  9 s    pass
+5         260,667  20 s   pass
+6         155,915  9 s    pass
+7         660,945  37 s   pass
+8         739,683  52 s   pass
+9         115,671  6 s    pass
 ========  =======  =====  ======
 
-The search of the message model takes 35 s, and the liveness proof the rest.
-In scenarios 0 to 3 the end-token rule of the ingress (section 6.4) removes
-more than half of the states, since without it those scenarios reach
-1,372,473 states instead of 564,458.
+The search of the message model takes 50 to 59 s, and the liveness proof
+the rest. Scenarios 7 and 8, whose generator is a target, take half of the
+states. In scenarios 0 to 3 the end-token rule of the ingress (section 6.4)
+removes more than half of the states, since without it those scenarios
+reach 1,291,709 states instead of 568,861.
 
 5. Broken rules
 ===============
 
 Each rule switch below removes or moves one rule, and the verifier must then
-report the error listed. COLUMN1_FIRST removes no rule. It sends the tile 1
-packet of scenarios 2 and 7 first, an order that the interface specification
-allows and for which its section 4.8 gives a hang, and the verifier must
-show that hang. ``make model-faults`` runs every row, and the report must
-contain the word that the row's entry in ``mk/model.mk`` names.
+report the error listed. ``make model-faults`` runs every row, and the
+report must contain the word that the row's entry in ``mk/model.mk`` names.
 
 A run stops at its first error. A liveness error is found only after the
 whole search, so its state count repeats. The count of a run that stops on
@@ -297,88 +311,94 @@ ends in a state from which no quiescent state can be reached, and the last
 steps given for it in section 6 follow in every continuation. The traces of
 section 6 come from runs with the start state fixed to one scenario. The two
 rows of the message model that turn INGRESS_END_WAIT off as well run
-scenarios 0 to 3 only (``SCENARIOS`` set to 4), because scenarios 4 to 8 can
-fail first on the live-tag error of section 6.4. The results for the message
-model, from the last run of ``make model-faults``, are given below.
+scenarios 0 to 3 only (``SCENARIOS`` set to 4), because scenarios 4 to 9 can
+fail first on the live-tag error of section 6.4. The second BREAK_DRAIN_NEW
+row runs scenarios 0 to 7 only (``SCENARIOS`` set to 8), so that its hang
+comes from scenario 7, whose set sends the column-0 packet first. The
+results for the message model, from the last run of ``make model-faults``,
+are given below.
 
 ==========================  =====================  =========  =====  ============================
 Switch                      Error reported         States     Time   Counterexample
 ==========================  =====================  =========  =====  ============================
-CONFIG_BYPASS false         liveness violated      1,852,727  145 s  6.5, scenario 6
-EAST_RESERVE false          liveness violated      1,988,726  148 s  6.5, scenario 6
-INGRESS_COLUMN_WAIT false   liveness violated      2,391,158  174 s  6.6, scenario 7
-COLUMN1_FIRST true          liveness violated      2,502,431  193 s  6.6, scenario 7
-INGRESS_END_WAIT false      at most two tags live  127,332    2 s    6.4, scenario 6
-END_TOKEN_WAITS false and   flit leaves an output  107,007    2 s    6.1, scenario 0
+CONFIG_BYPASS false         liveness violated      2,471,020  164 s  6.5, scenario 6
+EAST_RESERVE false          liveness violated      2,971,061  172 s  6.5, scenario 7
+BREAK_DRAIN_NEW             liveness violated      2,708,979  165 s  6.6, scenario 8
+BREAK_DRAIN_NEW and         liveness violated      1,853,625  118 s  6.6, scenario 7
+SCENARIOS 8
+INGRESS_END_WAIT false      at most two tags live  112,943    1 s    6.4, scenario 6
+END_TOKEN_WAITS false and   flit leaves an output  107,058    1 s    6.1, scenario 0
 INGRESS_END_WAIT false      out of epoch order
-LIVE_IDLE_CUR true and      at most two tags live  34,121     0 s    6.2, scenario 3
+LIVE_IDLE_CUR true and      at most two tags live  33,350     0 s    6.2, scenario 3
 INGRESS_END_WAIT false
-BREAK_MERGE                 flit leaves an output  826        0 s    scenario 3, every end token
+BREAK_MERGE                 flit leaves an output  663        0 s    scenario 2, every end token
                             out of epoch order                       is forwarded, so tile 0
                                                                      east sends the west and the
                                                                      PE 0 end tokens of epoch 0
-BREAK_HEADER                configuration flit     167,470    3 s    scenario 1, the second
+BREAK_HEADER                configuration flit     192,522    2 s    scenario 1, the second
                             while a packet is                        header for tile 1 arrives
                             held                                     while the first packet
                                                                      waits for drain
-BREAK_LIVE_TAG              at most two tags live  119,234    2 s    scenario 6, the ingress
+BREAK_LIVE_TAG              at most two tags live  101,428    1 s    scenario 6, the ingress
                                                                      sends the end token of
                                                                      epoch 2 while PE 1 still
                                                                      has its end of epoch 0
                                                                      pending
-BREAK_DRAIN_PIPE            reload before the old  18,724     0 s    scenario 2, PE 0 is
+BREAK_DRAIN_PIPE            reload before the old  21,552     0 s    scenario 2, PE 0 is
                             epoch has drained                        rewritten while its end
                                                                      token of epoch 0 is still
                                                                      in its result path
-BREAK_STORE                 liveness violated      1,507,156  100 s  scenario 1, see below
-BREAK_TIED                  liveness violated      890,776    31 s   scenario 7, the expect mask
+BREAK_STORE                 liveness violated      2,059,616  118 s  scenario 1, see below
+BREAK_TIED                  liveness violated      1,662,504  52 s   scenario 8, the expect mask
                                                                      names a tied north input,
                                                                      so the reload never
                                                                      completes
 ==========================  =====================  =========  =====  ============================
 
 END_TOKEN_WAITS false and LIVE_IDLE_CUR true each pass on their own in the
-message model (1,886,724 states), because the end-token rule of the ingress
+message model (2,708,979 states), because the end-token rule of the ingress
 keeps their cases from arising there.
 
-The scenarios in which the two rules of the reload path fail on their own
-are given below, from runs with the start state fixed to one scenario.
+The scenarios in which the two rules of the reload path and the drain rule
+fail on their own are given below, from runs with the start state fixed to
+one scenario.
 
-========  ===================  ===================
-Scenario  CONFIG_BYPASS false  EAST_RESERVE false
-========  ===================  ===================
-0 to 3    pass                 pass
-4         fail, 255,318        pass, 278,924
-5         fail, 314,292        pass, 349,013
-6         fail, 188,414        fail, 205,137
-7         pass, 419,806        pass, 420,472
-8         pass, 122,643        pass, 165,018
-========  ===================  ===================
+========  ===================  ===================  ===============
+Scenario  CONFIG_BYPASS false  EAST_RESERVE false   BREAK_DRAIN_NEW
+========  ===================  ===================  ===============
+0 to 3    pass                 pass                 pass
+4         fail, 206,213        pass, 227,413        pass, 207,237
+5         fail, 258,213        pass, 290,033        pass, 260,667
+6         fail, 153,204        fail, 167,919        pass, 155,915
+7         fail, 554,079        fail, 705,453        fail, 660,945
+8         fail, 651,269        fail, 862,916        fail, 739,683
+9         pass, 102,200        pass, 138,898        pass, 115,671
+========  ===================  ===================  ===============
 
 The results for the cycle model are given below.
 
 ======================  =========================  ======  ====  ====================
 Switch                  Error reported             States  Time  Counterexample
 ======================  =========================  ======  ====  ====================
-END_TOKEN_WAITS false   flit leaves an output out  938     0 s   6.1
+END_TOKEN_WAITS false   flit leaves an output out  454     0 s   6.1
                         of epoch order
-LANE_HOLDS_SENT false   at most two tags live      3,996   0 s   6.3
+LANE_HOLDS_SENT false   at most two tags live      3,860   1 s   6.3
 BREAK_CREDIT            input credits match        9       0 s   the credit is
                         buffer space                             returned when the
                                                                  flit is written
-BREAK_STALE             flit leaves an output out  19,964  0 s   see below
+BREAK_STALE             flit leaves an output out  18,484  0 s   see below
                         of epoch order
 ======================  =========================  ======  ====  ====================
 
 BREAK_LIVE_TAG removes both ordering rules of the ingress in section 6.2.
 Under the end-token rule alone the data and header rule never blocks a send,
 because the ingress reaches epoch E only through an end token that waited
-until tag E-2 was dead. The message model reaches the same 1,886,724 states
+until tag E-2 was dead. The message model reaches the same 2,708,979 states
 with the data and header rule removed.
 
 BREAK_STORE lets a header wait in the configuration register until the
 target has drained, instead of being stored whole. In the trace (scenario 1,
-121,370 states on its own) the header for tile 1 leaves tile 0 east ahead of
+113,774 states on its own) the header for tile 1 leaves tile 0 east ahead of
 the epoch-0 end token of PE 0, because configuration flits are exempt from
 the epoch rule. It waits in the register of tile 1, the payload flit behind
 it waits on the link, and the merged end token of epoch 0 that PE 1 needs
@@ -486,7 +506,7 @@ reaches it. If the ingress sent the end token of epoch E once tag E-2 was
 dead, the generator could be in epoch E+1 while tokens of E-1 were still on
 their way, and three tags would be live.
 
-The message model's trace (scenario 4, 72,445 states) with the end token
+The message model's trace (scenario 4, 45,728 states) with the end token
 sent under the E-2 rule is as follows. The lane sends the end token of epoch
 0 and the packet for PE 1. PE 0 ends epoch 0 without a result. PE 1 ends
 epoch 0, its reload is written and the set is released while its end token
@@ -517,7 +537,7 @@ header to the release, so that the next configuration flit always finds
 room. Neither is enough alone, as the table of section 5 shows.
 
 The message model's trace without the register (scenario 4, CONFIG_BYPASS
-false, 255,318 states) is as follows.
+false, 207,713 states) is as follows.
 
 1. The lane sends the end token of epoch 0 and the header of the packet for
    PE 1 (tag 1). PE 0 makes one result of epoch 0 and then takes the end
@@ -537,97 +557,90 @@ false, 255,318 states) is as follows.
    payload flit reaches the configuration unit.
 
 With the register, the payload flit passes the waiting result. Without the
-reserve (scenario 6, EAST_RESERVE false, 205,137 states), the target is the
+reserve (scenario 6, EAST_RESERVE false, 167,919 states), the target is the
 switch of tile 1, whose hold keeps every flit of tag 1 at its west input.
 Two results of PE 0 fill the west buffer of tile 1, tile 0 has no credit
 left, and the payload flit of the switch packet never leaves the west
 buffer of tile 0. In scenarios 4 and 5 the 3 results of epoch 1 leave one
-entry of the buffer free, so those scenarios pass without the reserve. A
-generator that runs on fills it in the same way.
+entry of the buffer free, so those scenarios pass without the reserve. The
+fourth result of scenarios 7 and 8 fills that entry, and a generator that
+runs on fills it in the same way.
 
 The reload bench run ``model_column1`` is the first trace on the RTL: a
 one-slot generator in PE 0 of (r,0) shares the east output with a lane that
 carries end tokens alone, and the set for PE 1 of (r,1) follows the first
 end token at once.
 
-6.6 Held column-1 target against the drain of a column-0 target
-----------------------------------------------------------------
+6.6 Result of the new epoch at a PE drain
+-----------------------------------------
 
-The drain of section 4.8 step 2 waits for the target's pipeline and result
-path to empty. A column-0 PE that makes tokens of the new epoch n before its
-header is taken, such as a generator, can hold a result of tag n in its
-pipeline or result path. A held PE takes tokens of the new epoch only into
-the room of its queue. If the results of a column-0 target go to a column-1
-target that is already held, they fill its queue and the west buffer entries
-that the reserve leaves to data. The next one stays in the result path of
-the column-0 target, which then never drains, so its packet is never applied
-and the set is never released.
+A PE that makes tokens of the new epoch n before its header is taken, such
+as a generator, can still hold results of tag n in its result path when the
+reload hold starts. Their consumer can be another target of the same set
+that is already held, and a held PE takes tokens of tag n only into the
+room of its queue (interface specification, section 4.6). The drain of
+section 4.8 step 2 therefore waits for the end token of epoch n-1 to leave
+the result path and not for those results, which the write discards.
+If it also waited for them, the producer would never drain, its packet
+would never be applied and the set would never be released.
 
-The ingress sends a header for column 1 only once the column-0 tile has
-applied its packet (section 6.2). With the column-0 packet first, as in
-scenario 7, the column-0 target has therefore drained before the column-1
-target is held, and it fires no more from its header until the release.
-Scenario 7 hangs without the ingress wait. With the column-1 packet first
-(COLUMN1_FIRST true) it hangs with every rule in place, which is the outcome
-that section 4.8 of the interface specification gives for that order.
+With BREAK_DRAIN_NEW the drain also waits for a result of tag n. Scenarios
+7 and 8, which send the set in its two orders, then each hang on their own,
+and every other scenario passes (section 5). The trace with the column-1
+packet first (scenario 8, 739,683 states) is as follows.
 
-The trace with the column-1 packet first (scenario 7, COLUMN1_FIRST true,
-997,072 states) is as follows.
-
-1. The lane sends the end token of epoch 0 and the header for PE 1 (tag 1),
-   the first packet of the set. PE 0 makes one result of epoch 0 and takes
-   the end token, so its end is pending.
-2. Tile 0 forwards the header east, and its reserve starts. The
+1. The lane sends the end token of epoch 0. PE 0 takes it and ends epoch 0
+   without a result, and the merged end token of epoch 0 leaves tile 0
+   east. PE 0 makes its first result of tag 1.
+2. The lane sends the header for PE 1, the first packet of the set. The
+   result leaves tile 0 east ahead of it, and PE 1 takes the end token of
+   epoch 0, so its end is pending, and then the result.
+3. Tile 0 forwards the header east, and its reserve starts. The
    configuration unit of tile 1 takes the header, so PE 1 is held from
    then on.
-3. The result of epoch 0 passes through PE 1 to the egress. PE 0 ends epoch
-   0, and its end token passes east as the merged end token of epoch 0,
-   which PE 1 takes, so its end is pending.
-4. PE 0 makes two results of tag 1, which fill the operand queue of PE 1,
-   and a third, which leaves tile 0 east with two credits.
-5. PE 0 makes a fourth result of tag 1. Tile 0 has one credit left, which
-   the reserve keeps for configuration, so the result stays in the result
-   path of PE 0.
-6. PE 1 ends epoch 0 and now has cur = 1, so the hold stops it and its
-   queue stays full. The third result waits in the west buffer of tile 1,
-   and the fourth never leaves PE 0. Once the packet for PE 0 arrives, PE
-   0 never drains and the set is never released.
+4. PE 0 makes a second result of tag 1, which fills the operand queue of
+   PE 1, and a third, which leaves tile 0 east with two credits and waits
+   in the west buffer of tile 1.
+5. The lane sends the header for PE 0. PE 0 makes a fourth result before
+   the configuration unit of tile 0 takes the header, and is held with
+   that result in its result path. Tile 0 has one credit left, which the
+   reserve keeps for configuration, so the result cannot leave.
+6. PE 1 ends epoch 0 and now has cur = 1, so the hold stops it with its
+   queue full. The third result never leaves the west buffer of tile 1 and
+   the fourth never leaves PE 0, which never drains.
 
-The trace without the ingress wait (scenario 7, INGRESS_COLUMN_WAIT false,
-886,445 states) is as follows.
+The trace with the column-0 packet first (scenario 7, 660,945 states) is as
+follows.
 
 1. The lane sends the end token of epoch 0 and the header for PE 0 (tag 1).
    PE 0 makes one result of epoch 0 and takes the end token. The result
    passes through PE 1 to the egress, PE 0 ends epoch 0, and the merged end
    token of epoch 0 reaches PE 1, whose end is pending.
 2. PE 0 makes two results of tag 1, which fill the operand queue of PE 1,
-   a third, which stands in its result path, and fires a fourth time.
+   and a third, which leaves tile 0 east and waits in the west buffer of
+   tile 1. It then fires a fourth time.
 3. The configuration unit of tile 0 takes the header, so PE 0 is held with
-   its third result in the result path and its fourth firing in the
-   pipeline. The rest of the packet follows, and the unit waits for PE 0 to
-   drain.
-4. The lane sends the header for PE 1 at once. Tile 0 forwards it east, its
-   reserve starts, and the configuration unit of tile 1 takes it, so PE 1
-   is held.
-5. The third result leaves tile 0 east with two credits and waits in the
-   west buffer of tile 1, while the packet for PE 1 passes it through the
-   configuration register.
-6. The fourth result reaches the result path of PE 0 and stays there, since
-   the reserve keeps the last credit. PE 1 ends epoch 0 and is held with its
-   queue full, so PE 0 never drains.
+   its fourth firing in the pipeline. The rest of the packet follows, and
+   the unit waits for PE 0 to drain.
+4. The lane sends the header for PE 1 at once, because tile 1 holds no
+   packet. Tile 0 forwards it east, its reserve starts, and the
+   configuration unit of tile 1 takes it, so PE 1 is held. The packet for
+   PE 1 passes the third result through the configuration register.
+5. The fourth result reaches the result path of PE 0 and stays there, since
+   the reserve keeps the last credit. PE 1 ends epoch 0 and drains, and its
+   packet is applied, but it is held with its queue full, so PE 0 never
+   drains.
 
-With the ingress wait, the header for PE 1 stays at the ingress until the
-fourth result has left east and the packet for PE 0 is applied. The reload
-bench run ``column0_then_column1`` takes this case on the RTL with a
-generator reloaded in (r,0) ahead of PE 1 of (r,1).
+With the drain rule in place, PE 0 drains in both traces with its fourth
+result in the result path, and its write discards that result. The set is
+released, and PE 1 goes on with the results of tag 1. The reload bench runs
+``column0_then_column1`` and ``column1_then_column0`` take the two orders on
+the RTL, with a generator reloaded in (r,0) and its consumer PE 1 of (r,1)
+in the same set.
 
-Scenario 8 sends the column-1 packet first and passes, because PE 1 takes
-none of the results of PE 0. They pass the held PE 1 to the egress, and
-under the reserve they still leave tile 0 east, so PE 0 drains. Scenario 2,
-whose PE 0 makes no token of the new epoch before the release, passes with
-the column-1 packet first (178,044 states) and without the ingress wait
-(177,398 states). In the model a column-1 packet can therefore come first
-unless the column-0 target makes new-epoch tokens for the column-1 target.
+Scenario 9 passes under either drain rule, because PE 1 is inactive and the
+results of PE 0 pass it to the egress. Scenario 2, whose PE 0 makes no
+token of the new epoch before the release, also passes under either rule.
 
 6.7 Decisions
 -------------
@@ -647,16 +660,13 @@ release                                releases every hold whose tag equals
                                        ``sideband_epoch`` modulo 4, and the
                                        east reserve of that tag
 configuration flits                    not counted as live tags
-column-1 header wait                   only while a packet sent to column 0 is
-                                       not yet applied, so a set without a
-                                       column-0 packet does not wait
 =====================================  =========================================
 
 The target hold starts with the header, as section 4.8 step 1 gives it. With
-the PE hold left out, every scenario still passes (2,195,903 states),
+the PE hold left out, every scenario still passes (3,038,565 states),
 because the model does not check which program made a result of epoch n,
 and without the hold no token waits for its target. Starting the hold at
-the final flit instead passes as well (HOLD_AT_LAST true, 1,886,724
+the final flit instead passes as well (HOLD_AT_LAST true, 2,719,827
 states).
 
 7. Limits
@@ -666,7 +676,7 @@ The models leave out the following, which the testbench must cover.
 
 * Data values, operations and the accumulator. Every PE runs one PASS slot
   with one token operand, or one generator slot in the case of PE 0 in
-  scenarios 4 to 8, so operand pairing by input index, two-operand slots,
+  scenarios 4 to 9, so operand pairing by input index, two-operand slots,
   discarded tokens and multi-slot programs are not modelled.
 * The queue and discard rules of a held PE (section 4.6). The write is one
   move and the reloaded program equals the old one, so the model has no
@@ -674,24 +684,35 @@ The models leave out the following, which the testbench must cover.
   every token for which its queue has room. That a second packet for one
   PE in a set starts the rules again at its header is not checked.
 * A generator that runs on. PE 0 makes at most 3 results in epoch 1 (4 in
-  scenario 7) and 1 in every other epoch, and none after epoch 4. In
-  scenarios 4 to 8 the lane sends no data words, and every set opens epoch
+  scenarios 7 and 8) and 1 in every other epoch, and none after epoch 4. In
+  scenarios 4 to 9 the lane sends no data words, and every set opens epoch
   1.
 * Four PEs per tile, the rows and their north and south links, 5-entry
   buffers and the 10-flit PE payload. Buffers hold 2 flits, so the east
   reserve leaves one entry of the west buffer of tile 1 to data, where the
   RTL leaves four, and a PE packet has 2 payload flits. A column-0 tile
   therefore never holds both a target and a generator that is not a target,
-  and the wait of a column-1 header is checked against one row only. A
-  producer in one row that feeds a held target of another row (interface
-  specification, section 4.8) is not modelled.
-* A set with more than one packet for column 0, and a set that reloads a
-  column-0 switch together with a column-1 tile.
+  and a producer in one row that feeds a held target of another row
+  (interface specification, section 4.8) is not modelled.
+* A result path of more than one flit. The RTL holds four, so a result of
+  tag n can wait there behind the end token of epoch n-1 at the drain,
+  which the model never reaches.
+* The old routes of a PE target across its write (interface
+  specification, section 4.8). Every PE has one route, east, which the new
+  program keeps, so a result that would leave by a route that the new
+  route union no longer holds does not arise, and the discard at the write
+  is checked only against the count of tokens at the egress. Nor is the
+  order of old and new results checked, since the model does not record
+  which program made a result. The reload bench runs ``route_moved`` and
+  ``ring_held_egress`` take these cases on the RTL.
+* A set with more than one packet for column 0, a set without a generator
+  whose column-1 packet comes first, and a set that reloads a column-0
+  switch together with a column-1 tile.
 * More than one data word per lane and epoch.
 * Route changes by reload. Reloaded programs and through masks equal the old
   ones, so a PE that a reload makes active or inactive and headers for
   targets 5 to 7 are not modelled. The only inactive PE is PE 1 of scenario
-  8, and its expect mask is empty.
+  9, and its expect mask is empty.
 * Reset, scan, the AXI4-Stream side and the egress beat packing. The egress
   is a sink that checks order per lane.
 * In the message model, cycle timing and the delay of the live report. The

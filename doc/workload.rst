@@ -153,15 +153,14 @@ target follows from it.
 - A PE target is held from the cycle after its header is taken until the
   release. A held PE does not fire while its cur equals the header's tag n,
   and not at all between its first slot write and the commit. The write
-  waits until cur = n and the pipeline and result path of the PE are empty
-  (section 4.8).
+  waits until cur = n, the pipeline of the PE is empty and its result path
+  holds no token of epoch n-1 (section 4.8).
 - A held PE takes a token only into room in its queue of three (section
   4.6). A flow that feeds the target therefore stops a few cycles after the
   hold begins. If a ring flow fed the target, the whole ring would stop for
   the hold, with all 20 links and all other 31 PEs.
-- The results of the target cannot keep it busy either. Its result path must
-  drain into its queue before the write, so a loop through itself keeps at
-  most three tokens in flight. In the RTL a result comes back to the queue
+- The results of the target cannot keep it busy either. A loop through
+  itself keeps at most three tokens in flight, the room of its queue. In the RTL a result comes back to the queue
   five cycles after its firing (two pipeline stages, the result path, the
   port register and the queue write), so such a loop fires in three cycles
   of five.
@@ -176,9 +175,9 @@ target follows from it.
   carries the ring, so no switch can be reloaded while the ring runs. The
   other PEs of (1,0) are relays, which stay in epoch 0.
 - A column 1 target would have its packet cross the east output of the
-  column 0 tile, which holds flits of the new epoch until the release
-  (section 4.5). With a lane-fed target in column 0 this hold does not
-  arise.
+  column 0 tile, which keeps a credit for configuration from the header to
+  the release (section 4.5). A lane-fed target in column 0 avoids that
+  crossing.
 
 The target is therefore PE 3 of (1,0), fed by lane 1 alone. Its lane words
 come in data packets, and the packet before the reload ends epoch 0, so the

@@ -71,29 +71,29 @@ model-protocol model-switch:
 # report, and the switches to turn. The end-token and idle-cur faults show
 # only with the ingress's end-token wait removed, and those two entries run
 # scenarios 0 to 3 alone, because without that wait the generator scenarios
-# fail first on a third live tag. The column1_first entry breaks no rule
-# but must show the hang of a held column-1 target that takes the results
-# of a column-0 target, which the specification leaves open.
-fault_end_token       := cgra_protocol     order     SCENARIOS=4 INGRESS_END_WAIT=false END_TOKEN_WAITS=false
-fault_idle_cur        := cgra_protocol     tags      SCENARIOS=4 INGRESS_END_WAIT=false LIVE_IDLE_CUR=true
-fault_ingress_end     := cgra_protocol     tags      INGRESS_END_WAIT=false
-fault_merge           := cgra_protocol     order     BREAK_MERGE=true
-fault_header          := cgra_protocol     held      BREAK_HEADER=true
-fault_live_tag        := cgra_protocol     tags      BREAK_LIVE_TAG=true
-fault_drain_pipe      := cgra_protocol     drained   BREAK_DRAIN_PIPE=true
-fault_store           := cgra_protocol     quiescent BREAK_STORE=true
-fault_tied            := cgra_protocol     quiescent BREAK_TIED=true
-fault_config_bypass   := cgra_protocol     quiescent CONFIG_BYPASS=false
-fault_east_reserve    := cgra_protocol     quiescent EAST_RESERVE=false
-fault_column_wait     := cgra_protocol     quiescent INGRESS_COLUMN_WAIT=false
-fault_column1_first   := cgra_protocol     quiescent COLUMN1_FIRST=true
-fault_cycle_end_token := cgra_switch_cycle order     END_TOKEN_WAITS=false
-fault_cycle_lane      := cgra_switch_cycle tags      LANE_HOLDS_SENT=false
-fault_cycle_credit    := cgra_switch_cycle credits   BREAK_CREDIT=true
-fault_cycle_stale     := cgra_switch_cycle order     BREAK_STALE=true
+# fail first on a third live tag. The drain_new_column0 entry runs scenarios
+# 0 to 7, so that its hang comes from the set that sends the column-0 packet
+# first.
+fault_end_token         := cgra_protocol     order     SCENARIOS=4 INGRESS_END_WAIT=false END_TOKEN_WAITS=false
+fault_idle_cur          := cgra_protocol     tags      SCENARIOS=4 INGRESS_END_WAIT=false LIVE_IDLE_CUR=true
+fault_ingress_end       := cgra_protocol     tags      INGRESS_END_WAIT=false
+fault_merge             := cgra_protocol     order     BREAK_MERGE=true
+fault_header            := cgra_protocol     held      BREAK_HEADER=true
+fault_live_tag          := cgra_protocol     tags      BREAK_LIVE_TAG=true
+fault_drain_pipe        := cgra_protocol     drained   BREAK_DRAIN_PIPE=true
+fault_drain_new         := cgra_protocol     quiescent BREAK_DRAIN_NEW=true
+fault_drain_new_column0 := cgra_protocol     quiescent SCENARIOS=8 BREAK_DRAIN_NEW=true
+fault_store             := cgra_protocol     quiescent BREAK_STORE=true
+fault_tied              := cgra_protocol     quiescent BREAK_TIED=true
+fault_config_bypass     := cgra_protocol     quiescent CONFIG_BYPASS=false
+fault_east_reserve      := cgra_protocol     quiescent EAST_RESERVE=false
+fault_cycle_end_token   := cgra_switch_cycle order     END_TOKEN_WAITS=false
+fault_cycle_lane        := cgra_switch_cycle tags      LANE_HOLDS_SENT=false
+fault_cycle_credit      := cgra_switch_cycle credits   BREAK_CREDIT=true
+fault_cycle_stale       := cgra_switch_cycle order     BREAK_STALE=true
 
-MODEL_FAULTS := end_token idle_cur ingress_end merge header live_tag drain_pipe store tied \
-                config_bypass east_reserve column_wait column1_first \
+MODEL_FAULTS := end_token idle_cur ingress_end merge header live_tag drain_pipe \
+                drain_new drain_new_column0 store tied config_bypass east_reserve \
                 cycle_end_token cycle_lane cycle_credit cycle_stale
 
 # Switches of an entry as "NAME VALUE" pairs, and the word it must report

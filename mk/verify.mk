@@ -102,29 +102,3 @@ bench-reload: ## reloads of idle PEs and random reloads under traffic
 	  if ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
 	done; \
 	test $$status -eq 0
-
-# ----------------------------------------------------------------------------
-# Reload order miss
-# ----------------------------------------------------------------------------
-# A column-1 consumer's packet ahead of its column-0 producer's hangs the
-# array (interface 4.8). The run fails on the design and stands in
-# tb/pending, so this target fails until that is mended.
-RELOAD_ORDER_DIR  := $(VERIFY_DIR)/reload_order
-RELOAD_ORDER_RUNS := column1_then_column0,1 column1_then_column0,2 column1_then_column0,7
-
-.PHONY: reload-order
-
-reload-order: ## reload bench runs of the open packet-order hang
-	@mkdir -p $(RELOAD_ORDER_DIR)
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --Mdir $(RELOAD_ORDER_DIR)/obj --top-module cgra_reload_tb -o bench -j 4 -Itb -Irtl \
-	  $(VERIFY_RTL) tb/cgra_model.sv tb/cgra_reload_tb.sv > $(RELOAD_ORDER_DIR)/build.log 2>&1
-	@status=0; \
-	for run in $(RELOAD_ORDER_RUNS); do \
-	  test=$${run%,*}; seed=$${run#*,}; \
-	  log=$(RELOAD_ORDER_DIR)/$${test}_$$seed.log; \
-	  timeout 300 $(RELOAD_ORDER_DIR)/obj/bench +test=$$test +seed=$$seed > $$log 2>&1 || true; \
-	  echo "reload-order: $$test seed $$seed: $$(grep -h -m 1 -E '^BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
-	  if ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
-	done; \
-	test $$status -eq 0

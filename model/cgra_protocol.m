@@ -10,7 +10,7 @@ const
   GENERATOR_WORDS : 4;
   EPOCHS          : 5;
   PE_PAYLOAD      : 2;
-  SCENARIOS       : 9;
+  SCENARIOS       : 10;
   STEPS           : 8;
 
   -- Rule switches
@@ -25,28 +25,24 @@ const
   -- EAST_RESERVE lets data flits and end tokens leave tile 0 east only with
   -- two credits, from a column-1 header until its release, so that the west
   -- buffer of tile 1 always has room for the next configuration flit.
-  -- INGRESS_COLUMN_WAIT holds a column-1 header at the ingress until the
-  -- packet of tile 0 is applied, because a held column-1 target stops taking
-  -- the new-epoch results that a column-0 target must drain. HOLD_AT_LAST
-  -- starts the reload hold at the final flit of the packet instead of the
-  -- header. Every BREAK switch removes one rule to show that the model
-  -- catches it. COLUMN1_FIRST sends the tile 1 packet of scenarios 2 and 7
-  -- first, which hangs scenario 7 because held PE 1 stops taking the results
-  -- that PE 0 must drain.
-  END_TOKEN_WAITS     : true;
-  LIVE_IDLE_CUR       : false;
-  INGRESS_END_WAIT    : true;
-  CONFIG_BYPASS       : true;
-  EAST_RESERVE        : true;
-  INGRESS_COLUMN_WAIT : true;
-  HOLD_AT_LAST        : false;
-  BREAK_MERGE         : false;
-  BREAK_HEADER        : false;
-  BREAK_LIVE_TAG      : false;
-  BREAK_DRAIN_PIPE    : false;
-  BREAK_STORE         : false;
-  BREAK_TIED          : false;
-  COLUMN1_FIRST       : false;
+  -- HOLD_AT_LAST starts the reload hold at the final flit of the packet
+  -- instead of the header. Every BREAK switch removes one rule to show that
+  -- the model catches it. BREAK_DRAIN_NEW makes the drain of a PE wait for a
+  -- result of the new epoch too, which hangs a set whose column-1 target is
+  -- held while it takes the results of a column-0 target.
+  END_TOKEN_WAITS  : true;
+  LIVE_IDLE_CUR    : false;
+  INGRESS_END_WAIT : true;
+  CONFIG_BYPASS    : true;
+  EAST_RESERVE     : true;
+  HOLD_AT_LAST     : false;
+  BREAK_MERGE      : false;
+  BREAK_HEADER     : false;
+  BREAK_LIVE_TAG   : false;
+  BREAK_DRAIN_PIPE : false;
+  BREAK_DRAIN_NEW  : false;
+  BREAK_STORE      : false;
+  BREAK_TIED       : false;
 
   -- Crossbar ports of the model
   IN_WEST   : 0;
@@ -158,14 +154,15 @@ var
 -- Scenario 1: two packets for tile 1, the second behind the first.
 -- Scenario 2: PE reloads of tile 0 and then tile 1.
 -- Scenario 3: two reload sets, PE of tile 0 and then switch of tile 1.
--- Scenarios 4 to 8 run PE 0 as a generator, and the lane sends end tokens
+-- Scenarios 4 to 9 run PE 0 as a generator, and the lane sends end tokens
 -- and configuration only.
 -- Scenario 4: one PE reload of tile 1.
 -- Scenario 5: two packets for tile 1, the second behind the first.
 -- Scenario 6: switch reload of tile 1.
 -- Scenario 7: PE reloads of tile 0 and then tile 1.
--- Scenario 8: PE reloads of tile 1 and then tile 0. PE 1 is inactive, and
--- the results of PE 0 pass tile 1 on their way to the egress.
+-- Scenario 8: PE reloads of tile 1 and then tile 0.
+-- Scenario 9: as scenario 8, but PE 1 is inactive, and the results of PE 0
+-- pass tile 1 on their way to the egress.
 
 function GeneratorScenario(s : Scenario) : boolean;
 begin
@@ -191,7 +188,7 @@ end;
 
 function SetSize(s : Scenario) : 0..2;
 begin
-  if s = 1 | s = 2 | s = 5 | s = 7 | s = 8 then
+  if s = 1 | s = 2 | s = 5 | s >= 7 then
     return 2;
   endif;
   return 1;
@@ -200,12 +197,9 @@ end;
 function PacketColumn(s : Scenario; step : StepIdx; packet : 0..2) : TileIdx;
 begin
   if s = 2 | s = 7 then
-    if COLUMN1_FIRST then
-      return 1 - packet;
-    endif;
     return packet;
   endif;
-  if s = 8 then
+  if s = 8 | s = 9 then
     return 1 - packet;
   endif;
   if s = 3 & step = 1 then
@@ -240,7 +234,7 @@ end;
 -- tile 1 carries two merged producers. Every PE runs one PASS slot on its west
 -- input, and every north input is tied. In the generator scenarios PE 0 runs
 -- one slot with no token operand instead, and its west input brings it only
--- the end tokens that close its epochs. In scenario 8 PE 1 is inactive and
+-- the end tokens that close its epochs. In scenario 9 PE 1 is inactive and
 -- tile 1 sends its west input east.
 
 -- Epochs are held as true counts and the hardware sees them modulo 4, so a
@@ -257,16 +251,16 @@ end;
 
 -- Generator results per epoch
 -- Epoch 1, which the reload set opens, gets three, enough to fill the queue
--- of PE 1 and stand at the head of its west buffer. In scenario 7 it gets a
--- fourth, which stays in the result path of PE 0, a reload target, once
--- the queue and the one buffer entry that the reserve leaves to data are
--- full. Every other epoch gets one, to keep the state count down.
+-- of PE 1 and stand at the head of its west buffer. In scenarios 7 and 8 it
+-- gets a fourth, which stays in the result path of PE 0, a reload target,
+-- once the queue and the one buffer entry that the reserve leaves to data
+-- are full. Every other epoch gets one, to keep the state count down.
 function GeneratorLimit(e : EpochCount) : 0..GENERATOR_WORDS;
 begin
   if e != 1 then
     return 1;
   endif;
-  if scenario = 7 then
+  if scenario = 7 | scenario = 8 then
     return GENERATOR_WORDS;
   endif;
   return GENERATOR_WORDS - 1;
@@ -274,7 +268,7 @@ end;
 
 function Active(t : TileIdx) : boolean;
 begin
-  return !(t = 1 & scenario = 8);
+  return !(t = 1 & scenario = 9);
 end;
 
 function ThroughMask(t : TileIdx; i : InputIdx; o : OutputIdx) : boolean;
@@ -506,7 +500,7 @@ begin
       if p.stage_valid & p.stage < n then
         return true;
       endif;
-      if p.result_valid & (u = t | OldFlit(p.result, n)) then
+      if p.result_valid & OldFlit(p.result, n) then
         return true;
       endif;
       if u < t & p.epoch < n then
@@ -664,9 +658,6 @@ begin
 
   if ingress.flit = 0 then
     if ingress.outstanding[column] & !BREAK_HEADER then
-      return;
-    endif;
-    if INGRESS_COLUMN_WAIT & column = 1 & ingress.outstanding[0] then
       return;
     endif;
     if !IngressMaySend(Tag(ingress.epoch)) then
@@ -896,6 +887,8 @@ end;
 -- Configuration flits and configuration unit
 -- ============================================================================
 
+-- A result of tag n in the result path does not delay the drain. It leaves
+-- later by its own route, and its consumer can be a held target of the set.
 function PeDrained(t : TileIdx; n : EpochCount) : boolean;
 var p : Pe;
 begin
@@ -903,7 +896,12 @@ begin
   if BREAK_DRAIN_PIPE then
     return Tag(p.epoch) = Tag(n);
   endif;
-  return Tag(p.epoch) = Tag(n) & !p.stage_valid & !p.result_valid;
+  if BREAK_DRAIN_NEW & p.result_valid then
+    return false;
+  endif;
+  return Tag(p.epoch) = Tag(n)
+         & !p.stage_valid
+         & !(p.result_valid & Tag(p.result.epoch) = (Tag(n) + 3) % 4);
 end;
 
 procedure TakeConfig(t : TileIdx; x : Flit);
@@ -1040,6 +1038,18 @@ ruleset t : TileIdx do
         assert tile[t].pe.epoch = n "reload of a PE that is not in its new epoch";
         assert !OldWorkFor(t, n) "reload before the old epoch has drained";
       endif;
+
+      -- Results of epoch n left in the result path are discarded
+      if tile[t].pe.result_valid then
+        assert tile[t].pe.result.kind = DATA & tile[t].pe.result.epoch = n "result of another epoch at the write";
+        produced[n] := produced[n] - 1;
+        for o : OutputIdx do
+          tile[t].taken[IN_PE][o] := false;
+        endfor;
+        tile[t].pe.result_valid := false;
+        undefine tile[t].pe.result;
+      endif;
+
       tile[t].pe.epoch := n;
       tile[t].pe.version := n;
       tile[t].source[IN_PE] := n;
@@ -1069,12 +1079,19 @@ begin
   return p.held & Tag(p.hold) = Tag(p.epoch);
 end;
 
+-- A firing needs room in the result path for itself and the firing in
+-- flight, so the pipeline never waits and empties on its own.
+function PeRoom(p : Pe) : boolean;
+begin
+  return !p.stage_valid & !p.result_valid;
+end;
+
 ruleset t : TileIdx do
   rule "pe fire"
     tile[t].pe.count > 0
     & Tag(tile[t].pe.queue[0]) = Tag(tile[t].pe.epoch)
     & !PeHeld(tile[t].pe)
-    & !tile[t].pe.stage_valid
+    & PeRoom(tile[t].pe)
   ==>
   var
     operand : EpochCount;
@@ -1099,7 +1116,7 @@ ruleset t : TileIdx do
     Generator(t)
     & !tile[t].pe.pending
     & !PeHeld(tile[t].pe)
-    & !tile[t].pe.stage_valid
+    & PeRoom(tile[t].pe)
     & tile[t].pe.epoch < EPOCHS
     & produced[tile[t].pe.epoch] < GeneratorLimit(tile[t].pe.epoch)
   ==>

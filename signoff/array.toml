@@ -25,7 +25,9 @@ gds   = "$array_dir/7_final.gds"
 # Reloads of column-1 tiles behind column-0 producers of the new epoch,
 # tokens of both epochs at a held PE, an expect bit on the result input of
 # a PE whose route union is 0, tokens of the next epoch queued at a PE
-# whose result path is full, and the epoch tag wrap at a merging output.
+# whose result path is full, the epoch tag wrap at a merging output, and
+# sets that hold a consumer or a switch before the producer that runs into
+# the new epoch, a moved route and a ring of two targets among them.
 [[extra_bench]]
 top       = "cgra_reload_tb"
 files     = ["tb/cgra_model.sv", "tb/cgra_reload_tb.sv"]
@@ -53,7 +55,14 @@ plusargs  = [
   "+test=column1_first +seed=1",
   "+test=second_packet_token +seed=2",
   "+test=second_packet_token +seed=5",
-  "+test=held_after_commit +seed=1"
+  "+test=held_after_commit +seed=1",
+  "+test=column1_then_column0 +seed=1",
+  "+test=consumer_first +seed=1",
+  "+test=consumer_other_row +seed=2",
+  "+test=switch_between +seed=3",
+  "+test=route_moved +seed=1",
+  "+test=ring_reload +seed=1",
+  "+test=ring_held_egress +seed=2"
 ]
 
 # Peak workload whose window holds a whole reload of one PE

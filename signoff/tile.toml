@@ -59,7 +59,14 @@ plusargs  = [
   "+test=column1_first +seed=1",
   "+test=second_packet_token +seed=2",
   "+test=second_packet_token +seed=5",
-  "+test=held_after_commit +seed=1"
+  "+test=held_after_commit +seed=1",
+  "+test=column1_then_column0 +seed=1",
+  "+test=consumer_first +seed=1",
+  "+test=consumer_other_row +seed=2",
+  "+test=switch_between +seed=3",
+  "+test=route_moved +seed=1",
+  "+test=ring_reload +seed=1",
+  "+test=ring_held_egress +seed=2"
 ]
 
 [[extra_bench]]

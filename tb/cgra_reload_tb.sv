@@ -1823,7 +1823,8 @@ module cgra_reload_tb;
              split, made.size() - split);
   endfunction
 
-  task automatic check_generator_epochs(string what, logic [31:0] older [$]);
+  // Lane row words are expected beside the generator unless own_words is 0
+  task automatic check_generator_epochs(string what, logic [31:0] older [$], bit own_words = 1'b1);
     logic [31:0] words [$];
     string       label;
     for (int e = 0; e < 3; e++) begin
@@ -1831,8 +1832,8 @@ module cgra_reload_tb;
       if (e == 2)
         label = {label, " so far"};
       lane_epoch(what, e, e < 2, words);
-      check_generator_lane(label, words, e < 2 ? sent[e].words[row] : nothing, e < 2 ? older : renewed,
-                           e == 1 ? renewed : nothing, e < 2);
+      check_generator_lane(label, words, own_words && e < 2 ? sent[e].words[row] : nothing,
+                           e < 2 ? older : renewed, e == 1 ? renewed : nothing, e < 2);
     end
   endtask
 
@@ -2106,6 +2107,397 @@ module cgra_reload_tb;
   endtask
 
   // ==========================================================================
+  // Tests: consumer's packet ahead of its producer's
+  // ==========================================================================
+
+  // The new program of a reloaded generator has fired in the reload epoch
+  // only if that epoch's end token reaches the generator after its result
+  // path has room again. The lane whose end token it is carries this many
+  // words in that epoch, so that its end token comes late.
+  localparam int LATE_END_WORDS = 24;
+
+  // Cycles for which the egress is held back after a set is queued, enough
+  // for the set to be applied and released and the next data to enter
+  localparam int EGRESS_HOLD = 400;
+
+  task automatic wait_lane_words(int lane, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (seen[lane].size() < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (seen[lane].size() < count)
+      fail($sformatf("%s: lane %0d shows %0d of %0d words after %0d cycles", what, lane, seen[lane].size(), count,
+                     limit));
+  endtask
+
+  // One epoch of a lane that carries its own words and a relay PE, which
+  // passes the values of a generator and is reloaded in the same set. The
+  // relay's old program passes the old values from the first one. Its
+  // results still in its result path at its write are discarded, and its
+  // new program passes on from where its operand queue stood, so the old
+  // values may skip once. The generator's new values from acc 0 follow.
+  function automatic void check_relayed_lane(string what, logic [31:0] words [$], logic [31:0] plain [$],
+                                             logic [31:0] older [$], logic [31:0] newer [$]);
+    logic [31:0] made [$];
+    int          taken;
+    int          first;
+    int          longest;
+
+    taken = 0;
+    foreach (words[k])
+      if (taken < plain.size() && words[k] == plain[taken])
+        taken++;
+      else
+        made.push_back(words[k]);
+    if (taken != plain.size())
+      fail($sformatf("%s: %0d of %0d lane words, %08h is missing", what, taken, plain.size(), plain[taken]));
+
+    // First run from value 0, second run from a later value, then new values
+    longest = 0;
+    while (longest < made.size() && longest < older.size() && made[longest] == older[longest])
+      longest++;
+    for (first = longest; first >= 0; first--) begin
+      for (int start = first; start <= older.size(); start++) begin
+        int second;
+        bit match;
+        second = 0;
+        if (start < older.size())
+          while (first + second < made.size() && start + second < older.size() &&
+                 made[first + second] == older[start + second])
+            second++;
+        if (start > first && second == 0)
+          continue;
+        match = first + second < made.size();
+        for (int k = first + second; k < made.size() && match; k++)
+          match = k - first - second < newer.size() && made[k] == newer[k - first - second];
+        if (match) begin
+          $display("%s: %0d lane words, old values 0 to %0d and %0d to %0d, %0d new values", what, taken, first - 1,
+                   start, start + second - 1, made.size() - first - second);
+          return;
+        end
+      end
+    end
+    fail($sformatf("%s: generator words%s are not old values from 0, one later run of them and new values from%s",
+                   what, word_list(made, 0, 12), word_list(newer, 0)));
+  endfunction
+
+  // PE 0 of (row,0) runs its old program in epoch 1 into PE 1 of (row,1),
+  // whose packet leads the set. Held from its header, PE 1 takes the
+  // generator's tokens only into its queue, so they are still in the
+  // generator's result path when the generator's header arrives. The packet
+  // for the idle PE 2 of (row,1) keeps that header back until PE 1 has
+  // been written. PE 0 drops the lane row words, because no slot names
+  // west, so the lane carries generator values alone.
+  task automatic test_consumer_first();
+    bit skip [LANES];
+    bit done;
+    int counts [LANES];
+
+    row = seed % LANES;
+    power_on();
+    generator_config();
+    set_through(row, 1, DIR_WEST, to_pe(1));
+    slow_pass(row, 1, 1, 1, TO_EAST);
+    send_full_config();
+    random_counts(counts);
+    send_counts(counts);
+    wait_lane_ends(row, 1, 2000, "consumer_first: epoch 0");
+    cycles(20);
+
+    // Reload set, consumer first
+    nxt.clear_pe(tile_at(row, 1), 1);
+    set_slot(row, 1, 1, 0, op_token(OP_PASS, DIR_WEST, 16'h5A5A, 1'b1, TO_EAST));
+    queue_reload(row, 1, 1);
+    queue_reload(row, 1, 2);
+    free_generator(row, 0, 0, 16'h0140, TO_EAST, renewed);
+    queue_reload(row, 0, 0);
+    send_reloads();
+    random_counts(counts);
+    counts[row] = LATE_END_WORDS;
+    send_counts(counts);
+    wait_epochs_moving(2, STALL_CYCLES, "consumer_first: epoch 1 after the reload", done);
+    if (!done) begin
+      check_released("consumer_first", (row + 1) % LANES, 1);
+      return;
+    end
+    cycles(200);
+
+    // Lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(2, skip);
+    check_generator_epochs("consumer_first", generated, 1'b0);
+  endtask
+
+  // PE 0 of (row-1,0) generates south, and (row,0) sends its values east
+  // beside the lane row words. The set starts with the packets queued for
+  // row, which hold the consumer on lane row. On lane row-1 the packet for
+  // the idle PE 3 of (row-1,0) keeps the generator's header back until the
+  // consumer has been held for some time.
+  function automatic void north_generator();
+    pass_all();
+    set_through(row - 1, 0, DIR_WEST, TO_EAST | to_pe(0));
+    free_generator(row - 1, 0, 0, 5, TO_SOUTH, generated);
+  endfunction
+
+  task automatic north_generator_epoch0(string what);
+    int counts [LANES];
+    send_full_config();
+    random_counts(counts);
+    send_counts(counts);
+    wait_lane_ends(row, 1, 2000, $sformatf("%s: epoch 0", what));
+    cycles(20);
+  endtask
+
+  task automatic north_generator_reload(string what);
+    bit skip [LANES];
+    bit done;
+    int counts [LANES];
+
+    // Generator packet behind PE 3
+    queue_reload(row - 1, 0, 3);
+    free_generator(row - 1, 0, 0, 16'h0140, TO_SOUTH, renewed);
+    queue_reload(row - 1, 0, 0);
+    send_reloads();
+    random_counts(counts);
+    counts[row - 1] = LATE_END_WORDS;
+    send_counts(counts);
+    wait_epochs_moving(2, STALL_CYCLES, $sformatf("%s: epoch 1 after the reload", what), done);
+    if (!done) begin
+      check_released(what, (row + 1) % LANES, 1);
+      return;
+    end
+    cycles(200);
+
+    // Lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(2, skip);
+    check_generator_epochs(what, generated);
+  endtask
+
+  // PE 1 of (row,0) passes the north tokens east and is the consumer
+  task automatic test_consumer_other_row();
+    row = 1 + seed % (LANES - 1);
+    power_on();
+    north_generator();
+    set_through(row, 0, DIR_NORTH, to_pe(1));
+    nxt.clear_pe(tile_at(row, 0), 1);
+    set_slot(row, 0, 1, 0, op_token(OP_PASS, DIR_NORTH, 16'h0, 1'b1, TO_EAST));
+    north_generator_epoch0("consumer_other_row");
+
+    // Consumer packet on lane row
+    set_slot(row, 0, 1, 0, op_token(OP_PASS, DIR_NORTH, 16'h3C3C, 1'b1, TO_EAST));
+    queue_reload(row, 0, 1);
+    north_generator_reload("consumer_other_row");
+  endtask
+
+  // The switch of (row,0) merges the north tokens into the lane and is the
+  // consumer. Its packet writes the same masks, and under the hold no flit
+  // of epoch 1 leaves its north input.
+  task automatic test_switch_between();
+    row = 1 + seed % (LANES - 1);
+    power_on();
+    north_generator();
+    set_through(row, 0, DIR_NORTH, TO_EAST);
+    north_generator_epoch0("switch_between");
+
+    // Switch and idle PE 2 on lane row
+    queue_reload(row, 0, int'(TARGET_SWITCH));
+    queue_reload(row, 0, 2);
+    north_generator_reload("switch_between");
+  endtask
+
+  // ==========================================================================
+  // Test: generator moved to another output with old results queued
+  // ==========================================================================
+
+  // PE 0 of (row,0) generates east beside the lane row words into PE 1 of
+  // (row,1), which passes one token every D cycles. The set holds PE 1
+  // first, and the generator's new program sends south instead, where
+  // (row+1,0) now passes north east onto lane row+1. Old results that wait
+  // in the generator's result path when it is written are discarded, and no
+  // token of the generator may leave east after that, so lane row must carry
+  // every old result before its end token of epoch 1. Lane row has one word
+  // in epoch 1, and the egress is held back from the set until well after
+  // its release, so the lane's end token of epoch 1 reaches the east output
+  // of (row,0) while a result sent east before the write could still wait
+  // there and compete with it for credits.
+  task automatic test_route_moved();
+    logic [31:0] words [$];
+    bit          ended;
+    bit          skip [LANES];
+    bit          done;
+    int          counts [LANES];
+    int          below;
+    string       label;
+
+    row = seed % (LANES - 1);
+    below = row + 1;
+    power_on();
+    pass_all();
+    set_through(row, 0, DIR_WEST, TO_EAST | to_pe(0));
+    free_generator(row, 0, 0, 5, TO_EAST, generated);
+    set_through(row, 1, DIR_WEST, to_pe(1));
+    slow_pass(row, 1, 1, INSTR_DEPTH, TO_EAST);
+    send_full_config();
+    random_counts(counts);
+    send_counts(counts);
+    wait_epochs(1, 2000, "route_moved: epoch 0");
+    cycles(20);
+
+    // Reload set, generator moved south
+    egress_stall = 1'b1;
+    queue_reload(row, 1, 1);
+    queue_reload(row, 1, 2);
+    free_generator(row, 0, 0, 16'h0140, TO_SOUTH, renewed);
+    queue_reload(row, 0, 0);
+    set_through(below, 0, DIR_NORTH, TO_EAST);
+    queue_reload(below, 0, int'(TARGET_SWITCH));
+    send_reloads();
+    random_counts(counts);
+    counts[row] = 1;
+    send_counts(counts);
+    cycles(EGRESS_HOLD);
+    egress_stall = 1'b0;
+    wait_epochs_moving(2, STALL_CYCLES, "route_moved: epoch 1 after the reload", done);
+    if (!done) begin
+      check_released("route_moved", (row + 2) % LANES, 1);
+      return;
+    end
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row || r == below;
+    check_pass_lanes(2, skip);
+
+    // Lane row, old program only
+    for (int e = 0; e < 2; e++) begin
+      lane_epoch("route_moved", e, 1'b1, words);
+      check_generator_lane($sformatf("route_moved: lane %0d epoch %0d", row, e), words, sent[e].words[row],
+                           generated, nothing, 1'b1);
+    end
+    if (words.size() <= sent[1].words[row].size())
+      fail($sformatf("route_moved: lane %0d epoch 1 has no result of the old program", row));
+    lane_epoch("route_moved", 2, 1'b0, words);
+    if (words.size() != 0)
+      fail($sformatf("route_moved: lane %0d has %0d words after its end token of epoch 1, seen:%s", row,
+                     words.size(), word_list(words, 0)));
+
+    // Lane below, new program
+    check_lane_exact(below, 0, sent[0].words[below]);
+    for (int e = 1; e < 3; e++) begin
+      label = $sformatf("route_moved: lane %0d epoch %0d", below, e);
+      epoch_words(below, e, words, ended);
+      if (e == 1 && !ended)
+        fail($sformatf("%s: no end token", label));
+      if (e == 2 && ended)
+        fail($sformatf("%s: end token of an epoch that the ingress never closed", label));
+      if (e == 2 && words.size() == 0)
+        fail($sformatf("%s: no result of the new program", label));
+      check_generator_lane(label, words, e == 1 ? sent[e].words[below] : nothing, renewed, nothing, e == 1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: ring of two PEs opened in its own epoch
+  // ==========================================================================
+
+  // PE 0 of (row,0) sends free results to PE 1, and PE 1 passes each one
+  // back to PE 0, which drops it because no slot names input 5. Each PE is
+  // in the source set of the other, so the ring never ends epoch 0, and the
+  // set that opens it is sent in that epoch. The packet for PE 1 goes
+  // first, so the generator's results wait for it in the result path when
+  // the generator's header arrives. The new PE 1 no longer sends to PE 0,
+  // and lane row carries a prefix of the old values followed by the new
+  // ones, all from one crossbar input.
+  //
+  // Without held_egress PE 0 sends east itself and PE 1 sends to PE 0 alone
+  // and turns into a sink with route 0. With it, PE 1 passes the values
+  // east and to PE 0 and then east alone, and the egress is held back from
+  // before the set until well after its release, so PE 1 still holds
+  // results for PE 0 in its result path at its write.
+  task automatic ring_test(string what, bit held_egress);
+    logic [31:0] words [$];
+    logic [7:0]  generator_route;
+    bit          skip [LANES];
+    bit          done;
+    int          counts [LANES];
+    string       label;
+
+    row = seed % LANES;
+    generator_route = held_egress ? to_pe(1) : TO_EAST | to_pe(1);
+    power_on();
+    pass_all();
+    set_through(row, 0, DIR_WEST, TO_EAST | to_pe(0));
+    free_generator(row, 0, 0, 5, generator_route, generated);
+    nxt.clear_pe(tile_at(row, 0), 1);
+    set_slot(row, 0, 1, 0, op_token(OP_PASS, NEIGHBORS + 0, 16'h0, 1'b1,
+                                    held_egress ? TO_EAST | to_pe(0) : to_pe(0)));
+    send_full_config();
+    wait_lane_words(row, 8, 2000, $sformatf("%s: ring in epoch 0", what));
+    if (held_egress) begin
+      egress_stall = 1'b1;
+      cycles(200);
+    end
+
+    // Reload set of epoch 0
+    nxt.clear_pe(tile_at(row, 0), 1);
+    if (held_egress)
+      set_slot(row, 0, 1, 0, op_token(OP_PASS, NEIGHBORS + 0, 16'h0, 1'b1, TO_EAST));
+    else
+      set_slot(row, 0, 1, 0, op_token(OP_ADD, NEIGHBORS + 0, 16'h0, 1'b0, 8'h00));
+    queue_reload(row, 0, 1);
+    free_generator(row, 0, 0, 16'h0140, generator_route, renewed);
+    queue_reload(row, 0, 0);
+    send_reloads();
+    random_counts(counts);
+    counts[row] = LATE_END_WORDS;
+    send_counts(counts);
+    random_counts(counts);
+    send_counts(counts);
+    if (held_egress) begin
+      cycles(EGRESS_HOLD);
+      egress_stall = 1'b0;
+    end
+    wait_epochs_moving(2, STALL_CYCLES, $sformatf("%s: epochs 0 and 1 after the reload", what), done);
+    if (!done) begin
+      check_released(what, (row + 1) % LANES, 0);
+      return;
+    end
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(2, skip);
+
+    // Lane row
+    for (int e = 0; e < 3; e++) begin
+      label = $sformatf("%s: lane %0d epoch %0d", what, row, e);
+      if (e == 2)
+        label = {label, " so far"};
+      lane_epoch(what, e, e < 2, words);
+      if (held_egress && e == 0)
+        check_relayed_lane(label, words, sent[e].words[row], generated, renewed);
+      else
+        check_generator_lane(label, words, e < 2 ? sent[e].words[row] : nothing, e == 0 ? generated : renewed,
+                             e == 0 ? renewed : nothing, e < 2);
+    end
+  endtask
+
+  task automatic test_ring_reload();
+    ring_test("ring_reload", 1'b0);
+  endtask
+
+  task automatic test_ring_held_egress();
+    ring_test("ring_held_egress", 1'b1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2137,6 +2529,12 @@ module cgra_reload_tb;
       "column1_then_column0": test_column1_then_column0();
       "second_packet_token":  test_second_packet_token();
       "held_after_commit":    test_held_after_commit();
+      "consumer_first":       test_consumer_first();
+      "consumer_other_row":   test_consumer_other_row();
+      "switch_between":       test_switch_between();
+      "route_moved":          test_route_moved();
+      "ring_reload":          test_ring_reload();
+      "ring_held_egress":     test_ring_held_egress();
       default:                fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d ingress beats, %0d egress beats", beats_taken, beats_seen);

@@ -14,17 +14,23 @@ of the array keeps running. The array top holds 128-bit AXI4-Stream
 ingress and egress on their own 800 MHz clock, the clock-crossing FIFOs and
 the epoch and drain controller.
 
-The main branch lays out the RTL with the reload mends of the interface
-specification (sections 4.2, 4.5, 4.6 and 6.2), in run C10: one
-`make signoff` from a clean checkout into an empty build folder. Both
-levels give SIGNOFF PASS in that run, the tile with 27 checks (S48) and
-the array with 28 (S49), and under the release bars (S50, S51). Every own
+Run C10, one `make signoff` from a clean checkout into an empty build
+folder, laid out the RTL of commit `2d2843c` with the reload mends of the
+interface specification (sections 4.2, 4.5, 4.6 and 6.2). Both levels
+give SIGNOFF PASS in that run, the tile with 27 checks (S48) and the
+array with 28 (S49), and under the release bars (S50, S51). Every own
 check of C10 passed, the IR sum with the reload window's tile powers
 among them. C10 is not release 1.2, because the tile's setup at SS and
 the array's hold at FF stay under release 1.1's (section "Release 1.2
-candidate"). One reload case stays open: a set that holds a column-1
-PE's packet before the packet of the column-0 PE that feeds it hangs the
-array (section "Closed and open").
+candidate").
+
+The RTL of the main branch has since changed the reload drain of a PE
+(interface 4.8, commit `22fc270`), so that a set completes when it holds
+a consumer or a switch before the PE target whose new-epoch results it
+takes, and the ingress no longer holds a column-1 header for column 0.
+That RTL is not laid out yet: run C12, its `make signoff`, had not
+finished when these figures were written. Every layout figure below is
+C10's, of the RTL before the change (section "Closed and open").
 
 Release 1.1 is commit `93cd241` (run C5, SIGNOFF PASS on both levels and
 every own check passed). It carries the reload faults that the mends
@@ -153,13 +159,12 @@ as soon as the steps that it needs have passed. The flow keeps its pinned
 step writes its own log in `build/ci/`, and CI fails when a step fails or
 is left out after a failed one. Beside the locked array testbench, both
 sign-off configurations run two extra benches, whose runs count in
-coverage and mutants: `tb/cgra_reload_tb.sv`, 23 directed runs of reloads
-and epoch rules (22 in run C10's sign-offs; `held_after_commit` was added
-after them and catches the array draw's survivor 1), and `tb/cgra_workload_tb.sv`, the peak workload with a
+coverage and mutants: `tb/cgra_reload_tb.sv`, 30 directed runs of reloads
+and epoch rules (22 in run C10's sign-offs), and
+`tb/cgra_workload_tb.sv`, the peak workload with a
 whole reload in its window. `make model` runs the Murphi models and the
 broken-rule variants that they must reject (`make model-faults`) outside
-CI. `make reload-order` runs the reload bench on the open packet-order
-hang (review row D7), and fails until that is mended.
+CI.
 
 `make signoff` builds both levels to GDS, the tile's timing ECO and the
 array's hold ECO included, runs `signoff run` on `signoff/tile.toml` and
@@ -248,8 +253,7 @@ Closed:
   header for column 1 keeps one credit of its east output for
   configuration until the release (interface 4.5). No data flit then
   stands in front of a packet, and no flit is held at an east output, so
-  a reload target's new-epoch results always leave. A header for column 1
-  waits until the row's column-0 packet is applied (6.2). A held PE
+  a reload target's new-epoch results always leave. A held PE
   queues every token of the new epoch from each header it takes until
   that packet's commit, however many packets the set holds for it, and
   discards old tokens only on inputs that the old program does not name
@@ -258,11 +262,8 @@ Closed:
   reload bench (`tb/cgra_reload_tb.sv`) holds a run for each case that
   fails on the RTL before its mend (commit `e171db8`, and `1899b8e` for
   `generator_other_row`, `column1_first` and `second_packet_token`) and
-  passes after it. The message model takes a column-0 producer of the new
-  epoch and a column-1 packet ahead of a column-0 generator (scenarios 4
-  to 8, `doc/protocol_model.rst`). `make model` passes (1,886,724 and
-  256,542 states), and each of the 16 broken-rule variants is caught.
-  Review table rows D1 to D6 (`doc/design_review.rst` 1.4).
+  passes after it. Review table rows D1 to D6 (`doc/design_review.rst`
+  1.4).
 - Peak workload with a reload: `tb/cgra_workload_tb.sv` keeps all 20
   links and 31 of 32 PEs busy through a whole reload of PE 3 of tile
   (1,0), whose multiplier is busy in 74.2% of the window. Its tile powers
@@ -326,7 +327,9 @@ Closed:
   both plan reviews and of the closure round settled in the specification
   and the flow.
 - Murphi models of the message protocol and of the switch cycle, both
-  passing under five minutes, each seen to fail on twelve broken rules.
+  passing under five minutes (`make model`: 2,708,979 and 256,542
+  states), and each of the 17 broken-rule variants of
+  `make model-faults` caught (`doc/protocol_model.rst`).
 - Full RTL of both levels, frozen at commit `00af862`, with two changes
   after the freeze: for the directed bench run `stale_tag`, in which a PE
   under load reported its old tag as live, and for S6's setup miss, by
@@ -440,17 +443,23 @@ Closed:
   (the lock allows any row there); `signoff/pending` is gone.
 
 Open (each release 1.2 miss has a row in `tb/pending`):
-- A set that holds the packet of a column-1 PE before the packet of the
-  column-0 PE whose new-epoch results it takes hangs the array
-  (interface 4.8, review row D7): the held column-1 PE takes those
-  results only into its queues, so the column-0 PE never drains.
-  `make reload-order` runs `column1_then_column0`, which fails on seeds
-  1, 2 and 7 and is kept outside the sign-off runs (row `reload-order`
-  in `tb/pending`), and the message model shows the same hang with tile
-  1's packet first in scenario 7 (`make model-faults`, entry
-  `column1_first`). By the same reasoning a producer that feeds a held
-  consumer in another row can stop a set; no run covers that. No mend
-  was tried.
+- The reload drain mend of review row D7 is in the RTL and the bench
+  but not laid out (row `reload-drain-layout` in `tb/pending`). A PE
+  target drains once its pipeline is empty and its end token of epoch
+  n-1 has left, and the write discards its results of tag n still in the
+  result path (interface 4.8), so a set that holds a consumer or a switch
+  before such a target completes. The ingress's column-1 header wait is
+  gone (6.2). Seven reload bench runs, in both sign-off configurations,
+  hang on the RTL before the mend (commit `1ff5ba4`) and pass after it:
+  `consumer_first`, `consumer_other_row`, `switch_between`,
+  `column1_then_column0`, `route_moved`, `ring_reload` and
+  `ring_held_egress` (the last also hangs on a first version of the mend
+  that kept old routes in the route union, commit `fb25be4`). The message
+  model runs the column-1 packet first as scenario 8, and its fault
+  entries `drain_new` and `drain_new_column0` hang under the old drain
+  rule. Run C12, `make signoff` of commit `22fc270` from a clean checkout
+  into an empty folder, was started and had not finished; C10's layout
+  and sign-off stand for the RTL before the mend.
 - Release 1.2 is not made (section "Release 1.2 candidate"). On C10 the
   tile's setup at SS is 2.2 ps under release 1.1's and the array's hold
   at FF 0.1 ps under, and the array's own cells are 17,184 against
