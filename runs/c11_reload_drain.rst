@@ -63,15 +63,68 @@ passes on this RTL, the seven above among them, and the message model
 passes with the discard and the column-1 packet first (scenario 8).
 
 Run C12 is ``make signoff`` of ``22fc270`` from a clean checkout into an
-empty build folder at eight threads.
+empty build folder at eight threads. Before the tile's sign-off step had
+read its bench runs, commit ``f6f08e4`` added the seven runs above to both
+sign-off configurations. The step was stopped after 517 s, the clone was
+brought to ``f6f08e4``, which changes no input of a flow stage, and the
+tile's sign-off was run again by hand in the same folder (S52). The
+array's steps read the configuration of ``f6f08e4``.
 
 4. Runs
 =======
 
-The figures of the stages reached are given below.
+The steps and sign-offs reached when this record was written are given
+below.
+
+=================  =======  =======  =================================================
+Step               State    Seconds  Note
+=================  =======  =======  =================================================
+``tile-final``     passed   4,261    T24, 0 router markers, setup -9.6 ps at SS
+``tile-eco``       passed   1,688    23 cells added, 7 resized, 57 nets routed, 0 markers
+``signoff-tile``   stopped  517      read the bench runs of ``22fc270``
+S52, by hand       passed   2,656    SIGNOFF PASS, 27 checks
+``array-final``    running
+=================  =======  =======  =================================================
+
+The tile's sign-off S52 ends as follows.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 779 s
+   PASS  mutants      2 of 2 items passed, 2599 s
+   SIGNOFF PASS tile: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+
+Its figures against those of C10's tile are given below.
+
+=============================  ===============  ===============
+Figure                         C10, T22 (S48)   C12, T24 (S52)
+=============================  ===============  ===============
+setup at SS                    +3.7 ps          +6.0 ps
+hold at FF                     +6.5 ps          +6.4 ps
+power at the workload, TT      21.78 mW         21.80 mW
+drop, VDD and VSS              0.53%, 0.65%     0.55%, 0.70%
+placed cells                   61,267           61,280
+ECO cells added                88               23
+router markers after the ECO   705              0
+mutants, all and control       27/30, 18/20     27/30, 18/20
+=============================  ===============  ===============
+
+The survivors of the tile's draw are the same five as in C10 (6, 11, 20,
+96 and 97), so the survivor table holds. T24's worst setup path at SS
+runs from a slot of the east input buffer to the north output register.
+
+The figures of run C11's tile, which was stopped, are given below.
 
 =====  ==========  ===========  ======  =======  ========  =======  ======  =================
 Run    Commit      Stage        Time    Setup    Hold      Markers  Cells   State
 =====  ==========  ===========  ======  =======  ========  =======  ======  =================
 T23    fb25be4     tile route   5,876   +0.2     +28.1 SS  0        61,606  stopped in the ECO
 =====  ==========  ===========  ======  =======  ========  =======  ======  =================
+
+5. Not run
+==========
+
+The array's flow, its sign-off, the own checks, the reload-window powers
+and the hand-off of C12 had not ended when this record was written, so
+the README and the integration notes still give C10's figures for them.
+The release runs under the release bars were not started.

@@ -84,6 +84,8 @@ T21    tile    ECO GDS     6      +5.4   0         +5.8     0         352    8,0
 A22    array   ECO GDS     6      +19.3  0         +2.9     0         0      3,325     16,878   ``c9_release.rst``
 T22    tile    ECO GDS     6      +3.7   0         +6.5     0         705    8,067     61,267   ``c10_release.rst``
 A23    array   ECO GDS     6      +59.7  0         +3.0     0         0      3,417     17,184   ``c10_release.rst``
+T23    tile    route       6      +0.2   0         +28.1    0         0      8,090     61,606   ``c11_reload_drain.rst``
+T24    tile    ECO GDS     6      +6.0   0         +6.4     0         0      8,063     61,280   ``c11_reload_drain.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -332,3 +334,10 @@ at SS and hold at FF from their sign-off runs (S48, S49), and T22's DRC
 count is the router's markers after its ECO route, which sign-off's DRC
 does not bear out. Both levels sign off in the run (S48, S49) and under
 the release bars (S50, S51).
+
+Runs C11 and C12 (``c11_reload_drain.rst``) are ``make signoff`` of the
+two changes to the reload drain, from clean checkouts into empty build
+folders. C11 was stopped in the tile's ECO stage once a reload bench run
+hung on its RTL, and T23 gives its flow's figures at SS. T24 gives setup
+and TNS at SS and hold at FF from its sign-off run (S52). C12's array had
+not finished when the record was written.

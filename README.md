@@ -28,9 +28,11 @@ The RTL of the main branch has since changed the reload drain of a PE
 (interface 4.8, commit `22fc270`), so that a set completes when it holds
 a consumer or a switch before the PE target whose new-epoch results it
 takes, and the ingress no longer holds a column-1 header for column 0.
-That RTL is not laid out yet: run C12, its `make signoff`, had not
-finished when these figures were written. Every layout figure below is
-C10's, of the RTL before the change (section "Closed and open").
+Run C12, `make signoff` of that RTL, had signed off the tile (S52:
+setup +6.0 ps at SS, hold +6.4 ps at FF, 21.80 mW,
+`runs/c11_reload_drain.rst`) but not yet the array when these figures
+were written. Every other layout figure below is C10's, of the RTL before
+the change (section "Closed and open").
 
 Release 1.1 is commit `93cd241` (run C5, SIGNOFF PASS on both levels and
 every own check passed). It carries the reload faults that the mends
@@ -413,12 +415,12 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 1,760 s from a clean checkout with an
-  empty HOME at commit `f1ef164`, 12 of 12 steps passed beside run C10's
-  release sign-off of the array, with the 23 reload runs and the workload
-  bench in its coverage and mutant runs; 1,941 s at `58754cb` beside the
-  tile ECO. The commits after `f1ef164` change documents, run records and
-  `tb/pending`. Earlier: 923 s at `ee60678` on an idle machine.
+- CI runs its steps side by side: 3,035 s from a clean checkout with an
+  empty HOME at commit `f6f08e4`, 12 of 12 steps passed beside run C12's
+  array flow and tile sign-off, with the 30 reload runs and the workload
+  bench in its coverage and mutant runs. Earlier: 1,760 s at `f1ef164`
+  beside run C10's release sign-off of the array, and 923 s at `ee60678`
+  on an idle machine.
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
   leave under the margin get delay cells, and only the nets that they cut
   are routed, the swaps being applied as master swaps that keep every
@@ -458,8 +460,9 @@ Open (each release 1.2 miss has a row in `tb/pending`):
   model runs the column-1 packet first as scenario 8, and its fault
   entries `drain_new` and `drain_new_column0` hang under the old drain
   rule. Run C12, `make signoff` of commit `22fc270` from a clean checkout
-  into an empty folder, was started and had not finished; C10's layout
-  and sign-off stand for the RTL before the mend.
+  into an empty folder, signed off the tile (S52, SIGNOFF PASS with 27
+  checks, the seven runs among its bench runs) and had not finished the
+  array; C10's layout and sign-off stand for the RTL before the mend.
 - Release 1.2 is not made (section "Release 1.2 candidate"). On C10 the
   tile's setup at SS is 2.2 ps under release 1.1's and the array's hold
   at FF 0.1 ps under, and the array's own cells are 17,184 against
