@@ -83,7 +83,10 @@ Step               State    Seconds  Note
 ``tile-eco``       passed   1,688    23 cells added, 7 resized, 57 nets routed, 0 markers
 ``signoff-tile``   stopped  517      read the bench runs of ``22fc270``
 S52, by hand       passed   2,656    SIGNOFF PASS, 27 checks
-``array-final``    running
+``array-final``    passed   4,074    A24, 0 router markers, ECO setup -10.7 ps at SS
+``signoff-array``  failed   2,347    S53, SIGNOFF FAIL on setup at SS alone
+``check-slvt``     passed   7
+``check-channels`` passed   37
 =================  =======  =======  =================================================
 
 The tile's sign-off S52 ends as follows.
@@ -121,10 +124,34 @@ Run    Commit      Stage        Time    Setup    Hold      Markers  Cells   Stat
 T23    fb25be4     tile route   5,876   +0.2     +28.1 SS  0        61,606  stopped in the ECO
 =====  ==========  ===========  ======  =======  ========  =======  ======  =================
 
-5. Not run
+5. Array (A24, sign-off S53)
+============================
+
+A24 was built on T24's views and routed with 0 router markers. The flow
+read +21.9 ps setup at SS in its route stage report, and its
+ECO, which repairs hold only, read -10.7 ps on its own extraction. Sign-off
+S53 agrees and fails on that alone:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.010738 ns (at least 0), u_ingress.g_lane[3].u_lane.g_entry[4].stored[36]$_DFF_P_/QN
+     to u_ingress.g_lane[3].u_lane.credit[2]$_SDFF_PN1_/D; 2 of 12388 endpoints miss, by 0.0202 ns in all
+   SIGNOFF FAIL array (not signed off): 27 passed; failed: slack
+
+The path runs from the header bit of ingress lane 3's head entry through
+the lane's send decision into its credit count. Every other check of S53
+passes: hold at FF +3.1 ps, port registers 27.7 ps (``core_clk``) and
+24.0 ps (``stream_clk``) from the mean at SS, 179.6 mW, drop 1.04% on VDD
+and 1.02% on VSS, DRC and LVS clean, mutants 29 of 30 and 20 of 20, and
+``levels`` on S52's report.
+
+6. Not run
 ==========
 
-The array's flow, its sign-off, the own checks, the reload-window powers
-and the hand-off of C12 had not ended when this record was written, so
-the README and the integration notes still give C10's figures for them.
-The release runs under the release bars were not started.
+The own checks after the array's sign-off (skew, flat timing, scan, the
+IR sums) were still running when this record was written, and the
+hand-off, the release runs and the tables of the grid datasheet and the
+workload description were not made from C12. The README and the
+integration notes give C10's figures for them. The setup miss of A24 is
+the next work: the array's ECO repairs hold only, and no setup repair on
+the extracted array was tried.

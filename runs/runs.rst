@@ -86,6 +86,7 @@ T22    tile    ECO GDS     6      +3.7   0         +6.5     0         705    8,0
 A23    array   ECO GDS     6      +59.7  0         +3.0     0         0      3,417     17,184   ``c10_release.rst``
 T23    tile    route       6      +0.2   0         +28.1    0         0      8,090     61,606   ``c11_reload_drain.rst``
 T24    tile    ECO GDS     6      +6.0   0         +6.4     0         0      8,063     61,280   ``c11_reload_drain.rst``
+A24    array   ECO GDS     6      -10.7  -0.020    +3.1     0         0      --        --       ``c11_reload_drain.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -339,5 +340,5 @@ Runs C11 and C12 (``c11_reload_drain.rst``) are ``make signoff`` of the
 two changes to the reload drain, from clean checkouts into empty build
 folders. C11 was stopped in the tile's ECO stage once a reload bench run
 hung on its RTL, and T23 gives its flow's figures at SS. T24 gives setup
-and TNS at SS and hold at FF from its sign-off run (S52). C12's array had
-not finished when the record was written.
+and TNS at SS and hold at FF from its sign-off run (S52), and A24 from
+S53, which fails on setup at SS alone.

@@ -28,11 +28,12 @@ The RTL of the main branch has since changed the reload drain of a PE
 (interface 4.8, commit `22fc270`), so that a set completes when it holds
 a consumer or a switch before the PE target whose new-epoch results it
 takes, and the ingress no longer holds a column-1 header for column 0.
-Run C12, `make signoff` of that RTL, had signed off the tile (S52:
-setup +6.0 ps at SS, hold +6.4 ps at FF, 21.80 mW,
-`runs/c11_reload_drain.rst`) but not yet the array when these figures
-were written. Every other layout figure below is C10's, of the RTL before
-the change (section "Closed and open").
+Run C12, `make signoff` of that RTL, signs off the tile (S52: setup
++6.0 ps at SS, hold +6.4 ps at FF, 21.80 mW), but the array's sign-off
+S53 fails on setup at SS alone, -10.7 ps on 2 endpoints of ingress lane
+3's credit count, which the array's hold-only ECO does not repair
+(`runs/c11_reload_drain.rst`). Every other layout figure below is C10's,
+of the RTL before the change (section "Closed and open").
 
 Release 1.1 is commit `93cd241` (run C5, SIGNOFF PASS on both levels and
 every own check passed). It carries the reload faults that the mends
@@ -460,9 +461,13 @@ Open (each release 1.2 miss has a row in `tb/pending`):
   model runs the column-1 packet first as scenario 8, and its fault
   entries `drain_new` and `drain_new_column0` hang under the old drain
   rule. Run C12, `make signoff` of commit `22fc270` from a clean checkout
-  into an empty folder, signed off the tile (S52, SIGNOFF PASS with 27
-  checks, the seven runs among its bench runs) and had not finished the
-  array; C10's layout and sign-off stand for the RTL before the mend.
+  into an empty folder, signs off the tile (S52, SIGNOFF PASS with 27
+  checks, the seven runs among its bench runs). Its array (A24) fails
+  sign-off S53 on setup at SS alone (-10.7 ps, 2 endpoints, from the
+  header bit of ingress lane 3's head entry to its credit count); every
+  other check of S53 passes, hold at FF +3.1 ps among them. The own checks
+  after it, the hand-off and the release runs were not made from C12.
+  C10's layout and sign-off stand for the RTL before the mend.
 - Release 1.2 is not made (section "Release 1.2 candidate"). On C10 the
   tile's setup at SS is 2.2 ps under release 1.1's and the array's hold
   at FF 0.1 ps under, and the array's own cells are 17,184 against
