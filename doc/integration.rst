@@ -373,11 +373,13 @@ lengths.
 
 The RTL of the main branch has since changed the reload drain of a PE
 (interface specification, section 4.8) and removed the ingress's wait of
-a column-1 header for column 0 (section 6.2). That RTL is not laid out,
-so no hand-off of it exists, and the hand-off of C10 is of the RTL before
-the change. The following items stay open:
+a column-1 header for column 0 (section 6.2). Run C12 lays out that RTL.
+Its tile signs off (S52), and its array misses setup at SS by 10.7 ps on
+2 endpoints of ingress lane 3 (S53), so no hand-off of it is made, and
+the hand-off of C10 is of the RTL before the change. The following items
+stay open:
 
-* the layout and sign-off of the reload drain change;
+* the array's setup at SS in run C12;
 * the tile's setup margin at SS and the array's hold margin at FF against
   release 1.1, and the array's own cell count;
 * the 11 bump sites past the east edge, which the array does not feed.
