@@ -515,7 +515,9 @@ and tokens of tag n that the old program left in the queues are operands of
 the new program. Seen at a consumer, epoch n therefore holds a prefix of
 what the old program gives in a whole epoch, starting from pc 0 and acc 0,
 of a length that depends on timing, followed by the results of the new
-program. No drain waits for a token of epoch n, so a set completes whatever
+program. Behind another PE that the same set reloads, a consumer sees the
+same, except that the old values can skip once, where that PE's write
+discarded some of them. No drain waits for a token of epoch n, so a set completes whatever
 the order of its packets on one lane and across lanes.
 
 A PE packet whose target has already drained when its final flit arrives
