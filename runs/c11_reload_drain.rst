@@ -85,9 +85,25 @@ Step               State    Seconds  Note
 S52, by hand       passed   2,656    SIGNOFF PASS, 27 checks
 ``array-final``    passed   4,074    A24, 0 router markers, ECO setup -10.7 ps at SS
 ``signoff-array``  failed   2,347    S53, SIGNOFF FAIL on setup at SS alone
-``check-slvt``     passed   7
-``check-channels`` passed   37
+``check-slvt``     passed   7        1.7% (tile), 0.4% (array)
+``check-channels`` passed   37       11.988 um widest
+``check-skew``     passed   589      worst link 46.3 ps SS, 34.5 TT, 28.5 FF
+``check-flat...``  failed   1,271    setup -10.7 ps SS, hold -1.5 ps FF (see below)
+``check-scan``     passed   410      9 array chains, 71,684 flops
+``check-ir-sum``   passed   731      1.569% at most, tile (3,1), VSS
+``ir-sum-reload``  passed   297      1.569% at most, tile (3,1), VSS
+``reset-x``        passed   16
+``check-cases``    passed   68
 =================  =======  =======  =================================================
+
+The run ended with 11 of 14 steps passed in 13,641 s:
+
+.. code-block:: text
+
+   signoff: 11 of 14 steps passed in 13641 s
+
+The three that failed are the tile's first sign-off step, stopped by
+hand, the array's sign-off and the flat timing.
 
 The tile's sign-off S52 ends as follows.
 
@@ -145,13 +161,29 @@ passes: hold at FF +3.1 ps, port registers 27.7 ps (``core_clk``) and
 and 1.02% on VSS, DRC and LVS clean, mutants 29 of 30 and 20 of 20, and
 ``levels`` on S52's report.
 
-6. Not run
-==========
+6. Flat timing
+==============
 
-The own checks after the array's sign-off (skew, flat timing, scan, the
-IR sums) were still running when this record was written, and the
-hand-off, the release runs and the tables of the grid datasheet and the
-workload description were not made from C12. The README and the
-integration notes give C10's figures for them. The setup miss of A24 is
-the next work: the array's ECO repairs hold only, and no setup repair on
-the extracted array was tried.
+The flat timing of the whole array gives the same setup miss at SS and a
+hold miss at FF in both modes on one endpoint:
+
+.. code-block:: text
+
+   func   SS     setup           -10.7          -20.2          2  FAIL
+   func   FF     hold             -1.5           -1.5          1  FAIL
+   func   FF     mesh_hold        -1.5             --         --  FAIL
+
+The hold path runs from ``u_ingress.g_lane[1].u_lane.flit_out[0]`` into
+the configuration register beside the west buffer of tile (1,0)
+(``u_switch.g_input[3].u_input.cfg_flit[0]``). The array's ECO, which
+times the tile by its Liberty view, read +3.1 ps hold at FF there.
+
+7. Not made
+===========
+
+The hand-off, the release runs and the tables of the grid datasheet and
+the workload description were not made from C12, and ``runs/signoff.csv``
+keeps C10's figures. The README and the integration notes give C10's
+figures for them. The array's setup miss at SS and the flat hold miss at
+FF are the next work: the array's ECO repairs hold only, on the tile's
+Liberty view, and no setup repair on the extracted array was tried.

@@ -31,7 +31,8 @@ takes, and the ingress no longer holds a column-1 header for column 0.
 Run C12, `make signoff` of that RTL, signs off the tile (S52: setup
 +6.0 ps at SS, hold +6.4 ps at FF, 21.80 mW), but the array's sign-off
 S53 fails on setup at SS alone, -10.7 ps on 2 endpoints of ingress lane
-3's credit count, which the array's hold-only ECO does not repair
+3's credit count, which the array's hold-only ECO does not repair, and
+the flat timing misses hold at FF by 1.5 ps on one endpoint
 (`runs/c11_reload_drain.rst`). Every other layout figure below is C10's,
 of the RTL before the change (section "Closed and open").
 
@@ -465,8 +466,12 @@ Open (each release 1.2 miss has a row in `tb/pending`):
   checks, the seven runs among its bench runs). Its array (A24) fails
   sign-off S53 on setup at SS alone (-10.7 ps, 2 endpoints, from the
   header bit of ingress lane 3's head entry to its credit count); every
-  other check of S53 passes, hold at FF +3.1 ps among them. The own checks
-  after it, the hand-off and the release runs were not made from C12.
+  other check of S53 passes, hold at FF +3.1 ps among them. Of the own
+  checks, flat timing fails on the same setup miss and on hold at FF
+  (-1.5 ps, one endpoint, from ingress lane 1 into the configuration
+  register of tile (1,0)); skew (46.3 ps), scan, both IR sums (1.569% at
+  most), SLVT, channels, reset-x and the bad-input cases pass. The
+  hand-off and the release runs were not made from C12.
   C10's layout and sign-off stand for the RTL before the mend.
 - Release 1.2 is not made (section "Release 1.2 candidate"). On C10 the
   tile's setup at SS is 2.2 ps under release 1.1's and the array's hold
