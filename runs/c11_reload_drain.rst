@@ -73,28 +73,28 @@ array's steps read the configuration of ``f6f08e4``.
 4. Runs
 =======
 
-The steps and sign-offs reached when this record was written are given
+The steps of C12 and the tile's sign-off by hand are given
 below.
 
-=================  =======  =======  =================================================
-Step               State    Seconds  Note
-=================  =======  =======  =================================================
-``tile-final``     passed   4,261    T24, 0 router markers, setup -9.6 ps at SS
-``tile-eco``       passed   1,688    23 cells added, 7 resized, 57 nets routed, 0 markers
-``signoff-tile``   stopped  517      read the bench runs of ``22fc270``
-S52, by hand       passed   2,656    SIGNOFF PASS, 27 checks
-``array-final``    passed   4,074    A24, 0 router markers, ECO setup -10.7 ps at SS
-``signoff-array``  failed   2,347    S53, SIGNOFF FAIL on setup at SS alone
-``check-slvt``     passed   7        1.7% (tile), 0.4% (array)
-``check-channels`` passed   37       11.988 um widest
-``check-skew``     passed   589      worst link 46.3 ps SS, 34.5 TT, 28.5 FF
-``check-flat...``  failed   1,271    setup -10.7 ps SS, hold -1.5 ps FF (see below)
-``check-scan``     passed   410      9 array chains, 71,684 flops
-``check-ir-sum``   passed   731      1.569% at most, tile (3,1), VSS
-``ir-sum-reload``  passed   297      1.569% at most, tile (3,1), VSS
-``reset-x``        passed   16
-``check-cases``    passed   68
-=================  =======  =======  =================================================
+=====================  =======  =======  =================================================
+Step                   State    Seconds  Note
+=====================  =======  =======  =================================================
+``tile-final``         passed   4,261    T24, 0 router markers, setup -9.6 ps at SS
+``tile-eco``           passed   1,688    23 cells added, 7 resized, 57 nets routed, 0 markers
+``signoff-tile``       stopped  517      read the bench runs of ``22fc270``
+S52, by hand           passed   2,656    SIGNOFF PASS, 27 checks
+``array-final``        passed   4,074    A24, 0 router markers, ECO setup -10.7 ps at SS
+``signoff-array``      failed   2,347    S53, SIGNOFF FAIL on setup at SS alone
+``check-slvt``         passed   7        1.7% (tile), 0.4% (array)
+``check-channels``     passed   37       11.988 um widest
+``check-skew``         passed   589      worst link 46.3 ps SS, 34.5 TT, 28.5 FF
+``check-flat-timing``  failed   1,271    setup -10.7 ps SS, hold -1.5 ps FF (see below)
+``check-scan``         passed   410      9 array chains, 71,684 flops
+``check-ir-sum``       passed   731      1.569% at most, tile (3,1), VSS
+``ir-sum-reload``      passed   297      1.569% at most, tile (3,1), VSS
+``reset-x``            passed   16
+``check-cases``        passed   68
+=====================  =======  =======  =================================================
 
 The run ended with 11 of 14 steps passed in 13,641 s:
 
