@@ -2314,17 +2314,19 @@ module cgra_reload_tb;
   // Test: generator moved to another output with old results queued
   // ==========================================================================
 
-  // PE 0 of (row,0) generates east beside the lane row words into PE 1 of
-  // (row,1), which passes one token every D cycles. The set holds PE 1
-  // first, and the generator's new program sends south instead, where
-  // (row+1,0) now passes north east onto lane row+1. Old results that wait
-  // in the generator's result path when it is written are discarded, and no
-  // token of the generator may leave east after that, so lane row must carry
-  // every old result before its end token of epoch 1. Lane row has one word
-  // in epoch 1, and the egress is held back from the set until well after
-  // its release, so the lane's end token of epoch 1 reaches the east output
-  // of (row,0) while a result sent east before the write could still wait
-  // there and compete with it for credits.
+  // PE 0 of (row,1) generates east onto lane row, beside the lane row
+  // words, and to PE 1, which takes one token every D cycles and sends
+  // nothing. The set holds PE 1 first, and the generator's new program
+  // sends south instead, where (row+1,1) now passes north east onto lane
+  // row+1. Old results that wait in the generator's result path when it is
+  // written are discarded, and no token of the generator may leave east
+  // after that, so lane row must carry every old result before its end
+  // token of epoch 1. The east output of (row,1) feeds the egress, so the
+  // bench sees its order. A PE consumer on the way would hide a late token
+  // of epoch 1, because it still fires on tokens of its epoch while the end
+  // token is pending. Every lane has one word in epoch 1, so that the end
+  // token of lane row reaches that output while results queued at the
+  // write would still wait for the slow PE 1 and compete with it.
   task automatic test_route_moved();
     logic [31:0] words [$];
     bit          ended;
@@ -2338,10 +2340,10 @@ module cgra_reload_tb;
     below = row + 1;
     power_on();
     pass_all();
-    set_through(row, 0, DIR_WEST, TO_EAST | to_pe(0));
-    free_generator(row, 0, 0, 5, TO_EAST, generated);
-    set_through(row, 1, DIR_WEST, to_pe(1));
-    slow_pass(row, 1, 1, INSTR_DEPTH, TO_EAST);
+    set_through(row, 1, DIR_WEST, TO_EAST | to_pe(0));
+    free_generator(row, 1, 0, 5, TO_EAST | to_pe(1), generated);
+    nxt.clear_pe(tile_at(row, 1), 1);
+    set_slot(row, 1, 1, INSTR_DEPTH - 1, op_token(OP_ADD, NEIGHBORS + 0, 16'h0, 1'b0, 8'h00));
     send_full_config();
     random_counts(counts);
     send_counts(counts);
@@ -2349,19 +2351,15 @@ module cgra_reload_tb;
     cycles(20);
 
     // Reload set, generator moved south
-    egress_stall = 1'b1;
     queue_reload(row, 1, 1);
     queue_reload(row, 1, 2);
-    free_generator(row, 0, 0, 16'h0140, TO_SOUTH, renewed);
-    queue_reload(row, 0, 0);
-    set_through(below, 0, DIR_NORTH, TO_EAST);
-    queue_reload(below, 0, int'(TARGET_SWITCH));
+    free_generator(row, 1, 0, 16'h0140, TO_SOUTH | to_pe(1), renewed);
+    queue_reload(row, 1, 0);
+    set_through(below, 1, DIR_NORTH, TO_EAST);
+    queue_reload(below, 1, int'(TARGET_SWITCH));
     send_reloads();
-    random_counts(counts);
-    counts[row] = 1;
+    counts = '{1, 1, 1, 1};
     send_counts(counts);
-    cycles(EGRESS_HOLD);
-    egress_stall = 1'b0;
     wait_epochs_moving(2, STALL_CYCLES, "route_moved: epoch 1 after the reload", done);
     if (!done) begin
       check_released("route_moved", (row + 2) % LANES, 1);
