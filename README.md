@@ -417,10 +417,12 @@ Closed:
   the -47 ps target (runs T4 and A2).
 - Stage stamps hash file contents only, so a build folder can move
   without its stages being redone.
-- CI runs its steps side by side: 3,035 s from a clean checkout with an
-  empty HOME at commit `f6f08e4`, 12 of 12 steps passed beside run C12's
-  array flow and tile sign-off, with the 30 reload runs and the workload
-  bench in its coverage and mutant runs. Earlier: 1,760 s at `f1ef164`
+- CI runs its steps side by side: 2,251 s from a clean checkout with an
+  empty HOME with the bench of the last commit (`route_moved` merged on
+  the egress link), 12 of 12 steps passed, with the 30 reload runs and the
+  workload bench in its coverage and mutant runs; 3,035 s at `f6f08e4`
+  beside run C12's array flow and tile sign-off. C12's sign-offs ran the
+  bench of `f6f08e4`. Earlier: 1,760 s at `f1ef164`
   beside run C10's release sign-off of the array, and 923 s at `ee60678`
   on an idle machine.
 - ECO delay cells on the tile: hold endpoints that the threshold swaps
