@@ -68,7 +68,11 @@ read its bench runs, commit ``f6f08e4`` added the seven runs above to both
 sign-off configurations. The step was stopped after 517 s, the clone was
 brought to ``f6f08e4``, which changes no input of a flow stage, and the
 tile's sign-off was run again by hand in the same folder (S52). The
-array's steps read the configuration of ``f6f08e4``.
+array's steps read the configuration of ``f6f08e4``. A later commit
+reworked ``route_moved`` so that the moved results meet the lane's end
+token on the egress link; in the version of ``f6f08e4`` they pass through
+a PE, which still takes them in epoch 1, and the drain change without the
+discard passes it on every seed.
 
 4. Runs
 =======
