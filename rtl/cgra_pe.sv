@@ -23,6 +23,7 @@ module cgra_pe
   output logic [PORTS-1:0]      result_mask,
   input  logic                  result_pop,
   output logic [PORTS-1:0]      route_union,
+  output logic [PORTS-1:0]      held_route,
 
   input  logic                  cfg_hold,
   input  logic [1:0]            cfg_tag,
@@ -126,6 +127,25 @@ module cgra_pe
       route_union <= '0;
     end else if (cfg_commit) begin
       route_union <= program_union;
+    end
+  end
+
+  // Old outputs of queued results
+  // Results of the new epoch that the old program left in the result queue
+  // still leave by their old routes. An output that the new program does not
+  // name is held from the commit until a cycle after no entry names it, and
+  // the switch keeps end tokens of that epoch from passing it meanwhile, so
+  // that the output cannot close the epoch ahead of those results. The PE is
+  // not in that output's source set, so its own end token never goes there.
+  logic [PORTS-1:0] queued_union;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      held_route <= '0;
+    end else if (cfg_commit) begin
+      held_route <= queued_union & ~program_union;
+    end else begin
+      held_route <= held_route & queued_union;
     end
   end
 
@@ -471,9 +491,8 @@ module cgra_pe
   assign result_entry = end_epoch ? {program_union, 1'b1, cur, 32'd0} : {x2_route, 1'b0, cur, result};
 
   pe_result_queue #(
-    .DEPTH   (RESULT_DEPTH),
-    .WIDTH   (RESULT_W),
-    .ROUTE_W (PORTS)
+    .DEPTH (RESULT_DEPTH),
+    .WIDTH (RESULT_W)
   ) u_result (
     .core_clk   (core_clk),
     .rst_n      (rst_n),
@@ -481,7 +500,6 @@ module cgra_pe
     .push       (result_push),
     .push_entry (result_entry),
     .pop        (result_pop),
-    .discard    (cfg_commit),
     .valid      (result_valids),
     .entry      (result_entries)
   );
@@ -495,21 +513,26 @@ module cgra_pe
   // ==========================================================================
 
   // Results of tag cur in the result queue do not delay the drain. Their
-  // consumer can be a target of the same set that is already held, and the
-  // commit discards them.
+  // consumer can be a target of the same set that is already held, and they
+  // leave by their old routes after the commit.
   assign cfg_drained = !active || (cur == cfg_tag && !x1_valid && !x2_valid && !result_tags[cur - 2'd1]);
+
+  logic [RESULT_DEPTH-1:0][PORTS-1:0] result_route;
 
   for (genvar k = 0; k < RESULT_DEPTH; k++) begin : g_result_tag
     logic [1:0] tag;
 
-    assign tag            = result_entries[k][33:32];
-    assign result_tag[k]  = result_valids[k] ? 4'b0001 << tag : 4'b0000;
+    assign tag             = result_entries[k][33:32];
+    assign result_tag[k]   = result_valids[k] ? 4'b0001 << tag : 4'b0000;
+    assign result_route[k] = result_valids[k] ? result_entries[k][42:35] : '0;
   end
 
   always_comb begin
-    result_tags = '0;
+    result_tags  = '0;
+    queued_union = '0;
     for (int k = 0; k < RESULT_DEPTH; k++) begin
-      result_tags = result_tags | result_tag[k];
+      result_tags  = result_tags | result_tag[k];
+      queued_union = queued_union | result_route[k];
     end
   end
 

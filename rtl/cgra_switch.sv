@@ -29,6 +29,7 @@ module cgra_switch
   input  logic [PES-1:0][7:0]          pe_result_mask,
   output logic [PES-1:0]               pe_result_pop,
   input  logic [PES-1:0][7:0]          pe_route_union,
+  input  logic [PES-1:0][7:0]          pe_held_route,
 
   output logic                         cfg_valid,
   output logic [35:0]                  cfg_flit,
@@ -279,6 +280,30 @@ module cgra_switch
     end
   end
 
+  // Bit t of end_wait[o]: a reloaded PE still holds output o for its queued
+  // results of tag t, so end tokens of tag t wait at o. The table is a cycle
+  // late, which only delays those end tokens, and no end token of the new
+  // epoch exists before the release that follows the commit.
+  logic [PORTS-1:0][3:0] end_wait;
+
+  for (genvar o = 0; o < PORTS; o++) begin : g_end_wait
+    for (genvar v = 0; v < 4; v++) begin : g_tag
+      logic [PES-1:0] holding;
+
+      for (genvar p = 0; p < PES; p++) begin : g_pe
+        assign holding[p] = pe_held_route[p][o] & (epoch[NEIGHBORS + p] == 2'(v));
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+          end_wait[o][v] <= 1'b0;
+        end else begin
+          end_wait[o][v] <= |holding;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Requests and arbitration
   // ==========================================================================
@@ -303,6 +328,7 @@ module cgra_switch
     input logic held,
     input logic eligible,
     input logic merged,
+    input logic waiting,
     input logic quiet,
     input logic room_data,
     input logic room_end,
@@ -311,7 +337,7 @@ module cgra_switch
     logic data_ok;
     logic end_ok;
     data_ok = ~held & eligible & room_data;
-    end_ok  = ~held & eligible & ~quiet & (merged | room_end);
+    end_ok  = ~held & eligible & ~waiting & ~quiet & (merged | room_end);
     return valid & routed & ~served_here & ~bypass & (cfg ? room_cfg : (last ? end_ok : data_ok));
   endfunction
 
@@ -369,8 +395,8 @@ module cgra_switch
           assign slot_absorb[k][o]  = |(merge_table[i][o] & tag_select);
           assign slot_request[k][o] = head_request(buffer_slot_valid[i][k], cfg, last, route[o], served[i][o],
                                                    bypass, held, |(eligible_table[i][o] & tag_select),
-                                                   slot_absorb[k][o], end_quiet[o], room_data[o], room_end[o],
-                                                   room_cfg[o]);
+                                                   slot_absorb[k][o], |(end_wait[o] & tag_select), end_quiet[o],
+                                                   room_data[o], room_end[o], room_cfg[o]);
         end
       end
 
@@ -383,7 +409,8 @@ module cgra_switch
         assign absorb[i][o]  = merge_table[i][o][head_tag[i]];
         assign request[o][i] = head_request(head_valid[i], head_cfg[i], head_end[i], head_route[i][o], served[i][o],
                                             head_bypass[i], head_held[i], eligible_table[i][o][head_tag[i]],
-                                            absorb[i][o], end_quiet[o], room_data[o], room_end[o], room_cfg[o]);
+                                            absorb[i][o], end_wait[o][head_tag[i]], end_quiet[o], room_data[o],
+                                            room_end[o], room_cfg[o]);
       end
     end
   end

@@ -127,6 +127,7 @@ module cgra_tile
   logic [PES-1:0][7:0]        pe_result_mask;
   logic [PES-1:0]             pe_result_pop;
   logic [PES-1:0][7:0]        pe_route_union;
+  logic [PES-1:0][7:0]        pe_held_route;
   logic                       cfg_valid;
   logic [35:0]                cfg_flit;
   logic                       route_write;
@@ -163,6 +164,7 @@ module cgra_tile
     .pe_result_mask     (pe_result_mask),
     .pe_result_pop      (pe_result_pop),
     .pe_route_union     (pe_route_union),
+    .pe_held_route      (pe_held_route),
     .cfg_valid          (cfg_valid),
     .cfg_flit           (cfg_flit),
     .route_write        (route_write),
@@ -248,6 +250,7 @@ module cgra_tile
       .result_mask     (pe_result_mask[p]),
       .result_pop      (pe_result_pop[p]),
       .route_union     (pe_route_union[p]),
+      .held_route      (pe_held_route[p]),
       .cfg_hold        (pe_hold[p]),
       .cfg_tag         (pe_hold_tag[p]),
       .cfg_header      (pe_header[p]),

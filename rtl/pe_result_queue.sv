@@ -3,9 +3,8 @@
 // ============================================================================
 
 module pe_result_queue #(
-  parameter int DEPTH   = 4,
-  parameter int WIDTH   = 43,
-  parameter int ROUTE_W = 8
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 43
 ) (
   input  logic                        core_clk,
   input  logic                        rst_n,
@@ -13,12 +12,9 @@ module pe_result_queue #(
   input  logic                        push,
   input  logic [WIDTH-1:0]            push_entry,
   input  logic                        pop,
-  input  logic                        discard,
   output logic [DEPTH-1:0]            valid,
   output logic [DEPTH-1:0][WIDTH-1:0] entry
 );
-
-  localparam int BODY_W = WIDTH - ROUTE_W;
 
   logic [DEPTH-1:0]            valid_behind;
   logic [DEPTH-1:0][WIDTH-1:0] entry_behind;
@@ -46,44 +42,23 @@ module pe_result_queue #(
     end
   end
 
-  // The route sits in the top bits of an entry. A discard clears the route
-  // of every entry, so that each one is popped in turn without being sent.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic               move;
-    logic               body_clk;
-    logic               route_clk;
-    logic [WIDTH-1:0]   next;
-    logic [BODY_W-1:0]  body;
-    logic [ROUTE_W-1:0] route;
-
-    assign move = load_new[k] | (pop & valid_behind[k]);
-
-    // A loading entry with a valid entry behind it is shifting
-    assign next = valid_behind[k] ? entry_behind[k] : push_entry;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (move),
+      .enable      (load_new[k] | (pop & valid_behind[k])),
       .test_enable (scan_en),
-      .gated_clk   (body_clk)
+      .gated_clk   (entry_clk)
     );
 
-    clock_gate u_route_gate (
-      .clk         (core_clk),
-      .enable      (move | discard),
-      .test_enable (scan_en),
-      .gated_clk   (route_clk)
-    );
-
-    always_ff @(posedge body_clk) begin
-      body <= next[BODY_W-1:0];
+    // A loading entry with a valid entry behind it is shifting
+    always_ff @(posedge entry_clk) begin
+      value <= valid_behind[k] ? entry_behind[k] : push_entry;
     end
 
-    always_ff @(posedge route_clk) begin
-      route <= discard ? '0 : next[WIDTH-1:BODY_W];
-    end
-
-    assign entry[k] = {route, body};
+    assign entry[k] = value;
   end
 
 endmodule
