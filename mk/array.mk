@@ -22,7 +22,8 @@ ARRAY_CTS_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_CLOCK_BUFFER 
                         ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
 ARRAY_ROUTE_VARS     := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_SLEW_MARGIN \
                         ARRAY_SETUP_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_TILE_HOLD_SHIFT ARRAY_HOLD_BUFFER_PERCENT
-ARRAY_ECO_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ECO_HOLD_MARGIN ARRAY_ECO_SETUP_MARGIN ARRAY_ECO_SLEW_LIMIT \
+ARRAY_ECO_VARS       := ARRAY_TILE_CORNERS ARRAY_CTS_CORNERS ARRAY_ECO_HOLD_MARGIN ARRAY_ECO_TILE_HOLD_MARGIN \
+                        ARRAY_ECO_SETUP_MARGIN ARRAY_ECO_SLEW_LIMIT \
                         ARRAY_ECO_CLOCK_REGISTERS ARRAY_ECO_DELAY_CELL ARRAY_ECO_DELAY_CELLS ARRAY_ECO_DELAY_ROOM
 
 # $(call array_settings,VARIABLES): the names and values for a stage hash
@@ -257,7 +258,7 @@ array-global-route: $(ARRAY_BUILD)/6_global_route.odb ## global routing and repa
 
 array-route: $(ARRAY_BUILD)/6_route.odb ## detailed routing
 
-array-eco: $(ARRAY_BUILD)/reports/6_eco_routed.txt ## hold ECO on the extracted wires, its delay cells routed and timed
+array-eco: $(ARRAY_BUILD)/reports/6_eco_routed.txt ## setup and hold ECO on the extracted wires, its delay cells routed and timed
 
 array-finish: $(ARRAY_BUILD)/7_final.odb ## filler cells, final database, DEF and netlist
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# 6_eco.tcl : array hold repair by threshold swaps on extracted wires
+# 6_eco.tcl : array setup and hold repair on extracted wires
 # ============================================================================
 
 source flow/array/load.tcl
@@ -10,8 +10,9 @@ read_db $build/6_route.odb
 restrict_cells
 
 set block        [ord::get_db_block]
-set hold_margin  $::env(ARRAY_ECO_HOLD_MARGIN)
-set setup_margin $::env(ARRAY_ECO_SETUP_MARGIN)
+set hold_margin      $::env(ARRAY_ECO_HOLD_MARGIN)
+set tile_hold_margin $::env(ARRAY_ECO_TILE_HOLD_MARGIN)
+set setup_margin     $::env(ARRAY_ECO_SETUP_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -37,16 +38,10 @@ report_port_registers $reports/6_eco_port_registers.txt
 stage_time "parasitics"
 
 # ----------------------------------------------------------------------------
-# Threshold swaps on hold paths
+# Threshold flavours
 # ----------------------------------------------------------------------------
-# The global routes read hold a few picoseconds better than the extracted
-# wires on a few endpoints (run A8: 1% of endpoints lost more than 4.8 ps,
-# the worst 19.5 ps). Those paths are slowed by moving their cells to the
-# next slower threshold flavour (SL to L, L to R) in place. A flavour keeps
-# the footprint and the pins, so every routed wire stays valid and nothing
-# is routed again. A swap stands only while the worst setup path through
-# the cell keeps the setup margin at SS and its output slew stays under
-# ARRAY_ECO_SLEW_LIMIT ps at SS.
+# A cell moved to another threshold flavour keeps its footprint and pins,
+# so every routed wire stays valid and nothing is routed again.
 proc slower_master {inst} {
   if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> base flavour]} {
     return NULL
@@ -83,56 +78,175 @@ proc hold_end {pin} {
   return [lindex [find_timing_paths -path_delay min -to $pin] 0]
 }
 
-set setup_limit [expr {$setup_margin * 1e-12}]
-set hold_limit  [expr {$hold_margin * 1e-12}]
-set slew_limit  [expr {$::env(ARRAY_ECO_SLEW_LIMIT) * 1e-12}]
-set swaps {}
-set left  {}
-set endpoints {}
-foreach corner $flow_corners {
-  foreach path_end [corner_ends $corner min $hold_margin] {
-    lappend endpoints [get_full_name [$path_end pin]]
+proc setup_end {pin} {
+  return [lindex [find_timing_paths -path_delay max -to $pin -scenes SS] 0]
+}
+
+proc hold_slack_through {inst} {
+  set pins [output_pins $inst]
+  if {![llength $pins]} {
+    return -1
   }
+  set ends [find_timing_paths -path_delay min -through $pins]
+  if {![llength $ends]} {
+    return 1
+  }
+  return [[lindex $ends 0] slack]
+}
+
+# Cells of a path's data part that a swap may change, from the endpoint back
+# to the launching register or tile, the register included. The pins run
+# from the endpoint back through the launch clock's network, which is never
+# touched, and spare cells keep their masters for metal-only changes.
+proc path_cells {path_end endpoint next_master} {
+  set cells {}
+  foreach path_pin [[$path_end path] pins] {
+    if {[get_full_name $path_pin] eq $endpoint || [catch {sta::sta_to_db_pin $path_pin} iterm]
+        || $iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      break
+    }
+    if {[$next_master $inst] ne "NULL" && ![$inst isDoNotTouch] && ![string match spare_* [$inst getName]]
+        && $inst ni $cells} {
+      lappend cells $inst
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC|ICG)} [$master getName]]} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc faster_master {inst} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[expr {$flavour eq "R" ? "L" : "SL"}]]
+}
+
+# A path into a tile's input pin reads hold on the tile's timing view here,
+# and flat timing reads it 4 to 6 ps worse, since the view leaves out the
+# tile's own clock wires to the capturing register (run A24: +3.1 ps here,
+# -1.5 ps flat, ingress lane 1 into tile (1,0)'s configuration register).
+# Such endpoints are repaired to their own, larger margin.
+proc tile_endpoint {pin} {
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+    return 0
+  }
+  return [[[$iterm getInst] getMaster] isBlock]
+}
+
+set setup_limit     [expr {$setup_margin * 1e-12}]
+set hold_limit      [expr {$hold_margin * 1e-12}]
+set tile_hold_limit [expr {$tile_hold_margin * 1e-12}]
+set slew_limit      [expr {$::env(ARRAY_ECO_SLEW_LIMIT) * 1e-12}]
+
+proc endpoint_hold_limit {pin} {
+  return [expr {[tile_endpoint $pin] ? $::tile_hold_limit : $::hold_limit}]
+}
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on setup paths
+# ----------------------------------------------------------------------------
+# Detailed routing can cost a path more than the global routes showed (run
+# A24: ingress lane 3's head entry to its credit count read +21.9 ps on the
+# routes and -10.7 ps extracted). Each endpoint under the setup margin at SS
+# moves cells of its worst path to the next faster flavour (R to L, L to
+# SL) in place, the cell with the most hold room first. A swap stands only
+# while the hold slack through the cell keeps the hold margin at every
+# corner, its output slew stays under the limit and the endpoint gains.
+set swap_hold_limit [expr {max($hold_limit, $tile_hold_limit)}]
+set swaps      {}
+set setup_left {}
+set endpoints  {}
+foreach path_end [corner_ends SS max $setup_margin] {
+  lappend endpoints [get_full_name [$path_end pin]]
 }
 set endpoints [lsort -unique $endpoints]
-puts "eco: [llength $endpoints] hold endpoints under $hold_margin ps"
+puts "eco: [llength $endpoints] setup endpoints under $setup_margin ps at SS"
 
 foreach endpoint $endpoints {
   set pin [get_pins $endpoint]
   while {1} {
+    set path_end [setup_end $pin]
+    if {$path_end eq "" || [$path_end slack] >= $setup_limit} {
+      break
+    }
+    set slack [$path_end slack]
+    set cells [path_cells $path_end $endpoint faster_master]
+
+    set candidates {}
+    foreach inst $cells {
+      lappend candidates [list [hold_slack_through $inst] $inst]
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate room inst
+      if {$room < $swap_hold_limit} {
+        break
+      }
+      set master [$inst getMaster]
+      $inst swapMaster [faster_master $inst]
+      set after [setup_end $pin]
+      if {$after ne "" && [$after slack] > $slack + 0.1e-12 && [hold_slack_through $inst] >= $swap_hold_limit
+          && [output_slew $inst] <= $slew_limit} {
+        lappend swaps [list [$inst getName] [$master getName] [[$inst getMaster] getName]]
+        set swapped 1
+        break
+      }
+      $inst swapMaster $master
+    }
+    if {!$swapped} {
+      lappend setup_left [list $endpoint $slack]
+      break
+    }
+  }
+}
+puts "eco: [llength $swaps] setup swaps, [llength $setup_left] setup endpoints left under $setup_margin ps"
+stage_time "setup swaps"
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on hold paths
+# ----------------------------------------------------------------------------
+# The global routes read hold a few picoseconds better than the extracted
+# wires on a few endpoints (run A8: 1% of endpoints lost more than 4.8 ps,
+# the worst 19.5 ps). Those paths are slowed by moving their cells to the
+# next slower flavour (SL to L, L to R), the cell with the most setup room
+# first. A swap stands only while the worst setup path through the cell
+# keeps the setup margin at SS and its output slew stays under
+# ARRAY_ECO_SLEW_LIMIT ps at SS.
+set left      {}
+set endpoints {}
+foreach corner $flow_corners {
+  foreach path_end [corner_ends $corner min [expr {max($hold_margin, $tile_hold_margin)}]] {
+    set pin [$path_end pin]
+    if {[$path_end slack] < [endpoint_hold_limit $pin]} {
+      lappend endpoints [get_full_name $pin]
+    }
+  }
+}
+set endpoints [lsort -unique $endpoints]
+puts "eco: [llength $endpoints] hold endpoints under $hold_margin ps ($tile_hold_margin ps at tile pins)"
+
+foreach endpoint $endpoints {
+  set pin [get_pins $endpoint]
+  set limit [endpoint_hold_limit $pin]
+  while {1} {
     # A path end is valid only until the next search, so its slack and
     # pins are read at once.
     set path_end [hold_end $pin]
-    if {$path_end eq "" || [$path_end slack] >= $hold_limit} {
+    if {$path_end eq "" || [$path_end slack] >= $limit} {
       break
     }
-    set slack     [$path_end slack]
-    set path_pins [[$path_end path] pins]
+    set slack [$path_end slack]
+    set cells [path_cells $path_end $endpoint slower_master]
 
-    # Cells of the data path back to the launching register or tile, the
-    # register included, most setup room first. The path's pins run from
-    # the endpoint back through the launch clock's network, which is never
-    # touched.
-    set cells [dict create]
-    foreach path_pin $path_pins {
-      if {[get_full_name $path_pin] eq $endpoint || [catch {sta::sta_to_db_pin $path_pin} iterm]
-          || $iterm eq "NULL" || $iterm eq ""} {
-        continue
-      }
-      set inst   [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        break
-      }
-      if {[slower_master $inst] ne "NULL" && ![$inst isDoNotTouch]} {
-        dict set cells $inst 1
-      }
-      if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC|ICG)} [$master getName]]} {
-        break
-      }
-    }
     set candidates {}
-    foreach inst [dict keys $cells] {
+    foreach inst $cells {
       lappend candidates [list [setup_slack_through $inst] $inst]
     }
     set swapped 0
@@ -172,13 +286,6 @@ stage_time "threshold swaps"
 # into it and the hold margin on the paths out of it. No port register,
 # clock gate or tile may lie below the buffer, so that the port budgets and
 # the tile clock arrivals stay as they are.
-proc faster_master {inst} {
-  if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base flavour]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $base[expr {$flavour eq "R" ? "L" : "SL"}]]
-}
-
 proc sta_pin {iterm} {
   return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
@@ -295,7 +402,7 @@ foreach entry $left {
         break
       }
       lappend clock_swaps [list [$buffer getName] [$master getName] [[$buffer getMaster] getName]]
-      if {[[hold_end $pin] slack] >= $hold_limit} {
+      if {[[hold_end $pin] slack] >= [endpoint_hold_limit $pin]} {
         set fixed 1
         break
       }
@@ -346,17 +453,26 @@ set delays 0
 foreach entry $left {
   set endpoint [lindex $entry 0]
   set pin      [get_pins $endpoint]
-  set register [[sta::sta_to_db_pin $pin] getInst]
+  set iterm    [sta::sta_to_db_pin $pin]
+  set register [$iterm getInst]
+
+  # At a tile the cells go at its pin, since the tile's origin is a corner
+  if {[[$register getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [$register getLocation] x y
+  }
   for {set count 0} {$count < $::env(ARRAY_ECO_DELAY_CELLS)} {incr count} {
     set slack [[hold_end $pin] slack]
-    if {$slack >= $hold_limit} {
+    if {$slack >= [endpoint_hold_limit $pin]} {
       break
     }
     set room [find_timing_paths -path_delay max -through $pin -scenes SS]
     if {[llength $room] && [[lindex $room 0] slack] < $room_limit} {
       break
     }
-    lassign [$register getLocation] x y
     insert_buffer -buffer_cell [lindex $delay_cell 0] -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_delay_$delays -net_name eco_delay_net_$delays
@@ -364,7 +480,7 @@ foreach entry $left {
   }
   set slack [[hold_end $pin] slack]
   puts [format "eco: %s at %.1f ps after %d delay cells" $endpoint [expr {$slack * 1e12}] $count]
-  if {$slack < $hold_limit} {
+  if {$slack < [endpoint_hold_limit $pin]} {
     lappend still_left [list $endpoint $slack]
   }
 }
@@ -411,6 +527,12 @@ set file [open $reports/6_eco_swaps.txt w]
 puts $file [format "%-60s %-24s %s" cell from to]
 foreach swap $swaps {
   puts $file [format "%-60s %-24s %s" {*}$swap]
+}
+close $file
+set file [open $reports/6_eco_setup_left.txt w]
+puts $file [format "%10s  %s" slack_ps "setup endpoint at SS without a swap left"]
+foreach entry $setup_left {
+  puts $file [format "%10.1f  %s" [expr {[lindex $entry 1] * 1e12}] [lindex $entry 0]]
 }
 close $file
 set file [open $reports/6_eco_left.txt w]

@@ -144,17 +144,21 @@ ARRAY_ROUTE_ITERATIONS := 64
 ARRAY_ROUTE_SLEW_MARGIN := 35
 
 # ----------------------------------------------------------------------------
-# Hold ECO on the extracted wires
+# Setup and hold ECO on the extracted wires
 # ----------------------------------------------------------------------------
 # Margins in ps over sign-off's extraction, which the flow's equals within
-# a picosecond (A9: hold -1.3 ps at FF in both). Swapped cells keep their
-# output slew at SS under the limit, well inside the 320 ps of the Liberty.
-# A clock buffer may move to a faster flavour only where it serves at most
-# ARRAY_ECO_CLOCK_REGISTERS registers, so that a swap stays local.
-ARRAY_ECO_HOLD_MARGIN     := 3
-ARRAY_ECO_SETUP_MARGIN    := 5
-ARRAY_ECO_SLEW_LIMIT      := 200
-ARRAY_ECO_CLOCK_REGISTERS := 4
+# a picosecond (A9: hold -1.3 ps at FF in both). A path into a tile pin
+# keeps 6 ps more, because flat timing reads it 4 to 6 ps worse than the
+# tile's timing view does (A24: +3.1 ps on the view, -1.5 ps flat). Swapped
+# cells keep their output slew at SS under the limit, well inside the
+# 320 ps of the Liberty. A clock buffer may move to a faster flavour only
+# where it serves at most ARRAY_ECO_CLOCK_REGISTERS registers, so that a
+# swap stays local.
+ARRAY_ECO_HOLD_MARGIN      := 3
+ARRAY_ECO_TILE_HOLD_MARGIN := 9
+ARRAY_ECO_SETUP_MARGIN     := 5
+ARRAY_ECO_SLEW_LIMIT       := 200
+ARRAY_ECO_CLOCK_REGISTERS  := 4
 
 # An endpoint that no swap lifts to the margin gets up to
 # ARRAY_ECO_DELAY_CELLS delay cells on its pin, each only where the setup
@@ -178,5 +182,5 @@ export ARRAY_BUMP_PITCH ARRAY_BUMP_FIRST ARRAY_BUMP_PAD ARRAY_TOP_STRAP_WIDTH AR
 export ARRAY_CLOCK_BUFFER ARRAY_BRANCH_BUFFER ARRAY_TREE_BUFFERS ARRAY_CORE_REGISTER_DELAY ARRAY_STREAM_REGISTER_DELAY
 export ARRAY_LOCKUP_SKEW ARRAY_CTS_HOLD_MARGIN ARRAY_ROUTE_HOLD_MARGIN ARRAY_TILE_HOLD_SHIFT ARRAY_HOLD_BUFFER_PERCENT ARRAY_CLOCK_WIRE ARRAY_LEAF_BUFFER
 export ARRAY_ROUTE_ADJUSTMENT ARRAY_ROUTE_SLEW_MARGIN ARRAY_ROUTE_ITERATIONS ARRAY_IR_SUPPLY ARRAY_TILE_POWER_MW
-export ARRAY_ECO_HOLD_MARGIN ARRAY_ECO_SETUP_MARGIN ARRAY_ECO_SLEW_LIMIT ARRAY_ECO_CLOCK_REGISTERS
+export ARRAY_ECO_HOLD_MARGIN ARRAY_ECO_TILE_HOLD_MARGIN ARRAY_ECO_SETUP_MARGIN ARRAY_ECO_SLEW_LIMIT ARRAY_ECO_CLOCK_REGISTERS
 export ARRAY_ECO_DELAY_CELL ARRAY_ECO_DELAY_CELLS ARRAY_ECO_DELAY_ROOM
