@@ -226,12 +226,13 @@ D6   A set holds two packets for one   high      Each header that a held PE take
      packet's slot writes is dropped.            tokens.
 D7   A set holds the packet of a PE    high      The drain of a PE target waits for its      reload bench runs
      or switch on the way of a PE                pipeline and for its end token of epoch     ``consumer_first``,
-     target's new-epoch results                  n-1 to leave the result path, and the       ``consumer_other_row``,
-     before that target's packet (in             write discards results of tag n left there  ``switch_between``,
-     its row, in another row, or a               (interface 4.8). The ingress's column-1     ``column1_then_column0``,
-     switch between). The held                   header wait is removed (6.2).               ``route_moved``,
-     consumer stops taking the                                                               ``ring_reload``,
-     results, the target never                                                               ``ring_held_egress``; Murphi
-     empties its result path, and the                                                        ``cgra_protocol`` scenario 8
-     set is never released.                                                                  and fault ``drain_new``
+     target's new-epoch results                  n-1 to leave the result path. Results of    ``consumer_other_row``,
+     before that target's packet (in             tag n left there are kept and leave by      ``switch_between``,
+     its row, in another row, or a               their old routes after the write, while     ``column1_then_column0``,
+     switch between). The held                   end tokens of tag n wait at each old        ``route_moved``,
+     consumer stops taking the                   output that the new program drops           ``ring_reload``,
+     results, the target never                   (interface 4.4, 4.8). The ingress's         ``ring_held_egress``,
+     empties its result path, and the            column-1 header wait is removed (6.2).      ``running_generator``; Murphi
+     set is never released.                                                                  ``cgra_protocol`` scenario 8
+                                                                                             and fault ``drain_new``
 ===  ================================  ========  ==========================================  =============================

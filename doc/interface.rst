@@ -294,6 +294,7 @@ end token, not last            taken without sending anything, and recorded
                                uses the output's grant for that cycle
 end token, last                taken, and output o sends one end token of tag t;
                                it needs a credit or a ready PE like a data flit
+end token, o held for tag t    waits, neither taken nor recorded
 =============================  ==================================================
 
 An end token of tag t from input i is the last one at output o when every
@@ -303,6 +304,11 @@ into one, and no flit of epoch t+1 passes output o before the merged end
 token of epoch t. The end-token rule applies to end tokens too, because an
 end token of tag t from a source that skipped ahead must not close epoch t
 while another source is still in epoch t-1.
+
+A PE under reload holds output o for tag t while results of tag t that its
+old program queued still name o and its new program does not (4.8). The PE
+is then not in S(o), and the end tokens of tag t from every other input wait
+at o, so that o closes epoch t only after those results.
 
 E(i) is a register that changes at the end of the cycle in which the end
 token leaves. An output that has just sent a merged end token may stay idle
@@ -484,9 +490,10 @@ Step   Action
        every neighbour input whose through mask is not 0 has E(i) = n. Both:
        every input i with bit i of the header's expect mask set has E(i) = n.
 3      Write. PE target: the D slots from the payload, cur = n, pc = 0, acc = 0,
-       E(4+p) = n. Tokens in the PE queues are kept, and results in its result
-       path are discarded. Switch target: the four through masks, and E(i) = n
-       for every neighbour input whose old mask was 0.
+       E(4+p) = n, route union from the new program. Tokens in the PE queues
+       and results in its result path are kept. Switch target: the four
+       through masks, and E(i) = n for every neighbour input whose old mask
+       was 0.
 4      Pulse ``sideband_reload_done`` for one cycle. The target stays held.
 5      On ``sideband_release`` with ``sideband_epoch`` = n, release the target
        and end the east output's reserve of 4.5.
@@ -501,24 +508,29 @@ in the source set of the next, never ends an epoch), and a reload in that
 epoch is then the only way to open the ring without a reset. Such a PE runs
 its old program in epoch n up to the cycle in which the header is taken and
 fires no more from the next cycle on. Its results up to then carry tag n
-and leave by the old routes in firing order, and those that leave before
-the write are taken by their consumers like any other token of the epoch.
-The drain of step 2 does not wait for them, because a consumer on the way
-can be a target of the same set that is already held, and a held PE takes
-tokens of tag n only into the room of its queues (4.6) while a held switch
-passes none. Those still in the result path at the write are discarded
-there, so that no token of the PE leaves by an old route after its source
-sets have taken the new route union. Each one leaves the result path
-without being sent, one per cycle. A result that some outputs of its mask
-took before the write reaches only those. The write sets pc and acc to 0,
-and tokens of tag n that the old program left in the queues are operands of
-the new program. Seen at a consumer, epoch n therefore holds a prefix of
-what the old program gives in a whole epoch, starting from pc 0 and acc 0,
-of a length that depends on timing, followed by the results of the new
-program. Behind another PE that the same set reloads, a consumer sees the
-same, except that the old values can skip once, where that PE's write
-discarded some of them. No drain waits for a token of epoch n, so a set completes whatever
-the order of its packets on one lane and across lanes.
+and leave by the old routes in firing order, ahead of the new program's
+results, before or after the write, and are taken by their consumers like
+any other token of the epoch. The drain of step 2 does not wait for them,
+because a consumer on the way can be a target of the same set that is
+already held, and a held PE takes tokens of tag n only into the room of its
+queues (4.6) while a held switch passes none.
+
+From the write, the PE's route union is the new program's, so its end token
+of epoch n goes only to the new routes. An output that a result in the path
+names and the new program does not is held for tag n (4.4) from the cycle
+after the write until the cycle after no result in the path names it, and
+the switch lets end tokens of tag n pass it again one cycle later. The
+output therefore closes epoch n only after the old results, and since the
+PE is not in its source set, a ring of PEs that the set opens is not closed
+again by the old routes.
+
+The write sets pc and acc to 0, and tokens of tag n that the old program
+left in the queues are operands of the new program. Seen at a consumer,
+epoch n therefore holds a prefix of what the old program gives in a whole
+epoch, starting from pc 0 and acc 0, of a length that depends on timing,
+followed by the results of the new program, each token exactly once. No
+drain waits for a token of epoch n, so a set completes whatever the order of
+its packets on one lane and across lanes.
 
 A PE packet whose target has already drained when its final flit arrives
 takes a fixed time. With cycle 0 the cycle in which the final flit is on
