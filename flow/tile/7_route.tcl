@@ -97,6 +97,15 @@ report_timing_summary $reports/7_route_timing_global.txt
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+# The incremental route that follows a repair round can end on a few
+# overflowed gcells that its limited rip-up does not clear (run T25: GRT-0116
+# after 3,223 hold buffers, where the first route had none). Every net is
+# then routed again from scratch, which stops the stage if overflow remains.
+proc route_after_repair {report} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $report.incremental
+  global_route -congestion_iterations 30 -congestion_report_file $report -verbose
+}
+
 # Slew, capacitance, setup and hold are repaired with margins for the change
 # from global-route estimates to extraction. Without them 190 pins were over
 # the slew limit at SS, and with 5 ps and 6 ps the routed tile still missed
@@ -126,7 +135,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 adopt_cells
 legalize_and_report $reports/7_route_moves.txt
-global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
+route_after_repair $reports/7_route_congestion_repair.rpt
 stage_time "repair"
 
 estimate_parasitics -global_routing
@@ -149,7 +158,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   repair_design -slew_margin 20 -cap_margin 20
   adopt_cells
   legalize_and_report $reports/7_route_moves_second.txt $kept
-  global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
+  route_after_repair $reports/7_route_congestion_repair.rpt
   stage_time "second repair"
   estimate_parasitics -global_routing
   report_timing_summary $reports/7_route_timing_repaired_second.txt
