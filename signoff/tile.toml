@@ -66,7 +66,9 @@ plusargs  = [
   "+test=switch_between +seed=3",
   "+test=route_moved +seed=1",
   "+test=ring_reload +seed=1",
-  "+test=ring_held_egress +seed=2"
+  "+test=ring_held_egress +seed=2",
+  "+test=running_generator +seed=1",
+  "+test=running_generator +seed=2"
 ]
 
 [[extra_bench]]

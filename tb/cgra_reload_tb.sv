@@ -11,8 +11,9 @@ module cgra_reload_tb;
   // Clocks, resets and the design
   // ==========================================================================
 
-  localparam real STREAM_PERIOD = 1.25;
-  localparam real WATCHDOG_NS   = 12000.0;
+  localparam real STREAM_PERIOD    = 1.25;
+  localparam real WATCHDOG_NS      = 12000.0;
+  localparam real LONG_WATCHDOG_NS = 20000.0;
 
   localparam logic [7:0] TO_NORTH = 8'h01;
   localparam logic [7:0] TO_EAST  = 8'h02;
@@ -22,6 +23,7 @@ module cgra_reload_tb;
   real           core_period;
   real           core_high;
   real           core_low;
+  real           watchdog_ns;
   bit            trace;
   string         test_name;
   int            seed;
@@ -2132,57 +2134,6 @@ module cgra_reload_tb;
                      limit));
   endtask
 
-  // One epoch of a lane that carries its own words and a relay PE, which
-  // passes the values of a generator and is reloaded in the same set. The
-  // relay's old program passes the old values from the first one. Its
-  // results still in its result path at its write are discarded, and its
-  // new program passes on from where its operand queue stood, so the old
-  // values may skip once. The generator's new values from acc 0 follow.
-  function automatic void check_relayed_lane(string what, logic [31:0] words [$], logic [31:0] plain [$],
-                                             logic [31:0] older [$], logic [31:0] newer [$]);
-    logic [31:0] made [$];
-    int          taken;
-    int          first;
-    int          longest;
-
-    taken = 0;
-    foreach (words[k])
-      if (taken < plain.size() && words[k] == plain[taken])
-        taken++;
-      else
-        made.push_back(words[k]);
-    if (taken != plain.size())
-      fail($sformatf("%s: %0d of %0d lane words, %08h is missing", what, taken, plain.size(), plain[taken]));
-
-    // First run from value 0, second run from a later value, then new values
-    longest = 0;
-    while (longest < made.size() && longest < older.size() && made[longest] == older[longest])
-      longest++;
-    for (first = longest; first >= 0; first--) begin
-      for (int start = first; start <= older.size(); start++) begin
-        int second;
-        bit match;
-        second = 0;
-        if (start < older.size())
-          while (first + second < made.size() && start + second < older.size() &&
-                 made[first + second] == older[start + second])
-            second++;
-        if (start > first && second == 0)
-          continue;
-        match = first + second < made.size();
-        for (int k = first + second; k < made.size() && match; k++)
-          match = k - first - second < newer.size() && made[k] == newer[k - first - second];
-        if (match) begin
-          $display("%s: %0d lane words, old values 0 to %0d and %0d to %0d, %0d new values", what, taken, first - 1,
-                   start, start + second - 1, made.size() - first - second);
-          return;
-        end
-      end
-    end
-    fail($sformatf("%s: generator words%s are not old values from 0, one later run of them and new values from%s",
-                   what, word_list(made, 0, 12), word_list(newer, 0)));
-  endfunction
-
   // PE 0 of (row,0) runs its old program in epoch 1 into PE 1 of (row,1),
   // whose packet leads the set. Held from its header, PE 1 takes the
   // generator's tokens only into its queue, so they are still in the
@@ -2417,7 +2368,9 @@ module cgra_reload_tb;
   // and turns into a sink with route 0. With it, PE 1 passes the values
   // east and to PE 0 and then east alone, and the egress is held back from
   // before the set until well after its release, so PE 1 still holds
-  // results for PE 0 in its result path at its write.
+  // results for PE 0 in its result path at its write. Those results leave
+  // by their old routes after the write, so lane row must show the old
+  // values without a gap.
   task automatic ring_test(string what, bit held_egress);
     logic [31:0] words [$];
     logic [7:0]  generator_route;
@@ -2479,11 +2432,8 @@ module cgra_reload_tb;
       if (e == 2)
         label = {label, " so far"};
       lane_epoch(what, e, e < 2, words);
-      if (held_egress && e == 0)
-        check_relayed_lane(label, words, sent[e].words[row], generated, renewed);
-      else
-        check_generator_lane(label, words, e < 2 ? sent[e].words[row] : nothing, e == 0 ? generated : renewed,
-                             e == 0 ? renewed : nothing, e < 2);
+      check_generator_lane(label, words, e < 2 ? sent[e].words[row] : nothing, e == 0 ? generated : renewed,
+                           e == 0 ? renewed : nothing, e < 2);
     end
   endtask
 
@@ -2496,15 +2446,95 @@ module cgra_reload_tb;
   endtask
 
   // ==========================================================================
+  // Test: relay reloaded behind a running generator
+  // ==========================================================================
+
+  // PE 0 of (row-1,1) fires its only slot once every D cycles and sends
+  // imm, 2 imm, 3 imm and so on south, and PE 1 of (row,1) passes them east
+  // beside the lane row words. Each set reloads PE 1 with the same program
+  // while the egress is held back, so the generator already runs in the
+  // new epoch and PE 1 has a full result path at its write. Those results
+  // must still leave east, so every epoch of lane row carries the whole
+  // sequence from imm without a gap.
+  localparam int RELAY_SETS = 3;
+
+  task automatic stream_cycles(int count);
+    repeat (count) @(posedge stream_clk);
+  endtask
+
+  task automatic test_running_generator();
+    logic [31:0] words [$];
+    logic [15:0] imm;
+    bit          skip [LANES];
+    bit          done;
+    bit          closed;
+    int          counts [LANES];
+    string       label;
+
+    row = 1 + seed % (LANES - 1);
+    imm = 16'($urandom()) | 16'h0001;
+    power_on();
+    pass_all();
+    set_through(row - 1, 1, DIR_WEST, TO_EAST | to_pe(0));
+    set_slot(row - 1, 1, 0, 0, op_acc(OP_ADD, imm, 1'b1, TO_SOUTH));
+    free_words(nxt.prog[tile_at(row - 1, 1)][0], VALUES, generated);
+    set_through(row, 1, DIR_NORTH, to_pe(1));
+    set_slot(row, 1, 1, 0, op_token(OP_PASS, DIR_NORTH, 16'h0, 1'b1, TO_EAST));
+    send_full_config();
+    random_counts(counts);
+    send_counts(counts);
+
+    // Sets under a held egress, same program with another immediate
+    for (int k = 1; k <= RELAY_SETS; k++) begin
+      stream_cycles($urandom_range(300, 500));
+      egress_stall = 1'b1;
+      stream_cycles($urandom_range(1000, 1500));
+      set_slot(row, 1, 1, 0, op_token(OP_PASS, DIR_NORTH, 16'(k), 1'b1, TO_EAST));
+      queue_reload(row, 1, 1);
+      send_reloads();
+      stream_cycles(1500);
+      egress_stall = 1'b0;
+      random_counts(counts);
+      send_counts(counts);
+    end
+    wait_epochs_moving(RELAY_SETS + 1, STALL_CYCLES, "running_generator: reload epochs", done);
+    if (!done) begin
+      for (int k = 1; k <= RELAY_SETS; k++)
+        check_released("running_generator", (row + 1) % LANES, k);
+      return;
+    end
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row;
+    check_pass_lanes(RELAY_SETS + 1, skip);
+
+    // Lane row, last epoch still open
+    for (int e = 0; e <= RELAY_SETS + 1; e++) begin
+      closed = e <= RELAY_SETS;
+      label = $sformatf("running_generator: lane %0d epoch %0d", row, e);
+      if (!closed)
+        label = {label, " so far"};
+      lane_epoch("running_generator", e, closed, words);
+      if (closed && words.size() <= sent[e].words[row].size())
+        fail($sformatf("%s: no generator value", label));
+      check_generator_lane(label, words, closed ? sent[e].words[row] : nothing, generated, nothing, closed);
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
+  // running_generator takes up to 14,000 ns, as it holds the egress back three times
   initial begin
     #(0.001);
+    watchdog_ns = (test_name == "running_generator") ? LONG_WATCHDOG_NS : WATCHDOG_NS;
     fork
       begin
-        #(WATCHDOG_NS);
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, WATCHDOG_NS));
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
         $display("FIGURE cycles %0d", now_cycles());
         $display("BENCH FAIL: watchdog");
         $finish;
@@ -2533,6 +2563,7 @@ module cgra_reload_tb;
       "route_moved":          test_route_moved();
       "ring_reload":          test_ring_reload();
       "ring_held_egress":     test_ring_held_egress();
+      "running_generator":    test_running_generator();
       default:                fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d ingress beats, %0d egress beats", beats_taken, beats_seen);
