@@ -10,7 +10,8 @@ const
   GENERATOR_WORDS : 4;
   EPOCHS          : 5;
   PE_PAYLOAD      : 2;
-  SCENARIOS       : 10;
+  FIRST_SCENARIO  : 0;
+  SCENARIOS       : 12;
   STEPS           : 8;
 
   -- Rule switches
@@ -25,24 +26,35 @@ const
   -- EAST_RESERVE lets data flits and end tokens leave tile 0 east only with
   -- two credits, from a column-1 header until its release, so that the west
   -- buffer of tile 1 always has room for the next configuration flit.
-  -- HOLD_AT_LAST starts the reload hold at the final flit of the packet
-  -- instead of the header. Every BREAK switch removes one rule to show that
-  -- the model catches it. BREAK_DRAIN_NEW makes the drain of a PE wait for a
-  -- result of the new epoch too, which hangs a set whose column-1 target is
-  -- held while it takes the results of a column-0 target.
-  END_TOKEN_WAITS  : true;
-  LIVE_IDLE_CUR    : false;
-  INGRESS_END_WAIT : true;
-  CONFIG_BYPASS    : true;
-  EAST_RESERVE     : true;
-  HOLD_AT_LAST     : false;
-  BREAK_MERGE      : false;
-  BREAK_HEADER     : false;
-  BREAK_LIVE_TAG   : false;
-  BREAK_DRAIN_PIPE : false;
-  BREAK_DRAIN_NEW  : false;
-  BREAK_STORE      : false;
-  BREAK_TIED       : false;
+  -- HELD_END_WAIT keeps end tokens of epoch n waiting at an output that a
+  -- reloaded PE holds for its queued results of epoch n, because the PE has
+  -- left that output's source set and the output could otherwise close the
+  -- epoch ahead of them. DISCARD_AT_COMMIT drops those results at the write
+  -- instead of keeping them. UNION_UNTIL_END keeps the held outputs in the
+  -- PE's route union until its end token of epoch n has left, and
+  -- UNION_WHILE_QUEUED until the queued results have left, each in place of
+  -- the wait. HOLD_AT_LAST starts the reload hold at the final flit of the
+  -- packet instead of the header. Every BREAK switch removes one rule to show
+  -- that the model catches it. BREAK_DRAIN_NEW makes the drain of a PE wait
+  -- for a result of the new epoch too, which hangs a set whose column-1
+  -- target is held while it takes the results of a column-0 target.
+  END_TOKEN_WAITS    : true;
+  LIVE_IDLE_CUR      : false;
+  INGRESS_END_WAIT   : true;
+  CONFIG_BYPASS      : true;
+  EAST_RESERVE       : true;
+  HOLD_AT_LAST       : false;
+  HELD_END_WAIT      : true;
+  DISCARD_AT_COMMIT  : false;
+  UNION_UNTIL_END    : false;
+  UNION_WHILE_QUEUED : false;
+  BREAK_MERGE        : false;
+  BREAK_HEADER       : false;
+  BREAK_LIVE_TAG     : false;
+  BREAK_DRAIN_PIPE   : false;
+  BREAK_DRAIN_NEW    : false;
+  BREAK_STORE        : false;
+  BREAK_TIED         : false;
 
   -- Crossbar ports of the model
   IN_WEST   : 0;
@@ -58,7 +70,7 @@ type
   OutputIdx  : 0..1;
   EpochCount : 0..EPOCHS;
   TagValue   : 0..3;
-  Scenario   : 0..SCENARIOS-1;
+  Scenario   : FIRST_SCENARIO..SCENARIOS-1;
   StepIdx    : 0..STEPS;
   Target     : enum { TARGET_PE, TARGET_SWITCH };
   FlitKind   : enum { DATA, END_TOKEN, HEADER, PAYLOAD };
@@ -66,6 +78,7 @@ type
   CfgWay     : enum { WAY_LOCAL, WAY_EAST };
   UnitState  : enum { UNIT_IDLE, UNIT_STORING, UNIT_DRAINING };
   SetState   : enum { SET_NONE, SET_OPEN, SET_ENDED, SET_RELEASED };
+  Origin     : enum { FROM_OLD_PROGRAM, FROM_NEW_PROGRAM };
 
   Flit : record
     kind   : FlitKind;
@@ -73,6 +86,7 @@ type
     column : 0..1;
     target : Target;
     last   : boolean;
+    origin : Origin;
   end;
 
   Fifo : record
@@ -97,8 +111,12 @@ type
     stage        : EpochCount;
     result_valid : boolean;
     result       : Flit;
+    result_route : array [OutputIdx] of boolean;
     held         : boolean;
     hold         : EpochCount;
+    reloaded     : boolean;
+    held_route   : array [OutputIdx] of boolean;
+    new_left     : boolean;
   end;
 
   Tile : record
@@ -154,7 +172,7 @@ var
 -- Scenario 1: two packets for tile 1, the second behind the first.
 -- Scenario 2: PE reloads of tile 0 and then tile 1.
 -- Scenario 3: two reload sets, PE of tile 0 and then switch of tile 1.
--- Scenarios 4 to 9 run PE 0 as a generator, and the lane sends end tokens
+-- Scenarios 4 to 11 run PE 0 as a generator, and the lane sends end tokens
 -- and configuration only.
 -- Scenario 4: one PE reload of tile 1.
 -- Scenario 5: two packets for tile 1, the second behind the first.
@@ -163,6 +181,9 @@ var
 -- Scenario 8: PE reloads of tile 1 and then tile 0.
 -- Scenario 9: as scenario 8, but PE 1 is inactive, and the results of PE 0
 -- pass tile 1 on their way to the egress.
+-- Scenario 10: PE reload of tile 0, whose new program sends nothing east.
+-- Scenario 11: PE 0 also routes its results to its own operand port, a ring
+-- of one that never ends epoch 0. A set for tile 0 ahead of D0 opens it.
 
 function GeneratorScenario(s : Scenario) : boolean;
 begin
@@ -177,6 +198,12 @@ begin
     case 1, 3:          return ITEM_CONFIG;
     else                return ITEM_DONE;
     endswitch;
+  elsif s = 11 then
+    switch step
+    case 0:             return ITEM_CONFIG;
+    case 1, 2, 3, 4, 5: return ITEM_DATA;
+    else                return ITEM_DONE;
+    endswitch;
   else
     switch step
     case 0, 2, 3, 4, 5: return ITEM_DATA;
@@ -188,7 +215,7 @@ end;
 
 function SetSize(s : Scenario) : 0..2;
 begin
-  if s = 1 | s = 2 | s = 5 | s >= 7 then
+  if s = 1 | s = 2 | s = 5 | s = 7 | s = 8 | s = 9 then
     return 2;
   endif;
   return 1;
@@ -202,7 +229,7 @@ begin
   if s = 8 | s = 9 then
     return 1 - packet;
   endif;
-  if s = 3 & step = 1 then
+  if (s = 3 & step = 1) | s = 10 | s = 11 then
     return 0;
   endif;
   return 1;
@@ -235,7 +262,10 @@ end;
 -- input, and every north input is tied. In the generator scenarios PE 0 runs
 -- one slot with no token operand instead, and its west input brings it only
 -- the end tokens that close its epochs. In scenario 9 PE 1 is inactive and
--- tile 1 sends its west input east.
+-- tile 1 sends its west input east. The reload of PE 0 in scenario 10 writes
+-- one PASS slot on the west input with no route, and in scenario 11 it drops
+-- the route to the PE's own operand port. Every other reload writes the
+-- program that was there.
 
 -- Epochs are held as true counts and the hardware sees them modulo 4, so a
 -- tag that wraps into a live epoch fails the ordering checks.
@@ -246,7 +276,7 @@ end;
 
 function Generator(t : TileIdx) : boolean;
 begin
-  return t = 0 & GeneratorScenario(scenario);
+  return t = 0 & GeneratorScenario(scenario) & !(scenario = 10 & tile[t].pe.reloaded);
 end;
 
 -- Generator results per epoch
@@ -285,12 +315,52 @@ begin
   return false;
 end;
 
+-- Route of the PE's program, the same for its one slot and its route union
+function ProgramRoute(t : TileIdx; o : OutputIdx) : boolean;
+begin
+  if !Active(t) then
+    return false;
+  endif;
+  if t = 0 & scenario = 10 & tile[t].pe.reloaded then
+    return false;
+  endif;
+  if o = OUT_PORT then
+    return t = 0 & scenario = 11 & !tile[t].pe.reloaded;
+  endif;
+  return true;
+end;
+
+-- Old outputs stay in the source set only when the held-output wait is
+-- replaced by one of the rejected rules
+function HeldInUnion() : boolean;
+begin
+  return UNION_UNTIL_END | UNION_WHILE_QUEUED;
+end;
+
+-- Source sets: through masks and route unions
 function InMask(t : TileIdx; i : InputIdx; o : OutputIdx) : boolean;
 begin
   if i = IN_PE then
-    return o = OUT_EAST & Active(t);
+    return ProgramRoute(t, o) | (HeldInUnion() & tile[t].pe.held_route[o]);
   endif;
   return ThroughMask(t, i, o);
+end;
+
+-- A PE result goes by the route it was made with, an end token by the union
+function RouteOf(t : TileIdx; i : InputIdx; o : OutputIdx) : boolean;
+begin
+  if i = IN_PE & tile[t].pe.result_valid & tile[t].pe.result.kind = DATA then
+    return tile[t].pe.result_route[o];
+  endif;
+  return InMask(t, i, o);
+end;
+
+-- An end token of the PE's source epoch waits at an output held for its
+-- queued results
+function EndWaits(t : TileIdx; o : OutputIdx; tag : TagValue) : boolean;
+begin
+  return HELD_END_WAIT & !HeldInUnion()
+         & tile[t].pe.held_route[o] & Tag(tile[t].source[IN_PE]) = tag;
 end;
 
 function Expects(t : TileIdx; target : Target; i : InputIdx) : boolean;
@@ -359,6 +429,7 @@ begin
   f.last := false;
   undefine f.column;
   undefine f.target;
+  undefine f.origin;
   return f;
 end;
 
@@ -396,8 +467,14 @@ begin
   endforall;
 end;
 
-function PortReady(t : TileIdx; x : Flit) : boolean;
+-- The PE's own results reach its port only in the ring of scenario 11, on
+-- an input that no slot names. Such a token is discarded, but not under a
+-- reload hold, when a slot write could still name the input.
+function PortReady(t : TileIdx; i : InputIdx; x : Flit) : boolean;
 begin
+  if x.kind = DATA & i = IN_PE then
+    return !tile[t].pe.held;
+  endif;
   if x.kind = DATA then
     return tile[t].pe.count < QUEUE_DEPTH;
   endif;
@@ -557,8 +634,14 @@ ruleset s : Scenario do
       undefine tile[t].pe.stage;
       tile[t].pe.result_valid := false;
       undefine tile[t].pe.result;
+      undefine tile[t].pe.result_route;
       tile[t].pe.held := false;
       undefine tile[t].pe.hold;
+      tile[t].pe.reloaded := false;
+      for o : OutputIdx do
+        tile[t].pe.held_route[o] := false;
+      endfor;
+      tile[t].pe.new_left := false;
       tile[t].unit := UNIT_IDLE;
       undefine tile[t].unit_target;
       undefine tile[t].unit_epoch;
@@ -666,6 +749,7 @@ begin
     f.kind := HEADER;
     f.column := column;
     f.target := target;
+    undefine f.origin;
     ingress.outstanding[column] := true;
     ingress.unapplied := ingress.unapplied + 1;
     ingress.set := SET_OPEN;
@@ -673,6 +757,7 @@ begin
     f.kind := PAYLOAD;
     undefine f.column;
     undefine f.target;
+    undefine f.origin;
   endif;
   f.epoch := ingress.epoch;
   f.last := ingress.flit = PacketLength(target);
@@ -777,6 +862,16 @@ end;
 -- Crossbar
 -- ============================================================================
 
+-- The result path holds one flit, so no queued result names an old output
+-- once a result has left. The hardware clears the hold a cycle later, which
+-- only delays the end tokens that wait.
+procedure ReleaseHeld(t : TileIdx);
+begin
+  for o : OutputIdx do
+    tile[t].pe.held_route[o] := false;
+  endfor;
+end;
+
 procedure Leave(t : TileIdx; i : InputIdx);
 var x : Flit;
 begin
@@ -791,8 +886,18 @@ begin
     Pop(tile[t].west);
     link[t].returning := link[t].returning + 1;
   else
+    if x.kind = DATA then
+      assert !(x.origin = FROM_OLD_PROGRAM & tile[t].pe.new_left) "old program's result after the new program's";
+      if x.origin = FROM_NEW_PROGRAM then
+        tile[t].pe.new_left := true;
+      endif;
+    endif;
     tile[t].pe.result_valid := false;
     undefine tile[t].pe.result;
+    undefine tile[t].pe.result_route;
+    if x.kind = END_TOKEN | !UNION_UNTIL_END then
+      ReleaseHeld(t);
+    endif;
   endif;
 end;
 
@@ -820,7 +925,7 @@ begin
   link[t+1].credits := link[t+1].credits - 1;
 end;
 
-procedure DeliverPort(t : TileIdx; x : Flit);
+procedure DeliverPort(t : TileIdx; i : InputIdx; x : Flit);
 var expect : EpochCount;
 begin
   expect := tile[t].pe.epoch;
@@ -828,6 +933,9 @@ begin
     expect := expect + 1;
   endif;
   assert x.epoch = expect "operand port out of epoch order";
+  if x.kind = DATA & i = IN_PE then
+    return;
+  endif;
   assert x.kind = END_TOKEN | !Generator(t) "data token for a generator";
   if x.kind = DATA then
     tile[t].pe.queue[tile[t].pe.count] := x.epoch;
@@ -841,7 +949,7 @@ ruleset t : TileIdx; i : InputIdx; o : OutputIdx do
   rule "crossbar grant"
     HasHead(t, i)
     & (HeadKind(t, i) = DATA | HeadKind(t, i) = END_TOKEN)
-    & InMask(t, i, o)
+    & RouteOf(t, i, o)
     & !tile[t].taken[i][o]
   ==>
   var
@@ -849,6 +957,7 @@ ruleset t : TileIdx; i : InputIdx; o : OutputIdx do
     last : boolean;
   begin
     x := Head(t, i);
+    undefine x.origin;
 
     -- Epoch order and holds
     if x.kind = DATA | END_TOKEN_WAITS then
@@ -857,6 +966,9 @@ ruleset t : TileIdx; i : InputIdx; o : OutputIdx do
       endif;
     endif;
     if i != IN_PE & tile[t].switch_held & Tag(tile[t].switch_hold) = Tag(x.epoch) then
+      return;
+    endif;
+    if x.kind = END_TOKEN & EndWaits(t, o, Tag(x.epoch)) then
       return;
     endif;
 
@@ -869,15 +981,15 @@ ruleset t : TileIdx; i : InputIdx; o : OutputIdx do
         endif;
         SendEast(t, x);
       else
-        if !PortReady(t, x) then
+        if !PortReady(t, i, x) then
           return;
         endif;
-        DeliverPort(t, x);
+        DeliverPort(t, i, x);
       endif;
     endif;
     tile[t].taken[i][o] := true;
 
-    if forall p : OutputIdx do !InMask(t, i, p) | tile[t].taken[i][p] endforall then
+    if forall p : OutputIdx do !RouteOf(t, i, p) | tile[t].taken[i][p] endforall then
       Leave(t, i);
     endif;
   end;
@@ -1039,20 +1151,28 @@ ruleset t : TileIdx do
         assert !OldWorkFor(t, n) "reload before the old epoch has drained";
       endif;
 
-      -- Results of epoch n left in the result path are discarded
+      -- Results of epoch n left in the result path keep their old routes
       if tile[t].pe.result_valid then
         assert tile[t].pe.result.kind = DATA & tile[t].pe.result.epoch = n "result of another epoch at the write";
-        produced[n] := produced[n] - 1;
-        for o : OutputIdx do
-          tile[t].taken[IN_PE][o] := false;
-        endfor;
-        tile[t].pe.result_valid := false;
-        undefine tile[t].pe.result;
+        if DISCARD_AT_COMMIT then
+          for o : OutputIdx do
+            tile[t].taken[IN_PE][o] := false;
+          endfor;
+          tile[t].pe.result_valid := false;
+          undefine tile[t].pe.result;
+          undefine tile[t].pe.result_route;
+        endif;
       endif;
 
       tile[t].pe.epoch := n;
       tile[t].pe.version := n;
+      tile[t].pe.reloaded := true;
       tile[t].source[IN_PE] := n;
+
+      -- Old outputs that the new program does not name
+      for o : OutputIdx do
+        tile[t].pe.held_route[o] := tile[t].pe.result_valid & tile[t].pe.result_route[o] & !ProgramRoute(t, o);
+      endfor;
     else
       for i : InputIdx do
         if i != IN_PE & !(exists o : OutputIdx do ThroughMask(t, i, o) endexists) then
@@ -1132,6 +1252,14 @@ ruleset t : TileIdx do
   begin
     tile[t].pe.result_valid := true;
     tile[t].pe.result := MakeData(tile[t].pe.stage);
+    if tile[t].pe.reloaded & tile[t].pe.version = tile[t].pe.stage then
+      tile[t].pe.result.origin := FROM_NEW_PROGRAM;
+    else
+      tile[t].pe.result.origin := FROM_OLD_PROGRAM;
+    endif;
+    for o : OutputIdx do
+      tile[t].pe.result_route[o] := ProgramRoute(t, o);
+    endfor;
     tile[t].pe.stage_valid := false;
     undefine tile[t].pe.stage;
   end;
@@ -1145,10 +1273,17 @@ ruleset t : TileIdx do
   ==>
   begin
     assert tile[t].pe.epoch < EPOCHS "PE ends an epoch that was never sent";
-    tile[t].pe.result_valid := true;
-    tile[t].pe.result := MakeEnd(tile[t].pe.epoch);
+
+    -- An end token with a route union of 0 leaves the result path at once
+    if exists o : OutputIdx do InMask(t, IN_PE, o) endexists then
+      tile[t].pe.result_valid := true;
+      tile[t].pe.result := MakeEnd(tile[t].pe.epoch);
+    else
+      tile[t].source[IN_PE] := tile[t].source[IN_PE] + 1;
+    endif;
     tile[t].pe.epoch := tile[t].pe.epoch + 1;
     tile[t].pe.pending := false;
+    tile[t].pe.new_left := false;
     if Generator(t) & tile[t].pe.epoch < EPOCHS then
       produced[tile[t].pe.epoch] := 0;
     endif;

@@ -8,15 +8,22 @@ const
   QUEUE_DEPTH  : 2;
   MAX_WORDS    : 1;
   EPOCHS       : 5;
+  RELOAD_EPOCH : 1;
+  RELOAD_RUN   : 3;
 
   -- Rule switches
   -- An end token is held while another source of its output is an epoch
   -- behind, as a data flit is. A sender counts every flit it sent until the
   -- registered tile report includes it, because in between no report holds
-  -- the flit. Each switch set the other way checks the rule as first written,
-  -- and every BREAK switch removes one rule to show that the model catches it.
+  -- the flit. RELOAD rewrites the PE in epoch 1 and ends the run after
+  -- RELOAD_RUN epochs. End tokens of the reload epoch wait at an output that
+  -- the reloaded PE still holds for its queued results. Each switch set the
+  -- other way checks the rule as first written, and every BREAK switch removes
+  -- one rule to show that the model catches it.
+  RELOAD          : false;
   END_TOKEN_WAITS : true;
   LANE_HOLDS_SENT : true;
+  HELD_END_WAIT   : true;
   BREAK_CREDIT    : false;
   BREAK_STALE     : false;
 
@@ -39,6 +46,7 @@ type
   Choice     : 0..2;
   OutputIdx  : 0..1;
   EpochCount : 0..EPOCHS;
+  AfterWrite : RELOAD_EPOCH..RELOAD_RUN-1;
   TagValue   : 0..3;
   FlitKind   : enum { DATA, END_TOKEN };
 
@@ -75,6 +83,9 @@ type
     stage        : EpochCount;
     result_valid : boolean;
     result       : Flit;
+    result_east  : boolean;
+    committed    : boolean;
+    held_route   : boolean;
   end;
 
   SwitchState : record
@@ -99,8 +110,10 @@ type
     received    : 0..3 * MAX_WORDS;
 
     pe          : Pe;
+    end_wait    : array [TagValue] of boolean;
     report      : array [TagValue] of boolean;
     sent        : array [SenderIdx] of array [EpochCount] of 0..MAX_WORDS;
+    dropped     : array [AfterWrite] of 0..MAX_WORDS;
   end;
 
 var
@@ -118,17 +131,22 @@ var
 -- drains at will. The north and east inputs are tied. Every rule is one
 -- core_clk cycle, and every value read in a cycle is the value at its start.
 -- Epochs are held as true counts and the hardware sees them modulo 4.
+-- In the reload run the PE is rewritten in epoch 1 with a PASS slot on the
+-- west input and no route, so it leaves the source set of the east output.
 function Tag(e : EpochCount) : TagValue;
 begin
   return e % 4;
 end;
 
-function InMask(i : InputIdx; o : OutputIdx) : boolean;
+-- Source sets: through masks and the PE's route union. The verifier copies
+-- every argument, so InMask and RouteOf take a flag or the PE and not the
+-- whole state.
+function InMask(i : InputIdx; o : OutputIdx; committed : boolean) : boolean;
 begin
   switch i
   case IN_WEST:  return true;
   case IN_SOUTH: return o = OUT_EAST;
-  case IN_PE:    return o = OUT_EAST;
+  case IN_PE:    return o = OUT_EAST & !(RELOAD & committed);
   else           return false;
   endswitch;
 end;
@@ -165,6 +183,15 @@ begin
   return x.kind;
 end;
 
+-- A PE result goes by the route it was made with, an end token by the union
+function RouteOf(p : Pe; i : InputIdx; o : OutputIdx) : boolean;
+begin
+  if RELOAD & i = IN_PE & p.result_valid & p.result.kind = DATA then
+    return o = OUT_EAST & p.result_east;
+  endif;
+  return InMask(i, o, p.committed);
+end;
+
 function SourceOf(s : SwitchState; j : InputIdx) : EpochCount;
 begin
   if BREAK_STALE then
@@ -176,7 +203,7 @@ end;
 function SourceBehind(s : SwitchState; o : OutputIdx; tag : TagValue) : boolean;
 begin
   return exists j : InputIdx do
-    InMask(j, o) & Tag(SourceOf(s, j)) = (tag + 3) % 4
+    InMask(j, o, s.pe.committed) & Tag(SourceOf(s, j)) = (tag + 3) % 4
   endexists;
 end;
 
@@ -184,7 +211,7 @@ function LastEnd(s : SwitchState; i : InputIdx; o : OutputIdx; tag : TagValue) :
 begin
   return forall j : InputIdx do
     j = i
-    | !InMask(j, o)
+    | !InMask(j, o, s.pe.committed)
     | Tag(SourceOf(s, j)) != tag
     | (s.taken[j][o] & HasHead(s, j) & HeadKind(s, j) = END_TOKEN)
   endforall;
@@ -194,11 +221,14 @@ end;
 function Requests(s : SwitchState; i : InputIdx; o : OutputIdx) : boolean;
 var x : Flit;
 begin
-  if !HasHead(s, i) | !InMask(i, o) | s.taken[i][o] then
+  if !HasHead(s, i) | !RouteOf(s.pe, i, o) | s.taken[i][o] then
     return false;
   endif;
   x := Head(s, i);
   if (x.kind = DATA | END_TOKEN_WAITS) & SourceBehind(s, o, Tag(x.epoch)) then
+    return false;
+  endif;
+  if RELOAD & HELD_END_WAIT & x.kind = END_TOKEN & o = OUT_EAST & s.end_wait[Tag(x.epoch)] then
     return false;
   endif;
   if x.kind = END_TOKEN & !LastEnd(s, i, o, Tag(x.epoch)) then
@@ -348,11 +378,20 @@ begin
   undefine now.pe.stage;
   now.pe.result_valid := false;
   undefine now.pe.result;
+  undefine now.pe.result_east;
+  now.pe.committed := false;
+  now.pe.held_route := false;
+  for tag : TagValue do
+    now.end_wait[tag] := false;
+  endfor;
 
   for u : SenderIdx do
     for e : EpochCount do
       now.sent[u][e] := 0;
     endfor;
+  endfor;
+  for e : AfterWrite do
+    now.dropped[e] := 0;
   endfor;
 end;
 
@@ -380,25 +419,55 @@ begin
   f.count := f.count - 1;
 end;
 
+-- The reload run stops after RELOAD_RUN epochs
+function Epochs() : EpochCount;
+begin
+  if RELOAD then
+    return RELOAD_RUN;
+  endif;
+  return EPOCHS;
+end;
+
+-- The lanes send the end token of the reload epoch only after the release.
+-- The release is taken to come with the commit, several cycles earlier than
+-- in the array, so that the end-token wait is checked at its tightest.
 function MaySend(s : SwitchState; u : SenderIdx; choice : Choice) : boolean;
 begin
   return choice = SEND_NONE
     | (s.up[u].credits > 0
-       & s.up[u].epoch < EPOCHS
+       & s.up[u].epoch < Epochs()
        & !SeenLive(s, (Tag(s.up[u].epoch) + 2) % 4)
-       & (choice = SEND_END | s.up[u].words < MAX_WORDS));
+       & (choice = SEND_END | s.up[u].words < MAX_WORDS)
+       & !(choice = SEND_END & RELOAD & !s.pe.committed & s.up[u].epoch = RELOAD_EPOCH));
+end;
+
+-- Drained PE, once the lanes have sent the set
+function MayCommit(s : SwitchState) : boolean;
+begin
+  return RELOAD
+    & !s.pe.committed
+    & (forall u : SenderIdx do s.up[u].epoch >= RELOAD_EPOCH endforall)
+    & s.pe.epoch = RELOAD_EPOCH
+    & !s.pe.stage_valid
+    & !(s.pe.result_valid & Tag(s.pe.result.epoch) = Tag(RELOAD_EPOCH - 1));
 end;
 
 function Expected(s : SwitchState; e : EpochCount) : 0..3 * MAX_WORDS;
 begin
+  if RELOAD & e >= RELOAD_EPOCH & e < RELOAD_RUN then
+    return 2 * s.sent[0][e] + s.sent[1][e] - s.dropped[e];
+  endif;
   return 2 * s.sent[0][e] + s.sent[1][e];
 end;
 
+-- The commit comes in the first cycle in which the PE has drained, and
+-- the PE is held in that cycle.
 ruleset west_send : Choice; south_send : Choice; drain : boolean; go : boolean do
   rule "cycle"
     MaySend(now, 0, west_send)
     & MaySend(now, 1, south_send)
     & (!drain | now.down.count > 0)
+    & !(RELOAD & go & MayCommit(now))
     & (!go
        | (now.pe.count > 0 & Tag(now.pe.queue[0]) = Tag(now.pe.epoch) & !now.pe.stage_valid)
        | (now.pe.pending
@@ -415,8 +484,11 @@ ruleset west_send : Choice; south_send : Choice; drain : boolean; go : boolean d
     sending : boolean;
     fired   : boolean;
     operand : EpochCount;
+    queued  : boolean;
+    commit  : boolean;
   begin
     old := now;
+    commit := RELOAD & MayCommit(old);
 
     -- Crossbar grant, one per output
     for o : OutputIdx do
@@ -472,6 +544,9 @@ ruleset west_send : Choice; south_send : Choice; drain : boolean; go : boolean d
         now.down_epoch := old.down_epoch + 1;
         now.sent[0][x.epoch] := 0;
         now.sent[1][x.epoch] := 0;
+        if RELOAD & x.epoch >= RELOAD_EPOCH & x.epoch < RELOAD_RUN then
+          now.dropped[x.epoch] := 0;
+        endif;
       endif;
       Pop(now.down);
       now.down_credit := true;
@@ -488,7 +563,7 @@ ruleset west_send : Choice; south_send : Choice; drain : boolean; go : boolean d
     for i : InputIdx do
       if HasHead(old, i) then
         left := forall o : OutputIdx do
-          !InMask(i, o) | now.taken[i][o]
+          !RouteOf(old.pe, i, o) | now.taken[i][o]
         endforall;
         if left then
           x := Head(old, i);
@@ -506,6 +581,7 @@ ruleset west_send : Choice; south_send : Choice; drain : boolean; go : boolean d
           else
             now.pe.result_valid := false;
             undefine now.pe.result;
+            undefine now.pe.result_east;
           endif;
         endif;
       endif;
@@ -565,6 +641,10 @@ ruleset west_send : Choice; south_send : Choice; drain : boolean; go : boolean d
       if x.kind = DATA then
         now.pe.queue[now.pe.count] := x.epoch;
         now.pe.count := now.pe.count + 1;
+        -- The new program sends nothing east
+        if old.pe.committed | commit then
+          now.dropped[x.epoch] := now.dropped[x.epoch] + 1;
+        endif;
       elsif LastEnd(old, winner[OUT_PORT], OUT_PORT, Tag(x.epoch)) then
         now.pe.pending := true;
       endif;
@@ -590,6 +670,7 @@ ruleset west_send : Choice; south_send : Choice; drain : boolean; go : boolean d
       now.pe.result_valid := true;
       now.pe.result.kind := DATA;
       now.pe.result.epoch := old.pe.stage;
+      now.pe.result_east := !old.pe.committed;
       now.pe.stage_valid := false;
       undefine now.pe.stage;
     endif;
@@ -604,6 +685,30 @@ ruleset west_send : Choice; south_send : Choice; drain : boolean; go : boolean d
       now.pe.result.epoch := old.pe.epoch;
       now.pe.epoch := old.pe.epoch + 1;
       now.pe.pending := false;
+    endif;
+
+    -- Held output and end-token wait
+    -- The PE registers the held output at the commit and clears it in the
+    -- cycle after no queued result names it. The switch registers end_wait
+    -- from it, so the wait starts two cycles after the commit.
+    if RELOAD then
+      queued := old.pe.result_valid & old.pe.result.kind = DATA & old.pe.result_east;
+      if commit then
+        -- Queued tokens are operands of the new program
+        for k : 0..QUEUE_DEPTH-1 do
+          if k < old.pe.count then
+            now.dropped[old.pe.queue[k]] := now.dropped[old.pe.queue[k]] + 1;
+          endif;
+        endfor;
+        now.pe.committed := true;
+        now.source[IN_PE] := RELOAD_EPOCH;
+        now.pe.held_route := queued;
+      else
+        now.pe.held_route := old.pe.held_route & queued;
+      endif;
+      for tag : TagValue do
+        now.end_wait[tag] := old.pe.held_route & Tag(old.source[IN_PE]) = tag;
+      endfor;
     endif;
   end;
 end;
@@ -624,7 +729,7 @@ invariant "east credits match buffer space"
   now.east.credits + (now.east.valid ? 1 : 0) + now.down.count + (now.down_credit ? 1 : 0) = BUFFER_DEPTH;
 
 liveness "quiescent"
-  now.down_epoch = EPOCHS
+  now.down_epoch = Epochs()
   & now.input[0].count = 0
   & now.input[1].count = 0
   & !now.pe.result_valid;
