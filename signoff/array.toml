@@ -27,8 +27,9 @@ gds   = "$array_dir/7_final.gds"
 # a PE whose route union is 0, tokens of the next epoch queued at a PE
 # whose result path is full, the epoch tag wrap at a merging output, and
 # sets that hold a consumer or a switch before the producer that runs into
-# the new epoch, a moved route and a ring of two targets among them, and
-# a relay reloaded behind a running generator while the egress is held.
+# the new epoch, a moved route (with the egress running and held) and a
+# ring of two targets among them, and a relay reloaded behind a running
+# generator while the egress is held.
 [[extra_bench]]
 top       = "cgra_reload_tb"
 files     = ["tb/cgra_model.sv", "tb/cgra_reload_tb.sv"]
@@ -62,6 +63,8 @@ plusargs  = [
   "+test=consumer_other_row +seed=2",
   "+test=switch_between +seed=3",
   "+test=route_moved +seed=1",
+  "+test=route_moved_held_egress +seed=1",
+  "+test=route_moved_held_egress +seed=2",
   "+test=ring_reload +seed=1",
   "+test=ring_held_egress +seed=2",
   "+test=running_generator +seed=1",

@@ -65,6 +65,8 @@ plusargs  = [
   "+test=consumer_other_row +seed=2",
   "+test=switch_between +seed=3",
   "+test=route_moved +seed=1",
+  "+test=route_moved_held_egress +seed=1",
+  "+test=route_moved_held_egress +seed=2",
   "+test=ring_reload +seed=1",
   "+test=ring_held_egress +seed=2",
   "+test=running_generator +seed=1",

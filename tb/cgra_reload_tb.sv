@@ -1432,9 +1432,10 @@ module cgra_reload_tb;
 
   // The same set as column0_then_column1 with the packet for PE 1 of
   // (row,1) first. PE 1 is held from its header and takes the generator's
-  // new-epoch tokens only into its queue, so the generator's results stop in
-  // its result path and the set is never released (interface 4.8). The run
-  // fails on the design and is kept outside the sign-off runs.
+  // new-epoch tokens only into the room of its queue, so the rest wait in
+  // the generator's result path when its header arrives. The generator's
+  // drain does not wait for them, and they leave by the old route after
+  // its write.
   task automatic test_column1_then_column0();
     logic [31:0] words [$];
     logic [31:0] fresh [$];
@@ -2265,19 +2266,19 @@ module cgra_reload_tb;
   // Test: generator moved to another output with old results queued
   // ==========================================================================
 
-  // PE 0 of (row,1) generates east onto lane row, beside the lane row
-  // words, and to PE 1, which takes one token every D cycles and sends
-  // nothing. The set holds PE 1 first, and the generator's new program
-  // sends south instead, where (row+1,1) now passes north east onto lane
-  // row+1. Old results that wait in the generator's result path when it is
-  // written are discarded, and no token of the generator may leave east
-  // after that, so lane row must carry every old result before its end
-  // token of epoch 1. The east output of (row,1) feeds the egress, so the
-  // bench sees its order. A PE consumer on the way would hide a late token
-  // of epoch 1, because it still fires on tokens of its epoch while the end
-  // token is pending. Every lane has one word in epoch 1, so that the end
-  // token of lane row reaches that output while results queued at the
-  // write would still wait for the slow PE 1 and compete with it.
+  // PE 0 of (row,1) generates east onto lane row, beside the lane row words,
+  // and to PE 1, which takes one token every D cycles and sends nothing. The
+  // set holds PE 1 first, and the generator's new program sends south
+  // instead, where (row+1,1) now passes north east onto lane row+1. Old
+  // results that wait in the generator's result path when it is written still
+  // leave east, and the east output keeps lane row's end token of epoch 1
+  // until they have left, so lane row must carry every old result before that
+  // end token. The east output of (row,1) feeds the egress, so the bench sees
+  // its order. A PE consumer on the way would hide a late token of epoch 1,
+  // because it still fires on tokens of its epoch while the end token is
+  // pending. Every lane has one word in epoch 1, so that the end token of
+  // lane row reaches that output while results queued at the write would
+  // still wait for the slow PE 1 and compete with it.
   task automatic test_route_moved();
     logic [31:0] words [$];
     bit          ended;
@@ -2348,6 +2349,152 @@ module cgra_reload_tb;
       if (e == 2 && words.size() == 0)
         fail($sformatf("%s: no result of the new program", label));
       check_generator_lane(label, words, e == 1 ? sent[e].words[below] : nothing, renewed, nothing, e == 1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: moved generator with the egress held across the reload
+  // ==========================================================================
+
+  // The generator makes one result every D cycles, at the pace of PE 1, and
+  // the egress is held for this many of them before the set is sent
+  localparam int FILL_RESULTS = 64;
+
+  // Cycles for lane row's data to reach (row,1) after the set is released
+  localparam int DATA_CYCLES = 200;
+
+  // The arrangement of route_moved with m_axis_tready held low across the
+  // reload. The egress is held so that the east output of (row,1) has no
+  // credit left when the generator is written, which keeps its old results
+  // of epoch 1 in its result path until the egress runs again. Lane row's
+  // two words and end token of epoch 1 then wait at (row,1), and once the
+  // egress runs the output alternates between those words and the old
+  // results, so the end token meets old results still queued, with results
+  // of the new program queued behind them. A second set reloads PE 1, which
+  // waits for the generator's end token of epoch 1.
+  task automatic test_route_moved_held_egress();
+    logic [31:0] words [$];
+    logic [31:0] late [$];
+    bit          ended;
+    bit          skip [LANES];
+    bit          done;
+    int          counts [LANES];
+    int          below;
+    int          set_end;
+    int          waited;
+    int          closing;
+    int          taken;
+    string       what;
+    string       label;
+
+    what = "route_moved_held_egress";
+    row = seed % (LANES - 1);
+    below = row + 1;
+    power_on();
+    pass_all();
+    set_through(row, 1, DIR_WEST, TO_EAST | to_pe(0));
+    free_generator(row, 1, 0, 5, TO_EAST | to_pe(1), generated);
+    nxt.clear_pe(tile_at(row, 1), 1);
+    set_slot(row, 1, 1, INSTR_DEPTH - 1, op_token(OP_ADD, NEIGHBORS + 0, 16'h0, 1'b0, 8'h00));
+    send_full_config();
+    random_counts(counts);
+    send_counts(counts);
+    wait_epochs(1, 2000, $sformatf("%s: epoch 0", what));
+
+    // Egress full before the set
+    egress_stall = 1'b1;
+    cycles(FILL_RESULTS * INSTR_DEPTH);
+
+    // Set of epoch 1, generator moved south
+    queue_reload(row, 1, 1);
+    queue_reload(row, 1, 2);
+    free_generator(row, 1, 0, 16'h0140, TO_SOUTH | to_pe(1), renewed);
+    queue_reload(row, 1, 0);
+    set_through(below, 1, DIR_NORTH, TO_EAST);
+    queue_reload(below, 1, int'(TARGET_SWITCH));
+    send_reloads();
+    set_end = beats_taken + tx_queue.size();
+    random_counts(counts);
+    counts[row] = 2;
+    send_counts(counts);
+
+    // Set of epoch 2, PE 1 again
+    queue_reload(row, 1, 1);
+    send_reloads();
+    random_counts(counts);
+    send_counts(counts);
+
+    // The ingress takes at most nine beats behind a set before its release,
+    // so a tenth beat shows that the set of epoch 1 has been released
+    waited = 0;
+    while (beats_taken <= set_end + 9 && waited < STALL_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (beats_taken <= set_end + 9)
+      fail($sformatf("%s: the set of epoch 1 is not released after %0d cycles under a held egress", what,
+                     STALL_CYCLES));
+    cycles(DATA_CYCLES);
+    egress_stall = 1'b0;
+
+    wait_epochs_moving(3, STALL_CYCLES, $sformatf("%s: epochs 1 and 2 after the sets", what), done);
+    if (!done) begin
+      check_released(what, (row + 2) % LANES, 1);
+      check_released(what, (row + 2) % LANES, 2);
+    end
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row || r == below;
+    check_pass_lanes(3, skip);
+
+    // Lane row, one end token of epoch 1
+    closing = 0;
+    foreach (seen[row][k])
+      closing += int'(seen[row][k].is_end && seen[row][k].tag == 2'd1);
+    if (closing != 1)
+      fail($sformatf("%s: lane %0d shows %0d end tokens of epoch 1", what, row, closing));
+
+    // Lane row, old program up to that end token
+    for (int e = 0; e < 2; e++) begin
+      lane_epoch(what, e, 1'b1, words);
+      check_generator_lane($sformatf("%s: lane %0d epoch %0d", what, row, e), words, sent[e].words[row], generated,
+                           nothing, 1'b1);
+    end
+    if (words.size() <= sent[1].words[row].size())
+      fail($sformatf("%s: lane %0d epoch 1 has no result of the old program", what, row));
+
+    // Lane row, own words alone after it
+    lane_epoch(what, 2, 1'b1, words);
+    taken = 0;
+    foreach (words[k])
+      if (taken < sent[2].words[row].size() && words[k] == sent[2].words[row][taken])
+        taken++;
+      else
+        late.push_back(words[k]);
+    if (late.size() != 0)
+      fail($sformatf("%s: lane %0d epoch 2 has %0d words that are not lane words:%s", what, row, late.size(),
+                     word_list(late, 0)));
+    if (taken != sent[2].words[row].size())
+      fail($sformatf("%s: lane %0d epoch 2 has %0d of %0d lane words", what, row, taken, sent[2].words[row].size()));
+    lane_epoch(what, 3, 1'b0, words);
+    if (words.size() != 0)
+      fail($sformatf("%s: lane %0d has %0d words after its end token of epoch 2, seen:%s", what, row, words.size(),
+                     word_list(words, 0)));
+
+    // Lane below, new program
+    check_lane_exact(below, 0, sent[0].words[below]);
+    for (int e = 1; e < 4; e++) begin
+      label = $sformatf("%s: lane %0d epoch %0d", what, below, e);
+      epoch_words(below, e, words, ended);
+      if (e < 3 && !ended)
+        fail($sformatf("%s: no end token", label));
+      if (e == 3 && ended)
+        fail($sformatf("%s: end token of an epoch that the ingress never closed", label));
+      if (e == 3 && words.size() == 0)
+        fail($sformatf("%s: no result of the new program", label));
+      check_generator_lane(label, words, e < 3 ? sent[e].words[below] : nothing, renewed, nothing, e < 3);
     end
   endtask
 
@@ -2541,30 +2688,31 @@ module cgra_reload_tb;
       end
     join_none
     case (test_name)
-      "column1_pe":           test_column1_pe();
-      "column1_two_packets":  test_column1_two_packets();
-      "column1_switch":       test_column1_switch();
-      "column0_no_generator": test_column0_no_generator();
-      "held_token":           test_held_token();
-      "expect_sink":          test_expect_sink();
-      "column0_then_column1": test_column0_then_column1();
-      "model_column1":        test_model_column1();
-      "held_discard":         test_held_discard();
-      "epoch_boundary":       test_epoch_boundary();
-      "epoch_wrap":           test_epoch_wrap();
-      "generator_other_row":  test_generator_other_row();
-      "column1_first":        test_column1_first();
-      "column1_then_column0": test_column1_then_column0();
-      "second_packet_token":  test_second_packet_token();
-      "held_after_commit":    test_held_after_commit();
-      "consumer_first":       test_consumer_first();
-      "consumer_other_row":   test_consumer_other_row();
-      "switch_between":       test_switch_between();
-      "route_moved":          test_route_moved();
-      "ring_reload":          test_ring_reload();
-      "ring_held_egress":     test_ring_held_egress();
-      "running_generator":    test_running_generator();
-      default:                fail($sformatf("unknown test %s", test_name));
+      "column1_pe":              test_column1_pe();
+      "column1_two_packets":     test_column1_two_packets();
+      "column1_switch":          test_column1_switch();
+      "column0_no_generator":    test_column0_no_generator();
+      "held_token":              test_held_token();
+      "expect_sink":             test_expect_sink();
+      "column0_then_column1":    test_column0_then_column1();
+      "model_column1":           test_model_column1();
+      "held_discard":            test_held_discard();
+      "epoch_boundary":          test_epoch_boundary();
+      "epoch_wrap":              test_epoch_wrap();
+      "generator_other_row":     test_generator_other_row();
+      "column1_first":           test_column1_first();
+      "column1_then_column0":    test_column1_then_column0();
+      "second_packet_token":     test_second_packet_token();
+      "held_after_commit":       test_held_after_commit();
+      "consumer_first":          test_consumer_first();
+      "consumer_other_row":      test_consumer_other_row();
+      "switch_between":          test_switch_between();
+      "route_moved":             test_route_moved();
+      "route_moved_held_egress": test_route_moved_held_egress();
+      "ring_reload":             test_ring_reload();
+      "ring_held_egress":        test_ring_held_egress();
+      "running_generator":       test_running_generator();
+      default:                   fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d ingress beats, %0d egress beats", beats_taken, beats_seen);
     $display("FIGURE cycles %0d", now_cycles());
