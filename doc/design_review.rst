@@ -232,7 +232,12 @@ D7   A set holds the packet of a PE    high      The drain of a PE target waits 
      switch between). The held                   end tokens of tag n wait at each old        ``route_moved``,
      consumer stops taking the                   output that the new program drops           ``ring_reload``,
      results, the target never                   (interface 4.4, 4.8). The ingress's         ``ring_held_egress``,
-     empties its result path, and the            column-1 header wait is removed (6.2).      ``running_generator``; Murphi
-     set is never released.                                                                  ``cgra_protocol`` scenario 8
-                                                                                             and fault ``drain_new``
+     empties its result path, and the            column-1 header wait is removed (6.2).      ``running_generator``,
+     set is never released.                                                                  ``route_moved_held_egress``;
+                                                                                             Murphi ``cgra_protocol``
+                                                                                             scenarios 8, 10, 11 and
+                                                                                             faults ``drain_new``,
+                                                                                             ``discard``,
+                                                                                             ``union_until_end``,
+                                                                                             ``union_while_queued``
 ===  ================================  ========  ==========================================  =============================
