@@ -330,10 +330,12 @@ Closed:
   workload description and review table (`doc/`), with the findings of
   both plan reviews and of the closure round settled in the specification
   and the flow.
-- Murphi models of the message protocol and of the switch cycle, both
-  passing under five minutes (`make model`: 2,708,979 and 256,542
-  states), and each of the 17 broken-rule variants of
-  `make model-faults` caught (`doc/protocol_model.rst`).
+- Murphi models of the message protocol and of the switch cycle, each
+  run passing under five minutes (`make model`: the message model in two
+  scenario ranges of 1,293,620 and 2,153,639 states, the cycle model
+  with 256,542 and, with a reload, 130,853 states), and each of the 22
+  broken-rule variants of `make model-faults` caught
+  (`doc/protocol_model.rst`).
 - Full RTL of both levels, frozen at commit `00af862`, with two changes
   after the freeze: for the directed bench run `stale_tag`, in which a PE
   under load reported its old tag as live, and for S6's setup miss, by
