@@ -75,10 +75,10 @@ to_ns   = "steady_end_ns"
 
 # The tile's Liberty carries no power, so each tile instance draws the
 # power_mw of the tile's own sign-off, which is that of the named instance
-# g_row[1].g_col[1] over the workload's steady window at TT (S26 on the ECO
-# output of T14). make signoff-array stops when this figure is more than 1%
+# g_row[1].g_col[1] over the workload's steady window at TT (S54 on the ECO
+# output of T26). make signoff-array stops when this figure is more than 1%
 # from the one in build/signoff/tile/report.json.
-macro_mw.cgra_tile = 21.61
+macro_mw.cgra_tile = 22.02
 
 # Written by flow/array/3_pdn.tcl: M9 feed points under the bump pads
 sources.VDD = [
