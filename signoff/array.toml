@@ -5,6 +5,11 @@
 include = ["signoff/array.limits.toml", "signoff/array_common.toml"]
 design  = "designs/array.json"
 
+# The reload testbench compiles into one C++ file that took 50 minutes of
+# the 60-minute time-out under load (run C13), so every tool's time-out is
+# doubled.
+patience = 2
+
 # Tile views and GDS, and the array's build folder. CI and early runs read
 # the views of the placed tile. The full sign-off (make signoff-array) sets
 # tile_views to the routed tile's views, and a run of the flow in a folder

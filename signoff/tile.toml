@@ -5,6 +5,11 @@
 include = ["signoff/tile.limits.toml", "signoff/tile_common.toml"]
 design  = "designs/tile.json"
 
+# The reload testbench compiles into one C++ file that took 50 minutes of
+# the 60-minute time-out under load (run C13), so every tool's time-out is
+# doubled.
+patience = 2
+
 # The timing ECO is the tile's last stage, so sign-off judges its output.
 # Build folders of the ECO and of the routed tile that it starts from, which
 # a run can move with -D tile_dir=... -D from_dir=...
