@@ -284,26 +284,25 @@ watchdog                                    20,000 ns
 -----------
 
 The figures below come from the single run of the workload testbench on the
-RTL of commit ``2d2843c``, built with Verilator 5.046 at a core period of
-943 ps, as ``make power-reload`` runs it (run C10). The RTL of run C9 gave
-the same figures. The run takes less than
+RTL of commit ``8b2a0fa``, built with Verilator 5.046 at a core period of
+943 ps, as ``make power-reload`` runs it (run C13). The run takes less than
 a second.
 
 ==================================  ==================================
 Figure                              Value
 ==================================  ==================================
-``reload_start_ns``                 1,807.260
-``reload_end_ns``                   3,742.296 (2,052 cycles)
-reports per relay in the window     1,026, 100.03%, spread 1.32 cycles
-lane words of PE 3 of (1,0)         1,522 (74.17%)
-reload packet taken                 2,754.635 ns
-tenth beat behind it taken          2,798.385 ns
+``reload_start_ns``                 1,802.545
+``reload_end_ns``                   3,736.638 (2,051 cycles)
+reports per relay in the window     1,025, 100.00%, spread 1.32 cycles
+lane words of PE 3 of (1,0)         1,521 (74.16%)
+reload packet taken                 2,749.635 ns
+tenth beat behind it taken          2,793.385 ns
 ``link_rate_pct``                   100.0
 ``link_rate_other_pct``             100.0
 ``mul_busy_pct``                    74.2
 ``mul_busy_other_pct``              100.0
 ``reload_cycles``                   46
-``cycles``                          4,069
+``cycles``                          4,063
 ==================================  ==================================
 
 The lowest share over the 32 PEs is the reload target's, which the lane
@@ -342,7 +341,7 @@ over the window of the workload testbench (``cgra_workload_tb``), between
 its markers ``reload_start_ns`` and ``reload_end_ns``, into
 ``build/power_reload``, and ``make ir-sum-reload`` sums the drop on every
 tile instance with those tile powers. ``make handoff`` collects both
-windows. The tile powers of both windows from run C10 (TT, tile
+windows. The tile powers of both windows from run C13 (TT, tile
 ``6_cts.odb``, in mW) are given below with the IR sum of the worse rail
 at 1.25 times that power.
 
@@ -350,18 +349,18 @@ at 1.25 times that power.
 Tile instance             Steady window   Reload window   IR sum        IR sum
                                                           (steady)      (reload)
 ========================  ==============  ==============  ============  ============
-(1,0), reload target      20.348          20.914          1.487% VSS    1.504% VSS
-(2,1)                     20.445          20.572          1.493% VSS    1.493% VSS
-(1,1)                     20.433          20.568          1.461% VSS    1.461% VSS
-(2,0)                     20.167          20.142          1.373% VSS    1.366% VSS
-(0,1)                     19.526          19.651          1.496% VSS    1.495% VSS
-(3,1)                     19.468          19.595          1.510% VSS    1.510% VSS
-(0,0)                     19.227          19.203          1.284% VDD    1.279% VDD
-(3,0)                     19.208          19.183          1.303% VDD    1.298% VDD
+(1,0), reload target      20.516          21.119          1.527% VSS    1.546% VSS
+(2,1)                     20.618          20.742          1.599% VDD    1.599% VDD
+(1,1)                     20.609          20.741          1.605% VDD    1.605% VDD
+(2,0)                     20.333          20.309          1.407% VSS    1.400% VSS
+(0,1)                     19.770          19.892          1.533% VSS    1.533% VSS
+(3,1)                     19.628          19.753          1.544% VSS    1.544% VSS
+(0,0)                     19.441          19.416          1.529% VDD    1.522% VDD
+(3,0)                     19.341          19.317          1.544% VDD    1.537% VDD
 ========================  ==============  ==============  ============  ============
 
-The reload target draws the most in the reload window, 2.8% more than in
+The reload target draws the most in the reload window, 2.9% more than in
 the steady window, while the other tiles move by less than 0.7%. The IR
 sum takes only the ratios between the tiles' powers, so the worst rail
-stays at 1.510% on tile (3,1), VSS.
+stays at 1.605% on tile (1,1), VDD.
 
