@@ -262,9 +262,9 @@ Chain      In          Out          Domain            Path, in shift order
                                                       east strip
 =========  ==========  ===========  ================  ===========================================
 
-In run C10, spare flops included, the 9 chains hold 71,684 flops: 8,766 to
-8,804 on each ``core_clk`` chain and 1,394 on the ``stream_clk`` chain.
-Each tile has 8,255 scan flops in four chains of 2,063 or 2,064.
+In run C13, spare flops included, the 9 chains hold 72,196 flops: 8,830 to
+8,868 on each ``core_clk`` chain and 1,394 on the ``stream_clk`` chain.
+Each tile has 8,319 scan flops in four chains of 2,079 or 2,080.
 
 8. Port budgets
 ===============
@@ -363,23 +363,24 @@ and S34, release runs S35 and S36). Release 1.0 is commit ``35edece``
 (run C3). Release 1.2, with the spares of section 9 and the reload mends
 of the interface specification, is not made.
 
-Run C10 laid out the RTL of commit ``2d2843c`` from a clean checkout. It
-signs off both levels (S48 and S49, and S50 and S51 under the release
-bars), and every own check passes, but the tile's setup at SS (+3.7 ps)
-and the array's hold at FF (+3.0 ps) stay under release 1.1's (+5.9 ps
-and +3.1 ps), and the array has 17,184 cells of its own against 16,000.
-Section 3.2 gives release 1.1's power and drop, and section 7 C10's chain
-lengths.
+Run C13 laid out the RTL of commit ``8b2a0fa`` from a clean checkout, in
+which a reload target keeps the results of the new epoch that its old
+program queued and sends them by their old routes after the write
+(interface specification, sections 4.4 and 4.8). It signs off the tile
+(S54), and every own check passes. The array's sign-off S55 passed every
+check that it finished but timed out in a coverage build, and its run
+again with doubled time-outs (S56) had not ended, so the array is not
+signed off on C13. Against release 1.1 the tile's
+hold at FF (+4.3 ps against +5.2 ps) and its power (22.02 mW against
+21.57 mW, 2.1% more) miss the bars of release 1.2, and the array has
+16,812 cells of its own against 16,000. Section 3.2 gives release 1.1's
+power and drop, and section 7 C13's chain lengths. The hand-off was not
+made from C13; the last hand-off is run C10's, of commit ``2d2843c``,
+whose RTL hangs a reload set that holds a consumer before a producer that
+runs into the new epoch. The following items stay open:
 
-The RTL of the main branch has since changed the reload drain of a PE
-(interface specification, section 4.8) and removed the ingress's wait of
-a column-1 header for column 0 (section 6.2). Run C12 lays out that RTL.
-Its tile signs off (S52), and its array misses setup at SS by 10.7 ps on
-2 endpoints of ingress lane 3 (S53), so no hand-off of it is made, and
-the hand-off of C10 is of the RTL before the change. The following items
-stay open:
-
-* the array's setup at SS in run C12;
-* the tile's setup margin at SS and the array's hold margin at FF against
-  release 1.1, and the array's own cell count;
+* the array's sign-off of run C13 (S56);
+* the hand-off of run C13 (``make handoff`` on its build folder);
+* the tile's hold margin at FF and power against release 1.1, and the
+  array's own cell count;
 * the 11 bump sites past the east edge, which the array does not feed.

@@ -35,23 +35,23 @@ array_first_set,setup_slack_ns,-0.009008
 array_first_set,synth_cells,13431
 array_first_set,timed_endpoints,25192
 array_first_set,wire_length_um,187531
-tile,bench_cycles,18593
+tile,bench_cycles,18588
 tile,bench_link_rate_pct,100
 tile,bench_mul_busy_pct,100
-tile,bench_steady_end_ns,16895.3
-tile,bench_steady_start_ns,1807.26
-tile,cell_area_um2,8066.73
+tile,bench_steady_end_ns,16890.5
+tile,bench_steady_start_ns,1802.55
+tile,cell_area_um2,8236.11
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.006467
+tile,hold_slack_ns,0.004282
 tile,period_ns,0.943
-tile,power_mw,21.7832
-tile,setup_slack_ns,0.003732
-tile,synth_cells,53302
-tile,timed_endpoints,33848
-tile,wire_length_um,331579
+tile,power_mw,22.0227
+tile,setup_slack_ns,0.006125
+tile,synth_cells,54475
+tile,timed_endpoints,34104
+tile,wire_length_um,342874
 tile_packet_discard,bench_cycles,18588
 tile_packet_discard,bench_link_rate_pct,100
 tile_packet_discard,bench_mul_busy_pct,100
