@@ -246,7 +246,9 @@ package `rumur`). The ASAP7 platform is read in place from
 ## Closed and open
 
 Closed:
-- Reload drain (review row D7), mended and laid out in run C13. A PE
+- Reload drain (review row D7), mended in the RTL and the bench and laid
+  out in run C13, whose array is not yet signed off (row
+  `reload-drain-layout` in `tb/pending`). A PE
   target drains once its pipeline is empty and no token of epoch n-1 is
   left in its result path. Its results of tag n still queued at the write
   are kept and leave by their old routes ahead of the new program's, its
