@@ -366,21 +366,18 @@ of the interface specification, is not made.
 Run C13 laid out the RTL of commit ``8b2a0fa`` from a clean checkout, in
 which a reload target keeps the results of the new epoch that its old
 program queued and sends them by their old routes after the write
-(interface specification, sections 4.4 and 4.8). It signs off the tile
-(S54), and every own check passes. The array's sign-off S55 passed every
-check that it finished but timed out in a coverage build, and its run
-again with doubled time-outs (S56) had not ended, so the array is not
-signed off on C13. Against release 1.1 the tile's
-hold at FF (+4.3 ps against +5.2 ps) and its power (22.02 mW against
-21.57 mW, 2.1% more) miss the bars of release 1.2, and the array has
+(interface specification, sections 4.4 and 4.8). It signs off both levels
+(S54 and S56), and every own check passes. Against release 1.1 the tile's
+hold at FF (+4.3 ps against +5.2 ps) and the power of both levels
+(22.02 mW against 21.57 mW, 182.8 mW against 178.7 mW) miss the bars of
+release 1.2, and the array has
 16,812 cells of its own against 16,000. Section 3.2 gives release 1.1's
 power and drop, and section 7 C13's chain lengths. The hand-off was not
 made from C13; the last hand-off is run C10's, of commit ``2d2843c``,
 whose RTL hangs a reload set that holds a consumer before a producer that
 runs into the new epoch. The following items stay open:
 
-* the array's sign-off of run C13 (S56);
 * the hand-off of run C13 (``make handoff`` on its build folder);
-* the tile's hold margin at FF and power against release 1.1, and the
-  array's own cell count;
+* the tile's hold margin at FF and both levels' power against release
+  1.1, and the array's own cell count;
 * the 11 bump sites past the east edge, which the array does not feed.

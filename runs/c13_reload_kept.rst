@@ -168,17 +168,47 @@ close to an hour at one core, and the run was stopped. Commit ``8e59f8d``
 sets patience 2 at both levels, and S56 ran the array's sign-off again in
 the same folder.
 
-S56 had not ended when this record was written, so the array is not
-signed off on C13. The figures above are the flow's own, from the ECO's
-extraction.
+S56 gives SIGNOFF PASS with 28 checks:
+
+.. code-block:: text
+
+   setup/func/SS : 0.045728 ns (at least 0), u_egress.g_lane[0].u_lane.head_valid$_SDFFE_PN0P_/QN
+     to u_egress.g_lane[3].u_lane.u_head_gate.u_icg/ENA
+   hold/func/FF : 0.003185 ns (at least 0), u_egress.g_lane[3].u_lane.head[13]$_DFF_P_/QN
+     to u_egress.pack_data[109]$_SDFF_PP0_/D
+   PASS  coverage     3 of 3 items passed, 4392 s
+   PASS  mutants      2 of 2 items passed, 4990 s
+   SIGNOFF PASS array: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures against those of C12's array are given below.
+
+=============================  ===============  ===============
+Figure                         C12, A24 (S53)   C13, A25 (S56)
+=============================  ===============  ===============
+setup at SS                    -10.7 ps         +45.7 ps
+hold at FF                     +3.1 ps          +3.2 ps
+port registers from the mean   27.7, 24.0 ps    22.8, 20.2 ps
+power at the workload, TT      179.6 mW         182.8 mW
+drop, VDD and VSS              1.04%, 1.02%     1.05%, 0.99%
+own cells                      17,471           16,812
+mutants, all and control       29/30, 20/20     28/30, 20/20
+verdict                        FAIL (slack)     PASS
+=============================  ===============  ===============
+
+The array's power follows the tile's 22.02 mW. Its draw leaves survivors
+22 and 28: survivor 22 holds one bit of the new end-token wait at 0 in
+tile (2,0)'s switch (``end_wait[27]``, tag 3 at PE 2's port), which no
+bench run reaches, and survivor 28 inverts an end-token merge term of
+tile (3,0)'s output 3. Neither has a test or a proof yet.
 
 5. Own checks
 =============
 
 The own checks ran by hand in the same folder once the array's sign-off
 had written the files that each reads (``check-skew`` and
-``check-flat-timing`` from S55's extraction, which S56 writes again
-unchanged, the IR sums from S55's drop). Their results are given below.
+``check-flat-timing`` from S55's extraction, the last of its four runs
+from the files that S56 wrote again from the same database, and the IR
+sums from S55's drop). Their results are given below.
 
 =====================  =======  =======  =================================================
 Step                   State    Seconds  Note
@@ -219,8 +249,8 @@ a path inside a tile.
 ===========
 
 ``make handoff`` and the release runs (``make release``) were not run on
-C13, because the array's sign-off ended too late in the session; the last
-hand-off is C10's. The grid datasheet's instance table
+C13, because the array's sign-off S56 ended too late in the session; the
+last hand-off is C10's. The grid datasheet's instance table
 (``make doc-ir-table``) needs the hand-off's IR table and was not renewed
 either. A local CI run at ``25be0c7``, started niced beside the array
 flow and the tile's sign-off, failed its two bench steps on the same

@@ -90,7 +90,7 @@ A24    array   ECO GDS     6      -10.7  -0.020    +3.1     0         0      -- 
 T25    tile    route       6      -29.9  -1.702    -6.2     --        --     --        --       ``c13_reload_kept.rst``
                 (stopped)
 T26    tile    ECO GDS     6      +6.1   0         +4.3     0         0      8,236     62,832   ``c13_reload_kept.rst``
-A25    array   ECO GDS     6      +45.7  0         +3.2     0         0      119,323   16,812   ``c13_reload_kept.rst``
+A25    array   ECO GDS     6      +45.7  0         +3.2     0         0      3,315     16,812   ``c13_reload_kept.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -351,5 +351,4 @@ Run C13 (``c13_reload_kept.rst``) is ``make signoff`` of the reload with
 kept results from a clean checkout into an empty build folder. T25 gives
 the figures of its tile route stage on the global routes before repair,
 where it stopped on congestion after the repair, and T26 and A25 give
-setup and TNS at SS and hold at FF, T26 from its sign-off run (S54) and
-A25 from the ECO's own extraction, since its sign-off S56 had not ended.
+setup and TNS at SS and hold at FF from their sign-off runs (S54, S56).

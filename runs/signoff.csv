@@ -1,22 +1,22 @@
 name,figure,value
-array,bench_cycles,18593
+array,bench_cycles,18588
 array,bench_link_rate_pct,100
 array,bench_mul_busy_pct,100
-array,bench_steady_end_ns,16895.3
-array,bench_steady_start_ns,1807.26
-array,cell_area_um2,3416.75
+array,bench_steady_end_ns,16890.5
+array,bench_steady_start_ns,1802.55
+array,cell_area_um2,3315.39
 array,core_area_um2,146560
 array,die_area_um2,146872
 array,excepted_endpoints,1200
 array,exceptions,14
-array,hold_slack_ns,0.003035
+array,hold_slack_ns,0.003185
 array,max_delays_ns,0.943
 array,period_ns,0.943
-array,power_mw,179.483
-array,setup_slack_ns,0.059682
-array,synth_cells,13516
-array,timed_endpoints,25184
-array,wire_length_um,190567
+array,power_mw,182.779
+array,setup_slack_ns,0.045728
+array,synth_cells,13471
+array,timed_endpoints,25144
+array,wire_length_um,185756
 array_first_set,bench_cycles,18588
 array_first_set,bench_link_rate_pct,100
 array_first_set,bench_mul_busy_pct,100

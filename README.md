@@ -19,13 +19,10 @@ laid out the RTL of commit `8b2a0fa`, in which a PE reload target keeps
 the results of the new epoch that its old program queued and sends them
 by their old routes after the write, while end tokens of that epoch wait
 at each old output that the new program drops (interface specification,
-sections 4.4 and 4.8). The tile gives SIGNOFF PASS with 27 checks (S54).
-The array's sign-off S55 passed every check that it finished (slack,
-power, IR, DRC and LVS among them) but timed out in the coverage build of
-the reload testbench, and its run again with doubled time-outs (S56) had
-not ended when this was written, so the array is not signed off on C13.
-Every own check of C13 passed, the IR sum with the reload window's tile
-powers among them. The run did not go through in one pass: its tile route stopped on
+sections 4.4 and 4.8). Both levels give SIGNOFF PASS in that run, the tile
+with 27 checks (S54) and the array with 28 (S56), and every own
+check of C13 passed, the IR sum with the reload window's tile powers among
+them. The run did not go through in one pass: its tile route stopped on
 congestion and the make was started again in the same folder at commit
 `fb110f3`, which routes every net again after each repair round, and the
 array's sign-off stopped on its tile power figure and was run again by
@@ -74,23 +71,23 @@ does not measure.
 | Tile routed hold WNS at FF, sign-off          | 0 ps or better     | +4.3 ps                              | S54     | met    |
 | Tile slew, capacitance and nets, sign-off     | 320 ps, no open net | no pin over, none open              | S54     | met    |
 | Tile static IR drop at workload power         | 1.0% (tile share)  | 0.71% VDD, 0.68% VSS (22.02 mW)      | S54     | met    |
-| Array routed setup WNS at SS, sign-off        | 0 ps or better     | not signed off (S56 running); flow ECO +45.7 ps| S55, S56 | open |
-| Array routed hold WNS, sign-off               | 0 ps or better     | not signed off (S56 running); flow ECO +3.2 ps at FF| S55, S56 | open |
-| Array port registers from the mean            | 47.2 ps, 62.5 ps   | not signed off (S56 running) | S56 | open |
-| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S55, S56 | open |
+| Array routed setup WNS at SS, sign-off        | 0 ps or better     | +45.7 ps                             | S56     | met    |
+| Array routed hold WNS, sign-off               | 0 ps or better     | +3.2 ps at FF                        | S56     | met    |
+| Array port registers from the mean            | 47.2 ps, 62.5 ps   | 22.8 ps (`core_clk`), 20.2 ps (`stream_clk`) | S56 | met |
+| Array slew, LVS and DRC, sign-off             | 320 ps, clean      | no pin over, 7 of 7 lvs items, DRC clean | S56     | met    |
 | Router markers, tile and array                | 0                  | tile route 0, tile ECO route 0, array 0 | T26, A25 | met |
 | Tile mesh edge bands from mean clock arrival  | 30 ps              | -16.0 to +10.7 ps at SS, routed      | T10     | met    |
 | SLVT share, tile and array                    | 35% at most        | 2.2% and 0.2%                        | C13     | met    |
 | Link rate in the peak workload                | 100%               | 100%                                 | S54, S56 | met   |
 | Multipliers busy in the peak workload         | 100%               | 100% (steady window)                 | S54, S56 | met   |
-| Mutants caught by the design's own bench, all and control | 26 of 30, 14 of 20 | tile 27 and 18 (array: S56 running) | S56, S54 | met |
-| Array static IR drop                          | 1.4% (array share) | S55 passed its IR check; S56 running| S55, S56 | open |
+| Mutants caught by the design's own bench, all and control | 26 of 30, 14 of 20 | array 28 and 20 (27 and 20 by its own bench), tile 27 and 18 | S56, S54 | met |
+| Array static IR drop                          | 1.4% (array share) | 1.05% VDD, 0.99% VSS (182.8 mW)| S56     | met    |
 | IR sum on every tile instance, 1.25 x power   | 3% per rail        | 1.605% on tile (1,1), VDD (steady window) | C13     | met    |
 | IR sum with the reload window's tile powers   | 3% per rail        | 1.605% on tile (1,1), VDD; 1.546% on the reloading tile (1,0), VSS | C13     | met    |
 | Skew between adjacent tiles' mesh registers   | 100 ps             | 38.5 ps at SS (flat, 20 links)       | C13     | met    |
 | Top channels and strips                       | 12 um at most      | 11.988 um widest gap                 | C13     | met    |
 | Flat setup and hold, both modes, SS and FF    | no negative slack  | setup +6.6 ps SS; hold +16.1 ps SS, +3.2 ps FF (`func`), +4.5 ps FF (`shift`) | C13     | met    |
-| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | tile PASS, 27 checks (S54); array not signed off (S55 timed out in coverage, S56 running) | S54, S56 | open |
+| Setup and hold in both modes, signed off      | SIGNOFF PASS from one clean `make signoff` | tile PASS, 27 checks (S54); array PASS, 28 checks (S56), in one build folder with the restarts named above | S54, S56 | met |
 | Sign-off under the release bars               | SIGNOFF PASS       | not run on C13 (C10: tile PASS S50, array PASS S51) | -- | not run |
 
 Sign-off's power check, its IR drop and the row "IR sum on every tile
@@ -115,11 +112,11 @@ against C10, the last run that was signed off under the release bars.
 | Tile hold at FF, sign-off    | +5.2 ps          | +6.5 ps (S48)                | +4.3 ps (S54)        | 0.9 ps under, in `tb/pending`  |
 | Tile power                   | 21.57 mW         | 21.78 mW                     | 22.02 mW (+2.1%)     | over 1%, in `tb/pending`       |
 | Tile sign-off                | PASS (S33)       | PASS (S48, S50)              | PASS (S54)           | met                            |
-| Array setup at SS, sign-off  | +45.8 ps         | +59.7 ps (S49)               | S56 running          | open                           |
-| Array hold at FF, sign-off   | +3.1 ps          | +3.0 ps (S49)                | S56 running          | open                           |
-| Array power                  | 178.7 mW         | 179.5 mW                     | S56 running          | open                           |
+| Array setup at SS, sign-off  | +45.8 ps         | +59.7 ps (S49)               | +45.7 ps (S56)       | kept                           |
+| Array hold at FF, sign-off   | +3.1 ps          | +3.0 ps (S49)                | +3.2 ps (S56)        | kept                           |
+| Array power                  | 178.7 mW         | 179.5 mW                     | 182.8 mW (+2.3%)     | over 1%, in `tb/pending`       |
 | Array own cells              | 15,658           | 17,184                       | 16,812               | over 16,000, in `tb/pending`   |
-| Array sign-off               | PASS (S34)       | PASS (S49, S51)              | S56 running          | open                           |
+| Array sign-off               | PASS (S34)       | PASS (S49, S51)              | PASS (S56)           | met                            |
 
 The tile has 1,552 more placed cells than C12's T24 and draws 1% more;
 neither its hold endpoint at FF nor the extra cells were traced. The
@@ -246,9 +243,7 @@ package `rumur`). The ASAP7 platform is read in place from
 ## Closed and open
 
 Closed:
-- Reload drain (review row D7), mended in the RTL and the bench and laid
-  out in run C13, whose array is not yet signed off (row
-  `reload-drain-layout` in `tb/pending`). A PE
+- Reload drain (review row D7), mended and laid out in run C13. A PE
   target drains once its pipeline is empty and no token of epoch n-1 is
   left in its result path. Its results of tag n still queued at the write
   are kept and leave by their old routes ahead of the new program's, its
@@ -269,7 +264,7 @@ Closed:
   on `8b2a0fa` at depths 6 and 10. The message and cycle models pass
   with the kept results, and their fault entries `discard`,
   `union_until_end` and `union_while_queued` fail as they must. Tile
-  signs off on C13 (S54); the array's sign-off S56 had not ended, and every own check passes.
+  and array sign off on C13 (S54, S56), and every own check passes.
 - Reload faults of the RTL, mended and laid out in run C10.
   Configuration flits for a tile reach its configuration unit through a
   register beside the west buffer, and a column-0 tile that forwards a
@@ -361,20 +356,20 @@ Closed:
   (`runs/rtl_freeze.rst`).
 - Testbench of twelve sign-off runs, `stale_tag` among them, with a link
   rate of 100% and all 32 multipliers busy in the peak workload
-  (`mul_busy_pct` 100, 18,593 cycles in S48). Mutants on the RTL of C10,
-  by the design's own bench: the array's draw catches 28 of 30 and 20 of
-  20 in control logic, the tile's 27 of 30 and 18 of 20 (S49, S48). Of
-  the tile's five survivors, 6 is proved equivalent with `scan_en` at 0,
-  and the directed tile bench catches 11, 20, 96 and 97
-  (`make mutant-proofs`, 5 of 5 claims held on commit `2d2843c`;
-  `runs/mutant_proofs.rst`, run M3). Mutant 20 sits on the compare of
+  (`mul_busy_pct` 100, 18,588 cycles in S54). Mutants on the RTL of C13,
+  by the design's own bench: the array's draw catches 27 of 30 (28 with
+  the extra benches) and 20 of 20 in control logic, the tile's 27 of 30
+  and 18 of 20 (S56, S54). Of the tile's five survivors, 6 is proved
+  equivalent with `scan_en` at 0, and the directed tile bench catches 11,
+  20, 96 and 97 (`make mutant-proofs`, 5 of 5 claims held on commit
+  `8b2a0fa`; `runs/mutant_proofs.rst`). Mutant 20 sits on the compare of
   PE 3's own-result input, which no legal program feeds. The array's draw
-  leaves survivors 1 and 27 (and 32 under the release bars, S51, which
-  only the reload bench catches). Survivor 1 holds the header pulse of PE
-  1 of tile (1,1) at 1; the reload bench run `held_after_commit`, added
-  after C10's sign-offs, fails on it and passes on the RTL. Survivor 27
-  inverts an end-token term of tile (3,0)'s west output, which the array
-  ties, and has no proof on this RTL.
+  leaves survivors 22 and 28. Survivor 22 holds one bit of the new
+  end-token wait at 0 (`end_wait[27]` of tile (2,0)'s switch, at the
+  request of its neighbour input 2, for tag 3 at PE 2's port), which no
+  bench run reaches. Survivor 28
+  inverts an end-token merge term of tile (3,0)'s output 3. Neither has a
+  test or a proof yet.
 - Tile power: sign-off's gate-level figure is the right one. The flow's
   own figure now bounds propagated toggles and stays within 3% of it, and
   both read the workload's steady window between the bench's figures
@@ -478,8 +473,9 @@ Open (each release 1.2 miss has a row in `tb/pending`):
   steps passed in 4,178 s). Since `8e59f8d` both sign-off configurations
   double every time-out (patience 2); CI was not run again locally.
 - Release 1.2 is not made (section "Release 1.2 candidate"). On C13 the
-  tile's hold at FF is 0.9 ps under release 1.1's and its power 2.1%
-  over, and the array's own cells are 16,812 against 16,000. The release
+  tile's hold at FF is 0.9 ps under release 1.1's, the tile's power 2.1%
+  and the array's 2.3% over, and the array's own cells are 16,812
+  against 16,000. The release
   runs were not made on C13, and the exercises X1 and X2 were made on C7
   and not on any later run.
 - Sign-off's power and IR drop at both levels, and `check-ir-sum`, rest
