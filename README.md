@@ -26,8 +26,9 @@ them. The run did not go through in one pass: its tile route stopped on
 congestion and the make was started again in the same folder at commit
 `fb110f3`, which routes every net again after each repair round, and the
 array's sign-off stopped on its tile power figure and was run again by
-hand at commit `430b29e`, which renews that figure from S54
-(`runs/c13_reload_kept.rst`). C13 is not release 1.2 (section "Release
+hand at commit `430b29e`, which renews that figure from S54, and once
+more at `8e59f8d`, which doubles every time-out of sign-off, after that
+run (S55) timed out in a coverage build (`runs/c13_reload_kept.rst`). C13 is not release 1.2 (section "Release
 1.2 candidate").
 
 Release 1.1 is commit `93cd241` (run C5, SIGNOFF PASS on both levels and
@@ -56,7 +57,7 @@ run C13 (`runs/c13_reload_kept.rst`): tile T26 with sign-off S54, array
 A25 with sign-off S56, and the own checks. The run began at commit
 `8b2a0fa` with `08471c9`, its tile route ran again at `fb110f3`, its
 sign-offs ran on the bench and configuration of `43e74fb` (tile) and
-`430b29e` (array), and its own checks at `430b29e`; the commits after
+`8e59f8d` (array), and its own checks at `430b29e`; the commits after
 `fb110f3` change no input of a flow stage. Runs are listed in
 `runs/runs.rst`, and rows that name an earlier run give a figure that C13
 does not measure.
