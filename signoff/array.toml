@@ -33,8 +33,9 @@ gds   = "$array_dir/7_final.gds"
 # whose result path is full, the epoch tag wrap at a merging output, and
 # sets that hold a consumer or a switch before the producer that runs into
 # the new epoch, a moved route (with the egress running and held) and a
-# ring of two targets among them, and a relay reloaded behind a running
-# generator while the egress is held.
+# ring of two targets among them, a relay reloaded behind a running
+# generator while the egress is held, and end tokens held at a PE operand
+# port for each tag.
 [[extra_bench]]
 top       = "cgra_reload_tb"
 files     = ["tb/cgra_model.sv", "tb/cgra_reload_tb.sv"]
@@ -73,7 +74,9 @@ plusargs  = [
   "+test=ring_reload +seed=1",
   "+test=ring_held_egress +seed=2",
   "+test=running_generator +seed=1",
-  "+test=running_generator +seed=2"
+  "+test=running_generator +seed=2",
+  "+test=held_operand_port +seed=2",
+  "+test=held_operand_port +seed=5"
 ]
 
 # Peak workload whose window holds a whole reload of one PE

@@ -75,7 +75,9 @@ plusargs  = [
   "+test=ring_reload +seed=1",
   "+test=ring_held_egress +seed=2",
   "+test=running_generator +seed=1",
-  "+test=running_generator +seed=2"
+  "+test=running_generator +seed=2",
+  "+test=held_operand_port +seed=2",
+  "+test=held_operand_port +seed=5"
 ]
 
 [[extra_bench]]

@@ -2671,8 +2671,155 @@ module cgra_reload_tb;
   endtask
 
   // ==========================================================================
+  // Test: end tokens held at a PE operand port
+  // ==========================================================================
+
+  // PE g of (row,0) runs a free program that sends each result east and to
+  // one of PE 2 and PE 3 of the same tile, which pass it south to lane
+  // row+1. PE 0 of (row,1) passes a token east only every D cycles, so the
+  // generator's results leave at that rate. The end tokens for the three
+  // PEs come from the west input (lane row), or with the seed from the
+  // south input, which carries lane row+1 north. Set k reloads the
+  // generator to send to the other PE while the egress is held, so at the
+  // commit its result queue still holds results of epoch k for the PE that
+  // the new program drops, and the end token of epoch k must wait at that
+  // PE's port until they have passed. Once the egress runs again, that PE
+  // empties its queue long before the next of those results arrives. The
+  // four sets hold PE 2's port for tags 1 and 3 and PE 3's for tags 2 and 0.
+  localparam int PORT_SETS = 4;
+
+  // Lane words in order, and the rest
+  function automatic void drop_lane_words(logic [31:0] words [$], logic [31:0] plain [$], ref logic [31:0] made [$]);
+    int taken;
+    taken = 0;
+    made.delete();
+    foreach (words[k])
+      if (taken < plain.size() && words[k] == plain[taken])
+        taken++;
+      else
+        made.push_back(words[k]);
+  endfunction
+
+  task automatic test_held_operand_port();
+    logic [31:0] programs [PORT_SETS + 1][$];
+    logic [31:0] values [$];
+    logic [31:0] words [$];
+    logic [31:0] made [$];
+    logic [31:0] older [$];
+    logic [31:0] row_plain [$];
+    logic [31:0] below_plain [$];
+    bit          ended;
+    bit          skip [LANES];
+    bit          done;
+    bit          from_south;
+    int          counts [LANES];
+    int          source;
+    int          below;
+    int          filler;
+    int          set_end;
+    int          waited;
+    int          row_values;
+    string       what;
+    string       label;
+
+    what = "held_operand_port";
+    row = seed % (LANES - 1);
+    below = row + 1;
+    from_south = 1'((seed / (LANES - 1)) % 2);
+    source = (seed / (2 * (LANES - 1))) % 2;
+    filler = from_south ? below : row;
+    power_on();
+    pass_all();
+    set_through(row, 0, from_south ? DIR_SOUTH : DIR_WEST, to_pe(source) | to_pe(2) | to_pe(3));
+    if (from_south)
+      set_through(below, 0, DIR_WEST, TO_NORTH);
+    for (int pe = 2; pe < PES; pe++) begin
+      nxt.clear_pe(tile_at(row, 0), pe);
+      set_slot(row, 0, pe, 0, op_token(OP_PASS, NEIGHBORS + source, 16'h0, 1'b1, TO_SOUTH));
+    end
+    set_through(row, 1, DIR_WEST, to_pe(0));
+    slow_pass(row, 1, 0, INSTR_DEPTH, TO_EAST);
+    set_through(below, 0, DIR_NORTH, TO_EAST);
+    free_generator(row, 0, source, 5, TO_EAST | to_pe(2), values);
+    programs[0] = values;
+    send_full_config();
+    random_counts(counts);
+    send_counts(counts);
+
+    for (int k = 1; k <= PORT_SETS; k++) begin
+      // Epoch k-1 out of the array and the generator in epoch k, with its
+      // results stopped behind the held egress
+      wait_epochs(k, STALL_CYCLES, $sformatf("%s: epoch %0d", what, k - 1));
+      egress_stall = 1'b1;
+      cycles(FILL_RESULTS * INSTR_DEPTH);
+
+      free_generator(row, 0, source, 5 + 256 * k, TO_EAST | to_pe(2 + k % 2), values);
+      programs[k] = values;
+      queue_reload(row, 0, source);
+      send_reloads();
+      set_end = beats_taken + tx_queue.size();
+      foreach (counts[r])
+        counts[r] = (r == filler) ? 12 : 2;
+      send_counts(counts);
+
+      // The ingress takes at most nine beats behind a set before its
+      // release, so a tenth beat shows the release. The filler lane's
+      // words are discarded at the PEs, and the end token of epoch k
+      // follows them.
+      waited = 0;
+      while (beats_taken <= set_end + 9 && waited < STALL_CYCLES) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (beats_taken <= set_end + 9)
+        fail($sformatf("%s: the set of epoch %0d is not released after %0d cycles under a held egress", what, k,
+                       STALL_CYCLES));
+      cycles(DATA_CYCLES);
+      egress_stall = 1'b0;
+    end
+    wait_epochs_moving(PORT_SETS + 1, STALL_CYCLES, $sformatf("%s: epochs after the sets", what), done);
+    if (!done)
+      return;
+    cycles(200);
+
+    // Other lanes
+    foreach (skip[r])
+      skip[r] = r == row || r == below;
+    check_pass_lanes(PORT_SETS + 1, skip);
+
+    // Lane row carries the east copy, lane below the copy that one of the
+    // two PEs passes, each in order and beside its own words where they
+    // are not discarded. The new program of set k makes nothing in epoch k,
+    // because its end token is pending before its result path has room.
+    for (int e = 0; e <= PORT_SETS; e++) begin
+      older = programs[e == 0 ? 0 : e - 1];
+      row_plain = from_south ? sent[e].words[row] : nothing;
+      below_plain = from_south ? nothing : sent[e].words[below];
+
+      label = $sformatf("%s: lane %0d epoch %0d", what, row, e);
+      lane_epoch(what, e, 1'b1, words);
+      check_generator_lane(label, words, row_plain, older, nothing, 1'b1);
+      drop_lane_words(words, row_plain, made);
+      row_values = made.size();
+      if (row_values == 0)
+        fail($sformatf("%s: no generator value", label));
+
+      label = $sformatf("%s: lane %0d epoch %0d", what, below, e);
+      epoch_words(below, e, words, ended);
+      if (!ended)
+        fail($sformatf("%s: no end token", label));
+      check_generator_lane(label, words, below_plain, older, nothing, 1'b1);
+      drop_lane_words(words, below_plain, made);
+      if (made.size() != row_values)
+        fail($sformatf("%s: %0d generator values, lane %0d has %0d", label, made.size(), row, row_values));
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
+
+  bit test_known;
 
   // running_generator takes up to 14,000 ns, as it holds the egress back three times
   initial begin
@@ -2687,33 +2834,14 @@ module cgra_reload_tb;
         $finish;
       end
     join_none
-    case (test_name)
-      "column1_pe":              test_column1_pe();
-      "column1_two_packets":     test_column1_two_packets();
-      "column1_switch":          test_column1_switch();
-      "column0_no_generator":    test_column0_no_generator();
-      "held_token":              test_held_token();
-      "expect_sink":             test_expect_sink();
-      "column0_then_column1":    test_column0_then_column1();
-      "model_column1":           test_model_column1();
-      "held_discard":            test_held_discard();
-      "epoch_boundary":          test_epoch_boundary();
-      "epoch_wrap":              test_epoch_wrap();
-      "generator_other_row":     test_generator_other_row();
-      "column1_first":           test_column1_first();
-      "column1_then_column0":    test_column1_then_column0();
-      "second_packet_token":     test_second_packet_token();
-      "held_after_commit":       test_held_after_commit();
-      "consumer_first":          test_consumer_first();
-      "consumer_other_row":      test_consumer_other_row();
-      "switch_between":          test_switch_between();
-      "route_moved":             test_route_moved();
-      "route_moved_held_egress": test_route_moved_held_egress();
-      "ring_reload":             test_ring_reload();
-      "ring_held_egress":        test_ring_held_egress();
-      "running_generator":       test_running_generator();
-      default:                   fail($sformatf("unknown test %s", test_name));
-    endcase
+    #(0.002);
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_test();
+    end
+  end
+
+  function automatic void finish_test();
     $display("bench: %0d ingress beats, %0d egress beats", beats_taken, beats_seen);
     $display("FIGURE cycles %0d", now_cycles());
     if (failures != 0)
@@ -2721,6 +2849,47 @@ module cgra_reload_tb;
     else
       $display("BENCH PASS");
     $finish;
-  end
+  endfunction
+
+  // Each test starts from an initial block of its own. Verilator inlines
+  // every task into its caller, so a single dispatch made all tests one
+  // C++ function, which took the compiler most of an hour.
+  `define RELOAD_TEST(NAME)             \
+    initial begin                       \
+      #(0.002);                         \
+      if (test_name == `"NAME`") begin  \
+        test_known = 1'b1;              \
+        test_``NAME();                  \
+        finish_test();                  \
+      end                               \
+    end
+
+  `RELOAD_TEST(column1_pe)
+  `RELOAD_TEST(column1_two_packets)
+  `RELOAD_TEST(column1_switch)
+  `RELOAD_TEST(column0_no_generator)
+  `RELOAD_TEST(held_token)
+  `RELOAD_TEST(expect_sink)
+  `RELOAD_TEST(column0_then_column1)
+  `RELOAD_TEST(model_column1)
+  `RELOAD_TEST(held_discard)
+  `RELOAD_TEST(epoch_boundary)
+  `RELOAD_TEST(epoch_wrap)
+  `RELOAD_TEST(generator_other_row)
+  `RELOAD_TEST(column1_first)
+  `RELOAD_TEST(column1_then_column0)
+  `RELOAD_TEST(second_packet_token)
+  `RELOAD_TEST(held_after_commit)
+  `RELOAD_TEST(consumer_first)
+  `RELOAD_TEST(consumer_other_row)
+  `RELOAD_TEST(switch_between)
+  `RELOAD_TEST(route_moved)
+  `RELOAD_TEST(route_moved_held_egress)
+  `RELOAD_TEST(ring_reload)
+  `RELOAD_TEST(ring_held_egress)
+  `RELOAD_TEST(running_generator)
+  `RELOAD_TEST(held_operand_port)
+
+  `undef RELOAD_TEST
 
 endmodule
