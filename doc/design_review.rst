@@ -233,7 +233,8 @@ D7   A set holds the packet of a PE    high      The drain of a PE target waits 
      consumer stops taking the                   output that the new program drops           ``ring_reload``,
      results, the target never                   (interface 4.4, 4.8). The ingress's         ``ring_held_egress``,
      empties its result path, and the            column-1 header wait is removed (6.2).      ``running_generator``,
-     set is never released.                                                                  ``route_moved_held_egress``;
+     set is never released.                                                                  ``route_moved_held_egress``,
+                                                                                             ``held_operand_port``;
                                                                                              Murphi ``cgra_protocol``
                                                                                              scenarios 8, 10, 11 and
                                                                                              faults ``drain_new``,

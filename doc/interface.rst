@@ -760,7 +760,7 @@ except where a test breaks a rule on purpose to see its outcome.
    * - Every column-0 west input has a through mask that is not 0, because the ingress ends every epoch on all four lanes.
      - the lane's end tokens block the west buffer
    * - No route leads to a tied output (north of row 0, south of row 3, west of column 0).
-     - the flit waits for a credit that never comes
+     - the output sends five flits on its credits from reset (3.2), and the sixth waits for a credit that never comes
    * - A reload leaves no queued token on an input that the new program does not name, and no token of the new epoch reaches a held PE before its commit on such an input (4.6).
      - the token stays queued and the epoch never ends
    * - In a data packet, the words of two lanes whose tokens meet at one PE are at most P+1 words apart.

@@ -34,8 +34,8 @@ gds   = "$array_dir/7_final.gds"
 # sets that hold a consumer or a switch before the producer that runs into
 # the new epoch, a moved route (with the egress running and held) and a
 # ring of two targets among them, a relay reloaded behind a running
-# generator while the egress is held, and end tokens held at a PE operand
-# port for each tag.
+# generator while the egress is held, end tokens held at a PE operand port
+# for each tag, and a route to a tied output.
 [[extra_bench]]
 top       = "cgra_reload_tb"
 files     = ["tb/cgra_model.sv", "tb/cgra_reload_tb.sv"]
@@ -76,7 +76,9 @@ plusargs  = [
   "+test=running_generator +seed=1",
   "+test=running_generator +seed=2",
   "+test=held_operand_port +seed=2",
-  "+test=held_operand_port +seed=5"
+  "+test=held_operand_port +seed=5",
+  "+test=tied_output +seed=1",
+  "+test=tied_output +seed=2"
 ]
 
 # Peak workload whose window holds a whole reload of one PE

@@ -77,7 +77,9 @@ plusargs  = [
   "+test=running_generator +seed=1",
   "+test=running_generator +seed=2",
   "+test=held_operand_port +seed=2",
-  "+test=held_operand_port +seed=5"
+  "+test=held_operand_port +seed=5",
+  "+test=tied_output +seed=1",
+  "+test=tied_output +seed=2"
 ]
 
 [[extra_bench]]

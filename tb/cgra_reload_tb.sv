@@ -431,10 +431,13 @@ module cgra_reload_tb;
     return errors.size() - first_error;
   endfunction
 
-  // The queued reloads as one configuration packet, in queue order on each lane
-  function automatic void send_reloads();
+  // The queued reloads as one configuration packet, in queue order on each
+  // lane. A test that breaks a rule on purpose names the one error that
+  // the generator must then report.
+  function automatic void send_reloads(string expected = "");
     logic [31:0] lanes [LANES][$];
     string       errors [$];
+    bit          reported;
     void'(nxt.check(1'b0, errors));
     foreach (reloads[k]) begin
       int tile;
@@ -448,15 +451,21 @@ module cgra_reload_tb;
       for (int w = 0; w < payload_words(target); w++)
         lanes[tile_row(tile)].push_back(reloads[k].payload[32*w +: 32]);
     end
+    reported = 1'b0;
     foreach (errors[k])
-      fail($sformatf("configuration generator: %s", errors[k]));
+      if (errors[k] == expected)
+        reported = 1'b1;
+      else
+        fail($sformatf("configuration generator: %s", errors[k]));
+    if (expected != "" && !reported)
+      fail($sformatf("configuration generator: no error '%s'", expected));
     queue_packet(lanes, 1'b1);
     now_config.copy_from(nxt);
     reloads.delete();
   endfunction
 
   // Every target that differs from the reset state, with no expect bit
-  function automatic void send_full_config();
+  function automatic void send_full_config(string expected = "");
     for (int t = 0; t < TILES; t++) begin
       bit switch_used;
       switch_used = 1'b0;
@@ -473,7 +482,7 @@ module cgra_reload_tb;
       if (switch_used)
         queue_reload(tile_row(t), tile_column(t), int'(TARGET_SWITCH), 0);
     end
-    send_reloads();
+    send_reloads(expected);
   endfunction
 
   function automatic void send_data(int count0, int count1, int count2, int count3);
@@ -2816,6 +2825,83 @@ module cgra_reload_tb;
   endtask
 
   // ==========================================================================
+  // Test: a route to a tied output
+  // ==========================================================================
+
+  // The configuration breaks the rule of section 7 that no route leads to
+  // a tied output, to see its outcome. Tile (row-1,0) sends lane row-1
+  // south, and tile (row,0) passes its north input east and to its tied
+  // west output. That output sends five flits on its credits from reset:
+  // two words and the end token of epoch 0, and two words of epoch 1. The
+  // end token of epoch 1 then waits at the north input. The east output
+  // has taken it, so lane row still ends epoch 1, but the north input
+  // stays in epoch 1, and no flit of epoch 2 passes east.
+  localparam int TIED_EPOCHS = 3;
+
+  task automatic test_tied_output();
+    logic [31:0] words [$];
+    logic [31:0] made [$];
+    bit          ended;
+    int          counts [LANES];
+    int          upper;
+    string       what;
+    string       label;
+
+    what = "tied_output";
+    row = 1 + seed % (LANES - 1);
+    upper = row - 1;
+    power_on();
+    pass_all();
+    set_through(upper, 0, DIR_WEST, TO_SOUTH);
+    set_through(upper, 1, DIR_WEST, 8'h00);
+    set_through(row, 0, DIR_NORTH, TO_EAST | TO_WEST);
+    send_full_config($sformatf("tile %s: input %0d routed to tied output %0d", tile_name(tile_at(row, 0)), DIR_NORTH,
+                               DIR_WEST));
+    for (int e = 0; e < TIED_EPOCHS; e++) begin
+      random_counts(counts);
+      counts[upper] = 2;
+      send_counts(counts);
+    end
+    for (int r = 0; r < LANES; r++)
+      if (r != row && r != upper)
+        wait_lane_ends(r, TIED_EPOCHS - 1, 2000, $sformatf("%s: epoch 1", what));
+    cycles(1000);
+
+    // Other lanes, whose end tokens of epoch 2 wait while tag 1 is live
+    for (int r = 0; r < LANES; r++)
+      if (r != row && r != upper) begin
+        for (int e = 0; e < TIED_EPOCHS - 1; e++)
+          check_lane_exact(r, e, sent[e].words[r]);
+        epoch_words(r, TIED_EPOCHS - 1, words, ended);
+        if (ended)
+          fail($sformatf("%s: lane %0d ended epoch 2 while tag 1 is live", what, r));
+        if (words != sent[TIED_EPOCHS - 1].words[r])
+          fail($sformatf("%s: lane %0d epoch 2 is%s, sent%s", what, r, word_list(words, 0),
+                         word_list(sent[TIED_EPOCHS - 1].words[r], 0)));
+      end
+    if (seen[upper].size() != 0)
+      fail($sformatf("%s: lane %0d, whose words go south, shows %0d words", what, upper, seen[upper].size()));
+
+    // Lane row, its own words beside those of lane row-1
+    for (int e = 0; e < TIED_EPOCHS - 1; e++) begin
+      label = $sformatf("%s: lane %0d epoch %0d", what, row, e);
+      epoch_words(row, e, words, ended);
+      if (!ended)
+        fail($sformatf("%s: no end token", label));
+      drop_lane_words(words, sent[e].words[row], made);
+      if (words.size() - made.size() != sent[e].words[row].size())
+        fail($sformatf("%s: %0d of %0d lane words", label, words.size() - made.size(), sent[e].words[row].size()));
+      if (made != sent[e].words[upper])
+        fail($sformatf("%s: words of lane %0d are%s, sent%s", label, upper, word_list(made, 0),
+                       word_list(sent[e].words[upper], 0)));
+    end
+    epoch_words(row, TIED_EPOCHS - 1, words, ended);
+    if (ended || words.size() != 0)
+      fail($sformatf("%s: lane %0d shows %0d words of epoch 2 (%0d end tokens), while its north input waits in epoch 1",
+                     what, row, words.size(), int'(ended)));
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2889,6 +2975,7 @@ module cgra_reload_tb;
   `RELOAD_TEST(ring_held_egress)
   `RELOAD_TEST(running_generator)
   `RELOAD_TEST(held_operand_port)
+  `RELOAD_TEST(tied_output)
 
   `undef RELOAD_TEST
 
