@@ -372,12 +372,12 @@ hold at FF (+4.3 ps against +5.2 ps) and the power of both levels
 (22.02 mW against 21.57 mW, 182.8 mW against 178.7 mW) miss the bars of
 release 1.2, and the array has
 16,812 cells of its own against 16,000. Section 3.2 gives release 1.1's
-power and drop, and section 7 C13's chain lengths. The hand-off was not
-made from C13; the last hand-off is run C10's, of commit ``2d2843c``,
-whose RTL hangs a reload set that holds a consumer before a producer that
-runs into the new epoch. The following items stay open:
+power and drop, and section 7 C13's chain lengths. Run C14 laid out the
+same RTL again from a clean checkout (commit ``8d9c126``) and signs off
+both levels, with the array's setup at SS at +14.0 ps, its hold at FF at
++3.3 ps and its drop at 1.19%. The hand-off is run C14's (49 files). The
+following items stay open:
 
-* the hand-off of run C13 (``make handoff`` on its build folder);
 * the tile's hold margin at FF and both levels' power against release
   1.1, and the array's own cell count;
 * the 11 bump sites past the east edge, which the array does not feed.

@@ -91,6 +91,8 @@ T25    tile    route       6      -29.9  -1.702    -6.2     --        --     -- 
                 (stopped)
 T26    tile    ECO GDS     6      +6.1   0         +4.3     0         0      8,236     62,832   ``c13_reload_kept.rst``
 A25    array   ECO GDS     6      +45.7  0         +3.2     0         0      3,315     16,812   ``c13_reload_kept.rst``
+T27    tile    ECO GDS     6      +7.0   0         +4.0     --        --     --        62,837   ``c14_reload_bench.rst``
+A26    array   ECO GDS     6      +14.0  0         +3.3     --        --     --        17,338   ``c14_reload_bench.rst``
 =====  ======  ==========  =====  =====  ========  =======  ========  =====  ========  =======  ===========================
 
 Some rows depart from that. T6 gives hold at FF from its extracted
@@ -352,3 +354,12 @@ kept results from a clean checkout into an empty build folder. T25 gives
 the figures of its tile route stage on the global routes before repair,
 where it stopped on congestion after the repair, and T26 and A25 give
 setup and TNS at SS and hold at FF from their sign-off runs (S54, S56).
+
+Run C14 (``c14_reload_bench.rst``) is ``make signoff`` of commit
+``8d9c126`` from a clean checkout into an empty build folder, with all 14
+steps passed in one run. T27 and A26 give setup and TNS at SS and hold at
+FF from its sign-off runs. Their DRC counts and areas were not read.
+
+Run M4 (``m4_array_survivors.rst``) splits the reload testbench by test,
+so that it builds in minutes, and adds the runs that catch the array's
+survivors 22 and 28.

@@ -4,19 +4,19 @@ array,bench_link_rate_pct,100
 array,bench_mul_busy_pct,100
 array,bench_steady_end_ns,16890.5
 array,bench_steady_start_ns,1802.55
-array,cell_area_um2,3315.39
+array,cell_area_um2,3370.75
 array,core_area_um2,146560
 array,die_area_um2,146872
 array,excepted_endpoints,1200
 array,exceptions,14
-array,hold_slack_ns,0.003185
+array,hold_slack_ns,0.003344
 array,max_delays_ns,0.943
 array,period_ns,0.943
-array,power_mw,182.779
-array,setup_slack_ns,0.045728
+array,power_mw,182.959
+array,setup_slack_ns,0.01404
 array,synth_cells,13471
 array,timed_endpoints,25144
-array,wire_length_um,185756
+array,wire_length_um,186925
 array_first_set,bench_cycles,18588
 array_first_set,bench_link_rate_pct,100
 array_first_set,bench_mul_busy_pct,100
@@ -40,18 +40,18 @@ tile,bench_link_rate_pct,100
 tile,bench_mul_busy_pct,100
 tile,bench_steady_end_ns,16890.5
 tile,bench_steady_start_ns,1802.55
-tile,cell_area_um2,8236.11
+tile,cell_area_um2,8236.48
 tile,core_area_um2,13985.4
 tile,die_area_um2,14501
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.004282
+tile,hold_slack_ns,0.003981
 tile,period_ns,0.943
-tile,power_mw,22.0227
-tile,setup_slack_ns,0.006125
+tile,power_mw,22.0236
+tile,setup_slack_ns,0.006991
 tile,synth_cells,54475
 tile,timed_endpoints,34104
-tile,wire_length_um,342874
+tile,wire_length_um,342902
 tile_packet_discard,bench_cycles,18588
 tile_packet_discard,bench_link_rate_pct,100
 tile_packet_discard,bench_mul_busy_pct,100

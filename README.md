@@ -156,8 +156,9 @@ as soon as the steps that it needs have passed. The flow keeps its pinned
 step writes its own log in `build/ci/`, and CI fails when a step fails or
 is left out after a failed one. Beside the locked array testbench, both
 sign-off configurations run two extra benches, whose runs count in
-coverage and mutants: `tb/cgra_reload_tb.sv`, 34 directed runs of reloads
-and epoch rules (32 in run C13's tile sign-off, 34 in its array's), and
+coverage and mutants: `tb/cgra_reload_tb.sv`, 38 directed runs of reloads
+and epoch rules, each test started from an initial block of its own so
+that the bench builds in minutes (run M4), and
 `tb/cgra_workload_tb.sv`, the peak workload with a
 whole reload in its window. `make model` runs the Murphi models and the
 broken-rule variants that they must reject (`make model-faults`) outside
@@ -244,6 +245,15 @@ package `rumur`). The ASAP7 platform is read in place from
 ## Closed and open
 
 Closed:
+- Run C14 (`runs/c14_reload_bench.rst`): `make signoff` of commit
+  `8d9c126`, the RTL of C13, from a clean checkout into an empty build
+  folder, passed all 14 steps in 18,844 s. Tile T27 and array A26 give
+  SIGNOFF PASS (tile setup +7.0 ps at SS, hold +4.0 ps at FF, 22.02 mW;
+  array setup +14.0 ps at SS, hold +3.3 ps at FF, 183.0 mW, drop 1.19%),
+  and every own check passes (flat setup +7.0 ps SS, hold +3.3 ps FF,
+  skew 38.5 ps, IR sum 1.606%, 72,196 scan flops). `make handoff` wrote
+  the hand-off from the same folder (49 files). The targets table gives
+  C13's figures. The release runs were not made on C14.
 - Reload drain (review row D7), mended and laid out in run C13. A PE
   target drains once its pipeline is empty and no token of epoch n-1 is
   left in its result path. Its results of tag n still queued at the write
@@ -365,12 +375,19 @@ Closed:
   20, 96 and 97 (`make mutant-proofs`, 5 of 5 claims held on commit
   `8b2a0fa`; `runs/mutant_proofs.rst`). Mutant 20 sits on the compare of
   PE 3's own-result input, which no legal program feeds. The array's draw
-  leaves survivors 22 and 28. Survivor 22 holds one bit of the new
+  left survivors 22 and 28 in C13. Survivor 22 holds one bit of the
   end-token wait at 0 (`end_wait[27]` of tile (2,0)'s switch, at the
-  request of its neighbour input 2, for tag 3 at PE 2's port), which no
-  bench run reaches. Survivor 28
-  inverts an end-token merge term of tile (3,0)'s output 3. Neither has a
-  test or a proof yet.
+  request of its south input, for tag 3 at PE 2's port), and
+  `held_operand_port` (seed 5) now fails on it. Survivor 28 inverts the
+  merge term of the north input at tile (3,0)'s tied west output, and
+  `tied_output` (seed 2), which breaks the tied-output rule of interface
+  section 7 on purpose, now fails on it. Both pass on the RTL, each was
+  run against the mutated array of a local CI run
+  (`runs/m4_array_survivors.rst`), and both are in the reload lists of
+  both sign-off configurations. Run C14's array sign-off, made before
+  `tied_output`, catches 29 of 30. The mutant step of a local CI run at
+  `80c8d61`, with both tests, leaves no survivor in the array's draw; no
+  full sign-off has run with both.
 - Tile power: sign-off's gate-level figure is the right one. The flow's
   own figure now bounds propagated toggles and stays within 3% of it, and
   both read the workload's steady window between the bench's figures
@@ -463,16 +480,11 @@ Closed:
   (the lock allows any row there); `signoff/pending` is gone.
 
 Open (each release 1.2 miss has a row in `tb/pending`):
-- The hand-off was not made from C13 (row `handoff-c13` in
-  `tb/pending`); the last hand-off is run C10's, of commit `2d2843c`,
-  whose RTL hangs a reload set that holds a consumer before a producer
-  that runs into the new epoch.
-- CI at the last commits was not seen to pass here. A run at `25be0c7`
-  from a clean checkout with an empty HOME, niced beside run C13's array
-  flow and the tile's sign-off, failed its two bench steps on the
-  60-minute time-out of the reload testbench's coverage build (10 of 12
-  steps passed in 4,178 s). Since `8e59f8d` both sign-off configurations
-  double every time-out (patience 2); CI was not run again locally.
+- CI from a clean checkout with an empty HOME passed 12 of 12 steps at
+  `0f292c2` in 5,213 s, 5,100 of them in the reload testbench's builds.
+  With the bench split by test (commit `8d9c126`), the tile's bench step
+  took 619 s in a run at `80c8d61`; that run had not ended when these
+  lines were written.
 - Release 1.2 is not made (section "Release 1.2 candidate"). On C13 the
   tile's hold at FF is 0.9 ps under release 1.1's, the tile's power 2.1%
   and the array's 2.3% over, and the array's own cells are 16,812
