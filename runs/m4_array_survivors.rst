@@ -94,5 +94,5 @@ sign-offs ran at commit ``8d9c126``, with ``held_operand_port`` and
 without ``tied_output``, and the array's draw caught 29 of 30 there,
 survivor 28 being the one left. The mutant step of a local CI run at
 commit ``80c8d61``, with both tests (``--only mutants``, 659 s), leaves
-no survivor: 48 of the draw's mutants caught, the rest replaced by
-proofs. No full sign-off has run with both tests.
+no survivor: 48 mutants caught by a failed run and 2 by a hang, and 4
+replaced because a proof shows them equivalent. No full sign-off has run with both tests.

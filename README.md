@@ -245,6 +245,11 @@ package `rumur`). The ASAP7 platform is read in place from
 ## Closed and open
 
 Closed:
+- CI from a clean checkout with an empty HOME passed 12 of 12 steps at
+  `80c8d61` in 878 s (bench steps 619 and 652 s, mutants 660 s), beside
+  the hand-off of run C14; at `0f292c2`, before the bench was split by
+  test, it passed in 5,213 s. The commits after `80c8d61` change only
+  documents, run records and `tb/pending`.
 - Run C14 (`runs/c14_reload_bench.rst`): `make signoff` of commit
   `8d9c126`, the RTL of C13, from a clean checkout into an empty build
   folder, passed all 14 steps in 18,844 s. Tile T27 and array A26 give
@@ -480,11 +485,6 @@ Closed:
   (the lock allows any row there); `signoff/pending` is gone.
 
 Open (each release 1.2 miss has a row in `tb/pending`):
-- CI from a clean checkout with an empty HOME passed 12 of 12 steps at
-  `0f292c2` in 5,213 s, 5,100 of them in the reload testbench's builds.
-  With the bench split by test (commit `8d9c126`), the tile's bench step
-  took 619 s in a run at `80c8d61`; that run had not ended when these
-  lines were written.
 - Release 1.2 is not made (section "Release 1.2 candidate"). On C13 the
   tile's hold at FF is 0.9 ps under release 1.1's, the tile's power 2.1%
   and the array's 2.3% over, and the array's own cells are 16,812
